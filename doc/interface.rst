@@ -1,0 +1,1138 @@
+==========================
+Pinedale-RXE interface
+==========================
+
+Pinedale-RXE (``rxe_cluster``) inspects reassembled TCP payload for the
+firewall's regex rules. Chunks of a flow's byte stream arrive on the west
+edge with their flow number and sequence number. The cluster walks every
+flow's bytes, in sequence order, through a byte-class DFA whose state it
+keeps per flow, and sends one match record (flow, rule, offset) east for
+every byte that takes the flow into an accepting state. Chunks that arrive
+behind a gap are held, and may be scanned ahead from four likely states,
+so that the ingress never waits for a gap to close. Software loads the
+tables and opens and closes flows over an AHB-Lite slave on the fabric
+clock.
+
+This page gives everything that can be seen at the cluster's ports and
+registers, and the interface of the scan partition ``rxe_scan``, which is
+hardened on its own and placed four times. The port timing budgets are in
+the integration notes.
+
+The reference behaviour for verification is simple to state. For every
+flow, the records that leave the cluster are the records that one
+in-order scan of that flow's byte stream gives, each byte scanned once,
+whatever the order of arrival, the chunk sizes, held chunks or
+speculation. The rest of this page defines that scan and the few cases
+(closed flows, lost records, resets) where it is cut short.
+
+Ports
+=====
+
+``core_clk`` runs at 1.125 GHz (888.889 ps) and ``fabric_clk`` at
+500 MHz, asynchronous to it. Both resets are active low and are
+synchronized inside the cluster, each in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB clock
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - core
+     - A beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - core
+     - The cluster takes the beat, driven from a flop
+   * - ``in_data``
+     - in
+     - 64
+     - core
+     - Payload, byte k of the beat in bits 8k+7..8k
+   * - ``in_first``
+     - in
+     - 1
+     - core
+     - First beat of a chunk
+   * - ``in_last``
+     - in
+     - 1
+     - core
+     - Last beat of a chunk
+   * - ``in_bytes``
+     - in
+     - 3
+     - core
+     - Valid bytes in the last beat, 0 means 8
+   * - ``in_flow``
+     - in
+     - 11
+     - core
+     - Flow number, read on the first beat
+   * - ``in_seq``
+     - in
+     - 24
+     - core
+     - Low 24 bits of the TCP sequence number of the chunk's first
+       byte, read on the first beat
+   * - ``match_valid``
+     - out
+     - 1
+     - core
+     - A record is offered, driven from a flop
+   * - ``match_ready``
+     - in
+     - 1
+     - core
+     - The receiver takes the record
+   * - ``match_data``
+     - out
+     - 48
+     - core
+     - Record, driven from flops
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 18
+     - fabric
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - Write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fabric
+     - Transfer size, only 2 (word) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - Previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - Transfer done, driven from a flop
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 0 OKAY, 1 ERROR, driven from a flop
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - Read data, driven from flops
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     - both
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - both
+     - Chain outputs
+
+AHB-Lite's ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not ported. Every
+transfer of a burst is handled as a single transfer.
+
+Ingress
+=======
+
+Handshake
+---------
+
+A beat is transferred at a rising edge of ``core_clk`` where ``in_valid``
+and ``in_ready`` are both high. Once the source raises ``in_valid`` it
+must hold it, and every other ``in_*`` input, until the beat is taken.
+``in_ready`` comes straight from a flop, so it never depends on
+``in_valid`` in the same cycle. It may be low in any cycle, also between
+two beats of one chunk, and the cluster raises it again without any
+action of the source once the cause has gone.
+
+The cluster lowers ``in_ready`` only for the following reasons:
+
+* reset, the flow-table sweep that follows it, and an MBIST run
+  (see Resets and MBIST);
+* a first beat that must wait for a context (see Sorting);
+* a first beat that must wait for the flow-table port, which happens only
+  with chunks shorter than 24 bytes or while software accesses the flow
+  table;
+* a table or BIST operation taking the downstream bus in that cycle;
+* ``match_ready`` held low for long enough that the partitions stop
+  scanning and no context becomes free.
+
+Held chunks never lower ``in_ready``.
+
+Chunks
+------
+
+A chunk is 1 to 256 bytes of one flow, sent as 1 to 32 beats, and the
+beats of one chunk are never interleaved with another chunk's. The first
+beat has ``in_first`` high and the last has ``in_last`` high. A one-beat
+chunk has both. ``in_flow`` and ``in_seq`` are read on the first beat
+only. Every beat but the last carries 8 bytes. The last carries
+``in_bytes`` bytes (0 meaning 8) in its low byte positions, and the other
+byte positions are ignored. A chunk's length L is therefore 8 times its
+beat count minus 8, plus the bytes of its last beat.
+
+The source must keep to these rules. The cluster does not check them, and
+a chunk that breaks one gives undefined records for its flow.
+
+Sequence numbers
+----------------
+
+Sequence numbers are 24 bits and wrap. Where this page writes a
+difference ``b - a`` of two sequence numbers, it means the 24-bit
+difference read as a signed number (-2^23 to 2^23 - 1). A chunk's bytes
+have sequence numbers Q to Q + L - 1, where Q is ``in_seq``. The source
+must keep every chunk of a flow within 2^23 - 256 of the flow's expected
+sequence, which TCP windows do by far.
+
+Scanning
+========
+
+Every pipe of every partition holds the same three tables, loaded over
+AHB: a class map, a header bank and a transition bank. A DFA has at most
+256 states.
+
+Class map
+  256 entries of 4 bits, indexed by the byte value. The byte's class c is
+  ``map[b]``.
+
+Header word
+  One 64-bit word per state.
+
+  ========  ========================  =======================================
+  Bits      Field                     Meaning
+  ========  ========================  =======================================
+  7:0       default                   next state for a class not in the bitmap
+  15:8      row base                  first transition row of the state
+  31:16     bitmap                    bit c set when class c has a labeled
+                                      transition
+  32        accept                    the state is accepting
+  45:33     rule                      rule reported on entering the state
+  46        default target accepts    the default state is accepting
+  63:47     zero                      written as zero, ignored by the scan
+  ========  ========================  =======================================
+
+Transition row
+  128 bits holding eight 16-bit entries, entry k in bits 16k+15..16k.
+
+  ========  ==================  ==========================================
+  Bits      Field               Meaning
+  ========  ==================  ==========================================
+  3:0       label               class of the entry
+  11:4      next                next state
+  12        valid               the entry is in use
+  13        target accepts      the next state is accepting
+  15:14     zero                written as zero, ignored by the scan
+  ========  ==================  ==========================================
+
+One step from state s on byte b goes as follows. Let c = ``map[b]`` and
+h = header word of s.
+
+1. If bit c of h's bitmap is clear, the next state is h's default, and
+   the match flag is h's default target accepts.
+2. Otherwise let n be the number of bitmap bits below bit c. The entry
+   is entry n mod 8 of transition row (row base + n / 8), where the add
+   is 8 bits wide.
+3. If that entry is valid and its label equals c, the next state is its
+   next field and the match flag its target accepts bit. Otherwise the
+   table is in error, and the step takes the default and default target
+   accepts as in step 1.
+
+A chunk is scanned from byte ``skip`` to its last byte (see Sorting for
+how skip is set). The state before byte ``skip`` is the chunk's start
+state. When the step on byte i sets the match flag, a match is reported
+with index i and the rule of the next state's header word. The start
+state itself is never reported, even when it is accepting. A match's
+offset is the chunk's sequence plus i, modulo 2^24, so it is the
+sequence number of the byte that completed the match. The end state of a
+chunk is the state after its last byte.
+
+The table compiler keeps row base + 1 and group start + 3 within 255, so
+neither add wraps, and never uses rule 8191, which marks lost records.
+
+Example
+-------
+
+The DFA below reports rule 5 for every "ab". Bytes ``a`` (0x61) and ``b``
+(0x62) are classes 1 and 2, and every other byte is class 0. State 0 is
+the start, state 1 has seen ``a`` and state 2 has seen ``ab``. States 0
+and 2 have the same transitions, so they share transition row 0.
+
+=====  ==========================  =========================================
+State  Header word                 Fields
+=====  ==========================  =========================================
+0      0x0000_0000_0002_0000       default 0, row base 0, bitmap 0x0002
+1      0x0000_0000_0006_0100       default 0, row base 1, bitmap 0x0006
+2      0x0000_000B_0002_0000       default 0, row base 0, bitmap 0x0002,
+                                   accept, rule 5
+=====  ==========================  =========================================
+
+Transition row 0 holds entry 0 = 0x1011 (label 1, next 1, valid), and row
+1 holds entry 0 = 0x1011 and entry 1 = 0x3022 (label 2, next 2, valid,
+target accepts). All other entries are zero.
+
+Flow 7 is opened with state 0 and expected sequence 1000. A chunk "xaab"
+at sequence 1000 is scanned as follows.
+
+=====  ====  =====  ===========================================  =====  =====
+Index  Byte  Class  Step                                         Next   Flag
+=====  ====  =====  ===========================================  =====  =====
+0      x     0      state 0, bit 0 clear, default                0      0
+1      a     1      state 0, n = 0, row 0 entry 0                1      0
+2      a     1      state 1, n = 0, row 1 entry 0                1      0
+3      b     2      state 1, n = 1, row 1 entry 1                2      1
+=====  ====  =====  ===========================================  =====  =====
+
+The chunk gives one record, flow 7, rule 5, offset 1003
+(``match_data`` = 0x00E0_0500_03EB), and leaves the flow in state 2 with
+expected sequence 1004. A retransmission "abab" at sequence 1002 then
+overlaps two bytes already scanned. It is scanned from skip 2, so bytes
+``ab`` at 1004 and 1005 take the flow from state 2 to 1 and back to 2,
+and the only record is offset 1005. Starting in the accepting state 2
+reports nothing.
+
+Flows
+=====
+
+Flow table
+----------
+
+The flow table has one 39-bit row for each of the 2048 flows.
+
+======  =========  =====================================================
+Bits    Field      Meaning
+======  =========  =====================================================
+7:0     state      state at the expected sequence
+14:8    group      rule group, 127 marks a closed flow
+38:15   seq        expected sequence, the sequence of the next byte
+======  =========  =====================================================
+
+Software opens a flow by writing its row with a group other than 127,
+normally with the group's start state and the sequence of the flow's
+first payload byte. While the flow is open the cluster writes the row
+back whenever the flow's scan has moved on. A closed flow's chunks are
+dropped and counted (CLOSED).
+
+Group table
+-----------
+
+The group table has 128 entries of 8 bits, and entry g holds group g's
+start state S. It is used only by speculation, whose four candidate start
+states for a chunk of group g are S, S + 1, S + 2 and S + 3. The table
+compiler places the group's most likely states there.
+
+Closing a flow
+--------------
+
+A flow is closed by software (FLUSH), by the age limit of a held chunk,
+or by a chunk that finds no free held slot (FULL). Closing a flow does
+the following:
+
+* its row's group becomes 127, and its state and seq are kept;
+* its held chunks are released;
+* its chunks in flight are cancelled, so their remaining matches are
+  discarded and they write nothing back;
+* once every cancelled chunk has ended, one lost record
+  {flow, rule 8191, offset = the row's seq} is sent.
+
+Every byte before the lost record's offset has been scanned and its
+records sent. Records at or after that offset may have been sent for
+bytes scanned before the close took effect. The lost record is the last
+record of the flow until the flow is opened again. A flow that is already
+closed or closing is not closed a second time, so it gets exactly one
+lost record however many causes meet.
+
+Software must not reopen a flow until a FLUSH of it reads not busy. For a
+flow closed by age or FULL, software writes FLUSH for it first; the flush
+sends no second record and stays busy until the first has gone. A flow
+reopened earlier gets undefined order between its old and new records.
+
+FLUSH with bit 31 set closes every open flow, each with its lost record,
+and stays busy until all are sent.
+
+Sorting
+=======
+
+The first beat of every chunk is sorted against its flow's expected
+sequence E. While a chunk of the flow is in flight as a direct or
+continuation chunk, E is the end (Q + L) of the latest such chunk. While a
+walk of the flow or a rescan of one of its held chunks is in progress, E
+is where that walk has reached. Otherwise E is the flow-table row's seq.
+Let d = E - Q. The outcomes, tried in order, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - Row group is 127
+     - Dropped
+     - CLOSED
+   * - d >= L (wholly before E)
+     - Dropped
+     - STALE
+   * - 0 <= d < L, a chunk of the flow in flight in context c, no walk or
+       rescan in progress
+     - Sent to context c as its next chunk, continuing from c's end
+       state, with skip = d. The ingress waits until c has no next chunk
+       and its credit is free.
+     - CHUNKS
+   * - 0 <= d < L, nothing of the flow in flight, no walk or rescan in
+       progress
+     - Sent to any free context of an enabled partition, from the row's
+       state, with skip = d. The ingress waits if no context is free.
+     - CHUNKS
+   * - d < 0 (a gap), or a walk or rescan of the flow in progress
+     - Held (see Held chunks). With no free held slot, dropped and the
+       flow closed.
+     - CHUNKS, FULL when dropped
+
+Every chunk taken at the port counts in CHUNKS, including those dropped.
+Which context takes a new flow's chunk is free, and cannot be seen at the
+ports except in timing.
+
+The bytes before skip are never scanned, so a retransmitted or
+overlapping chunk reports only its new bytes. The scan of the new bytes
+starts from the state at E, so their records equal those of the in-order
+scan.
+
+Two chunks of one flow in a row go to the same context, the second as
+its continuation. The second waits at the ingress until the first has
+been read out of the context's buffer, which keeps an in-order burst of
+one flow out of the held buffer. One flow is therefore scanned at most one
+byte every 8 core cycles, and a burst of one flow holds up the ingress
+for all flows at that rate.
+
+A chunk's done event and a later first beat of the same flow can meet in
+the sort stages. The beat is then sorted as if the done event came first:
+it sees the row that the done event writes, and if the beat is held, the
+walk that the done event starts includes it. No held chunk is left behind
+a gap that has already closed.
+
+Held chunks
+===========
+
+Slots
+-----
+
+The held-chunk buffer has 16 slots, and every held chunk takes one slot
+of its own, whatever its flow. A slot keeps the chunk's bytes, its flow,
+sequence and length, its group's start state, its age and, with
+speculation, the results of four passes. Several slots may hold chunks of
+one flow, also overlapping ones.
+
+Speculation
+-----------
+
+With ``CTRL.spec_en`` set, a held chunk is scanned four times as soon as
+contexts are free, from the candidate starts S to S + 3 of the flow's
+group (as the group table stood when the chunk was held), each pass over
+the whole chunk (skip 0). Each pass keeps its end state and up to 10
+match records for a possible commit. A pass with more than 10 records is
+marked overflowed. A chunk at the ingress takes a free context ahead of
+any pass that waits for one.
+
+The walk
+--------
+
+The done event of a direct or continuation chunk that was not cancelled
+writes the flow's row (state R = the chunk's end state, seq E = Q + L).
+If the flow has held chunks and nothing else of it is in flight, the done
+event also starts a walk with R and E. One walk runs at a time, and others
+queue. Each step of the walk looks at the flow's held slots, with
+d = E - seq and l the slot's length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Slot
+     - Action
+     - Counter
+   * - d >= l (wholly before E)
+     - Released
+     - STALE
+   * - d = 0, all four passes started, R equals candidate start k, and
+       candidate k did not overflow
+     - Waits for pass k to end, sends its records, sets R to its end
+       state and E to seq + l, and takes the next step
+     - SPEC_HIT
+   * - any other slot with 0 <= d < l (missed, never speculated,
+       overflowed, or partly covered)
+     - Rescanned in a context from R with skip = d; the walk goes on when
+       the rescan ends, with R its end state and E its end
+     - RESCAN
+   * - no slot with 0 <= d < l
+     - The walk ends and writes the row (R, E)
+     -
+
+A hit commits exactly the records that a scan from R gives, because the
+pass started in R and scanned the same bytes. Speculation therefore
+changes only timing and counters, never the records. Where several held
+chunks cover E, the walk takes them in an order of its own choosing, and
+the records are the same as long as overlapping bytes agree.
+
+A slot is freed only when all four of its passes have ended, also when
+the walk released it earlier or its flow was closed, so a late pass never
+writes into a slot that has been reused.
+
+Age
+---
+
+Every held slot has an age counter that advances once every 256 core
+cycles. When it reaches ``AGE_LIMIT`` (0 turns aging off), the slot's
+flow is closed, and AGED counts once for the flow. A slot therefore ages
+out between (AGE_LIMIT - 1) x 256 + 1 and AGE_LIMIT x 256 core cycles
+after its chunk was held.
+
+Example of a hit
+----------------
+
+Flow 7 of the scanning example has group 1, whose start state is 0, so
+its candidates are states 0 to 3 (state 3 is unused, and its zero header
+word sends every byte to state 0). A chunk "bx" at sequence 1010 arrives
+while the row's seq is 1006, and is held. The pass from state 1 reports
+rule 5 at index 0 and ends in state 0. The chunk "xxxa" at 1006 then
+ends in state 1 with E = 1010. The walk finds the slot at d = 0 and R = 1,
+candidate 1, so it sends the pass's record (offset 1010), takes R = 0 and
+E = 1012, finds no more slots, and writes the row (0, 1012).
+
+Match records
+=============
+
+A record is transferred at a rising edge of ``core_clk`` where
+``match_valid`` and ``match_ready`` are both high. Once ``match_valid``
+is high it stays high, with ``match_data`` unchanged, until the record
+is taken. ``match_ready`` is registered at the east edge, and a two-entry
+skid buffer behind it takes the record already on its way, so
+``match_ready`` may drop in any cycle and a record can still leave in
+every cycle while it is high.
+
+=======  ========  ===================================================
+Bits     Field     Meaning
+=======  ========  ===================================================
+47:37    flow      flow number
+36:24    rule      rule of the match, 8191 for a lost record
+23:0     offset    sequence of the byte that completed the match, or
+                   for a lost record the flow's expected sequence
+=======  ========  ===================================================
+
+The records of one flow leave in the order of their offsets along the
+byte stream, and a lost record leaves after all other records of its
+flow. The order between flows is free. No record is dropped or repeated
+while a flow is open, however long ``match_ready`` stays low.
+
+Throughput
+==========
+
+The cluster takes 8 bytes per core cycle in order. The testbench's
+``test=inorder`` run measures payload bytes accepted per cycle, from the
+first cycle in which every context has been busy to the last accepted
+beat, with chunks of 64 to 256 bytes in multiples of 8 from 128 flows.
+It prints ``FIGURE inorder_bytes_per_cycle``, and the goal is 7.9. The
+same run also records the figure for 64-byte chunks alone.
+
+Registers
+=========
+
+AHB-Lite slave
+--------------
+
+The slave takes only 32-bit accesses to word addresses (``ahb_hsize`` = 2,
+``ahb_haddr[1:0]`` = 0). It samples an address phase when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and
+BUSY transfers get a zero-wait OKAY. Every other transfer gets at least one
+wait state, because each access crosses to ``core_clk`` by a four-phase
+request and acknowledge handshake and is carried out on the core side.
+The count of wait states varies with the crossing and with the resource,
+and the testbench must accept any count. Every access ends. The longest
+waits are those of a flow-table access behind the sweep (about 2,050 core
+cycles) and of a FLOW read behind a burst of done write-backs.
+
+An ERROR response takes two cycles, ``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is valid only in
+the last cycle of an OKAY read. An access that ends with ERROR has no
+effect.
+
+Register map
+------------
+
+Access types are RO (read only, writes ignored), RW, WC (read only, any
+write clears it) and W (write starts an action). Addresses are byte
+addresses, and reset values are those after a core reset. Registers are
+kept on the core side, so a fabric reset alone leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00000
+     - ID
+     - RO
+     - 0x52584501
+     - Cluster identifier
+   * - 0x00004
+     - CTRL
+     - RW
+     - 0x000000F0
+     - [0] spec_en, [7:4] partition enable (bit 4 + p for partition p),
+       [8] table broadcast
+   * - 0x00008
+     - AGE_LIMIT
+     - RW
+     - 0x00000100
+     - [15:0] age limit in units of 256 core cycles, 0 never ages
+   * - 0x0000C
+     - FLUSH
+     - W, RO
+     - 0x00000000
+     - Write: [10:0] flow, [31] all flows, starts a flush. Read: [0] busy
+   * - 0x00010
+     - STATUS
+     - RO
+     - 0x00000001
+     - [0] sweep busy, [1] flush busy, [2] BIST busy, [3] idle (no chunk
+       in flight, no held slot, no walk)
+   * - 0x00020
+     - CHUNKS
+     - WC
+     - 0
+     - Chunks taken at the ingress
+   * - 0x00024
+     - STALE
+     - WC
+     - 0
+     - Chunks dropped or held chunks released as wholly before E
+   * - 0x00028
+     - CLOSED
+     - WC
+     - 0
+     - Chunks dropped because their flow is closed
+   * - 0x0002C
+     - FULL
+     - WC
+     - 0
+     - Chunks dropped for want of a held slot
+   * - 0x00030
+     - AGED
+     - WC
+     - 0
+     - Flows closed by age
+   * - 0x00034
+     - SPEC_HIT
+     - WC
+     - 0
+     - Held chunks committed from a speculative pass
+   * - 0x00038
+     - RESCAN
+     - WC
+     - 0
+     - Held chunks rescanned
+   * - 0x0003C
+     - MATCHES
+     - WC
+     - 0
+     - Records sent, lost records excluded
+   * - 0x00040
+     - BIST_CTRL
+     - RW
+     - 0x00000000
+     - [0] start (write 1, reads busy), [1] inject, [12:8] inject macro
+   * - 0x00044
+     - BIST_STATUS
+     - RO
+     - 0x00000000
+     - [0] busy, [1] done, [2] pass
+   * - 0x00048
+     - BIST_FAIL
+     - RO
+     - 0x00000000
+     - [22:0] one fail bit per macro
+   * - 0x01000 + 4g
+     - GROUP[g]
+     - RW
+     -
+     - [7:0] start state of group g, g < 128
+   * - 0x10000 + 8f + 4w
+     - FLOW[f]
+     - RW
+     -
+     - Word w of flow f's row, f < 2048 (see Table windows)
+   * - 0x20000 + 0x4000p + 0x1000t + 16r + 4w
+     - TABLE
+     - RW
+     -
+     - Word w of row r of table t in pipe p (see Table windows)
+
+Unused register bits read as zero. Counters are 32 bits and wrap. A
+counter event in the same cycle as a clearing write is lost. After a core
+reset STATUS reads 0x00000001 until the sweep ends and 0x00000008 after
+it. The group table, the flow table and the partitions' tables are
+undefined after a core reset, and software loads them before it opens a
+flow.
+
+Table windows
+-------------
+
+Pipes are numbered p = 2 x partition + pipe in the partition, so pipes 0
+and 1 are in ``u_scan0`` and pipes 6 and 7 in ``u_scan3``. Rows wider than
+32 bits are written a word at a time. The lower words are staged, and the
+write of the last word writes the whole row in one cycle. Software writes
+the words of a row in order, lowest first, with no other table write in
+between. Reads return the stored row's word and stage nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Window
+     - Words
+     - Use
+   * - FLOW[f]
+     - w0, w1
+     - w0 is row bits [31:0] and is staged, w1 is bits [38:32] and writes
+       the row
+   * - TABLE t = 0, header
+     - w0, w1
+     - Row r is state r. w0 is bits [31:0] and is staged, w1 is bits
+       [63:32] and writes the word
+   * - TABLE t = 1, transition
+     - w0 to w3
+     - Row r. w0 to w2 are bits [95:0] and are staged, w3 is bits
+       [127:96] and writes the row
+   * - TABLE t = 2, class map
+     - w0
+     - Row r is byte value r, w0 bits [3:0] are the class
+
+With ``CTRL`` table broadcast set, a write to any pipe's window writes
+all 8 pipes, and a read still reads the pipe addressed. Software loads
+the same tables into every pipe.
+
+ERROR cases
+-----------
+
+An access ends with ERROR in these cases, and in no other:
+
+* ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
+* an address not in the register map, including table t = 3, a header
+  word w2 or w3, class map words w1 to w3, a group g >= 128 and a
+  flow window above 0x13FFC;
+* any access while the core side is in reset, or one cut by a core
+  reset;
+* a FLUSH write while a flush is busy;
+* a FLUSH, BIST_CTRL or table window access while BIST is busy.
+
+Resets
+======
+
+Each reset is synchronized in its own domain. A reset must be held low
+for at least 8 cycles of its own clock. While the logic behind a port is
+in reset, the port accepts no transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``core_rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - Ingress
+     - ``in_ready`` is low at the latest from the third ``core_clk``
+       edge after ``core_rst_n`` falls, and stays low until the sweep
+       ends. A chunk cut by the reset gives no records.
+     - Runs on
+   * - Egress
+     - ``match_valid`` is low in reset. Records not yet taken are lost.
+     - Runs on
+   * - Flows and chunks
+     - Contexts, held slots and walks are cleared. The sweep then writes
+       every flow row to state 0, group 127, seq 0, one row a cycle,
+       and sends no lost records.
+     - Run on
+   * - Registers and counters
+     - Reset values, tables undefined
+     - Kept
+   * - AHB
+     - Every access ends with ERROR while the core side is in reset, and
+       so does one in flight when the reset begins. An access whose
+       address phase comes within 4 ``fabric_clk`` cycles after
+       ``core_rst_n`` rises may end with ERROR or OKAY, and later ones
+       are served. A flow-table access waits for the sweep.
+     - The slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and
+       ignores the bus. An access in flight is dropped on the fabric
+       side, and the core side finishes whatever it had started, so a
+       cut write may or may not have taken effect. The first access after
+       the reset waits until the core side has finished and is served
+       correctly.
+
+The AHB master must drive IDLE while ``fabric_rst_n`` is low, as AHB-Lite
+requires. ``in_ready`` rises at most 2,100 core cycles after
+``core_rst_n`` rises. A core reset also ends an MBIST run, which then
+reads neither busy nor done.
+
+MBIST
+=====
+
+Writing 1 to ``BIST_CTRL[0]`` starts a March C- test of all 23 macros:
+
+1. The ingress stops at the next chunk boundary (a chunk being received
+   is taken whole) and ``in_ready`` stays low.
+2. The contexts finish their chunks, and their records and write-backs
+   go out as usual.
+3. Every flow with held chunks is closed with its lost record.
+4. March C- (up w0; up r0, w1; up r1, w0; down r0, w1; down r1, w0;
+   up r0) runs over rows 0 to 2047 of the flow table and 0 to 255 of the
+   other macros.
+5. The sweep closes every flow row, without lost records.
+6. ``BIST_FAIL`` holds a bit for every macro that failed a read,
+   ``BIST_STATUS`` reads done, with pass when no bit is set, and busy
+   clears.
+
+``BIST_CTRL[1]`` (inject) makes every read of the macro numbered in
+``BIST_CTRL[12:8]`` expect bit 0 inverted, so that macro, and only that
+one, fails. A number above 22 injects into none. The partitions' tables
+and the flow table must be loaded again after a run, and the group table
+keeps its values. No record comes from the test patterns. March C- makes
+10 operations per row, so the flow table sets the run at about 20,500 core
+cycles, plus the drain and the sweep.
+
+=========  ============================================================
+Bit        Macro
+=========  ============================================================
+0          flow table
+1          held-chunk buffer
+2          gap table
+3 + 5p     header bank of pipe 0 of partition p
+4 + 5p     transition bank of pipe 0 of partition p
+5 + 5p     header bank of pipe 1 of partition p
+6 + 5p     transition bank of pipe 1 of partition p
+7 + 5p     chunk buffer of partition p
+=========  ============================================================
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AHB write of FLOW[f] and the done write-back of a chunk of f
+     - Both are written, and the order is free (in the same cycle the
+       write-back goes first). Software closes a flow before rewriting
+       its row.
+   * - AHB read of FLOW[f] and a write-back of f
+     - The read returns the row before or after the write-back. The two
+       words are separate reads and may come from different rows.
+   * - AHB flow-table access and the sweep
+     - The access waits until the sweep ends.
+   * - AHB flow-table access and chunk lookups
+     - The access goes first, and the ingress may wait.
+   * - Table write and scanning
+     - A write is done between pipe turns and writes a whole row, so a
+       step reads the old or the new row. The records of a flow whose
+       states change while it is scanned are undefined. Software updates
+       tables with the flows that use them closed, or with STATUS idle
+       and the ingress source paused.
+   * - Broadcast write and the 8 pipes
+     - The pipes are written in turn. The order is free.
+   * - GROUP[g] write and held chunks of group g
+     - Chunks held before the write keep the old candidates. Records are
+       exact either way.
+   * - Table or BIST operation and chunk beats on the downstream bus
+     - The operation goes first, and ``in_ready`` may drop for a cycle.
+   * - FLUSH of f and the done event of f's chunk in flight
+     - If the done event comes first, the row moves on and the chunk's
+       records stand. Otherwise the chunk is cancelled. The lost record's
+       offset is the row's seq either way.
+   * - FLUSH of f and a chunk of f at the ingress
+     - A chunk sorted before the close is cancelled with the flow's other
+       chunks, and a later one is dropped (CLOSED).
+   * - FLUSH, age-out and FULL on one flow
+     - One close and one lost record.
+   * - FLOW[f] write while f's close drains
+     - Not allowed. Software waits for FLUSH to read not busy.
+   * - Two chunks of one flow, the first in flight
+     - The second continues the first in the same context, and the
+       ingress waits for that context.
+   * - Done event and a first beat of the flow in the sort stages
+     - The done event goes first.
+   * - A chunk of f during a walk or rescan of f
+     - Held, and the walk takes it in turn.
+   * - Walk and a speculative pass of the slot
+     - The walk waits for the candidate's pass to end.
+   * - Slot release and passes still running
+     - The slot is freed after all four passes end.
+   * - Several held chunks covering E
+     - The walk's order is free, and the records are the same.
+   * - Age-out of f during a walk of f
+     - The order is free. The flow closes either after or during that
+       step, with one lost record.
+   * - Counter event and clearing write
+     - The counter is cleared and the event lost.
+   * - ``CTRL`` partition enable cleared with chunks in that partition
+     - They finish, and no new chunk or pass is started there. With
+       every partition disabled, a chunk that needs a context waits.
+   * - ``CTRL.spec_en`` cleared with passes running
+     - They finish, no new pass starts, and records are unchanged.
+   * - Committed, lost and partition records at the egress
+     - Committed records first, then lost records, then partition
+       records, round robin over the partitions. Per flow the order of
+       the Match records section holds.
+   * - MBIST start and traffic
+     - The drain of the MBIST section.
+
+Partition interface
+===================
+
+The scan partition ``rxe_scan`` is hardened once and placed as
+``u_scan0`` to ``u_scan3``. It runs two pipes of ``CONTEXTS`` = 8
+contexts. The top keeps every context's flow and sequence, so the
+partition deals only in contexts (slots), bytes and states. A slot number
+has the pipe in bit 3 and the context in bits 2:0. Every partition port
+is registered inside the partition, and the top drives the downstream
+bus from flops and registers the upstream bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 74
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronized core reset
+   * - ``wake``
+     - in
+     - 1
+     - Raised at least 2 cycles before the first ``dn_valid`` and held
+       while the top sends
+   * - ``dn_valid``
+     - in
+     - 1
+     - This partition's bit of the shared downstream bus
+   * - ``dn_op``
+     - in
+     - 3
+     - Operation
+   * - ``dn_slot``
+     - in
+     - 4
+     - Slot, bit 3 the pipe
+   * - ``dn_aux``
+     - in
+     - 25
+     - Operation fields
+   * - ``dn_data``
+     - in
+     - 64
+     - Payload or table data
+   * - ``up_valid``
+     - out
+     - 1
+     - An event is sent
+   * - ``up_ready``
+     - in
+     - 1
+     - The top can take events
+   * - ``up_data``
+     - out
+     - 32
+     - Event
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs
+
+The downstream bus is 97 wires plus ``wake``, and the upstream bus is 34.
+``dn_op``, ``dn_slot``, ``dn_aux`` and ``dn_data`` are shared by the four
+partitions. ``dn_valid`` is never stalled, because the top sends only
+what a partition can take. The partition sends an event only while its own
+registered copy of ``up_ready`` is high, and the top lowers ``up_ready``
+while it can still take two more events, so every event sent is taken.
+
+Downstream operations
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 84
+
+   * - Op
+     - Name
+     - Fields
+   * - 0
+     - NOP
+     - Never sent with ``dn_valid``
+   * - 1
+     - BEAT
+     - The next 8 bytes of the slot's chunk, byte k in ``dn_data``
+       bits 8k+7..8k
+   * - 2
+     - FIRST
+     - The first beat of a chunk and its start: ``aux[7:0]`` start state,
+       ``aux[15:8]`` last byte index (L - 1), ``aux[23:16]`` skip,
+       ``aux[24]`` cont (start from the end state of the slot's current
+       chunk, ``aux[7:0]`` ignored)
+   * - 3
+     - WRITE
+     - Table write to pipe ``dn_slot[3]``: ``aux[9:8]`` table (0 header,
+       1 transition, 2 class map), ``aux[7:0]`` row or byte value,
+       ``aux[10]`` half. A header write carries the whole word in
+       ``dn_data``, a class map write the class in ``dn_data[3:0]``. A
+       transition write with half 0 stages ``dn_data`` as bits [63:0], and
+       with half 1 writes the row {``dn_data``, staged}.
+   * - 4
+     - READ
+     - Table read with the same addressing and ``aux[12:11]`` the 32-bit
+       word of the row. The partition answers with two READ events, low
+       half then high half. A class map word is {28'b0, class}.
+   * - 5
+     - BIST
+     - One March operation on all five macros: ``aux[7:0]`` row,
+       ``aux[8]`` write, ``aux[9]`` read (exactly one of the two is set),
+       ``aux[10]`` value (all zeros or all ones), ``aux[11]`` inject,
+       ``aux[14:12]`` macro to inject into. A read that differs from the
+       value (bit 0 inverted for the injected macro) sets that macro's
+       sticky fail bit.
+   * - 6
+     - STATUS
+     - The partition answers with one STATUS event holding its five fail
+       bits, and clears them
+   * - 7
+     -
+     - Reserved
+
+Unused ``dn_aux`` and ``dn_data`` bits are zero. The partition macros are
+numbered 0 header bank of pipe 0, 1 transition bank of pipe 0, 2 header
+bank of pipe 1, 3 transition bank of pipe 1 and 4 chunk buffer. The top
+sends a BIST read with inject set only to the partition that holds the
+macro named in ``BIST_CTRL``, and the same read without inject to the
+others.
+
+The top keeps these rules, and the partition may rely on them:
+
+* FIRST goes to a slot only while the top holds that slot's credit;
+* a chunk's beats follow its FIRST in order, exactly ceil(L / 8) beats
+  including FIRST, and may pause or be interleaved with other slots'
+  beats and with other operations;
+* WRITE, READ and STATUS may come at any time, and the partition carries
+  them out between pipe turns, delaying turns if it must;
+* BIST comes only while every context is idle.
+
+Events
+------
+
+========  ==============  ==========================================================
+[31:30]   Event           Fields
+========  ==============  ==========================================================
+0         MATCH           [29:26] slot, [25:13] rule, [7:0] byte index in the chunk
+1         DONE            [29:26] slot, [7:0] end state
+2         CREDIT          [29] = 0, [28:25] slot
+2         STATUS          [29] = 1, [4:0] fail bits
+3         READ            [16] high half, [15:0] data
+========  ==============  ==========================================================
+
+Unused bits are zero. A slot's MATCH events come in index order, and its
+DONE comes after the chunk's last MATCH. The chunk's end state is in the
+DONE.
+
+Credits and buffer rows
+-----------------------
+
+Each context owns 16 rows of 16 bytes in the partition's chunk buffer
+(context c of pipe p owns rows (8p + c) x 16 to (8p + c) x 16 + 15), and
+every chunk starts at the context's row 0. After reset the top holds
+every slot's credit. A FIRST takes it, and the partition returns it with
+a CREDIT event once every row of that chunk has been read out of the
+buffer for the last time. A context therefore holds at most two chunks,
+the one it scans and the next one, whose bytes are already in its rows.
+The top keeps a current and a next record for every context, uses the
+current one for MATCH events, and on DONE retires the current record and
+promotes the next.
+
+Clock and wake
+--------------
+
+The partition's clock passes one root clock gate whose enable comes from
+one flop on the ungated clock, set while reset is asserted, while
+``wake`` is high or while the partition is busy. A partition in reset is
+therefore always clocked. The partition stops its clock only when it is
+idle and ``wake`` is low.
