@@ -1,0 +1,422 @@
+=====================
+Pinedale-RXE plan
+=====================
+
+Pinedale-RXE is the regex stream inspection cluster of a next-generation
+firewall chip. Reassembled TCP payload comes in at 8 bytes per cycle, is
+walked through a byte-class DFA by eight transition pipes, and match
+records go out. We build it in ASAP7 at 1.125 GHz as two levels: a scan
+partition (``rxe_scan``), hardened once and placed four times, and a top
+(``rxe_cluster``) that holds the shared logic and three SRAMs. The chip
+carries six clusters.
+
+What the cluster does at its ports and registers is specified in the
+interface specification. This page explains how we build it, and derives
+the sizes, budgets and floorplan.
+
+Data flow
+=========
+
+A chunk of up to 256 bytes enters on the west edge, one 8-byte beat a
+cycle. The dispatcher reads the flow's row from the flow table on the
+chunk's first beat and sorts the chunk against the flow's expected
+sequence. An in-order chunk goes down the shared downstream bus to a
+context in one of the four partitions, with its start state riding beside
+the first beat, and the beats follow. The partition writes the bytes into
+the context's rows of its chunk buffer, and the context's pipe scans them
+one byte per turn. Match events and a done event with the end state come
+back on the partition's own upstream bus. The top turns match events into
+records with the context's flow and sequence, and the egress sends them
+east. At done the flow's row is written back.
+
+A chunk behind a gap goes into one of 16 slots of the held-chunk buffer
+instead. With speculation on, the top replays it to four contexts, each
+starting from one of the group's four likely states, and keeps each
+pass's end state in the gap table and its records in the held-chunk
+buffer. When the gap closes with end state R, the merge walks the flow's
+held chunks in sequence order, commits the records of the pass that
+started in R and moves on with that pass's end state. A miss, or a chunk
+never speculated, is replayed once more as a rescan from R.
+
+The top keeps every context's flow and sequence, so the partitions deal
+only in contexts, bytes and states. This keeps the upstream bus at 34
+wires, which the floorplan needs (see Floorplan).
+
+The merge must take one held chunk per cycle. A step of the walk compares
+R with the four candidate starts of the slot's gap-table row, selects the
+end state and writes it back to R, a loop of one 8-bit compare and a
+4-to-1 select. The slot CAM finds the next slot from E = seq + length of
+the current one, which does not depend on that compare, so the next
+slot's search and gap-table read overlap the current compare. The
+gap-table row is registered before the compare, like every SRAM output.
+
+Scan pipeline
+=============
+
+Each partition runs two pipes. A pipe gives one of its ``CONTEXTS``
+contexts a turn every cycle, round robin, so the pipe consumes one byte a
+cycle and each context one byte every ``CONTEXTS`` cycles. A context
+without a byte ready skips its turn.
+
+The requirement fixes the transition loop at six cycles at most, from a
+context's state through the header read, the row offset, the row read
+and the entry select back to its state. Ours takes five.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+T-1    Class map read for the byte of the context that starts next cycle
+T0     The context's state addresses the header bank
+T1     Header word out of the macro into a register
+T2     Class bit test, count of bitmap bits below the class, row address
+       = row base + count / 8
+T3     Transition row out of the macro into a register
+T4     Entry select (count mod 8), label check, next state or default,
+       written to the context
+=====  ==================================================================
+
+Every SRAM output is registered in the cycle it appears, before any
+logic, because the kit's macros give an unknown output after a cycle
+without a read. With the loop at five and ``CONTEXTS`` = 8, a context's
+next state is written three cycles before its next turn, so no bypass is
+needed at any ``CONTEXTS`` from 6 up.
+
+A match is flagged at T4 by the target-accepts bit, and the rule is read
+from the accepting state's header on the context's next turn, which it
+spends anyway on the next byte. Only a chunk whose last byte lands in an
+accepting state needs one extra header-only turn.
+
+Each context owns 16 rows of 16 bytes in the chunk buffer and a 128-bit
+line register, which is loaded with the next row before the context needs
+it. Beat writes come in 8-byte halves and the buffer writes whole rows, so
+the first half of each row is staged per context. Beat writes take the
+buffer's port ahead of line refills.
+
+Throughput
+==========
+
+Eight pipes at one byte a cycle give 8 B per cycle, so one cluster scans
+8 B x 8 bit x 1.125 GHz = 72 Gb/s and six clusters 432 Gb/s against the
+chip's 400 Gb/s. Three things could cost turns, and each is designed
+out:
+
+* A chunk's start (state, length, skip, cont) rides in ``dn_aux`` beside
+  its first beat, so a chunk costs exactly its beats on the downstream
+  bus.
+* A context may receive its next chunk as soon as the rows of its current
+  one have been read into the line register, so it loses no turn between
+  chunks.
+* The header-only turn is spent only when a chunk ends in an accepting
+  state.
+
+The flow table has one port. Every chunk needs a lookup and a write-back,
+two port cycles, while it occupies the ingress for one cycle per beat.
+With three beats or more (24 bytes when full) a chunk leaves the port
+one cycle in three for walk write-backs, closures and software, so the
+ingress waits for the port only with shorter chunks. The remaining
+losses are the downstream cycles that table writes take and the
+occasional accepting end, which is why the in-order goal in the interface
+specification sits just under 8.
+
+One flow is scanned by one context at a time, since a flow's next chunk
+continues in the same context. A single flow therefore runs at one byte
+every 8 cycles, 1.125 Gb/s. We accept this because the cluster's traffic
+is many flows, and it keeps an in-order burst of one flow out of the held
+buffer.
+
+Sizing
+======
+
+``CONTEXTS``
+------------
+
+The requirements accept 6 to 12 contexts per pipe, and the loop needs
+at least 5. The chunk buffer has 256 rows of 16 bytes, shared by the partition's
+2 x ``CONTEXTS`` contexts. The top starts a chunk only in a context whose
+rows can hold 256 bytes, so that a chunk's beats never wait for room, and
+that holds up to 8 contexts per pipe (16 rows each). At 12 a context has
+only 10 rows, and a 256-byte chunk would hold up the single ingress
+stream for about a thousand cycles. We use 8, which gives the most
+contexts for speculation within that bound, and keeps a context's rows a
+power of two, so a row address is the slot number and the row index side
+by side.
+
+Cells and flops
+---------------
+
+Cell area counts scan flops at 0.36 um2 and other cells at 0.11 um2.
+These are estimates from which the outline starts. The outline itself
+follows the first netlist.
+
+The partition's flops are mostly storage that the pipes need at every
+turn:
+
+==========================================  ===============  =========
+Item                                        Size             Flops
+==========================================  ===============  =========
+Class maps                                  2 x 256 x 4      2,048
+Line registers                              16 x 128         2,048
+Beat staging                                16 x 64          1,024
+Context state, current and next chunk       16 x 64          1,024
+Pipe stage registers                        2 x about 240    480
+Event queue, port registers, BIST, misc.                     about 500
+Total                                                        about 7,100
+==========================================  ===============  =========
+
+That is about 7,100 flops in about 26,000 cells, a little more than the
+6,000 flops we first planned, and about 4,650 um2 of cells.
+
+At the top, the dispatcher keeps a current and a next record for each of
+the 64 contexts, because a context can hold two chunks. A record is
+{valid, flow, seq, last, kind, slot, candidate, cancelled}, 1 + 11 + 24 +
+8 + 2 + 4 + 2 + 1 = 53 bits, so the records alone take 64 x 2 x 53 =
+6,784 flops. That is more than the 6,000 flops that our first estimate
+gave the whole top. Every arriving flow is compared with all 128 records,
+and every partition's events select one of its 16 contexts' records.
+
+==========================================  ===============  =========
+Item                                        Size             Flops
+==========================================  ===============  =========
+Context records                             64 x 2 x 53      6,784
+Group table                                 128 x 8          1,024
+Held slots and their CAM                    16 x about 100   1,600
+Dispatcher pipeline, credits, held staging                   about 700
+Egress queues and skid buffer                                about 300
+AHB slave, bridge, registers, counters                       about 550
+Partition port registers                    101 + 4 x 33     233
+Total                                                        about 11,200
+==========================================  ===============  =========
+
+With the comparators and record multiplexers we expect about 24,000 cells
+at the top instead of 16,000, and about 5,400 um2 of cells. The records
+are written only when a chunk starts and ends, so their clocks are gated
+by record and they add leakage more than switching power.
+
+Outline
+-------
+
+Utilization is cell area after scan insertion plus macro area over the
+core area. A partition has 5,618 um2 of macros, so at 53% it needs
+(4,650 + 5,618) / 0.53 = 19,400 um2, a square of about 140 um. The die
+then follows from the floorplan below.
+
+Memories
+========
+
+All 23 macros sit behind wrappers with the BIST multiplexer. Reads take
+one cycle, with 218 ps from clock to output in the kit's single typical
+view, which we derate by 10%. Writes are whole rows. The power column is
+the figure that the static drop analysis counts for each macro.
+
+=================  =====  ===================  ==============  ==========  =====
+Use                Count  Kit macro            Size (um)       Level       mW
+=================  =====  ===================  ==============  ==========  =====
+Header bank        8      fakeram_256x64       16.72 x 42.0    partition   2
+Transition bank    8      fakeram_256x128      16.72 x 84.0    partition   3
+Chunk buffer       4      fakeram_256x128      16.72 x 84.0    partition   3
+Flow table         1      fakeram7_2048x39     20.33 x 166.6   top         4
+Held-chunk buffer  1      fakeram7_256x256     33.25 x 84.0    top         5
+Gap table          1      fakeram_256x128      16.72 x 84.0    top         3
+=================  =====  ===================  ==============  ==========  =====
+
+A partition carries 2 x 702 + 3 x 1,404 = 5,618 um2 of macros and the top
+7,584 um2. The held-chunk buffer is 16 slots of 16 rows, 8 rows of data
+(32 bytes a row) and 8 rows of records (five 48-bit records a row, 10 per
+candidate). The gap table uses one row per slot, 32 bits per candidate.
+Every timing figure that involves a macro rests on the kit's typical-only
+model and is an estimate.
+
+Clocking
+========
+
+==============  ==========  ===============================================
+Clock           Period      Reaches
+==============  ==========  ===============================================
+``core_clk``    888.889 ps  partitions, dispatcher, gap handling, egress,
+                            BIST, core side of the AHB bridge
+``fabric_clk``  2.0 ns      AHB slave, fabric side of the bridge
+==============  ==========  ===============================================
+
+The two clocks are asynchronous. In shift mode both run at 10 ns with
+``scan_en`` high.
+
+Idle power must stay at 15% of full load, so clocks are gated at the root
+of each partition and of each top branch (dispatcher, gap handling,
+egress, BIST and the core side of the AHB bridge), and synthesis infers
+gates on register enables below them. The trunk from the clock port to
+these root gates, and the fabric side, run all the time. A root gate
+drives most of its tree, so a late enable would meet the gate's setup
+with little margin and add skew. Every root gate's enable therefore comes
+straight from one flop on the ungated clock. In a partition that flop is
+set while reset is asserted, while ``wake`` is high or while the
+partition is busy, and the top raises ``wake`` two cycles before it sends
+anything. A reset thus always reaches every flop. Every gate's test
+enable is ``scan_en``.
+
+Skew across the hierarchy is held to 100 ps. The partitions are built
+first, and the top's tree is balanced against their insertion delay from
+the partition clock pin to their flops.
+
+Resets
+======
+
+Flops use synchronous resets, because ASAP7's scan flops have no
+asynchronous reset. ``core_rst_n`` and ``fabric_rst_n`` are each
+synchronized by two flops in their own domain at the top, and the
+partitions get the synchronized core reset. The synchronizers are left out
+of the scan chains.
+
+A reset of one domain alone leaves the other running. The AHB crossing is
+a four-phase request and acknowledge handshake in which each side sees a
+synchronized copy of the other's reset and waits for the other's low
+before a new request, so neither side can repeat or invent an access
+across a reset. Because the flow table keeps stale rows over a core reset
+and powers up random, the core sweeps all 2048 rows closed after every
+core reset, with ``in_ready`` low until it is done.
+
+Floorplan
+=========
+
+The top is one rectangle. A vertical spine on the west holds the top
+logic and its three SRAMs. East of it the four partitions sit in two
+rows, the two partitions of a row abutting, with one horizontal channel
+of at most 12 um between the rows. ``u_scan0`` is south-west, ``u_scan1``
+south-east, ``u_scan2`` north-west and ``u_scan3`` north-east.
+
+Partitions
+----------
+
+A partition is about 140 x 140 um (see Outline). The two banks of a pipe
+stand in a column against a side edge, pins toward the core: pipe 0 on
+the west edge, mirrored (MY), and pipe 1 on the east edge (R0). A column
+is 42 + 84 = 126 um of macros, which leaves 14 um of the edge, so macro
+halos are 2 um or less. The chunk buffer stands at the centre of the far
+edge, away from the channel, where both pipes reach it.
+
+Every partition signal port is on the channel edge, together at its
+west end. The south row is
+placed R0 and the north row MX, so every partition's pins face the
+channel.
+
+Spine and die
+-------------
+
+The spine is 90 um wide. The flow table stands on its west side mirrored
+(MY), with pins facing east. The held-chunk buffer and the gap table stand
+on its east side, north and south of the channel's mouth, with pins
+facing west. The logic lies between them. The die is then
+90 + 2 x 140 = 370 um wide and 2 x 140 + 12 = 292 um high. The spine's
+26,300 um2 hold 7,584 um2 of macros and about 5,400 um2 of cells, about
+50%.
+
+Ingress, AHB and scan pins are on the west edge, and ``match_*`` on the
+east edge at the channel's end, behind a register stage there.
+
+Channel
+-------
+
+The channel carries the downstream bus, the four upstream buses and the
+egress. Because every partition's ports sit at its west end, the busiest
+cross-section is just east of the west partitions' ports.
+
+==================================================  =========
+Wires at the busiest cross-section                  Count
+==================================================  =========
+Downstream bus (shared fields 96, ``dn_valid`` and  100
+``wake`` of the two east partitions)
+Upstream buses of the two east partitions           2 x 34
+Egress toward the east edge (48 + 2)                50
+Scan chains, ``scan_en``, reset and spare           about 30
+Total                                               about 250
+==================================================  =========
+
+The channel's horizontal layers in 12 um are M4 at 48 nm pitch, 250
+tracks, and M6 at 64 nm, 187 tracks. The router's global layer adjustment
+of 0.25 leaves about 328, so the mouth is at 76%. M2 is left to the
+channel's repeaters. Before upstream events were made relative to the
+context, the mouth needed about 445 wires, which did not fit.
+
+Layers
+------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry only power.
+
+Power grid and bumps
+--------------------
+
+A partition's grid has M1 and M2 rails and M5 and M6 straps, with its
+power pins on M6. The top's grid has M7, M8 and M9 straps over the whole
+die, landing on the partitions' M6 pins, fed from bumps on a 50 um pitch,
+VDD and VSS alternating. A 370 x 292 um die has 7 x 5 = 35 bump sites,
+17 or 18 for each rail.
+
+The static drop limit is 3% per rail at 1.25 times full-load power. The
+drops of the two levels add, and static drop scales with current, so we
+share the limit at the full-load workload: 0.6% in the partition and
+1.7% at the top, 2.3% together, or 2.9% at 1.25 times.
+
+Timing budgets
+==============
+
+The period is 888.9 ps with 27 ps of setup and 8 ps of hold uncertainty.
+We derate cells and nets by 5% and SRAMs by 10%, and check setup and hold
+at SS (0.63 V, 100 C) and hold also at FF. Because every SRAM output is
+registered first, each stage has about 780 ps after uncertainty, setup and
+local skew, and the macro stages need only the 240 ps clock-to-output
+plus a register's setup.
+
+Ports count from the mean clock arrival. The outside share of each port
+is given in the integration notes. Inside, the ingress inputs have
+888.9 - 400 - 27 = 462 ps to their first flop at the west edge, and
+``match_*`` has 412 ps from the east-edge register to the pin. The AHB
+ports have 970 ps in and 1,070 ps out of the 2 ns fabric period.
+
+Partition ports are registered on both sides. A path across the boundary
+gives the top 60% of the period (533 ps), which carries it along the
+channel, and the partition 40% (356 ps) from its pin to its first flop.
+
+Paths between the two clocks start and end at the four-phase handshake,
+whose data is held until the other side has synchronized the request.
+They are bounded with ``set_max_delay`` of one core period, so the held
+data always settles before the synchronized request can be seen.
+
+Power
+=====
+
+Power is measured with testbench activity, with idle macros given no chip
+enable. Full load is every context scanning speculatively
+(``test=full_load``), which also gives the power for the static drop
+analysis. ``test=idle`` keeps the cluster idle and ``test=partial``
+sends traffic to one partition with the other three disabled in
+``CTRL``. A script of the project computes the two ratios on the final
+netlists, and the targets are idle standard-cell power at most 15% of
+full load and partial load at most 35%.
+
+At idle the root gates stop every partition and branch, so idle power is
+the clock trunk, the fabric side and leakage. The partial case has little
+margin. One partition and the whole top are now about 39% of the cells,
+so the top's branches must gate at a quarter of the traffic for the ratio
+to come in under 35%. We measure it on the first placed netlist. The
+macro figures in the Memories table sum to 64 mW per cluster, and the
+standard-cell figures come from the runs.
+
+Test
+====
+
+Scan is full, with 12 chains: 8 through the partitions, 3 for the top's
+``core_clk`` logic and 1 for ``fabric_clk``. Each partition has 8 chains,
+and the top joins chain k of the four partitions in series. Shift runs at
+100 MHz. The MBIST controller runs March C- on all 23 macros, the top's
+three through their wrappers and the partitions' twenty by BIST operations
+on the downstream bus, compared in the partition.
+
+Verification
+============
+
+We check the RTL against a Python reference model of the interface
+specification, in a self-checking testbench written from the
+specification apart from the RTL. Murphi models (``make model``) check the
+gap and merge protocol and the dispatcher's flow-table pipeline, with
+exactly the stalls and bypasses given here. The testbench runs, and what each covers, are listed
+in the design review.
