@@ -1,0 +1,223 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. Every
+fault that could be shown is listed below with its fix and the test or
+run that covers it. The fixes are in the plan and the interface
+specification.
+
+Test names are runs of the top-level testbench (``test=NAME``). Floorplan
+and routing items are covered by records in ``runs/``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With all 64 contexts busy, 64 flows in flight filled the 64-entry
+       pending-flow tracker, so a 65th flow's chunk behind a gap was
+       dropped with the held buffer empty. At 12 contexts per pipe only 64
+       of 96 contexts could run.
+     - high
+     - In-flight flows are found by comparing the arriving flow with the
+       context records. The chain tracker covers held chunks only, and an
+       in-order chunk never needs an entry.
+     - ``test=gaps``: 64 streaming flows busy while a 65th gets a chunk
+       behind a gap, which is held, not dropped
+   * - R2
+     - A gap that never closes kept its held rows, gap row and tracker
+       entry for good. 64 such flows stopped all inspection, and a
+       reused flow number sat behind the dead gap.
+     - high
+     - Held chunks age out. Software can flush one flow or all. A close
+       releases the flow's slots, cancels its chunks in flight and sends
+       one lost record.
+     - ``test=gaps`` (age-out, one lost record, slots free again);
+       ``test=review`` (flush, reopen, flush during a chunk)
+   * - R3
+     - One extra pipe turn per chunk and a separate bus cycle for each
+       chunk start capped the rate at 7.62 B/cycle for the bench's mix
+       and 7.11 at 64 bytes.
+     - high
+     - The accept bit of the target rides in the header and the entry,
+       so the extra turn is taken only after an accepting end. The start
+       rides beside the first beat, and a context's next chunk may start
+       before the current one ends.
+     - ``test=inorder``, figure against the goal of 7.9, with the
+       64-byte figure recorded
+   * - R4
+     - With toggle handshakes, a core reset after an odd number of
+       accesses repeated the last access, and a fabric reset alone
+       caused a phantom access on the core side.
+     - high
+     - Four-phase request and acknowledge, each side waiting for the
+       other's low and seeing a synchronized copy of the other's reset,
+       and ERROR for an access cut by a core reset.
+     - ``test=resets``: each reset alone in mid-access and between
+       accesses after odd and even counts, then an access in the first
+       cycle after it
+   * - R5
+     - With 64-wire upstream buses the channel mouth needed about 445
+       wires against about 328 usable tracks.
+     - high
+     - Upstream events name only the context (34 wires), and every
+       partition's ports sit at the west end of its channel edge. The
+       mouth then carries about 250 wires, 76%.
+     - ``runs/``: first top placement and global route, with channel
+       overflow and the wire count at the mouth
+   * - R6
+     - At 12 contexts a ring held 160 bytes, and a 256-byte chunk
+       stalled the one ingress stream for about 1,150 cycles.
+     - medium
+     - A chunk starts only in a context with room for 256 bytes, and
+       ``CONTEXTS`` stays within 6 to 8.
+     - ``test=inorder`` with 256-byte chunks, a bench assertion that the
+       ingress never waits for credit; ``runs/`` first synthesis for the
+       size
+   * - R7
+     - A core reset in mid-chunk left the flow's old row in the SRAM, so
+       its next chunk was scanned from a stale state with no lost
+       record. The flow table also powers up random.
+     - medium
+     - After a core reset every row is swept closed, with ``in_ready``
+       low until done, and chunks of closed flows are dropped and counted.
+     - ``test=resets``: core reset in mid-traffic, a chunk offered in the
+       first cycle after it, old flows dropped until reopened
+   * - R8
+     - Two 8-byte chunks of one flow on consecutive beats. The second
+       read the row before the first's update and was sorted as behind a
+       gap. One-beat chunks needed three flow-table accesses a cycle.
+     - medium
+     - Results in the sort stages are forwarded to the next two lookups,
+       the row is written once per chunk, and the ingress waits for the
+       port only with chunks under 24 bytes.
+     - ``test=review``: back-to-back one- and two-beat chunks of one
+       flow; ``make model`` counterexamples as bench cases
+   * - R9
+     - A BIST start with traffic present either never began or let live
+       contexts read March patterns, which report rule 8191.
+     - medium
+     - A start stops the ingress, lets the contexts finish, flushes every
+       held chunk's flow, then runs. Tables are reloaded afterwards.
+     - ``test=mbist``: BIST in mid-traffic passes every macro with no
+       record from test patterns, and an injected fault is reported
+   * - R10
+     - Static drop shares of 0.6% and 1.8% gave exactly 3.0% at 1.25
+       times full load.
+     - medium
+     - The top's share is 1.7%, so the sum is 2.3%, or 2.9% at 1.25
+       times.
+     - Sign-off drop at each level with ``test=full_load`` activity, and
+       the project's script adding the two
+   * - R11
+     - 5,000 scan flops at 0.36 um2 left 0.05 um2 for each other top
+       cell, less than any cell the flow may use.
+     - low
+     - Other cells are counted at 0.11 um2, and the outline follows the
+       first netlist at 53%.
+     - ``runs/``: first synthesis, cells and area per level
+   * - R12
+     - A row base of 255 or a group start above 252 wrapped, and rule
+       8191 is the lost record. A partition idle at reset with ``wake``
+       low got no resetting clock edge. One busy partition with the whole
+       top left the partial ratio no margin.
+     - low
+     - The table compiler keeps within those bounds. Reset also enables
+       each partition's root gate. The top's branches gate at a quarter
+       of the traffic.
+     - ``test=tables`` (table rules); ``test=resets`` with every
+       partition idle; ``test=partial`` ratio on the first placed netlist
+
+Second review
+=============
+
+The fixes of the first review changed the dispatcher and the held-chunk
+handling, so the changed plan was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A flow sends 17 chunks in order, back to back. Each found the
+       flow's previous chunk in flight and was held, so the 16 held
+       slots filled and a healthy flow was closed.
+     - high
+     - A chunk that continues a chunk in flight goes to the same context
+       with cont, and the ingress waits for that context's credit. One
+       flow then runs at one byte every 8 cycles.
+     - ``test=review``: a long in-order burst of one flow, with no FULL,
+       no lost record and exact records
+   * - R14
+     - A context holds two chunks. With one record per context, the
+       match events of the chunk being scanned were tagged with the next
+       chunk's flow once its FIRST was sent, and an arriving flow missed
+       its own chunk still in the context.
+     - high
+     - The top keeps a current and a next record per context, compares
+       arriving flows with both and switches at DONE. This costs
+       64 x 2 x 53 = 6,784 flops, more than the first estimate gave the
+       whole top, and the plan's sizing now counts it.
+     - ``test=full_load`` and ``test=inorder`` with exact records while
+       every context holds two chunks; ``runs/`` first synthesis for the
+       flops
+   * - R15
+     - A walk misses on a slot and releases it while two of its passes
+       still run. A new chunk takes the slot, and the late passes write
+       their end states and records into its gap row. A merge that read
+       a candidate before its pass ended took a stale end state.
+     - high
+     - A slot is freed only after all four of its passes have ended, and
+       the merge waits for the matching pass's done bit.
+     - ``test=gaps``: gaps closing while passes run, with every slot in
+       use; ``make model``
+   * - R16
+     - A flush during a flow's chunk sent the lost record at once. The
+       chunk's later matches followed it, its write-back overwrote the
+       row that software had just reopened, and the new flow's records
+       mixed with the old.
+     - high
+     - A cancelled chunk's remaining events are discarded and it writes
+       nothing back. The lost record goes out only after the flow's
+       contexts have drained, FLUSH stays busy until then, and software
+       reopens the flow only after it.
+     - ``test=review``: flush in mid-chunk, reopen in the first cycle
+       that FLUSH reads not busy
+   * - R17
+     - A done event and a first beat of the same flow meet in the sort
+       stages. The beat reads the row before the write-back and is held
+       behind a gap that the done event just closed, while the done
+       event saw no held chunk and started no walk. The chunk sits until
+       it ages out and closes the flow.
+     - high
+     - A done event that meets a first beat in the sort stages is
+       forwarded into the sort decision, and the walk it starts includes
+       a chunk held in the same cycles.
+     - ``test=review``: a done event in the same cycle as the next first
+       beat and one or two cycles either side; ``make model``
+   * - R18
+     - A retransmission starts before the expected sequence and ends
+       after it. Scanned whole from the state at E, it repeated old
+       matches and gave wrong new ones. Held, it never equalled E, so
+       the walk stopped at it for good.
+     - medium
+     - Bytes before E are skipped and the rest scanned, both at dispatch
+       and in the walk. A held chunk wholly before E is released, and
+       one partly before it is rescanned from R with the same skip.
+     - ``test=gaps`` and ``test=review``: overlaps of 1 to L - 1 bytes,
+       in order and behind a gap
