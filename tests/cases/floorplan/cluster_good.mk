@@ -1,0 +1,4 @@
+export DESIGN_NAME = rxe_cluster
+export PLATFORM = asap7
+
+export MAX_ROUTING_LAYER = M7
