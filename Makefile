@@ -1,0 +1,73 @@
+# Pinedale-RXE build: synthesis, floorplan and placement of the scan partition and the cluster top
+# A stage reruns only when the content of its inputs changed (build/LEVEL/*.sum).
+
+B := build
+include tools/flow.mk
+
+.PHONY: all synth-scan floorplan-scan place-scan views-scan synth-cluster floorplan-cluster place-cluster ci-flow clean
+.DELETE_ON_ERROR:
+
+all: place-scan $(if $(wildcard rtl/rxe_cluster.sv),place-cluster)
+
+# Content sums: a sum file is rewritten only when the listed files change
+FORCE:
+define content_sum
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@cat $$(sort $(2)) | sha256sum > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+PACKAGE := rtl/rxe_pkg.sv
+# Synthesis reads every RTL file and keeps what the top reaches
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# ---------------------------------------------------------------- rxe_scan
+SCAN := $(B)/rxe_scan
+SCAN_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+SCAN_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
+SCAN_SOURCES ?= $(RTL)
+SCAN_LAYOUT := flow/rxe_scan/config.mk flow/scripts/floorplan.py flow/scripts/rxe_scan_floorplan.tcl \
+  flow/scripts/rxe_scan_pins.tcl flow/scripts/rxe_scan_macros.tcl flow/scripts/rxe_scan_pdn.tcl \
+  flow/scripts/scan_insert.tcl
+SCAN_ORFS := $(SCAN)/orfs/results/asap7/rxe_scan/base
+
+$(eval $(call content_sum,$(SCAN)/synth.sum,$(SCAN_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_scan.func.sdc))
+$(eval $(call content_sum,$(SCAN)/floorplan.sum,$(SCAN)/synth/rxe_scan.v constraints/rxe_scan.func.sdc $(SCAN_LAYOUT)))
+$(eval $(call content_sum,$(SCAN)/place.sum,$(SCAN)/floorplan.odb flow/scripts/scan_stitch.tcl flow/rxe_scan/config.mk))
+
+synth-scan: $(SCAN)/synth/rxe_scan.v
+$(SCAN)/synth/rxe_scan.v: $(SCAN)/synth.sum
+	$(call synthesize,rxe_scan,$(SCAN)/synth,$(SCAN_SOURCES),constraints/rxe_scan.func.sdc,$(SCAN_MACRO_LIBS),$(SCAN_MACRO_LEFS))
+
+floorplan-scan: $(SCAN)/floorplan.odb
+$(SCAN)/floorplan.odb: $(SCAN)/floorplan.sum
+	python3 flow/scripts/floorplan.py partition --netlist $(SCAN)/synth/rxe_scan.v --top rxe_scan \
+	  --lef $(CELL_LEFS) $(SCAN_MACRO_LEFS) --out $(SCAN)/floorplan.mk
+	rm -rf $(SCAN)/orfs
+	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-yosys do-1_synth do-floorplan)
+	cp $(SCAN_ORFS)/2_floorplan.odb $@
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(SCAN)/floorplan.def)
+
+place-scan: $(SCAN)/place.odb
+$(SCAN)/place.odb: $(SCAN)/place.sum
+	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-place)
+	cp $(SCAN_ORFS)/3_place.odb $@
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(SCAN)/place.def)
+	$(call pnr_script,flow/scripts/report_place.tcl,DB=$@ SDC=$(abspath constraints/rxe_scan.func.sdc) \
+	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" REPORT=$(SCAN)/place.rpt)
+	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
+
+# ---------------------------------------------------------------- checks for CI
+ci-flow: place-scan
+	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \
+	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)")
+
+# Layout picture with the open tools
+define picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEFS="$(2)" DEF=$(abspath $(1)) PNG=$(abspath $(3)) \
+	  openroad -no_splash -exit flow/scripts/picture.tcl > $(3).log 2>&1 || { tail $(3).log; exit 1; }
+endef
+
+clean:
+	rm -rf $(SCAN) $(B)/rxe_cluster

@@ -1,0 +1,3 @@
+# Partition floorplan hook: pins, then scan flops
+source $::env(RXE_ROOT)/flow/scripts/rxe_scan_pins.tcl
+source $::env(RXE_ROOT)/flow/scripts/scan_insert.tcl

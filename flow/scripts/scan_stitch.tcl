@@ -1,0 +1,89 @@
+# Scan chains by location, after global placement
+# RXE_SCAN_CHAINS pairs each clock port with the scan_in bits of its chains, such as {core_clk {0 1 2 3}}.
+# Each domain's flops are cut into as many vertical stripes as it has chains and walked up and down each stripe.
+# SDFH has QN only, so every stage inverts the shifted data.
+
+set block [ord::get_db_block]
+set spec $::env(RXE_SCAN_CHAINS)
+set first_stages [expr {[info exists ::env(RXE_SYNC_FIRST)] ? $::env(RXE_SYNC_FIRST) : {}}]
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc net_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return [$bterm getNet]
+}
+
+# Flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $x $y $inst]
+}
+
+foreach {clock bits} $spec {
+  if {![dict exists $domains $clock]} { error "no scan flop on $clock" }
+  set flops [lsort -integer -index 0 [dict get $domains $clock]]
+  set count [llength $bits]
+  set total [llength $flops]
+  set per [expr {($total + $count - 1) / $count}]
+
+  for {set k 0} {$k < $count} {incr k} {
+    set bit [lindex $bits $k]
+    set stripe [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
+    set stripe [lsort -integer -index 1 $stripe]
+    if {$k % 2} { set stripe [lreverse $stripe] }
+    set chain [lmap flop $stripe { lindex $flop 2 }]
+
+    # A synchronizer's first stage may not end a chain
+    set last [lindex $chain end]
+    foreach pattern $first_stages {
+      if {[string match $pattern [$last getName]] && [llength $chain] > 1} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        break
+      }
+    }
+
+    set previous [net_of_port $block "scan_in\[$bit\]"]
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The RTL ties scan_out low; the chain's last stage takes the port over
+    set out [$block findBTerm "scan_out\[$bit\]"]
+    set tie [$out getNet]
+    $out disconnect
+    $out connect $previous
+    if {$tie ne "NULL" && $tie ne $previous} {
+      foreach iterm [$tie getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+      }
+      if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} { odb::dbNet_destroy $tie }
+    }
+    puts "Scan chain $bit on $clock: [llength $chain] flops"
+  }
+}
