@@ -432,16 +432,16 @@ Let d = E - Q. The outcomes, tried in order, are these.
      - Sent to context c as its next chunk, continuing from c's end
        state, with skip = d. The ingress waits until c has no next chunk
        and its credit is free.
-     - CHUNKS
+     -
    * - 0 <= d < L, nothing of the flow in flight, no walk or rescan in
        progress
      - Sent to any free context of an enabled partition, from the row's
        state, with skip = d. The ingress waits if no context is free.
-     - CHUNKS
+     -
    * - d < 0 (a gap), or a walk or rescan of the flow in progress
      - Held (see Held chunks). With no free held slot, dropped and the
        flow closed.
-     - CHUNKS, FULL when dropped
+     - FULL when dropped
 
 Every chunk taken at the port counts in CHUNKS, including those dropped.
 Which context takes a new flow's chunk is free, and cannot be seen at the
@@ -508,10 +508,10 @@ d = E - seq and l the slot's length:
    * - d >= l (wholly before E)
      - Released
      - STALE
-   * - d = 0, all four passes started, R equals candidate start k, and
-       candidate k did not overflow
-     - Waits for pass k to end, sends its records, sets R to its end
-       state and E to seq + l, and takes the next step
+   * - d = 0, all four passes started, and R equals candidate start k
+     - Waits for pass k to end. If the pass kept all its records, sends
+       them, sets R to its end state and E to seq + l, and takes the
+       next step. If it overflowed, rescans as in the next row.
      - SPEC_HIT
    * - any other slot with 0 <= d < l (missed, never speculated,
        overflowed, or partly covered)
@@ -767,7 +767,8 @@ between. Reads return the stored row's word and stage nothing.
 
 With ``CTRL`` table broadcast set, a write to any pipe's window writes
 all 8 pipes, and a read still reads the pipe addressed. Software loads
-the same tables into every pipe.
+the same tables into every pipe. The windows reach a pipe whether or not
+its partition is enabled in ``CTRL``.
 
 ERROR cases
 -----------
@@ -781,7 +782,8 @@ An access ends with ERROR in these cases, and in no other:
 * any access while the core side is in reset, or one cut by a core
   reset;
 * a FLUSH write while a flush is busy;
-* a FLUSH, BIST_CTRL or table window access while BIST is busy.
+* a write to FLUSH or BIST_CTRL, or a FLOW or TABLE window access,
+  while BIST is busy.
 
 Resets
 ======
@@ -943,6 +945,9 @@ Requests that meet
        the Match records section holds.
    * - MBIST start and traffic
      - The drain of the MBIST section.
+   * - MBIST start or FLUSH during the sweep
+     - The run or the flush starts once the sweep has ended. A flush then
+       finds its flow closed and sends no record.
 
 Partition interface
 ===================
