@@ -460,8 +460,8 @@ byte every 8 core cycles, and a burst of one flow holds up the ingress
 for all flows at that rate.
 
 A chunk's done event and a later first beat of the same flow can meet in
-the sort stages. The beat is then sorted as if the done event came first:
-it sees the row that the done event writes, and if the beat is held, the
+the sort stages. The beat is then sorted as if the done event came first.
+It sees the row that the done event writes, and if the beat is held, the
 walk that the done event starts includes it. No held chunk is left behind
 a gap that has already closed.
 
@@ -515,8 +515,8 @@ d = E - seq and l the slot's length:
      - SPEC_HIT
    * - any other slot with 0 <= d < l (missed, never speculated,
        overflowed, or partly covered)
-     - Rescanned in a context from R with skip = d; the walk goes on when
-       the rescan ends, with R its end state and E its end
+     - Rescanned in a context from R with skip = d. The walk goes on when
+       the rescan ends, with R its end state and E its end.
      - RESCAN
    * - no slot with 0 <= d < l
      - The walk ends and writes the row (R, E)
