@@ -1,0 +1,269 @@
+// Chunk buffer of the partition and the line registers of its contexts
+//
+// Each context owns RING_ROWS rows of the 256x128 buffer, and every chunk starts at the
+// context's row 0. The first beat of a row waits in the context's staging register until the
+// second beat comes, so that rows are written whole. Every context keeps up to two 8-byte halves
+// ahead of its scan, fetched in scan order from the buffer, or from the staging register while
+// the row is still open; row writes win the buffer port and reads go lowest context first.
+module rxe_scan_chunk_buffer
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // beats from the downstream bus
+  input  logic beat_valid,
+  input  logic beat_first,
+  input  logic [$clog2(PIPES*CONTEXTS)-1:0] beat_line,
+  input  logic [4:0] beat_skip_half,
+  input  logic [4:0] beat_last_half,
+  input  logic [63:0] beat_data,
+
+  // line registers
+  output logic [PIPES*CONTEXTS-1:0] line_valid,
+  output logic [PIPES*CONTEXTS-1:0][63:0] line_data,
+  input  logic [PIPES*CONTEXTS-1:0] line_pop,
+  output logic [PIPES*CONTEXTS-1:0] fill_done,
+
+  // memory test
+  input  logic bist_active,
+  input  logic bist_read,
+  input  logic bist_write,
+  input  logic [7:0] bist_addr,
+  input  logic bist_value,
+  input  logic bist_inject,
+  output logic bist_fail,
+
+  output logic busy
+);
+
+  localparam int LINES = PIPES * CONTEXTS;
+  localparam int LINE_BITS = $clog2(LINES);
+
+  function automatic logic [7:0] buffer_row(input logic [LINE_BITS-1:0] line, input logic [3:0] row);
+    buffer_row = 8'(int'(line) * RING_ROWS + int'(row));
+  endfunction
+
+  // Per-context fill state
+  logic [LINES-1:0][5:0] beats;
+  logic [LINES-1:0] filling;
+  logic [LINES-1:0][4:0] fill_half;
+  logic [LINES-1:0][4:0] fill_end;
+  logic [LINES-1:0] fetching;
+  logic [LINES-1:0][63:0] staged;
+  logic [LINES-1:0][1:0][63:0] line_word;
+  logic [LINES-1:0][1:0] held;
+  logic [LINES-1:0] put_select;
+  logic [LINES-1:0] take_select;
+
+  // Beat placement
+  logic [4:0] beat_half;
+  logic row_write;
+
+  assign beat_half = beat_first ? 5'd0 : beats[beat_line][4:0];
+  assign row_write = beat_valid && beat_half[0];
+
+  // Fetch candidates
+  logic [LINES-1:0] in_staging;
+  logic [LINES-1:0] in_buffer;
+  logic [LINES-1:0] fetch_ready;
+  logic [LINES-1:0] copy;
+  logic [LINES-1:0] request;
+  logic grant_valid;
+  logic [LINE_BITS-1:0] grant_line;
+  logic [LINES-1:0] fetch_last;
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      in_staging[k] = !fill_half[k][0] && (({1'b0, fill_half[k]} + 6'd1) == beats[k]);
+      in_buffer[k] = ({1'b0, fill_half[k]} < beats[k]) && !in_staging[k];
+      fetch_ready[k] = filling[k] && !fetching[k] && !held[k][put_select[k]];
+      copy[k] = fetch_ready[k] && in_staging[k];
+      request[k] = fetch_ready[k] && in_buffer[k];
+      fetch_last[k] = (fill_half[k] == fill_end[k]);
+    end
+  end
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_line = '0;
+    for (int k = LINES - 1; k >= 0; k--) begin
+      if (request[k] && !row_write) begin
+        grant_valid = 1'b1;
+        grant_line = LINE_BITS'(k);
+      end
+    end
+  end
+
+  // Buffer port, one cycle after the decision
+  logic write_valid;
+  logic [7:0] write_row;
+  logic [63:0] write_high;
+  logic [LINE_BITS-1:0] write_line;
+  logic read_valid;
+  logic [7:0] read_row;
+  logic [LINE_BITS-1:0] read_line;
+  logic read_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      write_valid <= row_write;
+      read_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_write) begin
+      write_row <= buffer_row(beat_line, beat_half[4:1]);
+      write_high <= beat_data;
+      write_line <= beat_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      read_row <= buffer_row(grant_line, fill_half[grant_line][4:1]);
+      read_line <= grant_line;
+      read_half <= fill_half[grant_line][0];
+    end
+  end
+
+  logic [127:0] buffer_rdata;
+
+  // The row's low half is still in staging here, because a new row start of the same context
+  // reaches staging at the end of this cycle at the earliest.
+  rxe_sram_256x128 u_buffer (
+    .clk(clk),
+    .ce(write_valid || read_valid),
+    .we(write_valid),
+    .addr(write_valid ? write_row : read_row),
+    .wdata({write_high, staged[write_line]}),
+    .rdata(buffer_rdata),
+    .bist_active(bist_active),
+    .bist_read(bist_read),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_value(bist_value),
+    .bist_inject(bist_inject),
+    .bist_fail(bist_fail)
+  );
+
+  // Read return
+  logic return_valid;
+  logic [LINE_BITS-1:0] return_line;
+  logic return_half;
+  logic [127:0] return_row;
+  logic load_valid;
+  logic [LINE_BITS-1:0] load_line;
+  logic load_half;
+  logic [63:0] load_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      load_valid <= 1'b0;
+    end else begin
+      return_valid <= read_valid;
+      load_valid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      return_line <= read_line;
+      return_half <= read_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      return_row <= buffer_rdata;
+      load_line <= return_line;
+      load_half <= return_half;
+    end
+  end
+
+  assign load_data = load_half ? return_row[127:64] : return_row[63:0];
+
+  // Fill control
+  logic [LINES-1:0] fetch_issue;
+  logic [LINES-1:0] fill_load;
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      fetch_issue[k] = copy[k] || (grant_valid && (grant_line == LINE_BITS'(k)));
+      fill_load[k] = copy[k] || (load_valid && (load_line == LINE_BITS'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= '0;
+      fetching <= '0;
+      held <= '0;
+      put_select <= '0;
+      take_select <= '0;
+      fill_done <= '0;
+    end else begin
+      for (int k = 0; k < LINES; k++) begin
+        if (beat_valid && beat_first && (beat_line == LINE_BITS'(k))) begin
+          filling[k] <= 1'b1;
+        end else if (fetch_issue[k] && fetch_last[k]) begin
+          filling[k] <= 1'b0;
+        end
+
+        if (grant_valid && (grant_line == LINE_BITS'(k))) begin
+          fetching[k] <= 1'b1;
+        end else if (load_valid && (load_line == LINE_BITS'(k))) begin
+          fetching[k] <= 1'b0;
+        end
+
+        if (fill_load[k]) begin
+          held[k][put_select[k]] <= 1'b1;
+          put_select[k] <= !put_select[k];
+        end
+        if (line_pop[k]) begin
+          held[k][take_select[k]] <= 1'b0;
+          take_select[k] <= !take_select[k];
+        end
+
+        fill_done[k] <= fetch_issue[k] && fetch_last[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LINES; k++) begin
+      if (beat_valid && (beat_line == LINE_BITS'(k))) begin
+        beats[k] <= beat_first ? 6'd1 : beats[k] + 6'd1;
+        if (!beat_half[0]) begin
+          staged[k] <= beat_data;
+        end
+      end
+
+      if (beat_valid && beat_first && (beat_line == LINE_BITS'(k))) begin
+        fill_half[k] <= beat_skip_half;
+        fill_end[k] <= beat_last_half;
+      end else if (fetch_issue[k]) begin
+        fill_half[k] <= fill_half[k] + 5'd1;
+      end
+
+      if (fill_load[k]) begin
+        line_word[k][put_select[k]] <= copy[k] ? staged[k] : load_data;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      line_valid[k] = held[k][take_select[k]];
+      line_data[k] = line_word[k][take_select[k]];
+    end
+  end
+
+  assign busy = |{filling, fetching, fill_done, write_valid, read_valid, return_valid, load_valid};
+
+endmodule

@@ -1,0 +1,165 @@
+// Scan state of the contexts of one transition pipe
+//
+// Each context holds the chunk it scans (position, last byte, DFA state, pending match flag)
+// and at most one queued chunk whose start came in early. The turn that retires the current
+// chunk promotes the queued one in the same cycle, so the context's next turn already scans it.
+// A credit owed by the chunk buffer is held back while a chunk is queued, which keeps the top's
+// view of a context to the chunk it scans and the next one.
+module rxe_scan_contexts
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // chunk starts
+  input  logic first_valid,
+  input  logic [CTX_BITS-1:0] first_context,
+  input  logic [7:0] first_start,
+  input  logic [7:0] first_last,
+  input  logic [7:0] first_skip,
+  input  logic first_cont,
+
+  // turn issue
+  input  logic [CTX_BITS-1:0] issue_context,
+  output logic issue_active,
+  output logic issue_ended,
+  output logic issue_flag,
+  output logic [7:0] issue_position,
+  output logic [7:0] issue_last,
+  input  logic issue_advance,
+
+  // header address
+  input  logic [CTX_BITS-1:0] read_context,
+  output logic [7:0] read_state,
+
+  // turn results
+  input  logic finish_valid,
+  input  logic finish_header,
+  input  logic finish_last,
+  input  logic [CTX_BITS-1:0] finish_context,
+  input  logic [7:0] finish_next,
+  input  logic finish_flag,
+  output logic [7:0] finish_state,
+
+  // credits
+  input  logic [CONTEXTS-1:0] fill_done,
+  input  logic credit_taken,
+  input  logic [CTX_BITS-1:0] credit_context,
+  output logic [CONTEXTS-1:0] credit_ready,
+
+  output logic busy
+);
+
+  logic [CONTEXTS-1:0] active;
+  logic [CONTEXTS-1:0] ended;
+  logic [CONTEXTS-1:0] flag;
+  logic [CONTEXTS-1:0][7:0] position;
+  logic [CONTEXTS-1:0][7:0] last;
+  logic [CONTEXTS-1:0][7:0] state;
+  logic [CONTEXTS-1:0] queued;
+  logic [CONTEXTS-1:0][7:0] queued_start;
+  logic [CONTEXTS-1:0][7:0] queued_last;
+  logic [CONTEXTS-1:0][7:0] queued_skip;
+  logic [CONTEXTS-1:0] queued_cont;
+  logic [CONTEXTS-1:0] credit_owed;
+
+  logic [CONTEXTS-1:0] step;
+  logic [CONTEXTS-1:0] retire;
+  logic [CONTEXTS-1:0] promote;
+  logic [CONTEXTS-1:0] first_here;
+  logic [CONTEXTS-1:0] start_now;
+  logic [CONTEXTS-1:0] advance;
+  logic [CONTEXTS-1:0] credit_sent;
+  logic [CONTEXTS-1:0][7:0] end_state;
+
+  // Per-context events of this cycle
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      step[k] = finish_valid && !finish_header && (finish_context == CTX_BITS'(k));
+      retire[k] = finish_valid && (finish_context == CTX_BITS'(k)) && (finish_header || (finish_last && !finish_flag));
+      promote[k] = queued[k] && (retire[k] || !active[k]);
+      first_here[k] = first_valid && (first_context == CTX_BITS'(k));
+      start_now[k] = first_here[k] && !active[k] && !queued[k];
+      advance[k] = issue_advance && (issue_context == CTX_BITS'(k)) && (position[k] != last[k]);
+      credit_sent[k] = credit_taken && (credit_context == CTX_BITS'(k));
+      end_state[k] = step[k] ? finish_next : state[k];
+    end
+  end
+
+  // Chunk and flag control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      ended <= '0;
+      flag <= '0;
+      queued <= '0;
+      credit_owed <= '0;
+      state <= '0;
+    end else begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (promote[k] || start_now[k]) begin
+          active[k] <= 1'b1;
+          ended[k] <= 1'b0;
+          flag[k] <= 1'b0;
+        end else begin
+          if (retire[k]) begin
+            active[k] <= 1'b0;
+          end
+          if (step[k]) begin
+            flag[k] <= finish_flag;
+            ended[k] <= finish_last;
+          end
+        end
+
+        if (promote[k]) begin
+          queued[k] <= 1'b0;
+        end else if (first_here[k] && !start_now[k]) begin
+          queued[k] <= 1'b1;
+        end
+
+        if (promote[k]) begin
+          state[k] <= queued_cont[k] ? end_state[k] : queued_start[k];
+        end else if (start_now[k]) begin
+          state[k] <= first_cont ? state[k] : first_start;
+        end else if (step[k]) begin
+          state[k] <= finish_next;
+        end
+
+        credit_owed[k] <= fill_done[k] | (credit_owed[k] & !credit_sent[k]);
+      end
+    end
+  end
+
+  // Positions and queued chunk fields
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (promote[k]) begin
+        position[k] <= queued_skip[k];
+        last[k] <= queued_last[k];
+      end else if (start_now[k]) begin
+        position[k] <= first_skip;
+        last[k] <= first_last;
+      end else if (advance[k]) begin
+        position[k] <= position[k] + 8'd1;
+      end
+
+      if (first_here[k] && !start_now[k]) begin
+        queued_start[k] <= first_start;
+        queued_last[k] <= first_last;
+        queued_skip[k] <= first_skip;
+        queued_cont[k] <= first_cont;
+      end
+    end
+  end
+
+  assign issue_active = active[issue_context];
+  assign issue_ended = ended[issue_context];
+  assign issue_flag = flag[issue_context];
+  assign issue_position = position[issue_context];
+  assign issue_last = last[issue_context];
+  assign read_state = state[read_context];
+  assign finish_state = state[finish_context];
+  assign credit_ready = credit_owed & ~queued;
+  assign busy = |{active, queued, credit_owed};
+
+endmodule

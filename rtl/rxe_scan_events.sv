@@ -1,0 +1,118 @@
+// Upstream event queues of the partition
+//
+// Each pipe pushes up to two events a cycle into its own queue, in the order they must leave.
+// One event a cycle leaves from the queue heads, the pipes taking turns, and only while the
+// registered up_ready is high. The queues report their free entries so that the pipes issue
+// no turn whose events would not fit.
+module rxe_scan_events
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [PIPES-1:0][1:0] push,
+  input  logic [PIPES-1:0][31:0] push_first,
+  input  logic [PIPES-1:0][31:0] push_second,
+  output logic [PIPES-1:0][3:0] space,
+
+  input  logic up_ready,
+  output logic up_valid,
+  output logic [31:0] up_data,
+
+  output logic busy
+);
+
+  localparam int DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int PIPE_BITS = $clog2(PIPES);
+
+  logic [PIPES-1:0][DEPTH-1:0][31:0] entries;
+  logic [PIPES-1:0][POINTER_BITS-1:0] write_pointer;
+  logic [PIPES-1:0][POINTER_BITS-1:0] read_pointer;
+  logic [PIPES-1:0][3:0] count;
+  logic [PIPES-1:0] pop;
+  logic ready_q;
+  logic [PIPE_BITS-1:0] last_served;
+  logic [PIPE_BITS-1:0] serve;
+  logic serve_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= up_ready;
+    end
+  end
+
+  // Pipe after the one served last goes first
+  always_comb begin
+    serve = last_served;
+    serve_valid = 1'b0;
+    for (int i = PIPES; i >= 1; i--) begin
+      if (count[(int'(last_served) + i) % PIPES] != 4'd0) begin
+        serve = PIPE_BITS'((int'(last_served) + i) % PIPES);
+        serve_valid = ready_q;
+      end
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    pop[serve] = serve_valid;
+  end
+
+  // Queue storage
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if ((push[p] != 2'd0) && (write_pointer[p] == POINTER_BITS'(e))) begin
+          entries[p][e] <= push_first[p];
+        end else if ((push[p] == 2'd2) && (write_pointer[p] + 1'b1 == POINTER_BITS'(e))) begin
+          entries[p][e] <= push_second[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        write_pointer[p] <= write_pointer[p] + POINTER_BITS'(push[p]);
+        read_pointer[p] <= read_pointer[p] + POINTER_BITS'(pop[p]);
+        count[p] <= count[p] + 4'(push[p]) - 4'(pop[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      space[p] = 4'(DEPTH) - count[p];
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_valid <= 1'b0;
+      last_served <= '0;
+    end else begin
+      up_valid <= serve_valid;
+      if (serve_valid) begin
+        last_served <= serve;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve_valid) begin
+      up_data <= entries[serve][read_pointer[serve]];
+    end
+  end
+
+  assign busy = up_valid || (count != '0);
+
+endmodule
