@@ -1,0 +1,777 @@
+// Dispatcher: beat queue, sort of first beats, dispatch of beats and the done events of the partitions.
+// Beats wait in an eight-entry queue. A sort pointer runs ahead of the dispatch head and takes one first beat
+// at a time through three stages: flow-table lookup and record compare, their registered results, and the
+// decision, which reserves a context or a held slot and is queued for the dispatch head. A decision is made
+// only from a view in which no write-back, retirement or length of the same flow fell between the lookup and
+// the decision; otherwise the lookup is repeated. The dispatch head sends each beat to its context, to the
+// held-chunk buffer or nowhere, and writes the chunk's length into its record with its last beat.
+module rxe_dispatch
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [PARTITIONS-1:0] part_enable,
+
+  // beats from the ingress register
+  input  logic beat_valid,
+  input  logic [63:0] beat_data,
+  input  logic beat_first,
+  input  logic beat_last,
+  input  logic [2:0] beat_bytes,
+  input  logic [10:0] beat_flow,
+  input  logic [23:0] beat_seq,
+  output logic [3:0] queue_used,
+
+  // downstream requests
+  output logic [PARTITIONS-1:0] core_wake,
+  output logic core_dn_valid,
+  output logic [1:0] core_dn_part,
+  output logic [2:0] core_dn_op,
+  output logic [SLOT_BITS-1:0] core_dn_slot,
+  output logic [24:0] core_dn_aux,
+  output logic [63:0] core_dn_data,
+  input  logic core_dn_ready,
+
+  // events from the egress
+  input  logic done_valid,
+  input  logic [5:0] done_context,
+  input  logic [7:0] done_state,
+  output logic done_ready,
+  input  logic [PARTITIONS-1:0] credit_valid,
+  input  logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot,
+  input  logic [5:0] match_context,
+  output logic [10:0] match_flow,
+  output logic [23:0] match_seq,
+  output logic [1:0] match_kind,
+  output logic [3:0] match_slot,
+  output logic [1:0] match_candidate,
+  output logic match_cancel,
+  output logic lost_valid,
+  output logic [10:0] lost_flow,
+  output logic [23:0] lost_offset,
+  input  logic lost_ready,
+
+  // gap handling
+  output logic hold_valid,
+  output logic [3:0] hold_slot,
+  output logic [10:0] hold_flow,
+  output logic [23:0] hold_seq,
+  output logic [7:0] hold_start,
+  output logic [6:0] hold_group,
+  input  logic slot_free_valid,
+  input  logic [3:0] slot_free,
+  output logic held_valid,
+  output logic [3:0] held_slot,
+  output logic [4:0] held_beat,
+  output logic [63:0] held_data,
+  output logic held_final,
+  output logic [10:0] sort_flow,
+  input  logic sort_walk_busy,
+  input  logic done_has_slots,
+  output logic [10:0] done_flow,
+  output logic walk_valid,
+  output logic [10:0] walk_flow,
+  output logic [23:0] walk_end,
+  output logic [7:0] walk_state,
+  output logic [6:0] walk_group,
+  input  logic walk_ready,
+  output logic pass_done_valid,
+  output logic [3:0] pass_done_slot,
+  output logic [1:0] pass_done_candidate,
+  output logic [7:0] pass_done_state,
+  output logic rescan_done_valid,
+  output logic [7:0] rescan_done_state,
+  input  logic gap_ready,
+  input  logic start_valid,
+  input  logic [1:0] start_kind,
+  input  logic [10:0] start_flow,
+  input  logic [23:0] start_seq,
+  input  logic [6:0] start_group,
+  input  logic [3:0] start_slot,
+  input  logic [1:0] start_candidate,
+  input  logic [7:0] start_last,
+  output logic start_grant,
+  output logic [5:0] start_context,
+  input  logic replay_valid,
+  input  logic [2:0] replay_op,
+  input  logic [5:0] replay_context,
+  input  logic [24:0] replay_aux,
+  input  logic [63:0] replay_data,
+  output logic replay_ready,
+  input  logic walk_write_req,
+  input  logic [10:0] walk_write_flow,
+  input  logic [38:0] walk_write_row,
+  output logic walk_write_grant,
+  input  logic age_req,
+  input  logic [10:0] age_flow,
+  output logic age_ack,
+  output logic close_valid,
+  output logic [10:0] close_flow,
+
+  // control
+  input  logic flush_req,
+  input  logic flush_all,
+  input  logic [10:0] flush_flow,
+  output logic flush_busy,
+  input  logic sweep_req,
+  output logic sweep_busy,
+  output logic idle,
+  input  logic tbl_req,
+  input  logic tbl_write,
+  input  logic tbl_sel,
+  input  logic [10:0] tbl_addr,
+  input  logic [38:0] tbl_wdata,
+  output logic tbl_ack,
+  output logic [38:0] tbl_rdata,
+  output logic ev_chunk,
+  output logic ev_stale,
+  output logic ev_closed,
+  output logic ev_full,
+
+  // MBIST of the flow table
+  input  logic bist_active,
+  input  logic bist_read,
+  input  logic bist_write,
+  input  logic [10:0] bist_addr,
+  input  logic bist_value,
+  input  logic bist_inject,
+  output logic bist_fail
+);
+
+  localparam int DEPTH = 8;
+  localparam logic [1:0] KIND_DIRECT = 2'd0;
+  localparam logic [1:0] KIND_CONT = 2'd1;
+  localparam logic [1:0] KIND_SPEC = 2'd2;
+  localparam logic [1:0] KIND_RESCAN = 2'd3;
+  localparam logic [1:0] ACTION_SEND = 2'd0;
+  localparam logic [1:0] ACTION_HOLD = 2'd1;
+  localparam logic [1:0] ACTION_DROP = 2'd2;
+
+  // Beat queue
+  logic [DEPTH-1:0][63:0] queue_data;
+  logic [DEPTH-1:0] queue_first;
+  logic [DEPTH-1:0] queue_last;
+  logic [DEPTH-1:0][2:0] queue_bytes;
+  logic [DEPTH-1:0][10:0] queue_flow;
+  logic [DEPTH-1:0][23:0] queue_seq;
+  logic [3:0] write_ptr;
+  logic [3:0] read_ptr;
+  logic [3:0] sort_ptr;
+  logic head_take;
+  logic sort_skip;
+  logic sort_take;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      queue_data[write_ptr[2:0]] <= beat_data;
+      queue_first[write_ptr[2:0]] <= beat_first;
+      queue_last[write_ptr[2:0]] <= beat_last;
+      queue_bytes[write_ptr[2:0]] <= beat_bytes;
+      queue_flow[write_ptr[2:0]] <= beat_flow;
+      queue_seq[write_ptr[2:0]] <= beat_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      sort_ptr <= '0;
+    end else begin
+      if (beat_valid) begin
+        write_ptr <= write_ptr + 4'd1;
+      end
+      if (head_take) begin
+        read_ptr <= read_ptr + 4'd1;
+      end
+      if (sort_skip || sort_take) begin
+        sort_ptr <= sort_ptr + 4'd1;
+      end
+    end
+  end
+
+  assign queue_used = write_ptr + {3'd0, beat_valid} - read_ptr - {3'd0, head_take};
+
+  // Sort
+  typedef enum logic [1:0] {
+    SORT_IDLE,
+    SORT_LOOKUP,
+    SORT_WAIT,
+    SORT_DECIDE
+  } sort_state_t;
+
+  sort_state_t sort_state;
+  logic [23:0] sort_seq;
+  logic sort_conflict;
+  logic sort_present;
+  logic sort_free;
+  logic decide_done;
+  logic lookup_grant;
+  logic compare_load;
+  logic encode_load;
+  logic found;
+  logic [5:0] found_context;
+  logic [23:0] found_end;
+  logic found_known;
+  logic [6:0] found_group;
+  logic probe_credit;
+  logic probe_next;
+  logic free_valid;
+  logic [5:0] free_context;
+  logic [38:0] row;
+  logic flow_event;
+  logic write_event;
+  logic [10:0] write_flow;
+  logic retire_event;
+  logic length_event;
+  logic [10:0] length_flow;
+  logic closing;
+  logic [10:0] closing_flow;
+  logic restart;
+  logic walk_grant_sort;
+  logic done_walk;
+
+  assign sort_present = sort_ptr != write_ptr;
+  assign sort_skip = sort_present & ~queue_first[sort_ptr[2:0]];
+  assign sort_free = sort_state == SORT_IDLE || decide_done;
+  assign sort_take = sort_present & queue_first[sort_ptr[2:0]] & sort_free;
+  assign compare_load = sort_state == SORT_LOOKUP;
+  assign encode_load = sort_state == SORT_WAIT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_state <= SORT_IDLE;
+    end else begin
+      case (sort_state)
+        SORT_IDLE: begin
+          if (sort_take) begin
+            sort_state <= SORT_LOOKUP;
+          end
+        end
+        SORT_LOOKUP: begin
+          if (lookup_grant) begin
+            sort_state <= SORT_WAIT;
+          end
+        end
+        SORT_WAIT: begin
+          sort_state <= SORT_DECIDE;
+        end
+        SORT_DECIDE: begin
+          if (restart) begin
+            sort_state <= SORT_LOOKUP;
+          end else if (decide_done) begin
+            sort_state <= sort_take ? SORT_LOOKUP : SORT_IDLE;
+          end
+        end
+        default: begin
+          sort_state <= SORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sort_take) begin
+      sort_flow <= queue_flow[sort_ptr[2:0]];
+      sort_seq <= queue_seq[sort_ptr[2:0]];
+    end
+  end
+
+  // Events of the sorted flow between lookup and decision
+  assign flow_event = (write_event && write_flow == sort_flow) || (retire_event && done_flow == sort_flow) || (length_event && length_flow == sort_flow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_conflict <= 1'b0;
+    end else if (sort_state == SORT_LOOKUP && !lookup_grant) begin
+      sort_conflict <= 1'b0;
+    end else if (sort_state == SORT_DECIDE && (restart || decide_done)) begin
+      sort_conflict <= 1'b0;
+    end else if (flow_event) begin
+      sort_conflict <= 1'b1;
+    end
+  end
+
+  // Decision
+  logic [23:0] source_end;
+  logic [23:0] distance;
+  logic is_zero;
+  logic is_behind;
+  logic is_far;
+  logic closed;
+  logic decision_room;
+  logic want_cont;
+  logic want_direct;
+  logic want_walk;
+  logic do_send;
+  logic do_hold;
+  logic do_drop;
+  logic do_close;
+  logic close_ack;
+  logic sort_commit;
+  logic [5:0] sort_context;
+
+  assign source_end = found ? found_end : row[38:15];
+  assign distance = sort_seq - source_end;
+  assign is_zero = distance == 24'd0;
+  assign is_behind = distance[23];
+  assign is_far = is_behind & (distance[23:8] != 16'hFFFF);
+  assign closed = row[14:8] == GROUP_CLOSED;
+  assign restart = sort_conflict | flow_event;
+
+  assign want_cont = found & is_zero & ~sort_walk_busy;
+  assign want_direct = ~found & is_zero & ~sort_walk_busy;
+  assign want_walk = ~found & is_behind & ~sort_walk_busy;
+
+  always_comb begin
+    do_send = 1'b0;
+    do_hold = 1'b0;
+    do_drop = 1'b0;
+    do_close = 1'b0;
+    sort_context = found ? found_context : free_context;
+    if (sort_state == SORT_DECIDE && !restart && decision_room) begin
+      if (closed) begin
+        do_drop = 1'b1;
+      end else if (closing && closing_flow == sort_flow) begin
+        do_drop = 1'b0;
+      end else if (found && !found_known) begin
+        do_drop = 1'b0;
+      end else if (is_far) begin
+        do_drop = 1'b1;
+      end else if (want_cont) begin
+        do_send = probe_credit & ~probe_next;
+      end else if (want_direct) begin
+        do_send = free_valid;
+      end else if (slot_free_valid) begin
+        do_hold = ~want_walk | walk_grant_sort;
+      end else begin
+        do_close = 1'b1;
+        do_drop = close_ack;
+      end
+    end
+  end
+
+  assign decide_done = do_send | do_hold | do_drop;
+  assign sort_commit = do_send;
+
+  // The sort's own walk request has to wait for a done event's request
+  assign walk_grant_sort = walk_ready & ~done_walk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_chunk <= 1'b0;
+      ev_stale <= 1'b0;
+      ev_closed <= 1'b0;
+      ev_full <= 1'b0;
+    end else begin
+      ev_chunk <= do_send | do_hold;
+      ev_stale <= do_drop & ~closed & is_far;
+      ev_closed <= do_drop & closed;
+      ev_full <= do_drop & do_close;
+    end
+  end
+
+  // Decision queue
+  logic [1:0][1:0] decision_action;
+  logic [1:0][5:0] decision_context;
+  logic [1:0][3:0] decision_slot;
+  logic [1:0][7:0] decision_start;
+  logic [1:0] decision_cont;
+  logic [1:0][10:0] decision_flow;
+  logic [1:0] decision_write;
+  logic [1:0] decision_read;
+  logic [2:0] decision_count;
+  logic decision_pop;
+
+  assign decision_room = decision_count != 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_write <= '0;
+      decision_read <= '0;
+      decision_count <= '0;
+    end else begin
+      if (decide_done) begin
+        decision_write <= decision_write + 2'd1;
+      end
+      if (decision_pop) begin
+        decision_read <= decision_read + 2'd1;
+      end
+      decision_count <= decision_count + {2'd0, decide_done} - {2'd0, decision_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_done) begin
+      decision_action[decision_write[0]] <= do_send ? ACTION_SEND : (do_hold ? ACTION_HOLD : ACTION_DROP);
+      decision_context[decision_write[0]] <= sort_context;
+      decision_slot[decision_write[0]] <= slot_free;
+      decision_start[decision_write[0]] <= row[7:0];
+      decision_cont[decision_write[0]] <= found;
+      decision_flow[decision_write[0]] <= sort_flow;
+    end
+  end
+
+  // Hold
+  assign hold_valid = do_hold;
+  assign hold_slot = slot_free;
+  assign hold_flow = sort_flow;
+  assign hold_seq = sort_seq;
+  assign hold_group = found ? found_group : row[14:8];
+  assign hold_start = group_start;
+
+  // Dispatch head
+  logic head_present;
+  logic head_first;
+  logic [1:0] head_action;
+  logic [1:0] chunk_action;
+  logic [5:0] chunk_context;
+  logic [3:0] chunk_slot;
+  logic [10:0] chunk_flow;
+  logic [4:0] chunk_beat;
+  logic [4:0] head_beat;
+  logic [7:0] head_last;
+  logic request_free;
+  logic head_send;
+  logic [2:0] head_index;
+
+  assign head_index = read_ptr[2:0];
+  assign head_present = read_ptr != sort_ptr;
+  assign head_first = queue_first[head_index];
+  assign head_action = head_first ? decision_action[decision_read[0]] : chunk_action;
+  assign head_beat = head_first ? 5'd0 : chunk_beat;
+  assign head_last = queue_last[head_index] ? {head_beat, queue_bytes[head_index] - 3'd1} : 8'd255;
+  assign request_free = ~core_dn_valid | core_dn_ready;
+  assign head_send = head_present & (~head_first | decision_count != 3'd0) & head_action == ACTION_SEND;
+  assign head_take = head_present & (~head_first | decision_count != 3'd0) & (head_action != ACTION_SEND | request_free);
+  assign decision_pop = head_take & head_first;
+
+  always_ff @(posedge clk) begin
+    if (head_take && head_first) begin
+      chunk_action <= decision_action[decision_read[0]];
+      chunk_context <= decision_context[decision_read[0]];
+      chunk_slot <= decision_slot[decision_read[0]];
+      chunk_flow <= decision_flow[decision_read[0]];
+    end
+    if (head_take) begin
+      chunk_beat <= head_beat + 5'd1;
+    end
+  end
+
+  logic [5:0] head_context;
+  logic [3:0] head_slot;
+  logic [10:0] head_flow;
+
+  assign head_context = head_first ? decision_context[decision_read[0]] : chunk_context;
+  assign head_slot = head_first ? decision_slot[decision_read[0]] : chunk_slot;
+  assign head_flow = head_first ? decision_flow[decision_read[0]] : chunk_flow;
+
+  // Length of a sent chunk goes into its record with the last beat
+  assign length_event = head_take & queue_last[head_index] & (head_action == ACTION_SEND);
+  assign length_flow = head_flow;
+
+  // Held beats
+  assign held_valid = head_take & (head_action == ACTION_HOLD);
+  assign held_slot = head_slot;
+  assign held_beat = head_beat;
+  assign held_data = queue_data[head_index];
+  assign held_final = queue_last[head_index];
+
+  // Downstream request register
+  // Beats of the ingress come first. Replays of held chunks use the cycles the ingress leaves.
+  logic load_ingress;
+  logic load_replay;
+
+  assign load_ingress = head_take & head_send;
+  assign load_replay = request_free & ~load_ingress & replay_valid;
+  assign replay_ready = load_replay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_dn_valid <= 1'b0;
+    end else if (request_free) begin
+      core_dn_valid <= load_ingress | load_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_ingress) begin
+      core_dn_part <= head_context[5:4];
+      core_dn_slot <= head_context[3:0];
+      core_dn_op <= head_first ? OP_FIRST : OP_BEAT;
+      core_dn_aux <= {head_first & decision_cont[decision_read[0]], 8'd0, head_last, head_first ? decision_start[decision_read[0]] : 8'd0};
+      core_dn_data <= queue_data[head_index];
+    end else if (load_replay) begin
+      core_dn_part <= replay_context[5:4];
+      core_dn_slot <= replay_context[3:0];
+      core_dn_op <= replay_op;
+      core_dn_aux <= replay_aux;
+      core_dn_data <= replay_data;
+    end
+  end
+
+  // Records
+  logic commit_valid;
+  logic [5:0] commit_context;
+  logic [10:0] commit_flow;
+  logic [23:0] commit_seq;
+  logic [6:0] commit_group;
+  logic [1:0] commit_kind;
+  logic [3:0] commit_slot;
+  logic [1:0] commit_candidate;
+  logic [7:0] commit_last;
+  logic commit_known;
+  logic retire_valid;
+  logic cancel_valid;
+  logic [10:0] cancel_flow;
+  logic [23:0] cancel_offset;
+  logic cancel_in_flight;
+  logic [5:0] d1_context;
+  logic [23:0] done_seq;
+  logic [7:0] done_last;
+  logic [6:0] done_group;
+  logic [1:0] done_kind;
+  logic [3:0] done_slot;
+  logic [1:0] done_candidate;
+  logic done_cancel;
+  logic done_lost;
+  logic done_follows;
+  logic [PARTITIONS-1:0] part_busy;
+  logic any_busy;
+  logic any_lost;
+
+  assign start_grant = start_valid & ~sort_commit & free_valid;
+  assign start_context = free_context;
+  assign commit_valid = sort_commit | start_grant;
+  assign commit_context = sort_commit ? sort_context : free_context;
+  assign commit_flow = sort_commit ? sort_flow : start_flow;
+  assign commit_seq = sort_commit ? sort_seq : start_seq;
+  assign commit_group = sort_commit ? (found ? found_group : row[14:8]) : start_group;
+  assign commit_kind = sort_commit ? (found ? KIND_CONT : KIND_DIRECT) : start_kind;
+  assign commit_slot = start_slot;
+  assign commit_candidate = start_candidate;
+  assign commit_last = sort_commit ? 8'd255 : start_last;
+  assign commit_known = ~sort_commit;
+
+  rxe_dispatch_records u_records (
+    .clk(clk),
+    .rst_n(rst_n),
+    .part_enable(part_enable),
+    .commit_valid(commit_valid),
+    .commit_context(commit_context),
+    .commit_flow(commit_flow),
+    .commit_seq(commit_seq),
+    .commit_group(commit_group),
+    .commit_kind(commit_kind),
+    .commit_slot(commit_slot),
+    .commit_candidate(commit_candidate),
+    .commit_last(commit_last),
+    .commit_known(commit_known),
+    .length_valid(length_event),
+    .length_context(head_context),
+    .length_last(head_last),
+    .retire_valid(retire_valid),
+    .retire_context(d1_context),
+    .credit_valid(credit_valid),
+    .credit_slot(credit_slot),
+    .cancel_valid(cancel_valid),
+    .cancel_flow(cancel_flow),
+    .cancel_offset(cancel_offset),
+    .cancel_in_flight(cancel_in_flight),
+    .compare_load(compare_load),
+    .encode_load(encode_load),
+    .compare_flow(sort_flow),
+    .found(found),
+    .found_context(found_context),
+    .found_end(found_end),
+    .found_known(found_known),
+    .found_group(found_group),
+    .probe_context(found_context),
+    .probe_credit(probe_credit),
+    .probe_next(probe_next),
+    .free_valid(free_valid),
+    .free_context(free_context),
+    .match_context(match_context),
+    .match_flow(match_flow),
+    .match_seq(match_seq),
+    .match_kind(match_kind),
+    .match_slot(match_slot),
+    .match_candidate(match_candidate),
+    .match_cancel(match_cancel),
+    .done_context(d1_context),
+    .done_flow(done_flow),
+    .done_seq(done_seq),
+    .done_last(done_last),
+    .done_group(done_group),
+    .done_kind(done_kind),
+    .done_slot(done_slot),
+    .done_candidate(done_candidate),
+    .done_cancel(done_cancel),
+    .done_lost(done_lost),
+    .done_follows(done_follows),
+    .part_busy(part_busy),
+    .any_busy(any_busy),
+    .any_lost(any_lost)
+  );
+
+  // Done events
+  // A done event is taken into a register and acted on in the next cycle with the context's current record.
+  // It writes the flow table back, asks for a walk when held chunks wait behind it, or hands a pass's end
+  // state to the gap handling, and then retires the record.
+  logic d1_valid;
+  logic [7:0] d1_state;
+  logic done_direct;
+  logic done_write;
+  logic done_grant;
+  logic done_lost_send;
+  logic done_pass;
+  logic done_rescan;
+  logic done_proceed;
+  logic [23:0] done_end;
+
+  assign done_ready = ~d1_valid;
+  assign done_end = done_seq + {16'd0, done_last} + 24'd1;
+  assign done_direct = ~done_kind[1];
+  assign done_write = d1_valid & done_direct & ~done_cancel;
+  assign done_walk = done_write & done_has_slots & ~done_follows;
+  assign done_lost_send = d1_valid & done_cancel & done_lost & (done_kind != KIND_SPEC);
+  assign done_pass = d1_valid & (done_kind == KIND_SPEC);
+  assign done_rescan = d1_valid & (done_kind == KIND_RESCAN) & ~done_cancel;
+
+  always_comb begin
+    done_proceed = d1_valid;
+    if (done_write && !done_grant) begin
+      done_proceed = 1'b0;
+    end
+    if (done_walk && !walk_ready) begin
+      done_proceed = 1'b0;
+    end
+    if (done_lost_send && !lost_ready) begin
+      done_proceed = 1'b0;
+    end
+    if ((done_pass || done_rescan) && !gap_ready) begin
+      done_proceed = 1'b0;
+    end
+  end
+
+  assign retire_valid = done_proceed;
+  assign retire_event = done_proceed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+    end else if (done_valid && done_ready) begin
+      d1_valid <= 1'b1;
+    end else if (done_proceed) begin
+      d1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_valid && done_ready) begin
+      d1_context <= done_context;
+      d1_state <= done_state;
+    end
+  end
+
+  assign walk_valid = (done_walk & done_proceed) | (do_hold & want_walk);
+  assign walk_flow = done_walk ? done_flow : sort_flow;
+  assign walk_end = done_walk ? done_end : row[38:15];
+  assign walk_state = done_walk ? d1_state : row[7:0];
+  assign walk_group = done_walk ? done_group : row[14:8];
+
+  assign pass_done_valid = done_pass & done_proceed;
+  assign pass_done_slot = done_slot;
+  assign pass_done_candidate = done_candidate;
+  assign pass_done_state = d1_state;
+  assign rescan_done_valid = done_rescan & done_proceed;
+  assign rescan_done_state = d1_state;
+
+  // Lost records, the done path first
+  logic table_lost_valid;
+  logic [10:0] table_lost_flow;
+  logic [23:0] table_lost_offset;
+
+  assign lost_valid = done_lost_send | table_lost_valid;
+  assign lost_flow = done_lost_send ? done_flow : table_lost_flow;
+  assign lost_offset = done_lost_send ? done_seq : table_lost_offset;
+
+  assign close_valid = cancel_valid;
+  assign close_flow = cancel_flow;
+
+  // Flow table
+  logic flush_running;
+  logic [7:0] group_start;
+
+  rxe_dispatch_table u_table (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sweep_req(sweep_req),
+    .sweep_busy(sweep_busy),
+    .done_req(done_write),
+    .done_addr(done_flow),
+    .done_wdata({done_end, done_group, d1_state}),
+    .done_grant(done_grant),
+    .walk_req(walk_write_req),
+    .walk_addr(walk_write_flow),
+    .walk_wdata(walk_write_row),
+    .walk_grant(walk_write_grant),
+    .lookup_req(sort_state == SORT_LOOKUP),
+    .lookup_addr(sort_flow),
+    .lookup_grant(lookup_grant),
+    .row(row),
+    .write_event(write_event),
+    .write_flow(write_flow),
+    .close_req(do_close),
+    .close_flow(sort_flow),
+    .close_ack(close_ack),
+    .age_req(age_req),
+    .age_flow(age_flow),
+    .age_ack(age_ack),
+    .flush_req(flush_req),
+    .flush_all(flush_all),
+    .flush_flow(flush_flow),
+    .closing(closing),
+    .closing_flow(closing_flow),
+    .cancel_valid(cancel_valid),
+    .cancel_flow(cancel_flow),
+    .cancel_offset(cancel_offset),
+    .cancel_in_flight(cancel_in_flight),
+    .lost_valid(table_lost_valid),
+    .lost_flow(table_lost_flow),
+    .lost_offset(table_lost_offset),
+    .lost_ready(lost_ready & ~done_lost_send),
+    .flush_running(flush_running),
+    .tbl_req(tbl_req),
+    .tbl_write(tbl_write),
+    .tbl_sel(tbl_sel),
+    .tbl_addr(tbl_addr),
+    .tbl_wdata(tbl_wdata),
+    .tbl_ack(tbl_ack),
+    .tbl_rdata(tbl_rdata),
+    .group_index(hold_group),
+    .group_start(group_start),
+    .bist_active(bist_active),
+    .bist_read(bist_read),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_value(bist_value),
+    .bist_inject(bist_inject),
+    .bist_fail(bist_fail)
+  );
+
+  // Status
+  assign flush_busy = flush_running | closing | any_lost;
+  assign idle = ~any_busy & (write_ptr == read_ptr) & ~beat_valid & (sort_state == SORT_IDLE) & ~d1_valid & ~core_dn_valid & ~closing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_wake <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        core_wake[p] <= part_enable[p] & (part_busy[p] | (write_ptr != read_ptr) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// West-edge ingress register and in_ready, on the free-running clock
+module rxe_dispatch_ingress (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic stop,
+  input  logic [3:0] queue_used,
+
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [63:0] in_data,
+  input  logic in_first,
+  input  logic in_last,
+  input  logic [2:0] in_bytes,
+  input  logic [10:0] in_flow,
+  input  logic [23:0] in_seq,
+
+  output logic beat_valid,
+  output logic [63:0] beat_data,
+  output logic beat_first,
+  output logic beat_last,
+  output logic [2:0] beat_bytes,
+  output logic [10:0] beat_flow,
+  output logic [23:0] beat_seq
+);
+
+  localparam int DEPTH = 8;
+
+  logic take;
+
+  assign take = in_valid & in_ready;
+
+  // in_ready promises room for one more beat besides the one held here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      in_ready <= ~stop & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= DEPTH[4:0]);
+      beat_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_data <= in_data;
+      beat_first <= in_first;
+      beat_last <= in_last;
+      beat_bytes <= in_bytes;
+      beat_flow <= in_flow;
+      beat_seq <= in_seq;
+    end
+  end
+
+endmodule

@@ -1,0 +1,378 @@
+// Flow table, its port arbiter and the engines that own a row for a while: the sweep, the closing of flows
+// and the table access from the registers. The single port takes one access a cycle in the order sweep, done
+// write-back, walk end, closing, register access and lookup. Read data is registered in the cycle it leaves
+// the macro, two cycles after the request. The group table sits here in flops.
+module rxe_dispatch_table
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // sweep
+  input  logic sweep_req,
+  output logic sweep_busy,
+
+  // done write-back
+  input  logic done_req,
+  input  logic [10:0] done_addr,
+  input  logic [38:0] done_wdata,
+  output logic done_grant,
+
+  // end of a walk
+  input  logic walk_req,
+  input  logic [10:0] walk_addr,
+  input  logic [38:0] walk_wdata,
+  output logic walk_grant,
+
+  // lookup of the sort
+  input  logic lookup_req,
+  input  logic [10:0] lookup_addr,
+  output logic lookup_grant,
+
+  // lookup data, two cycles after the grant
+  output logic [38:0] row,
+
+  // writes for the sort's conflict check
+  output logic write_event,
+  output logic [10:0] write_flow,
+
+  // closing of flows
+  input  logic close_req,
+  input  logic [10:0] close_flow,
+  output logic close_ack,
+  input  logic age_req,
+  input  logic [10:0] age_flow,
+  output logic age_ack,
+  input  logic flush_req,
+  input  logic flush_all,
+  input  logic [10:0] flush_flow,
+  output logic closing,
+  output logic [10:0] closing_flow,
+  output logic cancel_valid,
+  output logic [10:0] cancel_flow,
+  output logic [23:0] cancel_offset,
+  input  logic cancel_in_flight,
+  output logic lost_valid,
+  output logic [10:0] lost_flow,
+  output logic [23:0] lost_offset,
+  input  logic lost_ready,
+  output logic flush_running,
+
+  // register access
+  input  logic tbl_req,
+  input  logic tbl_write,
+  input  logic tbl_sel,
+  input  logic [10:0] tbl_addr,
+  input  logic [38:0] tbl_wdata,
+  output logic tbl_ack,
+  output logic [38:0] tbl_rdata,
+
+  // group table
+  input  logic [6:0] group_index,
+  output logic [7:0] group_start,
+
+  // MBIST
+  input  logic bist_active,
+  input  logic bist_read,
+  input  logic bist_write,
+  input  logic [10:0] bist_addr,
+  input  logic bist_value,
+  input  logic bist_inject,
+  output logic bist_fail
+);
+
+  localparam logic [38:0] ROW_CLOSED = {24'd0, GROUP_CLOSED, 8'd0};
+
+  typedef enum logic [2:0] {
+    CLOSE_IDLE,
+    CLOSE_READ,
+    CLOSE_WAIT,
+    CLOSE_DECIDE,
+    CLOSE_WRITE,
+    CLOSE_LOST
+  } close_state_t;
+
+  close_state_t close_state;
+  logic close_all;
+  logic [10:0] close_target;
+  logic [38:0] close_row;
+  logic close_dirty;
+  logic flush_pending;
+  logic flush_pending_all;
+  logic [10:0] flush_pending_flow;
+  logic [11:0] sweep_count;
+  logic tbl_blank;
+  logic tbl_busy;
+
+  // Port arbiter
+  logic ce;
+  logic we;
+  logic [10:0] addr;
+  logic [38:0] wdata;
+  logic [38:0] rdata;
+  logic close_read_req;
+  logic close_write_req;
+  logic close_read_grant;
+  logic close_write_grant;
+  logic tbl_flow_req;
+  logic tbl_grant;
+
+  assign close_read_req = close_state == CLOSE_READ;
+  assign close_write_req = close_state == CLOSE_WRITE;
+  assign tbl_flow_req = tbl_req & ~tbl_sel & ~tbl_blank & ~tbl_busy & ~tbl_ack;
+
+  always_comb begin
+    done_grant = 1'b0;
+    walk_grant = 1'b0;
+    close_read_grant = 1'b0;
+    close_write_grant = 1'b0;
+    tbl_grant = 1'b0;
+    lookup_grant = 1'b0;
+    ce = 1'b0;
+    we = 1'b0;
+    addr = lookup_addr;
+    wdata = ROW_CLOSED;
+    if (sweep_busy) begin
+      ce = 1'b1;
+      we = 1'b1;
+      addr = sweep_count[10:0];
+    end else if (done_req) begin
+      done_grant = 1'b1;
+      ce = 1'b1;
+      we = 1'b1;
+      addr = done_addr;
+      wdata = done_wdata;
+    end else if (walk_req) begin
+      walk_grant = 1'b1;
+      ce = 1'b1;
+      we = 1'b1;
+      addr = walk_addr;
+      wdata = walk_wdata;
+    end else if (close_read_req || close_write_req) begin
+      close_read_grant = close_read_req;
+      close_write_grant = close_write_req;
+      ce = 1'b1;
+      we = close_write_req;
+      addr = close_target;
+      wdata = {close_row[38:15], GROUP_CLOSED, close_row[7:0]};
+    end else if (tbl_flow_req) begin
+      tbl_grant = 1'b1;
+      ce = 1'b1;
+      we = tbl_write;
+      addr = tbl_addr;
+      wdata = tbl_wdata;
+    end else if (lookup_req) begin
+      lookup_grant = 1'b1;
+      ce = 1'b1;
+    end
+  end
+
+  rxe_sram_2048x39 u_flow_table (
+    .clk(clk),
+    .ce(ce),
+    .we(we),
+    .addr(addr),
+    .wdata(wdata),
+    .rdata(rdata),
+    .bist_active(bist_active),
+    .bist_read(bist_read),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_value(bist_value),
+    .bist_inject(bist_inject),
+    .bist_fail(bist_fail)
+  );
+
+  // Read data
+  // Each reader has its own register, loaded in the cycle the word leaves the macro.
+  logic read_lookup;
+  logic read_close;
+  logic read_tbl;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lookup <= 1'b0;
+      read_close <= 1'b0;
+      read_tbl <= 1'b0;
+    end else begin
+      read_lookup <= lookup_grant;
+      read_close <= close_read_grant;
+      read_tbl <= tbl_grant & ~tbl_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_lookup) begin
+      row <= rdata;
+    end
+    if (read_close) begin
+      close_row <= rdata;
+    end
+  end
+
+  assign write_event = we & ~sweep_busy;
+  assign write_flow = addr;
+
+  // Sweep
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_busy <= 1'b1;
+      sweep_count <= '0;
+    end else if (sweep_busy) begin
+      sweep_count <= sweep_count + 12'd1;
+      if (sweep_count == 12'd2047) begin
+        sweep_busy <= 1'b0;
+      end
+    end else if (sweep_req) begin
+      sweep_busy <= 1'b1;
+      sweep_count <= '0;
+    end
+  end
+
+  // Flush requests
+  // A flush of all flows walks the whole table through the closing engine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      flush_pending_all <= 1'b0;
+      flush_pending_flow <= '0;
+    end else if (flush_req) begin
+      flush_pending <= 1'b1;
+      flush_pending_all <= flush_all;
+      flush_pending_flow <= flush_all ? 11'd0 : flush_flow;
+    end else if (close_state == CLOSE_IDLE && !close_req && !age_req && flush_pending) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  // Closing engine
+  // The row is read, then written back with group 127. A write to the same row in between starts it again,
+  // because the write-back of a done chunk can pass the closing on the port.
+  assign close_ack = close_state == CLOSE_IDLE && close_req;
+  assign age_ack = close_state == CLOSE_IDLE && !close_req && age_req;
+  assign closing = close_state != CLOSE_IDLE;
+  assign closing_flow = close_target;
+  assign cancel_valid = close_write_grant;
+  assign cancel_flow = close_target;
+  assign cancel_offset = close_row[38:15];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_state <= CLOSE_IDLE;
+      close_all <= 1'b0;
+      close_target <= '0;
+      close_dirty <= 1'b0;
+    end else begin
+      case (close_state)
+        CLOSE_IDLE: begin
+          close_dirty <= 1'b0;
+          if (close_req) begin
+            close_state <= CLOSE_READ;
+            close_all <= 1'b0;
+            close_target <= close_flow;
+          end else if (age_req) begin
+            close_state <= CLOSE_READ;
+            close_all <= 1'b0;
+            close_target <= age_flow;
+          end else if (flush_pending) begin
+            close_state <= CLOSE_READ;
+            close_all <= flush_pending_all;
+            close_target <= flush_pending_flow;
+          end
+        end
+        CLOSE_READ: begin
+          close_dirty <= 1'b0;
+          if (close_read_grant) begin
+            close_state <= CLOSE_WAIT;
+          end
+        end
+        CLOSE_WAIT: begin
+          close_dirty <= close_dirty | (write_event && write_flow == close_target);
+          close_state <= CLOSE_DECIDE;
+        end
+        CLOSE_DECIDE: begin
+          if (close_dirty || (write_event && write_flow == close_target)) begin
+            close_state <= CLOSE_READ;
+          end else if (close_row[14:8] == GROUP_CLOSED) begin
+            close_state <= close_all && close_target != 11'd2047 ? CLOSE_READ : CLOSE_IDLE;
+            close_target <= close_target + 11'd1;
+          end else begin
+            close_state <= CLOSE_WRITE;
+          end
+        end
+        CLOSE_WRITE: begin
+          if (close_write_grant && cancel_in_flight) begin
+            close_state <= close_all && close_target != 11'd2047 ? CLOSE_READ : CLOSE_IDLE;
+            close_target <= close_target + 11'd1;
+          end else if (close_write_grant) begin
+            close_state <= CLOSE_LOST;
+          end else if (write_event && write_flow == close_target) begin
+            close_state <= CLOSE_READ;
+          end
+        end
+        CLOSE_LOST: begin
+          if (lost_ready) begin
+            close_state <= close_all && close_target != 11'd2047 ? CLOSE_READ : CLOSE_IDLE;
+            close_target <= close_target + 11'd1;
+          end
+        end
+        default: begin
+          close_state <= CLOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Lost record
+  // Sent here when nothing of the flow is in flight. Otherwise the done event of its last cancelled chunk
+  // sends it.
+  assign lost_valid = close_state == CLOSE_LOST;
+  assign lost_flow = close_target;
+  assign lost_offset = close_row[38:15];
+
+  assign flush_running = flush_pending | (closing & close_all);
+
+  // Register access
+  logic [127:0][7:0] group_table;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_blank <= 1'b0;
+      tbl_busy <= 1'b0;
+      tbl_ack <= 1'b0;
+    end else begin
+      tbl_blank <= tbl_ack;
+      tbl_ack <= 1'b0;
+      if (tbl_req && tbl_sel && !tbl_blank && !tbl_busy && !tbl_ack) begin
+        tbl_ack <= 1'b1;
+      end
+      if (tbl_grant && tbl_write) begin
+        tbl_ack <= 1'b1;
+      end
+      if (tbl_grant && !tbl_write) begin
+        tbl_busy <= 1'b1;
+      end
+      if (read_tbl) begin
+        tbl_busy <= 1'b0;
+        tbl_ack <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tbl_req && tbl_sel && tbl_write && !tbl_blank && !tbl_busy && !tbl_ack) begin
+      group_table[tbl_addr[6:0]] <= tbl_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tbl_req && tbl_sel && !tbl_blank && !tbl_busy && !tbl_ack) begin
+      tbl_rdata <= {31'd0, group_table[tbl_addr[6:0]]};
+    end else if (read_tbl) begin
+      tbl_rdata <= rdata;
+    end
+  end
+
+  assign group_start = group_table[group_index];
+
+endmodule
