@@ -5,6 +5,9 @@ create_clock -name core_clk -period 888.889 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# scan_en is low in functional operation; the shift mode times it high.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -21,7 +24,7 @@ set reset_port [get_ports core_rst_n]
 set downstream [get_ports {wake dn_valid dn_op[*] dn_slot[*] dn_aux[*] dn_data[*]}]
 set upstream_in [get_ports up_ready]
 set upstream_out [get_ports {up_valid up_data[*]}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads
