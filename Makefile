@@ -19,17 +19,16 @@ $(1): $(2) FORCE
 endef
 
 PACKAGE := rtl/rxe_pkg.sv
-# Synthesis reads every RTL file and keeps what the top reaches
-RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+WRAPPERS := rtl/rxe_clock_gate.sv rtl/rxe_sync.sv rtl/rxe_reset_sync.sv $(sort $(wildcard rtl/rxe_sram_*.sv))
 
 # ---------------------------------------------------------------- rxe_scan
 SCAN := $(B)/rxe_scan
 SCAN_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 SCAN_MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
-SCAN_SOURCES ?= $(RTL)
+SCAN_SOURCES ?= $(PACKAGE) $(WRAPPERS) $(sort $(wildcard rtl/rxe_scan*.sv))
 SCAN_LAYOUT := flow/rxe_scan/config.mk flow/scripts/floorplan.py flow/scripts/rxe_scan_floorplan.tcl \
   flow/scripts/rxe_scan_pins.tcl flow/scripts/rxe_scan_macros.tcl flow/scripts/rxe_scan_pdn.tcl \
-  flow/scripts/scan_insert.tcl
+  flow/scripts/scan_insert.tcl flow/scripts/dont_use.tcl
 SCAN_ORFS := $(SCAN)/orfs/results/asap7/rxe_scan/base
 
 $(eval $(call content_sum,$(SCAN)/synth.sum,$(SCAN_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_scan.func.sdc))
@@ -51,8 +50,8 @@ $(SCAN)/floorplan.odb: $(SCAN)/floorplan.sum
 
 place-scan: $(SCAN)/place.odb
 $(SCAN)/place.odb: $(SCAN)/place.sum
-	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-place)
-	cp $(SCAN_ORFS)/3_place.odb $@
+	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-place do-3_6_place_repair_timing)
+	cp $(SCAN_ORFS)/3_6_place_repair_timing.odb $@
 	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(SCAN)/place.def)
 	$(call pnr_script,flow/scripts/report_place.tcl,DB=$@ SDC=$(abspath constraints/rxe_scan.func.sdc) \
 	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" REPORT=$(SCAN)/place.rpt)

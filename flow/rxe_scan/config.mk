@@ -20,6 +20,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
+export PRE_FLOORPLAN_TCL = $(RXE_ROOT)/flow/scripts/dont_use.tcl
 include $(RXE_BUILD)/floorplan.mk
 export POST_FLOORPLAN_TCL = $(RXE_ROOT)/flow/scripts/rxe_scan_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RXE_ROOT)/flow/scripts/rxe_scan_macros.tcl
@@ -33,6 +34,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export RXE_SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7}
 export POST_GLOBAL_PLACE_TCL = $(RXE_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RXE_ROOT)/flow/scripts/dont_use.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

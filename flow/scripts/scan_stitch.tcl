@@ -87,3 +87,4 @@ foreach {clock bits} $spec {
     puts "Scan chain $bit on $clock: [llength $chain] flops"
   }
 }
+
