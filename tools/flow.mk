@@ -18,6 +18,7 @@ SS_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
@@ -28,13 +29,13 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
 # $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES)
 define synthesize
-	mkdir -p $(2)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_THREADS=$(THREADS) \
+	@mkdir -p $(2)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SS_LIBS) $(5)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(6)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=$(abspath rtl) SYNTH_SDC=$(abspath $(4)) \
 	SYNTH_SOURCES="$(abspath $(3))" SYNTH_BLACKBOXES="$(7)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-042\|SDC-0" $(2)/synth.log || true
+	@grep -h "FLOW-040\|FLOW-042\|SDC-0" $(2)/synth.log || true
 endef
 
 # $(call orfs,LEVEL,NETLIST,TARGETS): one ORFS run of a level in build/LEVEL/orfs
