@@ -57,6 +57,17 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" REPORT=$(SCAN)/place.rpt)
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
+# Views for the top, one corner a session, from the constraints without drivers
+views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib
+$(SCAN)/views/rxe_scan.lef: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
+	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_slow CELL=rxe_scan LIB=$(SCAN)/views/rxe_scan_slow.lib LEF=$@)
+$(SCAN)/views/rxe_scan_fast.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
+	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast CELL=rxe_scan LIB=$@)
+
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
 	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \
