@@ -69,6 +69,7 @@ module rxe_scan_chunk_buffer
   logic [LINES-1:0] fetch_ready;
   logic [LINES-1:0] copy;
   logic [LINES-1:0] request;
+  logic [LINES-1:0] request_q;
   logic grant_valid;
   logic [LINE_BITS-1:0] grant_line;
   logic [LINES-1:0] fetch_last;
@@ -84,11 +85,21 @@ module rxe_scan_chunk_buffer
     end
   end
 
+  // Requests wait a cycle in flops to shorten the arbitration path. A context granted in the
+  // cycle before still shows its old request, so its fetching flag masks it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+    end else begin
+      request_q <= request;
+    end
+  end
+
   always_comb begin
     grant_valid = 1'b0;
     grant_line = '0;
     for (int k = LINES - 1; k >= 0; k--) begin
-      if (request[k] && !row_write) begin
+      if (request_q[k] && !fetching[k] && !row_write) begin
         grant_valid = 1'b1;
         grant_line = LINE_BITS'(k);
       end

@@ -19,14 +19,17 @@ module rxe_scan_contexts
   input  logic [7:0] first_skip,
   input  logic first_cont,
 
-  // turn issue
-  input  logic [CTX_BITS-1:0] issue_context,
-  output logic issue_active,
-  output logic issue_ended,
-  output logic issue_flag,
-  output logic [7:0] issue_position,
-  output logic [7:0] issue_last,
-  input  logic issue_advance,
+  // context of the next turn
+  input  logic [CTX_BITS-1:0] select_context,
+  output logic select_active,
+  output logic select_ended,
+  output logic select_flag,
+  output logic [7:0] select_position,
+  output logic [7:0] select_last,
+
+  // byte turn issued
+  input  logic advance_valid,
+  input  logic [CTX_BITS-1:0] advance_context,
 
   // header address
   input  logic [CTX_BITS-1:0] read_context,
@@ -80,7 +83,7 @@ module rxe_scan_contexts
       promote[k] = queued[k] && (retire[k] || !active[k]);
       first_here[k] = first_valid && (first_context == CTX_BITS'(k));
       start_now[k] = first_here[k] && !active[k] && !queued[k];
-      advance[k] = issue_advance && (issue_context == CTX_BITS'(k)) && (position[k] != last[k]);
+      advance[k] = advance_valid && (advance_context == CTX_BITS'(k)) && (position[k] != last[k]);
       credit_sent[k] = credit_taken && (credit_context == CTX_BITS'(k));
       end_state[k] = step[k] ? finish_next : state[k];
     end
@@ -152,11 +155,11 @@ module rxe_scan_contexts
     end
   end
 
-  assign issue_active = active[issue_context];
-  assign issue_ended = ended[issue_context];
-  assign issue_flag = flag[issue_context];
-  assign issue_position = position[issue_context];
-  assign issue_last = last[issue_context];
+  assign select_active = active[select_context];
+  assign select_ended = ended[select_context];
+  assign select_flag = flag[select_context];
+  assign select_position = position[select_context];
+  assign select_last = last[select_context];
   assign read_state = state[read_context];
   assign finish_state = state[finish_context];
   assign credit_ready = credit_owed & ~queued;

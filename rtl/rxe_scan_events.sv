@@ -44,13 +44,13 @@ module rxe_scan_events
     end
   end
 
-  // Pipe after the one served last goes first
+  // Pipe after the one served last goes first; PIPES is a power of two, so the index wraps
   always_comb begin
     serve = last_served;
     serve_valid = 1'b0;
     for (int i = PIPES; i >= 1; i--) begin
-      if (count[(int'(last_served) + i) % PIPES] != 4'd0) begin
-        serve = PIPE_BITS'((int'(last_served) + i) % PIPES);
+      if (count[last_served + PIPE_BITS'(i)] != 4'd0) begin
+        serve = last_served + PIPE_BITS'(i);
         serve_valid = ready_q;
       end
     end

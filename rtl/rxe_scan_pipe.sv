@@ -74,6 +74,8 @@ module rxe_scan_pipe
   end
 
   // Table operation register
+  // It holds one operation from its arrival until T4, seven cycles at least, and operations
+  // to one pipe come further apart than that because each is a register access of its own.
   logic op_direct;
   logic op_load;
   logic op_pending;
@@ -133,11 +135,12 @@ module rxe_scan_pipe
   end
 
   // Context state
-  logic issue_active;
-  logic issue_ended;
-  logic issue_flag;
-  logic [7:0] issue_position;
-  logic [7:0] issue_last;
+  logic [CTX_BITS-1:0] select_context;
+  logic select_active;
+  logic select_ended;
+  logic select_flag;
+  logic [7:0] select_position;
+  logic [7:0] select_last;
   logic issue_advance;
   logic [7:0] read_state;
   logic finish_valid;
@@ -155,6 +158,8 @@ module rxe_scan_pipe
   logic [7:0] next_state;
   logic step_flag;
 
+  assign select_context = (turn_context == CTX_BITS'(CONTEXTS - 1)) ? '0 : turn_context + 1'b1;
+
   rxe_scan_contexts u_contexts (
     .clk(clk),
     .rst_n(rst_n),
@@ -164,13 +169,14 @@ module rxe_scan_pipe
     .first_last(first_last),
     .first_skip(first_skip),
     .first_cont(first_cont),
-    .issue_context(turn_context),
-    .issue_active(issue_active),
-    .issue_ended(issue_ended),
-    .issue_flag(issue_flag),
-    .issue_position(issue_position),
-    .issue_last(issue_last),
-    .issue_advance(issue_advance),
+    .select_context(select_context),
+    .select_active(select_active),
+    .select_ended(select_ended),
+    .select_flag(select_flag),
+    .select_position(select_position),
+    .select_last(select_last),
+    .advance_valid(issue_advance),
+    .advance_context(turn_context),
     .read_context(t0_context),
     .read_state(read_state),
     .finish_valid(finish_valid),
@@ -187,10 +193,37 @@ module rxe_scan_pipe
     .busy(contexts_busy)
   );
 
-  // S0: pick the turn
-  logic [63:0] line_head;
-  logic [7:0] turn_byte;
-  logic at_last;
+  // Next turn's context, picked a cycle ahead. Its fields can only be stale when its chunk
+  // starts or its line fills in that cycle, and then it merely skips this turn.
+  logic [63:0] select_line;
+  logic pick_active;
+  logic pick_ended;
+  logic pick_flag;
+  logic [7:0] pick_position;
+  logic pick_at_last;
+  logic pick_line_valid;
+  logic [7:0] pick_byte;
+
+  assign select_line = line_data[select_context];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_active <= 1'b0;
+    end else begin
+      pick_active <= select_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_ended <= select_ended;
+    pick_flag <= select_flag;
+    pick_position <= select_position;
+    pick_at_last <= (select_position == select_last);
+    pick_line_valid <= line_valid[select_context];
+    pick_byte <= select_line[8 * select_position[2:0] +: 8];
+  end
+
+  // S0: issue the turn
   logic byte_turn;
   logic header_turn;
   logic [1:0] turn_need;
@@ -198,22 +231,21 @@ module rxe_scan_pipe
   logic op_ready;
   logic [1:0] issue_need;
   logic [4:0] reserved;
+  logic [4:0] headroom;
   logic room;
   logic issue_valid;
   logic issue_turn;
 
-  assign line_head = line_data[turn_context];
-  assign turn_byte = line_head[8 * issue_position[2:0] +: 8];
-  assign at_last = (issue_position == issue_last);
-  assign byte_turn = issue_active && !issue_ended && line_valid[turn_context];
-  assign header_turn = issue_active && issue_ended;
-  assign turn_need = header_turn ? 2'd2 : ({1'b0, issue_flag} + {1'b0, at_last});
+  assign byte_turn = pick_active && !pick_ended && pick_line_valid;
+  assign header_turn = pick_active && pick_ended;
+  assign turn_need = header_turn ? 2'd2 : ({1'b0, pick_flag} + {1'b0, pick_at_last});
   assign op_need = op_read ? 2'd2 : {1'b0, op_status};
   assign op_ready = op_pending && !op_issued;
   assign issue_need = op_ready ? op_need : turn_need;
 
-  // One queue entry stays free for a credit pushed in the same cycle
-  assign room = (reserved + 5'(issue_need) + 5'd1) <= 5'(event_space);
+  // A turn that can push events leaves one entry free for a credit pushed in the same cycle
+  assign headroom = 5'(event_space) - reserved;
+  assign room = (issue_need == 2'd0) || (headroom > 5'(issue_need));
   assign issue_op = op_ready && room;
   assign issue_turn = !op_ready && (byte_turn || header_turn) && room;
   assign issue_valid = issue_op || issue_turn;
@@ -221,7 +253,7 @@ module rxe_scan_pipe
 
   always_comb begin
     line_pop = '0;
-    line_pop[turn_context] = issue_advance && ((issue_position[2:0] == 3'd7) || at_last);
+    line_pop[turn_context] = issue_advance && ((pick_position[2:0] == 3'd7) || pick_at_last);
   end
 
   // S1: class lookup
@@ -248,11 +280,11 @@ module rxe_scan_pipe
       s1_op <= issue_op;
       s1_header <= header_turn;
       s1_context <= turn_context;
-      s1_index <= header_turn ? issue_position : issue_position - 8'd1;
-      s1_emit <= issue_turn && (header_turn || issue_flag);
-      s1_last <= at_last;
+      s1_index <= header_turn ? pick_position : pick_position - 8'd1;
+      s1_emit <= issue_turn && (header_turn || pick_flag);
+      s1_last <= pick_at_last;
       s1_need <= issue_need;
-      s1_byte <= issue_op ? op_row_q : turn_byte;
+      s1_byte <= issue_op ? op_row_q : pick_byte;
     end
   end
 
@@ -573,6 +605,10 @@ module rxe_scan_pipe
   logic [31:0] status_event;
   logic [31:0] credit_event;
   logic [1:0] base_push;
+  logic [1:0] turn_push;
+  logic [31:0] turn_first;
+  logic [31:0] turn_second;
+  logic [2:0] release_count;
 
   assign turn_slot = {pipe_id, t4_context};
   assign credit_slot = {pipe_id, credit_context};
@@ -598,42 +634,60 @@ module rxe_scan_pipe
   end
 
   always_comb begin
-    event_first = match_event;
-    event_second = done_event;
+    turn_first = match_event;
+    turn_second = done_event;
     base_push = 2'd0;
     if (op_done && op_read) begin
-      event_first = read_low_event;
-      event_second = read_high_event;
+      turn_first = read_low_event;
+      turn_second = read_high_event;
       base_push = 2'd2;
     end else if (op_done && op_status) begin
-      event_first = status_event;
+      turn_first = status_event;
       base_push = 2'd1;
     end else if (turn_match) begin
       base_push = turn_done ? 2'd2 : 2'd1;
     end else if (turn_done) begin
-      event_first = done_event;
+      turn_first = done_event;
       base_push = 2'd1;
     end
 
     // Credits use a port that the turn leaves free
-    credit_go = (|credit_ready) && (base_push != 2'd2) && ((reserved + 5'd1) <= 5'(event_space));
+    credit_go = (|credit_ready) && (base_push != 2'd2) && (headroom != 5'd0);
     if (credit_go && (base_push == 2'd0)) begin
-      event_first = credit_event;
+      turn_first = credit_event;
     end else if (credit_go) begin
-      event_second = credit_event;
+      turn_second = credit_event;
     end
-    event_push = base_push + {1'b0, credit_go};
+    turn_push = base_push + {1'b0, credit_go};
   end
 
-  // Reserved queue entries of the turns in flight
+  // T5: events are pushed from flops, and their reservation ends with the push
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_push <= '0;
+      release_count <= '0;
+    end else begin
+      event_push <= turn_push;
+      release_count <= (t4_valid ? 3'(t4_need) : 3'd0) + {2'd0, credit_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_push != 2'd0) begin
+      event_first <= turn_first;
+      event_second <= turn_second;
+    end
+  end
+
+  // Queue entries reserved by turns and credits not yet pushed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + (issue_valid ? 5'(issue_need) : 5'd0) - (t4_valid ? 5'(t4_need) : 5'd0);
+      reserved <= reserved + (issue_valid ? 5'(issue_need) : 5'd0) + {4'd0, credit_go} - 5'(release_count);
     end
   end
 
-  assign busy = contexts_busy || op_pending || s1_valid || t0_valid || t1_valid || t2_valid || t3_valid || t4_valid;
+  assign busy = contexts_busy || op_pending || (reserved != 5'd0) || s1_valid || t0_valid || t1_valid || t2_valid || t3_valid || t4_valid;
 
 endmodule
