@@ -226,8 +226,9 @@ class Script:
         """Makes the count of accesses since the last reset of the fabric (or core) side odd or even."""
         self._op(OP_PARITY, int(odd) | (int(core) << 1))
 
-    def core_reset(self, error_in_reset=False, cut_access=False, probe=None, bist_running=False):
-        value = int(error_in_reset) | (int(cut_access) << 1) | (int(bist_running) << 3)
+    def core_reset(self, error_in_reset=False, cut_access=False, probe=None, bist_running=False,
+                   flush_in_sweep=False):
+        value = int(error_in_reset) | (int(cut_access) << 1) | (int(bist_running) << 3) | (int(flush_in_sweep) << 4)
         if probe is not None:
             flow, data = probe
             value |= (1 << 2) | (flow << 45)
@@ -531,7 +532,6 @@ def test_gaps(setup, seed):
     load_tables(s, setup)
     used = set()
     s.counters()
-
     s.phase("held chunks rescanned when their gap closes")
     f = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 6, used)]
     # single gap
@@ -575,7 +575,7 @@ def test_gaps(setup, seed):
     s.wait_idle()
     s.counters()
 
-    s.phase("speculation on: hits, misses, an overflowed candidate and a chain, passes all started")
+    s.phase("speculation on: hits, misses and a chain, every pass started before its gap closes")
     set_ctrl(s, spec=True)
     root = setup.start(0)
     assert root in setup.candidates(0)
@@ -586,25 +586,32 @@ def test_gaps(setup, seed):
     gaps = []
     for k, st in enumerate(g):
         gaps.append(st.take(rng.randint(8, 48)))
-        if k == 6:
-            seq, _ = st.take(128)
-            s.chunk(st.flow, seq, crowded_data(setup, rng, root, 128, 0, 14))
-        elif k == 7:
+        if k == 7:
             first = st.take(96)
             second = st.take(128)
             s.chunk(st.flow, *second)
             s.chunk(st.flow, *first)
         else:
             st.send(128)
-    # Every pass has a context long before the gaps close
     s.wait_cycles(1500)
     for k, (st, (seq, gap_data)) in enumerate(zip(g, gaps)):
         start = s.model.flows[st.flow].state
-        wanted = [root] if k == 6 else setup.candidates(st.group)
-        data = ending_data(setup, rng, start, len(gap_data), 0, k not in (4, 5), wanted)
+        data = ending_data(setup, rng, start, len(gap_data), 0, k not in (4, 5), setup.candidates(st.group))
         s.chunk(st.flow, seq, data)
     s.wait_idle()
     s.counters()
+
+    # Whether an overflowed hit counts as a hit or a rescan is not fixed, so only the sum is checked
+    s.phase("a candidate with more records than a pass keeps is rescanned")
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    st.send(32)
+    gap = st.take(24)
+    seq, _ = st.take(128)
+    s.chunk(st.flow, seq, crowded_data(setup, rng, root, 128, 0, 14))
+    s.wait_cycles(1500)
+    s.chunk(st.flow, gap[0], ending_data(setup, rng, st.state(), 24, 0, True, [root]))
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
 
     s.phase("duplicate held chunk and an overlapping held chunk")
     h = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 4, used)]
@@ -632,20 +639,28 @@ def test_gaps(setup, seed):
     s.wait_idle()
     s.counters()
 
-    # The gap closes while the held chunk's passes are still being started or running
-    s.phase("gaps that close while their passes run, next to flows streaming in order")
-    k_streams = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 8, used)]
+    # Fifteen held chunks and one more taken while the walks release slots whose passes still run
+    s.phase("gaps that close while their passes run, with the held slots in use")
+    k_streams = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 15, used)]
     later = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in pick_flows(rng, 4, used)]
-    for st in k_streams:
+    newcomer = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    for st in k_streams + [newcomer]:
         st.send(rng.randint(8, 64))
-    for k, (st, delay) in enumerate(zip(k_streams, (0, 5, 20, 60, 150, 400, 900, 1600))):
-        gap = st.take(rng.randint(8, 32))
+    s.wait_idle()
+    fillers = []
+    for st in k_streams:
+        fillers.append(st.take(rng.randint(8, 32)))
         st.send(256)
-        start = s.model.flows[st.flow].state
-        data = ending_data(setup, rng, start, len(gap[1]), 0, k % 3 != 2, setup.candidates(0))
+    delays = (0, 5, 20, 60, 150, 300, 500, 700, 900, 1100, 1300, 1500, 1700, 1900, 2100)
+    for k, (st, gap, delay) in enumerate(zip(k_streams, fillers, delays)):
+        data = ending_data(setup, rng, st.state(), len(gap[1]), 0, k % 3 != 2, setup.candidates(0))
         s.chunk(st.flow, gap[0], data, delay=delay)
+        if k == 3:
+            newcomer_gap = newcomer.take(16)
+            newcomer.send(200)
         for lt in later:
             lt.send(rng.randint(8, 128))
+    s.chunk(newcomer.flow, *newcomer_gap)
     s.wait_idle()
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
 
@@ -662,6 +677,7 @@ def test_gaps(setup, seed):
     s.chunk(extra.flow, *gap)
     s.wait_idle()
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    aging_phases(s, setup, rng, used)
     s.end()
     return s
 
@@ -683,15 +699,10 @@ def close_in_model(s, flow, state=None, seq=None):
         f.seq = seq
 
 
-def test_lifetime(setup, seed):
-    rng = random.Random(seed)
-    s = Script("lifetime", Cluster(setup.tables), COMMAND)
-    s.phase("tables, age limit 4 (1024 cycles)")
-    load_tables(s, setup, age=4)
-    used = set()
-    s.counters()
-
-    # A slot ages out between 769 and 1024 cycles after it was held
+def aging_phases(s, setup, rng, used):
+    s.phase("speculation off, age limit 4 (a slot ages out 769 to 1024 cycles after it was held)")
+    set_ctrl(s)
+    s.write(ADDR_AGE_LIMIT, 4)
     s.phase("a gap that never closes ages out, a gap that closes in time does not")
     dead = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
     alive = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 1)
@@ -726,9 +737,8 @@ def test_lifetime(setup, seed):
     for st in holders:
         st.send(rng.randint(16, 64))
     s.wait_idle()
-    holder_gaps = []
     for st in holders:
-        holder_gaps.append(st.take(rng.randint(8, 32)))
+        st.take(rng.randint(8, 32))
         st.send(rng.randint(16, 64))
     s.wait_sent()
     s.wait_cycles(200)
@@ -753,9 +763,12 @@ def test_lifetime(setup, seed):
         s.chunk(st.flow, *gap)
     s.wait_idle()
     s.counters()
-
-    s.phase("flush of a flow with a held chunk, then its chunks are dropped until it is reopened")
     s.write(ADDR_AGE_LIMIT, 0)
+
+
+def flush_phases(s, setup, rng, used):
+    s.phase("flush of a flow with a held chunk, then its chunks are dropped until it is reopened")
+    set_ctrl(s)
     f3 = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
     f3.send(100)
     gap = f3.take(20)
@@ -775,20 +788,20 @@ def test_lifetime(setup, seed):
     s.counters()
 
     # The flush lands while the 256-byte chunk is being scanned: any prefix of its records may leave,
-    # then the lost record at the chunk's own sequence, and nothing more of it.
-    s.phase("flush of a flow with a chunk in flight, then reopened with a new row")
+    # then the lost record at the chunk's own sequence, and nothing more of it. The flow is reopened
+    # as soon as FLUSH reads not busy.
+    s.phase("flush of a flow with a chunk in flight, reopened at once with a new row")
     f4 = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
-    state, seq = f4.state(), f4.expected()
+    seq = f4.expected()
     f4.send(256, kind=EXPECT_CANCELLABLE, density=0.03)
     s.wait_accept(s.chunk_index - 1)
     s.wait_cycles(40)
     s.expect_lost(f4.flow, seq)
-    close_in_model(s, f4.flow, state, seq)
+    close_in_model(s, f4.flow, f4.state(), seq)
     s.write(ADDR_FLUSH, f4.flow)
     s.poll(ADDR_FLUSH, 0, 1)
-    s.lost_seen(f4.flow, True)
-    check_row(s, f4.flow, state, GROUP_CLOSED, seq)
     f4 = Stream(s, setup, rng, f4.flow, 1)
+    s.lost_seen(f4.flow, True)
     for _ in range(2):
         f4.send(rng.randint(100, 256), density=0.02)
     s.wait_idle()
@@ -828,8 +841,6 @@ def test_lifetime(setup, seed):
     s.poll(ADDR_FLUSH, 0, 1)
     s.wait_idle()
     s.counters()
-    s.end()
-    return s
 
 
 ERROR_ADDRESSES = [0x00014, 0x00018, 0x0001C, 0x0004C, 0x00050, 0x00100, 0x00FFC, 0x01200, 0x01FFC,
@@ -1093,7 +1104,8 @@ def test_resets(setup, seed):
         s.parity(odd, core=True)
         s.writes(open_writes(probe_flow, setup.start(0), 0, 0))
         s.core_reset(error_in_reset="during" in variant, cut_access="in flight" in variant,
-                     probe=(probe_flow, probe_data), bist_running="MBIST" in variant)
+                     probe=(probe_flow, probe_data), bist_running="MBIST" in variant,
+                     flush_in_sweep="MBIST" in variant)
         s.counters()
         s.read(ADDR_CTRL, 0xF0)
         s.read(ADDR_AGE_LIMIT, 0x100)
@@ -1108,6 +1120,18 @@ def test_resets(setup, seed):
             st.send(rng.randint(32, 256))
         s.wait_idle()
         s.counters()
+
+    # Every partition has stopped its clock by now, and the reset must still reach all of them
+    s.phase("core reset with every partition idle")
+    s.wait_cycles(3000)
+    s.core_reset(probe=(streams[1].flow, probe_data))
+    s.counters()
+    load_tables(s, setup)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    for st in streams:
+        st.send(rng.randint(32, 256))
+    s.wait_idle()
+    s.counters()
     s.end()
     return s
 
@@ -1157,9 +1181,9 @@ def test_egress(setup, seed):
     return s
 
 
-def test_sorting(setup, seed):
+def test_review(setup, seed):
     rng = random.Random(seed)
-    s = Script("sorting", Cluster(setup.tables), COMMAND)
+    s = Script("review", Cluster(setup.tables), COMMAND)
     s.phase("tables")
     load_tables(s, setup)
     used = set()
@@ -1226,6 +1250,29 @@ def test_sorting(setup, seed):
     s.chunk(closed[2], 1000, bytes(rng.randbytes(64)))
     s.wait_idle()
     s.counters()
+    s.phase("overlaps of 1 to 15 bytes of a 16-byte chunk, in order")
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    st.send(16, density=0.2)
+    for overlap in range(1, 16):
+        seq = seq_add(st.seq, -overlap)
+        s.chunk(st.flow, seq, st.data(16, density=0.2))
+        st.seq = seq_add(seq, 16)
+    s.wait_idle()
+    s.counters()
+
+    s.phase("overlaps of 1 to 15 bytes of a held 16-byte chunk, behind a gap")
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 1)
+    for overlap in range(1, 16):
+        st.send(16, density=0.2)
+        base = st.seq
+        s.chunk(st.flow, seq_add(base, 8), st.data(16, density=0.2))
+        s.wait_cycles(100)
+        s.chunk(st.flow, base, st.data(8 + overlap, density=0.2))
+        st.seq = seq_add(base, 24)
+    s.wait_idle()
+    s.counters()
+
+    flush_phases(s, setup, rng, used)
     s.end()
     return s
 
@@ -1236,12 +1283,11 @@ TESTS = {
     "idle": (test_idle, False),
     "partial": (test_partial, False),
     "gaps": (test_gaps, False),
-    "lifetime": (test_lifetime, False),
     "tables": (test_tables, False),
     "mbist": (test_mbist, False),
     "resets": (test_resets, False),
     "egress": (test_egress, True),
-    "sorting": (test_sorting, False),
+    "review": (test_review, False),
 }
 
 

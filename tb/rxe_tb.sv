@@ -48,6 +48,7 @@ module rxe_tb;
   localparam logic [17:0] ADDR_BIST_CTRL = 18'h00040;
   localparam logic [17:0] ADDR_BIST_STATUS = 18'h00044;
   localparam logic [17:0] ADDR_BIST_FAIL = 18'h00048;
+  localparam logic [17:0] ADDR_FLOW = 18'h10000;
   localparam logic [17:0] ADDR_TABLE = 18'h20000;
   localparam logic [31:0] ID_VALUE = 32'h52584501;
   localparam logic [12:0] RULE_LOST = 13'd8191;
@@ -158,6 +159,11 @@ module rxe_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish(0);
+  endfunction
+
+  function automatic void fatal(string message);
+    fail(message);
+    finish_run();
   endfunction
 
   function automatic void fail(string message);
@@ -375,6 +381,8 @@ module rxe_tb;
   int idle_left;
   int jitter;
   bit mid_chunk_check;
+  int waited_in_chunk;
+  longint last_beat_cycle;
   int chunks_queued;
   bit reset_request;
   bit release_request;
@@ -466,9 +474,12 @@ module rxe_tb;
       drive_idle();
     end else if (sending) begin
       drive_beat();
-      if (mid_chunk_check && beat > 0 && in_ready !== 1'b1)
-        fail($sformatf("ingress waited inside chunk %0d of flow %0d", current.index, current.flow));
+      if (mid_chunk_check && beat > 0 && in_ready !== 1'b1 && waited_in_chunk != current.index) begin
+        fail($sformatf("ingress waited inside chunk %0d of flow %0d at beat %0d", current.index, current.flow, beat));
+        waited_in_chunk = current.index;
+      end
       if (in_ready === 1'b1) begin
+        last_beat_cycle = cycle + 1;
         if (beat == 0) accepted_at[current.index] = cycle + 1;
         if (meter_running) begin
           meter_bytes += (beat == beats_of(current.length) - 1 && current.length % 8 != 0) ? current.length % 8 : 8;
@@ -537,7 +548,7 @@ module rxe_tb;
         bus_idle();
         return;
       end
-      if (fabric_cycle - started > 50000) begin
+      if (fabric_cycle - started > 20000) begin
         fail($sformatf("AHB address phase at 0x%05h never taken", addr));
         aborted = 1'b1;
         bus_idle();
@@ -558,7 +569,7 @@ module rxe_tb;
         aborted = 1'b1;
         return;
       end
-      if (fabric_cycle - started > 50000) begin
+      if (fabric_cycle - started > 20000) begin
         fail($sformatf("AHB access at 0x%05h never ended", addr));
         aborted = 1'b1;
         return;
@@ -624,7 +635,7 @@ module rxe_tb;
       while (ahb_hreadyout !== 1'b1) begin
         if (ahb_hresp === 1'b1) error_first = 1'b1;
         @(negedge fabric_clk);
-        if (fabric_cycle - started > 50000) begin
+        if (fabric_cycle - started > 20000) begin
           fail("burst write never ended");
           bus_idle();
           return;
@@ -638,15 +649,16 @@ module rxe_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // The longest wait at the ingress is an MBIST run, so a stall this long is a hang
+  localparam int STALL_CYCLES = 40000;
+
   task automatic wait_sent();
-    longint started;
-    started = cycle;
+    last_beat_cycle = cycle;
     while (!ingress_empty()) begin
       @(negedge core_clk);
-      if (cycle - started > 400000) begin
-        fail("ingress never took the queued chunks");
-        return;
-      end
+      if (cycle - last_beat_cycle > STALL_CYCLES)
+        fatal($sformatf("ingress stalled for %0d cycles at beat %0d of chunk %0d (flow %0d, seq 0x%06h, %0d bytes)",
+                        STALL_CYCLES, beat, current.index, current.flow, current.seq, current.length));
     end
   endtask
 
@@ -658,10 +670,9 @@ module rxe_tb;
     forever begin
       ahb_read(addr, data);
       if ((data & mask) == (value & mask)) return;
-      if (cycle - started > limit) begin
-        fail($sformatf("0x%05h reads 0x%08h, waited for 0x%08h (mask 0x%08h)", addr, data, value, mask));
-        return;
-      end
+      if (cycle - started > limit)
+        fatal($sformatf("0x%05h still reads 0x%08h after %0d cycles, waited for 0x%08h (mask 0x%08h)", addr, data,
+                        limit, value, mask));
       core_cycles(32);
     end
   endtask
@@ -669,7 +680,7 @@ module rxe_tb;
   task automatic wait_idle(input int drain);
     longint started;
     wait_sent();
-    poll(ADDR_STATUS, 32'h8, 32'hF, 600000);
+    poll(ADDR_STATUS, 32'h8, 32'hF, 100000);
     started = cycle;
     while (pending > 0 && cycle - started < drain) @(negedge core_clk);
     if (pending > 0) report_pending();
@@ -705,6 +716,7 @@ module rxe_tb;
     bit cut_access;
     bit with_probe;
     bit bist_running;
+    bit flush_in_sweep;
     bit cut_done;
     bit cut_error;
     logic [31:0] data;
@@ -715,6 +727,7 @@ module rxe_tb;
     cut_access = op[1];
     with_probe = op[2];
     bist_running = op[3];
+    flush_in_sweep = op[4];
 
     if (bist_running) begin
       ahb_write(ADDR_BIST_CTRL, 32'h1);
@@ -775,6 +788,12 @@ module rxe_tb;
     if (!error && data !== 32'hF0) fail($sformatf("CTRL reads 0x%08h just after the core reset", data));
     repeat (4) @(negedge fabric_clk);
     ahb_check(ADDR_STATUS, 32'h1, 32'hF);
+
+    // A flush during the sweep waits for it and finds the flow closed, so it sends no record
+    if (flush_in_sweep) begin
+      ahb_write(ADDR_FLUSH, {21'h0, op[55:45]});
+      poll(ADDR_FLUSH, 32'h0, 32'h1, 10000);
+    end
 
     waited = 0;
     while (in_ready !== 1'b1 && waited < SWEEP_MAX_CYCLES + 200) begin
@@ -854,6 +873,7 @@ module rxe_tb;
       ahb_expect_error(1'b0, ADDR_TABLE, 3'd2);
       ahb_expect_error(1'b1, ADDR_TABLE + 18'h2000, 3'd2);
       ahb_expect_error(1'b1, ADDR_BIST_CTRL, 3'd2);
+      ahb_expect_error(1'b0, ADDR_FLOW, 3'd2);
     end
     if (with_probe) begin
       core_cycles(64);
@@ -931,13 +951,13 @@ module rxe_tb;
         end
         OP_WAIT_ACCEPT: begin
           started = cycle;
-          while (!accepted_at.exists(int'(w[31:0])) && cycle - started < 400000) @(negedge core_clk);
-          if (!accepted_at.exists(int'(w[31:0]))) fail($sformatf("chunk %0d never taken", w[31:0]));
+          while (!accepted_at.exists(int'(w[31:0])) && cycle - started < STALL_CYCLES) @(negedge core_clk);
+          if (!accepted_at.exists(int'(w[31:0]))) fatal($sformatf("chunk %0d never taken", w[31:0]));
         end
         OP_POLL: begin
           next = script[pc];
           pc++;
-          poll(w[49:32], w[31:0], next[31:0], 600000);
+          poll(w[49:32], w[31:0], next[31:0], 100000);
         end
         OP_LOST: begin
           if (w[16]) begin
@@ -1030,6 +1050,8 @@ module rxe_tb;
     sending = 1'b0;
     jitter = 0;
     mid_chunk_check = 1'b0;
+    waited_in_chunk = -1;
+    last_beat_cycle = 0;
     chunks_queued = 0;
     reset_request = 1'b0;
     release_request = 1'b0;
@@ -1050,7 +1072,7 @@ module rxe_tb;
     seed_given = $value$plusargs("seed=%d", seed);
     if (!seed_given) seed = 1;
     for (int k = 0; k < 4; k++) random_state[k] = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9) ^ (32'(k) << 24) | 32'h1;
-    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = 600000;
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = 300000;
     $display("test=%s seed=%0d core period %0.4f ns", test_name, seed, core_period);
 
     for (int k = 0; k < SCRIPT_WORDS; k++) script[k] = 64'h0;
