@@ -1,0 +1,105 @@
+include = "signoff/rxe_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rxe_cluster/synth/rxe_cluster.v"
+def = "build/rxe_cluster/final.def"
+gds = "build/rxe_cluster/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_cluster.shift.sdc"]
+
+# Functional-mode budgets of the pins that the specification leaves out: the scan pins take those of
+# the interface beside them on the west edge, and the clocks and resets get the same driver
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 0.9]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Hardened partition, placed four times
+[[macro]]
+name = "rxe_scan"
+lef = "build/rxe_scan/rxe_scan.lef"
+gds = "build/rxe_scan/final.gds"
+lib = { slow = "build/rxe_scan/rxe_scan_slow.lib", typical = "build/rxe_scan/rxe_scan_typical.lib", fast = "build/rxe_scan/rxe_scan_fast.lib" }
+
+# Kit SRAMs: flow table, held-chunk buffer, gap table, and those inside the partition
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only its own two-flop synchronizer, in the domain that it resets"
+
+# AHB register crossing, fabric to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cross_req"]
+reason = "request of the four-phase handshake; the core acts only on a request that rose after a low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.rst_n"]
+reason = "the core side sees a synchronized copy of the fabric reset, so it can finish an access whose request was dropped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cross_addr", "u_ahb_slave.cross_write", "u_ahb_slave.cross_wdata"]
+reason = "held while the request is high; the core samples them only after its synchronized request has risen"
+
+# AHB register crossing, core to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.cross_ack", "u_ahb_bridge.core_ready"]
+reason = "acknowledge of the handshake, and the core side's ready flag, which falls while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.cross_rdata", "u_ahb_bridge.cross_error"]
+reason = "held from the acknowledge until the request falls; the fabric side samples them only after its synchronized acknowledge has risen"

@@ -1,0 +1,54 @@
+include = "signoff/rxe_scan.limits.toml"
+design = "designs/rxe_scan.json"
+
+[files]
+synth = "build/rxe_scan/synth/rxe_scan.v"
+def = "build/rxe_scan/final.def"
+gds = "build/rxe_scan/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_scan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_scan.shift.sdc"]
+
+# Port budgets: a path across the boundary is registered on both sides, and the top takes 60% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Kit SRAMs: header banks, transition banks and the chunk buffer
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Top SRAMs, which the testbench simulates around the partition
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
