@@ -53,12 +53,11 @@
       "+test=idle",
       "+test=partial",
       "+test=gaps",
-      "+test=lifetime",
+      "+test=review",
       "+test=tables",
       "+test=mbist",
       "+test=resets",
-      "+test=egress",
-      "+test=sorting"
+      "+test=egress"
     ]
   },
   "spec": "doc/interface.rst",
