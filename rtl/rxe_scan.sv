@@ -54,6 +54,8 @@ module rxe_scan
   );
 
   // Downstream port registers
+  // dn_valid_q takes the port reset, which the rest of the partition sees a cycle later,
+  // so an operation in the first cycle after reset is kept and handled out of reset.
   logic dn_valid_q;
   logic [2:0] dn_op_q;
   logic [SLOT_BITS-1:0] dn_slot_q;
@@ -61,7 +63,7 @@ module rxe_scan
   logic [63:0] dn_data_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!core_rst_n) begin
       dn_valid_q <= 1'b0;
     end else begin
       dn_valid_q <= dn_valid;
