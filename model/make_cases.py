@@ -45,6 +45,7 @@ OP_JITTER = 0x15
 OP_PHASE = 0x16
 OP_PARITY = 0x17
 OP_WRITE_BURST = 0x18
+OP_ACCEPTED = 0x19
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -165,6 +166,10 @@ class Script:
 
     def wait_accept(self, index):
         self._op(OP_WAIT_ACCEPT, index)
+
+    def accepted(self, index, taken=True):
+        """The chunk's first beat has (or has not yet) been taken."""
+        self._op(OP_ACCEPTED, index | (int(taken) << 32))
 
     def wait_idle(self, drain=20000):
         self._op(OP_WAIT_IDLE, drain)
@@ -521,6 +526,26 @@ def test_partial(setup, seed):
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()
+
+    s.phase("partition enables changed under traffic: chunks finish where they are")
+    set_ctrl(s, partitions=0xF)
+    for st in streams:
+        st.send(8 * rng.randint(8, 32))
+    s.wait_accept(s.chunk_index - 40)
+    set_ctrl(s, partitions=0x4)
+    s.wait_accept(s.chunk_index - 20)
+    set_ctrl(s, partitions=0xA)
+    s.wait_idle()
+    s.counters()
+
+    s.phase("with every partition disabled a chunk waits for a context")
+    set_ctrl(s, partitions=0x0)
+    streams[0].send(64)
+    s.wait_cycles(2000)
+    s.accepted(s.chunk_index - 1, False)
+    set_ctrl(s, partitions=0x1)
+    s.wait_idle()
+    s.counters()
     s.end()
     return s
 
@@ -715,9 +740,9 @@ def aging_phases(s, setup, rng, used):
     s.wait_sent()
     s.wait_cycles(400)
     s.chunk(alive.flow, *alive_gap)
+    s.expect(s.model.age_out(dead.flow)[0], EXPECT_LOST)
     s.wait_cycles(200)
     s.lost_seen(dead.flow, False)
-    s.expect(s.model.age_out(dead.flow)[0], EXPECT_LOST)
     s.wait_cycles(600)
     s.lost_seen(dead.flow, True)
     s.chunk(dead.flow, *dead_gap)
@@ -1153,6 +1178,10 @@ def test_egress(setup, seed):
         st.send(256)
     for st in second:
         st.send(rng.randint(64, 256))
+    # Flow-table reads meet the chunk lookups; the rows they return depend on timing
+    for st in first[:8] + second[:8]:
+        s.read(ADDR_FLOW + 8 * st.flow, 0, 0)
+        s.read(ADDR_FLOW + 8 * st.flow + 4, 0, 0)
     s.wait_idle(40000)
     s.counters()
 

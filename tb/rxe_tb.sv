@@ -29,6 +29,7 @@ module rxe_tb;
   localparam logic [7:0] OP_PHASE = 8'h16;
   localparam logic [7:0] OP_PARITY = 8'h17;
   localparam logic [7:0] OP_WRITE_BURST = 8'h18;
+  localparam logic [7:0] OP_ACCEPTED = 8'h19;
 
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
@@ -1013,6 +1014,10 @@ module rxe_tb;
           for (int k = 0; k < int'(w[31:0]); k++) pairs.push_back(script[pc + k]);
           pc += int'(w[31:0]);
           ahb_write_burst(pairs);
+        end
+        OP_ACCEPTED: begin
+          if (accepted_at.exists(int'(w[31:0])) != w[32])
+            fail($sformatf("chunk %0d %s", w[31:0], w[32] ? "not taken" : "taken while it should wait"));
         end
         default: begin
           fail($sformatf("script word %0d is not an operation: %016h", pc - 1, w));
