@@ -57,7 +57,6 @@ module rxe_dispatch
   output logic [10:0] hold_flow,
   output logic [23:0] hold_seq,
   output logic [7:0] hold_start,
-  output logic [6:0] hold_group,
   input  logic slot_free_valid,
   input  logic [3:0] slot_free,
   output logic held_valid,
@@ -65,6 +64,7 @@ module rxe_dispatch
   output logic [4:0] held_beat,
   output logic [63:0] held_data,
   output logic held_final,
+  output logic [7:0] held_last,
   output logic [10:0] sort_flow,
   input  logic sort_walk_busy,
   input  logic done_has_slots,
@@ -80,7 +80,6 @@ module rxe_dispatch
   output logic [1:0] pass_done_candidate,
   output logic [7:0] pass_done_state,
   output logic rescan_done_valid,
-  output logic [7:0] rescan_done_state,
   input  logic gap_ready,
   input  logic start_valid,
   input  logic [1:0] start_kind,
@@ -417,6 +416,8 @@ module rxe_dispatch
   assign hold_slot = slot_free;
   assign hold_flow = sort_flow;
   assign hold_seq = sort_seq;
+  logic [6:0] hold_group;
+
   assign hold_group = found ? found_group : row[14:8];
   assign hold_start = group_start;
 
@@ -476,6 +477,7 @@ module rxe_dispatch
   assign held_beat = head_beat;
   assign held_data = queue_data[head_index];
   assign held_final = queue_last[head_index];
+  assign held_last = head_last;
 
   // Downstream request register
   // Beats of the ingress come first. Replays of held chunks use the cycles the ingress leaves.
@@ -633,7 +635,7 @@ module rxe_dispatch
   assign done_end = done_seq + {16'd0, done_last} + 24'd1;
   assign done_direct = ~done_kind[1];
   assign done_write = d1_valid & done_direct & ~done_cancel;
-  assign done_walk = done_write & done_has_slots & ~done_follows;
+  assign done_walk = (done_write & done_has_slots & ~done_follows) | done_rescan;
   assign done_lost_send = d1_valid & done_cancel & done_lost & (done_kind != KIND_SPEC);
   assign done_pass = d1_valid & (done_kind == KIND_SPEC);
   assign done_rescan = d1_valid & (done_kind == KIND_RESCAN) & ~done_cancel;
@@ -649,7 +651,7 @@ module rxe_dispatch
     if (done_lost_send && !lost_ready) begin
       done_proceed = 1'b0;
     end
-    if ((done_pass || done_rescan) && !gap_ready) begin
+    if (done_pass && !gap_ready) begin
       done_proceed = 1'b0;
     end
   end
@@ -685,7 +687,6 @@ module rxe_dispatch
   assign pass_done_candidate = done_candidate;
   assign pass_done_state = d1_state;
   assign rescan_done_valid = done_rescan & done_proceed;
-  assign rescan_done_state = d1_state;
 
   // Lost records, the done path first
   logic table_lost_valid;
@@ -696,8 +697,6 @@ module rxe_dispatch
   assign lost_flow = done_lost_send ? done_flow : table_lost_flow;
   assign lost_offset = done_lost_send ? done_seq : table_lost_offset;
 
-  assign close_valid = cancel_valid;
-  assign close_flow = cancel_flow;
 
   // Flow table
   logic flush_running;
@@ -737,6 +736,8 @@ module rxe_dispatch
     .cancel_flow(cancel_flow),
     .cancel_offset(cancel_offset),
     .cancel_in_flight(cancel_in_flight),
+    .release_valid(close_valid),
+    .release_flow(close_flow),
     .lost_valid(table_lost_valid),
     .lost_flow(table_lost_flow),
     .lost_offset(table_lost_offset),

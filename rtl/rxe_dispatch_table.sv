@@ -52,6 +52,8 @@ module rxe_dispatch_table
   output logic [10:0] cancel_flow,
   output logic [23:0] cancel_offset,
   input  logic cancel_in_flight,
+  output logic release_valid,
+  output logic [10:0] release_flow,
   output logic lost_valid,
   output logic [10:0] lost_flow,
   output logic [23:0] lost_offset,
@@ -255,6 +257,10 @@ module rxe_dispatch_table
   assign cancel_valid = close_write_grant;
   assign cancel_flow = close_target;
   assign cancel_offset = close_row[38:15];
+
+  // Held chunks of the flow are released also when the row was closed already
+  assign release_valid = close_write_grant | (close_state == CLOSE_DECIDE && !close_dirty && !(write_event && write_flow == close_target) && close_row[14:8] == GROUP_CLOSED);
+  assign release_flow = close_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

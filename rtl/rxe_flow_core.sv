@@ -135,7 +135,6 @@ module rxe_flow_core
   logic [10:0] hold_flow;
   logic [23:0] hold_seq;
   logic [7:0] hold_start;
-  logic [6:0] hold_group;
   logic slot_free_valid;
   logic [3:0] slot_free;
   logic held_valid;
@@ -143,6 +142,7 @@ module rxe_flow_core
   logic [4:0] held_beat;
   logic [63:0] held_data;
   logic held_final;
+  logic [7:0] held_last;
   logic [10:0] sort_flow;
   logic sort_walk_busy;
   logic done_has_slots;
@@ -158,7 +158,6 @@ module rxe_flow_core
   logic [1:0] pass_done_candidate;
   logic [7:0] pass_done_state;
   logic rescan_done_valid;
-  logic [7:0] rescan_done_state;
   logic gap_ready;
   logic start_valid;
   logic [1:0] start_kind;
@@ -255,7 +254,6 @@ module rxe_flow_core
     .hold_flow(hold_flow),
     .hold_seq(hold_seq),
     .hold_start(hold_start),
-    .hold_group(hold_group),
     .slot_free_valid(slot_free_valid),
     .slot_free(slot_free),
     .held_valid(held_valid),
@@ -263,6 +261,7 @@ module rxe_flow_core
     .held_beat(held_beat),
     .held_data(held_data),
     .held_final(held_final),
+    .held_last(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
     .done_has_slots(done_has_slots),
@@ -278,7 +277,6 @@ module rxe_flow_core
     .pass_done_candidate(pass_done_candidate),
     .pass_done_state(pass_done_state),
     .rescan_done_valid(rescan_done_valid),
-    .rescan_done_state(rescan_done_state),
     .gap_ready(gap_ready),
     .start_valid(start_valid),
     .start_kind(start_kind),
@@ -345,7 +343,6 @@ module rxe_flow_core
     .hold_flow(hold_flow),
     .hold_seq(hold_seq),
     .hold_start(hold_start),
-    .hold_group(hold_group),
     .slot_free_valid(slot_free_valid),
     .slot_free(slot_free),
     .held_valid(held_valid),
@@ -353,6 +350,7 @@ module rxe_flow_core
     .held_beat(held_beat),
     .held_data(held_data),
     .held_final(held_final),
+    .held_last(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
     .done_flow(done_flow),
@@ -368,7 +366,6 @@ module rxe_flow_core
     .pass_done_candidate(pass_done_candidate),
     .pass_done_state(pass_done_state),
     .rescan_done_valid(rescan_done_valid),
-    .rescan_done_state(rescan_done_state),
     .gap_ready(gap_ready),
     .start_valid(start_valid),
     .start_kind(start_kind),

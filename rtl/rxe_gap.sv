@@ -1,4 +1,12 @@
-// Gap handling: held slots, speculation, the merge walk and the record buffer (first cut: no slot is offered)
+// Gap handling: held slots, speculative passes, the merge walk and the records of the passes.
+// A chunk behind a gap gets one of 16 slots, whose 16 rows of the held-chunk buffer take its data (rows 0-7)
+// and the records of its four speculative passes (two rows each, five records a row). With speculation on, a
+// complete slot is replayed four times, from the group's start state and the three after it; each pass ends
+// with its end state in the slot's gap-table row. A walk for a flow steps through its slots in sequence
+// order: it releases slots wholly before the expected sequence, commits the records of the pass whose start
+// equals the resolved state R and takes that pass's end state, and otherwise rescans the slot from R. A rescan
+// suspends the flow's walk and frees the engine; the rescan's done event queues the next step. The walk ends
+// at the next gap and writes R and the expected sequence to the flow table.
 module rxe_gap
   import rxe_pkg::*;
 (
@@ -13,7 +21,6 @@ module rxe_gap
   input  logic [10:0] hold_flow,
   input  logic [23:0] hold_seq,
   input  logic [7:0] hold_start,
-  input  logic [6:0] hold_group,
   output logic slot_free_valid,
   output logic [3:0] slot_free,
   input  logic held_valid,
@@ -21,6 +28,7 @@ module rxe_gap
   input  logic [4:0] held_beat,
   input  logic [63:0] held_data,
   input  logic held_final,
+  input  logic [7:0] held_last,
   input  logic [10:0] sort_flow,
   output logic sort_walk_busy,
   input  logic [10:0] done_flow,
@@ -36,7 +44,6 @@ module rxe_gap
   input  logic [1:0] pass_done_candidate,
   input  logic [7:0] pass_done_state,
   input  logic rescan_done_valid,
-  input  logic [7:0] rescan_done_state,
   output logic gap_ready,
   output logic start_valid,
   output logic [1:0] start_kind,
@@ -86,20 +93,448 @@ module rxe_gap
   output logic [1:0] bist_fail
 );
 
-  logic buffer_ce;
-  logic [255:0] buffer_rdata;
-  logic gap_ce;
-  logic [127:0] gap_rdata;
+  localparam int S = 16;
+  localparam logic [1:0] KIND_SPEC = 2'd2;
+  localparam logic [1:0] KIND_RESCAN = 2'd3;
 
-  assign buffer_ce = 1'b0;
-  assign gap_ce = 1'b0;
+  // Slots
+  logic [S-1:0] slot_valid;
+  logic [S-1:0][10:0] slot_flow;
+  logic [S-1:0][23:0] slot_seq;
+  logic [S-1:0][7:0] slot_last;
+  logic [S-1:0] slot_complete;
+  logic [S-1:0][7:0] slot_start;
+  logic [S-1:0][15:0] slot_age;
+  logic [S-1:0][2:0] slot_launched;
+  logic [S-1:0][3:0] slot_done;
+  logic [S-1:0][3:0] slot_overflow;
+  logic [S-1:0][3:0][3:0] slot_count;
+  logic [S-1:0] slot_claimed;
+  logic [S-1:0] slot_rescan;
+  logic [S-1:0] slot_release;
+  logic [S-1:0] slot_aging;
+  logic [S-1:0] passes_idle;
+  logic [S-1:0] slot_free_now;
+
+  // Held-chunk buffer port
+  logic buffer_ce;
+  logic buffer_we;
+  logic [7:0] buffer_addr;
+  logic [255:0] buffer_wdata;
+  logic [255:0] buffer_rdata;
+
+  // Gap table port
+  logic table_ce;
+  logic table_we;
+  logic [7:0] table_addr;
+  logic [127:0] table_wdata;
+  logic [127:0] table_rdata;
+
+  // Replay engine
+  logic job_valid;
+  logic [1:0] job_kind;
+  logic [3:0] job_slot;
+  logic [1:0] job_candidate;
+  logic [7:0] job_start;
+  logic [7:0] job_skip;
+  logic job_ready;
+  logic replay_read_req;
+  logic [7:0] replay_read_row;
+  logic replay_read_grant;
+  logic replay_read_valid;
+  logic replay_busy;
+  logic [3:0] replay_slot;
+
+  // Walk
+  typedef enum logic [3:0] {
+    WALK_IDLE,
+    WALK_FIND,
+    WALK_CHOOSE,
+    WALK_HIT_WAIT,
+    WALK_END_READ,
+    WALK_END_DATA,
+    WALK_RECORD_READ,
+    WALK_RECORD_DATA,
+    WALK_RECORD_SEND,
+    WALK_ADVANCE,
+    WALK_RESCAN,
+    WALK_FINISH
+  } walk_state_t;
+
+  walk_state_t walk;
+  logic [10:0] walk_f;
+  logic [7:0] walk_r;
+  logic [23:0] walk_e;
+  logic [6:0] walk_g;
+  logic [3:0] walk_slot;
+  logic [1:0] walk_candidate;
+  logic [7:0] walk_skip;
+  logic [7:0] walk_next_r;
+  logic walk_dirty;
+  logic walk_abort;
+  logic [S-1:0] class_wait;
+  logic [S-1:0] class_stale;
+  logic [S-1:0] class_at;
+  logic [S-1:0] class_cover;
+  logic [255:0] walk_row;
+  logic [3:0] record_index;
+  logic [3:0] record_total;
+  logic walk_read_req;
+  logic walk_read_grant;
+  logic walk_read_valid;
+  logic walk_table_req;
+  logic walk_table_grant;
+
+  // Walk requests
+  logic [S-1:0] queue_valid;
+  logic [S-1:0][10:0] queue_flow;
+  logic [S-1:0][23:0] queue_end;
+  logic [S-1:0][7:0] queue_state;
+  logic [S-1:0][6:0] queue_group;
+  logic queue_pop;
+
+  // Records of the passes
+  typedef enum logic [1:0] {
+    RECORD_IDLE,
+    RECORD_READ,
+    RECORD_WAIT,
+    RECORD_WRITE
+  } record_state_t;
+
+  record_state_t record_state;
+  logic [3:0] record_slot;
+  logic [1:0] record_candidate;
+  logic [3:0] record_position;
+  logic [47:0] record_value;
+  logic [255:0] record_row;
+  logic record_read_grant;
+  logic record_write_grant;
+  logic record_read_valid;
+  logic [3:0] spec_count;
+
+  // Pass done, written into the gap table
+  typedef enum logic [1:0] {
+    PASS_IDLE,
+    PASS_READ,
+    PASS_WAIT,
+    PASS_WRITE
+  } pass_state_t;
+
+  pass_state_t pass_state;
+  logic [3:0] pass_slot;
+  logic [1:0] pass_candidate;
+  logic [7:0] pass_end;
+  logic [127:0] pass_row;
+  logic pass_read_grant;
+  logic pass_write_grant;
+
+  // Held beats
+  // Three beats of a row wait here and the row is written with its fourth or final beat. These writes win the
+  // buffer port, so the ingress never waits for gap handling.
+  logic [2:0][63:0] stage;
+  logic held_row_write;
+  logic [255:0] held_row;
+
+  assign held_row_write = held_valid & (held_beat[1:0] == 2'd3 | held_final);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (j < 3 && j < held_beat[1:0]) begin
+        held_row[64 * j +: 64] = stage[j];
+      end else begin
+        held_row[64 * j +: 64] = held_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid && !held_row_write) begin
+      stage[held_beat[1:0]] <= held_data;
+    end
+  end
+
+  // Slot allocation
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      slot_free_now[s] = ~slot_valid[s] & ~(hold_valid && hold_slot == s[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free_valid <= 1'b0;
+      slot_free <= '0;
+    end else begin
+      slot_free_valid <= |slot_free_now;
+      slot_free <= '0;
+      for (int s = S - 1; s >= 0; s--) begin
+        if (slot_free_now[s]) begin
+          slot_free <= s[3:0];
+        end
+      end
+    end
+  end
+
+  // A slot is freed once its passes have ended and no replay reads its rows
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      passes_idle[s] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (k < slot_launched[s] && !slot_done[s][k]) begin
+          passes_idle[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Age
+  logic [7:0] age_prescale;
+  logic age_tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_prescale <= '0;
+    end else begin
+      age_prescale <= age_prescale + 8'd1;
+    end
+  end
+
+  assign age_tick = age_prescale == 8'hFF;
+
+  logic [S-1:0] age_due;
+
+  always_comb begin
+    age_req = 1'b0;
+    age_flow = '0;
+    for (int s = 0; s < S; s++) begin
+      age_due[s] = slot_valid[s] & ~slot_release[s] & ~slot_aging[s] & (flush_chains | (cfg_age_limit != 16'd0 && slot_age[s] >= cfg_age_limit));
+    end
+    for (int s = S - 1; s >= 0; s--) begin
+      if (age_due[s]) begin
+        age_req = 1'b1;
+        age_flow = slot_flow[s];
+      end
+    end
+  end
+
+  // Slot state
+  logic [S-1:0] closing_hit;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      closing_hit[s] = close_valid & slot_valid[s] & (slot_flow[s] == close_flow);
+    end
+  end
+
+  logic launch_take;
+  logic [3:0] launch_slot;
+  logic walk_release;
+  logic walk_drop;
+  logic walk_claim;
+  logic [3:0] chosen_slot;
+  logic stale_valid;
+  logic [3:0] stale_slot;
+  logic at_valid;
+  logic [3:0] at_slot;
+  logic cover_valid;
+  logic [3:0] cover_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      for (int s = 0; s < S; s++) begin
+        if (hold_valid && hold_slot == s[3:0]) begin
+          slot_valid[s] <= 1'b1;
+        end else if (slot_release[s] && passes_idle[s] && !(replay_busy && replay_slot == s[3:0])) begin
+          slot_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < S; s++) begin
+      if (hold_valid && hold_slot == s[3:0]) begin
+        slot_flow[s] <= hold_flow;
+        slot_seq[s] <= hold_seq;
+        slot_start[s] <= hold_start;
+        slot_complete[s] <= 1'b0;
+        slot_age[s] <= '0;
+        slot_launched[s] <= '0;
+        slot_done[s] <= '0;
+        slot_overflow[s] <= '0;
+        slot_count[s] <= '0;
+        slot_claimed[s] <= 1'b0;
+        slot_rescan[s] <= 1'b0;
+        slot_release[s] <= 1'b0;
+        slot_aging[s] <= 1'b0;
+      end else begin
+        if (held_valid && held_final && held_slot == s[3:0]) begin
+          slot_complete[s] <= 1'b1;
+          slot_last[s] <= held_last;
+        end
+        if (age_tick && slot_age[s] != 16'hFFFF) begin
+          slot_age[s] <= slot_age[s] + 16'd1;
+        end
+        if (age_ack && slot_valid[s] && slot_flow[s] == age_flow) begin
+          slot_aging[s] <= 1'b1;
+        end
+        if (launch_take && launch_slot == s[3:0]) begin
+          slot_launched[s] <= slot_launched[s] + 3'd1;
+        end
+        if (pass_state == PASS_WRITE && pass_write_grant && pass_slot == s[3:0]) begin
+          slot_done[s][pass_candidate] <= 1'b1;
+        end
+        if (spec_valid && spec_ready && spec_slot == s[3:0]) begin
+          if (spec_count == 4'd10) begin
+            slot_overflow[s][spec_candidate] <= 1'b1;
+          end else begin
+            slot_count[s][spec_candidate] <= spec_count + 4'd1;
+          end
+        end
+        if (walk_claim && chosen_slot == s[3:0]) begin
+          slot_claimed[s] <= 1'b1;
+        end
+        if (walk == WALK_RESCAN && job_ready && walk_slot == s[3:0]) begin
+          slot_rescan[s] <= 1'b1;
+        end
+        if (rescan_done_valid && pass_done_slot == s[3:0]) begin
+          slot_rescan[s] <= 1'b0;
+        end
+        if ((walk_release && walk_slot == s[3:0]) || (walk_drop && stale_slot == s[3:0]) || (rescan_done_valid && pass_done_slot == s[3:0]) || closing_hit[s]) begin
+          slot_release[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [S-1:0] done_hit;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      done_hit[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == done_flow);
+    end
+  end
+
+  assign done_has_slots = |done_hit;
+
+  // Speculation
+  // The walk's rescans go first. A complete slot that no walk has taken gets its passes one after the other.
+  logic launch_valid;
+  logic [S-1:0] launch_ready;
+
+  always_comb begin
+    launch_valid = 1'b0;
+    launch_slot = '0;
+    for (int s = 0; s < S; s++) begin
+      launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~slot_aging[s] & (slot_launched[s] != 3'd4);
+    end
+    for (int s = S - 1; s >= 0; s--) begin
+      if (launch_ready[s]) begin
+        launch_valid = 1'b1;
+        launch_slot = s[3:0];
+      end
+    end
+  end
+
+  logic rescan_job;
+
+  assign rescan_job = walk == WALK_RESCAN;
+  assign job_valid = rescan_job | launch_valid;
+  assign launch_take = ~rescan_job & launch_valid & job_ready;
+  assign job_kind = rescan_job ? KIND_RESCAN : KIND_SPEC;
+  assign job_slot = rescan_job ? walk_slot : launch_slot;
+  assign job_candidate = rescan_job ? 2'd0 : slot_launched[launch_slot][1:0];
+  assign job_start = rescan_job ? walk_r : slot_start[launch_slot] + {6'd0, slot_launched[launch_slot][1:0]};
+  assign job_skip = rescan_job ? walk_skip : 8'd0;
+
+  rxe_gap_replay u_replay (
+    .clk(clk),
+    .rst_n(rst_n),
+    .job_valid(job_valid),
+    .job_kind(job_kind),
+    .job_flow(slot_flow[job_slot]),
+    .job_seq(slot_seq[job_slot]),
+    .job_group(walk_g),
+    .job_slot(job_slot),
+    .job_candidate(job_candidate),
+    .job_last(slot_last[job_slot]),
+    .job_start(job_start),
+    .job_skip(job_skip),
+    .job_ready(job_ready),
+    .start_valid(start_valid),
+    .start_kind(start_kind),
+    .start_flow(start_flow),
+    .start_seq(start_seq),
+    .start_group(start_group),
+    .start_slot(start_slot),
+    .start_candidate(start_candidate),
+    .start_last(start_last),
+    .start_grant(start_grant),
+    .start_context(start_context),
+    .read_req(replay_read_req),
+    .read_row(replay_read_row),
+    .read_grant(replay_read_grant),
+    .read_valid(replay_read_valid),
+    .read_data(buffer_rdata),
+    .replay_valid(replay_valid),
+    .replay_op(replay_op),
+    .replay_context(replay_context),
+    .replay_aux(replay_aux),
+    .replay_data(replay_data),
+    .replay_ready(replay_ready),
+    .busy(replay_busy),
+    .busy_slot(replay_slot)
+  );
+
+  // Held-chunk buffer port
+  // Held beats first, then the write of a record, replay reads, the walk's reads and record reads.
+  logic record_read_req;
+  logic record_write_req;
+
+  assign record_read_req = record_state == RECORD_READ;
+  assign record_write_req = record_state == RECORD_WRITE;
+
+  always_comb begin
+    record_read_grant = 1'b0;
+    record_write_grant = 1'b0;
+    replay_read_grant = 1'b0;
+    walk_read_grant = 1'b0;
+    buffer_ce = 1'b0;
+    buffer_we = 1'b0;
+    buffer_addr = {held_slot, 1'b0, held_beat[4:2]};
+    buffer_wdata = held_row;
+    if (held_row_write) begin
+      buffer_ce = 1'b1;
+      buffer_we = 1'b1;
+    end else if (record_write_req) begin
+      record_write_grant = 1'b1;
+      buffer_ce = 1'b1;
+      buffer_we = 1'b1;
+      buffer_addr = {record_slot, 1'b1, record_candidate, record_position >= 4'd5};
+      buffer_wdata = record_row;
+    end else if (replay_read_req) begin
+      replay_read_grant = 1'b1;
+      buffer_ce = 1'b1;
+      buffer_addr = replay_read_row;
+    end else if (walk_read_req) begin
+      walk_read_grant = 1'b1;
+      buffer_ce = 1'b1;
+      buffer_addr = {walk_slot, 1'b1, walk_candidate, record_index >= 4'd5};
+    end else if (record_read_req) begin
+      record_read_grant = 1'b1;
+      buffer_ce = 1'b1;
+      buffer_addr = {record_slot, 1'b1, record_candidate, record_position >= 4'd5};
+    end
+  end
 
   rxe_sram_256x256 u_held_buffer (
     .clk(clk),
     .ce(buffer_ce),
-    .we(1'b0),
-    .addr(8'd0),
-    .wdata(256'd0),
+    .we(buffer_we),
+    .addr(buffer_addr),
+    .wdata(buffer_wdata),
     .rdata(buffer_rdata),
     .bist_active(bist_active),
     .bist_read(bist_read),
@@ -110,13 +545,110 @@ module rxe_gap
     .bist_fail(bist_fail[0])
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_read_valid <= 1'b0;
+      walk_read_valid <= 1'b0;
+      record_read_valid <= 1'b0;
+    end else begin
+      replay_read_valid <= replay_read_grant;
+      walk_read_valid <= walk_read_grant;
+      record_read_valid <= record_read_grant;
+    end
+  end
+
+  // Records of the passes
+  // A record goes into its row by read-modify-write. Beyond ten records the candidate is marked overflowed
+  // and the walk rescans the chunk instead of committing it.
+  assign spec_count = slot_count[spec_slot][spec_candidate];
+  assign spec_ready = record_state == RECORD_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_state <= RECORD_IDLE;
+    end else begin
+      case (record_state)
+        RECORD_IDLE: begin
+          if (spec_valid && spec_count != 4'd10) begin
+            record_state <= RECORD_READ;
+          end
+        end
+        RECORD_READ: begin
+          if (record_read_grant) begin
+            record_state <= RECORD_WAIT;
+          end
+        end
+        RECORD_WAIT: begin
+          record_state <= RECORD_WRITE;
+        end
+        RECORD_WRITE: begin
+          if (record_write_grant) begin
+            record_state <= RECORD_IDLE;
+          end
+        end
+        default: begin
+          record_state <= RECORD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic [2:0] record_lane;
+
+  assign record_lane = record_position >= 4'd5 ? 3'(record_position - 4'd5) : record_position[2:0];
+
+  always_ff @(posedge clk) begin
+    if (record_state == RECORD_IDLE && spec_valid) begin
+      record_slot <= spec_slot;
+      record_candidate <= spec_candidate;
+      record_position <= spec_count;
+      record_value <= spec_record;
+    end
+    if (record_read_valid) begin
+      record_row <= buffer_rdata;
+      record_row[48 * record_lane +: 48] <= record_value;
+    end
+  end
+
+  // Gap table port
+  // The pass-done write first, then the walk's read of an end state, then the pass-done read.
+  logic pass_read_req;
+  logic pass_write_req;
+  logic pass_read_valid;
+  logic walk_table_valid;
+
+  assign pass_read_req = pass_state == PASS_READ;
+  assign pass_write_req = pass_state == PASS_WRITE;
+
+  always_comb begin
+    pass_read_grant = 1'b0;
+    pass_write_grant = 1'b0;
+    walk_table_grant = 1'b0;
+    table_ce = 1'b0;
+    table_we = 1'b0;
+    table_addr = {4'd0, pass_slot};
+    table_wdata = pass_row;
+    if (pass_write_req) begin
+      pass_write_grant = 1'b1;
+      table_ce = 1'b1;
+      table_we = 1'b1;
+    end else if (walk_table_req) begin
+      walk_table_grant = 1'b1;
+      table_ce = 1'b1;
+      table_addr = {4'd0, walk_slot};
+    end else if (pass_read_req) begin
+      pass_read_grant = 1'b1;
+      table_ce = 1'b1;
+    end
+  end
+
   rxe_sram_256x128 u_gap_table (
     .clk(clk),
-    .ce(gap_ce),
-    .we(1'b0),
-    .addr(8'd0),
-    .wdata(128'd0),
-    .rdata(gap_rdata),
+    .ce(table_ce),
+    .we(table_we),
+    .addr(table_addr),
+    .wdata(table_wdata),
+    .rdata(table_rdata),
     .bist_active(bist_active),
     .bist_read(bist_read),
     .bist_write(bist_write),
@@ -126,37 +658,334 @@ module rxe_gap
     .bist_fail(bist_fail[1])
   );
 
-  assign slot_free_valid = 1'b0;
-  assign slot_free = '0;
-  assign sort_walk_busy = 1'b0;
-  assign done_has_slots = 1'b0;
-  assign walk_ready = 1'b1;
-  assign gap_ready = 1'b1;
-  assign start_valid = 1'b0;
-  assign start_kind = '0;
-  assign start_flow = '0;
-  assign start_seq = '0;
-  assign start_group = '0;
-  assign start_slot = '0;
-  assign start_candidate = '0;
-  assign start_last = '0;
-  assign replay_valid = 1'b0;
-  assign replay_op = '0;
-  assign replay_context = '0;
-  assign replay_aux = '0;
-  assign replay_data = '0;
-  assign walk_write_req = 1'b0;
-  assign walk_write_flow = '0;
-  assign walk_write_row = '0;
-  assign age_req = 1'b0;
-  assign age_flow = '0;
-  assign spec_ready = 1'b1;
-  assign commit_valid = 1'b0;
-  assign commit_record = '0;
-  assign ev_stale = 1'b0;
-  assign ev_aged = 1'b0;
-  assign ev_spec_hit = 1'b0;
-  assign ev_rescan = 1'b0;
-  assign busy = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_read_valid <= 1'b0;
+      walk_table_valid <= 1'b0;
+    end else begin
+      pass_read_valid <= pass_read_grant;
+      walk_table_valid <= walk_table_grant;
+    end
+  end
+
+  // Pass done
+  // A record of the pass may still be on its way into the buffer, so the done event waits for it.
+  assign gap_ready = pass_state == PASS_IDLE && record_state == RECORD_IDLE && !spec_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_state <= PASS_IDLE;
+    end else begin
+      case (pass_state)
+        PASS_IDLE: begin
+          if (pass_done_valid) begin
+            pass_state <= PASS_READ;
+          end
+        end
+        PASS_READ: begin
+          if (pass_read_grant) begin
+            pass_state <= PASS_WAIT;
+          end
+        end
+        PASS_WAIT: begin
+          pass_state <= PASS_WRITE;
+        end
+        PASS_WRITE: begin
+          if (pass_write_grant) begin
+            pass_state <= PASS_IDLE;
+          end
+        end
+        default: begin
+          pass_state <= PASS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_state == PASS_IDLE && pass_done_valid) begin
+      pass_slot <= pass_done_slot;
+      pass_candidate <= pass_done_candidate;
+      pass_end <= pass_done_state;
+    end
+    if (pass_read_valid) begin
+      pass_row <= table_rdata;
+      pass_row[32 * pass_candidate +: 32] <= {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
+    end
+  end
+
+  // Walk requests
+  // Every queued request belongs to a flow that holds a slot, and a flow has at most one request, so sixteen
+  // entries never fill. A closed flow's request is struck out and skipped at the head.
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [S-1:0] queue_hit;
+  logic queue_skip;
+
+  assign walk_ready = (queue_tail - queue_head) != 5'd16;
+  assign queue_pop = walk == WALK_IDLE && queue_head != queue_tail && queue_valid[queue_head[3:0]];
+  assign queue_skip = queue_head != queue_tail && !queue_valid[queue_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      if (queue_pop || queue_skip) begin
+        queue_head <= queue_head + 5'd1;
+      end
+      if (walk_valid) begin
+        queue_tail <= queue_tail + 5'd1;
+      end
+      for (int q = 0; q < S; q++) begin
+        if (walk_valid && queue_tail[3:0] == q[3:0]) begin
+          queue_valid[q] <= 1'b1;
+        end else if ((queue_pop && queue_head[3:0] == q[3:0]) || (close_valid && queue_flow[q] == close_flow)) begin
+          queue_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_valid) begin
+      queue_flow[queue_tail[3:0]] <= walk_flow;
+      queue_end[queue_tail[3:0]] <= walk_end;
+      queue_state[queue_tail[3:0]] <= walk_state;
+      queue_group[queue_tail[3:0]] <= walk_group;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < S; q++) begin
+      queue_hit[q] = queue_valid[q] & (queue_flow[q] == sort_flow);
+    end
+  end
+
+  logic [S-1:0] rescan_hit;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      rescan_hit[s] = slot_valid[s] & slot_rescan[s] & (slot_flow[s] == sort_flow);
+    end
+  end
+
+  // A flow whose chunk is being rescanned counts as walking until the rescan's done event queues its next step
+  assign sort_walk_busy = (walk != WALK_IDLE && walk_f == sort_flow) || |queue_hit || |rescan_hit;
+
+  // Walk, classification of the flow's slots
+  // Computed from the slot flops into registers, and computed again whenever a slot of the flow is taken or
+  // completed in between, so a new chain entry is never missed.
+  logic [S-1:0] mine;
+  logic [S-1:0][23:0] rel_start;
+  logic [S-1:0][23:0] rel_end;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f);
+      rel_start[s] = slot_seq[s] - walk_e;
+      rel_end[s] = slot_seq[s] + {16'd0, slot_last[s]} + 24'd1 - walk_e;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk == WALK_FIND) begin
+      for (int s = 0; s < S; s++) begin
+        class_wait[s] <= mine[s] & ~slot_complete[s] & (rel_start[s] == 24'd0 | rel_start[s][23]);
+        class_stale[s] <= mine[s] & slot_complete[s] & rel_start[s][23] & (rel_end[s] == 24'd0 | rel_end[s][23]);
+        class_at[s] <= mine[s] & slot_complete[s] & (rel_start[s] == 24'd0);
+        class_cover[s] <= mine[s] & slot_complete[s] & rel_start[s][23] & ~(rel_end[s] == 24'd0 | rel_end[s][23]);
+      end
+    end
+  end
+
+  always_comb begin
+    stale_valid = 1'b0;
+    stale_slot = '0;
+    at_valid = 1'b0;
+    at_slot = '0;
+    cover_valid = 1'b0;
+    cover_slot = '0;
+    for (int s = S - 1; s >= 0; s--) begin
+      if (class_stale[s]) begin
+        stale_valid = 1'b1;
+        stale_slot = s[3:0];
+      end
+      if (class_at[s]) begin
+        at_valid = 1'b1;
+        at_slot = s[3:0];
+      end
+      if (class_cover[s]) begin
+        cover_valid = 1'b1;
+        cover_slot = s[3:0];
+      end
+    end
+  end
+
+  // Merge compare
+  // R against the four candidate starts of the slot at E: the candidate is R minus the group start.
+  logic [7:0] candidate_offset;
+  logic candidate_hit;
+
+  assign candidate_offset = walk_r - slot_start[at_slot];
+  assign candidate_hit = cfg_spec_en & (slot_launched[at_slot] == 3'd4) & (candidate_offset < 8'd4);
+
+  // Walk
+  logic walk_event;
+  logic [23:0] slot_end;
+
+  assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
+  assign walk_abort = close_valid && close_flow == walk_f;
+  assign slot_end = slot_seq[walk_slot] + {16'd0, slot_last[walk_slot]} + 24'd1;
+  assign walk_read_req = walk == WALK_RECORD_READ;
+  assign walk_table_req = walk == WALK_END_READ;
+  assign walk_write_req = walk == WALK_FINISH;
+  assign walk_write_flow = walk_f;
+  assign walk_write_row = {walk_e, walk_g, walk_r};
+  assign chosen_slot = at_valid ? at_slot : cover_slot;
+  assign walk_claim = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait) && !stale_valid && (at_valid || cover_valid);
+  assign walk_drop = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait) && stale_valid;
+  assign walk_release = walk == WALK_ADVANCE;
+  assign commit_valid = walk == WALK_RECORD_SEND;
+  logic [2:0] commit_lane;
+
+  assign commit_lane = record_index >= 4'd5 ? 3'(record_index - 4'd5) : record_index[2:0];
+  assign commit_record = walk_row[48 * commit_lane +: 48];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk <= WALK_IDLE;
+      walk_dirty <= 1'b0;
+      ev_stale <= 1'b0;
+      ev_spec_hit <= 1'b0;
+      ev_rescan <= 1'b0;
+    end else begin
+      ev_stale <= 1'b0;
+      ev_spec_hit <= 1'b0;
+      ev_rescan <= 1'b0;
+      if (walk_event) begin
+        walk_dirty <= 1'b1;
+      end
+      if (walk_abort && walk != WALK_IDLE) begin
+        walk <= WALK_IDLE;
+      end else begin
+        case (walk)
+          WALK_IDLE: begin
+            if (queue_pop) begin
+              walk <= WALK_FIND;
+            end
+          end
+          WALK_FIND: begin
+            walk_dirty <= walk_event;
+            walk <= WALK_CHOOSE;
+          end
+          WALK_CHOOSE: begin
+            if (walk_dirty || walk_event || |class_wait) begin
+              walk <= WALK_FIND;
+            end else if (stale_valid) begin
+              ev_stale <= 1'b1;
+              walk <= WALK_FIND;
+            end else if (at_valid && candidate_hit) begin
+              walk <= WALK_HIT_WAIT;
+            end else if (at_valid || cover_valid) begin
+              walk <= WALK_RESCAN;
+            end else begin
+              walk <= WALK_FINISH;
+            end
+          end
+          WALK_HIT_WAIT: begin
+            if (slot_done[walk_slot][walk_candidate]) begin
+              walk <= slot_overflow[walk_slot][walk_candidate] ? WALK_RESCAN : WALK_END_READ;
+            end
+          end
+          WALK_END_READ: begin
+            if (walk_table_grant) begin
+              ev_spec_hit <= 1'b1;
+              walk <= WALK_END_DATA;
+            end
+          end
+          WALK_END_DATA: begin
+            walk <= record_total == 4'd0 ? WALK_ADVANCE : WALK_RECORD_READ;
+          end
+          WALK_RECORD_READ: begin
+            if (walk_read_grant) begin
+              walk <= WALK_RECORD_DATA;
+            end
+          end
+          WALK_RECORD_DATA: begin
+            walk <= WALK_RECORD_SEND;
+          end
+          WALK_RECORD_SEND: begin
+            if (commit_ready) begin
+              if (record_index + 4'd1 == record_total) begin
+                walk <= WALK_ADVANCE;
+              end else if (record_index == 4'd4) begin
+                walk <= WALK_RECORD_READ;
+              end
+            end
+          end
+          WALK_ADVANCE: begin
+            walk <= WALK_FIND;
+          end
+          WALK_RESCAN: begin
+            if (job_ready) begin
+              ev_rescan <= 1'b1;
+              walk <= WALK_IDLE;
+            end
+          end
+          WALK_FINISH: begin
+            if (walk_write_grant) begin
+              walk <= walk_dirty || walk_event ? WALK_FIND : WALK_IDLE;
+            end
+          end
+          default: begin
+            walk <= WALK_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      walk_f <= queue_flow[queue_head[3:0]];
+      walk_e <= queue_end[queue_head[3:0]];
+      walk_r <= queue_state[queue_head[3:0]];
+      walk_g <= queue_group[queue_head[3:0]];
+    end
+    if (walk_claim) begin
+      walk_slot <= chosen_slot;
+      walk_candidate <= candidate_offset[1:0];
+      walk_skip <= at_valid ? 8'd0 : 8'(walk_e - slot_seq[cover_slot]);
+    end
+    if (walk_table_valid) begin
+      walk_next_r <= table_rdata[32 * walk_candidate + 8 +: 8];
+    end
+    if (walk == WALK_HIT_WAIT) begin
+      record_index <= '0;
+      record_total <= slot_count[walk_slot][walk_candidate];
+    end
+    if (walk_read_valid) begin
+      walk_row <= buffer_rdata;
+    end
+    if (walk == WALK_RECORD_SEND && commit_ready) begin
+      record_index <= record_index + 4'd1;
+    end
+    if (walk == WALK_ADVANCE) begin
+      walk_r <= walk_next_r;
+      walk_e <= slot_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_aged <= 1'b0;
+    end else begin
+      ev_aged <= age_ack & ~flush_chains;
+    end
+  end
+
+  assign busy = |slot_valid | (walk != WALK_IDLE) | (queue_head != queue_tail) | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
 
 endmodule

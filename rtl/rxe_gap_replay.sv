@@ -1,0 +1,186 @@
+// Replay of a held chunk to a context, for a speculative pass or a rescan.
+// A job first takes a context with credit from the dispatcher, which opens the record, and then reads the
+// slot's data rows from the held-chunk buffer one at a time. Each 32-byte row goes out as up to four beats,
+// the first of them a FIRST with the pass's start state, skip and length. The next row is read while the
+// current one is sent.
+module rxe_gap_replay
+  import rxe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic job_valid,
+  input  logic [1:0] job_kind,
+  input  logic [10:0] job_flow,
+  input  logic [23:0] job_seq,
+  input  logic [6:0] job_group,
+  input  logic [3:0] job_slot,
+  input  logic [1:0] job_candidate,
+  input  logic [7:0] job_last,
+  input  logic [7:0] job_start,
+  input  logic [7:0] job_skip,
+  output logic job_ready,
+
+  output logic start_valid,
+  output logic [1:0] start_kind,
+  output logic [10:0] start_flow,
+  output logic [23:0] start_seq,
+  output logic [6:0] start_group,
+  output logic [3:0] start_slot,
+  output logic [1:0] start_candidate,
+  output logic [7:0] start_last,
+  input  logic start_grant,
+  input  logic [5:0] start_context,
+
+  output logic read_req,
+  output logic [7:0] read_row,
+  input  logic read_grant,
+  input  logic read_valid,
+  input  logic [255:0] read_data,
+
+  output logic replay_valid,
+  output logic [2:0] replay_op,
+  output logic [5:0] replay_context,
+  output logic [24:0] replay_aux,
+  output logic [63:0] replay_data,
+  input  logic replay_ready,
+
+  output logic busy,
+  output logic [3:0] busy_slot
+);
+
+  typedef enum logic [1:0] {
+    REPLAY_IDLE,
+    REPLAY_START,
+    REPLAY_STREAM
+  } replay_state_t;
+
+  replay_state_t state;
+  logic [1:0] kind;
+  logic [10:0] flow;
+  logic [23:0] seq;
+  logic [6:0] group;
+  logic [3:0] slot;
+  logic [1:0] candidate;
+  logic [7:0] last;
+  logic [7:0] start;
+  logic [7:0] skip;
+  logic [5:0] target_context;
+
+  // Rows in flight
+  logic [3:0] rows_asked;
+  logic rows_all_asked;
+  logic read_pending;
+  logic [1:0] buffered;
+  logic [1:0][255:0] row_buffer;
+  logic row_write_select;
+  logic row_read_select;
+  logic [4:0] beat;
+  logic beat_final;
+  logic [1:0] lane;
+
+  assign job_ready = state == REPLAY_IDLE;
+  assign busy = state != REPLAY_IDLE;
+  assign busy_slot = slot;
+
+  assign start_valid = state == REPLAY_START;
+  assign start_kind = kind;
+  assign start_flow = flow;
+  assign start_seq = seq;
+  assign start_group = group;
+  assign start_slot = slot;
+  assign start_candidate = candidate;
+  assign start_last = last;
+
+  // At most two rows are held or on their way
+  assign rows_all_asked = {rows_asked, 5'd0} > {1'b0, last};
+  assign read_req = state == REPLAY_STREAM && !rows_all_asked && !read_pending && buffered != 2'd2;
+  assign read_row = {slot, 1'b0, rows_asked[2:0]};
+
+  assign lane = beat[1:0];
+  assign beat_final = {beat, 3'd0} + 8'd7 >= {1'b0, last};
+  assign replay_valid = state == REPLAY_STREAM && buffered != 2'd0;
+  assign replay_op = beat == 5'd0 ? OP_FIRST : OP_BEAT;
+  assign replay_context = target_context;
+  assign replay_aux = beat == 5'd0 ? {1'b0, skip, last, start} : {9'd0, last, 8'd0};
+  assign replay_data = row_buffer[row_read_select][64 * lane +: 64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= REPLAY_IDLE;
+      rows_asked <= '0;
+      read_pending <= 1'b0;
+      buffered <= '0;
+      row_write_select <= 1'b0;
+      row_read_select <= 1'b0;
+      beat <= '0;
+    end else begin
+      case (state)
+        REPLAY_IDLE: begin
+          rows_asked <= '0;
+          read_pending <= 1'b0;
+          buffered <= '0;
+          row_write_select <= 1'b0;
+          row_read_select <= 1'b0;
+          beat <= '0;
+          if (job_valid) begin
+            state <= REPLAY_START;
+          end
+        end
+        REPLAY_START: begin
+          if (start_grant) begin
+            state <= REPLAY_STREAM;
+          end
+        end
+        REPLAY_STREAM: begin
+          if (read_req && read_grant) begin
+            rows_asked <= rows_asked + 4'd1;
+            read_pending <= 1'b1;
+          end else if (read_valid) begin
+            read_pending <= 1'b0;
+          end
+          if (read_valid) begin
+            row_write_select <= ~row_write_select;
+          end
+          buffered <= buffered + {1'b0, read_valid} - {1'b0, replay_ready & (lane == 2'd3 | beat_final)};
+          if (replay_ready) begin
+            beat <= beat + 5'd1;
+            if (lane == 2'd3) begin
+              row_read_select <= ~row_read_select;
+            end
+            if (beat_final) begin
+              state <= REPLAY_IDLE;
+            end
+          end
+        end
+        default: begin
+          state <= REPLAY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      row_buffer[row_write_select] <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == REPLAY_IDLE && job_valid) begin
+      kind <= job_kind;
+      flow <= job_flow;
+      seq <= job_seq;
+      group <= job_group;
+      slot <= job_slot;
+      candidate <= job_candidate;
+      last <= job_last;
+      start <= job_start;
+      skip <= job_skip;
+    end
+    if (state == REPLAY_START && start_grant) begin
+      target_context <= start_context;
+    end
+  end
+
+endmodule
