@@ -1,0 +1,95 @@
+# rxe_cluster functional mode (ps, fF)
+
+# core_clk and fabric_clk
+create_clock -name core_clk -period 888.889 [get_ports core_clk]
+create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 27 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# scan_en is low in functional operation; the shift mode times it high.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models have a typical view only, so their instances get 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
+
+# Port groups
+set resets [get_ports {core_rst_n fabric_rst_n}]
+set ingress_in [get_ports {in_valid in_data[*] in_first in_last in_bytes[*] in_flow[*] in_seq[*]}]
+set ingress_out [get_ports in_ready]
+set egress_in [get_ports match_ready]
+set egress_out [get_ports {match_valid match_data[*]}]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set scan_fabric_in [get_ports {scan_in[11]}]
+set scan_fabric_out [get_ports {scan_out[11]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [concat $ingress_out $ahb_out $scan_core_out $scan_fabric_out]
+set_load 10 $egress_out
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Ingress from the adjacent reassembly block
+set_input_delay {*}$core_outside -max 400 $ingress_in
+set_input_delay {*}$core_outside -min 0 $ingress_in
+set_output_delay {*}$core_outside -max 400 $ingress_out
+set_output_delay {*}$core_outside -min 0 $ingress_out
+
+# Match records to the policy engine across the die
+set_input_delay {*}$core_outside -max 450 $egress_in
+set_input_delay {*}$core_outside -min 0 $egress_in
+set_output_delay {*}$core_outside -max 450 $egress_out
+set_output_delay {*}$core_outside -min 0 $egress_out
+
+# AHB-Lite on fabric_clk
+set_input_delay {*}$fabric_outside -max 1000 $ahb_in
+set_input_delay {*}$fabric_outside -min 0 $ahb_in
+set_output_delay {*}$fabric_outside -max 900 $ahb_out
+set_output_delay {*}$fabric_outside -min 0 $ahb_out
+
+# Tester pins, timed like the ingress on the same edge
+set_input_delay {*}$core_outside -max 400 $scan_core_in
+set_input_delay {*}$core_outside -min 0 $scan_core_in
+set_output_delay {*}$core_outside -max 400 $scan_core_out
+set_output_delay {*}$core_outside -min 0 $scan_core_out
+set_input_delay {*}$fabric_outside -max 1000 $scan_fabric_in
+set_input_delay {*}$fabric_outside -min 0 $scan_fabric_in
+set_output_delay {*}$fabric_outside -max 900 $scan_fabric_out
+set_output_delay {*}$fabric_outside -min 0 $scan_fabric_out
+
+# Resets
+# The raw resets are asynchronous and enter only the reset synchronizers, so they are bounded
+# to one core period and have no hold check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
+# Raw core reset into its synchronizer
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
+# Raw core reset, asynchronous: no hold relation to core_clk
+set_false_path -hold -from [get_ports core_rst_n]
+# Raw fabric reset into its synchronizer
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports fabric_rst_n]
+# Raw fabric reset, asynchronous: no hold relation to fabric_clk
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Crossings
+# core_clk and fabric_clk are asynchronous. Every crossing ends on a two-flop synchronizer or on data
+# held under the AHB request and acknowledge handshake, so its delay is bounded to one core period.
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Same bound from the fabric side into core_clk
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Asynchronous clocks have no hold relation; the synchronizers and the handshake stand for it
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Asynchronous clocks have no hold relation, fabric to core
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
