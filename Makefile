@@ -68,6 +68,44 @@ $(SCAN)/views/rxe_scan_fast.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
 	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast CELL=rxe_scan LIB=$@)
 
+# ---------------------------------------------------------------- rxe_cluster
+# The top is synthesized with rxe_scan as a black box and laid out on the partition's views.
+CLUSTER := $(B)/rxe_cluster
+CLUSTER_MACRO_LIBS := $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+CLUSTER_MACRO_LEFS := $(LEF_DIR)/fakeram7_2048x39.lef $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeram_256x128.lef
+CLUSTER_SOURCES ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CLUSTER_VIEWS := $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib
+CLUSTER_LAYOUT := flow/rxe_cluster/config.mk flow/scripts/floorplan.py flow/scripts/rxe_cluster_floorplan.tcl \
+  flow/scripts/rxe_cluster_pins.tcl flow/scripts/rxe_cluster_macros.tcl flow/scripts/rxe_cluster_pdn.tcl \
+  flow/scripts/scan_insert.tcl flow/scripts/dont_use.tcl
+CLUSTER_ORFS := $(CLUSTER)/orfs/results/asap7/rxe_cluster/base
+
+$(eval $(call content_sum,$(CLUSTER)/synth.sum,$(CLUSTER_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_cluster.func.sdc))
+$(eval $(call content_sum,$(CLUSTER)/floorplan.sum,$(CLUSTER)/synth/rxe_cluster.v constraints/rxe_cluster.func.sdc $(CLUSTER_VIEWS) $(CLUSTER_LAYOUT)))
+$(eval $(call content_sum,$(CLUSTER)/place.sum,$(CLUSTER)/floorplan.odb flow/scripts/scan_stitch.tcl flow/rxe_cluster/config.mk))
+
+synth-cluster: $(CLUSTER)/synth/rxe_cluster.v
+$(CLUSTER)/synth/rxe_cluster.v: $(CLUSTER)/synth.sum
+	$(call synthesize,rxe_cluster,$(CLUSTER)/synth,$(CLUSTER_SOURCES),constraints/rxe_cluster.func.sdc,$(CLUSTER_MACRO_LIBS),$(CLUSTER_MACRO_LEFS),rxe_scan)
+
+floorplan-cluster: $(CLUSTER)/floorplan.odb
+$(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sum
+	python3 flow/scripts/floorplan.py top --netlist $(CLUSTER)/synth/rxe_cluster.v --top rxe_cluster \
+	  --lef $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef --out $(CLUSTER)/floorplan.mk
+	rm -rf $(CLUSTER)/orfs
+	$(call orfs,rxe_cluster,$(CLUSTER)/synth/rxe_cluster.v,do-yosys do-1_synth do-floorplan)
+	cp $(CLUSTER_ORFS)/2_floorplan.odb $@
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(CLUSTER)/floorplan.def)
+
+place-cluster: $(CLUSTER)/place.odb
+$(CLUSTER)/place.odb: $(CLUSTER)/place.sum
+	$(call orfs,rxe_cluster,$(CLUSTER)/synth/rxe_cluster.v,do-place do-3_6_place_repair_timing)
+	cp $(CLUSTER_ORFS)/3_6_place_repair_timing.odb $@
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(CLUSTER)/place.def)
+	$(call pnr_script,flow/scripts/report_place.tcl,DB=$@ SDC=$(abspath constraints/rxe_cluster.func.sdc) \
+	  LIBS="$(SS_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_slow.lib" REPORT=$(CLUSTER)/place.rpt)
+	$(call picture,$(CLUSTER)/place.def,$(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef,$(CLUSTER)/place.png)
+
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
 	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \

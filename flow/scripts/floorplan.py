@@ -128,7 +128,8 @@ def top(args):
     # Spine: top cells and SRAMs at the partitions' utilization over the full height
     height = 2 * part_height + CHANNEL
     spine_area = (cells + growth + macros) / args.utilization
-    spine = snap(max(spine_area / height, args.spine_min), WIDTH_STEP)
+    # The spine's east edge sits on the partition grid, so the partitions' M5 pins stay on the top's tracks
+    spine = snap(MARGIN + max(spine_area / height, args.spine_min), WIDTH_STEP) - MARGIN
     core = (MARGIN, MARGIN, MARGIN + spine + 2 * part_width, MARGIN + height)
     die = (0, 0, core[2] + MARGIN, core[3] + MARGIN)
     used = (cells + growth + macros) / (spine * height)

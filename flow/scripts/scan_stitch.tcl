@@ -32,6 +32,20 @@ proc net_of_port {block name} {
   return [$bterm getNet]
 }
 
+# The RTL ties scan_out low; the chain's last stage takes the port over
+proc drive_scan_out {block bit net} {
+  set out [$block findBTerm "scan_out\[$bit\]"]
+  set tie [$out getNet]
+  $out disconnect
+  $out connect $net
+  if {$tie eq "NULL" || $tie eq $net} return
+  foreach iterm [$tie getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
+  if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} { odb::dbNet_destroy $tie }
+}
+
 # Flops by domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -39,6 +53,10 @@ foreach inst [$block getInsts] {
   set root [clock_root [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
   dict lappend domains $root [list $x $y $inst]
+}
+
+foreach clock [dict keys $domains] {
+  if {![dict exists $spec $clock]} { error "[llength [dict get $domains $clock]] scan flops on '$clock' belong to no chain" }
 }
 
 foreach {clock bits} $spec {
@@ -69,22 +87,36 @@ foreach {clock bits} $spec {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }
       $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $qn connect $previous
+      }
     }
 
-    # The RTL ties scan_out low; the chain's last stage takes the port over
-    set out [$block findBTerm "scan_out\[$bit\]"]
-    set tie [$out getNet]
-    $out disconnect
-    $out connect $previous
-    if {$tie ne "NULL" && $tie ne $previous} {
-      foreach iterm [$tie getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-      }
-      if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} { odb::dbNet_destroy $tie }
-    }
+    drive_scan_out $block $bit $previous
     puts "Scan chain $bit on $clock: [llength $chain] flops"
   }
 }
 
+# Partition chains in series: scan_in[k], then chain k of each partition in turn, then scan_out[k]
+if {[info exists ::env(RXE_PARTITION_ORDER)]} {
+  foreach bit $::env(RXE_PARTITION_CHAINS) {
+    set previous [net_of_port $block "scan_in\[$bit\]"]
+    foreach name $::env(RXE_PARTITION_ORDER) {
+      set inst [$block findInst $name]
+      set in [$inst findITerm "scan_in\[$bit\]"]
+      if {[$in getNet] ne "NULL"} { $in disconnect }
+      $in connect $previous
+      set out [$inst findITerm "scan_out\[$bit\]"]
+      set previous [$out getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block ${name}_scan_out_$bit]
+        $out connect $previous
+      }
+    }
+    drive_scan_out $block $bit $previous
+    puts "Scan chain $bit through [join $::env(RXE_PARTITION_ORDER) {, }]"
+  }
+}

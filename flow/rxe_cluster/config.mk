@@ -1,0 +1,55 @@
+# Cluster top rxe_cluster: spine logic, three SRAMs and four placed copies of rxe_scan
+
+export DESIGN_NAME = rxe_cluster
+export DESIGN_NICKNAME = rxe_cluster
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES = $(RXE_NETLIST)
+export SYNTH_NETLIST_FILES = $(RXE_NETLIST)
+export SDC_FILE = $(RXE_ROOT)/constraints/rxe_cluster.func.sdc
+
+# Libraries: LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export RXE_VIEWS = $(RXE_BUILD)/../rxe_scan/views
+export RXE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RXE_VIEWS)/rxe_scan.lef
+export ADDITIONAL_LIBS = $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_fast.lib
+
+# Floorplan
+include $(RXE_BUILD)/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(RXE_ROOT)/flow/scripts/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan: reset synchronizers stay plain flops, and no chain ends on a synchronizer's first stage
+export RXE_SCAN_EXCLUDE = u_core_reset_sync.* u_fabric_reset_sync.*
+export RXE_SYNC_FIRST = *first_stage*
+export RXE_SCAN_CHAINS = core_clk {8 9 10} fabric_clk {11}
+export RXE_PARTITION_ORDER = u_scan0 u_scan1 u_scan3 u_scan2
+export RXE_PARTITION_CHAINS = 0 1 2 3 4 5 6 7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(RXE_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RXE_ROOT)/flow/scripts/dont_use.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl

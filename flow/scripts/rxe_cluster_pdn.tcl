@@ -1,0 +1,34 @@
+# Top power grid: rails and M5/M6 straps in the spine and channel, M7/M8/M9 straps over the whole die
+# landing on the partitions' M6 supply pins; the bumps sit on M9 at a 50 um pitch.
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid and the mesh above it
+define_pdn_grid -name top_grid -pins M9
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays within the deck's spacing, which pdngen's defaults break
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M7 M8}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: the M7 straps drop onto their M6 pins
+define_pdn_grid -name partition_grid -macro -cells rxe_scan -halo {0 0 0 0} -orient {R0 MX}
+add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply bars join the M5 straps above them
+define_pdn_grid -name sram_grid -macro -cells {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128} \
+  -halo {2.0 2.0 2.0 2.0} -orient {R0 MX MY R180}
+add_pdn_connect -grid sram_grid -layers {M4 M5}
