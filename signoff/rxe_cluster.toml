@@ -103,3 +103,66 @@ reason = "acknowledge of the handshake, and the core side's ready flag, which fa
 scheme = "qualified"
 from = ["u_ahb_bridge.cross_rdata", "u_ahb_bridge.cross_error"]
 reason = "held from the acknowledge until the request falls; the fabric side samples them only after its synchronized acknowledge has risen"
+
+# Power grid feed: bumps on a 50 um grid, VDD and VSS alternating along rows and columns. Each bump
+# lands on its own net's M9 strap (VSS at x = 7.08 + 25k um, VDD 2 um east of it) and is fed at
+# three points over its 16 um pad.
+[power]
+sources.VDD = [
+  ["M9", 9.08, 17.5], ["M9", 9.08, 25.0], ["M9", 9.08, 32.5],
+  ["M9", 9.08, 117.5], ["M9", 9.08, 125.0], ["M9", 9.08, 132.5],
+  ["M9", 9.08, 217.5], ["M9", 9.08, 225.0], ["M9", 9.08, 232.5],
+  ["M9", 59.08, 67.5], ["M9", 59.08, 75.0], ["M9", 59.08, 82.5],
+  ["M9", 59.08, 167.5], ["M9", 59.08, 175.0], ["M9", 59.08, 182.5],
+  ["M9", 59.08, 267.5], ["M9", 59.08, 275.0], ["M9", 59.08, 282.5],
+  ["M9", 109.08, 17.5], ["M9", 109.08, 25.0], ["M9", 109.08, 32.5],
+  ["M9", 109.08, 117.5], ["M9", 109.08, 125.0], ["M9", 109.08, 132.5],
+  ["M9", 109.08, 217.5], ["M9", 109.08, 225.0], ["M9", 109.08, 232.5],
+  ["M9", 159.08, 67.5], ["M9", 159.08, 75.0], ["M9", 159.08, 82.5],
+  ["M9", 159.08, 167.5], ["M9", 159.08, 175.0], ["M9", 159.08, 182.5],
+  ["M9", 159.08, 267.5], ["M9", 159.08, 275.0], ["M9", 159.08, 282.5],
+  ["M9", 209.08, 17.5], ["M9", 209.08, 25.0], ["M9", 209.08, 32.5],
+  ["M9", 209.08, 117.5], ["M9", 209.08, 125.0], ["M9", 209.08, 132.5],
+  ["M9", 209.08, 217.5], ["M9", 209.08, 225.0], ["M9", 209.08, 232.5],
+  ["M9", 259.08, 67.5], ["M9", 259.08, 75.0], ["M9", 259.08, 82.5],
+  ["M9", 259.08, 167.5], ["M9", 259.08, 175.0], ["M9", 259.08, 182.5],
+  ["M9", 259.08, 267.5], ["M9", 259.08, 275.0], ["M9", 259.08, 282.5],
+  ["M9", 309.08, 17.5], ["M9", 309.08, 25.0], ["M9", 309.08, 32.5],
+  ["M9", 309.08, 117.5], ["M9", 309.08, 125.0], ["M9", 309.08, 132.5],
+  ["M9", 309.08, 217.5], ["M9", 309.08, 225.0], ["M9", 309.08, 232.5],
+  ["M9", 359.08, 67.5], ["M9", 359.08, 75.0], ["M9", 359.08, 82.5],
+  ["M9", 359.08, 167.5], ["M9", 359.08, 175.0], ["M9", 359.08, 182.5],
+  ["M9", 359.08, 267.5], ["M9", 359.08, 275.0], ["M9", 359.08, 282.5],
+  ["M9", 409.08, 17.5], ["M9", 409.08, 25.0], ["M9", 409.08, 32.5],
+  ["M9", 409.08, 117.5], ["M9", 409.08, 125.0], ["M9", 409.08, 132.5],
+  ["M9", 409.08, 217.5], ["M9", 409.08, 225.0], ["M9", 409.08, 232.5],
+]
+sources.VSS = [
+  ["M9", 7.08, 67.5], ["M9", 7.08, 75.0], ["M9", 7.08, 82.5],
+  ["M9", 7.08, 167.5], ["M9", 7.08, 175.0], ["M9", 7.08, 182.5],
+  ["M9", 7.08, 267.5], ["M9", 7.08, 275.0], ["M9", 7.08, 282.5],
+  ["M9", 57.08, 17.5], ["M9", 57.08, 25.0], ["M9", 57.08, 32.5],
+  ["M9", 57.08, 117.5], ["M9", 57.08, 125.0], ["M9", 57.08, 132.5],
+  ["M9", 57.08, 217.5], ["M9", 57.08, 225.0], ["M9", 57.08, 232.5],
+  ["M9", 107.08, 67.5], ["M9", 107.08, 75.0], ["M9", 107.08, 82.5],
+  ["M9", 107.08, 167.5], ["M9", 107.08, 175.0], ["M9", 107.08, 182.5],
+  ["M9", 107.08, 267.5], ["M9", 107.08, 275.0], ["M9", 107.08, 282.5],
+  ["M9", 157.08, 17.5], ["M9", 157.08, 25.0], ["M9", 157.08, 32.5],
+  ["M9", 157.08, 117.5], ["M9", 157.08, 125.0], ["M9", 157.08, 132.5],
+  ["M9", 157.08, 217.5], ["M9", 157.08, 225.0], ["M9", 157.08, 232.5],
+  ["M9", 207.08, 67.5], ["M9", 207.08, 75.0], ["M9", 207.08, 82.5],
+  ["M9", 207.08, 167.5], ["M9", 207.08, 175.0], ["M9", 207.08, 182.5],
+  ["M9", 207.08, 267.5], ["M9", 207.08, 275.0], ["M9", 207.08, 282.5],
+  ["M9", 257.08, 17.5], ["M9", 257.08, 25.0], ["M9", 257.08, 32.5],
+  ["M9", 257.08, 117.5], ["M9", 257.08, 125.0], ["M9", 257.08, 132.5],
+  ["M9", 257.08, 217.5], ["M9", 257.08, 225.0], ["M9", 257.08, 232.5],
+  ["M9", 307.08, 67.5], ["M9", 307.08, 75.0], ["M9", 307.08, 82.5],
+  ["M9", 307.08, 167.5], ["M9", 307.08, 175.0], ["M9", 307.08, 182.5],
+  ["M9", 307.08, 267.5], ["M9", 307.08, 275.0], ["M9", 307.08, 282.5],
+  ["M9", 357.08, 17.5], ["M9", 357.08, 25.0], ["M9", 357.08, 32.5],
+  ["M9", 357.08, 117.5], ["M9", 357.08, 125.0], ["M9", 357.08, 132.5],
+  ["M9", 357.08, 217.5], ["M9", 357.08, 225.0], ["M9", 357.08, 232.5],
+  ["M9", 407.08, 67.5], ["M9", 407.08, 75.0], ["M9", 407.08, 82.5],
+  ["M9", 407.08, 167.5], ["M9", 407.08, 175.0], ["M9", 407.08, 182.5],
+  ["M9", 407.08, 267.5], ["M9", 407.08, 275.0], ["M9", 407.08, 282.5],
+]
