@@ -558,6 +558,7 @@ def test_gaps(setup, seed):
     used = set()
     s.counters()
     s.phase("held chunks rescanned when their gap closes")
+    s.jitter(40)
     f = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 6, used)]
     # single gap
     f[0].send(64)
@@ -688,6 +689,7 @@ def test_gaps(setup, seed):
     s.chunk(newcomer.flow, *newcomer_gap)
     s.wait_idle()
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    s.jitter(0)
 
     s.phase("64 flows streaming 256-byte chunks while a 65th flow has a gap")
     streams = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in pick_flows(rng, 64, used)]
@@ -825,8 +827,8 @@ def flush_phases(s, setup, rng, used):
     close_in_model(s, f4.flow, f4.state(), seq)
     s.write(ADDR_FLUSH, f4.flow)
     s.poll(ADDR_FLUSH, 0, 1)
-    f4 = Stream(s, setup, rng, f4.flow, 1)
     s.lost_seen(f4.flow, True)
+    f4 = Stream(s, setup, rng, f4.flow, 1)
     for _ in range(2):
         f4.send(rng.randint(100, 256), density=0.02)
     s.wait_idle()

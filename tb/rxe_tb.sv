@@ -549,12 +549,7 @@ module rxe_tb;
         bus_idle();
         return;
       end
-      if (fabric_cycle - started > 20000) begin
-        fail($sformatf("AHB address phase at 0x%05h never taken", addr));
-        aborted = 1'b1;
-        bus_idle();
-        return;
-      end
+      if (fabric_cycle - started > 20000) fatal($sformatf("AHB address phase at 0x%05h never taken", addr));
     end
     @(negedge fabric_clk);
     address_taken = 1'b1;
@@ -570,11 +565,7 @@ module rxe_tb;
         aborted = 1'b1;
         return;
       end
-      if (fabric_cycle - started > 20000) begin
-        fail($sformatf("AHB access at 0x%05h never ended", addr));
-        aborted = 1'b1;
-        return;
-      end
+      if (fabric_cycle - started > 20000) fatal($sformatf("AHB access at 0x%05h never ended", addr));
     end
     error = ahb_hresp === 1'b1;
     rdata = ahb_hrdata;
@@ -608,9 +599,10 @@ module rxe_tb;
     logic [31:0] data;
     bit error;
     bit aborted;
+    string kind;
     ahb_transfer(write, addr, 32'hA5A5A5A5, size, 1'b0, data, error, aborted);
-    if (!error) fail($sformatf("%s of 0x%05h (size %0d) ended OKAY, expected ERROR", write ? "write" : "read",
-                               addr, size));
+    kind = write ? "write" : "read";
+    if (!error) fail($sformatf("%s of 0x%05h (size %0d) ended OKAY, expected ERROR", kind, addr, size));
   endtask
 
   // Back-to-back writes: each address phase overlaps the data phase before it
@@ -636,11 +628,7 @@ module rxe_tb;
       while (ahb_hreadyout !== 1'b1) begin
         if (ahb_hresp === 1'b1) error_first = 1'b1;
         @(negedge fabric_clk);
-        if (fabric_cycle - started > 20000) begin
-          fail("burst write never ended");
-          bus_idle();
-          return;
-        end
+        if (fabric_cycle - started > 20000) fatal("burst write never ended");
       end
       if (ahb_hresp === 1'b1 || error_first) fail($sformatf("burst write to 0x%05h ended with ERROR", pairs[k][49:32]));
     end
@@ -900,6 +888,19 @@ module rxe_tb;
     end
   endtask
 
+  // The lost record leaves through the egress registers within a few cycles of FLUSH reading not busy,
+  // and the script goes on meanwhile, so the flow can be reopened at once
+  localparam int LOST_GRACE_CYCLES = 16;
+
+  task automatic check_lost_later(input int flow);
+    fork
+      begin
+        core_cycles(LOST_GRACE_CYCLES);
+        if (!lost_received[flow]) fail($sformatf("no lost record for flow %0d", flow));
+      end
+    join_none
+  endtask
+
   // Script interpreter
   logic [63:0] script [SCRIPT_WORDS];
   string figure_names [int];
@@ -961,13 +962,8 @@ module rxe_tb;
           poll(w[49:32], w[31:0], next[31:0], 100000);
         end
         OP_LOST: begin
-          if (w[16]) begin
-            started = cycle;
-            while (!lost_received[w[10:0]] && cycle - started < 64) @(negedge core_clk);
-            if (!lost_received[w[10:0]]) fail($sformatf("no lost record for flow %0d", w[10:0]));
-          end else if (lost_received[w[10:0]]) begin
-            fail($sformatf("lost record for flow %0d came too early", w[10:0]));
-          end
+          if (w[16]) check_lost_later(int'(w[10:0]));
+          else if (lost_received[w[10:0]]) fail($sformatf("lost record for flow %0d came too early", w[10:0]));
         end
         OP_MEASURE_BEGIN: begin
           meter_armed = 1'b1;
