@@ -63,6 +63,8 @@ FIGURE_IDLE_START = 10
 FIGURE_IDLE_END = 11
 FIGURE_FULL_LOAD_START = 12
 FIGURE_FULL_LOAD_END = 13
+FIGURE_PARTIAL_START = 14
+FIGURE_PARTIAL_END = 15
 
 # Egress modes
 EGRESS_READY = 0
@@ -465,6 +467,7 @@ def test_full_load(setup, seed):
             s.chunk(st.flow, gap_seq, data)
         s.wait_idle()
     s.figure_time(FIGURE_FULL_LOAD_END)
+    # Whether a pass had started when its gap closed depends on timing, so hits and rescans only add up
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
     s.end()
     return s
@@ -485,7 +488,7 @@ def test_idle(setup, seed):
 
     s.phase("idle window")
     s.figure_time(FIGURE_IDLE_START)
-    s.wait_cycles(20000)
+    s.wait_cycles(30000)
     s.figure_time(FIGURE_IDLE_END)
     s.read(ADDR_STATUS, 0x8)
 
@@ -517,6 +520,7 @@ def test_partial(setup, seed):
 
     # Sixteen contexts scan one byte every 8 cycles each, so the port cannot take more than 2 bytes a cycle
     s.phase("traffic at the rate of one partition")
+    s.figure_time(FIGURE_PARTIAL_START)
     s.mid_chunk_check(True)
     s.measure_begin(FIGURE_PARTIAL, 64)
     for _ in range(3):
@@ -525,27 +529,9 @@ def test_partial(setup, seed):
     s.measure_end(FIGURE_PARTIAL, limit=2.1)
     s.mid_chunk_check(False)
     s.wait_idle()
+    s.figure_time(FIGURE_PARTIAL_END)
     s.counters()
 
-    s.phase("partition enables changed under traffic: chunks finish where they are")
-    set_ctrl(s, partitions=0xF)
-    for st in streams:
-        st.send(8 * rng.randint(8, 32))
-    s.wait_accept(s.chunk_index - 40)
-    set_ctrl(s, partitions=0x4)
-    s.wait_accept(s.chunk_index - 20)
-    set_ctrl(s, partitions=0xA)
-    s.wait_idle()
-    s.counters()
-
-    s.phase("with every partition disabled a chunk waits for a context")
-    set_ctrl(s, partitions=0x0)
-    streams[0].send(64)
-    s.wait_cycles(2000)
-    s.accepted(s.chunk_index - 1, False)
-    set_ctrl(s, partitions=0x1)
-    s.wait_idle()
-    s.counters()
     s.end()
     return s
 
@@ -688,6 +674,7 @@ def test_gaps(setup, seed):
             lt.send(rng.randint(8, 128))
     s.chunk(newcomer.flow, *newcomer_gap)
     s.wait_idle()
+    # Hits and rescans depend on when the passes got contexts, so only their sum is exact
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
     s.jitter(0)
 
@@ -703,6 +690,7 @@ def test_gaps(setup, seed):
         st.send(256)
     s.chunk(extra.flow, *gap)
     s.wait_idle()
+    # Hits and rescans depend on when the passes got contexts, so only their sum is exact
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
     aging_phases(s, setup, rng, used)
     s.end()
@@ -1199,6 +1187,7 @@ def test_egress(setup, seed):
         s.chunk(st.flow, *gap)
         st.send(rng.randint(16, 128))
     s.wait_idle(60000)
+    # Hits and rescans depend on when the passes got contexts, so only their sum is exact
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
 
     s.phase("match_ready mostly low")
@@ -1302,6 +1291,28 @@ def test_review(setup, seed):
         st.seq = seq_add(base, 24)
     s.wait_idle()
     s.counters()
+
+    s.phase("partition enables changed under traffic: chunks finish where they are")
+    set_ctrl(s, partitions=0xF)
+    streams = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 64, used)]
+    for st in streams:
+        st.send(8 * rng.randint(8, 32))
+    s.wait_accept(s.chunk_index - 40)
+    set_ctrl(s, partitions=0x4)
+    s.wait_accept(s.chunk_index - 20)
+    set_ctrl(s, partitions=0xA)
+    s.wait_idle()
+    s.counters()
+
+    s.phase("with every partition disabled a chunk waits for a context")
+    set_ctrl(s, partitions=0x0)
+    streams[0].send(64)
+    s.wait_cycles(2000)
+    s.accepted(s.chunk_index - 1, False)
+    set_ctrl(s, partitions=0x1)
+    s.wait_idle()
+    s.counters()
+    set_ctrl(s)
 
     flush_phases(s, setup, rng, used)
     s.end()

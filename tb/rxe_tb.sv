@@ -1035,6 +1035,8 @@ module rxe_tb;
     figure_names[11] = "idle_end_ns";
     figure_names[12] = "full_load_start_ns";
     figure_names[13] = "full_load_end_ns";
+    figure_names[14] = "partial_start_ns";
+    figure_names[15] = "partial_end_ns";
 
     errors = 0;
     cycle = 0;
