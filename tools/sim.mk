@@ -14,7 +14,7 @@ SIM_RAM_FILES := $(SIM_RAMS:%=$(SIM_DIR)/fakeram/%.v)
 SIM_FILES = $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH)
 SIM_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module rxe_tb
 
-.PHONY: sim sim-poppy cases
+.PHONY: sim sim-poppy
 
 # The kit's models OR each write into the old word; the copies store the written word
 $(SIM_DIR)/fakeram/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
@@ -49,6 +49,3 @@ sim-poppy: $(SIM_RAM_FILES)
 	poppy sim -f $(SIM_DIR)/poppy.f --top rxe_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
 	  +test=$(TEST) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) | tee $(SIM_DIR)/$(TEST).poppy.log
 	@[ "$$(grep '^BENCH' $(SIM_DIR)/$(TEST).poppy.log | tail -n 1)" = "BENCH PASS" ]
-
-cases:
-	python3 model/make_cases.py
