@@ -20,7 +20,8 @@ module rxe_dispatch
   input  logic [2:0] beat_bytes,
   input  logic [10:0] beat_flow,
   input  logic [23:0] beat_seq,
-  output logic [3:0] queue_used,
+  output logic [5:0] queue_used,
+  output logic [3:0] chunks_used,
 
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
@@ -137,7 +138,8 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 40;
+  localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
   localparam logic [1:0] KIND_SPEC = 2'd2;
@@ -147,27 +149,21 @@ module rxe_dispatch
   localparam logic [1:0] ACTION_DROP = 2'd2;
 
   // Beat queue
+  // The queue holds a whole chunk and the three beats in flight behind it. A FIRST carries the chunk's length,
+  // which the ingress gives only with the last beat, so a chunk is sent only once it is complete here.
   logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
-  logic [DEPTH-1:0][2:0] queue_bytes;
-  logic [DEPTH-1:0][10:0] queue_flow;
-  logic [DEPTH-1:0][23:0] queue_seq;
-  logic [3:0] write_ptr;
-  logic [3:0] read_ptr;
-  logic [3:0] sort_ptr;
+  logic [5:0] write_ptr;
+  logic [5:0] read_ptr;
+  logic [5:0] beat_count;
   logic head_take;
-  logic sort_skip;
-  logic sort_take;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      queue_data[write_ptr[2:0]] <= beat_data;
-      queue_first[write_ptr[2:0]] <= beat_first;
-      queue_last[write_ptr[2:0]] <= beat_last;
-      queue_bytes[write_ptr[2:0]] <= beat_bytes;
-      queue_flow[write_ptr[2:0]] <= beat_flow;
-      queue_seq[write_ptr[2:0]] <= beat_seq;
+      queue_data[write_ptr] <= beat_data;
+      queue_first[write_ptr] <= beat_first;
+      queue_last[write_ptr] <= beat_last;
     end
   end
 
@@ -175,21 +171,78 @@ module rxe_dispatch
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      sort_ptr <= '0;
+      beat_count <= '0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= write_ptr == 6'(DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
       end
       if (head_take) begin
-        read_ptr <= read_ptr + 4'd1;
+        read_ptr <= read_ptr == 6'(DEPTH - 1) ? 6'd0 : read_ptr + 6'd1;
       end
-      if (sort_skip || sort_take) begin
+      beat_count <= queue_used;
+    end
+  end
+
+  assign queue_used = beat_count + {5'd0, beat_valid} - {5'd0, head_take};
+
+  // Chunk queue
+  // One entry a chunk: flow and sequence from the first beat, length and completion from the last.
+  logic [CHUNKS-1:0][10:0] chunk_flow;
+  logic [CHUNKS-1:0][23:0] chunk_seq;
+  logic [CHUNKS-1:0][7:0] chunk_last;
+  logic [CHUNKS-1:0] chunk_complete;
+  logic [3:0] chunk_write;
+  logic [3:0] chunk_read;
+  logic [3:0] sort_ptr;
+  logic [4:0] beats_in_chunk;
+  logic chunk_pop;
+  logic sort_take;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_first) begin
+      chunk_flow[chunk_write[2:0]] <= beat_flow;
+      chunk_seq[chunk_write[2:0]] <= beat_seq;
+    end
+    if (beat_valid && beat_last) begin
+      chunk_last[chunk_write_last] <= {beat_first ? 5'd0 : beats_in_chunk, beat_bytes - 3'd1};
+    end
+    for (int k = 0; k < CHUNKS; k++) begin
+      if (beat_valid && beat_first && chunk_write[2:0] == k[2:0]) begin
+        chunk_complete[k] <= beat_last;
+      end else if (beat_valid && beat_last && chunk_write_last == k[2:0]) begin
+        chunk_complete[k] <= 1'b1;
+      end
+    end
+  end
+
+  // The entry of a chunk's last beat is the latest one taken
+  logic [2:0] chunk_write_last;
+
+  assign chunk_write_last = beat_first ? chunk_write[2:0] : chunk_write[2:0] - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_write <= '0;
+      chunk_read <= '0;
+      sort_ptr <= '0;
+      beats_in_chunk <= '0;
+    end else begin
+      if (beat_valid && beat_first) begin
+        chunk_write <= chunk_write + 4'd1;
+      end
+      if (beat_valid) begin
+        beats_in_chunk <= beat_first ? 5'd1 : beats_in_chunk + 5'd1;
+      end
+      if (chunk_pop) begin
+        chunk_read <= chunk_read + 4'd1;
+      end
+      if (sort_take) begin
         sort_ptr <= sort_ptr + 4'd1;
       end
     end
   end
 
-  assign queue_used = write_ptr + {3'd0, beat_valid} - read_ptr - {3'd0, head_take};
+  assign chunks_used = chunk_write + {3'd0, beat_valid & beat_first} - chunk_read - {3'd0, chunk_pop};
 
   // Sort
   typedef enum logic [1:0] {
@@ -230,10 +283,9 @@ module rxe_dispatch
   logic walk_grant_sort;
   logic done_walk;
 
-  assign sort_present = sort_ptr != write_ptr;
-  assign sort_skip = sort_present & ~queue_first[sort_ptr[2:0]];
+  assign sort_present = sort_ptr != chunk_write;
   assign sort_free = sort_state == SORT_IDLE || decide_done;
-  assign sort_take = sort_present & queue_first[sort_ptr[2:0]] & sort_free;
+  assign sort_take = sort_present & sort_free;
   assign compare_load = sort_state == SORT_LOOKUP;
   assign encode_load = sort_state == SORT_WAIT;
 
@@ -271,8 +323,8 @@ module rxe_dispatch
 
   always_ff @(posedge clk) begin
     if (sort_take) begin
-      sort_flow <= queue_flow[sort_ptr[2:0]];
-      sort_seq <= queue_seq[sort_ptr[2:0]];
+      sort_flow <= chunk_flow[sort_ptr[2:0]];
+      sort_seq <= chunk_seq[sort_ptr[2:0]];
     end
   end
 
@@ -422,61 +474,63 @@ module rxe_dispatch
   assign hold_start = group_start;
 
   // Dispatch head
+  // A chunk's FIRST waits for the chunk to be complete in the queue, held and dropped beats go at once.
   logic head_present;
   logic head_first;
+  logic head_final;
+  logic head_ready;
   logic [1:0] head_action;
-  logic [1:0] chunk_action;
-  logic [5:0] chunk_context;
-  logic [3:0] chunk_slot;
-  logic [10:0] chunk_flow;
-  logic [4:0] chunk_beat;
+  logic [1:0] current_action;
+  logic [5:0] current_context;
+  logic [3:0] current_slot;
+  logic [10:0] current_flow;
+  logic [4:0] current_beat;
   logic [4:0] head_beat;
   logic [7:0] head_last;
   logic request_free;
   logic head_send;
-  logic [2:0] head_index;
-
-  assign head_index = read_ptr[2:0];
-  assign head_present = read_ptr != sort_ptr;
-  assign head_first = queue_first[head_index];
-  assign head_action = head_first ? decision_action[decision_read[0]] : chunk_action;
-  assign head_beat = head_first ? 5'd0 : chunk_beat;
-  assign head_last = queue_last[head_index] ? {head_beat, queue_bytes[head_index] - 3'd1} : 8'd255;
-  assign request_free = ~core_dn_valid | core_dn_ready;
-  assign head_send = head_present & (~head_first | decision_count != 3'd0) & head_action == ACTION_SEND;
-  assign head_take = head_present & (~head_first | decision_count != 3'd0) & (head_action != ACTION_SEND | request_free);
-  assign decision_pop = head_take & head_first;
-
-  always_ff @(posedge clk) begin
-    if (head_take && head_first) begin
-      chunk_action <= decision_action[decision_read[0]];
-      chunk_context <= decision_context[decision_read[0]];
-      chunk_slot <= decision_slot[decision_read[0]];
-      chunk_flow <= decision_flow[decision_read[0]];
-    end
-    if (head_take) begin
-      chunk_beat <= head_beat + 5'd1;
-    end
-  end
-
   logic [5:0] head_context;
   logic [3:0] head_slot;
   logic [10:0] head_flow;
 
-  assign head_context = head_first ? decision_context[decision_read[0]] : chunk_context;
-  assign head_slot = head_first ? decision_slot[decision_read[0]] : chunk_slot;
-  assign head_flow = head_first ? decision_flow[decision_read[0]] : chunk_flow;
+  assign head_present = beat_count != 6'd0;
+  assign head_first = queue_first[read_ptr];
+  assign head_final = queue_last[read_ptr];
+  assign head_action = head_first ? decision_action[decision_read[0]] : current_action;
+  assign head_context = head_first ? decision_context[decision_read[0]] : current_context;
+  assign head_slot = head_first ? decision_slot[decision_read[0]] : current_slot;
+  assign head_flow = head_first ? decision_flow[decision_read[0]] : current_flow;
+  assign head_beat = head_first ? 5'd0 : current_beat;
+  assign head_last = chunk_last[chunk_read[2:0]];
+  assign head_ready = ~head_first | (decision_count != 3'd0 & (decision_action[decision_read[0]] != ACTION_SEND | chunk_complete[chunk_read[2:0]]));
+  assign request_free = ~core_dn_valid | core_dn_ready;
+  assign head_send = head_present & head_ready & head_action == ACTION_SEND;
+  assign head_take = head_present & head_ready & (head_action != ACTION_SEND | request_free);
+  assign decision_pop = head_take & head_first;
+  assign chunk_pop = head_take & head_final;
 
-  // Length of a sent chunk goes into its record with the last beat
-  assign length_event = head_take & queue_last[head_index] & (head_action == ACTION_SEND);
+  always_ff @(posedge clk) begin
+    if (head_take && head_first) begin
+      current_action <= decision_action[decision_read[0]];
+      current_context <= decision_context[decision_read[0]];
+      current_slot <= decision_slot[decision_read[0]];
+      current_flow <= decision_flow[decision_read[0]];
+    end
+    if (head_take) begin
+      current_beat <= head_beat + 5'd1;
+    end
+  end
+
+  // The record learns the chunk's length with its FIRST
+  assign length_event = head_take & head_first & (head_action == ACTION_SEND);
   assign length_flow = head_flow;
 
   // Held beats
   assign held_valid = head_take & (head_action == ACTION_HOLD);
   assign held_slot = head_slot;
   assign held_beat = head_beat;
-  assign held_data = queue_data[head_index];
-  assign held_final = queue_last[head_index];
+  assign held_data = queue_data[read_ptr];
+  assign held_final = head_final;
   assign held_last = head_last;
 
   // Downstream request register
@@ -501,8 +555,8 @@ module rxe_dispatch
       core_dn_part <= head_context[5:4];
       core_dn_slot <= head_context[3:0];
       core_dn_op <= head_first ? OP_FIRST : OP_BEAT;
-      core_dn_aux <= {head_first & decision_cont[decision_read[0]], 8'd0, head_last, head_first ? decision_start[decision_read[0]] : 8'd0};
-      core_dn_data <= queue_data[head_index];
+      core_dn_aux <= head_first ? {decision_cont[decision_read[0]], 8'd0, head_last, decision_start[decision_read[0]]} : 25'd0;
+      core_dn_data <= queue_data[read_ptr];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
       core_dn_slot <= replay_context[3:0];
@@ -763,14 +817,14 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & (write_ptr == read_ptr) & ~beat_valid & (sort_state == SORT_IDLE) & ~d1_valid & ~core_dn_valid & ~closing;
+  assign idle = ~any_busy & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & ~d1_valid & ~core_dn_valid & ~closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_enable[p] & (part_busy[p] | (write_ptr != read_ptr) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
+        core_wake[p] <= part_enable[p] & (part_busy[p] | (beat_count != 6'd0) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
       end
     end
   end

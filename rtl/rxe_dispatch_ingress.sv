@@ -3,7 +3,8 @@ module rxe_dispatch_ingress (
   input  logic clk,
   input  logic rst_n,
   input  logic stop,
-  input  logic [3:0] queue_used,
+  input  logic [5:0] queue_used,
+  input  logic [3:0] chunks_used,
 
   input  logic in_valid,
   output logic in_ready,
@@ -23,19 +24,20 @@ module rxe_dispatch_ingress (
   output logic [23:0] beat_seq
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 40;
+  localparam int CHUNKS = 8;
 
   logic take;
 
   assign take = in_valid & in_ready;
 
-  // in_ready promises room for one more beat besides the one held here
+  // in_ready promises room for one more beat, and one more chunk, besides the beat held here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= DEPTH[4:0]);
+      in_ready <= ~stop & ({1'b0, queue_used} + {6'd0, take} + 7'd1 <= 7'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take} + 5'd1 <= 5'(CHUNKS));
       beat_valid <= take;
     end
   end

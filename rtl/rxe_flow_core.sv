@@ -79,7 +79,8 @@ module rxe_flow_core
 
   // Ingress register
   logic ingress_stop;
-  logic [3:0] queue_used;
+  logic [5:0] queue_used;
+  logic [3:0] chunks_used;
   logic beat_valid;
   logic [63:0] beat_data;
   logic beat_first;
@@ -95,6 +96,7 @@ module rxe_flow_core
     .rst_n(core_rst_n),
     .stop(ingress_stop),
     .queue_used(queue_used),
+    .chunks_used(chunks_used),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -224,6 +226,7 @@ module rxe_flow_core
     .beat_flow(beat_flow),
     .beat_seq(beat_seq),
     .queue_used(queue_used),
+    .chunks_used(chunks_used),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
     .core_dn_part(core_dn_part),

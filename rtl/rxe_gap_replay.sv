@@ -102,7 +102,7 @@ module rxe_gap_replay
   assign replay_valid = state == REPLAY_STREAM && buffered != 2'd0;
   assign replay_op = beat == 5'd0 ? OP_FIRST : OP_BEAT;
   assign replay_context = target_context;
-  assign replay_aux = beat == 5'd0 ? {1'b0, skip, last, start} : {9'd0, last, 8'd0};
+  assign replay_aux = beat == 5'd0 ? {1'b0, skip, last, start} : 25'd0;
   assign replay_data = row_buffer[row_read_select][64 * lane +: 64];
 
   always_ff @(posedge clk) begin
