@@ -197,6 +197,7 @@ module rxe_dispatch
   logic [4:0] beats_in_chunk;
   logic chunk_pop;
   logic sort_take;
+  logic [2:0] chunk_write_last;
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_first) begin
@@ -216,8 +217,6 @@ module rxe_dispatch
   end
 
   // The entry of a chunk's last beat is the latest one taken
-  logic [2:0] chunk_write_last;
-
   assign chunk_write_last = beat_first ? chunk_write[2:0] : chunk_write[2:0] - 3'd1;
 
   always_ff @(posedge clk) begin
@@ -469,6 +468,7 @@ module rxe_dispatch
   assign hold_flow = sort_flow;
   assign hold_seq = sort_seq;
   logic [6:0] hold_group;
+  logic [7:0] group_start;
 
   assign hold_group = found ? found_group : row[14:8];
   assign hold_start = group_start;
@@ -754,7 +754,7 @@ module rxe_dispatch
 
   // Flow table
   logic flush_running;
-  logic [7:0] group_start;
+  logic table_busy;
 
   rxe_dispatch_table u_table (
     .clk(clk),
@@ -797,6 +797,7 @@ module rxe_dispatch
     .lost_offset(table_lost_offset),
     .lost_ready(lost_ready & ~done_lost_send),
     .flush_running(flush_running),
+    .busy(table_busy),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),
     .tbl_sel(tbl_sel),
@@ -817,7 +818,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & ~d1_valid & ~core_dn_valid & ~closing;
+  assign idle = ~any_busy & ~any_lost & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~core_dn_valid & ~table_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

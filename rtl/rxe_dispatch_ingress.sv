@@ -3,6 +3,7 @@ module rxe_dispatch_ingress (
   input  logic clk,
   input  logic rst_n,
   input  logic stop,
+  input  logic quiesce,
   input  logic [5:0] queue_used,
   input  logic [3:0] chunks_used,
 
@@ -28,8 +29,20 @@ module rxe_dispatch_ingress (
   localparam int CHUNKS = 8;
 
   logic take;
+  logic between;
+  logic between_next;
 
   assign take = in_valid & in_ready;
+  assign between_next = take ? in_last : between;
+
+  // A quiesce stops the ingress only between chunks, so no partial chunk is left behind
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      between <= 1'b1;
+    end else begin
+      between <= between_next;
+    end
+  end
 
   // in_ready promises room for one more beat, and one more chunk, besides the beat held here
   always_ff @(posedge clk) begin
@@ -37,7 +50,7 @@ module rxe_dispatch_ingress (
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ({1'b0, queue_used} + {6'd0, take} + 7'd1 <= 7'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take} + 5'd1 <= 5'(CHUNKS));
+      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {6'd0, take} + 7'd1 <= 7'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take} + 5'd1 <= 5'(CHUNKS));
       beat_valid <= take;
     end
   end

@@ -308,8 +308,8 @@ module rxe_dispatch_records
   assign probe_next = next_valid[probe_context];
 
   // Free context pick
-  // The pick is registered and leaves out the context taken in this cycle. Idle contexts come first, so a chunk
-  // queues behind another only when every context is busy.
+  // The pick is registered, and idle contexts come first, so a chunk queues behind another only when every
+  // context is busy.
   logic [N-1:0] enabled;
   logic [N-1:0] open_idle;
   logic [N-1:0] open_any;
@@ -321,7 +321,7 @@ module rxe_dispatch_records
   always_comb begin
     for (int c = 0; c < N; c++) begin
       enabled[c] = part_enable[c / 16];
-      open_any[c] = enabled[c] & credit[c] & ~next_valid[c] & ~commit_hot[c];
+      open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
       open_idle[c] = open_any[c] & ~cur_valid[c];
     end
     pick_idle_valid = 1'b0;
@@ -340,15 +340,26 @@ module rxe_dispatch_records
     end
   end
 
+  logic pick_valid;
+  logic taken_valid;
+  logic [5:0] taken_context;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
+      pick_valid <= 1'b0;
       free_context <= '0;
+      taken_valid <= 1'b0;
+      taken_context <= '0;
     end else begin
-      free_valid <= pick_any_valid;
+      pick_valid <= pick_any_valid;
       free_context <= pick_idle_valid ? pick_idle : pick_any;
+      taken_valid <= commit_valid;
+      taken_context <= commit_context;
     end
   end
+
+  // The pick was made before the last cycle's commit took effect, so it is void if it names that context
+  assign free_valid = pick_valid & ~(taken_valid & taken_context == free_context);
 
   // Lookups
   assign match_flow = cur_flow[match_context];

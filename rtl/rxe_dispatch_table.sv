@@ -59,6 +59,7 @@ module rxe_dispatch_table
   output logic [23:0] lost_offset,
   input  logic lost_ready,
   output logic flush_running,
+  output logic busy,
 
   // register access
   input  logic tbl_req,
@@ -337,6 +338,7 @@ module rxe_dispatch_table
   assign lost_offset = close_row[38:15];
 
   assign flush_running = flush_pending | (closing & close_all);
+  assign busy = sweep_busy | closing | flush_pending | tbl_busy | tbl_ack | tbl_blank | read_lookup | read_close | read_tbl;
 
   // Register access
   logic [127:0][7:0] group_table;

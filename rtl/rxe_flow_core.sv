@@ -1,6 +1,8 @@
-// Data-path core of the cluster: dispatcher, gap handling and egress.
-// The ingress register and the upstream input registers run on the free-running clock, because they take
-// transfers from outside at any time.
+// Data-path core of the cluster: dispatcher, gap handling and egress, each behind its own root clock gate.
+// The ingress register, the upstream input registers and the flush and sweep requests are taken on the
+// free-running clock, because they arrive while a branch may be stopped. A branch's enable is one flop on the
+// free-running clock, set in reset and while the branch or a branch that feeds it has work, and held one
+// cycle longer so that event pulses clear.
 module rxe_flow_core
   import rxe_pkg::*;
 (
@@ -72,10 +74,77 @@ module rxe_flow_core
   logic dispatch_clk;
   logic gap_clk;
   logic egress_clk;
+  logic dispatch_enable;
+  logic gap_enable;
+  logic egress_enable;
+  logic dispatch_active;
+  logic gap_active;
+  logic egress_active;
+  logic dispatch_active_last;
+  logic gap_active_last;
+  logic egress_active_last;
 
-  assign dispatch_clk = core_clk;
-  assign gap_clk = core_clk;
-  assign egress_clk = core_clk;
+  always_ff @(posedge core_clk) begin
+    dispatch_enable <= ~core_rst_n | dispatch_active | dispatch_active_last;
+    gap_enable <= ~core_rst_n | gap_active | gap_active_last;
+    egress_enable <= ~core_rst_n | egress_active | egress_active_last;
+    dispatch_active_last <= dispatch_active;
+    gap_active_last <= gap_active;
+    egress_active_last <= egress_active;
+  end
+
+  rxe_clock_gate u_dispatch_gate (
+    .clk(core_clk),
+    .enable(dispatch_enable),
+    .test_enable(scan_en),
+    .gated_clk(dispatch_clk)
+  );
+
+  rxe_clock_gate u_gap_gate (
+    .clk(core_clk),
+    .enable(gap_enable),
+    .test_enable(scan_en),
+    .gated_clk(gap_clk)
+  );
+
+  rxe_clock_gate u_egress_gate (
+    .clk(core_clk),
+    .enable(egress_enable),
+    .test_enable(scan_en),
+    .gated_clk(egress_clk)
+  );
+
+  // Flush and sweep requests
+  // Pulses from the registers are held here until the dispatcher's clock has taken them.
+  logic flush_held;
+  logic flush_held_all;
+  logic [10:0] flush_held_flow;
+  logic sweep_held;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flush_held <= 1'b0;
+      sweep_held <= 1'b0;
+    end else begin
+      if (flush_req) begin
+        flush_held <= 1'b1;
+      end else if (dispatch_enable) begin
+        flush_held <= 1'b0;
+      end
+      if (sweep_req) begin
+        sweep_held <= 1'b1;
+      end else if (dispatch_enable) begin
+        sweep_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (flush_req) begin
+      flush_held_all <= flush_all;
+      flush_held_flow <= flush_flow;
+    end
+  end
 
   // Ingress register
   logic ingress_stop;
@@ -89,12 +158,13 @@ module rxe_flow_core
   logic [10:0] beat_flow;
   logic [23:0] beat_seq;
 
-  assign ingress_stop = sweep_busy | bist_quiesce | bist_active;
+  assign ingress_stop = sweep_busy | sweep_held | bist_active;
 
   rxe_dispatch_ingress u_ingress (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .stop(ingress_stop),
+    .quiesce(bist_quiesce),
     .queue_used(queue_used),
     .chunks_used(chunks_used),
     .in_valid(in_valid),
@@ -306,11 +376,11 @@ module rxe_flow_core
     .age_ack(age_ack),
     .close_valid(close_valid),
     .close_flow(close_flow),
-    .flush_req(flush_req),
-    .flush_all(flush_all),
-    .flush_flow(flush_flow),
+    .flush_req(flush_held),
+    .flush_all(flush_held_all),
+    .flush_flow(flush_held_flow),
     .flush_busy(dispatch_flush_busy),
-    .sweep_req(sweep_req),
+    .sweep_req(sweep_held),
     .sweep_busy(sweep_busy),
     .idle(dispatch_idle),
     .tbl_req(tbl_req),
@@ -489,7 +559,13 @@ module rxe_flow_core
     .match_data(match_data)
   );
 
-  assign flush_busy = dispatch_flush_busy | lost_pending;
-  assign core_idle = dispatch_idle & ~gap_busy & ~egress_busy & ~match_valid;
+  assign flush_busy = flush_held | dispatch_flush_busy | lost_pending;
+  assign core_idle = dispatch_idle & ~gap_busy & ~egress_busy & ~match_valid & ~flush_held & ~sweep_held;
+
+  // Branch activity
+  // A branch also runs while a branch that hands it work in the same cycle is busy.
+  assign dispatch_active = (in_valid & in_ready) | beat_valid | ~dispatch_idle | egress_busy | gap_busy | tbl_req | flush_held | sweep_held;
+  assign gap_active = gap_busy | ~dispatch_idle | egress_busy | bist_quiesce;
+  assign egress_active = egress_busy | |up_valid | match_valid | ~dispatch_idle | gap_busy;
 
 endmodule

@@ -176,7 +176,7 @@ module rxe_gap
   logic [S-1:0] class_stale;
   logic [S-1:0] class_at;
   logic [S-1:0] class_cover;
-  logic [255:0] walk_row;
+  logic [239:0] walk_row;
   logic [3:0] record_index;
   logic [3:0] record_total;
   logic walk_read_req;
@@ -206,7 +206,7 @@ module rxe_gap
   logic [1:0] record_candidate;
   logic [3:0] record_position;
   logic [47:0] record_value;
-  logic [255:0] record_row;
+  logic [4:0][47:0] record_row;
   logic record_read_grant;
   logic record_write_grant;
   logic record_read_valid;
@@ -513,7 +513,7 @@ module rxe_gap
       buffer_ce = 1'b1;
       buffer_we = 1'b1;
       buffer_addr = {record_slot, 1'b1, record_candidate, record_position >= 4'd5};
-      buffer_wdata = record_row;
+      buffer_wdata = {16'd0, record_row};
     end else if (replay_read_req) begin
       replay_read_grant = 1'b1;
       buffer_ce = 1'b1;
@@ -605,8 +605,9 @@ module rxe_gap
       record_value <= spec_record;
     end
     if (record_read_valid) begin
-      record_row <= buffer_rdata;
-      record_row[48 * record_lane +: 48] <= record_value;
+      for (int k = 0; k < 5; k++) begin
+        record_row[k] <= record_lane == k[2:0] ? record_value : buffer_rdata[48 * k +: 48];
+      end
     end
   end
 
@@ -849,9 +850,11 @@ module rxe_gap
   assign walk_release = walk == WALK_ADVANCE;
   assign commit_valid = walk == WALK_RECORD_SEND;
   logic [2:0] commit_lane;
+  logic [4:0][47:0] walk_records;
 
+  assign walk_records = walk_row[239:0];
   assign commit_lane = record_index >= 4'd5 ? 3'(record_index - 4'd5) : record_index[2:0];
-  assign commit_record = walk_row[48 * commit_lane +: 48];
+  assign commit_record = walk_records[commit_lane];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -967,7 +970,7 @@ module rxe_gap
       record_total <= slot_count[walk_slot][walk_candidate];
     end
     if (walk_read_valid) begin
-      walk_row <= buffer_rdata;
+      walk_row <= buffer_rdata[239:0];
     end
     if (walk == WALK_RECORD_SEND && commit_ready) begin
       record_index <= record_index + 4'd1;
