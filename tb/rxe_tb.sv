@@ -44,8 +44,6 @@ module rxe_tb;
   localparam logic [17:0] ADDR_FLUSH = 18'h0000C;
   localparam logic [17:0] ADDR_STATUS = 18'h00010;
   localparam logic [17:0] ADDR_COUNTERS = 18'h00020;
-  localparam logic [17:0] ADDR_SPEC_HIT = 18'h00034;
-  localparam logic [17:0] ADDR_RESCAN = 18'h00038;
   localparam logic [17:0] ADDR_BIST_CTRL = 18'h00040;
   localparam logic [17:0] ADDR_BIST_STATUS = 18'h00044;
   localparam logic [17:0] ADDR_BIST_FAIL = 18'h00048;
@@ -136,6 +134,7 @@ module rxe_tb;
   longint cycle;
   longint fabric_cycle;
   int errors;
+  int pending;
   bit bench_ready = 1'b0;
 
   // Own generator, so a seed gives the same run on every simulator
@@ -164,6 +163,10 @@ module rxe_tb;
 
   function automatic void fatal(string message);
     fail(message);
+    if (pending > 0) begin
+      $display("%0d expected records had not come", pending);
+      report_pending();
+    end
     finish_run();
   endfunction
 
@@ -204,7 +207,6 @@ module rxe_tb;
   logic [23:0] last_boundary [2048];
   bit has_boundary [2048];
   bit lost_received [2048];
-  int pending;
   int received_matches;
   bit records_ignored;
 
@@ -327,6 +329,9 @@ module rxe_tb;
   logic [47:0] last_record;
   bit core_in_reset;
   int reset_edges;
+
+  // Rising edges since the core reset was asserted
+  always @(posedge core_clk) if (bench_ready && core_in_reset) reset_edges <= reset_edges + 1;
 
   always @(negedge core_clk) if (bench_ready) begin
     bit ready;
@@ -459,7 +464,6 @@ module rxe_tb;
         idle_left = 0;
       end
     end else if (core_in_reset) begin
-      reset_edges++;
       if (reset_edges >= 3 && in_ready !== 1'b0) fail("in_ready high in reset");
     end
 
