@@ -438,6 +438,15 @@ def test_inorder(setup, seed):
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()
+
+    s.phase("256-byte chunks only, no ingress wait inside a chunk")
+    s.mid_chunk_check(True)
+    for st in streams:
+        st.send(256)
+    s.wait_sent()
+    s.mid_chunk_check(False)
+    s.wait_idle()
+    s.counters()
     s.end()
     return s
 
@@ -652,7 +661,7 @@ def test_gaps(setup, seed):
     s.counters()
 
     # Fifteen held chunks and one more taken while the walks release slots whose passes still run
-    s.phase("gaps that close while their passes run, with the held slots in use")
+    s.phase("gaps that close while their passes run, with the held slots in use, speculation off for a while")
     k_streams = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 15, used)]
     later = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in pick_flows(rng, 4, used)]
     newcomer = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
@@ -670,6 +679,10 @@ def test_gaps(setup, seed):
         if k == 3:
             newcomer_gap = newcomer.take(16)
             newcomer.send(200)
+        if k == 9:
+            set_ctrl(s)
+        if k == 12:
+            set_ctrl(s, spec=True)
         for lt in later:
             lt.send(rng.randint(8, 128))
     s.chunk(newcomer.flow, *newcomer_gap)
