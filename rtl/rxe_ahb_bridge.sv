@@ -1,8 +1,9 @@
 // Core side of the register crossing and root clock gate of the AHB bridge branch.
 // An access starts only on a request that rose after the bridge saw it low, and the acknowledge
 // is held until the request falls. After a core reset the bridge raises core_ready only once the
-// request has stayed low for sixteen cycles, long enough for the fabric side to see the low ready
-// and give up any request that the reset cut.
+// synchronized request has read low for sixteen cycles. The synchronizer reads low while it
+// refills after the reset, and the wait keeps a request that was up all along from being taken
+// for a new one.
 module rxe_ahb_bridge (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -34,7 +35,7 @@ module rxe_ahb_bridge (
   logic req_sync;
   logic fabric_up_sync;
   logic clock_enable;
-  logic armed;
+  logic withdrawn;
   logic busy;
   logic [3:0] settle_count;
 
@@ -69,12 +70,13 @@ module rxe_ahb_bridge (
     .gated_clk(regs_clk)
   );
 
-  // Handshake
+  // Handshake. The bridge is idle only after it has seen the request low, so a request that is
+  // high in the idle state always rose after a low.
   always_ff @(posedge regs_clk) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
       settle_count <= '0;
-      armed <= 1'b0;
+      withdrawn <= 1'b0;
       busy <= 1'b0;
       cross_ack <= 1'b0;
       access_start <= 1'b0;
@@ -88,28 +90,26 @@ module rxe_ahb_bridge (
           settle_count <= '0;
         end else if (settle_count == 4'd15) begin
           core_ready <= 1'b1;
-          armed <= 1'b1;
         end else begin
           settle_count <= settle_count + 4'd1;
         end
       end else if (busy) begin
-        // A request that falls before the acknowledge was withdrawn by a fabric reset
+        // A request that falls before the acknowledge was dropped by a fabric reset
         if (!req_sync) begin
-          armed <= 1'b1;
+          withdrawn <= 1'b1;
         end
         if (access_done) begin
           busy <= 1'b0;
-          cross_ack <= req_sync & ~armed;
+          cross_ack <= req_sync & ~withdrawn;
         end
       end else if (cross_ack) begin
         if (!req_sync) begin
           cross_ack <= 1'b0;
-          armed <= 1'b1;
         end
-      end else if (!req_sync) begin
-        armed <= 1'b1;
-      end else if (armed && fabric_up_sync) begin
-        armed <= 1'b0;
+      end else if (req_sync && fabric_up_sync) begin
+        // Starting only while the fabric side is out of reset leaves two fabric cycles between a
+        // fabric reset and the clearing of the held fields
+        withdrawn <= 1'b0;
         busy <= 1'b1;
         access_start <= 1'b1;
         access_addr <= cross_addr;

@@ -1,11 +1,12 @@
 // AHB-Lite slave on fabric_clk and the fabric side of the register crossing.
 // Every transfer gets at least one wait state. A word access is held in flops and handed to the
 // core side by a four-phase request and acknowledge, and the response comes back with the
-// acknowledge. Other sizes, a core side that is not ready, or one that drops its ready flag while
-// the request is up (a core reset) end in a two-cycle ERROR response.
+// acknowledge. Other sizes, an access while the core is in reset and an access cut by a core
+// reset end in a two-cycle ERROR response, and after a core reset the slave waits for core_ready.
 module rxe_ahb_slave (
   input  logic fabric_clk,
   input  logic fabric_rst_n,
+  input  logic core_rst_n,
 
   // AHB-Lite
   input  logic ahb_hsel,
@@ -44,9 +45,9 @@ module rxe_ahb_slave (
   logic bad_access;
   logic held_bad;
   logic reset_pending;
-  logic [1:0] primed;
   logic ack_sync;
   logic core_ready_sync;
+  logic core_up_sync;
 
   // Synchronizers
   rxe_sync u_ack_sync (
@@ -63,14 +64,12 @@ module rxe_ahb_slave (
     .sync_out(core_ready_sync)
   );
 
-  // Synchronizer outputs are trusted two cycles after reset
-  always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      primed <= 2'b00;
-    end else begin
-      primed <= {primed[0], 1'b1};
-    end
-  end
+  rxe_sync u_core_reset_sync (
+    .clk(fabric_clk),
+    .rst_n(fabric_rst_n),
+    .async_in(core_rst_n),
+    .sync_out(core_up_sync)
+  );
 
   // Address phase decode
   assign address_phase = ahb_hsel & ahb_hready & (ahb_htrans inside {2'b10, 2'b11});
@@ -134,15 +133,17 @@ module rxe_ahb_slave (
           state <= WAIT;
         end
 
-        // Wait for the previous acknowledge to fall
+        // Wait for the previous acknowledge to fall and for the core side to be ready. The
+        // synchronizers read their reset value in the first two cycles after a fabric reset, and
+        // no access reaches this state before the third.
         WAIT: begin
-          if (primed[1] && !ack_sync) begin
-            if (core_ready_sync) begin
-              state <= REQUEST;
-              cross_req <= 1'b1;
-            end else begin
+          if (!ack_sync) begin
+            if (!core_up_sync) begin
               state <= ERROR_FIRST;
               ahb_hresp <= 1'b1;
+            end else if (core_ready_sync) begin
+              state <= REQUEST;
+              cross_req <= 1'b1;
             end
           end
         end
@@ -160,7 +161,7 @@ module rxe_ahb_slave (
                 ahb_hrdata <= cross_rdata;
               end
             end
-          end else if (!core_ready_sync) begin
+          end else if (!core_up_sync || !core_ready_sync) begin
             cross_req <= 1'b0;
             state <= ERROR_FIRST;
             ahb_hresp <= 1'b1;

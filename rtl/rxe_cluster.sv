@@ -283,6 +283,7 @@ module rxe_cluster
   rxe_ahb_slave u_ahb_slave (
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_rst_sync_n),
+    .core_rst_n(core_rst_sync_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -396,6 +397,7 @@ module rxe_cluster
     .bist_done(bist_done),
     .bist_fail_bits(bist_fail_bits),
     .core_idle(core_idle),
+    .sweep_busy(sweep_busy),
     .bist_quiesce(bist_quiesce),
     .bist_active(bist_active),
     .bist_read(bist_read),

@@ -65,8 +65,9 @@ module rxe_downstream
   assign mgmt_dn_ready = mgmt_take;
   assign core_dn_ready = core_take;
 
-  // Wake stays up through the cycle in which an operation is on the bus
+  // Wake stays up while a request waits and through the cycle in which it is on the bus
   assign wake_next = core_wake
+                   | ({PARTITIONS{core_dn_valid}} & core_part_mask)
                    | ({PARTITIONS{bist_dn_valid}} & bist_dn_part_mask)
                    | ({PARTITIONS{mgmt_dn_valid}} & mgmt_dn_part_mask)
                    | dn_valid;
@@ -94,6 +95,7 @@ module rxe_downstream
       dn_op <= bist_dn_op;
       dn_slot <= '0;
       dn_aux <= bist_dn_aux;
+      dn_data <= '0;
     end else if (mgmt_take) begin
       dn_valid <= mgmt_dn_part_mask;
       dn_op <= mgmt_dn_op;

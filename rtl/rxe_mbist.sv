@@ -2,7 +2,8 @@
 // A start first asks the core to quiesce and waits for it to go idle. The March elements then
 // drive the core's three macros through its BIST port and, for addresses below 256, the twenty
 // partition macros through BIST operations broadcast on the downstream bus. STATUS operations
-// collect the partitions' fail bits at the end, and a flow-table sweep closes every flow again.
+// collect the partitions' fail bits at the end, and the run ends when the flow-table sweep that
+// closes every flow again is over.
 module rxe_mbist
   import rxe_pkg::*;
 (
@@ -20,6 +21,7 @@ module rxe_mbist
 
   // Core
   input  logic core_idle,
+  input  logic sweep_busy,
   output logic bist_quiesce,
   output logic bist_active,
   output logic bist_read,
@@ -50,7 +52,7 @@ module rxe_mbist
     DRAIN,
     STATUS,
     COLLECT,
-    FINISH
+    SWEEP
   } state_t;
 
   state_t state;
@@ -60,6 +62,7 @@ module rxe_mbist
 
   // March position
   logic [2:0] element;
+  logic [10:0] step_count;
   logic [10:0] address;
   logic second_op;
   logic split_second;
@@ -109,7 +112,10 @@ module rxe_mbist
   assign going_down = (element == 3'd3) | (element == 3'd4);
   assign is_read = has_read & ~second_op;
   assign op_value = is_read ? ((element == 3'd2) | (element == 3'd4)) : ((element == 3'd1) | (element == 3'd3));
-  assign last_address = going_down ? (address == 11'd0) : (address == 11'd2047);
+  assign last_address = &step_count;
+
+  // Down elements count the same way and invert the row number
+  assign address = going_down ? ~step_count : step_count;
 
   // Partition macros for macro numbers 3 to 22: partition (n - 3) / 5, macro (n - 3) % 5
   assign inject_offset = bist_inject_select - 5'd3;
@@ -171,7 +177,7 @@ module rxe_mbist
       bist_active <= 1'b0;
       sweep_req <= 1'b0;
       element <= '0;
-      address <= '0;
+      step_count <= '0;
       second_op <= 1'b0;
       split_second <= 1'b0;
       received <= '0;
@@ -189,7 +195,7 @@ module rxe_mbist
             bist_busy <= 1'b1;
             bist_done <= 1'b0;
             bist_quiesce <= 1'b1;
-            address <= '0;
+            step_count <= '0;
             bist_inject_en <= bist_inject & (bist_inject_select < 5'd3);
             bist_inject_macro <= bist_inject_select[1:0];
             inject_partition <= bist_inject & (bist_inject_select >= 5'd3) & (bist_inject_select <= 5'd22);
@@ -198,15 +204,15 @@ module rxe_mbist
           end
         end
 
-        // core_idle is trusted from the third cycle of quiesce on
+        // core_idle is trusted from the third cycle of quiesce on, and a sweep in progress ends first
         QUIESCE: begin
-          if (address != 11'd3) begin
-            address <= address + 11'd1;
-          end else if (core_idle) begin
+          if (step_count != 11'd3) begin
+            step_count <= step_count + 11'd1;
+          end else if (core_idle && !sweep_busy) begin
             state <= MARCH;
             bist_active <= 1'b1;
             element <= '0;
-            address <= '0;
+            step_count <= '0;
             second_op <= 1'b0;
             split_second <= 1'b0;
           end
@@ -222,15 +228,14 @@ module rxe_mbist
               second_op <= 1'b1;
             end else begin
               second_op <= 1'b0;
-              if (!last_address) begin
-                address <= going_down ? address - 11'd1 : address + 11'd1;
-              end else if (element == 3'd5) begin
-                state <= DRAIN;
-                bist_active <= 1'b0;
-                address <= '0;
-              end else begin
-                element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? 11'd2047 : 11'd0;
+              step_count <= step_count + 11'd1;
+              if (last_address) begin
+                if (element == 3'd5) begin
+                  state <= DRAIN;
+                  bist_active <= 1'b0;
+                end else begin
+                  element <= element + 3'd1;
+                end
               end
             end
           end
@@ -238,8 +243,8 @@ module rxe_mbist
 
         // Let the last compares land before the partitions report
         DRAIN: begin
-          address <= address + 11'd1;
-          if (address == 11'd15) begin
+          step_count <= step_count + 11'd1;
+          if (step_count == 11'd15) begin
             state <= STATUS;
             received <= '0;
           end
@@ -256,17 +261,23 @@ module rxe_mbist
             received[mgmt_up_part] <= 1'b1;
           end
           if (&received) begin
-            state <= FINISH;
+            state <= SWEEP;
+            sweep_req <= 1'b1;
+            bist_inject_en <= 1'b0;
+            step_count <= '0;
           end
         end
 
-        FINISH: begin
-          state <= IDLE;
-          sweep_req <= 1'b1;
-          bist_quiesce <= 1'b0;
-          bist_busy <= 1'b0;
-          bist_done <= 1'b1;
-          bist_inject_en <= 1'b0;
+        // sweep_busy rises in the cycle after the request
+        SWEEP: begin
+          if (step_count != 11'd2) begin
+            step_count <= step_count + 11'd1;
+          end else if (!sweep_busy) begin
+            state <= IDLE;
+            bist_quiesce <= 1'b0;
+            bist_busy <= 1'b0;
+            bist_done <= 1'b1;
+          end
         end
 
         default: begin

@@ -89,8 +89,7 @@ module rxe_regs
     TABLE,
     PART_WRITE,
     PART_READ,
-    PART_ANSWER,
-    FLUSH_WAIT
+    PART_ANSWER
   } state_t;
 
   state_t state;
@@ -116,11 +115,11 @@ module rxe_regs
 
   // Decode results
   logic register_known;
-  logic register_read_only;
   logic is_counter;
   logic part_word_valid;
   logic part_commit;
   logic write_half;
+  logic [1:0] read_word;
   logic bad_access;
   logic [31:0] register_value;
 
@@ -155,10 +154,6 @@ module rxe_regs
                         | (register_word == REG_BIST_CTRL)
                         | (register_word == REG_BIST_STATUS)
                         | (register_word == REG_BIST_FAIL);
-  assign register_read_only = (register_word == REG_ID)
-                            | (register_word == REG_STATUS)
-                            | (register_word == REG_BIST_STATUS)
-                            | (register_word == REG_BIST_FAIL);
 
   // Header words 0-1, transition words 0-3, class map word 0
   always_comb begin
@@ -182,11 +177,19 @@ module rxe_regs
     endcase
   end
 
-  // Table windows are closed while BIST owns the macros
+  // While BIST runs, the macro windows and the FLUSH and BIST_CTRL writes are refused
   always_comb begin
     if (in_registers) begin
-      bad_access = ~register_known | (access_write & register_read_only);
-    end else if (in_group | in_flow) begin
+      bad_access = ~register_known;
+      if (access_write && register_word == REG_FLUSH) begin
+        bad_access = flush_busy | bist_busy;
+      end
+      if (access_write && register_word == REG_BIST_CTRL) begin
+        bad_access = bist_busy;
+      end
+    end else if (in_group) begin
+      bad_access = 1'b0;
+    end else if (in_flow) begin
       bad_access = bist_busy;
     end else if (in_partition) begin
       bad_access = bist_busy | ~part_word_valid;
@@ -225,8 +228,19 @@ module rxe_regs
   assign mgmt_dn_valid = (state == PART_WRITE) | (state == PART_READ);
   assign mgmt_dn_op = access_write ? OP_WRITE : OP_READ;
   assign write_half = access_write & (part_table == TABLE_TRANSITION) & (part_word == 2'd3);
-  assign mgmt_dn_aux = {12'd0, part_word, write_half, part_table, part_row};
-  assign mgmt_dn_data = (part_table == TABLE_CLASS) ? {32'd0, access_wdata} : {access_wdata, staged_word};
+  assign read_word = access_write ? 2'd0 : part_word;
+  assign mgmt_dn_aux = {12'd0, read_word, write_half, part_table, part_row};
+
+  // Unused bus bits are zero
+  always_comb begin
+    if (!access_write) begin
+      mgmt_dn_data = '0;
+    end else if (part_table == TABLE_CLASS) begin
+      mgmt_dn_data = {60'd0, access_wdata[3:0]};
+    end else begin
+      mgmt_dn_data = {access_wdata, staged_word};
+    end
+  end
 
   always_comb begin
     if (broadcast && access_write) begin
@@ -270,11 +284,12 @@ module rxe_regs
             if (bad_access) begin
               access_done <= 1'b1;
             end else if (in_registers) begin
+              access_done <= 1'b1;
               if (access_write) begin
                 if (register_word == REG_FLUSH) begin
-                  state <= FLUSH_WAIT;
-                end else begin
-                  access_done <= 1'b1;
+                  flush_req <= 1'b1;
+                  flush_all <= access_wdata[31];
+                  flush_flow <= access_wdata[10:0];
                 end
                 if (register_word == REG_CTRL) begin
                   cfg_spec_en <= access_wdata[0];
@@ -285,13 +300,12 @@ module rxe_regs
                   cfg_age_limit <= access_wdata[15:0];
                 end
                 if (register_word == REG_BIST_CTRL) begin
-                  bist_start <= access_wdata[0] & ~bist_busy;
+                  bist_start <= access_wdata[0];
                   bist_inject <= access_wdata[1];
                   bist_inject_select <= access_wdata[12:8];
                 end
               end else begin
                 access_rdata <= register_value;
-                access_done <= 1'b1;
               end
             end else if (in_group || in_flow) begin
               if (in_flow && access_write && !flow_word) begin
@@ -359,16 +373,6 @@ module rxe_regs
           end
         end
 
-        FLUSH_WAIT: begin
-          if (!flush_busy) begin
-            flush_req <= 1'b1;
-            flush_all <= access_wdata[31];
-            flush_flow <= access_wdata[10:0];
-            state <= IDLE;
-            access_done <= 1'b1;
-          end
-        end
-
         default: begin
           state <= IDLE;
         end
@@ -376,7 +380,7 @@ module rxe_regs
     end
   end
 
-  // Event counters; a write clears a counter and keeps an event of the same cycle
+  // Event counters; an event in the cycle of a clearing write is lost
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       counter_clear[i] = (state == IDLE) & access_start & access_write & in_registers & is_counter & (register_word[2:0] == 3'(i));
@@ -389,7 +393,7 @@ module rxe_regs
     end else begin
       for (int i = 0; i < 8; i++) begin
         if (counter_clear[i]) begin
-          counters[i] <= {31'd0, events_delayed[i]};
+          counters[i] <= '0;
         end else if (events_delayed[i]) begin
           counters[i] <= counters[i] + 32'd1;
         end
