@@ -396,7 +396,8 @@ def crowded_data(setup, rng, start, length, rule_set, minimum, tries=200):
 
 
 def pick_flows(rng, count, used):
-    flows = [f for f in rng.sample(range(2048), 2048) if f not in used][:count]
+    """Flows not used before in the run; flow 2047 is never opened, so the bench may flush it freely."""
+    flows = [f for f in rng.sample(range(2047), 2047) if f not in used][:count]
     used.update(flows)
     return flows
 
@@ -591,7 +592,8 @@ def test_gaps(setup, seed):
     s.chunk(f[4].flow, *c2)
     s.chunk(f[4].flow, *c4)
     s.chunk(f[4].flow, *c1)
-    s.wait_cycles(300)
+    # Sent once the walk has ended, so it is not held behind the walk
+    s.wait_cycles(2000)
     s.chunk(f[4].flow, *c3)
     s.wait_idle()
     s.counters()
@@ -918,7 +920,8 @@ def test_tables(setup, seed):
     used = set()
     for flow in rng.sample(range(1, 2047), 12) + [0, 2047]:
         used.add(flow)
-        row = flow_row(rng.randrange(256), rng.randrange(127), rng.randrange(1 << 24))
+        group = GROUP_CLOSED if flow == 2047 else rng.randrange(127)
+        row = flow_row(rng.randrange(256), group, rng.randrange(1 << 24))
         rows[flow] = row
         s.write(ADDR_FLOW + 8 * flow, row & 0xFFFFFFFF)
         s.read(ADDR_FLOW + 8 * flow + 4, 0, 0)
@@ -1190,7 +1193,8 @@ def test_egress(setup, seed):
 
     s.phase("bursts of match_ready, gaps with speculation")
     s.egress(EGRESS_BURSTS)
-    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 12, used)]
+    # A chunk sent during its flow's walk is held too, so eight flows hold at most the 16 slots
+    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 8, used)]
     for st in flows:
         st.send(rng.randint(16, 128))
     for st in flows:
@@ -1302,6 +1306,7 @@ def test_review(setup, seed):
         s.wait_cycles(100)
         s.chunk(st.flow, base, st.data(8 + overlap, density=0.2))
         st.seq = seq_add(base, 24)
+        s.wait_idle()
     s.wait_idle()
     s.counters()
 

@@ -599,12 +599,15 @@ module rxe_tb;
       fail($sformatf("read 0x%08h at 0x%05h, expected 0x%08h (mask 0x%08h)", data, addr, value, mask));
   endtask
 
+  // The write data is harmless should the write be taken: a flush of the flow that is never opened
+  localparam logic [31:0] HARMLESS_DATA = 32'h000007FF;
+
   task automatic ahb_expect_error(input bit write, input logic [17:0] addr, input logic [2:0] size);
     logic [31:0] data;
     bit error;
     bit aborted;
     string kind;
-    ahb_transfer(write, addr, 32'hA5A5A5A5, size, 1'b0, data, error, aborted);
+    ahb_transfer(write, addr, HARMLESS_DATA, size, 1'b0, data, error, aborted);
     kind = write ? "write" : "read";
     if (!error) fail($sformatf("%s of 0x%05h (size %0d) ended OKAY, expected ERROR", kind, addr, size));
   endtask
