@@ -586,7 +586,9 @@ def test_gaps(setup, seed):
     c1 = wrap.take(100)
     wrap.send(120)
     s.chunk(wrap.flow, *c1)
-    # two gaps: the walk stops at the second
+    s.wait_idle()
+    # Two gaps: the walk stops at the second. Walks queue behind each other, so the last chunk is
+    # sent once this flow's walk has surely ended, else it would be held behind it.
     f[4].send(32)
     c1, c2, c3, c4 = (f[4].take(32) for _ in range(4))
     s.chunk(f[4].flow, *c2)
@@ -733,20 +735,21 @@ def aging_phases(s, setup, rng, used):
     s.phase("speculation off, age limit 4 (a slot ages out 769 to 1024 cycles after it was held)")
     set_ctrl(s)
     s.write(ADDR_AGE_LIMIT, 4)
-    s.phase("a gap that never closes ages out, a gap that closes in time does not")
+    # A slot ages while its walk runs, so the live flow's gap closes and its rescan ends well before
+    s.phase("a gap that never closes ages out, a gap whose walk ends in time does not")
     dead = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
     alive = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 1)
     dead.send(64)
-    alive.send(64)
+    alive.send(16)
     dead_gap = dead.take(40)
-    alive_gap = alive.take(40)
+    alive_gap = alive.take(8)
     dead.send(64)
-    alive.send(64)
+    alive.send(16)
     s.wait_sent()
-    s.wait_cycles(400)
+    s.wait_cycles(200)
     s.chunk(alive.flow, *alive_gap)
     s.expect(s.model.age_out(dead.flow)[0], EXPECT_LOST)
-    s.wait_cycles(200)
+    s.wait_cycles(400)
     s.lost_seen(dead.flow, False)
     s.wait_cycles(600)
     s.lost_seen(dead.flow, True)
@@ -780,7 +783,9 @@ def aging_phases(s, setup, rng, used):
     for st in holders:
         s.flush(st.flow, expect=False)
     s.counters()
-    s.phase("sixteen new held chunks take the freed slots")
+    # Walks queue, so sixteen of them would outlast any short age limit
+    s.phase("sixteen new held chunks take the freed slots, aging off")
+    s.write(ADDR_AGE_LIMIT, 0)
     fresh = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in pick_flows(rng, 16, used)]
     gaps = []
     for st in fresh:
@@ -1204,8 +1209,9 @@ def test_egress(setup, seed):
         s.chunk(st.flow, *gap)
         st.send(rng.randint(16, 128))
     s.wait_idle(60000)
-    # Hits and rescans depend on when the passes got contexts, so only their sum is exact
-    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    # The chunk after a gap may come while its flow's walk runs and be held too, so held and walked
+    # chunks are not counted here
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
 
     s.phase("match_ready mostly low")
     s.egress(EGRESS_SLOW)
