@@ -76,14 +76,15 @@ module rxe_ahb_slave (
   assign bad_access = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00);
 
   // Held request fields change only while the request is low. A fabric reset drops the request
-  // one cycle before it clears them, so the core never samples a half-cleared access.
+  // one cycle before it clears them, so the core never samples a half-cleared access, and keeps
+  // the fields of a transfer taken in the last reset cycles.
   always_ff @(posedge fabric_clk) begin
     if (!cross_req) begin
       if (address_phase) begin
         cross_addr <= ahb_haddr[17:2];
         cross_write <= ahb_hwrite;
         held_bad <= bad_access;
-      end else if (!fabric_rst_n) begin
+      end else if (!fabric_rst_n && !reset_pending) begin
         cross_addr <= '0;
         cross_write <= 1'b0;
         held_bad <= 1'b0;
