@@ -71,8 +71,8 @@ module rxe_ahb_slave (
     .sync_out(core_up_sync)
   );
 
-  // Address phase decode
-  assign address_phase = ahb_hsel & ahb_hready & (ahb_htrans inside {2'b10, 2'b11});
+  // Address phase decode: NONSEQ or SEQ
+  assign address_phase = ahb_hsel & ahb_hready & ((ahb_htrans == 2'b10) | (ahb_htrans == 2'b11));
   assign bad_access = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'b00);
 
   // Held request fields change only while the request is low. A fabric reset drops the request
