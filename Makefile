@@ -52,9 +52,11 @@ place-scan: $(SCAN)/place.odb
 $(SCAN)/place.odb: $(SCAN)/place.sum
 	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-place do-3_6_place_repair_timing)
 	cp $(SCAN_ORFS)/3_6_place_repair_timing.odb $@
-	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(SCAN)/place.def)
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(SCAN)/place.def VERILOG=$(SCAN)/place.v)
 	$(call pnr_script,flow/scripts/report_place.tcl,DB=$@ SDC=$(abspath constraints/rxe_scan.func.sdc) \
 	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" REPORT=$(SCAN)/place.rpt)
+	$(call pnr_script,flow/scripts/route_check.tcl,DB=$@ TOP_LAYER=M6 REPORT=$(SCAN)/congestion.rpt) > $(SCAN)/route_check.log 2>&1
+	@grep "Total  \|GRT-9011" $(SCAN)/route_check.log || true
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
 # Views for the top, one corner a session, from the constraints without drivers
@@ -101,9 +103,11 @@ place-cluster: $(CLUSTER)/place.odb
 $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 	$(call orfs,rxe_cluster,$(CLUSTER)/synth/rxe_cluster.v,do-place do-3_6_place_repair_timing)
 	cp $(CLUSTER_ORFS)/3_6_place_repair_timing.odb $@
-	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(CLUSTER)/place.def)
+	$(call pnr_script,flow/scripts/write_def.tcl,DB=$@ DEF=$(CLUSTER)/place.def VERILOG=$(CLUSTER)/place.v)
 	$(call pnr_script,flow/scripts/report_place.tcl,DB=$@ SDC=$(abspath constraints/rxe_cluster.func.sdc) \
 	  LIBS="$(SS_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_slow.lib" REPORT=$(CLUSTER)/place.rpt)
+	$(call pnr_script,flow/scripts/route_check.tcl,DB=$@ TOP_LAYER=M7 REPORT=$(CLUSTER)/congestion.rpt) > $(CLUSTER)/route_check.log 2>&1
+	@grep "Total  \|GRT-9011" $(CLUSTER)/route_check.log || true
 	$(call picture,$(CLUSTER)/place.def,$(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef,$(CLUSTER)/place.png)
 
 # ---------------------------------------------------------------- checks for CI

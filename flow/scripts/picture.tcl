@@ -1,8 +1,7 @@
-# Layout picture from DEF
+# Layout picture from DEF, about 1200 pixels wide
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.1 $::env(PNG)
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 1200.0}] $::env(PNG)

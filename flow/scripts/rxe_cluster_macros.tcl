@@ -40,6 +40,17 @@ foreach inst $partitions {
 set mouth_bottom [expr {$bottom + $height}]
 set mouth_top [expr {$mouth_bottom + $channel}]
 
+# Channel: logic stays in the spine, so the channel's tracks serve the buses; repair may still put
+# repeaters there. The last stretch at the east end stays open for the match register stage.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set match_stage 12.0
+set channel_left [expr {$left + $spine}]
+set channel_right [expr {$die_right - $match_stage}]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($channel_left * $dbu)}] [expr {round($mouth_bottom * $dbu)}] \
+  [expr {round($channel_right * $dbu)}] [expr {round($mouth_top * $dbu)}]]
+$blockage setSoft
+
 # Flow table on the west side of the spine, mirrored so its pins face east, centred on the channel mouth
 set flow_table [lindex [dict get $found fakeram7_2048x39] 0]
 lassign [size_of $flow_table] width height

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set top_edge [expr {[$die yMax] / double($dbu)}]
-set pitch 0.192
+set pitch 0.288
 
 # Pins start east of the west bank column and its halo
 set column 0.0
