@@ -196,10 +196,6 @@ class Script:
         self._word((int(walked) << 32) | (now["walked"] - self.snapshot["walked"]))
         self.snapshot = dict(now)
 
-    def forget_counters(self):
-        """After a core reset the counters restart from zero, as does the bench's record count."""
-        self.snapshot = dict(self.model.counters)
-
     def flush(self, flow, flex=False, expect=True):
         if expect and not self.model.flows[flow].closed:
             lost = self.model.close(flow)
@@ -207,10 +203,6 @@ class Script:
         self.write(ADDR_FLUSH, flow)
         self.poll(ADDR_FLUSH, 0, 1)
 
-    def wait_status_idle(self):
-        self.poll(ADDR_STATUS, 0x8, 0xF)
-
-    # Bench controls
     def egress(self, mode):
         self._op(OP_EGRESS, mode)
 
@@ -402,8 +394,6 @@ def pick_flows(rng, count, used):
     return flows
 
 
-def initial_checks(s):
-    s.counters()
 
 
 # Runs

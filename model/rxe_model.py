@@ -24,8 +24,6 @@ def record_word(flow, rule, offset):
     return (flow << 37) | (rule << 24) | (offset & SEQ_MASK)
 
 
-def split_record(word):
-    return (word >> 37) & 0x7FF, (word >> 24) & 0x1FFF, word & SEQ_MASK
 
 
 # Table words
