@@ -1,0 +1,33 @@
+Runs
+====
+
+Every figure is from placement at SS (0.63 V, 100 C) with ideal clocks and placement
+parasitics, so it is an estimate. The SRAMs have a typical view only. The top is timed on the
+partition's placed views, and its area counts the four partitions as macros. Overflow is the
+global router's overflow in tracks, from a global route of the placed database. No run has
+been routed in detail yet, so there is no DRC count.
+
+=================================== ============ ========== ========= ========= ======= ========== ====== ========================
+Run                                 Level        Stage      WNS (ps)  TNS (ps)  Hold    Overflow   DRC    Area (um2, utilization)
+=================================== ============ ========== ========= ========= ======= ========== ====== ========================
+:doc:`rxe_scan_first_placement`     ``rxe_scan`` placed     -38.9     -3409     -7.5    not run    --     not recorded
+:doc:`rxe_scan_first_placement`     ``rxe_scan`` placed     +60.0     0         +14.0   not run    --     11092 (53%)
+:doc:`rxe_scan_first_placement`     ``rxe_scan`` placed     +107.4    0         +16.0   0          --     11149 (53%)
+:doc:`rxe_cluster_channel`          top          placed     -249.9    -33154    +19.7   160875     --     106153 (85%)
+:doc:`rxe_cluster_channel`          top          placed     -208.2    -13239    +19.0   1897       --     not recorded
+:doc:`rxe_cluster_channel`          top          placed     +26.8     0         +19.0   47         --     108647 (83%)
+=================================== ============ ========== ========= ========= ======= ========== ====== ========================
+
+First cell counts
+-----------------
+
+=============== ============ ========================= ===================
+Level           Estimate     First synthesis           Registers
+=============== ============ ========================= ===================
+``rxe_scan``    26,000       28,652                    8,929
+``rxe_cluster`` 16,000       62,119                    16,086
+=============== ============ ========================= ===================
+
+The partition came out 10% over its estimate. The top came out at almost four times its
+estimate, and the latest top netlist has 73,569 cells (21,395 registers), which widened the
+spine from the planned 90 um to 133.7 um and the die to 429.6 x 307.8 um.
