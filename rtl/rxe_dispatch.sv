@@ -20,7 +20,7 @@ module rxe_dispatch
   input  logic [2:0] beat_bytes,
   input  logic [10:0] beat_flow,
   input  logic [23:0] beat_seq,
-  output logic [5:0] queue_used,
+  output logic [6:0] queue_used,
   output logic [3:0] chunks_used,
 
   // downstream requests
@@ -38,6 +38,7 @@ module rxe_dispatch
   input  logic [5:0] done_context,
   input  logic [7:0] done_state,
   output logic done_ready,
+  output logic done_busy,
   input  logic [PARTITIONS-1:0] credit_valid,
   input  logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot,
   input  logic [5:0] match_context,
@@ -138,7 +139,7 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 40;
+  localparam int DEPTH = 68;
   localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
@@ -149,14 +150,16 @@ module rxe_dispatch
   localparam logic [1:0] ACTION_DROP = 2'd2;
 
   // Beat queue
-  // The queue holds a whole chunk and the three beats in flight behind it. A FIRST carries the chunk's length,
-  // which the ingress gives only with the last beat, so a chunk is sent only once it is complete here.
+  // A FIRST carries the chunk's length, which the ingress gives only with the last beat, so a chunk is sent
+  // only once it is complete here. The ingress takes a first beat only with room for a whole chunk, so it
+  // never waits inside a chunk, and the queue holds two whole chunks and the beats in flight to keep 8 bytes a
+  // cycle.
   logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
-  logic [5:0] write_ptr;
-  logic [5:0] read_ptr;
-  logic [5:0] beat_count;
+  logic [6:0] write_ptr;
+  logic [6:0] read_ptr;
+  logic [6:0] beat_count;
   logic head_take;
 
   always_ff @(posedge clk) begin
@@ -174,16 +177,16 @@ module rxe_dispatch
       beat_count <= '0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr == 6'(DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
+        write_ptr <= write_ptr == 7'(DEPTH - 1) ? 7'd0 : write_ptr + 7'd1;
       end
       if (head_take) begin
-        read_ptr <= read_ptr == 6'(DEPTH - 1) ? 6'd0 : read_ptr + 6'd1;
+        read_ptr <= read_ptr == 7'(DEPTH - 1) ? 7'd0 : read_ptr + 7'd1;
       end
       beat_count <= queue_used;
     end
   end
 
-  assign queue_used = beat_count + {5'd0, beat_valid} - {5'd0, head_take};
+  assign queue_used = beat_count + {6'd0, beat_valid} - {6'd0, head_take};
 
   // Chunk queue
   // One entry a chunk: flow and sequence from the first beat, length and completion from the last.
@@ -253,6 +256,7 @@ module rxe_dispatch
 
   sort_state_t sort_state;
   logic [23:0] sort_seq;
+  logic [2:0] sort_entry;
   logic sort_conflict;
   logic sort_present;
   logic sort_free;
@@ -279,7 +283,9 @@ module rxe_dispatch
   logic closing;
   logic [10:0] closing_flow;
   logic restart;
-  logic walk_grant_sort;
+  logic d2_valid;
+  logic [5:0] d2_context;
+  logic [10:0] d2_flow;
   logic done_walk;
 
   assign sort_present = sort_ptr != chunk_write;
@@ -324,11 +330,12 @@ module rxe_dispatch
     if (sort_take) begin
       sort_flow <= chunk_flow[sort_ptr[2:0]];
       sort_seq <= chunk_seq[sort_ptr[2:0]];
+      sort_entry <= sort_ptr[2:0];
     end
   end
 
   // Events of the sorted flow between lookup and decision
-  assign flow_event = (write_event && write_flow == sort_flow) || (retire_event && done_flow == sort_flow) || (length_event && length_flow == sort_flow);
+  assign flow_event = (write_event && write_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,38 +352,46 @@ module rxe_dispatch
   // Decision
   logic [23:0] source_end;
   logic [23:0] distance;
+  logic [7:0] overlap;
   logic is_zero;
   logic is_behind;
   logic is_far;
+  logic is_covered;
+  logic entry_complete;
+  logic [7:0] entry_last;
   logic closed;
   logic decision_room;
-  logic want_cont;
-  logic want_direct;
-  logic want_walk;
+  logic want_send;
   logic do_send;
   logic do_hold;
   logic do_drop;
+  logic do_stale;
   logic do_close;
   logic close_ack;
   logic sort_commit;
   logic [5:0] sort_context;
 
+  // distance is Q - E: zero for a contiguous chunk, negative when the chunk starts before E
   assign source_end = found ? found_end : row[38:15];
   assign distance = sort_seq - source_end;
+  assign overlap = source_end[7:0] - sort_seq[7:0];
   assign is_zero = distance == 24'd0;
   assign is_behind = distance[23];
   assign is_far = is_behind & (distance[23:8] != 16'hFFFF);
+  assign entry_complete = chunk_complete[sort_entry];
+  assign entry_last = chunk_last[sort_entry];
+  assign is_covered = is_behind & (overlap > entry_last);
   assign closed = row[14:8] == GROUP_CLOSED;
   assign restart = sort_conflict | flow_event;
+  assign want_send = (is_zero | is_behind) & ~sort_walk_busy;
 
-  assign want_cont = found & is_zero & ~sort_walk_busy;
-  assign want_direct = ~found & is_zero & ~sort_walk_busy;
-  assign want_walk = ~found & is_behind & ~sort_walk_busy;
-
+  // An overlapping chunk waits here until its last beat has come, because only its length tells whether any
+  // byte of it is new.
   always_comb begin
     do_send = 1'b0;
     do_hold = 1'b0;
     do_drop = 1'b0;
+    do_stale = 1'b0;
     do_close = 1'b0;
     sort_context = found ? found_context : free_context;
     if (sort_state == SORT_DECIDE && !restart && decision_room) begin
@@ -387,13 +402,17 @@ module rxe_dispatch
       end else if (found && !found_known) begin
         do_drop = 1'b0;
       end else if (is_far) begin
-        do_drop = 1'b1;
-      end else if (want_cont) begin
+        do_stale = 1'b1;
+      end else if (want_send && is_behind && !entry_complete) begin
+        do_drop = 1'b0;
+      end else if (want_send && is_covered) begin
+        do_stale = 1'b1;
+      end else if (want_send && found) begin
         do_send = probe_credit & ~probe_next;
-      end else if (want_direct) begin
+      end else if (want_send) begin
         do_send = free_valid;
       end else if (slot_free_valid) begin
-        do_hold = ~want_walk | walk_grant_sort;
+        do_hold = 1'b1;
       end else begin
         do_close = 1'b1;
         do_drop = close_ack;
@@ -401,11 +420,8 @@ module rxe_dispatch
     end
   end
 
-  assign decide_done = do_send | do_hold | do_drop;
+  assign decide_done = do_send | do_hold | do_drop | do_stale;
   assign sort_commit = do_send;
-
-  // The sort's own walk request has to wait for a done event's request
-  assign walk_grant_sort = walk_ready & ~done_walk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,8 +430,8 @@ module rxe_dispatch
       ev_closed <= 1'b0;
       ev_full <= 1'b0;
     end else begin
-      ev_chunk <= do_send | do_hold;
-      ev_stale <= do_drop & ~closed & is_far;
+      ev_chunk <= beat_valid & beat_first;
+      ev_stale <= do_stale;
       ev_closed <= do_drop & closed;
       ev_full <= do_drop & do_close;
     end
@@ -426,6 +442,7 @@ module rxe_dispatch
   logic [1:0][5:0] decision_context;
   logic [1:0][3:0] decision_slot;
   logic [1:0][7:0] decision_start;
+  logic [1:0][7:0] decision_skip;
   logic [1:0] decision_cont;
   logic [1:0][10:0] decision_flow;
   logic [1:0] decision_write;
@@ -454,6 +471,7 @@ module rxe_dispatch
   always_ff @(posedge clk) begin
     if (decide_done) begin
       decision_action[decision_write[0]] <= do_send ? ACTION_SEND : (do_hold ? ACTION_HOLD : ACTION_DROP);
+      decision_skip[decision_write[0]] <= is_behind ? overlap : 8'd0;
       decision_context[decision_write[0]] <= sort_context;
       decision_slot[decision_write[0]] <= slot_free;
       decision_start[decision_write[0]] <= row[7:0];
@@ -493,7 +511,7 @@ module rxe_dispatch
   logic [3:0] head_slot;
   logic [10:0] head_flow;
 
-  assign head_present = beat_count != 6'd0;
+  assign head_present = beat_count != 7'd0;
   assign head_first = queue_first[read_ptr];
   assign head_final = queue_last[read_ptr];
   assign head_action = head_first ? decision_action[decision_read[0]] : current_action;
@@ -555,7 +573,7 @@ module rxe_dispatch
       core_dn_part <= head_context[5:4];
       core_dn_slot <= head_context[3:0];
       core_dn_op <= head_first ? OP_FIRST : OP_BEAT;
-      core_dn_aux <= head_first ? {decision_cont[decision_read[0]], 8'd0, head_last, decision_start[decision_read[0]]} : 25'd0;
+      core_dn_aux <= head_first ? {decision_cont[decision_read[0]], decision_skip[decision_read[0]], head_last, decision_start[decision_read[0]]} : 25'd0;
       core_dn_data <= queue_data[read_ptr];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
@@ -627,7 +645,7 @@ module rxe_dispatch
     .length_context(head_context),
     .length_last(head_last),
     .retire_valid(retire_valid),
-    .retire_context(d1_context),
+    .retire_context(d2_context),
     .credit_valid(credit_valid),
     .credit_slot(credit_slot),
     .cancel_valid(cancel_valid),
@@ -685,7 +703,7 @@ module rxe_dispatch
   logic done_proceed;
   logic [23:0] done_end;
 
-  assign done_ready = ~d1_valid;
+  assign done_ready = ~d1_valid & ~d2_valid;
   assign done_end = done_seq + {16'd0, done_last} + 24'd1;
   assign done_direct = ~done_kind[1];
   assign done_write = d1_valid & done_direct & ~done_cancel;
@@ -710,16 +728,30 @@ module rxe_dispatch
     end
   end
 
-  assign retire_valid = done_proceed;
-  assign retire_event = done_proceed;
+  // The record retires one cycle after the done event acted, which keeps the wide record update off the
+  // done path. The egress takes no match event meanwhile, so no lookup sees the old record.
+  assign retire_valid = d2_valid;
+  assign retire_event = d2_valid;
+  assign done_busy = d1_valid | d2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
-    end else if (done_valid && done_ready) begin
-      d1_valid <= 1'b1;
-    end else if (done_proceed) begin
-      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+    end else begin
+      d2_valid <= done_proceed;
+      if (done_valid && done_ready) begin
+        d1_valid <= 1'b1;
+      end else if (done_proceed) begin
+        d1_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_proceed) begin
+      d2_context <= d1_context;
+      d2_flow <= done_flow;
     end
   end
 
@@ -730,11 +762,11 @@ module rxe_dispatch
     end
   end
 
-  assign walk_valid = (done_walk & done_proceed) | (do_hold & want_walk);
-  assign walk_flow = done_walk ? done_flow : sort_flow;
-  assign walk_end = done_walk ? done_end : row[38:15];
-  assign walk_state = done_walk ? d1_state : row[7:0];
-  assign walk_group = done_walk ? done_group : row[14:8];
+  assign walk_valid = done_walk & done_proceed;
+  assign walk_flow = done_flow;
+  assign walk_end = done_end;
+  assign walk_state = d1_state;
+  assign walk_group = done_group;
 
   assign pass_done_valid = done_pass & done_proceed;
   assign pass_done_slot = done_slot;
@@ -818,14 +850,14 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & ~any_lost & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & (beat_count == 7'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_enable[p] & (part_busy[p] | (beat_count != 6'd0) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
+        core_wake[p] <= part_enable[p] & (part_busy[p] | (beat_count != 7'd0) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
       end
     end
   end

@@ -21,6 +21,7 @@ module rxe_egress
   output logic [5:0] done_context,
   output logic [7:0] done_state,
   input  logic done_ready,
+  input  logic done_busy,
   output logic [PARTITIONS-1:0] credit_valid,
   output logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot,
   output logic [5:0] match_context,
@@ -170,7 +171,7 @@ module rxe_egress
   logic b_free;
   logic b_out;
 
-  assign a_load = match_pick_valid & ~done_pick_valid & (~a_valid | a_move);
+  assign a_load = match_pick_valid & ~done_pick_valid & ~done_busy & (~a_valid | a_move);
   assign a_move = a_valid & b_free;
 
   always_ff @(posedge clk) begin

@@ -148,7 +148,7 @@ module rxe_flow_core
 
   // Ingress register
   logic ingress_stop;
-  logic [5:0] queue_used;
+  logic [6:0] queue_used;
   logic [3:0] chunks_used;
   logic beat_valid;
   logic [63:0] beat_data;
@@ -189,6 +189,7 @@ module rxe_flow_core
   logic [5:0] done_context;
   logic [7:0] done_state;
   logic done_ready;
+  logic done_busy;
   logic [PARTITIONS-1:0] credit_valid;
   logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot;
   logic [5:0] match_context;
@@ -309,6 +310,7 @@ module rxe_flow_core
     .done_context(done_context),
     .done_state(done_state),
     .done_ready(done_ready),
+    .done_busy(done_busy),
     .credit_valid(credit_valid),
     .credit_slot(credit_slot),
     .match_context(match_context),
@@ -411,19 +413,19 @@ module rxe_flow_core
     .cfg_spec_en(cfg_spec_en),
     .cfg_age_limit(cfg_age_limit),
     .flush_chains(bist_quiesce),
-    .hold_valid(hold_valid),
-    .hold_slot(hold_slot),
-    .hold_flow(hold_flow),
-    .hold_seq(hold_seq),
-    .hold_start(hold_start),
+    .hold_valid_in(hold_valid),
+    .hold_slot_in(hold_slot),
+    .hold_flow_in(hold_flow),
+    .hold_seq_in(hold_seq),
+    .hold_start_in(hold_start),
     .slot_free_valid(slot_free_valid),
     .slot_free(slot_free),
-    .held_valid(held_valid),
-    .held_slot(held_slot),
-    .held_beat(held_beat),
-    .held_data(held_data),
-    .held_final(held_final),
-    .held_last(held_last),
+    .held_valid_in(held_valid),
+    .held_slot_in(held_slot),
+    .held_beat_in(held_beat),
+    .held_data_in(held_data),
+    .held_final_in(held_final),
+    .held_last_in(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
     .done_flow(done_flow),
@@ -516,6 +518,7 @@ module rxe_flow_core
     .done_context(done_context),
     .done_state(done_state),
     .done_ready(done_ready),
+    .done_busy(done_busy),
     .credit_valid(credit_valid),
     .credit_slot(credit_slot),
     .match_context(match_context),
@@ -548,8 +551,9 @@ module rxe_flow_core
     .busy(egress_busy)
   );
 
+  // The east-edge registers stay on the free-running clock, so the port's paths see no gate delay
   rxe_match_port u_match_port (
-    .clk(egress_clk),
+    .clk(core_clk),
     .rst_n(core_rst_n),
     .record_valid(record_valid),
     .record_ready(record_ready),

@@ -16,19 +16,19 @@ module rxe_gap
   input  logic [15:0] cfg_age_limit,
   input  logic flush_chains,
 
-  input  logic hold_valid,
-  input  logic [3:0] hold_slot,
-  input  logic [10:0] hold_flow,
-  input  logic [23:0] hold_seq,
-  input  logic [7:0] hold_start,
+  input  logic hold_valid_in,
+  input  logic [3:0] hold_slot_in,
+  input  logic [10:0] hold_flow_in,
+  input  logic [23:0] hold_seq_in,
+  input  logic [7:0] hold_start_in,
   output logic slot_free_valid,
   output logic [3:0] slot_free,
-  input  logic held_valid,
-  input  logic [3:0] held_slot,
-  input  logic [4:0] held_beat,
-  input  logic [63:0] held_data,
-  input  logic held_final,
-  input  logic [7:0] held_last,
+  input  logic held_valid_in,
+  input  logic [3:0] held_slot_in,
+  input  logic [4:0] held_beat_in,
+  input  logic [63:0] held_data_in,
+  input  logic held_final_in,
+  input  logic [7:0] held_last_in,
   input  logic [10:0] sort_flow,
   output logic sort_walk_busy,
   input  logic [10:0] done_flow,
@@ -102,6 +102,7 @@ module rxe_gap
   logic [S-1:0][10:0] slot_flow;
   logic [S-1:0][23:0] slot_seq;
   logic [S-1:0][7:0] slot_last;
+  logic [S-1:0][23:0] slot_end;
   logic [S-1:0] slot_complete;
   logic [S-1:0][7:0] slot_start;
   logic [S-1:0][15:0] slot_age;
@@ -227,6 +228,48 @@ module rxe_gap
   logic [127:0] pass_row;
   logic pass_read_grant;
   logic pass_write_grant;
+
+
+  // Held chunks from the dispatcher
+  // Taken into registers first, which keeps the dispatch head's paths out of the walk. A hold decided in the
+  // cycle before counts for a done event's walk check below.
+  logic hold_valid;
+  logic [3:0] hold_slot;
+  logic [10:0] hold_flow;
+  logic [23:0] hold_seq;
+  logic [7:0] hold_start;
+  logic held_valid;
+  logic [3:0] held_slot;
+  logic [4:0] held_beat;
+  logic [63:0] held_data;
+  logic held_final;
+  logic [7:0] held_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_in;
+      held_valid <= held_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_valid_in) begin
+      hold_slot <= hold_slot_in;
+      hold_flow <= hold_flow_in;
+      hold_seq <= hold_seq_in;
+      hold_start <= hold_start_in;
+    end
+    if (held_valid_in) begin
+      held_slot <= held_slot_in;
+      held_beat <= held_beat_in;
+      held_data <= held_data_in;
+      held_final <= held_final_in;
+      held_last <= held_last_in;
+    end
+  end
 
   // Held beats
   // Three beats of a row wait here and the row is written with its fourth or final beat. These writes win the
@@ -367,12 +410,13 @@ module rxe_gap
         slot_count[s] <= '0;
         slot_claimed[s] <= 1'b0;
         slot_rescan[s] <= 1'b0;
-        slot_release[s] <= 1'b0;
+        slot_release[s] <= close_valid && close_flow == hold_flow;
         slot_aging[s] <= 1'b0;
       end else begin
         if (held_valid && held_final && held_slot == s[3:0]) begin
           slot_complete[s] <= 1'b1;
           slot_last[s] <= held_last;
+          slot_end[s] <= slot_seq[s] + {16'd0, held_last} + 24'd1;
         end
         if (age_tick && slot_age[s] != 16'hFFFF) begin
           slot_age[s] <= slot_age[s] + 16'd1;
@@ -417,7 +461,7 @@ module rxe_gap
     end
   end
 
-  assign done_has_slots = |done_hit;
+  assign done_has_slots = |done_hit | (hold_valid & (hold_flow == done_flow));
 
   // Speculation
   // The walk's rescans go first. A complete slot that no walk has taken gets its passes one after the other.
@@ -786,7 +830,7 @@ module rxe_gap
     for (int s = 0; s < S; s++) begin
       mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f);
       rel_start[s] = slot_seq[s] - walk_e;
-      rel_end[s] = slot_seq[s] + {16'd0, slot_last[s]} + 24'd1 - walk_e;
+      rel_end[s] = slot_end[s] - walk_e;
     end
   end
 
@@ -834,11 +878,11 @@ module rxe_gap
 
   // Walk
   logic walk_event;
-  logic [23:0] slot_end;
+  logic [23:0] walk_slot_end;
 
   assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
   assign walk_abort = close_valid && close_flow == walk_f;
-  assign slot_end = slot_seq[walk_slot] + {16'd0, slot_last[walk_slot]} + 24'd1;
+  assign walk_slot_end = slot_end[walk_slot];
   assign walk_read_req = walk == WALK_RECORD_READ;
   assign walk_table_req = walk == WALK_END_READ;
   assign walk_write_req = walk == WALK_FINISH;
@@ -977,7 +1021,7 @@ module rxe_gap
     end
     if (walk == WALK_ADVANCE) begin
       walk_r <= walk_next_r;
-      walk_e <= slot_end;
+      walk_e <= walk_slot_end;
     end
   end
 
