@@ -108,7 +108,7 @@ module rxe_ahb_bridge (
         end
       end else if (req_sync && fabric_up_sync) begin
         // Starting only while the fabric side is out of reset leaves two fabric cycles between a
-        // fabric reset and the clearing of the held fields
+        // fabric reset and the clearing of the held fields.
         withdrawn <= 1'b0;
         busy <= 1'b1;
         access_start <= 1'b1;
