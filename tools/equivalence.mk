@@ -8,7 +8,9 @@ EQUIVALENCE_WALL_S ?= 1200
 
 .PHONY: ci-equivalence check-equivalence-selftest
 
-ci-equivalence: $(SCAN)/place.odb
+# The placed database comes from ci-flow, which runs before this step.
+ci-equivalence:
+	test -f $(SCAN)/place.odb || { echo "no placed partition: $(SCAN)/place.odb"; exit 1; }
 	rm -rf $(EQUIVALENCE)
 	mkdir -p $(EQUIVALENCE)/in
 	$(call pnr_script,scripts/write_netlist.tcl,DB=$(abspath $(SCAN)/place.odb) NETLIST=$(abspath $(EQUIVALENCE)/place.v)) \
