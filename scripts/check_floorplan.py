@@ -46,7 +46,7 @@ LEVELS = {
         "partition_master": "rxe_scan",
         "partitions_per_chain": {k: 4 for k in range(8)},
         # Reset synchronizers stay out of the chains, so their flops keep plain masters.
-        "unscanned": [r"reset_sync"],
+        "unscanned": [r"^u_(core|fabric)_reset_sync\."],
     },
 }
 
