@@ -1,10 +1,10 @@
-// Dispatcher: beat queue, sort of first beats, dispatch of beats and the done events of the partitions.
-// Beats wait in an eight-entry queue. A sort pointer runs ahead of the dispatch head and takes one first beat
-// at a time through three stages: flow-table lookup and record compare, their registered results, and the
-// decision, which reserves a context or a held slot and is queued for the dispatch head. A decision is made
-// only from a view in which no write-back, retirement or length of the same flow fell between the lookup and
-// the decision; otherwise the lookup is repeated. The dispatch head sends each beat to its context, to the
-// held-chunk buffer or nowhere, and writes the chunk's length into its record with its last beat.
+// Dispatcher: beat and chunk queues, the sort of chunks, dispatch of beats and the done events of the partitions.
+// Beats wait in a 68-entry queue, and each chunk has an entry with its flow, sequence and length. The sort takes
+// one chunk at a time through three stages: flow-table lookup and record compare, their registered results,
+// and the decision, which reserves a context or a held slot or drops the chunk. A decision is made only from a
+// view in which no write, retirement or length of the same flow fell between the lookup and the decision;
+// otherwise the lookup is repeated. The dispatch head sends a complete chunk to its context, or its beats to
+// the held-chunk buffer or nowhere.
 module rxe_dispatch
   import rxe_pkg::*;
 (
