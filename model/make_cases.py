@@ -1318,10 +1318,12 @@ def test_review(setup, seed):
     s.wait_idle()
     s.counters()
 
-    s.phase("with every partition disabled a chunk waits for a context")
+    # The cluster may hold a chunk or two at the ingress before it needs a context, but not four
+    s.phase("with every partition disabled the ingress waits for a context")
     set_ctrl(s, partitions=0x0)
-    streams[0].send(64)
-    s.wait_cycles(2000)
+    for st in streams[:4]:
+        st.send(256)
+    s.wait_cycles(3000)
     s.accepted(s.chunk_index - 1, False)
     set_ctrl(s, partitions=0x1)
     s.wait_idle()
