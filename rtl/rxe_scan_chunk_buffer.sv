@@ -1,10 +1,10 @@
 // Chunk buffer of the partition and the line registers of its contexts
 //
 // Each context owns RING_ROWS rows of the 256x128 buffer, and every chunk starts at the
-// context's row 0. The first beat of a row waits in the context's staging register until the
-// second beat comes, so that rows are written whole. Every context keeps up to two 8-byte halves
-// ahead of its scan, fetched in scan order from the buffer, or from the staging register while
-// the row is still open; row writes win the buffer port and reads go lowest context first.
+// context's row 0. The first beat of a row waits in the context's staging register for the
+// second, so that rows are written whole. Each context keeps up to two 8-byte halves ahead of
+// its scan, fetched in scan order from the buffer or, while the row is still open, from staging.
+// Row writes win the buffer port, and reads go lowest context first.
 module rxe_scan_chunk_buffer
   import rxe_pkg::*;
 (
@@ -68,6 +68,7 @@ module rxe_scan_chunk_buffer
   logic [LINES-1:0] in_buffer;
   logic [LINES-1:0] fetch_ready;
   logic [LINES-1:0] copy;
+  logic [LINES-1:0] copy_q;
   logic [LINES-1:0] request;
   logic [LINES-1:0] request_q;
   logic grant_valid;
@@ -79,19 +80,23 @@ module rxe_scan_chunk_buffer
       in_staging[k] = !fill_half[k][0] && (({1'b0, fill_half[k]} + 6'd1) == beats[k]);
       in_buffer[k] = ({1'b0, fill_half[k]} < beats[k]) && !in_staging[k];
       fetch_ready[k] = filling[k] && !fetching[k] && !held[k][put_select[k]];
-      copy[k] = fetch_ready[k] && in_staging[k];
-      request[k] = fetch_ready[k] && in_buffer[k];
+      copy[k] = copy_q[k];
+      request[k] = fetch_ready[k] && in_buffer[k] && !copy[k];
       fetch_last[k] = (fill_half[k] == fill_end[k]);
     end
   end
 
-  // Requests wait a cycle in flops to shorten the arbitration path. A context granted in the
-  // cycle before still shows its old request, so its fetching flag masks it.
+  // Requests and staging copies wait a cycle in flops to shorten these paths. A context granted
+  // in the cycle before still shows its old request, so its fetching flag masks it, and a context
+  // makes no request in the cycle of its copy. A copy stays valid for a cycle, because the beat
+  // after a staged half ends the row and leaves staging alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= '0;
+      copy_q <= '0;
     end else begin
       request_q <= request;
+      copy_q <= fetch_ready & in_staging & ~copy;
     end
   end
 
