@@ -44,7 +44,7 @@ module rxe_scan_events
     end
   end
 
-  // Pipe after the one served last goes first; PIPES is a power of two, so the index wraps
+  // The pipe after the one served last goes first. The index wraps because PIPES is a power of two.
   always_comb begin
     serve = last_served;
     serve_valid = 1'b0;
