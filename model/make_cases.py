@@ -1075,7 +1075,9 @@ def test_mbist(setup, seed):
     s.wait_idle()
     s.counters()
 
-    s.phase("MBIST with a fault injected into one macro")
+    s.phase("MBIST with a fault injected into the flow table")
+    s.bist(inject_macro=0)
+    s.phase("MBIST with a fault injected into the macro the seed names (16 without one)")
     s.bist(inject_macro=31)
     s.end()
     return s

@@ -155,7 +155,11 @@ module rxe_tb;
     return int'(random_word(stream) % limit);
   endfunction
 
+  bit finished = 1'b0;
+
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish(0);
