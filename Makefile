@@ -60,7 +60,7 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
 # Views for the top, one corner a session, from the constraints without drivers
-views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib
+views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib
 $(SCAN)/views/rxe_scan.lef: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
@@ -69,6 +69,11 @@ $(SCAN)/views/rxe_scan_fast.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
 	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast CELL=rxe_scan LIB=$@)
+# Sign-off times the top at the typical corner too
+$(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
+	  LIBS="$(subst _SS_,_TT_,$(SS_LIBS)) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical CELL=rxe_scan LIB=$@)
 
 # ---------------------------------------------------------------- rxe_cluster
 # The top is synthesized with rxe_scan as a black box and laid out on the partition's views.
@@ -114,6 +119,9 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 ci-flow: place-scan
 	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \
 	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)")
+
+# Steps of make ci
+include ci.mk
 
 # Layout picture with the open tools
 define picture

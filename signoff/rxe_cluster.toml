@@ -48,7 +48,7 @@ load_ff = 5
 name = "rxe_scan"
 lef = "build/rxe_scan/views/rxe_scan.lef"
 gds = "build/rxe_scan/final.gds"
-lib = { slow = "build/rxe_scan/views/rxe_scan_slow.lib", fast = "build/rxe_scan/views/rxe_scan_fast.lib" }
+lib = { slow = "build/rxe_scan/views/rxe_scan_slow.lib", typical = "build/rxe_scan/views/rxe_scan_typical.lib", fast = "build/rxe_scan/views/rxe_scan_fast.lib" }
 
 # Kit SRAMs: flow table, held-chunk buffer, gap table, and those inside the partition
 [[macro]]
