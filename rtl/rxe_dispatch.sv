@@ -275,12 +275,11 @@ module rxe_dispatch
   logic [5:0] free_context;
   logic [38:0] row;
   logic flow_event;
-  logic write_event;
-  logic [10:0] write_flow;
   logic retire_event;
   logic length_event;
   logic [10:0] length_flow;
   logic closing;
+  logic close_writing;
   logic [10:0] closing_flow;
   logic restart;
   logic d2_valid;
@@ -335,7 +334,9 @@ module rxe_dispatch
   end
 
   // Events of the sorted flow between lookup and decision
-  assign flow_event = (write_event && write_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow);
+  // Writers are taken from their requests and registers, not from the port's grant, to keep this check short.
+  // A request that is not granted in the cycle only repeats the lookup once more.
+  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (tbl_req && tbl_write && !tbl_sel && tbl_addr == sort_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -601,6 +602,7 @@ module rxe_dispatch
   logic [23:0] cancel_offset;
   logic cancel_in_flight;
   logic [5:0] d1_context;
+  logic [10:0] accept_flow;
   logic [23:0] done_seq;
   logic [7:0] done_last;
   logic [6:0] done_group;
@@ -672,8 +674,9 @@ module rxe_dispatch
     .match_slot(match_slot),
     .match_candidate(match_candidate),
     .match_cancel(match_cancel),
+    .accept_context(done_context),
+    .accept_flow(accept_flow),
     .done_context(d1_context),
-    .done_flow(done_flow),
     .done_seq(done_seq),
     .done_last(done_last),
     .done_group(done_group),
@@ -755,10 +758,12 @@ module rxe_dispatch
     end
   end
 
+  // The flow is taken with the event, so the write-back address and the sort's conflict check start at a flop
   always_ff @(posedge clk) begin
     if (done_valid && done_ready) begin
       d1_context <= done_context;
       d1_state <= done_state;
+      done_flow <= accept_flow;
     end
   end
 
@@ -805,8 +810,6 @@ module rxe_dispatch
     .lookup_addr(sort_flow),
     .lookup_grant(lookup_grant),
     .row(row),
-    .write_event(write_event),
-    .write_flow(write_flow),
     .close_req(do_close),
     .close_flow(sort_flow),
     .close_ack(close_ack),
@@ -817,6 +820,7 @@ module rxe_dispatch
     .flush_all(flush_all),
     .flush_flow(flush_flow),
     .closing(closing),
+    .close_writing(close_writing),
     .closing_flow(closing_flow),
     .cancel_valid(cancel_valid),
     .cancel_flow(cancel_flow),

@@ -69,9 +69,12 @@ module rxe_dispatch_records
   output logic [1:0] match_candidate,
   output logic match_cancel,
 
+  // flow of a done event as it is taken
+  input  logic [5:0] accept_context,
+  output logic [10:0] accept_flow,
+
   // lookup for done events
   input  logic [5:0] done_context,
-  output logic [10:0] done_flow,
   output logic [23:0] done_seq,
   output logic [7:0] done_last,
   output logic [6:0] done_group,
@@ -369,7 +372,7 @@ module rxe_dispatch_records
   assign match_candidate = cur_candidate[match_context];
   assign match_cancel = cur_cancel[match_context];
 
-  assign done_flow = cur_flow[done_context];
+  assign accept_flow = cur_flow[accept_context];
   assign done_seq = cur_seq[done_context];
   assign done_last = cur_last[done_context];
   assign done_group = cur_group[done_context];

@@ -32,9 +32,6 @@ module rxe_dispatch_table
   // lookup data, two cycles after the grant
   output logic [38:0] row,
 
-  // writes for the sort's conflict check
-  output logic write_event,
-  output logic [10:0] write_flow,
 
   // closing of flows
   input  logic close_req,
@@ -47,6 +44,7 @@ module rxe_dispatch_table
   input  logic flush_all,
   input  logic [10:0] flush_flow,
   output logic closing,
+  output logic close_writing,
   output logic [10:0] closing_flow,
   output logic cancel_valid,
   output logic [10:0] cancel_flow,
@@ -106,6 +104,8 @@ module rxe_dispatch_table
   logic [11:0] sweep_count;
   logic tbl_blank;
   logic tbl_busy;
+  logic write_event;
+  logic [10:0] write_flow;
 
   // Port arbiter
   logic ce;
@@ -215,6 +215,7 @@ module rxe_dispatch_table
 
   assign write_event = we & ~sweep_busy;
   assign write_flow = addr;
+  assign close_writing = close_state == CLOSE_WRITE;
 
   // Sweep
   always_ff @(posedge clk) begin
