@@ -100,14 +100,20 @@ module rxe_scan_chunk_buffer
     end
   end
 
+  // The lowest waiting context wins unless a row write takes the port next cycle
+  logic [LINES-1:0] eligible;
+  logic [LINES-1:0] grant_lowest;
+  logic grant_any;
+
+  assign eligible = request_q & ~fetching;
+  assign grant_lowest = eligible & (~eligible + LINES'(1));
+  assign grant_any = |eligible;
+  assign grant_valid = grant_any && !row_write;
+
   always_comb begin
-    grant_valid = 1'b0;
     grant_line = '0;
-    for (int k = LINES - 1; k >= 0; k--) begin
-      if (request_q[k] && !fetching[k] && !row_write) begin
-        grant_valid = 1'b1;
-        grant_line = LINE_BITS'(k);
-      end
+    for (int k = 0; k < LINES; k++) begin
+      grant_line = grant_line | (grant_lowest[k] ? LINE_BITS'(k) : '0);
     end
   end
 
@@ -140,7 +146,7 @@ module rxe_scan_chunk_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (grant_valid) begin
+    if (grant_any) begin
       read_row <= buffer_row(grant_line, fill_half[grant_line][4:1]);
       read_line <= grant_line;
       read_half <= fill_half[grant_line][0];
@@ -210,7 +216,7 @@ module rxe_scan_chunk_buffer
 
   always_comb begin
     for (int k = 0; k < LINES; k++) begin
-      fetch_issue[k] = copy[k] || (grant_valid && (grant_line == LINE_BITS'(k)));
+      fetch_issue[k] = copy[k] || (grant_valid && grant_lowest[k]);
       fill_load[k] = copy[k] || (load_valid && (load_line == LINE_BITS'(k)));
     end
   end
@@ -231,7 +237,7 @@ module rxe_scan_chunk_buffer
           filling[k] <= 1'b0;
         end
 
-        if (grant_valid && (grant_line == LINE_BITS'(k))) begin
+        if (grant_valid && grant_lowest[k]) begin
           fetching[k] <= 1'b1;
         end else if (load_valid && (load_line == LINE_BITS'(k))) begin
           fetching[k] <= 1'b0;

@@ -5,7 +5,8 @@
 // of the context's state, T2 counts the bitmap bits below the class and reads the transition row,
 // and T4 picks the entry and writes the next state back, five cycles after T0 read it.
 // Table operations ride the same stages in place of a turn, and a turn or operation issues only
-// when the event queue has room for every event that it can push at T4.
+// when the event queue has room for every event that it can push. The next turn is picked from
+// the results of the context's last turn, which needs CONTEXTS of at least 8.
 module rxe_scan_pipe
   import rxe_pkg::*;
 (
@@ -59,17 +60,23 @@ module rxe_scan_pipe
 );
 
   // Round robin
+  // The context of the next turn has a counter of its own, because it selects wide muxes.
   logic [CTX_BITS-1:0] turn_context;
+  logic [CTX_BITS-1:0] select_context;
   logic issue_op;
   logic [CTX_BITS-1:0] t0_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_context <= '0;
-    end else if (turn_context == CTX_BITS'(CONTEXTS - 1)) begin
-      turn_context <= '0;
+      select_context <= CTX_BITS'(1);
     end else begin
-      turn_context <= turn_context + 1'b1;
+      turn_context <= select_context;
+      if (select_context == CTX_BITS'(CONTEXTS - 1)) begin
+        select_context <= '0;
+      end else begin
+        select_context <= select_context + 1'b1;
+      end
     end
   end
 
@@ -90,6 +97,9 @@ module rxe_scan_pipe
   logic [63:0] staged_row;
   logic op_done;
   logic class_write;
+  logic class_write_q;
+  logic [7:0] class_byte_q;
+  logic [3:0] class_value_q;
 
   // Class map writes and the low half of a transition row need no turn
   assign class_write = op_valid && (op_code == OP_WRITE) && (op_table == TABLE_CLASS);
@@ -134,8 +144,23 @@ module rxe_scan_pipe
     end
   end
 
+  // Class map writes wait a cycle in flops before the 256-way decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_write_q <= 1'b0;
+    end else begin
+      class_write_q <= class_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (class_write) begin
+      class_byte_q <= op_row;
+      class_value_q <= op_data[3:0];
+    end
+  end
+
   // Context state
-  logic [CTX_BITS-1:0] select_context;
   logic select_active;
   logic select_ended;
   logic select_flag;
@@ -157,8 +182,6 @@ module rxe_scan_pipe
   logic [CTX_BITS-1:0] t4_context;
   logic [7:0] next_state;
   logic step_flag;
-
-  assign select_context = (turn_context == CTX_BITS'(CONTEXTS - 1)) ? '0 : turn_context + 1'b1;
 
   rxe_scan_contexts u_contexts (
     .clk(clk),
@@ -292,9 +315,9 @@ module rxe_scan_pipe
 
   rxe_scan_class_map u_class_map (
     .clk(clk),
-    .write_enable(class_write),
-    .write_byte(op_row),
-    .write_class(op_data[3:0]),
+    .write_enable(class_write_q),
+    .write_byte(class_byte_q),
+    .write_class(class_value_q),
     .read_enable(s1_valid),
     .read_byte(s1_byte),
     .read_class(t0_class)
@@ -400,6 +423,8 @@ module rxe_scan_pipe
   logic t2_last;
   logic [1:0] t2_need;
   logic [3:0] t2_class;
+  logic [15:0] t2_class_bit;
+  logic [15:0] t2_below_mask;
   logic [63:0] header_word;
 
   always_ff @(posedge clk) begin
@@ -420,6 +445,8 @@ module rxe_scan_pipe
       t2_last <= t1_last;
       t2_need <= t1_need;
       t2_class <= t1_class;
+      t2_class_bit <= 16'd1 << t1_class;
+      t2_below_mask <= (16'd1 << t1_class) - 16'd1;
     end
   end
 
@@ -429,9 +456,8 @@ module rxe_scan_pipe
     end
   end
 
-  // T2: class bit, bitmap count and row address
+  // T2: class bit, bitmap count and row address, with the class masks made at T1
   logic [15:0] bitmap;
-  logic [15:0] below_mask;
   logic [15:0] below;
   logic [4:0] below_count;
   logic class_hit;
@@ -443,9 +469,8 @@ module rxe_scan_pipe
   logic [127:0] transition_rdata;
 
   assign bitmap = header_word[31:16];
-  assign class_hit = bitmap[t2_class];
-  assign below_mask = (16'd1 << t2_class) - 16'd1;
-  assign below = bitmap & below_mask;
+  assign class_hit = |(bitmap & t2_class_bit);
+  assign below = bitmap & t2_below_mask;
 
   always_comb begin
     below_count = '0;
@@ -579,14 +604,23 @@ module rxe_scan_pipe
     end
   end
 
-  // T4: entry select and label check
-  logic [13:0] entry;
+  // T4: label check of every entry, then entry select
+  logic [7:0] entry_next;
+  logic entry_accepts;
+  logic [7:0] entry_match;
   logic entry_ok;
 
-  assign entry = transition_word[16 * t4_entry +: 14];
-  assign entry_ok = t4_hit && entry[12] && (entry[3:0] == t4_class);
-  assign next_state = entry_ok ? entry[11:4] : t4_default;
-  assign step_flag = entry_ok ? entry[13] : t4_default_accepts;
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      entry_match[j] = transition_word[16 * j + 12] && (transition_word[16 * j +: 4] == t4_class);
+    end
+  end
+
+  assign entry_next = transition_word[16 * t4_entry + 4 +: 8];
+  assign entry_accepts = transition_word[16 * t4_entry + 13];
+  assign entry_ok = t4_hit && entry_match[t4_entry];
+  assign next_state = entry_ok ? entry_next : t4_default;
+  assign step_flag = entry_ok ? entry_accepts : t4_default_accepts;
   assign finish_valid = t4_valid && !t4_op;
   assign op_done = t4_valid && t4_op;
   assign status_clear = op_done && op_status;
@@ -651,8 +685,9 @@ module rxe_scan_pipe
       base_push = 2'd1;
     end
 
-    // Credits use a port that the turn leaves free
-    credit_go = (|credit_ready) && (base_push != 2'd2) && (headroom != 5'd0);
+    // Credits use a port that the turn leaves free, judged by its reservation to keep the
+    // step result off this path
+    credit_go = (|credit_ready) && (!t4_valid || (t4_need != 2'd2)) && (headroom != 5'd0);
     if (credit_go && (base_push == 2'd0)) begin
       turn_first = credit_event;
     end else if (credit_go) begin
