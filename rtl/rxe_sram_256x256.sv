@@ -20,6 +20,8 @@ module rxe_sram_256x256 (
   logic [7:0] macro_addr;
   logic [255:0] macro_wdata;
   logic check_pending;
+  logic check_value;
+  logic check_inject;
   logic [255:0] check_expected;
 
   // BIST mux
@@ -40,8 +42,11 @@ module rxe_sram_256x256 (
   // Compare one cycle after a BIST read; an injected fault inverts bit 0 of the expected word
   always_ff @(posedge clk) begin
     check_pending <= bist_active & bist_read & ~bist_write;
-    check_expected <= {{255{bist_value}}, bist_value ^ bist_inject};
+    check_value <= bist_value;
+    check_inject <= bist_inject;
   end
+
+  assign check_expected = {{255{check_value}}, check_value ^ check_inject};
 
   always_ff @(posedge clk) begin
     bist_fail <= check_pending & (rdata != check_expected);
