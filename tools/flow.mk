@@ -38,11 +38,15 @@ define synthesize
 	@grep -h "FLOW-040\|FLOW-042\|SDC-0" $(2)/synth.log || true
 endef
 
+# Timing repair: a period percent is worth 20% of area here, and ends within reach close even
+# where the worst one cannot
+PNR_SETTINGS := PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+
 # $(call orfs,LEVEL,NETLIST,TARGETS): one ORFS run of a level in build/LEVEL/orfs
 define orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(B)/$(1)/orfs) FLOW_VARIANT=base \
-	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_SETTINGS) \
 	  RXE_ROOT=$(CURDIR) RXE_BUILD=$(abspath $(B)/$(1)) RXE_NETLIST=$(abspath $(2)) \
 	  $(3)
 endef
