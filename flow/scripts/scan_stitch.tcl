@@ -1,6 +1,6 @@
 # Scan chains by location, after global placement
 # RXE_SCAN_CHAINS pairs each clock port with the scan_in bits of its chains, such as {core_clk {0 1 2 3}}.
-# Each domain's flops are cut into as many vertical stripes as it has chains and walked up and down each stripe.
+# Each domain's flops are cut into as many vertical stripes as it has chains.
 # SDFH has QN only, so every stage inverts the shifted data.
 
 set block [ord::get_db_block]
@@ -55,6 +55,11 @@ foreach inst [$block getInsts] {
   dict lappend domains $root [list $x $y $inst]
 }
 
+# Chains turn back towards the scan pins' edge
+set die [$block getDieArea]
+set scan_pin [[$block findBTerm "scan_in\[[lindex $spec 1 0]\]"] getBBox]
+set pins_south [expr {[$scan_pin yMin] - [$die yMin] < [$die yMax] - [$scan_pin yMax]}]
+
 foreach clock [dict keys $domains] {
   if {![dict exists $spec $clock]} { error "[llength [dict get $domains $clock]] scan flops on '$clock' belong to no chain" }
 }
@@ -68,10 +73,17 @@ foreach {clock bits} $spec {
 
   for {set k 0} {$k < $count} {incr k} {
     set bit [lindex $bits $k]
+    # Each stripe is walked down its west half and up its east half, so a chain starts and
+    # ends at the edge with the pins
     set stripe [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
-    set stripe [lsort -integer -index 1 $stripe]
-    if {$k % 2} { set stripe [lreverse $stripe] }
-    set chain [lmap flop $stripe { lindex $flop 2 }]
+    set half [expr {[llength $stripe] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 1 [lrange $stripe $half end]]
+    if {$pins_south} {
+      set down [lreverse $down]
+      set up [lreverse $up]
+    }
+    set chain [lmap flop [concat $down $up] { lindex $flop 2 }]
 
     # A synchronizer's first stage may not end a chain
     set last [lindex $chain end]
