@@ -409,7 +409,7 @@ module rxe_dispatch
       end else if (want_send && is_covered) begin
         do_stale = 1'b1;
       end else if (want_send && found) begin
-        do_send = probe_credit & ~probe_next;
+        do_send = probe_credit & ~probe_next & part_enable[found_context[5:4]];
       end else if (want_send) begin
         do_send = free_valid;
       end else if (slot_free_valid) begin
@@ -856,12 +856,13 @@ module rxe_dispatch
   assign flush_busy = flush_running | closing | any_lost;
   assign idle = ~any_busy & ~any_lost & (beat_count == 7'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
+  // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_enable[p] & (part_busy[p] | (beat_count != 7'd0) | beat_valid | replay_valid | (core_dn_valid && core_dn_part == p[1:0]));
+        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 7'd0) | beat_valid | replay_valid));
       end
     end
   end

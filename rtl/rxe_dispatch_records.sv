@@ -361,8 +361,9 @@ module rxe_dispatch_records
     end
   end
 
-  // The pick was made before the last cycle's commit took effect, so it is void if it names that context
-  assign free_valid = pick_valid & ~(taken_valid & taken_context == free_context);
+  // The pick was made before the last cycle's commit took effect, so it is void if it names that context, and
+  // also if its partition has just been disabled
+  assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(taken_valid & taken_context == free_context);
 
   // Lookups
   assign match_flow = cur_flow[match_context];
