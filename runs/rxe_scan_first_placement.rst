@@ -55,6 +55,19 @@ The latest worst path is the registered output ``up_data[14]``, which meets its 
 output budget with 107 ps to spare. Global routing on M2 to M6 has no overflow. SLVT cells
 are 2.1% of the 30,042 placed cells.
 
+Open
+----
+
+The latest netlist keeps 17 registers whose data input is constant: bits 17 to 24 and 29
+of ``event_second`` in both pipes, which no event kind sets. The register policy keeps
+them, so their D pins are unconstrained endpoints, and the CI placement check fails on
+them::
+
+  Warning: There are 17 unconstrained endpoints.
+    g_pipe[0].u_pipe.event_second[17]$_DFFE_PP_/D
+    ...
+    g_pipe[1].u_pipe.event_second[24]$_DFFE_PP_/D
+
 Not checked
 -----------
 

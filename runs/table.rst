@@ -16,6 +16,10 @@ Run                                 Level        Stage      WNS (ps)  TNS (ps)  
 :doc:`rxe_cluster_channel`          top          placed     -249.9    -33154    +19.7   160875     --     106153 (85%)
 :doc:`rxe_cluster_channel`          top          placed     -208.2    -13239    +19.0   1897       --     not recorded
 :doc:`rxe_cluster_channel`          top          placed     +26.8     0         +19.0   47         --     108647 (83%)
+:doc:`rxe_cluster_repair`           top          placed     -181.6    -11430    +19.6   375        --     not recorded
+:doc:`rxe_cluster_repair`           top          placed     -61.8     -1911     +21.5   38         --     not recorded
+latest                              ``rxe_scan`` placed     +49.7     0         +13.3   0          --     10944 (53%)
+latest                              top          placed     +28.7     0         +20.6   117        --     107538 (83%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
@@ -29,5 +33,10 @@ Level           Estimate     First synthesis           Registers
 =============== ============ ========================= ===================
 
 The partition came out 10% over its estimate. The top came out at almost four times its
-estimate, and the latest top netlist has 73,569 cells (21,395 registers), which widened the
-spine from the planned 90 um to 133.7 um and the die to 429.6 x 307.8 um.
+estimate, and the latest top netlist has 73,710 cells (21,060 registers), which widened the
+spine from the planned 90 um to 133.7 um and the die to 426.2 x 307.8 um. The latest
+partition netlist has 27,669 cells (8,733 registers) on a die of 145.2 x 146.9 um.
+
+The RTL of both levels changed between most of these runs, so a row compares with the one
+before it only where its record says so. In the latest runs the channel has no overflow,
+and all 117 tracks of the top's overflow lie in the spine.
