@@ -5,7 +5,7 @@ include tools/equivalence.mk
 
 CI := $(B)/ci
 CI_JOBS ?= 8
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 # Waves of steps that run side by side. Each wave reads what the ones before it built, and no two steps
 # of one wave make the same target.
@@ -20,7 +20,7 @@ CI_THIRD := early-rxe_cluster floorplan-rxe_cluster
 ci:
 	@bash scripts/run_steps.sh $(CI)/steps "$(CI_FIRST)" "$(CI_SECOND)" "$(CI_THIRD)"
 
-# Lock, design and testbench of each level
+# Lock, design, testbench and mutants of each level
 ci-bench-rxe_scan ci-bench-rxe_cluster:
 	signoff run signoff/$(@:ci-bench-%=%).toml --only $(BENCH_CHECKS) -j $(CI_JOBS) --out $(CI)/$(@:ci-bench-%=%).bench
 
