@@ -60,7 +60,7 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
 # Views for the top, one corner a session, from the constraints without drivers
-views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib
+views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib $(SCAN)/views/rxe_scan_typical.lib
 $(SCAN)/views/rxe_scan.lef: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
@@ -69,6 +69,10 @@ $(SCAN)/views/rxe_scan_fast.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
 	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast CELL=rxe_scan LIB=$@)
+$(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	@mkdir -p $(dir $@)
+	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
+	  LIBS="$(TT_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical CELL=rxe_scan LIB=$@)
 # Sign-off times the top at the typical corner too
 $(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
@@ -81,7 +85,7 @@ CLUSTER := $(B)/rxe_cluster
 CLUSTER_MACRO_LIBS := $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 CLUSTER_MACRO_LEFS := $(LEF_DIR)/fakeram7_2048x39.lef $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeram_256x128.lef
 CLUSTER_SOURCES ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
-CLUSTER_VIEWS := $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib
+CLUSTER_VIEWS := $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib
 CLUSTER_LAYOUT := flow/rxe_cluster/config.mk flow/scripts/floorplan.py flow/scripts/rxe_cluster_floorplan.tcl \
   flow/scripts/rxe_cluster_pins.tcl flow/scripts/rxe_cluster_macros.tcl flow/scripts/rxe_cluster_pdn.tcl \
   flow/scripts/scan_insert.tcl flow/scripts/dont_use.tcl
