@@ -282,6 +282,8 @@ module rxe_dispatch
   logic close_writing;
   logic [10:0] closing_flow;
   logic restart;
+  logic pending_valid;
+  logic [10:0] pending_flow;
   logic d2_valid;
   logic [5:0] d2_context;
   logic [10:0] d2_flow;
@@ -336,7 +338,7 @@ module rxe_dispatch
   // Events of the sorted flow between lookup and decision
   // Writers are taken from their requests and registers, not from the port's grant, to keep this check short.
   // A request that is not granted in the cycle only repeats the lookup once more.
-  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (tbl_req && tbl_write && !tbl_sel && tbl_addr == sort_flow);
+  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (tbl_req && tbl_write && !tbl_sel && tbl_addr == sort_flow) || (pending_valid && pending_flow == sort_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,13 +374,14 @@ module rxe_dispatch
   logic sort_commit;
   logic [5:0] sort_context;
 
-  // distance is Q - E: zero for a contiguous chunk, negative when the chunk starts before E
+  // distance is Q - E: zero for a contiguous chunk, negative when the chunk starts before E, and at 256 bytes
+  // or more before E the chunk is stale whatever its length
   assign source_end = found ? found_end : row[38:15];
   assign distance = sort_seq - source_end;
   assign overlap = source_end[7:0] - sort_seq[7:0];
   assign is_zero = distance == 24'd0;
   assign is_behind = distance[23];
-  assign is_far = is_behind & (distance[23:8] != 16'hFFFF);
+  assign is_far = is_behind & ~(distance[23:8] == 16'hFFFF && distance[7:0] != 8'd0);
   assign entry_complete = chunk_complete[sort_entry];
   assign entry_last = chunk_last[sort_entry];
   assign is_covered = is_behind & (overlap > entry_last);
@@ -643,6 +646,8 @@ module rxe_dispatch
     .commit_candidate(commit_candidate),
     .commit_last(commit_last),
     .commit_known(commit_known),
+    .pending_valid(pending_valid),
+    .pending_flow(pending_flow),
     .length_valid(length_event),
     .length_context(head_context),
     .length_last(head_last),

@@ -2,7 +2,9 @@
 // Every context keeps a current and a next record, because a context can hold the chunk it scans and the
 // one queued behind it. A done event retires the current record and promotes the next one, credits come back
 // from the partitions, and the sort compares an arriving flow with all 128 records over two registered stages.
-// The lookups for match and done events read the current record of one context.
+// The lookups for match and done events read the current record of one context. A new record is written one
+// cycle after it is decided, which keeps the decision off the wide record update; until then it counts in the
+// free-context pick, the credit probe and a done event's check for a following chunk.
 module rxe_dispatch_records
   import rxe_pkg::*;
 (
@@ -21,6 +23,8 @@ module rxe_dispatch_records
   input  logic [1:0] commit_candidate,
   input  logic [7:0] commit_last,
   input  logic commit_known,
+  output logic pending_valid,
+  output logic [10:0] pending_flow,
 
   // length of the latest chunk of a context
   input  logic length_valid,
@@ -116,6 +120,50 @@ module rxe_dispatch_records
   logic [N-1:0] next_cancel;
   logic [N-1:0] next_lost;
 
+  // Record write stage
+  logic apply_valid;
+  logic [5:0] apply_context;
+  logic [10:0] apply_flow;
+  logic [23:0] apply_seq;
+  logic [6:0] apply_group;
+  logic [1:0] apply_kind;
+  logic [3:0] apply_slot;
+  logic [1:0] apply_candidate;
+  logic [7:0] apply_last;
+  logic apply_known;
+  logic apply_length;
+  logic [7:0] apply_last_in;
+  logic apply_known_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      apply_context <= commit_context;
+      apply_flow <= commit_flow;
+      apply_seq <= commit_seq;
+      apply_group <= commit_group;
+      apply_kind <= commit_kind;
+      apply_slot <= commit_slot;
+      apply_candidate <= commit_candidate;
+      apply_last <= commit_last;
+      apply_known <= commit_known;
+    end
+  end
+
+  // A chunk's FIRST may leave in the cycle its record is written, and its length then goes into that record
+  assign apply_length = apply_valid & length_valid & (length_context == apply_context);
+  assign apply_last_in = apply_length ? length_last : apply_last;
+  assign apply_known_in = apply_length | apply_known;
+  assign pending_valid = apply_valid;
+  assign pending_flow = apply_flow;
+
   // Decoded requests
   logic [N-1:0] commit_hot;
   logic [N-1:0] retire_hot;
@@ -127,9 +175,9 @@ module rxe_dispatch_records
     retire_hot = '0;
     length_hot = '0;
     credit_hot = '0;
-    commit_hot[commit_context] = commit_valid;
+    commit_hot[apply_context] = apply_valid;
     retire_hot[retire_context] = retire_valid;
-    length_hot[length_context] = length_valid;
+    length_hot[length_context] = length_valid & ~apply_length;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (credit_valid[p]) begin
         credit_hot[{p[1:0], credit_slot[p]}] = 1'b1;
@@ -225,25 +273,25 @@ module rxe_dispatch_records
           cur_known[c] <= next_known[c];
         end
       end else if (commit_hot[c] && (retire_hot[c] || !cur_valid[c])) begin
-        cur_flow[c] <= commit_flow;
-        cur_seq[c] <= commit_seq;
-        cur_group[c] <= commit_group;
-        cur_kind[c] <= commit_kind;
-        cur_slot[c] <= commit_slot;
-        cur_candidate[c] <= commit_candidate;
-        cur_last[c] <= commit_last;
-        cur_known[c] <= commit_known;
+        cur_flow[c] <= apply_flow;
+        cur_seq[c] <= apply_seq;
+        cur_group[c] <= apply_group;
+        cur_kind[c] <= apply_kind;
+        cur_slot[c] <= apply_slot;
+        cur_candidate[c] <= apply_candidate;
+        cur_last[c] <= apply_last_in;
+        cur_known[c] <= apply_known_in;
         cur_cancel[c] <= 1'b0;
         cur_lost[c] <= 1'b0;
       end else if (commit_hot[c]) begin
-        next_flow[c] <= commit_flow;
-        next_seq[c] <= commit_seq;
-        next_group[c] <= commit_group;
-        next_kind[c] <= commit_kind;
-        next_slot[c] <= commit_slot;
-        next_candidate[c] <= commit_candidate;
-        next_last[c] <= commit_last;
-        next_known[c] <= commit_known;
+        next_flow[c] <= apply_flow;
+        next_seq[c] <= apply_seq;
+        next_group[c] <= apply_group;
+        next_kind[c] <= apply_kind;
+        next_slot[c] <= apply_slot;
+        next_candidate[c] <= apply_candidate;
+        next_last[c] <= apply_last_in;
+        next_known[c] <= apply_known_in;
         next_cancel[c] <= 1'b0;
         next_lost[c] <= 1'b0;
       end
@@ -307,7 +355,7 @@ module rxe_dispatch_records
     end
   end
 
-  assign probe_credit = credit[probe_context];
+  assign probe_credit = credit[probe_context] & ~(apply_valid & apply_context == probe_context);
   assign probe_next = next_valid[probe_context];
 
   // Free context pick
@@ -356,14 +404,14 @@ module rxe_dispatch_records
     end else begin
       pick_valid <= pick_any_valid;
       free_context <= pick_idle_valid ? pick_idle : pick_any;
-      taken_valid <= commit_valid;
-      taken_context <= commit_context;
+      taken_valid <= apply_valid;
+      taken_context <= apply_context;
     end
   end
 
-  // The pick was made before the last cycle's commit took effect, so it is void if it names that context, and
-  // also if its partition has just been disabled
-  assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(taken_valid & taken_context == free_context);
+  // The pick was made before the last two cycles' records were written, so it is void if it names one of
+  // their contexts, and also if its partition has just been disabled
+  assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(apply_valid & apply_context == free_context) & ~(taken_valid & taken_context == free_context);
 
   // Lookups
   assign match_flow = cur_flow[match_context];
@@ -382,7 +430,7 @@ module rxe_dispatch_records
   assign done_candidate = cur_candidate[done_context];
   assign done_cancel = cur_cancel[done_context];
   assign done_lost = cur_lost[done_context];
-  assign done_follows = next_valid[done_context] & ~next_kind[done_context][1] & (next_flow[done_context] == cur_flow[done_context]);
+  assign done_follows = (next_valid[done_context] & ~next_kind[done_context][1] & (next_flow[done_context] == cur_flow[done_context])) | (apply_valid & (apply_context == done_context) & ~apply_kind[1] & (apply_flow == cur_flow[done_context]));
 
   // Activity per partition
   always_comb begin

@@ -466,21 +466,38 @@ module rxe_gap
   // Speculation
   // The walk's rescans go first. A complete slot that no walk has taken gets its passes one after the other.
   logic launch_valid;
+  logic launch_valid_pick;
   logic [S-1:0] launch_ready;
 
+  logic launch_pick_valid;
+  logic [3:0] launch_pick;
+
   always_comb begin
-    launch_valid = 1'b0;
-    launch_slot = '0;
+    launch_pick_valid = 1'b0;
+    launch_pick = '0;
     for (int s = 0; s < S; s++) begin
       launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~slot_aging[s] & (slot_launched[s] != 3'd4);
     end
     for (int s = S - 1; s >= 0; s--) begin
       if (launch_ready[s]) begin
-        launch_valid = 1'b1;
-        launch_slot = s[3:0];
+        launch_pick_valid = 1'b1;
+        launch_pick = s[3:0];
       end
     end
   end
+
+  // The slot to speculate on is picked a cycle ahead and checked again when it is used
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid_pick <= 1'b0;
+      launch_slot <= '0;
+    end else begin
+      launch_valid_pick <= launch_pick_valid;
+      launch_slot <= launch_pick;
+    end
+  end
+
+  assign launch_valid = launch_valid_pick & launch_ready[launch_slot];
 
   logic rescan_job;
 
