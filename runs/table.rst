@@ -40,3 +40,12 @@ partition netlist has 27,669 cells (8,733 registers) on a die of 145.2 x 146.9 u
 The RTL of both levels changed between most of these runs, so a row compares with the one
 before it only where its record says so. In the latest runs the channel has no overflow,
 and all 117 tracks of the top's overflow lie in the spine.
+
+Early sign-off
+--------------
+
+``signoff run --early`` on the latest placed DEFs passes ``lock``, ``placement``, ``sdc``
+and ``exceptions`` at both levels, in both modes and all three corners. ``constrained``
+fails on registers whose data input is constant, which the register policy keeps: 17 bits
+of ``event_second`` in the partition's pipes, and ``u_core.u_dispatch.core_dn_op[2]`` at
+the top.
