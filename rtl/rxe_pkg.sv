@@ -17,6 +17,7 @@ package rxe_pkg;
   localparam logic [2:0] OP_READ = 3'd4;
   localparam logic [2:0] OP_BIST = 3'd5;
   localparam logic [2:0] OP_STATUS = 3'd6;
+  localparam logic [2:0] OP_SINGLE = 3'd7;
 
   // Upstream event kinds
   localparam logic [1:0] EV_MATCH = 2'd0;
