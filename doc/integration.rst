@@ -38,8 +38,9 @@ estimate with a 10% derate on the macros.
 Outline and pins
 ================
 
-The cluster is a rectangle of about 370 x 292 um, and the LEF gives the
-exact figure. It routes signals on M1 to M7 and carries its power grid on
+The cluster is a rectangle of about 426 x 308 um on the latest netlists,
+and the LEF gives the exact figure. Its width follows the cell area of the
+top's own logic. It routes signals on M1 to M7 and carries its power grid on
 M7 to M9, so no chip signal may cross it.
 
 =================================================  ========================
@@ -127,8 +128,8 @@ Power
 
 The cluster has one supply pair, VDD and VSS, with no power domains or
 switches. Its power pins are the M9 straps of its grid, which expect
-bumps on a 50 um pitch directly above, VDD and VSS alternating, about 35
-sites over the cluster. The cluster's static drop target of 3% per rail
+bumps on a 50 um pitch directly above, VDD and VSS alternating, 54 sites
+over a cluster of 426 x 308 um. The cluster's static drop target of 3% per rail
 at 1.25 times full-load power is met inside the cluster from the bumps.
 The drop in the package and the bumps themselves belongs to the chip.
 
@@ -141,16 +142,17 @@ Scan
 
 Scan is full and muxed, with ``scan_en`` as the shift enable and the test
 enable of every clock gate. ``scan_en`` must be low in functional mode.
-The chain lengths below are estimates from the planned flop counts and
-are replaced by the stitched netlist's.
+The chain lengths below are estimates, for the ``core_clk`` chains from
+the register counts of the latest netlists, and are replaced by the
+stitched netlist's.
 
 ==================  ===============  ======================================  ==========
 Chain               Clock            Path                                    Flops
 ==================  ===============  ======================================  ==========
 0 to 7              ``core_clk``     chain k of ``u_scan0`` to ``u_scan3``   about
-                                     in series                               3,600
+                                     in series                               4,400
 8 to 10             ``core_clk``     top logic                               about
-                                                                             3,600
+                                                                             6,900
 11                  ``fabric_clk``   AHB slave and fabric side of the        about 400
                                      bridge
 ==================  ===============  ======================================  ==========

@@ -204,7 +204,8 @@ The cluster lowers ``in_ready`` only for the following reasons:
 
 * reset, the flow-table sweep that follows it, and an MBIST run
   (see Resets and MBIST);
-* a first beat that must wait for a context (see Sorting);
+* a first beat that must wait for a context, or for its flow's chunks in
+  flight to end (see Sorting);
 * a first beat that must wait for the flow-table port, which happens only
   with chunks shorter than 24 bytes or while software accesses the flow
   table;
@@ -409,10 +410,17 @@ Sorting
 
 The first beat of every chunk is sorted against its flow's expected
 sequence E. While a chunk of the flow is in flight as a direct or
-continuation chunk, E is the end (Q + L) of the latest such chunk. While a
+continuation chunk, E is the end (Q + L) of the latest such chunk, not
+counting a chunk found wholly before E at its last beat. While a
 walk of the flow or a rescan of one of its held chunks is in progress, E
 is where that walk has reached. Otherwise E is the flow-table row's seq.
-Let d = E - Q. The outcomes, tried in order, are these.
+
+The sort is made at the first beat, before the chunk's length is known,
+and the beats then stream on to their context without waiting for the
+last one. It uses d = (E - Q) mod 2^24, a number from 0 to 2^24 - 1. A
+chunk is at most 256 bytes long, so d from 256 up to 2^23 means that it
+lies wholly before E, and d of 2^23 or more that it starts after E. The
+outcomes, tried in order, are these.
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +432,33 @@ Let d = E - Q. The outcomes, tried in order, are these.
    * - Row group is 127
      - Dropped
      - CLOSED
-   * - d >= L (wholly before E)
+   * - 256 <= d < 2^23 (wholly before E)
      - Dropped
      - STALE
-   * - 0 <= d < L, a chunk of the flow in flight in context c, no walk or
-       rescan in progress
+   * - d >= 2^23 (a gap), or a walk or rescan of the flow in progress
+     - Held (see Held chunks). With no free held slot, dropped and the
+       flow closed.
+     - FULL when dropped
+   * - d < 256, a chunk of the flow in flight in context c, and it is
+       the last chunk started in c
      - Sent to context c as its next chunk, continuing from c's end
        state, with skip = d. The ingress waits until c has no next chunk
        and its credit is free.
      -
-   * - 0 <= d < L, nothing of the flow in flight, no walk or rescan in
-       progress
+   * - d < 256, a chunk of the flow in flight, but another chunk started
+       in its context after it
+     - Waits at the ingress until nothing of the flow is in flight, and
+       is then sorted again
+     -
+   * - d < 256, nothing of the flow in flight
      - Sent to any free context of an enabled partition, from the row's
        state, with skip = d. The ingress waits if no context is free.
      -
-   * - d < 0 (a gap), or a walk or rescan of the flow in progress
-     - Held (see Held chunks). With no free held slot, dropped and the
-       flow closed.
-     - FULL when dropped
+
+A chunk sent with d > 0 may still turn out to lie wholly before E, which
+shows at its last beat as Q + L <= E. Its skip is then past its last byte,
+so no byte is scanned, it gives no records and it writes nothing back to
+the row. It counts in STALE when its last beat is taken.
 
 Every chunk taken at the port counts in CHUNKS, including those dropped.
 Which context takes a new flow's chunk is free, and cannot be seen at the
@@ -452,18 +469,55 @@ overlapping chunk reports only its new bytes. The scan of the new bytes
 starts from the state at E, so their records equal those of the in-order
 scan.
 
-Two chunks of one flow in a row go to the same context, the second as
-its continuation. The second waits at the ingress until the first has
-been read out of the context's buffer, which keeps an in-order burst of
-one flow out of the held buffer. One flow is therefore scanned at most one
-byte every 8 core cycles, and a burst of one flow holds up the ingress
-for all flows at that rate.
+For example, take flow 7 of the scanning example with its row at state 2
+and seq 1004, and nothing in flight. A retransmission "xa" at 1000 has
+d = 4. It is sent to a context with skip 4, and its last beat shows
+1000 + 2 <= 1004, so it scans nothing, leaves the row as it is and counts
+in STALE. A chunk at 700 has d = 304 and is dropped at its first beat. A
+chunk at 1010 has d = 2^24 - 6 and is held.
 
-A chunk's done event and a later first beat of the same flow can meet in
-the sort stages. The beat is then sorted as if the done event came first.
-It sees the row that the done event writes, and if the beat is held, the
-walk that the done event starts includes it. No held chunk is left behind
-a gap that has already closed.
+Continuation
+------------
+
+Two chunks of one flow in a row go to the same context, the second as
+its continuation from the first's end state. The second waits at the
+ingress until the first has been read out of the context's buffer, which
+keeps an in-order burst of one flow out of the held buffer. One flow is
+therefore scanned at most one byte every 8 core cycles, and a burst of one
+flow holds up the ingress for all flows at that rate.
+
+A chunk continues its flow in context c only while the flow's chunk is
+the last chunk started in c. Speculative passes and rescans also take free
+contexts, and once one of them has been started in c behind the flow's
+chunk, c's end state is no longer the flow's. The new chunk then waits at
+the ingress until its flow has nothing in flight and is sorted again,
+normally going direct from the row that the flow's last chunk wrote. The
+same second sort applies when the flow's chunk ends while the new chunk
+waits. The done event may then have started a walk, and the new chunk is
+held behind it.
+
+Flow-table port
+---------------
+
+The flow table has one port, shared by the sweep, software, the lookups
+of first beats and the row writes of the cluster (done write-backs, walk
+ends and closures). Nothing else uses the port while the sweep runs, and
+software's accesses go ahead of lookups. A lookup goes ahead of queued row
+writes unless two writes are waiting, and the writes otherwise take the
+cycles without a lookup. A write to a row whose earlier write is still
+queued replaces it. A chunk needs one lookup and one write-back and holds
+the ingress for one cycle a beat, so with chunks of 24 bytes or more, and
+no software access or flush, a lookup never waits for a write.
+
+Every row write, software's included, is forwarded to the first beats in
+the three sort stages in the cycle it is made, and a lookup takes the
+newest queued write of its row over the table's data. A first beat is
+therefore sorted as if every write made before its sort had reached the
+table. In particular a chunk's done event and a later first beat of the
+same flow can meet in the sort stages. The beat sees the row that the
+done event writes, and if the beat is held, the walk that the done event
+starts includes it. No held chunk is left behind a gap that has already
+closed, and a closure is never missed by a chunk sorted after it.
 
 Held chunks
 ===========
@@ -491,12 +545,13 @@ any pass that waits for one.
 The walk
 --------
 
-The done event of a direct or continuation chunk that was not cancelled
-writes the flow's row (state R = the chunk's end state, seq E = Q + L).
-If the flow has held chunks and nothing else of it is in flight, the done
-event also starts a walk with R and E. One walk runs at a time, and others
-queue. Each step of the walk looks at the flow's held slots, with
-d = E - seq and l the slot's length:
+The done event of a direct or continuation chunk that was neither
+cancelled nor found wholly before E writes the flow's row (state R = the
+chunk's end state, seq E = Q + L). If the flow has held chunks and nothing
+else of it is in flight, the done event also starts a walk with R and E.
+One walk runs at a time, and others queue. A held chunk's length is known,
+so each step of the walk looks at the flow's held slots with the signed
+difference d = E - seq and l the slot's length:
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +632,14 @@ The records of one flow leave in the order of their offsets along the
 byte stream, and a lost record leaves after all other records of its
 flow. The order between flows is free. No record is dropped or repeated
 while a flow is open, however long ``match_ready`` stays low.
+
+At the egress a partition's match records wait behind committed and lost
+records (see Requests that meet). A partition sends a chunk's done event
+behind its match events, and the cluster acts on the done event (the row
+write, a walk and its commits, a lost record) only once every match event
+ahead of it from the same partition has left the arbiter. A match record
+waiting there is therefore never overtaken by a record that its own
+chunk's end sets off.
 
 Throughput
 ==========
@@ -892,6 +955,10 @@ Requests that meet
      - The access waits until the sweep ends.
    * - AHB flow-table access and chunk lookups
      - The access goes first, and the ingress may wait.
+   * - Chunk lookups and queued row writes (write-backs, walk ends,
+       closures)
+     - The lookup goes first unless two writes are waiting (see
+       Flow-table port).
    * - Table write and scanning
      - A write is done between pipe turns and writes a whole row, so a
        step reads the old or the new row. The records of a flow whose
@@ -919,8 +986,14 @@ Requests that meet
    * - Two chunks of one flow, the first in flight
      - The second continues the first in the same context, and the
        ingress waits for that context.
-   * - Done event and a first beat of the flow in the sort stages
-     - The done event goes first.
+   * - A chunk of f whose context has started a pass or rescan after f's
+       chunk
+     - The chunk waits until nothing of f is in flight and is sorted
+       again (see Continuation).
+   * - Row write (write-back, walk end, closure, software write) and a
+       first beat of the flow in the sort stages
+     - The write goes first. It is forwarded to every sort stage in the
+       cycle it is made.
    * - A chunk of f during a walk or rescan of f
      - Held, and the walk takes it in turn.
    * - Walk and a speculative pass of the slot
@@ -943,6 +1016,10 @@ Requests that meet
      - Committed records first, then lost records, then partition
        records, round robin over the partitions. Per flow the order of
        the Match records section holds.
+   * - Done event and match events of the same partition waiting at the
+       egress
+     - The done event, and whatever it sets off, waits until those match
+       events have left the arbiter (see Match records).
    * - MBIST start and traffic
      - The drain of the MBIST section.
    * - MBIST start or FLUSH during the sweep
@@ -1049,13 +1126,14 @@ Downstream operations
    * - 1
      - BEAT
      - The next 8 bytes of the slot's chunk, byte k in ``dn_data``
-       bits 8k+7..8k
+       bits 8k+7..8k. ``aux[8]`` final marks the chunk's last beat, and
+       then ``aux[7:0]`` is the chunk's last byte index (L - 1).
    * - 2
      - FIRST
      - The first beat of a chunk and its start: ``aux[7:0]`` start state,
-       ``aux[15:8]`` last byte index (L - 1), ``aux[23:16]`` skip,
-       ``aux[24]`` cont (start from the end state of the slot's current
-       chunk, ``aux[7:0]`` ignored)
+       ``aux[23:16]`` skip, ``aux[24]`` cont (start from the end state of
+       the slot's current chunk, ``aux[7:0]`` ignored). ``aux[15:8]`` is
+       zero and not read.
    * - 3
      - WRITE
      - Table write to pipe ``dn_slot[3]``: ``aux[9:8]`` table (0 header,
@@ -1082,8 +1160,9 @@ Downstream operations
      - The partition answers with one STATUS event holding its five fail
        bits, and clears them
    * - 7
-     -
-     - Reserved
+     - SINGLE
+     - A FIRST that is also the chunk's final beat, with FIRST's fields
+       and ``aux[15:8]`` the last byte index (L - 1)
 
 Unused ``dn_aux`` and ``dn_data`` bits are zero. The partition macros are
 numbered 0 header bank of pipe 0, 1 transition bank of pipe 0, 2 header
@@ -1094,13 +1173,23 @@ others.
 
 The top keeps these rules, and the partition may rely on them:
 
-* FIRST goes to a slot only while the top holds that slot's credit;
-* a chunk's beats follow its FIRST in order, exactly ceil(L / 8) beats
-  including FIRST, and may pause or be interleaved with other slots'
-  beats and with other operations;
+* FIRST or SINGLE goes to a slot only while the top holds that slot's
+  credit;
+* a chunk comes as one SINGLE, or as a FIRST and then BEATs in order,
+  exactly ceil(L / 8) beats in all with the last one marked final, and
+  its beats may pause or be interleaved with other slots' beats and with
+  other operations;
 * WRITE, READ and STATUS may come at any time, and the partition carries
   them out between pipe turns, delaying turns if it must;
 * BIST comes only while every context is idle.
+
+The partition scans a chunk's bytes as their beats arrive, from byte
+skip, and ends the chunk after byte last, which it learns from the final
+beat or the SINGLE. When skip is greater than last, no byte is scanned and
+no MATCH is sent, and the DONE carries the start state, or for a
+continuation the end state it continued from. This happens to a chunk
+that turns out at its last beat to lie wholly before its flow's expected
+sequence (see Sorting).
 
 Events
 ------
@@ -1124,14 +1213,15 @@ Credits and buffer rows
 
 Each context owns 16 rows of 16 bytes in the partition's chunk buffer
 (context c of pipe p owns rows (8p + c) x 16 to (8p + c) x 16 + 15), and
-every chunk starts at the context's row 0. After reset the top holds
-every slot's credit. A FIRST takes it, and the partition returns it with
-a CREDIT event once every row of that chunk has been read out of the
-buffer for the last time. A context therefore holds at most two chunks,
-the one it scans and the next one, whose bytes are already in its rows.
-The top keeps a current and a next record for every context, uses the
-current one for MATCH events, and on DONE retires the current record and
-promotes the next.
+every chunk starts at the context's row 0. After reset the top holds every
+slot's credit. A FIRST or SINGLE takes it, and the partition returns it
+with a CREDIT event once every row of that chunk has been read out of the
+buffer for the last time. A chunk with no byte left to read returns its
+credit once its rows are written. A context therefore holds at most two
+chunks, the one it scans and the next one, whose bytes are already in its
+rows. The top keeps a current and a next record for every context, uses
+the current one for MATCH events, and on DONE retires the current record
+and promotes the next.
 
 Clock and wake
 --------------

@@ -22,10 +22,13 @@ cycle. The dispatcher reads the flow's row from the flow table on the
 chunk's first beat and sorts the chunk against the flow's expected
 sequence. An in-order chunk goes down the shared downstream bus to a
 context in one of the four partitions, with its start state riding beside
-the first beat, and the beats follow. The partition writes the bytes into
-the context's rows of its chunk buffer, and the context's pipe scans them
-one byte per turn. Match events and a done event with the end state come
-back on the partition's own upstream bus. The top turns match events into
+the first beat, and the beats follow. The ingress learns a chunk's length
+only at its last beat, so the sort does not wait for it. The beats stream
+through to the partition behind a few entries of queue, and the length
+rides beside the last beat. The partition writes the bytes into the
+context's rows of its chunk buffer, and the context's pipe scans them one
+byte per turn. Match events and a done event with the end state come back
+on the partition's own upstream bus. The top turns match events into
 records with the context's flow and sequence, and the egress sends them
 east. At done the flow's row is written back.
 
@@ -60,12 +63,15 @@ without a byte ready skips its turn.
 
 The requirement fixes the transition loop at six cycles at most, from a
 context's state through the header read, the row offset, the row read
-and the entry select back to its state. Ours takes five.
+and the entry select back to its state. Ours takes five, T0 to T4.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-T-1    Class map read for the byte of the context that starts next cycle
+Pick   The next context in turn is selected, and its flags, position and
+       next byte are registered
+S0     The turn issues, if the event queue has room for its events
+S1     Class map read for the byte
 T0     The context's state addresses the header bank
 T1     Header word out of the macro into a register
 T2     Class bit test, count of bitmap bits below the class, row address
@@ -77,9 +83,17 @@ T4     Entry select (count mod 8), label check, next state or default,
 
 Every SRAM output is registered in the cycle it appears, before any
 logic, because the kit's macros give an unknown output after a cycle
-without a read. With the loop at five and ``CONTEXTS`` = 8, a context's
-next state is written three cycles before its next turn, so no bypass is
-needed at any ``CONTEXTS`` from 6 up.
+without a read.
+
+The pick reads two flags that the context's previous turn wrote at T4. The
+match flag tells that this turn reads the rule and sends a MATCH, and so
+how much room it needs in the event queue. The end flag tells that the
+chunk's last byte has been scanned, so a further turn can only be the
+header-only turn. The pick comes three cycles before T0 and T4 four cycles
+after it, so a context's next pick may come no earlier than eight cycles
+after its last one. With ``CONTEXTS`` = 8 it comes in the cycle after T4,
+and no bypass is needed. Fewer contexts would need a bypass from T4 into
+the pick, which we do not build.
 
 A match is flagged at T4 by the target-accepts bit, and the rule is read
 from the accepting state's header on the context's next turn, which it
@@ -100,9 +114,9 @@ Eight pipes at one byte a cycle give 8 B per cycle, so one cluster scans
 chip's 400 Gb/s. Three things could cost turns, and each is designed
 out:
 
-* A chunk's start (state, length, skip, cont) rides in ``dn_aux`` beside
-  its first beat, so a chunk costs exactly its beats on the downstream
-  bus.
+* A chunk's start (state, skip, cont) rides in ``dn_aux`` beside its
+  first beat and its length beside its last beat, so a chunk costs
+  exactly its beats on the downstream bus.
 * A context may receive its next chunk as soon as the rows of its current
   one have been read into the line register, so it loses no turn between
   chunks.
@@ -112,8 +126,9 @@ out:
 The flow table has one port. Every chunk needs a lookup and a write-back,
 two port cycles, while it occupies the ingress for one cycle per beat.
 With three beats or more (24 bytes when full) a chunk leaves the port
-one cycle in three for walk write-backs, closures and software, so the
-ingress waits for the port only with shorter chunks. The remaining
+one cycle in three for walk write-backs, closures and software. Lookups go
+ahead of queued writes unless two writes are waiting, so the ingress
+waits for the port only with shorter chunks. The remaining
 losses are the downstream cycles that table writes take and the
 occasional accepting end, which is why the in-order goal in the interface
 specification sits just under 8.
@@ -130,23 +145,24 @@ Sizing
 ``CONTEXTS``
 ------------
 
-The requirements accept 6 to 12 contexts per pipe, and the loop needs
-at least 5. The chunk buffer has 256 rows of 16 bytes, shared by the partition's
-2 x ``CONTEXTS`` contexts. The top starts a chunk only in a context whose
-rows can hold 256 bytes, so that a chunk's beats never wait for room, and
-that holds up to 8 contexts per pipe (16 rows each). At 12 a context has
-only 10 rows, and a 256-byte chunk would hold up the single ingress
-stream for about a thousand cycles. We use 8, which gives the most
-contexts for speculation within that bound, and keeps a context's rows a
-power of two, so a row address is the slot number and the row index side
-by side.
+The requirements accept 6 to 12 contexts per pipe, and two bounds of this
+implementation narrow that to 8. The chunk buffer has 256 rows of 16
+bytes, shared by the partition's 2 x ``CONTEXTS`` contexts. The top starts
+a chunk only in a context whose rows can hold 256 bytes, so that a
+chunk's beats never wait for room, and that holds up to 8 contexts per
+pipe (16 rows each). At 12 a context has only 10 rows, and a 256-byte
+chunk would hold up the single ingress stream for about a thousand
+cycles. The pipe picks a context's next turn from the flags that its
+previous turn wrote at T4 (see Scan pipeline), which needs at least 8
+contexts in the round. Only 8 meets both bounds. It also keeps a context's
+rows a power of two, so a row address is the slot number and the row
+index side by side.
 
 Cells and flops
 ---------------
 
-Cell area counts scan flops at 0.36 um2 and other cells at 0.11 um2.
-These are estimates from which the outline starts. The outline itself
-follows the first netlist.
+The tables below are the estimates from which the outline started. Cell
+area counts scan flops at 0.36 um2 and other cells at 0.11 um2.
 
 The partition's flops are mostly storage that the pipes need at every
 turn:
@@ -187,18 +203,57 @@ Partition port registers                    101 + 4 x 33     233
 Total                                                        about 11,200
 ==========================================  ===============  =========
 
-With the comparators and record multiplexers we expect about 24,000 cells
-at the top instead of 16,000, and about 5,400 um2 of cells. The records
-are written only when a chunk starts and ends, so their clocks are gated
-by record and they add leakage more than switching power.
+With the comparators and record multiplexers we expected about 24,000
+cells at the top instead of 16,000, and about 5,400 um2 of cells. The
+records are written only when a chunk starts and ends, so their clocks are
+gated by record and they add leakage more than switching power.
+
+Netlists
+--------
+
+The synthesized netlists came out larger at both levels. The table gives
+synthesized cells, with registers in parentheses. The first netlists are
+those of the run records Partition: first placement and Top: the channel
+between the partition rows, and the latest are those of Runs.
+
+===============  ========  ==================  ==================
+Level            Estimate  First netlist       Latest netlist
+===============  ========  ==================  ==================
+``rxe_scan``     26,000    28,652 (8,929)      27,669 (8,733)
+``rxe_cluster``  24,000    62,119 (16,086)     73,710 (21,060)
+===============  ========  ==================  ==================
+
+The partition is 6 to 10% over its estimate and has about 1,700 more
+registers than the estimate counts. Its outline follows its netlist
+(see Outline), so this costs area but no redesign.
+
+The top's first netlist was two and a half times the figure we expected,
+and as its RTL was completed it grew to between 73,000 and 74,500 cells
+(Runs, and Top: post-placement timing repair). Most of it is in the
+dispatcher. Besides the context records and their compare and select
+logic, it held every chunk's beats in a 68-entry queue until the whole
+chunk had arrived, because FIRST carried the chunk's length. Sign-off
+allows the top at most 48,000 synthesized cells, and a reduction toward
+45,000 is under way, with no function cut. The chunk's length now rides
+on its last beat, so beats stream through to the partitions with a few
+entries of queue, and the context records are stored by partition. Until
+the reduced netlist is in, the spine below is sized for the latest one.
 
 Outline
 -------
 
 Utilization is cell area after scan insertion plus macro area over the
-core area. A partition has 5,618 um2 of macros, so at 53% it needs
-(4,650 + 5,618) / 0.53 = 19,400 um2, a square of about 140 um. The die
-then follows from the floorplan below.
+core area. A partition has 5,618 um2 of macros, so at 53% the estimate
+gave (4,650 + 5,618) / 0.53 = 19,400 um2, a square of about 140 um.
+
+The flow sizes each level from its netlist instead. A partition's core
+holds its cells, their growth to scan flops and its macros at 53%, as a
+square at least one bank column high, and the die adds 1.08 um on each
+side and snaps to the grid that keeps rows and pins aligned wherever the
+top places it. On the latest partition netlist this gives a die of
+145.2 x 146.9 um, with 10,944 um2 of cells and macros at 53% (Runs). The
+first netlist gave 146.9 x 146.9 um at 52% (Partition: first placement).
+The die of the top follows from the floorplan below.
 
 Memories
 ========
@@ -277,37 +332,46 @@ core reset, with ``in_ready`` low until it is done.
 Floorplan
 =========
 
-The top is one rectangle. A vertical spine on the west holds the top
-logic and its three SRAMs. East of it the four partitions sit in two
-rows, the two partitions of a row abutting, with one horizontal channel
-of at most 12 um between the rows. ``u_scan0`` is south-west, ``u_scan1``
-south-east, ``u_scan2`` north-west and ``u_scan3`` north-east.
+The top is one rectangle. A vertical spine on the west holds the top logic
+and its three SRAMs. East of it the four partitions sit in two rows, the
+two partitions of a row abutting, with one horizontal channel of 11.88 um
+(44 rows) between the rows, within the 12 um allowed. ``u_scan0`` is
+south-west, ``u_scan1`` south-east, ``u_scan2`` north-west and ``u_scan3``
+north-east.
 
 Partitions
 ----------
 
-A partition is about 140 x 140 um (see Outline). The two banks of a pipe
-stand in a column against a side edge, pins toward the core: pipe 0 on
-the west edge, mirrored (MY), and pipe 1 on the east edge (R0). A column
-is 42 + 84 = 126 um of macros, which leaves 14 um of the edge, so macro
-halos are 2 um or less. The chunk buffer stands at the centre of the far
-edge, away from the channel, where both pipes reach it.
+A partition is about 145 x 147 um (see Outline). The two banks of a pipe
+stand in a column against a side edge, pins toward the core: pipe 0 on the
+west edge, mirrored (MY), and pipe 1 on the east edge (R0). A column is
+42 + 84 = 126 um of macros in a core about 145 um high, with halos of 2 um.
+The chunk buffer stands at the centre of the far edge, away from the
+channel, where both pipes reach it.
 
 Every partition signal port is on the channel edge, together at its
-west end. The south row is
-placed R0 and the north row MX, so every partition's pins face the
-channel.
+west end. The south row is placed R0 and the north row MX, so every
+partition's pins face the channel.
 
 Spine and die
 -------------
 
-The spine is 90 um wide. The flow table stands on its west side mirrored
-(MY), with pins facing east. The held-chunk buffer and the gap table stand
-on its east side, north and south of the channel's mouth, with pins
-facing west. The logic lies between them. The die is then
-90 + 2 x 140 = 370 um wide and 2 x 140 + 12 = 292 um high. The spine's
-26,300 um2 hold 7,584 um2 of macros and about 5,400 um2 of cells, about
-50%.
+The flow table stands on the spine's west side mirrored (MY), with pins
+facing east. The held-chunk buffer and the gap table stand on its east
+side, north and south of the channel's mouth, with pins facing west. The
+logic lies between them.
+
+The spine runs the full height of two partitions and the channel, which
+is 2 x 146.88 + 11.88 = 305.64 um. The flow makes it wide enough to hold
+the top's cells, their growth to scan flops and the 7,584 um2 of macros at
+53%, and at least 75 um wide. The planned 90 um spine held our estimate of
+5,400 um2 of cells at about 50%. The top's cell area grew with its
+netlist, and on the latest netlist the spine is 133.7 um, which puts about
+14,000 um2 of cells beside the macros. With 1.08 um of margin on each side
+the die is 426.2 um wide (133.7 + 2 x 145.15 + 2.16) and 307.8 um high
+(305.64 + 2.16), as in Runs. The first netlist gave a 116 um spine and a
+die of 412 x 308 um (Top: the channel between the partition rows). The
+spine narrows with the top's cell area.
 
 Ingress, AHB and scan pins are on the west edge, and ``match_*`` on the
 east edge at the channel's end, behind a register stage there.
@@ -317,7 +381,13 @@ Channel
 
 The channel carries the downstream bus, the four upstream buses and the
 egress. Because every partition's ports sit at its west end, the busiest
-cross-section is just east of the west partitions' ports.
+cross-section is just east of the west partitions' ports. A soft
+placement blockage keeps the top's logic out of the channel, up to 12 um
+short of the east edge, so that its tracks serve the buses. Repair may
+still place repeaters there, and the open stretch at the east end takes
+the match register stage. Without the blockage the first placement put
+5,018 cells in the channel and its global route overflowed (Top: the
+channel between the partition rows).
 
 ==================================================  =========
 Wires at the busiest cross-section                  Count
@@ -330,9 +400,9 @@ Scan chains, ``scan_en``, reset and spare           about 30
 Total                                               about 250
 ==================================================  =========
 
-The channel's horizontal layers in 12 um are M4 at 48 nm pitch, 250
-tracks, and M6 at 64 nm, 187 tracks. The router's global layer adjustment
-of 0.25 leaves about 328, so the mouth is at 76%. M2 is left to the
+The channel's horizontal layers in 11.88 um are M4 at 48 nm pitch, 247
+tracks, and M6 at 64 nm, 185 tracks. The router's global layer adjustment
+of 0.25 leaves about 324, so the mouth is at 77%. M2 is left to the
 channel's repeaters. Before upstream events were made relative to the
 context, the mouth needed about 445 wires, which did not fit.
 
@@ -348,8 +418,8 @@ Power grid and bumps
 A partition's grid has M1 and M2 rails and M5 and M6 straps, with its
 power pins on M6. The top's grid has M7, M8 and M9 straps over the whole
 die, landing on the partitions' M6 pins, fed from bumps on a 50 um pitch,
-VDD and VSS alternating. A 370 x 292 um die has 7 x 5 = 35 bump sites,
-17 or 18 for each rail.
+VDD and VSS alternating. A 426 x 308 um die has 9 x 6 = 54 bump sites,
+27 for each rail.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The
 drops of the two levels add, and static drop scales with current, so we
@@ -395,11 +465,14 @@ full load and partial load at most 35%.
 
 At idle the root gates stop every partition and branch, so idle power is
 the clock trunk, the fabric side and leakage. The partial case has little
-margin. One partition and the whole top are now about 39% of the cells,
-so the top's branches must gate at a quarter of the traffic for the ratio
-to come in under 35%. We measure it on the first placed netlist. The
-macro figures in the Memories table sum to 64 mW per cluster, and the
-standard-cell figures come from the runs.
+margin. With our estimates one partition and the whole top were about 39%
+of the cells, so the top's branches had to gate at a quarter of the
+traffic for the ratio to come in under 35%. With the latest netlists they
+are (27,669 + 73,710) / (4 x 27,669 + 73,710) = 55% of the cells, and
+still about 47% with the top at 45,000, so the partial ratio depends even
+more on how well the top's branches gate. We measure it on the first
+placed netlist. The macro figures in the Memories table sum to 64 mW per
+cluster, and the standard-cell figures come from the runs.
 
 Test
 ====
@@ -417,6 +490,7 @@ Verification
 We check the RTL against a Python reference model of the interface
 specification, in a self-checking testbench written from the
 specification apart from the RTL. Murphi models (``make model``) check the
-gap and merge protocol and the dispatcher's flow-table pipeline, with
-exactly the stalls and bypasses given here. The testbench runs, and what each covers, are listed
-in the design review.
+gap and merge protocol and the dispatcher's flow-table pipeline, with the
+stalls and bypasses of the interface specification (Sorting, Flow-table
+port). The testbench runs, and what each covers, are listed in the design
+review.
