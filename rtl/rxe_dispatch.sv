@@ -1,10 +1,9 @@
-// Dispatcher: beat and chunk queues, the sort of chunks, dispatch of beats and the done events of the partitions.
-// Beats wait in a 68-entry queue, and each chunk has an entry with its flow, sequence and length. The sort takes
-// one chunk at a time through three stages: flow-table lookup and record compare, their registered results,
-// and the decision, which reserves a context or a held slot or drops the chunk. A decision is made only from a
-// view in which no write, retirement or length of the same flow fell between the lookup and the decision;
-// otherwise the lookup is repeated. The dispatch head sends a complete chunk to its context, or its beats to
-// the held-chunk buffer or nowhere.
+// Dispatcher: the sort of chunks, dispatch of beats and the done events of the partitions.
+// A chunk is sorted on its first beat through three stages: flow-table lookup and record compare, their
+// registered results, and the decision, which reserves a context or a held slot or drops the chunk. A decision
+// is made only from a view in which no write, retirement or length of the same flow fell between the lookup
+// and the decision, otherwise the lookup is repeated. Beats wait in a short queue behind the sort and stream
+// to their context as they come, and the final beat carries the chunk's last byte index.
 module rxe_dispatch
   import rxe_pkg::*;
 (
@@ -20,8 +19,8 @@ module rxe_dispatch
   input  logic [2:0] beat_bytes,
   input  logic [10:0] beat_flow,
   input  logic [23:0] beat_seq,
-  output logic [6:0] queue_used,
-  output logic [3:0] chunks_used,
+  output logic [3:0] queue_used,
+  output logic [2:0] chunks_used,
 
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
@@ -139,8 +138,8 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 68;
-  localparam int CHUNKS = 8;
+  localparam int DEPTH = 8;
+  localparam int CHUNKS = 4;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
   localparam logic [1:0] KIND_SPEC = 2'd2;
@@ -150,16 +149,14 @@ module rxe_dispatch
   localparam logic [1:0] ACTION_DROP = 2'd2;
 
   // Beat queue
-  // A FIRST carries the chunk's length, which the ingress gives only with the last beat, so a chunk is sent
-  // only once it is complete here. The ingress takes a first beat only with room for a whole chunk, so it
-  // never waits inside a chunk, and the queue holds two whole chunks and the beats in flight to keep 8 bytes a
-  // cycle.
+  // A first beat waits here for its decision while the rest of its chunk comes in behind it.
   logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
-  logic [6:0] write_ptr;
-  logic [6:0] read_ptr;
-  logic [6:0] beat_count;
+  logic [DEPTH-1:0][2:0] queue_bytes;
+  logic [2:0] write_ptr;
+  logic [2:0] read_ptr;
+  logic [3:0] beat_count;
   logic head_take;
 
   always_ff @(posedge clk) begin
@@ -167,6 +164,7 @@ module rxe_dispatch
       queue_data[write_ptr] <= beat_data;
       queue_first[write_ptr] <= beat_first;
       queue_last[write_ptr] <= beat_last;
+      queue_bytes[write_ptr] <= beat_bytes;
     end
   end
 
@@ -177,74 +175,53 @@ module rxe_dispatch
       beat_count <= '0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr == 7'(DEPTH - 1) ? 7'd0 : write_ptr + 7'd1;
+        write_ptr <= write_ptr + 3'd1;
       end
       if (head_take) begin
-        read_ptr <= read_ptr == 7'(DEPTH - 1) ? 7'd0 : read_ptr + 7'd1;
+        read_ptr <= read_ptr + 3'd1;
       end
       beat_count <= queue_used;
     end
   end
 
-  assign queue_used = beat_count + {6'd0, beat_valid} - {6'd0, head_take};
+  assign queue_used = beat_count + {3'd0, beat_valid} - {3'd0, head_take};
 
   // Chunk queue
-  // One entry a chunk: flow and sequence from the first beat, length and completion from the last.
+  // Flow and sequence of every first beat in the beat queue, for the sort.
   logic [CHUNKS-1:0][10:0] chunk_flow;
   logic [CHUNKS-1:0][23:0] chunk_seq;
-  logic [CHUNKS-1:0][7:0] chunk_last;
-  logic [CHUNKS-1:0] chunk_complete;
-  logic [3:0] chunk_write;
-  logic [3:0] chunk_read;
-  logic [3:0] sort_ptr;
-  logic [4:0] beats_in_chunk;
+  logic [2:0] chunk_write;
+  logic [2:0] chunk_read;
+  logic [2:0] sort_ptr;
   logic chunk_pop;
   logic sort_take;
-  logic [2:0] chunk_write_last;
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_first) begin
-      chunk_flow[chunk_write[2:0]] <= beat_flow;
-      chunk_seq[chunk_write[2:0]] <= beat_seq;
-    end
-    if (beat_valid && beat_last) begin
-      chunk_last[chunk_write_last] <= {beat_first ? 5'd0 : beats_in_chunk, beat_bytes - 3'd1};
-    end
-    for (int k = 0; k < CHUNKS; k++) begin
-      if (beat_valid && beat_first && chunk_write[2:0] == k[2:0]) begin
-        chunk_complete[k] <= beat_last;
-      end else if (beat_valid && beat_last && chunk_write_last == k[2:0]) begin
-        chunk_complete[k] <= 1'b1;
-      end
+      chunk_flow[chunk_write[1:0]] <= beat_flow;
+      chunk_seq[chunk_write[1:0]] <= beat_seq;
     end
   end
-
-  // The entry of a chunk's last beat is the latest one taken
-  assign chunk_write_last = beat_first ? chunk_write[2:0] : chunk_write[2:0] - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_write <= '0;
       chunk_read <= '0;
       sort_ptr <= '0;
-      beats_in_chunk <= '0;
     end else begin
       if (beat_valid && beat_first) begin
-        chunk_write <= chunk_write + 4'd1;
-      end
-      if (beat_valid) begin
-        beats_in_chunk <= beat_first ? 5'd1 : beats_in_chunk + 5'd1;
+        chunk_write <= chunk_write + 3'd1;
       end
       if (chunk_pop) begin
-        chunk_read <= chunk_read + 4'd1;
+        chunk_read <= chunk_read + 3'd1;
       end
       if (sort_take) begin
-        sort_ptr <= sort_ptr + 4'd1;
+        sort_ptr <= sort_ptr + 3'd1;
       end
     end
   end
 
-  assign chunks_used = chunk_write + {3'd0, beat_valid & beat_first} - chunk_read - {3'd0, chunk_pop};
+  assign chunks_used = chunk_write + {2'd0, beat_valid & beat_first} - chunk_read - {2'd0, chunk_pop};
 
   // Sort
   typedef enum logic [1:0] {
@@ -256,7 +233,6 @@ module rxe_dispatch
 
   sort_state_t sort_state;
   logic [23:0] sort_seq;
-  logic [2:0] sort_entry;
   logic sort_conflict;
   logic sort_present;
   logic sort_free;
@@ -271,6 +247,7 @@ module rxe_dispatch
   logic [6:0] found_group;
   logic probe_credit;
   logic probe_next;
+  logic probe_latest;
   logic free_valid;
   logic [5:0] free_context;
   logic [38:0] row;
@@ -329,9 +306,8 @@ module rxe_dispatch
 
   always_ff @(posedge clk) begin
     if (sort_take) begin
-      sort_flow <= chunk_flow[sort_ptr[2:0]];
-      sort_seq <= chunk_seq[sort_ptr[2:0]];
-      sort_entry <= sort_ptr[2:0];
+      sort_flow <= chunk_flow[sort_ptr[1:0]];
+      sort_seq <= chunk_seq[sort_ptr[1:0]];
     end
   end
 
@@ -343,7 +319,7 @@ module rxe_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sort_conflict <= 1'b0;
-    end else if (sort_state == SORT_LOOKUP && !lookup_grant) begin
+    end else if (sort_take || (sort_state == SORT_LOOKUP && !lookup_grant)) begin
       sort_conflict <= 1'b0;
     end else if (sort_state == SORT_DECIDE && (restart || decide_done)) begin
       sort_conflict <= 1'b0;
@@ -355,13 +331,9 @@ module rxe_dispatch
   // Decision
   logic [23:0] source_end;
   logic [23:0] distance;
-  logic [7:0] overlap;
-  logic is_zero;
-  logic is_behind;
-  logic is_far;
-  logic is_covered;
-  logic entry_complete;
-  logic [7:0] entry_last;
+  logic is_near;
+  logic is_after;
+  logic is_stale;
   logic closed;
   logic decision_room;
   logic want_send;
@@ -374,23 +346,17 @@ module rxe_dispatch
   logic sort_commit;
   logic [5:0] sort_context;
 
-  // distance is Q - E: zero for a contiguous chunk, negative when the chunk starts before E, and at 256 bytes
-  // or more before E the chunk is stale whatever its length
+  // distance is E - Q: zero in order, below 256 an overlap sent with skip, up to 2^23 wholly before E, and
+  // from 2^23 on the chunk lies after E. Whether an overlap holds any new byte is seen only at its final beat.
   assign source_end = found ? found_end : row[38:15];
-  assign distance = sort_seq - source_end;
-  assign overlap = source_end[7:0] - sort_seq[7:0];
-  assign is_zero = distance == 24'd0;
-  assign is_behind = distance[23];
-  assign is_far = is_behind & ~(distance[23:8] == 16'hFFFF && distance[7:0] != 8'd0);
-  assign entry_complete = chunk_complete[sort_entry];
-  assign entry_last = chunk_last[sort_entry];
-  assign is_covered = is_behind & (overlap > entry_last);
+  assign distance = source_end - sort_seq;
+  assign is_near = distance[23:8] == 16'd0;
+  assign is_after = distance[23];
+  assign is_stale = ~is_near & ~is_after;
   assign closed = row[14:8] == GROUP_CLOSED;
   assign restart = sort_conflict | flow_event;
-  assign want_send = (is_zero | is_behind) & ~sort_walk_busy;
+  assign want_send = is_near & ~sort_walk_busy;
 
-  // An overlapping chunk waits here until its last beat has come, because only its length tells whether any
-  // byte of it is new.
   always_comb begin
     do_send = 1'b0;
     do_hold = 1'b0;
@@ -405,14 +371,10 @@ module rxe_dispatch
         do_drop = 1'b0;
       end else if (found && !found_known) begin
         do_drop = 1'b0;
-      end else if (is_far) begin
-        do_stale = 1'b1;
-      end else if (want_send && is_behind && !entry_complete) begin
-        do_drop = 1'b0;
-      end else if (want_send && is_covered) begin
+      end else if (is_stale) begin
         do_stale = 1'b1;
       end else if (want_send && found) begin
-        do_send = probe_credit & ~probe_next & part_enable[found_context[5:4]];
+        do_send = probe_credit & ~probe_next & probe_latest & part_enable[found_context[5:4]];
       end else if (want_send) begin
         do_send = free_valid;
       end else if (slot_free_valid) begin
@@ -427,6 +389,21 @@ module rxe_dispatch
   assign decide_done = do_send | do_hold | do_drop | do_stale;
   assign sort_commit = do_send;
 
+  // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
+  logic [1:0] stale_events;
+  logic stale_owed;
+  logic final_stale;
+
+  assign stale_events = {1'b0, do_stale} + {1'b0, final_stale} + {1'b0, stale_owed};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_owed <= 1'b0;
+    end else begin
+      stale_owed <= stale_events[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_chunk <= 1'b0;
@@ -435,7 +412,7 @@ module rxe_dispatch
       ev_full <= 1'b0;
     end else begin
       ev_chunk <= beat_valid & beat_first;
-      ev_stale <= do_stale;
+      ev_stale <= stale_events != 2'd0;
       ev_closed <= do_drop & closed;
       ev_full <= do_drop & do_close;
     end
@@ -475,7 +452,7 @@ module rxe_dispatch
   always_ff @(posedge clk) begin
     if (decide_done) begin
       decision_action[decision_write[0]] <= do_send ? ACTION_SEND : (do_hold ? ACTION_HOLD : ACTION_DROP);
-      decision_skip[decision_write[0]] <= is_behind ? overlap : 8'd0;
+      decision_skip[decision_write[0]] <= distance[7:0];
       decision_context[decision_write[0]] <= sort_context;
       decision_slot[decision_write[0]] <= slot_free;
       decision_start[decision_write[0]] <= row[7:0];
@@ -496,40 +473,45 @@ module rxe_dispatch
   assign hold_start = group_start;
 
   // Dispatch head
-  // A chunk's FIRST waits for the chunk to be complete in the queue, held and dropped beats go at once.
+  // A FIRST waits for its decision, later beats follow it. Held and dropped beats go at once.
   logic head_present;
   logic head_first;
   logic head_final;
   logic head_ready;
+  logic head_stale;
   logic [1:0] head_action;
   logic [1:0] current_action;
   logic [5:0] current_context;
   logic [3:0] current_slot;
   logic [10:0] current_flow;
+  logic [7:0] current_skip;
   logic [4:0] current_beat;
   logic [4:0] head_beat;
   logic [7:0] head_last;
+  logic [7:0] head_skip;
   logic request_free;
   logic head_send;
   logic [5:0] head_context;
   logic [3:0] head_slot;
   logic [10:0] head_flow;
 
-  assign head_present = beat_count != 7'd0;
+  assign head_present = beat_count != 4'd0;
   assign head_first = queue_first[read_ptr];
   assign head_final = queue_last[read_ptr];
   assign head_action = head_first ? decision_action[decision_read[0]] : current_action;
   assign head_context = head_first ? decision_context[decision_read[0]] : current_context;
   assign head_slot = head_first ? decision_slot[decision_read[0]] : current_slot;
   assign head_flow = head_first ? decision_flow[decision_read[0]] : current_flow;
+  assign head_skip = head_first ? decision_skip[decision_read[0]] : current_skip;
   assign head_beat = head_first ? 5'd0 : current_beat;
-  assign head_last = chunk_last[chunk_read[2:0]];
-  assign head_ready = ~head_first | (decision_count != 3'd0 & (decision_action[decision_read[0]] != ACTION_SEND | chunk_complete[chunk_read[2:0]]));
+  assign head_last = {head_beat, queue_bytes[read_ptr] - 3'd1};
+  assign head_stale = head_skip > head_last;
+  assign head_ready = ~head_first | (decision_count != 3'd0);
   assign request_free = ~core_dn_valid | core_dn_ready;
   assign head_send = head_present & head_ready & head_action == ACTION_SEND;
   assign head_take = head_present & head_ready & (head_action != ACTION_SEND | request_free);
   assign decision_pop = head_take & head_first;
-  assign chunk_pop = head_take & head_final;
+  assign chunk_pop = head_take & head_first;
 
   always_ff @(posedge clk) begin
     if (head_take && head_first) begin
@@ -537,15 +519,21 @@ module rxe_dispatch
       current_context <= decision_context[decision_read[0]];
       current_slot <= decision_slot[decision_read[0]];
       current_flow <= decision_flow[decision_read[0]];
+      current_skip <= decision_skip[decision_read[0]];
     end
     if (head_take) begin
       current_beat <= head_beat + 5'd1;
     end
   end
 
-  // The record learns the chunk's length with its FIRST
-  assign length_event = head_take & head_first & (head_action == ACTION_SEND);
+  // The record learns the chunk's length with its final beat. An overlap whose bytes all lie before E ends
+  // at E, so a chunk behind it still finds E there.
+  logic [7:0] length_last;
+
+  assign length_event = head_take & head_final & (head_action == ACTION_SEND);
   assign length_flow = head_flow;
+  assign length_last = head_stale ? head_skip - 8'd1 : head_last;
+  assign final_stale = length_event & head_stale;
 
   // Held beats
   assign held_valid = head_take & (head_action == ACTION_HOLD);
@@ -555,14 +543,62 @@ module rxe_dispatch
   assign held_final = head_final;
   assign held_last = head_last;
 
+  // Replays of held chunks
+  // The gap handling gives the length with the FIRST, which is moved to the final beat here.
+  logic [7:0] replay_last;
+  logic [4:0] replay_beat;
+  logic [7:0] replay_last_now;
+  logic [4:0] replay_index;
+  logic replay_first;
+  logic replay_final;
+  logic [2:0] replay_op_out;
+  logic [24:0] replay_aux_out;
+
+  assign replay_first = replay_op == OP_FIRST;
+  assign replay_last_now = replay_first ? replay_aux[15:8] : replay_last;
+  assign replay_index = replay_first ? 5'd0 : replay_beat;
+  assign replay_final = {replay_index, 3'd7} >= replay_last_now;
+
+  always_comb begin
+    replay_op_out = replay_op;
+    replay_aux_out = replay_aux;
+    if (replay_first && replay_final) begin
+      replay_op_out = OP_SINGLE;
+    end else if (replay_first) begin
+      replay_aux_out[15:8] = 8'd0;
+    end else if (replay_op == OP_BEAT) begin
+      replay_aux_out = replay_final ? {16'd1, replay_last_now} : 25'd0;
+    end
+  end
+
   // Downstream request register
   // Beats of the ingress come first. Replays of held chunks use the cycles the ingress leaves.
   logic load_ingress;
   logic load_replay;
+  logic [2:0] head_op;
+  logic [24:0] head_aux;
 
   assign load_ingress = head_take & head_send;
   assign load_replay = request_free & ~load_ingress & replay_valid;
   assign replay_ready = load_replay;
+
+  always_ff @(posedge clk) begin
+    if (load_replay) begin
+      replay_last <= replay_last_now;
+      replay_beat <= replay_index + 5'd1;
+    end
+  end
+
+  always_comb begin
+    head_op = OP_BEAT;
+    head_aux = '0;
+    if (head_first) begin
+      head_op = head_final ? OP_SINGLE : OP_FIRST;
+      head_aux = {decision_cont[decision_read[0]], decision_skip[decision_read[0]], head_final ? head_last : 8'd0, decision_start[decision_read[0]]};
+    end else if (head_final) begin
+      head_aux = {16'd1, head_last};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -576,14 +612,14 @@ module rxe_dispatch
     if (load_ingress) begin
       core_dn_part <= head_context[5:4];
       core_dn_slot <= head_context[3:0];
-      core_dn_op <= head_first ? OP_FIRST : OP_BEAT;
-      core_dn_aux <= head_first ? {decision_cont[decision_read[0]], decision_skip[decision_read[0]], head_last, decision_start[decision_read[0]]} : 25'd0;
+      core_dn_op <= head_op;
+      core_dn_aux <= head_aux;
       core_dn_data <= queue_data[read_ptr];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
       core_dn_slot <= replay_context[3:0];
-      core_dn_op <= replay_op;
-      core_dn_aux <= replay_aux;
+      core_dn_op <= replay_op_out;
+      core_dn_aux <= replay_aux_out;
       core_dn_data <= replay_data;
     end
   end
@@ -614,6 +650,7 @@ module rxe_dispatch
   logic [1:0] done_candidate;
   logic done_cancel;
   logic done_lost;
+  logic done_stale;
   logic done_follows;
   logic [PARTITIONS-1:0] part_busy;
   logic any_busy;
@@ -650,7 +687,8 @@ module rxe_dispatch
     .pending_flow(pending_flow),
     .length_valid(length_event),
     .length_context(head_context),
-    .length_last(head_last),
+    .length_last(length_last),
+    .length_stale(head_stale),
     .retire_valid(retire_valid),
     .retire_context(d2_context),
     .credit_valid(credit_valid),
@@ -670,6 +708,7 @@ module rxe_dispatch
     .probe_context(found_context),
     .probe_credit(probe_credit),
     .probe_next(probe_next),
+    .probe_latest(probe_latest),
     .free_valid(free_valid),
     .free_context(free_context),
     .match_context(match_context),
@@ -690,6 +729,7 @@ module rxe_dispatch
     .done_candidate(done_candidate),
     .done_cancel(done_cancel),
     .done_lost(done_lost),
+    .done_stale(done_stale),
     .done_follows(done_follows),
     .part_busy(part_busy),
     .any_busy(any_busy),
@@ -714,8 +754,8 @@ module rxe_dispatch
   assign done_ready = ~d1_valid & ~d2_valid;
   assign done_end = done_seq + {16'd0, done_last} + 24'd1;
   assign done_direct = ~done_kind[1];
-  assign done_write = d1_valid & done_direct & ~done_cancel;
-  assign done_walk = (done_write & done_has_slots & ~done_follows) | done_rescan;
+  assign done_write = d1_valid & done_direct & ~done_cancel & ~done_stale;
+  assign done_walk = (d1_valid & done_direct & ~done_cancel & done_has_slots & ~done_follows) | done_rescan;
   assign done_lost_send = d1_valid & done_cancel & done_lost & (done_kind != KIND_SPEC);
   assign done_pass = d1_valid & (done_kind == KIND_SPEC);
   assign done_rescan = d1_valid & (done_kind == KIND_RESCAN) & ~done_cancel;
@@ -859,7 +899,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & ~any_lost & (beat_count == 7'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & (beat_count == 4'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin
@@ -867,7 +907,7 @@ module rxe_dispatch
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 7'd0) | beat_valid | replay_valid));
+        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 4'd0) | beat_valid | replay_valid));
       end
     end
   end

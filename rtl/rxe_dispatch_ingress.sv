@@ -4,8 +4,8 @@ module rxe_dispatch_ingress (
   input  logic rst_n,
   input  logic stop,
   input  logic quiesce,
-  input  logic [6:0] queue_used,
-  input  logic [3:0] chunks_used,
+  input  logic [3:0] queue_used,
+  input  logic [2:0] chunks_used,
 
   input  logic in_valid,
   output logic in_ready,
@@ -25,8 +25,8 @@ module rxe_dispatch_ingress (
   output logic [23:0] beat_seq
 );
 
-  localparam int DEPTH = 68;
-  localparam int CHUNKS = 8;
+  localparam int DEPTH = 8;
+  localparam int CHUNKS = 4;
 
   logic take;
   logic between;
@@ -44,18 +44,13 @@ module rxe_dispatch_ingress (
     end
   end
 
-  // in_ready promises room for one more beat besides the beat held here, and before a first beat room for a
-  // whole chunk and one more chunk entry, so that the ingress never waits inside a chunk
-  logic [7:0] room_needed;
-
-  assign room_needed = between_next ? 8'd33 : 8'd1;
-
+  // in_ready promises room for one more beat and one more chunk entry besides the beat held here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {7'd0, take} + room_needed <= 8'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take} + 5'd1 <= 5'(CHUNKS));
+      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {3'd0, take & in_first} + 4'd1 <= 4'(CHUNKS));
       beat_valid <= take;
     end
   end

@@ -30,6 +30,7 @@ module rxe_dispatch_records
   input  logic length_valid,
   input  logic [5:0] length_context,
   input  logic [7:0] length_last,
+  input  logic length_stale,
 
   // retire the current record
   input  logic retire_valid,
@@ -59,6 +60,7 @@ module rxe_dispatch_records
   input  logic [5:0] probe_context,
   output logic probe_credit,
   output logic probe_next,
+  output logic probe_latest,
 
   // free context
   output logic free_valid,
@@ -87,6 +89,7 @@ module rxe_dispatch_records
   output logic [1:0] done_candidate,
   output logic done_cancel,
   output logic done_lost,
+  output logic done_stale,
   output logic done_follows,
 
   output logic [PARTITIONS-1:0] part_busy,
@@ -108,6 +111,8 @@ module rxe_dispatch_records
   logic [N-1:0][1:0] cur_candidate;
   logic [N-1:0] cur_cancel;
   logic [N-1:0] cur_lost;
+  logic [N-1:0] cur_stale;
+  logic [N-1:0] next_stale;
   logic [N-1:0] next_valid;
   logic [N-1:0][10:0] next_flow;
   logic [N-1:0][23:0] next_seq;
@@ -157,7 +162,7 @@ module rxe_dispatch_records
     end
   end
 
-  // A chunk's FIRST may leave in the cycle its record is written, and its length then goes into that record
+  // A one-beat chunk may leave in the cycle its record is written, and its length then goes into that record
   assign apply_length = apply_valid & length_valid & (length_context == apply_context);
   assign apply_last_in = apply_length ? length_last : apply_last;
   assign apply_known_in = apply_length | apply_known;
@@ -246,6 +251,17 @@ module rxe_dispatch_records
         next_cancel[c] <= 1'b1;
         next_lost[c] <= 1'b1;
         next_seq[c] <= cancel_offset;
+      end
+      if (commit_hot[c] && (retire_hot[c] || !cur_valid[c])) begin
+        cur_stale[c] <= apply_length & length_stale;
+      end else if (commit_hot[c]) begin
+        next_stale[c] <= apply_length & length_stale;
+      end else if (retire_hot[c]) begin
+        cur_stale[c] <= length_hot[c] ? length_stale : next_stale[c];
+      end else if (length_hot[c] && !next_valid[c]) begin
+        cur_stale[c] <= length_stale;
+      end else if (length_hot[c]) begin
+        next_stale[c] <= length_stale;
       end
       if (length_hot[c] && !next_valid[c]) begin
         cur_last[c] <= length_last;
@@ -357,6 +373,7 @@ module rxe_dispatch_records
 
   assign probe_credit = credit[probe_context] & ~(apply_valid & apply_context == probe_context);
   assign probe_next = next_valid[probe_context];
+  assign probe_latest = 1'b1;
 
   // Free context pick
   // The pick is registered, and idle contexts come first, so a chunk queues behind another only when every
@@ -430,6 +447,7 @@ module rxe_dispatch_records
   assign done_candidate = cur_candidate[done_context];
   assign done_cancel = cur_cancel[done_context];
   assign done_lost = cur_lost[done_context];
+  assign done_stale = cur_stale[done_context];
   assign done_follows = (next_valid[done_context] & ~next_kind[done_context][1] & (next_flow[done_context] == cur_flow[done_context])) | (apply_valid & (apply_context == done_context) & ~apply_kind[1] & (apply_flow == cur_flow[done_context]));
 
   // Activity per partition
