@@ -764,6 +764,12 @@ module rxe_gap
     end
   end
 
+  // The row is merged with a constant slice per candidate. A variable part-select on the left, written over the
+  // whole row, comes out of Yosys as a part-select with a negative base, which Verilator reads as all zeros.
+  logic [31:0] pass_word;
+
+  assign pass_word = {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
+
   always_ff @(posedge clk) begin
     if (pass_state == PASS_IDLE && pass_done_valid) begin
       pass_slot <= pass_done_slot;
@@ -771,8 +777,9 @@ module rxe_gap
       pass_end <= pass_done_state;
     end
     if (pass_read_valid) begin
-      pass_row <= table_rdata;
-      pass_row[32 * pass_candidate +: 32] <= {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
+      for (int k = 0; k < 4; k++) begin
+        pass_row[32 * k +: 32] <= pass_candidate == k[1:0] ? pass_word : table_rdata[32 * k +: 32];
+      end
     end
   end
 
