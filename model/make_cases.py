@@ -5,18 +5,19 @@ Run from the repository root: python3 model/make_cases.py
 """
 
 import argparse
+import copy
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rxe_model import (COUNTER_NAMES, GROUP_CLOSED, RULE_LOST, Cluster, Tables, flow_row,  # noqa: E402
-                       record_word, seq_add)
+from rxe_model import (COUNTER_NAMES, GROUP_CLOSED, RULE_LOST, Cluster, Tables, decode_header,  # noqa: E402
+                       entry_word, flow_row, header_word, record_word, row_word, seq_add, seq_diff)
 from table_compiler import (ADDR_AGE_LIMIT, ADDR_BIST_CTRL, ADDR_BIST_FAIL, ADDR_BIST_STATUS,  # noqa: E402
                             ADDR_COUNTERS, ADDR_CTRL, ADDR_FLOW, ADDR_FLUSH, ADDR_GROUP, ADDR_ID,
-                            ADDR_STATUS, choose_patterns, compile_tables, corrupt_entries, ctrl_value,
-                            group_writes, open_writes, parse_pattern, table_address, table_writes)
+                            ADDR_STATUS, CompiledTables, choose_patterns, compile_tables, corrupt_entries,
+                            ctrl_value, group_writes, open_writes, parse_pattern, table_address, table_writes)
 
 COMMAND = "python3 model/make_cases.py"
 # Operation codes, as the bench decodes them
@@ -46,6 +47,9 @@ OP_PHASE = 0x16
 OP_PARITY = 0x17
 OP_WRITE_BURST = 0x18
 OP_ACCEPTED = 0x19
+OP_RULE_ALIAS = 0x1A
+OP_CLOSED_ROW = 0x1B
+OP_READ_EITHER = 0x1C
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -71,6 +75,7 @@ EGRESS_READY = 0
 EGRESS_RANDOM = 1
 EGRESS_BURSTS = 2
 EGRESS_SLOW = 3
+EGRESS_HOLD = 4
 
 COUNTER_SKIP = 0
 COUNTER_EXACT = 1
@@ -121,6 +126,10 @@ class Script:
 
     def error(self, addr, write=False, size=2):
         self._op(OP_ERROR, (addr << 32) | (int(write) << 50) | (size << 52))
+
+    def read_either(self, addr, first, second, mask=0xFFFFFFFF):
+        self._op(OP_READ_EITHER, (addr << 32) | (first & mask))
+        self._word((mask << 32) | (second & mask))
 
     def poll(self, addr, expected, mask):
         self._op(OP_POLL, (addr << 32) | expected)
@@ -209,8 +218,19 @@ class Script:
     def jitter(self, cycles):
         self._op(OP_JITTER, cycles)
 
-    def mid_chunk_check(self, enable):
-        self._op(OP_MID_CHUNK_CHECK, int(enable))
+    def mid_chunk_check(self, enable, first_beats=False):
+        self._op(OP_MID_CHUNK_CHECK, int(enable) | (int(first_beats) << 1))
+
+    def rule_alias(self, rule, alternative):
+        """Records expected with rule may carry alternative instead."""
+        self._op(OP_RULE_ALIAS, rule | (alternative << 16))
+
+    def clear_rule_alias(self):
+        self._op(OP_RULE_ALIAS, 1 << 32)
+
+    def closed_row(self, flow):
+        """The flow's row is closed and its seq is the offset of the lost record it sent."""
+        self._op(OP_CLOSED_ROW, flow)
 
     def measure_begin(self, figure, threshold):
         self._op(OP_MEASURE_BEGIN, figure | (threshold << 16))
@@ -1077,6 +1097,10 @@ def test_mbist(setup, seed):
 
     s.phase("MBIST with a fault injected into the flow table")
     s.bist(inject_macro=0)
+    # Each macro's compare shows only when its own read is made to fail
+    for macro in range(1, 8):
+        s.phase(f"MBIST with a fault injected into macro {macro}")
+        s.bist(inject_macro=macro)
     s.phase("MBIST with a fault injected into the macro the seed names (16 without one)")
     s.bist(inject_macro=31)
     s.end()
@@ -1337,17 +1361,547 @@ def test_review(setup, seed):
     return s
 
 
+# Hand-written tables
+
+def hand_tables(headers, rows, classes, groups):
+    """Tables given word by word: header words by state, transition rows by row, group starts by group."""
+    tables = Tables()
+    for state, word in headers.items():
+        tables.header[state] = word
+    for row, entries in rows.items():
+        tables.transition[row] = list(entries) + [0] * (8 - len(entries))
+    tables.classes = list(classes)
+    for group, start in groups.items():
+        tables.group[group] = start
+    tables.freeze()
+    return CompiledTables(tables, [], [], sorted(headers), sorted(rows))
+
+
+def load_hand_tables(s, compiled, groups, spec=False, partitions=0xF):
+    s.write(ADDR_CTRL, ctrl_value(partitions=partitions, broadcast=True))
+    s.writes(table_writes(compiled))
+    s.writes(group_writes(compiled.tables, groups))
+    s.write(ADDR_CTRL, ctrl_value(spec=spec, partitions=partitions))
+    s.model.tables = compiled.tables
+    s.model.spec_enable = spec
+
+
+def copy_tables(tables):
+    twin = copy.deepcopy(tables)
+    twin.freeze()
+    return twin
+
+
+def example_tables():
+    """The "ab" automaton of the scanning example. States 3 to 7 stay zero, so group 2's candidates never hit."""
+    headers = {0: 0x0000_0000_0002_0000, 1: 0x0000_0000_0006_0100, 2: 0x0000_000B_0002_0000}
+    for state in range(3, 8):
+        headers[state] = 0
+    rows = {0: [0x1011], 1: [0x1011, 0x3022]}
+    classes = [1 if b == 0x61 else 2 if b == 0x62 else 0 for b in range(256)]
+    return hand_tables(headers, rows, classes, {1: 0, 2: 4})
+
+
+def quiet_bytes(rng, length):
+    return bytes(rng.choice(b"xyz01 .-acd") for _ in range(length))
+
+
+def ab_data(rng, length, records=1, at_end=True):
+    """Bytes with "ab" only where a record is wanted, the last one ending the chunk."""
+    data = bytearray(quiet_bytes(rng, length))
+    places = []
+    if at_end:
+        places.append(length - 2)
+    while len(places) < records:
+        k = rng.randrange(0, length - 3, 2)
+        if all(abs(k - p) > 2 for p in places):
+            places.append(k)
+    for k in places:
+        data[k:k + 2] = b"ab"
+    return bytes(data)
+
+
+# Model checking counterexamples and requests that meet
+
+ORDER_FLOW = 5
+FILLER_FLOWS = list(range(20, 35))
+
+
+def done_behind_match(s):
+    flow = ORDER_FLOW
+    s.phase("M1: the done event moves the row on while its match record waits at the port, then a flush")
+    s.egress(EGRESS_HOLD)
+    s.open_flow(flow, 0, 1, 1000)
+    s.chunk(flow, 1000, b"x" * 62 + b"ab")
+    s.poll(ADDR_FLOW + 8 * flow, flow_row(2, 1, 1064) & 0xFFFFFFFF, 0xFFFFFFFF)
+    s.expect(s.model.close(flow)[0], EXPECT_LOST)
+    s.write(ADDR_FLUSH, flow)
+    s.wait_cycles(20)
+    s.lost_seen(flow, False)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_FLUSH, 0, 1)
+    s.lost_seen(flow, True)
+    s.closed_row(flow)
+    check_row(s, flow, 2, GROUP_CLOSED, 1064)
+    s.counters()
+
+    # Whether the done event was taken before the flush is not fixed, but the lost record may
+    # follow the records only at 2000 (cancelled) or at 2064 once all sixteen have left
+    s.phase("M1 and M3: sixteen match records wait at the port when the flush comes")
+    s.open_flow(flow, 0, 1, 2000)
+    s.egress(EGRESS_HOLD)
+    s.chunk(flow, 2000, b"xxab" * 16, kind=EXPECT_CANCELLABLE, boundaries=True)
+    s.wait_cycles(1000)
+    s.expect_lost(flow, 2064, flex=True)
+    close_in_model(s, flow)
+    s.write(ADDR_FLUSH, flow)
+    s.wait_cycles(20)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_FLUSH, 0, 1)
+    s.lost_seen(flow, True)
+    s.closed_row(flow)
+    s.counters(exact=("chunks", "stale", "full", "aged", "spec_hit", "rescan"), walked=False)
+
+    s.phase("M1: the commit that a done event sets off waits behind the chunk's own match records")
+    s.open_flow(flow, 0, 1, 3000)
+    set_ctrl(s, spec=True)
+    s.egress(EGRESS_HOLD)
+    s.chunk(flow, 3064, b"x" * 62 + b"ab")
+    s.wait_cycles(1500)
+    s.chunk(flow, 3000, b"xxab" * 16)
+    s.wait_cycles(1500)
+    s.egress(EGRESS_READY)
+    s.wait_idle()
+    check_row(s, flow, 2, 1, 3128)
+    s.counters()
+    s.flush(flow)
+    set_ctrl(s)
+
+
+def continue_after_pass(s, rng):
+    flow = ORDER_FLOW
+    s.phase("M2: one context left for flow 5 and the passes of its held chunk, the next chunk at many delays")
+    set_ctrl(s, spec=True, partitions=0x1)
+    for filler in FILLER_FLOWS:
+        s.open_flow(filler, 0, 1, 0)
+    s.open_flow(flow, 0, 2, 1000)
+    # B arrives while A scans, after A's credit came back and a pass of H may have taken A's context
+    for delay in (380, 440, 480, 500, 520, 560, 640):
+        base = s.model.flows[flow].seq
+        for filler in FILLER_FLOWS:
+            s.chunk(filler, s.model.flows[filler].seq, quiet_bytes(rng, 256))
+        held = ab_data(rng, 128, records=3)
+        s.chunk(flow, seq_add(base, 64), held)
+        s.chunk(flow, base, ab_data(rng, 64, records=2))
+        s.chunk(flow, seq_add(base, 64), held[:64], delay=delay)
+        s.wait_idle()
+        f = s.model.flows[flow]
+        check_row(s, flow, f.state, 2, f.seq)
+    # B is stale or rescanned depending on where the walk stood when it came
+    s.counters(exact=("chunks", "closed", "full", "aged"), walked=False)
+    set_ctrl(s)
+
+
+def close_in_sort_stages(s, rng, used):
+    s.phase("P1 and P2: a flush lands while three one-beat chunks of its flow are sorted")
+    set_ctrl(s)
+    chunk = b"xxxxxxab"
+    for delay in range(0, 64, 2):
+        flow = pick_flows(rng, 1, used)[0]
+        s.open_flow(flow, 0, 1, 1000)
+        for k in range(3):
+            s.chunk(flow, 1000 + 8 * k, chunk, delay=delay if k == 0 else 0, kind=EXPECT_CANCELLABLE,
+                    boundaries=True)
+        s.expect_lost(flow, 1024, flex=True)
+        close_in_model(s, flow)
+        s.write(ADDR_FLUSH, flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.lost_seen(flow, True)
+        s.closed_row(flow)
+        s.wait_sent()
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "full", "aged", "spec_hit", "rescan"), walked=False)
+
+    s.phase("P2: a done event meets the lookup of its flow's next chunk, with and without a chunk between")
+    rows = []
+    for between in (False, True):
+        for delay in range(40, 200, 4):
+            flow = pick_flows(rng, 1, used)[0]
+            s.open_flow(flow, 0, 1, 1000)
+            s.chunk(flow, 1000, chunk)
+            if between:
+                s.chunk(flow, 1008, quiet_bytes(rng, 8))
+            s.chunk(flow, 1016 if between else 1008, chunk, delay=delay)
+            rows.append(flow)
+    s.wait_idle()
+    for flow in rows[::5]:
+        f = s.model.flows[flow]
+        check_row(s, flow, f.state, 1, f.seq)
+    s.counters()
+
+
+def long_chunk_port(s, rng, used):
+    s.phase("P3: 24-byte chunks, the next one meeting the done write-back and the walk end of the last")
+    set_ctrl(s)
+    flows = pick_flows(rng, 34, used)
+    for flow in flows:
+        s.open_flow(flow, 0, 1, 1000)
+    s.mid_chunk_check(True, first_beats=True)
+    for flow, delay in zip(flows, range(160, 262, 3)):
+        s.chunk(flow, 1000, ab_data(rng, 24), delay=300)
+        s.chunk(flow, 1048, ab_data(rng, 24))
+        s.chunk(flow, 1024, ab_data(rng, 24, at_end=False))
+    s.wait_sent()
+    s.mid_chunk_check(False)
+    s.wait_idle()
+    for flow in flows[::4]:
+        f = s.model.flows[flow]
+        check_row(s, flow, f.state, 1, 1072)
+    s.counters()
+
+    # About 5 bytes a cycle leaves the contexts room for the rescans, so no first beat has a reason to wait
+    s.phase("P3: 96 flows of 24-byte chunks back to back, four of them behind a gap for a while")
+    flows = pick_flows(rng, 96, used)
+    for flow in flows:
+        s.open_flow(flow, 0, 1, rng.randrange(1 << 24))
+    s.mid_chunk_check(True, first_beats=True)
+    next_seq = {flow: s.model.flows[flow].seq for flow in flows}
+    gaps = {}
+    # A chunk that comes during its flow's walk is held as well, so the four stop after the gap closes
+    for round_number in range(6):
+        for k, flow in enumerate(flows):
+            if round_number > 3 and k % 24 == 0:
+                continue
+            if round_number == 1 and k % 24 == 0:
+                gaps[flow] = next_seq[flow]
+                next_seq[flow] = seq_add(next_seq[flow], 24)
+            if round_number == 3 and k % 24 == 0:
+                s.chunk(flow, gaps.pop(flow), ab_data(rng, 24, at_end=False), delay=2)
+            s.chunk(flow, next_seq[flow], ab_data(rng, 24, at_end=k % 2 == 0), delay=2)
+            next_seq[flow] = seq_add(next_seq[flow], 24)
+    s.wait_sent()
+    s.mid_chunk_check(False)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged", "spec_hit"), walked=False)
+
+
+def group_write_while_held(s, setup, rng, used):
+    group = 6
+    old, new = setup.compiled.blocks[1], setup.compiled.blocks[0]
+    s.phase("GROUP write while chunks of the group are held: those held before it keep the old candidates")
+    set_ctrl(s, spec=True)
+    s.write(ADDR_GROUP + 4 * group, old)
+    s.model.tables.group[group] = old
+    streams = [Stream(s, setup, rng, flow, 0, group=group) for flow in pick_flows(rng, 8, used)]
+    for st in streams:
+        st.send(32)
+    s.wait_idle()
+    gaps = []
+    for k, st in enumerate(streams):
+        if k == 4:
+            s.wait_cycles(1500)
+            s.write(ADDR_GROUP + 4 * group, new)
+            s.model.tables.group[group] = new
+        gaps.append(st.take(rng.randint(8, 40)))
+        st.send(128)
+    s.wait_cycles(1500)
+    # Every gap ends in a new candidate, which only the chunks held after the write have scanned from
+    for st, (seq, gap) in zip(streams, gaps):
+        s.chunk(st.flow, seq, ending_data(setup, rng, st.state(), len(gap), 0, True, setup.candidates(0)))
+    s.wait_idle()
+    s.counters()
+    s.read(ADDR_GROUP + 4 * group, new)
+    set_ctrl(s)
+
+
+def table_write_while_scanning(s, setup, rng, used):
+    s.phase("table writes while 32 flows scan: unused rows, rewrites of rows in use and one changed rule")
+    set_ctrl(s)
+    tables = s.model.tables
+    samples = [setup.data(rng, 256, 0, density=0.05) for _ in range(16)]
+    counts = {}
+    for data in samples:
+        for _, rule in tables.scan(setup.start(0), data)[1]:
+            counts[rule] = counts.get(rule, 0) + 1
+    rule = max(counts, key=counts.get)
+    changed_rule = (rule ^ 0x1555) & 0x1FFF
+    if changed_rule == RULE_LOST:
+        changed_rule ^= 1
+    targets = [st for st in setup.compiled.states
+               if decode_header(tables.header[st])["accept"] and tables.rule(st) == rule]
+    spare = [st for st in range(256) if st not in setup.compiled.states][:3]
+    spare_words = {st: rng.getrandbits(47) for st in spare}
+    classes = rng.sample(range(256), 24)
+    rows = rng.sample(setup.compiled.rows, 4)
+
+    streams = [Stream(s, setup, rng, flow, k % 2) for k, flow in enumerate(pick_flows(rng, 32, used))]
+    for _ in range(5):
+        for st in streams:
+            st.send(256, density=0.05)
+    s.wait_accept(s.chunk_index - 128)
+
+    # Each pipe is written on its own, so the pipes change the rule at different times
+    s.rule_alias(rule, changed_rule)
+    updated = copy_tables(tables)
+    for st in targets:
+        updated.header[st] = (tables.header[st] & ~(0x1FFF << 33)) | (changed_rule << 33)
+    updated.freeze()
+    for pipe in range(8):
+        for st in targets:
+            s.write(table_address(pipe, 0, st, 0), updated.header[st] & 0xFFFFFFFF)
+            s.write(table_address(pipe, 0, st, 1), updated.header[st] >> 32)
+        for st in spare:
+            s.write(table_address(pipe, 0, st, 0), spare_words[st] & 0xFFFFFFFF)
+            s.write(table_address(pipe, 0, st, 1), spare_words[st] >> 32)
+        for byte in classes[3 * pipe:3 * pipe + 3]:
+            s.write(table_address(pipe, 2, byte, 0), tables.classes[byte])
+        word = row_word(tables.transition[rows[pipe % 4]])
+        for w in range(4):
+            s.write(table_address(pipe, 1, rows[pipe % 4], w), (word >> (32 * w)) & 0xFFFFFFFF)
+    s.wait_idle()
+    s.clear_rule_alias()
+
+    s.phase("the changed rule in every pipe, then restored through the broadcast")
+    s.model.tables = updated
+    for pipe in range(8):
+        for st in targets:
+            s.read(table_address(pipe, 0, st, 1), updated.header[st] >> 32)
+        for st in spare:
+            s.read(table_address(pipe, 0, st, 0), spare_words[st] & 0xFFFFFFFF)
+            s.read(table_address(pipe, 0, st, 1), spare_words[st] >> 32)
+    for st in streams:
+        st.send(256, density=0.05)
+    s.wait_idle()
+    s.write(ADDR_CTRL, ctrl_value(broadcast=True))
+    for st in targets:
+        s.write(table_address(0, 0, st, 0), tables.header[st] & 0xFFFFFFFF)
+        s.write(table_address(0, 0, st, 1), tables.header[st] >> 32)
+    s.write(ADDR_CTRL, ctrl_value())
+    s.model.tables = tables
+    for st in streams:
+        st.send(rng.randint(64, 256), density=0.05)
+    s.wait_idle()
+    s.counters()
+
+
+def flow_write_meets_write_back(s, setup, rng, used):
+    s.phase("FLOW writes meet the done write-back of a chunk in flight: the row holds one of the two")
+    set_ctrl(s)
+    for wait in range(40, 360, 16):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+        st.send(32, density=0.05)
+        written = flow_row(setup.start(1), 0, st.expected() ^ 0x100)
+        back = flow_row(st.state(), 0, st.expected())
+        s.wait_cycles(wait)
+        s.writes(open_writes(st.flow, setup.start(1), 0, st.expected() ^ 0x100))
+        s.wait_cycles(400)
+        s.read_either(ADDR_FLOW + 8 * st.flow, written & 0xFFFFFFFF, back & 0xFFFFFFFF)
+        s.read(ADDR_FLOW + 8 * st.flow + 4, back >> 32)
+    s.wait_idle()
+    s.counters()
+
+
+def age_out_during_walk(s, setup, rng, used):
+    s.phase("age limit 4: flows age out while their walks rescan three held chunks, one lost record each")
+    set_ctrl(s)
+    s.write(ADDR_AGE_LIMIT, 4)
+    streams = [Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 4, used)]
+    for st in streams:
+        st.send(32, density=0.05)
+    s.wait_idle()
+    fills = []
+    for st in streams:
+        gap = st.take(16, density=0.05)
+        held = [st.take(64, density=0.05) for _ in range(3)]
+        for seq, data in held:
+            s.chunk(st.flow, seq, data)
+        fills.append((st, gap, [seq_add(seq, len(data)) for seq, data in held]))
+    # The walks queue behind each other, so each flow closes at a different point of its walk
+    for k, (st, (seq, data), ends) in enumerate(fills):
+        records = s.model.chunk(st.flow, seq, data)
+        edge = seq_add(seq, len(data))
+        s.expect_boundary(st.flow, edge)
+        for r in records:
+            offset = r & 0xFFFFFF
+            while ends and seq_diff(offset, ends[0]) >= 0:
+                s.expect_boundary(st.flow, ends.pop(0))
+            s.expect(r, EXPECT_RECORD if seq_diff(offset, edge) < 0 else EXPECT_CANCELLABLE)
+        for end in ends:
+            s.expect_boundary(st.flow, end)
+        s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST_FLEX)
+        s._send(st.flow, seq, data, delay=100 if k == 0 else 150)
+    s.wait_sent()
+    s.wait_cycles(3000)
+    for st, _, _ in fills:
+        s.lost_seen(st.flow, True)
+        s.flush(st.flow, expect=False)
+        s.closed_row(st.flow)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+    s.write(ADDR_AGE_LIMIT, 0)
+
+
+def test_ordering(setup, seed):
+    rng = random.Random(seed)
+    example = example_tables()
+    s = Script("ordering", Cluster(example.tables), COMMAND)
+    used = {ORDER_FLOW, *FILLER_FLOWS}
+    s.phase("tables of the scanning example, group 1 starts at state 0 and group 2 at state 4")
+    load_hand_tables(s, example, [1, 2])
+    s.counters()
+    done_behind_match(s)
+    continue_after_pass(s, rng)
+    close_in_sort_stages(s, rng, used)
+    long_chunk_port(s, rng, used)
+
+    s.phase("tables of the other runs, with the group table copied so that a write can change it")
+    tables = copy_tables(setup.tables)
+    s.model.tables = tables
+    load_tables(s, setup)
+    s.model.tables = tables
+    group_write_while_held(s, setup, rng, used)
+    table_write_while_scanning(s, setup, rng, used)
+    flow_write_meets_write_back(s, setup, rng, used)
+    age_out_during_walk(s, setup, rng, used)
+    s.end()
+    return s
+
+
+# Dense records
+
+def echo_classes(flipped):
+    """Each entry takes both values of every bit across the two maps, and every class covers 16 bytes."""
+    return [(15 - ((b ^ (b >> 4)) & 0xF)) if flipped else (b ^ (b >> 4)) & 0xF for b in range(256)]
+
+
+def echo_tables(rng):
+    """Every byte whose class is not 0 is reported with that class's rule, so the records show the class map."""
+    block = rng.randrange(0, 240)
+    number = list(range(block, block + 4)) + rng.sample([n for n in range(256) if not block <= n < block + 4], 12)
+    rules = rng.sample(range(1, 8191), 16)
+    base = rng.randrange(100, 250)
+    entries = [entry_word(c, number[c], 1, 1) for c in range(1, 16)]
+    headers = {number[c]: header_word(number[0], base, 0xFFFE, int(c > 0), rules[c] if c else 0, 0) for c in range(16)}
+    rows = {base: entries[:8], base + 1: entries[8:]}
+    compiled = hand_tables(headers, rows, echo_classes(False), {0: block})
+    compiled.starts = [number[0]]
+    return compiled
+
+
+def permutation(rng):
+    return bytes(rng.sample(range(256), 256))
+
+
+def class_bytes(tables, wanted):
+    return [b for b in range(256) if (tables.classes[b] != 0) == wanted]
+
+
+def test_dense(setup, seed):
+    rng = random.Random(seed)
+    echo = echo_tables(rng)
+    start = echo.starts[0]
+    s = Script("dense", Cluster(echo.tables), COMMAND)
+    s.phase("tables that report every byte of a class other than 0, first class map")
+    load_hand_tables(s, echo, [0])
+    used = set()
+    flows = pick_flows(rng, 64, used)
+    for flow in flows:
+        s.open_flow(flow, start, 0, rng.randrange(1 << 24))
+    s.counters()
+
+    # Eight records a cycle come out of the pipes and one leaves the port, so every event queue fills,
+    # and table reads and writes meet a stream of match events
+    s.phase("64 chunks holding every byte value, class map of pipe 0 read back and rewritten meanwhile")
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, permutation(rng))
+    for byte in range(256):
+        s.read(table_address(0, 2, byte, 0), echo.tables.classes[byte])
+        if byte % 16 == 5:
+            s.write(table_address(0, 2, byte, 0), echo.tables.classes[byte])
+    s.wait_idle(40000)
+    s.counters()
+
+    s.phase("second class map, the complement of the first, with random match_ready")
+    flipped = copy_tables(echo.tables)
+    flipped.classes = echo_classes(True)
+    flipped.freeze()
+    s.write(ADDR_CTRL, ctrl_value(broadcast=True))
+    s.writes([(table_address(0, 2, byte, 0), flipped.classes[byte]) for byte in range(256)])
+    s.write(ADDR_CTRL, ctrl_value())
+    s.model.tables = flipped
+    s.egress(EGRESS_RANDOM)
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, permutation(rng))
+    for byte in range(256):
+        s.read(table_address(1, 2, byte, 0), flipped.classes[byte])
+    for pipe in range(2, 8):
+        for byte in rng.sample(range(256), 16):
+            s.read(table_address(pipe, 2, byte, 0), flipped.classes[byte])
+        s.write(table_address(pipe, 2, byte, 0), flipped.classes[byte])
+        for row in echo.rows:
+            word = row_word(flipped.transition[row])
+            for w in range(4):
+                s.read(table_address(pipe, 1, row, w), (word >> (32 * w)) & 0xFFFFFFFF)
+    s.wait_idle(60000)
+    s.egress(EGRESS_READY)
+    s.counters()
+
+    s.phase("match_ready held low for 6000 cycles under dense records, nothing dropped")
+    s.egress(EGRESS_HOLD)
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(class_bytes(flipped, True)) for _ in range(64)))
+    s.wait_cycles(6000)
+    s.egress(EGRESS_READY)
+    s.wait_idle(20000)
+    s.counters()
+
+    # A match on a chunk's last byte costs the context one more turn before it retires
+    s.phase("short chunks of 128 flows back to back, contexts retiring in consecutive cycles")
+    quiet = class_bytes(flipped, False)
+    loud = class_bytes(flipped, True)
+    more = pick_flows(rng, 64, used)
+    for flow in more:
+        s.open_flow(flow, start, 0, rng.randrange(1 << 24))
+    everyone = flows + more
+    for round_number in range(6):
+        length = (8, 1, 24, 8, 16, 5)[round_number]
+        for k, flow in enumerate(everyone):
+            data = bytes(rng.choice(quiet) for _ in range(length - 1))
+            data += bytes([rng.choice(loud if (k + round_number) % 4 else quiet)])
+            s.chunk(flow, s.model.flows[flow].seq, data)
+    s.wait_idle()
+    s.counters()
+
+    s.phase("speculation on: held chunks whose passes overflow, rescanned")
+    set_ctrl(s, spec=True)
+    for flow in flows[:8]:
+        gap = s.model.flows[flow].seq
+        s.chunk(flow, seq_add(gap, 8), bytes(rng.choice(loud) for _ in range(128)))
+    s.wait_cycles(2000)
+    for flow in flows[:8]:
+        f = s.model.flows[flow]
+        s.chunk(flow, f.seq, bytes(rng.choice(quiet) for _ in range(7)) + bytes([rng.choice(loud)]))
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    set_ctrl(s)
+    s.end()
+    return s
+
+
+# Each run draws from its own seed number, kept when runs are added
 TESTS = {
-    "inorder": (test_inorder, False),
-    "full_load": (test_full_load, False),
-    "idle": (test_idle, False),
-    "partial": (test_partial, False),
-    "gaps": (test_gaps, False),
-    "tables": (test_tables, False),
-    "mbist": (test_mbist, False),
-    "resets": (test_resets, False),
-    "egress": (test_egress, True),
-    "review": (test_review, False),
+    "egress": (test_egress, True, 0),
+    "full_load": (test_full_load, False, 1),
+    "gaps": (test_gaps, False, 2),
+    "idle": (test_idle, False, 3),
+    "inorder": (test_inorder, False, 4),
+    "mbist": (test_mbist, False, 5),
+    "partial": (test_partial, False, 6),
+    "resets": (test_resets, False, 7),
+    "review": (test_review, False, 8),
+    "tables": (test_tables, False, 9),
+    "dense": (test_dense, False, 10),
+    "ordering": (test_ordering, False, 11),
 }
 
 
@@ -1360,10 +1914,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     main_setup = Setup(args.seed)
     dense_setup = Setup(args.seed + 1, pool=DENSE_POOL, dense=True)
-    for number, name in enumerate(sorted(TESTS)):
+    for name in sorted(TESTS):
         if name not in args.tests:
             continue
-        build, dense = TESTS[name]
+        build, dense, number = TESTS[name]
         script = build(dense_setup if dense else main_setup, args.seed * 100 + number)
         script.save(os.path.join(args.out, f"{name}.hex"))
         records = sum(1 for line in script.lines if line[:2] == f"{OP_EXPECT:02x}")

@@ -153,9 +153,10 @@ class Counters(dict):
 
 
 class HeldChunk:
-    def __init__(self, seq, data):
+    def __init__(self, seq, data, candidates):
         self.seq = seq
         self.data = data
+        self.candidates = candidates
 
     @property
     def end(self):
@@ -232,7 +233,7 @@ class Cluster:
         if self.held_count >= HELD_SLOTS:
             self.counters["full"] += 1
             return self.close(flow)
-        f.held.append(HeldChunk(seq, data))
+        f.held.append(HeldChunk(seq, data, self.candidates(flow)))
         self.held_count += 1
         return []
 
@@ -255,7 +256,7 @@ class Cluster:
             skip = seq_diff(f.seq, h.seq)
             start = f.state
             end, matches = self._scan(flow, start, h.data, skip)
-            hit = (self.spec_enable and speculated and skip == 0 and start in self.candidates(flow)
+            hit = (self.spec_enable and speculated and skip == 0 and start in h.candidates
                    and len(matches) <= CANDIDATE_RECORDS)
             self.counters["spec_hit" if hit else "rescan"] += 1
             records += self._records(flow, h.seq, matches)

@@ -30,6 +30,9 @@ module rxe_tb;
   localparam logic [7:0] OP_PARITY = 8'h17;
   localparam logic [7:0] OP_WRITE_BURST = 8'h18;
   localparam logic [7:0] OP_ACCEPTED = 8'h19;
+  localparam logic [7:0] OP_RULE_ALIAS = 8'h1A;
+  localparam logic [7:0] OP_CLOSED_ROW = 8'h1B;
+  localparam logic [7:0] OP_READ_EITHER = 8'h1C;
 
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
@@ -211,8 +214,18 @@ module rxe_tb;
   logic [23:0] last_boundary [2048];
   bit has_boundary [2048];
   bit lost_received [2048];
+  logic [23:0] lost_offset [2048];
   int received_matches;
   bit records_ignored;
+
+  // While a table write changes a state's rule, a record may carry the old or the new rule
+  logic [12:0] rule_alias [logic [12:0]];
+
+  function automatic bit same_record(logic [47:0] expected_record, logic [47:0] r);
+    if (r == expected_record) return 1'b1;
+    return rule_alias.exists(r[36:24]) && rule_alias[r[36:24]] == expected_record[36:24]
+        && {r[47:37], r[23:0]} == {expected_record[47:37], expected_record[23:0]};
+  endfunction
 
   function automatic string record_text(logic [47:0] r);
     return $sformatf("flow %0d rule %0d offset 0x%06h", r[47:37], r[36:24], r[23:0]);
@@ -275,6 +288,7 @@ module rxe_tb;
     for (int k = 0; k <= position; k++) drop_front(flow);
     has_boundary[flow] = 1'b0;
     lost_received[flow] = 1'b1;
+    lost_offset[flow] = r[23:0];
   endfunction
 
   function automatic void take_record(logic [47:0] r);
@@ -297,7 +311,7 @@ module rxe_tb;
       fail($sformatf("record %s where the lost record was expected", record_text(r)));
       return;
     end
-    if (e[47:0] != r) fail($sformatf("record %s, expected %s", record_text(r), record_text(e[47:0])));
+    if (!same_record(e[47:0], r)) fail($sformatf("record %s, expected %s", record_text(r), record_text(e[47:0])));
     drop_front(flow);
   endfunction
 
@@ -353,6 +367,7 @@ module rxe_tb;
         end
         ready = ready_level;
       end
+      4: ready = 1'b0;
       default: ready = 1'b1;
     endcase
     match_ready = ready;
@@ -391,6 +406,7 @@ module rxe_tb;
   int idle_left;
   int jitter;
   bit mid_chunk_check;
+  bit first_beat_check;
   int waited_in_chunk;
   longint last_beat_cycle;
   int chunks_queued;
@@ -485,6 +501,10 @@ module rxe_tb;
       drive_beat();
       if (mid_chunk_check && beat > 0 && in_ready !== 1'b1 && waited_in_chunk != current.index) begin
         fail($sformatf("ingress waited inside chunk %0d of flow %0d at beat %0d", current.index, current.flow, beat));
+        waited_in_chunk = current.index;
+      end
+      if (first_beat_check && beat == 0 && in_ready !== 1'b1 && waited_in_chunk != current.index) begin
+        fail($sformatf("ingress made the first beat of chunk %0d of flow %0d wait", current.index, current.flow));
         waited_in_chunk = current.index;
       end
       if (in_ready === 1'b1) begin
@@ -912,6 +932,20 @@ module rxe_tb;
     join_none
   endtask
 
+  // A closed row keeps the seq that its lost record carried
+  task automatic check_closed_row(input int flow);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [23:0] seq;
+    ahb_read(ADDR_FLOW + 18'(8 * flow), low);
+    ahb_read(ADDR_FLOW + 18'(8 * flow + 4), high);
+    seq = {high[6:0], low[31:15]};
+    if (!lost_received[flow]) fail($sformatf("flow %0d has sent no lost record", flow));
+    else if (low[14:8] != 7'd127 || seq != lost_offset[flow])
+      fail($sformatf("FLOW[%0d] reads group %0d seq 0x%06h, its lost record had offset 0x%06h", flow, low[14:8], seq,
+                     lost_offset[flow]));
+  endtask
+
   // Script interpreter
   logic [63:0] script [SCRIPT_WORDS];
   string figure_names [int];
@@ -1005,7 +1039,10 @@ module rxe_tb;
           fabric_reset(w, next);
         end
         OP_FIGURE_TIME: $display("FIGURE %s %0.1f", figure_names[int'(w[7:0])], $realtime);
-        OP_MID_CHUNK_CHECK: mid_chunk_check = w[0];
+        OP_MID_CHUNK_CHECK: begin
+          mid_chunk_check = w[0];
+          first_beat_check = w[1];
+        end
         OP_BIST: begin
           next = script[pc];
           pc++;
@@ -1025,6 +1062,19 @@ module rxe_tb;
         OP_ACCEPTED: begin
           if (accepted_at.exists(int'(w[31:0])) != w[32])
             fail($sformatf("chunk %0d %s", w[31:0], w[32] ? "not taken" : "taken while it should wait"));
+        end
+        OP_RULE_ALIAS: begin
+          if (w[32]) rule_alias.delete();
+          else rule_alias[w[28:16]] = w[12:0];
+        end
+        OP_CLOSED_ROW: check_closed_row(int'(w[10:0]));
+        OP_READ_EITHER: begin
+          next = script[pc];
+          pc++;
+          ahb_read(w[49:32], data);
+          if ((data & next[63:32]) !== (w[31:0] & next[63:32]) && (data & next[63:32]) !== (next[31:0] & next[63:32]))
+            fail($sformatf("read 0x%08h at 0x%05h, expected 0x%08h or 0x%08h (mask 0x%08h)", data, w[49:32], w[31:0],
+                           next[31:0], next[63:32]));
         end
         default: begin
           fail($sformatf("script word %0d is not an operation: %016h", pc - 1, w));
@@ -1064,6 +1114,7 @@ module rxe_tb;
     sending = 1'b0;
     jitter = 0;
     mid_chunk_check = 1'b0;
+    first_beat_check = 1'b0;
     waited_in_chunk = -1;
     last_beat_cycle = 0;
     chunks_queued = 0;
@@ -1079,6 +1130,7 @@ module rxe_tb;
     for (int f = 0; f < 2048; f++) begin
       has_boundary[f] = 1'b0;
       lost_received[f] = 1'b0;
+      lost_offset[f] = 24'h0;
       last_boundary[f] = 24'h0;
     end
 
