@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR ?= build/verif
-SIM_TESTS ?= inorder full_load idle partial gaps review tables mbist resets egress
+SIM_TESTS ?= inorder full_load idle partial gaps review tables mbist resets egress dense ordering
 SIM_PERIOD ?= 0.8889
 SIM_SEED ?= 1
 TEST ?= inorder
