@@ -2,9 +2,9 @@
 // Each partition's events wait in a four-entry queue. Credits are taken at once, table reads and status go
 // to the registers, and one match event a cycle is decoded with its context's current record into a record
 // for the output, a record of a speculative pass for the gap handling, or nothing when the chunk was
-// cancelled. A done event is passed on only while no match event is being decoded, so a record never
-// overtakes the records of the chunk before it. Committed records go out first, then lost records, then
-// partition matches.
+// cancelled. A done event is passed on only once no match event of its own partition is left in the decode
+// stages, so nothing that the done event sets off overtakes those records. Committed records go out first,
+// then lost records, then partition matches.
 module rxe_egress
   import rxe_pkg::*;
 (
@@ -130,6 +130,22 @@ module rxe_egress
   logic mgmt_pick_valid;
   logic [1:0] mgmt_pick;
 
+  // Done and match events that may be picked
+  logic [PARTITIONS-1:0] done_open;
+  logic [PARTITIONS-1:0] match_open;
+  logic a_valid;
+  logic [1:0] a_part;
+  logic b_valid;
+  logic [1:0] b_part;
+  logic [1:0] done_part;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      done_open[p] = head_done[p] & ~(a_valid & a_part == p[1:0]) & ~(b_valid & b_part == p[1:0]);
+      match_open[p] = head_match[p] & ~(done_busy & done_part == p[1:0]);
+    end
+  end
+
   always_comb begin
     match_pick_valid = 1'b0;
     match_pick = '0;
@@ -138,11 +154,11 @@ module rxe_egress
     mgmt_pick_valid = 1'b0;
     mgmt_pick = '0;
     for (int k = PARTITIONS - 1; k >= 0; k--) begin
-      if (head_match[match_turn + k[1:0]]) begin
+      if (match_open[match_turn + k[1:0]]) begin
         match_pick_valid = 1'b1;
         match_pick = match_turn + k[1:0];
       end
-      if (head_done[done_turn + k[1:0]]) begin
+      if (done_open[done_turn + k[1:0]]) begin
         done_pick_valid = 1'b1;
         done_pick = done_turn + k[1:0];
       end
@@ -154,8 +170,6 @@ module rxe_egress
   end
 
   // Match decode, stage A holds the event
-  logic a_valid;
-  logic [1:0] a_part;
   logic [3:0] a_slot;
   logic [12:0] a_rule;
   logic [7:0] a_index;
@@ -163,7 +177,6 @@ module rxe_egress
   logic a_move;
 
   // Stage B holds the record
-  logic b_valid;
   logic b_spec;
   logic [3:0] b_slot;
   logic [1:0] b_candidate;
@@ -171,7 +184,8 @@ module rxe_egress
   logic b_free;
   logic b_out;
 
-  assign a_load = match_pick_valid & ~done_pick_valid & ~done_busy & (~a_valid | a_move);
+  // A match behind a done event of its partition waits until the dispatcher has retired that record
+  assign a_load = match_pick_valid & (~a_valid | a_move);
   assign a_move = a_valid & b_free;
 
   always_ff @(posedge clk) begin
@@ -212,6 +226,7 @@ module rxe_egress
 
   always_ff @(posedge clk) begin
     if (a_move) begin
+      b_part <= a_part;
       b_spec <= match_kind == KIND_SPEC;
       b_slot <= match_slot;
       b_candidate <= match_candidate;
@@ -284,10 +299,10 @@ module rxe_egress
     end
   end
 
-  // Done events wait until no match event is being decoded, and hold new matches back meanwhile
+  // Done events
   logic done_take;
 
-  assign done_valid = done_pick_valid & ~a_valid & ~b_valid;
+  assign done_valid = done_pick_valid;
   assign done_take = done_valid & done_ready;
   assign done_context = {done_pick, head[done_pick][29:26]};
   assign done_state = head[done_pick][7:0];
@@ -297,6 +312,12 @@ module rxe_egress
       done_turn <= '0;
     end else if (done_take) begin
       done_turn <= done_pick + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_take) begin
+      done_part <= done_pick;
     end
   end
 
