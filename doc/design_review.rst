@@ -221,3 +221,86 @@ handling, so the changed plan was reviewed again in the same way.
        one partly before it is rescanned from R with the same skip.
      - ``test=gaps`` and ``test=review``: overlaps of 1 to L - 1 bytes,
        in order and behind a gap
+
+Model checking and first netlists
+=================================
+
+The Murphi models and the first synthesis of both levels found the faults
+below in the plan as the second review left it. The model findings keep
+their numbers from Model checking, which gives their traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A chunk's MATCH waits at the egress behind committed records, and
+       its DONE, taken at once, writes the row. A flush then sends the
+       lost record ahead of the match record, and a commit that the DONE
+       sets off can overtake it the same way.
+     - high
+     - The top takes a DONE, and whatever it sets off, only after every
+       MATCH ahead of it from the same partition has left the arbiter.
+     - ``test=ordering``, three cases: a flush while the match record of
+       a finished chunk waits at the port, a flush with sixteen records
+       waiting, and a commit behind the chunk's own records
+   * - M2
+     - A held chunk's pass takes context c as its next chunk behind the
+       flow's chunk there. The flow's following chunk is sent to c as a
+       continuation and starts from the pass's end state, so its records
+       are wrong.
+     - high
+     - A chunk follows its flow into c only while the flow's chunk is the
+       last one started in c. Otherwise it waits until the flow has
+       nothing in flight and is sorted again, normally direct from the
+       row.
+     - ``test=ordering``: one context left for flow 5 and the passes of
+       its held chunk, with the next chunk at many delays
+   * - P1
+     - Three 8-byte chunks of a flow in consecutive cycles, and a flush in
+       the third. The first chunk is sorted in S2 from the row that is
+       still open, and nothing cancels it.
+     - high
+     - Closures are forwarded into the sort stages like write-backs.
+     - ``test=ordering``: a flush lands while three one-beat chunks of its
+       flow are sorted, at 32 delays
+   * - P2
+     - A flush whose closure is written in the cycle of a chunk's lookup.
+       The lookup has read the table before the write, and forwarding to
+       S1 and S2 misses it.
+     - high
+     - Every row write, software's included, is forwarded to S0, S1 and
+       S2 in the cycle it is made, and a lookup takes the newest queued
+       write of its row.
+     - ``test=ordering``: the flush case of P1, and a done event meeting
+       the lookup of its flow's next chunk, with and without a chunk
+       between
+   * - P3
+     - A 24-byte chunk whose DONE comes in the cycle before the next
+       first beat makes that lookup wait, and a walk that ends at once
+       queues a second write. The ingress waits for the port with chunks
+       of 24 bytes, against the plan.
+     - medium
+     - Lookups go ahead of queued writes unless two writes are waiting,
+       and a second write to a row replaces the queued one.
+     - ``test=ordering``: 24-byte chunks meeting the done write-back and
+       walk end of the chunk before, and 96 flows of 24-byte chunks back
+       to back, with a bench assertion that no first beat waits
+   * - R19
+     - The top's first netlist had 62,119 cells and 16,086 registers
+       against the 24,000 cells expected, and grew to about 73,700 cells
+       and 21,000 registers with the full RTL, over the 48,000 cells that
+       sign-off allows. Most of it is the context records and the queue
+       that held a whole chunk's beats until its length was known.
+     - high
+     - The chunk's length rides on its last beat, so beats stream through
+       to the partitions with a few entries of queue, and the context
+       records are stored by partition. The reduction toward 45,000 cells
+       is under way.
+     - Synthesized cell count of the top in the run records (Runs, First
+       cell counts)

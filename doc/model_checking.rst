@@ -102,10 +102,11 @@ with two flows and four chunks, passed 45 million states in five minutes
 without finishing. With one flow and three chunks no chunk finds both
 slots full, so the FULL drop is not reached. Also left out are sequence
 wrap, which is datapath; match records other than one per scan at its last
-byte; the partition's ring and the chunk's beats, since a FIRST carries
-the whole chunk; the age counter, replaced by an age-out that may come at
-any time while a chunk is held; the second and third candidates, which
-behave as the first and the last; and queued walks of other flows.
+byte; the partition's ring and the chunk's beats, since in the model a
+FIRST carries the whole chunk; the age counter, replaced by an age-out
+that may come at any time while a chunk is held; the second and third
+candidates, which behave as the first and the last; and queued walks of
+other flows.
 
 Flow-table pipeline model
 -------------------------
@@ -161,51 +162,80 @@ speculation (covered by the other model), the sweep (it runs with
 events of several partitions in one cycle. The depth of the write queue
 for four partitions is therefore not checked here.
 
+Both models were written while a chunk's length still rode on its FIRST,
+and they sort a chunk with its length known. The sort at the first beat
+with the length on the last beat is not in them, and neither is a chunk
+that turns out wholly before E at its last beat and returns with no byte
+scanned.
+
 Counterexamples and decisions
 -----------------------------
 
 Each counterexample below was found on a model that followed the plan.
-The fix went into the model and is a rule of the specification, and each
-became a bench case, described in ``tests/cases/murphi_counterexamples.txt``.
+The fix went into the model and is a rule of the interface specification,
+and each became a directed case of the testbench's ``test=ordering`` run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 46 18
+   :widths: 5 33 8 32 22
 
-   * - No.
-     - Counterexample
-     - Decision
-     - Bench case
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
    * - M1
-     - A DONE overtakes its own MATCH at the egress
-     - The top takes a DONE from the upstream bus only after the MATCH
-       events ahead of it have left the arbiter.
-     - ``done_behind_match``
+     - A DONE overtakes its own chunk's MATCH at the egress, and the lost
+       record or a commit that the DONE sets off leaves ahead of the
+       match record.
+     - high
+     - The top takes a DONE, and whatever it sets off, only after every
+       MATCH ahead of it from the same partition has left the arbiter.
+     - ``test=ordering``, three cases: a flush while the match record of
+       a finished chunk waits at the port, a flush with sixteen records
+       waiting, and a commit behind the chunk's own records
    * - M2
      - A continuation starts from the end state of a speculative pass
+       that was started in the context behind the flow's chunk, and its
+       records are wrong.
+     - high
      - A chunk follows its flow into context c only while the flow's
        chunk is the last one started in c. Otherwise it waits until the
        flow has nothing in flight and is sorted again.
-     - ``continue_after_pass``
+     - ``test=ordering``: one context left for flow 5 and the passes of
+       its held chunk, with the next chunk at many delays
    * - M3
-     - The lost record's offset lies below a record already sent
+     - The lost record's offset lies below a record already sent.
+     - low
      - The offset stays the row's seq, and offset order does not apply to
        the lost record.
-     - ``done_behind_match``
+     - ``test=ordering``: sixteen match records wait at the port when the
+       flush comes
    * - P1
-     - A closure misses a chunk in S2
+     - A flush closes the row while a chunk of the flow is in S2. The
+       chunk is sorted from the open row, and nothing cancels it.
+     - high
      - Closures are forwarded into the sort stages like write-backs.
-     - ``close_in_sort_stages``
+     - ``test=ordering``: a flush lands while three one-beat chunks of its
+       flow are sorted, at 32 delays
    * - P2
-     - A write made in a lookup's own cycle is missed
-     - Writes are forwarded to S0 as well, and a lookup takes the newest
-       queued write of its row.
-     - ``close_in_sort_stages``
+     - A closure written in the cycle of a chunk's lookup is missed,
+       because the lookup read the table first.
+     - high
+     - Every row write is forwarded to S0, S1 and S2 in the cycle it is
+       made, and a lookup takes the newest queued write of its row.
+     - ``test=ordering``: the flush case of P1, and a done event meeting
+       the lookup of its flow's next chunk, with and without a chunk
+       between
    * - P3
-     - A lookup of a 24-byte chunk waits for a write-back
+     - A lookup of a 24-byte chunk waits for a write-back, so the ingress
+       waits for the port with chunks of 24 bytes.
+     - medium
      - Lookups go ahead of queued writes unless two are waiting, and a
        second write to a row replaces the first.
-     - ``long_chunk_port``
+     - ``test=ordering``: 24-byte chunks meeting the done write-back and
+       walk end of the chunk before, and 96 flows of 24-byte chunks back
+       to back, with a bench assertion that no first beat waits
 
 M1, DONE ahead of its MATCH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
