@@ -58,7 +58,9 @@
       "+test=tables",
       "+test=mbist",
       "+test=resets",
-      "+test=egress"
+      "+test=egress",
+      "+test=dense",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,6 +77,12 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only its own two-flop synchronizer, in the domain that it resets"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the chains and have no test bypass, so the raw resets still reach only them while shifting"
+
 # AHB register crossing, fabric to core
 [[crossing]]
 scheme = "synchroniser"
@@ -94,6 +100,11 @@ from = ["u_ahb_slave.cross_addr", "u_ahb_slave.cross_write", "u_ahb_slave.cross_
 reason = "held while the request is high; the core samples them only after its synchronized request has risen"
 
 # AHB register crossing, core to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst_n"]
+reason = "the fabric side sees a synchronized copy of the core reset, so it ends with ERROR an access that a core reset cut"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.cross_ack", "u_ahb_bridge.core_ready"]
