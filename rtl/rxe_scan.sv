@@ -2,7 +2,8 @@
 //
 // The partition runs two transition pipes that share one chunk buffer and one upstream event
 // bus. Downstream operations are registered at the ports and sorted here: beats go to the chunk
-// buffer, chunk starts and table operations to their pipe, memory test operations to every macro.
+// buffer, chunk starts, final beats and table operations to their pipe, memory test operations
+// to every macro.
 // The whole partition runs on one root-gated clock whose enable flop sits on the ungated clock
 // and is held on by reset, wake or any work in flight.
 module rxe_scan
@@ -82,6 +83,9 @@ module rxe_scan
   // Operation decode
   logic beat_valid;
   logic first_valid;
+  logic single_valid;
+  logic final_valid;
+  logic [7:0] final_last;
   logic table_valid;
   logic status_valid;
   logic bist_valid;
@@ -89,8 +93,11 @@ module rxe_scan
   logic dn_pipe;
   logic [$clog2(LINES)-1:0] dn_line;
 
-  assign beat_valid = dn_valid_q && ((dn_op_q == OP_BEAT) || (dn_op_q == OP_FIRST));
-  assign first_valid = dn_valid_q && (dn_op_q == OP_FIRST);
+  assign single_valid = dn_valid_q && (dn_op_q == OP_SINGLE);
+  assign first_valid = (dn_valid_q && (dn_op_q == OP_FIRST)) || single_valid;
+  assign beat_valid = (dn_valid_q && (dn_op_q == OP_BEAT)) || first_valid;
+  assign final_valid = (dn_valid_q && (dn_op_q == OP_BEAT) && dn_aux_q[8]) || single_valid;
+  assign final_last = single_valid ? dn_aux_q[15:8] : dn_aux_q[7:0];
   assign table_valid = dn_valid_q && ((dn_op_q == OP_WRITE) || (dn_op_q == OP_READ));
   assign status_valid = dn_valid_q && (dn_op_q == OP_STATUS);
   assign bist_valid = dn_valid_q && (dn_op_q == OP_BIST);
@@ -133,6 +140,7 @@ module rxe_scan
   );
 
   // Chunk buffer
+  logic [PIPES-1:0] final_empty;
   logic [LINES-1:0] line_valid;
   logic [LINES-1:0][63:0] line_data;
   logic [LINES-1:0] line_pop;
@@ -144,9 +152,11 @@ module rxe_scan
     .rst_n(reset_n),
     .beat_valid(beat_valid),
     .beat_first(first_valid),
+    .beat_final(final_valid),
     .beat_line(dn_line),
     .beat_skip_half(dn_aux_q[23:19]),
-    .beat_last_half(dn_aux_q[15:11]),
+    .beat_last_half(final_last[7:3]),
+    .beat_empty(final_empty[dn_pipe]),
     .beat_data(dn_data_q),
     .line_valid(line_valid),
     .line_data(line_data),
@@ -181,11 +191,13 @@ module rxe_scan
       .rst_n(reset_n),
       .pipe_id(1'(p)),
       .first_valid(first_valid && (int'(dn_pipe) == p)),
-      .first_context(dn_context),
+      .final_valid(final_valid && (int'(dn_pipe) == p)),
+      .chunk_context(dn_context),
       .first_start(dn_aux_q[7:0]),
-      .first_last(dn_aux_q[15:8]),
       .first_skip(dn_aux_q[23:16]),
       .first_cont(dn_aux_q[24]),
+      .final_last(final_last),
+      .final_empty(final_empty[p]),
       .line_valid(line_valid[p*CONTEXTS +: CONTEXTS]),
       .line_data(line_data[p*CONTEXTS +: CONTEXTS]),
       .line_pop(line_pop[p*CONTEXTS +: CONTEXTS]),

@@ -3,7 +3,8 @@
 // Each context owns RING_ROWS rows of the 256x128 buffer, and every chunk starts at the
 // context's row 0. The first beat of a row waits in the context's staging register for the
 // second, so that rows are written whole. Each context keeps up to two 8-byte halves ahead of
-// its scan, fetched in scan order from the buffer or, while the row is still open, from staging.
+// its scan, fetched in scan order from the buffer or, while the row is still open, from staging,
+// up to the half that the final beat names as the last (none if skip lies past the last byte).
 // Row writes win the buffer port, and reads go lowest context first.
 module rxe_scan_chunk_buffer
   import rxe_pkg::*;
@@ -14,9 +15,11 @@ module rxe_scan_chunk_buffer
   // beats from the downstream bus
   input  logic beat_valid,
   input  logic beat_first,
+  input  logic beat_final,
   input  logic [$clog2(PIPES*CONTEXTS)-1:0] beat_line,
   input  logic [4:0] beat_skip_half,
   input  logic [4:0] beat_last_half,
+  input  logic beat_empty,
   input  logic [63:0] beat_data,
 
   // line registers
@@ -49,6 +52,7 @@ module rxe_scan_chunk_buffer
   logic [LINES-1:0] filling;
   logic [LINES-1:0][4:0] fill_half;
   logic [LINES-1:0][4:0] fill_end;
+  logic [LINES-1:0] fill_known;
   logic [LINES-1:0] fetching;
   logic [LINES-1:0][63:0] staged;
   logic [LINES-1:0][1:0][63:0] line_word;
@@ -59,9 +63,18 @@ module rxe_scan_chunk_buffer
   // Beat placement
   logic [4:0] beat_half;
   logic row_write;
+  logic [LINES-1:0] beat_here;
+  logic [LINES-1:0] empty_done;
 
   assign beat_half = beat_first ? 5'd0 : beats[beat_line][4:0];
   assign row_write = beat_valid && beat_half[0];
+
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      beat_here[k] = beat_valid && (beat_line == LINE_BITS'(k));
+      empty_done[k] = beat_here[k] && beat_final && beat_empty;
+    end
+  end
 
   // Fetch candidates
   logic [LINES-1:0] in_staging;
@@ -82,7 +95,7 @@ module rxe_scan_chunk_buffer
       fetch_ready[k] = filling[k] && !fetching[k] && !held[k][put_select[k]];
       copy[k] = copy_q[k];
       request[k] = fetch_ready[k] && in_buffer[k] && !copy[k];
-      fetch_last[k] = (fill_half[k] == fill_end[k]);
+      fetch_last[k] = fill_known[k] && (fill_half[k] == fill_end[k]);
     end
   end
 
@@ -231,7 +244,9 @@ module rxe_scan_chunk_buffer
       fill_done <= '0;
     end else begin
       for (int k = 0; k < LINES; k++) begin
-        if (beat_valid && beat_first && (beat_line == LINE_BITS'(k))) begin
+        if (empty_done[k]) begin
+          filling[k] <= 1'b0;
+        end else if (beat_here[k] && beat_first) begin
           filling[k] <= 1'b1;
         end else if (fetch_issue[k] && fetch_last[k]) begin
           filling[k] <= 1'b0;
@@ -252,25 +267,31 @@ module rxe_scan_chunk_buffer
           take_select[k] <= !take_select[k];
         end
 
-        fill_done[k] <= fetch_issue[k] && fetch_last[k];
+        fill_done[k] <= (fetch_issue[k] && fetch_last[k]) || empty_done[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LINES; k++) begin
-      if (beat_valid && (beat_line == LINE_BITS'(k))) begin
+      if (beat_here[k]) begin
         beats[k] <= beat_first ? 6'd1 : beats[k] + 6'd1;
         if (!beat_half[0]) begin
           staged[k] <= beat_data;
         end
       end
 
-      if (beat_valid && beat_first && (beat_line == LINE_BITS'(k))) begin
+      if (beat_here[k] && beat_first) begin
         fill_half[k] <= beat_skip_half;
-        fill_end[k] <= beat_last_half;
       end else if (fetch_issue[k]) begin
         fill_half[k] <= fill_half[k] + 5'd1;
+      end
+
+      if (beat_here[k] && beat_final) begin
+        fill_end[k] <= beat_last_half;
+        fill_known[k] <= 1'b1;
+      end else if (beat_here[k] && beat_first) begin
+        fill_known[k] <= 1'b0;
       end
 
       if (fill_load[k]) begin

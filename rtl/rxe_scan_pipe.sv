@@ -14,13 +14,15 @@ module rxe_scan_pipe
   input  logic rst_n,
   input  logic pipe_id,
 
-  // chunk starts
+  // chunk starts and final beats
   input  logic first_valid,
-  input  logic [CTX_BITS-1:0] first_context,
+  input  logic final_valid,
+  input  logic [CTX_BITS-1:0] chunk_context,
   input  logic [7:0] first_start,
-  input  logic [7:0] first_last,
   input  logic [7:0] first_skip,
   input  logic first_cont,
+  input  logic [7:0] final_last,
+  output logic final_empty,
 
   // line registers
   input  logic [CONTEXTS-1:0] line_valid,
@@ -165,7 +167,7 @@ module rxe_scan_pipe
   logic select_ended;
   logic select_flag;
   logic [7:0] select_position;
-  logic [7:0] select_last;
+  logic select_at_last;
   logic issue_advance;
   logic [7:0] read_state;
   logic finish_valid;
@@ -187,17 +189,19 @@ module rxe_scan_pipe
     .clk(clk),
     .rst_n(rst_n),
     .first_valid(first_valid),
-    .first_context(first_context),
+    .final_valid(final_valid),
+    .chunk_context(chunk_context),
     .first_start(first_start),
-    .first_last(first_last),
     .first_skip(first_skip),
     .first_cont(first_cont),
+    .final_last(final_last),
+    .final_empty(final_empty),
     .select_context(select_context),
     .select_active(select_active),
     .select_ended(select_ended),
     .select_flag(select_flag),
     .select_position(select_position),
-    .select_last(select_last),
+    .select_at_last(select_at_last),
     .advance_valid(issue_advance),
     .advance_context(turn_context),
     .read_context(t0_context),
@@ -241,7 +245,7 @@ module rxe_scan_pipe
     pick_ended <= select_ended;
     pick_flag <= select_flag;
     pick_position <= select_position;
-    pick_at_last <= (select_position == select_last);
+    pick_at_last <= select_at_last;
     pick_line_valid <= line_valid[select_context];
     pick_byte <= select_line[8 * select_position[2:0] +: 8];
   end
@@ -259,6 +263,7 @@ module rxe_scan_pipe
   logic issue_valid;
   logic issue_turn;
 
+  // A header turn reports the last byte's match, except for a chunk that scanned no byte
   assign byte_turn = pick_active && !pick_ended && pick_line_valid;
   assign header_turn = pick_active && pick_ended;
   assign turn_need = header_turn ? 2'd2 : ({1'b0, pick_flag} + {1'b0, pick_at_last});
@@ -304,7 +309,7 @@ module rxe_scan_pipe
       s1_header <= header_turn;
       s1_context <= turn_context;
       s1_index <= header_turn ? pick_position : pick_position - 8'd1;
-      s1_emit <= issue_turn && (header_turn || pick_flag);
+      s1_emit <= issue_turn && pick_flag;
       s1_last <= pick_at_last;
       s1_need <= issue_need;
       s1_byte <= issue_op ? op_row_q : pick_byte;
