@@ -20,7 +20,7 @@ module rxe_dispatch
   input  logic [10:0] beat_flow,
   input  logic [23:0] beat_seq,
   output logic [3:0] queue_used,
-  output logic [2:0] chunks_used,
+  output logic [3:0] chunks_used,
 
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
@@ -138,8 +138,8 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 8;
-  localparam int CHUNKS = 4;
+  localparam int DEPTH = 12;
+  localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
   localparam logic [1:0] KIND_SPEC = 2'd2;
@@ -154,8 +154,8 @@ module rxe_dispatch
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
   logic [DEPTH-1:0][2:0] queue_bytes;
-  logic [2:0] write_ptr;
-  logic [2:0] read_ptr;
+  logic [3:0] write_ptr;
+  logic [3:0] read_ptr;
   logic [3:0] beat_count;
   logic head_take;
 
@@ -175,10 +175,10 @@ module rxe_dispatch
       beat_count <= '0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr == 4'(DEPTH - 1) ? 4'd0 : write_ptr + 4'd1;
       end
       if (head_take) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_ptr <= read_ptr == 4'(DEPTH - 1) ? 4'd0 : read_ptr + 4'd1;
       end
       beat_count <= queue_used;
     end
@@ -190,16 +190,16 @@ module rxe_dispatch
   // Flow and sequence of every first beat in the beat queue, for the sort.
   logic [CHUNKS-1:0][10:0] chunk_flow;
   logic [CHUNKS-1:0][23:0] chunk_seq;
-  logic [2:0] chunk_write;
-  logic [2:0] chunk_read;
-  logic [2:0] sort_ptr;
+  logic [3:0] chunk_write;
+  logic [3:0] chunk_read;
+  logic [3:0] sort_ptr;
   logic chunk_pop;
   logic sort_take;
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_first) begin
-      chunk_flow[chunk_write[1:0]] <= beat_flow;
-      chunk_seq[chunk_write[1:0]] <= beat_seq;
+      chunk_flow[chunk_write[2:0]] <= beat_flow;
+      chunk_seq[chunk_write[2:0]] <= beat_seq;
     end
   end
 
@@ -210,18 +210,18 @@ module rxe_dispatch
       sort_ptr <= '0;
     end else begin
       if (beat_valid && beat_first) begin
-        chunk_write <= chunk_write + 3'd1;
+        chunk_write <= chunk_write + 4'd1;
       end
       if (chunk_pop) begin
-        chunk_read <= chunk_read + 3'd1;
+        chunk_read <= chunk_read + 4'd1;
       end
       if (sort_take) begin
-        sort_ptr <= sort_ptr + 3'd1;
+        sort_ptr <= sort_ptr + 4'd1;
       end
     end
   end
 
-  assign chunks_used = chunk_write + {2'd0, beat_valid & beat_first} - chunk_read - {2'd0, chunk_pop};
+  assign chunks_used = chunk_write + {3'd0, beat_valid & beat_first} - chunk_read - {3'd0, chunk_pop};
 
   // Sort
   typedef enum logic [1:0] {
@@ -244,7 +244,6 @@ module rxe_dispatch
   logic [5:0] found_context;
   logic [23:0] found_end;
   logic found_known;
-  logic [6:0] found_group;
   logic probe_credit;
   logic probe_next;
   logic probe_latest;
@@ -260,6 +259,7 @@ module rxe_dispatch
   logic [10:0] closing_flow;
   logic restart;
   logic pending_valid;
+  logic [5:0] pending_context;
   logic [10:0] pending_flow;
   logic d2_valid;
   logic [5:0] d2_context;
@@ -306,8 +306,8 @@ module rxe_dispatch
 
   always_ff @(posedge clk) begin
     if (sort_take) begin
-      sort_flow <= chunk_flow[sort_ptr[1:0]];
-      sort_seq <= chunk_seq[sort_ptr[1:0]];
+      sort_flow <= chunk_flow[sort_ptr[2:0]];
+      sort_seq <= chunk_seq[sort_ptr[2:0]];
     end
   end
 
@@ -469,7 +469,7 @@ module rxe_dispatch
   logic [6:0] hold_group;
   logic [7:0] group_start;
 
-  assign hold_group = found ? found_group : row[14:8];
+  assign hold_group = row[14:8];
   assign hold_start = group_start;
 
   // Dispatch head
@@ -494,6 +494,8 @@ module rxe_dispatch
   logic [5:0] head_context;
   logic [3:0] head_slot;
   logic [10:0] head_flow;
+  logic length_hold;
+  logic length_busy;
 
   assign head_present = beat_count != 4'd0;
   assign head_first = queue_first[read_ptr];
@@ -506,10 +508,13 @@ module rxe_dispatch
   assign head_beat = head_first ? 5'd0 : current_beat;
   assign head_last = {head_beat, queue_bytes[read_ptr] - 3'd1};
   assign head_stale = head_skip > head_last;
+
+  // A final beat waits while the records cannot take its length
+  assign length_hold = head_final & (head_action == ACTION_SEND) & length_busy & (pending_context != head_context);
   assign head_ready = ~head_first | (decision_count != 3'd0);
   assign request_free = ~core_dn_valid | core_dn_ready;
   assign head_send = head_present & head_ready & head_action == ACTION_SEND;
-  assign head_take = head_present & head_ready & (head_action != ACTION_SEND | request_free);
+  assign head_take = head_present & head_ready & ~length_hold & (head_action != ACTION_SEND | request_free);
   assign decision_pop = head_take & head_first;
   assign chunk_pop = head_take & head_first;
 
@@ -662,7 +667,7 @@ module rxe_dispatch
   assign commit_context = sort_commit ? sort_context : free_context;
   assign commit_flow = sort_commit ? sort_flow : start_flow;
   assign commit_seq = sort_commit ? sort_seq : start_seq;
-  assign commit_group = sort_commit ? (found ? found_group : row[14:8]) : start_group;
+  assign commit_group = sort_commit ? row[14:8] : start_group;
   assign commit_kind = sort_commit ? (found ? KIND_CONT : KIND_DIRECT) : start_kind;
   assign commit_slot = start_slot;
   assign commit_candidate = start_candidate;
@@ -684,11 +689,13 @@ module rxe_dispatch
     .commit_last(commit_last),
     .commit_known(commit_known),
     .pending_valid(pending_valid),
+    .pending_context(pending_context),
     .pending_flow(pending_flow),
     .length_valid(length_event),
     .length_context(head_context),
     .length_last(length_last),
     .length_stale(head_stale),
+    .length_busy(length_busy),
     .retire_valid(retire_valid),
     .retire_context(d2_context),
     .credit_valid(credit_valid),
@@ -704,8 +711,6 @@ module rxe_dispatch
     .found_context(found_context),
     .found_end(found_end),
     .found_known(found_known),
-    .found_group(found_group),
-    .probe_context(found_context),
     .probe_credit(probe_credit),
     .probe_next(probe_next),
     .probe_latest(probe_latest),
@@ -718,9 +723,9 @@ module rxe_dispatch
     .match_slot(match_slot),
     .match_candidate(match_candidate),
     .match_cancel(match_cancel),
+    .accept_valid(done_valid & done_ready),
     .accept_context(done_context),
     .accept_flow(accept_flow),
-    .done_context(d1_context),
     .done_seq(done_seq),
     .done_last(done_last),
     .done_group(done_group),
@@ -751,7 +756,9 @@ module rxe_dispatch
   logic done_proceed;
   logic [23:0] done_end;
 
-  assign done_ready = ~d1_valid & ~d2_valid;
+  // The closing of a flow waits for a done event in hand, and a done event is not taken while the closing
+  // writes, so a cancel never changes the record of a done event
+  assign done_ready = ~d1_valid & ~d2_valid & (sort_state != SORT_WAIT) & ~close_writing;
   assign done_end = done_seq + {16'd0, done_last} + 24'd1;
   assign done_direct = ~done_kind[1];
   assign done_write = d1_valid & done_direct & ~done_cancel & ~done_stale;
@@ -856,6 +863,7 @@ module rxe_dispatch
     .lookup_grant(lookup_grant),
     .row(row),
     .close_req(do_close),
+    .close_hold(pending_valid | d1_valid | d2_valid),
     .close_flow(sort_flow),
     .close_ack(close_ack),
     .age_req(age_req),

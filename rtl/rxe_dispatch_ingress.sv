@@ -5,7 +5,7 @@ module rxe_dispatch_ingress (
   input  logic stop,
   input  logic quiesce,
   input  logic [3:0] queue_used,
-  input  logic [2:0] chunks_used,
+  input  logic [3:0] chunks_used,
 
   input  logic in_valid,
   output logic in_ready,
@@ -25,8 +25,8 @@ module rxe_dispatch_ingress (
   output logic [23:0] beat_seq
 );
 
-  localparam int DEPTH = 8;
-  localparam int CHUNKS = 4;
+  localparam int DEPTH = 12;
+  localparam int CHUNKS = 8;
 
   logic take;
   logic between;
@@ -50,7 +50,7 @@ module rxe_dispatch_ingress (
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {3'd0, take & in_first} + 4'd1 <= 4'(CHUNKS));
+      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 <= 5'(CHUNKS));
       beat_valid <= take;
     end
   end

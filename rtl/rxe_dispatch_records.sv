@@ -1,10 +1,9 @@
 // Context records, credits and the flow compare of the dispatcher.
-// Every context keeps a current and a next record, because a context can hold the chunk it scans and the
-// one queued behind it. A done event retires the current record and promotes the next one, credits come back
-// from the partitions, and the sort compares an arriving flow with all 128 records over two registered stages.
-// The lookups for match and done events read the current record of one context. A new record is written one
-// cycle after it is decided, which keeps the decision off the wide record update; until then it counts in the
-// free-context pick, the credit probe and a done event's check for a following chunk.
+// Every context has two record slots and a head bit that names the current one, so a done event retires the
+// current record by flipping the bit and the next record never moves. Valid, flow, kind and the cancel bits sit
+// in flops that the flow compare searches in parallel; the wide fields are only ever read by index, through one
+// port for match events and one shared by done events and the sort. A new record is written one cycle after it
+// is decided, which keeps the decision off the wide update.
 module rxe_dispatch_records
   import rxe_pkg::*;
 (
@@ -24,6 +23,7 @@ module rxe_dispatch_records
   input  logic [7:0] commit_last,
   input  logic commit_known,
   output logic pending_valid,
+  output logic [5:0] pending_context,
   output logic [10:0] pending_flow,
 
   // length of the latest chunk of a context
@@ -31,6 +31,7 @@ module rxe_dispatch_records
   input  logic [5:0] length_context,
   input  logic [7:0] length_last,
   input  logic length_stale,
+  output logic length_busy,
 
   // retire the current record
   input  logic retire_valid,
@@ -54,10 +55,8 @@ module rxe_dispatch_records
   output logic [5:0] found_context,
   output logic [23:0] found_end,
   output logic found_known,
-  output logic [6:0] found_group,
 
-  // state of one context for the sort
-  input  logic [5:0] probe_context,
+  // state of the found context for the sort
   output logic probe_credit,
   output logic probe_next,
   output logic probe_latest,
@@ -75,12 +74,10 @@ module rxe_dispatch_records
   output logic [1:0] match_candidate,
   output logic match_cancel,
 
-  // flow of a done event as it is taken
+  // done event as it is taken, and its record while it is acted on
+  input  logic accept_valid,
   input  logic [5:0] accept_context,
   output logic [10:0] accept_flow,
-
-  // lookup for done events
-  input  logic [5:0] done_context,
   output logic [23:0] done_seq,
   output logic [7:0] done_last,
   output logic [6:0] done_group,
@@ -98,32 +95,40 @@ module rxe_dispatch_records
 );
 
   localparam int N = ALL_CONTEXTS;
+  localparam int CONTEXTS_PER_PART = N / PARTITIONS;
+  localparam logic [1:0] KIND_CONT = 2'd1;
+  localparam logic [1:0] KIND_SPEC = 2'd2;
 
+  // Searched in parallel
   logic [N-1:0] credit;
+  logic [N-1:0] head;
+  logic [N-1:0] latest;
+  logic [N-1:0] follows;
+  logic [N-1:0][1:0] valid;
+  logic [N-1:0][1:0][10:0] flow;
+  logic [N-1:0][1:0][1:0] kind;
+  logic [N-1:0][1:0] cancel;
+  logic [N-1:0][1:0] lost;
+  logic [N-1:0][1:0] known;
+  logic [N-1:0][1:0] stale;
+
+  // Read by index only
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0][1:0][23:0] seq;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0][1:0][7:0] last;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0][1:0][6:0] group;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0][1:0][3:0] slot;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0][1:0][1:0] candidate;
+
   logic [N-1:0] cur_valid;
-  logic [N-1:0][10:0] cur_flow;
-  logic [N-1:0][23:0] cur_seq;
-  logic [N-1:0][7:0] cur_last;
-  logic [N-1:0] cur_known;
-  logic [N-1:0][6:0] cur_group;
-  logic [N-1:0][1:0] cur_kind;
-  logic [N-1:0][3:0] cur_slot;
-  logic [N-1:0][1:0] cur_candidate;
-  logic [N-1:0] cur_cancel;
-  logic [N-1:0] cur_lost;
-  logic [N-1:0] cur_stale;
-  logic [N-1:0] next_stale;
   logic [N-1:0] next_valid;
-  logic [N-1:0][10:0] next_flow;
-  logic [N-1:0][23:0] next_seq;
-  logic [N-1:0][7:0] next_last;
-  logic [N-1:0] next_known;
-  logic [N-1:0][6:0] next_group;
-  logic [N-1:0][1:0] next_kind;
-  logic [N-1:0][3:0] next_slot;
-  logic [N-1:0][1:0] next_candidate;
-  logic [N-1:0] next_cancel;
-  logic [N-1:0] next_lost;
+
+  // One valid slot is always the head one
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      cur_valid[c] = |valid[c];
+      next_valid[c] = &valid[c];
+    end
+  end
 
   // Record write stage
   logic apply_valid;
@@ -137,8 +142,7 @@ module rxe_dispatch_records
   logic [7:0] apply_last;
   logic apply_known;
   logic apply_length;
-  logic [7:0] apply_last_in;
-  logic apply_known_in;
+  logic apply_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,27 +166,76 @@ module rxe_dispatch_records
     end
   end
 
-  // A one-beat chunk may leave in the cycle its record is written, and its length then goes into that record
-  assign apply_length = apply_valid & length_valid & (length_context == apply_context);
-  assign apply_last_in = apply_length ? length_last : apply_last;
-  assign apply_known_in = apply_length | apply_known;
+  // A busy context takes the new record in its other slot
+  assign apply_record = cur_valid[apply_context] ? ~head[apply_context] : head[apply_context];
   assign pending_valid = apply_valid;
+  assign pending_context = apply_context;
   assign pending_flow = apply_flow;
 
-  // Decoded requests
-  logic [N-1:0] commit_hot;
+  // A one-beat chunk may leave in the cycle its record is written, and its length then goes into that record.
+  // Any other length met by a record write waits in a one-entry buffer, which the reads forward, and the
+  // closing keeps cancels out of those cycles, so the wide fields have a single write source each cycle.
+  logic length_event;
+  logic length_direct;
+  logic length_drain;
+  logic waiting_valid;
+  logic [5:0] waiting_context;
+  logic waiting_record;
+  logic [7:0] waiting_last;
+  logic waiting_stale;
+  logic [5:0] length_write_context;
+  logic length_write_record;
+  logic [7:0] length_write_last;
+  logic length_write_stale;
+
+  assign apply_length = apply_valid & length_valid & (length_context == apply_context);
+  assign length_event = length_valid & ~apply_length;
+  assign length_drain = waiting_valid & ~apply_valid;
+  assign length_direct = length_event & ~apply_valid & ~waiting_valid;
+  assign length_busy = waiting_valid & apply_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else if (length_event && !length_direct) begin
+      waiting_valid <= 1'b1;
+    end else if (length_drain) begin
+      waiting_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_event && !length_direct) begin
+      waiting_context <= length_context;
+      waiting_record <= latest[length_context];
+      waiting_last <= length_last;
+      waiting_stale <= length_stale;
+    end
+  end
+
+  assign length_write_context = length_drain ? waiting_context : length_context;
+  assign length_write_record = length_drain ? waiting_record : latest[length_context];
+  assign length_write_last = length_drain ? waiting_last : length_last;
+  assign length_write_stale = length_drain ? waiting_stale : length_stale;
+
+  // Write enables
+  logic [N-1:0][1:0] apply_hot;
+  logic [N-1:0][1:0] length_hot;
   logic [N-1:0] retire_hot;
-  logic [N-1:0] length_hot;
   logic [N-1:0] credit_hot;
+  logic [N-1:0][1:0] cancel_hot;
+  logic [N-1:0][1:0] lost_hot;
+  logic [N-1:0][1:0] compare_hit;
+  logic [10:0] search_flow;
 
   always_comb begin
-    commit_hot = '0;
-    retire_hot = '0;
+    apply_hot = '0;
     length_hot = '0;
+    retire_hot = '0;
     credit_hot = '0;
-    commit_hot[apply_context] = apply_valid;
+    apply_hot[apply_context][apply_record] = apply_valid;
+    length_hot[length_write_context][length_write_record] = length_drain | length_direct;
     retire_hot[retire_context] = retire_valid;
-    length_hot[length_context] = length_valid & ~apply_length;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (credit_valid[p]) begin
         credit_hot[{p[1:0], credit_slot[p]}] = 1'b1;
@@ -190,190 +243,233 @@ module rxe_dispatch_records
     end
   end
 
-  // Closing a flow
-  // Spec passes keep running for their slot and are left alone.
-  logic [N-1:0] cancel_cur;
-  logic [N-1:0] cancel_next;
+  // Flow compare
+  // One compare serves the sort's lookup and the closing of a flow, which never share a cycle.
+  assign search_flow = cancel_valid ? cancel_flow : compare_flow;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      cancel_cur[c] = cancel_valid & cur_valid[c] & (cur_kind[c] != 2'd2) & (cur_flow[c] == cancel_flow);
-      cancel_next[c] = cancel_valid & next_valid[c] & (next_kind[c] != 2'd2) & (next_flow[c] == cancel_flow);
+      for (int k = 0; k < 2; k++) begin
+        compare_hit[c][k] = valid[c][k] & (flow[c][k] == search_flow);
+      end
     end
   end
 
-  assign cancel_in_flight = |{cancel_cur, cancel_next};
+  // Closing a flow
+  // Spec passes keep running for their slot and are left alone. The lost record goes with the chunk of the
+  // flow that was started last.
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        cancel_hot[c][k] = cancel_valid & compare_hit[c][k] & (kind[c][k] != KIND_SPEC);
+      end
+      lost_hot[c][0] = cancel_hot[c][0] & ~(cancel_hot[c][1] & latest[c]);
+      lost_hot[c][1] = cancel_hot[c][1] & ~(cancel_hot[c][0] & ~latest[c]);
+    end
+  end
 
-  // Record updates
+  assign cancel_in_flight = |cancel_hot;
+
+  // Context state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid <= '0;
-      next_valid <= '0;
+      valid <= '0;
       credit <= '1;
+      head <= '0;
+      latest <= '0;
+      follows <= '0;
     end else begin
       for (int c = 0; c < N; c++) begin
-        if (commit_hot[c]) begin
+        if (apply_hot[c] != 2'd0) begin
           credit[c] <= 1'b0;
+          latest[c] <= apply_record;
         end
         if (credit_hot[c]) begin
           credit[c] <= 1'b1;
         end
-
         if (retire_hot[c]) begin
-          if (commit_hot[c]) begin
-            cur_valid[c] <= 1'b1;
-          end else begin
-            cur_valid[c] <= next_valid[c];
-          end
-          next_valid[c] <= 1'b0;
-        end else if (commit_hot[c]) begin
-          if (cur_valid[c]) begin
-            next_valid[c] <= 1'b1;
-          end else begin
-            cur_valid[c] <= 1'b1;
+          head[c] <= ~head[c];
+        end
+        if (retire_hot[c]) begin
+          follows[c] <= 1'b0;
+        end else if (apply_hot[c] != 2'd0 && cur_valid[c]) begin
+          follows[c] <= apply_kind == KIND_CONT;
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (apply_hot[c][k]) begin
+            valid[c][k] <= 1'b1;
+          end else if (retire_hot[c] && head[c] == k[0]) begin
+            valid[c][k] <= 1'b0;
           end
         end
       end
     end
   end
 
-  // Record fields
+  // Record bits
   always_ff @(posedge clk) begin
     for (int c = 0; c < N; c++) begin
-      if (cancel_cur[c]) begin
-        cur_cancel[c] <= 1'b1;
-      end
-      if (cancel_cur[c] && !cancel_next[c]) begin
-        cur_lost[c] <= 1'b1;
-        cur_seq[c] <= cancel_offset;
-      end
-      if (cancel_next[c]) begin
-        next_cancel[c] <= 1'b1;
-        next_lost[c] <= 1'b1;
-        next_seq[c] <= cancel_offset;
-      end
-      if (commit_hot[c] && (retire_hot[c] || !cur_valid[c])) begin
-        cur_stale[c] <= apply_length & length_stale;
-      end else if (commit_hot[c]) begin
-        next_stale[c] <= apply_length & length_stale;
-      end else if (retire_hot[c]) begin
-        cur_stale[c] <= length_hot[c] ? length_stale : next_stale[c];
-      end else if (length_hot[c] && !next_valid[c]) begin
-        cur_stale[c] <= length_stale;
-      end else if (length_hot[c]) begin
-        next_stale[c] <= length_stale;
-      end
-      if (length_hot[c] && !next_valid[c]) begin
-        cur_last[c] <= length_last;
-        cur_known[c] <= 1'b1;
-      end
-      if (length_hot[c] && next_valid[c]) begin
-        next_last[c] <= length_last;
-        next_known[c] <= 1'b1;
-      end
-
-      if (retire_hot[c] && !commit_hot[c]) begin
-        cur_flow[c] <= next_flow[c];
-        cur_seq[c] <= cancel_next[c] ? cancel_offset : next_seq[c];
-        cur_group[c] <= next_group[c];
-        cur_kind[c] <= next_kind[c];
-        cur_slot[c] <= next_slot[c];
-        cur_candidate[c] <= next_candidate[c];
-        cur_cancel[c] <= next_cancel[c] | cancel_next[c];
-        cur_lost[c] <= next_lost[c] | cancel_next[c];
-        if (length_hot[c]) begin
-          cur_last[c] <= length_last;
-          cur_known[c] <= 1'b1;
-        end else begin
-          cur_last[c] <= next_last[c];
-          cur_known[c] <= next_known[c];
+      for (int k = 0; k < 2; k++) begin
+        if (apply_hot[c][k]) begin
+          flow[c][k] <= apply_flow;
+          kind[c][k] <= apply_kind;
         end
-      end else if (commit_hot[c] && (retire_hot[c] || !cur_valid[c])) begin
-        cur_flow[c] <= apply_flow;
-        cur_seq[c] <= apply_seq;
-        cur_group[c] <= apply_group;
-        cur_kind[c] <= apply_kind;
-        cur_slot[c] <= apply_slot;
-        cur_candidate[c] <= apply_candidate;
-        cur_last[c] <= apply_last_in;
-        cur_known[c] <= apply_known_in;
-        cur_cancel[c] <= 1'b0;
-        cur_lost[c] <= 1'b0;
-      end else if (commit_hot[c]) begin
-        next_flow[c] <= apply_flow;
-        next_seq[c] <= apply_seq;
-        next_group[c] <= apply_group;
-        next_kind[c] <= apply_kind;
-        next_slot[c] <= apply_slot;
-        next_candidate[c] <= apply_candidate;
-        next_last[c] <= apply_last_in;
-        next_known[c] <= apply_known_in;
-        next_cancel[c] <= 1'b0;
-        next_lost[c] <= 1'b0;
+        if (apply_hot[c][k]) begin
+          cancel[c][k] <= 1'b0;
+        end else if (cancel_hot[c][k]) begin
+          cancel[c][k] <= 1'b1;
+        end
+        if (apply_hot[c][k]) begin
+          lost[c][k] <= 1'b0;
+        end else if (lost_hot[c][k]) begin
+          lost[c][k] <= 1'b1;
+        end
+        if (apply_hot[c][k]) begin
+          known[c][k] <= apply_length | apply_known;
+          stale[c][k] <= apply_length & length_stale;
+        end else if (length_hot[c][k]) begin
+          known[c][k] <= 1'b1;
+          stale[c][k] <= length_write_stale;
+        end
       end
     end
   end
 
-  // Flow compare, stage one
+  // Wide fields
+  logic [23:0] seq_data;
+  logic [7:0] last_data;
+
+  assign seq_data = apply_valid ? apply_seq : cancel_offset;
+  assign last_data = !apply_valid ? length_write_last : (apply_length ? length_last : apply_last);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (apply_hot[CONTEXTS_PER_PART * p + s][k] || lost_hot[CONTEXTS_PER_PART * p + s][k]) begin
+            seq[p][s][k] <= seq_data;
+          end
+          if (apply_hot[CONTEXTS_PER_PART * p + s][k] || length_hot[CONTEXTS_PER_PART * p + s][k]) begin
+            last[p][s][k] <= last_data;
+          end
+          if (apply_hot[CONTEXTS_PER_PART * p + s][k]) begin
+            group[p][s][k] <= apply_group;
+            slot[p][s][k] <= apply_slot;
+            candidate[p][s][k] <= apply_candidate;
+          end
+        end
+      end
+    end
+  end
+
+  // Flow compare, first stage
   // Only chunks of the in-order stream count as in flight. Spec and rescan passes belong to the gap handling.
-  logic [N-1:0] hit_cur;
-  logic [N-1:0] hit_next;
+  // Where both slots of a context hold the flow, the one started last gives E.
+  logic [N-1:0][1:0] in_order;
+  logic [N-1:0] hit_context;
+  logic [N-1:0] hit_record;
+  logic [5:0] hit_encoded;
+  logic hit_slot;
+
+  always_comb begin
+    hit_encoded = '0;
+    hit_slot = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        in_order[c][k] = compare_hit[c][k] & ~kind[c][k][1] & ~cancel[c][k];
+      end
+      hit_context[c] = |in_order[c];
+      hit_record[c] = &in_order[c] ? latest[c] : in_order[c][1];
+      if (hit_context[c]) begin
+        hit_encoded = hit_encoded | c[5:0];
+      end
+      hit_slot = hit_slot | (hit_context[c] & hit_record[c]);
+    end
+  end
+
+  logic found_slot;
 
   always_ff @(posedge clk) begin
     if (compare_load) begin
-      for (int c = 0; c < N; c++) begin
-        hit_cur[c] <= cur_valid[c] & ~cur_kind[c][1] & ~cur_cancel[c] & (cur_flow[c] == compare_flow);
-        hit_next[c] <= next_valid[c] & ~next_kind[c][1] & ~next_cancel[c] & (next_flow[c] == compare_flow);
-      end
+      found <= |hit_context;
+      found_context <= hit_encoded;
+      found_slot <= hit_slot;
     end
   end
 
-  // Flow compare, stage two
-  // At most one context holds chunks of a flow, so the fields are merged with an AND-OR tree.
-  logic [23:0] merged_seq;
-  logic [7:0] merged_last;
-  logic merged_known;
-  logic [6:0] merged_group;
-  logic [5:0] merged_context;
+  // Shared read port
+  // The sort reads its found record in the cycle after the compare, and the dispatcher takes no done event
+  // in that cycle.
+  logic [5:0] read_context;
+  logic read_record;
+  logic [1:0] read_part;
+  logic [3:0] read_index;
+  logic [23:0] read_seq;
+  logic [7:0] read_last;
+  logic read_waiting;
+  logic read_known;
+  logic read_stale;
 
-  always_comb begin
-    merged_seq = '0;
-    merged_last = '0;
-    merged_known = 1'b0;
-    merged_group = '0;
-    merged_context = '0;
-    for (int c = 0; c < N; c++) begin
-      if (hit_next[c]) begin
-        merged_seq = merged_seq | next_seq[c];
-        merged_last = merged_last | next_last[c];
-        merged_known = merged_known | next_known[c];
-        merged_group = merged_group | next_group[c];
-      end
-      if (hit_cur[c] && !hit_next[c]) begin
-        merged_seq = merged_seq | cur_seq[c];
-        merged_last = merged_last | cur_last[c];
-        merged_known = merged_known | cur_known[c];
-        merged_group = merged_group | cur_group[c];
-      end
-      if (hit_cur[c] || hit_next[c]) begin
-        merged_context = merged_context | c[5:0];
-      end
-    end
-  end
+  assign read_context = encode_load ? found_context : accept_context;
+  assign read_record = encode_load ? found_slot : head[accept_context];
+  assign read_part = read_context[5:4];
+  assign read_index = read_context[3:0];
+  assign read_seq = seq[read_part][read_index][read_record];
+  assign read_waiting = waiting_valid & (waiting_context == read_context) & (waiting_record == read_record);
+  assign read_last = read_waiting ? waiting_last : last[read_part][read_index][read_record];
+  assign read_known = read_waiting | known[read_context][read_record];
+  assign read_stale = read_waiting ? waiting_stale : stale[read_context][read_record];
 
   always_ff @(posedge clk) begin
     if (encode_load) begin
-      found <= |{hit_cur, hit_next};
-      found_context <= merged_context;
-      found_end <= merged_seq + {16'd0, merged_last} + 24'd1;
-      found_known <= merged_known;
-      found_group <= merged_group;
+      found_end <= read_seq + {16'd0, read_last} + 24'd1;
+      found_known <= read_known;
     end
   end
 
-  assign probe_credit = credit[probe_context] & ~(apply_valid & apply_context == probe_context);
-  assign probe_next = next_valid[probe_context];
-  assign probe_latest = 1'b1;
+  // Done record
+  logic [5:0] done_context;
+  logic done_record;
+
+  assign accept_flow = flow[read_context][read_record];
+
+  always_ff @(posedge clk) begin
+    if (accept_valid) begin
+      done_context <= accept_context;
+      done_record <= read_record;
+      done_seq <= read_seq;
+      done_last <= read_last;
+      done_group <= group[read_part][read_index][read_record];
+      done_kind <= kind[read_context][read_record];
+      done_slot <= slot[read_part][read_index][read_record];
+      done_candidate <= candidate[read_part][read_index][read_record];
+      done_stale <= read_stale;
+    end
+  end
+
+  assign done_cancel = cancel[done_context][done_record];
+  assign done_lost = lost[done_context][done_record];
+  assign done_follows = follows[done_context] | (apply_valid & (apply_context == done_context) & (apply_kind == KIND_CONT));
+
+  // Match port
+  logic [1:0] match_part;
+  logic [3:0] match_index;
+  logic match_record;
+
+  assign match_part = match_context[5:4];
+  assign match_index = match_context[3:0];
+  assign match_record = head[match_context];
+  assign match_flow = flow[match_context][match_record];
+  assign match_seq = seq[match_part][match_index][match_record];
+  assign match_kind = kind[match_context][match_record];
+  assign match_slot = slot[match_part][match_index][match_record];
+  assign match_candidate = candidate[match_part][match_index][match_record];
+  assign match_cancel = cancel[match_context][match_record];
+
+  // Found context
+  assign probe_credit = credit[found_context] & ~(apply_valid & apply_context == found_context);
+  assign probe_next = next_valid[found_context];
+  assign probe_latest = latest[found_context] == found_slot;
 
   // Free context pick
   // The pick is registered, and idle contexts come first, so a chunk queues behind another only when every
@@ -388,7 +484,7 @@ module rxe_dispatch_records
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      enabled[c] = part_enable[c / 16];
+      enabled[c] = part_enable[c / CONTEXTS_PER_PART];
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
       open_idle[c] = open_any[c] & ~cur_valid[c];
     end
@@ -430,34 +526,20 @@ module rxe_dispatch_records
   // their contexts, and also if its partition has just been disabled
   assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(apply_valid & apply_context == free_context) & ~(taken_valid & taken_context == free_context);
 
-  // Lookups
-  assign match_flow = cur_flow[match_context];
-  assign match_seq = cur_seq[match_context];
-  assign match_kind = cur_kind[match_context];
-  assign match_slot = cur_slot[match_context];
-  assign match_candidate = cur_candidate[match_context];
-  assign match_cancel = cur_cancel[match_context];
-
-  assign accept_flow = cur_flow[accept_context];
-  assign done_seq = cur_seq[done_context];
-  assign done_last = cur_last[done_context];
-  assign done_group = cur_group[done_context];
-  assign done_kind = cur_kind[done_context];
-  assign done_slot = cur_slot[done_context];
-  assign done_candidate = cur_candidate[done_context];
-  assign done_cancel = cur_cancel[done_context];
-  assign done_lost = cur_lost[done_context];
-  assign done_stale = cur_stale[done_context];
-  assign done_follows = (next_valid[done_context] & ~next_kind[done_context][1] & (next_flow[done_context] == cur_flow[done_context])) | (apply_valid & (apply_context == done_context) & ~apply_kind[1] & (apply_flow == cur_flow[done_context]));
-
   // Activity per partition
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      part_busy[p] = |(cur_valid[16 * p +: 16] | next_valid[16 * p +: 16] | ~credit[16 * p +: 16]);
+      part_busy[p] = |(cur_valid[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART] | ~credit[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART]);
     end
   end
 
   assign any_busy = |part_busy;
-  assign any_lost = |(cur_valid & cur_lost) | |(next_valid & next_lost);
+
+  always_comb begin
+    any_lost = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      any_lost = any_lost | |(valid[c] & lost[c]);
+    end
+  end
 
 endmodule

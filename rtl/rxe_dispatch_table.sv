@@ -1,7 +1,8 @@
 // Flow table, its port arbiter and the engines that own a row for a while: the sweep, the closing of flows
-// and the table access from the registers. The single port takes one access a cycle in the order sweep, done
-// write-back, walk end, closing, register access and lookup. Read data is registered in the cycle it leaves
-// the macro, two cycles after the request. The group table sits here in flops.
+// and the table access from the registers. Row writes wait in a two-entry queue, where a second write to a row
+// replaces the first, and every read takes the newest queued write of its row. The single port serves the
+// sweep, then the queue when both entries are full, then reads (closing, register access, lookup), then the
+// queue. Read data is registered in the cycle it leaves the macro. The group table sits here in flops.
 module rxe_dispatch_table
   import rxe_pkg::*;
 (
@@ -35,6 +36,7 @@ module rxe_dispatch_table
 
   // closing of flows
   input  logic close_req,
+  input  logic close_hold,
   input  logic [10:0] close_flow,
   output logic close_ack,
   input  logic age_req,
@@ -119,54 +121,128 @@ module rxe_dispatch_table
   logic close_write_grant;
   logic tbl_flow_req;
   logic tbl_grant;
+  logic tbl_read_grant;
+  logic tbl_write_grant;
+  logic [1:0] queue_valid;
+  logic [1:0][10:0] queue_addr;
+  logic [1:0][38:0] queue_data;
+  logic queue_drain;
 
   assign close_read_req = close_state == CLOSE_READ;
-  assign close_write_req = close_state == CLOSE_WRITE;
+  assign close_write_req = close_state == CLOSE_WRITE & ~close_hold;
   assign tbl_flow_req = tbl_req & ~tbl_sel & ~tbl_blank & ~tbl_busy & ~tbl_ack;
 
   always_comb begin
-    done_grant = 1'b0;
-    walk_grant = 1'b0;
     close_read_grant = 1'b0;
-    close_write_grant = 1'b0;
-    tbl_grant = 1'b0;
+    tbl_read_grant = 1'b0;
     lookup_grant = 1'b0;
+    queue_drain = 1'b0;
     ce = 1'b0;
     we = 1'b0;
     addr = lookup_addr;
-    wdata = ROW_CLOSED;
+    wdata = queue_data[0];
     if (sweep_busy) begin
       ce = 1'b1;
       we = 1'b1;
       addr = sweep_count[10:0];
-    end else if (done_req) begin
-      done_grant = 1'b1;
+      wdata = ROW_CLOSED;
+    end else if (queue_valid[1]) begin
+      queue_drain = 1'b1;
       ce = 1'b1;
       we = 1'b1;
-      addr = done_addr;
-      wdata = done_wdata;
-    end else if (walk_req) begin
-      walk_grant = 1'b1;
+      addr = queue_addr[0];
+    end else if (close_read_req) begin
+      close_read_grant = 1'b1;
       ce = 1'b1;
-      we = 1'b1;
-      addr = walk_addr;
-      wdata = walk_wdata;
-    end else if (close_read_req || close_write_req) begin
-      close_read_grant = close_read_req;
-      close_write_grant = close_write_req;
-      ce = 1'b1;
-      we = close_write_req;
       addr = close_target;
-      wdata = {close_row[38:15], GROUP_CLOSED, close_row[7:0]};
-    end else if (tbl_flow_req) begin
-      tbl_grant = 1'b1;
+    end else if (tbl_flow_req && !tbl_write) begin
+      tbl_read_grant = 1'b1;
       ce = 1'b1;
-      we = tbl_write;
       addr = tbl_addr;
-      wdata = tbl_wdata;
     end else if (lookup_req) begin
       lookup_grant = 1'b1;
       ce = 1'b1;
+    end else if (queue_valid[0]) begin
+      queue_drain = 1'b1;
+      ce = 1'b1;
+      we = 1'b1;
+      addr = queue_addr[0];
+    end
+  end
+
+  // Write queue
+  // One write is taken a cycle. A closing is taken only in a cycle without a lookup, because both use the
+  // records' flow compare, and never in a cycle that writes a record.
+  logic push;
+  logic [10:0] push_addr;
+  logic [38:0] push_data;
+  logic [1:0] push_match;
+  logic [1:0] kept_valid;
+  logic [1:0][10:0] kept_addr;
+  logic [1:0][38:0] kept_data;
+  logic push_index;
+
+  always_comb begin
+    done_grant = 1'b0;
+    walk_grant = 1'b0;
+    close_write_grant = 1'b0;
+    tbl_write_grant = 1'b0;
+    push = 1'b0;
+    push_addr = done_addr;
+    push_data = done_wdata;
+    if (sweep_busy) begin
+      push = 1'b0;
+    end else if (done_req) begin
+      done_grant = 1'b1;
+      push = 1'b1;
+    end else if (walk_req) begin
+      walk_grant = 1'b1;
+      push = 1'b1;
+      push_addr = walk_addr;
+      push_data = walk_wdata;
+    end else if (close_write_req && !lookup_grant && !walk_req) begin
+      close_write_grant = 1'b1;
+      push = 1'b1;
+      push_addr = close_target;
+      push_data = {close_row[38:15], GROUP_CLOSED, close_row[7:0]};
+    end else if (tbl_flow_req && tbl_write) begin
+      tbl_write_grant = 1'b1;
+      push = 1'b1;
+      push_addr = tbl_addr;
+      push_data = tbl_wdata;
+    end
+  end
+
+  assign tbl_grant = tbl_read_grant | tbl_write_grant;
+
+  // The entry written to the macro in this cycle is no longer replaced
+  always_comb begin
+    kept_valid = queue_drain ? {1'b0, queue_valid[1]} : queue_valid;
+    kept_addr = queue_drain ? {queue_addr[1], queue_addr[1]} : queue_addr;
+    kept_data = queue_drain ? {queue_data[1], queue_data[1]} : queue_data;
+    for (int k = 0; k < 2; k++) begin
+      push_match[k] = kept_valid[k] & (kept_addr[k] == push_addr);
+    end
+    push_index = (|push_match) ? push_match[1] : kept_valid[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= kept_valid;
+      if (push) begin
+        queue_valid[push_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_addr <= kept_addr;
+    queue_data <= kept_data;
+    if (push) begin
+      queue_addr[push_index] <= push_addr;
+      queue_data[push_index] <= push_data;
     end
   end
 
@@ -187,10 +263,15 @@ module rxe_dispatch_table
   );
 
   // Read data
-  // Each reader has its own register, loaded in the cycle the word leaves the macro.
+  // Each reader has its own register, loaded in the cycle the word leaves the macro. A queued write of the
+  // row is taken instead, found in the cycle of the read.
   logic read_lookup;
   logic read_close;
   logic read_tbl;
+  logic [1:0] read_match;
+  logic forward_valid;
+  logic [38:0] forward_data;
+  logic [38:0] read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,21 +281,36 @@ module rxe_dispatch_table
     end else begin
       read_lookup <= lookup_grant;
       read_close <= close_read_grant;
-      read_tbl <= tbl_grant & ~tbl_write;
+      read_tbl <= tbl_read_grant;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_match[k] = queue_valid[k] & (queue_addr[k] == addr);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_lookup) begin
-      row <= rdata;
-    end
-    if (read_close) begin
-      close_row <= rdata;
+    if (ce && !we) begin
+      forward_valid <= |read_match;
+      forward_data <= read_match[1] ? queue_data[1] : queue_data[0];
     end
   end
 
-  assign write_event = we & ~sweep_busy;
-  assign write_flow = addr;
+  assign read_data = forward_valid ? forward_data : rdata;
+
+  always_ff @(posedge clk) begin
+    if (read_lookup) begin
+      row <= read_data;
+    end
+    if (read_close) begin
+      close_row <= read_data;
+    end
+  end
+
+  assign write_event = push;
+  assign write_flow = push_addr;
   assign close_writing = close_state == CLOSE_WRITE;
 
   // Sweep
@@ -289,7 +385,7 @@ module rxe_dispatch_table
           end
         end
         CLOSE_READ: begin
-          close_dirty <= 1'b0;
+          close_dirty <= close_read_grant & write_event & (write_flow == close_target);
           if (close_read_grant) begin
             close_state <= CLOSE_WAIT;
           end
@@ -339,7 +435,7 @@ module rxe_dispatch_table
   assign lost_offset = close_row[38:15];
 
   assign flush_running = flush_pending | (closing & close_all);
-  assign busy = sweep_busy | closing | flush_pending | tbl_busy | tbl_ack | tbl_blank | read_lookup | read_close | read_tbl;
+  assign busy = sweep_busy | closing | flush_pending | tbl_busy | tbl_ack | tbl_blank | read_lookup | read_close | read_tbl | (queue_valid != 2'd0);
 
   // Register access
   logic [127:0][7:0] group_table;
@@ -378,7 +474,7 @@ module rxe_dispatch_table
     if (tbl_req && tbl_sel && !tbl_blank && !tbl_busy && !tbl_ack) begin
       tbl_rdata <= {31'd0, group_table[tbl_addr[6:0]]};
     end else if (read_tbl) begin
-      tbl_rdata <= rdata;
+      tbl_rdata <= read_data;
     end
   end
 

@@ -149,7 +149,7 @@ module rxe_flow_core
   // Ingress register
   logic ingress_stop;
   logic [3:0] queue_used;
-  logic [2:0] chunks_used;
+  logic [3:0] chunks_used;
   logic beat_valid;
   logic [63:0] beat_data;
   logic beat_first;
