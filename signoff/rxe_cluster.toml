@@ -70,6 +70,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave takes each beat of a burst as a single access, so bit 0 is never read"
+
 # Resets
 [[crossing]]
 scheme = "reset"
