@@ -712,12 +712,22 @@ module rxe_scan_pipe
     end
   end
 
+  // Bits [24:17] of a second event are always zero, and bit 29 is the pipe number of a DONE, so
+  // neither is stored; a register with a constant input would leave its endpoint unconstrained.
+  logic [1:0] second_kind;
+  logic [3:0] second_slot;
+  logic [16:0] second_low;
+
   always_ff @(posedge clk) begin
     if (turn_push != 2'd0) begin
       event_first <= turn_first;
-      event_second <= turn_second;
+      second_kind <= turn_second[31:30];
+      second_slot <= turn_second[28:25];
+      second_low <= turn_second[16:0];
     end
   end
+
+  assign event_second = {second_kind, pipe_id & (second_kind == EV_DONE), second_slot, 8'd0, second_low};
 
   // Queue entries reserved by turns and credits not yet pushed
   always_ff @(posedge clk) begin
