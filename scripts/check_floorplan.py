@@ -28,7 +28,7 @@ LEVELS = {
     },
     "rxe_cluster": {
         "utilization_pct": None,
-        "max_halo_um": None,
+        "max_halo_um": 2.0,
         "top_layer": "M7",
         "top_supply_layer": "M9",
         "pin_sides": [("in_*", "west", None), ("ahb_*", "west", None), ("scan_*", "west", None), ("match_*", "east", None)],
