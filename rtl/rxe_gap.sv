@@ -2,7 +2,7 @@
 // A chunk behind a gap gets one of 16 slots, whose 16 rows of the held-chunk buffer take its data (rows 0-7)
 // and the records of its four speculative passes (two rows each, five records a row). With speculation on, a
 // complete slot is replayed four times, from the group's start state and the three after it; each pass ends
-// with its end state in the slot's gap-table row. A walk for a flow steps through its slots in sequence
+// with its end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence
 // order: it releases slots wholly before the expected sequence, commits the records of the pass whose start
 // equals the resolved state R and takes that pass's end state, and otherwise rescans the slot from R. A rescan
 // suspends the flow's walk and frees the engine; the rescan's done event queues the next step. The walk ends
@@ -102,7 +102,6 @@ module rxe_gap
   logic [S-1:0][10:0] slot_flow;
   logic [S-1:0][23:0] slot_seq;
   logic [S-1:0][7:0] slot_last;
-  logic [S-1:0][23:0] slot_end;
   logic [S-1:0] slot_complete;
   logic [S-1:0][7:0] slot_start;
   logic [S-1:0][15:0] slot_age;
@@ -177,7 +176,6 @@ module rxe_gap
   logic [S-1:0] class_stale;
   logic [S-1:0] class_at;
   logic [S-1:0] class_cover;
-  logic [239:0] walk_row;
   logic [3:0] record_index;
   logic [3:0] record_total;
   logic walk_read_req;
@@ -189,10 +187,20 @@ module rxe_gap
   // Walk requests
   logic [S-1:0] queue_valid;
   logic [S-1:0][10:0] queue_flow;
-  logic [S-1:0][23:0] queue_end;
-  logic [S-1:0][7:0] queue_state;
-  logic [S-1:0][6:0] queue_group;
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
   logic queue_pop;
+  logic head_ready;
+  logic head_is_last;
+  logic [38:0] head_request;
+  logic [38:0] popped_request;
+  logic head_read_req;
+  logic head_read_grant;
+  logic head_read_valid;
+  logic [3:0] head_read_entry;
+  logic push_valid;
+  logic [3:0] push_entry;
+  logic [38:0] push_request;
 
   // Records of the passes
   typedef enum logic [1:0] {
@@ -208,16 +216,15 @@ module rxe_gap
   logic [3:0] record_position;
   logic [47:0] record_value;
   logic [4:0][47:0] record_row;
+  logic walk_holds_row;
   logic record_read_grant;
   logic record_write_grant;
   logic record_read_valid;
   logic [3:0] spec_count;
 
   // Pass done, written into the gap table
-  typedef enum logic [1:0] {
+  typedef enum logic {
     PASS_IDLE,
-    PASS_READ,
-    PASS_WAIT,
     PASS_WRITE
   } pass_state_t;
 
@@ -225,8 +232,6 @@ module rxe_gap
   logic [3:0] pass_slot;
   logic [1:0] pass_candidate;
   logic [7:0] pass_end;
-  logic [127:0] pass_row;
-  logic pass_read_grant;
   logic pass_write_grant;
 
 
@@ -416,7 +421,6 @@ module rxe_gap
         if (held_valid && held_final && held_slot == s[3:0]) begin
           slot_complete[s] <= 1'b1;
           slot_last[s] <= held_last;
-          slot_end[s] <= slot_seq[s] + {16'd0, held_last} + 24'd1;
         end
         if (age_tick && slot_age[s] != 16'hFFFF) begin
           slot_age[s] <= slot_age[s] + 16'd1;
@@ -550,11 +554,13 @@ module rxe_gap
   );
 
   // Held-chunk buffer port
-  // Held beats first, then the write of a record, replay reads, the walk's reads and record reads.
+  // Held beats first, then the write of a record, replay reads, the walk's reads and record reads. The walk's
+  // commits and the record writes share one row register, so each waits while the other holds it.
   logic record_read_req;
   logic record_write_req;
 
-  assign record_read_req = record_state == RECORD_READ;
+  assign walk_holds_row = walk == WALK_RECORD_DATA || walk == WALK_RECORD_SEND;
+  assign record_read_req = record_state == RECORD_READ && !walk_holds_row;
   assign record_write_req = record_state == RECORD_WRITE;
 
   always_comb begin
@@ -669,38 +675,47 @@ module rxe_gap
       for (int k = 0; k < 5; k++) begin
         record_row[k] <= record_lane == k[2:0] ? record_value : buffer_rdata[48 * k +: 48];
       end
+    end else if (walk_read_valid) begin
+      record_row <= buffer_rdata[239:0];
     end
   end
 
   // Gap table port
-  // The pass-done write first, then the walk's read of an end state, then the pass-done read.
-  logic pass_read_req;
+  // Each pass has a row of its own (slot, candidate), so its done event is a plain write. Rows 64-79 hold the
+  // walk requests. A queued request is written first, then the pass-done write, the walk's reads and the read
+  // of the next request.
   logic pass_write_req;
-  logic pass_read_valid;
   logic walk_table_valid;
+  logic [31:0] pass_word;
 
-  assign pass_read_req = pass_state == PASS_READ;
   assign pass_write_req = pass_state == PASS_WRITE;
+  assign pass_word = {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
 
   always_comb begin
-    pass_read_grant = 1'b0;
     pass_write_grant = 1'b0;
     walk_table_grant = 1'b0;
+    head_read_grant = 1'b0;
     table_ce = 1'b0;
     table_we = 1'b0;
-    table_addr = {4'd0, pass_slot};
-    table_wdata = pass_row;
-    if (pass_write_req) begin
+    table_addr = {2'd0, pass_slot, pass_candidate};
+    table_wdata = {96'd0, pass_word};
+    if (push_valid) begin
+      table_ce = 1'b1;
+      table_we = 1'b1;
+      table_addr = {4'd4, push_entry};
+      table_wdata = {89'd0, push_request};
+    end else if (pass_write_req) begin
       pass_write_grant = 1'b1;
       table_ce = 1'b1;
       table_we = 1'b1;
     end else if (walk_table_req) begin
       walk_table_grant = 1'b1;
       table_ce = 1'b1;
-      table_addr = {4'd0, walk_slot};
-    end else if (pass_read_req) begin
-      pass_read_grant = 1'b1;
+      table_addr = {2'd0, walk_slot, walk_candidate};
+    end else if (head_read_req) begin
+      head_read_grant = 1'b1;
       table_ce = 1'b1;
+      table_addr = {4'd4, queue_head[3:0]};
     end
   end
 
@@ -722,11 +737,11 @@ module rxe_gap
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_read_valid <= 1'b0;
       walk_table_valid <= 1'b0;
+      head_read_valid <= 1'b0;
     end else begin
-      pass_read_valid <= pass_read_grant;
       walk_table_valid <= walk_table_grant;
+      head_read_valid <= head_read_grant;
     end
   end
 
@@ -737,38 +752,12 @@ module rxe_gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_state <= PASS_IDLE;
-    end else begin
-      case (pass_state)
-        PASS_IDLE: begin
-          if (pass_done_valid) begin
-            pass_state <= PASS_READ;
-          end
-        end
-        PASS_READ: begin
-          if (pass_read_grant) begin
-            pass_state <= PASS_WAIT;
-          end
-        end
-        PASS_WAIT: begin
-          pass_state <= PASS_WRITE;
-        end
-        PASS_WRITE: begin
-          if (pass_write_grant) begin
-            pass_state <= PASS_IDLE;
-          end
-        end
-        default: begin
-          pass_state <= PASS_IDLE;
-        end
-      endcase
+    end else if (pass_state == PASS_IDLE && pass_done_valid) begin
+      pass_state <= PASS_WRITE;
+    end else if (pass_write_grant) begin
+      pass_state <= PASS_IDLE;
     end
   end
-
-  // The row is merged with a constant slice per candidate. A variable part-select on the left, written over the
-  // whole row, comes out of Yosys as a part-select with a negative base, which Verilator reads as all zeros.
-  logic [31:0] pass_word;
-
-  assign pass_word = {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
 
   always_ff @(posedge clk) begin
     if (pass_state == PASS_IDLE && pass_done_valid) begin
@@ -776,24 +765,22 @@ module rxe_gap
       pass_candidate <= pass_done_candidate;
       pass_end <= pass_done_state;
     end
-    if (pass_read_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        pass_row[32 * k +: 32] <= pass_candidate == k[1:0] ? pass_word : table_rdata[32 * k +: 32];
-      end
-    end
   end
 
   // Walk requests
   // Every queued request belongs to a flow that holds a slot, and a flow has at most one request, so sixteen
-  // entries never fill. A closed flow's request is struck out and skipped at the head.
-  logic [4:0] queue_head;
-  logic [4:0] queue_tail;
+  // entries never fill. A closed flow's request is struck out and skipped at the head. Only the flows stay in
+  // flops, for the sort's check. The rest of a request goes to the gap table in the next cycle, ahead of
+  // anything else on its port, and the head request is read back into a register before the walk pops it. A
+  // lone request is popped straight from the push register, so a walk starts as soon as with flops.
   logic [S-1:0] queue_hit;
   logic queue_skip;
 
   assign walk_ready = (queue_tail - queue_head) != 5'd16;
-  assign queue_pop = walk == WALK_IDLE && queue_head != queue_tail && queue_valid[queue_head[3:0]];
+  assign head_is_last = queue_tail == queue_head + 5'd1;
+  assign queue_pop = walk == WALK_IDLE && queue_head != queue_tail && queue_valid[queue_head[3:0]] && (head_ready || head_is_last);
   assign queue_skip = queue_head != queue_tail && !queue_valid[queue_head[3:0]];
+  assign head_read_req = queue_head != queue_tail && queue_valid[queue_head[3:0]] && !head_ready && !head_read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -818,11 +805,35 @@ module rxe_gap
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      head_ready <= 1'b0;
+    end else begin
+      push_valid <= walk_valid;
+      if (queue_pop || queue_skip) begin
+        head_ready <= 1'b0;
+      end else if (head_read_valid && head_read_entry == queue_head[3:0]) begin
+        head_ready <= 1'b1;
+      end
+    end
+  end
+
+  assign popped_request = head_ready ? head_request : push_request;
+
+  always_ff @(posedge clk) begin
+    if (head_read_grant) begin
+      head_read_entry <= queue_head[3:0];
+    end
+    if (head_read_valid) begin
+      head_request <= table_rdata[38:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (walk_valid) begin
       queue_flow[queue_tail[3:0]] <= walk_flow;
-      queue_end[queue_tail[3:0]] <= walk_end;
-      queue_state[queue_tail[3:0]] <= walk_state;
-      queue_group[queue_tail[3:0]] <= walk_group;
+      push_entry <= queue_tail[3:0];
+      push_request <= {walk_group, walk_state, walk_end};
     end
   end
 
@@ -845,26 +856,31 @@ module rxe_gap
 
   // Walk, classification of the flow's slots
   // Computed from the slot flops into registers, and computed again whenever a slot of the flow is taken or
-  // completed in between, so a new chain entry is never missed.
+  // completed in between, so a new chain entry is never missed. The distance d = E - seq is negative for a
+  // slot ahead of E, and a slot behind E is wholly before it once d passes the slot's last byte.
   logic [S-1:0] mine;
-  logic [S-1:0][23:0] rel_start;
-  logic [S-1:0][23:0] rel_end;
+  logic [S-1:0][23:0] distance;
+  logic [S-1:0] ahead;
+  logic [S-1:0] at_e;
+  logic [S-1:0] past_end;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
       mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f);
-      rel_start[s] = slot_seq[s] - walk_e;
-      rel_end[s] = slot_end[s] - walk_e;
+      distance[s] = walk_e - slot_seq[s];
+      ahead[s] = distance[s][23];
+      at_e[s] = distance[s] == 24'd0;
+      past_end[s] = (distance[s][22:8] != 15'd0) | (distance[s][7:0] > slot_last[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (walk == WALK_FIND) begin
       for (int s = 0; s < S; s++) begin
-        class_wait[s] <= mine[s] & ~slot_complete[s] & (rel_start[s] == 24'd0 | rel_start[s][23]);
-        class_stale[s] <= mine[s] & slot_complete[s] & rel_start[s][23] & (rel_end[s] == 24'd0 | rel_end[s][23]);
-        class_at[s] <= mine[s] & slot_complete[s] & (rel_start[s] == 24'd0);
-        class_cover[s] <= mine[s] & slot_complete[s] & rel_start[s][23] & ~(rel_end[s] == 24'd0 | rel_end[s][23]);
+        class_wait[s] <= mine[s] & ~slot_complete[s] & ~ahead[s];
+        class_stale[s] <= mine[s] & slot_complete[s] & ~ahead[s] & past_end[s];
+        class_at[s] <= mine[s] & slot_complete[s] & at_e[s];
+        class_cover[s] <= mine[s] & slot_complete[s] & ~ahead[s] & ~at_e[s] & ~past_end[s];
       end
     end
   end
@@ -906,8 +922,8 @@ module rxe_gap
 
   assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
   assign walk_abort = close_valid && close_flow == walk_f;
-  assign walk_slot_end = slot_end[walk_slot];
-  assign walk_read_req = walk == WALK_RECORD_READ;
+  assign walk_slot_end = slot_seq[walk_slot] + {16'd0, slot_last[walk_slot]} + 24'd1;
+  assign walk_read_req = walk == WALK_RECORD_READ && record_state == RECORD_IDLE;
   assign walk_table_req = walk == WALK_END_READ;
   assign walk_write_req = walk == WALK_FINISH;
   assign walk_write_flow = walk_f;
@@ -920,9 +936,19 @@ module rxe_gap
   logic [2:0] commit_lane;
   logic [4:0][47:0] walk_records;
 
-  assign walk_records = walk_row[239:0];
+  assign walk_records = record_row;
   assign commit_lane = record_index >= 4'd5 ? 3'(record_index - 4'd5) : record_index[2:0];
-  assign commit_record = walk_records[commit_lane];
+
+  // Lanes 5-7 never hold a record, and a plain case keeps every reading of the select the same
+  always_comb begin
+    case (commit_lane)
+      3'd1: commit_record = walk_records[1];
+      3'd2: commit_record = walk_records[2];
+      3'd3: commit_record = walk_records[3];
+      3'd4: commit_record = walk_records[4];
+      default: commit_record = walk_records[0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1021,24 +1047,21 @@ module rxe_gap
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       walk_f <= queue_flow[queue_head[3:0]];
-      walk_e <= queue_end[queue_head[3:0]];
-      walk_r <= queue_state[queue_head[3:0]];
-      walk_g <= queue_group[queue_head[3:0]];
+      walk_e <= popped_request[23:0];
+      walk_r <= popped_request[31:24];
+      walk_g <= popped_request[38:32];
     end
     if (walk_claim) begin
       walk_slot <= chosen_slot;
       walk_candidate <= candidate_offset[1:0];
-      walk_skip <= at_valid ? 8'd0 : 8'(walk_e - slot_seq[cover_slot]);
+      walk_skip <= at_valid ? 8'd0 : distance[cover_slot][7:0];
     end
     if (walk_table_valid) begin
-      walk_next_r <= table_rdata[32 * walk_candidate + 8 +: 8];
+      walk_next_r <= table_rdata[15:8];
     end
     if (walk == WALK_HIT_WAIT) begin
       record_index <= '0;
       record_total <= slot_count[walk_slot][walk_candidate];
-    end
-    if (walk_read_valid) begin
-      walk_row <= buffer_rdata[239:0];
     end
     if (walk == WALK_RECORD_SEND && commit_ready) begin
       record_index <= record_index + 4'd1;
@@ -1057,6 +1080,6 @@ module rxe_gap
     end
   end
 
-  assign busy = |slot_valid | (walk != WALK_IDLE) | (queue_head != queue_tail) | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
+  assign busy = |slot_valid | (walk != WALK_IDLE) | (queue_head != queue_tail) | push_valid | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
 
 endmodule
