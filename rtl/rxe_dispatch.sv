@@ -261,6 +261,10 @@ module rxe_dispatch
   logic pending_valid;
   logic [5:0] pending_context;
   logic [10:0] pending_flow;
+  logic d0_valid;
+  logic d0_read;
+  logic [5:0] d0_context;
+  logic [7:0] d0_state;
   logic d2_valid;
   logic [5:0] d2_context;
   logic [10:0] d2_flow;
@@ -723,8 +727,8 @@ module rxe_dispatch
     .match_slot(match_slot),
     .match_candidate(match_candidate),
     .match_cancel(match_cancel),
-    .accept_valid(done_valid & done_ready),
-    .accept_context(done_context),
+    .accept_valid(d0_read),
+    .accept_context(d0_context),
     .accept_flow(accept_flow),
     .done_seq(done_seq),
     .done_last(done_last),
@@ -742,9 +746,10 @@ module rxe_dispatch
   );
 
   // Done events
-  // A done event is taken into a register and acted on in the next cycle with the context's current record.
+  // A done event is taken into a register, reads its context's current record and acts in the cycle after.
   // It writes the flow table back, asks for a walk when held chunks wait behind it, or hands a pass's end
-  // state to the gap handling, and then retires the record.
+  // state to the gap handling, and then retires the record. The record read shares its port with the sort's
+  // second stage, which goes first.
   logic d1_valid;
   logic [7:0] d1_state;
   logic done_direct;
@@ -757,8 +762,9 @@ module rxe_dispatch
   logic [23:0] done_end;
 
   // The closing of a flow waits for a done event in hand, and a done event is not taken while the closing
-  // writes, so a cancel never changes the record of a done event
-  assign done_ready = ~d1_valid & ~d2_valid & (sort_state != SORT_WAIT) & ~close_writing;
+  // writes, so a cancel never changes the record of a done event. A done event taken while the one before
+  // retires reads its record after the retirement.
+  assign done_ready = ~d0_valid & ~d1_valid & ~close_writing;
   assign done_end = done_seq + {16'd0, done_last} + 24'd1;
   assign done_direct = ~done_kind[1];
   assign done_write = d1_valid & done_direct & ~done_cancel & ~done_stale;
@@ -787,15 +793,21 @@ module rxe_dispatch
   // done path. The egress takes no match event meanwhile, so no lookup sees the old record.
   assign retire_valid = d2_valid;
   assign retire_event = d2_valid;
-  assign done_busy = d1_valid | d2_valid;
+  assign done_busy = d0_valid | d1_valid | d2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      d0_valid <= 1'b0;
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
     end else begin
-      d2_valid <= done_proceed;
       if (done_valid && done_ready) begin
+        d0_valid <= 1'b1;
+      end else if (d0_read) begin
+        d0_valid <= 1'b0;
+      end
+      d2_valid <= done_proceed;
+      if (d0_read) begin
         d1_valid <= 1'b1;
       end else if (done_proceed) begin
         d1_valid <= 1'b0;
@@ -810,11 +822,21 @@ module rxe_dispatch
     end
   end
 
-  // The flow is taken with the event, so the write-back address and the sort's conflict check start at a flop
   always_ff @(posedge clk) begin
     if (done_valid && done_ready) begin
-      d1_context <= done_context;
-      d1_state <= done_state;
+      d0_context <= done_context;
+      d0_state <= done_state;
+    end
+  end
+
+  // The flow is registered with the record, so the write-back address and the sort's conflict check start at
+  // a flop
+  assign d0_read = d0_valid & ~encode_load;
+
+  always_ff @(posedge clk) begin
+    if (d0_read) begin
+      d1_context <= d0_context;
+      d1_state <= d0_state;
       done_flow <= accept_flow;
     end
   end
@@ -863,7 +885,7 @@ module rxe_dispatch
     .lookup_grant(lookup_grant),
     .row(row),
     .close_req(do_close),
-    .close_hold(pending_valid | d1_valid | d2_valid),
+    .close_hold(pending_valid | d0_valid | d1_valid | d2_valid),
     .close_flow(sort_flow),
     .close_ack(close_ack),
     .age_req(age_req),
@@ -907,7 +929,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & ~any_lost & (beat_count == 4'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & (beat_count == 4'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin

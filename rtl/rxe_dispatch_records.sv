@@ -398,8 +398,8 @@ module rxe_dispatch_records
   end
 
   // Shared read port
-  // The sort reads its found record in the cycle after the compare, and the dispatcher takes no done event
-  // in that cycle.
+  // The sort reads its found record in the cycle after the compare, and a done event reads its record in any
+  // other cycle.
   logic [5:0] read_context;
   logic read_record;
   logic [1:0] read_part;
@@ -410,8 +410,8 @@ module rxe_dispatch_records
   logic read_known;
   logic read_stale;
 
-  assign read_context = encode_load ? found_context : accept_context;
-  assign read_record = encode_load ? found_slot : head[accept_context];
+  assign read_context = accept_valid ? accept_context : found_context;
+  assign read_record = accept_valid ? head[accept_context] : found_slot;
   assign read_part = read_context[5:4];
   assign read_index = read_context[3:0];
   assign read_seq = seq[read_part][read_index][read_record];
