@@ -1,6 +1,6 @@
 // Gap handling: held slots, speculative passes, the merge walk and the records of the passes.
 // A chunk behind a gap gets one of 16 slots, whose 16 rows of the held-chunk buffer take its data (rows 0-7)
-// and the records of its four speculative passes (two rows each, five records a row). With speculation on, a
+// and the records of its four speculative passes (rows 8-11, one row a pass, with the pass's record count). With speculation on, a
 // complete slot is replayed four times, from the group's start state and the three after it; each pass ends
 // with its end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence
 // order: it releases slots wholly before the expected sequence, commits the records of the pass whose start
@@ -107,12 +107,10 @@ module rxe_gap
   logic [S-1:0][15:0] slot_age;
   logic [S-1:0][2:0] slot_launched;
   logic [S-1:0][3:0] slot_done;
-  logic [S-1:0][3:0] slot_overflow;
-  logic [S-1:0][3:0][3:0] slot_count;
+  logic [S-1:0][3:0] slot_recorded;
   logic [S-1:0] slot_claimed;
   logic [S-1:0] slot_rescan;
   logic [S-1:0] slot_release;
-  logic [S-1:0] slot_aging;
   logic [S-1:0] passes_idle;
   logic [S-1:0] slot_free_now;
 
@@ -155,6 +153,7 @@ module rxe_gap
     WALK_END_DATA,
     WALK_RECORD_READ,
     WALK_RECORD_DATA,
+    WALK_RECORD_CHECK,
     WALK_RECORD_SEND,
     WALK_ADVANCE,
     WALK_RESCAN,
@@ -213,14 +212,14 @@ module rxe_gap
   record_state_t record_state;
   logic [3:0] record_slot;
   logic [1:0] record_candidate;
-  logic [3:0] record_position;
-  logic [47:0] record_value;
-  logic [4:0][47:0] record_row;
+  logic [20:0] record_value;
+  logic [9:0][20:0] row_records;
+  logic [3:0] row_count;
+  logic row_overflow;
   logic walk_holds_row;
   logic record_read_grant;
   logic record_write_grant;
   logic record_read_valid;
-  logic [3:0] spec_count;
 
   // Pass done, written into the gap table
   typedef enum logic {
@@ -350,18 +349,38 @@ module rxe_gap
   assign age_tick = age_prescale == 8'hFF;
 
   logic [S-1:0] age_due;
+  logic age_wait;
+  logic [10:0] aging_flow;
 
   always_comb begin
     age_req = 1'b0;
     age_flow = '0;
     for (int s = 0; s < S; s++) begin
-      age_due[s] = slot_valid[s] & ~slot_release[s] & ~slot_aging[s] & (flush_chains | (cfg_age_limit != 16'd0 && slot_age[s] >= cfg_age_limit));
+      age_due[s] = slot_valid[s] & ~slot_release[s] & (flush_chains | (cfg_age_limit != 16'd0 && slot_age[s] >= cfg_age_limit));
     end
     for (int s = S - 1; s >= 0; s--) begin
-      if (age_due[s]) begin
+      if (age_due[s] && !age_wait) begin
         age_req = 1'b1;
         age_flow = slot_flow[s];
       end
+    end
+  end
+
+  // Once a closure is taken, no request goes out until that flow's slots are released, which keeps the other
+  // slots of the flow from asking again. The dispatcher closes one flow at a time, so nothing waits longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_wait <= 1'b0;
+    end else if (age_ack) begin
+      age_wait <= 1'b1;
+    end else if (close_valid && close_flow == aging_flow) begin
+      age_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (age_ack) begin
+      aging_flow <= age_flow;
     end
   end
 
@@ -411,12 +430,10 @@ module rxe_gap
         slot_age[s] <= '0;
         slot_launched[s] <= '0;
         slot_done[s] <= '0;
-        slot_overflow[s] <= '0;
-        slot_count[s] <= '0;
+        slot_recorded[s] <= '0;
         slot_claimed[s] <= 1'b0;
         slot_rescan[s] <= 1'b0;
         slot_release[s] <= close_valid && close_flow == hold_flow;
-        slot_aging[s] <= 1'b0;
       end else begin
         if (held_valid && held_final && held_slot == s[3:0]) begin
           slot_complete[s] <= 1'b1;
@@ -425,20 +442,15 @@ module rxe_gap
         if (age_tick && slot_age[s] != 16'hFFFF) begin
           slot_age[s] <= slot_age[s] + 16'd1;
         end
-        if (age_ack && slot_valid[s] && slot_flow[s] == age_flow) begin
-          slot_aging[s] <= 1'b1;
-        end
         if (launch_take && launch_slot == s[3:0]) begin
           slot_launched[s] <= slot_launched[s] + 3'd1;
         end
-        if (pass_state == PASS_WRITE && pass_write_grant && pass_slot == s[3:0]) begin
-          slot_done[s][pass_candidate] <= 1'b1;
-        end
-        if (spec_valid && spec_ready && spec_slot == s[3:0]) begin
-          if (spec_count == 4'd10) begin
-            slot_overflow[s][spec_candidate] <= 1'b1;
-          end else begin
-            slot_count[s][spec_candidate] <= spec_count + 4'd1;
+        for (int k = 0; k < 4; k++) begin
+          if (pass_write_grant && pass_slot == s[3:0] && pass_candidate == k[1:0]) begin
+            slot_done[s][k] <= 1'b1;
+          end
+          if (record_write_grant && record_slot == s[3:0] && record_candidate == k[1:0]) begin
+            slot_recorded[s][k] <= 1'b1;
           end
         end
         if (walk_claim && chosen_slot == s[3:0]) begin
@@ -480,7 +492,7 @@ module rxe_gap
     launch_pick_valid = 1'b0;
     launch_pick = '0;
     for (int s = 0; s < S; s++) begin
-      launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~slot_aging[s] & (slot_launched[s] != 3'd4);
+      launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~age_wait & (slot_launched[s] != 3'd4);
     end
     for (int s = S - 1; s >= 0; s--) begin
       if (launch_ready[s]) begin
@@ -559,7 +571,7 @@ module rxe_gap
   logic record_read_req;
   logic record_write_req;
 
-  assign walk_holds_row = walk == WALK_RECORD_DATA || walk == WALK_RECORD_SEND;
+  assign walk_holds_row = walk == WALK_RECORD_DATA || walk == WALK_RECORD_CHECK || walk == WALK_END_READ || walk == WALK_END_DATA || walk == WALK_RECORD_SEND;
   assign record_read_req = record_state == RECORD_READ && !walk_holds_row;
   assign record_write_req = record_state == RECORD_WRITE;
 
@@ -579,8 +591,8 @@ module rxe_gap
       record_write_grant = 1'b1;
       buffer_ce = 1'b1;
       buffer_we = 1'b1;
-      buffer_addr = {record_slot, 1'b1, record_candidate, record_position >= 4'd5};
-      buffer_wdata = {16'd0, record_row};
+      buffer_addr = {record_slot, 2'b10, record_candidate};
+      buffer_wdata = {41'd0, row_overflow, row_count, row_records};
     end else if (replay_read_req) begin
       replay_read_grant = 1'b1;
       buffer_ce = 1'b1;
@@ -588,11 +600,11 @@ module rxe_gap
     end else if (walk_read_req) begin
       walk_read_grant = 1'b1;
       buffer_ce = 1'b1;
-      buffer_addr = {walk_slot, 1'b1, walk_candidate, record_index >= 4'd5};
+      buffer_addr = {walk_slot, 2'b10, walk_candidate};
     end else if (record_read_req) begin
       record_read_grant = 1'b1;
       buffer_ce = 1'b1;
-      buffer_addr = {record_slot, 1'b1, record_candidate, record_position >= 4'd5};
+      buffer_addr = {record_slot, 2'b10, record_candidate};
     end
   end
 
@@ -625,9 +637,9 @@ module rxe_gap
   end
 
   // Records of the passes
-  // A record goes into its row by read-modify-write. Beyond ten records the candidate is marked overflowed
-  // and the walk rescans the chunk instead of committing it.
-  assign spec_count = slot_count[spec_slot][spec_candidate];
+  // A record goes into its pass's row by read-modify-write, as rule and byte index, with the count of the row
+  // beside them. Beyond ten records the row is marked overflowed and the walk rescans the chunk instead of
+  // committing it. A row that no record has reached yet reads as empty.
   assign spec_ready = record_state == RECORD_IDLE;
 
   always_ff @(posedge clk) begin
@@ -636,7 +648,7 @@ module rxe_gap
     end else begin
       case (record_state)
         RECORD_IDLE: begin
-          if (spec_valid && spec_count != 4'd10) begin
+          if (spec_valid) begin
             record_state <= RECORD_READ;
           end
         end
@@ -660,23 +672,37 @@ module rxe_gap
     end
   end
 
-  logic [2:0] record_lane;
+  logic row_empty;
+  logic [3:0] stored_count;
 
-  assign record_lane = record_position >= 4'd5 ? 3'(record_position - 4'd5) : record_position[2:0];
+  assign row_empty = ~slot_recorded[record_slot][record_candidate];
+  assign stored_count = row_empty ? 4'd0 : buffer_rdata[213:210];
 
   always_ff @(posedge clk) begin
     if (record_state == RECORD_IDLE && spec_valid) begin
       record_slot <= spec_slot;
       record_candidate <= spec_candidate;
-      record_position <= spec_count;
-      record_value <= spec_record;
+      record_value <= {spec_record[36:24], spec_record[7:0] - slot_seq[spec_slot][7:0]};
     end
     if (record_read_valid) begin
-      for (int k = 0; k < 5; k++) begin
-        record_row[k] <= record_lane == k[2:0] ? record_value : buffer_rdata[48 * k +: 48];
+      for (int k = 0; k < 10; k++) begin
+        row_records[k] <= stored_count == k[3:0] ? record_value : buffer_rdata[21 * k +: 21];
+      end
+      if (stored_count == 4'd10) begin
+        row_count <= 4'd10;
+        row_overflow <= 1'b1;
+      end else begin
+        row_count <= stored_count + 4'd1;
+        row_overflow <= 1'b0;
       end
     end else if (walk_read_valid) begin
-      record_row <= buffer_rdata[239:0];
+      row_records <= buffer_rdata[209:0];
+      row_count <= buffer_rdata[213:210];
+      row_overflow <= buffer_rdata[214];
+    end else if (walk == WALK_RECORD_SEND && commit_ready) begin
+      for (int k = 0; k < 9; k++) begin
+        row_records[k] <= row_records[k + 1];
+      end
     end
   end
 
@@ -689,7 +715,7 @@ module rxe_gap
   logic [31:0] pass_word;
 
   assign pass_write_req = pass_state == PASS_WRITE;
-  assign pass_word = {10'd0, 1'b1, slot_overflow[pass_slot][pass_candidate], slot_count[pass_slot][pass_candidate], pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
+  assign pass_word = {10'd0, 1'b1, 5'd0, pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
 
   always_comb begin
     pass_write_grant = 1'b0;
@@ -922,7 +948,7 @@ module rxe_gap
 
   assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
   assign walk_abort = close_valid && close_flow == walk_f;
-  assign walk_slot_end = slot_seq[walk_slot] + {16'd0, slot_last[walk_slot]} + 24'd1;
+  assign walk_slot_end = walk_e + {16'd0, slot_last[walk_slot]} + 24'd1;
   assign walk_read_req = walk == WALK_RECORD_READ && record_state == RECORD_IDLE;
   assign walk_table_req = walk == WALK_END_READ;
   assign walk_write_req = walk == WALK_FINISH;
@@ -933,22 +959,12 @@ module rxe_gap
   assign walk_drop = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait) && stale_valid;
   assign walk_release = walk == WALK_ADVANCE;
   assign commit_valid = walk == WALK_RECORD_SEND;
-  logic [2:0] commit_lane;
-  logic [4:0][47:0] walk_records;
+  logic [20:0] commit_entry;
 
-  assign walk_records = record_row;
-  assign commit_lane = record_index >= 4'd5 ? 3'(record_index - 4'd5) : record_index[2:0];
-
-  // Lanes 5-7 never hold a record, and a plain case keeps every reading of the select the same
-  always_comb begin
-    case (commit_lane)
-      3'd1: commit_record = walk_records[1];
-      3'd2: commit_record = walk_records[2];
-      3'd3: commit_record = walk_records[3];
-      3'd4: commit_record = walk_records[4];
-      default: commit_record = walk_records[0];
-    endcase
-  end
+  // The row shifts down by one record per commit, and a committed slot starts at E, so the record out is the
+  // first one with its offset counted from E
+  assign commit_entry = row_records[0];
+  assign commit_record = {walk_f, commit_entry[20:8], walk_e + {16'd0, commit_entry[7:0]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -993,8 +1009,19 @@ module rxe_gap
           end
           WALK_HIT_WAIT: begin
             if (slot_done[walk_slot][walk_candidate]) begin
-              walk <= slot_overflow[walk_slot][walk_candidate] ? WALK_RESCAN : WALK_END_READ;
+              walk <= slot_recorded[walk_slot][walk_candidate] ? WALK_RECORD_READ : WALK_END_READ;
             end
+          end
+          WALK_RECORD_READ: begin
+            if (walk_read_grant) begin
+              walk <= WALK_RECORD_DATA;
+            end
+          end
+          WALK_RECORD_DATA: begin
+            walk <= WALK_RECORD_CHECK;
+          end
+          WALK_RECORD_CHECK: begin
+            walk <= row_overflow ? WALK_RESCAN : WALK_END_READ;
           end
           WALK_END_READ: begin
             if (walk_table_grant) begin
@@ -1003,23 +1030,11 @@ module rxe_gap
             end
           end
           WALK_END_DATA: begin
-            walk <= record_total == 4'd0 ? WALK_ADVANCE : WALK_RECORD_READ;
-          end
-          WALK_RECORD_READ: begin
-            if (walk_read_grant) begin
-              walk <= WALK_RECORD_DATA;
-            end
-          end
-          WALK_RECORD_DATA: begin
-            walk <= WALK_RECORD_SEND;
+            walk <= record_total == 4'd0 ? WALK_ADVANCE : WALK_RECORD_SEND;
           end
           WALK_RECORD_SEND: begin
-            if (commit_ready) begin
-              if (record_index + 4'd1 == record_total) begin
-                walk <= WALK_ADVANCE;
-              end else if (record_index == 4'd4) begin
-                walk <= WALK_RECORD_READ;
-              end
+            if (commit_ready && record_index + 4'd1 == record_total) begin
+              walk <= WALK_ADVANCE;
             end
           end
           WALK_ADVANCE: begin
@@ -1061,7 +1076,10 @@ module rxe_gap
     end
     if (walk == WALK_HIT_WAIT) begin
       record_index <= '0;
-      record_total <= slot_count[walk_slot][walk_candidate];
+      record_total <= '0;
+    end
+    if (walk == WALK_RECORD_CHECK) begin
+      record_total <= row_count;
     end
     if (walk == WALK_RECORD_SEND && commit_ready) begin
       record_index <= record_index + 4'd1;
