@@ -347,6 +347,7 @@ module rxe_dispatch
   logic do_stale;
   logic do_close;
   logic close_ack;
+  logic commit_block;
   logic sort_commit;
   logic [5:0] sort_context;
 
@@ -368,7 +369,7 @@ module rxe_dispatch
     do_stale = 1'b0;
     do_close = 1'b0;
     sort_context = found ? found_context : free_context;
-    if (sort_state == SORT_DECIDE && !restart && decision_room) begin
+    if (sort_state == SORT_DECIDE && !restart && decision_room && !commit_block) begin
       if (closed) begin
         do_drop = 1'b1;
       end else if (closing && closing_flow == sort_flow) begin
@@ -665,7 +666,7 @@ module rxe_dispatch
   logic any_busy;
   logic any_lost;
 
-  assign start_grant = start_valid & ~sort_commit & free_valid;
+  assign start_grant = start_valid & ~sort_commit & free_valid & ~commit_block;
   assign start_context = free_context;
   assign commit_valid = sort_commit | start_grant;
   assign commit_context = sort_commit ? sort_context : free_context;
@@ -885,7 +886,8 @@ module rxe_dispatch
     .lookup_grant(lookup_grant),
     .row(row),
     .close_req(do_close),
-    .close_hold(pending_valid | d0_valid | d1_valid | d2_valid),
+    .close_hold(d0_valid | d1_valid | d2_valid),
+    .commit_block(commit_block),
     .close_flow(sort_flow),
     .close_ack(close_ack),
     .age_req(age_req),

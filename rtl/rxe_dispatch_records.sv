@@ -173,31 +173,26 @@ module rxe_dispatch_records
   assign pending_flow = apply_flow;
 
   // A one-beat chunk may leave in the cycle its record is written, and its length then goes into that record.
-  // Any other length met by a record write waits in a one-entry buffer, which the reads forward, and the
-  // closing keeps cancels out of those cycles, so the wide fields have a single write source each cycle.
+  // Any other length is written from a one-entry buffer in a cycle without a record write, and the reads
+  // forward it meanwhile. The closing keeps its cancel out of record writes too, so the wide fields have a
+  // single write source each cycle and their enables start at flops.
   logic length_event;
-  logic length_direct;
   logic length_drain;
   logic waiting_valid;
   logic [5:0] waiting_context;
   logic waiting_record;
   logic [7:0] waiting_last;
   logic waiting_stale;
-  logic [5:0] length_write_context;
-  logic length_write_record;
-  logic [7:0] length_write_last;
-  logic length_write_stale;
 
   assign apply_length = apply_valid & length_valid & (length_context == apply_context);
   assign length_event = length_valid & ~apply_length;
   assign length_drain = waiting_valid & ~apply_valid;
-  assign length_direct = length_event & ~apply_valid & ~waiting_valid;
   assign length_busy = waiting_valid & apply_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
-    end else if (length_event && !length_direct) begin
+    end else if (length_event) begin
       waiting_valid <= 1'b1;
     end else if (length_drain) begin
       waiting_valid <= 1'b0;
@@ -205,7 +200,7 @@ module rxe_dispatch_records
   end
 
   always_ff @(posedge clk) begin
-    if (length_event && !length_direct) begin
+    if (length_event) begin
       waiting_context <= length_context;
       waiting_record <= latest[length_context];
       waiting_last <= length_last;
@@ -213,10 +208,6 @@ module rxe_dispatch_records
     end
   end
 
-  assign length_write_context = length_drain ? waiting_context : length_context;
-  assign length_write_record = length_drain ? waiting_record : latest[length_context];
-  assign length_write_last = length_drain ? waiting_last : length_last;
-  assign length_write_stale = length_drain ? waiting_stale : length_stale;
 
   // Write enables
   logic [N-1:0][1:0] apply_hot;
@@ -234,7 +225,7 @@ module rxe_dispatch_records
     retire_hot = '0;
     credit_hot = '0;
     apply_hot[apply_context][apply_record] = apply_valid;
-    length_hot[length_write_context][length_write_record] = length_drain | length_direct;
+    length_hot[waiting_context][waiting_record] = length_drain;
     retire_hot[retire_context] = retire_valid;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (credit_valid[p]) begin
@@ -329,7 +320,7 @@ module rxe_dispatch_records
           stale[c][k] <= apply_length & length_stale;
         end else if (length_hot[c][k]) begin
           known[c][k] <= 1'b1;
-          stale[c][k] <= length_write_stale;
+          stale[c][k] <= waiting_stale;
         end
       end
     end
@@ -340,7 +331,7 @@ module rxe_dispatch_records
   logic [7:0] last_data;
 
   assign seq_data = apply_valid ? apply_seq : cancel_offset;
-  assign last_data = !apply_valid ? length_write_last : (apply_length ? length_last : apply_last);
+  assign last_data = !apply_valid ? waiting_last : (apply_length ? length_last : apply_last);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin

@@ -37,6 +37,7 @@ module rxe_dispatch_table
   // closing of flows
   input  logic close_req,
   input  logic close_hold,
+  output logic commit_block,
   input  logic [10:0] close_flow,
   output logic close_ack,
   input  logic age_req,
@@ -92,6 +93,7 @@ module rxe_dispatch_table
     CLOSE_WAIT,
     CLOSE_DECIDE,
     CLOSE_WRITE,
+    CLOSE_CANCEL,
     CLOSE_LOST
   } close_state_t;
 
@@ -159,7 +161,7 @@ module rxe_dispatch_table
       tbl_read_grant = 1'b1;
       ce = 1'b1;
       addr = tbl_addr;
-    end else if (lookup_req) begin
+    end else if (lookup_req && close_state != CLOSE_CANCEL) begin
       lookup_grant = 1'b1;
       ce = 1'b1;
     end else if (queue_valid[0]) begin
@@ -171,8 +173,8 @@ module rxe_dispatch_table
   end
 
   // Write queue
-  // One write is taken a cycle. A closing is taken only in a cycle without a lookup, because both use the
-  // records' flow compare, and never in a cycle that writes a record.
+  // One write is taken a cycle. The closing never meets a done event in hand, so its grant does not wait
+  // for done write-backs.
   logic push;
   logic [10:0] push_addr;
   logic [38:0] push_data;
@@ -185,7 +187,6 @@ module rxe_dispatch_table
   always_comb begin
     done_grant = 1'b0;
     walk_grant = 1'b0;
-    close_write_grant = 1'b0;
     tbl_write_grant = 1'b0;
     push = 1'b0;
     push_addr = done_addr;
@@ -200,8 +201,7 @@ module rxe_dispatch_table
       push = 1'b1;
       push_addr = walk_addr;
       push_data = walk_wdata;
-    end else if (close_write_req && !lookup_grant && !walk_req) begin
-      close_write_grant = 1'b1;
+    end else if (close_write_grant) begin
       push = 1'b1;
       push_addr = close_target;
       push_data = {close_row[38:15], GROUP_CLOSED, close_row[7:0]};
@@ -213,6 +213,8 @@ module rxe_dispatch_table
     end
   end
 
+  assign close_write_grant = close_write_req & ~sweep_busy & ~walk_req;
+  assign commit_block = close_write_grant;
   assign tbl_grant = tbl_read_grant | tbl_write_grant;
 
   // The entry written to the macro in this cycle is no longer replaced
@@ -352,7 +354,9 @@ module rxe_dispatch_table
   assign age_ack = close_state == CLOSE_IDLE && !close_req && age_req;
   assign closing = close_state != CLOSE_IDLE;
   assign closing_flow = close_target;
-  assign cancel_valid = close_write_grant;
+  // The records are cancelled in the cycle after the write, which takes no lookup and writes no record,
+  // because the cancel uses the records' flow compare and their sequence write
+  assign cancel_valid = close_state == CLOSE_CANCEL;
   assign cancel_flow = close_target;
   assign cancel_offset = close_row[38:15];
 
@@ -405,13 +409,18 @@ module rxe_dispatch_table
           end
         end
         CLOSE_WRITE: begin
-          if (close_write_grant && cancel_in_flight) begin
-            close_state <= close_all && close_target != 11'd2047 ? CLOSE_READ : CLOSE_IDLE;
-            close_target <= close_target + 11'd1;
-          end else if (close_write_grant) begin
-            close_state <= CLOSE_LOST;
+          if (close_write_grant) begin
+            close_state <= CLOSE_CANCEL;
           end else if (write_event && write_flow == close_target) begin
             close_state <= CLOSE_READ;
+          end
+        end
+        CLOSE_CANCEL: begin
+          if (cancel_in_flight) begin
+            close_state <= close_all && close_target != 11'd2047 ? CLOSE_READ : CLOSE_IDLE;
+            close_target <= close_target + 11'd1;
+          end else begin
+            close_state <= CLOSE_LOST;
           end
         end
         CLOSE_LOST: begin
