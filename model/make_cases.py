@@ -1872,6 +1872,29 @@ def test_dense(setup, seed):
     s.wait_idle()
     s.counters()
 
+    # The overlapping chunk waits at the ingress for its flow's context and then sits there as the next
+    # chunk with its own skip, while first beats of other flows with other skips pass on the bus
+    s.phase("overlapping chunks of 64 flows queued behind their flows' chunks, skips of 1 to 127")
+    s.jitter(6)
+    for _ in range(2):
+        for flow in flows:
+            s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(128)))
+        for flow in flows:
+            end = s.model.flows[flow].seq
+            s.chunk(flow, seq_add(end, -rng.randint(1, 127)), bytes(rng.choice(loud) for _ in range(128)))
+    s.wait_idle()
+    s.counters()
+
+    s.phase("chunks of 1 to 96 bytes from 128 flows, the next chunk of a context ending as the last one retires")
+    for _ in range(4):
+        for flow in rng.sample(everyone, len(everyone)):
+            length = rng.randint(1, 96)
+            data = bytes(rng.choice(quiet) for _ in range(length - 1)) + bytes([rng.choice(loud)])
+            s.chunk(flow, s.model.flows[flow].seq, data)
+    s.wait_idle()
+    s.jitter(0)
+    s.counters()
+
     s.phase("speculation on: held chunks whose passes overflow, rescanned")
     set_ctrl(s, spec=True)
     for flow in flows[:8]:
