@@ -184,7 +184,9 @@ module rxe_egress
   logic b_free;
   logic b_out;
 
-  // A match behind a done event of its partition waits until the dispatcher has retired that record
+  // A match behind a done event of its partition may belong to the next record of the same context, so it
+  // waits until the dispatcher has retired the record. The dispatcher takes a done event at the latest in the
+  // cycle in which the one before retires, so only the partition of the latest done event has to wait.
   assign a_load = match_pick_valid & (~a_valid | a_move);
   assign a_move = a_valid & b_free;
 
