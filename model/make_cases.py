@@ -1716,18 +1716,16 @@ def age_out_during_walk(s, setup, rng, used):
         for seq, data in held:
             s.chunk(st.flow, seq, data)
         fills.append((st, gap, [seq_add(seq, len(data)) for seq, data in held]))
-    # The walks queue behind each other, so each flow closes at a different point of its walk
+    # The walks queue behind each other, so each flow closes at a different point of its walk. The row
+    # is written only when a walk ends, so the lost record carries the walk's start or its end, and
+    # any prefix of the rescanned records may have left before it.
     for k, (st, (seq, data), ends) in enumerate(fills):
         records = s.model.chunk(st.flow, seq, data)
         edge = seq_add(seq, len(data))
         s.expect_boundary(st.flow, edge)
         for r in records:
-            offset = r & 0xFFFFFF
-            while ends and seq_diff(offset, ends[0]) >= 0:
-                s.expect_boundary(st.flow, ends.pop(0))
-            s.expect(r, EXPECT_RECORD if seq_diff(offset, edge) < 0 else EXPECT_CANCELLABLE)
-        for end in ends:
-            s.expect_boundary(st.flow, end)
+            s.expect(r, EXPECT_RECORD if seq_diff(r & 0xFFFFFF, edge) < 0 else EXPECT_CANCELLABLE)
+        s.expect_boundary(st.flow, ends[-1])
         s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST_FLEX)
         s._send(st.flow, seq, data, delay=100 if k == 0 else 150)
     s.wait_sent()
