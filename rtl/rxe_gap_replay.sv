@@ -71,13 +71,19 @@ module rxe_gap_replay
   logic [3:0] rows_asked;
   logic rows_all_asked;
   logic read_pending;
-  logic [1:0] buffered;
-  logic [1:0][255:0] row_buffer;
-  logic row_write_select;
-  logic row_read_select;
+  logic [2:0] pending_row;
+  logic [255:0] row_buffer;
+  logic row_valid;
+  logic [2:0] row_index;
+  logic [127:0] spare;
+  logic spare_valid;
+  logic [2:0] spare_index;
   logic [4:0] beat;
   logic beat_final;
   logic [1:0] lane;
+  logic [2:0] beat_row;
+  logic from_spare;
+  logic beat_ready;
 
   assign job_ready = state == REPLAY_IDLE;
   assign busy = state != REPLAY_IDLE;
@@ -92,36 +98,40 @@ module rxe_gap_replay
   assign start_candidate = candidate;
   assign start_last = last;
 
-  // At most two rows are held or on their way
+  // One row register and a spare for the upper two lanes. The next row is read once the first two lanes of
+  // the current one have gone, and its upper lanes move to the spare in the same cycle, so the row that
+  // lands can never overwrite a lane still to be sent.
+  assign lane = beat[1:0];
+  assign beat_row = beat[4:2];
   assign rows_all_asked = {rows_asked, 5'd0} > {1'b0, last};
-  assign read_req = state == REPLAY_STREAM && !rows_all_asked && !read_pending && buffered != 2'd2;
+  assign read_req = state == REPLAY_STREAM && !rows_all_asked && !read_pending
+                    && (rows_asked == 4'd0 || (beat_row == 3'(rows_asked - 4'd1) && lane[1]));
   assign read_row = {slot, 1'b0, rows_asked[2:0]};
 
-  assign lane = beat[1:0];
+  assign from_spare = lane[1] && spare_valid && spare_index == beat_row;
+  assign beat_ready = from_spare || (row_valid && row_index == beat_row);
   assign beat_final = {beat, 3'd0} + 8'd7 >= {1'b0, last};
-  assign replay_valid = state == REPLAY_STREAM && buffered != 2'd0;
+  assign replay_valid = state == REPLAY_STREAM && beat_ready;
   assign replay_op = beat == 5'd0 ? OP_FIRST : OP_BEAT;
   assign replay_context = target_context;
   assign replay_aux = beat == 5'd0 ? {1'b0, skip, last, start} : 25'd0;
-  assign replay_data = row_buffer[row_read_select][64 * lane +: 64];
+  assign replay_data = from_spare ? spare[64 * lane[0] +: 64] : row_buffer[64 * lane +: 64];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= REPLAY_IDLE;
       rows_asked <= '0;
       read_pending <= 1'b0;
-      buffered <= '0;
-      row_write_select <= 1'b0;
-      row_read_select <= 1'b0;
+      row_valid <= 1'b0;
+      spare_valid <= 1'b0;
       beat <= '0;
     end else begin
       case (state)
         REPLAY_IDLE: begin
           rows_asked <= '0;
           read_pending <= 1'b0;
-          buffered <= '0;
-          row_write_select <= 1'b0;
-          row_read_select <= 1'b0;
+          row_valid <= 1'b0;
+          spare_valid <= 1'b0;
           beat <= '0;
           if (job_valid) begin
             state <= REPLAY_START;
@@ -136,18 +146,13 @@ module rxe_gap_replay
           if (read_req && read_grant) begin
             rows_asked <= rows_asked + 4'd1;
             read_pending <= 1'b1;
+            spare_valid <= rows_asked != 4'd0;
           end else if (read_valid) begin
             read_pending <= 1'b0;
+            row_valid <= 1'b1;
           end
-          if (read_valid) begin
-            row_write_select <= ~row_write_select;
-          end
-          buffered <= buffered + {1'b0, read_valid} - {1'b0, replay_ready & (lane == 2'd3 | beat_final)};
-          if (replay_ready) begin
+          if (replay_valid && replay_ready) begin
             beat <= beat + 5'd1;
-            if (lane == 2'd3) begin
-              row_read_select <= ~row_read_select;
-            end
             if (beat_final) begin
               state <= REPLAY_IDLE;
             end
@@ -161,8 +166,14 @@ module rxe_gap_replay
   end
 
   always_ff @(posedge clk) begin
+    if (read_req && read_grant) begin
+      pending_row <= rows_asked[2:0];
+      spare <= row_buffer[255:128];
+      spare_index <= row_index;
+    end
     if (read_valid) begin
-      row_buffer[row_write_select] <= read_data;
+      row_buffer <= read_data;
+      row_index <= pending_row;
     end
   end
 
