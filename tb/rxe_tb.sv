@@ -211,8 +211,7 @@ module rxe_tb;
 
   // Scoreboard: expected records of each flow, in the order the flow must send them
   logic [50:0] expected [2048][$];
-  logic [23:0] last_boundary [2048];
-  bit has_boundary [2048];
+  logic [23:0] passed_boundaries [2048][$];
   bit lost_received [2048];
   logic [23:0] lost_offset [2048];
   int received_matches;
@@ -243,8 +242,7 @@ module rxe_tb;
     logic [50:0] e;
     e = expected[flow].pop_front();
     if (e[50:48] == EXPECT_BOUNDARY) begin
-      last_boundary[flow] = e[23:0];
-      has_boundary[flow] = 1'b1;
+      passed_boundaries[flow].push_back(e[23:0]);
     end else begin
       pending--;
     end
@@ -252,6 +250,7 @@ module rxe_tb;
 
   // A lost record cuts the flow: cancellable records before it may be missing, exact ones may not,
   // and a flexible lost record sits at a chunk boundary whose earlier records have all been seen.
+  // Records past that boundary may have left before it, as a close keeps the row's seq.
   function automatic void take_lost(logic [47:0] r);
     int flow;
     int position;
@@ -272,7 +271,7 @@ module rxe_tb;
     end
     allowed = 1'b0;
     record_seen = 1'b0;
-    if (has_boundary[flow] && last_boundary[flow] == r[23:0]) allowed = 1'b1;
+    foreach (passed_boundaries[flow][k]) if (passed_boundaries[flow][k] == r[23:0]) allowed = 1'b1;
     for (int k = 0; k < position; k++) begin
       e = expected[flow][k];
       if (e[50:48] == EXPECT_RECORD)
@@ -286,7 +285,7 @@ module rxe_tb;
     if (e[50:48] == EXPECT_LOST_FLEX && !allowed)
       fail($sformatf("lost record %s is not at a boundary of the scanned bytes", record_text(r)));
     for (int k = 0; k <= position; k++) drop_front(flow);
-    has_boundary[flow] = 1'b0;
+    passed_boundaries[flow].delete();
     lost_received[flow] = 1'b1;
     lost_offset[flow] = r[23:0];
   endfunction
@@ -318,7 +317,7 @@ module rxe_tb;
   function automatic void clear_expected();
     for (int f = 0; f < 2048; f++) begin
       expected[f].delete();
-      has_boundary[f] = 1'b0;
+      passed_boundaries[f].delete();
     end
     pending = 0;
   endfunction
@@ -707,7 +706,7 @@ module rxe_tb;
     core_cycles(64);
     for (int f = 0; f < 2048; f++) begin
       while (expected[f].size() > 0 && expected[f][0][50:48] == EXPECT_BOUNDARY) drop_front(f);
-      has_boundary[f] = 1'b0;
+      passed_boundaries[f].delete();
     end
   endtask
 
@@ -1128,10 +1127,8 @@ module rxe_tb;
     core_accesses = 0;
     address_taken = 1'b0;
     for (int f = 0; f < 2048; f++) begin
-      has_boundary[f] = 1'b0;
       lost_received[f] = 1'b0;
       lost_offset[f] = 24'h0;
-      last_boundary[f] = 24'h0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "inorder";
