@@ -21,6 +21,8 @@ module rxe_dispatch
   input  logic [23:0] beat_seq,
   output logic [3:0] queue_used,
   output logic [3:0] chunks_used,
+  output logic few_open,
+  output logic first_hold,
 
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
@@ -248,6 +250,9 @@ module rxe_dispatch
   logic probe_next;
   logic probe_latest;
   logic free_valid;
+  logic [6:0] open_count;
+  logic [4:0] undecided;
+  logic [7:0] spare;
   logic [5:0] free_context;
   logic [38:0] row;
   logic flow_event;
@@ -721,6 +726,7 @@ module rxe_dispatch
     .probe_latest(probe_latest),
     .free_valid(free_valid),
     .free_context(free_context),
+    .open_count(open_count),
     .match_context(match_context),
     .match_flow(match_flow),
     .match_seq(match_seq),
@@ -928,6 +934,15 @@ module rxe_dispatch
     .bist_inject(bist_inject),
     .bist_fail(bist_fail)
   );
+
+  // First beats wait at the ingress while no context is open for them
+  // A chunk whose first beat waits for a context in the beat queue holds its later beats back, so a first
+  // beat is taken only while the open contexts outnumber the chunks ahead of it that are still to be
+  // decided. With every partition disabled no chunk is held here.
+  assign undecided = {1'b0, chunk_write - sort_ptr} + {4'd0, sort_state != SORT_IDLE} + {4'd0, beat_valid & beat_first};
+  assign spare = {1'b0, open_count} - {3'd0, undecided};
+  assign first_hold = (part_enable != '0) & (spare[7] | spare == 8'd0);
+  assign few_open = (part_enable != '0) & (spare[7] | spare <= 8'd1);
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;

@@ -6,6 +6,8 @@ module rxe_dispatch_ingress (
   input  logic quiesce,
   input  logic [3:0] queue_used,
   input  logic [3:0] chunks_used,
+  input  logic few_open,
+  input  logic first_hold,
 
   input  logic in_valid,
   output logic in_ready,
@@ -50,7 +52,7 @@ module rxe_dispatch_ingress (
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ~(quiesce & between_next) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 <= 5'(CHUNKS));
+      in_ready <= ~stop & ~(quiesce & between_next) & ~(between_next & (first_hold | (few_open & take & in_first))) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 <= 5'(CHUNKS));
       beat_valid <= take;
     end
   end

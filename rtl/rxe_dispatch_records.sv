@@ -64,6 +64,7 @@ module rxe_dispatch_records
   // free context
   output logic free_valid,
   output logic [5:0] free_context,
+  output logic [6:0] open_count,
 
   // lookup for match events
   input  logic [5:0] match_context,
@@ -498,6 +499,29 @@ module rxe_dispatch_records
   logic pick_valid;
   logic taken_valid;
   logic [5:0] taken_context;
+  logic [6:0] open_sum;
+  logic [6:0] open_registered;
+
+  always_comb begin
+    open_sum = '0;
+    for (int c = 0; c < N; c++) begin
+      open_sum = open_sum + {6'd0, open_any[c]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_registered <= '0;
+    end else begin
+      open_registered <= open_sum;
+    end
+  end
+
+  // Open contexts, less the records of the last two cycles that the count has not seen
+  logic [1:0] open_unseen;
+
+  assign open_unseen = {1'b0, apply_valid} + {1'b0, taken_valid};
+  assign open_count = open_registered > {5'd0, open_unseen} ? open_registered - {5'd0, open_unseen} : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -150,6 +150,8 @@ module rxe_flow_core
   logic ingress_stop;
   logic [3:0] queue_used;
   logic [3:0] chunks_used;
+  logic few_open;
+  logic first_hold;
   logic beat_valid;
   logic [63:0] beat_data;
   logic beat_first;
@@ -167,6 +169,8 @@ module rxe_flow_core
     .quiesce(bist_quiesce),
     .queue_used(queue_used),
     .chunks_used(chunks_used),
+    .few_open(few_open),
+    .first_hold(first_hold),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -298,6 +302,8 @@ module rxe_flow_core
     .beat_seq(beat_seq),
     .queue_used(queue_used),
     .chunks_used(chunks_used),
+    .few_open(few_open),
+    .first_hold(first_hold),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
     .core_dn_part(core_dn_part),
