@@ -1,12 +1,12 @@
 // Gap handling: held slots, speculative passes, the merge walk and the records of the passes.
 // A chunk behind a gap gets one of 16 slots, whose 16 rows of the held-chunk buffer take its data (rows 0-7)
-// and the records of its four speculative passes (rows 8-11, one row a pass, with the pass's record count). With speculation on, a
-// complete slot is replayed four times, from the group's start state and the three after it; each pass ends
-// with its end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence
-// order: it releases slots wholly before the expected sequence, commits the records of the pass whose start
-// equals the resolved state R and takes that pass's end state, and otherwise rescans the slot from R. A rescan
-// suspends the flow's walk and frees the engine; the rescan's done event queues the next step. The walk ends
-// at the next gap and writes R and the expected sequence to the flow table.
+// and the records of its four speculative passes (rows 8-11, one row a pass). With speculation on, a complete
+// slot is replayed four times, from the group's start state and the three after it; each pass ends with its
+// end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence order: it
+// releases slots wholly before the expected sequence, commits the records of the pass whose start equals the
+// resolved state R and takes that pass's end state, and otherwise rescans the slot from R. A rescan suspends
+// the flow's walk and frees the engine; the rescan's done event queues the next step. The walk ends at the
+// next gap and writes R and the expected sequence to the flow table.
 module rxe_gap
   import rxe_pkg::*;
 (
@@ -798,7 +798,7 @@ module rxe_gap
   // entries never fill. A closed flow's request is struck out and skipped at the head. Only the flows stay in
   // flops, for the sort's check. The rest of a request goes to the gap table in the next cycle, ahead of
   // anything else on its port, and the head request is read back into a register before the walk pops it. A
-  // lone request is popped straight from the push register, so a walk starts as soon as with flops.
+  // lone request is popped straight from the push register, so its walk can start in the next cycle.
   logic [S-1:0] queue_hit;
   logic queue_skip;
 
