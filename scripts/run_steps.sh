@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Runs make targets ci-STEP in waves: the steps of one wave run side by side, and a wave starts when the
-# one before has ended. Each step's output is printed whole when its wave ends, then the count of steps.
-# usage: run_steps.sh LOG_DIR "WAVE 1 STEPS" "WAVE 2 STEPS" ...
+# Make targets ci-STEP in waves of parallel steps: run_steps.sh LOG_DIR "STEP STEP" "STEP" ...
 set -u
 logs=$1
 shift
@@ -24,6 +22,8 @@ for wave in "$@"; do
   for step in $wave; do
     wait "${jobs[$step]}"
   done
+
+  # Logs whole and in order, once the wave has ended
 
   for step in $wave; do
     read -r status seconds <"$logs/$step.status" || { status=1; seconds=0; }
