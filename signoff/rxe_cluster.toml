@@ -123,7 +123,8 @@ reason = "held from the acknowledge until the request falls; the fabric side sam
 
 # Power grid feed: bumps on a 50 um grid, VDD and VSS alternating along rows and columns. Each bump
 # lands on its own net's M9 strap (VSS at x = 7.08 + 25k um, VDD 2 um east of it) and is fed at
-# three points over its 16 um pad.
+# three points over its 16 um pad. The die's width follows the top's netlist, so the columns stop
+# at x = 358 um, which a die with the narrowest spine still covers.
 [power]
 sources.VDD = [
   ["M9", 9.08, 17.5], ["M9", 9.08, 25.0], ["M9", 9.08, 32.5],
@@ -150,9 +151,6 @@ sources.VDD = [
   ["M9", 359.08, 67.5], ["M9", 359.08, 75.0], ["M9", 359.08, 82.5],
   ["M9", 359.08, 167.5], ["M9", 359.08, 175.0], ["M9", 359.08, 182.5],
   ["M9", 359.08, 267.5], ["M9", 359.08, 275.0], ["M9", 359.08, 282.5],
-  ["M9", 409.08, 17.5], ["M9", 409.08, 25.0], ["M9", 409.08, 32.5],
-  ["M9", 409.08, 117.5], ["M9", 409.08, 125.0], ["M9", 409.08, 132.5],
-  ["M9", 409.08, 217.5], ["M9", 409.08, 225.0], ["M9", 409.08, 232.5],
 ]
 sources.VSS = [
   ["M9", 7.08, 67.5], ["M9", 7.08, 75.0], ["M9", 7.08, 82.5],
@@ -179,7 +177,4 @@ sources.VSS = [
   ["M9", 357.08, 17.5], ["M9", 357.08, 25.0], ["M9", 357.08, 32.5],
   ["M9", 357.08, 117.5], ["M9", 357.08, 125.0], ["M9", 357.08, 132.5],
   ["M9", 357.08, 217.5], ["M9", 357.08, 225.0], ["M9", 357.08, 232.5],
-  ["M9", 407.08, 67.5], ["M9", 407.08, 75.0], ["M9", 407.08, 82.5],
-  ["M9", 407.08, 167.5], ["M9", 407.08, 175.0], ["M9", 407.08, 182.5],
-  ["M9", 407.08, 267.5], ["M9", 407.08, 275.0], ["M9", 407.08, 282.5],
 ]
