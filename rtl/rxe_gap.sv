@@ -105,6 +105,7 @@ module rxe_gap
   logic [S-1:0] slot_complete;
   logic [S-1:0][7:0] slot_start;
   logic [S-1:0][15:0] slot_age;
+  logic [S-1:0] slot_expired;
   logic [S-1:0][2:0] slot_launched;
   logic [S-1:0][3:0] slot_done;
   logic [S-1:0][3:0] slot_recorded;
@@ -336,7 +337,10 @@ module rxe_gap
 
   // Age
   logic [7:0] age_prescale;
-  logic age_tick;
+  logic [3:0] age_turn;
+  logic age_step;
+  logic [15:0] turn_age;
+  logic [15:0] turn_age_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,7 +350,13 @@ module rxe_gap
     end
   end
 
-  assign age_tick = age_prescale == 8'hFF;
+  // Slot k advances in the cycle when the prescaler reads F in its upper half and k in its lower half, once
+  // every 256 cycles, and is compared with the limit every 16 cycles. One adder and one compare serve all
+  // slots this way, and a new limit takes effect within 16 cycles.
+  assign age_turn = age_prescale[3:0];
+  assign age_step = age_prescale[7:4] == 4'hF;
+  assign turn_age = slot_age[age_turn];
+  assign turn_age_next = age_step && turn_age != 16'hFFFF ? turn_age + 16'd1 : turn_age;
 
   logic [S-1:0] age_due;
   logic age_wait;
@@ -356,7 +366,7 @@ module rxe_gap
     age_req = 1'b0;
     age_flow = '0;
     for (int s = 0; s < S; s++) begin
-      age_due[s] = slot_valid[s] & ~slot_release[s] & (flush_chains | (cfg_age_limit != 16'd0 && slot_age[s] >= cfg_age_limit));
+      age_due[s] = slot_valid[s] & ~slot_release[s] & (flush_chains | (cfg_age_limit != 16'd0 && slot_expired[s]));
     end
     for (int s = S - 1; s >= 0; s--) begin
       if (age_due[s] && !age_wait) begin
@@ -428,6 +438,7 @@ module rxe_gap
         slot_start[s] <= hold_start;
         slot_complete[s] <= 1'b0;
         slot_age[s] <= '0;
+        slot_expired[s] <= 1'b0;
         slot_launched[s] <= '0;
         slot_done[s] <= '0;
         slot_recorded[s] <= '0;
@@ -439,8 +450,9 @@ module rxe_gap
           slot_complete[s] <= 1'b1;
           slot_last[s] <= held_last;
         end
-        if (age_tick && slot_age[s] != 16'hFFFF) begin
-          slot_age[s] <= slot_age[s] + 16'd1;
+        if (age_turn == s[3:0]) begin
+          slot_age[s] <= turn_age_next;
+          slot_expired[s] <= turn_age_next >= cfg_age_limit;
         end
         if (launch_take && launch_slot == s[3:0]) begin
           slot_launched[s] <= slot_launched[s] + 3'd1;
