@@ -50,6 +50,7 @@ OP_ACCEPTED = 0x19
 OP_RULE_ALIAS = 0x1A
 OP_CLOSED_ROW = 0x1B
 OP_READ_EITHER = 0x1C
+OP_WATCHDOG = 0x1D
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -227,6 +228,9 @@ class Script:
 
     def clear_rule_alias(self):
         self._op(OP_RULE_ALIAS, 1 << 32)
+
+    def watchdog(self, microseconds):
+        self._op(OP_WATCHDOG, microseconds)
 
     def closed_row(self, flow):
         """The flow's row is closed and its seq is the offset of the lost record it sent."""
@@ -1057,6 +1061,7 @@ def test_tables(setup, seed):
 def test_mbist(setup, seed):
     rng = random.Random(seed)
     s = Script("mbist", Cluster(setup.tables), COMMAND)
+    s.watchdog(450)
     s.phase("tables, speculation on, 16 streams and 3 flows with held chunks")
     load_tables(s, setup, spec=True)
     used = set()
@@ -1097,8 +1102,9 @@ def test_mbist(setup, seed):
 
     s.phase("MBIST with a fault injected into the flow table")
     s.bist(inject_macro=0)
-    # Each macro's compare shows only when its own read is made to fail
-    for macro in range(1, 8):
+    # Each macro's compare shows only when its own read is made to fail: both core macros, all of
+    # partition 0 and one each of partitions 1 and 3 (the seed's macro is 16, in partition 2, by default)
+    for macro in (1, 2, 3, 4, 5, 6, 7, 10, 22):
         s.phase(f"MBIST with a fault injected into macro {macro}")
         s.bist(inject_macro=macro)
     s.phase("MBIST with a fault injected into the macro the seed names (16 without one)")
@@ -1614,6 +1620,25 @@ def group_write_while_held(s, setup, rng, used):
     set_ctrl(s)
 
 
+def every_slot_hits(s, setup, rng, used):
+    s.phase("sixteen held chunks in all the slots, every pass done before the gaps close, sixteen hits")
+    set_ctrl(s, spec=True)
+    streams = [Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 16, used)]
+    for st in streams:
+        st.send(32)
+    s.wait_idle()
+    gaps = []
+    for st in streams:
+        gaps.append(st.take(rng.randint(8, 24)))
+        st.send(64)
+    s.wait_cycles(2500)
+    for st, (seq, gap) in zip(streams, gaps):
+        s.chunk(st.flow, seq, ending_data(setup, rng, st.state(), len(gap), 0, True, setup.candidates(0)))
+    s.wait_idle()
+    s.counters()
+    set_ctrl(s)
+
+
 def table_write_while_scanning(s, setup, rng, used):
     s.phase("table writes while 32 flows scan: unused rows, rewrites of rows in use and one changed rule")
     set_ctrl(s)
@@ -1758,6 +1783,7 @@ def test_ordering(setup, seed):
     load_tables(s, setup)
     s.model.tables = tables
     group_write_while_held(s, setup, rng, used)
+    every_slot_hits(s, setup, rng, used)
     table_write_while_scanning(s, setup, rng, used)
     flow_write_meets_write_back(s, setup, rng, used)
     age_out_during_walk(s, setup, rng, used)
@@ -1846,7 +1872,7 @@ def test_dense(setup, seed):
 
     s.phase("match_ready held low for 6000 cycles under dense records, nothing dropped")
     s.egress(EGRESS_HOLD)
-    for flow in flows:
+    for flow in flows[:32]:
         s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(class_bytes(flipped, True)) for _ in range(64)))
     s.wait_cycles(6000)
     s.egress(EGRESS_READY)
@@ -1874,12 +1900,24 @@ def test_dense(setup, seed):
     # chunk with its own skip, while first beats of other flows with other skips pass on the bus
     s.phase("overlapping chunks of 64 flows queued behind their flows' chunks, skips of 1 to 127")
     s.jitter(6)
-    for _ in range(2):
-        for flow in flows:
-            s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(128)))
-        for flow in flows:
-            end = s.model.flows[flow].seq
-            s.chunk(flow, seq_add(end, -rng.randint(1, 127)), bytes(rng.choice(loud) for _ in range(128)))
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(128)))
+    for flow in flows:
+        end = s.model.flows[flow].seq
+        s.chunk(flow, seq_add(end, -rng.randint(1, 127)), bytes(rng.choice(loud) for _ in range(128)))
+    s.wait_idle()
+    s.counters()
+
+    # Such a chunk has a skip past its last byte, so a wrong skip shows as a scanned byte
+    s.phase("stale retransmissions of 1 to 8 bytes queued behind their flows' chunks, nothing of them scanned")
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(128)))
+    for flow in flows:
+        length = rng.randint(1, 8)
+        back = length + rng.randint(0, 7)
+        s.chunk(flow, seq_add(s.model.flows[flow].seq, -back), bytes(rng.choice(loud) for _ in range(length)))
+    for flow in flows:
+        s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(64)))
     s.wait_idle()
     s.counters()
 

@@ -33,6 +33,7 @@ module rxe_tb;
   localparam logic [7:0] OP_RULE_ALIAS = 8'h1A;
   localparam logic [7:0] OP_CLOSED_ROW = 8'h1B;
   localparam logic [7:0] OP_READ_EITHER = 8'h1C;
+  localparam logic [7:0] OP_WATCHDOG = 8'h1D;
 
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
@@ -159,6 +160,10 @@ module rxe_tb;
   endfunction
 
   bit finished = 1'b0;
+
+  // A script may set its own run's limit, and +watchdog_ns wins over it
+  longint watchdog_ns;
+  bit watchdog_given;
 
   function automatic void finish_run();
     if (finished) return;
@@ -1067,6 +1072,7 @@ module rxe_tb;
           else rule_alias[w[28:16]] = w[12:0];
         end
         OP_CLOSED_ROW: check_closed_row(int'(w[10:0]));
+        OP_WATCHDOG: if (!watchdog_given) watchdog_ns = longint'(w[31:0]) * 1000;
         OP_READ_EITHER: begin
           next = script[pc];
           pc++;
@@ -1085,7 +1091,6 @@ module rxe_tb;
 
   // Run
   initial begin
-    longint watchdog_ns;
     string path;
     figure_names[0] = "inorder_bytes_per_cycle";
     figure_names[1] = "inorder64_bytes_per_cycle";
@@ -1135,7 +1140,8 @@ module rxe_tb;
     seed_given = $value$plusargs("seed=%d", seed);
     if (!seed_given) seed = 1;
     for (int k = 0; k < 4; k++) random_state[k] = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9) ^ (32'(k) << 24) | 32'h1;
-    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = 300000;
+    watchdog_given = $value$plusargs("watchdog_ns=%d", watchdog_ns);
+    if (!watchdog_given) watchdog_ns = 300000;
     $display("test=%s seed=%0d core period %0.4f ns", test_name, seed, core_period);
 
     for (int k = 0; k < SCRIPT_WORDS; k++) script[k] = 64'h0;
@@ -1170,7 +1176,7 @@ module rxe_tb;
 
     fork
       begin
-        #(watchdog_ns * 1.0);
+        while ($realtime < real'(watchdog_ns)) #(real'(watchdog_ns) - $realtime);
         fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
         finish_run();
       end
