@@ -99,13 +99,13 @@ module rxe_gap_replay
   assign start_last = last;
 
   // One row register and a spare for the upper two lanes. The next row is read once the first two lanes of
-  // the current one have gone, and its upper lanes move to the spare in the same cycle, so the row that
-  // lands can never overwrite a lane still to be sent.
+  // the current one have gone, also when the port kept it waiting until later, and the upper lanes move to
+  // the spare in the same cycle, so the row that lands can never overwrite a lane still to be sent.
   assign lane = beat[1:0];
   assign beat_row = beat[4:2];
   assign rows_all_asked = {rows_asked, 5'd0} > {1'b0, last};
   assign read_req = state == REPLAY_STREAM && !rows_all_asked && !read_pending
-                    && (rows_asked == 4'd0 || (beat_row == 3'(rows_asked - 4'd1) && lane[1]));
+                    && {1'b0, beat} + 6'd2 >= {rows_asked, 2'b00};
   assign read_row = {slot, 1'b0, rows_asked[2:0]};
 
   assign from_spare = lane[1] && spare_valid && spare_index == beat_row;
