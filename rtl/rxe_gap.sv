@@ -147,6 +147,8 @@ module rxe_gap
   // Walk
   typedef enum logic [3:0] {
     WALK_IDLE,
+    WALK_QUEUE_READ,
+    WALK_QUEUE_DATA,
     WALK_FIND,
     WALK_CHOOSE,
     WALK_HIT_WAIT,
@@ -185,19 +187,13 @@ module rxe_gap
   logic walk_table_grant;
 
   // Walk requests
-  logic [S-1:0] queue_valid;
-  logic [S-1:0][10:0] queue_flow;
-  logic [4:0] queue_head;
-  logic [4:0] queue_tail;
+  logic [S-1:0] slot_queued;
+  logic [3:0] walk_anchor;
   logic queue_pop;
-  logic head_ready;
-  logic head_is_last;
-  logic [38:0] head_request;
-  logic [38:0] popped_request;
-  logic head_read_req;
-  logic head_read_grant;
-  logic head_read_valid;
-  logic [3:0] head_read_entry;
+  logic [3:0] pop_slot;
+  logic [3:0] pop_turn;
+  logic pop_pushed;
+  logic [3:0] walk_entry;
   logic push_valid;
   logic [3:0] push_entry;
   logic [38:0] push_request;
@@ -423,7 +419,7 @@ module rxe_gap
       for (int s = 0; s < S; s++) begin
         if (hold_valid && hold_slot == s[3:0]) begin
           slot_valid[s] <= 1'b1;
-        end else if (slot_release[s] && passes_idle[s] && !(replay_busy && replay_slot == s[3:0])) begin
+        end else if (slot_release[s] && passes_idle[s] && !(replay_busy && replay_slot == s[3:0]) && !slot_queued[s]) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -732,7 +728,6 @@ module rxe_gap
   always_comb begin
     pass_write_grant = 1'b0;
     walk_table_grant = 1'b0;
-    head_read_grant = 1'b0;
     table_ce = 1'b0;
     table_we = 1'b0;
     table_addr = {2'd0, pass_slot, pass_candidate};
@@ -749,11 +744,7 @@ module rxe_gap
     end else if (walk_table_req) begin
       walk_table_grant = 1'b1;
       table_ce = 1'b1;
-      table_addr = {2'd0, walk_slot, walk_candidate};
-    end else if (head_read_req) begin
-      head_read_grant = 1'b1;
-      table_ce = 1'b1;
-      table_addr = {4'd4, queue_head[3:0]};
+      table_addr = walk == WALK_QUEUE_READ ? {4'd4, walk_entry} : {2'd0, walk_slot, walk_candidate};
     end
   end
 
@@ -776,10 +767,8 @@ module rxe_gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_table_valid <= 1'b0;
-      head_read_valid <= 1'b0;
     end else begin
       walk_table_valid <= walk_table_grant;
-      head_read_valid <= head_read_grant;
     end
   end
 
@@ -806,91 +795,75 @@ module rxe_gap
   end
 
   // Walk requests
-  // Every queued request belongs to a flow that holds a slot, and a flow has at most one request, so sixteen
-  // entries never fill. A closed flow's request is struck out and skipped at the head. Only the flows stay in
-  // flops, for the sort's check. The rest of a request goes to the gap table in the next cycle, ahead of
-  // anything else on its port, and the head request is read back into a register before the walk pops it. A
-  // lone request is popped straight from the push register, so its walk can start in the next cycle.
-  logic [S-1:0] queue_hit;
-  logic queue_skip;
+  // A request waits at one slot of its flow, its anchor: the slot just rescanned, or else the lowest slot of
+  // the flow. A flow has at most one request, so every request has a slot of its own. A rescanned anchor is
+  // released but kept until its request is taken, and a closing strikes the request out with the slot. The
+  // expected sequence, state and group go to the gap table in the next cycle, ahead of anything else on its
+  // port, and come back when the request is taken, straight from the push register for the latest one.
+  logic [S-1:0] walk_hit;
 
-  assign walk_ready = (queue_tail - queue_head) != 5'd16;
-  assign head_is_last = queue_tail == queue_head + 5'd1;
-  assign queue_pop = walk == WALK_IDLE && queue_head != queue_tail && queue_valid[queue_head[3:0]] && (head_ready || head_is_last);
-  assign queue_skip = queue_head != queue_tail && !queue_valid[queue_head[3:0]];
-  assign head_read_req = queue_head != queue_tail && queue_valid[queue_head[3:0]] && !head_ready && !head_read_valid;
+  assign walk_ready = 1'b1;
+
+  always_comb begin
+    walk_anchor = hold_slot;
+    for (int s = S - 1; s >= 0; s--) begin
+      if (done_hit[s]) begin
+        walk_anchor = s[3:0];
+      end
+    end
+    if (rescan_done_valid) begin
+      walk_anchor = pass_done_slot;
+    end
+  end
+
+  // Taken in turn, from the slot after the last one taken
+  always_comb begin
+    pop_slot = pop_turn;
+    for (int k = S - 1; k >= 0; k--) begin
+      if (slot_queued[pop_turn + k[3:0]]) begin
+        pop_slot = pop_turn + k[3:0];
+      end
+    end
+  end
+
+  assign queue_pop = walk == WALK_IDLE && |slot_queued;
+  assign pop_pushed = pop_slot == push_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
+      slot_queued <= '0;
+      pop_turn <= '0;
+      push_valid <= 1'b0;
     end else begin
-      if (queue_pop || queue_skip) begin
-        queue_head <= queue_head + 5'd1;
+      push_valid <= walk_valid;
+      if (queue_pop) begin
+        pop_turn <= pop_slot + 4'd1;
       end
-      if (walk_valid) begin
-        queue_tail <= queue_tail + 5'd1;
-      end
-      for (int q = 0; q < S; q++) begin
-        if (walk_valid && queue_tail[3:0] == q[3:0]) begin
-          queue_valid[q] <= 1'b1;
-        end else if ((queue_pop && queue_head[3:0] == q[3:0]) || (close_valid && queue_flow[q] == close_flow)) begin
-          queue_valid[q] <= 1'b0;
+      for (int s = 0; s < S; s++) begin
+        if (walk_valid && walk_anchor == s[3:0]) begin
+          slot_queued[s] <= 1'b1;
+        end else if ((queue_pop && pop_slot == s[3:0]) || closing_hit[s]) begin
+          slot_queued[s] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_valid <= 1'b0;
-      head_ready <= 1'b0;
-    end else begin
-      push_valid <= walk_valid;
-      if (queue_pop || queue_skip) begin
-        head_ready <= 1'b0;
-      end else if (head_read_valid && head_read_entry == queue_head[3:0]) begin
-        head_ready <= 1'b1;
-      end
-    end
-  end
-
-  assign popped_request = head_ready ? head_request : push_request;
-
-  always_ff @(posedge clk) begin
-    if (head_read_grant) begin
-      head_read_entry <= queue_head[3:0];
-    end
-    if (head_read_valid) begin
-      head_request <= table_rdata[38:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (walk_valid) begin
-      queue_flow[queue_tail[3:0]] <= walk_flow;
-      push_entry <= queue_tail[3:0];
+      push_entry <= walk_anchor;
       push_request <= {walk_group, walk_state, walk_end};
     end
   end
 
   always_comb begin
-    for (int q = 0; q < S; q++) begin
-      queue_hit[q] = queue_valid[q] & (queue_flow[q] == sort_flow);
-    end
-  end
-
-  logic [S-1:0] rescan_hit;
-
-  always_comb begin
     for (int s = 0; s < S; s++) begin
-      rescan_hit[s] = slot_valid[s] & slot_rescan[s] & (slot_flow[s] == sort_flow);
+      walk_hit[s] = slot_valid[s] & (slot_rescan[s] | slot_queued[s]) & (slot_flow[s] == sort_flow);
     end
   end
 
   // A flow whose chunk is being rescanned counts as walking until the rescan's done event queues its next step
-  assign sort_walk_busy = (walk != WALK_IDLE && walk_f == sort_flow) || |queue_hit || |rescan_hit;
+  assign sort_walk_busy = (walk != WALK_IDLE && walk_f == sort_flow) || |walk_hit;
 
   // Walk, classification of the flow's slots
   // Computed from the slot flops into registers, and computed again whenever a slot of the flow is taken or
@@ -962,7 +935,7 @@ module rxe_gap
   assign walk_abort = close_valid && close_flow == walk_f;
   assign walk_slot_end = walk_e + {16'd0, slot_last[walk_slot]} + 24'd1;
   assign walk_read_req = walk == WALK_RECORD_READ && record_state == RECORD_IDLE;
-  assign walk_table_req = walk == WALK_END_READ;
+  assign walk_table_req = walk == WALK_END_READ || walk == WALK_QUEUE_READ;
   assign walk_write_req = walk == WALK_FINISH;
   assign walk_write_flow = walk_f;
   assign walk_write_row = {walk_e, walk_g, walk_r};
@@ -998,8 +971,16 @@ module rxe_gap
         case (walk)
           WALK_IDLE: begin
             if (queue_pop) begin
-              walk <= WALK_FIND;
+              walk <= pop_pushed ? WALK_FIND : WALK_QUEUE_READ;
             end
+          end
+          WALK_QUEUE_READ: begin
+            if (walk_table_grant) begin
+              walk <= WALK_QUEUE_DATA;
+            end
+          end
+          WALK_QUEUE_DATA: begin
+            walk <= WALK_FIND;
           end
           WALK_FIND: begin
             walk_dirty <= walk_event;
@@ -1073,10 +1054,16 @@ module rxe_gap
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      walk_f <= queue_flow[queue_head[3:0]];
-      walk_e <= popped_request[23:0];
-      walk_r <= popped_request[31:24];
-      walk_g <= popped_request[38:32];
+      walk_f <= slot_flow[pop_slot];
+      walk_entry <= pop_slot;
+      walk_e <= push_request[23:0];
+      walk_r <= push_request[31:24];
+      walk_g <= push_request[38:32];
+    end
+    if (walk == WALK_QUEUE_DATA) begin
+      walk_e <= table_rdata[23:0];
+      walk_r <= table_rdata[31:24];
+      walk_g <= table_rdata[38:32];
     end
     if (walk_claim) begin
       walk_slot <= chosen_slot;
@@ -1110,6 +1097,6 @@ module rxe_gap
     end
   end
 
-  assign busy = |slot_valid | (walk != WALK_IDLE) | (queue_head != queue_tail) | push_valid | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
+  assign busy = |slot_valid | (walk != WALK_IDLE) | |slot_queued | push_valid | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
 
 endmodule
