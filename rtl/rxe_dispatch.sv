@@ -582,7 +582,7 @@ module rxe_dispatch
     end else if (replay_first) begin
       replay_aux_out[15:8] = 8'd0;
     end else if (replay_op == OP_BEAT) begin
-      replay_aux_out = replay_final ? {16'd1, replay_last_now} : 25'd0;
+      replay_aux_out = replay_final ? {17'd1, replay_last_now} : 25'd0;
     end
   end
 
@@ -611,7 +611,7 @@ module rxe_dispatch
       head_op = head_final ? OP_SINGLE : OP_FIRST;
       head_aux = {decision_cont[decision_read[0]], decision_skip[decision_read[0]], head_final ? head_last : 8'd0, decision_start[decision_read[0]]};
     end else if (head_final) begin
-      head_aux = {16'd1, head_last};
+      head_aux = {17'd1, head_last};
     end
   end
 

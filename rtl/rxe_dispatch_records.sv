@@ -401,6 +401,8 @@ module rxe_dispatch_records
   logic read_waiting;
   logic read_known;
   logic read_stale;
+  logic read_cancel;
+  logic read_lost;
 
   assign read_context = accept_valid ? accept_context : found_context;
   assign read_record = accept_valid ? head[accept_context] : found_slot;
@@ -411,6 +413,8 @@ module rxe_dispatch_records
   assign read_last = read_waiting ? waiting_last : last[read_part][read_index][read_record];
   assign read_known = read_waiting | known[read_context][read_record];
   assign read_stale = read_waiting ? waiting_stale : stale[read_context][read_record];
+  assign read_cancel = cancel[read_context][read_record];
+  assign read_lost = lost[read_context][read_record];
 
   always_ff @(posedge clk) begin
     if (encode_load) begin
@@ -420,15 +424,14 @@ module rxe_dispatch_records
   end
 
   // Done record
+  // No flow is closed while a done event is in hand, so the record's cancel and lost bits are taken with it.
   logic [5:0] done_context;
-  logic done_record;
 
   assign accept_flow = flow[read_context][read_record];
 
   always_ff @(posedge clk) begin
     if (accept_valid) begin
       done_context <= accept_context;
-      done_record <= read_record;
       done_seq <= read_seq;
       done_last <= read_last;
       done_group <= group[read_part][read_index][read_record];
@@ -436,11 +439,11 @@ module rxe_dispatch_records
       done_slot <= slot[read_part][read_index][read_record];
       done_candidate <= candidate[read_part][read_index][read_record];
       done_stale <= read_stale;
+      done_cancel <= read_cancel;
+      done_lost <= read_lost;
     end
   end
 
-  assign done_cancel = cancel[done_context][done_record];
-  assign done_lost = lost[done_context][done_record];
   assign done_follows = follows[done_context] | (apply_valid & (apply_context == done_context) & (apply_kind == KIND_CONT));
 
   // Match port
