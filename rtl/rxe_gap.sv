@@ -96,6 +96,10 @@ module rxe_gap
   localparam int S = 16;
   localparam logic [1:0] KIND_SPEC = 2'd2;
   localparam logic [1:0] KIND_RESCAN = 2'd3;
+  localparam logic [1:0] FILL_EMPTY = 2'd0;
+  localparam logic [1:0] FILL_SOME = 2'd1;
+  localparam logic [1:0] FILL_FULL = 2'd2;
+  localparam logic [1:0] FILL_OVERFLOW = 2'd3;
 
   // Slots
   logic [S-1:0] slot_valid;
@@ -108,7 +112,7 @@ module rxe_gap
   logic [S-1:0] slot_expired;
   logic [S-1:0][2:0] slot_launched;
   logic [S-1:0][3:0] slot_done;
-  logic [S-1:0][3:0] slot_recorded;
+  logic [S-1:0][3:0][1:0] slot_fill;
   logic [S-1:0] slot_claimed;
   logic [S-1:0] slot_rescan;
   logic [S-1:0] slot_release;
@@ -212,7 +216,6 @@ module rxe_gap
   logic [20:0] record_value;
   logic [9:0][20:0] row_records;
   logic [3:0] row_count;
-  logic row_overflow;
   logic walk_holds_row;
   logic record_read_grant;
   logic record_write_grant;
@@ -437,7 +440,7 @@ module rxe_gap
         slot_expired[s] <= 1'b0;
         slot_launched[s] <= '0;
         slot_done[s] <= '0;
-        slot_recorded[s] <= '0;
+        slot_fill[s] <= '0;
         slot_claimed[s] <= 1'b0;
         slot_rescan[s] <= 1'b0;
         slot_release[s] <= close_valid && close_flow == hold_flow;
@@ -458,7 +461,10 @@ module rxe_gap
             slot_done[s][k] <= 1'b1;
           end
           if (record_write_grant && record_slot == s[3:0] && record_candidate == k[1:0]) begin
-            slot_recorded[s][k] <= 1'b1;
+            slot_fill[s][k] <= row_count == 4'd10 ? FILL_FULL : FILL_SOME;
+          end
+          if (record_state == RECORD_IDLE && spec_valid && spec_full && spec_slot == s[3:0] && spec_candidate == k[1:0]) begin
+            slot_fill[s][k] <= FILL_OVERFLOW;
           end
         end
         if (walk_claim && chosen_slot == s[3:0]) begin
@@ -600,7 +606,7 @@ module rxe_gap
       buffer_ce = 1'b1;
       buffer_we = 1'b1;
       buffer_addr = {record_slot, 2'b10, record_candidate};
-      buffer_wdata = {41'd0, row_overflow, row_count, row_records};
+      buffer_wdata = {42'd0, row_count, row_records};
     end else if (replay_read_req) begin
       replay_read_grant = 1'b1;
       buffer_ce = 1'b1;
@@ -646,9 +652,13 @@ module rxe_gap
 
   // Records of the passes
   // A record goes into its pass's row by read-modify-write, as rule and byte index, with the count of the row
-  // beside them. Beyond ten records the row is marked overflowed and the walk rescans the chunk instead of
-  // committing it. A row that no record has reached yet reads as empty.
+  // beside them. Two bits a pass tell an empty row, a row with records, a full row and an overflowed pass. A
+  // record beyond ten only marks the pass overflowed, at once, and the walk then rescans the chunk instead of
+  // committing it.
+  logic spec_full;
+
   assign spec_ready = record_state == RECORD_IDLE;
+  assign spec_full = slot_fill[spec_slot][spec_candidate][1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -656,7 +666,7 @@ module rxe_gap
     end else begin
       case (record_state)
         RECORD_IDLE: begin
-          if (spec_valid) begin
+          if (spec_valid && !spec_full) begin
             record_state <= RECORD_READ;
           end
         end
@@ -680,11 +690,9 @@ module rxe_gap
     end
   end
 
-  logic row_empty;
   logic [3:0] stored_count;
 
-  assign row_empty = ~slot_recorded[record_slot][record_candidate];
-  assign stored_count = row_empty ? 4'd0 : buffer_rdata[213:210];
+  assign stored_count = slot_fill[record_slot][record_candidate] == FILL_EMPTY ? 4'd0 : buffer_rdata[213:210];
 
   always_ff @(posedge clk) begin
     if (record_state == RECORD_IDLE && spec_valid) begin
@@ -696,17 +704,10 @@ module rxe_gap
       for (int k = 0; k < 10; k++) begin
         row_records[k] <= stored_count == k[3:0] ? record_value : buffer_rdata[21 * k +: 21];
       end
-      if (stored_count == 4'd10) begin
-        row_count <= 4'd10;
-        row_overflow <= 1'b1;
-      end else begin
-        row_count <= stored_count + 4'd1;
-        row_overflow <= 1'b0;
-      end
+      row_count <= stored_count + 4'd1;
     end else if (walk_read_valid) begin
       row_records <= buffer_rdata[209:0];
       row_count <= buffer_rdata[213:210];
-      row_overflow <= buffer_rdata[214];
     end else if (walk == WALK_RECORD_SEND && commit_ready) begin
       for (int k = 0; k < 9; k++) begin
         row_records[k] <= row_records[k + 1];
@@ -1002,7 +1003,11 @@ module rxe_gap
           end
           WALK_HIT_WAIT: begin
             if (slot_done[walk_slot][walk_candidate]) begin
-              walk <= slot_recorded[walk_slot][walk_candidate] ? WALK_RECORD_READ : WALK_END_READ;
+              case (slot_fill[walk_slot][walk_candidate])
+                FILL_EMPTY: walk <= WALK_END_READ;
+                FILL_OVERFLOW: walk <= WALK_RESCAN;
+                default: walk <= WALK_RECORD_READ;
+              endcase
             end
           end
           WALK_RECORD_READ: begin
@@ -1014,7 +1019,7 @@ module rxe_gap
             walk <= WALK_RECORD_CHECK;
           end
           WALK_RECORD_CHECK: begin
-            walk <= row_overflow ? WALK_RESCAN : WALK_END_READ;
+            walk <= WALK_END_READ;
           end
           WALK_END_READ: begin
             if (walk_table_grant) begin
