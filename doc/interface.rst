@@ -397,6 +397,10 @@ record of the flow until the flow is opened again. A flow that is already
 closed or closing is not closed a second time, so it gets exactly one
 lost record however many causes meet.
 
+FLUSH reads busy until the lost record has entered the east-edge output
+register, where it is ahead of every later record; with ``match_ready`` low
+the record can still be waiting there when busy clears.
+
 Software must not reopen a flow until a FLUSH of it reads not busy. For a
 flow closed by age or FULL, software writes FLUSH for it first; the flush
 sends no second record and stays busy until the first has gone. A flow
