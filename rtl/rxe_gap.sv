@@ -868,21 +868,29 @@ module rxe_gap
 
   // Walk, classification of the flow's slots
   // Computed from the slot flops into registers, and computed again whenever a slot of the flow is taken or
-  // completed in between, so a new chain entry is never missed. The distance d = E - seq is negative for a
-  // slot ahead of E, and a slot behind E is wholly before it once d passes the slot's last byte.
+  // completed in between, so a new chain entry is never missed. With d = E - seq, a slot is ahead of E when d
+  // is negative and near when 0 <= d < 256. Near is found by comparing the upper 16 bits of seq with those of
+  // E, or of E - 256 when the low byte borrows, which keeps the full subtraction to its sign bit alone.
   logic [S-1:0] mine;
   logic [S-1:0][23:0] distance;
+  logic [S-1:0][7:0] low_distance;
   logic [S-1:0] ahead;
+  logic [S-1:0] near;
   logic [S-1:0] at_e;
   logic [S-1:0] past_end;
+  logic [15:0] walk_e_below;
+
+  assign walk_e_below = walk_e[23:8] - 16'd1;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
       mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f);
       distance[s] = walk_e - slot_seq[s];
       ahead[s] = distance[s][23];
-      at_e[s] = distance[s] == 24'd0;
-      past_end[s] = (distance[s][22:8] != 15'd0) | (distance[s][7:0] > slot_last[s]);
+      low_distance[s] = walk_e[7:0] - slot_seq[s][7:0];
+      near[s] = walk_e[7:0] < slot_seq[s][7:0] ? walk_e_below == slot_seq[s][23:8] : walk_e[23:8] == slot_seq[s][23:8];
+      at_e[s] = near[s] & (low_distance[s] == 8'd0);
+      past_end[s] = ~near[s] | (low_distance[s] > slot_last[s]);
     end
   end
 
@@ -892,7 +900,7 @@ module rxe_gap
         class_wait[s] <= mine[s] & ~slot_complete[s] & ~ahead[s];
         class_stale[s] <= mine[s] & slot_complete[s] & ~ahead[s] & past_end[s];
         class_at[s] <= mine[s] & slot_complete[s] & at_e[s];
-        class_cover[s] <= mine[s] & slot_complete[s] & ~ahead[s] & ~at_e[s] & ~past_end[s];
+        class_cover[s] <= mine[s] & slot_complete[s] & ~at_e[s] & ~past_end[s];
       end
     end
   end
@@ -1073,7 +1081,7 @@ module rxe_gap
     if (walk_claim) begin
       walk_slot <= chosen_slot;
       walk_candidate <= candidate_offset[1:0];
-      walk_skip <= at_valid ? 8'd0 : distance[cover_slot][7:0];
+      walk_skip <= at_valid ? 8'd0 : low_distance[cover_slot];
     end
     if (walk_table_valid) begin
       walk_next_r <= table_rdata[15:8];
