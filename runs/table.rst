@@ -18,8 +18,10 @@ Run                                 Level        Stage      WNS (ps)  TNS (ps)  
 :doc:`rxe_cluster_channel`          top          placed     +26.8     0         +19.0   47         --     108647 (83%)
 :doc:`rxe_cluster_repair`           top          placed     -181.6    -11430    +19.6   375        --     not recorded
 :doc:`rxe_cluster_repair`           top          placed     -61.8     -1911     +21.5   38         --     not recorded
-latest                              ``rxe_scan`` placed     +49.7     0         +13.3   0          --     10944 (53%)
-latest                              top          placed     +28.7     0         +20.6   117        --     107538 (83%)
+earlier                             ``rxe_scan`` placed     +49.7     0         +13.3   0          --     10944 (53%)
+earlier                             top          placed     +28.7     0         +20.6   117        --     107538 (83%)
+:doc:`rxe_cluster_reduced`          ``rxe_scan`` placed     +68.0     0         +8.1    0          --     11014 (53%)
+:doc:`rxe_cluster_reduced`          top          placed     +25.1     0         +25.7   0          --     103407 (85%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
