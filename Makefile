@@ -60,7 +60,7 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
 # Views for the top, one corner a session, from the constraints without drivers
-views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib $(SCAN)/views/rxe_scan_typical.lib
+views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib
 $(SCAN)/views/rxe_scan.lef: $(SCAN)/place.odb flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
@@ -73,11 +73,6 @@ $(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.t
 	@mkdir -p $(dir $@)
 	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
 	  LIBS="$(TT_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical CELL=rxe_scan LIB=$@)
-# Sign-off times the top at the typical corner too
-$(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
-	@mkdir -p $(dir $@)
-	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
-	  LIBS="$(subst _SS_,_TT_,$(SS_LIBS)) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical CELL=rxe_scan LIB=$@)
 
 # ---------------------------------------------------------------- rxe_cluster
 # The top is synthesized with rxe_scan as a black box and laid out on the partition's views.
@@ -118,6 +113,10 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 	$(call pnr_script,flow/scripts/route_check.tcl,DB=$@ TOP_LAYER=M7 REPORT=$(CLUSTER)/congestion.rpt) > $(CLUSTER)/route_check.log 2>&1
 	@grep "Total  \|GRT-9011" $(CLUSTER)/route_check.log || true
 	$(call picture,$(CLUSTER)/place.def,$(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef,$(CLUSTER)/place.png)
+
+# Clock tree, routing, GDS and hand-off views of each level
+-include flow/rxe_scan/layout.mk
+-include flow/rxe_cluster/layout.mk
 
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
