@@ -45,13 +45,19 @@ The top keeps every context's flow and sequence, so the partitions deal
 only in contexts, bytes and states. This keeps the upstream bus at 34
 wires, which the floorplan needs (see Floorplan).
 
-The merge must take one held chunk per cycle. A step of the walk compares
-R with the four candidate starts of the slot's gap-table row, selects the
-end state and writes it back to R, a loop of one 8-bit compare and a
-4-to-1 select. The slot CAM finds the next slot from E = seq + length of
-the current one, which does not depend on that compare, so the next
-slot's search and gap-table read overlap the current compare. The
-gap-table row is registered before the compare, like every SRAM output.
+The requirements ask the merge to take one held chunk per cycle. The walk
+as built does not: it is a state machine that reads the slot's gap-table
+row, compares R with the four candidate starts, waits for the chosen
+pass to end, reads that pass's end state and then its record row, and
+sends the records before it advances to the slot found from
+E = seq + length. A chunk whose chosen pass kept no records takes about
+six cycles, and one with records a cycle more for each record sent. We
+accepted this because a walk runs only when a gap closes, while the
+ingress and the in-order path never wait for it, but it is a miss
+against the requirement and stands in the list of open items. The
+compare itself is one 8-bit compare and a 4-to-1 select on a registered
+gap-table row, so a pipelined walk that overlaps the next slot's search
+with the current compare remains possible.
 
 Scan pipeline
 =============
@@ -275,9 +281,14 @@ Gap table          1      fakeram_256x128      16.72 x 84.0    top         3
 =================  =====  ===================  ==============  ==========  =====
 
 A partition carries 2 x 702 + 3 x 1,404 = 5,618 um2 of macros and the top
-7,584 um2. The held-chunk buffer is 16 slots of 16 rows, 8 rows of data
-(32 bytes a row) and 8 rows of records (five 48-bit records a row, 10 per
-candidate). The gap table uses one row per slot, 32 bits per candidate.
+7,584 um2. The held-chunk buffer is 16 slots of 16 rows. Rows 0 to 7 of a slot
+hold its data (32 bytes a row), and rows 8 to 11 the records of its four
+passes, one row a pass with up to ten 21-bit records (rule and byte
+index) and the count in bits 213 to 210. A pass that finds more than ten
+matches is marked overflowed, and its chunk is rescanned if the merge
+chooses it. The gap table has a row for each slot and candidate with the
+start state (bits 7 to 0), the end state (bits 15 to 8) and a done bit
+(bit 21); rows 64 to 79 hold the flows' walk requests.
 Every timing figure that involves a macro rests on the kit's typical-only
 model and is an estimate.
 
