@@ -125,6 +125,7 @@ ci-flow: place-scan
 
 # Steps of make ci
 include ci.mk
+include checks.mk
 
 # Layout picture with the open tools
 define picture
