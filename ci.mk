@@ -11,10 +11,11 @@ BENCH_CHECKS := lock,design,bench,mutants
 # of one wave make the same target.
 CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest
 CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster
-CI_THIRD := early-rxe_cluster floorplan-rxe_cluster
+CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster
 
 .PHONY: ci ci-bench-rxe_scan ci-bench-rxe_cluster ci-synth-cluster ci-flow-cluster ci-early-rxe_scan ci-early-rxe_cluster \
-  ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest
+  ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest \
+  ci-coverage-rxe_scan ci-coverage-rxe_cluster
 
 # A failed step does not stop the others; the last line counts them.
 ci:
@@ -33,6 +34,10 @@ ci-flow-cluster: views-scan place-cluster
 ci-early-rxe_scan ci-early-rxe_cluster:
 	signoff run signoff/$(@:ci-early-%=%).toml --early $(B)/$(@:ci-early-%=%)/place.def -j $(CI_JOBS) \
 	  --out $(CI)/$(@:ci-early-%=%).early
+
+# Line and branch coverage of every testbench run, at each level
+ci-coverage-rxe_scan ci-coverage-rxe_cluster:
+	signoff run signoff/$(@:ci-coverage-%=%).toml --only coverage -j 2 --out $(CI)/$(@:ci-coverage-%=%).coverage
 
 # Floorplan and scan rules
 check-floorplan: ci-floorplan-rxe_scan ci-floorplan-rxe_cluster
