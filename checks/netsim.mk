@@ -79,7 +79,7 @@ define netsim_reset
 	$(call netsim_run,$(2)/files.f,reset_x_tb,$(NETSIM_DEFINES_$(1)),,+settle=$(NETSIM_SETTLE_$(1)),$(2)/reset.log); \
 	status=$$?; \
 	grep -i "error" $(2)/reset.log | grep -v "RESET X" | head -n 10; \
-	grep "RESET X\|in_ready high" $(2)/reset.log; \
+	grep "RESET X\|in_ready high\|At the start" $(2)/reset.log; \
 	echo "simulation $$(( $$(date +%s) - start )) s, exit $$status"; \
 	[ $$status -eq 0 ] && grep -q "RESET X PASS" $(2)/reset.log
 endef

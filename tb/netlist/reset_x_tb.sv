@@ -112,6 +112,8 @@ module reset_x_tb;
     repeat (after) @(posedge fabric_clk);
   endtask
 
+  initial #(CORE_PERIOD / 4) $display("At the start %s = %b", CORE_NAMES, core_controls);
+
   // Both resets from the unknown start, each for its own length, then each domain's reset alone
   // while the other runs on
   int settle = 2200;
