@@ -59,20 +59,31 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	@grep "Total  \|GRT-9011" $(SCAN)/route_check.log || true
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
-# Views for the top, one corner a session, from the constraints without drivers
+# Views for the top, one corner a session, from the constraints without drivers.
+# They come from the routed partition; SCAN_VIEWS_FROM=place takes the placed one, on estimated wires.
+SCAN_VIEWS_FROM ?= final
+ifeq ($(SCAN_VIEWS_FROM),final)
+SCAN_VIEW_INPUT := $(SCAN)/final.def
+SCAN_VIEW_SETTINGS := DB=$(SCAN)/final.odb SPEF=$(SCAN)/final.spef
+else
+SCAN_VIEW_INPUT := $(SCAN)/place.odb
+SCAN_VIEW_SETTINGS := DB=$(SCAN)/place.odb
+endif
+SCAN_VIEW_COMMON := $(SCAN_VIEW_SETTINGS) SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 CELL=rxe_scan
+
 views-scan: $(SCAN)/views/rxe_scan.lef $(SCAN)/views/rxe_scan_fast.lib $(SCAN)/views/rxe_scan_typical.lib
-$(SCAN)/views/rxe_scan.lef: $(SCAN)/place.odb flow/scripts/write_views.tcl
+$(SCAN)/views/rxe_scan.lef: $(SCAN_VIEW_INPUT) flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
-	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
-	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_slow CELL=rxe_scan LIB=$(SCAN)/views/rxe_scan_slow.lib LEF=$@)
-$(SCAN)/views/rxe_scan_fast.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	$(call pnr_script,flow/scripts/write_views.tcl,$(SCAN_VIEW_COMMON) \
+	  LIBS="$(SS_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_slow LIB=$(SCAN)/views/rxe_scan_slow.lib LEF=$@)
+$(SCAN)/views/rxe_scan_fast.lib: $(SCAN_VIEW_INPUT) flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
-	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
-	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast CELL=rxe_scan LIB=$@)
-$(SCAN)/views/rxe_scan_typical.lib: $(SCAN)/place.odb flow/scripts/write_views.tcl
+	$(call pnr_script,flow/scripts/write_views.tcl,$(SCAN_VIEW_COMMON) \
+	  LIBS="$(FF_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_fast LIB=$@)
+$(SCAN)/views/rxe_scan_typical.lib: $(SCAN_VIEW_INPUT) flow/scripts/write_views.tcl
 	@mkdir -p $(dir $@)
-	$(call pnr_script,flow/scripts/write_views.tcl,DB=$< SDC=$(abspath constraints/rxe_scan.func.sdc) RXE_VIEW_SDC=1 \
-	  LIBS="$(TT_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical CELL=rxe_scan LIB=$@)
+	$(call pnr_script,flow/scripts/write_views.tcl,$(SCAN_VIEW_COMMON) \
+	  LIBS="$(TT_LIBS) $(SCAN_MACRO_LIBS)" LIBRARY=rxe_scan_typical LIB=$@)
 
 # ---------------------------------------------------------------- rxe_cluster
 # The top is synthesized with rxe_scan as a black box and laid out on the partition's views.
@@ -114,9 +125,10 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 	@grep "Total  \|GRT-9011" $(CLUSTER)/route_check.log || true
 	$(call picture,$(CLUSTER)/place.def,$(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef,$(CLUSTER)/place.png)
 
-# Clock tree, routing, GDS and hand-off views of each level
--include flow/rxe_scan/layout.mk
--include flow/rxe_cluster/layout.mk
+# Clock tree, routing and GDS of each level
+include flow/layout_stages.mk
+include flow/rxe_scan/layout.mk
+include flow/rxe_cluster/layout.mk
 
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan

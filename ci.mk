@@ -28,7 +28,8 @@ ci-bench-rxe_scan ci-bench-rxe_cluster:
 # The top, synthesized and placed on the partition's views
 ci-synth-cluster: synth-cluster
 
-ci-flow-cluster: views-scan place-cluster
+ci-flow-cluster:
+	$(MAKE) --no-print-directory SCAN_VIEWS_FROM=place views-scan place-cluster
 
 # Constraints and taps before routing, on each level's placed DEF
 ci-early-rxe_scan ci-early-rxe_cluster:

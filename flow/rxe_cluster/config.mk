@@ -8,6 +8,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(RXE_NETLIST)
 export SYNTH_NETLIST_FILES = $(RXE_NETLIST)
 export SDC_FILE = $(RXE_ROOT)/constraints/rxe_cluster.func.sdc
+export RXE_SDC = $(SDC_FILE)
 
 # Libraries: LVT first, so flops and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -50,6 +51,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl

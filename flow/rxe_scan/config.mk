@@ -41,3 +41,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl

@@ -32,12 +32,20 @@ proc net_of_port {block name} {
   return [$bterm getNet]
 }
 
-# The RTL ties scan_out low; the chain's last stage takes the port over
+# The RTL ties scan_out low; the chain's last stage takes the port over, through a buffer of
+# its own so that the port never meets the chain's logic directly
 proc drive_scan_out {block bit net} {
   set out [$block findBTerm "scan_out\[$bit\]"]
   set tie [$out getNet]
   $out disconnect
-  $out connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$bit"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $out connect $port_net
+  set pin [$out getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
   if {$tie eq "NULL" || $tie eq $net} return
   foreach iterm [$tie getITerms] {
     set inst [$iterm getInst]

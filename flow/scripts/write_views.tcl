@@ -1,10 +1,20 @@
-# Views of a placed partition for the top: one corner's timing model, and the abstract LEF
+# Views of a partition for the top: one corner's timing model, and the abstract LEF
 # One corner is loaded a session, so the fast model never takes the slow clock-to-output.
 read_db $::env(DB)
 foreach lib $::env(LIBS) { read_liberty $lib }
-read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is timed on its tree and extracted wires, a placed one on estimates
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+  report_parasitic_annotation
+} else {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # The model holds the block's own delays; the top adds its source latency
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,80 @@
+# After the tree: SRAM clocks on the register tree, port budgets on the built tree, timing repair
+
+# Leaf nets of a tree: nets behind the source net's buffers and inverters that clock a register
+proc rxe_leaf_nets {source} {
+  set leaves {}
+  set pending [list $source]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        set clocks_register 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    if {$clocks_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc rxe_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {}
+}
+
+# SRAM clock pins join the nearest leaf of the tree they came from
+set block [ord::get_db_block]
+foreach entry $::rxe_sram_clocks {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  set source [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach net [rxe_leaf_nets $source] {
+    set location [rxe_driver_location $net]
+    if {![llength $location] || ![lindex $location 0]} continue
+    set distance [expr {abs([lindex $location 1] - $x) + abs([lindex $location 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $net_name's tree for $inst_name"
+  }
+  $iterm connect $best
+  puts [format "%s clock on %s, driver %.1f um away" $inst_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(RXE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
