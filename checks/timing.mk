@@ -1,0 +1,103 @@
+# Vt mix of each level, flat timing and clock skew of the whole cluster
+
+include tools/checks.mk
+
+TIMING := $(B)/timing
+
+# Limits of the specification: SLVT share of the cells, and clock skew across the hierarchy
+SLVT_LIMIT_PCT := 35
+SKEW_LIMIT_PS := 100
+
+TARGET_CHECKS += target-slvt-rxe_scan target-slvt-rxe_cluster target-flat-slow target-flat-fast
+TARGET_SELFTESTS += selftest-slvt selftest-flat
+
+.PHONY: ci-target-slvt-rxe_scan ci-target-slvt-rxe_cluster ci-target-flat-slow ci-target-flat-fast \
+  ci-selftest-slvt ci-selftest-flat timing-flat
+
+# ---------------------------------------------------------------- SLVT share
+SLVT_DEF_rxe_scan ?= $(SCAN)/final.def
+SLVT_DEF_rxe_cluster ?= $(CLUSTER)/final.def
+
+ci-target-slvt-rxe_scan ci-target-slvt-rxe_cluster:
+	python3 scripts/check_vt.py $(SLVT_DEF_$(@:ci-target-slvt-%=%)) --limit $(SLVT_LIMIT_PCT) --name $(@:ci-target-slvt-%=%)
+
+ci-selftest-slvt:
+	bash scripts/check_vt_selftest.sh $(TIMING)/selftest/slvt $(SLVT_LIMIT_PCT)
+
+# ---------------------------------------------------------------- flat timing
+# The whole cluster in one session a corner: the top's netlist and SPEF, the partition's netlist and
+# SPEF once for each copy, and the top's functional constraints.
+FLAT_SDC ?= constraints/rxe_cluster.func.sdc
+FLAT_MACRO_LIBS := $(sort $(SCAN_MACRO_LIBS) $(CLUSTER_MACRO_LIBS))
+FLAT_MACRO_LEFS := $(sort $(SCAN_MACRO_LEFS) $(CLUSTER_MACRO_LEFS))
+FLAT_LIBS_slow := $(SS_LIBS) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast := $(FF_LIBS) $(FLAT_MACRO_LIBS)
+
+# Development runs (TIMING_SOURCE=estimate) take a saved stage of each level instead, its netlist and
+# its placement parasitics, and mark every figure as an estimate. The check proper reads the final files.
+TIMING_SOURCE ?= final
+TIMING_STAGE ?= place
+ESTIMATE := $(TIMING)/estimate/$(TIMING_STAGE)
+ifeq ($(TIMING_SOURCE),estimate)
+FLAT_TOP_NETLIST ?= $(ESTIMATE)/rxe_cluster.v
+FLAT_PARTITION_NETLIST ?= $(ESTIMATE)/rxe_scan.v
+FLAT_TOP_SPEF ?= $(ESTIMATE)/rxe_cluster.spef
+FLAT_PARTITION_SPEF ?= $(ESTIMATE)/rxe_scan.spef
+FLAT_ESTIMATE := 1
+FLAT_INPUTS := timing-estimate
+else ifeq ($(TIMING_SOURCE),final)
+FLAT_TOP_NETLIST ?= $(CLUSTER)/final.v
+FLAT_PARTITION_NETLIST ?= $(SCAN)/final.v
+FLAT_TOP_SPEF ?= $(CLUSTER)/final.spef
+FLAT_PARTITION_SPEF ?= $(SCAN)/final.spef
+FLAT_ESTIMATE := 0
+FLAT_INPUTS :=
+else
+$(error TIMING_SOURCE is final or estimate, not $(TIMING_SOURCE))
+endif
+
+# One flat session. Sessions wait for each other on a lock, so that the checks that run side by side
+# stay within three threads.
+FLAT_CORNER ?= slow
+FLAT_REPORT_DIR ?= $(TIMING)/flat_$(FLAT_CORNER)
+timing-flat: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_REPORT_DIR)
+	@flock $(TIMING)/session.lock $(call check_pnr_script,flow/scripts/flat_timing.tcl,FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=$(FLAT_CORNER) TOP=rxe_cluster PARTITION=rxe_scan CLOCK=core_clk SKEW_LIMIT=$(SKEW_LIMIT_PS) \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(FLAT_MACRO_LEFS)" LIBS="$(FLAT_LIBS_$(FLAT_CORNER))" \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) SDC=$(FLAT_SDC) \
+	  ESTIMATE=$(FLAT_ESTIMATE) REPORT_DIR=$(FLAT_REPORT_DIR)) > $(FLAT_REPORT_DIR)/flat.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers)|ERROR" \
+	  $(FLAT_REPORT_DIR)/flat.log; \
+	grep -q "^flat timing" $(FLAT_REPORT_DIR)/flat.log || { tail -20 $(FLAT_REPORT_DIR)/flat.log; status=1; }; \
+	echo "reports in $(FLAT_REPORT_DIR)"; \
+	exit $$status
+
+ci-target-flat-slow ci-target-flat-fast:
+	@$(MAKE) --no-print-directory timing-flat FLAT_CORNER=$(@:ci-target-flat-%=%)
+
+# Stand-ins for the final files, remade from a saved stage of each level at every development run.
+# The saved databases are no prerequisites, so that these runs never start a layout stage.
+.PHONY: timing-estimate
+timing-estimate:
+	$(call estimate_level,$(SCAN)/$(TIMING_STAGE).odb,$(SS_LIBS) $(SCAN_MACRO_LIBS),$(ESTIMATE)/rxe_scan)
+	$(call estimate_level,$(CLUSTER)/$(TIMING_STAGE).odb,$(SS_LIBS) $(CLUSTER_MACRO_LIBS),$(ESTIMATE)/rxe_cluster)
+
+# $(call estimate_level,DB,LIBS,STEM): written under names of the process's own and then moved, since
+# both corners' steps may ask for the same files at once
+define estimate_level
+	@test -f $(1) || { echo "FAIL: no saved stage $(1)"; exit 1; }
+	@mkdir -p $(dir $(3)) $(TIMING)
+	flock $(TIMING)/session.lock $(call check_pnr_script,flow/scripts/estimate_spef.tcl,FLOW_HOME=$(FLOW_HOME) DB=$(1) LIBS="$(2)" \
+	  NETLIST=$(3).v.$$$$ SPEF=$(3).spef.$$$$) > $(3).log.$$$$ 2>&1 || { tail $(3).log.$$$$; exit 1; }; \
+	mv $(3).log.$$$$ $(3).log; mv $(3).v.$$$$ $(3).v; mv $(3).spef.$$$$ $(3).spef
+endef
+
+# The self-test runs on the inputs of the check, so TIMING_SOURCE=estimate tests it on the estimates.
+ci-selftest-flat: $(FLAT_INPUTS)
+	bash scripts/flat_timing_selftest.sh $(TIMING)/selftest/flat $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
+	  $(FLAT_SDC) TIMING_SOURCE=$(TIMING_SOURCE) TIMING_STAGE=$(TIMING_STAGE) FLAT_INPUTS= \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC)
