@@ -159,10 +159,17 @@ handling, so the changed plan was reviewed again in the same way.
        slots filled and a healthy flow was closed.
      - high
      - A chunk that continues a chunk in flight goes to the same context
-       with cont, and the ingress waits for that context's credit. One
-       flow then runs at one byte every 8 cycles.
-     - ``test=review``: a long in-order burst of one flow, with no FULL,
-       no lost record and exact records
+       with cont, and waits for that context's credit. One flow then runs
+       at one byte every 8 cycles. With a beat queue of 12 the waiting
+       chunk stopped the ingress at its twelfth beat, so the queue now
+       holds 40 beats and a first beat is taken only with room for 32
+       behind it. The waiting chunk is taken whole, and the ingress waits
+       at the next first beat.
+     - ``test=review``: eight 256-byte chunks of one flow in order, with
+       no FULL, no lost record, exact records and no ingress wait inside
+       a chunk. It failed with 7 waits at beat 12 on the 12-beat queue
+       and passes on the 40-beat queue in the simulator and in the
+       sign-off bench check.
    * - R14
      - A context holds two chunks. With one record per context, the
        match events of the chunk being scanned were tagged with the next

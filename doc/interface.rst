@@ -196,20 +196,32 @@ A beat is transferred at a rising edge of ``core_clk`` where ``in_valid``
 and ``in_ready`` are both high. Once the source raises ``in_valid`` it
 must hold it, and every other ``in_*`` input, until the beat is taken.
 ``in_ready`` comes straight from a flop, so it never depends on
-``in_valid`` in the same cycle. It may be low in any cycle, also between
-two beats of one chunk, and the cluster raises it again without any
-action of the source once the cause has gone.
+``in_valid`` in the same cycle. Once the first beat of a chunk has been
+taken, ``in_ready`` stays high until the chunk's last beat is taken, so
+the source never waits inside a chunk except in a core reset. In front of
+a first beat it may be low in any cycle, and the cluster raises it again
+without any action of the source once the cause has gone.
 
-The cluster lowers ``in_ready`` only for the following reasons:
+The dispatcher keeps the beats of every chunk in a queue of 40 beats
+until the chunk has been sorted and its context can take them. A first
+beat is taken only while this queue has room for a whole chunk of 32
+beats behind the beats already in it, and one of its 8 chunk entries is
+free. A chunk whose sort waits is therefore taken whole, and the ingress
+waits at the next chunk's first beat.
+
+The cluster lowers ``in_ready`` only for the following reasons, and apart
+from a core reset only in front of a first beat:
 
 * reset, the flow-table sweep that follows it, and an MBIST run
   (see Resets and MBIST);
-* a first beat that must wait for a context, or for its flow's chunks in
-  flight to end (see Sorting);
-* a first beat that must wait for the flow-table port, which happens only
-  with chunks shorter than 24 bytes or while software accesses the flow
-  table;
-* a table or BIST operation taking the downstream bus in that cycle;
+* no context is free for the chunk or for the chunks ahead of it that
+  are still to be sorted;
+* the chunk ahead waits in the queue for its context's credit, or for its
+  flow's chunks in flight to end (see Sorting);
+* the queue has not yet drained far enough, because lookups waited for
+  the flow-table port (only with chunks shorter than 24 bytes or while
+  software accesses the flow table) or a table or BIST operation took
+  the downstream bus;
 * ``match_ready`` held low for long enough that the partitions stop
   scanning and no context becomes free.
 
@@ -446,13 +458,14 @@ outcomes, tried in order, are these.
    * - d < 256, a chunk of the flow in flight in context c, and it is
        the last chunk started in c
      - Sent to context c as its next chunk, continuing from c's end
-       state, with skip = d. The ingress waits until c has no next chunk
-       and its credit is free.
+       state, with skip = d. The chunk waits in the beat queue until c
+       has no next chunk and its credit is free, and the ingress waits at
+       the next first beat.
      -
    * - d < 256, a chunk of the flow in flight, but another chunk started
        in its context after it
-     - Waits at the ingress until nothing of the flow is in flight, and
-       is then sorted again
+     - Waits in the beat queue until nothing of the flow is in flight,
+       and is then sorted again
      -
    * - d < 256, nothing of the flow in flight
      - Sent to any free context of an enabled partition, from the row's
@@ -484,8 +497,9 @@ Continuation
 ------------
 
 Two chunks of one flow in a row go to the same context, the second as
-its continuation from the first's end state. The second waits at the
-ingress until the first has been read out of the context's buffer, which
+its continuation from the first's end state. The second is taken whole
+and waits in the beat queue until the first has been read out of the
+context's buffer, and the ingress waits at the first beat after it. This
 keeps an in-order burst of one flow out of the held buffer. One flow is
 therefore scanned at most one byte every 8 core cycles, and a burst of one
 flow holds up the ingress for all flows at that rate.
@@ -493,8 +507,8 @@ flow holds up the ingress for all flows at that rate.
 A chunk continues its flow in context c only while the flow's chunk is
 the last chunk started in c. Speculative passes and rescans also take free
 contexts, and once one of them has been started in c behind the flow's
-chunk, c's end state is no longer the flow's. The new chunk then waits at
-the ingress until its flow has nothing in flight and is sorted again,
+chunk, c's end state is no longer the flow's. The new chunk then waits in
+the beat queue until its flow has nothing in flight and is sorted again,
 normally going direct from the row that the flow's last chunk wrote. The
 same second sort applies when the flow's chunk ends while the new chunk
 waits. The done event may then have started a walk, and the new chunk is
@@ -975,7 +989,8 @@ Requests that meet
      - Chunks held before the write keep the old candidates. Records are
        exact either way.
    * - Table or BIST operation and chunk beats on the downstream bus
-     - The operation goes first, and ``in_ready`` may drop for a cycle.
+     - The operation goes first, and the next first beat may wait a
+       cycle.
    * - FLUSH of f and the done event of f's chunk in flight
      - If the done event comes first, the row moves on and the chunk's
        records stand. Otherwise the chunk is cancelled. The lost record's

@@ -181,6 +181,10 @@ class Cluster:
     Records are those of an in-order scan of each flow's reassembled stream. Walks finish at
     once, so held-slot occupancy is only exact where no walk runs in between (spec off, gaps
     that never close), which is how the cases that fill the slots are built.
+
+    A chunk is sorted as a whole when it arrives. The cluster makes the ingress wait only in front
+    of a chunk's first beat, for a context or for room for a whole chunk behind one that waits to
+    be sent, and takes the rest of the chunk without a wait. Waits change no record here.
     """
 
     def __init__(self, tables, spec_enable=False):
@@ -215,7 +219,7 @@ class Cluster:
         return [record_word(flow, rule, seq_add(seq, i)) for i, rule in matches]
 
     def chunk(self, flow, seq, data, speculated=True):
-        """One chunk at the ingress; returns the records it releases, lost record included."""
+        """One whole chunk at the ingress; returns the records it releases, lost record included."""
         self.counters["chunks"] += 1
         f = self.flows.get(flow)
         if f is None or f.closed:

@@ -2,8 +2,10 @@
 // A chunk is sorted on its first beat through three stages: flow-table lookup and record compare, their
 // registered results, and the decision, which reserves a context or a held slot or drops the chunk. A decision
 // is made only from a view in which no write, retirement or length of the same flow fell between the lookup
-// and the decision, otherwise the lookup is repeated. Beats wait in a short queue behind the sort and stream
-// to their context as they come, and the final beat carries the chunk's last byte index.
+// and the decision, otherwise the lookup is repeated. Beats wait in a queue behind the sort and stream to their
+// context as they come, and the final beat carries the chunk's last byte index. The queue holds a whole chunk
+// beyond the sort's usual backlog, so a chunk whose decision waits long (a continuation short of its context's
+// credit) is taken whole, and the ingress waits at the next first beat.
 module rxe_dispatch
   import rxe_pkg::*;
 (
@@ -140,7 +142,7 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 40;
   localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
@@ -156,9 +158,10 @@ module rxe_dispatch
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
   logic [DEPTH-1:0][2:0] queue_bytes;
-  logic [3:0] write_ptr;
-  logic [3:0] read_ptr;
-  logic [3:0] beat_count;
+  logic [5:0] write_ptr;
+  logic [5:0] read_ptr;
+  logic [5:0] beat_count;
+  logic [5:0] queue_fill;
   logic head_take;
 
   always_ff @(posedge clk) begin
@@ -177,16 +180,18 @@ module rxe_dispatch
       beat_count <= '0;
     end else begin
       if (beat_valid) begin
-        write_ptr <= write_ptr == 4'(DEPTH - 1) ? 4'd0 : write_ptr + 4'd1;
+        write_ptr <= write_ptr == 6'(DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
       end
       if (head_take) begin
-        read_ptr <= read_ptr == 4'(DEPTH - 1) ? 4'd0 : read_ptr + 4'd1;
+        read_ptr <= read_ptr == 6'(DEPTH - 1) ? 6'd0 : read_ptr + 6'd1;
       end
-      beat_count <= queue_used;
+      beat_count <= queue_fill;
     end
   end
 
-  assign queue_used = beat_count + {3'd0, beat_valid} - {3'd0, head_take};
+  // The ingress only compares the fill with a threshold below 15, so the count it gets saturates there
+  assign queue_fill = beat_count + {5'd0, beat_valid} - {5'd0, head_take};
+  assign queue_used = queue_fill > 6'd15 ? 4'd15 : queue_fill[3:0];
 
   // Chunk queue
   // Flow and sequence of every first beat in the beat queue, for the sort.
@@ -507,7 +512,7 @@ module rxe_dispatch
   logic length_hold;
   logic length_busy;
 
-  assign head_present = beat_count != 4'd0;
+  assign head_present = beat_count != 6'd0;
   assign head_first = queue_first[read_ptr];
   assign head_final = queue_last[read_ptr];
   assign head_action = head_first ? decision_action[decision_read[0]] : current_action;
@@ -946,7 +951,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & ~any_lost & (beat_count == 4'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin
@@ -954,7 +959,7 @@ module rxe_dispatch
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 4'd0) | beat_valid | replay_valid));
+        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 6'd0) | beat_valid | replay_valid));
       end
     end
   end

@@ -27,15 +27,24 @@ module rxe_dispatch_ingress (
   output logic [23:0] beat_seq
 );
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 40;
   localparam int CHUNKS = 8;
+  localparam int CHUNK_BEATS = 32;
 
   logic take;
   logic between;
   logic between_next;
+  logic no_room;
+  logic no_entry;
 
   assign take = in_valid & in_ready;
   assign between_next = take ? in_last : between;
+
+  // A first beat is taken only while the beat queue has room for its whole chunk and the chunk queue has an
+  // entry, counting the beat taken now. The chunk then never waits inside, however long its decision takes,
+  // and its later beats need no check of their own.
+  assign no_room = {2'b0, queue_used} + {5'd0, take} + 6'(CHUNK_BEATS) > 6'(DEPTH);
+  assign no_entry = {1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 > 5'(CHUNKS);
 
   // A quiesce stops the ingress only between chunks, so no partial chunk is left behind
   always_ff @(posedge clk) begin
@@ -46,13 +55,12 @@ module rxe_dispatch_ingress (
     end
   end
 
-  // in_ready promises room for one more beat and one more chunk entry besides the beat held here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      in_ready <= ~stop & ~(quiesce & between_next) & ~(between_next & (first_hold | (few_open & take & in_first))) & ({1'b0, queue_used} + {4'd0, take} + 5'd1 <= 5'(DEPTH)) & ({1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 <= 5'(CHUNKS));
+      in_ready <= ~stop & ~(between_next & (quiesce | first_hold | no_room | no_entry | (few_open & take & in_first)));
       beat_valid <= take;
     end
   end
