@@ -78,6 +78,11 @@ awk '/^\*D_NET/ { nets++ } nets > 100 { exit } { print }' "$partition_spef" >"$w
 case_run cut_spef "has no parasitics" 1 FLAT_PARTITION_SPEF="$work/cut.spef"
 verdict cut_spef "has no parasitics" 1
 
+# Partition SPEF naming a pin that its cell lacks
+sed -E '0,/^\*I (\S+):[A-Z0-9]+ I /s//*I \1:NOPIN I /' "$partition_spef" >"$work/wrong_pin.spef"
+case_run wrong_pin "warnings on reading the SPEF files" 1 FLAT_PARTITION_SPEF="$work/wrong_pin.spef"
+verdict wrong_pin "warnings on reading the SPEF files" 1
+
 # One register of u_scan1 clocked 100 ns late
 cat >"$work/late_register.sdc" <<EOF
 source $sdc
