@@ -57,8 +57,8 @@ $(error TIMING_SOURCE is final or estimate, not $(TIMING_SOURCE))
 endif
 
 # One flat session. Sessions wait for each other on a lock, so that the checks that run side by side
-# stay within three threads. A warning on reading a SPEF file (a pin or net that the netlist lacks)
-# fails the run, since it means that the netlist and the SPEF file are of different layouts.
+# stay within three threads. A SPEF pin or net that the netlist lacks, or a net that is read and not
+# driven, fails the run, since the netlists and SPEF files then do not describe one layout.
 FLAT_CORNER ?= slow
 FLAT_REPORT_DIR ?= $(TIMING)/flat_$(FLAT_CORNER)
 timing-flat: $(FLAT_INPUTS)
@@ -73,10 +73,10 @@ timing-flat: $(FLAT_INPUTS)
 	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers)|ERROR" \
 	  $(FLAT_REPORT_DIR)/flat.log; \
 	grep -q "^flat timing" $(FLAT_REPORT_DIR)/flat.log || { tail -20 $(FLAT_REPORT_DIR)/flat.log; status=1; }; \
-	spef=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\.spef: " $(FLAT_REPORT_DIR)/flat.log); \
-	if [ "$$spef" -gt 0 ]; then \
-	  echo "FAIL: $$spef warnings on reading the SPEF files, the first:"; \
-	  grep -m 3 "^\[WARNING STA-[0-9]*\] .*\.spef: " $(FLAT_REPORT_DIR)/flat.log; status=1; \
+	faults=$$(grep -cE "$(CHECK_PNR_LOAD_FAULTS)" $(FLAT_REPORT_DIR)/flat.log); \
+	if [ "$$faults" -gt 0 ]; then \
+	  echo "FAIL: $$faults warnings of a netlist and SPEF that do not fit, the first:"; \
+	  grep -m 3 -E "$(CHECK_PNR_LOAD_FAULTS)" $(FLAT_REPORT_DIR)/flat.log; status=1; \
 	fi; \
 	echo "reports in $(FLAT_REPORT_DIR)"; \
 	exit $$status

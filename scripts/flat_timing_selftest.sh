@@ -54,6 +54,7 @@ echo "exit $?" >"$work/base.status"
 base_setup=$(figure base "setup WNS")
 base_hold=$(figure base "hold WNS")
 base_skew=$(figure base "skew across the hierarchy")
+base_faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/base.out")
 if grep -q "^flat timing slow" "$work/base.out" && [[ -n $base_setup && -n $base_hold && -n $base_skew ]]; then
   echo "own inputs: setup WNS $base_setup ps, hold WNS $base_hold ps, skew $base_skew ps ($(cat "$work/base.status"))"
 else
@@ -80,8 +81,15 @@ verdict cut_spef "has no parasitics" 1
 
 # Partition SPEF naming a pin that its cell lacks
 sed -E '0,/^\*I (\S+):[A-Z0-9]+ I /s//*I \1:NOPIN I /' "$partition_spef" >"$work/wrong_pin.spef"
-case_run wrong_pin "warnings on reading the SPEF files" 1 FLAT_PARTITION_SPEF="$work/wrong_pin.spef"
-verdict wrong_pin "warnings on reading the SPEF files" 1
+case_run wrong_pin "netlist and SPEF that do not fit" 1 FLAT_PARTITION_SPEF="$work/wrong_pin.spef"
+faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/wrong_pin.out")
+verdict wrong_pin "netlist and SPEF that do not fit" "${faults:-0} > ${base_faults:-0}"
+
+# Partition netlist whose first buffer or inverter output drives a new net, leaving its own undriven
+sed -E '0,/^    \.Y\((\S+)\)\);/s//    .Y(selftest_open));/' "$partition_netlist" >"$work/undriven.v"
+case_run undriven "netlist and SPEF that do not fit" 1 FLAT_PARTITION_NETLIST="$work/undriven.v"
+faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/undriven.out")
+verdict undriven "netlist and SPEF that do not fit" "${faults:-0} > ${base_faults:-0}"
 
 # One register of u_scan1 clocked 100 ns late
 cat >"$work/late_register.sdc" <<EOF
