@@ -20,7 +20,7 @@ $(2)/cts.odb: $(2)/cts.sum
 	cp $(2)/place.odb $$($(1)_RESULTS)/3_place.odb
 	$$(call orfs,$(1),$(3),do-cts)
 	cp $$($(1)_RESULTS)/4_cts.odb $$@
-	grep -h "CTS-0901\|clock on\|^worst slack" $$($(1)_LOGS)/4_1_cts.log | tee $(2)/cts.rpt
+	grep -h "CTS-0901\|clock beside\|^worst slack" $$($(1)_LOGS)/4_1_cts.log | tee $(2)/cts.rpt
 
 grt-$(5): $(2)/grt.odb
 $(2)/grt.odb: $(2)/grt.sum

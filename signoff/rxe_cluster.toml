@@ -122,35 +122,35 @@ from = ["u_ahb_bridge.cross_rdata", "u_ahb_bridge.cross_error"]
 reason = "held from the acknowledge until the request falls; the fabric side samples them only after its synchronized acknowledge has risen"
 
 # Power grid feed: bumps on a 50 um grid, VDD and VSS alternating along rows and columns. Each bump
-# lands on its own net's M9 strap (VSS at x = 7.08 + 25k um, VDD 2 um east of it) and is fed at
+# lands on its own net's M9 strap (VSS at x = 7.08 + 25k um, VDD 2.6 um east of it) and is fed at
 # three points over its 16 um pad. The die's width follows the top's netlist, so the columns stop
 # at x = 358 um, which a die with the narrowest spine still covers.
 [power]
 sources.VDD = [
-  ["M9", 9.08, 17.5], ["M9", 9.08, 25.0], ["M9", 9.08, 32.5],
-  ["M9", 9.08, 117.5], ["M9", 9.08, 125.0], ["M9", 9.08, 132.5],
-  ["M9", 9.08, 217.5], ["M9", 9.08, 225.0], ["M9", 9.08, 232.5],
-  ["M9", 59.08, 67.5], ["M9", 59.08, 75.0], ["M9", 59.08, 82.5],
-  ["M9", 59.08, 167.5], ["M9", 59.08, 175.0], ["M9", 59.08, 182.5],
-  ["M9", 59.08, 267.5], ["M9", 59.08, 275.0], ["M9", 59.08, 282.5],
-  ["M9", 109.08, 17.5], ["M9", 109.08, 25.0], ["M9", 109.08, 32.5],
-  ["M9", 109.08, 117.5], ["M9", 109.08, 125.0], ["M9", 109.08, 132.5],
-  ["M9", 109.08, 217.5], ["M9", 109.08, 225.0], ["M9", 109.08, 232.5],
-  ["M9", 159.08, 67.5], ["M9", 159.08, 75.0], ["M9", 159.08, 82.5],
-  ["M9", 159.08, 167.5], ["M9", 159.08, 175.0], ["M9", 159.08, 182.5],
-  ["M9", 159.08, 267.5], ["M9", 159.08, 275.0], ["M9", 159.08, 282.5],
-  ["M9", 209.08, 17.5], ["M9", 209.08, 25.0], ["M9", 209.08, 32.5],
-  ["M9", 209.08, 117.5], ["M9", 209.08, 125.0], ["M9", 209.08, 132.5],
-  ["M9", 209.08, 217.5], ["M9", 209.08, 225.0], ["M9", 209.08, 232.5],
-  ["M9", 259.08, 67.5], ["M9", 259.08, 75.0], ["M9", 259.08, 82.5],
-  ["M9", 259.08, 167.5], ["M9", 259.08, 175.0], ["M9", 259.08, 182.5],
-  ["M9", 259.08, 267.5], ["M9", 259.08, 275.0], ["M9", 259.08, 282.5],
-  ["M9", 309.08, 17.5], ["M9", 309.08, 25.0], ["M9", 309.08, 32.5],
-  ["M9", 309.08, 117.5], ["M9", 309.08, 125.0], ["M9", 309.08, 132.5],
-  ["M9", 309.08, 217.5], ["M9", 309.08, 225.0], ["M9", 309.08, 232.5],
-  ["M9", 359.08, 67.5], ["M9", 359.08, 75.0], ["M9", 359.08, 82.5],
-  ["M9", 359.08, 167.5], ["M9", 359.08, 175.0], ["M9", 359.08, 182.5],
-  ["M9", 359.08, 267.5], ["M9", 359.08, 275.0], ["M9", 359.08, 282.5],
+  ["M9", 9.68, 17.5], ["M9", 9.68, 25.0], ["M9", 9.68, 32.5],
+  ["M9", 9.68, 117.5], ["M9", 9.68, 125.0], ["M9", 9.68, 132.5],
+  ["M9", 9.68, 217.5], ["M9", 9.68, 225.0], ["M9", 9.68, 232.5],
+  ["M9", 59.68, 67.5], ["M9", 59.68, 75.0], ["M9", 59.68, 82.5],
+  ["M9", 59.68, 167.5], ["M9", 59.68, 175.0], ["M9", 59.68, 182.5],
+  ["M9", 59.68, 267.5], ["M9", 59.68, 275.0], ["M9", 59.68, 282.5],
+  ["M9", 109.68, 17.5], ["M9", 109.68, 25.0], ["M9", 109.68, 32.5],
+  ["M9", 109.68, 117.5], ["M9", 109.68, 125.0], ["M9", 109.68, 132.5],
+  ["M9", 109.68, 217.5], ["M9", 109.68, 225.0], ["M9", 109.68, 232.5],
+  ["M9", 159.68, 67.5], ["M9", 159.68, 75.0], ["M9", 159.68, 82.5],
+  ["M9", 159.68, 167.5], ["M9", 159.68, 175.0], ["M9", 159.68, 182.5],
+  ["M9", 159.68, 267.5], ["M9", 159.68, 275.0], ["M9", 159.68, 282.5],
+  ["M9", 209.68, 17.5], ["M9", 209.68, 25.0], ["M9", 209.68, 32.5],
+  ["M9", 209.68, 117.5], ["M9", 209.68, 125.0], ["M9", 209.68, 132.5],
+  ["M9", 209.68, 217.5], ["M9", 209.68, 225.0], ["M9", 209.68, 232.5],
+  ["M9", 259.68, 67.5], ["M9", 259.68, 75.0], ["M9", 259.68, 82.5],
+  ["M9", 259.68, 167.5], ["M9", 259.68, 175.0], ["M9", 259.68, 182.5],
+  ["M9", 259.68, 267.5], ["M9", 259.68, 275.0], ["M9", 259.68, 282.5],
+  ["M9", 309.68, 17.5], ["M9", 309.68, 25.0], ["M9", 309.68, 32.5],
+  ["M9", 309.68, 117.5], ["M9", 309.68, 125.0], ["M9", 309.68, 132.5],
+  ["M9", 309.68, 217.5], ["M9", 309.68, 225.0], ["M9", 309.68, 232.5],
+  ["M9", 359.68, 67.5], ["M9", 359.68, 75.0], ["M9", 359.68, 82.5],
+  ["M9", 359.68, 167.5], ["M9", 359.68, 175.0], ["M9", 359.68, 182.5],
+  ["M9", 359.68, 267.5], ["M9", 359.68, 275.0], ["M9", 359.68, 282.5],
 ]
 sources.VSS = [
   ["M9", 7.08, 67.5], ["M9", 7.08, 75.0], ["M9", 7.08, 82.5],

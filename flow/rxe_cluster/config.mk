@@ -20,6 +20,7 @@ export RXE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(RXE_VIEWS)/rxe_scan.lef
 export ADDITIONAL_LIBS = $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_slow.lib
+export ADDITIONAL_GDS = $(RXE_BUILD)/../rxe_scan/final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RXE_MACRO_LIBS) $(RXE_VIEWS)/rxe_scan_fast.lib
 

@@ -37,8 +37,9 @@ proc rxe_driver_location {net} {
   return {}
 }
 
-# SRAM clock pins join the nearest leaf of the tree they came from
+# SRAM clock pins hang beside the nearest leaf of the tree they came from
 set block [ord::get_db_block]
+set sram_count 0
 foreach entry $::rxe_sram_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -59,8 +60,25 @@ foreach entry $::rxe_sram_clocks {
   if {$best eq ""} {
     error "no leaf of $net_name's tree for $inst_name"
   }
-  $iterm connect $best
-  puts [format "%s clock on %s, driver %.1f um away" $inst_name [$best getName] \
+
+  # A buffer of its own, beside the leaf's and of the same size, keeps the SRAM's large clock pin
+  # off the leaf's slew
+  set leaf_driver ""
+  foreach other [$best getITerms] {
+    if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$sram_count"]
+  set sram_net [odb::dbNet_create $block "sram_clock_$sram_count"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  incr sram_count
+  puts [format "%s clock beside %s, whose driver is %.1f um away" $inst_name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

@@ -14,8 +14,9 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+# M8 and M9 straps 1.6 um wide need 1.0 um to their neighbour (the wide-metal spacing table)
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
