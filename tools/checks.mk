@@ -7,6 +7,8 @@ define check_pnr_script
 	env $(2) $(CHECK_PNR) $(1)
 endef
 
-# Messages of a flat session that mean the netlists and SPEF files do not fit together: a pin, node or
-# net of a SPEF file that the netlist lacks, and a net that is read but driven by nothing
-CHECK_PNR_LOAD_FAULTS := ^\[WARNING STA-[0-9]+\] .*\.spef: |^\[WARNING STA-9702\] 
+# Warnings of a flat session on a pin, node or net of a SPEF file that the netlist lacks
+CHECK_PNR_SPEF_FAULTS := ^\[WARNING STA-[0-9]+\] .*\.spef: 
+
+# $(call check_pnr_undriven,LOG): "COUNT FIRST" of the nets that are read and driven by nothing, or nothing
+check_pnr_undriven = sed -nE 's/^\[WARNING STA-9702\] Nothing drives ([0-9]+) net\(s\) that are read, first (.*)\.$$/\1 \2/p' $(1)
