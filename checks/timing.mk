@@ -73,11 +73,13 @@ timing-flat: $(FLAT_INPUTS)
 	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers)|ERROR" \
 	  $(FLAT_REPORT_DIR)/flat.log; \
 	grep -q "^flat timing" $(FLAT_REPORT_DIR)/flat.log || { tail -20 $(FLAT_REPORT_DIR)/flat.log; status=1; }; \
-	faults=$$(grep -cE "$(CHECK_PNR_LOAD_FAULTS)" $(FLAT_REPORT_DIR)/flat.log); \
-	if [ "$$faults" -gt 0 ]; then \
-	  echo "FAIL: $$faults warnings of a netlist and SPEF that do not fit, the first:"; \
-	  grep -m 3 -E "$(CHECK_PNR_LOAD_FAULTS)" $(FLAT_REPORT_DIR)/flat.log; status=1; \
+	spef=$$(grep -cE "$(CHECK_PNR_SPEF_FAULTS)" $(FLAT_REPORT_DIR)/flat.log); \
+	if [ "$$spef" -gt 0 ]; then \
+	  echo "FAIL: $$spef SPEF pins, nodes or nets that the netlists lack, the first:"; \
+	  grep -m 3 -E "$(CHECK_PNR_SPEF_FAULTS)" $(FLAT_REPORT_DIR)/flat.log; status=1; \
 	fi; \
+	undriven=$$($(call check_pnr_undriven,$(FLAT_REPORT_DIR)/flat.log)); \
+	if [ -n "$$undriven" ]; then echo "FAIL: $${undriven%% *} nets are read and driven by nothing, the first $${undriven#* }"; status=1; fi; \
 	echo "reports in $(FLAT_REPORT_DIR)"; \
 	exit $$status
 

@@ -54,7 +54,8 @@ echo "exit $?" >"$work/base.status"
 base_setup=$(figure base "setup WNS")
 base_hold=$(figure base "hold WNS")
 base_skew=$(figure base "skew across the hierarchy")
-base_faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/base.out")
+base_spef=$(sed -nE 's/^FAIL: ([0-9]+) SPEF pins, nodes or nets.*/\1/p' "$work/base.out")
+base_undriven=$(sed -nE 's/^FAIL: ([0-9]+) nets are read and driven by nothing.*/\1/p' "$work/base.out")
 if grep -q "^flat timing slow" "$work/base.out" && [[ -n $base_setup && -n $base_hold && -n $base_skew ]]; then
   echo "own inputs: setup WNS $base_setup ps, hold WNS $base_hold ps, skew $base_skew ps ($(cat "$work/base.status"))"
 else
@@ -81,15 +82,16 @@ verdict cut_spef "has no parasitics" 1
 
 # Partition SPEF naming a pin that its cell lacks
 sed -E '0,/^\*I (\S+):[A-Z0-9]+ I /s//*I \1:NOPIN I /' "$partition_spef" >"$work/wrong_pin.spef"
-case_run wrong_pin "netlist and SPEF that do not fit" 1 FLAT_PARTITION_SPEF="$work/wrong_pin.spef"
-faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/wrong_pin.out")
-verdict wrong_pin "netlist and SPEF that do not fit" "${faults:-0} > ${base_faults:-0}"
+case_run wrong_pin "SPEF pins, nodes or nets that the netlists lack" 1 FLAT_PARTITION_SPEF="$work/wrong_pin.spef"
+faults=$(sed -nE 's/^FAIL: ([0-9]+) SPEF pins, nodes or nets.*/\1/p' "$work/wrong_pin.out")
+verdict wrong_pin "SPEF pins, nodes or nets that the netlists lack" "${faults:-0} > ${base_spef:-0}"
 
-# Partition netlist whose first buffer or inverter output drives a new net, leaving its own undriven
-sed -E '0,/^    \.Y\((\S+)\)\);/s//    .Y(selftest_open));/' "$partition_netlist" >"$work/undriven.v"
-case_run undriven "netlist and SPEF that do not fit" 1 FLAT_PARTITION_NETLIST="$work/undriven.v"
-faults=$(sed -nE 's/^FAIL: ([0-9]+) warnings of a netlist and SPEF.*/\1/p' "$work/undriven.out")
-verdict undriven "netlist and SPEF that do not fit" "${faults:-0} > ${base_faults:-0}"
+# Partition netlist with one more buffer, whose input net has no driver
+sed '0,/^endmodule/s//  BUFx2_ASAP7_75t_R selftest_buffer (.A(selftest_open), .Y(selftest_out));\nendmodule/' \
+  "$partition_netlist" >"$work/undriven.v"
+case_run undriven "nets are read and driven by nothing" 1 FLAT_PARTITION_NETLIST="$work/undriven.v"
+faults=$(sed -nE 's/^FAIL: ([0-9]+) nets are read and driven by nothing.*/\1/p' "$work/undriven.out")
+verdict undriven "nets are read and driven by nothing" "${faults:-0} > ${base_undriven:-0}"
 
 # One register of u_scan1 clocked 100 ns late
 cat >"$work/late_register.sdc" <<EOF
