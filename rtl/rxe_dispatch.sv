@@ -628,18 +628,28 @@ module rxe_dispatch
     end
   end
 
+  // Bits 15:11 of aux are zero for every op that this path sends: a SINGLE's last byte index is at
+  // most 7 and the other ops leave them clear. They get no register, which would be constant and
+  // untimed; the partition's BIST and table ops that use them come from the downstream unit.
+  logic [10:0] aux_low;
+  logic [24:16] aux_high;
+
+  assign core_dn_aux = {aux_high, 5'd0, aux_low};
+
   always_ff @(posedge clk) begin
     if (load_ingress) begin
       core_dn_part <= head_context[5:4];
       core_dn_slot <= head_context[3:0];
       core_dn_op <= head_op;
-      core_dn_aux <= head_aux;
+      aux_high <= head_aux[24:16];
+      aux_low <= head_aux[10:0];
       core_dn_data <= queue_data[read_ptr];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
       core_dn_slot <= replay_context[3:0];
       core_dn_op <= replay_op_out;
-      core_dn_aux <= replay_aux_out;
+      aux_high <= replay_aux_out[24:16];
+      aux_low <= replay_aux_out[10:0];
       core_dn_data <= replay_data;
     end
   end
