@@ -66,9 +66,9 @@ name = "fakeram_256x64"
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_scan*/scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low, and the partitions' scan_in pins are rewired so that their chains run in series"
 
 # Structure
 [[allow]]
@@ -122,35 +122,35 @@ from = ["u_ahb_bridge.cross_rdata", "u_ahb_bridge.cross_error"]
 reason = "held from the acknowledge until the request falls; the fabric side samples them only after its synchronized acknowledge has risen"
 
 # Power grid feed: bumps on a 50 um grid, VDD and VSS alternating along rows and columns. Each bump
-# lands on its own net's M9 strap (VSS at x = 7.08 + 25k um, VDD 2.6 um east of it) and is fed at
+# lands on its own net's M9 strap (VSS at x = 7.08 + 6.25k um, VDD 2.8 um east of it) and is fed at
 # three points over its 16 um pad. The die's width follows the top's netlist, so the columns stop
 # at x = 358 um, which a die with the narrowest spine still covers.
 [power]
 sources.VDD = [
-  ["M9", 9.68, 17.5], ["M9", 9.68, 25.0], ["M9", 9.68, 32.5],
-  ["M9", 9.68, 117.5], ["M9", 9.68, 125.0], ["M9", 9.68, 132.5],
-  ["M9", 9.68, 217.5], ["M9", 9.68, 225.0], ["M9", 9.68, 232.5],
-  ["M9", 59.68, 67.5], ["M9", 59.68, 75.0], ["M9", 59.68, 82.5],
-  ["M9", 59.68, 167.5], ["M9", 59.68, 175.0], ["M9", 59.68, 182.5],
-  ["M9", 59.68, 267.5], ["M9", 59.68, 275.0], ["M9", 59.68, 282.5],
-  ["M9", 109.68, 17.5], ["M9", 109.68, 25.0], ["M9", 109.68, 32.5],
-  ["M9", 109.68, 117.5], ["M9", 109.68, 125.0], ["M9", 109.68, 132.5],
-  ["M9", 109.68, 217.5], ["M9", 109.68, 225.0], ["M9", 109.68, 232.5],
-  ["M9", 159.68, 67.5], ["M9", 159.68, 75.0], ["M9", 159.68, 82.5],
-  ["M9", 159.68, 167.5], ["M9", 159.68, 175.0], ["M9", 159.68, 182.5],
-  ["M9", 159.68, 267.5], ["M9", 159.68, 275.0], ["M9", 159.68, 282.5],
-  ["M9", 209.68, 17.5], ["M9", 209.68, 25.0], ["M9", 209.68, 32.5],
-  ["M9", 209.68, 117.5], ["M9", 209.68, 125.0], ["M9", 209.68, 132.5],
-  ["M9", 209.68, 217.5], ["M9", 209.68, 225.0], ["M9", 209.68, 232.5],
-  ["M9", 259.68, 67.5], ["M9", 259.68, 75.0], ["M9", 259.68, 82.5],
-  ["M9", 259.68, 167.5], ["M9", 259.68, 175.0], ["M9", 259.68, 182.5],
-  ["M9", 259.68, 267.5], ["M9", 259.68, 275.0], ["M9", 259.68, 282.5],
-  ["M9", 309.68, 17.5], ["M9", 309.68, 25.0], ["M9", 309.68, 32.5],
-  ["M9", 309.68, 117.5], ["M9", 309.68, 125.0], ["M9", 309.68, 132.5],
-  ["M9", 309.68, 217.5], ["M9", 309.68, 225.0], ["M9", 309.68, 232.5],
-  ["M9", 359.68, 67.5], ["M9", 359.68, 75.0], ["M9", 359.68, 82.5],
-  ["M9", 359.68, 167.5], ["M9", 359.68, 175.0], ["M9", 359.68, 182.5],
-  ["M9", 359.68, 267.5], ["M9", 359.68, 275.0], ["M9", 359.68, 282.5],
+  ["M9", 9.88, 17.5], ["M9", 9.88, 25.0], ["M9", 9.88, 32.5],
+  ["M9", 9.88, 117.5], ["M9", 9.88, 125.0], ["M9", 9.88, 132.5],
+  ["M9", 9.88, 217.5], ["M9", 9.88, 225.0], ["M9", 9.88, 232.5],
+  ["M9", 59.88, 67.5], ["M9", 59.88, 75.0], ["M9", 59.88, 82.5],
+  ["M9", 59.88, 167.5], ["M9", 59.88, 175.0], ["M9", 59.88, 182.5],
+  ["M9", 59.88, 267.5], ["M9", 59.88, 275.0], ["M9", 59.88, 282.5],
+  ["M9", 109.88, 17.5], ["M9", 109.88, 25.0], ["M9", 109.88, 32.5],
+  ["M9", 109.88, 117.5], ["M9", 109.88, 125.0], ["M9", 109.88, 132.5],
+  ["M9", 109.88, 217.5], ["M9", 109.88, 225.0], ["M9", 109.88, 232.5],
+  ["M9", 159.88, 67.5], ["M9", 159.88, 75.0], ["M9", 159.88, 82.5],
+  ["M9", 159.88, 167.5], ["M9", 159.88, 175.0], ["M9", 159.88, 182.5],
+  ["M9", 159.88, 267.5], ["M9", 159.88, 275.0], ["M9", 159.88, 282.5],
+  ["M9", 209.88, 17.5], ["M9", 209.88, 25.0], ["M9", 209.88, 32.5],
+  ["M9", 209.88, 117.5], ["M9", 209.88, 125.0], ["M9", 209.88, 132.5],
+  ["M9", 209.88, 217.5], ["M9", 209.88, 225.0], ["M9", 209.88, 232.5],
+  ["M9", 259.88, 67.5], ["M9", 259.88, 75.0], ["M9", 259.88, 82.5],
+  ["M9", 259.88, 167.5], ["M9", 259.88, 175.0], ["M9", 259.88, 182.5],
+  ["M9", 259.88, 267.5], ["M9", 259.88, 275.0], ["M9", 259.88, 282.5],
+  ["M9", 309.88, 17.5], ["M9", 309.88, 25.0], ["M9", 309.88, 32.5],
+  ["M9", 309.88, 117.5], ["M9", 309.88, 125.0], ["M9", 309.88, 132.5],
+  ["M9", 309.88, 217.5], ["M9", 309.88, 225.0], ["M9", 309.88, 232.5],
+  ["M9", 359.88, 67.5], ["M9", 359.88, 75.0], ["M9", 359.88, 82.5],
+  ["M9", 359.88, 167.5], ["M9", 359.88, 175.0], ["M9", 359.88, 182.5],
+  ["M9", 359.88, 267.5], ["M9", 359.88, 275.0], ["M9", 359.88, 282.5],
 ]
 sources.VSS = [
   ["M9", 7.08, 67.5], ["M9", 7.08, 75.0], ["M9", 7.08, 82.5],

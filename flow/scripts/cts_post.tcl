@@ -91,6 +91,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 repair_timing_helper
+
+# scan_en is held low in the functional constraints, so repair takes it for a constant and leaves
+# its fanout of every scan flop unbuffered; it is repaired here as the signal that shift makes it
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,9 +14,11 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-# M8 and M9 straps 1.6 um wide need 1.0 um to their neighbour (the wide-metal spacing table)
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
+# M8 and M9 carry only the grid and are thin (0.4 ohm a square), so they are mostly metal: 1.8 um
+# straps every 6.25 um, under the two-cut width of 1.805 um, 1.0 um apart as the wide-metal spacing
+# table asks, and on a pitch that divides the 50 um bump pitch, so every bump column lands on a strap
+add_pdn_stripe -grid top_grid -layer M8 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 5.9
+add_pdn_stripe -grid top_grid -layer M9 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 5.9
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}

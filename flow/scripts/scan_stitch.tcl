@@ -47,6 +47,11 @@ proc drive_scan_out {block bit net} {
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
   if {$tie eq "NULL" || $tie eq $net} return
+
+  # Synthesis may have taken the port's tie as the constant of other logic too, which keeps it
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
   foreach iterm [$tie getITerms] {
     set inst [$iterm getInst]
     if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
