@@ -869,6 +869,22 @@ def flush_phases(s, setup, rng, used):
     s.wait_idle()
     s.counters()
 
+    # Sixteen held chunks take every slot and their 64 passes every context, so the records of every
+    # context meet a flush while a pass runs. Passes are left running, and the lost record goes at once.
+    s.phase("flush of sixteen flows while the four passes of each one's held chunk run, two rounds")
+    for _ in range(2):
+        holders = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in pick_flows(rng, 16, used)]
+        for st in holders:
+            st.send(16)
+            st.take(16)
+            st.send(256)
+        s.wait_sent()
+        s.wait_cycles(300)
+        for st in holders:
+            s.flush(st.flow)
+        s.wait_idle()
+        s.counters()
+
     s.phase("flush of every flow: idle, held and in-flight flows each send one lost record")
     busy = [Stream(s, setup, rng, fl, 0) for fl in pick_flows(rng, 2, used)]
     holding = [Stream(s, setup, rng, fl, 1) for fl in pick_flows(rng, 2, used)]
@@ -890,6 +906,28 @@ def flush_phases(s, setup, rng, used):
     s.poll(ADDR_FLUSH, 0, 1)
     s.wait_idle()
     s.counters()
+
+    # Flows are closed in number order, so the busy flows are the lowest unused ones. Their chunks are
+    # sent with match_ready held low, so their records stop the pipes and every chunk is still being
+    # scanned when the flush reaches its flow. Every context then has a chunk cancelled, in each record
+    # slot over the two rounds.
+    s.phase("flush of every flow with 64 chunks in flight, two rounds")
+    for _ in range(2):
+        low = sorted(f for f in range(2047) if f not in used)[:64]
+        used.update(low)
+        busy = [Stream(s, setup, rng, fl, rng.randrange(2)) for fl in low]
+        s.egress(EGRESS_HOLD)
+        for st in busy:
+            st.send(256, kind=EXPECT_CANCELLABLE, boundaries=True, density=0.2)
+        s.wait_accept(s.chunk_index - 1)
+        s.wait_cycles(200)
+        for flow in sorted(s.model.open_flows()):
+            s.expect(s.model.close(flow)[0], EXPECT_LOST_FLEX)
+        s.egress(EGRESS_READY)
+        s.write(ADDR_FLUSH, 1 << 31)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.wait_idle()
+        s.counters()
 
 
 ERROR_ADDRESSES = [0x00014, 0x00018, 0x0001C, 0x0004C, 0x00050, 0x00100, 0x00FFC, 0x01200, 0x01FFC,
@@ -1856,8 +1894,11 @@ def test_dense(setup, seed):
     s.egress(EGRESS_RANDOM)
     for flow in flows:
         s.chunk(flow, s.model.flows[flow].seq, permutation(rng))
+    # A partition answers each read with exactly one pair of READ events, so the next read of the
+    # same partition never takes an answer that waited behind match events
     for byte in range(256):
-        s.read(table_address(1, 2, byte, 0), flipped.classes[byte])
+        s.read(table_address(0, 2, byte, 0), flipped.classes[byte])
+        s.read(table_address(1, 2, byte ^ 1, 0), flipped.classes[byte ^ 1])
     for pipe in range(2, 8):
         for byte in rng.sample(range(256), 16):
             s.read(table_address(pipe, 2, byte, 0), flipped.classes[byte])
@@ -1919,6 +1960,22 @@ def test_dense(setup, seed):
     for flow in flows:
         s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(64)))
     s.wait_idle()
+    s.counters()
+
+    # A multi-beat chunk shows only at its last beat that it lies wholly before E. Its skip of L to L + 7
+    # ends it exactly at E or points past its last byte into the same beat, and the flow's next chunk
+    # must start from the row that the chunk before the stale one wrote.
+    s.phase("stale retransmissions of 9 to 64 bytes ending at E or up to 7 bytes before it, queued behind "
+            "their flows' chunks, three rounds")
+    for round_number in range(3):
+        for flow in flows:
+            for length in ((32, 32) if round_number == 1 else (64,)):
+                s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(length)))
+        for flow in flows:
+            length = rng.randint(9, 64)
+            back = length + (0, 1, rng.randint(2, 7))[rng.randrange(3)]
+            s.chunk(flow, seq_add(s.model.flows[flow].seq, -back), bytes(rng.choice(loud) for _ in range(length)))
+        s.wait_idle()
     s.counters()
 
     s.phase("chunks of 1 to 96 bytes from 128 flows, the next chunk of a context ending as the last one retires")
