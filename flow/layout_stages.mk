@@ -12,7 +12,8 @@ $(1)_LOGS := $(2)/orfs/logs/asap7/$(1)/base
 
 $$(eval $$(call content_sum,$(2)/cts.sum,$(2)/place.odb $(LAYOUT_CTS_HOOKS) flow/$(1)/config.mk constraints/$(1).func.sdc))
 $$(eval $$(call content_sum,$(2)/grt.sum,$(2)/cts.odb flow/$(1)/config.mk))
-$$(eval $$(call content_sum,$(2)/route.sum,$(2)/grt.odb flow/$(1)/config.mk))
+$$(eval $$(call content_sum,$(2)/droute.sum,$(2)/grt.odb flow/$(1)/config.mk))
+$$(eval $$(call content_sum,$(2)/route.sum,$(2)/droute.odb flow/scripts/eco.tcl flow/$(1)/config.mk))
 $$(eval $$(call content_sum,$(2)/final.sum,$(2)/route.odb flow/$(1)/config.mk))
 
 cts-$(5): $(2)/cts.odb
@@ -30,11 +31,20 @@ $(2)/grt.odb: $(2)/grt.sum
 	grep -h "^Total  \|    final |\|antenna violations" $$($(1)_LOGS)/5_1_grt.log | tee $(2)/grt.rpt
 
 route-$(5): $(2)/route.odb
-$(2)/route.odb: $(2)/route.sum
+$(2)/droute.odb: $(2)/droute.sum
 	cp $(2)/grt.odb $$($(1)_RESULTS)/5_1_grt.odb
-	$$(call orfs,$(1),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call orfs,$(1),$(3),do-5_2_route)
+	cp $$($(1)_RESULTS)/5_2_route.odb $$@
+	grep -h "Number of violations\|net violations\|pin violations" $$($(1)_LOGS)/5_2_route.log | tail -4 | tee $(2)/droute.rpt
+
+# Timing ECO on the routed database, then fill
+$(2)/route.odb: $(2)/route.sum
+	cp $(2)/droute.odb $$($(1)_RESULTS)/5_2_route.odb
+	$$(call orfs,$(1),$(3),run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco)
+	cp $$($(1)_RESULTS)/5_2_eco.odb $$($(1)_RESULTS)/5_2_route.odb
+	$$(call orfs,$(1),$(3),do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $$($(1)_RESULTS)/5_route.odb $$@
-	grep -h "Number of violations\|net violations\|pin violations" $$($(1)_LOGS)/5_2_route.log | tail -4 | tee $(2)/route.rpt
+	grep -h "^worst slack\|Number of violations" $$($(1)_LOGS)/5_2_eco.log | tail -6 | tee $(2)/route.rpt
 
 # Final database, netlist, extracted wires, GDS and picture
 final-$(5): $(2)/final.def

@@ -158,11 +158,12 @@ module rxe_cluster
   logic access_error;
   logic regs_clock_request;
 
-  // Scan chains are stitched by the layout flow
-  logic [PARTITIONS-1:0][7:0] partition_scan_unused;
+  // Scan: each partition chain runs through u_scan0, u_scan1, u_scan3 and u_scan2 in turn, the order
+  // of their places on the die. The top's own chains are stitched by the layout flow.
+  logic [PARTITIONS-1:0][7:0] partition_scan;
   logic [3:0] top_scan_unused;
 
-  assign scan_out = '0;
+  assign scan_out = {4'd0, partition_scan[2]};
   assign top_scan_unused = scan_in[11:8];
 
   // Bit 29 tells a STATUS event from a READ event, and no other event reaches the registers
@@ -434,7 +435,7 @@ module rxe_cluster
     .up_data(up_data[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:0]),
-    .scan_out(partition_scan_unused[0])
+    .scan_out(partition_scan[0])
   );
 
   rxe_scan u_scan1 (
@@ -450,8 +451,8 @@ module rxe_cluster
     .up_ready(up_ready[1]),
     .up_data(up_data[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(partition_scan_unused[1])
+    .scan_in(partition_scan[0]),
+    .scan_out(partition_scan[1])
   );
 
   rxe_scan u_scan2 (
@@ -467,8 +468,8 @@ module rxe_cluster
     .up_ready(up_ready[2]),
     .up_data(up_data[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(partition_scan_unused[2])
+    .scan_in(partition_scan[3]),
+    .scan_out(partition_scan[2])
   );
 
   rxe_scan u_scan3 (
@@ -484,8 +485,8 @@ module rxe_cluster
     .up_ready(up_ready[3]),
     .up_data(up_data[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(partition_scan_unused[3])
+    .scan_in(partition_scan[1]),
+    .scan_out(partition_scan[3])
   );
 
 endmodule

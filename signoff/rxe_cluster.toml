@@ -66,9 +66,9 @@ name = "fakeram_256x64"
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_scan*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low, and the partitions' scan_in pins are rewired so that their chains run in series"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL runs the partitions' chains in series and ties the top's own scan_out bits low"
 
 # Structure
 [[allow]]

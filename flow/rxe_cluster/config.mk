@@ -58,5 +58,10 @@ export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
 
+# Routing ECO: flat timing with the partitions' own wires read the top's worst path 40 ps worse than
+# the top alone on the partitions' views
+export RXE_ECO_SETUP_MARGIN = 25
+export RXE_ECO_HOLD_MARGIN = 5
+
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl

@@ -46,3 +46,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
+
+# Routing ECO: hold inside the partition reads 4 to 6 ps worse in flat timing
+export RXE_ECO_SETUP_MARGIN = 10
+export RXE_ECO_HOLD_MARGIN = 8

@@ -61,14 +61,15 @@ foreach entry $::rxe_sram_clocks {
     error "no leaf of $net_name's tree for $inst_name"
   }
 
-  # A buffer of its own, beside the leaf's and of the same size, keeps the SRAM's large clock pin
-  # off the leaf's slew
+  # A buffer of its own beside the leaf's keeps the SRAM's 25 fF clock pin off the leaf's slew. It
+  # is as strong as a leaf driver of 64 flops and kept from resizing, since a small one left the
+  # SRAM 40 ps behind the latest register in flat timing.
   set leaf_driver ""
   foreach other [$best getITerms] {
     if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$sram_count"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "sram_clock_buffer_$sram_count"]
   set sram_net [odb::dbNet_create $block "sram_clock_$sram_count"]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -77,6 +78,7 @@ foreach entry $::rxe_sram_clocks {
   lassign [$leaf_driver getLocation] leaf_x leaf_y
   $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr sram_count
   puts [format "%s clock beside %s, whose driver is %.1f um away" $inst_name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
@@ -93,9 +95,10 @@ report_clock_skew -hold
 repair_timing_helper
 
 # scan_en is held low in the functional constraints, so repair takes it for a constant and leaves
-# its fanout of every scan flop unbuffered; it is repaired here as the signal that shift makes it
+# its fanout of every scan flop unbuffered. It is repaired here as the signal that shift makes it,
+# with a margin for what routing adds, since later repairs see it as a constant again.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

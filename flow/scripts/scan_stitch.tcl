@@ -49,8 +49,12 @@ proc drive_scan_out {block bit net} {
   if {$tie eq "NULL" || $tie eq $net} return
 
   # Synthesis may have taken the port's tie as the constant of other logic too, which keeps it
+  # under a name of its own, so that netlist and SPEF agree on it
   foreach iterm [$tie getITerms] {
-    if {[$iterm isInputSignal]} return
+    if {[$iterm isInputSignal]} {
+      $tie rename "scan_out_tie_$bit"
+      return
+    }
   }
   foreach iterm [$tie getITerms] {
     set inst [$iterm getInst]

@@ -1,0 +1,17 @@
+# Timing ECO on the routed database, before fill: repair on extracted wires, reroute, extract again
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(RXE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The margins cover what flat timing across the hierarchy reads worse than this level alone
+repair_routed_timing -setup_margin $::env(RXE_ECO_SETUP_MARGIN) -hold_margin $::env(RXE_ECO_HOLD_MARGIN) \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
+
+report_worst_slack -max
+report_worst_slack -min
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
