@@ -41,7 +41,8 @@ PW := $(POWER)/$(POWER_STAGE)
 IN := $(PW)/in
 POWER_TESTS := idle partial full_load
 COPIES := u_scan0 u_scan1 u_scan2 u_scan3
-BENCH_SCOPE := rxe_activity/bench/dut
+ACTIVITY_BENCH := rxe_activity/bench
+BENCH_SCOPE := $(ACTIVITY_BENCH)/dut
 POWER_PERIOD := 0.8889
 
 # Every step works on copies, so that a layout run may rewrite the originals meanwhile. A copy is
@@ -60,8 +61,10 @@ power-inputs:
 	done
 
 # ---------------------------------------------------------------- activity
-# The RTL run of each test gives the window (its FIGURE lines). The netlist run dumps the nets of
-# the top and of every partition copy over that window, and must show the same window and pass.
+# The RTL run of each test gives the window (its FIGURE lines). Its log is replaced only when the
+# window moved, so that an RTL edit alone does not repeat the netlist runs. The netlist run dumps
+# the nets of the top and of every partition copy over that window, and must show the same window
+# and pass.
 POWER_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 POWER_RAMS := fakeram_256x64 fakeram_256x128 fakeram7_2048x39 fakeram7_256x256
 POWER_RAM_MODELS := $(POWER_RAMS:%=$(PW)/fakeram/%.v)
@@ -85,8 +88,9 @@ $(PW)/rtl/files.f: $(POWER_RTL) $(POWER_RAM_MODELS) tb/rxe_tb.sv tb/models/ICGx2
 .SECONDARY: $(POWER_TESTS:%=$(PW)/rtl/%.log)
 $(PW)/rtl/%.log: $(PW)/rtl/files.f tests/cases/%.hex
 	$(call activity_rtl_run,$<,rxe_tb,+test=$* +seed=$(ACTIVITY_SEED) +period_ns=$(POWER_PERIOD),$@.run) || true
-	python3 scripts/power_targets.py window $@.run $*
-	mv $@.run $@
+	python3 scripts/power_targets.py window $@.run $* > $@.window
+	@if [ -f $@ ] && python3 scripts/power_targets.py window $@ $* | cmp -s - $@.window; then \
+	  echo "window of test=$* unchanged, dump kept"; rm $@.run; else mv $@.run $@; fi
 
 $(PW)/sim/files.f: $(PW)/cells.v $(POWER_RAM_MODELS) $(IN)/rxe_scan.v $(IN)/rxe_cluster.v tb/rxe_tb.sv tb/rxe_activity.sv
 	@mkdir -p $(@D)
@@ -110,7 +114,7 @@ POWER_CLUSTER_LIBS := $(TT_LIBS) $(CLUSTER_MACRO_LIBS) $(IN)/rxe_scan_typical.li
 POWER_DUMPS := $(POWER_TESTS:%=$(PW)/sim/%.vcd)
 
 # $(call power_session,LEVEL,LEFS,LIBS,SDC,RUN OPTIONS,REPORT,INSTANCE_DIR): one layout-tool session
-# a level, over the runs that power_targets.py lists (workload:scope:dump:begin:end). Sessions wait
+# a level, over the runs that power_targets.py lists (workload:scope:dump:begin:end:copy). Sessions wait
 # for each other, so that the check stays within three threads.
 define power_session
 	@mkdir -p $(dir $(6))
@@ -195,15 +199,15 @@ define expect_fail
 	else echo "SELF-TEST FAILED: $(notdir $(3)) gave exit $$status without '$(2)'"; exit 1; fi
 endef
 
-# Swapped dumps, so that idle reads the full-load activity; and partition copy 0 read under the
-# top's scope at idle, which names none of its nets
+# Swapped dumps, so that idle reads the full-load activity; and partition copy 0 read at idle under
+# the bench's scope, which holds the ports of the cluster and none of the partition's nets
 power-selftest-reports: power-reports
 	$(call power_session,rxe_scan,$(POWER_SCAN_LEFS),$(POWER_SCAN_LIBS),constraints/rxe_scan.func.sdc,$(SCAN_RUNS) \
 	  --swap idle=full_load,$(ST)/swapped/rxe_scan.power,$(ST)/swapped/instances)
 	$(call power_session,rxe_cluster,$(POWER_CLUSTER_LEFS),$(POWER_CLUSTER_LIBS),constraints/rxe_cluster.func.sdc,$(CLUSTER_RUNS) \
 	  --swap idle=full_load,$(ST)/swapped/rxe_cluster.power,$(ST)/swapped/instances)
 	$(call power_session,rxe_scan,$(POWER_SCAN_LEFS),$(POWER_SCAN_LIBS),constraints/rxe_scan.func.sdc,$(SCAN_RUNS) \
-	  --scope-of idle=$(BENCH_SCOPE),$(ST)/scope/rxe_scan.power,$(ST)/scope/instances)
+	  --scope-of idle=$(ACTIVITY_BENCH),$(ST)/scope/rxe_scan.power,$(ST)/scope/instances)
 
 ci-selftest-power-ratio:
 	@mkdir -p $(POWER) $(ST)

@@ -40,7 +40,7 @@ def power_report(path):
             macros[name] = master
         elif kind == "run":
             run = fields(line)
-            runs[(line.split()[1], run["scope"].rsplit("/", 1)[-1])] = run
+            runs[(line.split()[1], run["copy"])] = run
         else:
             raise Failure(f"{path}: unread line: {line}")
     if header is None:
@@ -120,7 +120,7 @@ def step_window(args):
 
 
 def command_runs(args):
-    """Runs of a power session, workload:scope:dump:begin:end, one a line."""
+    """Runs of a power session, workload:scope:dump:begin:end:copy, one a line."""
     swap = dict(pair.split("=") for pair in args.swap)
     scope_of = dict(pair.split("=") for pair in args.scope_of)
     for test in args.tests:
@@ -129,9 +129,10 @@ def command_runs(args):
         steps = argparse.Namespace(dump=dump, rtl_log=f"{args.rtl_dir}/{source}.log", test=source)
         begin, end = step_window(steps)
         for number, scope in enumerate(args.scopes):
+            copy = scope.rsplit("/", 1)[-1]
             if number == 0 and test in scope_of:
                 scope = scope_of[test]
-            print(f"{test}:{scope}:{dump}:{begin}:{end}")
+            print(f"{test}:{scope}:{dump}:{begin}:{end}:{copy}")
 
 
 def command_blocks(args):

@@ -36,10 +36,10 @@ foreach name $macros {
 }
 file mkdir $::env(INSTANCE_POWER_DIR)
 
-# One line a workload and scope: pins annotated and power in mW. The dump holds nets only, so
+# One line a workload and level copy: pins annotated and power in mW. The dump holds nets only, so
 # each net's activity goes to its pins (-nets). Each run's window is read alone, in dump steps.
 foreach run $::env(RUNS) {
-  lassign [split $run :] workload scope dump begin end
+  lassign [split $run :] workload scope dump begin end copy
   unset_power_activity -pins $all_pins -input_ports [all_inputs]
   read_vcd -nets -scope $scope -begin_time $begin -end_time $end $dump
   with_output_to_variable annotation { report_activity_annotation }
@@ -55,7 +55,7 @@ foreach run $::env(RUNS) {
 
   # Each cell's power in W, kept for the drop analysis of the full-load workload
   set keep [expr {$workload eq $::env(IR_WORKLOAD)}]
-  if {$keep} { set instances [open $::env(INSTANCE_POWER_DIR)/[file tail $scope].tsv w] }
+  if {$keep} { set instances [open $::env(INSTANCE_POWER_DIR)/$copy.tsv w] }
   foreach cell $cells {
     lassign [sta::instance_power $cell [sta::cmd_scene]] cell_internal cell_switching cell_leakage
     set internal [expr {$internal + $cell_internal}]
@@ -67,8 +67,8 @@ foreach run $::env(RUNS) {
   }
   if {$keep} { close $instances }
   set total [expr {($internal + $switching + $leakage) * 1e3}]
-  puts $report [format "run %s scope %s read %d unannotated %d std_mw %.4f internal_mw %.4f switching_mw %.4f leakage_mw %.4f" \
-    $workload $scope $read $unannotated $total [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+  puts $report [format "run %s copy %s scope %s read %d unannotated %d std_mw %.4f internal_mw %.4f switching_mw %.4f leakage_mw %.4f" \
+    $workload $copy $scope $read $unannotated $total [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
   puts $annotation
 }
 close $report
