@@ -1962,19 +1962,22 @@ def test_dense(setup, seed):
     s.wait_idle()
     s.counters()
 
-    # A multi-beat chunk shows only at its last beat that it lies wholly before E. Its skip of L to L + 7
-    # ends it exactly at E or points past its last byte into the same beat, and the flow's next chunk
-    # must start from the row that the chunk before the stale one wrote.
-    s.phase("stale retransmissions of 9 to 64 bytes ending at E or up to 7 bytes before it, queued behind "
-            "their flows' chunks, three rounds")
+    # A multi-beat chunk shows only at its last beat that it lies wholly before E. It ends exactly at E
+    # or a few bytes before, so its skip points past its last byte but into its short last beat, and the
+    # flow's next chunk must start from the row that the chunk before the stale one wrote.
+    s.phase("stale retransmissions of 9 to 63 bytes with a short last beat, ending at E or up to 6 bytes "
+            "before it, queued behind their flows' chunks, three rounds")
     for round_number in range(3):
         for flow in flows:
             for length in ((32, 32) if round_number == 1 else (64,)):
                 s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(length)))
         for flow in flows:
-            length = rng.randint(9, 64)
-            back = length + (0, 1, rng.randint(2, 7))[rng.randrange(3)]
+            length = rng.choice([n for n in range(9, 64) if n % 8])
+            back = length + rng.randint(0, min(7 - length % 8, rng.choice((0, 1, 7))))
             s.chunk(flow, seq_add(s.model.flows[flow].seq, -back), bytes(rng.choice(loud) for _ in range(length)))
+        if round_number == 2:
+            for flow in flows:
+                s.chunk(flow, s.model.flows[flow].seq, bytes(rng.choice(loud) for _ in range(16)))
         s.wait_idle()
     s.counters()
 
