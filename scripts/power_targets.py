@@ -170,7 +170,7 @@ def command_ratio(args):
                     raise Failure(f"no {workload} run of {level} {copy}")
                 pins = int(header["pins"])
                 unannotated = int(run["unannotated"])
-                annotated = 100.0 * (pins - unannotated) / pins if pins else 0.0
+                annotated = max(0.0, 100.0 * (pins - unannotated) / pins) if pins else 0.0
                 if int(run["read"]) <= 0 or annotated < args.min_annotated:
                     failures.append(f"{workload} {level} {copy}: {annotated:.1f}% of {pins} pins annotated, "
                                     f"below {args.min_annotated}%")
