@@ -38,7 +38,7 @@ estimate with a 10% derate on the macros.
 Outline and pins
 ================
 
-The cluster is a rectangle of about 426 x 308 um on the latest netlists,
+The cluster is a rectangle of about 407 x 308 um on the latest netlists,
 and the LEF gives the exact figure. Its width follows the cell area of the
 top's own logic. It routes signals on M1 to M7 and carries its power grid on
 M7 to M9, so no chip signal may cross it.
@@ -128,8 +128,8 @@ Power
 
 The cluster has one supply pair, VDD and VSS, with no power domains or
 switches. Its power pins are the M9 straps of its grid, which expect
-bumps on a 50 um pitch directly above, VDD and VSS alternating, 54 sites
-over a cluster of 426 x 308 um. The cluster's static drop target of 3% per rail
+bumps on a 50 um pitch directly above, VDD and VSS alternating, 48 sites
+(24 for each rail) over a cluster of 407 x 308 um. The cluster's static drop target of 3% per rail
 at 1.25 times full-load power is met inside the cluster from the bumps.
 The drop in the package and the bumps themselves belongs to the chip.
 

@@ -377,12 +377,13 @@ is 2 x 146.88 + 11.88 = 305.64 um. The flow makes it wide enough to hold
 the top's cells, their growth to scan flops and the 7,584 um2 of macros at
 53%, and at least 75 um wide. The planned 90 um spine held our estimate of
 5,400 um2 of cells at about 50%. The top's cell area grew with its
-netlist, and on the latest netlist the spine is 133.7 um, which puts about
-14,000 um2 of cells beside the macros. With 1.08 um of margin on each side
-the die is 426.2 um wide (133.7 + 2 x 145.15 + 2.16) and 307.8 um high
-(305.64 + 2.16), as in Runs. The first netlist gave a 116 um spine and a
-die of 412 x 308 um (Top: the channel between the partition rows). The
-spine narrows with the top's cell area.
+netlist. An earlier netlist gave a 133.7 um spine and a die 426.2 um wide.
+On the routed netlist of the sign-off runs the spine is
+114.7 um, which puts about 9,600 um2 of cells beside the macros, and with
+1.08 um of margin on each side the die is 407.2 um wide (114.7 + 2 x 145.15
++ 2.16) and 307.8 um high (305.64 + 2.16). The first netlist gave a 116 um
+spine and a die of 412 x 308 um (Top: the channel between the partition
+rows). The spine narrows with the top's cell area.
 
 Ingress, AHB and scan pins are on the west edge, and ``match_*`` on the
 east edge at the channel's end, behind a register stage there.
@@ -429,8 +430,9 @@ Power grid and bumps
 A partition's grid has M1 and M2 rails and M5 and M6 straps, with its
 power pins on M6. The top's grid has M7, M8 and M9 straps over the whole
 die, landing on the partitions' M6 pins, fed from bumps on a 50 um pitch,
-VDD and VSS alternating. A 426 x 308 um die has 9 x 6 = 54 bump sites,
-27 for each rail.
+VDD and VSS alternating. The 407 x 308 um die holds 8 x 6 = 48 bump sites,
+24 for each rail. M8 and M9 carry 1.8 um straps every 6.25 um, a pitch that
+divides the bump pitch, so every bump lands on a strap of its own rail.
 
 The static drop limit is 3% per rail at 1.25 times full-load power. The
 drops of the two levels add, and static drop scales with current, so we
