@@ -57,11 +57,16 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
+# scan_en reaches 17,800 flops here; later repairs removed part of its tree (137 SE pins over the
+# slew limit at sign-off), so the tree is kept once built
+export RXE_KEEP_SCAN_TREE = 1
 
 # Routing ECO: flat timing with the partitions' own wires read the top's worst path 40 ps worse than
 # the top alone on the partitions' views
 export RXE_ECO_SETUP_MARGIN = 25
 export RXE_ECO_HOLD_MARGIN = 5
+# The routed scan_en wires east of the spine left 19 SE pins over the slew limit
+export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_scan_enable.tcl
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl

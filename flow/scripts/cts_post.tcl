@@ -100,6 +100,26 @@ repair_timing_helper
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
+
+# Later repairs would take the tree's buffers for dead logic, so where RXE_KEEP_SCAN_TREE is set
+# its nets and cells are kept
+set scan_nets {}
+if {[info exists ::env(RXE_KEEP_SCAN_TREE)] && $::env(RXE_KEEP_SCAN_TREE)} {
+  set scan_nets [list [[$block findBTerm scan_en] getNet]]
+}
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+  set net [lindex $scan_nets $index]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+    [$iterm getInst] setDoNotTouch 1
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend scan_nets [$out getNet] }
+    }
+  }
+}
+puts "scan_en tree: [llength $scan_nets] nets kept"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

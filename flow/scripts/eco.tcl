@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RXE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(RXE_ECO_PRE_TCL)]} { source $::env(RXE_ECO_PRE_TCL) }
 
 # The margins cover what flat timing across the hierarchy reads worse than this level alone
 repair_routed_timing -setup_margin $::env(RXE_ECO_SETUP_MARGIN) -hold_margin $::env(RXE_ECO_HOLD_MARGIN) \

@@ -1,0 +1,22 @@
+name,figure,value
+rxe_scan,bench_full_load_end_ns,38594.3
+rxe_scan,bench_full_load_start_ns,16130.3
+rxe_scan,bench_idle_end_ns,44075.9
+rxe_scan,bench_idle_start_ns,17436.3
+rxe_scan,bench_inorder64_bytes_per_cycle,7.99
+rxe_scan,bench_inorder_bytes_per_cycle,7.83
+rxe_scan,bench_partial_bytes_per_cycle,2.03
+rxe_scan,bench_partial_end_ns,30691.1
+rxe_scan,bench_partial_start_ns,16130.3
+rxe_scan,cell_area_um2,5667.2
+rxe_scan,core_area_um2,20693.8
+rxe_scan,die_area_um2,21319.9
+rxe_scan,excepted_endpoints,0
+rxe_scan,exceptions,2
+rxe_scan,hold_slack_ns,0.009726
+rxe_scan,period_ns,0.888889
+rxe_scan,power_mw,29.7903
+rxe_scan,setup_slack_ns,0.08329
+rxe_scan,synth_cells,28323
+rxe_scan,timed_endpoints,37906
+rxe_scan,wire_length_um,244575
