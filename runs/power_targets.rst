@@ -65,15 +65,16 @@ Why the partial ratio fails
 ---------------------------
 
 The figures below come from the same final files (the top's layout of 20:18) and the same three
-dumps and windows as the table above. The top has been laid out again since, and they were not
-repeated on the new layout. A router session read them as ``checks/power.mk`` does and took every
-standard cell's internal, switching and leakage power with ``sta::instance_power``, so its totals
-equal the check's to the last digit (11.747, 11.548 and 1.586 mW). Its script and the RTL monitor
-below were run from a scratch folder and are not part of the project. A second pass set every flop
-pin other than ``CLK`` to zero activity, which leaves the share of each flop's internal power that
-its clock pin alone draws. Clock buffers are the cells that drive a net of type CLOCK. Synthesis
-names its combinational cells without hierarchy, so each of them is counted in the module of the
-nearest register or macro that it feeds.
+dumps and windows as the table above. A router session read them as ``checks/power.mk`` does and
+took every standard cell's internal, switching and leakage power with ``sta::instance_power``, so
+its totals equal the check's to the last digit (11.747, 11.548 and 1.586 mW). A second pass set
+every flop pin other than ``CLK`` to zero activity, which leaves the share of each flop's internal
+power that its clock pin alone draws. Clock buffers are the cells that drive a net of type CLOCK.
+Synthesis names its combinational cells without hierarchy, so each of them is counted in the module
+of the nearest register or macro that it feeds. The same session on the top's next layout (21:03),
+with the dumps that the check made for it, moved no branch figure below by more than 0.02 mW. The
+session's script and the RTL monitor below were run from a scratch folder and are not part of the
+project.
 
 The top by kind, in mW:
 
