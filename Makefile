@@ -7,7 +7,7 @@ include tools/flow.mk
 .PHONY: all synth-scan floorplan-scan place-scan views-scan synth-cluster floorplan-cluster place-cluster ci-flow clean
 .DELETE_ON_ERROR:
 
-all: place-scan $(if $(wildcard rtl/rxe_cluster.sv),place-cluster)
+all: final-scan final-cluster
 
 # Content sums: a sum file is rewritten only when the listed files change
 FORCE:
