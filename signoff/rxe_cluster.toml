@@ -123,58 +123,58 @@ reason = "held from the acknowledge until the request falls; the fabric side sam
 
 # Power grid feed: bumps on a 50 um grid, VDD and VSS alternating along rows and columns. Each bump
 # lands on its own net's M9 strap (VSS at x = 7.08 + 6.25k um, VDD 2.8 um east of it) and is fed at
-# three points over its 16 um pad. The die's width follows the top's netlist, so the columns stop
-# at x = 358 um, which a die with the narrowest spine still covers.
+# three points over its 16 um pad. The columns, at x = 32 to 382 um, are centred on the routed die of
+# 407 um; at x = 7 to 357 um the far side of the east partitions read 1.74% of drop (limit 1.7%).
 [power]
 sources.VDD = [
-  ["M9", 9.88, 17.5], ["M9", 9.88, 25.0], ["M9", 9.88, 32.5],
-  ["M9", 9.88, 117.5], ["M9", 9.88, 125.0], ["M9", 9.88, 132.5],
-  ["M9", 9.88, 217.5], ["M9", 9.88, 225.0], ["M9", 9.88, 232.5],
-  ["M9", 59.88, 67.5], ["M9", 59.88, 75.0], ["M9", 59.88, 82.5],
-  ["M9", 59.88, 167.5], ["M9", 59.88, 175.0], ["M9", 59.88, 182.5],
-  ["M9", 59.88, 267.5], ["M9", 59.88, 275.0], ["M9", 59.88, 282.5],
-  ["M9", 109.88, 17.5], ["M9", 109.88, 25.0], ["M9", 109.88, 32.5],
-  ["M9", 109.88, 117.5], ["M9", 109.88, 125.0], ["M9", 109.88, 132.5],
-  ["M9", 109.88, 217.5], ["M9", 109.88, 225.0], ["M9", 109.88, 232.5],
-  ["M9", 159.88, 67.5], ["M9", 159.88, 75.0], ["M9", 159.88, 82.5],
-  ["M9", 159.88, 167.5], ["M9", 159.88, 175.0], ["M9", 159.88, 182.5],
-  ["M9", 159.88, 267.5], ["M9", 159.88, 275.0], ["M9", 159.88, 282.5],
-  ["M9", 209.88, 17.5], ["M9", 209.88, 25.0], ["M9", 209.88, 32.5],
-  ["M9", 209.88, 117.5], ["M9", 209.88, 125.0], ["M9", 209.88, 132.5],
-  ["M9", 209.88, 217.5], ["M9", 209.88, 225.0], ["M9", 209.88, 232.5],
-  ["M9", 259.88, 67.5], ["M9", 259.88, 75.0], ["M9", 259.88, 82.5],
-  ["M9", 259.88, 167.5], ["M9", 259.88, 175.0], ["M9", 259.88, 182.5],
-  ["M9", 259.88, 267.5], ["M9", 259.88, 275.0], ["M9", 259.88, 282.5],
-  ["M9", 309.88, 17.5], ["M9", 309.88, 25.0], ["M9", 309.88, 32.5],
-  ["M9", 309.88, 117.5], ["M9", 309.88, 125.0], ["M9", 309.88, 132.5],
-  ["M9", 309.88, 217.5], ["M9", 309.88, 225.0], ["M9", 309.88, 232.5],
-  ["M9", 359.88, 67.5], ["M9", 359.88, 75.0], ["M9", 359.88, 82.5],
-  ["M9", 359.88, 167.5], ["M9", 359.88, 175.0], ["M9", 359.88, 182.5],
-  ["M9", 359.88, 267.5], ["M9", 359.88, 275.0], ["M9", 359.88, 282.5],
+  ["M9", 34.88, 17.5], ["M9", 34.88, 25.0], ["M9", 34.88, 32.5],
+  ["M9", 34.88, 117.5], ["M9", 34.88, 125.0], ["M9", 34.88, 132.5],
+  ["M9", 34.88, 217.5], ["M9", 34.88, 225.0], ["M9", 34.88, 232.5],
+  ["M9", 84.88, 67.5], ["M9", 84.88, 75.0], ["M9", 84.88, 82.5],
+  ["M9", 84.88, 167.5], ["M9", 84.88, 175.0], ["M9", 84.88, 182.5],
+  ["M9", 84.88, 267.5], ["M9", 84.88, 275.0], ["M9", 84.88, 282.5],
+  ["M9", 134.88, 17.5], ["M9", 134.88, 25.0], ["M9", 134.88, 32.5],
+  ["M9", 134.88, 117.5], ["M9", 134.88, 125.0], ["M9", 134.88, 132.5],
+  ["M9", 134.88, 217.5], ["M9", 134.88, 225.0], ["M9", 134.88, 232.5],
+  ["M9", 184.88, 67.5], ["M9", 184.88, 75.0], ["M9", 184.88, 82.5],
+  ["M9", 184.88, 167.5], ["M9", 184.88, 175.0], ["M9", 184.88, 182.5],
+  ["M9", 184.88, 267.5], ["M9", 184.88, 275.0], ["M9", 184.88, 282.5],
+  ["M9", 234.88, 17.5], ["M9", 234.88, 25.0], ["M9", 234.88, 32.5],
+  ["M9", 234.88, 117.5], ["M9", 234.88, 125.0], ["M9", 234.88, 132.5],
+  ["M9", 234.88, 217.5], ["M9", 234.88, 225.0], ["M9", 234.88, 232.5],
+  ["M9", 284.88, 67.5], ["M9", 284.88, 75.0], ["M9", 284.88, 82.5],
+  ["M9", 284.88, 167.5], ["M9", 284.88, 175.0], ["M9", 284.88, 182.5],
+  ["M9", 284.88, 267.5], ["M9", 284.88, 275.0], ["M9", 284.88, 282.5],
+  ["M9", 334.88, 17.5], ["M9", 334.88, 25.0], ["M9", 334.88, 32.5],
+  ["M9", 334.88, 117.5], ["M9", 334.88, 125.0], ["M9", 334.88, 132.5],
+  ["M9", 334.88, 217.5], ["M9", 334.88, 225.0], ["M9", 334.88, 232.5],
+  ["M9", 384.88, 67.5], ["M9", 384.88, 75.0], ["M9", 384.88, 82.5],
+  ["M9", 384.88, 167.5], ["M9", 384.88, 175.0], ["M9", 384.88, 182.5],
+  ["M9", 384.88, 267.5], ["M9", 384.88, 275.0], ["M9", 384.88, 282.5],
 ]
 sources.VSS = [
-  ["M9", 7.08, 67.5], ["M9", 7.08, 75.0], ["M9", 7.08, 82.5],
-  ["M9", 7.08, 167.5], ["M9", 7.08, 175.0], ["M9", 7.08, 182.5],
-  ["M9", 7.08, 267.5], ["M9", 7.08, 275.0], ["M9", 7.08, 282.5],
-  ["M9", 57.08, 17.5], ["M9", 57.08, 25.0], ["M9", 57.08, 32.5],
-  ["M9", 57.08, 117.5], ["M9", 57.08, 125.0], ["M9", 57.08, 132.5],
-  ["M9", 57.08, 217.5], ["M9", 57.08, 225.0], ["M9", 57.08, 232.5],
-  ["M9", 107.08, 67.5], ["M9", 107.08, 75.0], ["M9", 107.08, 82.5],
-  ["M9", 107.08, 167.5], ["M9", 107.08, 175.0], ["M9", 107.08, 182.5],
-  ["M9", 107.08, 267.5], ["M9", 107.08, 275.0], ["M9", 107.08, 282.5],
-  ["M9", 157.08, 17.5], ["M9", 157.08, 25.0], ["M9", 157.08, 32.5],
-  ["M9", 157.08, 117.5], ["M9", 157.08, 125.0], ["M9", 157.08, 132.5],
-  ["M9", 157.08, 217.5], ["M9", 157.08, 225.0], ["M9", 157.08, 232.5],
-  ["M9", 207.08, 67.5], ["M9", 207.08, 75.0], ["M9", 207.08, 82.5],
-  ["M9", 207.08, 167.5], ["M9", 207.08, 175.0], ["M9", 207.08, 182.5],
-  ["M9", 207.08, 267.5], ["M9", 207.08, 275.0], ["M9", 207.08, 282.5],
-  ["M9", 257.08, 17.5], ["M9", 257.08, 25.0], ["M9", 257.08, 32.5],
-  ["M9", 257.08, 117.5], ["M9", 257.08, 125.0], ["M9", 257.08, 132.5],
-  ["M9", 257.08, 217.5], ["M9", 257.08, 225.0], ["M9", 257.08, 232.5],
-  ["M9", 307.08, 67.5], ["M9", 307.08, 75.0], ["M9", 307.08, 82.5],
-  ["M9", 307.08, 167.5], ["M9", 307.08, 175.0], ["M9", 307.08, 182.5],
-  ["M9", 307.08, 267.5], ["M9", 307.08, 275.0], ["M9", 307.08, 282.5],
-  ["M9", 357.08, 17.5], ["M9", 357.08, 25.0], ["M9", 357.08, 32.5],
-  ["M9", 357.08, 117.5], ["M9", 357.08, 125.0], ["M9", 357.08, 132.5],
-  ["M9", 357.08, 217.5], ["M9", 357.08, 225.0], ["M9", 357.08, 232.5],
+  ["M9", 32.08, 67.5], ["M9", 32.08, 75.0], ["M9", 32.08, 82.5],
+  ["M9", 32.08, 167.5], ["M9", 32.08, 175.0], ["M9", 32.08, 182.5],
+  ["M9", 32.08, 267.5], ["M9", 32.08, 275.0], ["M9", 32.08, 282.5],
+  ["M9", 82.08, 17.5], ["M9", 82.08, 25.0], ["M9", 82.08, 32.5],
+  ["M9", 82.08, 117.5], ["M9", 82.08, 125.0], ["M9", 82.08, 132.5],
+  ["M9", 82.08, 217.5], ["M9", 82.08, 225.0], ["M9", 82.08, 232.5],
+  ["M9", 132.08, 67.5], ["M9", 132.08, 75.0], ["M9", 132.08, 82.5],
+  ["M9", 132.08, 167.5], ["M9", 132.08, 175.0], ["M9", 132.08, 182.5],
+  ["M9", 132.08, 267.5], ["M9", 132.08, 275.0], ["M9", 132.08, 282.5],
+  ["M9", 182.08, 17.5], ["M9", 182.08, 25.0], ["M9", 182.08, 32.5],
+  ["M9", 182.08, 117.5], ["M9", 182.08, 125.0], ["M9", 182.08, 132.5],
+  ["M9", 182.08, 217.5], ["M9", 182.08, 225.0], ["M9", 182.08, 232.5],
+  ["M9", 232.08, 67.5], ["M9", 232.08, 75.0], ["M9", 232.08, 82.5],
+  ["M9", 232.08, 167.5], ["M9", 232.08, 175.0], ["M9", 232.08, 182.5],
+  ["M9", 232.08, 267.5], ["M9", 232.08, 275.0], ["M9", 232.08, 282.5],
+  ["M9", 282.08, 17.5], ["M9", 282.08, 25.0], ["M9", 282.08, 32.5],
+  ["M9", 282.08, 117.5], ["M9", 282.08, 125.0], ["M9", 282.08, 132.5],
+  ["M9", 282.08, 217.5], ["M9", 282.08, 225.0], ["M9", 282.08, 232.5],
+  ["M9", 332.08, 67.5], ["M9", 332.08, 75.0], ["M9", 332.08, 82.5],
+  ["M9", 332.08, 167.5], ["M9", 332.08, 175.0], ["M9", 332.08, 182.5],
+  ["M9", 332.08, 267.5], ["M9", 332.08, 275.0], ["M9", 332.08, 282.5],
+  ["M9", 382.08, 17.5], ["M9", 382.08, 25.0], ["M9", 382.08, 32.5],
+  ["M9", 382.08, 117.5], ["M9", 382.08, 125.0], ["M9", 382.08, 132.5],
+  ["M9", 382.08, 217.5], ["M9", 382.08, 225.0], ["M9", 382.08, 232.5],
 ]
