@@ -46,6 +46,8 @@ proc drive_scan_out {block bit net} {
   set pin [$out getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   if {$tie eq "NULL" || $tie eq $net} return
 
   # Synthesis may have taken the port's tie as the constant of other logic too, which keeps it
