@@ -1,4 +1,26 @@
 name,figure,value
+rxe_cluster,bench_full_load_end_ns,38594.3
+rxe_cluster,bench_full_load_start_ns,16130.3
+rxe_cluster,bench_idle_end_ns,44075.9
+rxe_cluster,bench_idle_start_ns,17436.3
+rxe_cluster,bench_inorder64_bytes_per_cycle,7.99
+rxe_cluster,bench_inorder_bytes_per_cycle,7.83
+rxe_cluster,bench_partial_bytes_per_cycle,2.03
+rxe_cluster,bench_partial_end_ns,30691.1
+rxe_cluster,bench_partial_start_ns,16130.3
+rxe_cluster,cell_area_um2,12332.9
+rxe_cluster,core_area_um2,123784
+rxe_cluster,die_area_um2,125324
+rxe_cluster,excepted_endpoints,364
+rxe_cluster,exceptions,18
+rxe_cluster,hold_slack_ns,0.010219
+rxe_cluster,max_delays_ns,0.888889
+rxe_cluster,period_ns,0.888889
+rxe_cluster,power_mw,145.25
+rxe_cluster,setup_slack_ns,0.025871
+rxe_cluster,synth_cells,53617
+rxe_cluster,timed_endpoints,78122
+rxe_cluster,wire_length_um,745544
 rxe_scan,bench_full_load_end_ns,38594.3
 rxe_scan,bench_full_load_start_ns,16130.3
 rxe_scan,bench_idle_end_ns,44075.9

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every figure is from placement at SS (0.63 V, 100 C) with ideal clocks and placement
-parasitics, so it is an estimate. The SRAMs have a typical view only. The top is timed on the
-partition's placed views, and its area counts the four partitions as macros. Overflow is the
-global router's overflow in tracks, from a global route of the placed database. No run has
-been routed in detail yet, so there is no DRC count.
+Placement figures are at SS (0.63 V, 100 C) with ideal clocks and placement parasitics, so
+they are estimates. Routed figures are from sign-off's own extraction and timing of the routed
+level, in every mode and corner (the worst setup and hold slack of any of them). The SRAMs have a
+typical view only. The top is timed on the partition's views, and its area counts the four
+partitions as macros. Overflow is the global router's overflow in tracks, and DRC the detailed
+router's violation count at the end.
 
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 Run                                 Level        Stage      WNS (ps)  TNS (ps)  Hold    Overflow   DRC    Area (um2, utilization)
@@ -22,6 +23,8 @@ earlier                             ``rxe_scan`` placed     +49.7     0         
 earlier                             top          placed     +28.7     0         +20.6   117        --     107538 (83%)
 :doc:`rxe_cluster_reduced`          ``rxe_scan`` placed     +68.0     0         +8.1    0          --     11014 (53%)
 :doc:`rxe_cluster_reduced`          top          placed     +25.1     0         +25.7   0          --     103407 (85%)
+:doc:`routed_first_pass`            ``rxe_scan`` routed     +83.3     0         +9.7    0          0      11358 (55%)
+:doc:`routed_first_pass`            top          routed     +25.9     0         +10.2   6          0      105316 (85%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
