@@ -1,7 +1,8 @@
 # Cluster top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned size corrected from the frozen netlist (53,617 synthesized cells against an estimate of 16,000)
+cells = 40000
 
 [limits]
 ir_drop_pct = 1.7
@@ -76,3 +77,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_inorder_bytes_per_cycle"
 min = 7.9
+
+# Outline at RTL freeze: partitions at 53% utilization, a 114.7 um spine and an 11.88 um channel
+[[goal]]
+figure = "die_area_um2"
+max = 125400
