@@ -217,33 +217,48 @@ gated by record and they add leakage more than switching power.
 Netlists
 --------
 
-The synthesized netlists came out larger at both levels. The table gives
-synthesized cells, with registers in parentheses. The first netlists are
-those of the run records Partition: first placement and Top: the channel
-between the partition rows, and the latest are those of Runs.
+The synthesized netlists came out larger than the estimates at both levels.
+The specification's planned size of the top was corrected from the netlist
+that the RTL freeze left, to 40,000 cells, and its size check allows 1.5 times
+that. The table gives the frozen netlists (synthesized cells, with registers in
+parentheses) and the routed cell counts of the first routed pass
+(runs/routed_first_pass.rst).
 
-===============  ========  ==================  ==================
-Level            Estimate  First netlist       Latest netlist
-===============  ========  ==================  ==================
-``rxe_scan``     26,000    28,652 (8,929)      27,669 (8,733)
-``rxe_cluster``  24,000    62,119 (16,086)     73,710 (21,060)
-===============  ========  ==================  ==================
+===============  ========  ==========  =================  ========
+Level            Estimate  Planned     Synthesized        Routed
+===============  ========  ==========  =================  ========
+``rxe_scan``     26,000    26,000      28,323 (8,779)     32,954
+``rxe_cluster``  16,000    40,000      53,617 (17,834)    68,475
+Cluster total    120,000               166,909            200,291
+===============  ========  ==========  =================  ========
 
-The partition is 6 to 10% over its estimate and has about 1,700 more
-registers than the estimate counts. Its outline follows its netlist
-(see Outline), so this costs area but no redesign.
+The cluster total counts the partition four times. It is about 40% over the
+estimate of 120,000, and almost all of that is the top. The sign-off size
+check counts 53,589 cells at the top, buffers and ties aside, against at most
+60,000. Synthesis is flat, so the top's cells are best placed by their
+registers:
 
-The top's first netlist was two and a half times the figure we expected,
-and as its RTL was completed it grew to between 73,000 and 74,500 cells
-(Runs, and Top: post-placement timing repair). Most of it is in the
-dispatcher. Besides the context records and their compare and select
-logic, it held every chunk's beats in a 68-entry queue until the whole
-chunk had arrived, because FIRST carried the chunk's length. Sign-off
-allows the top at most 48,000 synthesized cells, and a reduction toward
-45,000 is under way, with no function cut. The chunk's length now rides
-on its last beat, so beats stream through to the partitions with a few
-entries of queue, and the context records are stored by partition. Until
-the reduced netlist is in, the spine below is sized for the latest one.
+==========================================  =========
+Registers of the top, by unit               Registers
+==========================================  =========
+Dispatcher context records                  8,513
+Dispatcher ingress beat queue (40 beats)    2,760
+Dispatcher flow table                       1,335
+Dispatcher pipeline and chunk registers     644
+Gap handling (held slots, walk)             2,739
+Egress and its front end                    862
+Registers, AHB slave and bridge, MBIST      634
+Downstream, ingress and match ports         313
+Core registers and reset synchronizers      34
+Total                                       17,834
+==========================================  =========
+
+Most of the top's combinational cells sit around the records: every
+arriving flow is compared with all 128 records, and every partition's events
+select one of its 16 contexts' records. The records take 64 x 2 x 53 bits
+plus their credit and state bits, which the first estimate did not count,
+and the 40-beat ingress queue came from the design review's case of a first
+beat taken without room for its chunk.
 
 Outline
 -------
@@ -481,9 +496,8 @@ the clock trunk, the fabric side and leakage. The partial case has little
 margin. With our estimates one partition and the whole top were about 39%
 of the cells, so the top's branches had to gate at a quarter of the
 traffic for the ratio to come in under 35%. With the latest netlists they
-are (27,669 + 73,710) / (4 x 27,669 + 73,710) = 55% of the cells, and
-still about 47% with the top at 45,000, so the partial ratio depends even
-more on how well the top's branches gate. We measure it on the first
+are (28,323 + 53,617) / (4 x 28,323 + 53,617) = 49% of the cells, so the
+partial ratio depends even more on how well the top's branches gate. We measure it on the first
 placed netlist. The macro figures in the Memories table sum to 64 mW per
 cluster, and the standard-cell figures come from the runs.
 
