@@ -7,7 +7,7 @@ include tools/flow.mk
 .PHONY: all synth-scan floorplan-scan place-scan views-scan synth-cluster floorplan-cluster place-cluster ci-flow clean
 .DELETE_ON_ERROR:
 
-all: final-scan final-cluster
+all: final-scan final-cluster floorplan-picture
 
 # Content sums: a sum file is rewritten only when the listed files change
 FORCE:
@@ -129,6 +129,33 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sum
 include flow/layout_stages.mk
 include flow/rxe_scan/layout.mk
 include flow/rxe_cluster/layout.mk
+
+# Floorplan picture of the routed top: partitions, SRAMs and the channel, without wires, straps or fill
+PYTHON_EXE ?= python3
+.PHONY: floorplan-picture
+floorplan-picture: $(CLUSTER)/floorplan.png
+$(CLUSTER)/floorplan.png: $(CLUSTER)/final.def $(SCAN)/final.def flow/scripts/floorplan_picture.py
+	$(PYTHON_EXE) flow/scripts/floorplan_picture.py --top-def $(CLUSTER)/final.def --partition-def $(SCAN)/final.def \
+	  --lef $(CLUSTER_MACRO_LEFS) $(SCAN_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef --png $@
+
+# Sign-off of both levels from what make built: the partition first, since the top's levels check
+# reads its verdict, then the project's checks on the routed netlists
+SIGNOFF_JOBS ?= 10
+.PHONY: signoff signoff-release
+signoff: all
+	@status=0; \
+	signoff run signoff/rxe_scan.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
+
+# The release bars on a signed-off level
+signoff-release:
+	@status=0; \
+	for level in rxe_scan rxe_cluster; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(B)/release/$$level || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
