@@ -70,7 +70,7 @@ timing-flat: $(FLAT_INPUTS)
 	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) SDC=$(FLAT_SDC) \
 	  ESTIMATE=$(FLAT_ESTIMATE) REPORT_DIR=$(FLAT_REPORT_DIR)) > $(FLAT_REPORT_DIR)/flat.log 2>&1; \
 	status=$$?; \
-	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers)|ERROR" \
+	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers|root gate)|ERROR" \
 	  $(FLAT_REPORT_DIR)/flat.log; \
 	grep -q "^flat timing" $(FLAT_REPORT_DIR)/flat.log || { tail -20 $(FLAT_REPORT_DIR)/flat.log; status=1; }; \
 	spef=$$(grep -cE "$(CHECK_PNR_SPEF_FAULTS)" $(FLAT_REPORT_DIR)/flat.log); \

@@ -212,4 +212,26 @@ if {[dict size $path_skew] != 2} {
     [dict get $path_skew setup] [dict get $path_skew hold] $label]
 }
 
+# Root clock gates: setup slack of each late enable, and the gate's delay from CLK to GCLK
+set stream [open $report_dir/root_gates.rpt w]
+set gates 0
+foreach cell [get_cells -hierarchical -quiet *u_icg] {
+  set name [get_full_name $cell]
+  set enable [get_pins -quiet $name/ENA]
+  if {![llength $enable]} { fail "root gate $name has no ENA pin"; continue }
+  set slack [get_property $enable slack_max]
+  set arrivals {}
+  foreach pin_name {CLK GCLK} {
+    with_output_to_variable text [list report_arrival -digits 3 [get_pins $name/$pin_name]]
+    if {![regexp $pattern $text -> early late]} { set late nan }
+    lappend arrivals $late
+  }
+  incr gates
+  set line [format "%8.1f ps  clock %6.1f to %6.1f ps  %s" [expr {$slack * 1.0}] {*}$arrivals $name]
+  puts $stream $line
+  puts "root gate $line"
+}
+close $stream
+if {!$gates} { fail "no root clock gate (u_icg) found" }
+
 finish
