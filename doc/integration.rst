@@ -1,168 +1,419 @@
-=========================
-Pinedale-RXE integration
-=========================
+==============================
+Pinedale-RXE integration notes
+==============================
 
-The cluster ``rxe_cluster`` is delivered as a hard block, and the chip
-places six of them. Each takes reassembled payload from the adjacent
-reassembly block on its west edge, sends match records to the policy
-engine across the die from its east edge, and loads its tables from the
-fabric over AHB-Lite. Its behaviour at the ports is given in the
-interface specification. These notes cover what the chip team needs to
-place, connect, time and power it.
+The cluster ``rxe_cluster`` is delivered as one hard block, and the chip
+places six of them for 400 Gb/s of inspected traffic (each scans 8 bytes a
+cycle at 1.125 GHz, or 72 Gb/s). A cluster takes reassembled payload from
+the reassembly block beside its west edge, sends match records from its
+east edge to the policy engine across the die, and loads its tables over
+AHB-Lite from the fabric. Its behaviour at the ports and registers is given
+in the interface specification, and its floorplan and budgets are derived
+in the plan. These notes give what the chip team needs to place, connect,
+clock, power and test it.
 
-Hand-off views
-==============
+Unless a figure names another run, it comes from the routed first pass of
+both levels and its last sign-off run of the top (run record Both levels
+routed and through sign-off), on the RTL frozen for that pass.
 
-The Makefile builds every view from a clean checkout. The scan partition
-``rxe_scan`` is hardened separately and is already inside the cluster's
-views; its own views are delivered for reference and for flat timing.
+Outline
+=======
 
-==============  ===========================================================
-View            Contents
-==============  ===========================================================
-GDS             ``rxe_cluster`` with the four partitions merged in, and
-                ``rxe_scan``
-LEF             Abstract of each level, with pins, obstructions on M1 to M7
-                and the power pins
-Liberty         Timing model of each level at SS (0.63 V, 100 C) and FF
-Netlist         Routed Verilog netlist of each level, with scan stitched
-SPEF            Extracted parasitics of each level at each corner
-SDC             Constraints of each level for the ``func`` and ``shift``
-                modes
-==============  ===========================================================
+The cluster is a rectangle of 407.16 x 307.80 um (125,324 um2). The rows
+start 1.08 um inside the outline on every side. A spine on the west holds
+the top's logic and its three SRAMs, and the four scan partitions sit east
+of it in two rows with a routing channel between them.
 
-The kit's SRAM macros have a typical view only. Every timing figure that
-involves them, including the Liberty arcs through macro paths, is an
-estimate with a 10% derate on the macros.
+=================================  ==================  ==================
+Region                             x (um)              y (um)
+=================================  ==================  ==================
+Spine, flow table on its west      1.08 to 115.78      1.08 to 306.72
+side, held-chunk buffer and gap
+table on its east side
+``u_scan0`` (R0)                   115.78 to 260.93    1.08 to 147.96
+``u_scan1`` (R0)                   260.93 to 406.08    1.08 to 147.96
+Channel                            115.78 to 406.08    147.96 to 159.84
+``u_scan2`` (MX)                   115.78 to 260.93    159.84 to 306.72
+``u_scan3`` (MX)                   260.93 to 406.08    159.84 to 306.72
+=================================  ==================  ==================
 
-Outline and pins
-================
+The whole outline is a keep-out for the chip. The cluster routes signals
+on M2 to M7, and its power grid uses M1, M2 and M5 to M9, so the chip
+places no cell inside it and routes no signal across it. Chip wires reach
+the signal pins from the west and east edges only. The north and south
+edges carry no pins, and the M9 straps stop 1.07 um short of them.
+Abutment of two clusters, or of a cluster and another block, has not been
+checked with the DRC deck.
 
-The cluster is a rectangle of about 407 x 308 um on the latest netlists,
-and the LEF gives the exact figure. Its width follows the cell area of the
-top's own logic. It routes signals on M1 to M7 and carries its power grid on
-M7 to M9, so no chip signal may cross it.
+Pins
+====
 
-=================================================  ========================
-Pins                                               Edge
-=================================================  ========================
-``in_*``, ``ahb_*``, ``scan_*``, clocks, resets    west
-``match_*``                                        east, at the middle of
-                                                   the edge
-=================================================  ========================
-
-Clocks and resets
-=================
-
-===================  ============  ===========================================
-Port                 Functional    Notes
-===================  ============  ===========================================
-``core_clk``         888.889 ps    ingress, egress and all scanning
-``fabric_clk``       2.0 ns        AHB-Lite, asynchronous to ``core_clk``
-``core_rst_n``       async         active low, synchronized inside
-``fabric_rst_n``     async         active low, synchronized inside
-===================  ============  ===========================================
-
-Both clocks enter undivided and are not derived from each other inside.
-In the ``shift`` mode both run at 10 ns (100 MHz) with ``scan_en`` high.
-The cluster's own tree balances its flops and the partitions within
-100 ps of skew. Its insertion delay is in the Liberty view, and the ports
-are timed from the mean clock arrival at the port registers, so the chip
-should balance the cluster's clock pins against the reassembly block and
-the policy engine with that delay.
-
-The resets may be asserted and released at any time, each on its own.
-The minimum pulse width and what a reset of one domain alone does are in
-the interface specification.
-
-Port timing
-===========
-
-The budgets are the external part of the period, measured from the mean
-clock arrival. Minimum delays are 0. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` in the constraints.
+Every signal pin sits on the outline, on M4 and M6 in turn along each
+group. An M4 pin is 0.084 x 0.024 um and an M6 pin 0.070 x 0.032 um. The
+west edge has two groups of pins at 0.288 um, south and north of the flow
+table, which stands against that edge between y = 70.6 and 237.2 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 14 14 10 30
+   :widths: 18 38 8 18 18
 
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-     - Load
-     - Reason
-   * - ``in_*``
-     - ``core_clk``
-     - 400 ps
-     - 400 ps
-     - 5 fF
-     - reassembly block adjacent
-   * - ``match_*``
-     - ``core_clk``
-     - 450 ps
-     - 450 ps
-     - 10 fF
-     - policy engine across the die
-   * - ``ahb_*``
-     - ``fabric_clk``
-     - 1.0 ns
-     - 0.9 ns
-     - 5 fF
-     - fabric
-   * - all, ``shift`` mode
-     - both at 10 ns
-     - 3.0 ns
-     - 3.0 ns
-     - 5 fF
-     - tester
+   * - Interface
+     - Ports, in order along the edge
+     - Edge
+     - y (um)
+     - Pitch (um)
+   * - Ingress (106 pins)
+     - ``in_valid`` at the top, then ``in_ready``, ``in_first``,
+       ``in_last``, ``in_bytes``, ``in_flow``, ``in_seq`` and ``in_data``
+       downwards, bit 0 of each first
+     - west
+     - 35.66 to 65.92
+     - 0.288
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+       upwards
+     - west
+     - 241.88 to 242.77
+     - 0.288
+   * - Test (25 pins)
+     - ``scan_en``, ``scan_in``, ``scan_out`` upwards, bit 0 of each
+       first
+     - west
+     - 243.04 to 249.95
+     - 0.288
+   * - AHB-Lite (92 pins)
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata`` upwards
+     - west
+     - 250.26 to 276.44
+     - 0.288
+   * - Egress (50 pins)
+     - ``match_valid``, ``match_ready``, ``match_data`` upwards, bit 0
+       first
+     - east
+     - 148.57 to 159.25
+     - 0.218
 
-``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
-``ahb_hresp`` and ``ahb_hrdata`` come straight from flops, and
-``match_ready`` goes straight into a flop at the east edge, so the chip
-may add a pipeline stage on any of these paths only with a matching
-change of the handshake.
+The egress pins sit at the east end of the channel between the partition
+rows, behind the register stage that drives them. The clock pins are on
+M4 (``core_clk`` at y = 241.88 um, ``fabric_clk`` at 242.46 um).
 
 Power
 =====
 
-The cluster has one supply pair, VDD and VSS, with no power domains or
-switches. Its power pins are the M9 straps of its grid, which expect
-bumps on a 50 um pitch directly above, VDD and VSS alternating, 48 sites
-(24 for each rail) over a cluster of 407 x 308 um. The cluster's static drop target of 3% per rail
-at 1.25 times full-load power is met inside the cluster from the bumps.
-The drop in the package and the bumps themselves belongs to the chip.
+The cluster has one supply pair, VDD and VSS, with no power domains,
+switches or level shifters. Its power pins are the vertical M9 straps
+of its grid, which run the full height of the block.
 
-Full-load power comes from the ``test=full_load`` activity. The macros
-count 64 mW per cluster in the drop analysis, and the standard-cell power
-of each workload is reported with the sign-off results.
+======  ===========================  ===========  ==========
+Layer   Use                          Width (um)   Pitch (um)
+======  ===========================  ===========  ==========
+M1, M2  rails along the rows         0.018        0.54
+M5      straps, spine and channel    0.12         5.4
+M6      straps, spine and channel    0.288        5.4
+M7      straps over the whole die    0.544        10.8
+M8      horizontal straps            1.8          6.25
+M9      vertical straps, power pins  1.8          6.25
+======  ===========================  ===========  ==========
 
-Scan
-====
+On M8 and M9 each pitch holds a VSS strap and a VDD strap 2.8 um apart.
+In the routed database the VSS straps of M9 are centred at
+x = 6.98 + 6.25k um and the VDD straps at x = 9.78 + 6.25k um, for k = 0
+to 63. Because 6.25 um divides the bump pitch, a bump column lands on a
+strap of its own rail wherever the chip's grid puts it.
 
-Scan is full and muxed, with ``scan_en`` as the shift enable and the test
-enable of every clock gate. ``scan_en`` must be low in functional mode.
-The chain lengths below are estimates, for the ``core_clk`` chains from
-the register counts of the latest netlists, and are replaced by the
-stitched netlist's.
+The cluster expects bumps on a 50 um pitch directly above it, VDD and VSS
+alternating along rows and columns. The 407 x 308 um outline holds 8 x 6 =
+48 sites, 24 for each rail. Sign-off fed the grid at exactly these sites:
+columns i = 0 to 7 at about x = 32 + 50i um and rows j = 0 to 5 at
+y = 25 + 50j um, with VDD where i + j is even. We centred the columns on
+the die, because columns from x = 7 um gave 1.74% of drop at the far side
+of the east partitions, against the top's share of 1.7%.
 
-==================  ===============  ======================================  ==========
-Chain               Clock            Path                                    Flops
-==================  ===============  ======================================  ==========
-0 to 7              ``core_clk``     chain k of ``u_scan0`` to ``u_scan3``   about
-                                     in series                               4,400
-8 to 10             ``core_clk``     top logic                               about
-                                                                             6,900
-11                  ``fabric_clk``   AHB slave and fabric side of the        about 400
-                                     bridge
-==================  ===============  ======================================  ==========
+The partitions take VDD and VSS only. The top's M7 straps drop onto each
+partition's M6 supply pins, and the top's M7 to M9 pass over the
+partitions. The SRAMs join the M5 straps above them through their M4
+supply bars.
 
-Chain k uses ``scan_in[k]`` and ``scan_out[k]``. The reset synchronizers
-are not on any chain. The MBIST controller is started and read over AHB,
-as the interface specification describes.
+The specification allows a static drop of 3% per rail at 1.25 times
+full-load power. The drops of the two levels add, so the plan gives the
+partition 0.6% and the top 1.7%.
 
-Status
+================================  ========  ========  ===========
+Static drop at 1.25 x full load   VDD       VSS       Limit
+================================  ========  ========  ===========
+Partition alone                   0.43%     0.41%     0.6%
+Top, partitions as loads          1.57%     1.55%     1.7%
+Sum of the two levels             1.77%     1.77%     below 3%
+================================  ========  ========  ===========
+
+The levels' figures come from their sign-off runs, and the sum from the
+project's own check on the same routed netlists. The first run of that
+check, on slightly earlier layouts, read 1.78% on VDD (run record Power
+ratios and summed drop on the first routed levels). The drop in the
+package and the bumps belongs to the chip, because none of these analyses
+counts bump or package resistance. Current density was not judged.
+
+Full load is every context scanning speculatively (``test=full_load``).
+Standard-cell power at the typical corner, from the project's power
+checks on the routed netlists, is 42.2 mW per cluster at full load,
+24.0 mW with one partition busy (``test=partial``) and 1.86 mW at idle
+(``test=idle``). The SRAMs add 64 mW per cluster as the specification
+counts them. Note that
+``test=full_load`` keeps only about 23 of the 64 contexts busy on average,
+so its figure understates a true full load.
+
+Clocks
 ======
 
-The sign-off status of each level, and any target still open with its
-best figure, are kept in the README.
+Both clocks enter undivided, and the cluster makes no clock of its own.
+The two are asynchronous. Every path between them ends on a two-flop
+synchronizer or on data held under the AHB request and acknowledge
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 34 26
+
+   * - Port
+     - Functional
+     - Shift
+     - Mean arrival at the port registers (SS, TT, FF)
+     - Port registers
+   * - ``core_clk``
+     - 888.889 ps
+     - 10 ns
+     - 489, 360, 285 ps
+     - 165, within 11.3 ps of each other
+   * - ``fabric_clk``
+     - 2.0 ns
+     - 10 ns
+     - 96, 67, 51 ps
+     - 87, within 1.7 ps of each other
+
+The port budgets below count from this mean arrival, as the constraints
+set them. The chip should therefore treat each clock pin as a sink with
+this insertion delay when it balances the cluster against the reassembly
+block and the policy engine (``core_clk``) and against the fabric
+(``fabric_clk``).
+
+Inside, the tree balances the top's registers against the partitions'
+own insertion delay. Flat timing of the routed cluster gave 58.5 ps of
+skew across the hierarchy at SS and 35.3 ps at FF, against 100 ps. The
+worst clock slew is 31.2 ps at TT. For idle power each partition and each
+top branch has its own root clock gate, while the trunk from the port to
+those gates and the whole fabric side run all the time.
+
+Resets
+======
+
+================  ==============  =====================================
+Port              Domain          Minimum assertion
+================  ==============  =====================================
+``core_rst_n``    ``core_clk``    8 cycles, with ``core_clk`` running
+``fabric_rst_n``  ``fabric_clk``  8 cycles, with ``fabric_clk`` running
+================  ==============  =====================================
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer in its own domain, and the flops behind it reset
+synchronously, so a reset takes effect only while its clock runs. Either
+reset may be asserted and released at any time and in any order, and the
+interface specification says what a reset of one domain alone does. The
+constraints bound each raw reset to one core period from the pin to its
+synchronizer, with no hold check, so the chip routes them as asynchronous
+nets.
+
+After ``core_rst_n`` rises the cluster sweeps all 2048 flow-table rows
+closed, one a cycle. ``in_ready`` stays low until the sweep ends, at most
+2,100 core cycles later. The four-state reset check on the routed
+netlists saw it rise 2,051 cycles after the release. STATUS reads
+0x00000001 during the sweep and 0x00000008 after it, and an AHB access
+in the first 4 ``fabric_clk`` cycles after the release may end with
+ERROR. The tables are undefined after a core reset. A bring-up therefore
+runs as follows:
+
+1. Hold both resets low for at least 8 cycles of each clock, with both
+   clocks running, and release them.
+2. Poll STATUS until it reads 0x00000008.
+3. Load the class maps, header banks and transition banks (the table
+   broadcast of ``CTRL`` writes all eight pipes at once) and the group
+   table.
+4. Open flows by writing their FLOW rows, and set ``CTRL.spec_en`` if
+   speculation is wanted.
+5. Start traffic.
+
+Only flow-table accesses wait for the sweep, so the partition tables and
+the group table could be loaded during it, but no testbench run does so.
+
+The testbench holds ``core_rst_n`` low for 16 core cycles and
+``fabric_rst_n`` for 12 fabric cycles. The minimum of 8 is not exercised.
+
+Port timing
+===========
+
+The budgets are the outside share of the period, counted from the mean
+clock arrival at the port registers. Minimum delays are 0, every input is
+driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
+path of each group in the top's last sign-off run, with extracted wires
+and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 8 13 13 12
+
+   * - Ports (functional mode)
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+     - Setup slack at SS
+     - Hold slack, worse of SS and FF
+     - Reason
+   * - ``in_*`` inputs
+     - ``core_clk``
+     - 400 ps
+     -
+     -
+     - 39.3 ps
+     - 22.7 ps
+     - reassembly block adjacent
+   * - ``in_ready``
+     - ``core_clk``
+     -
+     - 400 ps
+     - 5 fF
+     - 225.0 ps
+     - 98.0 ps
+     - reassembly block adjacent
+   * - ``match_ready``
+     - ``core_clk``
+     - 450 ps
+     -
+     -
+     - 25.9 ps
+     - 52.8 ps
+     - policy engine across the die
+   * - ``match_valid``, ``match_data``
+     - ``core_clk``
+     -
+     - 450 ps
+     - 10 fF
+     - 113.5 ps
+     - 98.1 ps
+     - policy engine across the die
+   * - ``ahb_*`` inputs
+     - ``fabric_clk``
+     - 1.0 ns
+     -
+     -
+     - 537.7 ps
+     - 10.2 ps
+     - fabric
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``fabric_clk``
+     -
+     - 0.9 ns
+     - 5 fF
+     - 880.7 ps
+     - 53.7 ps
+     - fabric
+   * - ``scan_in[0:10]``, ``scan_out[0:10]``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 5 fF
+     - 68.1 ps
+     - 27.1 ps
+     - as the ingress beside them
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``fabric_clk``
+     - 1.0 ns
+     - 0.9 ns
+     - 5 fF
+     - 813.7 ps
+     - 25.3 ps
+     - as the AHB port beside them
+
+In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
+every port has 3.0 ns of input and output delay with a 5 fF load. The
+worst shift-mode setup slack is 537 ps and the worst output setup slack
+6.6 ns.
+
+``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
+inputs go to the west-edge ingress register, and ``in_valid`` also to the
+enable flop of the dispatcher's clock gate. ``match_ready`` steers the
+east-edge output and skid registers through their clock-gate enable, and
+it is the worst setup path of the whole top, so its 450 ps budget has no
+room to give. The chip may add a pipeline stage on any of these paths only
+with a matching change of the handshake.
+
+Scan and MBIST
+==============
+
+Scan is full and muxed, with ``scan_en`` as the shift enable and the test
+enable of every clock gate. ``scan_en`` must be low in functional mode,
+and shift runs at 100 MHz on both clocks. The top runs chain k of the four
+partitions in series, in the order ``u_scan0``, ``u_scan1``, ``u_scan3``,
+``u_scan2``. Chain k uses ``scan_in[k]`` and ``scan_out[k]``.
+
+=========  ==============  =====================================  ======  =========
+Chain      Clock           Flops                                  Length  Output
+=========  ==============  =====================================  ======  =========
+0 to 6     ``core_clk``    chain k of each partition, in series   4,392   true
+7          ``core_clk``    chain 7 of each partition, in series   4,372   true
+8, 9       ``core_clk``    top logic                              5,912   true
+10         ``core_clk``    top logic                              5,911   inverted
+11         ``fabric_clk``  AHB slave and the fabric side          95      inverted
+=========  ==============  =====================================  ======  =========
+
+These lengths and polarities come from the scan shift simulation of the
+routed netlists, which shifted a pattern through all 12 chains. Chains 10
+and 11 deliver the bits shifted in inverted at ``scan_out``, so the test
+program must allow for it. The two reset synchronizers (four flops) are on
+no chain and have no test bypass, so both resets must stay released
+through scan test, and the reset paths themselves are not covered by scan.
+The SRAMs are not on the chains either. They are covered by MBIST.
+
+The MBIST controller has no tester pins. It is started and read over AHB
+(``BIST_CTRL``, ``BIST_STATUS`` and ``BIST_FAIL`` in the interface
+specification), and it runs March C- over all 23 macros in about 20,500
+core cycles, plus the drain before it and the flow-table sweep after it.
+A run stops the ingress at the next chunk boundary, closes every flow and
+leaves the tables to be loaded again, so the chip runs it at test or
+bring-up rather than in service. It starts only once every record has
+been taken at the east edge, so ``match_ready`` must not be held low.
+
+Known limitations
+=================
+
+* The top is not signed off. Its synthesized netlist has 53,589 cells
+  against at most 48,000, the in-order throughput measures 7.83 bytes a
+  cycle against the goal of 7.9, and standard-cell power with one
+  partition busy is 56.74% of full load against at most 35%. The README
+  keeps the current status.
+* The kit's SRAMs have a typical view only, so every timing figure
+  through a macro is an estimate, with a 10% derate on the macros.
+* The merge walk takes about six cycles for each held chunk against one
+  cycle in the requirements. The ingress and the in-order path do not wait
+  for it.
+* One flow is scanned at most one byte every 8 core cycles, and an
+  in-order burst of one flow holds up the ingress for all flows at that
+  rate.
+* The AHB slave's ``ahb_hreadyout`` and its flag for an address phase
+  taken in the last reset cycles get no value in reset while
+  ``ahb_hready`` is low. With ``ahb_hready`` fed from ``ahb_hreadyout``,
+  as on a bus with this slave alone, a netlist run from an all-unknown
+  start kept ``ahb_hreadyout`` unknown. By our reading of the RTL, a
+  power-up with the flag set and ``ahb_hreadyout`` low holds the bus
+  through the whole fabric reset, and the slave then carries out one
+  access from its uninitialized address register, which reaches the
+  registers if the core side is already out of reset. No run has checked
+  this case. The chip should keep ``ahb_hready`` high while
+  ``fabric_rst_n`` is low.
+* A beat or a record can still be transferred at the first three
+  ``core_clk`` edges after ``core_rst_n`` falls, before the synchronized
+  reset takes effect. The chunk of such a beat gives no records.
+* The DRC deck ran on the windows that sign-off draws, and no other draw
+  was run. Abutment was not checked.
