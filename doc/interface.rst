@@ -883,10 +883,13 @@ in reset, the port accepts no transfer.
    * - Ingress
      - ``in_ready`` is low at the latest from the third ``core_clk``
        edge after ``core_rst_n`` falls, and stays low until the sweep
-       ends. A chunk cut by the reset gives no records.
+       ends. A beat can still be taken at those three edges. A chunk cut
+       by the reset gives no records.
      - Runs on
    * - Egress
-     - ``match_valid`` is low in reset. Records not yet taken are lost.
+     - ``match_valid`` is low at the latest from the third ``core_clk``
+       edge after ``core_rst_n`` falls. Records not yet taken by then are
+       lost.
      - Runs on
    * - Flows and chunks
      - Contexts, held slots and walks are cleared. The sweep then writes
@@ -902,17 +905,23 @@ in reset, the port accepts no transfer.
        address phase comes within 4 ``fabric_clk`` cycles after
        ``core_rst_n`` rises may end with ERROR or OKAY, and later ones
        are served. A flow-table access waits for the sweep.
-     - The slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and
-       ignores the bus. An access in flight is dropped on the fabric
+     - With the bus IDLE, the slave drives ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY. An access in flight is dropped on the fabric
        side, and the core side finishes whatever it had started, so a
-       cut write may or may not have taken effect. The first access after
-       the reset waits until the core side has finished and is served
-       correctly.
+       cut write may or may not have taken effect. An address phase at
+       the first two ``fabric_clk`` edges after ``fabric_rst_n`` rises
+       is held in wait states until the synchronized reset ends. The
+       first access after the reset waits until the core side has
+       finished and is served correctly.
 
 The AHB master must drive IDLE while ``fabric_rst_n`` is low, as AHB-Lite
-requires. ``in_ready`` rises at most 2,100 core cycles after
-``core_rst_n`` rises. A core reset also ends an MBIST run, which then
-reads neither busy nor done.
+requires. The slave's ready output and its flag for a held address phase
+take their reset values only in a cycle where ``ahb_hready`` is high, so
+on a bus that feeds ``ahb_hreadyout`` back as ``ahb_hready`` the reset
+alone does not bring the slave from power-up to a known state.
+``in_ready`` rises at most 2,100 core cycles after ``core_rst_n`` rises.
+A core reset also ends an MBIST run, which then reads neither busy nor
+done.
 
 MBIST
 =====
@@ -924,13 +933,21 @@ Writing 1 to ``BIST_CTRL[0]`` starts a March C- test of all 23 macros:
 2. The contexts finish their chunks, and their records and write-backs
    go out as usual.
 3. Every flow with held chunks is closed with its lost record.
-4. March C- (up w0; up r0, w1; up r1, w0; down r0, w1; down r1, w0;
+4. The run waits until the cluster is idle. No chunk, held slot, walk or
+   flush is left, the sweep of a core reset has ended, and every record
+   has been taken at the east edge, so ``match_ready`` held low holds the
+   run here.
+5. March C- (up w0; up r0, w1; up r1, w0; down r0, w1; down r1, w0;
    up r0) runs over rows 0 to 2047 of the flow table and 0 to 255 of the
    other macros.
-5. The sweep closes every flow row, without lost records.
-6. ``BIST_FAIL`` holds a bit for every macro that failed a read,
+6. The sweep closes every flow row, without lost records.
+7. ``BIST_FAIL`` holds a bit for every macro that failed a read,
    ``BIST_STATUS`` reads done, with pass when no bit is set, and busy
    clears.
+
+While BIST is busy, from the start write to the end of the sweep, the
+accesses listed in ERROR cases are refused, and the other registers and
+the GROUP window are served as usual.
 
 ``BIST_CTRL[1]`` (inject) makes every read of the macro numbered in
 ``BIST_CTRL[12:8]`` expect bit 0 inverted, so that macro, and only that
@@ -956,94 +973,333 @@ Bit        Macro
 Requests that meet
 ==================
 
+This section gives the outcome wherever two requests can reach one
+flow-table row, held slot, table, register or port at the same time, or
+states that their order is free. The last column names the testbench run
+(``test=NAME``) whose checks cover the rule, with the phase in
+parentheses. A rule marked *no check yet* is kept by the design, but no
+run brings the two requests together and checks the outcome. A rule for
+software (*not allowed*) has nothing to check at the ports.
+
+Flow-table rows
+---------------
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 28 47 25
 
    * - Requests
      - Outcome
+     - Checked by
    * - AHB write of FLOW[f] and the done write-back of a chunk of f
-     - Both are written, and the order is free (in the same cycle the
-       write-back goes first). Software closes a flow before rewriting
-       its row.
+     - Both are written, in either order, and the row holds one of the
+       two. In the same cycle the write-back goes first, so software's
+       row stands. Software normally closes a flow before rewriting its
+       row.
+     - ``test=ordering`` (FLOW writes meet the done write-back)
    * - AHB read of FLOW[f] and a write-back of f
      - The read returns the row before or after the write-back. The two
        words are separate reads and may come from different rows.
-   * - AHB flow-table access and the sweep
+     - *no check yet* (``test=egress`` makes such reads during traffic
+       and checks only that they end)
+   * - AHB flow-table access and the sweep after a core reset or MBIST
      - The access waits until the sweep ends.
+     - *no check yet*
    * - AHB flow-table access and chunk lookups
-     - The access goes first, and the ingress may wait.
+     - A read goes ahead of the lookups, and a write joins the queue of
+       row writes. The ingress may wait at a first beat.
+     - ``test=egress`` (every context holds chunks of two flows), for the
+       traffic around the reads
    * - Chunk lookups and queued row writes (write-backs, walk ends,
-       closures)
-     - The lookup goes first unless two writes are waiting (see
-       Flow-table port).
-   * - Table write and scanning
-     - A write is done between pipe turns and writes a whole row, so a
-       step reads the old or the new row. The records of a flow whose
-       states change while it is scanned are undefined. Software updates
-       tables with the flows that use them closed, or with STATUS idle
-       and the ingress source paused.
-   * - Broadcast write and the 8 pipes
-     - The pipes are written in turn. The order is free.
-   * - GROUP[g] write and held chunks of group g
-     - Chunks held before the write keep the old candidates. Records are
-       exact either way.
-   * - Table or BIST operation and chunk beats on the downstream bus
-     - The operation goes first, and the next first beat may wait a
-       cycle.
+       closures, software writes)
+     - The lookup goes first unless two writes are waiting. A write to a
+       row whose earlier write is still queued replaces it.
+     - ``test=ordering`` (P3, with the bench asserting that no first beat
+       waits)
+   * - Any row write and a first beat of the same flow in the sort stages
+     - The write goes first, and the beat is sorted against the row as
+       written. If the beat is held, the walk that a done event starts
+       takes it in.
+     - ``test=ordering`` (P1 and P2), ``test=review`` (chunk pairs of one
+       flow at every delay)
+   * - GROUP[g] write and a chunk of group g being held
+     - A chunk held before the write, or in the same cycle, keeps the old
+       candidates. Records are exact either way.
+     - ``test=ordering`` (GROUP write while chunks of the group are held)
+
+Closing flows
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
    * - FLUSH of f and the done event of f's chunk in flight
-     - If the done event comes first, the row moves on and the chunk's
+     - If the done event is taken first, the row moves on and the chunk's
        records stand. Otherwise the chunk is cancelled. The lost record's
-       offset is the row's seq either way.
+       offset is the row's seq when the close writes it.
+     - ``test=ordering`` (M1), ``test=review`` (flush of a flow with a
+       chunk in flight, flush of every flow with 64 chunks in flight)
+   * - FLUSH of f and f's held chunks
+     - The held chunks are released and give no records. Their passes
+       still running end, and each slot is freed after its last pass.
+     - ``test=review`` (flush of a flow with a held chunk, of one whose
+       held chunk is scanned speculatively, of sixteen flows while their
+       passes run)
    * - FLUSH of f and a chunk of f at the ingress
      - A chunk sorted before the close is cancelled with the flow's other
        chunks, and a later one is dropped (CLOSED).
+     - ``test=ordering`` (P1), ``test=review`` (flush of a flow with a
+       held chunk)
    * - FLUSH, age-out and FULL on one flow
-     - One close and one lost record.
+     - One close and one lost record. A FLUSH of a flow already closed by
+       age or FULL sends no second record and reads busy until the first
+       has gone.
+     - ``test=gaps`` (FLUSH after an age-out and after FULL); two causes
+       in the same cycle: *no check yet*
+   * - Age-out or FLUSH of f during a walk of f
+     - The order is free. The flow closes after or during the walk's
+       current step, and its one lost record carries the walk's start or
+       its end. As with every close, all records before that offset have
+       been sent.
+     - ``test=ordering`` (age-out during walks); FLUSH during a walk:
+       *no check yet*
+   * - FLUSH write while a flush is busy
+     - ERROR, and the write has no effect.
+     - ``test=review`` (flush of every flow)
+   * - FLUSH write during the sweep
+     - The flush starts once the sweep has ended, finds its flow closed
+       and sends no record.
+     - ``test=resets`` (core reset with an MBIST run)
    * - FLOW[f] write while f's close drains
-     - Not allowed. Software waits for FLUSH to read not busy.
+     - *Not allowed.* Software waits for FLUSH to read not busy. During a
+       FLUSH of all flows every flow counts as closing.
+     - rule for software
+
+Chunks, passes and walks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
    * - Two chunks of one flow, the first in flight
      - The second continues the first in the same context, and the
-       ingress waits for that context.
+       ingress waits at the next first beat for that context.
+     - ``test=review`` (back-to-back chunks of one flow), ``test=dense``
+       (overlaps queued behind their flows' chunks)
    * - A chunk of f whose context has started a pass or rescan after f's
        chunk
      - The chunk waits until nothing of f is in flight and is sorted
        again (see Continuation).
-   * - Row write (write-back, walk end, closure, software write) and a
-       first beat of the flow in the sort stages
-     - The write goes first. It is forwarded to every sort stage in the
-       cycle it is made.
+     - ``test=ordering`` (M2)
    * - A chunk of f during a walk or rescan of f
      - Held, and the walk takes it in turn.
+     - ``test=ordering`` (P3 with four flows behind a gap),
+       ``test=egress`` (bursts of ``match_ready``)
    * - Walk and a speculative pass of the slot
      - The walk waits for the candidate's pass to end.
+     - ``test=gaps`` (gaps that close while their passes run)
    * - Slot release and passes still running
-     - The slot is freed after all four passes end.
+     - The slot is freed after all four passes end, also when the walk
+       released it earlier or its flow was closed.
+     - ``test=gaps`` (gaps that close while their passes run),
+       ``test=review`` (flush of sixteen flows while their passes run)
    * - Several held chunks covering E
      - The walk's order is free, and the records are the same.
-   * - Age-out of f during a walk of f
-     - The order is free. The flow closes either after or during that
-       step, with one lost record.
-   * - Counter event and clearing write
-     - The counter is cleared and the event lost.
-   * - ``CTRL`` partition enable cleared with chunks in that partition
-     - They finish, and no new chunk or pass is started there. With
-       every partition disabled, a chunk that needs a context waits.
+     - ``test=gaps`` (duplicate and overlapping held chunks)
+   * - A chunk at the ingress and a pass or rescan, both waiting for a
+       free context
+     - The chunk takes the context, and its beats go ahead of replayed
+       beats on the downstream bus. This shows only in timing.
+     - *no check yet*
+   * - AGE_LIMIT write with chunks held
+     - Every slot is compared with the new limit within 16 core cycles,
+       so a slot already older than a lower limit ages out then. Writing
+       0 stops aging at once.
+     - *no check yet*
    * - ``CTRL.spec_en`` cleared with passes running
-     - They finish, no new pass starts, and records are unchanged.
+     - They finish, no new pass starts, and the records are unchanged.
+     - ``test=gaps`` (speculation off for a while)
+   * - ``CTRL`` partition enable cleared with chunks in that partition
+     - They finish, and no new chunk or pass is started there. With every
+       partition disabled, a chunk that needs a context waits.
+     - ``test=review`` (partition enables changed under traffic, every
+       partition disabled)
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Table write and scanning
+     - A write is carried out between pipe turns and writes a whole header
+       word, transition row or class map entry, so a step reads the old
+       row or the new one. A write to a row that no scan reaches, or one
+       that rewrites the same value, changes no record. A write that
+       changes only the rule of an accepting state gives each record of
+       that state the old rule or the new one. Other records of a flow
+       whose states change while it is scanned are undefined, so software
+       changes transitions with the flows that use them closed, or with
+       STATUS idle and the ingress source paused.
+     - ``test=ordering`` (table writes while 32 flows scan), ``test=dense``
+       (class map of pipe 0 rewritten while 64 chunks scan)
+   * - Broadcast write and the eight pipes
+     - The pipes are written in two operations, pipe 0 of every partition
+       and then pipe 1, so for a moment they differ. The order is free.
+     - ``test=ordering`` (changed rule restored through the broadcast),
+       ``test=tables`` (broadcast writes)
+   * - The words of one row and another table write
+     - *Not allowed.* One staging register serves the FLOW and TABLE
+       windows, so a lower word written for another row in between
+       replaces the staged word. A read in between stages nothing.
+     - ``test=tables`` (a read between the words of a row)
+   * - Table read and match events of the same partition
+     - The answer may wait behind match events on the upstream bus. Each
+       read gets exactly its own pair of READ events, so a later read
+       never returns an earlier read's answer.
+     - ``test=dense`` (second class map, with random ``match_ready``)
+   * - Table operation and chunk beats on the downstream bus
+     - The table operation goes first. Beats wait in the beat queue, so
+       the ingress waits only at a first beat. BIST operations meet
+       neither, because the ingress is closed and table accesses are
+       refused during a run.
+     - ``test=dense`` (class map reads during scanning),
+       ``test=ordering`` (table writes while 32 flows scan)
+
+Egress and registers
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
    * - Committed, lost and partition records at the egress
      - Committed records first, then lost records, then partition
-       records, round robin over the partitions. Per flow the order of
-       the Match records section holds.
+       records, round robin over the partitions. Per flow the order of the
+       Match records section holds.
+     - ``test=ordering`` (M1), ``test=egress``
    * - Done event and match events of the same partition waiting at the
        egress
      - The done event, and whatever it sets off, waits until those match
        events have left the arbiter (see Match records).
+     - ``test=ordering`` (M1, the commit behind the chunk's own records)
+   * - Counter event and a clearing write of that counter
+     - The counter is cleared and the event is lost.
+     - *no check yet*
+   * - Two AHB transfers
+     - The slave takes one at a time and inserts wait states, so an
+       address phase that overlaps the previous data phase waits.
+     - ``test=tables`` (write bursts of the group table)
+
+Around an MBIST run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
    * - MBIST start and traffic
-     - The drain of the MBIST section.
-   * - MBIST start or FLUSH during the sweep
-     - The run or the flush starts once the sweep has ended. A flush then
-       finds its flow closed and sends no record.
+     - The drain of the MBIST section: a chunk being received is taken
+       whole, chunks in the contexts finish with their records, flows with
+       held chunks close with their lost records, and the ingress then
+       stays closed until the run ends.
+     - ``test=mbist`` (MBIST started in mid-traffic, with a chunk offered
+       during the run)
+   * - MBIST start and records not yet taken at the east edge
+     - The March starts only once every record has been taken, so
+       ``match_ready`` held low delays it without limit.
+     - *no check yet*
+   * - MBIST start and a flush still busy
+     - The March starts once the flush has ended and its lost records
+       have been taken.
+     - *no check yet*
+   * - MBIST start during the sweep
+     - The March starts once the sweep has ended.
+     - *no check yet*
+   * - AHB access during an MBIST run
+     - A write to FLUSH or BIST_CTRL, and any FLOW or TABLE access, ends
+       with ERROR and has no effect. Other registers and the GROUP window
+       are served as usual.
+     - ``test=mbist`` (the refused accesses, and BIST_STATUS reads);
+       GROUP, CTRL, AGE_LIMIT and counter accesses: *no check yet*
+
+Around a reset
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - ``core_rst_n`` and a chunk being received
+     - The chunk gives no records. A beat may still be taken at the first
+       three ``core_clk`` edges after ``core_rst_n`` falls, and after that
+       ``in_ready`` is low.
+     - ``test=resets`` (core reset in mid-traffic)
+   * - ``core_rst_n`` and records not yet taken
+     - They are lost. A record may still leave at the first three edges,
+       and after that ``match_valid`` is low.
+     - ``test=resets`` (core reset in mid-traffic)
+   * - ``core_rst_n`` and an AHB access in flight or made during the reset
+     - The access ends with ERROR.
+     - ``test=resets`` (an access in flight as the reset begins, an access
+       during the reset)
+   * - AHB access just after ``core_rst_n`` rises
+     - An access whose address phase comes within 4 ``fabric_clk`` cycles
+       may end with ERROR or OKAY, and later ones are served.
+     - ``test=resets``
+   * - ``core_rst_n`` and flows, held chunks, passes and walks
+     - All are cleared, and the sweep closes every row without lost
+       records.
+     - ``test=resets``, ``test=idle`` (core reset with every partition
+       idle and its clock stopped)
+   * - ``core_rst_n`` and an MBIST run
+     - The run ends, and BIST_STATUS reads neither busy nor done.
+     - ``test=resets`` (an MBIST run ended by the reset)
+   * - A chunk offered as ``core_rst_n`` rises
+     - It waits until the sweep ends and is then taken.
+     - ``test=resets``, ``test=idle``
+   * - ``fabric_rst_n`` and an AHB access in flight
+     - The fabric side drops it, and the core side finishes what it had
+       started, so a cut write may or may not have taken effect. The next
+       access waits for the core side and is served.
+     - ``test=resets`` (reads cut 0, 1, 2 and 4 cycles in); a cut write:
+       *no check yet*
+   * - ``fabric_rst_n`` between two accesses
+     - No access is repeated or invented.
+     - ``test=resets`` (fabric reset between accesses, traffic running)
+   * - AHB access just after ``fabric_rst_n`` rises
+     - An address phase at the first two ``fabric_clk`` edges after the
+       release, while the synchronized reset is still low, is held in wait
+       states and served after it.
+     - ``test=resets``
+   * - ``fabric_rst_n`` and traffic or an MBIST run
+     - Both run on, and the registers keep their values.
+     - traffic: ``test=resets``; MBIST: *no check yet*
+   * - Both resets together, released in either order
+     - Each domain behaves as the Resets section gives it.
+     - fabric released first: the start of every run; core released
+       first: *no check yet*
 
 Partition interface
 ===================
