@@ -1014,8 +1014,8 @@ Flow-table rows
        closures, software writes)
      - The lookup goes first unless two writes are waiting. A write to a
        row whose earlier write is still queued replaces it.
-     - ``test=ordering`` (P3, with the bench asserting that no first beat
-       waits)
+     - ``test=ordering`` (P3, with the testbench asserting that no first
+       beat waits)
    * - Any row write and a first beat of the same flow in the sort stages
      - The write goes first, and the beat is sorted against the row as
        written. If the beat is held, the walk that a done event starts
@@ -1058,14 +1058,14 @@ Closing flows
      - One close and one lost record. A FLUSH of a flow already closed by
        age or FULL sends no second record and reads busy until the first
        has gone.
-     - ``test=gaps`` (FLUSH after an age-out and after FULL); two causes
+     - ``test=gaps`` (FLUSH after an age-out and after FULL). Two causes
        in the same cycle: *no check yet*
    * - Age-out or FLUSH of f during a walk of f
      - The order is free. The flow closes after or during the walk's
        current step, and its one lost record carries the walk's start or
        its end. As with every close, all records before that offset have
        been sent.
-     - ``test=ordering`` (age-out during walks); FLUSH during a walk:
+     - ``test=ordering`` (age-out during walks). FLUSH during a walk:
        *no check yet*
    * - FLUSH write while a flush is busy
      - ERROR, and the write has no effect.
@@ -1238,7 +1238,7 @@ Around an MBIST run
      - A write to FLUSH or BIST_CTRL, and any FLOW or TABLE access, ends
        with ERROR and has no effect. Other registers and the GROUP window
        are served as usual.
-     - ``test=mbist`` (the refused accesses, and BIST_STATUS reads);
+     - ``test=mbist`` (the refused accesses, and BIST_STATUS reads).
        GROUP, CTRL, AGE_LIMIT and counter accesses: *no check yet*
 
 Around a reset
@@ -1283,7 +1283,7 @@ Around a reset
      - The fabric side drops it, and the core side finishes what it had
        started, so a cut write may or may not have taken effect. The next
        access waits for the core side and is served.
-     - ``test=resets`` (reads cut 0, 1, 2 and 4 cycles in); a cut write:
+     - ``test=resets`` (reads cut 0, 1, 2 and 4 cycles in). A cut write:
        *no check yet*
    * - ``fabric_rst_n`` between two accesses
      - No access is repeated or invented.
@@ -1295,10 +1295,10 @@ Around a reset
      - ``test=resets``
    * - ``fabric_rst_n`` and traffic or an MBIST run
      - Both run on, and the registers keep their values.
-     - traffic: ``test=resets``; MBIST: *no check yet*
+     - ``test=resets`` for traffic. MBIST: *no check yet*
    * - Both resets together, released in either order
      - Each domain behaves as the Resets section gives it.
-     - fabric released first: the start of every run; core released
+     - Fabric released first at the start of every run. Core released
        first: *no check yet*
 
 Partition interface
