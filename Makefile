@@ -130,6 +130,8 @@ include flow/layout_stages.mk
 include flow/rxe_scan/layout.mk
 include flow/rxe_cluster/layout.mk
 
+include flow/handoff.mk
+
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
 	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \

@@ -166,3 +166,68 @@ Status
 
 The sign-off status of each level, and any target still open with its
 best figure, are kept in the README.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their routed and extracted databases,
+the partition's into ``build/handoff/rxe_scan`` and the cluster's into
+``build/handoff/rxe_cluster``. Each folder holds a ``manifest.txt`` with the size and SHA-256
+sum of every file. The target builds the layout first where it is missing, reads every LEF and
+Liberty view back with OpenROAD and compares their pins, and fails when a view is missing or
+empty. The views listed here were written from the databases of the run record "Both levels
+routed and through sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - View
+     - File
+     - How it was made
+     - What it does not model
+   * - GDS
+     - ``rxe_scan.gds``, ``rxe_cluster.gds``
+     - The flow's GDS merge of each level's final DEF. The cluster's contains the four placed
+       partitions, merged in from the partition's GDS.
+     - The kit's SRAMs have no layout, so their 5 placements in the partition and 23 in the
+       cluster are empty cells (``fakeram_256x64``, ``fakeram_256x128``,
+       ``fakeram7_256x256``, ``fakeram7_2048x39``) that the real macros must replace.
+   * - LEF
+     - ``rxe_scan.lef``, ``rxe_cluster.lef``
+     - Abstract of the routed database. Pins keep their shapes and layers, and every layer in
+       use is blocked over the whole outline.
+     - Antenna data. There is no SITE statement, but each outline is a whole number of
+       0.054 x 0.27 um sites.
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the extracted level at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), one corner an OpenROAD session, from the functional constraints without
+       input drivers and with a source latency of zero. The cluster's model uses the
+       partition's model of the same corner.
+     - The SRAMs' typical timing at every corner. Path exceptions with ``-through`` or ``-to``,
+       which the writer leaves out, so the model can be tighter than the block. The ``shift``
+       mode.
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - The flow's final netlist without physical-only cells, and a power-aware netlist written
+       from the routed database with ``write_verilog -include_pwr_gnd``, tap, decap and fill
+       cells included.
+     - The partitions' contents in the cluster's netlists, where each copy is an instance of
+       ``rxe_scan``.
+   * - SPEF
+     - ``LEVEL.spef``
+     - Extraction in the flow's final report.
+     - Corners. The kit's extraction rules hold one RC set, so one SPEF serves SS, TT and FF.
+       The cluster's SPEF ends at the partition pins.
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Each mode's constraints, read on the routed database with propagated clocks at SS and FF
+       and written back. The port budgets' reference to the mean clock arrival is resolved to a
+       register clock pin near that mean.
+     - The chip's own drivers and loads. The input drivers name a buffer of the SS library.
+
+The SRAMs have a typical view only, so every timing figure that rests on them is an estimate,
+in the Liberty models and in the constraints' 10% derate on the macros alike. For timing the
+cluster flat, we read the cluster's netlist and SPEF with the partition's netlist and SPEF
+under each of ``u_scan0`` to ``u_scan3`` (``read_spef -path``).
