@@ -157,6 +157,8 @@ signoff-release:
 	done; \
 	exit $$status
 
+include flow/handoff.mk
+
 # ---------------------------------------------------------------- checks for CI
 ci-flow: place-scan
 	$(call pnr_script,flow/scripts/check_place.tcl,DB=$(SCAN)/place.odb SDC=$(abspath constraints/rxe_scan.func.sdc) \
