@@ -2007,6 +2007,139 @@ def test_dense(setup, seed):
     return s
 
 
+
+# Seeded random reordering
+
+def random_segment(setup, rng, stream, count, hits):
+    """Bytes for count chunks of random lengths that follow the flow's expected sequence.
+
+    With hits set, some chunks end in a candidate start of the flow's group, so that the
+    pass of the chunk after them can commit.
+    """
+    lengths = [rng.choice((rng.randint(1, 16), rng.randint(17, 128), rng.randint(129, 256)))
+               for _ in range(count)]
+    state = stream.state()
+    data = bytearray()
+    pieces = []
+    for length in lengths:
+        density = rng.choice((0.004, 0.02, 0.02, 0.12))
+        try:
+            piece = ending_data(setup, rng, state, length, stream.rule_set, rng.random() < 0.7,
+                                setup.candidates(stream.group), density) if hits else None
+        except RuntimeError:
+            piece = None
+        if piece is None:
+            piece = setup.data(rng, length, stream.rule_set, density)
+        state, _ = setup.tables.scan(state, piece)
+        pieces.append((seq_add(stream.seq, len(data)), len(piece)))
+        data += piece
+    return bytes(data), pieces
+
+
+def test_random(setup, seed):
+    rng = random.Random(seed)
+    s = Script(f"random_{seed}", Cluster(setup.tables, spec_enable=True), COMMAND)
+    s.phase("tables, speculation on, twelve flows out of order and eight in order, some near the sequence wrap")
+    load_tables(s, setup, spec=True, age=rng.choice((0, 0x100)))
+    used = set()
+    streams = []
+    for flow in pick_flows(rng, 12, used):
+        seq = (1 << 24) - rng.randint(1, 4000) if rng.random() < 0.25 else None
+        streams.append(Stream(s, setup, rng, flow, rng.randrange(2), seq=seq))
+    background = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 8, used)]
+    busy = rng.choice((0.0, 0.3, 0.6))
+    s.egress(rng.choice((EGRESS_READY, EGRESS_READY, EGRESS_RANDOM, EGRESS_BURSTS)))
+    s.jitter(rng.choice((0, 0, 3, 12, 60)))
+    s.counters()
+
+    # Every chunk of a round may be held, also one that comes in order while its flow's walk runs,
+    # so a round sends at most 16 chunks and no chunk is dropped for want of a slot
+    for round_number in range(rng.randint(10, 16)):
+        chosen = rng.sample(streams, rng.randint(1, 8))
+        budget = 16
+        plans = []
+        resent = False
+        for st in chosen:
+            count = min(budget, rng.randint(1, 5))
+            if count == 0:
+                break
+            data, pieces = random_segment(setup, rng, st, count, rng.random() < 0.6)
+            chunks = [(seq, data[seq_diff(seq, st.seq):seq_diff(seq, st.seq) + length]) for seq, length in pieces]
+            budget -= count
+            while budget > 0 and rng.random() < 0.2:
+                first = rng.randrange(len(data))
+                last = min(len(data), first + rng.randint(1, 256))
+                chunks.append((seq_add(st.seq, first), data[first:last]))
+                budget -= 1
+                resent = True
+            rng.shuffle(chunks)
+            hole = None
+            if len(pieces) > 1 and rng.random() < 0.15:
+                hole = pieces[rng.randrange(len(pieces))][0]
+                chunks = [c for c in chunks if c[0] != hole]
+            plans.append((st, chunks, hole))
+            st.seq = seq_add(st.seq, len(data))
+        holes = [st for st, _, hole in plans if hole is not None]
+        s.phase(f"round {round_number}: flows {len(plans)}, chunks {sum(len(c) for _, c, _ in plans)}, "
+                f"gaps left open {len(holes)}")
+        queues = [list(chunks) for _, chunks, _ in plans]
+        # Flows in order keep contexts busy, so passes and rescans wait for them
+        while any(queues):
+            if rng.random() < busy:
+                rng.choice(background).send(rng.randint(1, 256), density=0.02)
+                continue
+            k = rng.choice([k for k, q in enumerate(queues) if q])
+            seq, data = queues[k].pop(0)
+            delay = rng.choice((0, 0, 0, rng.randint(1, 40), rng.randint(100, 600)))
+            s.chunk(plans[k][0].flow, seq, data, delay=delay)
+        s.wait_sent()
+
+        # A gap that stays open is closed by FLUSH once the row shows the scan has reached it, and the
+        # flow is reopened as soon as FLUSH reads not busy
+        for st in holes:
+            f = s.model.flows[st.flow]
+            s.poll(ADDR_FLOW + 8 * st.flow, flow_row(f.state, f.group, f.seq) & 0xFFFFFFFF, 0xFFFFFFFF)
+            s.flush(st.flow)
+            streams[streams.index(st)] = Stream(s, setup, rng, st.flow, st.rule_set)
+        s.wait_idle(60000)
+        # A resent piece held during a walk may be rescanned in place of the chunk it overlaps,
+        # which then counts in STALE instead, so STALE is exact only without them
+        s.counters(exact=("chunks", "closed", "full", "aged") + (() if resent else ("stale",)), walked=False)
+
+    s.phase("sixteen chunks behind open gaps fill the slots, a seventeenth is dropped and closes its flow")
+    assert s.model.held_count == 0
+    s.egress(EGRESS_READY)
+    holders = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 17, used)]
+    for st in holders:
+        st.send(rng.randint(1, 64))
+    s.wait_idle()
+    for st in holders:
+        st.take(rng.randint(1, 64))
+        st.send(rng.randint(1, 256), delay=rng.choice((0, 0, 50)))
+
+    # FLUSH busy also covers the FULL closure until its lost record has left, and a FLUSH write meanwhile
+    # ends with ERROR, so the flushes wait for that record
+    s.wait_sent()
+    s.wait_cycles(200)
+    s.lost_seen(holders[16].flow, True)
+    for st in holders[:16]:
+        s.flush(st.flow)
+    s.flush(holders[16].flow, expect=False)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+
+    s.phase("every open flow flushed at once, one lost record each at its row's sequence")
+    for flow in sorted(s.model.open_flows()):
+        s.expect(s.model.close(flow)[0], EXPECT_LOST)
+    s.write(ADDR_FLUSH, 1 << 31)
+    s.poll(ADDR_FLUSH, 0, 1)
+    s.wait_idle()
+    s.counters()
+    s.jitter(0)
+    s.end()
+    return s
+
+
 # Each run draws from its own seed number, kept when runs are added
 TESTS = {
     "egress": (test_egress, True, 0),
@@ -2024,11 +2157,16 @@ TESTS = {
 }
 
 
+# Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
+RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=2026)
-    parser.add_argument("tests", nargs="*", default=sorted(TESTS))
+    parser.add_argument("--random-seeds", type=int, nargs="+", default=RANDOM_SEEDS)
+    parser.add_argument("tests", nargs="*", default=sorted(TESTS) + ["random"])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     main_setup = Setup(args.seed)
@@ -2041,6 +2179,10 @@ def main():
         script.save(os.path.join(args.out, f"{name}.hex"))
         records = sum(1 for line in script.lines if line[:2] == f"{OP_EXPECT:02x}")
         print(f"{name}: {len(script.lines)} lines, {script.chunk_index} chunks, {records} expected records")
+    if "random" in args.tests:
+        for number in args.random_seeds:
+            script = test_random(main_setup, number)
+            script.save(os.path.join(args.out, f"random_{number}.hex"))
 
 
 if __name__ == "__main__":
