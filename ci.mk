@@ -10,12 +10,12 @@ BENCH_CHECKS := lock,design,bench,mutants
 # Waves of steps that run side by side. Each wave reads what the ones before it built, and no two steps
 # of one wave make the same target.
 CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest
-CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster
+CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster random
 CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster
 
 .PHONY: ci ci-bench-rxe_scan ci-bench-rxe_cluster ci-synth-cluster ci-flow-cluster ci-early-rxe_scan ci-early-rxe_cluster \
   ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest \
-  ci-coverage-rxe_scan ci-coverage-rxe_cluster
+  ci-coverage-rxe_scan ci-coverage-rxe_cluster ci-random
 
 # A failed step does not stop the others; the last line counts them.
 ci:
@@ -30,6 +30,12 @@ ci-synth-cluster: synth-cluster
 
 ci-flow-cluster:
 	$(MAKE) --no-print-directory SCAN_VIEWS_FROM=place views-scan place-cluster
+
+# Seeded random reordering cases kept in tests/cases, apart from the sign-off bench, and a changed copy that
+# must fail
+ci-random:
+	$(MAKE) --no-print-directory -f tb/random.mk SIM_DIR=$(CI)/random/verif RANDOM_DIR=$(CI)/random \
+	  random-kept random-selftest
 
 # Constraints and taps before routing, on each level's placed DEF
 ci-early-rxe_scan ci-early-rxe_cluster:
