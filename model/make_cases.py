@@ -2140,6 +2140,48 @@ def test_random(setup, seed):
     return s
 
 
+
+def test_flush_after_full(setup, seed):
+    rng = random.Random(seed)
+    s = Script("flush_after_full", Cluster(setup.tables), COMMAND)
+    s.phase("tables, sixteen chunks held behind gaps that stay open")
+    load_tables(s, setup)
+    used = set()
+    holders = [Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 16, used)]
+    closed, talker = (Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 2, used))
+    for st in holders + [closed]:
+        st.send(rng.randint(16, 64))
+    s.wait_idle()
+    for st in holders:
+        st.take(rng.randint(8, 32))
+        st.send(rng.randint(16, 64))
+    s.wait_sent()
+    s.wait_cycles(300)
+
+    # The talker's records fill the east edge, so the lost record of the FULL closure waits behind them
+    s.phase("match_ready held low, a chunk behind a gap is dropped for want of a slot and closes its flow, "
+            "then FLUSH of that flow is written")
+    s.egress(EGRESS_HOLD)
+    data = crowded_data(setup, rng, talker.state(), 128, 0, 6)
+    s.chunk(talker.flow, talker.seq, data)
+    talker.seq = seq_add(talker.seq, len(data))
+    s.wait_cycles(600)
+    closed.take(rng.randint(8, 32))
+    closed.send(rng.randint(16, 64))
+    s.wait_sent()
+    s.wait_cycles(100)
+    s.write(ADDR_FLUSH, closed.flow)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_FLUSH, 0, 1)
+    s.lost_seen(closed.flow, True)
+    for st in holders:
+        s.flush(st.flow)
+    s.wait_idle()
+    s.counters()
+    s.end()
+    return s
+
+
 # Each run draws from its own seed number, kept when runs are added
 TESTS = {
     "egress": (test_egress, True, 0),
@@ -2154,6 +2196,7 @@ TESTS = {
     "tables": (test_tables, False, 9),
     "dense": (test_dense, False, 10),
     "ordering": (test_ordering, False, 11),
+    "flush_after_full": (test_flush_after_full, False, 12),
 }
 
 
