@@ -14,7 +14,17 @@ SIM_RAM_FILES := $(SIM_RAMS:%=$(SIM_DIR)/fakeram/%.v)
 SIM_FILES = $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH)
 SIM_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module rxe_tb
 
+SIM_COMPILE ?= verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps
+
 .PHONY: sim sim-poppy
+
+# $(call sim_build,TOP,DIR,FILES): the simulator binary $(call sim_binary,TOP,DIR) of FILES with top TOP
+sim_binary = $(2)/obj/V$(1)
+define sim_build
+	@mkdir -p $(2)
+	$(SIM_COMPILE) --top-module $(1) -Mdir $(2)/obj $(3) > $(2)/verilate.log 2>&1 \
+	  || { grep -m 20 Error $(2)/verilate.log; exit 1; }
+endef
 
 # The kit's models OR each write into the old word; the copies store the written word
 $(SIM_DIR)/fakeram/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
