@@ -2,6 +2,7 @@
 # Each step is a target of its own, so that one can be rerun alone (make ci-bench-rxe_scan).
 
 include tools/equivalence.mk
+include bench.mk
 
 CI := $(B)/ci
 CI_JOBS ?= 8
@@ -9,9 +10,9 @@ BENCH_CHECKS := lock,design,bench,mutants
 
 # Waves of steps that run side by side. Each wave reads what the ones before it built, and no two steps
 # of one wave make the same target.
-CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest
-CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster
-CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster
+CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest gates-idle
+CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster walk-rate gates-idle-selftest
+CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster walk-rate-selftest
 
 .PHONY: ci ci-bench-rxe_scan ci-bench-rxe_cluster ci-synth-cluster ci-flow-cluster ci-early-rxe_scan ci-early-rxe_cluster \
   ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest \

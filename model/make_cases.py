@@ -2007,6 +2007,51 @@ def test_dense(setup, seed):
     return s
 
 
+def quiet_data(setup, rng, start, length, rule_set, candidates, tries=400):
+    """Data without a match whose scan from start ends in one of the candidates."""
+    for _ in range(tries):
+        data = rng.randbytes(length)
+        end, matches = setup.tables.scan(start, data)
+        if end in candidates and not matches:
+            return data
+    raise RuntimeError("no quiet data ends in a candidate")
+
+
+# Chain lengths of test=walk; the 16 slots bound the longest
+WALK_CHAINS = (1, 2, 3, 4, 8, 16)
+
+
+def test_walk(setup, seed):
+    rng = random.Random(seed)
+    s = Script("walk", Cluster(setup.tables, spec_enable=True), COMMAND)
+    s.phase("tables, speculation on")
+    load_tables(s, setup, spec=True)
+    used = set()
+    s.counters()
+
+    # Every chunk of a chain ends in a candidate start and matches nothing, so each step of the walk is a
+    # hit with no record to send. The gap is filled only after every pass has ended.
+    for length in WALK_CHAINS:
+        s.phase(f"chain of {length} held chunks of 48 bytes, then its gap")
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+        candidates = setup.candidates(st.group)
+        gap_seq, _ = st.take(16)
+        filler = quiet_data(setup, rng, st.state(), 16, 0, candidates)
+        state, _ = setup.tables.scan(st.state(), filler)
+        for _ in range(length):
+            seq, _ = st.take(48)
+            data = quiet_data(setup, rng, state, 48, 0, candidates)
+            state, _ = setup.tables.scan(state, data)
+            s.chunk(st.flow, seq, data)
+        s.wait_sent()
+        s.wait_cycles(3000)
+        s.chunk(st.flow, gap_seq, filler)
+        s.wait_idle()
+        s.counters()
+    s.end()
+    return s
+
+
 # Each run draws from its own seed number, kept when runs are added
 TESTS = {
     "egress": (test_egress, True, 0),
@@ -2021,6 +2066,7 @@ TESTS = {
     "tables": (test_tables, False, 9),
     "dense": (test_dense, False, 10),
     "ordering": (test_ordering, False, 11),
+    "walk": (test_walk, False, 12),
 }
 
 

@@ -954,6 +954,10 @@ module rxe_tb;
   logic [63:0] script [SCRIPT_WORDS];
   string figure_names [int];
 
+  // The latest time mark, which a wrapper bench may follow
+  string figure_mark = "";
+  int figure_marks = 0;
+
   task automatic run_script();
     int pc;
     bit done;
@@ -1042,7 +1046,11 @@ module rxe_tb;
           pc++;
           fabric_reset(w, next);
         end
-        OP_FIGURE_TIME: $display("FIGURE %s %0.1f", figure_names[int'(w[7:0])], $realtime);
+        OP_FIGURE_TIME: begin
+          $display("FIGURE %s %0.1f", figure_names[int'(w[7:0])], $realtime);
+          figure_mark = figure_names[int'(w[7:0])];
+          figure_marks++;
+        end
         OP_MID_CHUNK_CHECK: begin
           mid_chunk_check = w[0];
           first_beat_check = w[1];

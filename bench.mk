@@ -1,0 +1,126 @@
+# Testbench checks that look inside the cluster: gated clocks at idle and the merge walk rate
+
+include tools/sim.mk
+
+INSIDE := $(B)/inside
+INSIDE_TOP := rxe_inside_tb
+INSIDE_BENCH := tb/rxe_inside_tb.sv tb/rxe_gate_edges.sv tb/rxe_walk_monitor.sv
+INSIDE_FILES = $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH)
+INSIDE_BINARY := $(call sim_binary,$(INSIDE_TOP),$(INSIDE))
+
+GATE_TESTS := idle partial
+WALK_PENDING_ROW := merge_cycles_per_chunk
+
+.PHONY: ci-gates-idle ci-gates-idle-selftest ci-walk-rate ci-walk-rate-selftest
+
+$(INSIDE_BINARY): $(INSIDE_FILES)
+	$(call sim_build,$(INSIDE_TOP),$(INSIDE),$(INSIDE_FILES))
+
+# $(call inside_run,BINARY,TEST,LOG,DIR): one run from DIR, where the run finds tests/cases/
+inside_run = (cd $(4) && $(abspath $(1)) +test=$(2) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD)) > $(3) 2>&1
+
+# $(call gate_runs,BINARY,DIR): the idle runs; each passes with BENCH PASS and GATES PASS
+define gate_runs
+	@failed=0; \
+	for test in $(GATE_TESTS); do \
+	  log=$(2)/$$test.log; \
+	  $(call inside_run,$(1),$$test,$$log,$(CURDIR)); \
+	  grep '^WINDOW\|^GATE ' $$log; \
+	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	  gates=$$(grep '^GATES' $$log | tail -n 1); \
+	  echo "test=$$test: $${bench:-no testbench verdict}, $${gates:-no gate verdict}"; \
+	  case "$$bench|$$gates" in "BENCH PASS|GATES PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+ci-gates-idle: $(INSIDE_BINARY)
+	$(call gate_runs,$(INSIDE_BINARY),$(INSIDE))
+
+# Bad input: the test enable of u_scan1's root gate inverted, which keeps that partition clocked
+GATES_MUTANT := $(INSIDE)/gates-selftest
+GATES_MUTANT_RTL = $(patsubst rtl/%,$(GATES_MUTANT)/rtl/%,$(SIM_RTL))
+
+ci-gates-idle-selftest: $(SIM_RAM_FILES)
+	rm -rf $(GATES_MUTANT)
+	@mkdir -p $(GATES_MUTANT)/rtl
+	cp $(SIM_RTL) $(GATES_MUTANT)/rtl/
+	sed -i '/rxe_scan u_scan1 (/,/);/s/\.scan_en(scan_en)/.scan_en(!scan_en)/' $(GATES_MUTANT)/rtl/rxe_cluster.sv
+	@[ "$$(grep -c '(!scan_en)' $(GATES_MUTANT)/rtl/rxe_cluster.sv)" = 1 ] \
+	  || { echo "ERROR the mutant was not applied to u_scan1"; exit 1; }
+	@[ "$$(grep -c 'scan_en' rtl/rxe_scan.sv)" = 2 ] \
+	  || { echo "ERROR scan_en of rxe_scan reaches more than its root gate, so the mutant differs from the draw's"; exit 1; }
+	$(call sim_build,$(INSIDE_TOP),$(GATES_MUTANT),$(GATES_MUTANT_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH))
+	@$(MAKE) --no-print-directory inside-gates-fault > $(GATES_MUTANT)/runs.log 2>&1; \
+	status=$$?; grep -v '^make' $(GATES_MUTANT)/runs.log; \
+	if [ $$status -eq 0 ]; then echo "ERROR the gate check passed the mutant"; exit 1; fi; \
+	for test in $(GATE_TESTS); do \
+	  grep -q 'u_scan1.u_root_gate ERROR' $(GATES_MUTANT)/$$test.log \
+	    || { echo "ERROR test=$$test failed, but not on u_scan1's root gate"; exit 1; }; \
+	done; \
+	echo "failed as expected on u_scan1's root gate in every run"
+
+.PHONY: inside-gates-fault
+inside-gates-fault:
+	$(call gate_runs,$(call sim_binary,$(INSIDE_TOP),$(GATES_MUTANT)),$(GATES_MUTANT))
+
+# The walk rate stays a listed miss while tb/pending holds its row: the run's MISS then passes, and a run
+# that meets the rate fails until the row is removed. A run that measured no walk, or a walk that
+# did not resolve its chain from ended passes, fails either way.
+# $(call walk_rate,BINARY,DIR,LOG,PENDING): the run from DIR, which holds tests/cases/walk.hex
+define walk_rate
+	@log=$(3); \
+	$(call inside_run,$(1),walk,$$log,$(2)); \
+	grep '^WALK\|^FIGURE walk' $$log; \
+	bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	verdict=$$(grep '^WALK RATE' $$log | tail -n 1); \
+	listed=0; grep -q '^$(WALK_PENDING_ROW) ' $(4) && listed=1; \
+	echo "test=walk: $${bench:-no testbench verdict}, $${verdict:-no walk verdict}"; \
+	if [ "$$bench" != "BENCH PASS" ]; then exit 1; fi; \
+	case "$$verdict" in \
+	  "WALK RATE PASS:"*) [ $$listed -eq 0 ] \
+	    || { echo "ERROR the walk meets its rate, so $(WALK_PENDING_ROW) must leave $(4)"; exit 1; } ;; \
+	  "WALK RATE MISS:"*) [ $$listed -eq 1 ] \
+	    || { echo "ERROR the walk rate misses and $(4) does not list $(WALK_PENDING_ROW)"; exit 1; }; \
+	    echo "listed miss: $(WALK_PENDING_ROW) in $(4)" ;; \
+	  *) exit 1 ;; \
+	esac
+endef
+
+WALK_TEST := $(INSIDE)/walk-selftest
+
+ci-walk-rate: $(INSIDE_BINARY)
+	$(call walk_rate,$(INSIDE_BINARY),$(CURDIR),$(INSIDE)/walk.log,tb/pending)
+
+# Bad inputs: the script with speculation off, whose chains are all rescanned, must fail with the row
+# listed; and while the row is listed, the run must fail on a copy of tb/pending without it.
+ci-walk-rate-selftest: $(INSIDE_BINARY)
+	rm -rf $(WALK_TEST)
+	@mkdir -p $(WALK_TEST)/spec-off/tests/cases $(WALK_TEST)/no-row/tests/cases
+	sed 's/^01000004000000f1$$/01000004000000f0/' tests/cases/walk.hex > $(WALK_TEST)/spec-off/tests/cases/walk.hex
+	@[ "$$(grep -c '^01000004000000f0$$' $(WALK_TEST)/spec-off/tests/cases/walk.hex)" = 1 ] \
+	  || { echo "ERROR speculation was not turned off in the script copy"; exit 1; }
+	@$(MAKE) --no-print-directory inside-walk-fault DIR=$(WALK_TEST)/spec-off PENDING=tb/pending \
+	  > $(WALK_TEST)/spec-off.log 2>&1; \
+	status=$$?; grep -v '^make' $(WALK_TEST)/spec-off.log; \
+	if [ $$status -eq 0 ]; then echo "ERROR the walk check passed chains that were rescanned"; exit 1; fi; \
+	grep -q '^WALK RATE FAIL' $(WALK_TEST)/spec-off/walk.log \
+	  || { echo "ERROR the walk check failed, but not with WALK RATE FAIL"; exit 1; }; \
+	echo "failed as expected: rescanned chains"
+	@if grep -q '^$(WALK_PENDING_ROW) ' tb/pending; then \
+	  cp tests/cases/walk.hex $(WALK_TEST)/no-row/tests/cases/; \
+	  grep -v '^$(WALK_PENDING_ROW) ' tb/pending > $(WALK_TEST)/no-row/pending; \
+	  $(MAKE) --no-print-directory inside-walk-fault DIR=$(WALK_TEST)/no-row PENDING=$(WALK_TEST)/no-row/pending \
+	    > $(WALK_TEST)/no-row.log 2>&1; \
+	  status=$$?; grep -v '^make' $(WALK_TEST)/no-row.log; \
+	  if [ $$status -eq 0 ]; then echo "ERROR the walk check passed a miss that tb/pending does not list"; exit 1; fi; \
+	  grep -q '^WALK RATE MISS' $(WALK_TEST)/no-row/walk.log \
+	    || { echo "ERROR the walk check failed, but not with WALK RATE MISS"; exit 1; }; \
+	  echo "failed as expected: a miss without its row"; \
+	else \
+	  echo "$(WALK_PENDING_ROW) is not listed, so no unlisted miss is tried"; \
+	fi
+
+.PHONY: inside-walk-fault
+inside-walk-fault:
+	$(call walk_rate,$(INSIDE_BINARY),$(DIR),$(DIR)/walk.log,$(PENDING))

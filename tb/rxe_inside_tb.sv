@@ -1,0 +1,137 @@
+// Testbench runs with checks that look inside the cluster: idle clock gates and the merge walk rate
+module rxe_inside_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  rxe_tb bench ();
+
+  bind rxe_clock_gate rxe_gate_edges u_gate_edges (
+    .gated_clk(gated_clk)
+  );
+
+  bind rxe_gap rxe_walk_monitor u_walk_monitor (.*);
+
+  logic core_clk;
+
+  assign core_clk = bench.core_clk;
+
+  string test_name;
+
+  // Idle window: its marks come from the test, and so do the gates that must stay idle in it
+  string window_start;
+  string window_end;
+  string window_name;
+  bit window_open;
+  bit window_all;
+  logic [3:0] window_disabled;
+  int windows_closed;
+  int marks_seen;
+
+  // Gate results; the check holds only while scan_en is low
+  int scan_cycles = 0;
+  int gates_found;
+  int gates_checked;
+  int gate_failures;
+
+  // Walk results
+  int chains_open;
+  int walks_measured;
+  int walk_misses;
+  int walk_faults;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "inorder";
+    window_open = 1'b0;
+    window_all = 1'b0;
+    window_disabled = 4'h0;
+    windows_closed = 0;
+    marks_seen = 0;
+    case (test_name)
+      "idle": begin
+        window_start = "idle_start_ns";
+        window_end = "idle_end_ns";
+      end
+      "partial": begin
+        window_start = "partial_start_ns";
+        window_end = "partial_end_ns";
+      end
+      default: begin
+        window_start = "";
+        window_end = "";
+      end
+    endcase
+    window_name = $sformatf("%s to %s", window_start, window_end);
+  end
+
+  // CTRL as last written on the bus; bits 7:4 enable the partitions
+  logic [31:0] ctrl_written = 32'h000000F0;
+  bit ctrl_data_phase = 1'b0;
+
+  always @(posedge bench.fabric_clk) begin
+    if (bench.core_rst_n !== 1'b1) ctrl_written <= 32'h000000F0;
+    if (bench.ahb_hready === 1'b1) begin
+      if (ctrl_data_phase && bench.ahb_hresp === 1'b0) ctrl_written <= bench.ahb_hwdata;
+      ctrl_data_phase <= bench.ahb_hsel === 1'b1 && bench.ahb_htrans[1] === 1'b1 && bench.ahb_hwrite === 1'b1
+          && bench.ahb_haddr == 18'h00004;
+    end
+  end
+
+  // Window marks, taken between rising edges so that no gate edge races them. The register access just
+  // before a mark still ends its crossing handshake on the core side for a few cycles (request synchronized,
+  // acknowledge dropped), so the window opens SETTLE_CYCLES after its mark.
+  localparam int SETTLE_CYCLES = 16;
+  int settle_left = 0;
+
+  always @(negedge core_clk) begin
+    if (window_open && bench.scan_en !== 1'b0) scan_cycles++;
+    if (settle_left > 0) begin
+      settle_left--;
+      if (settle_left == 0) begin
+        $display("WINDOW %s opens at %0.1f ns, idle expected of %s", window_name, $realtime,
+                 window_all ? "every gate" : $sformatf("the gates of partitions %b (disabled in CTRL)", window_disabled));
+        window_open = 1'b1;
+      end
+    end
+    if (bench.figure_marks != marks_seen) begin
+      marks_seen = bench.figure_marks;
+      if (window_start != "" && bench.figure_mark == window_start && !window_open && windows_closed == 0) begin
+        window_all = test_name == "idle";
+        window_disabled = test_name == "idle" ? 4'hF : ~ctrl_written[7:4];
+        settle_left = SETTLE_CYCLES;
+      end else if (window_open && bench.figure_mark == window_end) begin
+        window_open = 1'b0;
+        windows_closed++;
+        $display("WINDOW %s closes at %0.1f ns", window_name, $realtime);
+      end
+    end
+  end
+
+  // Verdicts once the bench has finished
+  final begin
+    if (window_start != "") begin
+      if (windows_closed != 1 || window_open) begin
+        $display("GATES FAIL: the window %s did not open and close once", window_name);
+      end else if (scan_cycles > 0) begin
+        $display("GATES FAIL: scan_en was not low in %0d cycles of the window", scan_cycles);
+      end else if (gates_found == 0 || gates_checked != gates_found) begin
+        $display("GATES FAIL: %0d gates found, %0d checked", gates_found, gates_checked);
+      end else if (gate_failures > 0) begin
+        $display("GATES FAIL: %0d of %0d gates gave edges while idle", gate_failures, gates_found);
+      end else begin
+        $display("GATES PASS: %0d gates checked in %s", gates_found, window_name);
+      end
+    end
+    if (test_name == "walk") begin
+      if (walks_measured == 0 || chains_open != 0) begin
+        $display("WALK RATE FAIL: %0d walks measured, %0d chains never walked", walks_measured, chains_open);
+      end else if (walk_faults > 0) begin
+        $display("WALK RATE FAIL: %0d of %0d walks were not resolved from ended passes", walk_faults, walks_measured);
+      end else if (walk_misses > 0) begin
+        $display("WALK RATE MISS: %0d of %0d walks over their limit", walk_misses, walks_measured);
+      end else begin
+        $display("WALK RATE PASS: %0d walks", walks_measured);
+      end
+    end
+  end
+
+endmodule
