@@ -59,6 +59,15 @@ compare itself is one 8-bit compare and a 4-to-1 select on a registered
 gap-table row, so a pipelined walk that overlaps the next slot's search
 with the current compare remains possible.
 
+Such a walk resolves a chain of N held chunks whose passes have ended in
+N + 4 cycles, counted at the gap unit's ports from the cycle of the walk
+request to the first cycle of its request to write the flow's row. The
+request register, the search for the slot at E and the two cycles of the
+first gap-table read (address, registered output) come before the first
+compare, and the write request follows in the cycle after the last one.
+As built the walk takes 6 N + 4 cycles (``test=walk``, ``make
+ci-walk-rate``).
+
 Scan pipeline
 =============
 
