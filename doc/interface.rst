@@ -915,10 +915,10 @@ in reset, the port accepts no transfer.
        finished and is served correctly.
 
 The AHB master must drive IDLE while ``fabric_rst_n`` is low, as AHB-Lite
-requires. The slave's ready output and its flag for a held address phase
-take their reset values only in a cycle where ``ahb_hready`` is high, so
-on a bus that feeds ``ahb_hreadyout`` back as ``ahb_hready`` the reset
-alone does not bring the slave from power-up to a known state.
+requires. The slave does not need ``ahb_hready`` to reach its reset
+state. From any start, power-up and a scan load included,
+``ahb_hreadyout`` is high from the third ``fabric_clk`` edge after
+``fabric_rst_n`` falls.
 ``in_ready`` rises at most 2,100 core cycles after ``core_rst_n`` rises.
 A core reset also ends an MBIST run, which then reads neither busy nor
 done.

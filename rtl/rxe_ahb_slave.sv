@@ -45,6 +45,7 @@ module rxe_ahb_slave (
   logic bad_access;
   logic held_bad;
   logic reset_pending;
+  logic reset_taken;
   logic ack_sync;
   logic core_ready_sync;
   logic core_up_sync;
@@ -97,21 +98,22 @@ module rxe_ahb_slave (
     end
   end
 
-  // Transfer state. A transfer whose address phase falls in the last reset cycles is held in
-  // wait states and carried out once the reset ends.
+  // Transfer state. A transfer whose address phase falls in the last two reset cycles, which
+  // the reset synchronizer's lag allows, is held in wait states and carried out once the reset
+  // ends. We hold it with a two-stage shift rather than a flop that waits for ahb_hready, because
+  // on a single-slave bus ahb_hready is our own ahb_hreadyout, and a power-up value of that flop
+  // would keep both stuck through the reset.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       state <= IDLE;
       cross_req <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      if (ahb_hready) begin
-        reset_pending <= address_phase;
-        ahb_hreadyout <= ~address_phase;
-      end else begin
-        ahb_hreadyout <= ~reset_pending;
-      end
+      reset_taken <= address_phase;
+      reset_pending <= address_phase | reset_taken;
+      ahb_hreadyout <= ~(address_phase | reset_taken);
     end else begin
+      reset_taken <= 1'b0;
       reset_pending <= 1'b0;
       case (state)
         IDLE, ERROR_LAST: begin
