@@ -313,3 +313,37 @@ their numbers from Model checking, which gives their traces.
        corrected to 40,000 cells (at most 60,000) from that netlist.
      - Sign-off ``size`` of the top (53,589 cells counted, buffers and
        ties aside)
+
+Netlist simulation
+==================
+
+A four-state run of the placed top, with ``ahb_hready`` left free, found
+the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - On a single-slave bus ``ahb_hready`` is the slave's own
+       ``ahb_hreadyout``. The flop that keeps an address phase taken in
+       the last fabric reset cycles was loaded only while ``ahb_hready``
+       was high, so from power-up or a scan load with that flop at 1 and
+       ``ahb_hreadyout`` low, both held through the whole reset. The slave
+       then started an access that no master had made. A netlist run from
+       an all-unknown start kept ``ahb_hreadyout`` unknown, and the
+       unknown access reached the core side.
+     - high
+     - An address phase taken in the last two reset cycles is held by a
+       two-stage shift with no feedback, so every start value is gone
+       after two fabric cycles of reset.
+     - Four-state reset check of the top (``ci-target-reset-x-rxe_cluster``)
+       with ``ahb_hready`` driven from ``ahb_hreadyout``. It failed with
+       3,731 unknown samples on the routed top and passes on a netlist of
+       the fixed RTL. ``test=resets`` covers an access in the first cycle
+       after a fabric reset.

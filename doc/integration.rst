@@ -401,17 +401,16 @@ Known limitations
 * One flow is scanned at most one byte every 8 core cycles, and an
   in-order burst of one flow holds up the ingress for all flows at that
   rate.
-* The AHB slave's ``ahb_hreadyout`` and its flag for an address phase
-  taken in the last reset cycles get no value in reset while
-  ``ahb_hready`` is low. With ``ahb_hready`` fed from ``ahb_hreadyout``,
-  as on a bus with this slave alone, a netlist run from an all-unknown
-  start kept ``ahb_hreadyout`` unknown. By our reading of the RTL, a
-  power-up with the flag set and ``ahb_hreadyout`` low holds the bus
-  through the whole fabric reset, and the slave then carries out one
-  access from its uninitialized address register, which reaches the
-  registers if the core side is already out of reset. No run has checked
-  this case. The chip should keep ``ahb_hready`` high while
-  ``fabric_rst_n`` is low.
+* The AHB slave holds an address phase across the end of a fabric reset
+  only when it falls in the last two cycles of the synchronized reset. A
+  master with registered outputs always meets this. A master that drives
+  its first address phase in the same cycle as ``fabric_rst_n`` rises,
+  as the testbench does, can have it end OKAY without effect if the
+  synchronizer's first flop misses the rise by one cycle. No run covers
+  that case.
+* The routed top was built before the AHB slave's fabric reset fix and
+  fails the four-state reset check, which feeds ``ahb_hreadyout`` back as
+  ``ahb_hready``. A synthesized netlist of the fixed RTL passes it.
 * A beat or a record can still be transferred at the first three
   ``core_clk`` edges after ``core_rst_n`` falls, before the synchronized
   reset takes effect. The chunk of such a beat gives no records.

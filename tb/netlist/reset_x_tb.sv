@@ -29,12 +29,16 @@ module reset_x_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
 
+  // Single-slave bus: the slave's own hreadyout is the bus hready, so an unknown hreadyout
+  // comes back to the slave instead of being masked by a tied input
+  wire ahb_hready = ahb_hreadyout;
+
   rxe_cluster dut (
     .core_clk, .fabric_clk, .core_rst_n, .fabric_rst_n,
     .in_valid(1'b0), .in_ready, .in_data('x), .in_first(1'bx), .in_last(1'bx), .in_bytes('x),
     .in_flow('x), .in_seq('x), .match_valid, .match_ready(1'b1), .match_data(),
     .ahb_hsel(1'b0), .ahb_haddr('x), .ahb_htrans(2'b00), .ahb_hwrite(1'bx), .ahb_hsize('x),
-    .ahb_hwdata('x), .ahb_hready(1'b1), .ahb_hreadyout, .ahb_hresp, .ahb_hrdata(),
+    .ahb_hwdata('x), .ahb_hready, .ahb_hreadyout, .ahb_hresp, .ahb_hrdata(),
     .scan_en(1'b0), .scan_in('x), .scan_out()
   );
 
