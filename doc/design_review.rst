@@ -80,7 +80,10 @@ First review
        stalled the one ingress stream for about 1,150 cycles.
      - medium
      - A chunk starts only in a context with room for 256 bytes, and
-       ``CONTEXTS`` stays within 6 to 8.
+       ``CONTEXTS`` stays within 6 to 8. With the ring of rows, a chunk
+       may start once its first 240 bytes fit. Its beats 30 and 31 then
+       wait beside the beat queue until the last row of the chunk ahead
+       has been read, never in the ingress.
      - ``test=inorder`` with 256-byte chunks, a bench assertion that the
        ingress never waits for credit; ``runs/`` first synthesis for the
        size

@@ -220,8 +220,10 @@ from a core reset only in front of a first beat:
   flow's chunks in flight to end (see Sorting);
 * the queue has not yet drained far enough, because lookups waited for
   the flow-table port (only with chunks shorter than 24 bytes or while
-  software accesses the flow table) or a table or BIST operation took
-  the downstream bus;
+  software accesses the flow table), a table or BIST operation took
+  the downstream bus, or the last beats of a chunk longer than 240 bytes
+  waited for the RELEASE of their context's previous chunk (see Credits
+  and buffer rows);
 * ``match_ready`` held low for long enough that the partitions stop
   scanning and no context becomes free.
 
@@ -1194,6 +1196,8 @@ The top keeps these rules, and the partition may rely on them:
 
 * FIRST or SINGLE goes to a slot only while the top holds that slot's
   credit;
+* beats 30 and 31 of a chunk (its sixteenth row) go to a slot only after
+  the RELEASE of every chunk sent to that slot before it;
 * a chunk comes as one SINGLE, or as a FIRST and then BEATs in order,
   exactly ceil(L / 8) beats in all with the last one marked final, and
   its beats may pause or be interleaved with other slots' beats and with
@@ -1218,7 +1222,8 @@ Events
 ========  ==============  ==========================================================
 0         MATCH           [29:26] slot, [25:13] rule, [7:0] byte index in the chunk
 1         DONE            [29:26] slot, [7:0] end state
-2         CREDIT          [29] = 0, [28:25] slot
+2         CREDIT          [29] = 0, [28:25] slot, [0] = 0
+2         RELEASE         [29] = 0, [28:25] slot, [0] = 1
 2         STATUS          [29] = 1, [4:0] fail bits
 3         READ            [16] high half, [15:0] data
 ========  ==============  ==========================================================
@@ -1231,16 +1236,39 @@ Credits and buffer rows
 -----------------------
 
 Each context owns 16 rows of 16 bytes in the partition's chunk buffer
-(context c of pipe p owns rows (8p + c) x 16 to (8p + c) x 16 + 15), and
-every chunk starts at the context's row 0. After reset the top holds every
-slot's credit. A FIRST or SINGLE takes it, and the partition returns it
-with a CREDIT event once every row of that chunk has been read out of the
-buffer for the last time. A chunk with no byte left to read returns its
-credit once its rows are written. A context therefore holds at most two
-chunks, the one it scans and the next one, whose bytes are already in its
-rows. The top keeps a current and a next record for every context, uses
-the current one for MATCH events, and on DONE retires the current record
-and promotes the next.
+(context c of pipe p owns rows (8p + c) x 16 to (8p + c) x 16 + 15) and
+uses them as a ring. After reset the first chunk starts at the context's
+row 0, and every later chunk starts at the row after the last row of the
+chunk before it, so a chunk of up to 16 bytes moves the next one on by one
+row. Beat n of a chunk goes to the chunk's row n / 2.
+
+After reset the top holds every slot's credit. A FIRST or SINGLE takes it,
+and the partition returns it with a CREDIT event once every row of that
+chunk up to its last has been read out of the buffer for the last time.
+The partition sends a RELEASE event once the last row has been read as
+well. Every chunk gives exactly one CREDIT and one RELEASE, in either
+order, and the RELEASE of a slot's chunk always comes before the CREDIT
+of the slot's next chunk. A chunk with no byte left to read sends both
+once its rows are written and the chunk before it has been read.
+
+The next chunk may thus arrive while the last row of the current one is
+still being read. Its rows 0 to 14 lie in other rows of the ring, and only
+its row 15, the beats 30 and 31 of a chunk longer than 240 bytes, falls on
+that last row. The top therefore counts for every slot the chunks sent and
+not yet released, and holds beats 30 and 31 of a chunk while its slot
+counts two. For example, context 3 scans a 200-byte chunk in its rows 0 to
+12. Once row 11 has been read, its CREDIT lets the top send a 256-byte
+chunk, whose rows 0 to 14 go to rows 13, 14, 15 and 0 to 11. Its
+beats 30 and 31 for row 12 wait in the top until the RELEASE of the
+200-byte chunk. The top sets such beats of one chunk aside from the beat
+queue, so the beats behind them go on. A second chunk whose beats 30 and
+31 must wait while the first chunk's are still aside waits at the head
+of the queue.
+
+A context therefore holds at most two chunks, the one it scans and the
+next one, whose bytes are already in its rows. The top keeps a current
+and a next record for every context, uses the current one for MATCH
+events, and on DONE retires the current record and promotes the next.
 
 Clock and wake
 --------------

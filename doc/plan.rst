@@ -107,10 +107,13 @@ spends anyway on the next byte. Only a chunk whose last byte lands in an
 accepting state needs one extra header-only turn.
 
 Each context owns 16 rows of 16 bytes in the chunk buffer and a 128-bit
-line register, which is loaded with the next row before the context needs
-it. Beat writes come in 8-byte halves and the buffer writes whole rows, so
-the first half of each row is staged per context. Beat writes take the
-buffer's port ahead of line refills.
+line register of two 8-byte halves, which is loaded before the context
+needs them. The rows form a ring, and a chunk starts in the row after the
+last row of the chunk before it. Beat writes come in 8-byte halves and
+the buffer writes whole rows, so the first half of each row is staged per
+context. A final beat that opens a row writes the row at once, because
+the next chunk's first beat may need the staging register in the next
+cycle. Beat writes take the buffer's port ahead of line refills.
 
 Throughput
 ==========
@@ -123,9 +126,9 @@ out:
 * A chunk's start (state, skip, cont) rides in ``dn_aux`` beside its
   first beat and its length beside its last beat, so a chunk costs
   exactly its beats on the downstream bus.
-* A context may receive its next chunk as soon as the rows of its current
-  one have been read into the line register, so it loses no turn between
-  chunks.
+* A context may receive its next chunk as soon as every row of its
+  current one but the last has been read, and the next chunk fills the
+  ring behind that row.
 * The header-only turn is spent only when a chunk ends in an accepting
   state.
 
@@ -138,6 +141,23 @@ waits for the port only with shorter chunks. The remaining
 losses are the downstream cycles that table writes take and the
 occasional accepting end, which is why the in-order goal in the interface
 specification sits just under 8.
+
+The time a context leaves for its next chunk matters more with mixed
+lengths. The ingress feeds one chunk at a time, while the ends of 64
+contexts come at random, so now and then several contexts want a chunk
+at once and the last of them runs dry. The earlier a context asks, the
+more such bunching it rides out. A context that waited until its last row
+had been read asked two halves (128 cycles) before its end, and the
+in-order run of the testbench (``make -f tools/sim.mk sim``, seed 1) gave
+7.83 bytes per cycle with chunks of 64 to 256 bytes, against 7.99 with
+64-byte chunks alone. Asking once only the last row is left gives 192 to
+256 cycles, and the same run gives 7.93 and 8.00.
+
+A next chunk longer than 240 bytes reaches that last row with its beats
+30 and 31, so those two beats wait in the dispatcher until the partition
+releases the row (see the interface specification, Credits and buffer
+rows). They wait beside the beat queue, which lets the ingress go on. In
+the same run about one chunk in twelve is that long.
 
 One flow is scanned by one context at a time, since a flow's next chunk
 continues in the same context. A single flow therefore runs at one byte

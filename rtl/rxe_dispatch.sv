@@ -44,6 +44,7 @@ module rxe_dispatch
   output logic done_busy,
   input  logic [PARTITIONS-1:0] credit_valid,
   input  logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot,
+  input  logic [PARTITIONS-1:0] credit_release,
   input  logic [5:0] match_context,
   output logic [10:0] match_flow,
   output logic [23:0] match_seq,
@@ -524,12 +525,35 @@ module rxe_dispatch
   assign head_last = {head_beat, queue_bytes[read_ptr] - 3'd1};
   assign head_stale = head_skip > head_last;
 
+  // Last row of a chunk
+  // A context takes its next chunk while the last row of its current chunk may still be unread, and
+  // only beats 30 and 31 of the next chunk fall on that row. A chunk counts from its FIRST to its
+  // RELEASE, and while the context counts two these beats wait in a park beside the queue, so the
+  // beats behind them go on. Another chunk's beats 30 and 31 wait at the head while the park is taken.
+  logic [ALL_CONTEXTS-1:0][1:0] unreleased;
+  logic divert;
+  logic park_push;
+  logic park_ready;
+  logic load_park;
+  logic [1:0] park_count;
+  logic [5:0] park_context;
+  logic [1:0][63:0] park_data;
+  logic [1:0] park_final;
+  logic [1:0][7:0] park_last;
+  logic [ALL_CONTEXTS-1:0] start_here;
+  logic [ALL_CONTEXTS-1:0] release_here;
+  logic [5:0] start_context_dn;
+  logic start_dn;
+  logic tail_hold;
+  logic replay_tail_hold;
+  logic any_unreleased;
+
   // A final beat waits while the records cannot take its length
   assign length_hold = head_final & (head_action == ACTION_SEND) & length_busy & (pending_context != head_context);
   assign head_ready = ~head_first | (decision_count != 3'd0);
   assign request_free = ~core_dn_valid | core_dn_ready;
   assign head_send = head_present & head_ready & head_action == ACTION_SEND;
-  assign head_take = head_present & head_ready & ~length_hold & (head_action != ACTION_SEND | request_free);
+  assign head_take = head_present & head_ready & ~length_hold & ~tail_hold & (head_action != ACTION_SEND | divert | (request_free & ~load_park));
   assign decision_pop = head_take & head_first;
   assign chunk_pop = head_take & head_first;
 
@@ -598,8 +622,8 @@ module rxe_dispatch
   logic [2:0] head_op;
   logic [24:0] head_aux;
 
-  assign load_ingress = head_take & head_send;
-  assign load_replay = request_free & ~load_ingress & replay_valid;
+  assign load_ingress = head_take & head_send & ~divert;
+  assign load_replay = request_free & ~load_ingress & ~load_park & replay_valid & ~replay_tail_hold;
   assign replay_ready = load_replay;
 
   always_ff @(posedge clk) begin
@@ -624,7 +648,7 @@ module rxe_dispatch
     if (!rst_n) begin
       core_dn_valid <= 1'b0;
     end else if (request_free) begin
-      core_dn_valid <= load_ingress | load_replay;
+      core_dn_valid <= load_ingress | load_replay | load_park;
     end
   end
 
@@ -644,6 +668,13 @@ module rxe_dispatch
       aux_high <= head_aux[24:16];
       aux_low <= head_aux[10:0];
       core_dn_data <= queue_data[read_ptr];
+    end else if (load_park) begin
+      core_dn_part <= park_context[5:4];
+      core_dn_slot <= park_context[3:0];
+      core_dn_op <= OP_BEAT;
+      aux_high <= '0;
+      aux_low <= {2'd0, park_final[0], park_final[0] ? park_last[0] : 8'd0};
+      core_dn_data <= park_data[0];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
       core_dn_slot <= replay_context[3:0];
@@ -653,6 +684,70 @@ module rxe_dispatch
       core_dn_data <= replay_data;
     end
   end
+
+  // Chunks not yet released, by context
+  assign start_dn = (load_ingress & head_first) | (load_replay & replay_first);
+  assign start_context_dn = load_ingress ? head_context : replay_context;
+
+  always_comb begin
+    start_here = '0;
+    release_here = '0;
+    start_here[start_context_dn] = start_dn;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (credit_valid[p] && credit_release[p]) begin
+        release_here[{p[1:0], credit_slot[p]}] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unreleased <= '0;
+    end else begin
+      for (int c = 0; c < ALL_CONTEXTS; c++) begin
+        unreleased[c] <= unreleased[c] + {1'b0, start_here[c]} - {1'b0, release_here[c]};
+      end
+    end
+  end
+
+  // Park of beats 30 and 31
+  assign divert = ~head_first & (current_action == ACTION_SEND) & (current_beat[4:1] == 4'hF)
+                & (unreleased[current_context][1] | ((park_count != 2'd0) & (park_context == current_context)));
+  assign tail_hold = divert & (park_count != 2'd0) & (park_context != current_context);
+  assign park_push = head_take & divert;
+  assign park_ready = (park_count != 2'd0) & ~unreleased[park_context][1];
+  assign load_park = request_free & park_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_count <= '0;
+    end else begin
+      park_count <= park_count + {1'b0, park_push} - {1'b0, load_park};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_push) begin
+      park_context <= current_context;
+    end
+    if (load_park) begin
+      park_data[0] <= park_data[1];
+      park_final[0] <= park_final[1];
+      park_last[0] <= park_last[1];
+    end
+    if (park_push && (park_count == 2'd0 || (park_count == 2'd1 && load_park))) begin
+      park_data[0] <= queue_data[read_ptr];
+      park_final[0] <= head_final;
+      park_last[0] <= head_last;
+    end else if (park_push) begin
+      park_data[1] <= queue_data[read_ptr];
+      park_final[1] <= head_final;
+      park_last[1] <= head_last;
+    end
+  end
+
+  assign replay_tail_hold = (replay_op == OP_BEAT) & (replay_index[4:1] == 4'hF) & unreleased[replay_context][1];
+  assign any_unreleased = |unreleased;
 
   // Records
   logic commit_valid;
@@ -723,7 +818,7 @@ module rxe_dispatch
     .length_busy(length_busy),
     .retire_valid(retire_valid),
     .retire_context(d2_context),
-    .credit_valid(credit_valid),
+    .credit_valid(credit_valid & ~credit_release),
     .credit_slot(credit_slot),
     .cancel_valid(cancel_valid),
     .cancel_flow(cancel_flow),
@@ -961,7 +1056,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost;
-  assign idle = ~any_busy & ~any_lost & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & ~any_unreleased & (park_count == 2'd0) & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin

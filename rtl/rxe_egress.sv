@@ -24,6 +24,7 @@ module rxe_egress
   input  logic done_busy,
   output logic [PARTITIONS-1:0] credit_valid,
   output logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot,
+  output logic [PARTITIONS-1:0] credit_release,
   output logic [5:0] match_context,
   input  logic [10:0] match_flow,
   input  logic [23:0] match_seq,
@@ -116,6 +117,7 @@ module rxe_egress
       head_mgmt[p] = head_valid[p] & ((head[p][31:30] == EV_READ) | (head[p][31:30] == EV_CREDIT & head[p][29]));
       credit_valid[p] = head_credit[p];
       credit_slot[p] = head[p][28:25];
+      credit_release[p] = head[p][0];
     end
   end
 

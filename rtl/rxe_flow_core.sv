@@ -196,6 +196,7 @@ module rxe_flow_core
   logic done_busy;
   logic [PARTITIONS-1:0] credit_valid;
   logic [PARTITIONS-1:0][SLOT_BITS-1:0] credit_slot;
+  logic [PARTITIONS-1:0] credit_release;
   logic [5:0] match_context;
   logic [10:0] match_flow;
   logic [23:0] match_seq;
@@ -319,6 +320,7 @@ module rxe_flow_core
     .done_busy(done_busy),
     .credit_valid(credit_valid),
     .credit_slot(credit_slot),
+    .credit_release(credit_release),
     .match_context(match_context),
     .match_flow(match_flow),
     .match_seq(match_seq),
@@ -527,6 +529,7 @@ module rxe_flow_core
     .done_busy(done_busy),
     .credit_valid(credit_valid),
     .credit_slot(credit_slot),
+    .credit_release(credit_release),
     .match_context(match_context),
     .match_flow(match_flow),
     .match_seq(match_seq),

@@ -1,10 +1,12 @@
 // Chunk buffer of the partition and the line registers of its contexts
 //
-// Each context owns RING_ROWS rows of the 256x128 buffer, and every chunk starts at the
-// context's row 0. The first beat of a row waits in the context's staging register for the
-// second, so that rows are written whole. Each context keeps up to two 8-byte halves ahead of
-// its scan, fetched in scan order from the buffer or, while the row is still open, from staging,
-// up to the half that the final beat names as the last (none if skip lies past the last byte).
+// Each context owns RING_ROWS rows of the 256x128 buffer as a ring, and a chunk starts at the
+// row after the last row of the chunk before it. The first beat of a row waits in the context's
+// staging register for the second, so that rows are written whole. Each context keeps up to two
+// 8-byte halves ahead of its scan, fetched in scan order from the buffer or, while the row is
+// still open, from staging, up to the half that the final beat names as the last (none if skip
+// lies past the last byte). The next chunk may arrive while the last row of the chunk before it
+// is still being fetched, and it is fetched once that chunk is done.
 // Row writes win the buffer port, and reads go lowest context first.
 module rxe_scan_chunk_buffer
   import rxe_pkg::*;
@@ -27,6 +29,7 @@ module rxe_scan_chunk_buffer
   output logic [PIPES*CONTEXTS-1:0][63:0] line_data,
   input  logic [PIPES*CONTEXTS-1:0] line_pop,
   output logic [PIPES*CONTEXTS-1:0] fill_done,
+  output logic [PIPES*CONTEXTS-1:0] last_row_left,
 
   // memory test
   input  logic bist_active,
@@ -48,7 +51,18 @@ module rxe_scan_chunk_buffer
   endfunction
 
   // Per-context fill state
+  // The write side follows the chunk whose beats come in, the fetch side the chunk being read.
+  // They differ only while a next chunk has come in behind one that is still being fetched.
   logic [LINES-1:0][5:0] beats;
+  logic [LINES-1:0][3:0] write_base;
+  logic [LINES-1:0][3:0] fetch_base;
+  logic [LINES-1:0] apart;
+  logic [LINES-1:0][4:0] next_skip;
+  logic [LINES-1:0][4:0] next_end;
+  logic [LINES-1:0] next_known;
+  logic [LINES-1:0] next_empty;
+  logic [LINES-1:0] last_row_sent;
+  logic [LINES-1:0] last_row_now;
   logic [LINES-1:0] filling;
   logic [LINES-1:0][4:0] fill_half;
   logic [LINES-1:0][4:0] fill_end;
@@ -61,18 +75,33 @@ module rxe_scan_chunk_buffer
   logic [LINES-1:0] take_select;
 
   // Beat placement
+  // A final beat that opens a row writes it at once, so the row never waits in staging for a
+  // next chunk's first beat.
   logic [4:0] beat_half;
+  logic [3:0] beat_base;
   logic row_write;
   logic [LINES-1:0] beat_here;
+  logic [LINES-1:0] first_here;
+  logic [LINES-1:0] first_load;
+  logic [LINES-1:0] next_load;
+  logic [LINES-1:0] final_fetch;
+  logic [LINES-1:0] final_next;
   logic [LINES-1:0] empty_done;
 
   assign beat_half = beat_first ? 5'd0 : beats[beat_line][4:0];
-  assign row_write = beat_valid && beat_half[0];
+  assign beat_base = beat_first ? write_base[beat_line] + 4'(beats[beat_line][5:1]) + 4'(beats[beat_line][0])
+                                : write_base[beat_line];
+  assign row_write = beat_valid && (beat_half[0] || beat_final);
 
   always_comb begin
     for (int k = 0; k < LINES; k++) begin
       beat_here[k] = beat_valid && (beat_line == LINE_BITS'(k));
-      empty_done[k] = beat_here[k] && beat_final && beat_empty;
+      first_here[k] = beat_here[k] && beat_first;
+      first_load[k] = first_here[k] && !filling[k] && !apart[k];
+      next_load[k] = apart[k] && !filling[k];
+      final_next[k] = beat_here[k] && beat_final && (first_here[k] ? !first_load[k] : (apart[k] && !next_load[k]));
+      final_fetch[k] = beat_here[k] && beat_final && !final_next[k];
+      empty_done[k] = (final_fetch[k] && beat_empty) || (next_load[k] && next_known[k] && next_empty[k]);
     end
   end
 
@@ -90,8 +119,9 @@ module rxe_scan_chunk_buffer
 
   always_comb begin
     for (int k = 0; k < LINES; k++) begin
-      in_staging[k] = !fill_half[k][0] && (({1'b0, fill_half[k]} + 6'd1) == beats[k]);
-      in_buffer[k] = ({1'b0, fill_half[k]} < beats[k]) && !in_staging[k];
+      in_staging[k] = !apart[k] && !fill_half[k][0] && (({1'b0, fill_half[k]} + 6'd1) == beats[k])
+                      && !(fill_known[k] && (fill_half[k] == fill_end[k]));
+      in_buffer[k] = apart[k] || (({1'b0, fill_half[k]} < beats[k]) && !in_staging[k]);
       fetch_ready[k] = filling[k] && !fetching[k] && !held[k][put_select[k]];
       copy[k] = copy_q[k];
       request[k] = fetch_ready[k] && in_buffer[k] && !copy[k];
@@ -152,7 +182,7 @@ module rxe_scan_chunk_buffer
 
   always_ff @(posedge clk) begin
     if (row_write) begin
-      write_row <= buffer_row(beat_line, beat_half[4:1]);
+      write_row <= buffer_row(beat_line, beat_base + beat_half[4:1]);
       write_high <= beat_data;
       write_line <= beat_line;
     end
@@ -160,7 +190,7 @@ module rxe_scan_chunk_buffer
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      read_row <= buffer_row(grant_line, fill_half[grant_line][4:1]);
+      read_row <= buffer_row(grant_line, fetch_base[grant_line] + fill_half[grant_line][4:1]);
       read_line <= grant_line;
       read_half <= fill_half[grant_line][0];
     end
@@ -242,15 +272,31 @@ module rxe_scan_chunk_buffer
       put_select <= '0;
       take_select <= '0;
       fill_done <= '0;
+      last_row_left <= '0;
+      apart <= '0;
+      last_row_sent <= '0;
     end else begin
       for (int k = 0; k < LINES; k++) begin
         if (empty_done[k]) begin
           filling[k] <= 1'b0;
-        end else if (beat_here[k] && beat_first) begin
+        end else if (first_load[k] || next_load[k]) begin
           filling[k] <= 1'b1;
         end else if (fetch_issue[k] && fetch_last[k]) begin
           filling[k] <= 1'b0;
         end
+
+        if (next_load[k]) begin
+          apart[k] <= 1'b0;
+        end else if (first_here[k] && !first_load[k]) begin
+          apart[k] <= 1'b1;
+        end
+
+        if (first_load[k] || next_load[k]) begin
+          last_row_sent[k] <= 1'b0;
+        end else if (last_row_now[k]) begin
+          last_row_sent[k] <= 1'b1;
+        end
+        last_row_left[k] <= last_row_now[k];
 
         if (grant_valid && grant_lowest[k]) begin
           fetching[k] <= 1'b1;
@@ -272,26 +318,69 @@ module rxe_scan_chunk_buffer
     end
   end
 
+  // The ring position is reset, so that the first chunk's rows are known in four-state simulation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats <= '0;
+      write_base <= '0;
+    end else begin
+      for (int k = 0; k < LINES; k++) begin
+        if (beat_here[k]) begin
+          beats[k] <= beat_first ? 6'd1 : beats[k] + 6'd1;
+          write_base[k] <= beat_base;
+        end
+      end
+    end
+  end
+
+  // Every row of the chunk but its last has been read, so a next chunk of up to RING_ROWS - 1
+  // rows fits beside that row
+  always_comb begin
+    for (int k = 0; k < LINES; k++) begin
+      last_row_now[k] = empty_done[k]
+                    || (!last_row_sent[k] && !first_load[k] && !next_load[k]
+                        && ((filling[k] && fill_known[k] && (fill_half[k][4:1] == fill_end[k][4:1]))
+                            || (fetch_issue[k] && fetch_last[k])));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < LINES; k++) begin
       if (beat_here[k]) begin
-        beats[k] <= beat_first ? 6'd1 : beats[k] + 6'd1;
         if (!beat_half[0]) begin
           staged[k] <= beat_data;
         end
       end
 
-      if (beat_here[k] && beat_first) begin
+      if (first_load[k]) begin
         fill_half[k] <= beat_skip_half;
+        fetch_base[k] <= beat_base;
+      end else if (next_load[k]) begin
+        fill_half[k] <= next_skip[k];
+        fetch_base[k] <= write_base[k];
       end else if (fetch_issue[k]) begin
         fill_half[k] <= fill_half[k] + 5'd1;
       end
 
-      if (beat_here[k] && beat_final) begin
+      if (final_fetch[k]) begin
         fill_end[k] <= beat_last_half;
         fill_known[k] <= 1'b1;
-      end else if (beat_here[k] && beat_first) begin
+      end else if (first_load[k]) begin
         fill_known[k] <= 1'b0;
+      end else if (next_load[k]) begin
+        fill_end[k] <= next_end[k];
+        fill_known[k] <= next_known[k];
+      end
+
+      if (first_here[k]) begin
+        next_skip[k] <= beat_skip_half;
+      end
+      if (final_next[k]) begin
+        next_end[k] <= beat_last_half;
+        next_known[k] <= 1'b1;
+        next_empty[k] <= beat_empty;
+      end else if (first_here[k]) begin
+        next_known[k] <= 1'b0;
       end
 
       if (fill_load[k]) begin

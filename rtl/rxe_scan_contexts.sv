@@ -5,7 +5,9 @@
 // that retires the current chunk promotes the queued one in the same cycle, so the context's
 // next turn already scans it.
 // A credit owed by the chunk buffer is held back while a chunk is queued, which keeps the top's
-// view of a context to the chunk it scans and the next one.
+// view of a context to the chunk it scans and the next one. The release of a chunk's last row
+// is never held back. Two can be owed at once, when a queued chunk with nothing to read ends
+// right behind the chunk before it.
 module rxe_scan_contexts
   import rxe_pkg::*;
 (
@@ -49,9 +51,12 @@ module rxe_scan_contexts
 
   // credits
   input  logic [CONTEXTS-1:0] fill_done,
+  input  logic [CONTEXTS-1:0] last_row_left,
   input  logic credit_taken,
+  input  logic credit_release,
   input  logic [CTX_BITS-1:0] credit_context,
   output logic [CONTEXTS-1:0] credit_ready,
+  output logic [CONTEXTS-1:0] release_ready,
 
   output logic busy
 );
@@ -71,6 +76,7 @@ module rxe_scan_contexts
   logic [CONTEXTS-1:0] queued_known;
   logic [CONTEXTS-1:0] queued_empty;
   logic [CONTEXTS-1:0] credit_owed;
+  logic [CONTEXTS-1:0][1:0] release_owed;
 
   logic [CONTEXTS-1:0] step;
   logic [CONTEXTS-1:0] retire;
@@ -85,6 +91,7 @@ module rxe_scan_contexts
   logic [CONTEXTS-1:0] at_last;
   logic [CONTEXTS-1:0] advance;
   logic [CONTEXTS-1:0] credit_sent;
+  logic [CONTEXTS-1:0] release_sent;
   logic [CONTEXTS-1:0][7:0] end_state;
 
   // Per-context events of this cycle
@@ -102,7 +109,8 @@ module rxe_scan_contexts
       incoming_empty[k] = final_to_queue[k] ? final_empty : queued_empty[k];
       at_last[k] = last_known[k] && (position[k] == last[k]);
       advance[k] = advance_valid && (advance_context == CTX_BITS'(k)) && !at_last[k];
-      credit_sent[k] = credit_taken && (credit_context == CTX_BITS'(k));
+      credit_sent[k] = credit_taken && !credit_release && (credit_context == CTX_BITS'(k));
+      release_sent[k] = credit_taken && credit_release && (credit_context == CTX_BITS'(k));
       end_state[k] = step[k] ? finish_next : state[k];
     end
   end
@@ -128,6 +136,7 @@ module rxe_scan_contexts
       queued <= '0;
       last_known <= '0;
       credit_owed <= '0;
+      release_owed <= '0;
       state <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
@@ -169,7 +178,8 @@ module rxe_scan_contexts
           state[k] <= finish_next;
         end
 
-        credit_owed[k] <= fill_done[k] | (credit_owed[k] & !credit_sent[k]);
+        credit_owed[k] <= last_row_left[k] | (credit_owed[k] & !credit_sent[k]);
+        release_owed[k] <= release_owed[k] + {1'b0, fill_done[k]} - {1'b0, release_sent[k]};
       end
     end
   end
@@ -212,7 +222,13 @@ module rxe_scan_contexts
   assign select_at_last = at_last[select_context];
   assign read_state = state[read_context];
   assign finish_state = state[finish_context];
-  assign credit_ready = credit_owed & ~queued;
-  assign busy = |{active, queued, credit_owed};
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      release_ready[k] = release_owed[k] != 2'd0;
+    end
+  end
+
+  assign credit_ready = credit_owed & ~queued & ~release_ready;
+  assign busy = |{active, queued, credit_owed, release_ready};
 
 endmodule

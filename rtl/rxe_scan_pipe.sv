@@ -29,6 +29,7 @@ module rxe_scan_pipe
   input  logic [CONTEXTS-1:0][63:0] line_data,
   output logic [CONTEXTS-1:0] line_pop,
   input  logic [CONTEXTS-1:0] fill_done,
+  input  logic [CONTEXTS-1:0] last_row_left,
 
   // table operations
   input  logic op_valid,
@@ -173,7 +174,9 @@ module rxe_scan_pipe
   logic finish_valid;
   logic [7:0] finish_state;
   logic [CONTEXTS-1:0] credit_ready;
+  logic [CONTEXTS-1:0] release_ready;
   logic credit_go;
+  logic credit_release;
   logic [CTX_BITS-1:0] credit_context;
   logic contexts_busy;
 
@@ -214,9 +217,12 @@ module rxe_scan_pipe
     .finish_flag(step_flag),
     .finish_state(finish_state),
     .fill_done(fill_done),
+    .last_row_left(last_row_left),
     .credit_taken(credit_go),
+    .credit_release(credit_release),
     .credit_context(credit_context),
     .credit_ready(credit_ready),
+    .release_ready(release_ready),
     .busy(contexts_busy)
   );
 
@@ -661,13 +667,17 @@ module rxe_scan_pipe
   assign read_low_event = {EV_READ, 13'd0, 1'b0, read_value[15:0]};
   assign read_high_event = {EV_READ, 13'd0, 1'b1, read_value[31:16]};
   assign status_event = {EV_CREDIT, 1'b1, 24'd0, status_fail};
-  assign credit_event = {EV_CREDIT, 1'b0, credit_slot, 25'd0};
+  assign credit_event = {EV_CREDIT, 1'b0, credit_slot, 24'd0, credit_release};
 
+  // A context's release goes before its credit, so the top never sees the credit of a chunk
+  // ahead of the release of the chunk before it
   always_comb begin
     credit_context = '0;
+    credit_release = 1'b0;
     for (int k = CONTEXTS - 1; k >= 0; k--) begin
-      if (credit_ready[k]) begin
+      if (credit_ready[k] || release_ready[k]) begin
         credit_context = CTX_BITS'(k);
+        credit_release = release_ready[k];
       end
     end
   end
@@ -692,7 +702,7 @@ module rxe_scan_pipe
 
     // Credits use a port that the turn leaves free, judged by its reservation to keep the
     // step result off this path
-    credit_go = (|credit_ready) && (!t4_valid || (t4_need != 2'd2)) && (headroom != 5'd0);
+    credit_go = (|{credit_ready, release_ready}) && (!t4_valid || (t4_need != 2'd2)) && (headroom != 5'd0);
     if (credit_go && (base_push == 2'd0)) begin
       turn_first = credit_event;
     end else if (credit_go) begin
