@@ -30,6 +30,8 @@ SCAN_LAYOUT := flow/rxe_scan/config.mk flow/scripts/floorplan.py flow/scripts/rx
   flow/scripts/rxe_scan_pins.tcl flow/scripts/rxe_scan_macros.tcl flow/scripts/rxe_scan_pdn.tcl \
   flow/scripts/scan_insert.tcl flow/scripts/dont_use.tcl
 SCAN_ORFS := $(SCAN)/orfs/results/asap7/rxe_scan/base
+# Die at RTL freeze (the outline goal); later RTL growth raises utilization instead
+SCAN_OUTLINE := 145.152 146.88
 
 $(eval $(call content_sum,$(SCAN)/synth.sum,$(SCAN_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_scan.func.sdc))
 $(eval $(call content_sum,$(SCAN)/floorplan.sum,$(SCAN)/synth/rxe_scan.v constraints/rxe_scan.func.sdc $(SCAN_LAYOUT)))
@@ -42,7 +44,7 @@ $(SCAN)/synth/rxe_scan.v: $(SCAN)/synth.sum
 floorplan-scan: $(SCAN)/floorplan.odb
 $(SCAN)/floorplan.odb: $(SCAN)/floorplan.sum
 	python3 flow/scripts/floorplan.py partition --netlist $(SCAN)/synth/rxe_scan.v --top rxe_scan \
-	  --lef $(CELL_LEFS) $(SCAN_MACRO_LEFS) --out $(SCAN)/floorplan.mk
+	  --lef $(CELL_LEFS) $(SCAN_MACRO_LEFS) --outline $(SCAN_OUTLINE) --out $(SCAN)/floorplan.mk
 	rm -rf $(SCAN)/orfs
 	$(call orfs,rxe_scan,$(SCAN)/synth/rxe_scan.v,do-yosys do-1_synth do-floorplan)
 	cp $(SCAN_ORFS)/2_floorplan.odb $@
@@ -96,6 +98,8 @@ CLUSTER_LAYOUT := flow/rxe_cluster/config.mk flow/scripts/floorplan.py flow/scri
   flow/scripts/rxe_cluster_pins.tcl flow/scripts/rxe_cluster_macros.tcl flow/scripts/rxe_cluster_pdn.tcl \
   flow/scripts/scan_insert.tcl flow/scripts/dont_use.tcl
 CLUSTER_ORFS := $(CLUSTER)/orfs/results/asap7/rxe_cluster/base
+# Spine at RTL freeze, which with the partitions and the channel gives the outline goal
+CLUSTER_SPINE := 114.696
 
 $(eval $(call content_sum,$(CLUSTER)/synth.sum,$(CLUSTER_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_cluster.func.sdc))
 $(eval $(call content_sum,$(CLUSTER)/floorplan.sum,$(CLUSTER)/synth/rxe_cluster.v constraints/rxe_cluster.func.sdc $(CLUSTER_VIEWS) $(CLUSTER_LAYOUT)))
@@ -108,7 +112,7 @@ $(CLUSTER)/synth/rxe_cluster.v: $(CLUSTER)/synth.sum
 floorplan-cluster: $(CLUSTER)/floorplan.odb
 $(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sum
 	python3 flow/scripts/floorplan.py top --netlist $(CLUSTER)/synth/rxe_cluster.v --top rxe_cluster \
-	  --lef $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef --out $(CLUSTER)/floorplan.mk
+	  --lef $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef --spine $(CLUSTER_SPINE) --out $(CLUSTER)/floorplan.mk
 	rm -rf $(CLUSTER)/orfs
 	$(call orfs,rxe_cluster,$(CLUSTER)/synth/rxe_cluster.v,do-yosys do-1_synth do-floorplan)
 	cp $(CLUSTER_ORFS)/2_floorplan.odb $@

@@ -100,6 +100,9 @@ def partition(args):
     width = core_area / height
     die_width = snap(width + 2 * MARGIN, WIDTH_STEP)
     die_height = snap(height + 2 * MARGIN, HEIGHT_STEP)
+    # A fixed outline (the one at RTL freeze) takes the netlist's growth in utilization
+    if args.outline:
+        die_width, die_height = args.outline
     core = (MARGIN, MARGIN, die_width - MARGIN, die_height - MARGIN)
     used = (cells + growth + macros) / ((core[2] - core[0]) * (core[3] - core[1]))
 
@@ -130,6 +133,8 @@ def top(args):
     spine_area = (cells + growth + macros) / args.utilization
     # The spine's east edge sits on the partition grid, so the partitions' M5 pins stay on the top's tracks
     spine = snap(MARGIN + max(spine_area / height, args.spine_min), WIDTH_STEP) - MARGIN
+    if args.spine:
+        spine = args.spine
     core = (MARGIN, MARGIN, MARGIN + spine + 2 * part_width, MARGIN + height)
     die = (0, 0, core[2] + MARGIN, core[3] + MARGIN)
     used = (cells + growth + macros) / (spine * height)
@@ -157,6 +162,9 @@ def main():
     parser.add_argument("--partition", default="rxe_scan")
     parser.add_argument("--spine-min", type=float, default=75.0,
                         help="flow table, held-chunk buffer and the logic between them, um")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="partition die in um, in place of the one sized from the netlist")
+    parser.add_argument("--spine", type=float, help="spine width in um, in place of the one sized from the netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     partition(args) if args.level == "partition" else top(args)
