@@ -469,28 +469,48 @@ def test_inorder(setup, seed):
 def test_full_load(setup, seed):
     rng = random.Random(seed)
     s = Script("full_load", Cluster(setup.tables, spec_enable=True), COMMAND)
-    s.phase("tables, speculation on, 64 flows")
+    s.phase("tables, speculation on")
     load_tables(s, setup, spec=True)
     used = set()
-    waves = [[Stream(s, setup, rng, f, 0) for f in pick_flows(rng, 16, used)] for _ in range(4)]
     s.counters()
 
-    # Sixteen held chunks fill the held slots, and their four passes each keep all 64 contexts busy.
-    # The gap fillers mostly end in a candidate start, so most held chunks commit from a pass.
-    s.figure_time(FIGURE_FULL_LOAD_START)
-    for number, wave in enumerate(waves):
-        s.phase(f"wave {number}: 16 held chunks of 256 bytes scanned speculatively, then their gaps filled")
-        fillers = []
-        for k, st in enumerate(wave):
-            gap_seq, _ = st.take(64)
-            seq, data = st.take(256)
-            s.chunk(st.flow, seq, data)
-            fillers.append((st, gap_seq, k < 13))
-        for st, gap_seq, hit in fillers:
-            data = ending_data(setup, rng, st.state(), 64, 0, hit, setup.candidates(st.group))
-            s.chunk(st.flow, gap_seq, data)
-        s.wait_idle()
-    s.figure_time(FIGURE_FULL_LOAD_END)
+    # Each held chunk of 256 bytes runs four passes, so the sixteen held slots can keep all 64 contexts
+    # in passes. Fillers come in the order of their held chunks, each about when its chunk's passes end, and
+    # the next held chunk follows a filler after the delay below. An 8-byte filler scans and resolves its
+    # slot within that delay, so the new chunk always finds a free slot. A slot's contexts have no pass
+    # while its filler resolves and the next chunk's passes stream out, so the run comes close to every
+    # context in a pass but does not reach it.
+    turns = 176
+    filler = 8
+    delay = 125
+    streams = [Stream(s, setup, rng, f, 0) for f in pick_flows(rng, turns, used)]
+    gaps = []
+
+    def hold(st):
+        gap_seq, _ = st.take(filler)
+        seq, data = st.take(256)
+        s.chunk(st.flow, seq, data, delay)
+        gaps.append((st, gap_seq))
+
+    def fill():
+        st, gap_seq = gaps.pop(0)
+        data = ending_data(setup, rng, st.state(), filler, 0, True, setup.candidates(st.group))
+        s.chunk(st.flow, gap_seq, data)
+
+    s.phase("sixteen held chunks, then each filler followed by the next held chunk")
+    for st in streams[:16]:
+        hold(st)
+    for turn in range(turns):
+        fill()
+        if turn == 16:
+            s.wait_accept(s.chunk_index - 1)
+            s.figure_time(FIGURE_FULL_LOAD_START)
+        if turn == turns - 16:
+            s.wait_accept(s.chunk_index - 1)
+            s.figure_time(FIGURE_FULL_LOAD_END)
+        if turn + 16 < turns:
+            hold(streams[turn + 16])
+    s.wait_idle()
     # Whether a pass had started when its gap closed depends on timing, so hits and rescans only add up
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
     s.end()
