@@ -575,8 +575,10 @@ module rxe_flow_core
   // Branch activity
   // A branch also runs while a branch that hands it work in the same cycle is busy.
   // The macros and their BIST compare registers sit in the dispatcher and gap branches, so MBIST runs them.
+  // The dispatcher hands the egress a lost record only from a done event in hand or from a closing, and
+  // both are under way in the cycle before, so done_busy and flush_busy wake the egress in time.
   assign dispatch_active = (in_valid & in_ready) | beat_valid | ~dispatch_idle | egress_busy | gap_busy | tbl_req | flush_held | sweep_held | bist_active;
   assign gap_active = gap_busy | ~dispatch_idle | egress_busy | bist_quiesce | bist_active;
-  assign egress_active = egress_busy | |up_valid | match_valid | ~dispatch_idle | gap_busy;
+  assign egress_active = egress_busy | |up_valid | gap_busy | done_busy | dispatch_flush_busy;
 
 endmodule
