@@ -10,7 +10,9 @@ module rxe_dispatch
   import rxe_pkg::*;
 (
   input  logic clk,
+  input  logic core_clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [PARTITIONS-1:0] part_enable,
 
   // beats from the ingress register
@@ -86,6 +88,7 @@ module rxe_dispatch
   output logic [7:0] pass_done_state,
   output logic rescan_done_valid,
   input  logic gap_ready,
+  output logic gap_wake,
   input  logic start_valid,
   input  logic [1:0] start_kind,
   input  logic [10:0] start_flow,
@@ -477,6 +480,9 @@ module rxe_dispatch
   end
 
   // Hold
+  // A hold is decided only in the decision stage, which the sort enters from its wait stage, so either stage
+  // wakes the gap handling a cycle ahead.
+  assign gap_wake = sort_state == SORT_WAIT || sort_state == SORT_DECIDE;
   assign hold_valid = do_hold;
   assign hold_slot = slot_free;
   assign hold_flow = sort_flow;
@@ -701,7 +707,9 @@ module rxe_dispatch
 
   rxe_dispatch_records u_records (
     .clk(clk),
+    .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .part_enable(part_enable),
     .commit_valid(commit_valid),
     .commit_context(commit_context),

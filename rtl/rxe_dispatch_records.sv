@@ -3,12 +3,15 @@
 // current record by flipping the bit and the next record never moves. Valid, flow, kind and the cancel bits sit
 // in flops that the flow compare searches in parallel; the wide fields are only ever read by index, through one
 // port for match events and one shared by done events and the sort. A new record is written one cycle after it
-// is decided, which keeps the decision off the wide update.
+// is decided, which keeps the decision off the wide update. The records of each partition sit in a bank of their
+// own behind a root clock gate, so the banks of idle partitions stop.
 module rxe_dispatch_records
   import rxe_pkg::*;
 (
   input  logic clk,
+  input  logic core_clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [PARTITIONS-1:0] part_enable,
 
   // new record
@@ -262,96 +265,152 @@ module rxe_dispatch_records
 
   assign cancel_in_flight = |cancel_hot;
 
-  // Context state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      credit <= '1;
-      head <= '0;
-      latest <= '0;
-      follows <= '0;
-    end else begin
-      for (int c = 0; c < N; c++) begin
-        if (apply_hot[c] != 2'd0) begin
-          credit[c] <= 1'b0;
-          latest[c] <= apply_record;
-        end
-        if (credit_hot[c]) begin
-          credit[c] <= 1'b1;
-        end
-        if (retire_hot[c]) begin
-          head[c] <= ~head[c];
-        end
-        if (retire_hot[c]) begin
-          follows[c] <= 1'b0;
-        end else if (apply_hot[c] != 2'd0 && cur_valid[c]) begin
-          follows[c] <= apply_kind == KIND_CONT;
-        end
-        for (int k = 0; k < 2; k++) begin
-          if (apply_hot[c][k]) begin
-            valid[c][k] <= 1'b1;
-          end else if (retire_hot[c] && head[c] == k[0]) begin
-            valid[c][k] <= 1'b0;
-          end
-        end
-      end
+  // Bank clocks
+  // A bank runs in reset, while its partition holds a record or owes a credit, and from the cycle before a
+  // record is written to it. Every credit, done, length and cancel event finds its partition busy, so these
+  // terms are enough. Reads need no clock.
+  logic [PARTITIONS-1:0] bank_enable;
+  logic [PARTITIONS-1:0] bank_clk;
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bank_enable[p] <= ~rst_n | part_busy[p] | (commit_valid & (commit_context[5:4] == p[1:0])) | (apply_valid & (apply_context[5:4] == p[1:0]));
     end
   end
 
-  // Record bits
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < N; c++) begin
-      for (int k = 0; k < 2; k++) begin
-        if (apply_hot[c][k]) begin
-          flow[c][k] <= apply_flow;
-          kind[c][k] <= apply_kind;
-        end
-        if (apply_hot[c][k]) begin
-          cancel[c][k] <= 1'b0;
-        end else if (cancel_hot[c][k]) begin
-          cancel[c][k] <= 1'b1;
-        end
-        if (apply_hot[c][k]) begin
-          lost[c][k] <= 1'b0;
-        end else if (lost_hot[c][k]) begin
-          lost[c][k] <= 1'b1;
-        end
-        if (apply_hot[c][k]) begin
-          known[c][k] <= apply_length | apply_known;
-          stale[c][k] <= apply_length & length_stale;
-        end else if (length_hot[c][k]) begin
-          known[c][k] <= 1'b1;
-          stale[c][k] <= waiting_stale;
-        end
-      end
-    end
-  end
-
-  // Wide fields
   logic [23:0] seq_data;
   logic [7:0] last_data;
 
   assign seq_data = apply_valid ? apply_seq : cancel_offset;
   assign last_data = !apply_valid ? waiting_last : (apply_length ? length_last : apply_last);
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
-        for (int k = 0; k < 2; k++) begin
-          if (apply_hot[CONTEXTS_PER_PART * p + s][k] || lost_hot[CONTEXTS_PER_PART * p + s][k]) begin
-            seq[p][s][k] <= seq_data;
+  for (genvar p = 0; p < PARTITIONS; p++) begin : bank
+    localparam int BASE = CONTEXTS_PER_PART * p;
+
+    logic [CONTEXTS_PER_PART-1:0] bank_credit;
+    logic [CONTEXTS_PER_PART-1:0] bank_head;
+    logic [CONTEXTS_PER_PART-1:0] bank_latest;
+    logic [CONTEXTS_PER_PART-1:0] bank_follows;
+    logic [CONTEXTS_PER_PART-1:0][1:0] bank_valid;
+    logic [CONTEXTS_PER_PART-1:0][1:0][10:0] bank_flow;
+    logic [CONTEXTS_PER_PART-1:0][1:0][1:0] bank_kind;
+    logic [CONTEXTS_PER_PART-1:0][1:0] bank_cancel;
+    logic [CONTEXTS_PER_PART-1:0][1:0] bank_lost;
+    logic [CONTEXTS_PER_PART-1:0][1:0] bank_known;
+    logic [CONTEXTS_PER_PART-1:0][1:0] bank_stale;
+    logic [CONTEXTS_PER_PART-1:0][1:0][23:0] bank_seq;
+    logic [CONTEXTS_PER_PART-1:0][1:0][7:0] bank_last;
+    logic [CONTEXTS_PER_PART-1:0][1:0][6:0] bank_group;
+    logic [CONTEXTS_PER_PART-1:0][1:0][3:0] bank_slot;
+    logic [CONTEXTS_PER_PART-1:0][1:0][1:0] bank_candidate;
+
+    rxe_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(bank_enable[p]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk[p])
+    );
+
+    // Context state
+    always_ff @(posedge bank_clk[p]) begin
+      if (!rst_n) begin
+        bank_valid <= '0;
+        bank_credit <= '1;
+        bank_head <= '0;
+        bank_latest <= '0;
+        bank_follows <= '0;
+      end else begin
+        for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+          if (apply_hot[BASE + s] != 2'd0) begin
+            bank_credit[s] <= 1'b0;
+            bank_latest[s] <= apply_record;
           end
-          if (apply_hot[CONTEXTS_PER_PART * p + s][k] || length_hot[CONTEXTS_PER_PART * p + s][k]) begin
-            last[p][s][k] <= last_data;
+          if (credit_hot[BASE + s]) begin
+            bank_credit[s] <= 1'b1;
           end
-          if (apply_hot[CONTEXTS_PER_PART * p + s][k]) begin
-            group[p][s][k] <= apply_group;
-            slot[p][s][k] <= apply_slot;
-            candidate[p][s][k] <= apply_candidate;
+          if (retire_hot[BASE + s]) begin
+            bank_head[s] <= ~bank_head[s];
+          end
+          if (retire_hot[BASE + s]) begin
+            bank_follows[s] <= 1'b0;
+          end else if (apply_hot[BASE + s] != 2'd0 && cur_valid[BASE + s]) begin
+            bank_follows[s] <= apply_kind == KIND_CONT;
+          end
+          for (int k = 0; k < 2; k++) begin
+            if (apply_hot[BASE + s][k]) begin
+              bank_valid[s][k] <= 1'b1;
+            end else if (retire_hot[BASE + s] && bank_head[s] == k[0]) begin
+              bank_valid[s][k] <= 1'b0;
+            end
           end
         end
       end
     end
+
+    // Record bits
+    always_ff @(posedge bank_clk[p]) begin
+      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (apply_hot[BASE + s][k]) begin
+            bank_flow[s][k] <= apply_flow;
+            bank_kind[s][k] <= apply_kind;
+          end
+          if (apply_hot[BASE + s][k]) begin
+            bank_cancel[s][k] <= 1'b0;
+          end else if (cancel_hot[BASE + s][k]) begin
+            bank_cancel[s][k] <= 1'b1;
+          end
+          if (apply_hot[BASE + s][k]) begin
+            bank_lost[s][k] <= 1'b0;
+          end else if (lost_hot[BASE + s][k]) begin
+            bank_lost[s][k] <= 1'b1;
+          end
+          if (apply_hot[BASE + s][k]) begin
+            bank_known[s][k] <= apply_length | apply_known;
+            bank_stale[s][k] <= apply_length & length_stale;
+          end else if (length_hot[BASE + s][k]) begin
+            bank_known[s][k] <= 1'b1;
+            bank_stale[s][k] <= waiting_stale;
+          end
+        end
+      end
+    end
+
+    // Wide fields
+    always_ff @(posedge bank_clk[p]) begin
+      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (apply_hot[BASE + s][k] || lost_hot[BASE + s][k]) begin
+            bank_seq[s][k] <= seq_data;
+          end
+          if (apply_hot[BASE + s][k] || length_hot[BASE + s][k]) begin
+            bank_last[s][k] <= last_data;
+          end
+          if (apply_hot[BASE + s][k]) begin
+            bank_group[s][k] <= apply_group;
+            bank_slot[s][k] <= apply_slot;
+            bank_candidate[s][k] <= apply_candidate;
+          end
+        end
+      end
+    end
+
+    assign credit[BASE +: CONTEXTS_PER_PART] = bank_credit;
+    assign head[BASE +: CONTEXTS_PER_PART] = bank_head;
+    assign latest[BASE +: CONTEXTS_PER_PART] = bank_latest;
+    assign follows[BASE +: CONTEXTS_PER_PART] = bank_follows;
+    assign valid[BASE +: CONTEXTS_PER_PART] = bank_valid;
+    assign flow[BASE +: CONTEXTS_PER_PART] = bank_flow;
+    assign kind[BASE +: CONTEXTS_PER_PART] = bank_kind;
+    assign cancel[BASE +: CONTEXTS_PER_PART] = bank_cancel;
+    assign lost[BASE +: CONTEXTS_PER_PART] = bank_lost;
+    assign known[BASE +: CONTEXTS_PER_PART] = bank_known;
+    assign stale[BASE +: CONTEXTS_PER_PART] = bank_stale;
+    assign seq[p] = bank_seq;
+    assign last[p] = bank_last;
+    assign group[p] = bank_group;
+    assign slot[p] = bank_slot;
+    assign candidate[p] = bank_candidate;
   end
 
   // Flow compare, first stage

@@ -270,6 +270,7 @@ module rxe_flow_core
   logic [47:0] commit_record;
   logic commit_ready;
   logic dispatch_idle;
+  logic gap_wake;
   logic gap_busy;
   logic egress_busy;
   logic gap_stale;
@@ -291,7 +292,9 @@ module rxe_flow_core
 
   rxe_dispatch u_dispatch (
     .clk(dispatch_clk),
+    .core_clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .part_enable(cfg_part_enable),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -359,6 +362,7 @@ module rxe_flow_core
     .pass_done_state(pass_done_state),
     .rescan_done_valid(rescan_done_valid),
     .gap_ready(gap_ready),
+    .gap_wake(gap_wake),
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_flow(start_flow),
@@ -576,9 +580,10 @@ module rxe_flow_core
   // A branch also runs while a branch that hands it work in the same cycle is busy.
   // The macros and their BIST compare registers sit in the dispatcher and gap branches, so MBIST runs them.
   // The dispatcher hands the egress a lost record only from a done event in hand or from a closing, and
-  // both are under way in the cycle before, so done_busy and flush_busy wake the egress in time.
+  // both are under way in the cycle before, so done_busy and flush_busy wake the egress in time. The
+  // dispatcher's other hand-offs to the gap handling concern held slots, so only a hold needs its wake.
   assign dispatch_active = (in_valid & in_ready) | beat_valid | ~dispatch_idle | egress_busy | gap_busy | tbl_req | flush_held | sweep_held | bist_active;
-  assign gap_active = gap_busy | ~dispatch_idle | egress_busy | bist_quiesce | bist_active;
+  assign gap_active = gap_busy | gap_wake | egress_busy | bist_quiesce | bist_active;
   assign egress_active = egress_busy | |up_valid | gap_busy | done_busy | dispatch_flush_busy;
 
 endmodule
