@@ -1000,8 +1000,8 @@ Flow-table rows
    * - AHB read of FLOW[f] and a write-back of f
      - The read returns the row before or after the write-back. The two
        words are separate reads and may come from different rows.
-     - *no check yet* (``test=egress`` makes such reads during traffic
-       and checks only that they end)
+     - ``test=ordering`` (FLOW reads meet the done write-back, each word
+       checked against both rows)
    * - AHB flow-table access and the sweep after a core reset or MBIST
      - The access waits until the sweep ends.
      - *no check yet*
@@ -1065,8 +1065,7 @@ Closing flows
        current step, and its one lost record carries the walk's start or
        its end. As with every close, all records before that offset have
        been sent.
-     - ``test=ordering`` (age-out during walks). FLUSH during a walk:
-       *no check yet*
+     - ``test=ordering`` (age-out during walks, FLUSH during walks)
    * - FLUSH write while a flush is busy
      - ERROR, and the write has no effect.
      - ``test=review`` (flush of every flow)
@@ -1123,7 +1122,8 @@ Chunks, passes and walks
      - Every slot is compared with the new limit within 16 core cycles,
        so a slot already older than a lower limit ages out then. Writing
        0 stops aging at once.
-     - *no check yet*
+     - ``test=gaps`` (AGE_LIMIT lowered from 0 under held chunks, AGE_LIMIT
+       0 written under held chunks)
    * - ``CTRL.spec_en`` cleared with passes running
      - They finish, no new pass starts, and the records are unchanged.
      - ``test=gaps`` (speculation off for a while)
@@ -1200,7 +1200,9 @@ Egress and registers
      - ``test=ordering`` (M1, the commit behind the chunk's own records)
    * - Counter event and a clearing write of that counter
      - The counter is cleared and the event is lost.
-     - *no check yet*
+     - ``test=tables`` (CHUNKS cleared as a chunk is taken, at 48
+       offsets). The ports cannot tell a lost event from one counted just
+       after the clear, so the run sees only a clear that is lost.
    * - Two AHB transfers
      - The slave takes one at a time and inserts wait states, so an
        address phase that overlaps the previous data phase waits.
@@ -1238,8 +1240,8 @@ Around an MBIST run
      - A write to FLUSH or BIST_CTRL, and any FLOW or TABLE access, ends
        with ERROR and has no effect. Other registers and the GROUP window
        are served as usual.
-     - ``test=mbist`` (the refused accesses, and BIST_STATUS reads).
-       GROUP, CTRL, AGE_LIMIT and counter accesses: *no check yet*
+     - ``test=mbist`` (the refused accesses, BIST_STATUS reads, and CTRL,
+       AGE_LIMIT, GROUP and counter accesses during the March)
 
 Around a reset
 --------------
@@ -1283,8 +1285,8 @@ Around a reset
      - The fabric side drops it, and the core side finishes what it had
        started, so a cut write may or may not have taken effect. The next
        access waits for the core side and is served.
-     - ``test=resets`` (reads cut 0, 1, 2 and 4 cycles in). A cut write:
-       *no check yet*
+     - ``test=resets`` (reads cut 0, 1, 2 and 4 cycles in, writes cut 0
+       to 6 cycles in)
    * - ``fabric_rst_n`` between two accesses
      - No access is repeated or invented.
      - ``test=resets`` (fabric reset between accesses, traffic running)
@@ -1292,14 +1294,16 @@ Around a reset
      - An address phase at the first two ``fabric_clk`` edges after the
        release, while the synchronized reset is still low, is held in wait
        states and served after it.
-     - ``test=resets``
+     - ``test=resets`` (reads and writes started 0, 1 and 2 cycles after
+       the release)
    * - ``fabric_rst_n`` and traffic or an MBIST run
      - Both run on, and the registers keep their values.
-     - ``test=resets`` for traffic. MBIST: *no check yet*
+     - ``test=resets`` for traffic, ``test=mbist`` (fabric reset during
+       the March)
    * - Both resets together, released in either order
      - Each domain behaves as the Resets section gives it.
      - Fabric released first at the start of every run. Core released
-       first: *no check yet*
+       first: ``test=resets`` (both resets in mid-traffic)
 
 Partition interface
 ===================

@@ -250,8 +250,12 @@ class Script:
         self._op(OP_PARITY, int(odd) | (int(core) << 1))
 
     def core_reset(self, error_in_reset=False, cut_access=False, probe=None, bist_running=False,
-                   flush_in_sweep=False):
+                   flush_in_sweep=False, fabric_lag=None):
+        """With fabric_lag, the fabric reset is asserted too and released that many core cycles after the core's."""
         value = int(error_in_reset) | (int(cut_access) << 1) | (int(bist_running) << 3) | (int(flush_in_sweep) << 4)
+        if fabric_lag is not None:
+            assert 0 <= fabric_lag < 1 << 16
+            value |= (1 << 5) | (fabric_lag << 8)
         if probe is not None:
             flow, data = probe
             value |= (1 << 2) | (flow << 45)
@@ -265,12 +269,27 @@ class Script:
         if probe is not None:
             self.model.chunk(probe[0], 0, probe[1])
 
-    def fabric_reset(self, mid_access=False, delay=0, check_addr=0, check_value=0, check_mask=0xFFFFFFFF):
-        self._op(OP_FABRIC_RESET, int(mid_access) | (delay << 8) | (check_addr << 32))
+    def fabric_reset(self, mid_access=False, delay=0, check_addr=0, check_value=0, check_mask=0xFFFFFFFF,
+                     cut_write=None, start_delay=0, write_first=False):
+        """The first access after the release starts start_delay cycles after it; with write_first it writes
+        check_value and reads it back. With cut_write, the access cut by the reset writes that value to
+        check_addr, and either value may be read after it."""
+        assert 0 <= start_delay < 4 and (cut_write is None or (mid_access and 0 <= cut_write < 1 << 16))
+        value = int(mid_access) | (delay << 8) | (check_addr << 32) | (start_delay << 52) | (int(write_first) << 54)
+        if cut_write is not None:
+            value |= (1 << 1) | (cut_write << 16)
+        self._op(OP_FABRIC_RESET, value)
         self._word((check_mask << 32) | check_value)
 
-    def bist(self, inject_macro=None, probe=None, check_errors=False):
+    def bist(self, inject_macro=None, probe=None, check_errors=False, served_chunks=None, fabric_reset=False):
+        """With served_chunks, registers and the GROUP window are written and read back during the March,
+        CHUNKS must read that count and every counter is cleared. With fabric_reset, a fabric reset
+        comes during the March."""
         value = 0
+        if served_chunks is not None:
+            assert 0 <= served_chunks < 256
+            value |= (1 << 18) | (served_chunks << 24)
+        value |= int(fabric_reset) << 19
         if inject_macro is not None:
             value |= 1 | (inject_macro << 8)
         if probe is not None:
@@ -724,8 +743,53 @@ def test_gaps(setup, seed):
     # Hits and rescans depend on when the passes got contexts, so only their sum is exact
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
     aging_phases(s, setup, rng, used)
+    age_limit_write_while_held(s, setup, rng, used)
     s.end()
     return s
+
+
+def age_limit_write_while_held(s, setup, rng, used):
+    # The slots' ages all step in the same 16 cycles of every 256, so the four writes land at four points
+    # of that period, and a slot compared only when its age steps would be seen late
+    s.phase("AGE_LIMIT lowered from 0 to 4 under a chunk held for over 3,000 cycles: it ages out at once, four times")
+    set_ctrl(s)
+    s.write(ADDR_AGE_LIMIT, 0)
+    for k in range(4):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        st.send(rng.randint(16, 64))
+        st.take(rng.randint(8, 32))
+        st.send(rng.randint(16, 64))
+        s.wait_sent()
+        s.wait_cycles(3000 + 64 * k)
+        s.lost_seen(st.flow, False)
+        s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST)
+        s.write(ADDR_AGE_LIMIT, 4)
+        s.wait_cycles(48)
+        s.lost_seen(st.flow, True)
+        s.write(ADDR_AGE_LIMIT, 0)
+        s.flush(st.flow, expect=False)
+        s.closed_row(st.flow)
+    s.wait_idle()
+    s.counters()
+
+    s.phase("AGE_LIMIT 0 written while chunks held under limit 4 are at most 700 cycles old: none ages out")
+    s.write(ADDR_AGE_LIMIT, 4)
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 4, used)]
+    gaps = []
+    for st in streams:
+        st.send(rng.randint(16, 64))
+        gaps.append(st.take(rng.randint(8, 32)))
+        st.send(rng.randint(16, 64))
+    s.wait_sent()
+    s.wait_cycles(400)
+    s.write(ADDR_AGE_LIMIT, 0)
+    s.wait_cycles(1500)
+    for st in streams:
+        s.lost_seen(st.flow, False)
+    for st, gap in zip(streams, gaps):
+        s.chunk(st.flow, *gap)
+    s.wait_idle()
+    s.counters()
 
 
 def check_row(s, flow, state, group, seq):
@@ -1092,6 +1156,21 @@ def test_tables(setup, seed):
         st.send(rng.randint(100, 256), density=0.05)
     s.wait_idle()
     s.counters()
+
+    # A chunk is counted before each clear, so a clear lost to a count in the same cycle reads 2 or more
+    s.phase("CHUNKS cleared as a chunk is taken, the two 0 to 47 cycles apart: the counter reads 0 or 1")
+    st = streams[0]
+    for delay in range(48):
+        st.send(8)
+        s.wait_sent()
+        s.wait_cycles(32)
+        st.send(8, delay=delay)
+        s.write(ADDR_COUNTERS, 0)
+        s.wait_sent()
+        s.wait_cycles(32)
+        s.read_either(ADDR_COUNTERS, 0, 1)
+    s.wait_idle()
+    s.counters(exact=[name for name in COUNTER_NAMES if name != "chunks"])
     s.end()
     return s
 
@@ -1147,6 +1226,21 @@ def test_mbist(setup, seed):
         s.bist(inject_macro=macro)
     s.phase("MBIST with a fault injected into the macro the seed names (16 without one)")
     s.bist(inject_macro=31)
+
+    s.phase("MBIST with CTRL, AGE_LIMIT, GROUP and the counters accessed during the March, then a fabric reset")
+    load_tables(s, setup, spec=True)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    s.counters()
+    for st in streams[:8]:
+        st.send(rng.randint(64, 256), density=0.01)
+    s.wait_idle()
+    for flow in s.model.open_flows():
+        close_in_model(s, flow)
+    s.bist(served_chunks=8, fabric_reset=True)
+    s.snapshot = dict(s.model.counters)
+    s.counters()
+    for g in setup.groups:
+        s.read(ADDR_GROUP + 4 * g, setup.tables.group[g])
     s.end()
     return s
 
@@ -1222,6 +1316,52 @@ def test_resets(setup, seed):
     s.wait_cycles(3000)
     s.core_reset(probe=(streams[1].flow, probe_data))
     s.counters()
+    load_tables(s, setup)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    for st in streams:
+        st.send(rng.randint(32, 256))
+    s.wait_idle()
+    s.counters()
+
+    # An address phase one cycle after the release falls on the last edge of the synchronized reset,
+    # and the fabric reset of the next phase shows whether the slave has let go of it
+    for number, (start_delay, write_first) in enumerate(((1, False), (1, True), (2, False), (2, True))):
+        kind = "a write, read back," if write_first else "a read"
+        s.phase(f"fabric reset between accesses, the first access {kind} {start_delay} cycles after the release, "
+                "traffic running")
+        s.write(ADDR_AGE_LIMIT, 0x60 + number)
+        for st in streams:
+            st.send(rng.randint(32, 256))
+        s.wait_accept(s.chunk_index - 8)
+        s.fabric_reset(check_addr=ADDR_AGE_LIMIT, check_value=(0x90 if write_first else 0x60) + number,
+                       start_delay=start_delay, write_first=write_first)
+        s.wait_idle()
+        s.counters()
+
+    for delay in (0, 1, 2, 3, 4, 6):
+        s.phase(f"fabric reset {delay} cycles into a write of AGE_LIMIT, which reads old or new after it, "
+                "traffic running")
+        s.write(ADDR_AGE_LIMIT, 0x30 + delay)
+        for st in streams:
+            st.send(rng.randint(32, 256))
+        s.wait_accept(s.chunk_index - 8)
+        s.fabric_reset(mid_access=True, delay=delay, check_addr=ADDR_AGE_LIMIT, check_value=0x30 + delay,
+                       cut_write=0x4A0 + delay)
+        s.write(ADDR_AGE_LIMIT, 0x55)
+        s.read(ADDR_AGE_LIMIT, 0x55)
+        s.wait_idle()
+        s.counters()
+
+    s.phase("both resets in mid-traffic, the core released 40 cycles before the fabric side")
+    for _ in range(2):
+        for st in streams:
+            st.send(rng.randint(32, 256))
+    s.wait_accept(s.chunk_index - 20)
+    s.core_reset(probe=(streams[2].flow, probe_data), fabric_lag=40)
+    s.counters()
+    s.read(ADDR_CTRL, 0xF0)
+    s.read(ADDR_AGE_LIMIT, 0x100)
+    check_row(s, streams[2].flow, 0, GROUP_CLOSED, 0)
     load_tables(s, setup)
     streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
     for st in streams:
@@ -1825,8 +1965,57 @@ def test_ordering(setup, seed):
     table_write_while_scanning(s, setup, rng, used)
     flow_write_meets_write_back(s, setup, rng, used)
     age_out_during_walk(s, setup, rng, used)
+    flow_read_meets_write_back(s, setup, rng, used)
+    flush_during_walk(s, setup, rng, used)
     s.end()
     return s
+
+
+def flow_read_meets_write_back(s, setup, rng, used):
+    s.phase("FLOW reads meet the done write-back of a chunk in flight: each word reads the row before or after it")
+    set_ctrl(s)
+    for wait in range(0, 400, 10):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        before = s.model.row(st.flow)
+        st.send(32, density=0.05)
+        after = s.model.row(st.flow)
+        s.wait_cycles(wait)
+        for word in (0, 1, 0):
+            s.read_either(ADDR_FLOW + 8 * st.flow + 4 * word, (before >> (32 * word)) & 0xFFFFFFFF,
+                          (after >> (32 * word)) & 0xFFFFFFFF)
+    s.wait_idle()
+    s.counters()
+
+
+def flush_during_walk(s, setup, rng, used):
+    # Each walk rescans three 64-byte chunks, about 1,600 cycles, and is the only one running when its FLUSH
+    # comes. The lost record carries the walk's start or its end, and the gap chunk's own records come first.
+    s.phase("FLUSH of a flow during its walk, written 250 to 1,400 cycles after the gap chunk")
+    set_ctrl(s)
+    s.write(ADDR_AGE_LIMIT, 0)
+    for wait in (250, 600, 1000, 1400):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+        st.send(32, density=0.05)
+        s.wait_idle()
+        seq, data = st.take(16, density=0.05)
+        held = [st.take(64, density=0.05) for _ in range(3)]
+        for held_seq, held_data in held:
+            s.chunk(st.flow, held_seq, held_data)
+        s.wait_sent()
+        s.wait_cycles(200)
+        records = s.model.chunk(st.flow, seq, data)
+        edge = seq_add(seq, len(data))
+        s.expect_boundary(st.flow, edge)
+        for r in records:
+            s.expect(r, EXPECT_RECORD if seq_diff(r & 0xFFFFFF, edge) < 0 else EXPECT_CANCELLABLE)
+        s.expect_boundary(st.flow, st.expected())
+        s._send(st.flow, seq, data)
+        s.wait_sent()
+        s.wait_cycles(wait)
+        s.flush(st.flow, flex=True)
+        s.closed_row(st.flow)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
 
 
 # Dense records

@@ -45,12 +45,14 @@ module rxe_tb;
   // Registers
   localparam logic [17:0] ADDR_ID = 18'h00000;
   localparam logic [17:0] ADDR_CTRL = 18'h00004;
+  localparam logic [17:0] ADDR_AGE_LIMIT = 18'h00008;
   localparam logic [17:0] ADDR_FLUSH = 18'h0000C;
   localparam logic [17:0] ADDR_STATUS = 18'h00010;
   localparam logic [17:0] ADDR_COUNTERS = 18'h00020;
   localparam logic [17:0] ADDR_BIST_CTRL = 18'h00040;
   localparam logic [17:0] ADDR_BIST_STATUS = 18'h00044;
   localparam logic [17:0] ADDR_BIST_FAIL = 18'h00048;
+  localparam logic [17:0] ADDR_GROUP_LAST = 18'h011FC;
   localparam logic [17:0] ADDR_FLOW = 18'h10000;
   localparam logic [17:0] ADDR_TABLE = 18'h20000;
   localparam logic [31:0] ID_VALUE = 32'h52584501;
@@ -741,6 +743,8 @@ module rxe_tb;
     bit with_probe;
     bit bist_running;
     bit flush_in_sweep;
+    bit with_fabric;
+    int fabric_lag;
     bit cut_done;
     bit cut_error;
     logic [31:0] data;
@@ -752,6 +756,8 @@ module rxe_tb;
     with_probe = op[2];
     bist_running = op[3];
     flush_in_sweep = op[4];
+    with_fabric = op[5];
+    fabric_lag = int'(op[23:8]);
 
     if (bist_running) begin
       ahb_write(ADDR_BIST_CTRL, 32'h1);
@@ -775,6 +781,12 @@ module rxe_tb;
 
     reset_request = 1'b1;
     while (reset_request) @(negedge core_clk);
+    if (with_fabric) begin
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      fabric_in_reset = 1'b1;
+      bus_idle();
+    end
     @(negedge core_clk);
     records_ignored = 1'b1;
     clear_expected();
@@ -807,8 +819,19 @@ module rxe_tb;
     while (release_request) @(negedge core_clk);
     core_accesses = 0;
 
+    // Core released first, the fabric side some cycles later
+    if (with_fabric) begin
+      core_cycles(fabric_lag);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("the AHB slave does not show ready and OKAY in fabric reset");
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      fabric_in_reset = 1'b0;
+      fabric_accesses = 0;
+    end
+
     // The first access after the reset may still find the core side in reset
     ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, 1'b0, data, error, aborted);
+    if (with_fabric && error) fail("the first access after both resets, the core released first, ended with ERROR");
     if (!error && data !== 32'hF0) fail($sformatf("CTRL reads 0x%08h just after the core reset", data));
     repeat (4) @(negedge fabric_clk);
     ahb_check(ADDR_STATUS, 32'h1, 32'hF);
@@ -835,12 +858,22 @@ module rxe_tb;
   // Fabric reset between accesses or in the middle of one
   task automatic fabric_reset(input logic [63:0] op, input logic [63:0] check);
     bit mid_access;
+    bit cut_write;
     int delay;
+    int start_delay;
+    bit write_first;
+    logic [31:0] cut_value;
+    logic [31:0] mask;
     logic [31:0] data;
     bit error;
     bit aborted;
     mid_access = op[0];
+    cut_write = op[1];
     delay = int'(op[15:8]);
+    cut_value = {16'h0, op[31:16]};
+    start_delay = int'(op[53:52]);
+    write_first = op[54];
+    mask = check[63:32];
     address_taken = 1'b0;
     if (mid_access) begin
       fork
@@ -848,7 +881,8 @@ module rxe_tb;
           logic [31:0] cut_data;
           bit cut_error;
           bit cut_aborted;
-          ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, 1'b0, cut_data, cut_error, cut_aborted);
+          if (cut_write) ahb_transfer(1'b1, op[49:32], cut_value, 3'd2, 1'b0, cut_data, cut_error, cut_aborted);
+          else ahb_transfer(1'b0, ADDR_CTRL, 32'h0, 3'd2, 1'b0, cut_data, cut_error, cut_aborted);
         end
       join_none
       while (!address_taken) @(negedge fabric_clk);
@@ -868,10 +902,46 @@ module rxe_tb;
     fabric_rst_n = 1'b1;
     fabric_in_reset = 1'b0;
     fabric_accesses = 0;
+
+    // A master with registered outputs starts its first address phase a cycle or two after the release
+    repeat (start_delay) @(negedge fabric_clk);
+    if (write_first) begin
+      ahb_transfer(1'b1, op[49:32], check[31:0], 3'd2, 1'b1, data, error, aborted);
+      if (error || aborted) fail($sformatf("a write %0d cycles after a fabric reset did not end OKAY", start_delay));
+      ahb_read(op[49:32], data);
+      if ((data & mask) !== (check[31:0] & mask))
+        fail($sformatf("a write %0d cycles after a fabric reset did not take effect: 0x%05h reads 0x%08h, written 0x%08h",
+                       start_delay, op[49:32], data, check[31:0]));
+      return;
+    end
     ahb_transfer(1'b0, op[49:32], 32'h0, 3'd2, 1'b1, data, error, aborted);
-    if (error || aborted) fail("the first access after a fabric reset did not end OKAY");
-    else if ((data & check[63:32]) !== (check[31:0] & check[63:32]))
-      fail($sformatf("the first access after a fabric reset read 0x%08h, expected 0x%08h", data, check[31:0]));
+    if (error || aborted) fail($sformatf("the first access %0d cycles after a fabric reset did not end OKAY", start_delay));
+    else if ((data & mask) !== (check[31:0] & mask) && !(cut_write && (data & mask) === (cut_value & mask)))
+      fail($sformatf("the first access %0d cycles after a fabric reset read 0x%08h, expected 0x%08h%s", start_delay,
+                     data, check[31:0], cut_write ? $sformatf(" or the cut write's 0x%08h", cut_value) : ""));
+  endtask
+
+  // Registers outside the refused list and the GROUP window, written and read back while the March runs
+  task automatic bist_changed(input logic [17:0] addr, input logic [31:0] flip, input logic [31:0] mask);
+    logic [31:0] original;
+    ahb_read(addr, original);
+    ahb_write(addr, (original ^ flip) & mask);
+    ahb_check(addr, (original ^ flip) & mask, '1);
+    ahb_write(addr, original);
+    ahb_check(addr, original, '1);
+  endtask
+
+  task automatic bist_served(input logic [7:0] chunks);
+    core_cycles(3000);
+    ahb_check(ADDR_BIST_STATUS, 32'h1, 32'h3);
+    bist_changed(ADDR_CTRL, 32'h101, 32'h1F1);
+    bist_changed(ADDR_AGE_LIMIT, 32'h5A5A, 32'hFFFF);
+    bist_changed(ADDR_GROUP_LAST, 32'hA5, 32'hFF);
+    ahb_check(ADDR_COUNTERS, {24'h0, chunks}, '1);
+    for (int k = 0; k < 8; k++) ahb_write(ADDR_COUNTERS + 18'(4 * k), 32'h0);
+    for (int k = 0; k < 8; k++) ahb_check(ADDR_COUNTERS + 18'(4 * k), 32'h0, '1);
+    received_matches = 0;
+    ahb_check(ADDR_BIST_STATUS, 32'h1, 32'h3);
   endtask
 
   task automatic run_bist(input logic [63:0] op, input logic [63:0] probe_data);
@@ -879,6 +949,10 @@ module rxe_tb;
     int macro;
     bit with_probe;
     bit check_errors;
+    bit served;
+    bit fabric_reset_in_run;
+    logic [31:0] ctrl_before;
+    logic [31:0] age_before;
     longint started;
     logic [22:0] expected_fail;
     logic [31:0] status;
@@ -887,6 +961,12 @@ module rxe_tb;
     macro = int'(op[12:8]);
     with_probe = op[16];
     check_errors = op[17];
+    served = op[18];
+    fabric_reset_in_run = op[19];
+    if (fabric_reset_in_run) begin
+      ahb_read(ADDR_CTRL, ctrl_before);
+      ahb_read(ADDR_AGE_LIMIT, age_before);
+    end
     if (inject && macro == 31) macro = seed_given ? seed % 23 : 16;
     expected_fail = inject && macro <= 22 ? 23'(1) << macro : 23'h0;
     if (inject) $display("MBIST with a fault injected into macro %0d", macro);
@@ -898,6 +978,12 @@ module rxe_tb;
       ahb_expect_error(1'b1, ADDR_TABLE + 18'h2000, 3'd2);
       ahb_expect_error(1'b1, ADDR_BIST_CTRL, 3'd2);
       ahb_expect_error(1'b0, ADDR_FLOW, 3'd2);
+    end
+    if (served) bist_served(op[31:24]);
+    if (fabric_reset_in_run) begin
+      fabric_reset({OP_FABRIC_RESET, 6'h0, ADDR_BIST_STATUS, 32'h0}, {32'h3, 32'h1});
+      ahb_check(ADDR_CTRL, ctrl_before, '1);
+      ahb_check(ADDR_AGE_LIMIT, age_before, '1);
     end
     if (with_probe) begin
       core_cycles(64);
