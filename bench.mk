@@ -11,7 +11,7 @@ INSIDE_BINARY := $(call sim_binary,$(INSIDE_TOP),$(INSIDE))
 GATE_TESTS := idle partial
 WALK_PENDING_ROW := merge_cycles_per_chunk
 
-.PHONY: ci-gates-idle ci-gates-idle-selftest ci-walk-rate ci-walk-rate-selftest
+.PHONY: ci-gates-idle ci-gates-idle-selftest ci-walk-rate ci-walk-rate-selftest bench-misses
 
 $(INSIDE_BINARY): $(INSIDE_FILES)
 	$(call sim_build,$(INSIDE_TOP),$(INSIDE),$(INSIDE_FILES))
@@ -124,3 +124,9 @@ ci-walk-rate-selftest: $(INSIDE_BINARY)
 .PHONY: inside-walk-fault
 inside-walk-fault:
 	$(call walk_rate,$(INSIDE_BINARY),$(DIR),$(DIR)/walk.log,$(PENDING))
+
+# Cases that fail until the RTL is fixed, each a row of tb/pending, run apart from the sign-off bench
+BENCH_MISSES := flush_after_full mbist_sweep
+
+bench-misses: $(SIM_DIR)/obj/Vrxe_tb
+	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(SIM_DIR) SIM_TESTS="$(BENCH_MISSES)"

@@ -1245,6 +1245,28 @@ def test_mbist(setup, seed):
     return s
 
 
+def test_mbist_sweep(setup, seed):
+    rng = random.Random(seed)
+    s = Script("mbist_sweep", Cluster(setup.tables), COMMAND)
+    s.phase("tables, 8 flows")
+    load_tables(s, setup)
+    used = set()
+    streams = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 8, used)]
+    for st in streams:
+        st.send(rng.randint(64, 256))
+    s.wait_idle()
+    s.counters()
+
+    # Nothing waits at the ingress, so the script goes on as soon as BIST_STATUS reads done
+    s.phase("MBIST with the cluster idle: once BIST_STATUS reads done, the sweep has ended and STATUS reads idle")
+    for flow in s.model.open_flows():
+        close_in_model(s, flow)
+    s.bist()
+    s.read(ADDR_STATUS, 0x8)
+    s.end()
+    return s
+
+
 def test_resets(setup, seed):
     rng = random.Random(seed)
     s = Script("resets", Cluster(setup.tables), COMMAND)
@@ -2432,6 +2454,7 @@ TESTS = {
     "ordering": (test_ordering, False, 11),
     "flush_after_full": (test_flush_after_full, False, 13),
     "walk": (test_walk, False, 12),
+    "mbist_sweep": (test_mbist_sweep, False, 14),
 }
 
 
