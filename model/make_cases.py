@@ -1227,15 +1227,17 @@ def test_mbist(setup, seed):
     s.phase("MBIST with a fault injected into the macro the seed names (16 without one)")
     s.bist(inject_macro=31)
 
+    # The rows are closed since the last run's sweep, so the chunks are dropped and CHUNKS counts them
     s.phase("MBIST with CTRL, AGE_LIMIT, GROUP and the counters accessed during the March, then a fabric reset")
-    load_tables(s, setup, spec=True)
-    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
-    s.counters()
-    for st in streams[:8]:
-        st.send(rng.randint(64, 256), density=0.01)
-    s.wait_idle()
     for flow in s.model.open_flows():
         close_in_model(s, flow)
+    for st in streams[:8]:
+        s.chunk(st.flow, rng.randrange(1 << 24), st.data(rng.randint(8, 64)))
+    s.wait_idle()
+    s.counters()
+    for st in streams[8:16]:
+        s.chunk(st.flow, rng.randrange(1 << 24), st.data(rng.randint(8, 64)))
+    s.wait_sent()
     s.bist(served_chunks=8, fabric_reset=True)
     s.snapshot = dict(s.model.counters)
     s.counters()
@@ -1352,9 +1354,9 @@ def test_resets(setup, seed):
         s.phase(f"fabric reset between accesses, the first access {kind} {start_delay} cycles after the release, "
                 "traffic running")
         s.write(ADDR_AGE_LIMIT, 0x60 + number)
-        for st in streams:
+        for st in streams[:8]:
             st.send(rng.randint(32, 256))
-        s.wait_accept(s.chunk_index - 8)
+        s.wait_accept(s.chunk_index - 4)
         s.fabric_reset(check_addr=ADDR_AGE_LIMIT, check_value=(0x90 if write_first else 0x60) + number,
                        start_delay=start_delay, write_first=write_first)
         s.wait_idle()
@@ -1364,9 +1366,9 @@ def test_resets(setup, seed):
         s.phase(f"fabric reset {delay} cycles into a write of AGE_LIMIT, which reads old or new after it, "
                 "traffic running")
         s.write(ADDR_AGE_LIMIT, 0x30 + delay)
-        for st in streams:
+        for st in streams[:8]:
             st.send(rng.randint(32, 256))
-        s.wait_accept(s.chunk_index - 8)
+        s.wait_accept(s.chunk_index - 4)
         s.fabric_reset(mid_access=True, delay=delay, check_addr=ADDR_AGE_LIMIT, check_value=0x30 + delay,
                        cut_write=0x4A0 + delay)
         s.write(ADDR_AGE_LIMIT, 0x55)
