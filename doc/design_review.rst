@@ -345,5 +345,6 @@ the fault below.
      - Four-state reset check of the top (``ci-target-reset-x-rxe_cluster``)
        with ``ahb_hready`` driven from ``ahb_hreadyout``. It failed with
        3,731 unknown samples on the routed top and passes on a netlist of
-       the fixed RTL. ``test=resets`` covers an access in the first cycle
-       after a fabric reset.
+       the fixed RTL. ``test=resets`` starts accesses 0, 1 and 2 cycles
+       after a fabric reset's release, so one is taken at the last reset
+       edge, and the next reset shows whether the slave let go of it.

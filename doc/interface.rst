@@ -1294,8 +1294,8 @@ Around a reset
      - An address phase at the first two ``fabric_clk`` edges after the
        release, while the synchronized reset is still low, is held in wait
        states and served after it.
-     - ``test=resets`` (reads and writes started 0, 1 and 2 cycles after
-       the release)
+     - ``test=resets`` (reads started 0, 1 and 2 cycles after the
+       release, writes 1 and 2 cycles after it)
    * - ``fabric_rst_n`` and traffic or an MBIST run
      - Both run on, and the registers keep their values.
      - ``test=resets`` for traffic, ``test=mbist`` (fabric reset during
