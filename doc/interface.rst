@@ -1004,7 +1004,8 @@ Flow-table rows
        checked against both rows)
    * - AHB flow-table access and the sweep after a core reset or MBIST
      - The access waits until the sweep ends.
-     - *no check yet*
+     - ``test=resets`` (a FLOW read of a row near the end of the sweep
+       after both resets). After MBIST: *no check yet*
    * - AHB flow-table access and chunk lookups
      - A read goes ahead of the lookups, and a write joins the queue of
        row writes. The ingress may wait at a first beat.

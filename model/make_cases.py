@@ -250,9 +250,12 @@ class Script:
         self._op(OP_PARITY, int(odd) | (int(core) << 1))
 
     def core_reset(self, error_in_reset=False, cut_access=False, probe=None, bist_running=False,
-                   flush_in_sweep=False, fabric_lag=None):
-        """With fabric_lag, the fabric reset is asserted too and released that many core cycles after the core's."""
+                   flush_in_sweep=False, fabric_lag=None, sweep_read=None):
+        """With fabric_lag, the fabric reset is asserted too and released that many core cycles after the core's.
+        With sweep_read, that flow's row is read during the sweep and must read closed."""
         value = int(error_in_reset) | (int(cut_access) << 1) | (int(bist_running) << 3) | (int(flush_in_sweep) << 4)
+        if sweep_read is not None:
+            value |= (1 << 6) | (sweep_read << 34)
         if fabric_lag is not None:
             assert 0 <= fabric_lag < 1 << 16
             value |= (1 << 5) | (fabric_lag << 8)
@@ -1376,12 +1379,13 @@ def test_resets(setup, seed):
         s.wait_idle()
         s.counters()
 
-    s.phase("both resets in mid-traffic, the core released 40 cycles before the fabric side")
+    # The highest open flow is swept last, so a read that did not wait would find it open
+    s.phase("both resets in mid-traffic, the core released 40 cycles before the fabric side, a FLOW read in the sweep")
     for _ in range(2):
         for st in streams:
             st.send(rng.randint(32, 256))
     s.wait_accept(s.chunk_index - 20)
-    s.core_reset(probe=(streams[2].flow, probe_data), fabric_lag=40)
+    s.core_reset(probe=(streams[2].flow, probe_data), fabric_lag=40, sweep_read=max(st.flow for st in streams))
     s.counters()
     s.read(ADDR_CTRL, 0xF0)
     s.read(ADDR_AGE_LIMIT, 0x100)

@@ -745,6 +745,7 @@ module rxe_tb;
     bit flush_in_sweep;
     bit with_fabric;
     int fabric_lag;
+    bit sweep_read;
     bit cut_done;
     bit cut_error;
     logic [31:0] data;
@@ -758,6 +759,7 @@ module rxe_tb;
     flush_in_sweep = op[4];
     with_fabric = op[5];
     fabric_lag = int'(op[23:8]);
+    sweep_read = op[6];
 
     if (bist_running) begin
       ahb_write(ADDR_BIST_CTRL, 32'h1);
@@ -835,6 +837,12 @@ module rxe_tb;
     if (!error && data !== 32'hF0) fail($sformatf("CTRL reads 0x%08h just after the core reset", data));
     repeat (4) @(negedge fabric_clk);
     ahb_check(ADDR_STATUS, 32'h1, 32'hF);
+
+    // A flow-table read waits for the sweep, so it finds the row closed even if the sweep had not reached it
+    if (sweep_read) begin
+      ahb_check(ADDR_FLOW + 18'(8 * op[44:34]), 32'h00007F00, '1);
+      ahb_check(ADDR_FLOW + 18'(8 * op[44:34] + 4), 32'h0, '1);
+    end
 
     // A flush during the sweep waits for it and finds the flow closed, so it sends no record
     if (flush_in_sweep) begin
