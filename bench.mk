@@ -126,7 +126,7 @@ inside-walk-fault:
 	$(call walk_rate,$(INSIDE_BINARY),$(DIR),$(DIR)/walk.log,$(PENDING))
 
 # Cases that fail until the RTL is fixed, each a row of tb/pending, run apart from the sign-off bench
-BENCH_MISSES := flush_after_full mbist_sweep
+BENCH_MISSES := flush_after_full
 
 bench-misses: $(SIM_DIR)/obj/Vrxe_tb
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(SIM_DIR) SIM_TESTS="$(BENCH_MISSES)"

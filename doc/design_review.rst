@@ -351,3 +351,14 @@ the fault below.
        the fixed RTL. ``test=resets`` starts accesses 0, 1 and 2 cycles
        after a fabric reset's release, so one is taken at the last reset
        edge, and the next reset shows whether the slave let go of it.
+   * - N2
+     - An MBIST run ends with a sweep of the flow table. The sweep request
+       reaches the table on the dispatcher's gated clock, which has stopped
+       once the March ends, so the sweep started a cycle after the run's
+       fixed two-cycle wait. BIST_STATUS read done and BIST busy cleared
+       while STATUS still read the sweep busy for about 2,000 cycles.
+     - medium
+     - The SWEEP state ends the run only on a fall of ``sweep_busy`` that
+       follows its rise, whatever the request's latency.
+     - ``test=mbist_sweep`` reads STATUS just after BIST_STATUS reads done.
+       It failed with one error before the fix and passes after it.

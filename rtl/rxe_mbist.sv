@@ -63,6 +63,7 @@ module rxe_mbist
   // March position
   logic [2:0] element;
   logic [10:0] step_count;
+  logic sweep_seen;
   logic [10:0] address;
   logic second_op;
   logic split_second;
@@ -178,6 +179,7 @@ module rxe_mbist
       sweep_req <= 1'b0;
       element <= '0;
       step_count <= '0;
+      sweep_seen <= 1'b0;
       second_op <= 1'b0;
       split_second <= 1'b0;
       received <= '0;
@@ -264,15 +266,16 @@ module rxe_mbist
             state <= SWEEP;
             sweep_req <= 1'b1;
             bist_inject_en <= 1'b0;
-            step_count <= '0;
+            sweep_seen <= 1'b0;
           end
         end
 
-        // sweep_busy rises in the cycle after the request
+        // The request reaches the flow table on the dispatcher's gated clock, a cycle or two
+        // late, so the run ends only on a fall of sweep_busy that follows its rise.
         SWEEP: begin
-          if (step_count != 11'd2) begin
-            step_count <= step_count + 11'd1;
-          end else if (!sweep_busy) begin
+          if (sweep_busy) begin
+            sweep_seen <= 1'b1;
+          end else if (sweep_seen) begin
             state <= IDLE;
             bist_quiesce <= 1'b0;
             bist_busy <= 1'b0;
