@@ -46,18 +46,43 @@ only in contexts, bytes and states. This keeps the upstream bus at 34
 wires, which the floorplan needs (see Floorplan).
 
 The requirements ask the merge to take one held chunk per cycle. The walk
-as built does not: it is a state machine that reads the slot's gap-table
-row, compares R with the four candidate starts, waits for the chosen
-pass to end, reads that pass's end state and then its record row, and
-sends the records before it advances to the slot found from
-E = seq + length. A chunk whose chosen pass kept no records takes about
-six cycles, and one with records a cycle more for each record sent. We
-accepted this because a walk runs only when a gap closes, while the
-ingress and the in-order path never wait for it, but it is a miss
-against the requirement and stands in the list of open items. The
-compare itself is one 8-bit compare and a 4-to-1 select on a registered
-gap-table row, so a pipelined walk that overlaps the next slot's search
-with the current compare remains possible.
+keeps the classes of the flow's slots (waiting, stale, at E, covering E)
+in registers. While it compares R with the four candidate starts of the
+slot at E, it already classifies the slots against that slot's end
+E + length, and reads the gap-table row of the candidate that R selects.
+When the chosen pass has ended and the slot is committed, the new classes
+are taken, and the row's end state arrives as the next R in the cycle
+that compares again. The table's read data thus feeds the next compare
+and, through a 2-bit subtract, the next read address, and no other path
+of the walk starts at a macro.
+
+A committed slot whose pass kept records joins a queue of its own, and
+the queue sends one record per cycle from the slot's record row while
+the walk goes on. The slot is kept until its row has been read. The walk
+waits for the queue to empty before it writes the flow table or starts a
+rescan, so the flow's records keep their order.
+
+A chain of N held chunks whose chosen passes have ended therefore takes
+N cycles plus a fixed three: one to classify the first slot, one to find
+no slot at the end, and the flow-table write. A request that waited in
+the gap table adds two cycles to read it back. Records still queued at
+the end add up to their count and two cycles a row, because their drain
+overlaps the walk only while it still has slots to take. The walk stalls
+a cycle whenever the gap table's port is taken by a queued walk request
+or a pass's end, and waits while the chosen pass is still running.
+
+In ``make sim`` (seed 1), ``test=gaps`` has one walk with two chained
+hits. Its hits are 1 cycle apart, and the walk takes 8 cycles from its
+start to the flow-table write, of which the last chunk's two records add
+three. ``test=dense`` and ``test=review`` start no walk with two hits in
+a row, so they give no rate, and no run of the testbench has a longer
+chain. These figures were counted by a monitor bound to the gap unit for
+those runs, which the repository does not keep.
+
+The top has not been synthesized or laid out with this walk. A synthesis
+of the gap unit alone with its two macros, a clock and no wires, gives
+14,241 cells, 209 ps of setup slack from the gap table's read data and
+116 ps on the worst register path.
 
 Scan pipeline
 =============

@@ -3,10 +3,11 @@
 // and the records of its four speculative passes (rows 8-11, one row a pass). With speculation on, a complete
 // slot is replayed four times, from the group's start state and the three after it; each pass ends with its
 // end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence order: it
-// releases slots wholly before the expected sequence, commits the records of the pass whose start equals the
-// resolved state R and takes that pass's end state, and otherwise rescans the slot from R. A rescan suspends
-// the flow's walk and frees the engine; the rescan's done event queues the next step. The walk ends at the
-// next gap and writes R and the expected sequence to the flow table.
+// releases slots wholly before the expected sequence, commits the slot whose pass started in the resolved
+// state R and takes that pass's end state, one slot per cycle, and otherwise rescans the slot from R. The
+// records of committed passes drain from a queue behind the walk. A rescan suspends the flow's walk and frees
+// the engine; the rescan's done event queues the next step. The walk ends at the next gap and writes R and
+// the expected sequence to the flow table.
 module rxe_gap
   import rxe_pkg::*;
 (
@@ -149,20 +150,12 @@ module rxe_gap
   logic [3:0] replay_slot;
 
   // Walk
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     WALK_IDLE,
     WALK_QUEUE_READ,
     WALK_QUEUE_DATA,
     WALK_FIND,
     WALK_CHOOSE,
-    WALK_HIT_WAIT,
-    WALK_END_READ,
-    WALK_END_DATA,
-    WALK_RECORD_READ,
-    WALK_RECORD_DATA,
-    WALK_RECORD_CHECK,
-    WALK_RECORD_SEND,
-    WALK_ADVANCE,
     WALK_RESCAN,
     WALK_FINISH
   } walk_state_t;
@@ -173,20 +166,13 @@ module rxe_gap
   logic [23:0] walk_e;
   logic [6:0] walk_g;
   logic [3:0] walk_slot;
-  logic [1:0] walk_candidate;
   logic [7:0] walk_skip;
-  logic [7:0] walk_next_r;
   logic walk_dirty;
   logic walk_abort;
   logic [S-1:0] class_wait;
   logic [S-1:0] class_stale;
   logic [S-1:0] class_at;
   logic [S-1:0] class_cover;
-  logic [3:0] record_index;
-  logic [3:0] record_total;
-  logic walk_read_req;
-  logic walk_read_grant;
-  logic walk_read_valid;
   logic walk_table_req;
   logic walk_table_grant;
 
@@ -202,6 +188,26 @@ module rxe_gap
   logic [3:0] push_entry;
   logic [38:0] push_request;
 
+  // Committed records
+  typedef enum logic [1:0] {
+    DRAIN_IDLE,
+    DRAIN_DATA,
+    DRAIN_SEND
+  } drain_state_t;
+
+  drain_state_t drain_state;
+  logic [S-1:0][5:0] commit_fifo;
+  logic [4:0] commit_head;
+  logic [4:0] commit_tail;
+  logic commit_push;
+  logic commits_idle;
+  logic [S-1:0] slot_committing;
+  logic [3:0] drain_slot;
+  logic [1:0] drain_candidate;
+  logic [23:0] drain_base;
+  logic drain_read_req;
+  logic drain_read_grant;
+
   // Records of the passes
   typedef enum logic [1:0] {
     RECORD_IDLE,
@@ -216,7 +222,6 @@ module rxe_gap
   logic [20:0] record_value;
   logic [9:0][20:0] row_records;
   logic [3:0] row_count;
-  logic walk_holds_row;
   logic record_read_grant;
   logic record_write_grant;
   logic record_read_valid;
@@ -422,7 +427,7 @@ module rxe_gap
       for (int s = 0; s < S; s++) begin
         if (hold_valid && hold_slot == s[3:0]) begin
           slot_valid[s] <= 1'b1;
-        end else if (slot_release[s] && passes_idle[s] && !(replay_busy && replay_slot == s[3:0]) && !slot_queued[s]) begin
+        end else if (slot_release[s] && passes_idle[s] && !(replay_busy && replay_slot == s[3:0]) && !slot_queued[s] && !slot_committing[s]) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -470,13 +475,13 @@ module rxe_gap
         if (walk_claim && chosen_slot == s[3:0]) begin
           slot_claimed[s] <= 1'b1;
         end
-        if (walk == WALK_RESCAN && job_ready && walk_slot == s[3:0]) begin
+        if (rescan_job && job_ready && walk_slot == s[3:0]) begin
           slot_rescan[s] <= 1'b1;
         end
         if (rescan_done_valid && pass_done_slot == s[3:0]) begin
           slot_rescan[s] <= 1'b0;
         end
-        if ((walk_release && walk_slot == s[3:0]) || (walk_drop && stale_slot == s[3:0]) || (rescan_done_valid && pass_done_slot == s[3:0]) || closing_hit[s]) begin
+        if ((walk_release && chosen_slot == s[3:0]) || (walk_drop && stale_slot == s[3:0]) || (rescan_done_valid && pass_done_slot == s[3:0]) || closing_hit[s]) begin
           slot_release[s] <= 1'b1;
         end
       end
@@ -531,7 +536,8 @@ module rxe_gap
 
   logic rescan_job;
 
-  assign rescan_job = walk == WALK_RESCAN;
+  // A rescan starts only once the records committed before it have gone out
+  assign rescan_job = walk == WALK_RESCAN && commits_idle;
   assign job_valid = rescan_job | launch_valid;
   assign launch_take = ~rescan_job & launch_valid & job_ready;
   assign job_kind = rescan_job ? KIND_RESCAN : KIND_SPEC;
@@ -580,20 +586,22 @@ module rxe_gap
   );
 
   // Held-chunk buffer port
-  // Held beats first, then the write of a record, replay reads, the walk's reads and record reads. The walk's
-  // commits and the record writes share one row register, so each waits while the other holds it.
+  // Held beats first, then the write of a record, replay reads, the commit reads and record reads. Committed
+  // records and the record writes share one row register, so each waits while the other holds it.
   logic record_read_req;
   logic record_write_req;
+  logic drain_holds_row;
+  logic drain_read_valid;
 
-  assign walk_holds_row = walk == WALK_RECORD_DATA || walk == WALK_RECORD_CHECK || walk == WALK_END_READ || walk == WALK_END_DATA || walk == WALK_RECORD_SEND;
-  assign record_read_req = record_state == RECORD_READ && !walk_holds_row;
+  assign drain_holds_row = drain_state != DRAIN_IDLE;
+  assign record_read_req = record_state == RECORD_READ && !drain_holds_row;
   assign record_write_req = record_state == RECORD_WRITE;
 
   always_comb begin
     record_read_grant = 1'b0;
     record_write_grant = 1'b0;
     replay_read_grant = 1'b0;
-    walk_read_grant = 1'b0;
+    drain_read_grant = 1'b0;
     buffer_ce = 1'b0;
     buffer_we = 1'b0;
     buffer_addr = {held_slot, 1'b0, held_beat[4:2]};
@@ -611,10 +619,10 @@ module rxe_gap
       replay_read_grant = 1'b1;
       buffer_ce = 1'b1;
       buffer_addr = replay_read_row;
-    end else if (walk_read_req) begin
-      walk_read_grant = 1'b1;
+    end else if (drain_read_req) begin
+      drain_read_grant = 1'b1;
       buffer_ce = 1'b1;
-      buffer_addr = {walk_slot, 2'b10, walk_candidate};
+      buffer_addr = {drain_slot, 2'b10, drain_candidate};
     end else if (record_read_req) begin
       record_read_grant = 1'b1;
       buffer_ce = 1'b1;
@@ -641,11 +649,11 @@ module rxe_gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_read_valid <= 1'b0;
-      walk_read_valid <= 1'b0;
+      drain_read_valid <= 1'b0;
       record_read_valid <= 1'b0;
     end else begin
       replay_read_valid <= replay_read_grant;
-      walk_read_valid <= walk_read_grant;
+      drain_read_valid <= drain_read_grant;
       record_read_valid <= record_read_grant;
     end
   end
@@ -705,13 +713,14 @@ module rxe_gap
         row_records[k] <= stored_count == k[3:0] ? record_value : buffer_rdata[21 * k +: 21];
       end
       row_count <= stored_count + 4'd1;
-    end else if (walk_read_valid) begin
+    end else if (drain_read_valid) begin
       row_records <= buffer_rdata[209:0];
       row_count <= buffer_rdata[213:210];
-    end else if (walk == WALK_RECORD_SEND && commit_ready) begin
+    end else if (commit_valid && commit_ready) begin
       for (int k = 0; k < 9; k++) begin
         row_records[k] <= row_records[k + 1];
       end
+      row_count <= row_count - 4'd1;
     end
   end
 
@@ -720,8 +729,9 @@ module rxe_gap
   // walk requests. A queued request is written first, then the pass-done write, the walk's reads and the read
   // of the next request.
   logic pass_write_req;
-  logic walk_table_valid;
   logic [31:0] pass_word;
+  logic [7:0] resolved_r;
+  logic [7:0] candidate_offset;
 
   assign pass_write_req = pass_state == PASS_WRITE;
   assign pass_word = {10'd0, 1'b1, 5'd0, pass_end, slot_start[pass_slot] + {6'd0, pass_candidate}};
@@ -745,7 +755,7 @@ module rxe_gap
     end else if (walk_table_req) begin
       walk_table_grant = 1'b1;
       table_ce = 1'b1;
-      table_addr = walk == WALK_QUEUE_READ ? {4'd4, walk_entry} : {2'd0, walk_slot, walk_candidate};
+      table_addr = walk == WALK_QUEUE_READ ? {4'd4, walk_entry} : {2'd0, at_slot, candidate_offset[1:0]};
     end
   end
 
@@ -764,14 +774,6 @@ module rxe_gap
     .bist_inject(bist_inject[1]),
     .bist_fail(bist_fail[1])
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_table_valid <= 1'b0;
-    end else begin
-      walk_table_valid <= walk_table_grant;
-    end
-  end
 
   // Pass done
   // A record of the pass may still be on its way into the buffer, so the done event waits for it.
@@ -871,6 +873,11 @@ module rxe_gap
   // completed in between, so a new chain entry is never missed. With d = E - seq, a slot is ahead of E when d
   // is negative and near when 0 <= d < 256. Near is found by comparing the upper 16 bits of seq with those of
   // E, or of E - 256 when the low byte borrows, which keeps the full subtraction to its sign bit alone.
+  // While the walk chooses, the classes are computed for the end of the slot at E instead, and are taken when
+  // that slot is committed, so the next slot is found in the same cycle. The committed slot itself is left out
+  // because its release shows only a cycle later.
+  logic [23:0] chain_e;
+  logic [23:0] class_e;
   logic [S-1:0] mine;
   logic [S-1:0][23:0] distance;
   logic [S-1:0][7:0] low_distance;
@@ -878,24 +885,27 @@ module rxe_gap
   logic [S-1:0] near;
   logic [S-1:0] at_e;
   logic [S-1:0] past_end;
-  logic [15:0] walk_e_below;
+  logic [15:0] class_e_below;
+  logic chain_step;
 
-  assign walk_e_below = walk_e[23:8] - 16'd1;
+  assign chain_e = walk_e + {16'd0, slot_last[at_slot]} + 24'd1;
+  assign class_e = walk == WALK_FIND ? walk_e : chain_e;
+  assign class_e_below = class_e[23:8] - 16'd1;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
-      mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f);
-      distance[s] = walk_e - slot_seq[s];
+      mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == walk_f) & ~(walk == WALK_CHOOSE && at_slot == s[3:0]);
+      distance[s] = class_e - slot_seq[s];
       ahead[s] = distance[s][23];
-      low_distance[s] = walk_e[7:0] - slot_seq[s][7:0];
-      near[s] = walk_e[7:0] < slot_seq[s][7:0] ? walk_e_below == slot_seq[s][23:8] : walk_e[23:8] == slot_seq[s][23:8];
+      low_distance[s] = class_e[7:0] - slot_seq[s][7:0];
+      near[s] = class_e[7:0] < slot_seq[s][7:0] ? class_e_below == slot_seq[s][23:8] : class_e[23:8] == slot_seq[s][23:8];
       at_e[s] = near[s] & (low_distance[s] == 8'd0);
       past_end[s] = ~near[s] | (low_distance[s] > slot_last[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk == WALK_FIND) begin
+    if (walk == WALK_FIND || chain_step) begin
       for (int s = 0; s < S; s++) begin
         class_wait[s] <= mine[s] & ~slot_complete[s] & ~ahead[s];
         class_stale[s] <= mine[s] & slot_complete[s] & ~ahead[s] & past_end[s];
@@ -929,47 +939,51 @@ module rxe_gap
   end
 
   // Merge compare
-  // R against the four candidate starts of the slot at E: the candidate is R minus the group start.
-  logic [7:0] candidate_offset;
+  // R against the four candidate starts of the slot at E: the candidate is R minus the group start. Right
+  // after a commit, R is the end state that the gap table returns in this cycle. The row of the candidate is
+  // read in the same cycle, speculatively, and holds the R of the next slot.
+  logic end_valid;
   logic candidate_hit;
+  logic chosen_done;
+  logic [1:0] chosen_fill;
 
-  assign candidate_offset = walk_r - slot_start[at_slot];
+  assign resolved_r = end_valid ? table_rdata[15:8] : walk_r;
+  assign candidate_offset = resolved_r - slot_start[at_slot];
   assign candidate_hit = cfg_spec_en & (slot_launched[at_slot] == 3'd4) & (candidate_offset < 8'd4);
+  assign chosen_done = slot_done[at_slot][candidate_offset[1:0]];
+  assign chosen_fill = slot_fill[at_slot][candidate_offset[1:0]];
 
   // Walk
   logic walk_event;
-  logic [23:0] walk_slot_end;
+  logic walk_settled;
+  logic walk_rescan;
 
   assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
   assign walk_abort = close_valid && close_flow == walk_f;
-  assign walk_slot_end = walk_e + {16'd0, slot_last[walk_slot]} + 24'd1;
-  assign walk_read_req = walk == WALK_RECORD_READ && record_state == RECORD_IDLE;
-  assign walk_table_req = walk == WALK_END_READ || walk == WALK_QUEUE_READ;
-  assign walk_write_req = walk == WALK_FINISH;
+  assign walk_settled = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait);
+  assign walk_table_req = walk == WALK_QUEUE_READ || (walk == WALK_CHOOSE && at_valid && slot_launched[at_slot] == 3'd4);
+  assign chain_step = walk_settled && !stale_valid && at_valid && candidate_hit && chosen_done && chosen_fill != FILL_OVERFLOW && walk_table_grant;
+  assign walk_rescan = walk_settled && !stale_valid && (at_valid ? !candidate_hit || (chosen_done && chosen_fill == FILL_OVERFLOW) : cover_valid);
+  assign walk_write_req = walk == WALK_FINISH && commits_idle;
   assign walk_write_flow = walk_f;
   assign walk_write_row = {walk_e, walk_g, walk_r};
   assign chosen_slot = at_valid ? at_slot : cover_slot;
-  assign walk_claim = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait) && !stale_valid && (at_valid || cover_valid);
-  assign walk_drop = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait) && stale_valid;
-  assign walk_release = walk == WALK_ADVANCE;
-  assign commit_valid = walk == WALK_RECORD_SEND;
-  logic [20:0] commit_entry;
-
-  // The row shifts down by one record per commit, and a committed slot starts at E, so the record out is the
-  // first one with its offset counted from E
-  assign commit_entry = row_records[0];
-  assign commit_record = {walk_f, commit_entry[20:8], walk_e + {16'd0, commit_entry[7:0]}};
+  assign walk_claim = chain_step || walk_rescan;
+  assign walk_drop = walk_settled && stale_valid;
+  assign walk_release = chain_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk <= WALK_IDLE;
       walk_dirty <= 1'b0;
+      end_valid <= 1'b0;
       ev_stale <= 1'b0;
       ev_spec_hit <= 1'b0;
       ev_rescan <= 1'b0;
     end else begin
+      end_valid <= chain_step & ~walk_abort;
       ev_stale <= 1'b0;
-      ev_spec_hit <= 1'b0;
+      ev_spec_hit <= chain_step;
       ev_rescan <= 1'b0;
       if (walk_event) begin
         walk_dirty <= 1'b1;
@@ -995,65 +1009,27 @@ module rxe_gap
             walk_dirty <= walk_event;
             walk <= WALK_CHOOSE;
           end
+          // A hit stays here, one slot per cycle, and also while its pass runs or the gap table is busy
           WALK_CHOOSE: begin
             if (walk_dirty || walk_event || |class_wait) begin
               walk <= WALK_FIND;
             end else if (stale_valid) begin
               ev_stale <= 1'b1;
               walk <= WALK_FIND;
-            end else if (at_valid && candidate_hit) begin
-              walk <= WALK_HIT_WAIT;
-            end else if (at_valid || cover_valid) begin
+            end else if (walk_rescan) begin
               walk <= WALK_RESCAN;
-            end else begin
+            end else if (!at_valid) begin
               walk <= WALK_FINISH;
             end
           end
-          WALK_HIT_WAIT: begin
-            if (slot_done[walk_slot][walk_candidate]) begin
-              case (slot_fill[walk_slot][walk_candidate])
-                FILL_EMPTY: walk <= WALK_END_READ;
-                FILL_OVERFLOW: walk <= WALK_RESCAN;
-                default: walk <= WALK_RECORD_READ;
-              endcase
-            end
-          end
-          WALK_RECORD_READ: begin
-            if (walk_read_grant) begin
-              walk <= WALK_RECORD_DATA;
-            end
-          end
-          WALK_RECORD_DATA: begin
-            walk <= WALK_RECORD_CHECK;
-          end
-          WALK_RECORD_CHECK: begin
-            walk <= WALK_END_READ;
-          end
-          WALK_END_READ: begin
-            if (walk_table_grant) begin
-              ev_spec_hit <= 1'b1;
-              walk <= WALK_END_DATA;
-            end
-          end
-          WALK_END_DATA: begin
-            walk <= record_total == 4'd0 ? WALK_ADVANCE : WALK_RECORD_SEND;
-          end
-          WALK_RECORD_SEND: begin
-            if (commit_ready && record_index + 4'd1 == record_total) begin
-              walk <= WALK_ADVANCE;
-            end
-          end
-          WALK_ADVANCE: begin
-            walk <= WALK_FIND;
-          end
           WALK_RESCAN: begin
-            if (job_ready) begin
+            if (rescan_job && job_ready) begin
               ev_rescan <= 1'b1;
               walk <= WALK_IDLE;
             end
           end
           WALK_FINISH: begin
-            if (walk_write_grant) begin
+            if (walk_write_req && walk_write_grant) begin
               walk <= walk_dirty || walk_event ? WALK_FIND : WALK_IDLE;
             end
           end
@@ -1078,29 +1054,92 @@ module rxe_gap
       walk_r <= table_rdata[31:24];
       walk_g <= table_rdata[38:32];
     end
+    if (end_valid) begin
+      walk_r <= table_rdata[15:8];
+    end
     if (walk_claim) begin
       walk_slot <= chosen_slot;
-      walk_candidate <= candidate_offset[1:0];
-      walk_skip <= at_valid ? 8'd0 : low_distance[cover_slot];
+      walk_skip <= at_valid ? 8'd0 : walk_e[7:0] - slot_seq[cover_slot][7:0];
     end
-    if (walk_table_valid) begin
-      walk_next_r <= table_rdata[15:8];
-    end
-    if (walk == WALK_HIT_WAIT) begin
-      record_index <= '0;
-      record_total <= '0;
-    end
-    if (walk == WALK_RECORD_CHECK) begin
-      record_total <= row_count;
-    end
-    if (walk == WALK_RECORD_SEND && commit_ready) begin
-      record_index <= record_index + 4'd1;
-    end
-    if (walk == WALK_ADVANCE) begin
-      walk_r <= walk_next_r;
-      walk_e <= walk_slot_end;
+    if (chain_step) begin
+      walk_e <= chain_e;
     end
   end
+
+  // Committed records
+  // A committed slot whose pass kept records joins this queue and is held until its record row has been read.
+  // The queue drains one record per cycle behind the walk, one row at a time, and empties before the walk
+  // writes the flow table or starts a rescan, so the flow's records keep their order. A slot is queued at
+  // most once, so 16 entries never fill.
+  assign commit_push = chain_step && chosen_fill != FILL_EMPTY;
+  assign commits_idle = commit_head == commit_tail && drain_state == DRAIN_IDLE;
+  assign drain_slot = commit_fifo[commit_head[3:0]][5:2];
+  assign drain_candidate = commit_fifo[commit_head[3:0]][1:0];
+  assign drain_read_req = drain_state == DRAIN_IDLE && commit_head != commit_tail && (record_state == RECORD_IDLE || record_state == RECORD_READ);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_head <= '0;
+      commit_tail <= '0;
+      drain_state <= DRAIN_IDLE;
+    end else if (walk_abort) begin
+      commit_head <= commit_tail;
+      drain_state <= DRAIN_IDLE;
+    end else begin
+      if (commit_push) begin
+        commit_tail <= commit_tail + 5'd1;
+      end
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (drain_read_grant) begin
+            commit_head <= commit_head + 5'd1;
+            drain_state <= DRAIN_DATA;
+          end
+        end
+        DRAIN_DATA: begin
+          drain_state <= DRAIN_SEND;
+        end
+        DRAIN_SEND: begin
+          if (commit_ready && row_count == 4'd1) begin
+            drain_state <= DRAIN_IDLE;
+          end
+        end
+        default: begin
+          drain_state <= DRAIN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_push) begin
+      commit_fifo[commit_tail[3:0]] <= {at_slot, candidate_offset[1:0]};
+    end
+    if (drain_read_grant) begin
+      drain_base <= slot_seq[drain_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_committing <= '0;
+    end else begin
+      for (int s = 0; s < S; s++) begin
+        if (closing_hit[s] || (drain_read_grant && drain_slot == s[3:0])) begin
+          slot_committing[s] <= 1'b0;
+        end else if (commit_push && at_slot == s[3:0]) begin
+          slot_committing[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A committed slot starts at E, so the record's byte index counts from the slot's sequence number
+  logic [20:0] commit_entry;
+
+  assign commit_valid = drain_state == DRAIN_SEND;
+  assign commit_entry = row_records[0];
+  assign commit_record = {walk_f, commit_entry[20:8], drain_base + {16'd0, commit_entry[7:0]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1110,6 +1149,6 @@ module rxe_gap
     end
   end
 
-  assign busy = |slot_valid | (walk != WALK_IDLE) | |slot_queued | push_valid | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE);
+  assign busy = |slot_valid | (walk != WALK_IDLE) | |slot_queued | push_valid | replay_busy | (record_state != RECORD_IDLE) | (pass_state != PASS_IDLE) | ~commits_idle;
 
 endmodule
