@@ -313,3 +313,43 @@ their numbers from Model checking, which gives their traces.
        corrected to 40,000 cells (at most 60,000) from that netlist.
      - Sign-off ``size`` of the top (53,589 cells counted, buffers and
        ties aside)
+
+Seeded random runs
+==================
+
+The seeded random case and a directed case written from the interface
+specification found the faults below in the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A flow behind a gap left open is flushed while one of its chunks
+       waits in the beat queue behind a continuation chunk that waits for
+       its context's credit. FLUSH reads not busy, software reopens the
+       flow at a new sequence, and the old chunk is sorted against the new
+       row. It is held far ahead, ages out and closes the new flow with a
+       lost record that no close explains. 37 of 1,000 seeds failed so.
+     - high
+     - FLUSH stays busy until every chunk taken before the write has been
+       sorted, by a copy of the chunk queue's write position taken with
+       the request. Such a chunk of the flushed flow that finds the flow
+       closed is dropped as cancelled and not counted in CLOSED.
+     - ``test=random_81``, and 300 new seeds of the random case
+   * - R21
+     - FULL closes a flow while match records wait at the east edge, and
+       software writes FLUSH for it as the interface asks. The write ends
+       with ERROR and does nothing, because FLUSH busy covers every closing
+       and lost record, while the interface names only a busy flush as a
+       cause of ERROR.
+     - medium
+     - The RTL follows the interface. A FLUSH write is refused only while
+       FLUSH is busy from the previous FLUSH write. One flop, set by the
+       write and cleared when FLUSH is not busy, marks that time.
+     - ``test=flush_after_full``

@@ -413,10 +413,25 @@ FLUSH reads busy until the lost record has entered the east-edge output
 register, where it is ahead of every later record; with ``match_ready`` low
 the record can still be waiting there when busy clears.
 
+FLUSH also reads busy until every chunk taken at the ingress before the
+FLUSH write has been sorted. Such a chunk of the flushed flow that finds
+the flow closed is cancelled with the flow's other chunks, so it gives no
+record and is not counted in CLOSED. A chunk taken while the write crosses
+into the core may fall on either side. For example, a chunk of f that waits
+in the beat queue behind a continuation chunk when FLUSH of f is written
+keeps FLUSH busy until it is dropped, and it is never sorted against the
+row that software writes to reopen f.
+
 Software must not reopen a flow until a FLUSH of it reads not busy. For a
 flow closed by age or FULL, software writes FLUSH for it first; the flush
 sends no second record and stays busy until the first has gone. A flow
 reopened earlier gets undefined order between its old and new records.
+
+FLUSH busy also covers every closing by age or FULL and every lost record
+still in the egress, whatever the flow. These alone do not refuse a FLUSH
+write. A FLUSH write ends with ERROR only while FLUSH is busy from the
+previous FLUSH write, that is, from an accepted FLUSH write until FLUSH is
+next not busy.
 
 FLUSH with bit 31 set closes every open flow, each with its lost record,
 and stays busy until all are sent.
@@ -862,7 +877,8 @@ An access ends with ERROR in these cases, and in no other:
   flow window above 0x13FFC;
 * any access while the core side is in reset, or one cut by a core
   reset;
-* a FLUSH write while a flush is busy;
+* a FLUSH write while FLUSH is busy from the previous FLUSH write (see
+  Closing a flow);
 * a write to FLUSH or BIST_CTRL, or a FLOW or TABLE window access,
   while BIST is busy.
 
@@ -1051,15 +1067,22 @@ Closing flows
        passes run)
    * - FLUSH of f and a chunk of f at the ingress
      - A chunk sorted before the close is cancelled with the flow's other
-       chunks, and a later one is dropped (CLOSED).
+       chunks. A chunk sorted after the close is dropped, and counts in
+       CLOSED only if it was taken after the FLUSH write. FLUSH reads busy
+       until every chunk taken before the write has been sorted. For a flow
+       closed before the write, such a chunk may count in CLOSED or not.
      - ``test=ordering`` (P1), ``test=review`` (flush of a flow with a
-       held chunk)
+       held chunk), ``test=random_81`` (a chunk waiting in the beat queue
+       at the flush, its flow reopened at once)
    * - FLUSH, age-out and FULL on one flow
      - One close and one lost record. A FLUSH of a flow already closed by
-       age or FULL sends no second record and reads busy until the first
-       has gone.
-     - ``test=gaps`` (FLUSH after an age-out and after FULL). Two causes
-       in the same cycle: *no check yet*
+       age or FULL is taken, also while that close or its lost record is
+       still busy. It sends no second record and reads busy until the
+       first has gone.
+     - ``test=gaps`` (FLUSH after an age-out and after FULL),
+       ``test=flush_after_full`` (FLUSH written while the lost record of
+       FULL waits behind records at the east edge). Two causes in the same
+       cycle: *no check yet*
    * - Age-out or FLUSH of f during a walk of f
      - The order is free. The flow closes after or during the walk's
        current step, and its one lost record carries the walk's start or
@@ -1067,9 +1090,14 @@ Closing flows
        been sent.
      - ``test=ordering`` (age-out during walks). FLUSH during a walk:
        *no check yet*
-   * - FLUSH write while a flush is busy
+   * - FLUSH write while FLUSH is busy from the previous FLUSH write
      - ERROR, and the write has no effect.
      - ``test=review`` (flush of every flow)
+   * - FLUSH write while FLUSH is busy only from closings by age or FULL
+     - The write is taken, and its close follows theirs. If FLUSH has not
+       been free since the previous FLUSH write, the write ends with ERROR
+       instead (row above).
+     - ``test=flush_after_full``
    * - FLUSH write during the sweep
      - The flush starts once the sweep has ended, finds its flow closed
        and sends no record.

@@ -2117,8 +2117,7 @@ def test_random(setup, seed):
         st.take(rng.randint(1, 64))
         st.send(rng.randint(1, 256), delay=rng.choice((0, 0, 50)))
 
-    # FLUSH busy also covers the FULL closure until its lost record has left, and a FLUSH write meanwhile
-    # ends with ERROR, so the flushes wait for that record
+    # The FULL closure's lost record has left before the flushes start
     s.wait_sent()
     s.wait_cycles(200)
     s.lost_seen(holders[16].flow, True)

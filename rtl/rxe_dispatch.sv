@@ -404,6 +404,36 @@ module rxe_dispatch
   assign decide_done = do_send | do_hold | do_drop | do_stale;
   assign sort_commit = do_send;
 
+  // Chunks taken before a flush
+  // FLUSH stays busy until every chunk taken before it has been decided, so that none is sorted against a
+  // reopened row. Such a chunk that finds its flow closed is cancelled with the flow's other chunks and is
+  // not counted in CLOSED.
+  logic flush_draining;
+  logic [3:0] flush_mark;
+  logic flush_every;
+  logic [10:0] flush_target;
+  logic flush_cancel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_draining <= 1'b0;
+    end else if (flush_req) begin
+      flush_draining <= 1'b1;
+    end else if (sort_ptr == flush_mark && (sort_state == SORT_IDLE || decide_done)) begin
+      flush_draining <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_req) begin
+      flush_mark <= chunk_write + {3'd0, beat_valid & beat_first};
+      flush_every <= flush_all;
+      flush_target <= flush_flow;
+    end
+  end
+
+  assign flush_cancel = flush_draining & (flush_every | flush_target == sort_flow);
+
   // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
   logic [1:0] stale_events;
   logic stale_owed;
@@ -428,7 +458,7 @@ module rxe_dispatch
     end else begin
       ev_chunk <= beat_valid & beat_first;
       ev_stale <= stale_events != 2'd0;
-      ev_closed <= do_drop & closed;
+      ev_closed <= do_drop & closed & ~flush_cancel;
       ev_full <= do_drop & do_close;
     end
   end
@@ -960,7 +990,7 @@ module rxe_dispatch
   assign few_open = (part_enable != '0) & (spare[7] | spare <= 8'd1);
 
   // Status
-  assign flush_busy = flush_running | closing | any_lost;
+  assign flush_busy = flush_running | closing | any_lost | flush_draining;
   assign idle = ~any_busy & ~any_lost & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back

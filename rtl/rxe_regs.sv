@@ -177,12 +177,28 @@ module rxe_regs
     endcase
   end
 
+  // Previous FLUSH write still busy
+  // A FLUSH write is refused only while the previous one keeps FLUSH busy, because FLUSH busy also covers
+  // closings by age or FULL, and software flushes a flow that FULL has closed while its lost record waits.
+  // The flop is on the free-running clock so that it clears while the register clock is stopped.
+  logic flush_write_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flush_write_busy <= 1'b0;
+    end else if (flush_req) begin
+      flush_write_busy <= 1'b1;
+    end else if (!flush_busy) begin
+      flush_write_busy <= 1'b0;
+    end
+  end
+
   // While BIST runs, the macro windows and the FLUSH and BIST_CTRL writes are refused
   always_comb begin
     if (in_registers) begin
       bad_access = ~register_known;
       if (access_write && register_word == REG_FLUSH) begin
-        bad_access = flush_busy | bist_busy;
+        bad_access = flush_write_busy | bist_busy;
       end
       if (access_write && register_word == REG_BIST_CTRL) begin
         bad_access = bist_busy;

@@ -6,7 +6,7 @@ RANDOM_FIRST ?= 1
 RANDOM_COUNT ?= 200
 RANDOM_SEEDS ?= $(shell seq $(RANDOM_FIRST) $$(($(RANDOM_FIRST) + $(RANDOM_COUNT) - 1)))
 # Kept seeds that fail, each a row of tb/pending, run apart so that CI runs only the passing ones
-RANDOM_MISSES := 81
+RANDOM_MISSES :=
 RANDOM_CASES := $(patsubst tests/cases/random_%.hex,%,$(sort $(wildcard tests/cases/random_*.hex)))
 RANDOM_KEPT := $(filter-out $(RANDOM_MISSES),$(RANDOM_CASES))
 RANDOM_JOBS ?= 2
@@ -46,11 +46,16 @@ random-kept: bench-binary
 	$(call run_seeds,$(RANDOM_DIR)/kept,$(RANDOM_KEPT))
 
 # The listed misses, which fail until the RTL is fixed
+ifeq ($(strip $(RANDOM_MISSES)),)
+random-misses:
+	@echo "no random case is listed as a miss"
+else
 random-misses: bench-binary
 	rm -rf $(RANDOM_DIR)/misses
 	@mkdir -p $(RANDOM_DIR)/misses
 	ln -s $(abspath tests) $(RANDOM_DIR)/misses/tests
 	$(call run_seeds,$(RANDOM_DIR)/misses,$(RANDOM_MISSES))
+endif
 
 # The first kept case with the offset of one expected match record changed must fail
 random-selftest: bench-binary
