@@ -317,11 +317,11 @@ their numbers from Model checking, which gives their traces.
      - Sign-off ``size`` of the top (53,589 cells counted, buffers and
        ties aside)
 
-Netlist simulation
-==================
+Runs after the freeze
+=====================
 
-A four-state run of the placed top, with ``ahb_hready`` left free, found
-the fault below.
+A four-state run of the placed top, the seeded random case and directed
+cases written from the interface specification found the faults below.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +362,27 @@ the fault below.
        follows its rise, whatever the request's latency.
      - ``test=mbist_sweep`` reads STATUS just after BIST_STATUS reads done.
        It failed with one error before the fix and passes after it.
+   * - R20
+     - A flow behind a gap left open is flushed while one of its chunks
+       waits in the beat queue behind a continuation chunk that waits for
+       its context's credit. FLUSH reads not busy, software reopens the
+       flow at a new sequence, and the old chunk is sorted against the new
+       row. It is held far ahead, ages out and closes the new flow with a
+       lost record that no close explains. 37 of 1,000 seeds failed so.
+     - high
+     - FLUSH stays busy until every chunk taken before the write has been
+       sorted, by a copy of the chunk queue's write position taken with
+       the request. Such a chunk of the flushed flow that finds the flow
+       closed is dropped as cancelled and not counted in CLOSED.
+     - ``test=random_81``, and 300 new seeds of the random case
+   * - R21
+     - FULL closes a flow while match records wait at the east edge, and
+       software writes FLUSH for it as the interface asks. The write ends
+       with ERROR and does nothing, because FLUSH busy covers every closing
+       and lost record, while the interface names only a busy flush as a
+       cause of ERROR.
+     - medium
+     - The RTL follows the interface. A FLUSH write is refused only while
+       FLUSH is busy from the previous FLUSH write. One flop, set by the
+       write and cleared when FLUSH is not busy, marks that time.
+     - ``test=flush_after_full``
