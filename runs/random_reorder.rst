@@ -29,11 +29,26 @@ the new flow received a lost record. 600 seeds of a variant that never leaves a 
 more with every flow near the wrap, all passed. The private test's own cause was not recorded, so
 it is not known to be the same.
 
-The fix and the runs after it are in the FLUSH record below.
+FLUSH now stays busy until every chunk taken before the write has been sorted. The dispatcher
+keeps a copy of the chunk queue's write position taken with the request, and a chunk of the
+flushed flow that then finds its flow closed is dropped as cancelled (design review R20). After
+the fix ``test=random_81`` passes, it joined the kept seeds, and 300 new seeds
+(``make -f tb/random.mk random RANDOM_COUNT=300``) passed. The 1,000-seed run was not repeated.
 
 Writing this case also showed a second fault: a FLUSH for a flow that FULL has just closed ended
 with ERROR while the closure's lost record was on its way, although the interface has software
-write exactly that FLUSH. ``test=flush_after_full`` keeps it apart from the sign-off bench.
+write exactly that FLUSH. A FLUSH write is now refused only while the previous FLUSH write keeps
+FLUSH busy (R21). ``test=flush_after_full`` failed with one error before and passes after; it
+runs in CI with the other directed cases kept apart from the sign-off bench
+(``make ci-bench-extra``).
+
+=====================================  ==========  ==========
+Run                                    Before      After
+=====================================  ==========  ==========
+Seeds failing, random case             37 of 1000  0 of 300
+``test=random_81``                     FAIL        PASS
+``test=flush_after_full``              FAIL        PASS
+=====================================  ==========  ==========
 
 ``make ci-random`` runs the kept seeds in CI and a copy of one case with one expected record's
 offset moved by a byte, which must fail on that record. It takes about 50 s.
