@@ -187,6 +187,16 @@ ci-target-ir-sum:
 	python3 scripts/power_targets.py ir --scan $(PW)/rxe_scan.ir --cluster $(PW)/rxe_cluster.ir \
 	  --lib $(VDD_LIBS) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT)
 
+# Drop map of each rail of the top, from the last drop analysis (not a check)
+PYTHON_EXE ?= python3
+.PHONY: drop-maps
+drop-maps:
+	@for rail in VDD VSS; do \
+	  supply=$$( [ $$rail = VDD ] && python3 scripts/power_targets.py vdd $(VDD_LIBS) || echo 0.0 ); \
+	  $(PYTHON_EXE) flow/scripts/drop_map.py --voltages $(PW)/ir/rxe_cluster/dut.$$rail.csv --supply $$supply \
+	    --def $(IN)/rxe_cluster.def --lef $(CLUSTER_MACRO_LEFS) $(IN)/rxe_scan.lef --png $(PW)/drop_$$rail.png || exit 1; \
+	done
+
 # ---------------------------------------------------------------- self-tests
 # Each case builds a bad input from the check's own files and passes only when the check fails
 # for that reason.
