@@ -151,6 +151,7 @@ signoff: all
 	signoff run signoff/rxe_scan.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory drop-maps handoff || status=1; \
 	exit $$status
 
 # The release bars on a signed-off level
