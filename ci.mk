@@ -31,11 +31,12 @@ ci-synth-cluster: synth-cluster
 ci-flow-cluster:
 	$(MAKE) --no-print-directory SCAN_VIEWS_FROM=place views-scan place-cluster
 
-# Seeded random reordering cases kept in tests/cases, apart from the sign-off bench, and a changed copy that
-# must fail
+# Seeded random reordering cases kept in tests/cases, apart from the sign-off bench, a changed copy that
+# must fail, and test=flush_after_full, which the sign-off bench does not run either
 ci-random:
 	$(MAKE) --no-print-directory -f tb/random.mk SIM_DIR=$(CI)/random/verif RANDOM_DIR=$(CI)/random \
 	  random-kept random-selftest
+	$(MAKE) --no-print-directory -f tools/sim.mk SIM_DIR=$(CI)/random/verif SIM_TESTS=flush_after_full sim
 
 # Constraints and taps before routing, on each level's placed DEF
 ci-early-rxe_scan ci-early-rxe_cluster:
