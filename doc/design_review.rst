@@ -341,7 +341,7 @@ specification found the faults below in the RTL after the freeze.
        sorted, by a copy of the chunk queue's write position taken with
        the request. Such a chunk of the flushed flow that finds the flow
        closed is dropped as cancelled and not counted in CLOSED.
-     - ``test=random_81``, and 300 new seeds of the random case
+     - ``test=random_81``, and seeds 1 to 1,000 of the random case
    * - R21
      - FULL closes a flow while match records wait at the east edge, and
        software writes FLUSH for it as the interface asks. The write ends

@@ -414,9 +414,10 @@ register, where it is ahead of every later record; with ``match_ready`` low
 the record can still be waiting there when busy clears.
 
 FLUSH also reads busy until every chunk taken at the ingress before the
-FLUSH write has been sorted. Such a chunk of the flushed flow that finds
-the flow closed is cancelled with the flow's other chunks, so it gives no
-record and is not counted in CLOSED. A chunk taken while the write crosses
+FLUSH write has been sorted. Such a chunk of the flushed flow that still
+waits when the write arrives and then finds the flow closed is cancelled
+with the flow's other chunks, so it gives no record and is not counted in
+CLOSED. A chunk taken while the write crosses
 into the core may fall on either side. For example, a chunk of f that waits
 in the beat queue behind a continuation chunk when FLUSH of f is written
 keeps FLUSH busy until it is dropped, and it is never sorted against the
