@@ -32,8 +32,8 @@ it is not known to be the same.
 FLUSH now stays busy until every chunk taken before the write has been sorted. The dispatcher
 keeps a copy of the chunk queue's write position taken with the request, and a chunk of the
 flushed flow that then finds its flow closed is dropped as cancelled (design review R20). After
-the fix ``test=random_81`` passes, it joined the kept seeds, and 300 new seeds
-(``make -f tb/random.mk random RANDOM_COUNT=300``) passed. The 1,000-seed run was not repeated.
+the fix ``test=random_81`` passes and joined the kept seeds, and seeds 1 to 1,000 all passed
+(``make -f tb/random.mk random RANDOM_COUNT=300``, then ``RANDOM_FIRST=301 RANDOM_COUNT=700``).
 
 Writing this case also showed a second fault: a FLUSH for a flow that FULL has just closed ended
 with ERROR while the closure's lost record was on its way, although the interface has software
@@ -45,7 +45,7 @@ runs in CI with the other directed cases kept apart from the sign-off bench
 =====================================  ==========  ==========
 Run                                    Before      After
 =====================================  ==========  ==========
-Seeds failing, random case             37 of 1000  0 of 300
+Seeds failing, random case             37 of 1000  0 of 1000
 ``test=random_81``                     FAIL        PASS
 ``test=flush_after_full``              FAIL        PASS
 =====================================  ==========  ==========
