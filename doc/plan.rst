@@ -377,8 +377,10 @@ The two clocks are asynchronous. In shift mode both run at 10 ns with
 
 Idle power must stay at 15% of full load, so clocks are gated at the root
 of each partition and of each top branch (dispatcher, gap handling,
-egress, BIST and the core side of the AHB bridge), and synthesis infers
-gates on register enables below them. The trunk from the clock port to
+egress, BIST and the core side of the AHB bridge), and the dispatcher's
+context records have one root gate for each partition's bank, so that
+only the banks of busy partitions are clocked. Synthesis infers gates on
+register enables below them. The trunk from the clock port to
 these root gates, and the fabric side, run all the time. A root gate
 drives most of its tree, so a late enable would meet the gate's setup
 with little margin and add skew. Every root gate's enable therefore comes
@@ -551,8 +553,10 @@ margin. With our estimates one partition and the whole top were about 39%
 of the cells, so the top's branches had to gate at a quarter of the
 traffic for the ratio to come in under 35%. With the latest netlists they
 are (28,323 + 53,617) / (4 x 28,323 + 53,617) = 49% of the cells, so the
-partial ratio depends even more on how well the top's branches gate. We measure it on the first
-placed netlist. The macro figures in the Memories table sum to 64 mW per
+partial ratio depends even more on how well the top's branches gate.
+The gap and egress gates therefore follow their own work, and the record
+banks their own partition. On the routed levels the partial case came to
+30.5% of full load (runs/power_partial.rst). The macro figures in the Memories table sum to 64 mW per
 cluster, and the standard-cell figures come from the runs.
 
 Test
