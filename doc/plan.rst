@@ -286,7 +286,9 @@ Level            Estimate  Planned     Synthesized        Routed
 Cluster total    120,000               166,909            200,291
 ===============  ========  ==========  =================  ========
 
-The cluster total counts the partition four times. It is about 40% over the
+The release netlists (runs/release_1_0.rst), after the fixes that followed
+the freeze, have 30,110 cells (9,179 registers) in the partition and 54,994
+(18,269) at the top, 175,434 in the cluster. The cluster total counts the partition four times. It is about 40% over the
 estimate of 120,000, and almost all of that is the top. The sign-off size
 check counts 53,589 cells at the top, buffers and ties aside, against at most
 60,000. Synthesis is flat, so the top's cells are best placed by their

@@ -1,44 +1,44 @@
 name,figure,value
-rxe_cluster,bench_full_load_end_ns,38594.3
-rxe_cluster,bench_full_load_start_ns,16130.3
-rxe_cluster,bench_idle_end_ns,44075.9
-rxe_cluster,bench_idle_start_ns,17436.3
-rxe_cluster,bench_inorder64_bytes_per_cycle,7.99
-rxe_cluster,bench_inorder_bytes_per_cycle,7.83
+rxe_cluster,bench_full_load_end_ns,45066.9
+rxe_cluster,bench_full_load_start_ns,24863.1
+rxe_cluster,bench_idle_end_ns,44007.5
+rxe_cluster,bench_idle_start_ns,17368.3
+rxe_cluster,bench_inorder64_bytes_per_cycle,8
+rxe_cluster,bench_inorder_bytes_per_cycle,7.93
 rxe_cluster,bench_partial_bytes_per_cycle,2.03
-rxe_cluster,bench_partial_end_ns,30691.1
+rxe_cluster,bench_partial_end_ns,30696.4
 rxe_cluster,bench_partial_start_ns,16130.3
-rxe_cluster,cell_area_um2,12332.9
+rxe_cluster,cell_area_um2,13165.1
 rxe_cluster,core_area_um2,123784
 rxe_cluster,die_area_um2,125324
 rxe_cluster,excepted_endpoints,364
 rxe_cluster,exceptions,18
-rxe_cluster,hold_slack_ns,0.010219
+rxe_cluster,hold_slack_ns,0.010514
 rxe_cluster,max_delays_ns,0.888889
 rxe_cluster,period_ns,0.888889
-rxe_cluster,power_mw,145.25
-rxe_cluster,setup_slack_ns,0.025871
-rxe_cluster,synth_cells,53617
-rxe_cluster,timed_endpoints,78122
-rxe_cluster,wire_length_um,745544
-rxe_scan,bench_full_load_end_ns,38594.3
-rxe_scan,bench_full_load_start_ns,16130.3
-rxe_scan,bench_idle_end_ns,44075.9
-rxe_scan,bench_idle_start_ns,17436.3
-rxe_scan,bench_inorder64_bytes_per_cycle,7.99
-rxe_scan,bench_inorder_bytes_per_cycle,7.83
+rxe_cluster,power_mw,147.411
+rxe_cluster,setup_slack_ns,0.032754
+rxe_cluster,synth_cells,54994
+rxe_cluster,timed_endpoints,79918
+rxe_cluster,wire_length_um,757978
+rxe_scan,bench_full_load_end_ns,45066.9
+rxe_scan,bench_full_load_start_ns,24863.1
+rxe_scan,bench_idle_end_ns,44007.5
+rxe_scan,bench_idle_start_ns,17368.3
+rxe_scan,bench_inorder64_bytes_per_cycle,8
+rxe_scan,bench_inorder_bytes_per_cycle,7.93
 rxe_scan,bench_partial_bytes_per_cycle,2.03
-rxe_scan,bench_partial_end_ns,30691.1
+rxe_scan,bench_partial_end_ns,30696.4
 rxe_scan,bench_partial_start_ns,16130.3
-rxe_scan,cell_area_um2,5667.2
+rxe_scan,cell_area_um2,5920.56
 rxe_scan,core_area_um2,20693.8
 rxe_scan,die_area_um2,21319.9
 rxe_scan,excepted_endpoints,0
 rxe_scan,exceptions,2
-rxe_scan,hold_slack_ns,0.009726
+rxe_scan,hold_slack_ns,0.00997
 rxe_scan,period_ns,0.888889
-rxe_scan,power_mw,29.7903
-rxe_scan,setup_slack_ns,0.08329
-rxe_scan,synth_cells,28323
-rxe_scan,timed_endpoints,37906
-rxe_scan,wire_length_um,244575
+rxe_scan,power_mw,30.2017
+rxe_scan,setup_slack_ns,0.06735
+rxe_scan,synth_cells,30110
+rxe_scan,timed_endpoints,39506
+rxe_scan,wire_length_um,263967

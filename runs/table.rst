@@ -25,6 +25,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`rxe_cluster_reduced`          top          placed     +25.1     0         +25.7   0          --     103407 (85%)
 :doc:`routed_first_pass`            ``rxe_scan`` routed     +83.3     0         +9.7    0          0      11358 (55%)
 :doc:`routed_first_pass`            top          routed     +25.9     0         +10.2   6          0      105316 (85%)
+:doc:`release_1_0`                  ``rxe_scan`` routed     +67.4     0         +10.0   2          0      11539 (56%)
+:doc:`release_1_0`                  top          routed     +32.8     0         +10.5   31         0      106029 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
