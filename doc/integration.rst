@@ -12,9 +12,11 @@ in the interface specification, and its floorplan and budgets are derived
 in the plan. These notes give what the chip team needs to place, connect,
 clock, power and test it.
 
-Unless a figure names another run, it comes from the routed first pass of
-both levels and its last sign-off run of the top (run record Both levels
-routed and through sign-off), on the RTL frozen for that pass.
+The clock arrivals come from the release run (run record Release 1.0).
+The port slacks and the other figures, unless they name another run, come
+from the routed first pass of both levels and its last sign-off run of the
+top (run record Both levels routed and through sign-off), on the RTL frozen
+for that pass; they were not read again on the release layout.
 
 Outline
 =======
@@ -184,12 +186,12 @@ handshake.
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 489, 360, 285 ps
+     - 494, 359, 282 ps
      - 165, within 11.3 ps of each other
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 96, 67, 51 ps
+     - 94, 65, 49 ps
      - 87, within 1.7 ps of each other
 
 The port budgets below count from this mean arrival, as the constraints
