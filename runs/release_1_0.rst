@@ -85,5 +85,14 @@ CI
 ``.ci/run`` on a clean clone of commit cdafdb1, which differs from 34b3235 only in documents,
 with an empty HOME: 19 passed, 0 failed, in 14 min 43 s.
 
-Not run: ``signoff run --release`` was started on the same build after this run; its verdict is
-given in the README. No other DRC draw was run.
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran on the same build (``make signoff-release``
+does the same), with nothing open::
+
+    SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs also compared the figures with ``runs/signoff.csv`` (``record``, 24 of 24 at the
+top). No other DRC draw was run.
