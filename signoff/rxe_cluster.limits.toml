@@ -74,9 +74,10 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# In-order throughput of the specification: 8 bytes per cycle with chunks of mixed length
 [[goal]]
 figure = "bench_inorder_bytes_per_cycle"
-min = 7.9
+min = 8.0
 
 # Outline at RTL freeze: partitions at 53% utilization, a 114.7 um spine and an 11.88 um channel
 [[goal]]
