@@ -70,7 +70,7 @@ timing-flat: $(FLAT_INPUTS)
 	  TOP_SPEF=$(FLAT_TOP_SPEF) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) SDC=$(FLAT_SDC) \
 	  ESTIMATE=$(FLAT_ESTIMATE) REPORT_DIR=$(FLAT_REPORT_DIR)) > $(FLAT_REPORT_DIR)/flat.log 2>&1; \
 	status=$$?; \
-	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers|root gate)|ERROR" \
+	grep -E "^(FAIL|ESTIMATE|flat timing|setup|hold|core_clk|late|early|skew|path skew|partition|physical|drivers|root gate|port group)|ERROR" \
 	  $(FLAT_REPORT_DIR)/flat.log; \
 	grep -q "^flat timing" $(FLAT_REPORT_DIR)/flat.log || { tail -20 $(FLAT_REPORT_DIR)/flat.log; status=1; }; \
 	spef=$$(grep -cE "$(CHECK_PNR_SPEF_FAULTS)" $(FLAT_REPORT_DIR)/flat.log); \
@@ -109,3 +109,19 @@ ci-selftest-flat: $(FLAT_INPUTS)
 	  $(FLAT_SDC) TIMING_SOURCE=$(TIMING_SOURCE) TIMING_STAGE=$(TIMING_STAGE) FLAT_INPUTS= \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SDC=$(FLAT_SDC)
+
+# ---------------------------------------------------------------- port timing
+# Worst path of each interface in the flat sessions of both modes and corners, as the table of the
+# integration notes: setup at SS, and hold at the worse of SS and FF.
+PORT_TIMING_MODES := func shift
+.PHONY: port-timing
+port-timing:
+	@status=0; \
+	for mode in $(PORT_TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory timing-flat FLAT_CORNER=$$corner FLAT_SDC=constraints/rxe_cluster.$$mode.sdc \
+	      FLAT_REPORT_DIR=$(TIMING)/ports_$${mode}_$$corner > /dev/null || status=1; \
+	  done; \
+	done; \
+	python3 scripts/port_table.py $(foreach mode,$(PORT_TIMING_MODES),$(mode)=$(TIMING)/ports_$(mode)) || status=1; \
+	exit $$status

@@ -234,4 +234,50 @@ foreach cell [get_cells -hierarchical -quiet *u_icg] {
 close $stream
 if {!$gates} { fail "no root clock gate (u_icg) found" }
 
+# Worst path of each interface at its ports, for the integration notes
+# Groups hold inputs (paths from the ports) and outputs (paths to them) apart, and a group whose
+# ports have no timed path prints "none".
+set port_groups {
+  "in_* inputs"           from {in_valid in_data* in_first in_last in_bytes* in_flow* in_seq*}
+  "in_ready"              to   {in_ready}
+  "match_ready"           from {match_ready}
+  "match_valid, match_data" to {match_valid match_data*}
+  "ahb_* inputs"          from {ahb_*}
+  "ahb_* outputs"         to   {ahb_hreadyout ahb_hresp ahb_hrdata*}
+  "scan_in[0:10]"         from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+  "scan_out[0:10]"        to   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
+  "scan_in[11]"           from {scan_in[11]}
+  "scan_out[11]"          to   {scan_out[11]}
+  "scan_en"               from {scan_en}
+  "core_rst_n, fabric_rst_n" from {core_rst_n fabric_rst_n}
+}
+set stream [open $report_dir/ports.rpt w]
+foreach {group side patterns} $port_groups {
+  set ports {}
+  foreach pattern $patterns {
+    if {$side eq "from"} {
+      set found [get_ports -quiet $pattern -filter "direction == input"]
+    } else {
+      set found [get_ports -quiet $pattern -filter "direction == output"]
+    }
+    if {![llength $found]} { fail "port group $group: no port matches $pattern" }
+    lappend ports {*}$found
+  }
+  set line "port group \"$group\""
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      append line " $check none"
+      continue
+    }
+    set end [lindex $ends 0]
+    set start [get_full_name [get_property $end startpoint]]
+    set finish_pin [get_full_name [get_property $end endpoint]]
+    append line [format " %s %.1f ps (%s to %s)" $check [expr {[get_property $end slack] * 1.0}] $start $finish_pin]
+  }
+  puts $stream $line
+  puts $line
+}
+close $stream
+
 finish
