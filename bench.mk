@@ -4,7 +4,7 @@ include tools/sim.mk
 
 INSIDE := $(B)/inside
 INSIDE_TOP := rxe_inside_tb
-INSIDE_BENCH := tb/rxe_inside_tb.sv tb/rxe_gate_edges.sv tb/rxe_walk_monitor.sv
+INSIDE_BENCH := tb/rxe_inside_tb.sv tb/rxe_gate_edges.sv tb/rxe_walk_monitor.sv tb/rxe_rule_monitors.sv
 INSIDE_FILES = $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH)
 INSIDE_BINARY := $(call sim_binary,$(INSIDE_TOP),$(INSIDE))
 
@@ -126,8 +126,36 @@ inside-walk-fault:
 	$(call walk_rate,$(INSIDE_BINARY),$(DIR),$(DIR)/walk.log,$(PENDING))
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
-# after the freeze
-BENCH_EXTRA := flush_after_full mbist_sweep
+# after the freeze or for a rule of requests that meet (rules_*)
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
+
+# The rule cases whose requests meet inside the cluster, run again with monitors that count the meetings;
+# a run passes with BENCH PASS and REACH PASS, so a case that no longer brings its requests together fails
+RULE_REACH_TESTS := rules_close rules_walk
+
+.PHONY: ci-rules-reach
+
+ci-rules-reach: $(INSIDE_BINARY)
+	@failed=0; \
+	for test in $(RULE_REACH_TESTS); do \
+	  log=$(INSIDE)/$$test.log; \
+	  $(call inside_run,$(INSIDE_BINARY),$$test,$$log,$(CURDIR)); \
+	  grep '^REACHED' $$log; \
+	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	  reach=$$(grep '^REACH PASS\|^REACH FAIL' $$log | tail -n 1); \
+	  echo "test=$$test: $${bench:-no testbench verdict}, $${reach:-no reach verdict}"; \
+	  case "$$bench|$$reach" in "BENCH PASS|REACH PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Rule cases that fail on the present RTL, each a row of tb/pending, run apart so that CI runs only the
+# passing ones; this target fails until the RTL is fixed
+BENCH_EXTRA_MISSES := rules_age rules_context
+
+.PHONY: bench-extra-misses
+
+bench-extra-misses:
+	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA_MISSES)"

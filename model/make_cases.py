@@ -2483,6 +2483,500 @@ TESTS = {
 }
 
 
+# Rules of requests that meet, checked in runs apart from the sign-off bench (make ci-bench-extra)
+
+OP_RULE = 0x40
+RULE_MARK = 0x01
+RULE_SINCE = 0x02
+RULE_BIST_FLOW_READS = 0x03
+RULE_BIST_IN_SWEEP = 0x04
+RULE_FLUSH_TIMED = 0x05
+RULE_CLOSED_RANGE = 0x06
+RULE_COUNTER_RANGE = 0x07
+RULE_LATENCY = 0x08
+RULE_LATENCY_LIMIT = 0x09
+RULE_RECORD_LATENCY = 0x0A
+
+MARCH_CYCLES = 20480
+SWEEP_CYCLES = 2048
+# AGE_LIMIT while no slot may age: 256 units of 256 cycles, longer than any of these runs
+AGE_NEVER = 0x100
+
+
+def rule_op(s, operation, value=0, extra=None):
+    s._op(OP_RULE, (operation << 48) | value)
+    if extra is not None:
+        s._word(extra)
+
+
+def rule_mark(s, mark):
+    rule_op(s, RULE_MARK, mark)
+
+
+def rule_since(s, mark, least, most=0):
+    rule_op(s, RULE_SINCE, mark, (most << 32) | least)
+
+
+def rule_counter_range(s, name, least, most):
+    rule_op(s, RULE_COUNTER_RANGE, COUNTER_NAMES.index(name), (most << 32) | least)
+
+
+def rule_flush_timed(s, flow, chunk):
+    """FLUSH of flow, with the chunk that the run places around the write."""
+    rule_op(s, RULE_FLUSH_TIMED, flow | (chunk << 12))
+
+
+def rule_latency(s, slot, chunk, reference):
+    rule_op(s, RULE_LATENCY, slot, (reference << 32) | chunk)
+
+
+def rule_record_latency(s, slot, flow, reference):
+    """From the reference chunk's first beat to the flow's first record."""
+    rule_op(s, RULE_RECORD_LATENCY, slot, (reference << 32) | flow)
+
+
+def recorded_data(setup, rng, start, length, rule_set, candidates, tries=2000):
+    """Data with 1 to 10 records (a pass keeps them all) whose scan from start ends in a candidate."""
+    for _ in range(tries):
+        data = setup.data(rng, length, rule_set, density=0.06)
+        end, matches = setup.tables.scan(start, data)
+        if end in candidates and 1 <= len(matches) <= 10:
+            return data
+    raise RuntimeError("no data with kept records ends in a candidate")
+
+
+def test_rules_mbist(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_mbist", Cluster(setup.tables), COMMAND)
+    s.watchdog(500)
+    s.phase("tables, speculation on, 16 flows")
+    load_tables(s, setup, spec=True)
+    used = set()
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    s.counters()
+
+    # match_ready stays low for longer than a whole run takes, so a March that did not wait would be done
+    s.phase("MBIST started while match records wait at the east edge: busy, not done, until they are taken")
+    s.egress(EGRESS_HOLD)
+    records = 0
+    for st in streams:
+        records += len(s.chunk(st.flow, *st.take(256, density=0.03)))
+    assert records > 0
+    s.wait_sent()
+    s.wait_cycles(200)
+    for flow in s.model.open_flows():
+        close_in_model(s, flow)
+    s.write(ADDR_BIST_CTRL, 1)
+    s.wait_cycles(30000)
+    s.read(ADDR_BIST_STATUS, 0x1, 0x3)
+    rule_mark(s, 0)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+    rule_since(s, 0, MARCH_CYCLES + SWEEP_CYCLES)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.read(ADDR_BIST_FAIL, 0)
+    s.counters()
+
+    # Every chunk has ended, so the one record at the east edge is all that the March waits for
+    s.phase("MBIST started while a single match record waits at the east edge")
+    load_tables(s, setup, spec=True)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    s.egress(EGRESS_HOLD)
+    st = streams[0]
+    for _ in range(400):
+        data = st.data(64, density=0.02)
+        if len(setup.tables.scan(st.state(), data)[1]) == 1:
+            break
+    assert len(s.chunk(st.flow, st.seq, data)) == 1
+    st.seq = seq_add(st.seq, len(data))
+    s.wait_sent()
+    s.wait_cycles(2000)
+    for flow in s.model.open_flows():
+        close_in_model(s, flow)
+    s.write(ADDR_BIST_CTRL, 1)
+    s.wait_cycles(30000)
+    s.read(ADDR_BIST_STATUS, 0x1, 0x3)
+    rule_mark(s, 3)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+    rule_since(s, 3, MARCH_CYCLES + SWEEP_CYCLES)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.counters()
+
+    s.phase("MBIST started while a FLUSH of every flow waits to send its lost records: the March follows the flush")
+    load_tables(s, setup, spec=True)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    for st in streams[:8]:
+        st.send(rng.randint(16, 128))
+    s.wait_idle()
+    s.egress(EGRESS_HOLD)
+    for flow in sorted(s.model.open_flows()):
+        s.expect(s.model.close(flow)[0], EXPECT_LOST)
+    s.write(ADDR_FLUSH, 1 << 31)
+    s.wait_cycles(200)
+    s.read(ADDR_FLUSH, 1, 1)
+    s.write(ADDR_BIST_CTRL, 1)
+    s.wait_cycles(30000)
+    s.read(ADDR_FLUSH, 1, 1)
+    s.read(ADDR_BIST_STATUS, 0x1, 0x3)
+    rule_mark(s, 1)
+    s.egress(EGRESS_READY)
+    s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+    rule_since(s, 1, MARCH_CYCLES + SWEEP_CYCLES)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.read(ADDR_FLUSH, 0, 1)
+    s.counters()
+
+    # A FLUSH of every flow reads each of the 2,048 rows through the closing engine, which takes thousands of
+    # cycles with the east edge empty, so only the flush itself can hold the March back
+    s.phase("MBIST started while a FLUSH of every flow walks the flow table: the March follows the flush")
+    load_tables(s, setup, spec=True)
+    streams = [Stream(s, setup, rng, st.flow, rng.randrange(2)) for st in streams]
+    for flow in sorted(s.model.open_flows()):
+        s.expect(s.model.close(flow)[0], EXPECT_LOST)
+    s.write(ADDR_FLUSH, 1 << 31)
+    s.write(ADDR_BIST_CTRL, 1)
+    s.poll(ADDR_FLUSH, 0, 1)
+    rule_mark(s, 2)
+    s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+    rule_since(s, 2, MARCH_CYCLES + SWEEP_CYCLES)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.counters()
+
+    # The last row is swept last, and the March leaves it with group 0
+    s.phase("FLOW[2047] read back to back through an MBIST run: refused while BIST is busy, then closed")
+    rule_op(s, RULE_BIST_FLOW_READS, 2047 | (GROUP_CLOSED << 16))
+    s.read(ADDR_STATUS, 0x8)
+
+    for delay in (40, 800):
+        s.phase(f"core reset, then MBIST started {delay} fabric cycles into the sweep, a chunk offered throughout")
+        flow = streams[delay % 16].flow
+        probe = b"probe\x00\x01\x02"
+        rule_op(s, RULE_BIST_IN_SWEEP, (flow << 32) | (delay << 8), int.from_bytes(probe, "little"))
+        s.model.flows = {}
+        s.model.held_count = 0
+        for name in s.model.counters:
+            s.model.counters[name] = 0
+        s.snapshot = dict(s.model.counters)
+        s.model.chunk(flow, 0, probe)
+        s.read(ADDR_STATUS, 0x8)
+        s.counters()
+    s.end()
+    return s
+
+
+def held_behind_gap(s, st, length=16, gap=8):
+    st.send(length)
+    gap_seq, gap_data = st.take(gap)
+    st.send(length)
+    return gap_seq, gap_data
+
+
+def test_rules_close(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_close", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation off, no slot ages")
+    load_tables(s, setup, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    # A lower AGE_LIMIT reaches each slot at its compare turn, one of 16 cycles, and the FLUSH write of the second
+    # flow follows it on the bus. The closing of the first flow holds the second one's age-out back, so that
+    # it meets the FLUSH; the wait before the writes steps through the turns.
+    s.phase("AGE_LIMIT lowered under the held chunks of two flows, then FLUSH of one: one lost record each, "
+            "in 48 alignments")
+    reps = 48
+    for k in range(reps):
+        pair = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 2, used)]
+        for st in pair:
+            held_behind_gap(s, st)
+        s.wait_sent()
+        s.wait_cycles(300 + k)
+        for st in pair:
+            s.expect(s.model.close(st.flow)[0], EXPECT_LOST)
+        s.write(ADDR_AGE_LIMIT, 1)
+        s.write(ADDR_FLUSH, pair[1].flow)
+        s.write(ADDR_AGE_LIMIT, AGE_NEVER)
+        s.poll(ADDR_FLUSH, 0, 1)
+        for st in pair:
+            s.lost_seen(st.flow, True)
+    s.wait_idle()
+    rule_counter_range(s, "aged", reps, 2 * reps)
+    s.counters(exact=("chunks", "stale", "closed", "full"))
+
+    s.phase("flows closed by age, then a chunk of each near its FLUSH write: CLOSED counts the chunks after it")
+    s.write(ADDR_AGE_LIMIT, 1)
+    closed = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 12, used)]
+    for st in closed:
+        held_behind_gap(s, st)
+    s.wait_sent()
+    for st in closed:
+        s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST)
+    s.wait_cycles(800)
+    for st in closed:
+        s.lost_seen(st.flow, True)
+    s.write(ADDR_AGE_LIMIT, AGE_NEVER)
+    for k, st in enumerate(closed):
+        s.chunk(st.flow, *st.take(rng.randint(8, 64)), delay=4 * k)
+        rule_flush_timed(s, st.flow, s.chunk_index - 1)
+        s.poll(ADDR_FLUSH, 0, 1)
+    s.wait_idle()
+    rule_op(s, RULE_CLOSED_RANGE, 0)
+    s.counters(exact=("chunks", "stale", "full", "aged"))
+
+    s.phase("sixteen chunks held behind gaps that stay open")
+    holders = [Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 16, used)]
+    for st in holders:
+        st.send(rng.randint(16, 64))
+    s.wait_idle()
+    for st in holders:
+        st.take(rng.randint(8, 32))
+        st.send(rng.randint(16, 64))
+    s.wait_sent()
+    s.wait_cycles(1000)
+    s.counters()
+
+    # The chunk that finds no slot and the FLUSH write start together, the chunk after a delay that steps
+    # through the write's crossing; either may close the flow, and the chunk counts in FULL, CLOSED or neither
+    s.phase("a chunk dropped for want of a slot and a FLUSH of its flow, in 108 alignments: one lost record")
+    reps = 108
+    for k in range(reps):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        st.take(rng.randint(8, 32))
+        seq, data = st.take(rng.randint(8, 64))
+        s.expect(s.model.close(st.flow)[0], EXPECT_LOST)
+        s.wait_cycles(k // 12)
+        s._send(st.flow, seq, data, delay=4 + k % 12)
+        rule_flush_timed(s, st.flow, s.chunk_index - 1)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.lost_seen(st.flow, True)
+    s.wait_sent()
+    s.wait_cycles(1000)
+    rule_counter_range(s, "full", 0, reps)
+    rule_op(s, RULE_CLOSED_RANGE, 0)
+    s.model.counters["chunks"] += reps
+    s.counters(exact=("chunks", "stale", "aged"))
+
+    s.phase("flows closed by FULL, then a chunk of each near its FLUSH write: CLOSED counts the chunks after it")
+    reps = 24
+    for k in range(reps):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        st.take(rng.randint(8, 32))
+        s.chunk(st.flow, *st.take(rng.randint(8, 64)))
+        s.wait_sent()
+        s.wait_cycles(100)
+        s.lost_seen(st.flow, True)
+        s.chunk(st.flow, *st.take(rng.randint(8, 64)), delay=2 * k)
+        rule_flush_timed(s, st.flow, s.chunk_index - 1)
+        s.poll(ADDR_FLUSH, 0, 1)
+    s.wait_sent()
+    s.wait_cycles(1000)
+    rule_op(s, RULE_CLOSED_RANGE, 0)
+    s.counters(exact=("chunks", "stale", "full", "aged"))
+
+    s.phase("the sixteen held flows flushed")
+    for st in holders:
+        s.flush(st.flow)
+    s.wait_idle()
+    s.counters()
+    s.end()
+    return s
+
+
+def walk_chain(s, setup, rng, st, length, recorded=True):
+    """Held chunks of 48 bytes behind a 16-byte gap, each ending in a candidate; returns the gap chunk and
+    the held chunks."""
+    candidates = setup.candidates(st.group)
+    gap_seq, _ = st.take(16)
+    filler = quiet_data(setup, rng, st.state(), 16, st.rule_set, candidates)
+    state, _ = setup.tables.scan(st.state(), filler)
+    held = []
+    for _ in range(length):
+        seq, _ = st.take(48)
+        if recorded:
+            data = recorded_data(setup, rng, state, 48, st.rule_set, candidates)
+        else:
+            data = quiet_data(setup, rng, state, 48, st.rule_set, candidates)
+        state, _ = setup.tables.scan(state, data)
+        s.chunk(st.flow, seq, data)
+        held.append((seq, data))
+    return gap_seq, filler, held
+
+
+def test_rules_walk(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_walk", Cluster(setup.tables, spec_enable=True), COMMAND)
+    s.phase("tables, speculation on, no slot ages")
+    load_tables(s, setup, spec=True, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    # The gap chunk matches nothing, so its done event starts the walk at once. The walk commits the chain's
+    # passes, whose records then wait with match_ready low, and the close comes while the walk holds them.
+    # The lost record carries the walk's start or its end, and the chain's records may leave before it.
+    for length, wait, cause in ((4, 250, "FLUSH"), (8, 300, "FLUSH"), (8, 600, "FLUSH"), (6, 300, "age-out")):
+        s.phase(f"{cause} of a flow while its walk holds the committed records of {length} held chunks")
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+        st.send(32)
+        s.wait_idle()
+        gap_seq, filler, _ = walk_chain(s, setup, rng, st, length)
+        end = st.seq
+        if cause == "age-out":
+            # The chain's slots are released as the walk commits them, so a chunk behind a second gap ages
+            st.take(8)
+            st.send(16)
+        s.wait_sent()
+        s.wait_cycles(3000)
+        s.egress(EGRESS_HOLD)
+        start = seq_add(gap_seq, 16)
+        records = s.model.chunk(st.flow, gap_seq, filler)
+        assert len(records) > 0 and all(seq_diff(r & 0xFFFFFF, start) >= 0 for r in records)
+        s.expect_boundary(st.flow, start)
+        for r in records:
+            s.expect(r, EXPECT_CANCELLABLE)
+        s.expect_boundary(st.flow, end)
+        s._send(st.flow, gap_seq, filler)
+        s.wait_sent()
+        s.wait_cycles(wait)
+        if cause == "age-out":
+            s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST_FLEX)
+            s.write(ADDR_AGE_LIMIT, 1)
+            s.wait_cycles(100)
+            s.egress(EGRESS_READY)
+            s.write(ADDR_AGE_LIMIT, AGE_NEVER)
+            s.wait_cycles(200)
+            s.lost_seen(st.flow, True)
+            s.flush(st.flow, expect=False)
+        else:
+            s.expect(s.model.close(st.flow)[0], EXPECT_LOST_FLEX)
+            s.write(ADDR_FLUSH, st.flow)
+            s.wait_cycles(100)
+            s.egress(EGRESS_READY)
+            s.poll(ADDR_FLUSH, 0, 1)
+        s.closed_row(st.flow)
+        s.wait_idle()
+        s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+
+    # Each chain holds a chunk inside an earlier one and a copy of another, so once the walk has committed the
+    # earlier chunk the later one lies wholly before E, and the walk releases it on its way
+    for recorded in (False, True):
+        kind = "with" if recorded else "without"
+        s.phase(f"walks that find held chunks wholly before E after a commit, passes {kind} records")
+        for _ in range(3):
+            st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+            st.send(32)
+            s.wait_idle()
+            gap_seq, filler, held = walk_chain(s, setup, rng, st, 3, recorded)
+            at = rng.randint(0, 8)
+            s.chunk(st.flow, seq_add(held[0][0], at), held[0][1][at:at + rng.randint(8, 32)])
+            s.chunk(st.flow, *held[1])
+            s.wait_sent()
+            s.wait_cycles(3000)
+            s.chunk(st.flow, gap_seq, filler)
+            s.wait_idle()
+            f = s.model.flows[st.flow]
+            check_row(s, st.flow, f.state, 0, f.seq)
+        s.counters()
+    s.end()
+    return s
+
+
+def test_rules_context(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_context", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation on, partition 0 alone: 16 contexts")
+    load_tables(s, setup, spec=True, partitions=0x1, age=AGE_NEVER)
+    used = set()
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    holder = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    holder.send(32)
+    s.wait_idle()
+    s.counters()
+
+    # Both phases send the same lengths in the same order, so the contexts free at the same cycles. In the
+    # second, the chunk after the sixteen is held and its four passes wait for contexts too; the chunk at the
+    # ingress must still take the first context that frees. Its first beat is taken as soon as a context
+    # frees either way, so the time of its first record shows which context it got; both rounds send the
+    # same bytes, with a record early in them.
+    never = pick_flows(rng, 2, used)
+    probes = [Stream(s, setup, rng, flow, 0) for flow in pick_flows(rng, 2, used)]
+    for _ in range(2000):
+        data = setup.data(rng, 64, 0, density=0.05)
+        matches = setup.tables.scan(setup.start(0), data)[1]
+        if matches and matches[0][0] < 16:
+            break
+    assert matches and matches[0][0] < 16
+    gap = None
+    for number in (0, 1):
+        held = "a held chunk's passes and " if number else ""
+        s.phase(f"every context busy, then {held}a chunk of a new flow waiting for the first that frees")
+        first = s.chunk_index
+        for st in streams:
+            s.chunk(st.flow, *st.take(256, density=0))
+        if number:
+            gap = holder.take(16)
+            holder.send(16)
+        else:
+            s.chunk(never[0], 0, setup.data(rng, 16, 0))
+        probe = probes[number]
+        s.chunk(probe.flow, probe.take(64)[0], data)
+        s.wait_sent()
+        rule_latency(s, number, s.chunk_index - 1, first)
+        # STATUS never reads idle while a chunk is held
+        if number:
+            s.wait_cycles(4000)
+        else:
+            s.wait_idle()
+        rule_record_latency(s, 2 + number, probe.flow, first)
+        s.counters(walked=False)
+    rule_op(s, RULE_LATENCY_LIMIT, 3 | (2 << 8) | (16 << 16))
+
+    s.phase("the held chunk's gap filled")
+    s.chunk(holder.flow, *gap)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    set_ctrl(s, spec=True)
+    s.end()
+    return s
+
+
+# Raising AGE_LIMIT from 0 must not age out chunks younger than the new limit
+def test_rules_age(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_age", Cluster(setup.tables), COMMAND)
+    s.phase("tables, aging off")
+    load_tables(s, setup, age=0)
+    used = set()
+    s.counters()
+
+    s.phase("AGE_LIMIT raised from 0 to 16 while four chunks held for 100 cycles wait: none ages out")
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 4, used)]
+    gaps = []
+    for st in streams:
+        gaps.append(held_behind_gap(s, st, 32))
+    s.wait_sent()
+    s.wait_cycles(100)
+    s.write(ADDR_AGE_LIMIT, 16)
+    s.wait_cycles(300)
+    for st in streams:
+        s.lost_seen(st.flow, False)
+    for st, gap in zip(streams, gaps):
+        s.chunk(st.flow, *gap)
+    s.wait_idle()
+    s.counters()
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_age": (test_rules_age, False, 24),
+    "rules_mbist": (test_rules_mbist, False, 20),
+    "rules_close": (test_rules_close, False, 21),
+    "rules_walk": (test_rules_walk, False, 22),
+    "rules_context": (test_rules_context, False, 23),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 

@@ -11,6 +11,28 @@ module rxe_inside_tb;
 
   bind rxe_gap rxe_walk_monitor u_walk_monitor (.*);
 
+  bind rxe_dispatch_table rxe_rule_close_monitor u_rule_close_monitor (
+    .engine_idle(close_state == CLOSE_IDLE),
+    .*
+  );
+
+  bind rxe_gap rxe_rule_walk_monitor u_rule_walk_monitor (
+    .clk(clk),
+    .walk_active(walk != WALK_IDLE),
+    .walk_abort(walk_abort),
+    .commits_idle(commits_idle),
+    .chain_step(chain_step),
+    .walk_drop(walk_drop)
+  );
+
+  bind rxe_dispatch rxe_rule_context_monitor u_rule_context_monitor (
+    .clk(clk),
+    .chunk_commit(sort_commit && !found),
+    .replay_waits(start_valid),
+    .replay_grant(start_grant),
+    .first_waits(first_hold)
+  );
+
   logic core_clk;
 
   assign core_clk = bench.core_clk;
@@ -106,8 +128,46 @@ module rxe_inside_tb;
     end
   end
 
+  // Requests of the rule cases brought together
+  int close_flush_age;
+  int close_flush_full;
+  int close_full_age;
+  int close_engine_pair;
+  int walk_closed;
+  int walk_closed_queued;
+  int walk_stale;
+  int walk_stale_chained;
+  int chunk_over_replay;
+
+  function automatic void reach_verdict();
+    string missing;
+    missing = "";
+    case (test_name)
+      "rules_close": begin
+        $display("REACHED FLUSH with age-out %0d, FLUSH with FULL %0d, FULL with age-out %0d, waiting FLUSH with another cause %0d",
+                 close_flush_age, close_flush_full, close_full_age, close_engine_pair);
+        if (close_flush_age + close_flush_full + close_full_age == 0) missing = {missing, " two causes arriving in one cycle,"};
+        if (close_engine_pair == 0) missing = {missing, " a waiting FLUSH offered with another cause,"};
+      end
+      "rules_walk": begin
+        $display("REACHED walks closed while active %0d (%0d with records queued), slots released by walks %0d (%0d after a commit)",
+                 walk_closed, walk_closed_queued, walk_stale, walk_stale_chained);
+        if (walk_closed_queued == 0) missing = {missing, " close of an active walk with records queued,"};
+        if (walk_stale_chained == 0) missing = {missing, " stale slot found after a commit,"};
+      end
+      "rules_context": begin
+        $display("REACHED chunks taking a context that a pass or rescan waits for %0d", chunk_over_replay);
+        if (chunk_over_replay == 0) missing = {missing, " chunk and replay for one context,"};
+      end
+      default: return;
+    endcase
+    if (missing == "") $display("REACH PASS: %s", test_name);
+    else $display("REACH FAIL: not reached:%s", missing.substr(0, missing.len() - 2));
+  endfunction
+
   // Verdicts once the bench has finished
   final begin
+    reach_verdict();
     if (window_start != "") begin
       if (windows_closed != 1 || window_open) begin
         $display("GATES FAIL: the window %s did not open and close once", window_name);

@@ -929,6 +929,209 @@ module rxe_tb;
                      data, check[31:0], cut_write ? $sformatf(" or the cut write's 0x%08h", cut_value) : ""));
   endtask
 
+  // Rule checks of the interface's meeting requests: time marks, counter ranges, MBIST against the sweep,
+  // FLUSH writes timed against the chunks around them, and first-beat latencies compared between phases
+  localparam logic [7:0] OP_RULE = 8'h40;
+  localparam logic [7:0] RULE_MARK = 8'h01;
+  localparam logic [7:0] RULE_SINCE = 8'h02;
+  localparam logic [7:0] RULE_BIST_FLOW_READS = 8'h03;
+  localparam logic [7:0] RULE_BIST_IN_SWEEP = 8'h04;
+  localparam logic [7:0] RULE_FLUSH_TIMED = 8'h05;
+  localparam logic [7:0] RULE_CLOSED_RANGE = 8'h06;
+  localparam logic [7:0] RULE_COUNTER_RANGE = 8'h07;
+  localparam logic [7:0] RULE_LATENCY = 8'h08;
+  localparam logic [7:0] RULE_LATENCY_LIMIT = 8'h09;
+  localparam logic [7:0] RULE_RECORD_LATENCY = 8'h0A;
+
+  longint rule_marks [int];
+  longint rule_latency [int];
+
+  // The cycle of each flow's first record, which shows when the flow's chunk started in its context
+  longint rule_first_record [int];
+
+  always @(posedge core_clk) begin
+    if (bench_ready && match_valid === 1'b1 && match_ready === 1'b1 && !rule_first_record.exists(int'(match_data[47:37])))
+      rule_first_record[int'(match_data[47:37])] = cycle;
+  end
+
+  typedef struct {
+    int chunk;
+    longint start;
+    longint finish;
+  } rule_flush_t;
+
+  rule_flush_t rule_flushes [$];
+
+  function automatic string counter_name(int k);
+    string names [8];
+    names = '{"CHUNKS", "STALE", "CLOSED", "FULL", "AGED", "SPEC_HIT", "RESCAN", "MATCHES"};
+    return names[k];
+  endfunction
+
+  // A FLOW read during MBIST is refused while BIST is busy, and the first one served must find the row closed
+  // (the group in op[22:16])
+  task automatic rule_bist_flow_reads(input logic [63:0] op);
+    logic [17:0] addr;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int refused;
+    longint started;
+    addr = ADDR_FLOW + 18'(8 * op[10:0]);
+    started = cycle;
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    refused = 0;
+    forever begin
+      ahb_transfer(1'b0, addr, 32'h0, 3'd2, 1'b0, data, error, aborted);
+      if (!error) break;
+      refused++;
+      if (cycle - started > 100000) fatal($sformatf("FLOW[%0d] still refused 100000 cycles after the MBIST start", op[10:0]));
+    end
+    $display("RULE FLOW[%0d] read refused %0d times in the MBIST run, served %0d cycles after the start: 0x%08h",
+             op[10:0], refused, cycle - started, data);
+    if (refused == 0) fail($sformatf("no FLOW[%0d] read met the MBIST run", op[10:0]));
+    if (data[14:8] !== op[22:16])
+      fail($sformatf("FLOW[%0d] reads 0x%08h in the first read served after the MBIST start, expected group %0d",
+                     op[10:0], data, op[22:16]));
+    poll(ADDR_BIST_STATUS, 32'h2, 32'h2, 100000);
+    ahb_check(ADDR_BIST_STATUS, 32'h6, 32'h7);
+    ahb_check(ADDR_BIST_FAIL, 32'h0, '1);
+  endtask
+
+  // Core reset, then an MBIST start while the sweep runs: the March waits for the sweep, so the run ends
+  // no earlier than two sweeps and a March after the release, and the ingress stays closed throughout
+  task automatic rule_bist_in_sweep(input logic [63:0] op, input logic [63:0] probe_data);
+    logic [31:0] status;
+    longint done_after;
+    longint least;
+    least = 2 * SWEEP_MIN_CYCLES + MARCH_CYCLES;
+    reset_request = 1'b1;
+    while (reset_request) @(negedge core_clk);
+    @(negedge core_clk);
+    records_ignored = 1'b1;
+    clear_expected();
+    for (int f = 0; f < 2048; f++) lost_received[f] = 1'b0;
+    received_matches = 0;
+    while (reset_edges < RESET_CYCLES) @(negedge core_clk);
+    records_ignored = 1'b0;
+    probe.flow = int'(op[42:32]);
+    probe.seq = 0;
+    probe.length = 8;
+    probe.delay = 0;
+    probe.first_word = chunk_words.size();
+    probe.index = -3;
+    chunk_words.push_back(probe_data);
+    probe_request = 1'b1;
+    release_request = 1'b1;
+    while (release_request) @(negedge core_clk);
+    core_accesses = 0;
+
+    repeat (int'(op[31:8])) @(negedge fabric_clk);
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    ahb_read(ADDR_STATUS, status);
+    $display("RULE MBIST started %0d cycles after the core reset, STATUS then reads 0x%08h", cycle - release_cycle, status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b1)
+      fail($sformatf("STATUS reads 0x%08h after the MBIST start, expected the sweep and BIST busy", status));
+    poll(ADDR_BIST_STATUS, 32'h2, 32'h2, 100000);
+    done_after = cycle - release_cycle;
+    $display("RULE MBIST started in the sweep reads done %0d cycles after the core reset (at least %0d)", done_after,
+             least);
+    if (done_after < least)
+      fail($sformatf("MBIST started in the sweep was done %0d cycles after the core reset, expected at least %0d",
+                     done_after, least));
+    ahb_check(ADDR_BIST_STATUS, 32'h6, 32'h7);
+    ahb_check(ADDR_BIST_FAIL, 32'h0, '1);
+    wait_sent();
+    if (!accepted_at.exists(-3) || accepted_at[-3] - release_cycle < least)
+      fail("the ingress took a chunk before the MBIST run started in the sweep had ended");
+    accepted_at.delete(-3);
+  endtask
+
+  // The write's own cycles, so that a chunk can be placed before, during or after it
+  task automatic rule_flush_timed(input logic [63:0] op);
+    rule_flush_t entry;
+    entry.chunk = int'(op[43:12]);
+    entry.start = cycle;
+    ahb_write(ADDR_FLUSH, {21'h0, op[10:0]});
+    entry.finish = cycle;
+    rule_flushes.push_back(entry);
+  endtask
+
+  // A chunk of a closed flow taken after the FLUSH write counts in CLOSED; one taken before it or while the
+  // write crosses may count or not
+  task automatic rule_closed_range(input logic [63:0] op);
+    int after;
+    int either;
+    logic [31:0] value;
+    after = 0;
+    either = 0;
+    foreach (rule_flushes[k]) begin
+      if (!accepted_at.exists(rule_flushes[k].chunk)) begin
+        fail($sformatf("chunk %0d was never taken", rule_flushes[k].chunk));
+      end else if (accepted_at[rule_flushes[k].chunk] > rule_flushes[k].finish) begin
+        after++;
+      end else begin
+        either++;
+      end
+    end
+    rule_flushes.delete();
+    ahb_read(ADDR_COUNTERS + 18'h8, value);
+    $display("RULE CLOSED reads %0d: %0d counted before, %0d chunks taken after their FLUSH write, %0d before or during it",
+             value, op[31:0], after, either);
+    if (value < op[31:0] + 32'(after) || value > op[31:0] + 32'(after + either))
+      fail($sformatf("CLOSED reads %0d, expected %0d to %0d", value, op[31:0] + 32'(after),
+                     op[31:0] + 32'(after + either)));
+  endtask
+
+  task automatic rule_counter_range(input logic [63:0] op, input logic [63:0] range);
+    logic [31:0] value;
+    ahb_read(ADDR_COUNTERS + 18'(4 * op[2:0]), value);
+    $display("RULE %s reads %0d, allowed %0d to %0d", counter_name(int'(op[2:0])), value, range[31:0], range[63:32]);
+    if (value < range[31:0] || value > range[63:32])
+      fail($sformatf("counter %s reads %0d, expected %0d to %0d", counter_name(int'(op[2:0])), value, range[31:0],
+                     range[63:32]));
+  endtask
+
+  task automatic rule_op(input logic [63:0] w, input logic [63:0] next);
+    longint since;
+    case (w[55:48])
+      RULE_MARK: rule_marks[int'(w[7:0])] = cycle;
+      RULE_SINCE: begin
+        since = cycle - rule_marks[int'(w[7:0])];
+        $display("RULE %0d cycles since mark %0d, allowed %0d to %0d", since, w[7:0], next[31:0], next[63:32]);
+        if (since < longint'(next[31:0]) || (next[63:32] != 0 && since > longint'(next[63:32])))
+          fail($sformatf("%0d cycles since mark %0d, expected %0d to %0d", since, w[7:0], next[31:0], next[63:32]));
+      end
+      RULE_BIST_FLOW_READS: rule_bist_flow_reads(w);
+      RULE_BIST_IN_SWEEP: rule_bist_in_sweep(w, next);
+      RULE_FLUSH_TIMED: rule_flush_timed(w);
+      RULE_CLOSED_RANGE: rule_closed_range(w);
+      RULE_COUNTER_RANGE: rule_counter_range(w, next);
+      RULE_LATENCY: begin
+        if (!accepted_at.exists(int'(next[31:0])) || !accepted_at.exists(int'(next[63:32])))
+          fail($sformatf("latency %0d: chunk %0d or %0d never taken", w[7:0], next[31:0], next[63:32]));
+        else rule_latency[int'(w[7:0])] = accepted_at[int'(next[31:0])] - accepted_at[int'(next[63:32])];
+        $display("RULE latency %0d: chunk %0d taken %0d cycles after chunk %0d", w[7:0], next[31:0],
+                 rule_latency[int'(w[7:0])], next[63:32]);
+      end
+      RULE_RECORD_LATENCY: begin
+        if (!rule_first_record.exists(int'(next[31:0])) || !accepted_at.exists(int'(next[63:32])))
+          fail($sformatf("latency %0d: no record of flow %0d, or chunk %0d never taken", w[7:0], next[31:0], next[63:32]));
+        else rule_latency[int'(w[7:0])] = rule_first_record[int'(next[31:0])] - accepted_at[int'(next[63:32])];
+        $display("RULE latency %0d: the first record of flow %0d came %0d cycles after chunk %0d was taken", w[7:0],
+                 next[31:0], rule_latency[int'(w[7:0])], next[63:32]);
+      end
+      RULE_LATENCY_LIMIT: begin
+        since = rule_latency[int'(w[7:0])] - rule_latency[int'(w[15:8])];
+        $display("RULE latency %0d exceeds latency %0d by %0d cycles, allowed %0d", w[7:0], w[15:8], since, w[47:16]);
+        if (since > longint'(w[47:16]))
+          fail($sformatf("latency %0d exceeds latency %0d by %0d cycles, at most %0d allowed", w[7:0], w[15:8], since,
+                         w[47:16]));
+      end
+      default: fail($sformatf("rule operation %0d unknown", w[55:48]));
+    endcase
+  endtask
+
   // Registers outside the refused list and the GROUP window, written and read back while the March runs
   task automatic bist_changed(input logic [17:0] addr, input logic [31:0] flip, input logic [31:0] mask);
     logic [31:0] original;
@@ -1070,6 +1273,12 @@ module rxe_tb;
       pc++;
       case (w[63:56])
         OP_END: done = 1'b1;
+        OP_RULE: begin
+          next = script[pc];
+          if (w[55:48] == RULE_SINCE || w[55:48] == RULE_BIST_IN_SWEEP || w[55:48] == RULE_COUNTER_RANGE
+              || w[55:48] == RULE_LATENCY || w[55:48] == RULE_RECORD_LATENCY) pc++;
+          rule_op(w, next);
+        end
         OP_WRITE: ahb_write(w[49:32], w[31:0]);
         OP_READ: begin
           next = script[pc];
