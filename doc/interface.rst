@@ -996,9 +996,13 @@ This section gives the outcome wherever two requests can reach one
 flow-table row, held slot, table, register or port at the same time, or
 states that their order is free. The last column names the testbench run
 (``test=NAME``) whose checks cover the rule, with the phase in
-parentheses. A rule marked *no check yet* is kept by the design, but no
-run brings the two requests together and checks the outcome. A rule for
-software (*not allowed*) has nothing to check at the ports.
+parentheses. Runs named ``rules_*`` are directed cases kept apart from the
+sign-off bench, which CI runs with ``make ci-bench-extra``. Those whose
+requests meet inside the cluster run again in ``make ci-rules-reach``,
+with counters that fail a case whose requests no longer meet. A rule
+marked *no check yet* is kept by the design, but no run brings the two
+requests together and checks the outcome. A rule for software (*not
+allowed*) has nothing to check at the ports.
 
 Flow-table rows
 ---------------
@@ -1022,9 +1026,12 @@ Flow-table rows
      - ``test=ordering`` (FLOW reads meet the done write-back, each word
        checked against both rows)
    * - AHB flow-table access and the sweep after a core reset or MBIST
-     - The access waits until the sweep ends.
+     - The access waits until the sweep ends. The sweep of an MBIST run is
+       part of the run, so there the access ends with ERROR until BIST is
+       no longer busy (see MBIST).
      - ``test=resets`` (a FLOW read of a row near the end of the sweep
-       after both resets). After MBIST: *no check yet*
+       after both resets), ``test=rules_mbist`` (FLOW[2047] read back to
+       back through a run, the first read served finds the row closed)
    * - AHB flow-table access and chunk lookups
      - A read goes ahead of the lookups, and a write joins the queue of
        row writes. The ingress may wait at a first beat.
@@ -1074,10 +1081,15 @@ Closing flows
        chunks. A chunk sorted after the close is dropped, and counts in
        CLOSED only if it was taken after the FLUSH write. FLUSH reads busy
        until every chunk taken before the write has been sorted. For a flow
-       closed before the write, such a chunk may count in CLOSED or not.
+       closed before the write, such a chunk may count in CLOSED or not,
+       so CLOSED grows by 0 or 1 for each chunk of the flow taken before
+       the write or while it crosses, and by exactly 1 for each one taken
+       after the write has ended on the bus.
      - ``test=ordering`` (P1), ``test=review`` (flush of a flow with a
        held chunk), ``test=random_81`` (a chunk waiting in the beat queue
-       at the flush, its flow reopened at once)
+       at the flush, its flow reopened at once), ``test=rules_close``
+       (chunks of flows closed by age and by FULL, before, across and
+       after the FLUSH write)
    * - FLUSH, age-out and FULL on one flow
      - One close and one lost record. A FLUSH of a flow already closed by
        age or FULL is taken, also while that close or its lost record is
@@ -1085,14 +1097,18 @@ Closing flows
        first has gone.
      - ``test=gaps`` (FLUSH after an age-out and after FULL),
        ``test=flush_after_full`` (FLUSH written while the lost record of
-       FULL waits behind records at the east edge). Two causes in the same
-       cycle: *no check yet*
+       FULL waits behind records at the east edge), ``test=rules_close``
+       (FLUSH against an age-out and against FULL in 48 and 108
+       alignments, each pair in the same cycle among them). FULL and an
+       age-out in the same cycle: *no check yet*
    * - Age-out or FLUSH of f during a walk of f
      - The order is free. The flow closes after or during the walk's
        current step, and its one lost record carries the walk's start or
        its end. As with every close, all records before that offset have
        been sent.
-     - ``test=ordering`` (age-out during walks, FLUSH during walks)
+     - ``test=ordering`` (age-out during walks, FLUSH during walks),
+       ``test=rules_walk`` (FLUSH and age-out while the walk holds the
+       committed records of its chain)
    * - FLUSH write while FLUSH is busy from the previous FLUSH write
      - ERROR, and the write has no effect.
      - ``test=review`` (flush of every flow)
@@ -1144,18 +1160,24 @@ Chunks, passes and walks
        ``test=review`` (flush of sixteen flows while their passes run)
    * - Several held chunks covering E
      - The walk's order is free, and the records are the same.
-     - ``test=gaps`` (duplicate and overlapping held chunks)
+     - ``test=gaps`` (duplicate and overlapping held chunks),
+       ``test=rules_walk`` (a copy of a held chunk and a chunk inside
+       another, released by the walk after a commit)
    * - A chunk at the ingress and a pass or rescan, both waiting for a
        free context
      - The chunk takes the context, and its beats go ahead of replayed
        beats on the downstream bus. This shows only in timing.
-     - *no check yet*
+     - ``test=rules_context`` (a chunk waiting for one of 16 busy contexts
+       starts as early with four passes waiting as without), which fails
+       and is listed as a miss
    * - AGE_LIMIT write with chunks held
      - Every slot is compared with the new limit within 16 core cycles,
        so a slot already older than a lower limit ages out then. Writing
        0 stops aging at once.
      - ``test=gaps`` (AGE_LIMIT lowered from 0 under held chunks, AGE_LIMIT
-       0 written under held chunks)
+       0 written under held chunks), ``test=rules_age`` (AGE_LIMIT raised
+       from 0 under chunks held for 100 cycles), which fails and is listed
+       as a miss
    * - ``CTRL.spec_en`` cleared with passes running
      - They finish, no new pass starts, and the records are unchanged.
      - ``test=gaps`` (speculation off for a while)
@@ -1260,14 +1282,17 @@ Around an MBIST run
    * - MBIST start and records not yet taken at the east edge
      - The March starts only once every record has been taken, so
        ``match_ready`` held low delays it without limit.
-     - *no check yet*
+     - ``test=rules_mbist`` (``match_ready`` held low for 30,000 cycles
+       over the records of 16 chunks, and over a single record)
    * - MBIST start and a flush still busy
      - The March starts once the flush has ended and its lost records
        have been taken.
-     - *no check yet*
+     - ``test=rules_mbist`` (a FLUSH of every flow whose lost records wait
+       at the east edge, and one that reads the whole flow table)
    * - MBIST start during the sweep
      - The March starts once the sweep has ended.
-     - *no check yet*
+     - ``test=rules_mbist`` (MBIST started 40 and 800 fabric cycles into
+       the sweep of a core reset)
    * - AHB access during an MBIST run
      - A write to FLUSH or BIST_CTRL, and any FLOW or TABLE access, ends
        with ERROR and has no effect. Other registers and the GROUP window

@@ -35,6 +35,7 @@ the change). ``make ci-walk-rate-selftest`` fails the check on rescanned chains,
 rate without its pending row.
 
 Not covered: chains whose passes kept records are bound by one record a cycle and two cycles a
-record row, which no check measures. A close arriving during a walk, a stale slot found by the
-walk and the walk restarting after its flow-table write are not reached by any run. The Murphi gap
+record row, which no check measures. A close arriving during a walk and a stale slot found by the
+walk after a commit are reached by ``test=rules_walk`` (``runs/interface_checks.rst``). The walk
+restarting after its flow-table write is not reached by any run. The Murphi gap
 model already allows the walk to move on with records queued, and was not run again.

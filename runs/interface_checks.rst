@@ -1,0 +1,230 @@
+Checks of the meeting rules that had none
+==========================================
+
+The requests-that-meet tables of the interface marked six rules as kept by the design but checked by
+no run: a flow-table access against the sweep of an MBIST run, two causes of FLUSH busy in one
+cycle, a chunk at the ingress against a replayed pass for one free context, and MBIST started against
+records not yet taken, against a busy flush and during the sweep. The count in CLOSED of a chunk
+taken before a FLUSH of a flow already closed by age or FULL was not checked either, and no run
+reached a close during a merge walk or a stale slot found by a walk.
+
+We added five directed cases (``test=rules_*``, written by ``model/make_cases.py``) to the cases kept
+apart from the sign-off bench. ``make ci-bench-extra`` runs them in the sign-off testbench, which
+checks every record against the reference model and every register read against its expected value.
+Three of them need requests to meet inside the cluster in a given cycle, which the ports can't show,
+so ``make ci-rules-reach`` runs them again in the wrapper testbench with counters bound into the
+dispatcher, its flow-table unit and the gap unit (``tb/rxe_rule_monitors.sv``). A case passes there
+only with BENCH PASS and REACH PASS, so a case that no longer brings its requests together fails.
+
+Rules and their checks
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Rule
+     - Check
+     - Run
+   * - Flow-table access and the sweep after MBIST
+     - FLOW[2047], the last row swept, is read back to back from the MBIST start. Every read must end
+       with ERROR or find the row closed (group 127), and at least one must be refused. The March
+       leaves the rows with group 0, so a read served before the sweep reached the row fails.
+     - ``rules_mbist`` phase 6
+   * - Two causes of a close in one cycle
+     - AGE_LIMIT lowered under the held chunks of two flows, then FLUSH of one, in 48 alignments, and
+       a chunk that finds no free slot sent with its flow's FLUSH write, in 108 alignments. Each flow
+       must send exactly one lost record at the row's seq, every FLUSH write must end OKAY and FLUSH
+       must read not busy again. AGED, FULL and CLOSED must stay within the counts that either order
+       gives.
+     - ``rules_close`` phases 2 and 5
+   * - A chunk and a replayed pass for one free context
+     - With partition 0 alone enabled, 16 chunks of 256 bytes take every context, then a chunk of a
+       new flow waits for one. A second round repeats this with a held chunk ahead of that chunk, so
+       its four passes wait too. Both rounds send the same bytes, with a record at byte 15 or earlier,
+       and the chunk's first record must come at most 16 cycles later in the second round, counted
+       from the first chunk of the round. The contexts free about 32 cycles apart, so a chunk that
+       loses the first free context to a pass misses this by far.
+     - ``rules_context`` phases 2 and 3
+   * - MBIST start and records not yet taken
+     - ``match_ready`` is held low from before the start for 30,000 cycles, over the records of 16
+       chunks and, in a second run, over one record with every chunk ended. BIST_STATUS must read
+       busy and not done at the end, and done no earlier than a March and a sweep (22,528 cycles)
+       after ``match_ready`` rises, with every record as the model expects.
+     - ``rules_mbist`` phases 2 and 3
+   * - MBIST start and a flush still busy
+     - A FLUSH of every flow whose lost records wait at the east edge for 30,000 cycles, and a FLUSH
+       of every flow that walks the whole flow table with the east edge empty. FLUSH must still read
+       busy at the end of the hold, and BIST done must come no earlier than 22,528 cycles after the
+       flush has ended.
+     - ``rules_mbist`` phases 4 and 5
+   * - MBIST start during the sweep
+     - A core reset, then BIST_CTRL written 40 and 800 fabric cycles after the release. STATUS must
+       read the sweep and BIST busy after the write, done must come no earlier than two sweeps and
+       a March after the release (24,576 cycles), with pass and no fail bit, and a chunk offered from
+       the release on must not be taken before.
+     - ``rules_mbist`` phases 7 and 8
+   * - CLOSED for a chunk taken before a FLUSH of a closed flow
+     - Twelve flows closed by age and 24 closed by FULL, each then sent one chunk at a delay that steps
+       it from before its FLUSH write to after it. The testbench times each write on the bus, and
+       CLOSED must lie between the number of chunks taken after their write ended and that number
+       plus the chunks taken before or during it. The interface now states this range.
+     - ``rules_close`` phases 3, 5 and 6
+   * - Close during a walk
+     - Chains of 4 to 8 held chunks whose passes kept records, the gap filled with ``match_ready``
+       low, so the walk holds committed records when FLUSH (three times) or an age-out (once) closes
+       the flow. Records before the walk's start must all come, the lost record must carry the walk's
+       start or end, and the row must keep that seq.
+     - ``rules_walk`` phases 2 to 5
+   * - Stale slot found by a walk
+     - Chains of three held chunks with a copy of the second and a chunk inside the first, passes with
+       and without records. The walk must release both after a commit, STALE must count them, and
+       records, counters and the row must match the model.
+     - ``rules_walk`` phases 6 and 7
+
+Results
+-------
+
+=====================================================  =============  ==========================
+Rule or case                                           Before         After
+=====================================================  =============  ==========================
+Flow-table access and the MBIST sweep                  no check       pass
+Two causes of a close in one cycle                     no check       pass (FULL with age-out
+                                                                      not reached)
+Chunk and replayed pass for one context                no check       fails, listed
+MBIST start and records not taken                      no check       pass
+MBIST start and a busy flush                           no check       pass
+MBIST start during the sweep                           no check       pass
+CLOSED around a FLUSH of a closed flow                 no check       pass
+Close during a walk, stale slot found by a walk        not reached    reached, pass
+AGE_LIMIT raised from 0 under young held chunks        no check       fails, listed
+=====================================================  =============  ==========================
+
+On the present RTL ``make ci-bench-extra`` passes ``rules_mbist``, ``rules_close`` and
+``rules_walk``, and ``make ci-rules-reach`` passes both cases it runs. The four-state run of
+``tools/sim.mk`` gives the same verdicts and the same lines for all five cases. The sign-off
+command's lock, design and bench checks still pass, with the bench's twelve runs unchanged
+(``signoff run signoff/rxe_cluster.toml --only lock,design,bench --out build/so_bench -j 2``):
+
+.. code-block:: text
+
+   rules_mbist BENCH PASS                 1796 ms
+   rules_close BENCH PASS                  340 ms
+   rules_walk BENCH PASS                  316 ms
+   REACHED FLUSH with age-out 5, FLUSH with FULL 8, FULL with age-out 0, waiting FLUSH with another cause 14
+   REACHED walks closed while active 4 (4 with records queued), slots released by walks 12 (12 after a commit)
+
+Some lines that the runs print:
+
+.. code-block:: text
+
+   RULE 22630 cycles since mark 3, allowed 22528 to 0
+   RULE 22579 cycles since mark 2, allowed 22528 to 0
+   RULE FLOW[2047] read refused 1003 times in the MBIST run, served 22635 cycles after the start: 0x00007f00
+   RULE MBIST started 1841 cycles after the core reset, STATUS then reads 0x00000005
+   RULE MBIST started in the sweep reads done 24677 cycles after the core reset (at least 24576)
+   RULE AGED reads 96, allowed 48 to 96
+   RULE CLOSED reads 11: 0 counted before, 7 chunks taken after their FLUSH write, 5 before or during it
+   RULE CLOSED reads 23: 0 counted before, 14 chunks taken after their FLUSH write, 10 before or during it
+
+In both CLOSED lines one of the chunks taken before or during the write went uncounted and the rest
+counted, so both outcomes that the interface allows occur. In every alignment of phase 2 the age-out
+closed both flows (AGED 96), also in the five cycles where the FLUSH arrived with it.
+
+Two cases fail on the present RTL and are listed in ``tb/pending``, so CI leaves them out and ``make
+bench-extra-misses`` runs them:
+
+``rules_context``: the chunk's first beat is taken 1,822 cycles after the round's first chunk in both
+rounds, but its first record comes 39 cycles later in the second round::
+
+   RULE latency 2: the first record of flow 805 came 2167 cycles after chunk 1 was taken
+   RULE latency 3: the first record of flow 2006 came 2206 cycles after chunk 19 was taken
+   [22892.300 ns, cycle 25780] ERROR latency 3 exceeds latency 2 by 39 cycles, at most 16 allowed
+
+The wrapper testbench's trace (``+rules_trace``) shows a pass granted the context that frees first,
+while the ingress holds first beats, and the chunk taking the next one 21 cycles later::
+
+   TRACE a pass or rescan takes a context at 19050.7 ns, first beats held at the ingress
+   TRACE a direct chunk takes a context at 19069.4 ns
+
+The first beat is taken only once a context is free, and the waiting pass is granted that context in
+the cycle it frees, before the chunk has reached the sort. The interface has the chunk at the ingress
+take the context ahead of any waiting pass.
+
+``rules_age``: AGE_LIMIT raised from 0 to 16 while four chunks held for about 100 cycles wait closes
+one of their flows at once::
+
+   [14102.328 ns, cycle 15881] ERROR lost record not expected: flow 1806 rule 8191 offset 0xc113ab
+   [14840.300 ns, cycle 16712] ERROR counter AGED reads 1, expected 0
+
+While the limit is 0 every slot compares as expired at its turn, and age-out is enabled as soon as
+the limit is not 0, so the first such slot ages out before its turn compares it with the new limit.
+The interface has a slot age out no earlier than (AGE_LIMIT - 1) x 256 + 1 cycles after it was held.
+
+Each check failing once
+-----------------------
+
+Every check was run on a copy of the RTL changed under ``build/``, or on a copy of its case with an
+expected value changed, and failed there. The copies are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Change
+     - First error
+   * - MBIST and records not taken
+     - ``core_idle`` without ``~egress_busy & ~match_valid`` (``rxe_flow_core.sv``)
+     - ``read 0x00000006 at 0x00044, expected 0x00000001`` (phase 3)
+   * - MBIST and a busy flush
+     - the flow-table unit's ``busy`` without ``closing | flush_pending``
+       (``rxe_dispatch_table.sv``)
+     - ``read 0x00000006 at 0x00044, expected 0x00000001`` (phase 4)
+   * - MBIST during the sweep
+     - the MBIST start condition ``core_idle && !sweep_busy`` made ``core_idle || sweep_busy``
+       (``rxe_mbist.sv``)
+     - ``MBIST started in the sweep was done 22709 cycles after the core reset, expected at least
+       24576``
+   * - FLOW read after the MBIST sweep
+     - expected group 127 changed to 126 in the case
+     - ``FLOW[2047] reads 0x00007f00 ..., expected group 126``
+   * - One lost record for two causes
+     - a close that finds its row closed writes it again (``rxe_dispatch_table.sv``, the DECIDE
+       state's closed-row branch never taken)
+     - ``lost record not expected: flow 1736 rule 8191``
+   * - CLOSED range
+     - base count 0 changed to 15 in the case
+     - ``CLOSED reads 11, expected 22 to 27``
+   * - Chunk against a pass
+     - a direct chunk yields to a waiting pass (``do_send = free_valid & ~start_valid``,
+       ``rxe_dispatch.sv``)
+     - ``latency 3 exceeds latency 2 by 127 cycles``
+   * - Close during a walk
+     - ``walk_abort`` tied to 0 (``rxe_gap.sv``)
+     - ``record not expected: flow 1133 rule 2849``
+   * - Stale slot found by a walk
+     - ``class_stale`` tied to 0 (``rxe_gap.sv``)
+     - ``lost record not expected: flow 512`` (the slot is never released and ages out)
+   * - Reach of the rule cases
+     - the first version of ``rules_close``, whose FLUSH always came after the age-out
+     - ``REACH FAIL: not reached: FLUSH with age-out in one cycle, FLUSH with FULL in one cycle``
+
+Three RTL changes were not caught and show where the checks are weak. With ``core_idle`` ignoring
+the east edge, the phase that holds the records of 16 chunks still passes, because the partitions
+stall with their records and the contexts stay busy, so only the phase with a single record catches
+it. Removing ``!sweep_busy`` from the MBIST start alone changes nothing at the ports, since
+``core_idle`` and the flow-table unit's busy also cover the sweep, and removing all three made the
+reset sweep itself misbehave (``in_ready rose 2300 cycles after reset``). The change in the table
+lets the start pass over the sweep instead, which the check catches.
+
+What stays unchecked
+--------------------
+
+- FULL and an age-out of one flow in the same cycle are not reached (0 in the counts above).
+- Only FLOW[2047] word 0 is read through an MBIST run.
+- Only speculative passes compete with the chunk for a context, not rescans, and only with one
+  partition enabled.
+- These cases run in CI but are not sign-off bench runs, so sign-off's coverage and mutants do not
+  count them.
+- The walk restarting after its flow-table write is still reached by no run.
