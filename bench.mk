@@ -127,7 +127,7 @@ inside-walk-fault:
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
-BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
@@ -153,7 +153,7 @@ ci-rules-reach: $(INSIDE_BINARY)
 
 # Rule cases that fail on the present RTL, each a row of tb/pending, run apart so that CI runs only the
 # passing ones; this target fails until the RTL is fixed
-BENCH_EXTRA_MISSES := rules_age rules_context
+BENCH_EXTRA_MISSES := rules_context
 
 .PHONY: bench-extra-misses
 

@@ -1176,8 +1176,7 @@ Chunks, passes and walks
        0 stops aging at once.
      - ``test=gaps`` (AGE_LIMIT lowered from 0 under held chunks, AGE_LIMIT
        0 written under held chunks), ``test=rules_age`` (AGE_LIMIT raised
-       from 0 under chunks held for 100 cycles), which fails and is listed
-       as a miss
+       from 0 under chunks held for 100 cycles)
    * - ``CTRL.spec_en`` cleared with passes running
      - They finish, no new pass starts, and the records are unchanged.
      - ``test=gaps`` (speculation off for a while)

@@ -456,7 +456,8 @@ module rxe_gap
         end
         if (age_turn == s[3:0]) begin
           slot_age[s] <= turn_age_next;
-          slot_expired[s] <= turn_age_next >= cfg_age_limit;
+          // A limit of 0 turns aging off, so a slot held meanwhile is compared only with the next limit.
+          slot_expired[s] <= cfg_age_limit != 16'd0 && turn_age_next >= cfg_age_limit;
         end
         if (launch_take && launch_slot == s[3:0]) begin
           slot_launched[s] <= slot_launched[s] + 3'd1;

@@ -161,6 +161,12 @@ While the limit is 0 every slot compares as expired at its turn, and age-out is 
 the limit is not 0, so the first such slot ages out before its turn compares it with the new limit.
 The interface has a slot age out no earlier than (AGE_LIMIT - 1) x 256 + 1 cycles after it was held.
 
+The fix compares a slot as expired at its turn only while the limit is not 0, so a slot held while
+aging was off is judged against the new limit at its next turn. ``test=rules_age`` then passed
+(``make bench-extra-misses BENCH_EXTRA_MISSES=rules_age``), the case moved into ``ci-bench-extra``,
+and sign-off's lock, design and bench checks of the top passed on the fixed RTL (16 of 16 bench
+items).
+
 Each check failing once
 -----------------------
 
