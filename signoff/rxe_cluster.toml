@@ -76,18 +76,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave takes each beat of a burst as a single access, so bit 0 is never read"
 
-# Resets
+# Resets. The shift mode has no entry: every flop is a scan flop, so that mode only shifts the chains
+# and is not searched.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only its own two-flop synchronizer, in the domain that it resets"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "the reset synchronizers stay out of the chains and have no test bypass, so the raw resets still reach only them while shifting"
 
 # AHB register crossing, fabric to core
 [[crossing]]
@@ -97,7 +92,7 @@ reason = "request of the four-phase handshake; the core acts only on a request t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric_reset_sync.rst_n"]
+from = ["u_fabric_reset_sync.second_stage"]
 reason = "the core side sees a synchronized copy of the fabric reset, so it can finish an access whose request was dropped"
 
 [[crossing]]
@@ -108,7 +103,7 @@ reason = "held while the request is high; the core samples them only after its s
 # AHB register crossing, core to fabric
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.rst_n"]
+from = ["u_core_reset_sync.second_stage"]
 reason = "the fabric side sees a synchronized copy of the core reset, so it ends with ERROR an access that a core reset cut"
 
 [[crossing]]

@@ -4,14 +4,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set excluded [expr {[info exists ::env(RXE_SCAN_EXCLUDE)] ? $::env(RXE_SCAN_EXCLUDE) : {}}]
-
-proc excluded {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
 
 # Drop a tie cell or constant net once nothing reads it
 proc drop_if_unread {net} {
@@ -27,15 +19,10 @@ proc drop_if_unread {net} {
 
 # Flop swap
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_\w+)$} $master -> edge drive suffix]} continue
   set name [$inst getName]
-  if {[excluded $name $excluded]} {
-    incr kept
-    continue
-  }
   set twin [$db findMaster SDF${edge}x${drive}_$suffix]
   if {$twin eq "NULL"} { error "no scan twin for $master" }
   set nets {}
@@ -63,4 +50,4 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-puts "Scan: $swapped flops swapped, $kept left out, $gates clock gate enables joined to scan_en"
+puts "Scan: $swapped flops swapped, $gates clock gate enables joined to scan_en"
