@@ -61,6 +61,10 @@ $(SCAN)/place.odb: $(SCAN)/place.sum
 	@grep "Total  \|GRT-9011" $(SCAN)/route_check.log || true
 	$(call picture,$(SCAN)/place.def,$(CELL_LEFS) $(SCAN_MACRO_LEFS),$(SCAN)/place.png)
 
+# Chain lengths for the top's stitch, written by the partition's own
+$(SCAN)/scan_chains.txt: $(SCAN)/place.odb
+	@test -s $@ || { echo "ERROR the partition's placement wrote no $@"; exit 1; }
+
 # Views for the top, one corner a session, from the constraints without drivers.
 # They come from the routed partition; SCAN_VIEWS_FROM=place takes the placed one, on estimated wires.
 SCAN_VIEWS_FROM ?= final
@@ -103,7 +107,8 @@ CLUSTER_SPINE := 114.696
 
 $(eval $(call content_sum,$(CLUSTER)/synth.sum,$(CLUSTER_SOURCES) tools/synth.tcl tools/flow.mk constraints/rxe_cluster.func.sdc))
 $(eval $(call content_sum,$(CLUSTER)/floorplan.sum,$(CLUSTER)/synth/rxe_cluster.v constraints/rxe_cluster.func.sdc $(CLUSTER_VIEWS) $(CLUSTER_LAYOUT)))
-$(eval $(call content_sum,$(CLUSTER)/place.sum,$(CLUSTER)/floorplan.odb flow/scripts/scan_stitch.tcl flow/rxe_cluster/config.mk))
+$(eval $(call content_sum,$(CLUSTER)/place.sum,$(CLUSTER)/floorplan.odb flow/scripts/scan_stitch.tcl flow/rxe_cluster/config.mk \
+  $(SCAN)/scan_chains.txt))
 
 synth-cluster: $(CLUSTER)/synth/rxe_cluster.v
 $(CLUSTER)/synth/rxe_cluster.v: $(CLUSTER)/synth.sum

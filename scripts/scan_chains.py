@@ -222,9 +222,10 @@ def main():
         if sync_patterns and not any(fnmatch.fnmatchcase(name.lstrip("\\"), p) for p in sync_patterns):
             raise ChainError(f"first stage {name} matches no RXE_SYNC_FIRST pattern {sync_patterns}")
 
+    # A chain through the partitions may also hold flops of the top; the partitions count as core_clk
     expected_clock = {bit: clock for clock, bits in flop_chains.items() for bit in bits}
     for bit in partition_chains:
-        expected_clock[bit] = "partition"
+        expected_clock.setdefault(bit, "core_clk")
     width = len(module.port_bits("scan_out"))
     if sorted(expected_clock) != list(range(width)):
         raise ChainError(f"config names chains {sorted(expected_clock)} for {width} scan_out bits")
@@ -257,8 +258,8 @@ def main():
                     errors.append(f"chain {bit} takes chain {inner} of {instance.name}")
                 length += partitions[instance.master]["chains"][inner]["length"]
                 passes.append(instance.name)
-                clocks.add("partition")
                 root = level.clock_root(level.pin_net(instance, "core_clk"))
+                clocks.add(root)
                 if root != "core_clk":
                     errors.append(f"{instance.name} core_clk comes from {root}")
         last = stages[-1] if stages else None
@@ -273,7 +274,7 @@ def main():
             errors.append(f"chain {bit} ends on synchronizer first stage {last_name}")
         if clocks != {expected_clock[bit]}:
             errors.append(f"chain {bit} is clocked by {sorted(map(str, clocks))}, config says {expected_clock[bit]}")
-        if expected_clock[bit] == "partition" and passes != partition_order:
+        if bit in partition_chains and passes != partition_order:
             errors.append(f"chain {bit} passes {passes}, config order {partition_order}")
         first = stages[0][1].name if stages[0][0] == "flop" else f"{stages[0][1].name}/..."
         chains.append({"bit": bit, "length": length, "invert": invert, "clock": expected_clock[bit],
@@ -288,6 +289,9 @@ def main():
         print(f"chain {chain['bit']:2}  {chain['clock']:10} length {chain['length']:5}  "
               f"{'inverting' if chain['invert'] else 'same polarity':13}  last stage {chain['last']}")
     print(f"{len(scan_flops)} scan flops at this level, {len(first_stages)} synchronizer first stages")
+    if chains:
+        longest = max(chain["length"] for chain in chains)
+        print(f"longest chain {longest}: {longest * 10 / 1000:.2f} us to load one pattern at 100 MHz")
 
     Path(args.json).write_text(json.dumps({"netlist": args.netlist, "chains": chains}, indent=1) + "\n")
     if errors:

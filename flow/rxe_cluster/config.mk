@@ -36,12 +36,14 @@ export PDN_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Scan: reset synchronizers stay plain flops, and no chain ends on a synchronizer's first stage
-export RXE_SCAN_EXCLUDE = u_core_reset_sync.* u_fabric_reset_sync.*
+# Scan: every flop is on a chain, and no chain ends on a synchronizer's first stage. Behind the
+# partitions, chains 0 to 7 take enough of the top's core flops to match 8 to 10, from stripes on
+# the spine's east side.
 export RXE_SYNC_FIRST = *first_stage*
-export RXE_SCAN_CHAINS = core_clk {8 9 10} fabric_clk {11}
+export RXE_SCAN_CHAINS = core_clk {8 9 10 0 1 2 3 4 5 6 7} fabric_clk {11}
 export RXE_PARTITION_ORDER = u_scan0 u_scan1 u_scan3 u_scan2
 export RXE_PARTITION_CHAINS = 0 1 2 3 4 5 6 7
+export RXE_PARTITION_LENGTHS = $(RXE_BUILD)/../rxe_scan/scan_chains.txt
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(RXE_ROOT)/flow/scripts/scan_stitch.tcl

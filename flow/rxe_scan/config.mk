@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export RXE_SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7}
+export RXE_SCAN_LENGTHS = $(RXE_BUILD)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(RXE_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RXE_ROOT)/flow/scripts/dont_use.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20

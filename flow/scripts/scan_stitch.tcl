@@ -1,6 +1,6 @@
 # Scan chains by location, after global placement
 # RXE_SCAN_CHAINS pairs each clock port with the scan_in bits of its chains, such as {core_clk {0 1 2 3}}.
-# Each domain's flops are cut into as many vertical stripes as it has chains.
+# Each domain's flops are cut into vertical stripes, one a chain, west to east in the listed order.
 # SDFH has QN only, so every stage inverts the shifted data.
 
 set block [ord::get_db_block]
@@ -37,7 +37,7 @@ proc net_of_port {block name} {
 proc drive_scan_out {block bit net} {
   set out [$block findBTerm "scan_out\[$bit\]"]
   set tie [$out getNet]
-  $out disconnect
+  if {$tie ne "NULL"} { $out disconnect }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$bit"]
   set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
   [$buffer findITerm A] connect $net
@@ -83,55 +83,26 @@ foreach clock [dict keys $domains] {
   if {![dict exists $spec $clock]} { error "[llength [dict get $domains $clock]] scan flops on '$clock' belong to no chain" }
 }
 
-foreach {clock bits} $spec {
-  if {![dict exists $domains $clock]} { error "no scan flop on $clock" }
-  set flops [lsort -integer -index 0 [dict get $domains $clock]]
-  set count [llength $bits]
-  set total [llength $flops]
-  set per [expr {($total + $count - 1) / $count}]
-
-  for {set k 0} {$k < $count} {incr k} {
-    set bit [lindex $bits $k]
-    # Each stripe is walked down its west half and up its east half, so a chain starts and
-    # ends at the edge with the pins
-    set stripe [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 1 [lrange $stripe $half end]]
-    if {$pins_south} {
-      set down [lreverse $down]
-      set up [lreverse $up]
-    }
-    set chain [lmap flop [concat $down $up] { lindex $flop 2 }]
-
-    # A synchronizer's first stage may not end a chain
-    set last [lindex $chain end]
-    foreach pattern $first_stages {
-      if {[string match $pattern [$last getName]] && [llength $chain] > 1} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-        break
-      }
-    }
-
-    set previous [net_of_port $block "scan_in\[$bit\]"]
-    foreach inst $chain {
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} { $si disconnect }
-      $si connect $previous
-      set qn [$inst findITerm QN]
-      set previous [$qn getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-        $qn connect $previous
-      }
-    }
-
-    drive_scan_out $block $bit $previous
-    puts "Scan chain $bit on $clock: [llength $chain] flops"
+# Flops that each chain passes inside the placed partitions, from the lengths that the partition's
+# own stitch wrote
+set inside {}
+if {[info exists ::env(RXE_PARTITION_ORDER)]} {
+  set file [open $::env(RXE_PARTITION_LENGTHS)]
+  set lengths [dict create {*}[read $file]]
+  close $file
+  foreach bit $::env(RXE_PARTITION_CHAINS) {
+    if {![dict exists $lengths $bit]} { error "$::env(RXE_PARTITION_LENGTHS) gives no length for chain $bit" }
+    dict set inside $bit [expr {[llength $::env(RXE_PARTITION_ORDER)] * [dict get $lengths $bit]}]
   }
 }
 
-# Partition chains in series: scan_in[k], then chain k of each partition in turn, then scan_out[k]
+proc partition_flops {inside bit} {
+  return [expr {[dict exists $inside $bit] ? [dict get $inside $bit] : 0}]
+}
+
+# Partition chains in series: scan_in[k], then chain k of each partition in turn. The chain goes on
+# through the top's own flops of its stripe, if it has any, to scan_out[k].
+set chain_starts {}
 if {[info exists ::env(RXE_PARTITION_ORDER)]} {
   foreach bit $::env(RXE_PARTITION_CHAINS) {
     set previous [net_of_port $block "scan_in\[$bit\]"]
@@ -147,7 +118,106 @@ if {[info exists ::env(RXE_PARTITION_ORDER)]} {
         $out connect $previous
       }
     }
-    drive_scan_out $block $bit $previous
+    # The RTL joins the last partition to the port; the port is driven again below
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    if {[$port getNet] eq $previous} { $port disconnect }
+    dict set chain_starts $bit $previous
     puts "Scan chain $bit through [join $::env(RXE_PARTITION_ORDER) {, }]"
   }
+}
+
+set written {}
+foreach {clock bits} $spec {
+  if {![dict exists $domains $clock]} { error "no scan flop on $clock" }
+  set flops [lsort -integer -index 0 [dict get $domains $clock]]
+  set total [llength $flops]
+
+  # Shares that bring every chain of the domain to one length, partitions included, and the last
+  # open chain takes what is left. A chain whose partitions alone reach that length takes no flop.
+  set open $bits
+  while 1 {
+    set sum $total
+    foreach bit $open { incr sum [partition_flops $inside $bit] }
+    set target [expr {($sum + [llength $open] - 1) / [llength $open]}]
+    set short {}
+    foreach bit $open {
+      if {[partition_flops $inside $bit] < $target} { lappend short $bit }
+    }
+    if {![llength $short] || [llength $short] == [llength $open]} break
+    set open $short
+  }
+  set left $total
+  set shares {}
+  foreach bit $bits {
+    set share 0
+    if {$bit in $open} {
+      set share [expr {min($target - [partition_flops $inside $bit], $left)}]
+    }
+    incr left -$share
+    lappend shares $share
+  }
+
+  set start 0
+  foreach bit $bits share $shares {
+    # Each stripe is walked down its west half and up its east half, so a chain starts and
+    # ends at the edge with the pins
+    set stripe [lrange $flops $start [expr {$start + $share - 1}]]
+    incr start $share
+    set half [expr {[llength $stripe] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 1 [lrange $stripe $half end]]
+    if {$pins_south} {
+      set down [lreverse $down]
+      set up [lreverse $up]
+    }
+    set chain [lmap flop [concat $down $up] { lindex $flop 2 }]
+    if {![llength $chain] && ![dict exists $inside $bit]} { error "scan chain $bit on $clock gets no flop" }
+
+    # A synchronizer's first stage may not end a chain
+    set last [lindex $chain end]
+    foreach pattern $first_stages {
+      if {[llength $chain] > 1 && [string match $pattern [$last getName]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        break
+      }
+    }
+
+    if {[dict exists $chain_starts $bit]} {
+      set previous [dict get $chain_starts $bit]
+    } else {
+      set previous [net_of_port $block "scan_in\[$bit\]"]
+    }
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $qn connect $previous
+      }
+    }
+    lappend written $bit [llength $chain]
+
+    drive_scan_out $block $bit $previous
+    if {[dict exists $inside $bit]} {
+      puts "Scan chain $bit on $clock: [dict get $inside $bit] flops in the partitions, then [llength $chain] here"
+    } else {
+      puts "Scan chain $bit on $clock: [llength $chain] flops"
+    }
+  }
+}
+
+# Partition chains that no stripe goes on from
+set listed [concat {*}[dict values $spec]]
+dict for {bit previous} $chain_starts {
+  if {$bit ni $listed} { drive_scan_out $block $bit $previous }
+}
+
+# Lengths for a level that places this one
+if {[info exists ::env(RXE_SCAN_LENGTHS)]} {
+  set file [open $::env(RXE_SCAN_LENGTHS) w]
+  foreach {bit length} $written { puts $file "$bit $length" }
+  close $file
 }
