@@ -50,9 +50,11 @@ ci-coverage-rxe_scan ci-coverage-rxe_cluster:
 # Floorplan and scan rules
 check-floorplan: ci-floorplan-rxe_scan ci-floorplan-rxe_cluster
 
+# The top's chains run through the partition's, so its check reads the partition's DEF for their lengths
 ci-floorplan-rxe_scan ci-floorplan-rxe_cluster:
 	python3 scripts/check_floorplan.py $(@:ci-floorplan-%=%) --config flow/$(@:ci-floorplan-%=%)/config.mk \
-	  --def $(B)/$(@:ci-floorplan-%=%)/place.def --var RXE_ROOT=$(CURDIR) --var RXE_BUILD=$(abspath $(B)/$(@:ci-floorplan-%=%))
+	  --def $(B)/$(@:ci-floorplan-%=%)/place.def --var RXE_ROOT=$(CURDIR) --var RXE_BUILD=$(abspath $(B)/$(@:ci-floorplan-%=%)) \
+	  $(if $(filter %rxe_cluster,$@),--partition-def $(B)/rxe_scan/place.def)
 
 check-floorplan-selftest ci-floorplan-selftest:
 	bash scripts/check_floorplan_selftest.sh

@@ -24,7 +24,8 @@ LEVELS = {
             ("pipe 1 transition bank", "fakeram_256x128", r"pipe\W*1", "N", "east"),
         ],
         "chains": 8,
-        "unscanned": [],
+        "balanced_chains": list(range(8)),
+        "balance_pct": 2.0,
     },
     "rxe_cluster": {
         "utilization_pct": None,
@@ -45,8 +46,9 @@ LEVELS = {
         "chains": 12,
         "partition_master": "rxe_scan",
         "partitions_per_chain": {k: 4 for k in range(8)},
-        # Reset synchronizers stay out of the chains, so their flops keep plain masters.
-        "unscanned": [r"^u_(core|fabric)_reset_sync\."],
+        # Chain 11, on fabric_clk, is left out of the balance.
+        "balanced_chains": list(range(11)),
+        "balance_pct": 2.0,
     },
 }
 
@@ -372,7 +374,7 @@ def band(rules):
     return (rules["utilization_pct"] - rules["utilization_tolerance_pct"], rules["utilization_pct"] + rules["utilization_tolerance_pct"])
 
 
-def check_layout(report, rules, design, masters, values, path):
+def check_layout(report, rules, design, masters, values, path, partition_design):
     components = design["components"]
     missing = sorted({c["master"] for c in components.values() if c["master"] not in masters})
     if missing:
@@ -479,10 +481,11 @@ def check_layout(report, rules, design, masters, values, path):
     high = sorted(layer for layer in supply_pins | design["special_layers"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > supply_limit)
     report.rule("supply layers", not high, f"supply wires and pins up to {rules['top_supply_layer']}" + (f", found {high}" if high else ""))
 
-    check_chains(report, rules, design, masters)
+    check_chains(report, rules, design, masters, partition_design)
 
 
-def check_chains(report, rules, design, masters):
+def trace_chains(design, masters, partition_master):
+    """Chains from each scan_in: flops at this level, partitions passed and the first problem met."""
     components = design["components"]
     drivers, sinks = {}, {}
     pin_net = {}
@@ -498,9 +501,6 @@ def check_chains(report, rules, design, masters):
                 raise InputError(f"net {net} names the unknown instance {instance}")
             direction = master["pins"].get(pin, {}).get("direction", "")
             (drivers if direction == "OUTPUT" else sinks).setdefault(net, []).append((instance, pin))
-
-    def scan_flop(master):
-        return "SI" in master["pins"] and "SE" in master["pins"]
 
     def passes(instance, pin):
         """The output that continues a chain entering this cell pin, if the cell only passes it on."""
@@ -528,7 +528,7 @@ def check_chains(report, rules, design, masters):
                 master = masters[components[instance]["master"]]
                 if scan_flop(master) and pin == "SI":
                     stops.append(("flop", instance))
-                elif master["name"] == rules.get("partition_master") and pin.startswith("scan_in"):
+                elif master["name"] == partition_master and pin.startswith("scan_in"):
                     stops.append(("partition", instance, pin))
                 else:
                     out = passes(instance, pin)
@@ -537,9 +537,8 @@ def check_chains(report, rules, design, masters):
         return stops
 
     inputs = sorted((name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)), key=lambda n: int(n[8:-1]))
-    report.rule("chain count", len(inputs) == rules["chains"], f"{len(inputs)} scan inputs, {rules['chains']} chains wanted")
     on_chain = {}
-    lengths = []
+    chains = {}
     for port in inputs:
         index = int(port[8:-1])
         net = pin_net.get(("PIN", port))
@@ -573,23 +572,64 @@ def check_chains(report, rules, design, masters):
             master = masters[components[instance]["master"]]
             output = "QN" if "QN" in master["pins"] else "Q"
             net = pin_net.get((instance, output))
+        chains[index] = {"flops": flops, "partitions": partitions, "problem": problem}
+    return chains, on_chain
+
+
+def scan_flop(master):
+    return "SI" in master["pins"] and "SE" in master["pins"]
+
+
+def check_chains(report, rules, design, masters, partition_design):
+    components = design["components"]
+    chains, on_chain = trace_chains(design, masters, rules.get("partition_master"))
+    report.rule("chain count", len(chains) == rules["chains"], f"{len(chains)} scan inputs, {rules['chains']} chains wanted")
+    for index, chain in chains.items():
+        problem = chain["problem"]
         wanted = rules.get("partitions_per_chain", {}).get(index, 0)
-        if problem is None and partitions != wanted:
-            problem = f"passes {partitions} partitions, {wanted} wanted"
-        lengths.append(flops)
+        if problem is None and chain["partitions"] != wanted:
+            problem = f"passes {chain['partitions']} partitions, {wanted} wanted"
         report.rule(f"chain {index}", problem is None,
-                    f"{flops} flops" + (f" and {partitions} partitions" if partitions else "") + (f", {problem}" if problem else ""))
+                    f"{chain['flops']} flops" + (f" and {chain['partitions']} partitions" if chain["partitions"] else "")
+                    + (f", {problem}" if problem else ""))
 
     flops = [name for name, c in components.items()
              if "CLK" in masters[c["master"]]["pins"] and masters[c["master"]]["name"].startswith(("DFF", "SDF"))]
-    exempt = [name for name in flops if any(re.search(p, name) for p in rules["unscanned"])]
-    plain = [name for name in flops if name not in exempt and not scan_flop(masters[components[name]["master"]])]
-    off_chain = [name for name in flops if name not in exempt and name not in on_chain and name not in plain]
-    report.rule("scan flops", not plain, f"{len(flops) - len(exempt)} flops to scan, {len(plain)} without scan {plain[:3]}")
-    detail = f"{len(on_chain)} on chains, {len(exempt)} synchronizer flops left out"
+    plain = [name for name in flops if not scan_flop(masters[components[name]["master"]])]
+    off_chain = [name for name in flops if name not in on_chain and name not in plain]
+    report.rule("scan flops", not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+    lengths = [chain["flops"] for chain in chains.values()]
+    detail = f"{len(on_chain)} on chains"
     if lengths:
-        detail += f", chains of {min(lengths)} to {max(lengths)}"
+        detail += f", {min(lengths)} to {max(lengths)} at this level"
     report.rule("chained flops", not off_chain, detail + (f", {len(off_chain)} left off: {off_chain[:3]}" if off_chain else ""))
+
+    # Balance: a chain's length counts the flops of the partitions it passes
+    inside = {}
+    if rules.get("partition_master"):
+        if partition_design is None:
+            raise InputError("no partition DEF given, so the chains' lengths inside the partitions are unknown")
+        partition_chains, _ = trace_chains(partition_design, masters, None)
+        broken = [index for index, chain in partition_chains.items() if chain["problem"]]
+        if broken:
+            raise InputError(f"the partition DEF's chains {broken} cannot be traced")
+        inside = {index: chain["flops"] for index, chain in partition_chains.items()}
+    totals = {}
+    for index in rules["balanced_chains"]:
+        chain = chains.get(index)
+        if chain is None or chain["problem"]:
+            continue
+        if chain["partitions"] and index not in inside:
+            raise InputError(f"chain {index} passes partitions, but the partition DEF has no chain {index}")
+        totals[index] = chain["flops"] + chain["partitions"] * inside.get(index, 0)
+    if totals:
+        longest, shortest = max(totals.values()), min(totals.values())
+        spread = 100.0 * (longest - shortest) / longest if longest else 0.0
+        report.rule("chain balance", len(totals) == len(rules["balanced_chains"]) and spread <= rules["balance_pct"],
+                    f"chains {rules['balanced_chains'][0]} to {rules['balanced_chains'][-1]} of {shortest} to {longest} flops, "
+                    f"{spread:.1f}% apart, at most {rules['balance_pct']:g}%")
+    else:
+        report.rule("chain balance", False, "no chain to compare")
 
 
 def rows_box(design, masters):
@@ -634,6 +674,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--def", dest="def_file", help="the placed DEF; without it only the settings are checked")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a partition's abstract")
+    parser.add_argument("--partition-def", help="the placed partition's DEF, for the lengths of its chains")
     parser.add_argument("--var", action="append", default=[], metavar="NAME=VALUE",
                         help="a make variable that config.mk takes from the flow, such as RXE_BUILD")
     arguments = parser.parse_args()
@@ -658,7 +699,8 @@ def main():
             extra = (setting(values, "ADDITIONAL_LEFS", arguments.config) or "").split()
             masters = read_lefs(lefs + extra + arguments.lef)
             design = read_def(arguments.def_file)
-            check_layout(report, rules, design, masters, values, arguments.config)
+            partition_design = read_def(arguments.partition_def) if arguments.partition_def else None
+            check_layout(report, rules, design, masters, values, arguments.config, partition_design)
     except (InputError, ValueError, IndexError, KeyError) as error:
         report.rule("input", False, str(error) or type(error).__name__)
     print(f"check_floorplan {arguments.level}: {report.met} rules met, {report.missed} missed")

@@ -11,8 +11,10 @@ while IFS='|' read -r level config placed rule; do
   config=$(echo "$config" | xargs)
   placed=$(echo "$placed" | xargs)
   rule=$(echo "$rule" | xargs)
+  partition=()
+  [[ $level == rxe_cluster ]] && partition=(--partition-def "$cases/scan_good.def")
   output=$(python3 scripts/check_floorplan.py "$level" --config "$cases/$config" --def "$cases/$placed" \
-    --lef "$cases/rxe_scan_abstract.lef" 2>&1)
+    --lef "$cases/rxe_scan_abstract.lef" "${partition[@]}" 2>&1)
   status=$?
   if [[ -z "$rule" ]]; then
     verdict=$([[ $status -eq 0 ]] && echo ok || echo wrong)

@@ -5,17 +5,36 @@ DESIGN rxe_cluster ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 366000 288000 ) ;
 ROW ROW_0 asap7sc7p5t 2000 2000 N DO 6703 BY 1 STEP 54 0 ;
-COMPONENTS 10 ;
+COMPONENTS 29 ;
     - u_scan0 rxe_scan + FIXED ( 90000 2000 ) N ;
     - u_scan1 rxe_scan + FIXED ( 227000 2000 ) N ;
     - u_scan2 rxe_scan + FIXED ( 90000 149000 ) FS ;
     - u_scan3 rxe_scan + FIXED ( 227000 149000 ) FS ;
     - u_flow_core.u_flow_table.u_macro fakeram7_2048x39 + FIXED ( 2000 60000 ) FN ;
-    - u_core_reset_sync.first_stage_reg DFFHQNx1_ASAP7_75t_R + FIXED ( 40000 20000 ) N ;
-    - u_regs.control_reg_8_ SDFHx1_ASAP7_75t_R + PLACED ( 61600 30000 ) N ;
-    - u_regs.control_reg_9_ SDFHx1_ASAP7_75t_R + PLACED ( 64300 30000 ) N ;
-    - u_regs.control_reg_10_ SDFHx1_ASAP7_75t_R + PLACED ( 67000 30000 ) N ;
-    - u_regs.control_reg_11_ SDFHx1_ASAP7_75t_R + PLACED ( 69700 30000 ) N ;
+    - u_regs.status_reg_0_ SDFHx1_ASAP7_75t_R + PLACED ( 40000 32000 ) N ;
+    - u_regs.status_reg_1_ SDFHx1_ASAP7_75t_R + PLACED ( 42700 32000 ) N ;
+    - u_regs.status_reg_2_ SDFHx1_ASAP7_75t_R + PLACED ( 45400 32000 ) N ;
+    - u_regs.status_reg_3_ SDFHx1_ASAP7_75t_R + PLACED ( 48100 32000 ) N ;
+    - u_regs.status_reg_4_ SDFHx1_ASAP7_75t_R + PLACED ( 50800 32000 ) N ;
+    - u_regs.status_reg_5_ SDFHx1_ASAP7_75t_R + PLACED ( 53500 32000 ) N ;
+    - u_regs.status_reg_6_ SDFHx1_ASAP7_75t_R + PLACED ( 56200 32000 ) N ;
+    - u_regs.status_reg_7_ SDFHx1_ASAP7_75t_R + PLACED ( 58900 32000 ) N ;
+    - u_core_reset_sync.first_stage_reg SDFHx1_ASAP7_75t_R + PLACED ( 40000 34000 ) N ;
+    - u_core_reset_sync.second_stage_reg SDFHx1_ASAP7_75t_R + PLACED ( 42700 34000 ) N ;
+    - u_regs.control_reg_8_0 SDFHx1_ASAP7_75t_R + PLACED ( 45400 34000 ) N ;
+    - u_regs.control_reg_8_1 SDFHx1_ASAP7_75t_R + PLACED ( 48100 34000 ) N ;
+    - u_regs.control_reg_8_2 SDFHx1_ASAP7_75t_R + PLACED ( 50800 34000 ) N ;
+    - u_regs.control_reg_9_0 SDFHx1_ASAP7_75t_R + PLACED ( 53500 34000 ) N ;
+    - u_regs.control_reg_9_1 SDFHx1_ASAP7_75t_R + PLACED ( 56200 34000 ) N ;
+    - u_regs.control_reg_9_2 SDFHx1_ASAP7_75t_R + PLACED ( 58900 34000 ) N ;
+    - u_regs.control_reg_9_3 SDFHx1_ASAP7_75t_R + PLACED ( 40000 36000 ) N ;
+    - u_regs.control_reg_9_4 SDFHx1_ASAP7_75t_R + PLACED ( 42700 36000 ) N ;
+    - u_regs.control_reg_10_0 SDFHx1_ASAP7_75t_R + PLACED ( 45400 36000 ) N ;
+    - u_regs.control_reg_10_1 SDFHx1_ASAP7_75t_R + PLACED ( 48100 36000 ) N ;
+    - u_regs.control_reg_10_2 SDFHx1_ASAP7_75t_R + PLACED ( 50800 36000 ) N ;
+    - u_regs.control_reg_10_3 SDFHx1_ASAP7_75t_R + PLACED ( 53500 36000 ) N ;
+    - u_regs.control_reg_10_4 SDFHx1_ASAP7_75t_R + PLACED ( 56200 36000 ) N ;
+    - u_regs.control_reg_11_ SDFHx1_ASAP7_75t_R + PLACED ( 58900 36000 ) N ;
 END COMPONENTS
 PINS 28 ;
     - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
@@ -136,53 +155,73 @@ SPECIALNETS 1 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 0 25000 ) ( 366000 * )
       NEW M8 1600 + SHAPE STRIPE ( 25000 0 ) ( * 288000 ) ;
 END SPECIALNETS
-NETS 48 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_scan0 scan_in[0] ) + USE SIGNAL ;
+NETS 68 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_regs.status_reg_0_ SI ) + USE SIGNAL ;
+    - chain_0_0 ( u_regs.status_reg_0_ QN ) ( u_scan0 scan_in[0] ) + USE SIGNAL ;
     - chain_0_1 ( u_scan0 scan_out[0] ) ( u_scan1 scan_in[0] ) + USE SIGNAL ;
     - chain_0_2 ( u_scan1 scan_out[0] ) ( u_scan3 scan_in[0] ) + USE SIGNAL ;
     - chain_0_3 ( u_scan3 scan_out[0] ) ( u_scan2 scan_in[0] ) + USE SIGNAL ;
     - scan_out[0] ( u_scan2 scan_out[0] ) ( PIN scan_out[0] ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( u_scan0 scan_in[1] ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_regs.status_reg_1_ SI ) + USE SIGNAL ;
+    - chain_1_0 ( u_regs.status_reg_1_ QN ) ( u_scan0 scan_in[1] ) + USE SIGNAL ;
     - chain_1_1 ( u_scan0 scan_out[1] ) ( u_scan1 scan_in[1] ) + USE SIGNAL ;
     - chain_1_2 ( u_scan1 scan_out[1] ) ( u_scan3 scan_in[1] ) + USE SIGNAL ;
     - chain_1_3 ( u_scan3 scan_out[1] ) ( u_scan2 scan_in[1] ) + USE SIGNAL ;
     - scan_out[1] ( u_scan2 scan_out[1] ) ( PIN scan_out[1] ) + USE SIGNAL ;
-    - scan_in[2] ( PIN scan_in[2] ) ( u_scan0 scan_in[2] ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( u_regs.status_reg_2_ SI ) + USE SIGNAL ;
+    - chain_2_0 ( u_regs.status_reg_2_ QN ) ( u_scan0 scan_in[2] ) + USE SIGNAL ;
     - chain_2_1 ( u_scan0 scan_out[2] ) ( u_scan1 scan_in[2] ) + USE SIGNAL ;
     - chain_2_2 ( u_scan1 scan_out[2] ) ( u_scan3 scan_in[2] ) + USE SIGNAL ;
     - chain_2_3 ( u_scan3 scan_out[2] ) ( u_scan2 scan_in[2] ) + USE SIGNAL ;
     - scan_out[2] ( u_scan2 scan_out[2] ) ( PIN scan_out[2] ) + USE SIGNAL ;
-    - scan_in[3] ( PIN scan_in[3] ) ( u_scan0 scan_in[3] ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) ( u_regs.status_reg_3_ SI ) + USE SIGNAL ;
+    - chain_3_0 ( u_regs.status_reg_3_ QN ) ( u_scan0 scan_in[3] ) + USE SIGNAL ;
     - chain_3_1 ( u_scan0 scan_out[3] ) ( u_scan1 scan_in[3] ) + USE SIGNAL ;
     - chain_3_2 ( u_scan1 scan_out[3] ) ( u_scan3 scan_in[3] ) + USE SIGNAL ;
     - chain_3_3 ( u_scan3 scan_out[3] ) ( u_scan2 scan_in[3] ) + USE SIGNAL ;
     - scan_out[3] ( u_scan2 scan_out[3] ) ( PIN scan_out[3] ) + USE SIGNAL ;
-    - scan_in[4] ( PIN scan_in[4] ) ( u_scan0 scan_in[4] ) + USE SIGNAL ;
+    - scan_in[4] ( PIN scan_in[4] ) ( u_regs.status_reg_4_ SI ) + USE SIGNAL ;
+    - chain_4_0 ( u_regs.status_reg_4_ QN ) ( u_scan0 scan_in[4] ) + USE SIGNAL ;
     - chain_4_1 ( u_scan0 scan_out[4] ) ( u_scan1 scan_in[4] ) + USE SIGNAL ;
     - chain_4_2 ( u_scan1 scan_out[4] ) ( u_scan3 scan_in[4] ) + USE SIGNAL ;
     - chain_4_3 ( u_scan3 scan_out[4] ) ( u_scan2 scan_in[4] ) + USE SIGNAL ;
     - scan_out[4] ( u_scan2 scan_out[4] ) ( PIN scan_out[4] ) + USE SIGNAL ;
-    - scan_in[5] ( PIN scan_in[5] ) ( u_scan0 scan_in[5] ) + USE SIGNAL ;
+    - scan_in[5] ( PIN scan_in[5] ) ( u_regs.status_reg_5_ SI ) + USE SIGNAL ;
+    - chain_5_0 ( u_regs.status_reg_5_ QN ) ( u_scan0 scan_in[5] ) + USE SIGNAL ;
     - chain_5_1 ( u_scan0 scan_out[5] ) ( u_scan1 scan_in[5] ) + USE SIGNAL ;
     - chain_5_2 ( u_scan1 scan_out[5] ) ( u_scan3 scan_in[5] ) + USE SIGNAL ;
     - chain_5_3 ( u_scan3 scan_out[5] ) ( u_scan2 scan_in[5] ) + USE SIGNAL ;
     - scan_out[5] ( u_scan2 scan_out[5] ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in[6] ( PIN scan_in[6] ) ( u_scan0 scan_in[6] ) + USE SIGNAL ;
+    - scan_in[6] ( PIN scan_in[6] ) ( u_regs.status_reg_6_ SI ) + USE SIGNAL ;
+    - chain_6_0 ( u_regs.status_reg_6_ QN ) ( u_scan0 scan_in[6] ) + USE SIGNAL ;
     - chain_6_1 ( u_scan0 scan_out[6] ) ( u_scan1 scan_in[6] ) + USE SIGNAL ;
     - chain_6_2 ( u_scan1 scan_out[6] ) ( u_scan3 scan_in[6] ) + USE SIGNAL ;
     - chain_6_3 ( u_scan3 scan_out[6] ) ( u_scan2 scan_in[6] ) + USE SIGNAL ;
     - scan_out[6] ( u_scan2 scan_out[6] ) ( PIN scan_out[6] ) + USE SIGNAL ;
-    - scan_in[7] ( PIN scan_in[7] ) ( u_scan0 scan_in[7] ) + USE SIGNAL ;
+    - scan_in[7] ( PIN scan_in[7] ) ( u_regs.status_reg_7_ SI ) + USE SIGNAL ;
+    - chain_7_0 ( u_regs.status_reg_7_ QN ) ( u_scan0 scan_in[7] ) + USE SIGNAL ;
     - chain_7_1 ( u_scan0 scan_out[7] ) ( u_scan1 scan_in[7] ) + USE SIGNAL ;
     - chain_7_2 ( u_scan1 scan_out[7] ) ( u_scan3 scan_in[7] ) + USE SIGNAL ;
     - chain_7_3 ( u_scan3 scan_out[7] ) ( u_scan2 scan_in[7] ) + USE SIGNAL ;
     - scan_out[7] ( u_scan2 scan_out[7] ) ( PIN scan_out[7] ) + USE SIGNAL ;
-    - scan_in[8] ( PIN scan_in[8] ) ( u_regs.control_reg_8_ SI ) + USE SIGNAL ;
-    - scan_out[8] ( u_regs.control_reg_8_ QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
-    - scan_in[9] ( PIN scan_in[9] ) ( u_regs.control_reg_9_ SI ) + USE SIGNAL ;
-    - scan_out[9] ( u_regs.control_reg_9_ QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
-    - scan_in[10] ( PIN scan_in[10] ) ( u_regs.control_reg_10_ SI ) + USE SIGNAL ;
-    - scan_out[10] ( u_regs.control_reg_10_ QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
+    - scan_in[8] ( PIN scan_in[8] ) ( u_core_reset_sync.first_stage_reg SI ) + USE SIGNAL ;
+    - u_core_reset_sync.first_stage_reg_scan ( u_core_reset_sync.first_stage_reg QN ) ( u_core_reset_sync.second_stage_reg SI ) + USE SIGNAL ;
+    - u_core_reset_sync.second_stage_reg_scan ( u_core_reset_sync.second_stage_reg QN ) ( u_regs.control_reg_8_0 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_8_0_scan ( u_regs.control_reg_8_0 QN ) ( u_regs.control_reg_8_1 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_8_1_scan ( u_regs.control_reg_8_1 QN ) ( u_regs.control_reg_8_2 SI ) + USE SIGNAL ;
+    - scan_out[8] ( u_regs.control_reg_8_2 QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
+    - scan_in[9] ( PIN scan_in[9] ) ( u_regs.control_reg_9_0 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_9_0_scan ( u_regs.control_reg_9_0 QN ) ( u_regs.control_reg_9_1 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_9_1_scan ( u_regs.control_reg_9_1 QN ) ( u_regs.control_reg_9_2 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_9_2_scan ( u_regs.control_reg_9_2 QN ) ( u_regs.control_reg_9_3 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_9_3_scan ( u_regs.control_reg_9_3 QN ) ( u_regs.control_reg_9_4 SI ) + USE SIGNAL ;
+    - scan_out[9] ( u_regs.control_reg_9_4 QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
+    - scan_in[10] ( PIN scan_in[10] ) ( u_regs.control_reg_10_0 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_10_0_scan ( u_regs.control_reg_10_0 QN ) ( u_regs.control_reg_10_1 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_10_1_scan ( u_regs.control_reg_10_1 QN ) ( u_regs.control_reg_10_2 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_10_2_scan ( u_regs.control_reg_10_2 QN ) ( u_regs.control_reg_10_3 SI ) + USE SIGNAL ;
+    - u_regs.control_reg_10_3_scan ( u_regs.control_reg_10_3 QN ) ( u_regs.control_reg_10_4 SI ) + USE SIGNAL ;
+    - scan_out[10] ( u_regs.control_reg_10_4 QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
     - scan_in[11] ( PIN scan_in[11] ) ( u_regs.control_reg_11_ SI ) + USE SIGNAL ;
     - scan_out[11] ( u_regs.control_reg_11_ QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
 END NETS
