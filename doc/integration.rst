@@ -251,6 +251,12 @@ the group table could be loaded during it, but no testbench run does so.
 The testbench holds ``core_rst_n`` low for 16 core cycles and
 ``fabric_rst_n`` for 12 fabric cycles. The minimum of 8 is not exercised.
 
+In scan test both synchronizers are on the chains, and while ``scan_en``
+is high their outputs stay released. In capture a synchronized reset takes
+the value that the pattern loaded into the second flop of its synchronizer,
+so the test program asserts a reset by loading 0 there (see Scan and
+MBIST).
+
 Port timing
 ===========
 
@@ -355,28 +361,69 @@ Scan and MBIST
 ==============
 
 Scan is full and muxed, with ``scan_en`` as the shift enable and the test
-enable of every clock gate. ``scan_en`` must be low in functional mode,
-and shift runs at 100 MHz on both clocks. The top runs chain k of the four
-partitions in series, in the order ``u_scan0``, ``u_scan1``, ``u_scan3``,
-``u_scan2``. Chain k uses ``scan_in[k]`` and ``scan_out[k]``.
+enable of every clock gate. Every flop of both levels is on a chain, the
+four flops of the two reset synchronizers included. ``scan_en`` must be low
+in functional mode, and shift runs at 100 MHz on both clocks. Chain k uses
+``scan_in[k]`` and ``scan_out[k]``.
 
-=========  ==============  =====================================  ======  =========
-Chain      Clock           Flops                                  Length  Output
-=========  ==============  =====================================  ======  =========
-0 to 6     ``core_clk``    chain k of each partition, in series   4,392   true
-7          ``core_clk``    chain 7 of each partition, in series   4,372   true
-8, 9       ``core_clk``    top logic                              5,912   true
-10         ``core_clk``    top logic                              5,911   inverted
-11         ``fabric_clk``  AHB slave and the fabric side          95      inverted
-=========  ==============  =====================================  ======  =========
+Chains 0 to 7 run from ``scan_in[k]`` through chain k of the four
+partitions in series, in the order ``u_scan0``, ``u_scan1``, ``u_scan3``,
+``u_scan2``, and then through a stripe of the top's own ``core_clk`` flops
+on the east side of the spine to ``scan_out[k]``. Chains 8 to 10 hold the
+rest of the top's ``core_clk`` flops. The layout flow sizes the stripes so
+that the eleven ``core_clk`` chains come out equal, because the longest
+chain sets the shift time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 48 12 12
+
+   * - Chain
+     - Clock
+     - Flops
+     - Length
+     - Output
+   * - 0 to 6
+     - ``core_clk``
+     - chain k of each partition (4 x 1,148), then 398 of the top's
+     - 4,990
+     - true
+   * - 7
+     - ``core_clk``
+     - chain 7 of each partition (4 x 1,143), then 415 of the top's
+     - 4,987
+     - inverted
+   * - 8 to 10
+     - ``core_clk``
+     - top logic
+     - 4,990
+     - true
+   * - 11
+     - ``fabric_clk``
+     - AHB slave and the fabric side
+     - 98
+     - true
 
 These lengths and polarities come from the scan shift simulation of the
-routed netlists, which shifted a pattern through all 12 chains. Chains 10
-and 11 deliver the bits shifted in inverted at ``scan_out``, so the test
-program must allow for it. The two reset synchronizers (four flops) are on
-no chain and have no test bypass, so both resets must stay released
-through scan test, and the reset paths themselves are not covered by scan.
-The SRAMs are not on the chains either. They are covered by MBIST.
+routed netlists, which shifted a pattern through all 12 chains (run record
+Balanced scan chains). Chain 7 delivers the bits shifted in inverted at
+``scan_out``, so the test program must allow for it. Loading one pattern
+takes 4,990 shift cycles, or 49.90 us at 100 MHz, against 6,057 cycles
+(60.57 us) before the chains were balanced. The test program adds its own
+cycles for capture and for the changes of ``scan_en`` to this.
+
+``scan_en`` holds both synchronized resets released, so a shift resets
+nothing whatever the reset pins do. In capture each synchronized reset
+follows the value shifted into the second flop of its synchronizer, and
+the first flop takes the reset pin. A pattern that loads 0 there asserts
+that domain's reset for the capture cycle, which is how the test program
+reaches the synchronous reset of every flop behind it, the partitions'
+included. For all other patterns it loads 1 there and holds
+``core_rst_n`` and ``fabric_rst_n`` high. ``scan_en`` is held constant in
+both timing modes, so its own changes are not timed. The test program
+therefore leaves at least one idle shift period between a change of
+``scan_en`` and the next clock edge. The SRAMs are not on the chains.
+They are covered by MBIST.
 
 The MBIST controller has no tester pins. It is started and read over AHB
 (``BIST_CTRL``, ``BIST_STATUS`` and ``BIST_FAIL`` in the interface

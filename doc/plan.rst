@@ -402,8 +402,9 @@ Resets
 Flops use synchronous resets, because ASAP7's scan flops have no
 asynchronous reset. ``core_rst_n`` and ``fabric_rst_n`` are each
 synchronized by two flops in their own domain at the top, and the
-partitions get the synchronized core reset. The synchronizers are left out
-of the scan chains.
+partitions get the synchronized core reset. The synchronizers' flops are
+on the scan chains, and ``scan_en`` holds their outputs released, so that
+a shift resets nothing and a capture can assert a reset from the pattern.
 
 A reset of one domain alone leaves the other running. The AHB crossing is
 a four-phase request and acknowledge handshake in which each side sees a
@@ -564,10 +565,11 @@ cluster, and the standard-cell figures come from the runs.
 Test
 ====
 
-Scan is full, with 12 chains: 8 through the partitions, 3 for the top's
-``core_clk`` logic and 1 for ``fabric_clk``. Each partition has 8 chains,
-and the top joins chain k of the four partitions in series. Shift runs at
-100 MHz. The MBIST controller runs March C- on all 23 macros, the top's
+Scan is full, with 12 chains: 11 on ``core_clk`` and 1 on ``fabric_clk``.
+Each partition has 8 chains, and the top joins chain k of the four
+partitions in series and continues it through part of its own
+``core_clk`` flops, so that chains 0 to 7 come out as long as the top's
+chains 8 to 10. Shift runs at 100 MHz. The MBIST controller runs March C- on all 23 macros, the top's
 three through their wrappers and the partitions' twenty by BIST operations
 on the downstream bus, compared in the partition.
 

@@ -1,0 +1,108 @@
+Balanced scan chains
+====================
+
+The tester loads a pattern in as many shift cycles as the longest chain has flops. The top ran
+chains 0 to 7 through the four partitions alone and put all of its own ``core_clk`` flops on
+chains 8 to 10, so those three were a third longer than the rest. The baseline for this run is
+``make THREADS=4 all`` on commit 24c1854, whose scan shift simulation (``make
+ci-target-scan-shift-rxe_cluster``) traced::
+
+  chain  0  core_clk   length  4592  same polarity  last stage u_scan2/\dn_aux_q[4]$_DFFE_PP_
+  chain  7  core_clk   length  4572  same polarity  last stage u_scan2/\g_pipe[1].u_pipe.u_contexts.queued_last[33]$_DFFE_PP_
+  chain  8  core_clk   length  6057  inverting      last stage \u_core.u_dispatch.u_table.group_table[732]$_DFFE_PP_
+  chain 11  fabric_clk length    96  same polarity  last stage \u_ahb_slave.ahb_hrdata[27]$_DFFE_PP_
+  longest chain 6057: 60.57 us to load one pattern at 100 MHz
+
+The same build also left the two reset synchronizers (four flops) as plain flops on no chain, so
+the resets had to stay released through scan test and the reset paths were not covered.
+
+Fix
+---
+
+The partitions are hardened and placed four times, so their chains stay as they are, and the
+top's ``core_clk`` flops are the only ones we can move between chains. The partition's stitch now
+writes its chain lengths (``build/rxe_scan/scan_chains.txt``), and the top's stitch sizes its
+stripes so that the eleven ``core_clk`` chains reach one length, partitions included. Chains 0 to
+7 take the stripes on the spine's east side, nearest the partitions, and the last chain takes
+what is left. Their stripes follow ``u_scan2``, because the RTL already joins ``scan_in[k]`` to
+``u_scan0`` and each partition to the next. The partitions' scan pins therefore keep the
+connections of the RTL, which the equivalence checks compare. The flops of a chain stay in one
+clock domain, and within a stripe the order still comes from the placement.
+
+Both reset synchronizers are now on the chains. ``rxe_reset_sync`` ORs ``scan_en`` into its
+output, so a shift resets nothing, and in capture each synchronized reset takes the value loaded
+into the second flop. The stitch log of the routed top reads::
+
+  Scan chain 8 on core_clk: 4990 flops
+  Scan chain 0 on core_clk: 4592 flops in the partitions, then 398 here
+  Scan chain 7 on core_clk: 4572 flops in the partitions, then 415 here
+  Scan chain 11 on fabric_clk: 98 flops
+
+and the scan shift simulation of the routed netlists::
+
+  chain  7  core_clk   length  4987  inverting      last stage \u_core.u_dispatch.queue_data[905]$_DFFE_PP_
+  chain  8  core_clk   length  4990  same polarity  last stage \u_core.u_dispatch.u_table.group_table[700]$_DFFE_PP_
+  18269 scan flops at this level, 7 synchronizer first stages
+  longest chain 4990: 49.90 us to load one pattern at 100 MHz
+  SCAN SHIFT PASS: 12 chains, 3072 bits compared, 5246 cycles
+
+The partition's routed netlist is byte for byte the one of the baseline build.
+
+Results
+-------
+
+Both columns are routed builds of the full design (``make THREADS=4 all``). The shift time counts
+one load at 100 MHz. Load and unload overlap, and a test program that adds one capture cycle and
+one idle cycle on each side of it spends 3 cycles more per pattern.
+
+===================================  ========================  ========================
+Figure                               Before (24c1854)          After
+===================================  ========================  ========================
+Chains 0 to 6                        4,592                     4,990
+Chain 7                              4,572                     4,987
+Chains 8 and 9                       6,057                     4,990
+Chain 10                             6,055                     4,990
+Chain 11 (``fabric_clk``)            96                        98
+Reset synchronizer flops on chains   0 of 4                    4 of 4
+Chains delivered inverted            8, 9, 10                  7
+Shift of one pattern                 6,057 x 10 ns = 60.57 us  4,990 x 10 ns = 49.90 us
+Per pattern with 3 test cycles       60.60 us                  49.93 us
+Top setup, func (SS)                 not run                   +33.8 ps
+Top hold, func (FF)                  not run                   +9.6 ps
+Top setup, shift (SS)                not run                   +478.3 ps
+Top hold, shift (FF)                 not run                   +9.6 ps
+===================================  ========================  ========================
+
+The slack figures are from ``signoff run signoff/rxe_cluster.toml --only slack --out
+build/so_slack -j 4`` (36 of 36 items passed). The release run had +32.8 ps of setup and
++10.5 ps of hold at the top. The top routed with an overflow of 8 tracks and no router
+violation.
+
+Checks
+------
+
+* ``signoff run signoff/rxe_cluster.toml --only lock,design,bench,crossings,structure,rtl --out
+  build/so_x -j 4``: lock, design, bench (16 of 16), structure and rtl (7 of 7, 6 of 55,792
+  compare points on 20,000 random cycles) passed. Crossings failed once, on the shift-mode reset
+  entry alone: with every flop a scan flop, sign-off no longer searches that mode ("mode shift
+  only shifts scan chains, and was not searched"), so the entry matched nothing. We removed it,
+  and ``--only crossings --out build/so_cross`` then passed 9 of 9, with the two reset crossings
+  now named by their second flops (``u_core_reset_sync.second_stage``).
+* ``make ci-target-reset-x-rxe_cluster``: RESET X PASS, 2,649 core and 1,172 fabric cycles, and
+  ``in_ready`` high 2,051 cycles after ``core_rst_n`` rose.
+* ``make ci-floorplan-rxe_cluster`` now passes ``--partition-def`` and holds every flop to scan
+  and the core chains within 2% of each other: 34 rules met, chains 0 to 10 of 4,987 to 4,990
+  flops (0.1% apart). ``ci-floorplan-rxe_scan`` met 26, 1,143 to 1,148 flops (0.4%). The earlier
+  good case of the self-test, whose reset synchronizer flop was plain and whose chains were of
+  1 to 4 flops, failed both new rules (``FAIL scan flops``, ``FAIL chain balance: ... 75.0%
+  apart``). The self-test now has a balanced good case and two bad ones, one for each rule, and
+  gave 17 cases as expected.
+
+Not checked
+-----------
+
+No ATPG was run, so the coverage of the reset paths in capture is not measured, and no
+simulation has yet run a capture cycle with a 0 loaded into a synchronizer. The changes of
+``scan_en`` are not timed in either mode, because both hold it constant. The partition's sign-off
+was not run again, since its netlist did not change. The top's full sign-off and ``equiv`` were
+not run on this build.
