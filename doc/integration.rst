@@ -410,7 +410,9 @@ Balanced scan chains). Chain 7 delivers the bits shifted in inverted at
 ``scan_out``, so the test program must allow for it. Loading one pattern
 takes 4,990 shift cycles, or 49.90 us at 100 MHz, against 6,057 cycles
 (60.57 us) before the chains were balanced. The test program adds its own
-cycles for capture and for the changes of ``scan_en`` to this.
+cycles for capture and for the changes of ``scan_en`` to this. In the same
+run the routed top had 478.3 ps of shift-mode setup slack at SS and 9.6 ps
+of hold at FF.
 
 ``scan_en`` holds both synchronized resets released, so a shift resets
 nothing whatever the reset pins do. In capture each synchronized reset
@@ -465,6 +467,8 @@ Known limitations
   reset takes effect. The chunk of such a beat gives no records.
 * The DRC deck ran on the windows that sign-off draws, and no other draw
   was run. Abutment was not checked.
+* No ATPG has been run, and no netlist simulation has yet run a capture
+  cycle, so the scan coverage of the reset paths is not measured.
 
 Hand-off views
 ==============
