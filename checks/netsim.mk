@@ -21,7 +21,7 @@ NETSIM_DEFINES_rxe_cluster := RXE_CLUSTER
 NETSIM_SETTLE_rxe_scan := 256
 NETSIM_SETTLE_rxe_cluster := 2200
 
-NETSIM_STEPS := scan-shift-rxe_scan scan-shift-rxe_cluster reset-x-rxe_scan reset-x-rxe_cluster
+NETSIM_STEPS := scan-shift-rxe_scan scan-shift-rxe_cluster reset-x-rxe_scan reset-x-rxe_cluster scan-capture-rxe_cluster
 TARGET_CHECKS += $(addprefix target-,$(NETSIM_STEPS))
 TARGET_SELFTESTS += $(addprefix selftest-,$(NETSIM_STEPS))
 
@@ -94,6 +94,20 @@ netsim_expect_failure = status=$$?; cat $(1) | grep -v "^chain\|^warning" | head
   grep -q "$(2)" $(1) || { echo "ERROR the check failed, but not with '$(2)'"; exit 1; }; \
   echo "failed as expected: $(2)"
 
+# $(call netsim_capture,DIR,PLUSARGS): the top's capture positions, then one load and one capture
+define netsim_capture
+	$(call netsim_trace,rxe_cluster,$(1),$(1)/rxe_cluster.v) --capture-svh $(1)/capture.svh \
+	  --capture-resets u_core_reset_sync u_fabric_reset_sync --capture-ports in_ready ahb_hresp
+	@$(call netsim_files,rxe_cluster,$(1),$(1)/rxe_cluster.v,tb/netlist/scan_capture_tb.sv)
+	@start=$$(date +%s); \
+	$(call netsim_run,$(1)/files.f,scan_capture_tb,$(NETSIM_DEFINES_rxe_cluster),$(abspath $(1)),$(2),$(1)/capture.log); \
+	status=$$?; \
+	grep -i "error" $(1)/capture.log | grep -v "SCAN CAPTURE" | head -n 10; \
+	grep "SCAN CAPTURE" $(1)/capture.log; \
+	echo "simulation $$(( $$(date +%s) - start )) s, exit $$status"; \
+	[ $$status -eq 0 ] && grep -q "SCAN CAPTURE PASS" $(1)/capture.log
+endef
+
 # Checks
 
 ci-target-scan-shift-rxe_scan ci-target-scan-shift-rxe_cluster: ci-target-scan-shift-%:
@@ -103,6 +117,13 @@ ci-target-scan-shift-rxe_scan ci-target-scan-shift-rxe_cluster: ci-target-scan-s
 ci-target-reset-x-rxe_scan ci-target-reset-x-rxe_cluster: ci-target-reset-x-%:
 	$(call netsim_prepare,$*,$(NETSIM)/reset-x-$*)
 	$(call netsim_reset,$*,$(NETSIM)/reset-x-$*,$(NETSIM)/reset-x-$*/$*.v)
+
+# The top's synchronized resets, asserted from the chains: a load puts 0 into each synchronizer's
+# second flop and 1 into the flop behind a port that its reset clears, and one capture edge must
+# clear both ports. The partition has no reset synchronizer, so the check runs at the top alone.
+ci-target-scan-capture-rxe_cluster:
+	$(call netsim_prepare,rxe_cluster,$(NETSIM)/scan-capture-rxe_cluster)
+	$(call netsim_capture,$(NETSIM)/scan-capture-rxe_cluster,)
 
 # Self-tests: a chain cut open must stop the trace; a flop whose scan enable is tied low must fail
 # the shift; a chain that ends on a synchronizer's first stage must be refused; a flop behind a
@@ -146,10 +167,21 @@ ci-selftest-reset-x-rxe_scan ci-selftest-reset-x-rxe_cluster: ci-selftest-reset-
 	  $(call netsim_expect_failure,$(NETSIM)/selftest-reset-x-$*/$$port.log,RESET X FAIL); \
 	done
 
-# The shift or reset run on a faulty copy, in a make of its own so that its failure can be read
-.PHONY: netsim-shift-fault netsim-reset-fault
+# A load that leaves both synchronizers released must fail the capture check
+NETSIM_CAPTURE_TEST := $(NETSIM)/selftest-scan-capture-rxe_cluster
+ci-selftest-scan-capture-rxe_cluster:
+	$(call netsim_prepare,rxe_cluster,$(NETSIM_CAPTURE_TEST))
+	@$(MAKE) --no-print-directory netsim-capture-fault DIR=$(NETSIM_CAPTURE_TEST) PLUSARGS=+released \
+	  > $(NETSIM_CAPTURE_TEST)/released.log 2>&1; \
+	$(call netsim_expect_failure,$(NETSIM_CAPTURE_TEST)/released.log,SCAN CAPTURE FAIL)
+
+# The shift, reset or capture run on a faulty copy, in a make of its own so that its failure can be read
+.PHONY: netsim-shift-fault netsim-reset-fault netsim-capture-fault
 netsim-shift-fault:
 	$(call netsim_shift,$(LEVEL),$(DIR),$(NETLIST),$(PLUSARGS))
 
 netsim-reset-fault:
 	$(call netsim_reset,$(LEVEL),$(DIR),$(NETLIST))
+
+netsim-capture-fault:
+	$(call netsim_capture,$(DIR),$(PLUSARGS))

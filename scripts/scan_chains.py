@@ -50,6 +50,7 @@ class Level:
     def __init__(self, module, outputs, partitions):
         self.module = module
         self.partitions = partitions  # master name -> traced chains of that module
+        self.tail = {}  # flop name -> inversions from its stored value to scan_out, once traced
         self.instances = {instance.name: instance for instance in module.instances}
         self.driver = {}
         for port, direction in module.directions.items():
@@ -138,6 +139,7 @@ class Level:
             elif SCAN_FLOP.match(master) and pin == "QN":
                 inversions += 1
                 stages.append(("flop", instance))
+                self.tail[instance.name] = inversions
                 net = self.pin_net(instance, "SI")
             elif master in self.partitions and re.fullmatch(r"scan_out\[\d+\]", pin):
                 inner = int(pin[9:-1])
@@ -153,6 +155,28 @@ class Level:
                 raise ChainError(f"chain {bit}: {describe(source)} has an open input")
         stages.reverse()
         return stages, inversions % 2
+
+    def port_flop(self, port):
+        """The scan flop that drives an output port, and the inversions from its stored value to the port."""
+        net, inversions = port, 0
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                raise ChainError(f"port {port}: net {net} has no driver")
+            instance, pin = source
+            if instance == "assign":
+                net = pin
+                continue
+            if instance == "port":
+                raise ChainError(f"port {port} is driven from port {pin}")
+            if BUFFER.match(instance.master) or INVERTER.match(instance.master):
+                inversions += bool(INVERTER.match(instance.master))
+                net = self.pin_net(instance, "A")
+            elif SCAN_FLOP.match(instance.master) and pin == "QN":
+                return instance, (inversions + 1) % 2
+            else:
+                raise ChainError(f"port {port} is driven by {describe(source)}, not straight from a flop")
+        raise ChainError(f"port {port}: no flop within 64 cells")
 
 
 def describe(source):
@@ -187,7 +211,13 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL of the level, for its synchronizers")
     parser.add_argument("--json", required=True)
     parser.add_argument("--svh", required=True)
+    parser.add_argument("--capture-svh", help="positions for the capture check: each reset synchronizer's second "
+                        "flop and the flop behind a port that the reset clears")
+    parser.add_argument("--capture-resets", nargs="+", default=[], help="reset synchronizer instances")
+    parser.add_argument("--capture-ports", nargs="+", default=[], help="one output port for each synchronizer")
     args = parser.parse_args()
+    if len(args.capture_resets) != len(args.capture_ports):
+        raise ChainError("--capture-resets and --capture-ports must pair up")
 
     outputs = cell_outputs(Path(path).read_text() for path in args.models)
     config = make_variables(args.config)
@@ -233,12 +263,20 @@ def main():
     chains = []
     owner = {}
     errors = []
+    places = {}  # flop name -> chain, stage counted from scan_in, inversions from scan_in to its stored value
     for bit in range(width):
         try:
             stages, invert = level.trace(bit)
         except ChainError as error:
             errors.append(str(error))
             continue
+        position = 0
+        for stage in stages:
+            if stage[0] == "flop":
+                position += 1
+                places[stage[1].name] = (bit, position, (invert - level.tail[stage[1].name]) % 2)
+            else:
+                position += partitions[stage[1].master]["chains"][stage[2]]["length"]
         length = 0
         clocks = set()
         flops = []
@@ -298,6 +336,8 @@ def main():
         for error in errors:
             print("ERROR", error)
         sys.exit(1)
+    if args.capture_svh:
+        write_capture(args, level, module, places)
     Path(args.svh).write_text(
         f"// Written by scripts/scan_chains.py from {shlex.quote(args.netlist)}\n"
         f"localparam int SCAN_WIDTH = {width};\n"
@@ -305,6 +345,41 @@ def main():
         f"localparam int CHAIN_BIT [CHAINS] = '{{{', '.join(str(c['bit']) for c in chains)}}};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(c['length']) for c in chains)}}};\n"
         f"localparam bit CHAIN_INVERT [CHAINS] = '{{{', '.join(str(c['invert']) for c in chains)}}};\n")
+
+
+def write_capture(args, level, module, places):
+    resets, ports = [], []
+    for name in args.capture_resets:
+        found = [i.name for i in module.instances if SCAN_FLOP.match(i.master)
+                 and re.search(rf"(^|\\){re.escape(name)}\.second_stage\b", i.name)]
+        if len(found) != 1:
+            raise ChainError(f"{name}: {len(found)} scan flops named second_stage, expected one")
+        resets.append(places[found[0]])
+    for port in args.capture_ports:
+        instance, out_parity = level.port_flop(port)
+        if instance.name not in places:
+            raise ChainError(f"port {port}: its flop {instance.name} is on no chain")
+        ports.append(places[instance.name] + (out_parity,))
+    for name, place in zip(args.capture_resets + args.capture_ports, resets + ports):
+        print(f"capture: {name} at stage {place[1]} of chain {place[0]}")
+
+    def column(values):
+        return "'{" + ", ".join(str(v) for v in values) + "}"
+
+    reset_names = column(f'"{name}"' for name in args.capture_resets)
+    port_names = column(f'"{name}"' for name in args.capture_ports)
+    Path(args.capture_svh).write_text(
+        f"// Written by scripts/scan_chains.py from {shlex.quote(args.netlist)}\n"
+        f"localparam int PAIRS = {len(resets)};\n"
+        f"localparam string RESET_NAME [PAIRS] = {reset_names};\n"
+        f"localparam int RESET_CHAIN [PAIRS] = {column(r[0] for r in resets)};\n"
+        f"localparam int RESET_STAGE [PAIRS] = {column(r[1] for r in resets)};\n"
+        f"localparam bit RESET_PARITY [PAIRS] = {column(r[2] for r in resets)};\n"
+        f"localparam string PORT_NAME [PAIRS] = {port_names};\n"
+        f"localparam int PORT_CHAIN [PAIRS] = {column(p[0] for p in ports)};\n"
+        f"localparam int PORT_STAGE [PAIRS] = {column(p[1] for p in ports)};\n"
+        f"localparam bit PORT_PARITY [PAIRS] = {column(p[2] for p in ports)};\n"
+        f"localparam bit PORT_OUT_PARITY [PAIRS] = {column(p[3] for p in ports)};\n")
 
 
 if __name__ == "__main__":
