@@ -421,7 +421,10 @@ the first flop takes the reset pin. A pattern that loads 0 there asserts
 that domain's reset for the capture cycle, which is how the test program
 reaches the synchronous reset of every flop behind it, the partitions'
 included. For all other patterns it loads 1 there and holds
-``core_rst_n`` and ``fabric_rst_n`` high. ``scan_en`` is held constant in
+``core_rst_n`` and ``fabric_rst_n`` high. The capture check of the routed
+top (``make ci-target-scan-capture-rxe_cluster``) loads 0 into both
+synchronizers from an otherwise unknown state, and one capture edge clears
+``in_ready`` and ``ahb_hresp``. ``scan_en`` is held constant in
 both timing modes, so its own changes are not timed. The test program
 therefore leaves at least one idle shift period between a change of
 ``scan_en`` and the next clock edge. The SRAMs are not on the chains.
@@ -467,8 +470,9 @@ Known limitations
   reset takes effect. The chunk of such a beat gives no records.
 * The DRC deck ran on the windows that sign-off draws, and no other draw
   was run. Abutment was not checked.
-* No ATPG has been run, and no netlist simulation has yet run a capture
-  cycle, so the scan coverage of the reset paths is not measured.
+* No ATPG has been run, so the scan coverage of the reset paths is not
+  measured. The capture check of the routed top asserts each synchronized
+  reset from the chains and sees only one port of each domain cleared.
 
 Hand-off views
 ==============

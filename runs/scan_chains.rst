@@ -88,6 +88,13 @@ Checks
   only shifts scan chains, and was not searched"), so the entry matched nothing. We removed it,
   and ``--only crossings --out build/so_cross`` then passed 9 of 9, with the two reset crossings
   now named by their second flops (``u_core_reset_sync.second_stage``).
+* ``make ci-target-scan-capture-rxe_cluster``, a new check: the load puts 0 into both
+  synchronizers' second flops (stage 4,393 of chain 9 and stage 48 of chain 11) and 1 into the
+  flops behind ``in_ready`` and ``ahb_hresp``, every other flop unknown, and one capture edge
+  must clear both ports. It passed (``SCAN CAPTURE PASS: 4990 load cycles``). Its self-test
+  loads 1 into the synchronizers and failed as it must (``in_ready shows x after the capture``,
+  the same for ``ahb_hresp``). On the baseline netlist the trace stops (``u_core_reset_sync: 0
+  scan flops named second_stage``).
 * ``make ci-target-reset-x-rxe_cluster``: RESET X PASS, 2,649 core and 1,172 fabric cycles, and
   ``in_ready`` high 2,051 cycles after ``core_rst_n`` rose.
 * ``make ci-floorplan-rxe_cluster`` now passes ``--partition-def`` and holds every flop to scan
@@ -101,8 +108,8 @@ Checks
 Not checked
 -----------
 
-No ATPG was run, so the coverage of the reset paths in capture is not measured, and no
-simulation has yet run a capture cycle with a 0 loaded into a synchronizer. The changes of
+No ATPG was run, so the coverage of the reset paths in capture is not measured. The capture
+check watches one port of each domain, not every flop behind the resets. The changes of
 ``scan_en`` are not timed in either mode, because both hold it constant. The partition's sign-off
 was not run again, since its netlist did not change. The top's full sign-off and ``equiv`` were
 not run on this build.
