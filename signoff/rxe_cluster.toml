@@ -68,7 +68,7 @@ name = "fakeram_256x64"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL runs the partitions' chains in series and ties the top's own scan_out bits low"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL runs the partitions' chains in series and ties the top's own scan_out bits low, and the stitch carries chains 0 to 7 on from u_scan2 through top flops to scan_out"
 
 # Structure
 [[allow]]
