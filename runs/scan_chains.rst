@@ -97,6 +97,19 @@ Checks
   scan flops named second_stage``).
 * ``make ci-target-reset-x-rxe_cluster``: RESET X PASS, 2,649 core and 1,172 fabric cycles, and
   ``in_ready`` high 2,051 cycles after ``core_rst_n`` rose.
+* ``signoff run signoff/rxe_cluster.toml --only equiv --out build/so_equiv -j 3``: 6 of 6, with
+  ``scan_en`` at 0 and the 12 ``scan_out`` ports not compared.
+* The steps of ``make targets``, run in waves through ``scripts/run_steps.sh`` to stay within four
+  threads: 10 passed, 0 failed. Scan shift and four-state reset passed at both levels, SLVT
+  9.94% at the top, idle and partial power 3.08% and 30.81% of full load, summed drop 1.47% on
+  VDD and 1.53% on VSS, and flat timing +27.7 ps of setup at SS and +9.6 ps of hold at FF with
+  80.6 and 44.5 ps of skew across the hierarchy.
+* The self-tests of the netlist checks (``selftest-scan-shift``, ``selftest-reset-x`` at both
+  levels and ``selftest-scan-capture-rxe_cluster``): 5 passed, every faulty copy failed as
+  expected.
+* ``make clean`` and ``make THREADS=4 all`` again (4 min 40 s): both routed netlists and the top's
+  DEF came out byte for byte as in the build that the checks above ran on, and the five netlist
+  checks and ``make check-floorplan`` passed on it once more.
 * ``make ci-floorplan-rxe_cluster`` now passes ``--partition-def`` and holds every flop to scan
   and the core chains within 2% of each other: 34 rules met, chains 0 to 10 of 4,987 to 4,990
   flops (0.1% apart). ``ci-floorplan-rxe_scan`` met 26, 1,143 to 1,148 flops (0.4%). The earlier
@@ -111,5 +124,5 @@ Not checked
 No ATPG was run, so the coverage of the reset paths in capture is not measured. The capture
 check watches one port of each domain, not every flop behind the resets. The changes of
 ``scan_en`` are not timed in either mode, because both hold it constant. The partition's sign-off
-was not run again, since its netlist did not change. The top's full sign-off and ``equiv`` were
-not run on this build.
+was not run again, since its netlist did not change. The top's full sign-off was not run on this
+build, so sign-off's layout, electrical, power, drop, DRC and LVS checks were not run on it.
