@@ -88,6 +88,9 @@ Checks
   only shifts scan chains, and was not searched"), so the entry matched nothing. We removed it,
   and ``--only crossings --out build/so_cross`` then passed 9 of 9, with the two reset crossings
   now named by their second flops (``u_core_reset_sync.second_stage``).
+* ``--only electrical,clocks --out build/so_elec``: 13 of 13 and 16 of 16 passed.
+  ``--early build/rxe_cluster/place.def --out build/so_early``: lock, placement, constrained,
+  exceptions and sdc passed.
 * ``make ci-target-scan-capture-rxe_cluster``, a new check: the load puts 0 into both
   synchronizers' second flops (stage 4,393 of chain 9 and stage 48 of chain 11) and 1 into the
   flops behind ``in_ready`` and ``ahb_hresp``, every other flop unknown, and one capture edge
@@ -125,4 +128,4 @@ No ATPG was run, so the coverage of the reset paths in capture is not measured. 
 check watches one port of each domain, not every flop behind the resets. The changes of
 ``scan_en`` are not timed in either mode, because both hold it constant. The partition's sign-off
 was not run again, since its netlist did not change. The top's full sign-off was not run on this
-build, so sign-off's layout, electrical, power, drop, DRC and LVS checks were not run on it.
+build, so sign-off's layout, power, drop, DRC and LVS checks were not run on it.
