@@ -421,14 +421,15 @@ the first flop takes the reset pin. A pattern that loads 0 there asserts
 that domain's reset for the capture cycle, which is how the test program
 reaches the synchronous reset of every flop behind it, the partitions'
 included. For all other patterns it loads 1 there and holds
-``core_rst_n`` and ``fabric_rst_n`` high. The capture check of the routed
-top (``make ci-target-scan-capture-rxe_cluster``) loads 0 into both
-synchronizers from an otherwise unknown state, and one capture edge clears
-``in_ready`` and ``ahb_hresp``. ``scan_en`` is held constant in
-both timing modes, so its own changes are not timed. The test program
+``core_rst_n`` and ``fabric_rst_n`` high. ``scan_en`` is held constant in
+both timing modes, so its own changes are not timed, and the test program
 therefore leaves at least one idle shift period between a change of
-``scan_en`` and the next clock edge. The SRAMs are not on the chains.
-They are covered by MBIST.
+``scan_en`` and the next clock edge.
+
+The capture check of the routed top (``make
+ci-target-scan-capture-rxe_cluster``) loads 0 into both synchronizers from
+an otherwise unknown state, and one capture edge clears ``in_ready`` and
+``ahb_hresp``. The SRAMs are not on the chains. They are covered by MBIST.
 
 The MBIST controller has no tester pins. It is started and read over AHB
 (``BIST_CTRL``, ``BIST_STATUS`` and ``BIST_FAIL`` in the interface
