@@ -570,9 +570,9 @@ Each partition has 8 chains, and the top joins chain k of the four
 partitions in series and continues it through part of its own
 ``core_clk`` flops, so that chains 0 to 7 come out as long as the top's
 chains 8 to 10. Shift runs at 100 MHz. The MBIST controller runs March C-
-on all 23 macros, the top's
-three through their wrappers and the partitions' twenty by BIST operations
-on the downstream bus, compared in the partition.
+on all 23 macros, the top's three through their wrappers and the
+partitions' twenty by BIST operations on the downstream bus, compared in
+the partition.
 
 Verification
 ============
