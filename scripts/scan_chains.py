@@ -50,6 +50,7 @@ class Level:
     def __init__(self, module, outputs, partitions):
         self.module = module
         self.partitions = partitions  # master name -> traced chains of that module
+        self.tail = {}  # flop name -> inversions from its stored value to scan_out, once traced
         self.instances = {instance.name: instance for instance in module.instances}
         self.driver = {}
         for port, direction in module.directions.items():
@@ -138,6 +139,7 @@ class Level:
             elif SCAN_FLOP.match(master) and pin == "QN":
                 inversions += 1
                 stages.append(("flop", instance))
+                self.tail[instance.name] = inversions
                 net = self.pin_net(instance, "SI")
             elif master in self.partitions and re.fullmatch(r"scan_out\[\d+\]", pin):
                 inner = int(pin[9:-1])
@@ -153,6 +155,28 @@ class Level:
                 raise ChainError(f"chain {bit}: {describe(source)} has an open input")
         stages.reverse()
         return stages, inversions % 2
+
+    def port_flop(self, port):
+        """The scan flop that drives an output port, and the inversions from its stored value to the port."""
+        net, inversions = port, 0
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                raise ChainError(f"port {port}: net {net} has no driver")
+            instance, pin = source
+            if instance == "assign":
+                net = pin
+                continue
+            if instance == "port":
+                raise ChainError(f"port {port} is driven from port {pin}")
+            if BUFFER.match(instance.master) or INVERTER.match(instance.master):
+                inversions += bool(INVERTER.match(instance.master))
+                net = self.pin_net(instance, "A")
+            elif SCAN_FLOP.match(instance.master) and pin == "QN":
+                return instance, (inversions + 1) % 2
+            else:
+                raise ChainError(f"port {port} is driven by {describe(source)}, not straight from a flop")
+        raise ChainError(f"port {port}: no flop within 64 cells")
 
 
 def describe(source):
@@ -187,7 +211,13 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL of the level, for its synchronizers")
     parser.add_argument("--json", required=True)
     parser.add_argument("--svh", required=True)
+    parser.add_argument("--capture-svh", help="positions for the capture check: each reset synchronizer's second "
+                        "flop and the flop behind a port that the reset clears")
+    parser.add_argument("--capture-resets", nargs="+", default=[], help="reset synchronizer instances")
+    parser.add_argument("--capture-ports", nargs="+", default=[], help="one output port for each synchronizer")
     args = parser.parse_args()
+    if len(args.capture_resets) != len(args.capture_ports):
+        raise ChainError("--capture-resets and --capture-ports must pair up")
 
     outputs = cell_outputs(Path(path).read_text() for path in args.models)
     config = make_variables(args.config)
@@ -222,9 +252,10 @@ def main():
         if sync_patterns and not any(fnmatch.fnmatchcase(name.lstrip("\\"), p) for p in sync_patterns):
             raise ChainError(f"first stage {name} matches no RXE_SYNC_FIRST pattern {sync_patterns}")
 
+    # A chain through the partitions may also hold flops of the top; the partitions count as core_clk
     expected_clock = {bit: clock for clock, bits in flop_chains.items() for bit in bits}
     for bit in partition_chains:
-        expected_clock[bit] = "partition"
+        expected_clock.setdefault(bit, "core_clk")
     width = len(module.port_bits("scan_out"))
     if sorted(expected_clock) != list(range(width)):
         raise ChainError(f"config names chains {sorted(expected_clock)} for {width} scan_out bits")
@@ -232,12 +263,20 @@ def main():
     chains = []
     owner = {}
     errors = []
+    places = {}  # flop name -> chain, stage counted from scan_in, inversions from scan_in to its stored value
     for bit in range(width):
         try:
             stages, invert = level.trace(bit)
         except ChainError as error:
             errors.append(str(error))
             continue
+        position = 0
+        for stage in stages:
+            if stage[0] == "flop":
+                position += 1
+                places[stage[1].name] = (bit, position, (invert - level.tail[stage[1].name]) % 2)
+            else:
+                position += partitions[stage[1].master]["chains"][stage[2]]["length"]
         length = 0
         clocks = set()
         flops = []
@@ -257,8 +296,8 @@ def main():
                     errors.append(f"chain {bit} takes chain {inner} of {instance.name}")
                 length += partitions[instance.master]["chains"][inner]["length"]
                 passes.append(instance.name)
-                clocks.add("partition")
                 root = level.clock_root(level.pin_net(instance, "core_clk"))
+                clocks.add(root)
                 if root != "core_clk":
                     errors.append(f"{instance.name} core_clk comes from {root}")
         last = stages[-1] if stages else None
@@ -273,7 +312,7 @@ def main():
             errors.append(f"chain {bit} ends on synchronizer first stage {last_name}")
         if clocks != {expected_clock[bit]}:
             errors.append(f"chain {bit} is clocked by {sorted(map(str, clocks))}, config says {expected_clock[bit]}")
-        if expected_clock[bit] == "partition" and passes != partition_order:
+        if bit in partition_chains and passes != partition_order:
             errors.append(f"chain {bit} passes {passes}, config order {partition_order}")
         first = stages[0][1].name if stages[0][0] == "flop" else f"{stages[0][1].name}/..."
         chains.append({"bit": bit, "length": length, "invert": invert, "clock": expected_clock[bit],
@@ -288,12 +327,17 @@ def main():
         print(f"chain {chain['bit']:2}  {chain['clock']:10} length {chain['length']:5}  "
               f"{'inverting' if chain['invert'] else 'same polarity':13}  last stage {chain['last']}")
     print(f"{len(scan_flops)} scan flops at this level, {len(first_stages)} synchronizer first stages")
+    if chains:
+        longest = max(chain["length"] for chain in chains)
+        print(f"longest chain {longest}: {longest * 10 / 1000:.2f} us to load one pattern at 100 MHz")
 
     Path(args.json).write_text(json.dumps({"netlist": args.netlist, "chains": chains}, indent=1) + "\n")
     if errors:
         for error in errors:
             print("ERROR", error)
         sys.exit(1)
+    if args.capture_svh:
+        write_capture(args, level, module, places)
     Path(args.svh).write_text(
         f"// Written by scripts/scan_chains.py from {shlex.quote(args.netlist)}\n"
         f"localparam int SCAN_WIDTH = {width};\n"
@@ -301,6 +345,41 @@ def main():
         f"localparam int CHAIN_BIT [CHAINS] = '{{{', '.join(str(c['bit']) for c in chains)}}};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(c['length']) for c in chains)}}};\n"
         f"localparam bit CHAIN_INVERT [CHAINS] = '{{{', '.join(str(c['invert']) for c in chains)}}};\n")
+
+
+def write_capture(args, level, module, places):
+    resets, ports = [], []
+    for name in args.capture_resets:
+        found = [i.name for i in module.instances if SCAN_FLOP.match(i.master)
+                 and re.search(rf"(^|\\){re.escape(name)}\.second_stage\b", i.name)]
+        if len(found) != 1:
+            raise ChainError(f"{name}: {len(found)} scan flops named second_stage, expected one")
+        resets.append(places[found[0]])
+    for port in args.capture_ports:
+        instance, out_parity = level.port_flop(port)
+        if instance.name not in places:
+            raise ChainError(f"port {port}: its flop {instance.name} is on no chain")
+        ports.append(places[instance.name] + (out_parity,))
+    for name, place in zip(args.capture_resets + args.capture_ports, resets + ports):
+        print(f"capture: {name} at stage {place[1]} of chain {place[0]}")
+
+    def column(values):
+        return "'{" + ", ".join(str(v) for v in values) + "}"
+
+    reset_names = column(f'"{name}"' for name in args.capture_resets)
+    port_names = column(f'"{name}"' for name in args.capture_ports)
+    Path(args.capture_svh).write_text(
+        f"// Written by scripts/scan_chains.py from {shlex.quote(args.netlist)}\n"
+        f"localparam int PAIRS = {len(resets)};\n"
+        f"localparam string RESET_NAME [PAIRS] = {reset_names};\n"
+        f"localparam int RESET_CHAIN [PAIRS] = {column(r[0] for r in resets)};\n"
+        f"localparam int RESET_STAGE [PAIRS] = {column(r[1] for r in resets)};\n"
+        f"localparam bit RESET_PARITY [PAIRS] = {column(r[2] for r in resets)};\n"
+        f"localparam string PORT_NAME [PAIRS] = {port_names};\n"
+        f"localparam int PORT_CHAIN [PAIRS] = {column(p[0] for p in ports)};\n"
+        f"localparam int PORT_STAGE [PAIRS] = {column(p[1] for p in ports)};\n"
+        f"localparam bit PORT_PARITY [PAIRS] = {column(p[2] for p in ports)};\n"
+        f"localparam bit PORT_OUT_PARITY [PAIRS] = {column(p[3] for p in ports)};\n")
 
 
 if __name__ == "__main__":
