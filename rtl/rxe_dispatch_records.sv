@@ -526,36 +526,80 @@ module rxe_dispatch_records
   assign probe_latest = latest[found_context] == found_slot;
 
   // Free context pick
-  // The pick is registered, and idle contexts come first, so a chunk queues behind another only when every
-  // context is busy.
+  // A context returns its credit once only the last row of its chunk is left to fetch, which leaves it
+  // about 190 cycles of bytes when that row holds one half and 250 when it holds two. Every open context
+  // counts down from its credit in steps of 16 cycles, and the pick serves idle contexts first and then
+  // the one that runs dry first, so that bunched chunk ends are fed in the order they need it. The pick
+  // is registered.
+  localparam logic [3:0] DUE_ONE_HALF = 4'd11;
+  localparam logic [3:0] DUE_TWO_HALVES = 4'd15;
+
   logic [N-1:0] enabled;
-  logic [N-1:0] open_idle;
   logic [N-1:0] open_any;
-  logic pick_idle_valid;
-  logic [5:0] pick_idle;
+  logic [N-1:0] last_half;
+  logic [N-1:0][3:0] due;
+  logic [3:0] tick_count;
+  logic tick;
+
+  always_ff @(posedge clk) begin
+    if (length_valid) begin
+      last_half[length_context] <= ~length_last[3];
+    end
+  end
+
+  assign tick = tick_count == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      due <= '0;
+    end else begin
+      tick_count <= tick_count + 4'd1;
+      for (int c = 0; c < N; c++) begin
+        if (credit_hot[c]) begin
+          due[c] <= last_half[c] ? DUE_ONE_HALF : DUE_TWO_HALVES;
+        end else if (tick && due[c] != 4'd0) begin
+          due[c] <= due[c] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // Pick tree, lower key first and the lower context on a tie
+  localparam int LEVELS = $clog2(N);
+
+  logic [LEVELS:0][N-1:0] tree_valid;
+  logic [LEVELS:0][N-1:0][4:0] tree_key;
+  logic [LEVELS:0][N-1:0][5:0] tree_context;
   logic pick_any_valid;
   logic [5:0] pick_any;
 
   always_comb begin
+    tree_valid = '0;
+    tree_key = '0;
+    tree_context = '0;
     for (int c = 0; c < N; c++) begin
       enabled[c] = part_enable[c / CONTEXTS_PER_PART];
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
-      open_idle[c] = open_any[c] & ~cur_valid[c];
+      tree_valid[0][c] = open_any[c];
+      tree_key[0][c] = {cur_valid[c], due[c]};
+      tree_context[0][c] = c[5:0];
     end
-    pick_idle_valid = 1'b0;
-    pick_idle = '0;
-    pick_any_valid = 1'b0;
-    pick_any = '0;
-    for (int c = N - 1; c >= 0; c--) begin
-      if (open_idle[c]) begin
-        pick_idle_valid = 1'b1;
-        pick_idle = c[5:0];
-      end
-      if (open_any[c]) begin
-        pick_any_valid = 1'b1;
-        pick_any = c[5:0];
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int m = 0; m < (N >> (l + 1)); m++) begin
+        if (tree_valid[l][2 * m + 1] && (!tree_valid[l][2 * m] || (tree_key[l][2 * m + 1] < tree_key[l][2 * m]))) begin
+          tree_valid[l + 1][m] = 1'b1;
+          tree_key[l + 1][m] = tree_key[l][2 * m + 1];
+          tree_context[l + 1][m] = tree_context[l][2 * m + 1];
+        end else begin
+          tree_valid[l + 1][m] = tree_valid[l][2 * m];
+          tree_key[l + 1][m] = tree_key[l][2 * m];
+          tree_context[l + 1][m] = tree_context[l][2 * m];
+        end
       end
     end
+    pick_any_valid = tree_valid[LEVELS][0];
+    pick_any = tree_context[LEVELS][0];
   end
 
   logic pick_valid;
@@ -593,7 +637,7 @@ module rxe_dispatch_records
       taken_context <= '0;
     end else begin
       pick_valid <= pick_any_valid;
-      free_context <= pick_idle_valid ? pick_idle : pick_any;
+      free_context <= pick_any;
       taken_valid <= apply_valid;
       taken_context <= apply_context;
     end
