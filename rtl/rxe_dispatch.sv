@@ -146,7 +146,7 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 40;
+  localparam int DEPTH = 46;
   localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;
@@ -561,21 +561,23 @@ module rxe_dispatch
   assign head_last = {head_beat, queue_bytes[read_ptr] - 3'd1};
   assign head_stale = head_skip > head_last;
 
-  // Last row of a chunk
-  // A context takes its next chunk while the last row of its current chunk may still be unread, and
-  // only beats 30 and 31 of the next chunk fall on that row. A chunk counts from its FIRST to its
+  // Last rows of a chunk
+  // A context takes its next chunk while the last two rows of its current chunk may still be unread,
+  // and only beats 28 to 31 of the next chunk fall on those rows. A chunk counts from its FIRST to its
   // RELEASE, and while the context counts two these beats wait in a park beside the queue, so the
-  // beats behind them go on. Another chunk's beats 30 and 31 wait at the head while the park is taken.
+  // beats behind them go on. Another chunk's beats 28 to 31 wait at the head while the park is taken.
   logic [ALL_CONTEXTS-1:0][1:0] unreleased;
   logic divert;
   logic park_push;
   logic park_ready;
   logic load_park;
-  logic [1:0] park_count;
+  logic [2:0] park_count;
+  logic [1:0] park_write;
+  logic [1:0] park_read;
   logic [5:0] park_context;
-  logic [1:0][63:0] park_data;
-  logic [1:0] park_final;
-  logic [1:0][7:0] park_last;
+  logic [3:0][63:0] park_data;
+  logic [3:0] park_final;
+  logic [3:0][7:0] park_last;
   logic [ALL_CONTEXTS-1:0] start_here;
   logic [ALL_CONTEXTS-1:0] release_here;
   logic [5:0] start_context_dn;
@@ -709,8 +711,8 @@ module rxe_dispatch
       core_dn_slot <= park_context[3:0];
       core_dn_op <= OP_BEAT;
       aux_high <= '0;
-      aux_low <= {2'd0, park_final[0], park_final[0] ? park_last[0] : 8'd0};
-      core_dn_data <= park_data[0];
+      aux_low <= {2'd0, park_final[park_read], park_final[park_read] ? park_last[park_read] : 8'd0};
+      core_dn_data <= park_data[park_read];
     end else if (load_replay) begin
       core_dn_part <= replay_context[5:4];
       core_dn_slot <= replay_context[3:0];
@@ -746,43 +748,40 @@ module rxe_dispatch
     end
   end
 
-  // Park of beats 30 and 31
-  assign divert = ~head_first & (current_action == ACTION_SEND) & (current_beat[4:1] == 4'hF)
-                & (unreleased[current_context][1] | ((park_count != 2'd0) & (park_context == current_context)));
-  assign tail_hold = divert & (park_count != 2'd0) & (park_context != current_context);
+  // Park of beats 28 to 31
+  assign divert = ~head_first & (current_action == ACTION_SEND) & (current_beat[4:2] == 3'b111)
+                & (unreleased[current_context][1] | ((park_count != 3'd0) & (park_context == current_context)));
+  assign tail_hold = divert & (park_count != 3'd0) & (park_context != current_context);
   assign park_push = head_take & divert;
-  assign park_ready = (park_count != 2'd0) & ~unreleased[park_context][1];
+  assign park_ready = (park_count != 3'd0) & ~unreleased[park_context][1];
   assign load_park = request_free & park_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_count <= '0;
+      park_write <= '0;
+      park_read <= '0;
     end else begin
-      park_count <= park_count + {1'b0, park_push} - {1'b0, load_park};
+      park_count <= park_count + {2'd0, park_push} - {2'd0, load_park};
+      if (park_push) begin
+        park_write <= park_write + 2'd1;
+      end
+      if (load_park) begin
+        park_read <= park_read + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (park_push) begin
       park_context <= current_context;
-    end
-    if (load_park) begin
-      park_data[0] <= park_data[1];
-      park_final[0] <= park_final[1];
-      park_last[0] <= park_last[1];
-    end
-    if (park_push && (park_count == 2'd0 || (park_count == 2'd1 && load_park))) begin
-      park_data[0] <= queue_data[read_ptr];
-      park_final[0] <= head_final;
-      park_last[0] <= head_last;
-    end else if (park_push) begin
-      park_data[1] <= queue_data[read_ptr];
-      park_final[1] <= head_final;
-      park_last[1] <= head_last;
+      park_data[park_write] <= queue_data[read_ptr];
+      park_final[park_write] <= head_final;
+      park_last[park_write] <= head_last;
     end
   end
 
-  assign replay_tail_hold = (replay_op == OP_BEAT) & (replay_index[4:1] == 4'hF) & unreleased[replay_context][1];
+  assign replay_tail_hold = (replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & unreleased[replay_context][1];
   assign any_unreleased = |unreleased;
 
   // Records
@@ -1094,7 +1093,7 @@ module rxe_dispatch
 
   // Status
   assign flush_busy = flush_running | closing | any_lost | flush_draining;
-  assign idle = ~any_busy & ~any_lost & ~any_unreleased & (park_count == 2'd0) & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
+  assign idle = ~any_busy & ~any_lost & ~any_unreleased & (park_count == 3'd0) & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
 
   // A partition whose enable is cleared stays awake until its chunks and credits are back
   always_ff @(posedge clk) begin

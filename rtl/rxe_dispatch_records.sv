@@ -526,19 +526,19 @@ module rxe_dispatch_records
   assign probe_latest = latest[found_context] == found_slot;
 
   // Free context pick
-  // A context returns its credit once only the last row of its chunk is left to fetch, which leaves it
-  // about 190 cycles of bytes when that row holds one half and 250 when it holds two. Every open context
-  // counts down from its credit in steps of 16 cycles, and the pick serves idle contexts first and then
-  // the one that runs dry first, so that bunched chunk ends are fed in the order they need it. The pick
-  // is registered.
-  localparam logic [3:0] DUE_ONE_HALF = 4'd11;
-  localparam logic [3:0] DUE_TWO_HALVES = 4'd15;
+  // A context returns its credit once only the last two rows of its chunk are left to fetch, which
+  // leaves it about 310 cycles of bytes when the last row holds one half and 370 when it holds two.
+  // Every open context counts down from its credit in steps of 32 cycles, and the pick serves idle
+  // contexts first and then the one that runs dry first, so that bunched chunk ends are fed in the
+  // order they need it. The pick is registered.
+  localparam logic [3:0] DUE_ONE_HALF = 4'd9;
+  localparam logic [3:0] DUE_TWO_HALVES = 4'd11;
 
   logic [N-1:0] enabled;
   logic [N-1:0] open_any;
   logic [N-1:0] last_half;
   logic [N-1:0][3:0] due;
-  logic [3:0] tick_count;
+  logic [4:0] tick_count;
   logic tick;
 
   always_ff @(posedge clk) begin
@@ -547,14 +547,14 @@ module rxe_dispatch_records
     end
   end
 
-  assign tick = tick_count == 4'd15;
+  assign tick = tick_count == 5'd31;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= '0;
       due <= '0;
     end else begin
-      tick_count <= tick_count + 4'd1;
+      tick_count <= tick_count + 5'd1;
       for (int c = 0; c < N; c++) begin
         if (credit_hot[c]) begin
           due[c] <= last_half[c] ? DUE_ONE_HALF : DUE_TWO_HALVES;
@@ -565,41 +565,36 @@ module rxe_dispatch_records
     end
   end
 
-  // Pick tree, lower key first and the lower context on a tie
-  localparam int LEVELS = $clog2(N);
-
-  logic [LEVELS:0][N-1:0] tree_valid;
-  logic [LEVELS:0][N-1:0][4:0] tree_key;
-  logic [LEVELS:0][N-1:0][5:0] tree_context;
+  // Pick, lowest key first and the lowest context on a tie. The key is searched bit by bit from the top,
+  // which keeps only the contexts that share the lowest key so far.
+  logic [N-1:0] open_idle;
+  logic [N-1:0] pick_set;
+  logic [N-1:0] lower;
   logic pick_any_valid;
   logic [5:0] pick_any;
 
   always_comb begin
-    tree_valid = '0;
-    tree_key = '0;
-    tree_context = '0;
     for (int c = 0; c < N; c++) begin
       enabled[c] = part_enable[c / CONTEXTS_PER_PART];
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
-      tree_valid[0][c] = open_any[c];
-      tree_key[0][c] = {cur_valid[c], due[c]};
-      tree_context[0][c] = c[5:0];
     end
-    for (int l = 0; l < LEVELS; l++) begin
-      for (int m = 0; m < (N >> (l + 1)); m++) begin
-        if (tree_valid[l][2 * m + 1] && (!tree_valid[l][2 * m] || (tree_key[l][2 * m + 1] < tree_key[l][2 * m]))) begin
-          tree_valid[l + 1][m] = 1'b1;
-          tree_key[l + 1][m] = tree_key[l][2 * m + 1];
-          tree_context[l + 1][m] = tree_context[l][2 * m + 1];
-        end else begin
-          tree_valid[l + 1][m] = tree_valid[l][2 * m];
-          tree_key[l + 1][m] = tree_key[l][2 * m];
-          tree_context[l + 1][m] = tree_context[l][2 * m];
-        end
+    open_idle = open_any & ~cur_valid;
+    pick_set = open_idle != '0 ? open_idle : open_any;
+    for (int b = 3; b >= 0; b--) begin
+      for (int c = 0; c < N; c++) begin
+        lower[c] = pick_set[c] & ~due[c][b];
+      end
+      if (lower != '0) begin
+        pick_set = lower;
       end
     end
-    pick_any_valid = tree_valid[LEVELS][0];
-    pick_any = tree_context[LEVELS][0];
+    pick_any_valid = open_any != '0;
+    pick_any = '0;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (pick_set[c]) begin
+        pick_any = c[5:0];
+      end
+    end
   end
 
   logic pick_valid;

@@ -145,7 +145,7 @@ module rxe_scan
   logic [LINES-1:0][63:0] line_data;
   logic [LINES-1:0] line_pop;
   logic [LINES-1:0] fill_done;
-  logic [LINES-1:0] last_row_left;
+  logic [LINES-1:0] last_rows_left;
   logic chunk_busy;
 
   rxe_scan_chunk_buffer u_chunk_buffer (
@@ -163,7 +163,7 @@ module rxe_scan
     .line_data(line_data),
     .line_pop(line_pop),
     .fill_done(fill_done),
-    .last_row_left(last_row_left),
+    .last_rows_left(last_rows_left),
     .bist_active(bist_active),
     .bist_read(bist_read),
     .bist_write(bist_write),
@@ -204,7 +204,7 @@ module rxe_scan
       .line_data(line_data[p*CONTEXTS +: CONTEXTS]),
       .line_pop(line_pop[p*CONTEXTS +: CONTEXTS]),
       .fill_done(fill_done[p*CONTEXTS +: CONTEXTS]),
-      .last_row_left(last_row_left[p*CONTEXTS +: CONTEXTS]),
+      .last_rows_left(last_rows_left[p*CONTEXTS +: CONTEXTS]),
       .op_valid(pipe_select),
       .op_code(dn_op_q),
       .op_table(dn_aux_q[9:8]),

@@ -5,8 +5,8 @@
 // staging register for the second, so that rows are written whole. Each context keeps up to two
 // 8-byte halves ahead of its scan, fetched in scan order from the buffer or, while the row is
 // still open, from staging, up to the half that the final beat names as the last (none if skip
-// lies past the last byte). The next chunk may arrive while the last row of the chunk before it
-// is still being fetched, and it is fetched once that chunk is done.
+// lies past the last byte). The next chunk may arrive while the last two rows of the chunk before
+// it are still being fetched, and it is fetched once that chunk is done.
 // Row writes win the buffer port, and reads go lowest context first.
 module rxe_scan_chunk_buffer
   import rxe_pkg::*;
@@ -29,7 +29,7 @@ module rxe_scan_chunk_buffer
   output logic [PIPES*CONTEXTS-1:0][63:0] line_data,
   input  logic [PIPES*CONTEXTS-1:0] line_pop,
   output logic [PIPES*CONTEXTS-1:0] fill_done,
-  output logic [PIPES*CONTEXTS-1:0] last_row_left,
+  output logic [PIPES*CONTEXTS-1:0] last_rows_left,
 
   // memory test
   input  logic bist_active,
@@ -61,8 +61,8 @@ module rxe_scan_chunk_buffer
   logic [LINES-1:0][4:0] next_end;
   logic [LINES-1:0] next_known;
   logic [LINES-1:0] next_empty;
-  logic [LINES-1:0] last_row_sent;
-  logic [LINES-1:0] last_row_now;
+  logic [LINES-1:0] last_rows_sent;
+  logic [LINES-1:0] last_rows_now;
   logic [LINES-1:0] filling;
   logic [LINES-1:0][4:0] fill_half;
   logic [LINES-1:0][4:0] fill_end;
@@ -272,9 +272,9 @@ module rxe_scan_chunk_buffer
       put_select <= '0;
       take_select <= '0;
       fill_done <= '0;
-      last_row_left <= '0;
+      last_rows_left <= '0;
       apart <= '0;
-      last_row_sent <= '0;
+      last_rows_sent <= '0;
     end else begin
       for (int k = 0; k < LINES; k++) begin
         if (empty_done[k]) begin
@@ -292,11 +292,11 @@ module rxe_scan_chunk_buffer
         end
 
         if (first_load[k] || next_load[k]) begin
-          last_row_sent[k] <= 1'b0;
-        end else if (last_row_now[k]) begin
-          last_row_sent[k] <= 1'b1;
+          last_rows_sent[k] <= 1'b0;
+        end else if (last_rows_now[k]) begin
+          last_rows_sent[k] <= 1'b1;
         end
-        last_row_left[k] <= last_row_now[k];
+        last_rows_left[k] <= last_rows_now[k];
 
         if (grant_valid && grant_lowest[k]) begin
           fetching[k] <= 1'b1;
@@ -333,13 +333,14 @@ module rxe_scan_chunk_buffer
     end
   end
 
-  // Every row of the chunk but its last has been read, so a next chunk of up to RING_ROWS - 1
-  // rows fits beside that row
+  // Every row of the chunk but its last two has been read, so a next chunk of up to RING_ROWS - 2
+  // rows fits beside those rows. The top holds the beats of a longer one that fall on them until
+  // the chunk's final half has been fetched.
   always_comb begin
     for (int k = 0; k < LINES; k++) begin
-      last_row_now[k] = empty_done[k]
-                    || (!last_row_sent[k] && !first_load[k] && !next_load[k]
-                        && ((filling[k] && fill_known[k] && (fill_half[k][4:1] == fill_end[k][4:1]))
+      last_rows_now[k] = empty_done[k]
+                    || (!last_rows_sent[k] && !first_load[k] && !next_load[k]
+                        && ((filling[k] && fill_known[k] && ((fill_end[k][4:1] - fill_half[k][4:1]) <= 4'd1))
                             || (fetch_issue[k] && fetch_last[k])));
     end
   end

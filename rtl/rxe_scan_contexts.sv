@@ -5,7 +5,7 @@
 // that retires the current chunk promotes the queued one in the same cycle, so the context's
 // next turn already scans it.
 // A credit owed by the chunk buffer is held back while a chunk is queued, which keeps the top's
-// view of a context to the chunk it scans and the next one. The release of a chunk's last row
+// view of a context to the chunk it scans and the next one. The release of a chunk's last rows
 // is never held back. Two can be owed at once, when a queued chunk with nothing to read ends
 // right behind the chunk before it.
 module rxe_scan_contexts
@@ -51,7 +51,7 @@ module rxe_scan_contexts
 
   // credits
   input  logic [CONTEXTS-1:0] fill_done,
-  input  logic [CONTEXTS-1:0] last_row_left,
+  input  logic [CONTEXTS-1:0] last_rows_left,
   input  logic credit_taken,
   input  logic credit_release,
   input  logic [CTX_BITS-1:0] credit_context,
@@ -178,7 +178,7 @@ module rxe_scan_contexts
           state[k] <= finish_next;
         end
 
-        credit_owed[k] <= last_row_left[k] | (credit_owed[k] & !credit_sent[k]);
+        credit_owed[k] <= last_rows_left[k] | (credit_owed[k] & !credit_sent[k]);
         release_owed[k] <= release_owed[k] + {1'b0, fill_done[k]} - {1'b0, release_sent[k]};
       end
     end

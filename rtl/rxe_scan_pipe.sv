@@ -29,7 +29,7 @@ module rxe_scan_pipe
   input  logic [CONTEXTS-1:0][63:0] line_data,
   output logic [CONTEXTS-1:0] line_pop,
   input  logic [CONTEXTS-1:0] fill_done,
-  input  logic [CONTEXTS-1:0] last_row_left,
+  input  logic [CONTEXTS-1:0] last_rows_left,
 
   // table operations
   input  logic op_valid,
@@ -217,7 +217,7 @@ module rxe_scan_pipe
     .finish_flag(step_flag),
     .finish_state(finish_state),
     .fill_done(fill_done),
-    .last_row_left(last_row_left),
+    .last_rows_left(last_rows_left),
     .credit_taken(credit_go),
     .credit_release(credit_release),
     .credit_context(credit_context),
