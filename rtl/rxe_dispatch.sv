@@ -146,7 +146,7 @@ module rxe_dispatch
   output logic bist_fail
 );
 
-  localparam int DEPTH = 46;
+  localparam int DEPTH = 40;
   localparam int CHUNKS = 8;
   localparam logic [1:0] KIND_DIRECT = 2'd0;
   localparam logic [1:0] KIND_CONT = 2'd1;

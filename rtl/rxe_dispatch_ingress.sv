@@ -27,10 +27,7 @@ module rxe_dispatch_ingress (
   output logic [23:0] beat_seq
 );
 
-  // A whole chunk and 14 beats more, the most that the saturating fill count can guard. The spare beats
-  // take the backlog that park drains and waiting decisions leave behind the head, which only a pause
-  // of the source would clear again.
-  localparam int DEPTH = 46;
+  localparam int DEPTH = 40;
   localparam int CHUNKS = 8;
   localparam int CHUNK_BEATS = 32;
 

@@ -565,11 +565,16 @@ module rxe_dispatch_records
     end
   end
 
-  // Pick, lowest key first and the lowest context on a tie. The key is searched bit by bit from the top,
-  // which keeps only the contexts that share the lowest key so far.
+  // Pick, lowest count first and the lowest context on a tie
+  // The count is searched bit by bit from the top, keeping only the contexts that share the lowest
+  // count so far. The search takes two cycles: the first narrows to idle contexts and the top two
+  // bits into a register, and the second drops the contexts that have closed since and finishes.
   logic [N-1:0] open_idle;
-  logic [N-1:0] pick_set;
-  logic [N-1:0] lower;
+  logic [N-1:0] early_set;
+  logic [N-1:0] early_lower;
+  logic [N-1:0] early_pick;
+  logic [N-1:0] late_set;
+  logic [N-1:0] late_lower;
   logic pick_any_valid;
   logic [5:0] pick_any;
 
@@ -579,19 +584,39 @@ module rxe_dispatch_records
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
     end
     open_idle = open_any & ~cur_valid;
-    pick_set = open_idle != '0 ? open_idle : open_any;
-    for (int b = 3; b >= 0; b--) begin
+    early_set = open_idle != '0 ? open_idle : open_any;
+    for (int b = 3; b >= 2; b--) begin
       for (int c = 0; c < N; c++) begin
-        lower[c] = pick_set[c] & ~due[c][b];
+        early_lower[c] = early_set[c] & ~due[c][b];
       end
-      if (lower != '0) begin
-        pick_set = lower;
+      if (early_lower != '0) begin
+        early_set = early_lower;
       end
     end
-    pick_any_valid = open_any != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_pick <= '0;
+    end else begin
+      early_pick <= early_set;
+    end
+  end
+
+  always_comb begin
+    late_set = early_pick & open_any;
+    for (int b = 1; b >= 0; b--) begin
+      for (int c = 0; c < N; c++) begin
+        late_lower[c] = late_set[c] & ~due[c][b];
+      end
+      if (late_lower != '0) begin
+        late_set = late_lower;
+      end
+    end
+    pick_any_valid = late_set != '0;
     pick_any = '0;
     for (int c = N - 1; c >= 0; c--) begin
-      if (pick_set[c]) begin
+      if (late_set[c]) begin
         pick_any = c[5:0];
       end
     end
