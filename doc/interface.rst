@@ -221,7 +221,7 @@ from a core reset only in front of a first beat:
 * the queue has not yet drained far enough, because lookups waited for
   the flow-table port (only with chunks shorter than 24 bytes or while
   software accesses the flow table), a table or BIST operation took
-  the downstream bus, or the last beats of a chunk longer than 240 bytes
+  the downstream bus, or the last beats of a chunk longer than 224 bytes
   waited for the RELEASE of their context's previous chunk (see Credits
   and buffer rows);
 * ``match_ready`` held low for long enough that the partitions stop
@@ -684,7 +684,7 @@ The cluster takes 8 bytes per core cycle in order. The testbench's
 ``test=inorder`` run measures payload bytes accepted per cycle, from the
 first cycle in which every context has been busy to the last accepted
 beat, with chunks of 64 to 256 bytes in multiples of 8 from 128 flows.
-It prints ``FIGURE inorder_bytes_per_cycle``, and the goal is 7.9. The
+It prints ``FIGURE inorder_bytes_per_cycle``, and the goal is 8.0. The
 same run also records the figure for 64-byte chunks alone.
 
 Registers
@@ -1486,8 +1486,8 @@ The top keeps these rules, and the partition may rely on them:
 
 * FIRST or SINGLE goes to a slot only while the top holds that slot's
   credit;
-* beats 30 and 31 of a chunk (its sixteenth row) go to a slot only after
-  the RELEASE of every chunk sent to that slot before it;
+* beats 28 to 31 of a chunk (its fifteenth and sixteenth rows) go to a
+  slot only after the RELEASE of every chunk sent to that slot before it;
 * a chunk comes as one SINGLE, or as a FIRST and then BEATs in order,
   exactly ceil(L / 8) beats in all with the last one marked final, and
   its beats may pause or be interleaved with other slots' beats and with
@@ -1534,26 +1534,26 @@ row. Beat n of a chunk goes to the chunk's row n / 2.
 
 After reset the top holds every slot's credit. A FIRST or SINGLE takes it,
 and the partition returns it with a CREDIT event once every row of that
-chunk up to its last has been read out of the buffer for the last time.
-The partition sends a RELEASE event once the last row has been read as
+chunk but its last two has been read out of the buffer for the last time.
+The partition sends a RELEASE event once those two rows have been read as
 well. Every chunk gives exactly one CREDIT and one RELEASE, in either
 order, and the RELEASE of a slot's chunk always comes before the CREDIT
 of the slot's next chunk. A chunk with no byte left to read sends both
 once its rows are written and the chunk before it has been read.
 
-The next chunk may thus arrive while the last row of the current one is
-still being read. Its rows 0 to 14 lie in other rows of the ring, and only
-its row 15, the beats 30 and 31 of a chunk longer than 240 bytes, falls on
-that last row. The top therefore counts for every slot the chunks sent and
-not yet released, and holds beats 30 and 31 of a chunk while its slot
-counts two. For example, context 3 scans a 200-byte chunk in its rows 0 to
-12. Once row 11 has been read, its CREDIT lets the top send a 256-byte
-chunk, whose rows 0 to 14 go to rows 13, 14, 15 and 0 to 11. Its
-beats 30 and 31 for row 12 wait in the top until the RELEASE of the
-200-byte chunk. The top sets such beats of one chunk aside from the beat
-queue, so the beats behind them go on. A second chunk whose beats 30 and
-31 must wait while the first chunk's are still aside waits at the head
-of the queue.
+The next chunk may thus arrive while the last two rows of the current one
+are still being read. Its rows 0 to 13 lie in other rows of the ring, and
+only its rows 14 and 15, the beats 28 to 31 of a chunk longer than 224
+bytes, fall on those two rows. The top therefore counts for every slot the
+chunks sent and not yet released, and holds beats 28 to 31 of a chunk
+while its slot counts two. For example, context 3 scans a 200-byte chunk
+in its rows 0 to 12. Once row 10 has been read, its CREDIT lets the top
+send a 256-byte chunk, whose rows 0 to 13 go to rows 13, 14, 15 and 0 to
+10. Its beats 28 to 31 for rows 11 and 12 wait in the top until the
+RELEASE of the 200-byte chunk. The top sets such beats of one chunk aside
+from the beat queue, so the beats behind them go on. A second chunk whose
+beats 28 to 31 must wait while the first chunk's are still aside waits at
+the head of the queue.
 
 A context therefore holds at most two chunks, the one it scans and the
 next one, whose bytes are already in its rows. The top keeps a current

@@ -161,8 +161,8 @@ out:
   first beat and its length beside its last beat, so a chunk costs
   exactly its beats on the downstream bus.
 * A context may receive its next chunk as soon as every row of its
-  current one but the last has been read, and the next chunk fills the
-  ring behind that row.
+  current one but the last two has been read, and the next chunk fills
+  the ring behind those rows.
 * The header-only turn is spent only when a chunk ends in an accepting
   state.
 
@@ -173,25 +173,39 @@ one cycle in three for walk write-backs, closures and software. Lookups go
 ahead of queued writes unless two writes are waiting, so the ingress
 waits for the port only with shorter chunks. The remaining
 losses are the downstream cycles that table writes take and the
-occasional accepting end, which is why the in-order goal in the interface
-specification sits just under 8.
+occasional accepting end.
 
 The time a context leaves for its next chunk matters more with mixed
 lengths. The ingress feeds one chunk at a time, while the ends of 64
 contexts come at random, so now and then several contexts want a chunk
-at once and the last of them runs dry. The earlier a context asks, the
-more such bunching it rides out. A context that waited until its last row
-had been read asked two halves (128 cycles) before its end, and the
-in-order run of the testbench (``make -f tools/sim.mk sim``, seed 1) gave
-7.83 bytes per cycle with chunks of 64 to 256 bytes, against 7.99 with
-64-byte chunks alone. Asking once only the last row is left gives 192 to
-256 cycles, and the same run gives 7.93 and 8.00.
+at once and the last of them runs dry. Because the eight pipes consume
+exactly 8 bytes a cycle, every turn lost that way is lost for good. Two
+things keep the contexts fed:
 
-A next chunk longer than 240 bytes reaches that last row with its beats
-30 and 31, so those two beats wait in the dispatcher until the partition
-releases the row (see the interface specification, Credits and buffer
-rows). They wait beside the beat queue, which lets the ingress go on. In
-the same run about one chunk in twelve is that long.
+* The dispatcher gives a chunk to the free context that runs dry first.
+  It counts down from each credit in steps of 32 cycles, from a start
+  that depends on whether the chunk's last row holds one half or two,
+  and serves idle contexts ahead of all others. The search over the 64
+  contexts takes two cycles.
+* A context asks for its next chunk once only its last two rows are left
+  to read, which is 5 or 6 halves (about 310 to 370 cycles) before its
+  end. When several ends bunch, the ingress can then feed them all before
+  the last one runs dry.
+
+The in-order run of the testbench (``make -f tools/sim.mk sim``, seed 1)
+gave 7.83 bytes per cycle with chunks of 64 to 256 bytes when a context
+asked two halves before its end, 7.93 when it asked at its last row, and
+7.99 with the two steps above, against 8.00 with 64-byte chunks alone
+(``runs/inorder_throughput.rst``). What is left comes from the parked
+beats described next. Each costs the downstream bus a cycle in which the
+head of the queue cannot send, and with a source that never pauses the
+queue keeps that backlog until ``in_ready`` falls.
+
+A next chunk longer than 224 bytes reaches those last two rows with its
+beats 28 to 31, so those four beats wait in the dispatcher until the
+partition releases the rows (see the interface specification, Credits and
+buffer rows). They wait beside the beat queue, which lets the ingress go
+on. In the same run about one chunk in seven is that long.
 
 One flow is scanned by one context at a time, since a flow's next chunk
 continues in the same context. A single flow therefore runs at one byte

@@ -52,3 +52,115 @@ new chunk buffer logic, where the final beat of a queued chunk meets the end of 
 of it in the same cycle. No run of the bench makes that happen, so they stand in the pending items
 until a directed case is written. ``test=inorder``, ``dense``, ``resets`` and ``partial`` also
 passed in the four-state simulator. Synthesis, timing and the layout were not run on this RTL.
+
+Feeding the context that runs dry first
+=======================================
+
+With the goal raised to the specification's 8.0 we looked at the same run again with a temporary
+monitor (bound into the testbench, not kept) that logged every stall of ``in_ready`` in front of a
+waiting beat, every pipe turn that issued nothing, and every credit, decision, FIRST and retirement.
+The window of 14,027 cycles had 116 cycles of ``in_ready`` low: 46 with no open context and 70 for
+queue room, 45 of these while the park held another chunk's beats. The pipes lost 1,723 turns of
+contexts with no chunk, 68 waiting for the line register and 5 header-only turns. The lost turns
+are more than the stall cycles because the contexts held about 860 bytes more at the end of the
+window than at its start.
+
+A context with its credit back runs dry 181 to 258 cycles later, at one of two times that depend
+on whether its last row holds one half or two. The dispatcher gave free contexts their chunks
+lowest index first, and idle ones before busy ones. In 432 of the 695 decisions of the window
+another open context would have run dry sooner, and in 242 of the 283 times a context ran dry a
+context that ran dry later had been served after its credit came.
+
+Every context now counts down from its credit in steps of 16 cycles, from 11 or 15 by the length
+of its last row, and the pick takes idle contexts first and then the lowest count. The run gave
+7.99 (13,936 cycles). Only 161 decisions went to a context other than the first to run dry, and the
+contexts ran dry 142 times. The 25 stall cycles left were one stretch of 23 cycles with no open
+context at all, while every context held its next chunk and no credit came for 37 cycles, and two
+cycles of queue room.
+
+Taking one chunk beyond the open contexts
+=========================================
+
+The stretch of 23 cycles had an empty queue, so we let the ingress take a first beat while the
+undecided chunks were at most one more than the open contexts. The chunk then waits in the queue
+for the next credit. This gave 7.99 (13,930 cycles): the next chunk found the queue holding the
+waiting one, and a first beat needs room for 32 beats behind it. Two or eight chunks beyond gave
+the same 13,930, so the queue was the limit and not the count. We did not keep the change, because
+the next attempt removed the stretch without it and the rule of the interface specification, that
+``in_ready`` waits for a free context, stays as it was.
+
+Credit two rows ahead
+=====================
+
+A credit gap of 37 cycles with every context full shows that the contexts ask too late for the
+ingress to build a lead over bunched ends. The partition now returns the credit once only the last
+two rows of a chunk are left to fetch, which is 5 or 6 halves before the end (about 310 to 370
+cycles) instead of 3 or 4. The next chunk's rows 14 and 15, beats 28 to 31 of a chunk longer than
+224 bytes, fall on those two rows, so the park beside the beat queue now holds four beats. The
+RELEASE is unchanged and comes once the chunk's final half has been fetched. The counts of the pick
+start at 9 or 11 in steps of 32 cycles.
+
+With the one-cycle pick this gave 7.99 (13,925 cycles). The open contexts never ran out (8 to 17 at
+every stall), and all 14 stall cycles were queue room at 8 to 11 beats. The source offers a beat
+every cycle and the head sends at most one, so every cycle in which the head cannot send, mostly
+the park draining its beats, leaves a beat behind it until the source pauses. A queue of 46 beats
+(a whole chunk and 14 more, the most that the saturating fill count of the ingress can guard) gave
+8.00 (13,918 cycles, with one cycle to spare before the figure rounds to 7.99).
+
+That state did not hold timing. Synthesis of the top gave 58,642 cells and estimated the one-cycle
+search (five bit stages over 64 contexts and a priority encoder, about 45 cells deep) at 1.2 ns, so
+it relaxed the whole clock to 1.7 ns and built slow adders elsewhere. The top's placement then
+had a setup WNS of -223 ps at SS, on that search and on the count of open contexts:
+
+::
+
+    Endpoint: u_core.u_dispatch.u_records.free_context[0]$_DFF_P_
+                                   -223.02   slack (VIOLATED)
+    Endpoint: u_core.u_dispatch.u_records.open_registered[5]$_DFF_P_
+                                   -178.70   slack (VIOLATED)
+
+The search now takes two cycles. The first narrows to idle contexts and the top two bits of the
+count into a register, and the second masks out the contexts that have closed since, finishes on
+the two low bits and encodes, so the pick keeps its old timing against record writes. The run gave
+7.99 (13,924 cycles) with the 46-beat queue and 7.99 (13,927 cycles) with the 40-beat one, and the
+top then counted 59,708 cells at synthesis against the limit of 60,000, so we kept the queue at 40
+beats. That is the state of the branch.
+
+======================================  ==========  ==========  ==========  ==========  ==========
+``test=inorder``, seed 1                Before      Run-dry     One more    Two rows,   Two rows,
+                                                    pick        chunk       queue 46,   two-cycle
+                                                                            one-cycle   pick, kept
+======================================  ==========  ==========  ==========  ==========  ==========
+Mixed lengths, bytes per cycle          7.93        7.99        7.99        8.00        7.99
+Cycles for 111,288 bytes                14,027      13,936      13,930      13,918      13,927
+64-byte chunks, bytes per cycle         8.00        8.00        8.00        8.00        8.00
+``in_ready`` low, no open context       46          23          15          0           0
+``in_ready`` low, queue room            70          2           4           7           16
+Turns of contexts with no chunk         1,723       982         943         899         892
+Turns waiting for the line register     68          40          36          39          37
+======================================  ==========  ==========  ==========  ==========  ==========
+
+The "one more chunk" column is the run-dry pick with that rule, which was not kept. The fourth
+column does not meet timing and is not on the branch.
+
+Three attempts that hold timing stay below 8.00, and the best is 7.99 (13,924 cycles, 13,927 as
+kept). What limits it now is the park. In the kept run 17 beats of nine chunks waited there, and
+each costs the downstream bus a cycle in which the head cannot send. With a source that never
+pauses the queue keeps that backlog, and all 16 stall cycles left are queue room with 8 to 17
+contexts open. Taking the cycle back needs the head to send a second beat in the cycle it parks
+one (a second read port of the queue, or a register ahead of the head), or the partition to
+release the fifteenth row on its own, which needs an event of its own on the upstream bus.
+
+The kept state passed all twelve runs of ``make -f tools/sim.mk sim``, the seven kept random cases
+and ``test=flush_after_full``, ``test=mbist_sweep`` and ``test=walk``, and the bench of sign-off at
+both levels. The partition's mutants caught 28 of 30 and 20 of 20 in control logic, with the same
+two survivors in the chunk buffer as before. The top's mutants caught 29 of 30 and 20 of 20 on the
+one-cycle pick. The survivor holds the count of a context at zero as it wraps, which only moves
+which free context takes a chunk, and it stands in the pending items. On the kept state they
+caught 29 of 30 and 20 of 20 again, with the same survivor.
+The kept state synthesized to 57,352 cells, of which the size check of sign-off counts 57,265
+against its limit of 60,000 (54,938 in release 1.0). With the partition rebuilt from this RTL
+(``make views-scan``), ``make place-cluster`` placed the top with a setup WNS of +38.1 ps at SS and
+hold at +25.9 ps, ideal clocks and placement parasitics (+28.7 ps in the last top placement before,
++32.8 ps routed in release 1.0). The clock tree, routing and sign-off timing were not run on this
+RTL, nor were coverage, the gate-level runs and the equivalence proof.
