@@ -153,7 +153,18 @@ release the fifteenth row on its own, which needs an event of its own on the ups
 
 The kept state passed all twelve runs of ``make -f tools/sim.mk sim``, the seven kept random cases
 and ``test=flush_after_full``, ``test=mbist_sweep`` and ``test=walk``, and the bench of sign-off at
-both levels. The partition's mutants caught 28 of 30 and 20 of 20 in control logic, with the same
+both levels. ``test=inorder``, ``resets``, ``dense`` and ``partial`` also passed in the four-state
+simulator (``make -f tools/sim.mk sim-poppy``). Sign-off's goals check of the top reads the in-order
+figure as open:
+
+::
+
+    fail bench_inorder_bytes_per_cycle: 7.99 (at least 8) [open: ...]
+
+Its die-area goal measured no figure, because no layout was built for that run. While we moved
+the queue back to 40 beats, one copy of the depth was left at 46 for a run, and ``test=idle``,
+``egress`` and three random cases failed on wrong records. The dispatcher and the ingress each
+hold the depth as a constant of their own, and nothing checks that they agree. The partition's mutants caught 28 of 30 and 20 of 20 in control logic, with the same
 two survivors in the chunk buffer as before. The top's mutants caught 29 of 30 and 20 of 20 on the
 one-cycle pick. The survivor holds the count of a context at zero as it wraps, which only moves
 which free context takes a chunk, and it stands in the pending items. On the kept state they
