@@ -161,18 +161,19 @@ figure as open:
 
     fail bench_inorder_bytes_per_cycle: 7.99 (at least 8) [open: ...]
 
-Its die-area goal measured no figure, because no layout was built for that run. While we moved
-the queue back to 40 beats, one copy of the depth was left at 46 for a run, and ``test=idle``,
-``egress`` and three random cases failed on wrong records. The dispatcher and the ingress each
-hold the depth as a constant of their own, and nothing checks that they agree. The partition's mutants caught 28 of 30 and 20 of 20 in control logic, with the same
-two survivors in the chunk buffer as before, on both states. The top's mutants caught 29 of 30 and 20 of 20 on the
+Its die-area goal measured no figure, because no layout was built for that run. While we moved the
+queue back to 40 beats, one copy of the depth was left at 46 for a run, and ``test=idle``,
+``egress`` and three random cases failed on wrong records. The dispatcher and the ingress each hold
+the depth as a constant of their own, and nothing checks that they agree.
+
+The partition's mutants caught 28 of 30 and 20 of 20 in control logic, with the same two survivors
+in the chunk buffer as before, on both states. The top's mutants caught 29 of 30 and 20 of 20 on the
 one-cycle pick. The survivor holds the count of a context at zero as it wraps, which only moves
-which free context takes a chunk, and it stands in the pending items. On the kept state they
-caught 29 of 30 and 20 of 20 again, with the same survivor.
-The partition synthesized to 30,224 cells (30,110 in release 1.0). The kept top synthesized to
-57,352 cells, of which the size check of sign-off counts 57,265
-against its limit of 60,000 (54,938 in release 1.0). With the partition rebuilt from this RTL
-(``make views-scan``), ``make place-cluster`` placed the top with a setup WNS of +38.1 ps at SS and
-hold at +25.9 ps, ideal clocks and placement parasitics (+28.7 ps in the last top placement before,
-+32.8 ps routed in release 1.0). The clock tree, routing and sign-off timing were not run on this
-RTL, nor were coverage, the gate-level runs and the equivalence proof.
+which free context takes a chunk, and it stands in the pending items. On the kept state they caught
+29 of 30 and 20 of 20 again, with the same survivor. The partition synthesized to 30,224 cells
+(30,110 in release 1.0). The kept top synthesized to 57,352 cells, of which the size check of
+sign-off counts 57,265 against its limit of 60,000 (54,938 in release 1.0). With the partition
+rebuilt from this RTL (``make views-scan``), ``make place-cluster`` placed the top with a setup WNS
+of +38.1 ps at SS and hold at +25.9 ps, ideal clocks and placement parasitics (+28.7 ps in the last
+top placement before, +32.8 ps routed in release 1.0). The clock tree, routing and sign-off timing
+were not run on this RTL, nor were coverage, the gate-level runs and the equivalence proof.
