@@ -526,13 +526,55 @@ module rxe_dispatch_records
   assign probe_latest = latest[found_context] == found_slot;
 
   // Free context pick
-  // The pick is registered, and idle contexts come first, so a chunk queues behind another only when every
-  // context is busy.
+  // A context returns its credit once only the last two rows of its chunk are left to fetch, which
+  // leaves it about 310 cycles of bytes when the last row holds one half and 370 when it holds two.
+  // Every open context counts down from its credit in steps of 32 cycles, and the pick serves idle
+  // contexts first and then the one that runs dry first, so that bunched chunk ends are fed in the
+  // order they need it. The pick is registered.
+  localparam logic [3:0] DUE_ONE_HALF = 4'd9;
+  localparam logic [3:0] DUE_TWO_HALVES = 4'd11;
+
   logic [N-1:0] enabled;
-  logic [N-1:0] open_idle;
   logic [N-1:0] open_any;
-  logic pick_idle_valid;
-  logic [5:0] pick_idle;
+  logic [N-1:0] last_half;
+  logic [N-1:0][3:0] due;
+  logic [4:0] tick_count;
+  logic tick;
+
+  always_ff @(posedge clk) begin
+    if (length_valid) begin
+      last_half[length_context] <= ~length_last[3];
+    end
+  end
+
+  assign tick = tick_count == 5'd31;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      due <= '0;
+    end else begin
+      tick_count <= tick_count + 5'd1;
+      for (int c = 0; c < N; c++) begin
+        if (credit_hot[c]) begin
+          due[c] <= last_half[c] ? DUE_ONE_HALF : DUE_TWO_HALVES;
+        end else if (tick && due[c] != 4'd0) begin
+          due[c] <= due[c] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // Pick, lowest count first and the lowest context on a tie
+  // The count is searched bit by bit from the top, keeping only the contexts that share the lowest
+  // count so far. The search takes two cycles: the first narrows to idle contexts and the top two
+  // bits into a register, and the second drops the contexts that have closed since and finishes.
+  logic [N-1:0] open_idle;
+  logic [N-1:0] early_set;
+  logic [N-1:0] early_lower;
+  logic [N-1:0] early_pick;
+  logic [N-1:0] late_set;
+  logic [N-1:0] late_lower;
   logic pick_any_valid;
   logic [5:0] pick_any;
 
@@ -540,19 +582,41 @@ module rxe_dispatch_records
     for (int c = 0; c < N; c++) begin
       enabled[c] = part_enable[c / CONTEXTS_PER_PART];
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
-      open_idle[c] = open_any[c] & ~cur_valid[c];
     end
-    pick_idle_valid = 1'b0;
-    pick_idle = '0;
-    pick_any_valid = 1'b0;
+    open_idle = open_any & ~cur_valid;
+    early_set = open_idle != '0 ? open_idle : open_any;
+    for (int b = 3; b >= 2; b--) begin
+      for (int c = 0; c < N; c++) begin
+        early_lower[c] = early_set[c] & ~due[c][b];
+      end
+      if (early_lower != '0) begin
+        early_set = early_lower;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_pick <= '0;
+    end else begin
+      early_pick <= early_set;
+    end
+  end
+
+  always_comb begin
+    late_set = early_pick & open_any;
+    for (int b = 1; b >= 0; b--) begin
+      for (int c = 0; c < N; c++) begin
+        late_lower[c] = late_set[c] & ~due[c][b];
+      end
+      if (late_lower != '0) begin
+        late_set = late_lower;
+      end
+    end
+    pick_any_valid = late_set != '0;
     pick_any = '0;
     for (int c = N - 1; c >= 0; c--) begin
-      if (open_idle[c]) begin
-        pick_idle_valid = 1'b1;
-        pick_idle = c[5:0];
-      end
-      if (open_any[c]) begin
-        pick_any_valid = 1'b1;
+      if (late_set[c]) begin
         pick_any = c[5:0];
       end
     end
@@ -593,7 +657,7 @@ module rxe_dispatch_records
       taken_context <= '0;
     end else begin
       pick_valid <= pick_any_valid;
-      free_context <= pick_idle_valid ? pick_idle : pick_any;
+      free_context <= pick_any;
       taken_valid <= apply_valid;
       taken_context <= apply_context;
     end
