@@ -127,7 +127,7 @@ inside-walk-fault:
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
-BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
@@ -152,10 +152,14 @@ ci-rules-reach: $(INSIDE_BINARY)
 	[ $$failed -eq 0 ]
 
 # Rule cases that fail on the present RTL, each a row of tb/pending, run apart so that CI runs only the
-# passing ones; this target fails until the RTL is fixed
-BENCH_EXTRA_MISSES := rules_context
+# passing ones; this target fails until the RTL is fixed, and with the list empty it has nothing to run
+BENCH_EXTRA_MISSES :=
 
 .PHONY: bench-extra-misses
 
 bench-extra-misses:
+ifeq ($(strip $(BENCH_EXTRA_MISSES)),)
+	@echo "no rule case is listed as a miss"
+else
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA_MISSES)"
+endif

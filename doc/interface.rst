@@ -1168,8 +1168,7 @@ Chunks, passes and walks
      - The chunk takes the context, and its beats go ahead of replayed
        beats on the downstream bus. This shows only in timing.
      - ``test=rules_context`` (a chunk waiting for one of 16 busy contexts
-       starts as early with four passes waiting as without), which fails
-       and is listed as a miss
+       starts as early with four passes waiting as without)
    * - AGE_LIMIT write with chunks held
      - Every slot is compared with the new limit within 16 core cycles,
        so a slot already older than a lower limit ages out then. Writing

@@ -27,6 +27,7 @@ module rxe_dispatch
   output logic [3:0] chunks_used,
   output logic few_open,
   output logic first_hold,
+  input  logic first_waiting,
 
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
@@ -262,6 +263,7 @@ module rxe_dispatch
   logic [6:0] open_count;
   logic [4:0] undecided;
   logic [7:0] spare;
+  logic pass_yield;
   logic [5:0] free_context;
   logic [38:0] row;
   logic flow_event;
@@ -816,7 +818,7 @@ module rxe_dispatch
   logic any_busy;
   logic any_lost;
 
-  assign start_grant = start_valid & ~sort_commit & free_valid & ~commit_block;
+  assign start_grant = start_valid & ~sort_commit & free_valid & ~commit_block & ~pass_yield;
   assign start_context = free_context;
   assign commit_valid = sort_commit | start_grant;
   assign commit_context = sort_commit ? sort_context : free_context;
@@ -1090,6 +1092,18 @@ module rxe_dispatch
   assign spare = {1'b0, open_count} - {3'd0, undecided};
   assign first_hold = (part_enable != '0) & (spare[7] | spare == 8'd0);
   assign few_open = (part_enable != '0) & (spare[7] | spare <= 8'd1);
+
+  // Passes yield to chunks
+  // A pass or rescan takes a context only while more are open than the undecided chunks and a first beat
+  // waiting at the port need, so a chunk never loses the context that frees for it. The decision is
+  // registered to keep the count off the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_yield <= 1'b1;
+    end else begin
+      pass_yield <= spare[7] | spare == 8'd0 | (first_waiting & spare == 8'd1);
+    end
+  end
 
   // Status
   assign flush_busy = flush_running | closing | any_lost | flush_draining;

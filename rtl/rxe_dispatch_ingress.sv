@@ -8,6 +8,7 @@ module rxe_dispatch_ingress (
   input  logic [3:0] chunks_used,
   input  logic few_open,
   input  logic first_hold,
+  output logic first_waiting,
 
   input  logic in_valid,
   output logic in_ready,
@@ -59,7 +60,9 @@ module rxe_dispatch_ingress (
     if (!rst_n) begin
       in_ready <= 1'b0;
       beat_valid <= 1'b0;
+      first_waiting <= 1'b0;
     end else begin
+      first_waiting <= between & in_valid & ~in_ready;
       in_ready <= ~stop & ~(between_next & (quiesce | first_hold | no_room | no_entry | (few_open & take & in_first)));
       beat_valid <= take;
     end

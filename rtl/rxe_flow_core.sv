@@ -152,6 +152,7 @@ module rxe_flow_core
   logic [3:0] chunks_used;
   logic few_open;
   logic first_hold;
+  logic first_waiting;
   logic beat_valid;
   logic [63:0] beat_data;
   logic beat_first;
@@ -171,6 +172,7 @@ module rxe_flow_core
     .chunks_used(chunks_used),
     .few_open(few_open),
     .first_hold(first_hold),
+    .first_waiting(first_waiting),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -308,6 +310,7 @@ module rxe_flow_core
     .chunks_used(chunks_used),
     .few_open(few_open),
     .first_hold(first_hold),
+    .first_waiting(first_waiting),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
     .core_dn_part(core_dn_part),

@@ -151,6 +151,13 @@ The first beat is taken only once a context is free, and the waiting pass is gra
 the cycle it frees, before the chunk has reached the sort. The interface has the chunk at the ingress
 take the context ahead of any waiting pass.
 
+The fix holds passes and rescans back while the open contexts are no more than the undecided chunks,
+or one more than them with a first beat waiting at the port (a registered flag from the ingress).
+``test=rules_context`` then passed, with the chunk's first record as early in the second round as in
+the first, and the case moved into ``ci-bench-extra``. Sign-off's lock, design and bench checks of
+the top passed on the fixed RTL (16 of 16 bench items, in-order 7.99 unchanged), as did
+``ci-bench-extra`` (7 of 7), ``ci-random`` (7 seeds), ``ci-walk-rate`` and ``ci-gates-idle``.
+
 ``rules_age``: AGE_LIMIT raised from 0 to 16 while four chunks held for about 100 cycles wait closes
 one of their flows at once::
 
