@@ -51,6 +51,7 @@ OP_RULE_ALIAS = 0x1A
 OP_CLOSED_ROW = 0x1B
 OP_READ_EITHER = 0x1C
 OP_WATCHDOG = 0x1D
+OP_FIGURE_ACCEPT = 0x30
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -70,6 +71,8 @@ FIGURE_FULL_LOAD_START = 12
 FIGURE_FULL_LOAD_END = 13
 FIGURE_PARTIAL_START = 14
 FIGURE_PARTIAL_END = 15
+FIGURE_PROBE_AFTER_HELD = 20
+FIGURE_PROBE_NEXT = 21
 
 # Egress modes
 EGRESS_READY = 0
@@ -231,6 +234,11 @@ class Script:
 
     def watchdog(self, microseconds):
         self._op(OP_WATCHDOG, microseconds)
+
+    def figure_accept(self, figure, first, second):
+        """Prints the cycles from the first beat of chunk first to that of chunk second, both taken."""
+        assert 0 <= first < 1 << 20 and 0 <= second < 1 << 20
+        self._op(OP_FIGURE_ACCEPT, figure | (first << 8) | (second << 28))
 
     def closed_row(self, flow):
         """The flow's row is closed and its seq is the offset of the lost record it sent."""
@@ -535,8 +543,40 @@ def test_full_load(setup, seed):
     s.wait_idle()
     # Whether a pass had started when its gap closed depends on timing, so hits and rescans only add up
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+
+    s.phase("sixteen held chunks, then two direct chunks before any of their passes can end")
+    free_context_probe(s, setup, rng, used)
     s.end()
     return s
+
+
+# A 256-byte pass cannot end within 255 x 8 cycles of its chunk's first beat, because a context scans one
+# byte every 8 cycles. The first direct chunk comes before that, when all 64 passes are due, so the wait of
+# the second one's first beat tells whether the first found a free context.
+PROBE_CYCLES = 1990
+
+
+def free_context_probe(s, setup, rng, used):
+    streams = [Stream(s, setup, rng, f, 0) for f in pick_flows(rng, 18, used)]
+    gaps = []
+    first = s.chunk_index
+    for st in streams[:16]:
+        gap_seq, _ = st.take(8)
+        st.send(256)
+        gaps.append((st, gap_seq))
+    s.wait_accept(first)
+    s.wait_cycles(PROBE_CYCLES)
+    probe = s.chunk_index
+    for st in streams[16:]:
+        st.send(24)
+    s.wait_accept(probe + 1)
+    s.figure_accept(FIGURE_PROBE_AFTER_HELD, first, probe)
+    s.figure_accept(FIGURE_PROBE_NEXT, probe, probe + 1)
+    for st, gap_seq in gaps:
+        data = ending_data(setup, rng, st.state(), 8, 0, True, setup.candidates(st.group))
+        s.chunk(st.flow, gap_seq, data)
+    s.wait_idle()
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
 
 
 def test_idle(setup, seed):

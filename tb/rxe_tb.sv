@@ -35,6 +35,9 @@ module rxe_tb;
   localparam logic [7:0] OP_READ_EITHER = 8'h1C;
   localparam logic [7:0] OP_WATCHDOG = 8'h1D;
 
+  // Cycles between the first beats of two chunks taken at the ingress
+  localparam logic [7:0] OP_FIGURE_ACCEPT = 8'h30;
+
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
   localparam logic [2:0] EXPECT_CANCELLABLE = 3'd1;
@@ -1175,6 +1178,12 @@ module rxe_tb;
         end
         OP_CLOSED_ROW: check_closed_row(int'(w[10:0]));
         OP_WATCHDOG: if (!watchdog_given) watchdog_ns = longint'(w[31:0]) * 1000;
+        OP_FIGURE_ACCEPT: begin
+          if (!accepted_at.exists(int'(w[27:8])) || !accepted_at.exists(int'(w[47:28])))
+            fail($sformatf("chunk %0d or %0d not taken for FIGURE %s", w[27:8], w[47:28], figure_names[int'(w[7:0])]));
+          else
+            $display("FIGURE %s %0d", figure_names[int'(w[7:0])], accepted_at[int'(w[47:28])] - accepted_at[int'(w[27:8])]);
+        end
         OP_READ_EITHER: begin
           next = script[pc];
           pc++;
@@ -1204,6 +1213,8 @@ module rxe_tb;
     figure_names[13] = "full_load_end_ns";
     figure_names[14] = "partial_start_ns";
     figure_names[15] = "partial_end_ns";
+    figure_names[20] = "full_load_probe_after_held_cycles";
+    figure_names[21] = "full_load_probe_next_cycles";
 
     errors = 0;
     cycle = 0;
