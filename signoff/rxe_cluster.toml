@@ -126,6 +126,9 @@ reason = "held from the acknowledge until the request falls; the fabric side sam
 # three points over its 16 um pad. The columns, at x = 32 to 382 um, are centred on the routed die of
 # 407 um; at x = 7 to 357 um the far side of the east partitions read 1.74% of drop (limit 1.7%).
 [power]
+# The window that test=full_load marks, not the whole run with its reset sweep and table load
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 sources.VDD = [
   ["M9", 34.88, 17.5], ["M9", 34.88, 25.0], ["M9", 34.88, 32.5],
   ["M9", 34.88, 117.5], ["M9", 34.88, 125.0], ["M9", 34.88, 132.5],

@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# Power of the window that test=full_load marks, not of the whole run with its reset sweep and table load
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
