@@ -492,8 +492,38 @@ def test_inorder(setup, seed):
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()
+
+    s.phase("short continuations whose final beat meets the last fetch of the chunk ahead")
+    final_beat_behind_fetch(s, setup, rng, used)
     s.end()
     return s
+
+
+# Leads, in cycles from the first beat of a 64-byte chunk to that of its 16-byte continuation, that move
+# the continuation's final beat across the cycle in which its context fetches the last 8 bytes of the
+# chunk ahead
+FETCH_LEAD_FIRST = 374
+FETCH_LEADS = 24
+FETCH_SWEEPS = 3
+
+
+def final_beat_behind_fetch(s, setup, rng, used):
+    """Only partition 0 is enabled, so sixteen 64-byte chunks of new flows fill its sixteen contexts
+    whatever the pick order. Each context's 16-byte continuation then comes at the lead of the round,
+    and an 8-byte chunk continues each flow behind it, which waits for the 16-byte chunk's credit."""
+    set_ctrl(s, partitions=0x1)
+    streams = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 16, used)]
+    for _ in range(FETCH_SWEEPS):
+        for lead in range(FETCH_LEAD_FIRST, FETCH_LEAD_FIRST + FETCH_LEADS):
+            for st in streams:
+                st.send(64)
+            for k, st in enumerate(streams):
+                st.send(16, delay=lead - 8 * len(streams) if k == 0 else (64 - 16) // 8)
+            for st in streams:
+                st.send(8)
+            s.wait_idle()
+    set_ctrl(s)
+    s.counters()
 
 
 def test_full_load(setup, seed):
