@@ -159,12 +159,13 @@ counts bump or package resistance. Current density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists, is 42.2 mW per cluster at full load,
-24.0 mW with one partition busy (``test=partial``) and 1.86 mW at idle
-(``test=idle``). The SRAMs add 64 mW per cluster as the specification
-counts them. Note that
-``test=full_load`` keeps only about 23 of the 64 contexts busy on average,
-so its figure understates a true full load.
+checks on the routed netlists of release 1.0, is 64.2 mW per cluster at
+full load, 19.6 mW with one partition busy (``test=partial``) and 1.75 mW
+at idle (``test=idle``). The SRAMs add 64 mW per cluster as the
+specification counts them. Note that ``test=full_load`` keeps 52.6 of the
+64 contexts in passes on average, the most that the replay of held chunks
+allows over a window, so its figure understates the specification's full
+load (run record Full load: how many contexts a window can hold).
 
 Clocks
 ======

@@ -7,14 +7,14 @@ stuck at 0 inside it. Both differ from the design only when the final beat of a 
 chunk reaches the partition in the cycle after the chunk ahead issued the fetch of its last 8
 bytes. In that cycle ``filling`` has just dropped while ``apart`` is still set, so ``next_load``
 loads the queued chunk into the fetch side. The design takes the final beat's last index for that
-chunk at once. The mutants file it as the next chunk's instead, so the loaded chunk never learns its
-end, its fetch stops short, and its context returns neither CREDIT nor RELEASE again.
+chunk at once. The mutants file it as the next chunk's instead, so the loaded chunk never learns
+where it ends, its fetch never finishes, and its context sends no CREDIT or RELEASE again.
 
 Why no run caught them
 ----------------------
 
-``test=inorder`` already met that cycle four times (lines 8, 12, 13 and 15 of ``u_scan0`` and
-``u_scan1``), counted by a monitor bound to the chunk buffer for this study, which the project
+``test=inorder`` already met that cycle four times (lines 8, 12 and 13 of ``u_scan0`` and line 15
+of ``u_scan1``), counted by a monitor bound to the chunk buffer for this study, which the project
 does not keep. A context that loses its credit there only costs throughput, because every later
 flow finds another free context, so the run passed with both mutants.
 

@@ -37,7 +37,7 @@ rxe_scan,excepted_endpoints,0
 rxe_scan,exceptions,2
 rxe_scan,hold_slack_ns,0.00997
 rxe_scan,period_ns,0.888889
-rxe_scan,power_mw,30.2017
+rxe_scan,power_mw,41.3942
 rxe_scan,setup_slack_ns,0.06735
 rxe_scan,synth_cells,30110
 rxe_scan,timed_endpoints,39506
