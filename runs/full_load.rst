@@ -125,7 +125,7 @@ Figure                         Release 1.0           Full-load window      Limit
 Partition power                30.20 mW              41.39 mW
 Partition drop, VDD            0.23%                 0.295% (2.07 mV)      0.6%
 Partition drop, VSS            not recorded          0.272% (1.90 mV)      0.6%
-Top power                      147.41 mW             36.25 mW and 4 x 41.39
+Top power                      147.41 mW             36.25 + 4 x 41.39 mW
 Top drop, VDD                  1.59%                 2.18% (15.3 mV)       1.7%
 Top drop, VSS                  not recorded          2.15% (15.0 mV)       1.7%
 =============================  ====================  ====================  ==========
