@@ -35,6 +35,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Open east end of the channel, in um from the die edge, where the match port's registers are placed
+export RXE_MATCH_STAGE = 12.0
 
 # Scan: reset synchronizers stay plain flops, and no chain ends on a synchronizer's first stage
 export RXE_SCAN_EXCLUDE = u_core_reset_sync.* u_fabric_reset_sync.*

@@ -41,11 +41,10 @@ set mouth_bottom [expr {$bottom + $height}]
 set mouth_top [expr {$mouth_bottom + $channel}]
 
 # Channel: logic stays in the spine, so the channel's tracks serve the buses; repair may still put
-# repeaters there. The last stretch at the east end stays open for the match register stage.
+# repeaters there. The last stretch at the east end stays open for the match port's region.
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set match_stage 12.0
 set channel_left [expr {$left + $spine}]
-set channel_right [expr {$die_right - $match_stage}]
+set channel_right [expr {$die_right - $::env(RXE_MATCH_STAGE)}]
 set blockage [odb::dbBlockage_create $block \
   [expr {round($channel_left * $dbu)}] [expr {round($mouth_bottom * $dbu)}] \
   [expr {round($channel_right * $dbu)}] [expr {round($mouth_top * $dbu)}]]
