@@ -45,6 +45,8 @@ LEVELS = {
         "chains": 12,
         "partition_master": "rxe_scan",
         "partitions_per_chain": {k: 4 for k in range(8)},
+        # Match port registers and their clock gates, in the channel's open east end (RXE_MATCH_STAGE)
+        "match_port": r"^u_core\.u_match_port\.",
         # Reset synchronizers stay out of the chains, so their flops keep plain masters.
         "unscanned": [r"^u_(core|fabric)_reset_sync\."],
     },
@@ -448,6 +450,9 @@ def check_layout(report, rules, design, masters, values, path):
             report.rule("channel", 0.0 <= width <= rules["channel_um"],
                         f"{width:.2f} um between the partition rows, at most {rules['channel_um']:g} um")
 
+    if rules.get("match_port") is not None:
+        check_match_port(report, rules, design, masters, blocks, values, path)
+
     # Pin sides
     die = design["die"]
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -480,6 +485,44 @@ def check_layout(report, rules, design, masters, values, path):
     report.rule("supply layers", not high, f"supply wires and pins up to {rules['top_supply_layer']}" + (f", found {high}" if high else ""))
 
     check_chains(report, rules, design, masters)
+
+
+def check_match_port(report, rules, design, masters, blocks, values, path):
+    text = setting(values, "RXE_MATCH_STAGE", path)
+    if text is None:
+        report.rule("match port", False, f"{path} sets no RXE_MATCH_STAGE")
+        return
+    south = [outline(blocks[n], masters) for n in rules["south_row"] if n in blocks]
+    north = [outline(blocks[n], masters) for n in rules["north_row"] if n in blocks]
+    if len(south) != len(rules["south_row"]) or len(north) != len(rules["north_row"]):
+        report.rule("match port", False, "a partition instance is missing")
+        return
+    die = design["die"]
+    box = (die[2] - float(text), max(b[3] for b in south), die[2], min(b[1] for b in north))
+
+    # Registers of the port, and the clock gates on their clock nets
+    components = design["components"]
+    clock_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if pin == "CLK":
+                clock_net[instance] = net
+    registers = [name for name, c in components.items() if re.search(rules["match_port"], name)
+                 and "CLK" in masters[c["master"]]["pins"] and c["master"].startswith(("DFF", "SDF"))]
+    gates = sorted({instance for name in registers for instance, pin in design["nets"].get(clock_net.get(name), [])
+                    if pin == "GCLK" and components.get(instance, {}).get("master", "").startswith("ICG")})
+    if not registers:
+        report.rule("match port", False, f"no register matches /{rules['match_port']}/")
+        return
+    outside = []
+    for name in registers + gates:
+        cell = outline(components[name], masters)
+        if cell[0] < box[0] - 0.001 or cell[2] > box[2] + 0.001 or cell[1] < box[1] - 0.001 or cell[3] > box[3] + 0.001:
+            outside.append(f"{name} at ({cell[0]:.2f}, {cell[1]:.2f})")
+    detail = (f"{len(registers)} registers and {len(gates)} clock gates, "
+              f"{len(registers) + len(gates) - len(outside)} of them east of x = {box[0]:.2f} um "
+              f"between y = {box[1]:.2f} and {box[3]:.2f} um")
+    report.rule("match port", not outside, detail + (f", outside: {outside[:3]}" if outside else ""))
 
 
 def check_chains(report, rules, design, masters):

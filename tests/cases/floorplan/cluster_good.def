@@ -5,7 +5,7 @@ DESIGN rxe_cluster ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 366000 288000 ) ;
 ROW ROW_0 asap7sc7p5t 2000 2000 N DO 6703 BY 1 STEP 54 0 ;
-COMPONENTS 10 ;
+COMPONENTS 12 ;
     - u_scan0 rxe_scan + FIXED ( 90000 2000 ) N ;
     - u_scan1 rxe_scan + FIXED ( 227000 2000 ) N ;
     - u_scan2 rxe_scan + FIXED ( 90000 149000 ) FS ;
@@ -16,6 +16,8 @@ COMPONENTS 10 ;
     - u_regs.control_reg_9_ SDFHx1_ASAP7_75t_R + PLACED ( 64300 30000 ) N ;
     - u_regs.control_reg_10_ SDFHx1_ASAP7_75t_R + PLACED ( 67000 30000 ) N ;
     - u_regs.control_reg_11_ SDFHx1_ASAP7_75t_R + PLACED ( 69700 30000 ) N ;
+    - u_core.u_match_port.match_valid_reg SDFHx1_ASAP7_75t_R + PLACED ( 356000 142000 ) N ;
+    - match_clock_gate ICGx1_ASAP7_75t_R + PLACED ( 360000 142000 ) N ;
 END COMPONENTS
 PINS 28 ;
     - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
@@ -136,7 +138,7 @@ SPECIALNETS 1 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 0 25000 ) ( 366000 * )
       NEW M8 1600 + SHAPE STRIPE ( 25000 0 ) ( * 288000 ) ;
 END SPECIALNETS
-NETS 48 ;
+NETS 50 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_scan0 scan_in[0] ) + USE SIGNAL ;
     - chain_0_1 ( u_scan0 scan_out[0] ) ( u_scan1 scan_in[0] ) + USE SIGNAL ;
     - chain_0_2 ( u_scan1 scan_out[0] ) ( u_scan3 scan_in[0] ) + USE SIGNAL ;
@@ -182,7 +184,9 @@ NETS 48 ;
     - scan_in[9] ( PIN scan_in[9] ) ( u_regs.control_reg_9_ SI ) + USE SIGNAL ;
     - scan_out[9] ( u_regs.control_reg_9_ QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
     - scan_in[10] ( PIN scan_in[10] ) ( u_regs.control_reg_10_ SI ) + USE SIGNAL ;
-    - scan_out[10] ( u_regs.control_reg_10_ QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
+    - chain_10_1 ( u_regs.control_reg_10_ QN ) ( u_core.u_match_port.match_valid_reg SI ) + USE SIGNAL ;
+    - scan_out[10] ( u_core.u_match_port.match_valid_reg QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
+    - match_clock ( match_clock_gate GCLK ) ( u_core.u_match_port.match_valid_reg CLK ) + USE CLOCK ;
     - scan_in[11] ( PIN scan_in[11] ) ( u_regs.control_reg_11_ SI ) + USE SIGNAL ;
     - scan_out[11] ( u_regs.control_reg_11_ QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
 END NETS
