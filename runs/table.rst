@@ -27,6 +27,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`routed_first_pass`            top          routed     +25.9     0         +10.2   6          0      105316 (85%)
 :doc:`release_1_0`                  ``rxe_scan`` routed     +67.4     0         +10.0   2          0      11539 (56%)
 :doc:`release_1_0`                  top          routed     +32.8     0         +10.5   31         0      106029 (86%)
+:doc:`match_port`                   top          placed     +33.4     0         +20.6   20         --     104702 (85%)
+:doc:`match_port`                   top          routed     +34.7     0         +9.7    60         0      106387 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts

@@ -1,0 +1,135 @@
+Match port at its pins
+======================
+
+The match port (``u_core.u_match_port``) holds the output register and the skid buffer of the
+egress: 98 registers (``match_data``, ``skid_data``, ``match_valid``, ``skid_valid``) and the
+12 clock gates that synthesis gave them, each serving 8 data registers. In the release 1.0
+layout they stood at the spine's east edge (x = 100 to 113.5 um), next to the egress logic
+that feeds them, while their 50 pins sit at the east end of the channel, 290 um away. The
+channel's blockage left its last 12 um open for them, but nothing kept them there, and the
+placer drew them west towards their 98 data inputs. ``match_data`` then crossed the die
+inside its 412 ps, and was the worst path of the flat timing and the top's worst output::
+
+  Startpoint: u_core.u_match_port.match_data[18]$_DFFE_PP_
+  Endpoint: match_data[18] (output port clocked by core_clk)
+     534.79  592.69 v u_core.u_match_port.match_data[18]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+    (four BUFx3 along the channel, 229 ps)
+     849.19 ^ match_data[18] (out)
+      14.77   slack (MET)
+
+The same crossing also fell inside the 450 ps budget of ``match_ready``, which steers these
+registers.
+
+Fix
+---
+
+The top's floorplan hook now makes a placement region over the open east end of the channel
+(x = 395.16 to 406.08 um, y = 147.96 to 159.84 um) and a group in it, after the scan swap,
+since the swap replaces every flop. The group takes every register of ``u_core.u_match_port``
+and every clock gate that clocks only those registers, found from their clock nets; the hook
+stops if a gate also clocks another register. The width of the open stretch is
+``RXE_MATCH_STAGE`` (12 um) in the top's flow settings, which the channel's blockage reads
+too. Neither the RTL nor the constraints changed. The placer keeps the group in the region,
+and the placed DEF carries it::
+
+  Match port: 98 registers and 12 clock gates, 38.9 um2, in x 395.16 to 406.08 and y 147.96 to 159.84 um (129.7 um2)
+
+The record now travels the channel from the egress to these registers, inside one core
+cycle, and the worst such path has 41 ps left in flat timing. Most of it is the gap
+handling's compare chain in the spine (about 420 ps from the clock) and four buffers along the
+channel (222 ps).
+
+The floorplan check (``scripts/check_floorplan.py``) has a rule ``match port``: every
+register of the port and every clock gate on their clock nets must lie east of the die edge
+less ``RXE_MATCH_STAGE`` and between the partition rows. On the release 1.0 placed DEF it
+fails, with all 110 cells in the spine, and two faulty cases in ``tests/cases/floorplan`` (a
+register and a clock gate moved into the spine) fail in the self-test::
+
+  FAIL match port: 98 registers and 12 clock gates, 0 of them east of x = 395.16 um between y = 147.96 and 159.84 um, ...
+  ok   match port: 98 registers and 12 clock gates, 110 of them east of x = 395.16 um between y = 147.96 and 159.84 um
+
+Results
+-------
+
+Both columns come from ``make THREADS=4 all`` from an empty build folder, first on the
+release 1.0 RTL and scripts (commit 24c1854, whose figures equal the release run's), then
+with the region, where only the top's stages from the floorplan on ran again. Sign-off figures
+are from ``signoff run signoff/rxe_cluster.toml --only slack --out build/so_slack -j 4``, the
+worst path of each group at SS (hold at the worse of SS and FF). Flat figures are from
+``make ci-target-flat-slow`` and ``ci-target-flat-fast``. The flat port paths come from a
+session on the same inputs as the flat check with ``report_checks -from/-to``, which is not
+kept in the repository.
+
+===========================================  ==================  ==================
+Figure                                       Release 1.0 layout  Region
+===========================================  ==================  ==================
+``match_*`` outputs, setup, sign-off         +88.5 ps            +185.7 ps
+``match_*`` outputs, setup, flat             +14.8 ps            +122.7 ps
+``match_ready``, setup, sign-off             +65.6 ps            +38.8 ps
+``match_ready``, setup, flat                 +90.1 ps            +42.8 ps
+Core to port registers, setup, sign-off      +53.9 ps            +53.3 ps
+Core to port registers, setup, flat          +48.4 ps            +41.1 ps
+Port registers to the core, setup, flat      +186.9 ps           +136.4 ps
+``match_*`` outputs, hold, sign-off          +117.9 ps (FF)      +66.8 ps (FF)
+``match_ready``, hold, sign-off              +46.8 ps (FF)       +30.8 ps (FF)
+Port registers' clock at SS, sign-off mean   482.9 to 502.9 ps,  468.1 to 483.0 ps,
+                                             mean 494.3 ps       mean 484.9 ps
+Top setup and hold, sign-off                 +32.8, +10.5 ps     +34.7, +9.7 ps
+Flat setup WNS at SS and FF                  +14.8, +200.1 ps    +27.0, +200.8 ps
+Flat hold WNS at SS and FF                   +15.4, +9.7 ps      +15.4, +9.7 ps
+Skew across the hierarchy at SS and FF       74.5, 44.9 ps       86.1, 45.7 ps
+Placed setup slack (estimate)                +29.5 ps            +33.4 ps
+Global route usage, overflow (tracks)        21.37%, 31          22.63%, 60
+Router violations                            0                   0
+Routed area                                  106,029 um2         106,387 um2
+===========================================  ==================  ==================
+
+The worst flat path is now inside the dispatcher (``u_core.u_dispatch.read_ptr[0]`` to
+``core_dn_data[27]``, +27.0 ps). The output side gained about 100 ps, but the input side lost
+27 ps in sign-off and 47 ps flat, for two reasons. The tree now clocks the port registers up
+to 17 ps before the mean arrival that the budgets count from (102 ps before it in flat timing,
+where the partitions' later flops raise the mean), and the short path from ``match_ready``
+now needs two hold buffers. ``match_ready`` reaches 62 endpoints (the data inputs of 50
+registers and the enables of the 12 gates) through a buffer tree, so about 200 ps of its path
+is logic either way. The clock check, which holds the registers of port paths near the mean,
+passed (``signoff run signoff/rxe_cluster.toml --only clocks,electrical --out
+build/so_clocks -j 4``: clocks 16 of 16, electrical 13 of 13). Skew across the hierarchy rose
+by 11.6 ps, because the gap table's clock arrives later (577.0 against 564.0 ps), and it keeps
+13.9 ps to the limit.
+
+Scan chains
+-----------
+
+Chains are stitched by location after global placement, and the top's ``core_clk`` flops are
+walked in vertical stripes ordered by y. The port's registers share their y range with the
+spine's flops at the channel mouth, so chain 10 now runs from the spine to the east end and
+back many times. At placement, 114 chain links join a port register with a flop in the spine,
+against 116 before when both were in the spine, but each now spans the channel:
+
+=================================  ============  ===========  ============================
+Placement                          Scan wire     Links over   Global route at placement:
+                                   (um)          100 um       usage, overflow, channel
+=================================  ============  ===========  ============================
+Release 1.0 layout                 86,207        2            19.92%, 4 tracks, 1 gcell
+Region                             117,236       116          21.16%, 20 tracks, 8 gcells
+Region, group kept together        80,284        4            20.11%, 11 tracks, 0 gcells
+=================================  ============  ===========  ============================
+
+The last row is a trial placement with a copy of the stitch script in which the flops of a
+placement group follow each other where the walk first meets the group. It is not part of
+this change, and its placed setup slack read +43.5 ps. With the stitching as it is, the long
+links cost about one point of global route usage and all of the channel's congested gcells,
+yet the router
+finished with no violations and the scan shift simulation passed through all 12 chains
+(``make ci-target-scan-shift-rxe_cluster``, 3,072 bits), as did the four-state reset check
+(``make ci-target-reset-x-rxe_cluster``).
+
+Not checked
+-----------
+
+The full sign-off of the top was not run, only its slack, clocks and electrical checks, and
+``signoff run --early`` on the placed DEF, which passed lock, placement, constrained,
+exceptions and sdc. DRC, LVS, power, the drop analysis and the release bars were not run on
+this layout. The netlist changed only by the layout's repairs, so the testbench, mutants and
+equivalence were not run again. Paths through the SRAMs rest on their typical views and are
+estimates. The trial of the kept-together chain was taken only to placement.
