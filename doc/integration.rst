@@ -258,7 +258,9 @@ The budgets are the outside share of the period, counted from the mean
 clock arrival at the port registers. Minimum delays are 0, every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
 path of each group in the top's last sign-off run, with extracted wires
-and 5% OCV.
+and 5% OCV. The two ``match_*`` rows come from the sign-off slack check
+of the layout that places the match port at the channel's east end (run
+record Match port at its pins).
 
 .. list-table::
    :header-rows: 1
@@ -293,16 +295,16 @@ and 5% OCV.
      - 450 ps
      -
      -
-     - 25.9 ps
-     - 52.8 ps
+     - 38.8 ps
+     - 30.8 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 113.5 ps
-     - 98.1 ps
+     - 185.7 ps
+     - 66.8 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
@@ -346,10 +348,15 @@ worst shift-mode setup slack is 537 ps and the worst output setup slack
 ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
 inputs go to the west-edge ingress register, and ``in_valid`` also to the
 enable flop of the dispatcher's clock gate. ``match_ready`` steers the
-east-edge output and skid registers through their clock-gate enable, and
-it is the worst setup path of the whole top, so its 450 ps budget has no
-room to give. The chip may add a pipeline stage on any of these paths only
-with a matching change of the handshake.
+output and skid registers of the match port through their clock-gate
+enables and data selects. These registers and their clock gates are
+placed at the east end of the channel, within 12 um of the egress pins,
+so neither budget of the port carries a die crossing. The input side
+still has the least slack of the port, because ``match_ready`` reaches
+62 endpoints through a buffer tree (the data inputs of 50 registers and
+the enables of the 12 clock gates), so its 450 ps budget has no room to
+give. The chip may add a pipeline stage on any of these
+paths only with a matching change of the handshake.
 
 Scan and MBIST
 ==============

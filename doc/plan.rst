@@ -459,7 +459,14 @@ spine and a die of 412 x 308 um (Top: the channel between the partition
 rows). The spine narrows with the top's cell area.
 
 Ingress, AHB and scan pins are on the west edge, and ``match_*`` on the
-east edge at the channel's end, behind a register stage there.
+east edge at the channel's end. The match port's output and skid
+registers, with the clock gates that serve only them, are held in a
+placement region in the last 12 um of the channel beside the egress pins.
+Both port budgets then cover only the few microns to the pins, and the
+record travels the channel from the egress to these registers as a path
+between registers with a full cycle. With the registers in the spine, the
+output path crossed the die inside its 412 ps and was the worst path of
+the flat timing (run record Match port at its pins).
 
 Channel
 -------
@@ -469,8 +476,8 @@ egress. Because every partition's ports sit at its west end, the busiest
 cross-section is just east of the west partitions' ports. A soft
 placement blockage keeps the top's logic out of the channel, up to 12 um
 short of the east edge, so that its tracks serve the buses. Repair may
-still place repeaters there, and the open stretch at the east end takes
-the match register stage. Without the blockage the first placement put
+still place repeaters there, and the open stretch at the east end holds
+the match port's region. Without the blockage the first placement put
 5,018 cells in the channel and its global route overflowed (Top: the
 channel between the partition rows).
 
