@@ -127,9 +127,13 @@ finished with no violations and the scan shift simulation passed through all 12 
 Not checked
 -----------
 
-The full sign-off of the top was not run, only its slack, clocks and electrical checks, and
-``signoff run --early`` on the placed DEF, which passed lock, placement, constrained,
-exceptions and sdc. DRC, LVS, power, the drop analysis and the release bars were not run on
-this layout. The netlist changed only by the layout's repairs, so the testbench, mutants and
-equivalence were not run again. Paths through the SRAMs rest on their typical views and are
-estimates. The trial of the kept-together chain was taken only to placement.
+The full sign-off of the top was not run in one piece. Its slack, clocks and electrical checks
+passed as above, and ``signoff run signoff/rxe_cluster.toml --only
+placement,macros,grid,routing,antenna,drc,lvs,equiv,gatesim,power,ir,structure -j 4 --out
+build/so_layout`` passed placement, structure, equiv, grid, lvs, routing, power, macros, ir and
+gatesim (antenna does not apply to the kit). Its drc check had not finished when this record
+was written, so DRC of this layout rests on the router's count of 0 violations. ``signoff run --early`` on the placed DEF passed
+lock, placement, constrained, exceptions and sdc. The testbench, coverage and mutants on the
+RTL, the partition, the project's power ratios and drop sum, and the release bars were not run
+again. Paths through the SRAMs rest on their typical views and are estimates. The trial of the
+kept-together chain was taken only to placement.
