@@ -30,6 +30,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`scan_chains`                  top          routed     +33.8     0         +9.6    8          0      not recorded
 :doc:`inorder_throughput`           top          placed     -223.0    -29400    --      not run    --     105271 (85%)
 :doc:`inorder_throughput`           top          placed     +38.1     0         +25.9   not run    --     105056 (85%)
+:doc:`match_port`                   top          placed     +33.4     0         +20.6   20         --     104702 (85%)
+:doc:`match_port`                   top          routed     +34.7     0         +9.7    60         0      106387 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts

@@ -35,6 +35,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Open east end of the channel, in um from the die edge, where the match port's registers are placed
+export RXE_MATCH_STAGE = 12.0
 
 # Scan: every flop is on a chain, and no chain ends on a synchronizer's first stage. Behind the
 # partitions, chains 0 to 7 take enough of the top's core flops to match 8 to 10, from stripes on

@@ -5,7 +5,7 @@ DESIGN rxe_cluster ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 366000 288000 ) ;
 ROW ROW_0 asap7sc7p5t 2000 2000 N DO 6703 BY 1 STEP 54 0 ;
-COMPONENTS 29 ;
+COMPONENTS 31 ;
     - u_scan0 rxe_scan + FIXED ( 90000 2000 ) N ;
     - u_scan1 rxe_scan + FIXED ( 227000 2000 ) N ;
     - u_scan2 rxe_scan + FIXED ( 90000 149000 ) FS ;
@@ -35,6 +35,8 @@ COMPONENTS 29 ;
     - u_regs.control_reg_10_3 SDFHx1_ASAP7_75t_R + PLACED ( 53500 36000 ) N ;
     - u_regs.control_reg_10_4 SDFHx1_ASAP7_75t_R + PLACED ( 56200 36000 ) N ;
     - u_regs.control_reg_11_ SDFHx1_ASAP7_75t_R + PLACED ( 58900 36000 ) N ;
+    - u_core.u_match_port.match_valid_reg SDFHx1_ASAP7_75t_R + PLACED ( 356000 142000 ) N ;
+    - match_clock_gate ICGx1_ASAP7_75t_R + PLACED ( 360000 142000 ) N ;
 END COMPONENTS
 PINS 28 ;
     - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
@@ -155,7 +157,7 @@ SPECIALNETS 1 ;
       + ROUTED M9 1600 + SHAPE STRIPE ( 0 25000 ) ( 366000 * )
       NEW M8 1600 + SHAPE STRIPE ( 25000 0 ) ( * 288000 ) ;
 END SPECIALNETS
-NETS 68 ;
+NETS 70 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_regs.status_reg_0_ SI ) + USE SIGNAL ;
     - chain_0_0 ( u_regs.status_reg_0_ QN ) ( u_scan0 scan_in[0] ) + USE SIGNAL ;
     - chain_0_1 ( u_scan0 scan_out[0] ) ( u_scan1 scan_in[0] ) + USE SIGNAL ;
@@ -223,6 +225,8 @@ NETS 68 ;
     - u_regs.control_reg_10_3_scan ( u_regs.control_reg_10_3 QN ) ( u_regs.control_reg_10_4 SI ) + USE SIGNAL ;
     - scan_out[10] ( u_regs.control_reg_10_4 QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
     - scan_in[11] ( PIN scan_in[11] ) ( u_regs.control_reg_11_ SI ) + USE SIGNAL ;
-    - scan_out[11] ( u_regs.control_reg_11_ QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
+    - chain_11_1 ( u_regs.control_reg_11_ QN ) ( u_core.u_match_port.match_valid_reg SI ) + USE SIGNAL ;
+    - scan_out[11] ( u_core.u_match_port.match_valid_reg QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
+    - match_clock ( match_clock_gate GCLK ) ( u_core.u_match_port.match_valid_reg CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
