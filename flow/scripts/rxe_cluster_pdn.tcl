@@ -13,7 +13,9 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 straps every 5.4 um on each rail, so that no point of a partition's M6 supply pins is more than
+# 2.7 um from a via up to the mesh; at 10.8 um the M6 run to the nearest via set the top's drop
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 # M8 and M9 carry only the grid and are thin (0.4 ohm a square), so they are mostly metal: 1.8 um
 # straps every 6.25 um, under the two-cut width of 1.805 um, 1.0 um apart as the wide-metal spacing
 # table asks, and on a pitch that divides the 50 um bump pitch, so every bump column lands on a strap
