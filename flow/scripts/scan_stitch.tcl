@@ -58,11 +58,18 @@ proc drive_scan_out {block bit net} {
       return
     }
   }
+
+  # The tie, or the port buffer that placement put behind a partition's scan_out, now drives
+  # nothing and goes with its net
   foreach iterm [$tie getITerms] {
     set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    if {[regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
   }
-  if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} { odb::dbNet_destroy $tie }
+  if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} {
+    odb::dbNet_destroy $tie
+  } else {
+    $tie rename "scan_out_old_$bit"
+  }
 }
 
 # Flops by domain
@@ -120,7 +127,10 @@ if {[info exists ::env(RXE_PARTITION_ORDER)]} {
     }
     # The RTL joins the last partition to the port; the port is driven again below
     set port [$block findBTerm "scan_out\[$bit\]"]
-    if {[$port getNet] eq $previous} { $port disconnect }
+    if {[$port getNet] eq $previous} {
+      $port disconnect
+      $previous rename "[lindex $::env(RXE_PARTITION_ORDER) end]_scan_out_$bit"
+    }
     dict set chain_starts $bit $previous
     puts "Scan chain $bit through [join $::env(RXE_PARTITION_ORDER) {, }]"
   }
@@ -213,6 +223,15 @@ foreach {clock bits} $spec {
 set listed [concat {*}[dict values $spec]]
 dict for {bit previous} $chain_starts {
   if {$bit ni $listed} { drive_scan_out $block $bit $previous }
+}
+
+# A net named after a port must carry that port, or the netlist writer renames it and the SPEF
+# no longer matches the netlist
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    error "net [$net getName] has lost its port"
+  }
 }
 
 # Lengths for a level that places this one
