@@ -72,6 +72,28 @@ proc drive_scan_out {block bit net} {
   }
 }
 
+# Flops of a placement group follow each other, where the walk first meets the group. The match
+# port's registers share their rows with the spine's flops, and the walk by rows would otherwise
+# take the chain across the channel to them and back at every row.
+proc gather_groups {chain} {
+  set members {}
+  foreach inst $chain {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { dict lappend members $group $inst }
+  }
+  set result {}
+  foreach inst $chain {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+      lappend result $inst
+    } elseif {[dict exists $members $group]} {
+      lappend result {*}[dict get $members $group]
+      dict unset members $group
+    }
+  }
+  return $result
+}
+
 # Flops by domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -180,7 +202,7 @@ foreach {clock bits} $spec {
       set down [lreverse $down]
       set up [lreverse $up]
     }
-    set chain [lmap flop [concat $down $up] { lindex $flop 2 }]
+    set chain [gather_groups [lmap flop [concat $down $up] { lindex $flop 2 }]]
     if {![llength $chain] && ![dict exists $inside $bit]} { error "scan chain $bit on $clock gets no flop" }
 
     # A synchronizer's first stage may not end a chain
