@@ -61,6 +61,10 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
+# The SRAMs' clock buffers hung beside their leaves left the held-buffer SRAM 28 ps after the latest
+# register (flat skew 108.8 ps at SS), so they take their clock one level above the leaf's driver.
+# The partitions' SRAMs stay at their leaves, since they are early in the flat tree already.
+export RXE_SRAM_CLOCK_UP = 1
 # scan_en reaches 17,800 flops here; later repairs removed part of its tree (137 SE pins over the
 # slew limit at sign-off), so the tree is kept once built
 export RXE_KEEP_SCAN_TREE = 1

@@ -69,6 +69,18 @@ foreach entry $::rxe_sram_clocks {
     if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
   }
   set parent [[$leaf_driver findITerm A] getNet]
+
+  # Its stage into the SRAM pin takes about 75 ps at SS against a leaf's 40. Where RXE_SRAM_CLOCK_UP
+  # is set, the buffer takes its clock one buffer further up the tree, unless that is the gate or the root.
+  if {[info exists ::env(RXE_SRAM_CLOCK_UP)] && $::env(RXE_SRAM_CLOCK_UP)} {
+    set parent_driver ""
+    foreach other [$parent getITerms] {
+      if {[$other isOutputSignal]} { set parent_driver [$other getInst] }
+    }
+    if {$parent_driver ne "" && [string match BUF* [[$parent_driver getMaster] getName]]} {
+      set parent [[$parent_driver findITerm A] getNet]
+    }
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "sram_clock_buffer_$sram_count"]
   set sram_net [odb::dbNet_create $block "sram_clock_$sram_count"]
   $sram_net setSigType CLOCK
@@ -80,8 +92,8 @@ foreach entry $::rxe_sram_clocks {
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   incr sram_count
-  puts [format "%s clock beside %s, whose driver is %.1f um away" $inst_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "%s clock beside %s, whose driver is %.1f um away, from %s" $inst_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$parent getName]]
 }
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again
