@@ -133,15 +133,43 @@ Top drop, VSS                  not recorded          2.15% (15.0 mV)       1.7%
 The partition's worst point on both rails is at the header bank of pipe 0
 (``g_pipe[0].u_pipe.u_header.u_macro``, at 9.44, 108.29 um). The top's worst points lie at the
 far east edge of the east partitions, at x = 333.5 um, in ``u_scan3`` on VDD and ``u_scan1`` on
-VSS, farthest from the spine. The configuration's note already
-gave 1.74% there for an earlier bump placement at the release power. The top's drop is now above
-its 1.7% share and stands in ``tb/pending``; the grid and its bumps are to be fixed, not the
-workload. Added to the partition's 0.30%, it gives 2.47% at full load and 3.09% at 1.25 times, above
+VSS. The configuration's note already
+gave 1.74% there for an earlier bump placement at the release power. The top's drop was then above
+its 1.7% share; the grid was to be fixed, not the workload (next section). Added to the partition's 0.30%, it gives 2.47% at full load and 3.09% at 1.25 times, above
 the requirements' 3%. The project's own sum (1.47% and 1.53% above) counts each SRAM at its
 figure, 13 mW a partition, where sign-off's partition power holds 28.9 mW of SRAMs, and the two
 analyses differ in their feeds. ``runs/signoff.csv`` holds the partition's new power (``--record``). The top's figure there
 stays at 147.41 mW, because only a full run of both levels can renew it, so the record check of
 the next full run of the top should fail on it. That run was not made.
+
+The grid at the partitions' feed points
+---------------------------------------
+
+The top's analysis hangs each partition's current on the partition's M6 supply pins along one line
+through the middle of the block (x = 188.35 um in the west partitions and 333.50 um in the east
+ones), and the current CSV showed where it went from there: about 1.6 mA along each M6 pin, 5.0 um
+to the nearest via up to an M7 strap, then up to M9 and into the bump beside it. The M6 pins are
+0.288 um wide at 0.38 ohm a square, so 5 um of pin is 6.6 ohm, and at 1.6 mA those few microns
+of M6 held about 10 of the 15.3 mV. The M7 straps stood 10.8 um apart on each rail, so a feed point could be 5.4 um from a via.
+
+The M7 straps now stand every 5.4 um on each rail over the whole die
+(``flow/scripts/rxe_cluster_pdn.tcl``), so no point of a partition's M6 pins is more than 2.7 um
+from a via. M7 is the top's highest signal layer, and the straps now take 20% of it instead of 10%;
+in the trial build the top routed with 17 tracks of global-route overflow left to the detailed
+router, and with no router violations. We judged the change with the sign-off command's own grid solver script, run again on
+the new layout with the same power list (partitions at 41.394 mW each), before the full run:
+
+=====  ======================  ======================  ==========
+Rail   M7 every 10.8 um        M7 every 5.4 um         Limit
+=====  ======================  ======================  ==========
+VDD    2.18% (15.3 mV)         1.41% (9.9 mV)          1.7%
+VSS    2.15% (15.0 mV)         1.55% (10.8 mV)         1.7%
+=====  ======================  ======================  ==========
+
+The worst points stay at the partitions' feed lines, now in the west partitions (``u_scan0`` on
+VDD, ``u_scan2`` on VSS). With the partition's own 0.30% and 0.27%, the sum is 1.71% on VDD and
+1.82% on VSS at full load, or 2.13% and 2.28% at 1.25 times, under the requirements' 3%. The
+release 1.1 run (``runs/release_1_1.rst``) gives the sign-off figures on the final layout.
 
 Not checked
 -----------
