@@ -2566,6 +2566,7 @@ RULE_COUNTER_RANGE = 0x07
 RULE_LATENCY = 0x08
 RULE_LATENCY_LIMIT = 0x09
 RULE_RECORD_LATENCY = 0x0A
+RULE_COUNTER_SUM = 0x0B
 
 MARCH_CYCLES = 20480
 SWEEP_CYCLES = 2048
@@ -2589,6 +2590,11 @@ def rule_since(s, mark, least, most=0):
 
 def rule_counter_range(s, name, least, most):
     rule_op(s, RULE_COUNTER_RANGE, COUNTER_NAMES.index(name), (most << 32) | least)
+
+
+def rule_counter_sum(s, first, second, least, most):
+    rule_op(s, RULE_COUNTER_SUM, COUNTER_NAMES.index(first) | (COUNTER_NAMES.index(second) << 8),
+            (most << 32) | least)
 
 
 def rule_flush_timed(s, flow, chunk):
@@ -2849,6 +2855,39 @@ def test_rules_close(setup, seed):
         s.flush(st.flow)
     s.wait_idle()
     s.counters()
+
+    # All sixteen slots hold chunks of one flow, so the lowered AGE_LIMIT closes that flow at the first compare
+    # turn, and its next chunk behind the gap finds no slot. The chunk's delay steps it through the write's
+    # crossing, and the wait before both steps the crossing's phase. Whichever cause wins, the other finds the
+    # flow closing, so the chunk counts in FULL, or the flow in AGED and the chunk in CLOSED. The first chunk
+    # must have ended before the close, or it is cancelled and the lost record carries its start.
+    s.phase("a chunk dropped for want of a slot and an age-out of its flow, in 64 alignments: one lost record")
+    reps = 64
+    for k in range(reps):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        st.send(rng.randint(16, 64))
+        s.wait_idle()
+        st.take(rng.randint(8, 32))
+        for _ in range(16):
+            st.send(16)
+        seq, data = st.take(rng.randint(8, 64))
+        s.wait_sent()
+        s.wait_cycles(300 + k // 16)
+        s.expect(s.model.close(st.flow)[0], EXPECT_LOST)
+        s._send(st.flow, seq, data, delay=k % 16)
+        s.write(ADDR_AGE_LIMIT, 1)
+        s.write(ADDR_AGE_LIMIT, AGE_NEVER)
+        s.wait_sent()
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.lost_seen(st.flow, True)
+    s.wait_idle()
+    rule_counter_range(s, "full", 0, reps)
+    rule_counter_range(s, "aged", 0, reps)
+    rule_counter_sum(s, "full", "aged", reps, reps)
+    rule_counter_sum(s, "full", "closed", reps, reps)
+    s.model.counters["chunks"] += reps
+    s.counters(exact=("chunks", "stale", "spec_hit", "rescan"))
     s.end()
     return s
 

@@ -146,7 +146,9 @@ module rxe_inside_tb;
       "rules_close": begin
         $display("REACHED FLUSH with age-out %0d, FLUSH with FULL %0d, FULL with age-out %0d, waiting FLUSH with another cause %0d",
                  close_flush_age, close_flush_full, close_full_age, close_engine_pair);
-        if (close_flush_age + close_flush_full + close_full_age == 0) missing = {missing, " two causes arriving in one cycle,"};
+        if (close_flush_age == 0) missing = {missing, " FLUSH with age-out in one cycle,"};
+        if (close_flush_full == 0) missing = {missing, " FLUSH with FULL in one cycle,"};
+        if (close_full_age == 0) missing = {missing, " FULL with age-out in one cycle,"};
         if (close_engine_pair == 0) missing = {missing, " a waiting FLUSH offered with another cause,"};
       end
       "rules_walk": begin

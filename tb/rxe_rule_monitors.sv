@@ -35,9 +35,11 @@ module rxe_rule_close_monitor (
       rxe_inside_tb.close_flush_full++;
       $display("REACH FLUSH and FULL of flow %0d in one cycle at %0.1f ns", flush_flow, $realtime);
     end
-    if (close_req && age_req && close_flow == age_flow) begin
+    // Counted only when the engine is free to take either, which is where their order is decided
+    if (engine_idle && close_req && age_req && close_flow == age_flow) begin
       rxe_inside_tb.close_full_age++;
-      $display("REACH FULL and age-out of flow %0d in one cycle at %0.1f ns", close_flow, $realtime);
+      $display("REACH FULL and age-out of flow %0d offered to the closing engine in one cycle at %0.1f ns",
+               close_flow, $realtime);
     end
 
     // A FLUSH that waits for the engine, and an age-out or FULL of its flow, offered to it together
@@ -51,6 +53,7 @@ module rxe_rule_close_monitor (
     // Distances between the causes of one flow, to place the stimulus
     if (trace && age_req && !age_seen.exists(int'(age_flow))) begin
       age_seen[int'(age_flow)] = cycle;
+      $display("TRACE flow %0d: age-out at cycle %0d", age_flow, cycle);
       if (flush_seen.exists(int'(age_flow)))
         $display("TRACE flow %0d: age-out %0d cycles after FLUSH", age_flow, cycle - flush_seen[int'(age_flow)]);
     end

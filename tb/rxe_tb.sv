@@ -945,6 +945,7 @@ module rxe_tb;
   localparam logic [7:0] RULE_LATENCY = 8'h08;
   localparam logic [7:0] RULE_LATENCY_LIMIT = 8'h09;
   localparam logic [7:0] RULE_RECORD_LATENCY = 8'h0A;
+  localparam logic [7:0] RULE_COUNTER_SUM = 8'h0B;
 
   longint rule_marks [int];
   longint rule_latency [int];
@@ -1095,6 +1096,19 @@ module rxe_tb;
                      range[63:32]));
   endtask
 
+  // Two counters whose sum is the same whichever of two causes won
+  task automatic rule_counter_sum(input logic [63:0] op, input logic [63:0] range);
+    logic [31:0] first;
+    logic [31:0] second;
+    ahb_read(ADDR_COUNTERS + 18'(4 * op[2:0]), first);
+    ahb_read(ADDR_COUNTERS + 18'(4 * op[10:8]), second);
+    $display("RULE %s and %s read %0d and %0d, their sum allowed %0d to %0d", counter_name(int'(op[2:0])),
+             counter_name(int'(op[10:8])), first, second, range[31:0], range[63:32]);
+    if (first + second < range[31:0] || first + second > range[63:32])
+      fail($sformatf("counters %s and %s read %0d and %0d, expected a sum of %0d to %0d", counter_name(int'(op[2:0])),
+                     counter_name(int'(op[10:8])), first, second, range[31:0], range[63:32]));
+  endtask
+
   task automatic rule_op(input logic [63:0] w, input logic [63:0] next);
     longint since;
     case (w[55:48])
@@ -1110,6 +1124,7 @@ module rxe_tb;
       RULE_FLUSH_TIMED: rule_flush_timed(w);
       RULE_CLOSED_RANGE: rule_closed_range(w);
       RULE_COUNTER_RANGE: rule_counter_range(w, next);
+      RULE_COUNTER_SUM: rule_counter_sum(w, next);
       RULE_LATENCY: begin
         if (!accepted_at.exists(int'(next[31:0])) || !accepted_at.exists(int'(next[63:32])))
           fail($sformatf("latency %0d: chunk %0d or %0d never taken", w[7:0], next[31:0], next[63:32]));
@@ -1279,7 +1294,7 @@ module rxe_tb;
         OP_RULE: begin
           next = script[pc];
           if (w[55:48] == RULE_SINCE || w[55:48] == RULE_BIST_IN_SWEEP || w[55:48] == RULE_COUNTER_RANGE
-              || w[55:48] == RULE_LATENCY || w[55:48] == RULE_RECORD_LATENCY) pc++;
+              || w[55:48] == RULE_COUNTER_SUM || w[55:48] == RULE_LATENCY || w[55:48] == RULE_RECORD_LATENCY) pc++;
           rule_op(w, next);
         end
         OP_WRITE: ahb_write(w[49:32], w[31:0]);
