@@ -1099,8 +1099,9 @@ Closing flows
        ``test=flush_after_full`` (FLUSH written while the lost record of
        FULL waits behind records at the east edge), ``test=rules_close``
        (FLUSH against an age-out and against FULL in 48 and 108
-       alignments, each pair in the same cycle among them). FULL and an
-       age-out in the same cycle: *no check yet*
+       alignments, FULL against an age-out of a flow whose chunks take
+       every slot in 64 alignments, each pair in the same cycle among
+       them)
    * - Age-out or FLUSH of f during a walk of f
      - The order is free. The flow closes after or during the walk's
        current step, and its one lost record carries the walk's start or

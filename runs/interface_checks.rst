@@ -38,6 +38,13 @@ Rules and their checks
        must read not busy again. AGED, FULL and CLOSED must stay within the counts that either order
        gives.
      - ``rules_close`` phases 2 and 5
+   * - FULL and an age-out of one flow in one cycle
+     - Sixteen chunks of one flow take every slot behind a gap, then AGE_LIMIT is lowered while the
+       flow's next chunk behind the gap arrives, in 64 alignments. Each flow must send exactly one lost
+       record at the row's seq, and a FLUSH written after it must end OKAY and read not busy once the
+       record has come. Either the chunk counts in FULL, or the flow in AGED and the chunk in CLOSED, so
+       FULL + AGED and FULL + CLOSED must both read 64.
+     - ``rules_close`` phase 8
    * - A chunk and a replayed pass for one free context
      - With partition 0 alone enabled, 16 chunks of 256 bytes take every context, then a chunk of a
        new flow waits for one. A second round repeats this with a held chunk ahead of that chunk, so
@@ -89,8 +96,8 @@ Results
 Rule or case                                           Before         After
 =====================================================  =============  ==========================
 Flow-table access and the MBIST sweep                  no check       pass
-Two causes of a close in one cycle                     no check       pass (FULL with age-out
-                                                                      not reached)
+Two causes of a close in one cycle                     no check       pass
+FULL and an age-out of one flow in one cycle           not reached    reached 3 times, pass
 Chunk and replayed pass for one context                no check       fails, listed
 MBIST start and records not taken                      no check       pass
 MBIST start and a busy flush                           no check       pass
@@ -104,14 +111,21 @@ On the present RTL ``make ci-bench-extra`` passes ``rules_mbist``, ``rules_close
 ``rules_walk``, and ``make ci-rules-reach`` passes both cases it runs. The four-state run of
 ``tools/sim.mk`` gives the same verdicts and the same lines for all five cases. The sign-off
 command's lock, design and bench checks still pass, with the bench's twelve runs unchanged
-(``signoff run signoff/rxe_cluster.toml --only lock,design,bench --out build/so_bench -j 2``):
+(``signoff run signoff/rxe_cluster.toml --only lock,design,bench --out build/so_bench -j 2``).
+
+The counts below are from the run that added phase 8 of ``rules_close`` (``make ci-bench-extra
+ci-rules-reach``), in which all seven extra cases passed. The four-state run of ``tools/sim.mk``
+for ``rules_close`` alone passed with the same RULE lines. The testbench's new counter-pair
+operation leaves the twelve sign-off runs alone: their lock, design and bench checks passed (16 of
+16 bench items) with the same figures as before the change (``bench_inorder_bytes_per_cycle=7.99``,
+``bench_partial_bytes_per_cycle=2.01``, ``bench_idle_start_ns=17346`` and the rest).
 
 .. code-block:: text
 
-   rules_mbist BENCH PASS                 1796 ms
-   rules_close BENCH PASS                  340 ms
-   rules_walk BENCH PASS                  316 ms
-   REACHED FLUSH with age-out 5, FLUSH with FULL 8, FULL with age-out 0, waiting FLUSH with another cause 14
+   rules_mbist BENCH PASS                 1864 ms
+   rules_close BENCH PASS                  702 ms
+   rules_walk BENCH PASS                  331 ms
+   REACHED FLUSH with age-out 5, FLUSH with FULL 8, FULL with age-out 3, waiting FLUSH with another cause 14
    REACHED walks closed while active 4 (4 with records queued), slots released by walks 12 (12 after a commit)
 
 Some lines that the runs print:
@@ -126,6 +140,28 @@ Some lines that the runs print:
    RULE AGED reads 96, allowed 48 to 96
    RULE CLOSED reads 11: 0 counted before, 7 chunks taken after their FLUSH write, 5 before or during it
    RULE CLOSED reads 23: 0 counted before, 14 chunks taken after their FLUSH write, 10 before or during it
+   RULE FULL and AGED read 35 and 29, their sum allowed 64 to 64
+   RULE FULL and CLOSED read 35 and 29, their sum allowed 64 to 64
+
+In phase 8 the chunk won in 35 alignments and the age-out in 29. The three alignments in which
+both reached the idle closing engine in one cycle went to FULL, and each of them sent one lost
+record::
+
+   REACH FULL and age-out of flow 2009 offered to the closing engine in one cycle at 74945.0 ns
+   REACH FULL and age-out of flow 725 offered to the closing engine in one cycle at 89521.5 ns
+   REACH FULL and age-out of flow 1503 offered to the closing engine in one cycle at 101284.8 ns
+
+With every slot held by one flow, the lowered limit ages that flow out at the first compare turn,
+whatever the prescaler's phase, so only the chunk's delay (0 to 15 cycles) and the wait before it
+(four steps) move the meeting. The reach monitor counts this pair only while the closing engine is
+idle, where the order is decided. ``make ci-rules-reach`` now requires each of the three pairs of
+causes to be reached, not only one of them.
+
+A first version of phase 8 sent the held chunks right behind the flow's first chunk. In 9 of 64
+alignments the close then came before that chunk's done event and cancelled it, so the lost record
+carried its start (``lost record flow 1108 rule 8191 offset 0x015b13, expected ... 0x015b50``). The
+interface allows this (FLUSH of f against the done event of f's chunk in flight), and the phase now
+waits for the first chunk to end.
 
 In both CLOSED lines one of the chunks taken before or during the write went uncounted and the rest
 counted, so both outcomes that the interface allows occur. In every alignment of phase 2 the age-out
@@ -222,6 +258,21 @@ expected value changed, and failed there. The copies are not kept.
    * - Reach of the rule cases
      - the first version of ``rules_close``, whose FLUSH always came after the age-out
      - ``REACH FAIL: not reached: FLUSH with age-out in one cycle, FLUSH with FULL in one cycle``
+   * - FULL and an age-out in one cycle
+     - the age-out taken also when FULL is offered with it (``age_ack`` without ``!close_req``,
+       ``rxe_dispatch_table.sv``)
+     - ``counters FULL and AGED read 35 and 32, expected a sum of 64 to 64``
+   * - FULL and an age-out in one cycle
+     - expected FULL + AGED changed from 64 to 65 in the case
+     - ``counters FULL and AGED read 35 and 29, expected a sum of 65 to 65``
+   * - Reach of FULL with an age-out
+     - a copy of ``rules_close`` whose phase 8 chunks wait 64 cycles more
+     - ``REACH FAIL: not reached: FULL with age-out in one cycle`` (with BENCH PASS, every flow
+       aged out first: FULL 0, AGED 64)
+
+The twelve sign-off bench runs all pass with the ``age_ack`` change above, which counts one flow
+in both FULL and AGED when the two meet, so among the project's runs only ``rules_close`` catches
+it, and sign-off's mutants do not count that case.
 
 Three RTL changes were not caught and show where the checks are weak. With ``core_idle`` ignoring
 the east edge, the phase that holds the records of 16 chunks still passes, because the partitions
@@ -234,7 +285,9 @@ lets the start pass over the sweep instead, which the check catches.
 What stays unchecked
 --------------------
 
-- FULL and an age-out of one flow in the same cycle are not reached (0 in the counts above).
+- FULL and an age-out meet only with every slot held by the one flow, speculation off and
+  ``match_ready`` high, so FLUSH is not read busy while that lost record waits at the east edge.
+- Phase 8 checks FULL, AGED and CLOSED summed over its 64 alignments, not alignment by alignment.
 - Only FLOW[2047] word 0 is read through an MBIST run.
 - Only speculative passes compete with the chunk for a context, not rescans, and only with one
   partition enabled.
