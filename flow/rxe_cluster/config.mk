@@ -73,6 +73,13 @@ export RXE_KEEP_SCAN_TREE = 1
 # the top alone on the partitions' views
 export RXE_ECO_SETUP_MARGIN = 25
 export RXE_ECO_HOLD_MARGIN = 5
+# The match port's registers sit beside match_ready, whose hold path is short. Flat timing's mean
+# clock arrival, partitions' registers included, was 32 ps earlier at SS than this level's own, so
+# match_ready is repaired as if its hold budget were 35 ps shorter. The ingress inputs are left out,
+# since the same margin there took about 70 ps of flat setup from in_valid.
+export RXE_ECO_HOLD_CLOCK = core_clk
+export RXE_ECO_HOLD_INPUTS = match_ready
+export RXE_ECO_INPUT_HOLD_MARGIN = 35
 # The routed scan_en wires east of the spine left 19 SE pins over the slew limit
 export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_scan_enable.tcl
 

@@ -8,6 +8,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(RXE_ECO_PRE_TCL)]} { source $::env(RXE_ECO_PRE_TCL) }
 
+# Inputs in RXE_ECO_HOLD_INPUTS get a hold budget RXE_ECO_INPUT_HOLD_MARGIN below the constraints'
+# for this repair only. Flat timing counts port budgets from a mean clock arrival that takes in the
+# partitions' registers, which is earlier than this level's own.
+if {[info exists ::env(RXE_ECO_HOLD_INPUTS)]} {
+  set_input_delay {*}[at_mean_arrival $::env(RXE_ECO_HOLD_CLOCK)] -min [expr {-$::env(RXE_ECO_INPUT_HOLD_MARGIN)}] \
+    [get_ports $::env(RXE_ECO_HOLD_INPUTS)]
+}
+
 # The margins cover what flat timing across the hierarchy reads worse than this level alone
 repair_routed_timing -setup_margin $::env(RXE_ECO_SETUP_MARGIN) -hold_margin $::env(RXE_ECO_HOLD_MARGIN) \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
