@@ -121,6 +121,36 @@ Checks
   apart``). The self-test now has a balanced good case and two bad ones, one for each rule, and
   gave 17 cases as expected.
 
+Port nets after the merge
+-------------------------
+
+On the release 1.1 merge, flat timing stopped at both corners on three port buffers::
+
+  FAIL: driver output335/Y has no parasitics
+  FAIL: 280 SPEF pins, nodes or nets that the netlists lack, the first:
+  [WARNING STA-1647] build/rxe_cluster/final.spef: net scan_out[4] has no pin output335:Y.
+
+Placement buffers every output port before the stitch, so ``scan_out[k]`` of chains 0 to 7 was
+driven by a port buffer behind ``u_scan2``. When the stitch took the port over with its own
+buffer, the old net kept the name ``scan_out[k]`` without the port. The netlist writer renamed
+it (``net_scan_out_4_``) and the SPEF did not. In the final netlist that net fed the first top
+flop of chain 4. A session on the stitched placement of that build found all eight such nets,
+``scan_out[0]`` to ``scan_out[7]``, although only three of them reached the final files.
+
+The stitch now removes a tie or port buffer that is left driving nothing, together with its
+net, and renames an old port net that still has loads (``scan_out_old_k``). A partition's
+``scan_out`` net that loses its port takes the name ``u_scan2_scan_out_k``. Last, the stitch
+stops if any net is named after a port that it does not carry. The same test, run in a
+separate session on the stitched placement of the merge, reports ``scan_out[0]`` to
+``scan_out[7]``. It was not seen to stop a flow run. On the new build (``make THREADS=4
+all``, the second column of the last table in :doc:`match_port`) the flat checks read::
+
+  drivers without parasitics: 0 with loads, 89 without
+  flat timing slow: passed
+
+with no SPEF fault at either corner, and ``make ci-target-scan-shift-rxe_cluster`` passed
+(``SCAN SHIFT PASS: 12 chains, 3072 bits compared, 5295 cycles``).
+
 Not checked
 -----------
 
