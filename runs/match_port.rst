@@ -137,3 +137,100 @@ lock, placement, constrained, exceptions and sdc. The testbench, coverage and mu
 RTL, the partition, the project's power ratios and drop sum, and the release bars were not run
 again. Paths through the SRAMs rest on their typical views and are estimates. The trial of the
 kept-together chain was taken only to placement.
+
+After the merge of release 1.1
+------------------------------
+
+The release 1.1 merge put the region together with the balanced scan chains and the new
+dispatcher RTL. Its flat timing failed at SS on three faults besides the port nets that
+:doc:`scan_chains` describes::
+
+  FAIL: hold WNS -2.0 ps, TNS -2.8 ps
+  late latency 519.1 to 627.9 ps (u_scan2/g_pipe[1].u_pipe.s1_byte[4]$_DFFE_PP_/CLK to u_core.u_gap.u_held_buffer.u_macro/clk)
+  FAIL: skew 108.8 ps over 100 ps
+
+Chains kept together
+~~~~~~~~~~~~~~~~~~~~
+
+The stitch now keeps the flops of a placement group together on their chain, where the walk
+first meets the group, as in the trial above. A chain keeps its flops, so the lengths and the
+balance do not change (``make ci-floorplan-rxe_cluster``: ``chain balance: chains 0 to 10 of
+5039 to 5039 flops, 0.0% apart``). We counted the links between scan flops of the top on the
+stitched global placement, before and after, with a session that is not kept in the
+repository. Links into or out of the match port group fell from 22 to 2, links over 100 um from
+23 to 4, and the scan wire between flops from 70,604 to 64,889 um. These counts leave out the
+links to ports and partitions, so they do not compare with the table above.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The held-buffer SRAM hung on ``clknet_leaf_83__019395_``, behind the gap gate, two leaf buffers
+and its own BUFx8. The latency report gives its path at SS::
+
+  clkbuf_leaf_29__019395_/Y (BUFx6f_ASAP7_75t_R)          552.0
+  sram_clock_buffer_2/Y (BUFx8_ASAP7_75t_R)      27.5 fF   65.9   619.3
+  u_core.u_gap.u_held_buffer.u_macro/clk                    8.6   627.9
+
+A leaf driver of 64 flops takes about 40 ps there, and the BUFx8 into the SRAM's 25 fF clock pin
+and 18 um of wire took 75 ps. All three SRAMs of the top therefore came 18 to 28 ps after the
+latest register (600.4 ps). The top's flow now sets ``RXE_SRAM_CLOCK_UP``, and the buffer takes
+its clock from the net above the leaf driver's, where that net is driven by a buffer. The
+partitions' SRAMs stay where they were, since they are among the early sinks of the flat tree.
+
+Hold of ``match_ready``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port's registers sit beside ``match_ready``, so its hold path is short, and its budget
+counts from the mean clock arrival. Flat timing takes that mean over the partitions' registers
+too, and on the merge it was 513.8 ps at SS against 545.6 ps over the top's registers alone.
+The top's own repair saw some 30 ps more hold slack than the flat check. The routing ECO now
+repairs ``match_ready`` as if its hold budget were 35 ps shorter (``RXE_ECO_HOLD_INPUTS``,
+``RXE_ECO_INPUT_HOLD_MARGIN``). The constraints keep the specification's budgets. A first
+build that gave the same margin to every ingress input as well took the ingress inputs' worst
+flat setup from +107.9 to +38.3 ps, and ``in_valid`` became the worst sign-off setup path
+(+24.7 ps), so only ``match_ready`` keeps it.
+
+Results after the merge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first column is the merge as built (commit 6f145c4), the second a build with all three
+changes and the port nets of :doc:`scan_chains` (``make THREADS=4 all``, which ran the top's
+stages from placement on). Flat figures are from ``make ci-target-flat-slow`` and
+``ci-target-flat-fast``, sign-off figures from ``signoff run signoff/rxe_cluster.toml --only
+slack,clocks,electrical --out build/so_slack -j 3``.
+
+===========================================  ==================  ==================
+Figure                                       Merge               Fixed
+===========================================  ==================  ==================
+Flat setup WNS at SS and FF                  +27.3, +237.1 ps    +27.4, +200.6 ps
+Flat hold WNS at SS and FF                   -2.0, +9.0 ps       +22.0, +8.6 ps
+``match_ready`` hold, flat, SS and FF        -2.0, +14.2 ps      +63.0, +41.8 ps
+``match_ready`` setup, flat, SS              +125.2 ps           +37.2 ps
+Skew across the hierarchy at SS and FF       108.8, 61.1 ps      66.6, 57.4 ps
+Late latency at SS                           519.1 to 627.9 ps   485.7 to 552.4 ps
+Top SRAMs' clock at SS (late)                618.6 to 627.9 ps   499.3 to 520.3 ps
+Top setup and hold, sign-off                 not run             +29.6, +8.8 ps
+``match_ready`` setup, sign-off, SS          not run             +41.3 ps
+Global route usage, overflow (tracks)        not recorded        21.83%, 47
+Routed area                                  not recorded        106,564 um2
+===========================================  ==================  ==================
+
+Flat setup and hold now pass at both corners, and the skew keeps 33.4 ps to the limit. The
+placement changed with the chains, and the whole top tree came out about 50 ps earlier, with
+the partitions' first flops at 491.9 ps and the top's latest register at 542.5 ps. This build
+does not tell how much of the skew each change gained. The SRAMs now sit among the registers
+rather than after them. The ECO inserted 502 hold buffers for 28 endpoints of the match port,
+and ``match_ready`` lost 88 ps of flat setup, which leaves it 37.2 ps at SS. The margin of
+35 ps came from the merge's tree, and on this tree the two means differ by 5.5 ps, so it is
+more than this layout needs. Sign-off passed slack (36 of 36) and electrical (13 of 13). Its
+worst setup path is inside the dispatcher (``read_ptr[1]`` to ``core_dn_data[56]``, SS), and its
+worst hold path runs from ``scan_in[11]`` to ``u_ahb_slave.ahb_hrdata[30]`` (FF).
+
+Not checked after the merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full sign-off of the top and the partition's sign-off were not run on this build. The
+partition's placement and tree were made again with the new stitch and came out byte for byte as
+before, so its later stages did not run. The testbench, power, drop and the other steps of
+``make targets`` were not run again. The scan shift and four-state reset checks and ``make ci-floorplan-rxe_cluster``
+passed on the new build.

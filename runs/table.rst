@@ -32,6 +32,7 @@ earlier                             top          placed     +28.7     0         
 :doc:`inorder_throughput`           top          placed     +38.1     0         +25.9   not run    --     105056 (85%)
 :doc:`match_port`                   top          placed     +33.4     0         +20.6   20         --     104702 (85%)
 :doc:`match_port`                   top          routed     +34.7     0         +9.7    60         0      106387 (86%)
+:doc:`match_port`                   top          routed     +29.6     0         +8.8    47         0      106564 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
