@@ -222,14 +222,16 @@ does not tell how much of the skew each change gained. The SRAMs now sit among t
 rather than after them. The ECO inserted 502 hold buffers for 28 endpoints of the match port,
 and ``match_ready`` lost 88 ps of flat setup, which leaves it 37.2 ps at SS. The margin of
 35 ps came from the merge's tree, and on this tree the two means differ by 5.5 ps, so it is
-more than this layout needs. Sign-off passed slack (36 of 36) and electrical (13 of 13). Its
+more than this layout needs. Sign-off passed slack (36 of 36) and electrical (13 of 13), and
+its clocks check had not finished when this record was written. Its
 worst setup path is inside the dispatcher (``read_ptr[1]`` to ``core_dn_data[56]``, SS), and its
 worst hold path runs from ``scan_in[11]`` to ``u_ahb_slave.ahb_hrdata[30]`` (FF).
 
 Not checked after the merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The full sign-off of the top and the partition's sign-off were not run on this build. The
+The full sign-off of the top and the partition's sign-off were not run on this build, and the
+clocks check of sign-off has no result yet. The
 partition's placement and tree were made again with the new stitch and came out byte for byte as
 before, so its later stages did not run. The testbench, power, drop and the other steps of
 ``make targets`` were not run again. The scan shift and four-state reset checks and ``make ci-floorplan-rxe_cluster``
