@@ -252,11 +252,11 @@ the group table could be loaded during it, but no testbench run does so.
 The testbench holds ``core_rst_n`` low for 16 core cycles and
 ``fabric_rst_n`` for 12 fabric cycles. The minimum of 8 is not exercised.
 
-In scan test both synchronizers are on the chains, and while ``scan_en``
-is high their outputs stay released. In capture a synchronized reset takes
-the value that the pattern loaded into the second flop of its synchronizer,
-so the test program asserts a reset by loading 0 there (see Scan and
-MBIST).
+In scan test both synchronizers are on the chains. Every reset behind them
+is synchronous and every flop is a muxed scan flop, so a shift never takes
+a reset. In capture a synchronized reset takes the value that the pattern
+loaded into the second flop of its synchronizer, so the test program
+asserts a reset by loading 0 there (see Scan and MBIST).
 
 Port timing
 ===========
@@ -422,8 +422,9 @@ cycles for capture and for the changes of ``scan_en`` to this. In the same
 run the routed top had 478.3 ps of shift-mode setup slack at SS and 9.6 ps
 of hold at FF.
 
-``scan_en`` holds both synchronized resets released, so a shift resets
-nothing whatever the reset pins do. In capture each synchronized reset
+A shift resets nothing whatever the reset pins do, because the resets act
+only through the flops' functional inputs, which ``scan_en`` deselects. In
+capture each synchronized reset
 follows the value shifted into the second flop of its synchronizer, and
 the first flop takes the reset pin. A pattern that loads 0 there asserts
 that domain's reset for the capture cycle, which is how the test program

@@ -417,8 +417,9 @@ Flops use synchronous resets, because ASAP7's scan flops have no
 asynchronous reset. ``core_rst_n`` and ``fabric_rst_n`` are each
 synchronized by two flops in their own domain at the top, and the
 partitions get the synchronized core reset. The synchronizers' flops are
-on the scan chains, and ``scan_en`` holds their outputs released, so that
-a shift resets nothing and a capture can assert a reset from the pattern.
+on the scan chains. A shift resets nothing, since the resets act only
+through the flops' functional inputs, and a capture can assert a reset from
+the pattern.
 
 A reset of one domain alone leaves the other running. The AHB crossing is
 a four-phase request and acknowledge handshake in which each side sees a

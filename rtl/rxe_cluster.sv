@@ -173,14 +173,12 @@ module rxe_cluster
   rxe_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .raw_rst_n(core_rst_n),
-    .scan_en(scan_en),
     .rst_n(core_rst_sync_n)
   );
 
   rxe_reset_sync u_fabric_reset_sync (
     .clk(fabric_clk),
     .raw_rst_n(fabric_rst_n),
-    .scan_en(scan_en),
     .rst_n(fabric_rst_sync_n)
   );
 

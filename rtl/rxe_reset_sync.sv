@@ -2,7 +2,6 @@
 module rxe_reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
-  input  logic scan_en,
   output logic rst_n
 );
 
@@ -14,8 +13,8 @@ module rxe_reset_sync (
     second_stage <= first_stage;
   end
 
-  // Both flops are on the chains. The output is held released while scan_en is high, so that a shift
-  // resets nothing, and in capture it follows the second flop, which the chain has loaded.
-  assign rst_n = second_stage | scan_en;
+  // Both flops are on the scan chains. Every reset behind rst_n is synchronous and scan is muxed, so
+  // a shift never takes the reset, and in capture the reset follows what the chain loaded here.
+  assign rst_n = second_stage;
 
 endmodule

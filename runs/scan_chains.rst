@@ -29,9 +29,9 @@ what is left. Their stripes follow ``u_scan2``, because the RTL already joins ``
 connections of the RTL, which the equivalence checks compare. The flops of a chain stay in one
 clock domain, and within a stripe the order still comes from the placement.
 
-Both reset synchronizers are now on the chains. ``rxe_reset_sync`` ORs ``scan_en`` into its
-output, so a shift resets nothing, and in capture each synchronized reset takes the value loaded
-into the second flop. The stitch log of the routed top reads::
+Both reset synchronizers are now on the chains. Every reset is synchronous and scan is muxed, so a
+shift resets nothing, and in capture each synchronized reset takes the value loaded into the second
+flop. The stitch log of the routed top reads::
 
   Scan chain 8 on core_clk: 4990 flops
   Scan chain 0 on core_clk: 4592 flops in the partitions, then 398 here
@@ -159,3 +159,16 @@ check watches one port of each domain, not every flop behind the resets. The cha
 ``scan_en`` are not timed in either mode, because both hold it constant. The partition's sign-off
 was not run again, since its netlist did not change. The top's full sign-off was not run on this
 build, so sign-off's layout, power, drop, DRC and LVS checks were not run on it.
+
+The synchronizer's output without ``scan_en``
+---------------------------------------------
+
+The first version ORed ``scan_en`` into each synchronizer's output, to hold the resets released
+while shifting. The release 1.1 run then failed the top's size check, at 60,222 cells against the
+specification's 60,000 (buffers and ties aside). The synthesized netlist of the scan change alone
+had 56,580 cells against 54,994 for the same RTL without it: with a port in every synchronous reset,
+synthesis mapped the reset terms of the whole top differently (1,042 more inverters, 871 more
+AO32, 81 fewer clock gates). The OR served nothing, because every reset acts on the D input of a
+muxed scan flop, which ``scan_en`` deselects, so the output is now the second flop itself. The
+synthesized top then has 57,941 cells (57,879 counted), and the capture check, which asserts both
+resets from the chains, still applies unchanged.
