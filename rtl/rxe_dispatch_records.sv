@@ -541,8 +541,11 @@ module rxe_dispatch_records
   logic [4:0] tick_count;
   logic tick;
 
+  // Reset, because a context that only passes have used takes its count from here too
   always_ff @(posedge clk) begin
-    if (length_valid) begin
+    if (!rst_n) begin
+      last_half <= '0;
+    end else if (length_valid) begin
       last_half[length_context] <= ~length_last[3];
     end
   end
