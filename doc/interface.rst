@@ -1574,10 +1574,10 @@ while its slot counts two. For example, context 3 scans a 200-byte chunk
 in its rows 0 to 12. Once row 10 has been read, its CREDIT lets the top
 send a 256-byte chunk, whose rows 0 to 13 go to rows 13, 14, 15 and 0 to
 10. Its beats 28 to 31 for rows 11 and 12 wait in the top until the
-RELEASE of the 200-byte chunk. The top sets such beats of one chunk aside
-from the beat queue, so the beats behind them go on. A second chunk whose
-beats 28 to 31 must wait while the first chunk's are still aside waits at
-the head of the queue.
+RELEASE of the 200-byte chunk. The top sets such beats of up to two chunks
+aside in a park of four beats, so the beats behind them go on. A chunk
+whose beats 28 to 31 must wait while the park is full or holds two other
+chunks' waits at the head of the queue.
 
 A context therefore holds at most two chunks, the one it scans and the
 next one, whose bytes are already in its rows. The top keeps a current

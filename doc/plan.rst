@@ -196,16 +196,19 @@ The in-order run of the testbench (``make -f tools/sim.mk sim``, seed 1)
 gave 7.83 bytes per cycle with chunks of 64 to 256 bytes when a context
 asked two halves before its end, 7.93 when it asked at its last row, and
 7.99 with the two steps above, against 8.00 with 64-byte chunks alone
-(``runs/inorder_throughput.rst``). What is left comes from the parked
-beats described next. Each costs the downstream bus a cycle in which the
-head of the queue cannot send, and with a source that never pauses the
-queue keeps that backlog until ``in_ready`` falls.
+(``runs/inorder_throughput.rst``). Parking the beats described next at
+the write side of the beat queue then gave 8.00 (13,918 cycles for
+111,288 bytes). A beat that the head of the queue parks costs the
+downstream bus a cycle in which the head cannot send, and with a source
+that never pauses the queue keeps that backlog until ``in_ready`` falls.
 
 A next chunk longer than 224 bytes reaches those last two rows with its
 beats 28 to 31, so those four beats wait in the dispatcher until the
 partition releases the rows (see the interface specification, Credits and
 buffer rows). They wait beside the beat queue, which lets the ingress go
-on. In the same run about one chunk in seven is that long.
+on, and where the head of the queue is inside their chunk they go there
+from the ingress without passing the queue. The park holds the beats of
+two chunks. In the same run about one chunk in seven is that long.
 
 One flow is scanned by one context at a time, since a flow's next chunk
 continues in the same context. A single flow therefore runs at one byte

@@ -168,6 +168,7 @@ module rxe_dispatch
   logic [5:0] beat_count;
   logic [5:0] queue_fill;
   logic head_take;
+  logic early_push;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
@@ -184,7 +185,7 @@ module rxe_dispatch
       read_ptr <= '0;
       beat_count <= '0;
     end else begin
-      if (beat_valid) begin
+      if (beat_valid && !early_push) begin
         write_ptr <= write_ptr == 6'(DEPTH - 1) ? 6'd0 : write_ptr + 6'd1;
       end
       if (head_take) begin
@@ -195,7 +196,7 @@ module rxe_dispatch
   end
 
   // The ingress only compares the fill with a threshold below 15, so the count it gets saturates there
-  assign queue_fill = beat_count + {5'd0, beat_valid} - {5'd0, head_take};
+  assign queue_fill = beat_count + {5'd0, beat_valid & ~early_push} - {5'd0, head_take};
   assign queue_used = queue_fill > 6'd15 ? 4'd15 : queue_fill[3:0];
 
   // Chunk queue
@@ -567,7 +568,8 @@ module rxe_dispatch
   // A context takes its next chunk while the last two rows of its current chunk may still be unread,
   // and only beats 28 to 31 of the next chunk fall on those rows. A chunk counts from its FIRST to its
   // RELEASE, and while the context counts two these beats wait in a park beside the queue, so the
-  // beats behind them go on. Another chunk's beats 28 to 31 wait at the head while the park is taken.
+  // beats behind them go on. The park holds four beats of at most two chunks, and a third chunk's beats
+  // 28 to 31 wait at the head.
   logic [ALL_CONTEXTS-1:0][1:0] unreleased;
   logic divert;
   logic park_push;
@@ -587,13 +589,32 @@ module rxe_dispatch
   logic tail_hold;
   logic replay_tail_hold;
   logic any_unreleased;
+  logic park_mixed;
+  logic park_split;
+  logic mixed_hold;
+  logic [5:0] park_front;
+  logic [5:0] front_context;
+  logic [2:0] park_front_count;
+  logic [4:0] write_beat;
+  logic [7:0] write_last;
+  logic write_stale;
+  logic early_open;
+  logic early_chain;
+  logic head_leaves;
+  logic park_wait;
+  logic early_length_valid;
+  logic early_length_go;
+  logic [5:0] early_length_context;
+  logic [10:0] early_length_flow;
+  logic [7:0] early_length_last;
+  logic early_length_stale;
 
   // A final beat waits while the records cannot take its length
-  assign length_hold = head_final & (head_action == ACTION_SEND) & length_busy & (pending_context != head_context);
+  assign length_hold = head_final & (head_action == ACTION_SEND) & ((length_busy & (pending_context != head_context)) | early_length_valid);
   assign head_ready = ~head_first | (decision_count != 3'd0);
   assign request_free = ~core_dn_valid | core_dn_ready;
   assign head_send = head_present & head_ready & head_action == ACTION_SEND;
-  assign head_take = head_present & head_ready & ~length_hold & ~tail_hold & (head_action != ACTION_SEND | divert | (request_free & ~load_park));
+  assign head_take = head_present & head_ready & ~length_hold & ~tail_hold & ~mixed_hold & (head_action != ACTION_SEND | divert | (request_free & ~load_park));
   assign decision_pop = head_take & head_first;
   assign chunk_pop = head_take & head_first;
 
@@ -612,12 +633,16 @@ module rxe_dispatch
 
   // The record learns the chunk's length with its final beat. An overlap whose bytes all lie before E ends
   // at E, so a chunk behind it still finds E there.
+  logic [5:0] length_context;
   logic [7:0] length_last;
+  logic length_stale;
 
-  assign length_event = head_take & head_final & (head_action == ACTION_SEND);
-  assign length_flow = head_flow;
-  assign length_last = head_stale ? head_skip - 8'd1 : head_last;
-  assign final_stale = length_event & head_stale;
+  assign length_event = early_length_go | (head_take & head_final & (head_action == ACTION_SEND));
+  assign length_context = early_length_go ? early_length_context : head_context;
+  assign length_flow = early_length_go ? early_length_flow : head_flow;
+  assign length_last = early_length_go ? early_length_last : (head_stale ? head_skip - 8'd1 : head_last);
+  assign length_stale = early_length_go ? early_length_stale : head_stale;
+  assign final_stale = length_event & length_stale;
 
   // Held beats
   assign held_valid = head_take & (head_action == ACTION_HOLD);
@@ -709,8 +734,8 @@ module rxe_dispatch
       aux_low <= head_aux[10:0];
       core_dn_data <= queue_data[read_ptr];
     end else if (load_park) begin
-      core_dn_part <= park_context[5:4];
-      core_dn_slot <= park_context[3:0];
+      core_dn_part <= front_context[5:4];
+      core_dn_slot <= front_context[3:0];
       core_dn_op <= OP_BEAT;
       aux_high <= '0;
       aux_low <= {2'd0, park_final[park_read], park_final[park_read] ? park_last[park_read] : 8'd0};
@@ -753,10 +778,37 @@ module rxe_dispatch
   // Park of beats 28 to 31
   assign divert = ~head_first & (current_action == ACTION_SEND) & (current_beat[4:2] == 3'b111)
                 & (unreleased[current_context][1] | ((park_count != 3'd0) & (park_context == current_context)));
-  assign tail_hold = divert & (park_count != 3'd0) & (park_context != current_context);
-  assign park_push = head_take & divert;
-  assign park_ready = (park_count != 3'd0) & ~unreleased[park_context][1];
+  assign tail_hold = divert & ((park_count == 3'd4) | ((park_count != 3'd0) & (park_context != current_context) & (park_mixed | early_length_valid)));
+  assign park_push = (head_take & divert) | early_push;
+  assign park_ready = (park_count != 3'd0) & ~unreleased[front_context][1] & (park_mixed | (~park_wait & ~early_length_valid));
   assign load_park = request_free & park_ready;
+
+  // Two chunks in the park
+  // A chunk whose beats find another slot's chunk in the park goes in behind it. Its slot then takes no FIRST
+  // until the chunk ahead has left, because a FIRST would raise the slot's count to two again with its own
+  // beats still parked behind another slot's.
+  assign front_context = park_mixed ? park_front : park_context;
+  assign park_split = park_push & (park_count != {2'd0, load_park}) & (park_context != current_context);
+  assign mixed_hold = head_first & (head_action == ACTION_SEND) & park_mixed & (head_context == park_context);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_mixed <= 1'b0;
+      park_front_count <= '0;
+    end else if (park_split) begin
+      park_mixed <= 1'b1;
+      park_front_count <= park_count - {2'd0, load_park};
+    end else if (load_park && park_mixed) begin
+      park_mixed <= park_front_count != 3'd1;
+      park_front_count <= park_front_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_split) begin
+      park_front <= park_context;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -777,13 +829,68 @@ module rxe_dispatch
   always_ff @(posedge clk) begin
     if (park_push) begin
       park_context <= current_context;
-      park_data[park_write] <= queue_data[read_ptr];
-      park_final[park_write] <= head_final;
-      park_last[park_write] <= head_last;
+      park_data[park_write] <= early_push ? beat_data : queue_data[read_ptr];
+      park_final[park_write] <= early_push ? beat_last : head_final;
+      park_last[park_write] <= early_push ? write_last : head_last;
     end
   end
 
-  assign replay_tail_hold = (replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & unreleased[replay_context][1];
+  // Park at the write side
+  // The head spends a cycle on every beat it parks, and the bus then carries nothing, so we park at the write
+  // side where we can. While the head is inside the chunk being written and its slot counts two, beats 28 to
+  // 31 go from the ingress straight to an empty park. The park then waits for the head to pass beat 27, and
+  // the chunk's length reaches the records from a register of its own before the final beat leaves. The
+  // decision is registered from the cycle before, when only the head's own chunk can be in the queue.
+  assign write_last = {write_beat, beat_bytes - 3'd1};
+  assign write_stale = current_skip > write_last;
+  assign early_push = beat_valid & ~beat_first & (write_beat[4:2] == 3'b111)
+                    & (early_chain | (early_open & (write_beat[1:0] == 2'd0) & ((park_count == 3'd0) | ((park_count == 3'd1) & load_park))));
+  assign head_leaves = head_take & ~head_first & (current_beat == 5'd27);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_beat <= '0;
+      early_chain <= 1'b0;
+      early_open <= 1'b0;
+      park_wait <= 1'b0;
+    end else begin
+      if (beat_valid) begin
+        write_beat <= beat_first ? 5'd1 : write_beat + 5'd1;
+        early_chain <= early_push;
+      end
+      early_open <= (chunk_write == chunk_read) & (current_action == ACTION_SEND) & unreleased[current_context][1] & ~early_length_valid;
+      if (early_push && !early_chain) begin
+        park_wait <= (current_beat != 5'd28) & ~head_leaves;
+      end else if (head_leaves) begin
+        park_wait <= 1'b0;
+      end
+    end
+  end
+
+  // Length of a chunk whose final beat was parked at the write side
+  assign early_length_go = early_length_valid & ~(length_busy & (pending_context != early_length_context));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_length_valid <= 1'b0;
+    end else if (early_push && beat_last) begin
+      early_length_valid <= 1'b1;
+    end else if (early_length_go) begin
+      early_length_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_push && beat_last) begin
+      early_length_context <= current_context;
+      early_length_flow <= current_flow;
+      early_length_last <= write_stale ? current_skip - 8'd1 : write_last;
+      early_length_stale <= write_stale;
+    end
+  end
+
+  assign replay_tail_hold = ((replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & unreleased[replay_context][1])
+                          | (replay_first & park_mixed & (replay_context == park_context));
   assign any_unreleased = |unreleased;
 
   // Records
@@ -851,9 +958,9 @@ module rxe_dispatch
     .pending_context(pending_context),
     .pending_flow(pending_flow),
     .length_valid(length_event),
-    .length_context(head_context),
+    .length_context(length_context),
     .length_last(length_last),
-    .length_stale(head_stale),
+    .length_stale(length_stale),
     .length_busy(length_busy),
     .retire_valid(retire_valid),
     .retire_context(d2_context),

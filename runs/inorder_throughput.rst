@@ -177,3 +177,64 @@ rebuilt from this RTL (``make views-scan``), ``make place-cluster`` placed the t
 of +38.1 ps at SS and hold at +25.9 ps, ideal clocks and placement parasitics (+28.7 ps in the last
 top placement before, +32.8 ps routed in release 1.0). The clock tree, routing and sign-off timing
 were not run on this RTL, nor were coverage, the gate-level runs and the equivalence proof.
+
+Parking without a lost cycle
+============================
+
+The park cost a bus cycle for every beat it took. The head spent a cycle moving the beat from the
+beat queue to the park, in which ``load_ingress`` was gated off and the bus carried nothing, and the
+beat later took a bus cycle of its own from the park. The source never pauses and the bus carries at
+most one beat a cycle, so that cycle was never recovered.
+
+Beats 28 to 31 are now parked at the write side of the queue where possible. The decision is
+registered a cycle ahead: the head is inside the chunk being written (every FIRST written has been
+taken), the chunk is sent and its slot counts two. Beat 28 then goes from the ingress register
+straight into the park if the park is empty or sends its last beat in that cycle, and the chunk's
+later beats follow it there. The head never sees them. The park waits until the head has taken beat
+27 of that chunk, and the chunk's length goes to the records from a register of its own, ahead of
+the final beat. The head-side park stays as the fallback.
+
+That alone gave 7.99 (13,921 cycles). Most of what remained was one case in which a chunk's beat 28
+found another slot's single beat in the park, and the head waited five cycles and then parked three
+beats. The park now holds the beats of two chunks, in order, and sends the front chunk's by the
+front slot's count. While a second chunk is parked behind another, its slot takes no FIRST, from
+the queue or from a replay. Otherwise the FIRST would raise the count to two again, and the parked
+beats could then never leave.
+
+======================================  ==========  ==========
+``test=inorder``, seed 1                Before      After
+======================================  ==========  ==========
+Mixed lengths, bytes per cycle          7.99        8.00
+Cycles for 111,288 bytes                13,927      13,918
+64-byte chunks, bytes per cycle         8.00        8.00
+``in_ready`` low in front of a beat     16          7
+Beats parked by the head                17          3
+Beats parked at the write side          --          25
+Chunks parked behind another            --          1
+Cycles the head waited for the park     2           0
+======================================  ==========  ==========
+
+The counts come from a temporary monitor (not kept) from the start of the run's second phase to its
+figure, which covers the measured window. More beats are parked at the write side than the head
+parked before, because the decision is made several beats ahead of the head, and a slot is
+sometimes released in between. Such a beat costs no cycle. 8.00 is the printed figure: 13,918
+cycles give 7.996, and exactly 8 would need 13,911. Of the seven stall cycles left, two follow a
+write-side park when the queue held only a few beats, so the head reached the next FIRST before its
+decision. The bus was idle for 14 cycles with a beat waiting, against 23 before.
+
+The same monitor showed write-side parks in nine of the twelve runs and a chunk parked behind
+another in ``ordering``, ``egress``, ``partial``, ``mbist`` and ``inorder``. No run made a FIRST
+wait for a slot parked behind another, from the queue or from a replay, and no run parked at the
+write side the final beat of an overlap that turned out stale, so those paths are untested.
+
+``make -f tools/sim.mk sim`` passed all twelve runs with seeds 1, 2, 3 and 7. The extra CI cases
+(``ci-bench-extra``, ``ci-random`` kept cases and self-test, ``ci-gates-idle``, ``ci-walk-rate``)
+passed. ``test=inorder``, ``full_load`` and ``resets`` passed in the four-state simulator (``make -f
+tools/sim.mk sim-poppy``), and ``inorder`` printed the same figure there. Synthesis of the top gave
+58,296 cells, 18,856 of them registers, area 17,696 um2, against 58,329 cells, 18,811 registers and
+17,665 um2 for the state before, synthesized the same day. The 45 new registers are the write-side
+beat count, the length register and the front slot of the park. With the partition views rebuilt
+(``make views-scan``), ``make place-cluster`` placed the top with a setup WNS of +37.3 ps at SS and
+hold at +24.4 ps (+38.1 ps and +25.9 ps before). The worst path is still the free-context pick in
+the records. Sign-off's checks, mutants, coverage, the clock tree, routing, the gate-level runs and
+the equivalence proof were not run on this RTL.
