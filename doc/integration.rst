@@ -12,11 +12,11 @@ in the interface specification, and its floorplan and budgets are derived
 in the plan. These notes give what the chip team needs to place, connect,
 clock, power and test it.
 
-The clock arrivals come from the release run (run record Release 1.0).
-The port slacks and the other figures, unless they name another run, come
-from the routed first pass of both levels and its last sign-off run of the
-top (run record Both levels routed and through sign-off), on the RTL frozen
-for that pass; they were not read again on the release layout.
+Unless they name another run, the figures in these notes come from the
+release 1.1 run (run record Release 1.1), which rebuilt both levels from a
+clean checkout and signed them off on commit e148fc0. The port slacks come
+from flat timing of that layout (``make port-timing``), and the clock
+arrivals from an OpenROAD session on the top's sign-off database.
 
 Outline
 =======
@@ -140,28 +140,31 @@ supply bars.
 
 The specification allows a static drop of 3% per rail at 1.25 times
 full-load power. The drops of the two levels add, so the plan gives the
-partition 0.6% and the top 1.7%.
+partition 0.6% and the top 1.7% at full load, 2.3% together, or 2.9% at
+1.25 times.
 
 ================================  ========  ========  ===========
-Static drop at 1.25 x full load   VDD       VSS       Limit
+Static drop                       VDD       VSS       Limit
 ================================  ========  ========  ===========
-Partition alone                   0.43%     0.41%     0.6%
-Top, partitions as loads          1.57%     1.55%     1.7%
-Sum of the two levels             1.77%     1.77%     below 3%
+Partition alone, full load        0.22%     0.25%     0.6%
+Top, partitions as loads          1.41%     1.55%     1.7%
+Sum of the two levels             1.63%     1.80%     2.3%
+Sum at 1.25 x full load           2.04%     2.25%     below 3%
 ================================  ========  ========  ===========
 
-The levels' figures come from their sign-off runs, and the sum from the
-project's own check on the same routed netlists. The first run of that
-check, on slightly earlier layouts, read 1.78% on VDD (run record Power
-ratios and summed drop on the first routed levels). The drop in the
-package and the bumps belongs to the chip, because none of these analyses
-counts bump or package resistance. Current density was not judged.
+The levels' figures come from their sign-off runs over the full-load
+window. The project's own check (``make ci-target-ir-sum``), which gives
+each partition copy its own cells' and SRAMs' power and scales the load by
+1.25, read 1.38% on VDD and 1.36% on VSS for the sum on the same routed
+netlists. The drop in the package and the bumps belongs to the chip,
+because none of these analyses counts bump or package resistance. Current
+density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists of release 1.0, is 64.2 mW per cluster at
-full load, 19.6 mW with one partition busy (``test=partial``) and 1.75 mW
-at idle (``test=idle``). The SRAMs add 64 mW per cluster as the
+checks on the routed netlists of release 1.1, is 65.5 mW per cluster at
+full load, 21.0 mW with one partition busy (``test=partial``) and 2.10 mW
+at idle (``test=idle``), or 31.90% and 3.18% of full load. The SRAMs add 64 mW per cluster as the
 specification counts them. Note that ``test=full_load`` keeps 52.6 of the
 64 contexts in passes on average, the most that the replay of held chunks
 allows over a window, so its figure understates the specification's full
@@ -182,18 +185,18 @@ handshake.
    * - Port
      - Functional
      - Shift
-     - Mean arrival at the port registers (SS, TT, FF)
-     - Port registers
+     - Mean arrival at the top's registers (SS, TT, FF)
+     - Port registers, late arrival at SS
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 494, 359, 282 ps
-     - 165, within 11.3 ps of each other
+     - 494, 361, 284 ps
+     - 185, from 506 to 552 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 94, 65, 49 ps
-     - 87, within 1.7 ps of each other
+     - 96, 67, 51 ps
+     - 91, from 90 to 107 ps
 
 The port budgets below count from this mean arrival, as the constraints
 set them. The chip should therefore treat each clock pin as a sink with
@@ -201,10 +204,13 @@ this insertion delay when it balances the cluster against the reassembly
 block and the policy engine (``core_clk``) and against the fabric
 (``fabric_clk``).
 
+The port registers are those with a path to or from a functional port.
+The match port's registers lie at the east end of the channel, at the far
+end of the tree, and arrive latest.
+
 Inside, the tree balances the top's registers against the partitions'
-own insertion delay. Flat timing of the routed cluster gave 58.5 ps of
-skew across the hierarchy at SS and 35.3 ps at FF, against 100 ps. The
-worst clock slew is 31.2 ps at TT. For idle power each partition and each
+own insertion delay. Flat timing of the routed cluster gave 87.1 ps of
+skew across the hierarchy at SS and 61.6 ps at FF, against 100 ps. For idle power each partition and each
 top branch has its own root clock gate, while the trunk from the port to
 those gates and the whole fabric side run all the time.
 
@@ -264,10 +270,9 @@ Port timing
 The budgets are the outside share of the period, counted from the mean
 clock arrival at the port registers. Minimum delays are 0, every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
-path of each group in the top's last sign-off run, with extracted wires
-and 5% OCV. The two ``match_*`` rows come from the sign-off slack check
-of the layout that places the match port at the channel's east end (run
-record Match port at its pins).
+path of each group in flat timing of the routed cluster with all four
+partition copies, extracted wires and 5% OCV (``make port-timing`` on the
+release 1.1 build). Hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -286,70 +291,71 @@ record Match port at its pins).
      - 400 ps
      -
      -
-     - 39.3 ps
-     - 22.7 ps
+     - 36.2 ps
+     - 7.8 ps
      - reassembly block adjacent
    * - ``in_ready``
      - ``core_clk``
      -
      - 400 ps
      - 5 fF
-     - 225.0 ps
-     - 98.0 ps
+     - 149.4 ps
+     - 67.5 ps
      - reassembly block adjacent
    * - ``match_ready``
      - ``core_clk``
      - 450 ps
      -
      -
-     - 38.8 ps
-     - 30.8 ps
+     - 36.8 ps
+     - 18.4 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 185.7 ps
-     - 66.8 ps
+     - 111.6 ps
+     - 37.0 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
      - 1.0 ns
      -
      -
-     - 537.7 ps
-     - 10.2 ps
+     - 543.4 ps
+     - 12.5 ps
      - fabric
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      -
      - 0.9 ns
      - 5 fF
-     - 880.7 ps
-     - 53.7 ps
+     - 854.3 ps
+     - 47.5 ps
      - fabric
    * - ``scan_in[0:10]``, ``scan_out[0:10]``
      - ``core_clk``
      - 400 ps
      - 400 ps
      - 5 fF
-     - 68.1 ps
-     - 27.1 ps
+     - 26.2 ps
+     - 20.0 ps
      - as the ingress beside them
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``fabric_clk``
      - 1.0 ns
      - 0.9 ns
      - 5 fF
-     - 813.7 ps
-     - 25.3 ps
+     - 832.4 ps
+     - 19.3 ps
      - as the AHB port beside them
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
 every port has 3.0 ns of input and output delay with a 5 fF load. The
-worst shift-mode setup slack is 537 ps and the worst output setup slack
-6.6 ns.
+worst shift-mode setup slack at a port is 6.54 ns (``scan_in[0:10]``) and
+inside the cluster 509 ps. The worst shift-mode hold at a port is 7.8 ps at
+SS, on the ingress inputs, as in the functional mode.
 
 ``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
@@ -393,18 +399,18 @@ chain sets the shift time.
      - Output
    * - 0 to 6
      - ``core_clk``
-     - chain k of each partition (4 x 1,148), then 398 of the top's
-     - 4,990
+     - chain k of each partition (4 x 1,148), then 452 of the top's
+     - 5,044
      - true
    * - 7
      - ``core_clk``
-     - chain 7 of each partition (4 x 1,143), then 415 of the top's
-     - 4,987
-     - inverted
+     - chain 7 of each partition (4 x 1,143), then 462 of the top's
+     - 5,034
+     - true
    * - 8 to 10
      - ``core_clk``
      - top logic
-     - 4,990
+     - 5,044
      - true
    * - 11
      - ``fabric_clk``
@@ -413,13 +419,16 @@ chain sets the shift time.
      - true
 
 These lengths and polarities come from the scan shift simulation of the
-routed netlists, which shifted a pattern through all 12 chains (run record
-Balanced scan chains). Chain 7 delivers the bits shifted in inverted at
-``scan_out``, so the test program must allow for it. Loading one pattern
-takes 4,990 shift cycles, or 49.90 us at 100 MHz, against 6,057 cycles
-(60.57 us) before the chains were balanced. The test program adds its own
+routed netlists of release 1.1, which shifted a pattern through all 12
+chains. In this build every chain delivers the bits shifted in with their
+own polarity. The polarity follows the stitch of each build (the release
+1.1 run on d7818b1 inverted chains 0 to 10), so the test program must take
+it from the netlist it tests. Loading one pattern
+takes 5,044 shift cycles, or 50.44 us at 100 MHz, against 6,057 cycles
+(60.57 us) before the chains were balanced (run record Balanced scan
+chains). The test program adds its own
 cycles for capture and for the changes of ``scan_en`` to this. In the same
-run the routed top had 478.3 ps of shift-mode setup slack at SS and 9.6 ps
+run the routed top had 508.9 ps of shift-mode setup slack at SS and 7.5 ps
 of hold at FF.
 
 A shift resets nothing whatever the reset pins do, because the resets act
@@ -452,16 +461,17 @@ been taken at the east edge, so ``match_ready`` must not be held low.
 Known limitations
 =================
 
-* The top is not signed off. Its synthesized netlist has 53,589 cells
-  against at most 48,000, the in-order throughput measures 7.83 bytes a
-  cycle against the goal of 7.9, and standard-cell power with one
-  partition busy is 56.74% of full load against at most 35%. The README
-  keeps the current status.
+* The in-order throughput reads 8.00 bytes a cycle as the testbench
+  prints it, which is 7.996 (13,918 cycles for 111,288 bytes, where 8
+  would need 13,911).
+* ``test=full_load`` keeps 52.6 of the 64 contexts in speculative passes
+  on average, the most that one downstream bus allows, so power and drop
+  at full load are measured on that window.
 * The kit's SRAMs have a typical view only, so every timing figure
   through a macro is an estimate, with a 10% derate on the macros.
-* The merge walk takes about six cycles for each held chunk against one
-  cycle in the requirements. The ingress and the in-order path do not wait
-  for it.
+* The merge walk takes N + 4 cycles for a chain of N held chunks. Its
+  rate with records to commit is bound by one record a cycle and was not
+  measured.
 * One flow is scanned at most one byte every 8 core cycles, and an
   in-order burst of one flow holds up the ingress for all flows at that
   rate.
@@ -472,9 +482,6 @@ Known limitations
   as the testbench does, can have it end OKAY without effect if the
   synchronizer's first flop misses the rise by one cycle. No run covers
   that case.
-* The routed top was built before the AHB slave's fabric reset fix and
-  fails the four-state reset check, which feeds ``ahb_hreadyout`` back as
-  ``ahb_hready``. A synthesized netlist of the fixed RTL passes it.
 * A beat or a record can still be transferred at the first three
   ``core_clk`` edges after ``core_rst_n`` falls, before the synchronized
   reset takes effect. The chunk of such a beat gives no records.
@@ -492,8 +499,8 @@ the partition's into ``build/handoff/rxe_scan`` and the cluster's into
 ``build/handoff/rxe_cluster``. Each folder holds a ``manifest.txt`` with the size and SHA-256
 sum of every file. The target builds the layout first where it is missing, reads every LEF and
 Liberty view back with OpenROAD and compares their pins, and fails when a view is missing or
-empty. The views listed here were written from the databases of the run record "Both levels
-routed and through sign-off".
+empty. The views listed here were written from the databases of the release 1.1 run (run
+record Release 1.1).
 
 .. list-table::
    :header-rows: 1

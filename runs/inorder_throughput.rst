@@ -238,3 +238,7 @@ beat count, the length register and the front slot of the park. With the partiti
 hold at +24.4 ps (+38.1 ps and +25.9 ps before). The worst path is still the free-context pick in
 the records. Sign-off's checks, mutants, coverage, the clock tree, routing, the gate-level runs and
 the equivalence proof were not run on this RTL.
+
+Sign-off's goals check then read the in-order figure as 8 in the release 1.1 run
+(``runs/release_1_1.rst``), and the top passed sign-off once its routing ECO clocked the pick
+register later.

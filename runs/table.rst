@@ -33,6 +33,9 @@ earlier                             top          placed     +28.7     0         
 :doc:`match_port`                   top          placed     +33.4     0         +20.6   20         --     104702 (85%)
 :doc:`match_port`                   top          routed     +34.7     0         +9.7    60         0      106387 (86%)
 :doc:`match_port`                   top          routed     +29.6     0         +8.8    47         0      106564 (86%)
+:doc:`release_1_1`                  ``rxe_scan`` routed     +38.4     0         +10.1   0          0      11553 (56%)
+:doc:`release_1_1`                  top          routed     -16.7     -38.3     +1.9    24         0      106503 (86%)
+:doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
