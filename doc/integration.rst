@@ -421,8 +421,8 @@ chain sets the shift time.
 These lengths and polarities come from the scan shift simulation of the
 routed netlists of release 1.1, which shifted a pattern through all 12
 chains. In this build every chain delivers the bits shifted in with their
-own polarity. The polarity follows the stitch of each build (the release
-1.1 run on d7818b1 inverted chains 0 to 10), so the test program must take
+own polarity. The polarity follows the stitch of each build (a build of
+commit d7818b1 inverted chains 0 to 10), so the test program must take
 it from the netlist it tests. Loading one pattern
 takes 5,044 shift cycles, or 50.44 us at 100 MHz, against 6,057 cycles
 (60.57 us) before the chains were balanced (run record Balanced scan

@@ -64,7 +64,7 @@ partial     8.003     12.693    0.108     0.107     0.107     21.019
 ==========  ========  ========  ========  ========  ========  =========
 
 Figures in mW. Idle is 3.18% and partial 31.90% of full load (release 1.0: 2.72% and 30.52%,
-on a full-load window that is now the one sign-off uses). Sign-off's own drop is 0.22% on VDD
+measured then over a different full-load window). Sign-off's own drop is 0.22% on VDD
 and 0.25% on VSS in the partition, and 1.41% and 1.55% at the top, which add to 1.63% and 1.80%
 at full load, or 2.04% and 2.25% at 1.25 times, under the 3% of the specification. The project's
 sum at 1.25 times, which feeds each partition copy with its own power, is 1.38% and 1.36%.
