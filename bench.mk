@@ -163,3 +163,27 @@ ifeq ($(strip $(BENCH_EXTRA_MISSES)),)
 else
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA_MISSES)"
 endif
+
+# Bad input for the in-order minimum of test=inorder: a copy of the RTL in which a context's pick count
+# never stops at zero (rtl/rxe_dispatch_records.sv, 'due[c] != 4'd0' stuck at 1) must fail the run below
+# 8.00 bytes per cycle, as the printed figure reads it
+INORDER_MUTANT := $(B)/inorder-selftest
+INORDER_MUTANT_RTL = $(patsubst rtl/%,$(INORDER_MUTANT)/rtl/%,$(SIM_RTL))
+
+.PHONY: inorder-rate-selftest
+inorder-rate-selftest: $(SIM_RAM_FILES)
+	rm -rf $(INORDER_MUTANT)
+	@mkdir -p $(INORDER_MUTANT)/rtl
+	cp $(SIM_RTL) $(INORDER_MUTANT)/rtl/
+	sed -i "s/end else if (tick && due\[c\] != 4'd0) begin/end else if (tick \&\& 1'b1) begin/" \
+	  $(INORDER_MUTANT)/rtl/rxe_dispatch_records.sv
+	@[ "$$(grep -c "tick && 1'b1" $(INORDER_MUTANT)/rtl/rxe_dispatch_records.sv)" = 1 ] \
+	  || { echo "ERROR the mutant was not applied to the pick count"; exit 1; }
+	$(call sim_build,rxe_tb,$(INORDER_MUTANT),$(INORDER_MUTANT_RTL) $(SIM_RAM_FILES) $(SIM_BENCH))
+	@log=$(INORDER_MUTANT)/inorder.log; \
+	$(call sim_binary,rxe_tb,$(INORDER_MUTANT)) +test=inorder +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep '^FIGURE\|^BENCH\|ERROR' $$log; \
+	grep -q '^BENCH FAIL' $$log || { echo "ERROR test=inorder passed the mutant"; exit 1; }; \
+	grep -q 'bytes per cycle is below 8.00' $$log \
+	  || { echo "ERROR test=inorder failed, but not on the in-order minimum"; exit 1; }; \
+	echo "failed as expected: the in-order rate below 8.00"

@@ -685,7 +685,8 @@ The cluster takes 8 bytes per core cycle in order. The testbench's
 first cycle in which every context has been busy to the last accepted
 beat, with chunks of 64 to 256 bytes in multiples of 8 from 128 flows.
 It prints ``FIGURE inorder_bytes_per_cycle``, and the goal is 8.0. The
-same run also records the figure for 64-byte chunks alone.
+same run also records the figure for 64-byte chunks alone. Either figure
+below 8.00, as printed to two places, fails the run.
 
 Registers
 =========

@@ -247,8 +247,11 @@ class Script:
     def measure_begin(self, figure, threshold):
         self._op(OP_MEASURE_BEGIN, figure | (threshold << 16))
 
-    def measure_end(self, figure, limit=None):
-        self._op(OP_MEASURE_END, figure | ((int(limit * 100) if limit else 0) << 16))
+    def measure_end(self, figure, limit=None, minimum=None):
+        """Prints the rate since measure_begin; the run fails above limit, or below minimum as printed."""
+        code = figure | ((int(limit * 100) if limit else 0) << 16)
+        code |= (round(minimum * 100) if minimum else 0) << 32
+        self._op(OP_MEASURE_END, code)
 
     def figure_time(self, figure):
         self._op(OP_FIGURE_TIME, figure)
@@ -452,6 +455,10 @@ def pick_flows(rng, count, used):
 
 # Runs
 
+# The specification's in-order rate, in payload bytes per core cycle
+INORDER_RATE = 8.0
+
+
 def test_inorder(setup, seed):
     rng = random.Random(seed)
     s = Script("inorder", Cluster(setup.tables), COMMAND)
@@ -468,7 +475,7 @@ def test_inorder(setup, seed):
     for _ in range(6):
         for st in streams:
             st.send(8 * rng.randint(8, 32))
-    s.measure_end(FIGURE_INORDER)
+    s.measure_end(FIGURE_INORDER, minimum=INORDER_RATE)
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()
@@ -479,7 +486,7 @@ def test_inorder(setup, seed):
     for _ in range(8):
         for st in streams:
             st.send(64)
-    s.measure_end(FIGURE_INORDER64)
+    s.measure_end(FIGURE_INORDER64, minimum=INORDER_RATE)
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()

@@ -1355,6 +1355,9 @@ module rxe_tb;
                    meter_last - meter_start, meter_threshold);
           if (w[31:16] != 0 && rate > real'(w[31:16]) / 100.0)
             fail($sformatf("%0.2f bytes per cycle exceeds %0.2f", rate, real'(w[31:16]) / 100.0));
+          // The minimum is judged on the rate as printed, in hundredths, the figure that the goal reads
+          if (w[47:32] != 0 && longint'($floor(rate * 100.0 + 0.5)) < longint'(w[47:32]))
+            fail($sformatf("%0.2f bytes per cycle is below %0.2f", rate, real'(w[47:32]) / 100.0));
         end
         OP_EGRESS: egress_mode = int'(w[7:0]);
         OP_CORE_RESET: begin
