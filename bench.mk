@@ -164,9 +164,9 @@ else
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA_MISSES)"
 endif
 
-# Bad input for the in-order minimum of test=inorder: a copy of the RTL in which a context's pick count
-# never stops at zero (rtl/rxe_dispatch_records.sv, 'due[c] != 4'd0' stuck at 1) must fail the run below
-# 8.00 bytes per cycle, as the printed figure reads it
+# Bad input for the in-order minimum of test=inorder: a copy of the RTL in which no context's pick count
+# stops at zero (rtl/rxe_dispatch_records.sv, 'due[c] != 4'd0' stuck at 1 for all 64 contexts, where
+# sign-off's draw changes one) must fail the run below 8.00 bytes per cycle, as the printed figure reads it
 INORDER_MUTANT := $(B)/inorder-selftest
 INORDER_MUTANT_RTL = $(patsubst rtl/%,$(INORDER_MUTANT)/rtl/%,$(SIM_RTL))
 
