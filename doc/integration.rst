@@ -14,9 +14,11 @@ clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
 release 1.1 run (run record Release 1.1), which rebuilt both levels from a
-clean checkout and signed them off on commit e148fc0. The port slacks come
+clean checkout of commit bd57cc1 and signed them off. The port slacks come
 from flat timing of that layout (``make port-timing``), and the clock
-arrivals from an OpenROAD session on the top's sign-off database.
+arrivals from an OpenROAD session on the top's sign-off database of the
+earlier build (run record Release 1.1, Earlier runs), whose recorded
+sign-off figures this run repeats.
 
 Outline
 =======

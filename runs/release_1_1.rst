@@ -1,15 +1,13 @@
 Release 1.1: both levels signed off
 ===================================
 
-Release 1.1 is commit e148fc0. ``make signoff`` ran on a clean clone of commit 6c8f7c2 with an
-empty build folder, at eight layout threads. It rebuilt both levels from synthesis to GDS and
-signed off the partition, while the top failed setup at SS by 16.7 ps. Commit e148fc0 changed
-only the top's routing ECO (below). A copy of that build was brought to it, and ``make`` redid
-the top from its clock tree and left the partition as it was. The top's sign-off, ``make
-targets``, the drop maps, the hand-off views and ``make port-timing`` then ran on that build.
-The top's first sign-off there failed only ``levels``, because the copy had left out the
-partition's sign-off folder, which that check and the top's power read. With the folder of the
-partition's run on 6c8f7c2 put back, the top's sign-off ran again in full::
+Release 1.1 is commit 84aaee9. ``make signoff`` ran on a clean clone of commit bd57cc1 with an
+empty build folder and an empty HOME, at eight layout threads and twelve sign-off jobs, and took
+89 minutes. It rebuilt both levels from synthesis to GDS, signed off both, and ran ``make
+targets``, the drop maps and the hand-off views. ``make signoff-release`` then ran on the same
+build. Commit 84aaee9 changes only a project-own row of ``tb/pending`` and a comment in
+``bench.mk``, neither of which sign-off reads. Commit bd57cc1 has the RTL and layout scripts of
+e148fc0 and adds the in-order minimum to the testbench (below)::
 
     SIGNOFF PASS rxe_scan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -19,8 +17,14 @@ partition's run on 6c8f7c2 put back, the top's sign-off ran again in full::
     VSS: partition 2.70 mV + top 6.83 mV = 9.54 mV, 1.36% of VDD (limit below 3.0%) pass
     11 passed, 0 failed
 
-The partition's netlist and DEF from the run on 6c8f7c2 and after the ECO change are the same
-file for file (MD5), since its ECO settings did not change.
+``make signoff-release`` (``signoff run --release``, with the recorded figures compared) took 69
+minutes, its partition half beside ``make targets``::
+
+    SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of this run equals that of the earlier build below, which signed off the partition on
+6c8f7c2 and the top on e148fc0: ``runs/signoff.csv`` came out unchanged from ``--record``.
 
 ==============================  ======================  ========================  ======================
 Figure                          Release 1.0             Release 1.1 partition     Release 1.1 top
@@ -48,9 +52,9 @@ and a skew across the hierarchy of 87.1 ps at SS and 61.6 ps at FF against 100 p
 d7818b1, since the ECO now clocks the pick register later. Scan shift passed through 12 chains
 (5,300 cycles, core chains of 5,044 flops, 50.44 us a pattern at 100 MHz, against 6,057 cycles
 before balancing), the capture check asserted both resets from the chains, and the four-state
-reset check passed at both levels. The mutant that survived at the top is the pick's count
-stuck above zero (``tb/pending``). The in-order goal read 8 in sign-off: the testbench prints
-8.00 for 111,288 bytes in 13,918 cycles, which is 7.996.
+reset check passed at both levels. The mutant that survived at the top is the pick's count of
+context 22 wrapping past zero (``tb/pending``, and below). The in-order goal read 8 in sign-off:
+the testbench prints 8.00 for 111,288 bytes in 13,918 cycles, which is 7.996.
 
 Standard-cell power at the typical corner from the netlist runs of the three workloads, SRAMs
 left out:
@@ -78,12 +82,27 @@ dark (7.25 mV). The partitions and SRAMs are outlines, and each hangs its curren
 ``make handoff`` wrote the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with their
 manifests, and ``make port-timing`` the port tables of the integration notes.
 
-Not run
--------
+The in-order minimum
+--------------------
 
-``signoff run --release`` was not run on e148fc0. The partition's build is the same file for file
-as in the run on d7818b1, where ``--release`` gave SIGNOFF PASS (29 passed). The top's release
-bars have not been run on release 1.1.
+Until bd57cc1, ``test=inorder`` failed only on a figure above a maximum, so a change that cost
+throughput passed the testbench and showed only in sign-off's goals. The run now fails when either
+in-order figure reads below 8.00 as printed to two places, the figure that the goal reads (7.996
+prints 8.00). ``make inorder-rate-selftest`` applies to a copy of the RTL the mutant that survived
+the top's draw before, the pick's count stuck at 1 where it should stop at zero, on all 64
+contexts, and sees the run fail::
+
+    FIGURE inorder_bytes_per_cycle 7.99
+    [32090.544 ns, cycle 36138] ERROR 7.99 bytes per cycle is below 8.00
+    FIGURE inorder64_bytes_per_cycle 8.00
+    BENCH FAIL (1 errors)
+    failed as expected: the in-order rate below 8.00
+
+Sign-off's draw applies the change to one instance of the unrolled loop, context 22 alone, and that
+mutant still survives: its own ``test=inorder`` run in this sign-off took 13,918 cycles for the
+111,288 bytes, as without it. It only moves which free context takes a chunk, which the
+specification leaves free, so the row stays in ``tb/pending``. The top's mutants read 29 of 30 and
+20 of 20 in control logic, as before.
 
 CI
 --
@@ -121,6 +140,16 @@ of hold.
 Earlier runs of release 1.1
 ---------------------------
 
+Run on 6c8f7c2, top redone on e148fc0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean clone of 6c8f7c2 signed off the partition (28 passed) and failed the
+top's setup (above). A copy of that build was brought to e148fc0, and ``make`` redid the top from
+its clock tree and left the partition as it was (its netlist and DEF the same file for file, MD5).
+With the partition's sign-off folder of the 6c8f7c2 run copied in, which the top's ``levels``
+check and power read, the top's sign-off gave SIGNOFF PASS (29 passed) and ``make targets`` 11 of
+11, with the figures of the table above. ``signoff run --release`` was not run on that build.
+
 Run on d7818b1
 ~~~~~~~~~~~~~~
 
@@ -137,8 +166,8 @@ before the write-side park, and took 90 minutes::
     11 passed, 0 failed
 
 Everything but the in-order goal passed at both levels, with top setup at +32.2 ps and hold at
-+8.5 ps, and ``signoff run --release`` then gave SIGNOFF PASS for the partition (29 passed). We
-stopped the top's release run part way, because the write-side park (``runs/inorder_throughput.rst``)
++8.5 ps, and ``signoff run --release`` then gave SIGNOFF PASS for the partition (29 passed). The
+top's release run was stopped part way, because the write-side park (``runs/inorder_throughput.rst``)
 had reached 8.00 in simulation by then and the run on 6c8f7c2 followed.
 
 Run on 236d9dd

@@ -36,6 +36,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`release_1_1`                  ``rxe_scan`` routed     +38.4     0         +10.1   0          0      11553 (56%)
 :doc:`release_1_1`                  top          routed     -16.7     -38.3     +1.9    24         0      106503 (86%)
 :doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
+:doc:`release_1_1`                  ``rxe_scan`` routed     +38.4     0         +10.1   0          0      11553 (56%)
+:doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
