@@ -107,11 +107,11 @@ specification leaves free, so the row stays in ``tb/pending``. The top's mutants
 CI
 --
 
-``.ci/run`` on a clean clone of e148fc0 with an empty HOME, beside the sign-off runs: 19 passed
-and one failed in 44 min 43 s. The failed step was the partition's coverage run, stopped from
-outside when the partition's sign-off was stopped; run again alone on the same clone it passed
-(``make ci-coverage-rxe_scan``, 124 s). On 6c8f7c2, beside the first sign-off pass: 20 passed,
-0 failed, in 28 min 21 s. Alone, earlier CI runs took 13 to 15 minutes.
+``.ci/run`` on a clean clone of c15e6ff (the record of this run, on top of 84aaee9) with an empty
+HOME, alone on the machine: 20 passed, 0 failed, in 16 min 31 s. Earlier, on e148fc0 beside the
+sign-off runs, 19 passed and one failed in 44 min 43 s; the failed step was the partition's
+coverage run, stopped from outside when the partition's sign-off was stopped, and it passed when
+run again alone (``make ci-coverage-rxe_scan``, 124 s).
 
 
 The top's layout after the write-side park
