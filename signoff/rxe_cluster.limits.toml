@@ -1,8 +1,9 @@
 # Cluster top: limits from the specification
 kind = "block"
 kit = "asap7"
-# Planned size corrected from the frozen netlist (53,617 synthesized cells against an estimate of 16,000)
-cells = 40000
+# Planned size corrected from the release 1.1 netlist (58,231 counted cells against an estimate of 16,000),
+# with the joint transfer of speculative chunks added for release 1.2
+cells = 42000
 
 [limits]
 ir_drop_pct = 1.7
