@@ -578,6 +578,13 @@ match records for a possible commit. A pass with more than 10 records is
 marked overflowed. A chunk at the ingress takes a free context ahead of
 any pass that waits for one.
 
+A held chunk of more than 8 bytes is sent to the partitions once for
+the passes of every enabled partition, candidate k in partition k (see
+Joint transfers). The cluster's full load, every context in a
+speculative pass, is reached this way: sixteen held 256-byte chunks go
+down in 512 bus cycles, and all 64 contexts are then in passes until
+the first pass ends, about 1,500 cycles later.
+
 The walk
 --------
 
@@ -1186,6 +1193,34 @@ Chunks, passes and walks
        partition disabled, a chunk that needs a context waits.
      - ``test=review`` (partition enables changed under traffic, every
        partition disabled)
+   * - A chunk that takes slot s of a partition one or two cycles before
+       a joint transfer would take slot s
+     - The joint transfer does not take slot s. It takes another slot
+       open in every enabled partition, or its passes go one at a time.
+     - ``test=joint`` (a direct chunk in each partition, one and two
+       cycles ahead)
+   * - ``CTRL`` partition enable cleared between the joint search and
+       the transfer
+     - The transfer leaves that partition out, and its candidate goes
+       as a pass on its own.
+     - ``test=joint`` (one, two and three partitions masked off)
+   * - A gap that closes while a joint transfer's passes run
+     - The walk waits for the pass of the partition whose candidate
+       matches, as for passes sent on their own.
+     - ``test=joint`` (each of the four candidates, chunks of 1 to 8
+       bytes and of 256 bytes)
+   * - Age-out, FULL or a FLUSH of a flow while its joint passes run
+     - The passes finish, and the slot is freed after the last of them
+       ends in every partition.
+     - ``test=joint_modes``
+   * - A core reset during a joint transfer
+     - Every partition that took the transfer is reset with the top, and
+       the first access after the reset is served as usual.
+     - ``test=joint_modes``
+   * - MBIST started while joint passes run
+     - BIST operations wait until every context is idle, as for other
+       passes.
+     - ``test=joint_modes``
 
 Tables
 ------
@@ -1414,6 +1449,11 @@ bus from flops and registers the upstream bus.
      - in
      - 64
      - Payload or table data
+   * - ``dn_index``
+     - in
+     - 2
+     - Index of the partition, tied at the top (``u_scan0`` to ``u_scan3``
+       give 0 to 3)
    * - ``up_valid``
      - out
      - 1
@@ -1441,7 +1481,8 @@ bus from flops and registers the upstream bus.
 
 The downstream bus is 97 wires plus ``wake``, and the upstream bus is 34.
 ``dn_op``, ``dn_slot``, ``dn_aux`` and ``dn_data`` are shared by the four
-partitions. ``dn_valid`` is never stalled, because the top sends only
+partitions, and the top may raise the ``dn_valid`` bits of several
+partitions for one operation (see Joint transfers). ``dn_valid`` is never stalled, because the top sends only
 what a partition can take. The partition sends an event only while its own
 registered copy of ``up_ready`` is high, and the top lowers ``up_ready``
 while it can still take two more events, so every event sent is taken.
@@ -1468,8 +1509,9 @@ Downstream operations
      - FIRST
      - The first beat of a chunk and its start: ``aux[7:0]`` start state,
        ``aux[23:16]`` skip, ``aux[24]`` cont (start from the end state of
-       the slot's current chunk, ``aux[7:0]`` ignored). ``aux[15:8]`` is
-       zero and not read.
+       the slot's current chunk, ``aux[7:0]`` ignored), ``aux[8]`` mark
+       (start from ``aux[7:0]`` plus ``dn_index``). ``aux[15:9]`` is zero
+       and not read. The top never sets cont and the mark together.
    * - 3
      - WRITE
      - Table write to pipe ``dn_slot[3]``: ``aux[9:8]`` table (0 header,
@@ -1498,7 +1540,8 @@ Downstream operations
    * - 7
      - SINGLE
      - A FIRST that is also the chunk's final beat, with FIRST's fields
-       and ``aux[15:8]`` the last byte index (L - 1)
+       and ``aux[15:8]`` the last byte index (L - 1). A SINGLE has no
+       mark, and its ``aux[8]`` is never read as one.
 
 Unused ``dn_aux`` and ``dn_data`` bits are zero. The partition macros are
 numbered 0 header bank of pipe 0, 1 transition bank of pipe 0, 2 header
@@ -1519,7 +1562,9 @@ The top keeps these rules, and the partition may rely on them:
   other operations;
 * WRITE, READ and STATUS may come at any time, and the partition carries
   them out between pipe turns, delaying turns if it must;
-* BIST comes only while every context is idle.
+* BIST comes only while every context is idle;
+* in a joint transfer every rule above holds in each partition that
+  takes it, and the mark is set only on a joint transfer's FIRST.
 
 The partition scans a chunk's bytes as their beats arrive, from byte
 skip, and ends the chunk after byte last, which it learns from the final
@@ -1584,6 +1629,44 @@ A context therefore holds at most two chunks, the one it scans and the
 next one, whose bytes are already in its rows. The top keeps a current
 and a next record for every context, uses the current one for MATCH
 events, and on DONE retires the current record and promotes the next.
+
+Joint transfers
+---------------
+
+A speculative chunk of more than 8 bytes goes down the bus once for the
+passes of up to four candidates. Its FIRST and BEATs are sent with the
+``dn_valid`` bit of every partition that takes a pass raised together,
+all to the same slot number s, and the FIRST carries the mark. Each of
+these partitions writes the beats into its own rows of slot s and scans
+them from the sent start state plus its ``dn_index``, so partition k
+scans candidate k. To the partition a joint transfer is an ordinary
+chunk in its slot s, with its own CREDIT, RELEASE, MATCH and DONE
+events, which come at different times in different partitions.
+
+The top sends a joint FIRST only while it holds the credit of slot s in
+every partition of the transfer, and a joint chunk's beats 28 to 31 wait
+until the slot counts fewer than two chunks in every one of them, so
+they follow the last of those partitions' RELEASEs. The top maps each
+event's partition and slot back to the held chunk and its candidate, as
+for a pass sent on its own.
+
+Passes go one at a time, unmarked and from the state as sent, in these
+cases:
+
+* a held chunk of 8 bytes or less, which goes down as a SINGLE;
+* the candidate of a partition that is disabled (``CTRL``), which takes
+  a context of an enabled partition;
+* every candidate of a chunk for which no slot number is open in all the
+  enabled partitions when its passes start;
+* a rescan after a miss or an overflow, which is one pass.
+
+A slot is open for the joint transfer when its credit is held, no next
+chunk waits for it and its partition is enabled. The top searches the
+open slots for the joint transfer from a registered copy of this set,
+beside the pick of a free context, and voids a result whose slot took a
+record in any partition in the last two cycles, or whose partition has
+been disabled since. A voided result costs one cycle, after which the
+search is made again.
 
 Clock and wake
 --------------

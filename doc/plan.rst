@@ -93,6 +93,42 @@ compare, and the write request follows in the cycle after the last one.
 As built the walk takes 6 N + 4 cycles (``test=walk``, ``make
 ci-walk-rate``).
 
+Joint transfers
+---------------
+
+Up to release 1.1 the top sent each of a held chunk's four passes down
+the bus on its own, 32 beats each. Sixty-four contexts consume 8 bytes
+a cycle, which is all the bus carries, so the replay left no room, and
+the full-load window kept 52.6 of 64 contexts busy (``runs/full_load.rst``).
+From release 1.2 a held chunk of more than 8 bytes goes down once for
+the passes of every enabled partition, in one slot number of each, and
+each partition adds its tied ``dn_index`` to the start state of a marked
+FIRST (see the interface specification, Joint transfers). A chunk of 8
+bytes or less is a SINGLE, whose spare field holds its last byte index,
+so it carries no mark and its passes go one at a time.
+
+The partition's only change is the start state of a marked FIRST, an
+8-bit add in front of the context's start register. At the top:
+
+* The records keep a registered 16-bit vector of slot numbers open in
+  every enabled partition, and search it for the lowest one beside the
+  free-context pick. That pick is the top's longest path, so the new
+  search shares none of its cells. A result is voided against the
+  records written in the last two cycles in any partition and against a
+  partition disabled since.
+* The replay asks for a joint start and a single one together, and takes
+  the joint result when it is valid a cycle later. A joint grant writes
+  one record in each partition of the transfer in the same cycle, since
+  each partition's record bank has a write port of its own, and takes
+  the slot's credit and raises its unreleased count in each of them.
+* The downstream request carries a partition mask in place of a
+  partition number, and the replay's beats 28 to 31 wait while the slot
+  counts two in any partition of the mask.
+* Events need no change: each context's record names the held slot and
+  its candidate, as for a pass sent on its own.
+
+We estimate the change at about 1,000 cells at the top.
+
 Scan pipeline
 =============
 
