@@ -127,22 +127,23 @@ inside-walk-fault:
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
-BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context rules_park
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
 
 # The rule cases whose requests meet inside the cluster, run again with monitors that count the meetings;
 # a run passes with BENCH PASS and REACH PASS, so a case that no longer brings its requests together fails
-RULE_REACH_TESTS := rules_close rules_walk
+RULE_REACH_TESTS := rules_close rules_walk rules_park
 
 .PHONY: ci-rules-reach
 
-ci-rules-reach: $(INSIDE_BINARY)
+# $(call rule_reach,BINARY,DIR,TESTS): each run from the repository root, its log in DIR
+define rule_reach
 	@failed=0; \
-	for test in $(RULE_REACH_TESTS); do \
-	  log=$(INSIDE)/$$test.log; \
-	  $(call inside_run,$(INSIDE_BINARY),$$test,$$log,$(CURDIR)); \
+	for test in $(3); do \
+	  log=$(2)/$$test.log; \
+	  $(call inside_run,$(1),$$test,$$log,$(CURDIR)); \
 	  grep '^REACHED' $$log; \
 	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
 	  reach=$$(grep '^REACH PASS\|^REACH FAIL' $$log | tail -n 1); \
@@ -150,6 +151,48 @@ ci-rules-reach: $(INSIDE_BINARY)
 	  case "$$bench|$$reach" in "BENCH PASS|REACH PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	[ $$failed -eq 0 ]
+endef
+
+ci-rules-reach: $(INSIDE_BINARY)
+	$(call rule_reach,$(INSIDE_BINARY),$(INSIDE),$(RULE_REACH_TESTS))
+
+# Bad inputs for test=rules_park, each a copy of the RTL that must fail the reach check:
+#  - overlap: only chunks without skip park at the write side, so stale overlaps take the head's park and
+#    the records stay the same
+#  - credit: a RELEASE also returns the slot's credit, so a slot can hold it while its beats are parked
+#  - length: a stale final parked at the write side sends its own last byte, not the one before E, which
+#    must fail the testbench on records
+PARK_TEST := $(B)/park-selftest
+PARK_MUTANTS := overlap credit length
+park_mutant_overlap := s/\(unreleased\[current_context\]\[1\] & ~early_length_valid\);$$/\1 \& (current_skip == 8'd0);/
+park_mutant_credit := s/\.credit_valid(credit_valid & ~credit_release),/.credit_valid(credit_valid),/
+park_mutant_length := s/early_length_last <= write_stale ? current_skip - 8'd1 : write_last;/early_length_last <= write_last;/
+park_verdict_overlap := REACH FAIL: not reached: a stale final beat parked
+park_verdict_credit := REACH FAIL: a slot held its credit
+park_verdict_length := BENCH FAIL
+
+.PHONY: park-reach-selftest $(PARK_MUTANTS:%=park-mutant-%)
+
+park-reach-selftest: $(PARK_MUTANTS:%=park-mutant-%)
+
+$(PARK_MUTANTS:%=park-mutant-%): park-mutant-%: $(SIM_RAM_FILES)
+	rm -rf $(PARK_TEST)/$*
+	@mkdir -p $(PARK_TEST)/$*/rtl
+	cp $(SIM_RTL) $(PARK_TEST)/$*/rtl/
+	sed -i "$(park_mutant_$*)" $(PARK_TEST)/$*/rtl/rxe_dispatch.sv
+	@[ "$$(diff rtl/rxe_dispatch.sv $(PARK_TEST)/$*/rtl/rxe_dispatch.sv | grep -c '^>')" = 1 ] \
+	  || { echo "ERROR the $* mutant did not change exactly one line"; exit 1; }
+	$(call sim_build,$(INSIDE_TOP),$(PARK_TEST)/$*,$(patsubst rtl/%,$(PARK_TEST)/$*/rtl/%,$(SIM_RTL)) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH))
+	@$(MAKE) --no-print-directory park-reach-fault MUTANT=$* > $(PARK_TEST)/$*/runs.log 2>&1; \
+	status=$$?; grep -v '^make' $(PARK_TEST)/$*/runs.log; \
+	if [ $$status -eq 0 ]; then echo "ERROR test=rules_park passed the $* mutant"; exit 1; fi; \
+	grep -q '^$(park_verdict_$*)' $(PARK_TEST)/$*/rules_park.log \
+	  || { echo "ERROR test=rules_park failed on the $* mutant, but not with '$(park_verdict_$*)'"; exit 1; }; \
+	echo "failed as expected on the $* mutant: $(park_verdict_$*)"
+
+.PHONY: park-reach-fault
+park-reach-fault:
+	$(call rule_reach,$(call sim_binary,$(INSIDE_TOP),$(PARK_TEST)/$(MUTANT)),$(PARK_TEST)/$(MUTANT),rules_park)
 
 # Rule cases that fail on the present RTL, each a row of tb/pending, run apart so that CI runs only the
 # passing ones; this target fails until the RTL is fixed, and with the list empty it has nothing to run

@@ -3084,12 +3084,64 @@ def test_rules_age(setup, seed):
     return s
 
 
+# Stale overlaps (length, bytes before E) whose final beat is beat 28, 29, 30 or 31
+PARK_STALE = ((232, 240), (240, 244), (248, 255), (255, 255))
+# Lengths of the second round of the park phase, one beat of 28 to 31 parked for each above 224 bytes
+PARK_LENGTHS = (232, 256, 240, 248, 256, 225, 256, 232, 248, 240, 256, 232, 256, 248, 240, 256)
+
+
+def test_rules_park(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_park", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation off, partition 0 alone: 16 contexts")
+    load_tables(s, setup, partitions=0x1, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    # With every context busy the overlap's first beat waits at the ingress for the first credit, which is
+    # that of its own flow's context, so the head takes the FIRST at once and is a few beats behind the
+    # write side when beat 28 comes in. The context then counts two until the chunk ahead is released, and
+    # the overlap is found stale only at its final beat, which waits in the park. The next chunk of the
+    # flow must still start at E.
+    for length, before in PARK_STALE:
+        s.phase(f"every context busy, then a stale overlap of {length} bytes ending {before - length} bytes "
+                f"before E behind the first flow's chunk")
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+        for st in streams:
+            st.send(256, density=0.02)
+        st = streams[0]
+        seq, data = st.take(length, density=0.02)
+        st.seq = seq
+        s.chunk(st.flow, seq_add(seq, -before), data)
+        st.send(64, density=0.03)
+        s.wait_idle()
+        s.counters()
+
+    # Each continuation takes its context as the credit comes back, in the order the chunks ahead started,
+    # while the context before still counts two, so its beats 28 to 31 go into the park behind those of
+    # that context
+    s.phase("every context busy, then a continuation of each flow in turn, beats 28 to 31 parked behind another's")
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    for st in streams:
+        st.send(256, density=0.02)
+    for st, length in zip(streams, PARK_LENGTHS):
+        st.send(length, density=0.02)
+    for st in streams:
+        st.send(64, density=0.02)
+    s.wait_idle()
+    s.counters()
+    set_ctrl(s)
+    s.end()
+    return s
+
+
 TESTS.update({
     "rules_age": (test_rules_age, False, 24),
     "rules_mbist": (test_rules_mbist, False, 20),
     "rules_close": (test_rules_close, False, 21),
     "rules_walk": (test_rules_walk, False, 22),
     "rules_context": (test_rules_context, False, 23),
+    "rules_park": (test_rules_park, False, 25),
 })
 
 

@@ -33,6 +33,23 @@ module rxe_inside_tb;
     .first_waits(first_hold)
   );
 
+  bind rxe_dispatch rxe_rule_park_monitor u_rule_park_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .park_split(park_split),
+    .write_park(early_push && !early_chain),
+    .push_context(current_context),
+    .head_first_held(head_present && head_ready && mixed_hold),
+    .replay_first_held(replay_valid && replay_first && park_mixed && replay_context == park_context),
+    .stale_final_parked(early_push && beat_last && write_stale),
+    .stale_length_sent(early_length_go && early_length_stale),
+    .park_count(park_count),
+    .park_mixed(park_mixed),
+    .park_back(park_context),
+    .park_front(park_front),
+    .context_credit(u_records.credit)
+  );
+
   logic core_clk;
 
   assign core_clk = bench.core_clk;
@@ -138,6 +155,13 @@ module rxe_inside_tb;
   int walk_stale;
   int walk_stale_chained;
   int chunk_over_replay;
+  int park_behind;
+  int park_write_side;
+  int park_first_held;
+  int park_replay_held;
+  int park_stale_final;
+  int park_stale_length;
+  int park_credit_held;
 
   function automatic void reach_verdict();
     string missing;
@@ -160,6 +184,20 @@ module rxe_inside_tb;
       "rules_context": begin
         $display("REACHED chunks taking a context that a pass or rescan waits for %0d", chunk_over_replay);
         if (chunk_over_replay == 0) missing = {missing, " chunk and replay for one context,"};
+      end
+      "rules_park": begin
+        $display("REACHED chunks parked at the write side %0d, behind another %0d, stale finals parked at the write side %0d (%0d lengths sent from the park's register)",
+                 park_write_side, park_behind, park_stale_final, park_stale_length);
+        $display("REACHED first beats held for a slot parked behind another %0d from the queue, %0d from a replay, cycles with a parked slot's credit held %0d",
+                 park_first_held, park_replay_held, park_credit_held);
+        if (park_stale_length == 0) missing = {missing, " a stale final beat parked at the write side with its length from the park,"};
+        if (park_behind == 0) missing = {missing, " a chunk parked behind another,"};
+        // The FIRST paths are out of reach while no parked slot holds its credit, and this case must change once one does
+        if (park_credit_held != 0) begin
+          $display("REACH FAIL: a slot held its credit while its beats were parked in %0d cycles, so a FIRST can meet its parked chunk",
+                   park_credit_held);
+          return;
+        end
       end
       default: return;
     endcase

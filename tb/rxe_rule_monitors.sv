@@ -125,3 +125,81 @@ module rxe_rule_context_monitor (
   end
 
 endmodule
+
+// Beats 28 to 31 of a chunk in the dispatcher's park: chunks parked behind another, first beats held for a
+// slot whose chunk waits there, and stale overlaps whose final beat was parked at the write side
+module rxe_rule_park_monitor #(
+  parameter int CONTEXTS = 64
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic park_split,
+  input logic write_park,
+  input logic [5:0] push_context,
+  input logic head_first_held,
+  input logic replay_first_held,
+  input logic stale_final_parked,
+  input logic stale_length_sent,
+  input logic [2:0] park_count,
+  input logic park_mixed,
+  input logic [5:0] park_back,
+  input logic [5:0] park_front,
+  input logic [CONTEXTS-1:0] context_credit
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  bit trace;
+  bit head_held_before;
+  bit replay_held_before;
+
+  initial trace = $test$plusargs("rules_trace");
+
+  // The park's contexts, each with its chunk's beats still parked
+  logic back_credit;
+  logic front_credit;
+
+  assign back_credit = park_count != 3'd0 && context_credit[park_back];
+  assign front_credit = park_count != 3'd0 && park_mixed && context_credit[park_front];
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      head_held_before = 1'b0;
+      replay_held_before = 1'b0;
+    end else begin
+      if (park_split) rxe_inside_tb.park_behind++;
+      if (write_park) rxe_inside_tb.park_write_side++;
+      if (trace && park_split) $display("TRACE context %0d parks behind context %0d at %0.1f ns",
+                                        push_context, park_back, $realtime);
+      if (trace && write_park) $display("TRACE a chunk parks at the write side at %0.1f ns", $realtime);
+
+      if (head_first_held && !head_held_before) begin
+        rxe_inside_tb.park_first_held++;
+        $display("REACH a FIRST at the head held for context %0d, parked behind context %0d, at %0.1f ns",
+                 park_back, park_front, $realtime);
+      end
+      if (replay_first_held && !replay_held_before) begin
+        rxe_inside_tb.park_replay_held++;
+        $display("REACH a replayed FIRST held for context %0d, parked behind context %0d, at %0.1f ns",
+                 park_back, park_front, $realtime);
+      end
+      head_held_before = head_first_held;
+      replay_held_before = replay_first_held;
+
+      if (stale_final_parked) begin
+        rxe_inside_tb.park_stale_final++;
+        $display("REACH the final beat of a stale overlap parked at the write side at %0.1f ns", $realtime);
+      end
+      if (stale_length_sent) rxe_inside_tb.park_stale_length++;
+
+      // A FIRST for a parked slot needs its credit, which the partition returns only after the parked final
+      // beat, so the holds of such a FIRST are out of reach until this fires
+      if (back_credit || front_credit) begin
+        rxe_inside_tb.park_credit_held++;
+        $display("REACH ERROR context %0d holds its credit while its beats are parked, at %0.1f ns",
+                 back_credit ? park_back : park_front, $realtime);
+      end
+    end
+  end
+
+endmodule
