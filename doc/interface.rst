@@ -1142,7 +1142,10 @@ Chunks, passes and walks
      - The second continues the first in the same context, and the
        ingress waits at the next first beat for that context.
      - ``test=review`` (back-to-back chunks of one flow), ``test=dense``
-       (overlaps queued behind their flows' chunks)
+       (overlaps queued behind their flows' chunks), ``test=rules_park``
+       (overlaps of 232 to 255 bytes wholly before E, whose final beat
+       waits in the park until the RELEASE of the chunk ahead, and the
+       flow's next chunk at E)
    * - A chunk of f whose context has started a pass or rescan after f's
        chunk
      - The chunk waits until nothing of f is in flight and is sorted

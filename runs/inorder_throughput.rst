@@ -242,3 +242,77 @@ the equivalence proof were not run on this RTL.
 Sign-off's goals check then read the in-order figure as 8 in the release 1.1 run
 (``runs/release_1_1.rst``), and the top passed sign-off once its routing ECO clocked the pick
 register later.
+
+The park's two untested paths
+=============================
+
+``test=rules_park`` is a directed case kept apart from the sign-off bench. It runs in ``make
+ci-bench-extra``, which checks its records against the model, and again in ``make ci-rules-reach``,
+where a monitor bound into the dispatcher counts what the park does (``tb/rxe_rule_monitors.sv``).
+
+The final beat of an overlap that turns out stale is now parked at the write side and its length
+sent from the park's register. With partition 0 alone, 16 chunks of 256 bytes take every context,
+and an overlap of 232, 240, 248 or 255 bytes that lies wholly before E then follows the first
+flow's chunk. Its first beat waits at the ingress for a free context, and the first credit to come
+back is that of its own flow's context, so the head takes the FIRST at once and stays a few beats
+behind the write side. Beat 28 arrives while the context counts two, so it goes straight into the
+park, and the final beat (28, 29, 30 or 31) is found stale there. The flow's next chunk starts at
+E and its records check that the length ended the overlap at E. A last phase sends a continuation
+of each of the 16 flows in turn, which parks three chunks behind another.
+
+No case can make a FIRST wait for a slot whose chunk is parked behind another. The FIRST needs the
+slot's credit, and the partition returns a chunk's credit only once the chunk's final beat has
+been written, because the rows still to read are known only from it. The parked beats include the
+final one, so while they wait the slot has given its credit and not had it back, and neither the
+sort nor the gap unit can give that slot a FIRST. Both holds (``mixed_hold`` at the head and the
+replay's term of ``replay_tail_hold``) therefore never act in this cluster. The monitor counts the
+cycles in which a slot with beats in the park holds its credit, and ``test=rules_park`` fails on
+any, since such a FIRST would then need a case of its own.
+
+Survey of every kept run with the monitor (seed 1, wrapper testbench):
+
+======================  ==========  =======  ===========  ============  ============
+Run                     Parked at   Behind   Stale final  FIRST held    Credit held
+                        write side  another  at write     (queue,       with beats
+                                             side         replay)       parked
+======================  ==========  =======  ===========  ============  ============
+``rules_park``          5           3        4            0, 0          0
+``ordering``            95          15       0            0, 0          0
+``partial``             24          13       0            0, 0          0
+``mbist``               18          6        0            0, 0          0
+``egress``              2           5        0            0, 0          0
+``inorder``             12          1        0            0, 0          0
+Others                  7           0        0            0, 0          0
+======================  ==========  =======  ===========  ============  ============
+
+"Others" are ``idle``, ``review``, ``tables``, ``resets``, ``random_7`` and ``random_15``, which
+park at the write side 1, 2, 1, 1, 1 and 1 times. The other 16 runs (``full_load``, ``gaps``,
+``dense``, ``flush_after_full``, ``mbist_sweep``, ``walk``, the other five ``rules_*`` and five
+random seeds) do not park. All 28 runs gave BENCH PASS. The counts come from the wrapper binary of
+``make ci-rules-reach`` run on each case with ``+rules_trace``.
+
+``make ci-rules-reach`` gives::
+
+   REACHED chunks parked at the write side 5, behind another 3, stale finals parked at the write side 4 (4 lengths sent from the park's register)
+   REACHED first beats held for a slot parked behind another 0 from the queue, 0 from a replay, cycles with a parked slot's credit held 0
+   test=rules_park: BENCH PASS, REACH PASS: rules_park
+
+``make park-reach-selftest`` runs the case on three copies of the dispatcher, and each failed:
+
+================================================  ==============================================
+Copy of ``rtl/rxe_dispatch.sv``                   ``test=rules_park``
+================================================  ==============================================
+``early_open`` also needs ``current_skip == 0``,  BENCH PASS, REACH FAIL (stale finals parked 0)
+so overlaps use the head's park
+A RELEASE also returns the slot's credit          BENCH FAIL (20 errors), REACH FAIL (credit held
+                                                  with beats parked in 53 cycles)
+A stale final's length is its own last byte,      BENCH FAIL (20 errors), among them
+not the byte before E                             ``lost record not expected: flow 592``
+================================================  ==============================================
+
+A copy of the RTL with both holds removed (``mixed_hold`` tied low and the replay's term dropped)
+passed all 28 runs in ``tools/sim.mk``, and each sent its last chunk in the same cycle as the RTL
+(``inorder`` at cycle 123,505, 8.00 and 8.00). A mutant of either hold that sign-off draws will
+therefore survive, and no case can kill it while the partition keeps its credit rule. Removing the
+two terms from the RTL is left to the dispatcher's next change. The sign-off bench runs do not
+change, since neither the testbench nor their cases did.
