@@ -316,3 +316,5 @@ passed all 28 runs in ``tools/sim.mk``, and each sent its last chunk in the same
 therefore survive, and no case can kill it while the partition keeps its credit rule. Removing the
 two terms from the RTL is left to the dispatcher's next change. The sign-off bench runs do not
 change, since neither the testbench nor their cases did.
+Sign-off's lock, design and bench checks of the top passed (16 of 16 bench items, in-order 8 and
+8), and ``make ci-gates-idle`` and ``ci-walk-rate`` passed with the new monitor bound in.
