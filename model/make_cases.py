@@ -52,6 +52,7 @@ OP_CLOSED_ROW = 0x1B
 OP_READ_EITHER = 0x1C
 OP_WATCHDOG = 0x1D
 OP_FIGURE_ACCEPT = 0x30
+OP_WAIT_AFTER_ACCEPT = 0x31
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -71,8 +72,6 @@ FIGURE_FULL_LOAD_START = 12
 FIGURE_FULL_LOAD_END = 13
 FIGURE_PARTIAL_START = 14
 FIGURE_PARTIAL_END = 15
-FIGURE_PROBE_AFTER_HELD = 20
-FIGURE_PROBE_NEXT = 21
 
 # Egress modes
 EGRESS_READY = 0
@@ -239,6 +238,12 @@ class Script:
         """Prints the cycles from the first beat of chunk first to that of chunk second, both taken."""
         assert 0 <= first < 1 << 20 and 0 <= second < 1 << 20
         self._op(OP_FIGURE_ACCEPT, figure | (first << 8) | (second << 28))
+
+    def wait_after_accept(self, index, cycles):
+        """Waits for chunk index to be taken, then until the given cycle after its first beat; the run fails if
+        that cycle has passed."""
+        assert 0 <= index < 1 << 20 and 0 <= cycles < 1 << 20
+        self._op(OP_WAIT_AFTER_ACCEPT, index | (cycles << 32))
 
     def closed_row(self, flow):
         """The flow's row is closed and its seq is the offset of the lost record it sent."""
@@ -541,12 +546,12 @@ def test_full_load(setup, seed):
     used = set()
     s.counters()
 
-    # Each held chunk of 256 bytes runs four passes, so the sixteen held slots can keep all 64 contexts
-    # in passes. Fillers come in the order of their held chunks, each about when its chunk's passes end, and
-    # the next held chunk follows a filler after the delay below. An 8-byte filler scans and resolves its
-    # slot within that delay, so the new chunk always finds a free slot. A slot's contexts have no pass
-    # while its filler resolves and the next chunk's passes stream out, so the run comes close to every
-    # context in a pass but does not reach it.
+    s.phase("full-load window: sixteen held 256-byte chunks with nothing else in flight")
+    full_load_window(s, setup, rng, used)
+
+    # Fillers come in the order of their held chunks, each about when its chunk's passes end, and the next
+    # held chunk follows a filler after the delay below. An 8-byte filler scans and resolves its slot
+    # within that delay, so the new chunk always finds a free slot.
     turns = 176
     filler = 8
     delay = 125
@@ -569,46 +574,39 @@ def test_full_load(setup, seed):
         hold(st)
     for turn in range(turns):
         fill()
-        if turn == 16:
-            s.wait_accept(s.chunk_index - 1)
-            s.figure_time(FIGURE_FULL_LOAD_START)
-        if turn == turns - 16:
-            s.wait_accept(s.chunk_index - 1)
-            s.figure_time(FIGURE_FULL_LOAD_END)
         if turn + 16 < turns:
             hold(streams[turn + 16])
     s.wait_idle()
     # Whether a pass had started when its gap closed depends on timing, so hits and rescans only add up
     s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
-
-    s.phase("sixteen held chunks, then two direct chunks before any of their passes can end")
-    free_context_probe(s, setup, rng, used)
     s.end()
     return s
 
 
-# A 256-byte pass cannot end within 255 x 8 cycles of its chunk's first beat, because a context scans one
-# byte every 8 cycles. The first direct chunk comes before that, when all 64 passes are due, so the wait of
-# the second one's first beat tells whether the first found a free context.
-PROBE_CYCLES = 1990
+# The window's edges count from first beats taken at the ingress, because the bench sees only the cluster's
+# ports. A pass over a 256-byte chunk cannot end within 255 x 8 cycles of its chunk's first beat, since a
+# context scans one byte every 8 cycles, so the window ends there. It starts 320 cycles after the sixteenth
+# chunk's first beat, to give the transfers time to go down the bus behind the ingress. The first FIRST
+# follows its chunk's first beat by about 46 cycles and a 256-byte transfer holds the bus for about 36, while
+# the chunks come in 32 cycles apart, so the sixteenth transfer should start about 46 + 15 x 4 = 106 cycles
+# after its chunk's first beat. The window then lasts 2,040 - 15 x 32 - 320 = 1,240 cycles.
+FULL_LOAD_START_CYCLES = 320
+FULL_LOAD_END_CYCLES = 255 * 8
 
 
-def free_context_probe(s, setup, rng, used):
-    streams = [Stream(s, setup, rng, f, 0) for f in pick_flows(rng, 18, used)]
+def full_load_window(s, setup, rng, used):
+    streams = [Stream(s, setup, rng, f, 0) for f in pick_flows(rng, 16, used)]
     gaps = []
     first = s.chunk_index
-    for st in streams[:16]:
+    for st in streams:
         gap_seq, _ = st.take(8)
         st.send(256)
         gaps.append((st, gap_seq))
-    s.wait_accept(first)
-    s.wait_cycles(PROBE_CYCLES)
-    probe = s.chunk_index
-    for st in streams[16:]:
-        st.send(24)
-    s.wait_accept(probe + 1)
-    s.figure_accept(FIGURE_PROBE_AFTER_HELD, first, probe)
-    s.figure_accept(FIGURE_PROBE_NEXT, probe, probe + 1)
+    last = s.chunk_index - 1
+    s.wait_after_accept(last, FULL_LOAD_START_CYCLES)
+    s.figure_time(FIGURE_FULL_LOAD_START)
+    s.wait_after_accept(first, FULL_LOAD_END_CYCLES)
+    s.figure_time(FIGURE_FULL_LOAD_END)
     for st, gap_seq in gaps:
         data = ending_data(setup, rng, st.state(), 8, 0, True, setup.candidates(st.group))
         s.chunk(st.flow, gap_seq, data)

@@ -38,6 +38,9 @@ module rxe_tb;
   // Cycles between the first beats of two chunks taken at the ingress
   localparam logic [7:0] OP_FIGURE_ACCEPT = 8'h30;
 
+  // Waits until a number of cycles after a chunk's first beat was taken
+  localparam logic [7:0] OP_WAIT_AFTER_ACCEPT = 8'h31;
+
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
   localparam logic [2:0] EXPECT_CANCELLABLE = 3'd1;
@@ -1411,6 +1414,18 @@ module rxe_tb;
           else
             $display("FIGURE %s %0d", figure_names[int'(w[7:0])], accepted_at[int'(w[47:28])] - accepted_at[int'(w[27:8])]);
         end
+        OP_WAIT_AFTER_ACCEPT: begin
+          started = cycle;
+          while (!accepted_at.exists(int'(w[19:0])) && cycle - started < STALL_CYCLES) @(negedge core_clk);
+          if (!accepted_at.exists(int'(w[19:0]))) begin
+            fatal($sformatf("chunk %0d never taken", w[19:0]));
+          end else if (cycle > accepted_at[int'(w[19:0])] + longint'(w[51:32])) begin
+            fail($sformatf("cycle %0d after chunk %0d was taken had passed when the script came to it", w[51:32],
+                           w[19:0]));
+          end else begin
+            while (cycle < accepted_at[int'(w[19:0])] + longint'(w[51:32])) @(negedge core_clk);
+          end
+        end
         OP_READ_EITHER: begin
           next = script[pc];
           pc++;
@@ -1440,8 +1455,6 @@ module rxe_tb;
     figure_names[13] = "full_load_end_ns";
     figure_names[14] = "partial_start_ns";
     figure_names[15] = "partial_end_ns";
-    figure_names[20] = "full_load_probe_after_held_cycles";
-    figure_names[21] = "full_load_probe_next_cycles";
 
     errors = 0;
     cycle = 0;
