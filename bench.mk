@@ -1,10 +1,11 @@
-# Testbench checks that look inside the cluster: gated clocks at idle and the merge walk rate
+# Testbench checks that look inside the cluster: gated clocks at idle, the merge walk rate and busy contexts at full load
 
 include tools/sim.mk
 
 INSIDE := $(B)/inside
 INSIDE_TOP := rxe_inside_tb
-INSIDE_BENCH := tb/rxe_inside_tb.sv tb/rxe_gate_edges.sv tb/rxe_walk_monitor.sv tb/rxe_rule_monitors.sv
+INSIDE_BENCH := tb/rxe_inside_tb.sv tb/rxe_gate_edges.sv tb/rxe_walk_monitor.sv tb/rxe_rule_monitors.sv \
+  tb/rxe_busy_monitor.sv
 INSIDE_FILES = $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH)
 INSIDE_BINARY := $(call sim_binary,$(INSIDE_TOP),$(INSIDE))
 
@@ -124,6 +125,61 @@ ci-walk-rate-selftest: $(INSIDE_BINARY)
 .PHONY: inside-walk-fault
 inside-walk-fault:
 	$(call walk_rate,$(INSIDE_BINARY),$(DIR),$(DIR)/walk.log,$(PENDING))
+
+# Busy contexts over test=full_load's window, counted at the four partitions' ports: the run passes with
+# BENCH PASS, BUSY PASS and every figure below printed
+FULL_LOAD_FIGURES := full_load_start_ns full_load_end_ns full_load_window_cycles full_load_busy_contexts \
+  full_load_busy_contexts_u_scan0 full_load_busy_contexts_u_scan1 full_load_busy_contexts_u_scan2 \
+  full_load_busy_contexts_u_scan3 full_load_busy_least
+
+# $(call full_load_busy,BINARY,DIR,LOG): the run from DIR, which holds tests/cases/full_load.hex
+define full_load_busy
+	@log=$(3); \
+	$(call inside_run,$(1),full_load,$$log,$(2)); \
+	grep '^BUSY\|^FIGURE full_load' $$log; \
+	bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	verdict=$$(grep '^BUSY PASS\|^BUSY FAIL' $$log | tail -n 1); \
+	echo "test=full_load: $${bench:-no testbench verdict}, $${verdict:-no busy verdict}"; \
+	missing=0; \
+	for figure in $(FULL_LOAD_FIGURES); do \
+	  grep -q "^FIGURE $$figure " $$log || { echo "ERROR no FIGURE $$figure"; missing=1; }; \
+	done; \
+	case "$$bench|$$verdict" in "BENCH PASS|BUSY PASS:"*) [ $$missing -eq 0 ] ;; *) exit 1 ;; esac
+endef
+
+.PHONY: ci-full-load-busy ci-full-load-busy-selftest inside-full-load-fault
+
+ci-full-load-busy: $(INSIDE_BINARY)
+	$(call full_load_busy,$(INSIDE_BINARY),$(CURDIR),$(INSIDE)/full_load.log)
+
+# Bad inputs: the script with speculation off, whose held chunks wait for their gaps with no pass, and the
+# script without the window's start mark
+FULL_LOAD_TEST := $(INSIDE)/full-load-selftest
+
+ci-full-load-busy-selftest: $(INSIDE_BINARY)
+	rm -rf $(FULL_LOAD_TEST)
+	@mkdir -p $(FULL_LOAD_TEST)/spec-off/tests/cases $(FULL_LOAD_TEST)/no-window/tests/cases
+	sed 's/^01000004000000f1$$/01000004000000f0/' tests/cases/full_load.hex \
+	  > $(FULL_LOAD_TEST)/spec-off/tests/cases/full_load.hex
+	@[ "$$(grep -c '^01000004000000f0$$' $(FULL_LOAD_TEST)/spec-off/tests/cases/full_load.hex)" = 1 ] \
+	  || { echo "ERROR speculation was not turned off in the script copy"; exit 1; }
+	sed 's/^120000000000000c$$/1600000000000063/' tests/cases/full_load.hex \
+	  > $(FULL_LOAD_TEST)/no-window/tests/cases/full_load.hex
+	@[ "$$(grep -c '^1600000000000063$$' $(FULL_LOAD_TEST)/no-window/tests/cases/full_load.hex)" = 1 ] \
+	  || { echo "ERROR the start mark was not taken out of the script copy"; exit 1; }
+	@for copy in spec-off no-window; do \
+	  $(MAKE) --no-print-directory inside-full-load-fault DIR=$(FULL_LOAD_TEST)/$$copy > $(FULL_LOAD_TEST)/$$copy.log 2>&1; \
+	  status=$$?; grep -v '^make' $(FULL_LOAD_TEST)/$$copy.log; \
+	  if [ $$status -eq 0 ]; then echo "ERROR the busy check passed the $$copy copy"; exit 1; fi; \
+	done
+	@grep -q '^BUSY FAIL: fewer than 64 contexts busy' $(FULL_LOAD_TEST)/spec-off/full_load.log \
+	  || { echo "ERROR the spec-off copy failed, but not on busy contexts"; exit 1; }
+	@grep -q '^BUSY FAIL: the window .* was never opened' $(FULL_LOAD_TEST)/no-window/full_load.log \
+	  || { echo "ERROR the no-window copy failed, but not on a missing window"; exit 1; }
+	@echo "failed as expected: no pass in the window, and no window"
+
+inside-full-load-fault:
+	$(call full_load_busy,$(INSIDE_BINARY),$(DIR),$(DIR)/full_load.log)
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)

@@ -1,4 +1,4 @@
-// Testbench runs with checks that look inside the cluster: idle clock gates and the merge walk rate
+// Testbench runs with checks that look inside the cluster: idle clock gates, the merge walk rate and busy contexts
 module rxe_inside_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -36,6 +36,21 @@ module rxe_inside_tb;
   logic core_clk;
 
   assign core_clk = bench.core_clk;
+
+  rxe_busy_monitor u_busy_monitor (
+    .clk(core_clk),
+    .rst_n({bench.dut.u_scan3.core_rst_n, bench.dut.u_scan2.core_rst_n, bench.dut.u_scan1.core_rst_n,
+            bench.dut.u_scan0.core_rst_n}),
+    .dn_valid({bench.dut.u_scan3.dn_valid, bench.dut.u_scan2.dn_valid, bench.dut.u_scan1.dn_valid,
+               bench.dut.u_scan0.dn_valid}),
+    .dn_op({bench.dut.u_scan3.dn_op, bench.dut.u_scan2.dn_op, bench.dut.u_scan1.dn_op, bench.dut.u_scan0.dn_op}),
+    .dn_slot({bench.dut.u_scan3.dn_slot, bench.dut.u_scan2.dn_slot, bench.dut.u_scan1.dn_slot,
+              bench.dut.u_scan0.dn_slot}),
+    .up_valid({bench.dut.u_scan3.up_valid, bench.dut.u_scan2.up_valid, bench.dut.u_scan1.up_valid,
+               bench.dut.u_scan0.up_valid}),
+    .up_data({bench.dut.u_scan3.up_data, bench.dut.u_scan2.up_data, bench.dut.u_scan1.up_data,
+              bench.dut.u_scan0.up_data})
+  );
 
   string test_name;
 
