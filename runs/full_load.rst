@@ -2,83 +2,108 @@ Full load: how many contexts a window can hold
 ===============================================
 
 The requirements define full load as every context scanning speculatively, and ``test=full_load``
-gives the activity for sign-off's power and drop and for the project's power ratios. Its window
-(``full_load_start_ns`` to ``full_load_end_ns``, 22,752 cycles) refills each of the sixteen held
-slots as soon as its filler resolves it. ``runs/power_partial.rst`` found 52.8 of the 64 contexts
-busy in it on average, with ``u_scan3`` at 5.89 of 16. The aim was a window in which all 64
-contexts run speculative passes throughout, such as sixteen held 256-byte chunks sent with no
-filler, measured from the sixteenth chunk's last beat until the first pass can end. No such window
-exists in this design, and by the specification's own rules it can last a few tens of cycles at
-most in any design. The measured window therefore stays as it was.
+gives the activity for sign-off's power and drop and for the project's power ratios over its window
+(``full_load_start_ns`` to ``full_load_end_ns``).
 
-What the specification allows
------------------------------
+Release 1.1
+-----------
 
 A context scans one byte every 8 cycles, so a pass over a 256-byte chunk holds its context for at
-least 255 x 8 + 1 = 2,041 cycles after the chunk's first beat. Its 32 beats go down the one shared
-downstream bus, which carries one operation a cycle (``dn_op``, ``dn_slot`` and ``dn_data`` are
-common to the four partitions). Sixteen held chunks ask for 64 passes and 2,048 bus cycles, so
-even a top that lost no bus cycle would start its 64th pass 2,016 cycles after its first, 25 cycles
-before the first can end. Kept up, 64 busy contexts consume 8 bytes a cycle, which is all the bus
-carries, and a context stays busy across the end of its pass only if its next pass is already
-queued behind it. The sixteen slots of four passes give exactly 64 passes and no spare, and a slot
-is freed only after all four of its passes have ended, so every context waits between passes for
-a new held chunk to be taken and replayed.
+least 255 x 8 + 1 = 2,041 cycles. Release 1.1 sends each of a held chunk's four speculative passes
+down the one shared downstream bus on its own, 32 beats a pass, and the gap unit replays one pass
+every 36.1 cycles (16 passes in 578 cycles). Within 2,041 cycles at most 2,041 / 36.1 = 56.5 passes
+can have started before the first can end, so no window of release 1.1 holds more than 56.5 busy
+contexts on average, whatever order the dispatcher picks free contexts in. Lowest index first puts
+the shortfall in ``u_scan3``.
 
-What the design does
---------------------
+An earlier version of this record said that by the specification's rules such a window could last a
+few tens of cycles at most in any design. That holds only for a design that sends each pass on its
+own. A design that sends a speculative chunk down the bus once for all four of its passes, raising
+the ``dn_valid`` bit of each partition together, sends sixteen held 256-byte chunks in 16 x 32 bus
+cycles. All 64 contexts are then in speculative passes from the last FIRST until the first pass can
+end, about 1,500 cycles. Release 1.2 makes that change.
 
-The gap unit replays one pass at a time. In the closing phase of ``test=full_load`` (below) a
-pass's FIRST followed the one before by 36.1 cycles on average (16 passes in 578 cycles), 4.1
-cycles more than its 32 beats. At that rate 54 passes had started 1,991 cycles after the first
-held chunk, shortly before the first pass could end. Over a window no more than 2,041 / 36.1 = 56.5
-contexts can be in passes on average, whatever order the dispatcher picks free contexts in. The
-pick order decides only which partition takes the shortfall, and lowest index first puts it in
-``u_scan3``. The current window reaches 93% of that bound.
+The window
+----------
 
-These figures, and the busy contexts below, come from a monitor on the partitions' ports in an RTL
-run (a context is busy from its FIRST or SINGLE to its DONE), which the project does not keep:
+Right after its tables are loaded, with speculation on, ``test=full_load`` gives sixteen flows an
+8-byte gap each and sends each a 256-byte chunk behind it. The sixteen chunks fill the sixteen slots
+of the held-chunk buffer, and nothing else is in flight. The sign-off bench sees only the cluster's
+ports, so the window's edges count from first beats taken at the ingress:
 
-==========  =====================  =======================================
-Partition   Busy contexts (of 16)  Cause of the shortfall
-==========  =====================  =======================================
-u_scan0     15.55                  slot turnover
-u_scan1     15.57                  slot turnover
-u_scan2     15.59                  slot turnover
-u_scan3     5.86                   replay rate, lowest index picked first
-Total       52.57                  bus busy in 81.6% of the window's cycles
-==========  =====================  =======================================
+=====================  ==========================================================
+Edge                   Cycle
+=====================  ==========================================================
+full_load_start_ns     320 cycles after the first beat of the sixteenth held chunk
+full_load_end_ns       2,040 cycles after the first beat of the first held chunk
+=====================  ==========================================================
 
-The proposed window (sixteen held chunks, from the sixteenth chunk's last beat to the first
-possible end) would start with about 13 passes running and end with about 55, averaging about 34
-contexts, so it would have lowered the full-load power at which the drop is judged.
+No pass can end before the window does. The start leaves time for the transfers, which lag behind
+the ingress. In a traced run of release 1.1 the first FIRST followed the first chunk's first beat by 46 cycles, and
+a 256-byte transfer held the bus for 36 cycles while the chunks came in 32 cycles apart, so sixteen
+joint transfers at that rate would start their last about 106 cycles after the sixteenth chunk's
+first beat, 214 cycles before the window opens. The script fails the run if an edge's cycle has
+passed when the script reaches it. On the present RTL the window runs from 15,017.9 to 16,119.0 ns,
+1,240 cycles. Fillers then close the sixteen gaps. The refill phase that gave the earlier window
+(22,752 cycles, each held slot refilled as soon as its filler resolved it) follows with its records
+and counters, but no longer marks the window. The closing phase that probed for a free context, and
+its figures ``full_load_probe_after_held_cycles`` and ``full_load_probe_next_cycles``, are gone,
+because the count below replaces it.
 
-What the bench shows at its ports
----------------------------------
+The check
+---------
 
-``test=full_load`` now ends with a third phase, after its window and counters, that shows the
-shortfall at the ports. Sixteen new flows get held 256-byte chunks with speculation on, and nothing
-else is in flight, so 64 passes are due. Two direct 24-byte chunks of two more flows follow, the
-first offered 1,990 cycles after the first held chunk's first beat was taken. The bench prints::
+``make ci-full-load-busy`` runs ``test=full_load`` in the wrapper testbench that may look inside the
+cluster (``tb/rxe_inside_tb.sv``). A monitor (``tb/rxe_busy_monitor.sv``) watches the ports of
+``u_scan0`` to ``u_scan3``: a context is busy from the cycle of its FIRST or SINGLE (``dn_valid``,
+``dn_op``, ``dn_slot``) to the cycle of its DONE (``up_valid``, ``up_data``). It follows the bench's
+time marks, so it counts exactly the window that sign-off's power reads. It prints the mean busy
+contexts over the window (``FIGURE full_load_busy_contexts``), the mean of each partition, the window
+length and the least count in any cycle. The check fails if fewer than 64 contexts are busy in any
+cycle of the window, if the window is missing, empty or shorter than 1,000 cycles, if a DONE comes
+for a slot with no chunk, if the bench fails, or if a figure is missing. ``make
+ci-full-load-busy-selftest`` sees it fail on a copy of the script with speculation off (0.00 busy)
+and on one without the start mark (no window). The check is not in CI's steps, because it fails on
+this RTL.
 
-    FIGURE full_load_probe_after_held_cycles 1991
-    FIGURE full_load_probe_next_cycles 3
+On the release 1.1 RTL (``make ci-full-load-busy``)::
 
-The first direct chunk was taken 1,991 cycles after the first held chunk, before any pass could
-end. The second chunk's first beat followed after exactly the first one's three beats, so
-``in_ready`` did not fall in front of it. The interface specification lists every reason for
-``in_ready`` to fall. With no reset, sweep, MBIST or software access, chunks of 24 bytes or more,
-no chunk ahead waiting for a credit and ``match_ready`` high, the only one left is that no context
-was free for the chunk ahead. The first direct chunk therefore found a free context while all 64
-passes were due and none could have ended, so at no time up to then were all 64 contexts in
-passes. This argument needs no pick order. The phase comes after ``full_load_end_ns``, so the
-window, its activity and the project's power figures are those of the release run.
+    BUSY window full_load_start_ns to full_load_end_ns: 1240 cycles, from 15017.9 to 16119.0 ns
+    BUSY 35 FIRST or SINGLE in the window, the last 2 cycles before its end
+    BUSY first DONE after the window opened: 60 cycles after its end
+    FIGURE full_load_busy_contexts 38.49
+    FIGURE full_load_busy_least 21
+    BUSY FAIL: fewer than 64 contexts busy in 1240 of 1240 cycles, from 15017.9 ns (least 21, mean 38.49)
+
+The same monitor over the earlier window, on the same RTL, gives the figure that release 1.1 was
+recorded with:
+
+==========  ==============================  ==========================
+Partition   Earlier window (22,752 cycles)  New window (1,240 cycles)
+==========  ==============================  ==========================
+u_scan0     14.31                           16.00
+u_scan1     15.68                           14.37
+u_scan2     15.73                           7.29
+u_scan3     6.88                            0.83
+Total       52.60 (least 51)                38.49 (least 21)
+==========  ==============================  ==========================
+
+The new window reads lower on release 1.1, because the passes are still starting in it: 21 are
+running when it opens and 56 when it closes. Until the joint transfer lands, sign-off's full-load
+power on release 1.1 is therefore lower on this window than it was on the earlier one.
+
+Release 1.2
+-----------
+
+Not yet run on the release 1.2 RTL. This section will give the output of ``make ci-full-load-busy``
+on that RTL (window length, busy contexts of each partition, the margins of the last FIRST before the
+window and the first DONE after it), and the project's power ratios and drop on the new window.
 
 Sign-off's window
 -----------------
 
-Sign-off's ``[power]`` table named the workload but no window, so sign-off's power and drop were
-averaged over the whole ``test=full_load`` run, whose reset sweep and table load take 22,958 of its
+This section and the two after it were measured on the earlier window. Sign-off's ``[power]``
+table named the workload but no window, so sign-off's power and drop were averaged over the whole ``test=full_load`` run, whose reset sweep and table load take 22,958 of its
 53,376 cycles before the held chunks start. Both levels now set ``from_ns = "full_load_start_ns"``
 and ``to_ns = "full_load_end_ns"`` in ``signoff/rxe_scan.toml`` and ``signoff/rxe_cluster.toml``, so
 the drop is judged at full-load power.
@@ -86,8 +111,8 @@ the drop is judged at full-load power.
 Results
 -------
 
-The window and its activity are unchanged, and the build is a copy of the routed release-1.0
-layout of both levels, so the project's checks (``make ci-target-power-ratio`` and ``make
+The window and its activity were those of the release, and the build was a copy of the routed
+release-1.0 layout of both levels, so the project's checks (``make ci-target-power-ratio`` and ``make
 ci-target-ir-sum``, typical corner, extracted parasitics, SRAMs left out of the power) give the
 release figures again, digit for digit. Standard-cell power in mW:
 
@@ -174,6 +199,10 @@ release 1.1 run (``runs/release_1_1.rst``) gives the sign-off figures on the fin
 Not checked
 -----------
 
-The busy-context figures come from a monitor that is not part of the project. The project's
-power and drop ran on the release layout only, because neither the RTL nor the window changed.
-The top's mutant draw was not run again. The drop counts no package or bump resistance, and current density is not judged.
+Neither sign-off's power and drop nor the project's ratios and summed drop have been run on the new
+window, so the figures above and those of release 1.1 (partial load 31.90% of full load) stand for
+the earlier window. The new window has no ingress, downstream or egress traffic at the top, so the
+partial-load ratio is expected to rise toward 35% (design review, R15). The bench figures in
+``runs/signoff.csv`` still hold the earlier window's edges and the two probe figures, so sign-off's
+record check will fail until a whole run renews them. The top's mutant draw was not run again on the
+new script. The drop counts no package or bump resistance, and current density is not judged.
