@@ -20,7 +20,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Port groups
 set reset_port [get_ports core_rst_n]
-set downstream [get_ports {wake dn_valid dn_op[*] dn_slot[*] dn_aux[*] dn_data[*]}]
+set downstream [get_ports {wake dn_valid dn_op[*] dn_slot[*] dn_aux[*] dn_data[*] dn_index[*]}]
 set upstream_in [get_ports up_ready]
 set upstream_out [get_ports {up_valid up_data[*]}]
 set scan_inputs [get_ports {scan_in[*]}]

@@ -18,6 +18,7 @@ module rxe_scan
   input  logic [SLOT_BITS-1:0] dn_slot,
   input  logic [24:0] dn_aux,
   input  logic [63:0] dn_data,
+  input  logic [1:0] dn_index,
 
   output logic up_valid,
   input  logic up_ready,
@@ -62,6 +63,7 @@ module rxe_scan
   logic [SLOT_BITS-1:0] dn_slot_q;
   logic [24:0] dn_aux_q;
   logic [63:0] dn_data_q;
+  logic [1:0] dn_index_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -77,6 +79,7 @@ module rxe_scan
       dn_slot_q <= dn_slot;
       dn_aux_q <= dn_aux;
       dn_data_q <= dn_data;
+      dn_index_q <= dn_index;
     end
   end
 
@@ -104,6 +107,15 @@ module rxe_scan
   assign dn_context = dn_slot_q[CTX_BITS-1:0];
   assign dn_pipe = dn_slot_q[SLOT_BITS-1];
   assign dn_line = $clog2(LINES)'(int'(dn_pipe) * CONTEXTS + int'(dn_context));
+
+  // Start state
+  // A marked FIRST is one pass of a joint transfer, which this partition scans from the sent state plus
+  // its index. A SINGLE keeps its last byte index in aux[15:8], so its bit 8 is never a mark.
+  logic first_mark;
+  logic [7:0] first_start;
+
+  assign first_mark = dn_op_q == OP_FIRST && dn_aux_q[8];
+  assign first_start = first_mark ? dn_aux_q[7:0] + {6'd0, dn_index_q} : dn_aux_q[7:0];
 
   // Memory test
   logic bist_active;
@@ -195,7 +207,7 @@ module rxe_scan
       .first_valid(first_valid && (int'(dn_pipe) == p)),
       .final_valid(final_valid && (int'(dn_pipe) == p)),
       .chunk_context(dn_context),
-      .first_start(dn_aux_q[7:0]),
+      .first_start(first_start),
       .first_skip(dn_aux_q[23:16]),
       .first_cont(dn_aux_q[24]),
       .final_last(final_last),

@@ -20,7 +20,7 @@ set x [expr {[$core xMin] / double($dbu) + $column + 4.0}]
 
 # West to east: clock and reset, downstream bus, upstream bus, test
 set order {
-  core_clk core_rst_n wake dn_valid dn_op dn_slot dn_aux dn_data
+  core_clk core_rst_n wake dn_valid dn_op dn_slot dn_aux dn_data dn_index
   up_ready up_valid up_data scan_en scan_in scan_out
 }
 set placed 0

@@ -56,7 +56,7 @@ module reset_x_tb;
 
   rxe_scan dut (
     .core_clk, .core_rst_n, .wake, .dn_valid(1'b0), .dn_op('x), .dn_slot('x), .dn_aux('x),
-    .dn_data('x), .up_valid, .up_ready(1'b1), .up_data(),
+    .dn_data('x), .dn_index(2'd0), .up_valid, .up_ready(1'b1), .up_data(),
     .scan_en(1'b0), .scan_in('x), .scan_out()
   );
 

@@ -28,7 +28,7 @@ module scan_shift_tb;
 `else
   rxe_scan dut (
     .core_clk(clk), .core_rst_n(1'bx), .wake(1'bx), .dn_valid(1'bx), .dn_op('x), .dn_slot('x),
-    .dn_aux('x), .dn_data('x), .up_valid(), .up_ready(1'bx), .up_data(),
+    .dn_aux('x), .dn_data('x), .dn_index('x), .up_valid(), .up_ready(1'bx), .up_data(),
     .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
 `endif
