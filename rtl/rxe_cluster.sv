@@ -58,7 +58,7 @@ module rxe_cluster
   // Core downstream requests
   logic [PARTITIONS-1:0] core_wake;
   logic core_dn_valid;
-  logic [1:0] core_dn_part;
+  logic [PARTITIONS-1:0] core_dn_parts;
   logic [2:0] core_dn_op;
   logic [SLOT_BITS-1:0] core_dn_slot;
   logic [24:0] core_dn_aux;
@@ -203,7 +203,7 @@ module rxe_cluster
     .up_data(up_data),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
-    .core_dn_part(core_dn_part),
+    .core_dn_parts(core_dn_parts),
     .core_dn_op(core_dn_op),
     .core_dn_slot(core_dn_slot),
     .core_dn_aux(core_dn_aux),
@@ -254,7 +254,7 @@ module rxe_cluster
     .core_rst_n(core_rst_sync_n),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
-    .core_dn_part(core_dn_part),
+    .core_dn_parts(core_dn_parts),
     .core_dn_op(core_dn_op),
     .core_dn_slot(core_dn_slot),
     .core_dn_aux(core_dn_aux),

@@ -32,7 +32,7 @@ module rxe_dispatch
   // downstream requests
   output logic [PARTITIONS-1:0] core_wake,
   output logic core_dn_valid,
-  output logic [1:0] core_dn_part,
+  output logic [PARTITIONS-1:0] core_dn_parts,
   output logic [2:0] core_dn_op,
   output logic [SLOT_BITS-1:0] core_dn_slot,
   output logic [24:0] core_dn_aux,
@@ -101,9 +101,16 @@ module rxe_dispatch
   input  logic [7:0] start_last,
   output logic start_grant,
   output logic [5:0] start_context,
+  input  logic joint_request,
+  output logic joint_grant,
+  output logic joint_none,
+  output logic [3:0] joint_slot,
+  output logic [PARTITIONS-1:0] joint_parts,
   input  logic replay_valid,
   input  logic [2:0] replay_op,
-  input  logic [5:0] replay_context,
+  input  logic [PARTITIONS-1:0] replay_parts,
+  input  logic [3:0] replay_dn_slot,
+  input  logic replay_mark,
   input  logic [24:0] replay_aux,
   input  logic [63:0] replay_data,
   output logic replay_ready,
@@ -265,6 +272,7 @@ module rxe_dispatch
   logic [4:0] undecided;
   logic [7:0] spare;
   logic pass_yield;
+  logic joint_yield;
   logic [5:0] free_context;
   logic [38:0] row;
   logic flow_event;
@@ -584,9 +592,8 @@ module rxe_dispatch
   logic [3:0][7:0] park_last;
   logic [ALL_CONTEXTS-1:0] start_here;
   logic [ALL_CONTEXTS-1:0] release_here;
-  logic [5:0] start_context_dn;
-  logic start_dn;
   logic tail_hold;
+  logic replay_twice;
   logic replay_tail_hold;
   logic any_unreleased;
   logic park_mixed;
@@ -674,7 +681,7 @@ module rxe_dispatch
     if (replay_first && replay_final) begin
       replay_op_out = OP_SINGLE;
     end else if (replay_first) begin
-      replay_aux_out[15:8] = 8'd0;
+      replay_aux_out[15:8] = {7'd0, replay_mark};
     end else if (replay_op == OP_BEAT) begin
       replay_aux_out = replay_final ? {17'd1, replay_last_now} : 25'd0;
     end
@@ -727,22 +734,22 @@ module rxe_dispatch
 
   always_ff @(posedge clk) begin
     if (load_ingress) begin
-      core_dn_part <= head_context[5:4];
+      core_dn_parts <= PARTITIONS'(1) << head_context[5:4];
       core_dn_slot <= head_context[3:0];
       core_dn_op <= head_op;
       aux_high <= head_aux[24:16];
       aux_low <= head_aux[10:0];
       core_dn_data <= queue_data[read_ptr];
     end else if (load_park) begin
-      core_dn_part <= front_context[5:4];
+      core_dn_parts <= PARTITIONS'(1) << front_context[5:4];
       core_dn_slot <= front_context[3:0];
       core_dn_op <= OP_BEAT;
       aux_high <= '0;
       aux_low <= {2'd0, park_final[park_read], park_final[park_read] ? park_last[park_read] : 8'd0};
       core_dn_data <= park_data[park_read];
     end else if (load_replay) begin
-      core_dn_part <= replay_context[5:4];
-      core_dn_slot <= replay_context[3:0];
+      core_dn_parts <= replay_parts;
+      core_dn_slot <= replay_dn_slot;
       core_dn_op <= replay_op_out;
       aux_high <= replay_aux_out[24:16];
       aux_low <= replay_aux_out[10:0];
@@ -751,13 +758,18 @@ module rxe_dispatch
   end
 
   // Chunks not yet released, by context
-  assign start_dn = (load_ingress & head_first) | (load_replay & replay_first);
-  assign start_context_dn = load_ingress ? head_context : replay_context;
-
+  // A joint FIRST counts in slot s of every partition it goes to.
   always_comb begin
     start_here = '0;
     release_here = '0;
-    start_here[start_context_dn] = start_dn;
+    if (load_ingress && head_first) begin
+      start_here[head_context] = 1'b1;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (load_replay && replay_first && replay_parts[p]) begin
+        start_here[{p[1:0], replay_dn_slot}] = 1'b1;
+      end
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       if (credit_valid[p] && credit_release[p]) begin
         release_here[{p[1:0], credit_slot[p]}] = 1'b1;
@@ -889,8 +901,16 @@ module rxe_dispatch
     end
   end
 
-  assign replay_tail_hold = ((replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & unreleased[replay_context][1])
-                          | (replay_first & park_mixed & (replay_context == park_context));
+  // Beats 28 to 31 of a joint chunk wait while the slot counts two in any of its partitions
+  always_comb begin
+    replay_twice = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      replay_twice = replay_twice | (replay_parts[p] & unreleased[{p[1:0], replay_dn_slot}][1]);
+    end
+  end
+
+  assign replay_tail_hold = ((replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & replay_twice)
+                          | (replay_first & park_mixed & replay_parts[park_context[5:4]] & (replay_dn_slot == park_context[3:0]));
   assign any_unreleased = |unreleased;
 
   // Records
@@ -925,10 +945,21 @@ module rxe_dispatch
   logic any_busy;
   logic any_lost;
 
+  logic commit_joint;
+  logic joint_valid;
+  logic joint_ready;
+  logic [5:0] joint_context;
+
+  // A joint start shares the record write with the others and is decided beside the single one, from the
+  // registered joint search, so it adds nothing to the free pick's path
   assign start_grant = start_valid & ~sort_commit & free_valid & ~commit_block & ~pass_yield;
   assign start_context = free_context;
-  assign commit_valid = sort_commit | start_grant;
-  assign commit_context = sort_commit ? sort_context : free_context;
+  assign joint_ready = joint_request & joint_valid & ~commit_block & ~joint_yield;
+  assign joint_grant = joint_ready & ~sort_commit;
+  assign commit_joint = joint_grant;
+  assign commit_valid = sort_commit | start_grant | joint_ready;
+  assign commit_context = sort_commit ? sort_context : (joint_request ? joint_context : free_context);
+  assign joint_slot = joint_context[3:0];
   assign commit_flow = sort_commit ? sort_flow : start_flow;
   assign commit_seq = sort_commit ? sort_seq : start_seq;
   assign commit_group = sort_commit ? row[14:8] : start_group;
@@ -954,6 +985,7 @@ module rxe_dispatch
     .commit_candidate(commit_candidate),
     .commit_last(commit_last),
     .commit_known(commit_known),
+    .commit_joint(commit_joint),
     .pending_valid(pending_valid),
     .pending_context(pending_context),
     .pending_flow(pending_flow),
@@ -983,6 +1015,10 @@ module rxe_dispatch
     .free_valid(free_valid),
     .free_context(free_context),
     .open_count(open_count),
+    .joint_valid(joint_valid),
+    .joint_none(joint_none),
+    .joint_context(joint_context),
+    .joint_parts(joint_parts),
     .match_context(match_context),
     .match_flow(match_flow),
     .match_seq(match_seq),
@@ -1212,6 +1248,24 @@ module rxe_dispatch
     end
   end
 
+  // A joint start takes a context in every enabled partition, so it waits until that many are spare
+  logic [2:0] enabled_count;
+
+  always_comb begin
+    enabled_count = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      enabled_count = enabled_count + {2'd0, part_enable[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joint_yield <= 1'b1;
+    end else begin
+      joint_yield <= spare[7] | (spare < {5'd0, enabled_count} + {7'd0, first_waiting});
+    end
+  end
+
   // Status
   assign flush_busy = flush_running | closing | any_lost | flush_draining;
   assign idle = ~any_busy & ~any_lost & ~any_unreleased & (park_count == 3'd0) & (beat_count == 6'd0) & ~beat_valid & (sort_state == SORT_IDLE) & (decision_count == 3'd0) & ~d0_valid & ~d1_valid & ~d2_valid & ~core_dn_valid & ~table_busy;
@@ -1222,7 +1276,7 @@ module rxe_dispatch
       core_wake <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_part == p[1:0]) | (part_enable[p] & ((beat_count != 6'd0) | beat_valid | replay_valid));
+        core_wake[p] <= part_busy[p] | (core_dn_valid && core_dn_parts[p]) | (part_enable[p] & ((beat_count != 6'd0) | beat_valid | replay_valid));
       end
     end
   end

@@ -4,7 +4,8 @@
 // in flops that the flow compare searches in parallel; the wide fields are only ever read by index, through one
 // port for match events and one shared by done events and the sort. A new record is written one cycle after it
 // is decided, which keeps the decision off the wide update. The records of each partition sit in a bank of their
-// own behind a root clock gate, so the banks of idle partitions stop.
+// own behind a root clock gate, so the banks of idle partitions stop. A joint transfer writes one record in each
+// partition it goes to, all to the same slot number, in one cycle.
 module rxe_dispatch_records
   import rxe_pkg::*;
 (
@@ -25,6 +26,7 @@ module rxe_dispatch_records
   input  logic [1:0] commit_candidate,
   input  logic [7:0] commit_last,
   input  logic commit_known,
+  input  logic commit_joint,
   output logic pending_valid,
   output logic [5:0] pending_context,
   output logic [10:0] pending_flow,
@@ -68,6 +70,12 @@ module rxe_dispatch_records
   output logic free_valid,
   output logic [5:0] free_context,
   output logic [6:0] open_count,
+
+  // slot number open in every enabled partition
+  output logic joint_valid,
+  output logic joint_none,
+  output logic [5:0] joint_context,
+  output logic [PARTITIONS-1:0] joint_parts,
 
   // lookup for match events
   input  logic [5:0] match_context,
@@ -146,14 +154,23 @@ module rxe_dispatch_records
   logic [7:0] apply_last;
   logic apply_known;
   logic apply_length;
-  logic apply_record;
+  logic apply_joint;
+  logic [PARTITIONS-1:0] apply_joint_parts;
+  logic [PARTITIONS-1:0] apply_parts;
+  logic [PARTITIONS-1:0] apply_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_valid <= 1'b0;
+      apply_joint <= 1'b0;
     end else begin
       apply_valid <= commit_valid;
+      apply_joint <= commit_joint;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_joint_parts <= joint_parts;
   end
 
   always_ff @(posedge clk) begin
@@ -170,8 +187,21 @@ module rxe_dispatch_records
     end
   end
 
+  // Partitions written, none without a record write. A joint record's context is the one in the lowest of its
+  // partitions, so the length of a chunk in a partition left out never meets it.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      apply_parts[p] = apply_joint ? apply_joint_parts[p] : apply_valid & (apply_context[5:4] == p[1:0]);
+    end
+  end
+
   // A busy context takes the new record in its other slot
-  assign apply_record = cur_valid[apply_context] ? ~head[apply_context] : head[apply_context];
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      apply_record[p] = cur_valid[{p[1:0], apply_context[3:0]}] ? ~head[{p[1:0], apply_context[3:0]}] : head[{p[1:0], apply_context[3:0]}];
+    end
+  end
+
   assign pending_valid = apply_valid;
   assign pending_context = apply_context;
   assign pending_flow = apply_flow;
@@ -228,7 +258,9 @@ module rxe_dispatch_records
     length_hot = '0;
     retire_hot = '0;
     credit_hot = '0;
-    apply_hot[apply_context][apply_record] = apply_valid;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      apply_hot[{p[1:0], apply_context[3:0]}][apply_record[p]] = apply_parts[p];
+    end
     length_hot[waiting_context][waiting_record] = length_drain;
     retire_hot[retire_context] = retire_valid;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -274,7 +306,7 @@ module rxe_dispatch_records
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      bank_enable[p] <= ~rst_n | part_busy[p] | (commit_valid & (commit_context[5:4] == p[1:0])) | (apply_valid & (apply_context[5:4] == p[1:0]));
+      bank_enable[p] <= ~rst_n | part_busy[p] | (commit_valid & (commit_context[5:4] == p[1:0])) | (commit_joint & joint_parts[p]) | apply_parts[p];
     end
   end
 
@@ -323,7 +355,7 @@ module rxe_dispatch_records
         for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
           if (apply_hot[BASE + s] != 2'd0) begin
             bank_credit[s] <= 1'b0;
-            bank_latest[s] <= apply_record;
+            bank_latest[s] <= apply_record[p];
           end
           if (credit_hot[BASE + s]) begin
             bank_credit[s] <= 1'b1;
@@ -389,7 +421,7 @@ module rxe_dispatch_records
           if (apply_hot[BASE + s][k]) begin
             bank_group[s][k] <= apply_group;
             bank_slot[s][k] <= apply_slot;
-            bank_candidate[s][k] <= apply_candidate;
+            bank_candidate[s][k] <= apply_joint ? 2'(p) : apply_candidate;
           end
         end
       end
@@ -521,7 +553,7 @@ module rxe_dispatch_records
   assign match_cancel = cancel[match_context][match_record];
 
   // Found context
-  assign probe_credit = credit[found_context] & ~(apply_valid & apply_context == found_context);
+  assign probe_credit = credit[found_context] & ~(apply_parts[found_context[5:4]] & apply_context[3:0] == found_context[3:0]);
   assign probe_next = next_valid[found_context];
   assign probe_latest = latest[found_context] == found_slot;
 
@@ -627,7 +659,8 @@ module rxe_dispatch_records
 
   logic pick_valid;
   logic taken_valid;
-  logic [5:0] taken_context;
+  logic [PARTITIONS-1:0] taken_parts;
+  logic [3:0] taken_context;
   logic [6:0] open_sum;
   logic [6:0] open_registered;
 
@@ -647,28 +680,94 @@ module rxe_dispatch_records
   end
 
   // Open contexts, less the records of the last two cycles that the count has not seen
-  logic [1:0] open_unseen;
+  logic [3:0] open_unseen;
 
-  assign open_unseen = {1'b0, apply_valid} + {1'b0, taken_valid};
-  assign open_count = open_registered > {5'd0, open_unseen} ? open_registered - {5'd0, open_unseen} : 7'd0;
+  always_comb begin
+    open_unseen = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      open_unseen = open_unseen + {3'd0, apply_parts[p]} + {3'd0, taken_parts[p]};
+    end
+  end
+
+  assign open_count = open_registered > {3'd0, open_unseen} ? open_registered - {3'd0, open_unseen} : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       free_context <= '0;
       taken_valid <= 1'b0;
+      taken_parts <= '0;
       taken_context <= '0;
     end else begin
       pick_valid <= pick_any_valid;
       free_context <= pick_any;
       taken_valid <= apply_valid;
-      taken_context <= apply_context;
+      taken_parts <= apply_parts;
+      taken_context <= apply_context[3:0];
     end
   end
 
   // The pick was made before the last two cycles' records were written, so it is void if it names one of
   // their contexts, and also if its partition has just been disabled
-  assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(apply_valid & apply_context == free_context) & ~(taken_valid & taken_context == free_context);
+  assign free_valid = pick_valid & part_enable[free_context[5:4]] & ~(apply_parts[free_context[5:4]] & apply_context[3:0] == free_context[3:0]) & ~(taken_parts[free_context[5:4]] & taken_context == free_context[3:0]);
+
+  // Joint slot search
+  // Slot numbers whose credit is held with no next record in every enabled partition are registered on their
+  // own, apart from the free pick, whose path has no time to spare, and the lowest one is taken in the next
+  // cycle. The register has not seen the records of the last two cycles, so a slot number written since in
+  // any partition voids the result, and so does any change of the enables.
+  logic [CONTEXTS_PER_PART-1:0] joint_open_now;
+  logic [CONTEXTS_PER_PART-1:0] joint_open;
+  logic joint_same_parts;
+  logic joint_found;
+  logic [3:0] joint_slot;
+  logic [1:0] joint_first;
+
+  always_comb begin
+    for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+      joint_open_now[s] = part_enable != '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (part_enable[p] && !(credit[CONTEXTS_PER_PART * p + s] && !(valid[CONTEXTS_PER_PART * p + s] == 2'b11))) begin
+          joint_open_now[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joint_open <= '0;
+      joint_parts <= '0;
+    end else begin
+      joint_open <= joint_open_now;
+      joint_parts <= part_enable;
+    end
+  end
+
+  always_comb begin
+    joint_found = 1'b0;
+    joint_slot = '0;
+    for (int s = CONTEXTS_PER_PART - 1; s >= 0; s--) begin
+      if (joint_open[s]) begin
+        joint_found = 1'b1;
+        joint_slot = s[3:0];
+      end
+    end
+  end
+
+  always_comb begin
+    joint_first = '0;
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      if (joint_parts[p]) begin
+        joint_first = p[1:0];
+      end
+    end
+  end
+
+  assign joint_context = {joint_first, joint_slot};
+  assign joint_same_parts = joint_parts == part_enable;
+  assign joint_valid = joint_found & joint_same_parts & ~(apply_valid & apply_context[3:0] == joint_slot) & ~(taken_valid & taken_context == joint_slot);
+  assign joint_none = ~joint_found & joint_same_parts;
 
   // Activity per partition
   always_comb begin

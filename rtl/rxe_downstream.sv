@@ -1,8 +1,9 @@
 // Downstream bus to the partitions, its output register and the wake lines.
 // A partition's wake rises for core traffic or a pending management operation, and a request
 // for that partition is taken only once its wake has been high for two cycles, so the partition's
-// root clock is running when the operation arrives. Management operations win over core requests,
-// and BIST operations over register operations.
+// root clock is running when the operation arrives. A core request names its partitions by a mask,
+// several of them for a joint transfer, and waits until all of them are awake. Management operations
+// win over core requests, and BIST operations over register operations.
 module rxe_downstream
   import rxe_pkg::*;
 (
@@ -12,7 +13,7 @@ module rxe_downstream
   // Core requests
   input  logic [PARTITIONS-1:0] core_wake,
   input  logic core_dn_valid,
-  input  logic [1:0] core_dn_part,
+  input  logic [PARTITIONS-1:0] core_dn_parts,
   input  logic [2:0] core_dn_op,
   input  logic [SLOT_BITS-1:0] core_dn_slot,
   input  logic [24:0] core_dn_aux,
@@ -47,7 +48,6 @@ module rxe_downstream
   logic [PARTITIONS-1:0] wake_held;
   logic [PARTITIONS-1:0] awake;
   logic [PARTITIONS-1:0] wake_next;
-  logic [PARTITIONS-1:0] core_part_mask;
   logic bist_take;
   logic mgmt_take;
   logic core_take;
@@ -56,10 +56,9 @@ module rxe_downstream
   assign awake = wake & wake_held;
 
   // Arbitration
-  assign core_part_mask = PARTITIONS'(1) << core_dn_part;
   assign bist_take = bist_dn_valid & ((awake & bist_dn_part_mask) == bist_dn_part_mask);
   assign mgmt_take = mgmt_dn_valid & ~bist_dn_valid & ((awake & mgmt_dn_part_mask) == mgmt_dn_part_mask);
-  assign core_take = core_dn_valid & ~bist_take & ~mgmt_take & ((awake & core_part_mask) != '0);
+  assign core_take = core_dn_valid & ~bist_take & ~mgmt_take & ((awake & core_dn_parts) == core_dn_parts);
 
   assign bist_dn_ready = bist_take;
   assign mgmt_dn_ready = mgmt_take;
@@ -67,7 +66,7 @@ module rxe_downstream
 
   // Wake stays up while a request waits and through the cycle in which it is on the bus
   assign wake_next = core_wake
-                   | ({PARTITIONS{core_dn_valid}} & core_part_mask)
+                   | ({PARTITIONS{core_dn_valid}} & core_dn_parts)
                    | ({PARTITIONS{bist_dn_valid}} & bist_dn_part_mask)
                    | ({PARTITIONS{mgmt_dn_valid}} & mgmt_dn_part_mask)
                    | dn_valid;
@@ -103,7 +102,7 @@ module rxe_downstream
       dn_aux <= mgmt_dn_aux;
       dn_data <= mgmt_dn_data;
     end else if (core_take) begin
-      dn_valid <= core_part_mask;
+      dn_valid <= core_dn_parts;
       dn_op <= core_dn_op;
       dn_slot <= core_dn_slot;
       dn_aux <= core_dn_aux;

@@ -25,7 +25,7 @@ module rxe_flow_core
   input  logic [PARTITIONS-1:0][31:0] up_data,
   output logic [PARTITIONS-1:0] core_wake,
   output logic core_dn_valid,
-  output logic [1:0] core_dn_part,
+  output logic [PARTITIONS-1:0] core_dn_parts,
   output logic [2:0] core_dn_op,
   output logic [SLOT_BITS-1:0] core_dn_slot,
   output logic [24:0] core_dn_aux,
@@ -249,9 +249,16 @@ module rxe_flow_core
   logic [7:0] start_last;
   logic start_grant;
   logic [5:0] start_context;
+  logic joint_request;
+  logic joint_grant;
+  logic joint_none;
+  logic [3:0] joint_slot;
+  logic [PARTITIONS-1:0] joint_parts;
   logic replay_valid;
   logic [2:0] replay_op;
-  logic [5:0] replay_context;
+  logic [PARTITIONS-1:0] replay_parts;
+  logic [3:0] replay_dn_slot;
+  logic replay_mark;
   logic [24:0] replay_aux;
   logic [63:0] replay_data;
   logic replay_ready;
@@ -313,7 +320,7 @@ module rxe_flow_core
     .first_waiting(first_waiting),
     .core_wake(core_wake),
     .core_dn_valid(core_dn_valid),
-    .core_dn_part(core_dn_part),
+    .core_dn_parts(core_dn_parts),
     .core_dn_op(core_dn_op),
     .core_dn_slot(core_dn_slot),
     .core_dn_aux(core_dn_aux),
@@ -378,9 +385,16 @@ module rxe_flow_core
     .start_last(start_last),
     .start_grant(start_grant),
     .start_context(start_context),
+    .joint_request(joint_request),
+    .joint_grant(joint_grant),
+    .joint_none(joint_none),
+    .joint_slot(joint_slot),
+    .joint_parts(joint_parts),
     .replay_valid(replay_valid),
     .replay_op(replay_op),
-    .replay_context(replay_context),
+    .replay_parts(replay_parts),
+    .replay_dn_slot(replay_dn_slot),
+    .replay_mark(replay_mark),
     .replay_aux(replay_aux),
     .replay_data(replay_data),
     .replay_ready(replay_ready),
@@ -467,9 +481,16 @@ module rxe_flow_core
     .start_last(start_last),
     .start_grant(start_grant),
     .start_context(start_context),
+    .joint_request(joint_request),
+    .joint_grant(joint_grant),
+    .joint_none(joint_none),
+    .joint_slot(joint_slot),
+    .joint_parts(joint_parts),
     .replay_valid(replay_valid),
     .replay_op(replay_op),
-    .replay_context(replay_context),
+    .replay_parts(replay_parts),
+    .replay_dn_slot(replay_dn_slot),
+    .replay_mark(replay_mark),
     .replay_aux(replay_aux),
     .replay_data(replay_data),
     .replay_ready(replay_ready),

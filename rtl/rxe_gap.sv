@@ -2,7 +2,8 @@
 // A chunk behind a gap gets one of 16 slots, whose 16 rows of the held-chunk buffer take its data (rows 0-7)
 // and the records of its four speculative passes (rows 8-11, one row a pass). With speculation on, a complete
 // slot is replayed four times, from the group's start state and the three after it; each pass ends with its
-// end state in a gap-table row of its own. A walk for a flow steps through its slots in sequence order: it
+// end state in a gap-table row of its own. A chunk longer than 8 bytes goes down once for the passes of all
+// enabled partitions where a slot number is open in each of them, and its other passes go one at a time. A walk for a flow steps through its slots in sequence order: it
 // releases slots wholly before the expected sequence, commits the slot whose pass started in the resolved
 // state R and takes that pass's end state, one slot per cycle, and otherwise rescans the slot from R. The
 // records of committed passes drain from a queue behind the walk. A rescan suspends the flow's walk and frees
@@ -56,9 +57,16 @@ module rxe_gap
   output logic [7:0] start_last,
   input  logic start_grant,
   input  logic [5:0] start_context,
+  output logic joint_request,
+  input  logic joint_grant,
+  input  logic joint_none,
+  input  logic [3:0] joint_slot,
+  input  logic [PARTITIONS-1:0] joint_parts,
   output logic replay_valid,
   output logic [2:0] replay_op,
-  output logic [5:0] replay_context,
+  output logic [PARTITIONS-1:0] replay_parts,
+  output logic [3:0] replay_dn_slot,
+  output logic replay_mark,
   output logic [24:0] replay_aux,
   output logic [63:0] replay_data,
   input  logic replay_ready,
@@ -111,7 +119,7 @@ module rxe_gap
   logic [S-1:0][7:0] slot_start;
   logic [S-1:0][15:0] slot_age;
   logic [S-1:0] slot_expired;
-  logic [S-1:0][2:0] slot_launched;
+  logic [S-1:0][3:0] slot_started;
   logic [S-1:0][3:0] slot_done;
   logic [S-1:0][3:0][1:0] slot_fill;
   logic [S-1:0] slot_claimed;
@@ -139,6 +147,9 @@ module rxe_gap
   logic [1:0] job_kind;
   logic [3:0] job_slot;
   logic [1:0] job_candidate;
+  logic job_joint;
+  logic started_valid;
+  logic [3:0] started_candidates;
   logic [7:0] job_start;
   logic [7:0] job_skip;
   logic job_ready;
@@ -332,7 +343,7 @@ module rxe_gap
     for (int s = 0; s < S; s++) begin
       passes_idle[s] = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        if (k < slot_launched[s] && !slot_done[s][k]) begin
+        if (slot_started[s][k] && !slot_done[s][k]) begin
           passes_idle[s] = 1'b0;
         end
       end
@@ -443,7 +454,7 @@ module rxe_gap
         slot_complete[s] <= 1'b0;
         slot_age[s] <= '0;
         slot_expired[s] <= 1'b0;
-        slot_launched[s] <= '0;
+        slot_started[s] <= '0;
         slot_done[s] <= '0;
         slot_fill[s] <= '0;
         slot_claimed[s] <= 1'b0;
@@ -459,8 +470,11 @@ module rxe_gap
           // A limit of 0 turns aging off, so a slot held meanwhile is compared only with the next limit.
           slot_expired[s] <= cfg_age_limit != 16'd0 && turn_age_next >= cfg_age_limit;
         end
-        if (launch_take && launch_slot == s[3:0]) begin
-          slot_launched[s] <= slot_launched[s] + 3'd1;
+        if (launch_take && !job_joint && launch_slot == s[3:0]) begin
+          slot_started[s][job_candidate] <= 1'b1;
+        end
+        if (started_valid && replay_slot == s[3:0]) begin
+          slot_started[s] <= slot_started[s] | started_candidates;
         end
         for (int k = 0; k < 4; k++) begin
           if (pass_write_grant && pass_slot == s[3:0] && pass_candidate == k[1:0]) begin
@@ -512,7 +526,7 @@ module rxe_gap
     launch_pick_valid = 1'b0;
     launch_pick = '0;
     for (int s = 0; s < S; s++) begin
-      launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~age_wait & (slot_launched[s] != 3'd4);
+      launch_ready[s] = cfg_spec_en & slot_valid[s] & slot_complete[s] & ~slot_claimed[s] & ~slot_release[s] & ~age_wait & (slot_started[s] != 4'hF);
     end
     for (int s = S - 1; s >= 0; s--) begin
       if (launch_ready[s]) begin
@@ -543,8 +557,22 @@ module rxe_gap
   assign launch_take = ~rescan_job & launch_valid & job_ready;
   assign job_kind = rescan_job ? KIND_RESCAN : KIND_SPEC;
   assign job_slot = rescan_job ? walk_slot : launch_slot;
-  assign job_candidate = rescan_job ? 2'd0 : slot_launched[launch_slot][1:0];
-  assign job_start = rescan_job ? walk_r : slot_start[launch_slot] + {6'd0, slot_launched[launch_slot][1:0]};
+  assign job_start = rescan_job ? walk_r : slot_start[launch_slot] + {6'd0, job_candidate};
+
+  // Passes start with the lowest candidate not yet started. A job for a chunk of more than 8 bytes with no
+  // pass started asks for a joint start, and marks its candidates started once the replay is granted.
+  always_comb begin
+    job_candidate = '0;
+    if (!rescan_job) begin
+      for (int k = 3; k >= 0; k--) begin
+        if (!slot_started[launch_slot][k]) begin
+          job_candidate = k[1:0];
+        end
+      end
+    end
+  end
+
+  assign job_joint = ~rescan_job & (slot_started[launch_slot] == 4'd0) & (slot_last[launch_slot][7:3] != 5'd0);
   assign job_skip = rescan_job ? walk_skip : 8'd0;
 
   rxe_gap_replay u_replay (
@@ -560,6 +588,7 @@ module rxe_gap
     .job_last(slot_last[job_slot]),
     .job_start(job_start),
     .job_skip(job_skip),
+    .job_joint(job_joint),
     .job_ready(job_ready),
     .start_valid(start_valid),
     .start_kind(start_kind),
@@ -571,6 +600,13 @@ module rxe_gap
     .start_last(start_last),
     .start_grant(start_grant),
     .start_context(start_context),
+    .joint_request(joint_request),
+    .joint_grant(joint_grant),
+    .joint_none(joint_none),
+    .joint_slot(joint_slot),
+    .joint_parts(joint_parts),
+    .started_valid(started_valid),
+    .started_candidates(started_candidates),
     .read_req(replay_read_req),
     .read_row(replay_read_row),
     .read_grant(replay_read_grant),
@@ -578,7 +614,9 @@ module rxe_gap
     .read_data(buffer_rdata),
     .replay_valid(replay_valid),
     .replay_op(replay_op),
-    .replay_context(replay_context),
+    .replay_parts(replay_parts),
+    .replay_dn_slot(replay_dn_slot),
+    .replay_mark(replay_mark),
     .replay_aux(replay_aux),
     .replay_data(replay_data),
     .replay_ready(replay_ready),
@@ -950,7 +988,7 @@ module rxe_gap
 
   assign resolved_r = end_valid ? table_rdata[15:8] : walk_r;
   assign candidate_offset = resolved_r - slot_start[at_slot];
-  assign candidate_hit = cfg_spec_en & (slot_launched[at_slot] == 3'd4) & (candidate_offset < 8'd4);
+  assign candidate_hit = cfg_spec_en & (slot_started[at_slot] == 4'hF) & (candidate_offset < 8'd4);
   assign chosen_done = slot_done[at_slot][candidate_offset[1:0]];
   assign chosen_fill = slot_fill[at_slot][candidate_offset[1:0]];
 
@@ -962,7 +1000,7 @@ module rxe_gap
   assign walk_event = (hold_valid && hold_flow == walk_f) || (held_valid && held_final && slot_flow[held_slot] == walk_f);
   assign walk_abort = close_valid && close_flow == walk_f;
   assign walk_settled = walk == WALK_CHOOSE && !walk_dirty && !walk_event && !(|class_wait);
-  assign walk_table_req = walk == WALK_QUEUE_READ || (walk == WALK_CHOOSE && at_valid && slot_launched[at_slot] == 3'd4);
+  assign walk_table_req = walk == WALK_QUEUE_READ || (walk == WALK_CHOOSE && at_valid && slot_started[at_slot] == 4'hF);
   assign chain_step = walk_settled && !stale_valid && at_valid && candidate_hit && chosen_done && chosen_fill != FILL_OVERFLOW && walk_table_grant;
   assign walk_rescan = walk_settled && !stale_valid && (at_valid ? !candidate_hit || (chosen_done && chosen_fill == FILL_OVERFLOW) : cover_valid);
   assign walk_write_req = walk == WALK_FINISH && commits_idle;

@@ -2,7 +2,9 @@
 // A job first takes a context with credit from the dispatcher, which opens the record, and then reads the
 // slot's data rows from the held-chunk buffer one at a time. Each 32-byte row goes out as up to four beats,
 // the first of them a FIRST with the pass's start state, skip and length. The next row is read while the
-// current one is sent.
+// current one is sent. A speculative job whose chunk is longer than 8 bytes and none of whose passes has started
+// first asks for a joint start, one slot number in every enabled partition, and takes a single context only if
+// no slot number is open in all of them. A joint FIRST is marked, and each partition adds its index to the start.
 module rxe_gap_replay
   import rxe_pkg::*;
 (
@@ -19,6 +21,7 @@ module rxe_gap_replay
   input  logic [7:0] job_last,
   input  logic [7:0] job_start,
   input  logic [7:0] job_skip,
+  input  logic job_joint,
   output logic job_ready,
 
   output logic start_valid,
@@ -32,6 +35,14 @@ module rxe_gap_replay
   input  logic start_grant,
   input  logic [5:0] start_context,
 
+  output logic joint_request,
+  input  logic joint_grant,
+  input  logic joint_none,
+  input  logic [3:0] joint_slot,
+  input  logic [PARTITIONS-1:0] joint_parts,
+  output logic started_valid,
+  output logic [3:0] started_candidates,
+
   output logic read_req,
   output logic [7:0] read_row,
   input  logic read_grant,
@@ -40,7 +51,9 @@ module rxe_gap_replay
 
   output logic replay_valid,
   output logic [2:0] replay_op,
-  output logic [5:0] replay_context,
+  output logic [PARTITIONS-1:0] replay_parts,
+  output logic [3:0] replay_dn_slot,
+  output logic replay_mark,
   output logic [24:0] replay_aux,
   output logic [63:0] replay_data,
   input  logic replay_ready,
@@ -65,7 +78,11 @@ module rxe_gap_replay
   logic [7:0] last;
   logic [7:0] start;
   logic [7:0] skip;
-  logic [5:0] target_context;
+  logic joint_job;
+  logic joint_wanted;
+  logic [PARTITIONS-1:0] target_parts;
+  logic [3:0] target_slot;
+  logic target_mark;
 
   // Rows in flight
   logic [3:0] rows_asked;
@@ -89,7 +106,8 @@ module rxe_gap_replay
   assign busy = state != REPLAY_IDLE;
   assign busy_slot = slot;
 
-  assign start_valid = state == REPLAY_START;
+  assign start_valid = state == REPLAY_START && !joint_wanted;
+  assign joint_request = state == REPLAY_START && joint_wanted;
   assign start_kind = kind;
   assign start_flow = flow;
   assign start_seq = seq;
@@ -113,7 +131,9 @@ module rxe_gap_replay
   assign beat_final = {beat, 3'd0} + 8'd7 >= {1'b0, last};
   assign replay_valid = state == REPLAY_STREAM && beat_ready;
   assign replay_op = beat == 5'd0 ? OP_FIRST : OP_BEAT;
-  assign replay_context = target_context;
+  assign replay_parts = target_parts;
+  assign replay_dn_slot = target_slot;
+  assign replay_mark = target_mark;
   assign replay_aux = beat == 5'd0 ? {1'b0, skip, last, start} : 25'd0;
   assign replay_data = from_spare ? spare[64 * lane[0] +: 64] : row_buffer[64 * lane +: 64];
 
@@ -125,6 +145,7 @@ module rxe_gap_replay
       row_valid <= 1'b0;
       spare_valid <= 1'b0;
       beat <= '0;
+      joint_wanted <= 1'b0;
     end else begin
       case (state)
         REPLAY_IDLE: begin
@@ -135,11 +156,15 @@ module rxe_gap_replay
           beat <= '0;
           if (job_valid) begin
             state <= REPLAY_START;
+            joint_wanted <= job_joint;
           end
         end
         REPLAY_START: begin
-          if (start_grant) begin
+          if (start_grant || joint_grant) begin
             state <= REPLAY_STREAM;
+          end
+          if (joint_none) begin
+            joint_wanted <= 1'b0;
           end
         end
         REPLAY_STREAM: begin
@@ -188,9 +213,31 @@ module rxe_gap_replay
       last <= job_last;
       start <= job_start;
       skip <= job_skip;
+      joint_job <= job_joint;
     end
-    if (state == REPLAY_START && start_grant) begin
-      target_context <= start_context;
+  end
+
+  // Target, taken in every cycle of the start so that the grant reaches no enable here
+  always_ff @(posedge clk) begin
+    if (state == REPLAY_START) begin
+      target_parts <= joint_wanted ? joint_parts : PARTITIONS'(1) << start_context[5:4];
+      target_slot <= joint_wanted ? joint_slot : start_context[3:0];
+      target_mark <= joint_wanted;
+    end
+  end
+
+  // Candidates of a job that asked for a joint start, known once it is granted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_valid <= 1'b0;
+    end else begin
+      started_valid <= state == REPLAY_START && joint_job && (start_grant || joint_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == REPLAY_START) begin
+      started_candidates <= joint_wanted ? joint_parts : 4'd1 << candidate;
     end
   end
 
