@@ -44,7 +44,9 @@ Results
      - 21 s
 
 Times are from one ``make model`` run on 4 threads. Both end with
-``No error found``.
+``No error found``. The figures of gap_merge are from before the joint
+start rule was added, and the model with that rule has not been run yet,
+because rumur is not installed on the machine where the rule was written.
 
 Gap and merge model
 -------------------
@@ -59,7 +61,9 @@ Every step is one message, taken in any order the protocol allows:
 
 * a chunk arrives, is sorted, and is sent to a context (direct or
   continuation) or held;
-* a held slot starts one speculative pass in a context with a free credit;
+* a held slot starts one speculative pass in a context with a free credit,
+  or, with no pass started, the passes of candidates 0 and 1 together in
+  two contexts with a free credit (a joint transfer to two partitions);
 * a context sends MATCH, which returns its credit, and then DONE;
 * the walk starts, steps, waits for a pass, commits or rescans;
 * the flow ages out, is flushed (once) or reopened (once);
@@ -106,7 +110,10 @@ byte; the partition's ring and the chunk's beats, since in the model a
 FIRST carries the whole chunk; the age counter, replaced by an age-out
 that may come at any time while a chunk is held; the second and third
 candidates, which behave as the first and the last; and queued walks of
-other flows.
+other flows. A joint start covers candidates 0 and 1 only, and the model
+counts started passes, so a joint transfer that leaves out a disabled
+partition's lower candidate, which then starts after the higher ones, is
+not in it.
 
 Flow-table pipeline model
 -------------------------

@@ -563,6 +563,38 @@ ruleset s: slot_t; c: ctx_t do
   end;
 end;
 
+-- joint transfer
+-- A held chunk with no pass started goes down once for the passes of
+-- two partitions, which take the same slot number and start together.
+-- The two contexts stand for that slot in the two partitions; the other
+-- candidates start one at a time.
+ruleset s: slot_t; c: ctx_t; d: ctx_t do
+  rule "speculate jointly"
+    spec_en & slots[s].state = HELD & slots[s].started = 0 & c != d
+    & ctx[c].credit & !ctx[c].next.valid
+    & ctx[d].credit & !ctx[d].next.valid
+  ==>
+  var r: record_t;
+  begin
+    undefine r;
+    r.valid := true;
+    r.kind := SPEC;
+    r.chunk := slots[s].chunk;
+    r.inc := slots[s].inc;
+    r.slot := s;
+    r.skip := chunk_seq(slots[s].chunk);
+    r.cancelled := false;
+    r.matched := false;
+    r.cand := 0;
+    r.start := candidate_start(s, 0);
+    place(c, r);
+    r.cand := 1;
+    r.start := candidate_start(s, 1);
+    place(d, r);
+    slots[s].started := 2;
+  end;
+end;
+
 -- partition MATCH event
 -- The chunk's rows have all been read by its last byte, so the CREDIT is
 -- folded into the MATCH event.
