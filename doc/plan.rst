@@ -116,11 +116,15 @@ The partition's only change is the start state of a marked FIRST, an
   search shares none of its cells. A result is voided against the
   records written in the last two cycles in any partition and against a
   partition disabled since.
-* The replay asks for a joint start and a single one together, and takes
-  the joint result when it is valid a cycle later. A joint grant writes
-  one record in each partition of the transfer in the same cycle, since
-  each partition's record bank has a write port of its own, and takes
-  the slot's credit and raises its unreleased count in each of them.
+* The replay asks for a joint start first and for a single one only
+  when the registered search holds no slot number open in all enabled
+  partitions, so the choice is made a cycle after the search. A voided
+  result, or a cycle whose record write goes to the sort, makes it ask
+  again. A joint grant writes one record in each partition of the
+  transfer in the same cycle, since each partition's record bank has a
+  write port of its own, and takes the slot's credit and raises its
+  unreleased count in each of them. A joint start yields to chunks as a
+  single pass does, counting one context for each enabled partition.
 * The downstream request carries a partition mask in place of a
   partition number, and the replay's beats 28 to 31 wait while the slot
   counts two in any partition of the mask.
