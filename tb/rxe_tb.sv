@@ -34,6 +34,7 @@ module rxe_tb;
   localparam logic [7:0] OP_CLOSED_ROW = 8'h1B;
   localparam logic [7:0] OP_READ_EITHER = 8'h1C;
   localparam logic [7:0] OP_WATCHDOG = 8'h1D;
+  localparam logic [7:0] OP_PORT_CHECK = 8'h1E;
 
   // Cycles between the first beats of two chunks taken at the ingress
   localparam logic [7:0] OP_FIGURE_ACCEPT = 8'h30;
@@ -1265,6 +1266,10 @@ module rxe_tb;
                      lost_offset[flow]));
   endtask
 
+  // Expectations at the partition ports, which only a wrapper bench reads; this bench keeps the latest
+  logic [63:0] port_check_word = 64'h0;
+  int port_checks = 0;
+
   // Script interpreter
   logic [63:0] script [SCRIPT_WORDS];
   string figure_names [int];
@@ -1405,6 +1410,10 @@ module rxe_tb;
         end
         OP_CLOSED_ROW: check_closed_row(int'(w[10:0]));
         OP_WATCHDOG: if (!watchdog_given) watchdog_ns = longint'(w[31:0]) * 1000;
+        OP_PORT_CHECK: begin
+          port_check_word = w;
+          port_checks++;
+        end
         OP_FIGURE_ACCEPT: begin
           if (!accepted_at.exists(int'(w[27:8])) || !accepted_at.exists(int'(w[47:28])))
             fail($sformatf("chunk %0d or %0d not taken for FIGURE %s", w[27:8], w[47:28], figure_names[int'(w[7:0])]));
