@@ -3093,6 +3093,400 @@ TESTS.update({
 })
 
 
+# Joint transfers of speculative chunks, checked at the match port and, in make ci-joint-ports, at the
+# partition ports (tb/rxe_port_monitor.sv reads the windows that port_check opens)
+
+OP_PORT_CHECK = 0x1E
+PORT_NONE = 0
+PORT_SHORT = 1
+PORT_JOINT = 2
+PORT_RESCAN = 3
+PORT_COLLIDE = 4
+PORT_CUT = 5
+PORT_DIRECT = 6
+PORT_MODE = 7
+
+
+def port_check(s, kind, start=0, last=0, partitions=0xF, partition=0, calibration=False):
+    """Closes the monitor's window and opens the next: start is the state S (or R), last the chunk's L - 1."""
+    value = kind | ((start & 0xFF) << 8) | (last << 16) | (partitions << 24) | (partition << 28)
+    s._op(OP_PORT_CHECK, value | (int(calibration) << 30))
+
+
+def path_to(tables, start, target):
+    """The shortest bytes that take a scan from start to target, or None."""
+    fast = tables._table()
+    before = {start: None}
+    frontier = [start]
+    while frontier and target not in before:
+        following = []
+        for state in frontier:
+            for byte in range(256):
+                nxt = fast[state][byte][0]
+                if nxt not in before:
+                    before[nxt] = (state, byte)
+                    following.append(nxt)
+        frontier = following
+    if target not in before:
+        return None
+    path = []
+    state = target
+    while before[state] is not None:
+        state, byte = before[state]
+        path.append(byte)
+    return bytes(reversed(path))
+
+
+def data_ending_at(setup, rng, start, rule_set, target, prefix=8, tries=100):
+    """Random bytes, then the shortest way to target: a gap's chunk that ends in one chosen candidate."""
+    for _ in range(tries):
+        head = setup.data(rng, prefix, rule_set, density=0.05)
+        path = path_to(setup.tables, setup.tables.scan(start, head)[0], target)
+        if path is not None and len(head) + len(path) <= 256:
+            data = head + path
+            assert setup.tables.scan(start, data)[0] == target
+            return data
+    raise RuntimeError(f"no data from state {start} ends in state {target}")
+
+
+def telling_data(setup, rng, length, rule_set, start, others, tries=400):
+    """Data whose scan from start differs in end state or records from a scan from each of the other states,
+    with records where they can be had, so that a pass started from a wrong state shows at the match port."""
+    best = None
+    for attempt in range(tries):
+        data = setup.data(rng, length, rule_set, density=0.3 if attempt % 2 else 0.05)
+        own = setup.tables.scan(start, data)
+        if len(own[1]) > 10:
+            continue
+        told = sum(1 for o in others if o != start and setup.tables.scan(o, data) != own)
+        score = (told, min(len(own[1]), 2))
+        if best is None or score > best[0]:
+            best = (score, data)
+        if told == len([o for o in others if o != start]) and own[1]:
+            return data
+    return best[1]
+
+
+def held_case(s, setup, rng, used, length, candidate, kind, partitions=0xF, wait=150, rule_set=None):
+    """A held chunk behind a gap whose chunk ends in candidate S + candidate; the port window covers the held
+    chunk's passes, and the gap closes after it while they may still run."""
+    if rule_set is None:
+        rule_set = rng.randrange(2)
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rule_set)
+    base = setup.candidates(st.group)[0]
+    gap = data_ending_at(setup, rng, st.state(), rule_set, base + candidate)
+    gap_seq = st.seq
+    held_seq = seq_add(gap_seq, len(gap))
+    held = telling_data(setup, rng, length, rule_set, base + candidate, [base + k for k in range(7)])
+    port_check(s, kind, base, length - 1, partitions)
+    s.chunk(st.flow, held_seq, held)
+    s.wait_cycles(wait)
+    port_check(s, PORT_NONE)
+    s.chunk(st.flow, gap_seq, gap)
+    st.seq = seq_add(held_seq, length)
+    return st
+
+
+def check_rows(s, streams):
+    for st in streams:
+        f = s.model.flows[st.flow]
+        check_row(s, st.flow, f.state, f.group, f.seq)
+
+
+# Setups of the collision cases: the partitions enabled for the joint transfer, with the partition whose
+# slot the direct chunk takes the lowest of them, or partition 3 beside partition 0
+COLLIDE_PARTITIONS = (0xF, 0xE, 0xC, 0x9)
+
+# The direct chunk follows the held chunk's last beat by COLLIDE_DELAY - step idle cycles, so each step sends it
+# a cycle earlier. On the release 1.2 RTL the joint transfer keeps the slot at steps 1 and 2 and the direct chunk
+# takes it from step 3 on, which puts its record one and two cycles ahead of the joint pick at steps 3 and 4.
+COLLIDE_DELAY = 7
+COLLIDE_STEPS = tuple(range(1, 7))
+
+
+class CollideFlows:
+    """Flows of one partition's collision setups, opened once: fifteen that fill the partition's slots, sixteen
+    that keep partition 0 busy for partition 3's setup, the flow with the held chunk and the direct flow."""
+
+    def __init__(self, s, setup, rng, used, partition):
+        self.partition = partition
+        self.fills = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 15, used)]
+        self.busy = []
+        if partition == 3:
+            self.busy = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+        self.holder = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+        self.direct = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+
+
+def collide_setup(s, flows, step):
+    """Every slot of the partition but one is busy, so the held chunk's joint transfer can only take that slot,
+    which is also the only idle context of the enabled partitions; a direct 8-byte chunk of another flow then
+    follows the held chunk (step None: no direct chunk, which measures when the joint transfer starts)."""
+    partition = flows.partition
+    enabled = COLLIDE_PARTITIONS[partition]
+    s.wait_idle()
+    s.wait_cycles(200)
+    set_ctrl(s, spec=True, partitions=1 << partition)
+
+    # Fills of 80 bytes keep their credit for about 380 cycles; partition 0's chunks of 32 bytes return theirs
+    # at once and scan for 256 cycles, so its slots are open for the joint transfer but none is idle
+    for st in flows.fills:
+        st.send(80)
+    if flows.busy:
+        s.wait_sent()
+        set_ctrl(s, spec=True, partitions=0x1)
+        for st in flows.busy:
+            st.send(32)
+    s.wait_sent()
+    set_ctrl(s, spec=True, partitions=enabled)
+    gap = flows.holder.take(16)
+    held = flows.holder.take(16)
+    port_check(s, PORT_COLLIDE, start=step or 0, partitions=enabled, partition=partition, calibration=step is None)
+    s.chunk(flows.holder.flow, *held)
+    if step is not None:
+        flows.direct.send(8, delay=COLLIDE_DELAY - step)
+    s.wait_cycles(300)
+    port_check(s, PORT_NONE)
+    s.chunk(flows.holder.flow, *gap)
+
+
+def test_joint(setup, seed):
+    rng = random.Random(seed)
+    s = Script("joint", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation on, no slot ages")
+    load_tables(s, setup, spec=True, age=0)
+    used = set()
+    s.counters()
+
+    s.phase("held chunks of 1 to 8 bytes, each pass a SINGLE on its own, the gap closing on each candidate")
+    streams = []
+    for length in range(1, 9):
+        for candidate in range(4):
+            streams.append(held_case(s, setup, rng, used, length, candidate, PORT_SHORT))
+    s.wait_idle()
+    check_rows(s, streams)
+    s.counters()
+
+    s.phase("direct chunks of 1 to 8 bytes in each partition alone")
+    for partition in range(4):
+        set_ctrl(s, spec=True, partitions=1 << partition)
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 8, used)]
+        port_check(s, PORT_DIRECT, start=8, partition=partition)
+        for length, st in zip(range(1, 9), streams):
+            state = st.state()
+            data = telling_data(setup, rng, length, st.rule_set, state, [state + k for k in range(4)])
+            s.chunk(st.flow, st.seq, data)
+            st.seq = seq_add(st.seq, length)
+        s.wait_idle()
+        port_check(s, PORT_NONE)
+        check_rows(s, streams)
+    set_ctrl(s, spec=True)
+    s.counters()
+
+    s.phase("joint transfers of 256 bytes and of 9 to 255 bytes, the gap closing on each candidate while the passes run")
+    streams = []
+    for length, candidate in ((256, 0), (256, 1), (256, 2), (256, 3), (9, 2), (16, 1), (17, 3), (64, 0), (100, 2),
+                              (255, 1), (129, 3), (200, 0)):
+        streams.append(held_case(s, setup, rng, used, length, candidate, PORT_JOINT, wait=250))
+    s.wait_idle()
+    check_rows(s, streams)
+    s.counters()
+
+    s.phase("a miss after a joint transfer: the held chunk is rescanned in one unmarked pass")
+    streams = []
+    for length in (64, 256):
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        base = setup.candidates(st.group)[0]
+        gap_seq, _ = st.take(24)
+        held_seq, held = st.take(length)
+        gap = ending_data(setup, rng, st.state(), 24, st.rule_set, False, setup.candidates(st.group))
+        port_check(s, PORT_JOINT, base, length - 1)
+        s.chunk(st.flow, held_seq, held)
+        s.wait_cycles(250)
+        rescan_start = setup.tables.scan(st.state(), gap)[0]
+        port_check(s, PORT_RESCAN, rescan_start, length - 1)
+        s.chunk(st.flow, gap_seq, gap)
+        s.wait_cycles(8 * length + 600)
+        port_check(s, PORT_NONE)
+        streams.append(st)
+    s.wait_idle()
+    check_rows(s, streams)
+    s.counters()
+
+    s.phase("partitions masked off: the enabled ones take the joint transfer, the other candidates go alone")
+    streams = []
+    for enabled, candidate in ((0xE, 0), (0x7, 3), (0xB, 1), (0xA, 2), (0x5, 1), (0x6, 0), (0x4, 2), (0x1, 3),
+                               (0x8, 1)):
+        set_ctrl(s, spec=True, partitions=enabled)
+        streams.append(held_case(s, setup, rng, used, rng.choice((24, 64, 160)), candidate, PORT_JOINT, enabled,
+                                 wait=300))
+    set_ctrl(s, spec=True)
+    s.wait_idle()
+    check_rows(s, streams)
+    s.counters()
+
+    # The first round of each setup has no direct chunk and finds the slot that the joint transfer takes
+    s.phase("a direct chunk takes the only slot open for a joint transfer just before it, in each partition")
+    for partition in range(4):
+        flows = CollideFlows(s, setup, rng, used, partition)
+        for step in (None,) + COLLIDE_STEPS:
+            collide_setup(s, flows, step)
+        s.wait_idle()
+        check_rows(s, [flows.holder, flows.direct])
+        set_ctrl(s, spec=True)
+        s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    s.end()
+    return s
+
+
+def joint_held(s, setup, rng, used, length=256):
+    """A flow whose chunk is held behind a gap and sent as one joint transfer; returns the stream and its gap."""
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    gap = st.take(16)
+    held = st.take(length)
+    port_check(s, PORT_MODE)
+    s.chunk(st.flow, *held)
+    return st, gap
+
+
+def held_behind(s, st):
+    """One 8-byte chunk of the stream held behind an 8-byte gap; returns the gap."""
+    gap = st.take(8)
+    st.send(8)
+    return gap
+
+
+# Cycles from queueing the held chunk to the core reset, which must fall inside its joint transfer
+RESET_INTO_JOINT = 62
+
+# A 256-byte pass scans for about 2,050 cycles after its joint transfer, which starts within a few tens of
+# cycles of the held chunk's last beat
+JOINT_PASS_CYCLES = 2400
+
+
+def slot_kept_until_passes_end(s, setup, rng, waiting, late, since):
+    """The closed flow's slot stays taken while its passes run: fifteen held chunks fill the buffer and the
+    sixteenth is dropped with FULL. Once the passes have ended, one more chunk is held in the freed slot."""
+    s.model.held_count += 1
+    gaps = [held_behind(s, st) for st in waiting[:15]]
+    held_behind(s, waiting[15])
+    s.wait_sent()
+    s.wait_cycles(100)
+    s.lost_seen(waiting[15].flow, True)
+    s.wait_cycles(JOINT_PASS_CYCLES - since)
+    s.model.held_count -= 1
+    gaps.append(held_behind(s, late))
+    s.wait_cycles(300)
+    s.lost_seen(late.flow, False)
+    for st, gap in zip(waiting[:15] + [late], gaps):
+        s.chunk(st.flow, *gap)
+    s.wait_idle()
+
+
+def test_joint_modes(setup, seed):
+    rng = random.Random(seed)
+    s = Script("joint_modes", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation on, no slot ages")
+    load_tables(s, setup, spec=True, age=0)
+    used = set()
+    s.counters()
+
+    # AGE_LIMIT 2 closes the flow 257 to 512 cycles after its chunk was held, well inside its passes
+    s.phase("age-out of a flow while its joint passes run, its slot freed only after the last pass")
+    waiting = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    late = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    s.write(ADDR_AGE_LIMIT, 2)
+    st, gap = joint_held(s, setup, rng, used)
+    s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST)
+    s.wait_sent()
+    s.wait_cycles(200)
+    port_check(s, PORT_NONE)
+    s.wait_cycles(700)
+    s.lost_seen(st.flow, True)
+    s.write(ADDR_AGE_LIMIT, 0)
+    slot_kept_until_passes_end(s, setup, rng, waiting, late, 1000)
+    s.chunk(st.flow, *gap)
+    s.wait_idle()
+    s.closed_row(st.flow)
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+
+    s.phase("FULL closes a flow while its joint passes run")
+    waiting = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 15, used)]
+    st, gap = joint_held(s, setup, rng, used)
+    s.wait_sent()
+    s.wait_cycles(100)
+    port_check(s, PORT_NONE)
+    gaps = [held_behind(s, other) for other in waiting]
+    s.wait_sent()
+    s.wait_cycles(50)
+    # The flow's next chunk finds every slot taken
+    held_behind(s, st)
+    s.wait_sent()
+    s.lost_seen(st.flow, True)
+    for other, other_gap in zip(waiting, gaps):
+        s.chunk(other.flow, *other_gap)
+    s.wait_idle()
+    s.closed_row(st.flow)
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+
+    s.phase("FLUSH of a flow while its joint passes run, its slot freed only after the last pass")
+    waiting = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    late = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    st, gap = joint_held(s, setup, rng, used)
+    s.wait_sent()
+    s.wait_cycles(200)
+    port_check(s, PORT_NONE)
+    s.flush(st.flow)
+    slot_kept_until_passes_end(s, setup, rng, waiting, late, 450)
+    s.closed_row(st.flow)
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+
+    # The reset lands while the joint chunk's 32 beats are on the downstream bus; the chunk offered as the
+    # reset ends and the AHB read of CTRL right after it are the first accesses
+    s.phase("core reset in the middle of a joint transfer, a chunk and an AHB access just after it")
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    gap = st.take(16)
+    held = st.take(256)
+    probe_flow = pick_flows(rng, 1, used)[0]
+    s.writes(open_writes(probe_flow, setup.start(0), 0, 0))
+    s.wait_idle()
+    port_check(s, PORT_CUT)
+    s.chunk(st.flow, *held)
+    s.wait_cycles(RESET_INTO_JOINT)
+    s.core_reset(probe=(probe_flow, b"adm1n/et"))
+    port_check(s, PORT_NONE)
+    s.counters()
+    s.read(ADDR_CTRL, 0xF0)
+    check_row(s, st.flow, 0, GROUP_CLOSED, 0)
+    check_row(s, probe_flow, 0, GROUP_CLOSED, 0)
+    s.phase("tables loaded again, a joint transfer and its gap after the reset")
+    load_tables(s, setup, spec=True, age=0)
+    streams = [held_case(s, setup, rng, used, 256, candidate, PORT_JOINT, wait=250) for candidate in (1, 2)]
+    s.wait_idle()
+    check_rows(s, streams)
+    s.counters()
+
+    s.phase("MBIST started while joint passes run: the passes end first, the held flow closes")
+    st, gap = joint_held(s, setup, rng, used)
+    s.wait_sent()
+    s.wait_cycles(200)
+    port_check(s, PORT_NONE)
+    s.expect(s.model.close(st.flow)[0], EXPECT_LOST)
+    for flow in s.model.open_flows():
+        close_in_model(s, flow)
+    s.bist()
+    s.counters()
+    s.read(ADDR_STATUS, 0x8)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "joint": (test_joint, False, 25),
+    "joint_modes": (test_joint_modes, False, 26),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
