@@ -127,7 +127,7 @@ inside-walk-fault:
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
-BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context joint joint_modes
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
@@ -187,3 +187,54 @@ inorder-rate-selftest: $(SIM_RAM_FILES)
 	grep -q 'bytes per cycle is below 8.00' $$log \
 	  || { echo "ERROR test=inorder failed, but not on the in-order minimum"; exit 1; }; \
 	echo "failed as expected: the in-order rate below 8.00"
+
+# The joint transfer's runs with the partition ports checked as well: each passes with BENCH PASS and
+# PORTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.
+JOINT ?= $(B)/joint
+JOINT_TOP := rxe_joint_tb
+JOINT_TESTS := joint joint_modes
+JOINT_RTL ?= rtl
+JOINT_RTL_FILES = $(JOINT_RTL)/rxe_pkg.sv $(filter-out %/rxe_pkg.sv,$(sort $(wildcard $(JOINT_RTL)/*.sv)))
+JOINT_BENCH := tb/rxe_joint_tb.sv tb/rxe_port_monitor.sv
+JOINT_FILES = $(JOINT_RTL_FILES) $(SIM_RAM_FILES) $(SIM_BENCH) $(JOINT_BENCH)
+JOINT_BINARY := $(call sim_binary,$(JOINT_TOP),$(JOINT))
+
+.PHONY: ci-joint-ports
+
+$(JOINT_BINARY): $(JOINT_FILES)
+	$(call sim_build,$(JOINT_TOP),$(JOINT),$(JOINT_FILES))
+
+ci-joint-ports: $(JOINT_BINARY)
+	@failed=0; \
+	for test in $(JOINT_TESTS); do \
+	  log=$(JOINT)/$$test.log; \
+	  $(call inside_run,$(JOINT_BINARY),$$test,$$log,$(CURDIR)); \
+	  grep '^REACH\|^COLLIDE\|PORT ERROR' $$log | head -n 40; \
+	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	  ports=$$(grep '^PORTS' $$log | tail -n 1); \
+	  echo "test=$$test: $${bench:-no testbench verdict}, $${ports:-no port verdict}"; \
+	  case "$$bench|$$ports" in "BENCH PASS|PORTS PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Bad input: a copy of the RTL whose joint pick is never voided by the records of the last two cycles
+# (rtl/rxe_dispatch_records.sv, joint_valid), so a direct chunk and a joint transfer can take one slot. The
+# credit count at the partition ports must fail test=joint.
+JOINT_MUTANT := $(B)/joint-selftest
+
+.PHONY: ci-joint-ports-selftest
+ci-joint-ports-selftest: $(SIM_RAM_FILES)
+	rm -rf $(JOINT_MUTANT)
+	@mkdir -p $(JOINT_MUTANT)/rtl
+	cp $(SIM_RTL) $(JOINT_MUTANT)/rtl/
+	sed -i 's/^  assign joint_valid = joint_found & joint_same_parts & .*$$/  assign joint_valid = joint_found \& joint_same_parts;/' \
+	  $(JOINT_MUTANT)/rtl/rxe_dispatch_records.sv
+	@[ "$$(grep -c '^  assign joint_valid = joint_found & joint_same_parts;$$' $(JOINT_MUTANT)/rtl/rxe_dispatch_records.sv)" = 1 ] \
+	  || { echo "ERROR the mutant was not applied to the joint pick's void"; exit 1; }
+	@$(MAKE) --no-print-directory ci-joint-ports JOINT_RTL=$(JOINT_MUTANT)/rtl JOINT=$(JOINT_MUTANT) JOINT_TESTS=joint \
+	  > $(JOINT_MUTANT)/runs.log 2>&1; \
+	status=$$?; grep -v '^make\|^verilator' $(JOINT_MUTANT)/runs.log | head -n 30; \
+	if [ $$status -eq 0 ]; then echo "ERROR the port checks passed the mutant"; exit 1; fi; \
+	grep -q "credit of slot .* is not held" $(JOINT_MUTANT)/joint.log \
+	  || { echo "ERROR test=joint failed, but not on a credit"; exit 1; }; \
+	echo "failed as expected: a FIRST without its slot's credit"

@@ -12,7 +12,7 @@ BENCH_CHECKS := lock,design,bench,mutants
 # of one wave make the same target.
 CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest gates-idle
 CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster random walk-rate gates-idle-selftest
-CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster walk-rate-selftest bench-extra rules-reach
+CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster walk-rate-selftest bench-extra rules-reach joint-ports
 
 .PHONY: ci ci-bench-rxe_scan ci-bench-rxe_cluster ci-synth-cluster ci-flow-cluster ci-early-rxe_scan ci-early-rxe_cluster \
   ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest \

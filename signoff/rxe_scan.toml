@@ -32,6 +32,18 @@ output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The joint transfer's runs, kept apart from the design's twelve, around the rest of the cluster as in the bench
+[[extra_bench]]
+top = "rxe_tb"
+files = [
+  "rtl/rxe_sync.sv", "rtl/rxe_reset_sync.sv", "rtl/rxe_sram_2048x39.sv", "rtl/rxe_sram_256x256.sv",
+  "rtl/rxe_ahb_bridge.sv", "rtl/rxe_ahb_slave.sv", "rtl/rxe_dispatch_records.sv", "rtl/rxe_dispatch_table.sv",
+  "rtl/rxe_dispatch.sv", "rtl/rxe_dispatch_ingress.sv", "rtl/rxe_downstream.sv", "rtl/rxe_egress.sv",
+  "rtl/rxe_egress_front.sv", "rtl/rxe_gap_replay.sv", "rtl/rxe_gap.sv", "rtl/rxe_match_port.sv",
+  "rtl/rxe_flow_core.sv", "rtl/rxe_mbist.sv", "rtl/rxe_regs.sv", "rtl/rxe_cluster.sv", "tb/rxe_tb.sv",
+]
+plusargs = ["+test=joint", "+test=joint_modes"]
+
 # Kit SRAMs: header banks, transition banks and the chunk buffer
 [[macro]]
 name = "fakeram_256x64"
