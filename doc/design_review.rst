@@ -386,3 +386,70 @@ cases written from the interface specification found the faults below.
        FLUSH is busy from the previous FLUSH write. One flop, set by the
        write and cleared when FLUSH is not busy, marks that time.
      - ``test=flush_after_full``
+
+Joint transfer of release 1.2
+=============================
+
+Sending a speculative chunk down the bus once for the passes of several
+partitions changes the dispatcher, the gap unit and the partition's chunk
+start, so the change was reviewed in the same way before its RTL was
+written. The review's items R13 to R15 are numbered R22 to R24 here, since
+R13 to R15 above name items of the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - A held 6-byte chunk sent jointly goes down as a SINGLE, whose
+       ``aux[15:8]`` is its last byte index. Either all four partitions
+       start from the same state while the top credits them as
+       candidates 0 to 3, so a gap closing on candidate 2 commits the
+       wrong pass and writes a wrong state to the flow row, or the mark
+       is read from the index bits and an ordinary short chunk starts
+       from its state plus the partition's index.
+     - high
+     - The mark exists on FIRST only and is never read on SINGLE. A
+       speculative chunk of 8 bytes or less goes one pass at a time,
+       unmarked.
+     - ``test=joint``: held chunks of 1 to 8 bytes behind gaps that close
+       on each of the four candidates, and direct chunks of 1 to 8 bytes
+       in each partition alone, with records and flow rows checked.
+       ``make ci-joint-ports`` checks at the partition ports that those
+       passes go as unmarked SINGLEs from S to S + 3.
+   * - R23
+     - The free-context pick is the top's worst path (+8.7 ps at SS with a
+       late clock on its register), and an AND of four partitions' open
+       bits per slot with a joint-or-single choice puts at least one more
+       gate on it. Its void check also covers one context, so a direct
+       FIRST that took partition 2's slot s in the cycle before could meet
+       a joint FIRST to slot s with no credit and overwrite a direct
+       flow's ring.
+     - high
+     - A per-slot vector of slots open in every enabled partition is
+       registered on its own and searched beside the existing pick. A
+       result is voided against a record written in the last two cycles
+       in any partition and against a partition disabled since, and the
+       gap unit chooses joint or single one cycle later.
+     - ``test=joint``: a direct chunk takes the only slot open for a joint
+       transfer in each partition, sent at a range of delays around the
+       joint transfer's own time. ``make ci-joint-ports`` counts FIRSTs
+       against CREDITs for every slot of every partition and needs direct
+       chunks one and two cycles ahead in each partition. Sign-off's setup
+       at SS without a clock moved by an ECO.
+   * - R24
+     - Release 1.1 had full load at 65.9 mW and partial at 21.0 mW
+       (31.9%). The new window has no ingress, downstream or egress
+       traffic, so the top draws less than its 16.2 mW there while the
+       partitions gain about 1.5 mW, and the ratio is estimated at 33% to
+       35%.
+     - medium
+     - The ratio is measured again on the new window. If it is over 35%,
+       the top's branch gating in the partial case is improved at its
+       cause, and the workloads stay as defined.
+     - ``make targets``' power ratio on the routed release 1.2 levels
