@@ -3258,11 +3258,14 @@ def test_joint(setup, seed):
     used = set()
     s.counters()
 
+    # The lowest idle context takes a pass, so one partition is enabled at a time to put passes in all four
     s.phase("held chunks of 1 to 8 bytes, each pass a SINGLE on its own, the gap closing on each candidate")
     streams = []
     for length in range(1, 9):
         for candidate in range(4):
+            set_ctrl(s, spec=True, partitions=1 << ((length + candidate) % 4))
             streams.append(held_case(s, setup, rng, used, length, candidate, PORT_SHORT))
+    set_ctrl(s, spec=True)
     s.wait_idle()
     check_rows(s, streams)
     s.counters()
