@@ -134,7 +134,9 @@ changed copy of a script, with the joint RTL otherwise.
        (``make ci-joint-ports-selftest`` applies it)
      - test=joint PORTS FAIL, 24 errors: ``FIRST to slot 15 of partitions 1111 ... marked:
        partition 0's credit of slot 15 is not held`` and ``the joint transfer took slot 15 of
-       partitions 0001, which the direct chunk had taken``. BENCH PASS, see below
+       partitions 0001, which the direct chunk had taken``. BENCH PASS, see below. ``make
+       ci-joint-ports-selftest SIM_RTL=<the joint copy>`` printed ``failed as expected: a FIRST
+       without its slot's credit``
    * - ``rxe_cluster.sv``: ``u_scan2.dn_index`` tied to 1
      - test=joint BENCH FAIL (20 errors) and PORTS FAIL (``u_scan2.dn_index reads 01``).
        test=joint_modes BENCH PASS, PORTS FAIL
