@@ -568,66 +568,124 @@ module rxe_dispatch_records
     end
   end
 
-  // Pick, lowest count first and the lowest context on a tie
-  // The count is searched bit by bit from the top, keeping only the contexts that share the lowest
-  // count so far. The search takes two cycles: the first narrows to idle contexts and the top two
-  // bits into a register, and the second drops the contexts that have closed since and finishes.
+  // Pick, idle contexts first, then the lowest count, then the lowest context
+  // The search takes two cycles. First each partition narrows its own 16 contexts to the idle ones,
+  // if any, and to the lowest top two bits of the count, and registers them with that rank. Then the
+  // contexts that have closed since are dropped, each partition narrows its own on the low two bits,
+  // and the partition of the best rank is taken, the lower one on a tie, with its lowest context.
+  // This is the order of one search over all 64. Only the first cycle reads the records, whose bank
+  // clocks run late against this register's.
   logic [N-1:0] open_idle;
-  logic [N-1:0] early_set;
-  logic [N-1:0] early_lower;
-  logic [N-1:0] early_pick;
-  logic [N-1:0] late_set;
-  logic [N-1:0] late_lower;
-  logic pick_any_valid;
-  logic [5:0] pick_any;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0] search_set;
+  logic [CONTEXTS_PER_PART-1:0] search_lower;
+  logic [PARTITIONS-1:0] search_idle;
+  logic [PARTITIONS-1:0][1:0] search_due;
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0] front_set;
+  logic [PARTITIONS-1:0][2:0] front_upper;
+  logic pick_valid;
+  logic taken_valid;
+  logic [5:0] taken_context;
 
+  // Partition search
   always_comb begin
     for (int c = 0; c < N; c++) begin
       enabled[c] = part_enable[c / CONTEXTS_PER_PART];
       open_any[c] = enabled[c] & credit[c] & ~next_valid[c];
     end
     open_idle = open_any & ~cur_valid;
-    early_set = open_idle != '0 ? open_idle : open_any;
-    for (int b = 3; b >= 2; b--) begin
-      for (int c = 0; c < N; c++) begin
-        early_lower[c] = early_set[c] & ~due[c][b];
-      end
-      if (early_lower != '0) begin
-        early_set = early_lower;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      search_idle[p] = open_idle[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART] != '0;
+      search_set[p] = search_idle[p] ? open_idle[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART]
+                                     : open_any[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART];
+      for (int b = 3; b >= 2; b--) begin
+        for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+          search_lower[s] = search_set[p][s] & ~due[CONTEXTS_PER_PART * p + s][b];
+        end
+        search_due[p][b - 2] = search_lower == '0;
+        if (!search_due[p][b - 2]) begin
+          search_set[p] = search_lower;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      early_pick <= '0;
+      front_set <= '0;
     end else begin
-      early_pick <= early_set;
+      front_set <= search_set;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      front_upper[p] <= {~search_idle[p], search_due[p]};
+    end
+  end
+
+  // Combine the four partitions
+  // A registered context can only have closed by taking the record written last cycle
+  // (taken_context) or by its partition being disabled, so this cycle needs no record bits.
+  logic [PARTITIONS-1:0][CONTEXTS_PER_PART-1:0] final_set;
+  logic [CONTEXTS_PER_PART-1:0] final_lower;
+  logic [PARTITIONS-1:0][1:0] final_due;
+  logic [PARTITIONS-1:0] final_alive;
+  logic [PARTITIONS-1:0][3:0] final_first;
+  logic [PARTITIONS-1:0][4:0] final_rank;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] final_ahead;
+  logic [PARTITIONS-1:0] final_win;
+  logic pick_any_valid;
+  logic [5:0] pick_any;
 
   always_comb begin
-    late_set = early_pick & open_any;
-    for (int b = 1; b >= 0; b--) begin
-      for (int c = 0; c < N; c++) begin
-        late_lower[c] = late_set[c] & ~due[c][b];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+        final_set[p][s] = front_set[p][s] & part_enable[p]
+                          & ~(taken_valid & taken_context == 6'(CONTEXTS_PER_PART * p + s));
       end
-      if (late_lower != '0) begin
-        late_set = late_lower;
+      final_alive[p] = final_set[p] != '0;
+      for (int b = 1; b >= 0; b--) begin
+        for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+          final_lower[s] = final_set[p][s] & ~due[CONTEXTS_PER_PART * p + s][b];
+        end
+        final_due[p][b] = final_lower == '0;
+        if (!final_due[p][b]) begin
+          final_set[p] = final_lower;
+        end
+      end
+      final_first[p] = '0;
+      for (int s = CONTEXTS_PER_PART - 1; s >= 0; s--) begin
+        if (final_set[p][s]) begin
+          final_first[p] = s[3:0];
+        end
+      end
+      final_rank[p] = {front_upper[p], final_due[p]};
+    end
+
+    // The lower partition is ahead on equal rank
+    final_ahead = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int q = p + 1; q < PARTITIONS; q++) begin
+        final_ahead[p][q] = final_rank[p] <= final_rank[q];
+        final_ahead[q][p] = ~final_ahead[p][q];
       end
     end
-    pick_any_valid = late_set != '0;
+
+    pick_any_valid = final_alive != '0;
     pick_any = '0;
-    for (int c = N - 1; c >= 0; c--) begin
-      if (late_set[c]) begin
-        pick_any = c[5:0];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      final_win[p] = final_alive[p];
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q != p) begin
+          final_win[p] = final_win[p] & (~final_alive[q] | final_ahead[p][q]);
+        end
+      end
+      if (final_win[p]) begin
+        pick_any = pick_any | {p[1:0], final_first[p]};
       end
     end
   end
 
-  logic pick_valid;
-  logic taken_valid;
-  logic [5:0] taken_context;
   logic [6:0] open_sum;
   logic [6:0] open_registered;
 
