@@ -73,9 +73,6 @@ export RXE_KEEP_SCAN_TREE = 1
 # the top alone on the partitions' views
 export RXE_ECO_SETUP_MARGIN = 25
 export RXE_ECO_HOLD_MARGIN = 5
-# The pick of a free context is the longest path of the level, and its register is clocked from the
-# dispatcher's gate about 90 ps ahead of the records' bank gates that launch it. It missed by 17 ps.
-export RXE_ECO_NARROW_MISS = 1
 # The match port's registers sit beside match_ready, whose hold path is short. Flat timing's mean
 # clock arrival, partitions' registers included, was 32 ps earlier at SS than this level's own, so
 # match_ready is repaired as if its hold budget were shorter. The ingress inputs are left out,
@@ -84,10 +81,8 @@ export RXE_ECO_NARROW_MISS = 1
 export RXE_ECO_HOLD_CLOCK = core_clk
 export RXE_ECO_HOLD_INPUTS = match_ready
 export RXE_ECO_INPUT_HOLD_MARGIN = 20
-# The routed scan_en wires east of the spine left 19 SE pins over the slew limit, and the pick's
-# register is clocked later
-export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_scan_enable.tcl \
-  $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_pick_skew.tcl
+# The routed scan_en wires east of the spine left 19 SE pins over the slew limit
+export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_scan_enable.tcl
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl
