@@ -165,8 +165,9 @@ else
 endif
 
 # Bad input for the in-order minimum of test=inorder: a copy of the RTL in which no context's pick count
-# stops at zero (rtl/rxe_dispatch_records.sv, 'due[c] != 4'd0' stuck at 1 for all 64 contexts, where
-# sign-off's draw changes one) must fail the run below 8.00 bytes per cycle, as the printed figure reads it
+# stops at zero (rtl/rxe_dispatch_records.sv, 'due[c] != 4'd0' stuck at 1 for all 64 contexts) must fail
+# the run below 8.00 bytes per cycle, as the printed figure reads it. The same change on one context
+# alone still takes 13,918 cycles.
 INORDER_MUTANT := $(B)/inorder-selftest
 INORDER_MUTANT_RTL = $(patsubst rtl/%,$(INORDER_MUTANT)/rtl/%,$(SIM_RTL))
 
