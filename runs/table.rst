@@ -38,6 +38,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
 :doc:`release_1_1`                  ``rxe_scan`` routed     +38.4     0         +10.1   0          0      11553 (56%)
 :doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
+:doc:`pick_restructure`             top          placed     +41.2     0         +19.8   0          --     105215 (85%)
+:doc:`pick_restructure`             top          routed     +40.2     0         +8.2    8          0      106632 (86%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
