@@ -551,10 +551,12 @@ def test_full_load(setup, seed):
 
     # Fillers come in the order of their held chunks, each about when its chunk's passes end, and the next
     # held chunk follows a filler after the delay below. An 8-byte filler scans and resolves its slot
-    # within that delay, so the new chunk always finds a free slot.
+    # within that delay, so the new chunk always finds a free slot. With joint transfers every context is
+    # in a pass when a filler comes, so the filler waits for a context to free, and 125 cycles left one
+    # held chunk without a slot (FULL); 300 cycles leave room for that wait.
     turns = 176
     filler = 8
-    delay = 125
+    delay = 300
     streams = [Stream(s, setup, rng, f, 0) for f in pick_flows(rng, turns, used)]
     gaps = []
 
