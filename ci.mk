@@ -11,8 +11,8 @@ BENCH_CHECKS := lock,design,bench,mutants
 # Waves of steps that run side by side. Each wave reads what the ones before it built, and no two steps
 # of one wave make the same target.
 CI_FIRST := bench-rxe_scan bench-rxe_cluster flow synth-cluster floorplan-selftest gates-idle
-CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster random walk-rate gates-idle-selftest
-CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster walk-rate-selftest bench-extra rules-reach joint-ports
+CI_SECOND := equivalence early-rxe_scan floorplan-rxe_scan flow-cluster random walk-rate gates-idle-selftest full-load-busy
+CI_THIRD := early-rxe_cluster floorplan-rxe_cluster coverage-rxe_scan coverage-rxe_cluster walk-rate-selftest bench-extra rules-reach joint-ports full-load-busy-selftest
 
 .PHONY: ci ci-bench-rxe_scan ci-bench-rxe_cluster ci-synth-cluster ci-flow-cluster ci-early-rxe_scan ci-early-rxe_cluster \
   ci-floorplan-rxe_scan ci-floorplan-rxe_cluster ci-floorplan-selftest check-floorplan check-floorplan-selftest \
