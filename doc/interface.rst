@@ -1667,8 +1667,8 @@ A slot is open for the joint transfer when its credit is held, no next
 chunk waits for it and its partition is enabled. The top searches the
 open slots for the joint transfer from a registered copy of this set,
 beside the pick of a free context, and voids a result whose slot took a
-record in any partition in the last two cycles, or whose partition has
-been disabled since. A voided result costs one cycle, after which the
+record in any partition in the last two cycles, or when a partition has
+been enabled or disabled since. A voided result costs one cycle, after which the
 search is made again.
 
 Clock and wake
