@@ -1,4 +1,4 @@
-"""Floorplan picture of the top: die, partitions and every SRAM, without wires, straps or fill.
+"""Floorplan picture of the top: die, partitions, every SRAM and placement region, without wires, straps or fill.
 
 Run with the Python that has the klayout module:
   python floorplan_picture.py --top-def TOP.def --partition-def PART.def --lef A.lef ... --png OUT.png
@@ -34,7 +34,13 @@ def read_def(path):
         name, master, x, y, orient = match.groups()
         parts.append((name, master, int(x) / units, int(y) / units, orient))
     rows = [int(x) / units for x in re.findall(r"^ROW \S+ \S+ (-?\d+) ", text, re.M)]
-    return die, parts, min(rows) if rows else die[0]
+    regions = []
+    if "\nREGIONS" in text:
+        section = text[text.index("\nREGIONS"):text.index("END REGIONS")]
+        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+            name, *box = match.groups()
+            regions.append((name, [int(v) / units for v in box]))
+    return die, parts, min(rows) if rows else die[0], regions
 
 
 def placed_box(x, y, width, height, orient):
@@ -65,8 +71,8 @@ def main():
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
-    die, components, core_left = read_def(args.top_def)
-    _, partition_components, _ = read_def(args.partition_def)
+    die, components, core_left, regions = read_def(args.top_def)
+    _, partition_components, _, _ = read_def(args.partition_def)
     if args.partition not in sizes:
         raise SystemExit(f"no LEF size for {args.partition}")
 
@@ -74,7 +80,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
     layers = {kind: layout.layer(number, 0) for number, kind in enumerate(
-        ["die", "partition", "partition_sram", "top_sram", "channel", "label"], start=1)}
+        ["die", "partition", "partition_sram", "top_sram", "channel", "region", "label"], start=1)}
 
     def add(kind, x, y, width, height):
         top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
@@ -111,6 +117,11 @@ def main():
         top.shapes(layers["label"]).insert(db.DText(f"spine {left - core_left:.1f} um",
                                                     db.DTrans(die[0] + 4, die[3] - 12)))
 
+    # Placement regions, such as the match port's at the channel's east end
+    for name, (left, lower, right, upper) in regions:
+        add("region", left, lower, right - left, upper - lower)
+        top.shapes(layers["label"]).insert(db.DText(name.replace("_", " "), db.DTrans(left - 40, upper + 2)))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -119,7 +130,8 @@ def main():
     view.show_layout(layout, True)
     view.clear_layers()
     colours = {"die": (0x404040, 1), "partition": (0x4a7fc0, 2), "partition_sram": (0x1f3f70, 0),
-               "top_sram": (0xd07a20, 0), "channel": (0xc03030, 3), "label": (0x000000, 0)}
+               "top_sram": (0xd07a20, 0), "channel": (0xc03030, 3), "region": (0x20a040, 0),
+               "label": (0x000000, 0)}
     for kind, layer in layers.items():
         info = layout.get_info(layer)
         properties = lay.LayerPropertiesNode()
@@ -134,7 +146,7 @@ def main():
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.png, args.width, height)
-    print(f"{args.png}: {len(rows)} partitions, {macros} SRAMs")
+    print(f"{args.png}: {len(rows)} partitions, {macros} SRAMs, {len(regions)} regions")
     if not rows or macros == 0:
         raise SystemExit("no partition or SRAM found")
 
