@@ -13,7 +13,7 @@ $(1)_LOGS := $(2)/orfs/logs/asap7/$(1)/base
 $$(eval $$(call content_sum,$(2)/cts.sum,$(2)/place.odb $(LAYOUT_CTS_HOOKS) flow/$(1)/config.mk constraints/$(1).func.sdc))
 $$(eval $$(call content_sum,$(2)/grt.sum,$(2)/cts.odb flow/$(1)/config.mk))
 $$(eval $$(call content_sum,$(2)/droute.sum,$(2)/grt.odb flow/$(1)/config.mk))
-$$(eval $$(call content_sum,$(2)/route.sum,$(2)/droute.odb flow/scripts/eco.tcl $(wildcard flow/scripts/$(1)_eco_*.tcl) flow/$(1)/config.mk))
+$$(eval $$(call content_sum,$(2)/route.sum,$(2)/droute.odb flow/scripts/eco.tcl flow/scripts/eco_scan_enable.tcl $(wildcard flow/scripts/$(1)_eco_*.tcl) flow/$(1)/config.mk))
 $$(eval $$(call content_sum,$(2)/final.sum,$(2)/route.odb flow/$(1)/config.mk))
 
 cts-$(5): $(2)/cts.odb

@@ -82,7 +82,7 @@ export RXE_ECO_HOLD_CLOCK = core_clk
 export RXE_ECO_HOLD_INPUTS = match_ready
 export RXE_ECO_INPUT_HOLD_MARGIN = 20
 # The routed scan_en wires east of the spine left 19 SE pins over the slew limit
-export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_eco_scan_enable.tcl
+export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/eco_scan_enable.tcl
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(RXE_ROOT)/flow/scripts/rxe_cluster_layer_rc.tcl

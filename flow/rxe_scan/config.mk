@@ -48,6 +48,12 @@ export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
 
+# scan_en reaches every flop here too. With the tree left to later repairs, routing left 9 SE pins
+# of the chunk buffer at 383 ps of slew against 320 at SS, so the tree is kept once built and
+# repaired again on the routed wires
+export RXE_KEEP_SCAN_TREE = 1
+export RXE_ECO_PRE_TCL = $(RXE_ROOT)/flow/scripts/eco_scan_enable.tcl
+
 # Routing ECO: hold inside the partition reads 4 to 6 ps worse in flat timing
 export RXE_ECO_SETUP_MARGIN = 10
 export RXE_ECO_HOLD_MARGIN = 8

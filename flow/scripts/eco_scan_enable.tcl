@@ -1,4 +1,4 @@
-# scan_en on the routed top: its tree, kept from the repairs that took it for a constant, is
+# scan_en on a routed level: its tree, kept from the repairs that took it for a constant, is
 # repaired here for slew on the routed wires, with scan_en free so that its slews are seen
 
 set scan_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
