@@ -3135,6 +3135,95 @@ def test_rules_park(setup, seed):
     return s
 
 
+# Closing a flow while passes of its held chunk run. Partition 0 takes new chunks in context order while
+# it has idle contexts, so six 256-byte chunks fill its contexts 0 to 5 and keep their credits for about
+# 1,000 cycles, and the held chunk's joint transfer then takes slot 6 in every partition. Each round
+# leaves one more record retired in context 6, so the rounds alternate the record slot that the pass
+# takes there.
+def fill_below_slot(s, setup, rng, used, count=6):
+    for flow in pick_flows(rng, count, used):
+        Stream(s, setup, rng, flow, rng.randrange(2)).send(256, density=0.02)
+
+
+def held_alone(s, setup, rng, used):
+    """A new flow with nothing sent but a 256-byte chunk behind a 16-byte gap."""
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    st.take(16)
+    s.chunk(st.flow, *st.take(256))
+    return st
+
+
+def test_rules_cancel(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_cancel", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation on, every partition enabled")
+    load_tables(s, setup, spec=True, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    # Nothing of the flow is in flight in order, so its lost record goes out as the closing ends
+    for number in range(2):
+        s.phase(f"FLUSH of a flow whose joint passes run and nothing else of it is in flight, round {number + 1}")
+        fill_below_slot(s, setup, rng, used)
+        st = held_alone(s, setup, rng, used)
+        s.wait_sent()
+        s.wait_cycles(300)
+        s.flush(st.flow)
+        s.lost_seen(st.flow, True)
+        s.wait_idle()
+        check_row(s, st.flow, st.state(), GROUP_CLOSED, st.expected())
+        s.counters()
+
+    # A slot ages out 769 to 1,024 cycles after it was held, while its 256-byte passes still run
+    s.write(ADDR_AGE_LIMIT, 4)
+    for number in range(2):
+        s.phase(f"age-out of a flow whose joint passes run, age limit 4, round {number + 1}")
+        fill_below_slot(s, setup, rng, used)
+        st = held_alone(s, setup, rng, used)
+        s.expect(s.model.age_out(st.flow)[0], EXPECT_LOST)
+        s.wait_sent()
+        s.wait_cycles(1100)
+        s.lost_seen(st.flow, True)
+        s.wait_idle()
+        s.flush(st.flow, expect=False)
+        check_row(s, st.flow, st.state(), GROUP_CLOSED, st.expected())
+        s.counters()
+    s.write(ADDR_AGE_LIMIT, AGE_NEVER)
+
+    # The flow's 64-byte chunk takes context 6, which returns its credit about 140 cycles after the chunk
+    # starts and ends it about 390 cycles later. The held chunk comes 160 cycles behind the first, so the
+    # joint transfer finds slot 6 open and puts a pass behind the chunk in the same context, and the FLUSH
+    # comes while both run. The chunk's records may stop anywhere, and the lost record carries the chunk's
+    # own sequence. In the second round a short chunk of another flow goes through context 6 first, and
+    # the flow's chunk waits 450 cycles for context 6's pick count to run down to that of the idle
+    # contexts above it.
+    for number in range(2):
+        s.phase(f"FLUSH of a flow with a chunk in flight and a joint pass started behind it in the same "
+                f"context, round {number + 1}")
+        fill_below_slot(s, setup, rng, used)
+        if number:
+            Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0).send(8)
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        seq = st.expected()
+        state = st.state()
+        st.send(64, delay=450 if number else 0, kind=EXPECT_CANCELLABLE, density=0.05)
+        st.take(16)
+        held_seq, held_data = st.take(256)
+        s.chunk(st.flow, held_seq, held_data, delay=160)
+        s.wait_sent()
+        s.wait_cycles(60)
+        s.expect_lost(st.flow, seq)
+        close_in_model(s, st.flow, state, seq)
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.lost_seen(st.flow, True)
+        s.wait_idle()
+        check_row(s, st.flow, state, GROUP_CLOSED, seq)
+        s.counters()
+    s.end()
+    return s
+
+
 TESTS.update({
     "rules_age": (test_rules_age, False, 24),
     "rules_mbist": (test_rules_mbist, False, 20),
@@ -3142,6 +3231,7 @@ TESTS.update({
     "rules_walk": (test_rules_walk, False, 22),
     "rules_context": (test_rules_context, False, 23),
     "rules_park": (test_rules_park, False, 25),
+    "rules_cancel": (test_rules_cancel, False, 27),
 })
 
 
