@@ -183,7 +183,8 @@ inside-full-load-fault:
 
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
-BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context rules_park joint joint_modes
+BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context rules_park joint joint_modes \
+  rules_cancel
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
@@ -287,6 +288,36 @@ inorder-rate-selftest: $(SIM_RAM_FILES)
 	grep -q 'bytes per cycle is below 8.00' $$log \
 	  || { echo "ERROR test=inorder failed, but not on the in-order minimum"; exit 1; }; \
 	echo "failed as expected: the in-order rate below 8.00"
+
+# Bad inputs for test=rules_cancel, copies of the RTL in which a closing also cancels the flow's speculative
+# passes (rtl/rxe_dispatch_records.sv, cancel_hot): on every record, and on record 1 of context 6 alone as
+# sign-off's draw applies it. A pass then holds the flow's lost record, which a pass never sends, so the
+# run must fail on a missing lost record.
+CANCEL_TEST := $(B)/cancel-selftest
+CANCEL_MUTANTS := every context6
+cancel_mutant_every := s/(kind\[c\]\[k\] != KIND_SPEC);$$/1'b1;/
+cancel_mutant_context6 := s/(kind\[c\]\[k\] != KIND_SPEC);$$/((kind[c][k] != KIND_SPEC) || (c == 6 \&\& k == 1));/
+
+.PHONY: rules-cancel-selftest $(CANCEL_MUTANTS:%=cancel-mutant-%)
+
+rules-cancel-selftest: $(CANCEL_MUTANTS:%=cancel-mutant-%)
+
+$(CANCEL_MUTANTS:%=cancel-mutant-%): cancel-mutant-%: $(SIM_RAM_FILES)
+	rm -rf $(CANCEL_TEST)/$*
+	@mkdir -p $(CANCEL_TEST)/$*/rtl
+	cp $(SIM_RTL) $(CANCEL_TEST)/$*/rtl/
+	sed -i "$(cancel_mutant_$*)" $(CANCEL_TEST)/$*/rtl/rxe_dispatch_records.sv
+	@changed=$$(diff rtl/rxe_dispatch_records.sv $(CANCEL_TEST)/$*/rtl/rxe_dispatch_records.sv | grep '^>'); \
+	[ "$$(echo "$$changed" | wc -l)" = 1 ] && echo "$$changed" | grep -q 'cancel_hot\[c\]\[k\] = ' \
+	  || { echo "ERROR the $* mutant did not change the cancel_hot line alone"; exit 1; }
+	$(call sim_build,rxe_tb,$(CANCEL_TEST)/$*,$(patsubst rtl/%,$(CANCEL_TEST)/$*/rtl/%,$(SIM_RTL)) $(SIM_RAM_FILES) $(SIM_BENCH))
+	@log=$(CANCEL_TEST)/$*/rules_cancel.log; \
+	$(call sim_binary,rxe_tb,$(CANCEL_TEST)/$*) +test=rules_cancel +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	grep '^\[cycle .*\] phase\|ERROR no lost record\|^BENCH' $$log; \
+	grep -q '^BENCH FAIL' $$log || { echo "ERROR test=rules_cancel passed the $* mutant"; exit 1; }; \
+	grep -q 'ERROR no lost record for flow' $$log \
+	  || { echo "ERROR test=rules_cancel failed on the $* mutant, but not on a missing lost record"; exit 1; }; \
+	echo "failed as expected on the $* mutant: a lost record missing"
 
 # The joint transfer's runs with the partition ports checked as well: each passes with BENCH PASS and
 # PORTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.
