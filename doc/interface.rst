@@ -1084,6 +1084,16 @@ Closing flows
      - ``test=review`` (flush of a flow with a held chunk, of one whose
        held chunk is scanned speculatively, of sixteen flows while their
        passes run)
+   * - FLUSH, age-out or FULL of f while passes of f's held chunk run,
+       with or without a chunk of f in flight in the same context
+     - The passes are not cancelled and run to their end. The one lost
+       record is sent as the close ends when no chunk of f is in flight,
+       and otherwise when f's cancelled chunk ends, whether or not a pass
+       was started behind that chunk.
+     - ``test=rules_cancel`` (FLUSH and age-out while a joint transfer's
+       passes run, and FLUSH while a chunk of f and a joint pass started
+       behind it share a context, each in both record slots of that
+       context)
    * - FLUSH of f and a chunk of f at the ingress
      - A chunk sorted before the close is cancelled with the flow's other
        chunks. A chunk sorted after the close is dropped, and counts in

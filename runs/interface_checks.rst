@@ -282,6 +282,60 @@ it. Removing ``!sweep_busy`` from the MBIST start alone changes nothing at the p
 reset sweep itself misbehave (``in_ready rose 2300 cycles after reset``). The change in the table
 lets the start pass over the sweep instead, which the check catches.
 
+Closing a flow with passes running
+----------------------------------
+
+Sign-off's mutant draw of the top left one survivor in the closing of a flow:
+``kind[c][k] != KIND_SPEC`` stuck at 1 in ``cancel_hot`` (``rtl/rxe_dispatch_records.sv`` line
+291). With it a closing also cancels the flow's speculative passes. The cancel itself is harmless,
+since a closed flow commits nothing, but the lost record then goes with a pass, and a pass's done
+event never sends one. Two cases lose the record. With no chunk of the flow in flight, the passes
+alone make ``cancel_in_flight`` high, so the closing engine leaves the record to a done event that
+never sends it. With the flow's chunk in a context and a pass started behind it there, the pass is
+the context's latest record and takes the lost bit from the chunk. The draw applies the change to
+one unrolled instance, record 1 of context 6 (its netlist gates the compare of that context's
+second record and its bank-local ``latest`` bit 6), which no bench run had closed a flow on.
+
+``test=rules_cancel`` steers the pass there at the ports. Six 256-byte chunks fill contexts 0 to 5
+of partition 0, so the held chunk's joint transfer takes slot 6 in every partition. Each round
+retires one more record in context 6, so successive rounds alternate its record slot. Two rounds
+FLUSH the flow while its passes run, two let it age out (AGE_LIMIT 4), and two FLUSH it while its
+64-byte chunk and a joint pass behind it share context 6. There the held chunk comes 160 cycles
+after the chunk, once context 6 has returned its credit, and in the second round the chunk waits
+450 cycles for context 6's pick count to run down. A trace of a copy of the RTL with prints showed
+every round as intended, for example round 1 of the last pair::
+
+   apply p0 ctx6 rec0 kind 0 flow 696 joint 0
+   apply p0 ctx6 rec1 kind 2 flow 696 joint 1
+   cancel flow 696 ctx6 hit 11 kind0 0 kind1 2 latest 1 inflight 1
+   retire ctx6 head 0
+
+``make rules-cancel-selftest`` builds two copies of the RTL, one with the term replaced by
+``1'b1`` on every record and one with it true for record 1 of context 6 alone, and requires
+``test=rules_cancel`` to fail on a missing lost record::
+
+   every:     ERROR no lost record for flow 1454 (phase 2), 1660, 547, 164, 696 (phases 3 to 6)
+              BENCH FAIL (20 errors)
+   context6:  [18475.728 ns, cycle 20806] ERROR no lost record for flow 1660
+              [58307.856 ns, cycle 65662] ERROR no lost record for flow 164
+              [80044.320 ns, cycle 90140] ERROR no lost record for flow 696
+              BENCH FAIL (16 errors)
+
+=====================================  ==============  ==============  ==============
+Run of ``test=rules_cancel``           RTL             every record    context 6, rec 1
+=====================================  ==============  ==============  ==============
+Verdict                                BENCH PASS      BENCH FAIL      BENCH FAIL
+Rounds without their lost record       none            2 to 6          3, 5 and 6
+=====================================  ==============  ==============  ==============
+
+The full change was also run on ``test=review`` and ``test=joint_modes``, which it fails (``no
+lost record for flow 916``), so only the single instance survives the sign-off runs. ``make
+ci-bench-extra`` passed all 11 cases with ``rules_cancel`` added, and regenerating every case with
+``python3 model/make_cases.py`` changed no other file. The case relies on the free pick's order and
+on the credit timing of a 64-byte chunk. It is not in ``make ci-rules-reach``, so only the
+self-test shows that it still reaches context 6, and sign-off's draw will report the survivor until
+the case is among the sign-off bench's runs. FULL with passes running is not exercised.
+
 What stays unchecked
 --------------------
 
