@@ -325,7 +325,7 @@ every round as intended, for example round 1 of the last pair::
 Run of ``test=rules_cancel``           RTL             every record    context 6, rec 1
 =====================================  ==============  ==============  ==============
 Verdict                                BENCH PASS      BENCH FAIL      BENCH FAIL
-Rounds without their lost record       none            2 to 6          3, 5 and 6
+Phases without their lost record       none            2 to 6          3, 5 and 6
 =====================================  ==============  ==============  ==============
 
 The full change was also run on ``test=review`` and ``test=joint_modes``, which it fails (``no
