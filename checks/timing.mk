@@ -125,3 +125,33 @@ port-timing:
 	done; \
 	python3 scripts/port_table.py $(foreach mode,$(PORT_TIMING_MODES),$(mode)=$(TIMING)/ports_$(mode)) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- clock arrivals
+# Mean clock arrival at the top's registers at SS, TT and FF, and the late arrival at its port
+# registers at SS, as the clock table of the integration notes. The sessions run in OpenROAD, as
+# sign-off's do, so that the constraints take the mean by sign-off's own method. CLOCK_ARRIVAL_DIR
+# puts the logs outside a build folder that is only read.
+CLOCK_ARRIVAL_DIR ?= $(TIMING)/clock_arrivals
+CLOCK_ARRIVAL_SDC ?= constraints/rxe_cluster.func.sdc
+CLOCK_ARRIVAL_CLOCKS := core_clk fabric_clk
+CLOCK_ARRIVAL_CORNERS := slow typical fast
+CLOCK_ARRIVAL_THREADS ?= 2
+CLOCK_ARRIVAL_LEFS := $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) $(SCAN)/views/rxe_scan.lef
+CLOCK_ARRIVAL_LIBS_slow := $(SS_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_slow.lib
+CLOCK_ARRIVAL_LIBS_typical := $(TT_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_typical.lib
+CLOCK_ARRIVAL_LIBS_fast := $(FF_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_fast.lib
+
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(CLOCK_ARRIVAL_DIR)
+	@rm -f $(foreach corner,$(CLOCK_ARRIVAL_CORNERS),$(CLOCK_ARRIVAL_DIR)/$(corner).log)
+	@status=0; \
+	$(foreach corner,$(CLOCK_ARRIVAL_CORNERS),\
+	env CORNER=$(corner) DEF=$(CLUSTER)/final.def SPEF=$(CLUSTER)/final.spef SDC=$(CLOCK_ARRIVAL_SDC) \
+	  CLOCKS="$(CLOCK_ARRIVAL_CLOCKS)" LEFS="$(CLOCK_ARRIVAL_LEFS)" LIBS="$(CLOCK_ARRIVAL_LIBS_$(corner))" \
+	  openroad -no_splash -threads $(CLOCK_ARRIVAL_THREADS) -exit flow/scripts/clock_arrivals.tcl \
+	  > $(CLOCK_ARRIVAL_DIR)/$(corner).log 2>&1 || status=1; \
+	grep -E "^(FAIL|Error)" $(CLOCK_ARRIVAL_DIR)/$(corner).log; ) \
+	python3 scripts/clock_table.py $(CLOCK_ARRIVAL_DIR) $(CLOCK_ARRIVAL_CLOCKS) || status=1; \
+	echo "logs in $(CLOCK_ARRIVAL_DIR)"; \
+	exit $$status
