@@ -95,9 +95,23 @@ power on release 1.1 is therefore lower on this window than it was on the earlie
 Release 1.2
 -----------
 
-Not yet run on the release 1.2 RTL. This section will give the output of ``make ci-full-load-busy``
-on that RTL (window length, busy contexts of each partition, the margins of the last FIRST before the
-window and the first DONE after it), and the project's power ratios and drop on the new window.
+With the joint transfer, ``make ci-full-load-busy`` on the release 1.2 RTL (commit 905a4df) holds
+every context busy in every cycle of the window. The last FIRST came 213 cycles before the window
+opened, and the first DONE 60 cycles after it closed::
+
+    BUSY window full_load_start_ns to full_load_end_ns: 1240 cycles, from 15017.9 to 16119.0 ns
+    FIGURE full_load_busy_contexts 64.00
+    FIGURE full_load_busy_contexts_u_scan0 16.00
+    FIGURE full_load_busy_contexts_u_scan1 16.00
+    FIGURE full_load_busy_contexts_u_scan2 16.00
+    FIGURE full_load_busy_contexts_u_scan3 16.00
+    FIGURE full_load_busy_least 64
+    BUSY PASS: 64 contexts busy in every one of 1240 cycles
+
+CI now runs the check and its self-test. The refill phase after the window had to wait 300 cycles
+instead of 125 between a filler and the next held chunk: with every context in a pass, a filler
+waits for a context to free, and one held chunk found no slot (FULL) at 125. Power and drop on this
+window are in the release 1.2 run record.
 
 Sign-off's window
 -----------------
