@@ -13,12 +13,11 @@ in the plan. These notes give what the chip team needs to place, connect,
 clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
-release 1.1 run (run record Release 1.1), which rebuilt both levels from a
-clean checkout of commit bd57cc1 and signed them off. The port slacks come
+release 1.2 run (run record Release 1.2), which rebuilt both levels from a
+clean checkout of commit 905a4df and signed them off. The port slacks come
 from flat timing of that layout (``make port-timing``), and the clock
-arrivals from an OpenROAD session on the top's sign-off database of the
-earlier build (run record Release 1.1, Earlier runs), whose recorded
-sign-off figures this run repeats.
+arrivals from OpenROAD sessions on the same routed top at SS, TT and FF
+(``make clock-arrivals``).
 
 Outline
 =======
@@ -148,29 +147,29 @@ partition 0.6% and the top 1.7% at full load, 2.3% together, or 2.9% at
 ================================  ========  ========  ===========
 Static drop                       VDD       VSS       Limit
 ================================  ========  ========  ===========
-Partition alone, full load        0.22%     0.25%     0.6%
-Top, partitions as loads          1.41%     1.55%     1.7%
-Sum of the two levels             1.63%     1.80%     2.3%
-Sum at 1.25 x full load           2.04%     2.25%     below 3%
+Partition alone, full load        0.17%     0.18%     0.6%
+Top, partitions as loads          1.39%     1.52%     1.7%
+Sum of the two levels             1.56%     1.70%     2.3%
+Sum at 1.25 x full load           1.95%     2.13%     below 3%
 ================================  ========  ========  ===========
 
 The levels' figures come from their sign-off runs over the full-load
 window. The project's own check (``make ci-target-ir-sum``), which gives
 each partition copy its own cells' and SRAMs' power and scales the load by
-1.25, read 1.38% on VDD and 1.36% on VSS for the sum on the same routed
+1.25, read 1.23% on VDD and 1.40% on VSS for the sum on the same routed
 netlists. The drop in the package and the bumps belongs to the chip,
 because none of these analyses counts bump or package resistance. Current
 density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists of release 1.1, is 65.5 mW per cluster at
-full load, 21.0 mW with one partition busy (``test=partial``) and 2.10 mW
-at idle (``test=idle``), or 31.90% and 3.18% of full load. The SRAMs add 64 mW per cluster as the
-specification counts them. Note that ``test=full_load`` keeps 52.6 of the
-64 contexts in passes on average, the most that the replay of held chunks
-allows over a window, so its figure understates the specification's full
-load (run record Full load: how many contexts a window can hold).
+checks on the routed netlists of release 1.2, is 61.4 mW per cluster at
+full load, 20.4 mW with one partition busy (``test=partial``) and 1.95 mW
+at idle (``test=idle``), or 33.27% and 3.17% of full load. The SRAMs add 64 mW per cluster as the
+specification counts them. In the full-load window all 64 contexts are in
+speculative passes in every cycle, but no beats come in, so the top's
+ingress, downstream bus and egress are quiet (run record Full load: how
+many contexts a window can hold).
 
 Clocks
 ======
@@ -192,13 +191,13 @@ handshake.
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 494, 361, 284 ps
-     - 185, from 506 to 552 ps
+     - 509, 369, 289 ps
+     - 185, from 504 to 555 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 96, 67, 51 ps
-     - 91, from 90 to 107 ps
+     - 117, 83, 64 ps
+     - 91, from 109 to 129 ps
 
 The port budgets below count from this mean arrival, as the constraints
 set them. The chip should therefore treat each clock pin as a sink with
@@ -206,13 +205,16 @@ this insertion delay when it balances the cluster against the reassembly
 block and the policy engine (``core_clk``) and against the fabric
 (``fabric_clk``).
 
-The port registers are those with a path to or from a functional port.
-The match port's registers lie at the east end of the channel, at the far
+The port registers are those with a path to or from a functional port,
+and the clock gates whose enable comes from one (25 on ``core_clk``, 3 on
+``fabric_clk``). The mean is taken over the clock pins of the top's own
+registers (18,826 and 98), without the SRAMs, the partitions and the
+clock gates. The match port's registers lie at the east end of the channel, at the far
 end of the tree, and arrive latest.
 
 Inside, the tree balances the top's registers against the partitions'
-own insertion delay. Flat timing of the routed cluster gave 87.1 ps of
-skew across the hierarchy at SS and 61.6 ps at FF, against 100 ps. For idle power each partition and each
+own insertion delay. Flat timing of the routed cluster gave 47.3 ps of
+skew across the hierarchy at SS and 44.1 ps at FF, against 100 ps. For idle power each partition and each
 top branch has its own root clock gate, while the trunk from the port to
 those gates and the whole fabric side run all the time.
 
@@ -274,7 +276,7 @@ clock arrival at the port registers. Minimum delays are 0, every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
 path of each group in flat timing of the routed cluster with all four
 partition copies, extracted wires and 5% OCV (``make port-timing`` on the
-release 1.1 build). Hold is the worse of SS and FF.
+release 1.2 build). Hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -293,71 +295,71 @@ release 1.1 build). Hold is the worse of SS and FF.
      - 400 ps
      -
      -
-     - 36.2 ps
-     - 7.8 ps
+     - 79.8 ps
+     - 18.5 ps
      - reassembly block adjacent
    * - ``in_ready``
      - ``core_clk``
      -
      - 400 ps
      - 5 fF
-     - 149.4 ps
-     - 67.5 ps
+     - 81.0 ps
+     - 81.7 ps
      - reassembly block adjacent
    * - ``match_ready``
      - ``core_clk``
      - 450 ps
      -
      -
-     - 36.8 ps
-     - 18.4 ps
+     - 50.3 ps
+     - 35.6 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 111.6 ps
-     - 37.0 ps
+     - 113.2 ps
+     - 28.2 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
      - 1.0 ns
      -
      -
-     - 543.4 ps
-     - 12.5 ps
+     - 540.9 ps
+     - 13.1 ps
      - fabric
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      -
      - 0.9 ns
      - 5 fF
-     - 854.3 ps
-     - 47.5 ps
+     - 861.0 ps
+     - 49.7 ps
      - fabric
    * - ``scan_in[0:10]``, ``scan_out[0:10]``
      - ``core_clk``
      - 400 ps
      - 400 ps
      - 5 fF
-     - 26.2 ps
-     - 20.0 ps
+     - 57.6 ps
+     - 33.2 ps
      - as the ingress beside them
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``fabric_clk``
      - 1.0 ns
      - 0.9 ns
      - 5 fF
-     - 832.4 ps
-     - 19.3 ps
+     - 818.6 ps
+     - 24.4 ps
      - as the AHB port beside them
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
 every port has 3.0 ns of input and output delay with a 5 fF load. The
-worst shift-mode setup slack at a port is 6.54 ns (``scan_in[0:10]``) and
-inside the cluster 509 ps. The worst shift-mode hold at a port is 7.8 ps at
-SS, on the ingress inputs, as in the functional mode.
+worst shift-mode setup slack at a port is 6.54 ns (the ``ahb_*`` inputs).
+The worst shift-mode hold at a port is 13.1 ps at FF, on the ``ahb_*``
+inputs, as in the functional mode.
 
 ``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
@@ -401,18 +403,18 @@ chain sets the shift time.
      - Output
    * - 0 to 6
      - ``core_clk``
-     - chain k of each partition (4 x 1,148), then 452 of the top's
-     - 5,044
+     - chain k of each partition (4 x 1,148), then 458 of the top's
+     - 5,050
      - true
    * - 7
      - ``core_clk``
-     - chain 7 of each partition (4 x 1,143), then 462 of the top's
-     - 5,034
+     - chain 7 of each partition (4 x 1,145), then 470 of the top's
+     - 5,050
      - true
    * - 8 to 10
      - ``core_clk``
      - top logic
-     - 5,044
+     - 5,050
      - true
    * - 11
      - ``fabric_clk``
@@ -421,16 +423,16 @@ chain sets the shift time.
      - true
 
 These lengths and polarities come from the scan shift simulation of the
-routed netlists of release 1.1, which shifted a pattern through all 12
+routed netlists of release 1.2, which shifted a pattern through all 12
 chains. In this build every chain delivers the bits shifted in with their
 own polarity. The polarity follows the stitch of each build (a build of
 commit d7818b1 inverted chains 0 to 10), so the test program must take
 it from the netlist it tests. Loading one pattern
-takes 5,044 shift cycles, or 50.44 us at 100 MHz, against 6,057 cycles
+takes 5,050 shift cycles, or 50.50 us at 100 MHz, against 6,057 cycles
 (60.57 us) before the chains were balanced (run record Balanced scan
 chains). The test program adds its own
 cycles for capture and for the changes of ``scan_en`` to this. In the same
-run the routed top had 508.9 ps of shift-mode setup slack at SS and 7.5 ps
+run the routed top had 467.0 ps of shift-mode setup slack at SS and 10.3 ps
 of hold at FF.
 
 A shift resets nothing whatever the reset pins do, because the resets act
@@ -466,9 +468,10 @@ Known limitations
 * The in-order throughput reads 8.00 bytes a cycle as the testbench
   prints it, which is 7.996 (13,918 cycles for 111,288 bytes, where 8
   would need 13,911).
-* ``test=full_load`` keeps 52.6 of the 64 contexts in speculative passes
-  on average, the most that one downstream bus allows, so power and drop
-  at full load are measured on that window.
+* The full-load window holds all 64 contexts in speculative passes but
+  carries no ingress or egress traffic, so a workload that keeps every
+  context busy while chunks stream in would draw more at the top than the
+  full-load figure.
 * The kit's SRAMs have a typical view only, so every timing figure
   through a macro is an estimate, with a 10% derate on the macros.
 * The merge walk takes N + 4 cycles for a chain of N held chunks. Its
@@ -501,8 +504,8 @@ the partition's into ``build/handoff/rxe_scan`` and the cluster's into
 ``build/handoff/rxe_cluster``. Each folder holds a ``manifest.txt`` with the size and SHA-256
 sum of every file. The target builds the layout first where it is missing, reads every LEF and
 Liberty view back with OpenROAD and compares their pins, and fails when a view is missing or
-empty. The views listed here were written from the databases of the release 1.1 run (run
-record Release 1.1).
+empty. The views listed here were written from the databases of the release 1.2 run (run
+record Release 1.2).
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,6 @@
 name,figure,value
-rxe_cluster,bench_full_load_end_ns,45066.9
-rxe_cluster,bench_full_load_probe_after_held_cycles,1991
-rxe_cluster,bench_full_load_probe_next_cycles,3
-rxe_cluster,bench_full_load_start_ns,24863.1
+rxe_cluster,bench_full_load_end_ns,16119
+rxe_cluster,bench_full_load_start_ns,15017.9
 rxe_cluster,bench_idle_end_ns,43986.2
 rxe_cluster,bench_idle_start_ns,17346.3
 rxe_cluster,bench_inorder64_bytes_per_cycle,8
@@ -10,23 +8,21 @@ rxe_cluster,bench_inorder_bytes_per_cycle,8
 rxe_cluster,bench_partial_bytes_per_cycle,2.01
 rxe_cluster,bench_partial_end_ns,30691.1
 rxe_cluster,bench_partial_start_ns,16130.3
-rxe_cluster,cell_area_um2,13648.3
+rxe_cluster,cell_area_um2,13700.2
 rxe_cluster,core_area_um2,123784
 rxe_cluster,die_area_um2,125324
 rxe_cluster,excepted_endpoints,364
 rxe_cluster,exceptions,18
-rxe_cluster,hold_slack_ns,0.007486
+rxe_cluster,hold_slack_ns,0.010278
 rxe_cluster,max_delays_ns,0.888889
 rxe_cluster,period_ns,0.888889
-rxe_cluster,power_mw,202.659
-rxe_cluster,setup_slack_ns,0.00868
-rxe_cluster,synth_cells,58289
-rxe_cluster,timed_endpoints,82322
-rxe_cluster,wire_length_um,749940
-rxe_scan,bench_full_load_end_ns,45066.9
-rxe_scan,bench_full_load_probe_after_held_cycles,1991
-rxe_scan,bench_full_load_probe_next_cycles,3
-rxe_scan,bench_full_load_start_ns,24863.1
+rxe_cluster,power_mw,196.924
+rxe_cluster,setup_slack_ns,0.034058
+rxe_cluster,synth_cells,60404
+rxe_cluster,timed_endpoints,82598
+rxe_cluster,wire_length_um,774594
+rxe_scan,bench_full_load_end_ns,16119
+rxe_scan,bench_full_load_start_ns,15017.9
 rxe_scan,bench_idle_end_ns,43986.2
 rxe_scan,bench_idle_start_ns,17346.3
 rxe_scan,bench_inorder64_bytes_per_cycle,8
@@ -34,15 +30,15 @@ rxe_scan,bench_inorder_bytes_per_cycle,8
 rxe_scan,bench_partial_bytes_per_cycle,2.01
 rxe_scan,bench_partial_end_ns,30691.1
 rxe_scan,bench_partial_start_ns,16130.3
-rxe_scan,cell_area_um2,5935.4
+rxe_scan,cell_area_um2,5962.07
 rxe_scan,core_area_um2,20693.8
 rxe_scan,die_area_um2,21319.9
 rxe_scan,excepted_endpoints,0
 rxe_scan,exceptions,2
-rxe_scan,hold_slack_ns,0.010135
+rxe_scan,hold_slack_ns,0.012755
 rxe_scan,period_ns,0.888889
-rxe_scan,power_mw,41.2525
-rxe_scan,setup_slack_ns,0.038439
-rxe_scan,synth_cells,30219
-rxe_scan,timed_endpoints,39506
-rxe_scan,wire_length_um,260716
+rxe_scan,power_mw,40.6
+rxe_scan,setup_slack_ns,0.069228
+rxe_scan,synth_cells,30176
+rxe_scan,timed_endpoints,39516
+rxe_scan,wire_length_um,251398
