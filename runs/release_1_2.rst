@@ -19,10 +19,16 @@ and the hand-off views::
     VSS: partition 2.23 mV + top 7.57 mV = 9.80 mV, 1.40% of VDD (limit below 3.0%) pass
     11 passed, 0 failed
 
-The release bars (``signoff run --release``, the commands of ``make signoff-release``) ran on the
-same build, the partition's beside the top's sign-off and the top's beside ``make targets``::
+The release bars (``signoff run --release``, the commands of ``make signoff-release``, at four and
+eight jobs) ran on the same build, the partition's beside the top's sign-off and the top's beside
+``make targets`` and a CI dry run::
 
-@@RELEASE@@
+    SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared 23 recorded figures of the partition and 24 of the top with
+``runs/signoff.csv`` as ``--record`` wrote it in this run. Release 1.2 is commit 905a4df; the
+commits after it change only documents and run records.
 
 ==============================  ======================  ======================  ======================
 Figure                          Release 1.1             Release 1.2 partition   Release 1.2 top
@@ -95,6 +101,15 @@ partition copy with its own power, is 1.23% on VDD and 1.40% on VSS (``make ci-t
 
 The picture is the top's VDD drop (``make drop-maps``), each 3 um tile from light (no drop) to
 dark. The partitions and SRAMs are outlines, and each hangs its current on one point.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 19530d6 (this record in progress, on top of 905a4df) with an empty
+HOME gave 23 passed, 0 failed, in 19 min 53 s, with the last 18 minutes of the top's release bars
+beside it. An earlier dry run on the same commit beside the whole of the top's release bars took
+23 min 7 s (23 passed), and one on 905a4df beside ``make signoff`` 31 min 25 s (23 passed). No run
+alone on the machine was made, so the margin under 20 minutes is not measured.
 
 Mutants and coverage
 --------------------
