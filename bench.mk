@@ -219,14 +219,18 @@ ci-rules-reach: $(INSIDE_BINARY)
 #  - credit: a RELEASE also returns the slot's credit, so a slot can hold it while its beats are parked
 #  - length: a stale final parked at the write side sends its own last byte, not the one before E, which
 #    must fail the testbench on records
+#  - probe: the dispatcher's park assertion without its context compare, so the first FIRST at the head while
+#    two chunks are parked must stop the run on the assertion
 PARK_TEST := $(B)/park-selftest
-PARK_MUTANTS := overlap credit length
+PARK_MUTANTS := overlap credit length probe
 park_mutant_overlap := s/\(unreleased\[current_context\]\[1\] & ~early_length_valid\);$$/\1 \& (current_skip == 8'd0);/
 park_mutant_credit := s/\.credit_valid(credit_valid & ~credit_release),/.credit_valid(credit_valid),/
 park_mutant_length := s/early_length_last <= write_stale ? current_skip - 8'd1 : write_last;/early_length_last <= write_last;/
+park_mutant_probe := s/^\(  *\)\& (head_context == park_context);$$/\1\& 1'b1;/
 park_verdict_overlap := REACH FAIL: not reached: a stale final beat parked
 park_verdict_credit := REACH FAIL: a slot held its credit
 park_verdict_length := BENCH FAIL
+park_verdict_probe := Assertion failed in rxe_inside_tb.bench.dut.u_core.u_dispatch: FIRST at the head for context
 
 .PHONY: park-reach-selftest $(PARK_MUTANTS:%=park-mutant-%)
 
@@ -243,7 +247,7 @@ $(PARK_MUTANTS:%=park-mutant-%): park-mutant-%: $(SIM_RAM_FILES)
 	@$(MAKE) --no-print-directory park-reach-fault MUTANT=$* > $(PARK_TEST)/$*/runs.log 2>&1; \
 	status=$$?; grep -v '^make' $(PARK_TEST)/$*/runs.log; \
 	if [ $$status -eq 0 ]; then echo "ERROR test=rules_park passed the $* mutant"; exit 1; fi; \
-	grep -q '^$(park_verdict_$*)' $(PARK_TEST)/$*/rules_park.log \
+	grep -q -F '$(park_verdict_$*)' $(PARK_TEST)/$*/rules_park.log \
 	  || { echo "ERROR test=rules_park failed on the $* mutant, but not with '$(park_verdict_$*)'"; exit 1; }; \
 	echo "failed as expected on the $* mutant: $(park_verdict_$*)"
 

@@ -3133,6 +3133,22 @@ def test_rules_park(setup, seed):
         st.send(64, density=0.02)
     s.wait_idle()
     s.counters()
+
+    # The second flow's next chunk comes right behind its continuation, so it is sorted to that context while
+    # the continuation's beats 28 to 31 wait in the park behind the first flow's, and it must wait there for
+    # the credit that the parked final beat holds back
+    s.phase("every context busy, then two continuations whose beats 28 to 31 park, the second flow's next chunk "
+            "right behind its own")
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16, used)]
+    for st in streams:
+        st.send(256, density=0.02)
+    for st, length in zip(streams[:2], PARK_LENGTHS):
+        st.send(length, density=0.02)
+    streams[1].send(64, density=0.02)
+    for st in streams[2:]:
+        st.send(64, density=0.02)
+    s.wait_idle()
+    s.counters()
     set_ctrl(s)
     s.end()
     return s

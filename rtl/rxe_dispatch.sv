@@ -598,7 +598,8 @@ module rxe_dispatch
   logic any_unreleased;
   logic park_mixed;
   logic park_split;
-  logic mixed_hold;
+  logic mixed_first;
+  logic mixed_replay;
   logic [5:0] park_front;
   logic [5:0] front_context;
   logic [2:0] park_front_count;
@@ -621,7 +622,7 @@ module rxe_dispatch
   assign head_ready = ~head_first | (decision_count != 3'd0);
   assign request_free = ~core_dn_valid | core_dn_ready;
   assign head_send = head_present & head_ready & head_action == ACTION_SEND;
-  assign head_take = head_present & head_ready & ~length_hold & ~tail_hold & ~mixed_hold & (head_action != ACTION_SEND | divert | (request_free & ~load_park));
+  assign head_take = head_present & head_ready & ~length_hold & ~tail_hold & (head_action != ACTION_SEND | divert | (request_free & ~load_park));
   assign decision_pop = head_take & head_first;
   assign chunk_pop = head_take & head_first;
 
@@ -796,12 +797,25 @@ module rxe_dispatch
   assign load_park = request_free & park_ready;
 
   // Two chunks in the park
-  // A chunk whose beats find another slot's chunk in the park goes in behind it. Its slot then takes no FIRST
-  // until the chunk ahead has left, because a FIRST would raise the slot's count to two again with its own
-  // beats still parked behind another slot's.
+  // A chunk whose beats find another slot's chunk in the park goes in behind it. No FIRST for its slot, from
+  // the queue or a replay, can arrive while it waits there, because the slot's credit returns only after the
+  // chunk's final beat, which is parked. Such a FIRST would raise the slot's count to two with its own beats
+  // still parked behind another slot's, so we assert that none comes rather than hold it.
   assign front_context = park_mixed ? park_front : park_context;
   assign park_split = park_push & (park_count != {2'd0, load_park}) & (park_context != current_context);
-  assign mixed_hold = head_first & (head_action == ACTION_SEND) & park_mixed & (head_context == park_context);
+  assign mixed_first = head_present & head_ready & head_first & (head_action == ACTION_SEND) & park_mixed
+                     & (head_context == park_context);
+  assign mixed_replay = replay_valid & replay_first & park_mixed & replay_parts[park_context[5:4]]
+                      & (replay_dn_slot == park_context[3:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!mixed_first)
+        else $error("FIRST at the head for context %0d while its chunk is parked", head_context);
+      assert (!mixed_replay)
+        else $error("replayed FIRST for context %0d while its chunk is parked", park_context);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -909,8 +923,7 @@ module rxe_dispatch
     end
   end
 
-  assign replay_tail_hold = ((replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & replay_twice)
-                          | (replay_first & park_mixed & replay_parts[park_context[5:4]] & (replay_dn_slot == park_context[3:0]));
+  assign replay_tail_hold = (replay_op == OP_BEAT) & (replay_index[4:2] == 3'b111) & replay_twice;
   assign any_unreleased = |unreleased;
 
   // Records

@@ -39,8 +39,10 @@ module rxe_inside_tb;
     .park_split(park_split),
     .write_park(early_push && !early_chain),
     .push_context(current_context),
-    .head_first_held(head_present && head_ready && mixed_hold),
-    .replay_first_held(replay_valid && replay_first && park_mixed && replay_context == park_context),
+    .head_first_held(mixed_first),
+    .replay_first_held(mixed_replay),
+    .first_waits_parked(sort_state == SORT_DECIDE && found && want_send && !probe_credit && park_mixed
+                        && found_context == park_context),
     .stale_final_parked(early_push && beat_last && write_stale),
     .stale_length_sent(early_length_go && early_length_stale),
     .park_count(park_count),
@@ -174,6 +176,7 @@ module rxe_inside_tb;
   int park_write_side;
   int park_first_held;
   int park_replay_held;
+  int park_first_waits;
   int park_stale_final;
   int park_stale_length;
   int park_credit_held;
@@ -203,8 +206,9 @@ module rxe_inside_tb;
       "rules_park": begin
         $display("REACHED chunks parked at the write side %0d, behind another %0d, stale finals parked at the write side %0d (%0d lengths sent from the park's register)",
                  park_write_side, park_behind, park_stale_final, park_stale_length);
-        $display("REACHED first beats held for a slot parked behind another %0d from the queue, %0d from a replay, cycles with a parked slot's credit held %0d",
-                 park_first_held, park_replay_held, park_credit_held);
+        $display("REACHED first beats for a slot parked behind another waiting for its credit %0d, reaching the head %0d from the queue and %0d from a replay, cycles with a parked slot's credit held %0d",
+                 park_first_waits, park_first_held, park_replay_held, park_credit_held);
+        if (park_first_waits == 0) missing = {missing, " a FIRST for a slot parked behind another,"};
         if (park_stale_length == 0) missing = {missing, " a stale final beat parked at the write side with its length from the park,"};
         if (park_behind == 0) missing = {missing, " a chunk parked behind another,"};
         // The FIRST paths are out of reach while no parked slot holds its credit, and this case must change once one does

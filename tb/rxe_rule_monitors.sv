@@ -138,6 +138,7 @@ module rxe_rule_park_monitor #(
   input logic [5:0] push_context,
   input logic head_first_held,
   input logic replay_first_held,
+  input logic first_waits_parked,
   input logic stale_final_parked,
   input logic stale_length_sent,
   input logic [2:0] park_count,
@@ -152,6 +153,7 @@ module rxe_rule_park_monitor #(
   bit trace;
   bit head_held_before;
   bit replay_held_before;
+  bit waits_before;
 
   initial trace = $test$plusargs("rules_trace");
 
@@ -166,6 +168,7 @@ module rxe_rule_park_monitor #(
     if (rst_n !== 1'b1) begin
       head_held_before = 1'b0;
       replay_held_before = 1'b0;
+      waits_before = 1'b0;
     end else begin
       if (park_split) rxe_inside_tb.park_behind++;
       if (write_park) rxe_inside_tb.park_write_side++;
@@ -185,6 +188,15 @@ module rxe_rule_park_monitor #(
       end
       head_held_before = head_first_held;
       replay_held_before = replay_first_held;
+
+      // The nearest a legal case comes to a FIRST at the head for a parked slot: the chunk is sorted to that
+      // slot and waits there for the credit, which the parked final beat holds back
+      if (first_waits_parked && !waits_before) begin
+        rxe_inside_tb.park_first_waits++;
+        $display("REACH a FIRST for context %0d waits for its credit while its beats are parked behind context %0d, at %0.1f ns",
+                 park_back, park_front, $realtime);
+      end
+      waits_before = first_waits_parked;
 
       if (stale_final_parked) begin
         rxe_inside_tb.park_stale_final++;
