@@ -43,12 +43,12 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The joint transfer's runs, kept apart from the design's twelve; the partition ports of the same runs are
-# checked by make ci-joint-ports
+# The joint transfer's runs and the closing of a flow while its passes run, kept apart from the design's
+# twelve; the partition ports of the joint runs are checked by make ci-joint-ports
 [[extra_bench]]
 top = "rxe_tb"
 files = ["tb/rxe_tb.sv"]
-plusargs = ["+test=joint", "+test=joint_modes"]
+plusargs = ["+test=joint", "+test=joint_modes", "+test=rules_cancel"]
 
 # Hardened partition, placed four times
 [[macro]]
