@@ -1163,6 +1163,14 @@ Chunks, passes and walks
        (overlaps of 232 to 255 bytes wholly before E, whose final beat
        waits in the park until the RELEASE of the chunk ahead, and the
        flow's next chunk at E)
+   * - A chunk of f sorted to f's context while that context's beats 28
+       to 31 wait in the park behind another slot's
+     - The chunk waits for the context's CREDIT, which comes back only
+       after the parked final beat is written, so its FIRST never meets
+       its own parked beats.
+     - ``test=rules_park`` (last phase, counted by ``make
+       ci-rules-reach``), and an assertion in the top that every run
+       checks
    * - A chunk of f whose context has started a pass or rescan after f's
        chunk
      - The chunk waits until nothing of f is in flight and is sorted
@@ -1636,7 +1644,9 @@ send a 256-byte chunk, whose rows 0 to 13 go to rows 13, 14, 15 and 0 to
 RELEASE of the 200-byte chunk. The top sets such beats of up to two chunks
 aside in a park of four beats, so the beats behind them go on. A chunk
 whose beats 28 to 31 must wait while the park is full or holds two other
-chunks' waits at the head of the queue.
+chunks' waits at the head of the queue. No FIRST for a slot can come while
+its beats are in the park, because the slot's CREDIT returns only after
+its final beat, which is among them.
 
 A context therefore holds at most two chunks, the one it scans and the
 next one, whose bytes are already in its rows. The top keeps a current

@@ -33,20 +33,29 @@ Results
      - Run time
    * - gap_merge
      - 1 flow, 3 chunks, 2 contexts, 2 held slots, 4 passes, speculation
-       off and on
+       off and on, joint start
      - 10,762,587
-     - 38,419,628
-     - 81 s
+     - 38,468,672
+     - 68 s
    * - flow_pipeline
      - 1 flow, 4 chunks of 1 to 3 beats, 2 contexts, 2 held slots
      - 319,338
      - 1,079,959
-     - 21 s
+     - 14 s
 
-Times are from one ``make model`` run on 4 threads. Both end with
-``No error found``. The figures of gap_merge are from before the joint
-start rule was added, and the model with that rule has not been run yet,
-because rumur is not installed on the machine where the rule was written.
+Times are from one ``make model`` run on 4 threads with Rumur 2025.02.02.
+Both end with ``No error found``. The joint start rule adds rules fired
+(38,419,628 without it) but no state, because two single starts in a row
+reach every state that one joint start does.
+
+``make -f model/model.mk model-selftest`` runs two changed copies of the
+joint rule, and each ends with an error: one that takes the second context
+without its credit (``FIRST sent to a context without its credit``) and
+one that records the second pass as candidate 0, so candidate 1 never gets
+a pass (``walk ends with a state that differs from the in-order scan``).
+A copy that only starts the second pass from candidate 0's state passed
+(17,476,892 states). The walk then rescans, so that slip costs time and
+not data, which the model does not judge.
 
 Gap and merge model
 -------------------

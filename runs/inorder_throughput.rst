@@ -318,3 +318,35 @@ two terms from the RTL is left to the dispatcher's next change. The sign-off ben
 change, since neither the testbench nor their cases did.
 Sign-off's lock, design and bench checks of the top passed (16 of 16 bench items, in-order 8 and
 8), and ``make ci-gates-idle`` and ``ci-walk-rate`` passed with the new monitor bound in.
+
+The holds replaced by an assertion
+==================================
+
+The next change of the dispatcher removed both holds. In their place the dispatcher asserts that
+no FIRST for a slot parked behind another reaches the head of the queue (``mixed_first``) or the
+replay (``mixed_replay``), so every simulation of the RTL fails if the credit rule ever lets one
+through. The monitor's replay count had compared ``park_context`` with an implicit one-bit net
+(Verilator's IMPLICIT warning), so it counted only slot 0. It now reads ``mixed_replay``.
+
+``test=rules_park`` has a last phase in which the path is approached as closely as the interface
+allows. Sixteen flows take every context of partition 0, two of them send a continuation whose
+beats 28 to 31 park, the second behind the first's, and the second flow's next chunk follows its
+continuation at once. That chunk is sorted to its flow's context and waits there for the credit
+that the parked final beat holds back. The monitor counts such waits, and ``make ci-rules-reach``
+now fails the case without one::
+
+   REACHED chunks parked at the write side 6, behind another 4, stale finals parked at the write side 4 (4 lengths sent from the park's register)
+   REACHED first beats for a slot parked behind another waiting for its credit 1, reaching the head 0 from the queue and 0 from a replay, cycles with a parked slot's credit held 0
+   test=rules_park: BENCH PASS, REACH PASS: rules_park
+
+``make park-reach-selftest`` has a fourth copy of the dispatcher, whose assertion leaves out the
+context compare, so it fires on the first FIRST at the head while two chunks are parked. The run
+stops there (``Assertion failed in rxe_inside_tb.bench.dut.u_core.u_dispatch: FIRST at the head
+for context 3 while its chunk is parked``). Two other bad inputs were tried and kept out: a copy
+whose sort sends a continuation without its context's credit, and one that also ignores the
+context's second record. Both failed ``test=rules_park`` on records before any FIRST met its
+parked beats, so the assertion did not fire there.
+
+Synthesis of the top gave 60,103 cells against 60,411 with the holds. All 23 runs of ``make -f
+tools/sim.mk sim`` (the twelve sign-off runs and the directed cases) passed, as did sign-off's
+lock, design and bench checks of the top.
