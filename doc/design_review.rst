@@ -441,7 +441,7 @@ R13 to R15 above name items of the second review.
        joint transfer's own time. ``make ci-joint-ports`` counts FIRSTs
        against CREDITs for every slot of every partition and needs direct
        chunks one and two cycles ahead in each partition. Sign-off's setup
-       at SS without a clock moved by an ECO (+34.1 ps in the release 1.2
+       at SS without a clock moved by an ECO (+35.8 ps in the release 1.2
        run, with the pick searched per partition).
    * - R24
      - Release 1.1 had full load at 65.9 mW and partial at 21.0 mW
@@ -454,5 +454,5 @@ R13 to R15 above name items of the second review.
        the top's branch gating in the partial case is improved at its
        cause, and the workloads stay as defined.
      - ``make targets``' power ratio on the routed release 1.2 levels:
-       33.27% (61.4 mW at full load, 20.4 mW partial), so the gating was
+       33.25% (60.7 mW at full load, 20.2 mW partial), so the gating was
        left as it is (run record Release 1.2)

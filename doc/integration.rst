@@ -14,7 +14,7 @@ clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
 release 1.2 run (run record Release 1.2), which rebuilt both levels from a
-clean checkout of commit 905a4df and signed them off. The port slacks come
+clean checkout of commit 6a26963 and signed them off. The port slacks come
 from flat timing of that layout (``make port-timing``), and the clock
 arrivals from OpenROAD sessions on the same routed top at SS, TT and FF
 (``make clock-arrivals``).
@@ -156,16 +156,16 @@ Sum at 1.25 x full load           1.95%     2.13%     below 3%
 The levels' figures come from their sign-off runs over the full-load
 window. The project's own check (``make ci-target-ir-sum``), which gives
 each partition copy its own cells' and SRAMs' power and scales the load by
-1.25, read 1.23% on VDD and 1.40% on VSS for the sum on the same routed
+1.25, read 1.20% on VDD and 1.33% on VSS for the sum on the same routed
 netlists. The drop in the package and the bumps belongs to the chip,
 because none of these analyses counts bump or package resistance. Current
 density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists of release 1.2, is 61.4 mW per cluster at
-full load, 20.4 mW with one partition busy (``test=partial``) and 1.95 mW
-at idle (``test=idle``), or 33.27% and 3.17% of full load. The SRAMs add 64 mW per cluster as the
+checks on the routed netlists of release 1.2, is 60.7 mW per cluster at
+full load, 20.2 mW with one partition busy (``test=partial``) and 1.85 mW
+at idle (``test=idle``), or 33.25% and 3.05% of full load. The SRAMs add 64 mW per cluster as the
 specification counts them. In the full-load window all 64 contexts are in
 speculative passes in every cycle, but no beats come in, so the top's
 ingress, downstream bus and egress are quiet (run record Full load: how
@@ -191,13 +191,13 @@ handshake.
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 509, 369, 289 ps
-     - 185, from 504 to 555 ps
+     - 484, 355, 280 ps
+     - 185, from 489 to 541 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 117, 83, 64 ps
-     - 91, from 109 to 129 ps
+     - 93, 64, 48 ps
+     - 91, from 80 to 103 ps
 
 The port budgets below count from this mean arrival, as the constraints
 set them. The chip should therefore treat each clock pin as a sink with
@@ -213,8 +213,8 @@ clock gates. The match port's registers lie at the east end of the channel, at t
 end of the tree, and arrive latest.
 
 Inside, the tree balances the top's registers against the partitions'
-own insertion delay. Flat timing of the routed cluster gave 47.3 ps of
-skew across the hierarchy at SS and 44.1 ps at FF, against 100 ps. For idle power each partition and each
+own insertion delay. Flat timing of the routed cluster gave 64.3 ps of
+skew across the hierarchy at SS and 45.3 ps at FF, against 100 ps. For idle power each partition and each
 top branch has its own root clock gate, while the trunk from the port to
 those gates and the whole fabric side run all the time.
 
@@ -295,70 +295,70 @@ release 1.2 build). Hold is the worse of SS and FF.
      - 400 ps
      -
      -
-     - 79.8 ps
-     - 18.5 ps
+     - 68.8 ps
+     - 23.7 ps
      - reassembly block adjacent
    * - ``in_ready``
      - ``core_clk``
      -
      - 400 ps
      - 5 fF
-     - 81.0 ps
-     - 81.7 ps
+     - 100.1 ps
+     - 65.7 ps
      - reassembly block adjacent
    * - ``match_ready``
      - ``core_clk``
      - 450 ps
      -
      -
-     - 50.3 ps
-     - 35.6 ps
+     - 36.7 ps
+     - 43.9 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 113.2 ps
-     - 28.2 ps
+     - 137.1 ps
+     - 22.4 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
      - 1.0 ns
      -
      -
-     - 540.9 ps
-     - 13.1 ps
+     - 544.3 ps
+     - 11.6 ps
      - fabric
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      -
      - 0.9 ns
      - 5 fF
-     - 861.0 ps
-     - 49.7 ps
+     - 840.5 ps
+     - 43.8 ps
      - fabric
    * - ``scan_in[0:10]``, ``scan_out[0:10]``
      - ``core_clk``
      - 400 ps
      - 400 ps
      - 5 fF
-     - 57.6 ps
-     - 33.2 ps
+     - 56.5 ps
+     - 32.5 ps
      - as the ingress beside them
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``fabric_clk``
      - 1.0 ns
      - 0.9 ns
      - 5 fF
-     - 818.6 ps
-     - 24.4 ps
+     - 843.2 ps
+     - 16.4 ps
      - as the AHB port beside them
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
 every port has 3.0 ns of input and output delay with a 5 fF load. The
 worst shift-mode setup slack at a port is 6.54 ns (the ``ahb_*`` inputs).
-The worst shift-mode hold at a port is 13.1 ps at FF, on the ``ahb_*``
+The worst shift-mode hold at a port is 11.6 ps at FF, on the ``ahb_*``
 inputs, as in the functional mode.
 
 ``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
@@ -432,7 +432,7 @@ takes 5,050 shift cycles, or 50.50 us at 100 MHz, against 6,057 cycles
 (60.57 us) before the chains were balanced (run record Balanced scan
 chains). The test program adds its own
 cycles for capture and for the changes of ``scan_en`` to this. In the same
-run the routed top had 467.0 ps of shift-mode setup slack at SS and 10.3 ps
+run the routed top had 378.0 ps of shift-mode setup slack at SS and 9.6 ps
 of hold at FF.
 
 A shift resets nothing whatever the reset pins do, because the resets act

@@ -349,7 +349,8 @@ the freeze, have 30,110 cells (9,179 registers) in the partition and 54,994
 estimate of 120,000, and almost all of that is the top. The sign-off size
 check counts 53,589 cells at the top, buffers and ties aside, against at most
 60,000. Release 1.2 synthesizes to 30,181 cells (9,181 registers) in the
-partition and 60,411 (18,924) at the top. The joint transfer took about
+partition and 60,103 (18,924) at the top, of which sign-off's size check
+counts 60,028 against at most 63,000. The joint transfer took about
 3,000 cells at the top, against the 1,000 we had estimated, and the
 restructured free-context pick about 1,400. The top's planned size was
 corrected to 42,000 cells from the release 1.1 netlist and the joint

@@ -40,8 +40,10 @@ earlier                             top          placed     +28.7     0         
 :doc:`release_1_1`                  top          routed     +8.7      0         +7.5    24         0      106512 (86%)
 :doc:`pick_restructure`             top          placed     +41.2     0         +19.8   0          --     105215 (85%)
 :doc:`pick_restructure`             top          routed     +40.2     0         +8.2    8          0      106632 (86%)
-:doc:`release_1_2`                  ``rxe_scan`` routed     +69.2     0         +12.8   0          0      not recorded
-:doc:`release_1_2`                  top          routed     +34.1     0         +10.3   12         0      not recorded
+:doc:`release_1_2` (905a4df)        ``rxe_scan`` routed     +69.2     0         +12.8   0          0      not recorded
+:doc:`release_1_2` (905a4df)        top          routed     +34.1     0         +10.3   12         0      not recorded
+:doc:`release_1_2` (6a26963)        ``rxe_scan`` routed     +69.2     0         +12.8   0          0      not recorded
+:doc:`release_1_2` (6a26963)        top          routed     +35.8     0         +9.6    5          0      not recorded
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
