@@ -242,3 +242,29 @@ ci-selftest-ir-sum:
 	  --lib $(VDD_LIBS) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT),VDD drop .* of VDD,$(ST)/far.log)
 	$(call expect_fail,python3 scripts/power_targets.py ir --scan $(ST)/none.ir --cluster $(PW)/rxe_cluster.ir \
 	  --lib $(VDD_LIBS) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT),no report,$(ST)/missing-ir.log)
+
+# ---------------------------------------------------------------- breakdown (a report, not a check)
+# Power of the top and of partition copy u_scan0 by kind, clock branch and register group, in the full-load,
+# partial and idle windows
+BREAKDOWN := $(PW)/breakdown
+BREAKDOWN_TESTS := full_load partial idle
+
+.PHONY: power-breakdown
+power-breakdown: power-inputs $(POWER_DUMPS)
+	@mkdir -p $(BREAKDOWN)/rxe_scan $(BREAKDOWN)/rxe_cluster
+	@runs=$$(python3 scripts/power_targets.py runs --sim-dir $(PW)/sim --rtl-dir $(PW)/rtl --tests $(BREAKDOWN_TESTS) \
+	  --scopes $(BENCH_SCOPE)/u_scan0) || { echo "$$runs"; exit 1; }; \
+	flock $(POWER)/session.lock $(call check_pnr_script,flow/scripts/power_breakdown.tcl,FLOW_HOME=$(FLOW_HOME) \
+	  LEFS="$(POWER_SCAN_LEFS)" LIBS="$(POWER_SCAN_LIBS)" DEF=$(IN)/rxe_scan.def SDC=constraints/rxe_scan.func.sdc \
+	  SPEF=$(IN)/rxe_scan.spef RUNS="$$runs" OUT_DIR=$(BREAKDOWN)/rxe_scan) > $(BREAKDOWN)/rxe_scan.log 2>&1 \
+	  || { grep -h "Error\|ERROR" $(BREAKDOWN)/rxe_scan.log | head; exit 1; }
+	@runs=$$(python3 scripts/power_targets.py runs --sim-dir $(PW)/sim --rtl-dir $(PW)/rtl --tests $(BREAKDOWN_TESTS) \
+	  --scopes $(BENCH_SCOPE)) || { echo "$$runs"; exit 1; }; \
+	flock $(POWER)/session.lock $(call check_pnr_script,flow/scripts/power_breakdown.tcl,FLOW_HOME=$(FLOW_HOME) \
+	  LEFS="$(POWER_CLUSTER_LEFS)" LIBS="$(POWER_CLUSTER_LIBS)" DEF=$(IN)/rxe_cluster.def SDC=constraints/rxe_cluster.func.sdc \
+	  SPEF=$(IN)/rxe_cluster.spef RUNS="$$runs" OUT_DIR=$(BREAKDOWN)/rxe_cluster) > $(BREAKDOWN)/rxe_cluster.log 2>&1 \
+	  || { grep -h "Error\|ERROR" $(BREAKDOWN)/rxe_cluster.log | head; exit 1; }
+	python3 scripts/power_breakdown.py --level rxe_scan $(foreach test,$(BREAKDOWN_TESTS),--run $(test) \
+	  $(BREAKDOWN)/rxe_scan/$(test).u_scan0.tsv) | tee $(BREAKDOWN)/rxe_scan.txt
+	python3 scripts/power_breakdown.py --level rxe_cluster $(foreach test,$(BREAKDOWN_TESTS),--run $(test) \
+	  $(BREAKDOWN)/rxe_cluster/$(test).dut.tsv) | tee $(BREAKDOWN)/rxe_cluster.txt
