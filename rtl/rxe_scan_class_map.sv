@@ -10,8 +10,18 @@ module rxe_scan_class_map (
 );
 
   logic [255:0][3:0] classes;
+  logic write_clk;
 
-  always_ff @(posedge clk) begin
+  // The map is written only while tables are loaded, so its 1,024 flops share one gate. The scan step
+  // joins the gate's test enable to scan_en, as it does for every gate.
+  rxe_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(1'b0),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_enable) begin
       classes[write_byte] <= write_class;
     end
