@@ -778,14 +778,31 @@ module rxe_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unreleased <= '0;
-    end else begin
-      for (int c = 0; c < ALL_CONTEXTS; c++) begin
-        unreleased[c] <= unreleased[c] + {1'b0, start_here[c]} - {1'b0, release_here[c]};
+  // The counts change only with a start or a release, so each partition's sixteen share a gate
+  localparam int SLOTS = ALL_CONTEXTS / PARTITIONS;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : unreleased_count
+    logic count_clk;
+    logic [SLOTS-1:0][1:0] count;
+
+    rxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(~rst_n | (|start_here[SLOTS * p +: SLOTS]) | (|release_here[SLOTS * p +: SLOTS])),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!rst_n) begin
+          count[s] <= '0;
+        end else begin
+          count[s] <= count[s] + {1'b0, start_here[SLOTS * p + s]} - {1'b0, release_here[SLOTS * p + s]};
+        end
       end
     end
+
+    assign unreleased[SLOTS * p +: SLOTS] = count;
   end
 
   // Park of beats 28 to 31

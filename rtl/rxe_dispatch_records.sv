@@ -573,8 +573,32 @@ module rxe_dispatch_records
   logic [4:0] tick_count;
   logic tick;
 
+  // Halves and due counts load in few cycles, so they take gates of their own: one for the halves, and one
+  // a partition for the counts, open on a tick or on that partition's credit.
+  logic half_clk;
+  logic [PARTITIONS-1:0] due_enable;
+  logic [PARTITIONS-1:0] due_clk;
+
+  rxe_clock_gate u_half_gate (
+    .clk(clk),
+    .enable(~rst_n | length_valid),
+    .test_enable(scan_en),
+    .gated_clk(half_clk)
+  );
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : due_gate
+    assign due_enable[p] = ~rst_n | tick | credit_valid[p];
+
+    rxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(due_enable[p]),
+      .test_enable(scan_en),
+      .gated_clk(due_clk[p])
+    );
+  end
+
   // Reset, because a context that only passes have used takes its count from here too
-  always_ff @(posedge clk) begin
+  always_ff @(posedge half_clk) begin
     if (!rst_n) begin
       last_half <= '0;
     end else if (length_valid) begin
@@ -587,17 +611,27 @@ module rxe_dispatch_records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= '0;
-      due <= '0;
     end else begin
       tick_count <= tick_count + 5'd1;
-      for (int c = 0; c < N; c++) begin
-        if (credit_hot[c]) begin
-          due[c] <= last_half[c] ? DUE_ONE_HALF : DUE_TWO_HALVES;
-        end else if (tick && due[c] != 4'd0) begin
-          due[c] <= due[c] - 4'd1;
+    end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : due_count
+    logic [CONTEXTS_PER_PART-1:0][3:0] count;
+
+    always_ff @(posedge due_clk[p]) begin
+      for (int s = 0; s < CONTEXTS_PER_PART; s++) begin
+        if (!rst_n) begin
+          count[s] <= '0;
+        end else if (credit_hot[CONTEXTS_PER_PART * p + s]) begin
+          count[s] <= last_half[CONTEXTS_PER_PART * p + s] ? DUE_ONE_HALF : DUE_TWO_HALVES;
+        end else if (tick && count[s] != 4'd0) begin
+          count[s] <= count[s] - 4'd1;
         end
       end
     end
+
+    assign due[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART] = count;
   end
 
   // Pick, idle contexts first, then the lowest count, then the lowest context
