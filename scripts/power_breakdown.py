@@ -59,7 +59,7 @@ def split(cells):
             branches[branch][2] += clock_share
             group = groups[register_group(name)]
             group[0] += 1
-            group[1] += gate != "-"
+            group[1] += gate != "-" and not gate.endswith(".u_icg")
             group[2] += clock_share
             group[3] += dynamic - clock_share
         elif kind == "other_sequential":
@@ -99,13 +99,13 @@ def main():
         registers, gates, _ = first[branch]
         print(f"{branch:52s}{registers:10d}{gates:7d}" + "".join(f"{run[1][branch][2]:12.3f}" for _, run in runs))
 
-    print(f"\n{args.level}: register groups, clock pins + other sequential, mW")
+    print(f"\n{args.level}: register groups, clock pins + other sequential, mW (inferred: flops behind a gate that synthesis inferred)")
     first = runs[0][1][2]
     order = sorted(first, key=lambda group: -(first[group][2] + first[group][3]))[: args.groups]
-    print(f"{'group':60s}{'flops':>7s}{'gated':>7s}" + "".join(f"{name:>18s}" for name in names))
+    print(f"{'group':60s}{'flops':>7s}{'inferred':>9s}" + "".join(f"{name:>18s}" for name in names))
     for group in order:
         count, gated, _, _ = first[group]
-        print(f"{group[:60]:60s}{count:7d}{gated:7d}"
+        print(f"{group[:60]:60s}{count:7d}{gated:9d}"
               + "".join(f"{run[2][group][2]:9.3f}{run[2][group][3]:9.3f}" for _, run in runs))
     return 0
 

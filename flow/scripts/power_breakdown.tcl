@@ -118,7 +118,7 @@ foreach run $::env(RUNS) {
   foreach cell $cells name $names {
     set share [expr {[info exists clock_share($name)] ? $clock_share($name) : 0.0}]
     puts $out [format "%s\t%s\t%s\t%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e" $name [get_property $cell ref_name] $kind($name) \
-      $branch($name) $gate($name) {*}$power($name) $share]
+      $branch($name) $gate($name) {*}[lrange $power($name) 0 2] $share]
   }
   close $out
 }
