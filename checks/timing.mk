@@ -155,3 +155,28 @@ clock-arrivals:
 	python3 scripts/clock_table.py $(CLOCK_ARRIVAL_DIR) $(CLOCK_ARRIVAL_CLOCKS) || status=1; \
 	echo "logs in $(CLOCK_ARRIVAL_DIR)"; \
 	exit $$status
+
+# ---------------------------------------------------------------- clock gate enables (a report, not a check)
+# Setup and hold slack at the enable of every clock gate of the RTL, and the gate's clock arrival, for each
+# level at SS and FF on the routed files
+GATE_ENABLES := $(TIMING)/gate_enables
+GATE_LIBS_rxe_scan_slow := $(SS_LIBS) $(SCAN_MACRO_LIBS)
+GATE_LIBS_rxe_scan_fast := $(FF_LIBS) $(SCAN_MACRO_LIBS)
+GATE_LIBS_rxe_cluster_slow := $(SS_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_slow.lib
+GATE_LIBS_rxe_cluster_fast := $(FF_LIBS) $(CLUSTER_MACRO_LIBS) $(SCAN)/views/rxe_scan_fast.lib
+
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(GATE_ENABLES)
+	@for level in rxe_scan rxe_cluster; do for corner in slow fast; do \
+	  case $$level.$$corner in \
+	    rxe_scan.slow) libs="$(GATE_LIBS_rxe_scan_slow)";; rxe_scan.fast) libs="$(GATE_LIBS_rxe_scan_fast)";; \
+	    rxe_cluster.slow) libs="$(GATE_LIBS_rxe_cluster_slow)";; *) libs="$(GATE_LIBS_rxe_cluster_fast)";; \
+	  esac; \
+	  flock $(TIMING)/session.lock $(call check_pnr_script,flow/scripts/gate_enables.tcl,FLOW_HOME=$(FLOW_HOME) \
+	    DB=$(B)/$$level/final.odb SPEF=$(B)/$$level/final.spef LIBS="$$libs" SDC=constraints/$$level.func.sdc \
+	    REPORT=$(GATE_ENABLES)/$$level.$$corner.txt) > $(GATE_ENABLES)/$$level.$$corner.log 2>&1 \
+	    || { tail -5 $(GATE_ENABLES)/$$level.$$corner.log; exit 1; }; \
+	  echo "$$level $$corner: worst setup $$(awk 'NR>1{print $$2}' $(GATE_ENABLES)/$$level.$$corner.txt | sort -g | head -1) ps," \
+	    "worst hold $$(awk 'NR>1{print $$3}' $(GATE_ENABLES)/$$level.$$corner.txt | sort -g | head -1) ps"; \
+	done; done

@@ -2,12 +2,7 @@
 read_db $::env(DB)
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 set out [open $::env(REPORT) w]
@@ -21,3 +16,7 @@ foreach name [lsort $names] {
   puts $out [format "%-60s %10.1f %10.1f %10.1f" $gate [get_property $pin slack_max] [get_property $pin slack_min] $arrival]
 }
 close $out
+if {[llength $names] == 0} {
+  puts "ERROR no clock gate enables found"
+  exit 1
+}
