@@ -26,8 +26,19 @@ module rxe_egress_front
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
+  // Each partition's event word loads only with its valid, so it takes a gate of its own. The
+  // scan step joins the gates' test enables to scan_en.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : event_gate
+    logic event_clk;
+
+    rxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(up_valid[p]),
+      .test_enable(1'b0),
+      .gated_clk(event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
       if (up_valid[p]) begin
         event_data[p] <= up_data[p];
       end
