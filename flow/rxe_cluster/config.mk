@@ -61,6 +61,10 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_detach_srams.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXE_ROOT)/flow/scripts/cts_post.tcl
+# Leaves aim at 70 ps at SS, where the builder's own aim was 37.5 ps. Sign-off holds clock pins to
+# 60 ps at typical, and the trees gave about 0.72 of the SS slew at typical, so about 50 ps is
+# expected. Larger leaf clusters need fewer and smaller buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 70
 # The SRAMs' clock buffers hung beside their leaves left the held-buffer SRAM 28 ps after the latest
 # register (flat skew 108.8 ps at SS), so they take their clock one level above the leaf's driver.
 # The partitions' SRAMs stay at their leaves, since they are early in the flat tree already.
