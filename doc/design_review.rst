@@ -456,3 +456,63 @@ R13 to R15 above name items of the second review.
      - ``make targets``' power ratio on the routed release 1.2 levels:
        33.25% (60.7 mW at full load, 20.2 mW partial), so the gating was
        left as it is (run record Release 1.2)
+
+Power recovery of release 1.3
+=============================
+
+The plan's change for release 1.3 recovers standard-cell power with the
+function unchanged. Its review's items R16 to R18 are numbered R25 to R27
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - With release 1.2 at 60.73 mW at full load and 20.19 mW partial, a
+       saving inside the partition copies lowers the full-load figure
+       about four times as much as the partial one, and so raises the
+       partial ratio. Gating the record banks where they are not written
+       gives 19.00 / 55.99 = 33.9%, worse than release 1.2. The plan also
+       quoted release 1.1's breakdown, taken before the banks were gated.
+     - high
+     - The targets are 10% less at full load (54.6 mW) and 10% less in
+       the partial case (18.2 mW). The breakdown is taken again on
+       release 1.2, and every lever is judged by its saving in both
+       windows.
+     - ``make targets``' power ratio on the routed release 1.3 levels,
+       and the per-lever table of the run record Standard-cell power
+       recovery for release 1.3
+   * - R26
+     - A round-robin turn pointer that advances in every cycle is gated
+       to load only when a context has a byte ready. Matches of two flows
+       then leave one cycle apart in the other order, which the
+       scoreboard allows, so every bench run passes, and the equivalence
+       proof compares the new netlist only with the new RTL.
+     - high
+     - RTL changes are limited to enables where nothing reads the value
+       that is no longer loaded. Every port of the top and of each
+       partition copy is recorded in every cycle of the twelve bench runs
+       on release 1.2's RTL and compared with release 1.3's RTL and final
+       netlists. A difference fails unless the interface allows it and a
+       qualifier with its reason says so.
+     - ``make targets``' trace comparison on the RTL and on both levels'
+       final netlists, and its self-test on a copy with the scan pipe's
+       turn pointer gated
+   * - R27
+     - The beat queue writes only with ``beat_valid``, the pipe stages
+       load only with their valid and the match port only when its output
+       is free. With 16 of 16 contexts busy in every partition at full
+       load these enables are on anyway, so gating them recovers nothing.
+     - medium
+     - Only register groups that the breakdown shows clocked in every
+       cycle without need are changed. The flow-table write queue, named
+       as an example, is behind gates that synthesis inferred and draws
+       0.018 mW, so it was left.
+     - The breakdown by register group before and after, in the run
+       record Standard-cell power recovery for release 1.3
