@@ -633,6 +633,20 @@ banks their own partition. On the routed levels the partial case came to
 30.5% of full load (runs/power_partial.rst). The macro figures in the Memories table sum to 64 mW per
 cluster, and the standard-cell figures come from the runs.
 
+Release 1.3 recovers standard-cell power with the function unchanged. In
+release 1.2 the clock network was 89% of the top's power and 77% of a
+partition copy's, and the largest part was registers clocked in every
+cycle through a feedback enable because each entry was too narrow for an
+inferred gate. The byte-class map of each pipe, the dispatcher's due,
+half and unreleased counts and the egress front's event words now have
+gates of their own, opened by the enable that selected the load, and the
+top's clock tree aims at 70 ps on register pins at SS. A saving inside the
+partition copies lowers the full-load figure four times as much as the
+partial one, so the partial ratio is held mainly by the top's own clock.
+Release 1.3 draws 43.8 mW at full load, 15.2 mW partial (34.6%) and
+1.6 mW at idle (3.7%), against 60.7, 20.2 (33.3%) and 1.85 in release 1.2
+(runs/power_recovery.rst).
+
 Test
 ====
 
