@@ -14,8 +14,9 @@ class TraceError(Exception):
 
 
 def read_trace(path):
-    """Header, change lines and sample count of one stream: (stream, [(port, width)], [(cycle, values)], count).
-    The values of a change line are a tuple of hex strings. Unknown bits are faults of the run."""
+    """Header, change lines, sample count and the times of the first and last samples in ns of one stream:
+    (stream, [(port, width)], [(cycle, values)], count, (first, last)). The values of a change line are a
+    tuple of hex strings. Unknown bits are faults of the run."""
     if not path.is_file():
         raise TraceError(f"no trace {path}")
     stream = None
@@ -48,8 +49,9 @@ def read_trace(path):
                 ports.append((fields[1], int(fields[2])))
                 # Every value has exactly the digits of its port's width
                 sample = re.compile(r"^(\d+)" + "".join(rf" ([0-9a-fxz]{{{(w + 3) // 4}}})" for _, w in ports) + r"\n?$")
-            elif fields and fields[0] == "end" and len(fields) == 2 and fields[1].isdigit():
+            elif fields and fields[0] == "end" and len(fields) == 4 and fields[1].isdigit():
                 count = int(fields[1])
+                edges = (float(fields[2]), float(fields[3]))
             else:
                 raise TraceError(f"{where}: line not understood: {line.rstrip()}")
     if stream is None or not ports:
@@ -60,7 +62,13 @@ def read_trace(path):
         raise TraceError(f"{path}: no sample at cycle 0")
     if changes[-1][0] >= count:
         raise TraceError(f"{path}: ends at {count} samples before its last change")
-    return stream, ports, changes, count
+    return stream, ports, changes, count, edges
+
+
+def cycle_time(edges, count, cycle):
+    """Time of a sample in ns, from the stream's first and last edges and a constant period."""
+    first, last = edges
+    return first + cycle * (last - first) / max(count - 1, 1)
 
 
 def read_qualifiers(path):
@@ -123,8 +131,8 @@ def first_release(changes, index):
 def compare_stream(reference_path, candidate_path, qualifiers, resets):
     """Differences of one stream from its first reset release on: {port: [first cycle, reference value,
     candidate value, count]}, a message on the sample count if it differs, and the sample count."""
-    stream, ports, reference, reference_count = read_trace(reference_path)
-    candidate_stream, candidate_ports, candidate, candidate_count = read_trace(candidate_path)
+    stream, ports, reference, reference_count, edges = read_trace(reference_path)
+    candidate_stream, candidate_ports, candidate, candidate_count, _ = read_trace(candidate_path)
     if candidate_stream != stream or candidate_ports != ports:
         raise TraceError(f"{candidate_path}: stream or ports differ from {reference_path}")
     module = stream.split()[0]
@@ -181,7 +189,7 @@ def compare_stream(reference_path, candidate_path, qualifiers, resets):
     length = None
     if reference_count != candidate_count:
         length = f"{stream}: reference has {reference_count} samples, candidate {candidate_count}"
-    return stream, start, ports_differing, length, reference_count, {(module, name) for name in names}
+    return stream, ports_differing, length, reference_count, edges, {(module, name) for name in names}
 
 
 def note(table, port, cycle, span, expected, seen):
@@ -221,7 +229,7 @@ def main():
         print(f"qualified: {module} {port} compared while {condition} ({reason})")
 
     failed = 0
-    seen = set()
+    ports_found = set()
     for test in args.tests:
         problems = []
         for side, folder in (("reference", args.reference), ("candidate", args.candidate)):
@@ -232,37 +240,38 @@ def main():
         first = None
         for name in args.streams:
             try:
-                stream, start, ports_differing, length, count, ports_seen = compare_stream(
+                stream, ports_differing, length, count, edges, ports_seen = compare_stream(
                     Path(args.reference) / test / name, Path(args.candidate) / test / name, qualifiers, resets)
-                seen |= ports_seen
+                ports_found |= ports_seen
             except (TraceError, ValueError) as error:
                 problems.append(str(error))
                 continue
             if name.endswith("core_clk"):
                 cycles = max(cycles, count)
-            if length:
-                problems.append(length)
             if ports_differing:
                 ordered = sorted(ports_differing.items(), key=lambda item: item[1][0])
                 port, (cycle, expected, seen, span) = ordered[0]
-                problems.append(f"{stream}: first difference at cycle {cycle}, port {port}: reference {expected}, "
-                                f"candidate {seen}")
+                time = cycle_time(edges, count, cycle)
+                problems.append(f"{stream}: first difference at cycle {cycle} ({time:.1f} ns), port {port}: "
+                                f"reference {expected}, candidate {seen}")
                 problems.append("    differing cycles by port (first): " + ", ".join(
                     f"{port} {span} ({cycle})" for port, (cycle, _, _, span) in ordered))
-                if first is None or cycle < first[0]:
-                    first = (cycle, stream, port)
+                if first is None or time < first[0]:
+                    first = (time, cycle, stream, port)
+            if length:
+                problems.append(length)
         if problems:
             failed += 1
             print(f"test={test}: TRACE FAIL")
             if first:
-                print(f"  first difference of the run: cycle {first[0]}, {first[1]}, port {first[2]}")
+                print(f"  first difference of the run: {first[2]} cycle {first[1]} ({first[0]:.1f} ns), port {first[3]}")
             for problem in problems:
                 print(f"  {problem}")
         else:
             print(f"test={test}: {cycles} core cycles, {len(args.streams)} streams equal")
 
-    unused = sorted(set(qualifiers) - seen)
-    if seen and unused:
+    unused = sorted(set(qualifiers) - ports_found)
+    if ports_found and unused:
         print("TRACE FAIL: qualifier rows for ports that no stream has: "
               + ", ".join(f"{module} {port}" for module, port in unused))
         return 1

@@ -50,7 +50,9 @@ def recorder(module, ports, clocks, package):
     declarations = [f"  input logic {width + ' ' if width else ''}{name}" for _, width, name in ports]
     lines.append(",\n".join(declarations))
     lines.append(");")
-    lines.append("""
+    lines.append("""  timeunit 1ns;
+  timeprecision 1ps;
+
   // The bound module's own instance name, one level above the recorder
   function automatic string parent_name(string path);
     int last_dot;
@@ -87,6 +89,8 @@ def recorder(module, ports, clocks, package):
   // {clock}
   int {clock}_file;
   longint {clock}_cycle = 0;
+  realtime {clock}_first;
+  realtime {clock}_last_edge;
   logic [$bits({{{concat}}})-1:0] {clock}_now;
   logic [$bits({{{concat}}})-1:0] {clock}_last;
 
@@ -105,6 +109,8 @@ def recorder(module, ports, clocks, package):
         lines.append(f"""  end
 
   always @(posedge {clock}) begin
+    if ({clock}_cycle == 0) {clock}_first = $realtime;
+    {clock}_last_edge = $realtime;
     if ({clock}_cycle == 0 || {clock}_now !== {clock}_last) begin
       $fwrite({clock}_file, "%0d {fields}\\n", {clock}_cycle, {concat});
     end
@@ -114,7 +120,7 @@ def recorder(module, ports, clocks, package):
 
   final begin
     if ({clock}_file != 0) begin
-      $fwrite({clock}_file, "end %0d\\n", {clock}_cycle);
+      $fwrite({clock}_file, "end %0d %0.3f %0.3f\\n", {clock}_cycle, {clock}_first, {clock}_last_edge);
       $fclose({clock}_file);
     end
   end""")
