@@ -87,34 +87,73 @@ def read_qualifiers(path):
     return table
 
 
-class AhbReadEnd:
-    """The last cycle of an OKAY read, when ahb_hrdata is valid (AHB-Lite data phase)."""
+# Windows whose words the interface leaves undefined after a core reset (Registers): GROUP, FLOW, TABLE
+TABLE_WINDOWS = ((0x01000, 0x011FF), (0x10000, 0x13FFF), (0x20000, 0x3FFFF))
 
-    needs = ("ahb_hsel", "ahb_hready", "ahb_htrans", "ahb_hwrite", "ahb_hreadyout", "ahb_hresp")
+
+class AhbBus:
+    """AHB-Lite transfers of the reference, sample by sample, with the table words that both runs hold alike.
+
+    A table word holds its start value until a write sets it, and the two runs start from different values,
+    so the word is known to be alike only once a write with equal data has set it. The bench may read such a
+    word and write back data derived from it (a register's read-modify-write), which then differs too."""
+
+    needs = ("fabric_rst_n", "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hready", "ahb_hwdata",
+             "ahb_hresp")
+    conditions = ("ahb_read_data", "ahb_write_data")
 
     def __init__(self):
-        self.state = False
+        self.phase = None
+        self.holds_unknown = False
+        self.alike = set()
+        self.writes = 0
+        self.write_data = False
 
-    def step(self, values):
-        """Whether this sample is the end of an OKAY read; updates the data phase."""
-        ready = values["ahb_hready"] == 1
-        valid = self.state and ready and values["ahb_hreadyout"] == 1 and values["ahb_hresp"] == 0
-        if ready:
-            self.state = (values["ahb_hsel"] == 1 and values["ahb_htrans"] & 2 != 0
-                          and values["ahb_hwrite"] == 0)
-        return valid
+    @property
+    def state(self):
+        return self.phase, self.holds_unknown, self.writes
+
+    def defined(self, address):
+        return address in self.alike or not any(low <= address <= high for low, high in TABLE_WINDOWS)
+
+    def step(self, values, candidate):
+        """Move to this sample: values of the reference and the candidate, as integers."""
+        if values["fabric_rst_n"] == 0:
+            self.phase = None
+            self.holds_unknown = False
+            self.write_data = False
+            return
+        self.write_data = self.phase is not None and self.phase[1] and self.defined(self.phase[0])
+        if self.phase is not None and values["ahb_hready"] == 1:
+            address, write = self.phase
+            if write and values["ahb_hwdata"] == candidate["ahb_hwdata"]:
+                self.alike.add(address)
+            elif write:
+                self.alike.discard(address)
+            elif values["ahb_hresp"] == 0:
+                self.holds_unknown = not self.defined(address)
+            self.writes += write
+            self.phase = None
+        if values["ahb_hready"] == 1 and values["ahb_hsel"] == 1 and values["ahb_htrans"] & 2:
+            self.phase = (values["ahb_haddr"] & ~3, values["ahb_hwrite"] == 1)
+
+    def holds(self, condition):
+        if condition == "ahb_read_data":
+            return not self.holds_unknown
+        return self.write_data
 
 
 def qualifier_for(condition, ports):
     names = [name for name, _ in ports]
-    if condition == "ahb_read_end":
-        missing = [name for name in AhbReadEnd.needs if name not in names]
+    if condition in AhbBus.conditions:
+        missing = [name for name in AhbBus.needs if name not in names]
         if missing:
-            raise TraceError(f"ahb_read_end needs ports {', '.join(missing)}")
-        return AhbReadEnd()
+            raise TraceError(f"{condition} needs ports {', '.join(missing)}")
+        return condition
     if condition in names and dict(ports)[condition] == 1:
         return condition
-    raise TraceError(f"qualifier '{condition}' is neither a one-bit port of the stream nor ahb_read_end")
+    raise TraceError(f"qualifier '{condition}' is neither a one-bit port of the stream nor one of "
+                     f"{', '.join(AhbBus.conditions)}")
 
 
 def first_release(changes, index):
@@ -140,7 +179,7 @@ def compare_stream(reference_path, candidate_path, qualifiers, resets):
     masked = {names.index(port): qualifier_for(condition, ports)
               for (row_module, port), (condition, _) in qualifiers.items() if row_module == module and port in names}
     plain = [k for k in range(len(ports)) if k not in masked]
-    stateful = [q for q in masked.values() if isinstance(q, AhbReadEnd)]
+    bus = AhbBus() if any(q in AhbBus.conditions for q in masked.values()) else None
     samples = min(reference_count, candidate_count)
     clock = stream.split()[2]
     if clock not in resets or resets[clock] not in names:
@@ -171,16 +210,19 @@ def compare_stream(reference_path, candidate_path, qualifiers, resets):
                         note(ports_differing, names[k], cycle, end - cycle, reference_values[k], candidate_values[k])
             continue
 
-        # A stateful qualifier is stepped cycle by cycle while its state changes
+        # The bus is stepped cycle by cycle while its state changes
         values = {name: int(value, 16) for name, value in zip(names, reference_values)}
+        candidate_numbers = {name: int(value, 16) for name, value in zip(names, candidate_values)}
         at = cycle
         while at < end:
-            before = [q.state for q in stateful]
+            before = bus.state if bus else None
+            if bus:
+                bus.step(values, candidate_numbers)
             compared = list(plain)
             for index, qualifier in masked.items():
-                if qualifier.step(values) if isinstance(qualifier, AhbReadEnd) else values[qualifier] == 1:
+                if bus.holds(qualifier) if qualifier in AhbBus.conditions else values[qualifier] == 1:
                     compared.append(index)
-            span = end - at if [q.state for q in stateful] == before else 1
+            span = end - at if bus is None or bus.state == before else 1
             for k in compared:
                 if reference_values[k] != candidate_values[k]:
                     note(ports_differing, names[k], at, span, reference_values[k], candidate_values[k])
