@@ -655,3 +655,29 @@ gap and merge protocol and the dispatcher's flow-table pipeline, with the
 stalls and bypasses of the interface specification (Sorting, Flow-table
 port). The testbench runs, and what each covers, are listed in the design
 review.
+
+Release 1.3 may change only clock-gate and register enables, and the
+bench checks each flow's records in that flow's order, so it would pass a
+change that moves records of two flows by a cycle. We therefore record
+every port of the top and of the four partition copies at each rising
+edge of its clock (the AHB-Lite ports and ``fabric_rst_n`` on
+``fabric_clk``, the rest on ``core_clk``) through the bench's twelve runs,
+and compare them cycle by cycle with the same runs on release 1.2's RTL
+(commit 6a26963), which ``make targets`` rebuilds from git. The RTL runs
+in the inside bench. The final netlists run in the bench in two states
+from a random start, and their reference is release 1.2's RTL run the
+same way in the same simulator. The two simulators give the bench
+different stimulus, because in four states the core clock's first
+assignment is a falling edge, which draws one more word of the random
+``match_ready`` pattern.
+
+Samples before a clock's first reset release are not compared. A data or
+chain port that the interface leaves undefined while its valid or
+``scan_en`` is low is compared only while it is high. The AHB-Lite write
+data is compared only in a write's data phase. The group, flow and
+partition tables are undefined after a core reset, so neither AHB-Lite
+data port is compared while it carries a table word that no write has
+set since the run began (``test=mbist`` reads ``GROUP[127]`` and writes
+it back flipped). The table ``trace/qualifiers.txt`` lists each of these
+ports with its reason. Every other difference fails the check until its
+cause is stated and the interface allows it.
