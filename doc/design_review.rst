@@ -491,9 +491,12 @@ here.
    * - R26
      - A round-robin turn pointer that advances in every cycle is gated
        to load only when a context has a byte ready. Matches of two flows
-       then leave one cycle apart in the other order, which the
-       scoreboard allows, so every bench run passes, and the equivalence
-       proof compares the new netlist only with the new RTL.
+       can then leave one cycle apart in the other order, which the
+       scoreboard allows, so bench runs can pass, and the equivalence
+       proof compares the new netlist only with the new RTL. Gated on any
+       work in flight, the scan pipe's pointer passed 11 of the 12 bench
+       runs; gated on a ready byte, it passed 7, since the header turn of
+       an ended chunk then waits for another context's byte.
      - high
      - RTL changes are limited to enables where nothing reads the value
        that is no longer loaded. Every port of the top and of each
@@ -503,7 +506,8 @@ here.
        qualifier with its reason says so.
      - ``make targets``' trace comparison on the RTL and on both levels'
        final netlists, and its self-test on a copy with the scan pipe's
-       turn pointer gated
+       turn pointer gated on a ready byte, which differs in all twelve
+       runs
    * - R27
      - The beat queue writes only with ``beat_valid``, the pipe stages
        load only with their valid and the match port only when its output
