@@ -574,7 +574,8 @@ module rxe_dispatch_records
   logic tick;
 
   // Halves and due counts load in few cycles, so they take gates of their own: one for the halves, and one
-  // a partition for the counts, open on a tick or on that partition's credit.
+  // a partition for the counts, open on that partition's credit or on a tick while one of its counts runs.
+  // A tick leaves counts at zero as they are, so a disabled partition's gate stays shut.
   logic half_clk;
   logic [PARTITIONS-1:0] due_enable;
   logic [PARTITIONS-1:0] due_clk;
@@ -587,7 +588,7 @@ module rxe_dispatch_records
   );
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : due_gate
-    assign due_enable[p] = ~rst_n | tick | credit_valid[p];
+    assign due_enable[p] = ~rst_n | credit_valid[p] | (tick & (|due[CONTEXTS_PER_PART * p +: CONTEXTS_PER_PART]));
 
     rxe_clock_gate u_gate (
       .clk(clk),
