@@ -643,8 +643,8 @@ gates of their own, opened by the enable that selected the load, and the
 top's clock tree aims at 70 ps on register pins at SS. A saving inside the
 partition copies lowers the full-load figure four times as much as the
 partial one, so the partial ratio is held mainly by the top's own clock.
-Release 1.3 draws 43.8 mW at full load, 15.2 mW partial (34.6%) and
-1.6 mW at idle (3.7%), against 60.7, 20.2 (33.3%) and 1.85 in release 1.2
+Release 1.3 draws 42.4 mW at full load, 14.6 mW partial (34.6%) and
+1.6 mW at idle (3.8%), against 60.7, 20.2 (33.3%) and 1.85 in release 1.2
 (runs/power_recovery.rst).
 
 Test

@@ -78,9 +78,9 @@ load, and one layout lever relaxes the top's leaf slew aim:
 
 - The byte-class map of each scan pipe (1,024 flops) shares one gate, open while the map is
   written, that is while tables are loaded (``rtl/rxe_scan_class_map.sv``).
-- The dispatcher's due counts (one gate per partition, open with a tick or that partition's
-  credit), the pick's halves (open with a length) and the unreleased counts (one gate per
-  partition, open with a start or release there).
+- The dispatcher's due counts (one gate per partition, open with that partition's credit, or with
+  a tick while one of its counts is above zero), the pick's halves (open with a length) and the
+  unreleased counts (one gate per partition, open with a start or release there).
 - The egress front's event word of each partition, open with that partition's ``up_valid``.
 - The top's clock tree aims at 70 ps on register clock pins at SS instead of the builder's own
   37.5 ps. Sign-off's limit is 60 ps at typical, and the built tree gave 49.1 ps there.
@@ -105,7 +105,9 @@ Class map and dispatcher gates (c85b713)    12.477    7.968     44.35      15.77
 Both, leaf aim 60 ps at both levels         11.83     8.15      44.41      15.62      35.18%
 Event-word gates, top leaf aim 60 ps        12.342    7.968     44.21      15.65      35.39%
 Event-word gates, top leaf aim 70 ps        11.952    7.968     43.82      15.16      34.58%
-  (e3fc41a, the release 1.3 layout)
+  (e3fc41a)
+Due-count gates shut at zero counts         10.494    7.968     42.36      14.64      34.55%
+  (b842382, the release 1.3 layout)
 ==========================================  ========  ========  =========  =========  =======
 
 By lever, the saving of each against the build before it (mW, cluster):
@@ -116,6 +118,7 @@ Lever                                          Full load  Partial  Note
 Class map gate, partition (four copies)        16.36      4.05     each copy 4.09 and 4.05
 Dispatcher count and half gates, top           0.02       0.37     top clock buffers rose
 Event-word gates and top leaf aim 70 ps        0.53       0.62     against c85b713
+Due-count gates shut at zero counts            1.46       0.52     mostly the new tree
 =============================================  =========  =======  ===========================
 
 The class-map gate alone brings both targets within reach, but it lowers the full-load figure
@@ -124,7 +127,12 @@ specification's 35%. Only savings in the top's own clock, which runs in both win
 back. The dispatcher's gates saved 0.37 mW partial, while the top's tree of that build came out
 with 813 buffers against 632 in release 1.2 and took the full-load saving. The same settings give
 top figures up to 0.5 mW apart from one layout to the next (the two 60 ps rows), which is as large
-as most of the top's levers, so each row is one layout and not an average.
+as most of the top's levers, so each row is one layout and not an average. The last change was made
+for the idle gate check (``make ci-gates-idle``), which found the due-count gates of the three
+disabled partitions opening at every tick in ``test=partial``. A tick leaves a zero count as it is,
+so those gates now stay shut. The four gates' branches drew 0.016 mW in all before, and the new
+layout's tree took most of the saving: 358 clock buffers and 51.7 mm of clock wire at the top,
+against 790 and 57.1 mm in e3fc41a's.
 
 Tried and dropped
 -----------------
@@ -141,19 +149,19 @@ Tried and dropped
 Release 1.3 layout
 ------------------
 
-The breakdown of the release 1.3 layout, from ``make power-breakdown`` on e3fc41a (mW):
+The breakdown of the release 1.3 layout, from ``make power-breakdown`` in the release 1.3 run (mW):
 
 =====================  ==========  =========  ======  ==========  =========  ======
 Kind                   Top full    Partial    Idle    u_scan0     Partial    Idle
                                                       full
 =====================  ==========  =========  ======  ==========  =========  ======
-Clock buffers          7.715       3.586      0.590   2.696       2.676      0.040
-Clock gates            1.188       0.608      0.035   0.889       0.843      0.001
-Register clock pins    1.719       0.785      0.090   2.234       2.081      0.003
-Other sequential       0.509       0.548      0.053   1.040       1.226      0.001
-Combinational          0.621       0.856      0.407   1.097       1.439      0.000
-Leakage                0.198       0.185      0.203   0.012       0.012      0.013
-Total                  11.952      6.569      1.377   7.968       8.277      0.058
+Clock buffers          6.288       3.077      0.570   2.696       2.676      0.040
+Clock gates            1.147       0.596      0.032   0.889       0.843      0.001
+Register clock pins    1.708       0.777      0.089   2.234       2.081      0.003
+Other sequential       0.509       0.544      0.053   1.040       1.226      0.001
+Combinational          0.659       0.889      0.437   1.097       1.439      0.000
+Leakage                0.182       0.170      0.186   0.012       0.012      0.013
+Total                  10.494      6.052      1.368   7.968       8.277      0.058
 =====================  ==========  =========  ======  ==========  =========  ======
 
 The register groups of the levers, clock pins and other sequential together (mW):
@@ -167,7 +175,7 @@ Top: due counts, halves, unreleased counts      0.634, 0.626    under 0.02      
 Top: event words of the egress front            0.172, 0.180    under 0.01      under 0.01
 ==============================================  ==============  ==============  ==============
 
-In the partial window the top's clock network is now 2.59 mW in the dispatcher branch, 1.11 mW in
+In the partial window the top's clock network is now 2.24 mW in the dispatcher branch, 1.01 mW in
 record bank 0 (the only bank written there) and 0.76 mW at the root. These run in every cycle
 that one partition is busy, and what is left of them is tree wire to the dispatcher's 685
 inferred gates and bank 0's 320, not registers clocked without need.
@@ -176,24 +184,24 @@ Gate enables and skew
 ---------------------
 
 ``make gate-enables`` times the enable of every gate of the RTL on the routed files of each level
-(slack in ps, worst of each group):
+in the release 1.3 run (slack in ps, worst of each group):
 
 ==========================================  ==========  =========  ==========  =========
 Gate                                        Setup, SS   Hold, SS   Setup, FF   Hold, FF
 ==========================================  ==========  =========  ==========  =========
 Partition root gate                         423.7       329.9      654.0       153.3
 Partition class-map gates                   458.2       249.7      659.0       128.0
-Top root gates (dispatcher, gap, egress)    341.5       257.2      596.9       121.0
-Record banks                                327.9       352.2      598.3       169.6
-Due counts                                  272.8       189.5      567.8       79.8
-Halves                                      175.3       245.9      473.5       110.7
-Unreleased counts                           59.2        241.6      396.0       103.9
-Event words                                 236.8       313.3      526.1       143.2
-AHB bridge and MBIST                        521.3       221.3      695.5       99.6
+Top root gates (dispatcher, gap, egress)    344.9       222.0      602.2       96.5
+Record banks                                303.3       382.2      597.3       184.4
+Due counts                                  95.8        213.3      481.5       108.0
+Halves                                      203.9       261.5      481.0       137.7
+Unreleased counts                           48.5        223.2      408.1       115.3
+Event words                                 229.9       274.8      559.9       132.8
+AHB bridge and MBIST                        482.4       236.5      679.2       110.5
 ==========================================  ==========  =========  ==========  =========
 
-The unreleased counts' enables are the tightest, since they decode a start or a release in their
-partition from the send stage and the partitions' credits. Flat timing of the whole cluster on the same build
+The unreleased and due counts' enables are the tightest, since they decode a start or a release
+in their partition from the send stage and the partitions' credits, or search a partition's counts. Flat timing of the whole cluster on the same build
 (``make ci-target-flat-slow``, ``-fast``) gave setup +29.6 ps at SS and hold +9.8 ps at FF, with
 skew across the hierarchy of 61.6 ps at SS and 52.1 ps at FF against 100 ps (64.3 and 45.3 ps in
 release 1.2). Sign-off's clock check on the top read 49.1 ps of clock-pin slew at typical, the
