@@ -13,8 +13,8 @@ in the plan. These notes give what the chip team needs to place, connect,
 clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
-release 1.2 run (run record Release 1.2), which rebuilt both levels from a
-clean checkout of commit 6a26963 and signed them off. The port slacks come
+release 1.3 run (run record Release 1.3), which rebuilt both levels from a
+clean checkout of commit b842382 and signed them off. The port slacks come
 from flat timing of that layout (``make port-timing``), and the clock
 arrivals from OpenROAD sessions on the same routed top at SS, TT and FF
 (``make clock-arrivals``).
@@ -147,25 +147,28 @@ partition 0.6% and the top 1.7% at full load, 2.3% together, or 2.9% at
 ================================  ========  ========  ===========
 Static drop                       VDD       VSS       Limit
 ================================  ========  ========  ===========
-Partition alone, full load        0.17%     0.18%     0.6%
-Top, partitions as loads          1.39%     1.52%     1.7%
-Sum of the two levels             1.56%     1.70%     2.3%
-Sum at 1.25 x full load           1.95%     2.13%     below 3%
+Partition alone, full load        0.18%     0.18%     0.6%
+Top, partitions as loads          1.25%     1.37%     1.7%
+Sum of the two levels             1.43%     1.55%     2.3%
+Sum at 1.25 x full load           1.79%     1.94%     below 3%
 ================================  ========  ========  ===========
 
 The levels' figures come from their sign-off runs over the full-load
 window. The project's own check (``make ci-target-ir-sum``), which gives
-each partition copy its own cells' and SRAMs' power and scales the load by
-1.25, read 1.20% on VDD and 1.33% on VSS for the sum on the same routed
-netlists. The drop in the package and the bumps belongs to the chip,
+each partition copy its own cells' power and the specification's SRAM
+figures and scales the load by 1.25, read 1.53% on VDD and 1.45% on VSS
+for the sum on the same routed netlists. Sign-off counts the SRAMs'
+Liberty power as well, so its figures are the ones above (run record
+Release 1.3 compares the two). The drop in the package and the bumps belongs to the chip,
 because none of these analyses counts bump or package resistance. Current
 density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists of release 1.2, is 60.7 mW per cluster at
-full load, 20.2 mW with one partition busy (``test=partial``) and 1.85 mW
-at idle (``test=idle``), or 33.25% and 3.05% of full load. The SRAMs add 64 mW per cluster as the
+checks on the routed netlists of release 1.3, is 42.4 mW per cluster at
+full load, 14.6 mW with one partition busy (``test=partial``) and 1.60 mW
+at idle (``test=idle``), or 34.55% and 3.78% of full load (60.7, 20.2 and
+1.85 mW in release 1.2). The SRAMs add 64 mW per cluster as the
 specification counts them. In the full-load window all 64 contexts are in
 speculative passes in every cycle, but no beats come in, so the top's
 ingress, downstream bus and egress are quiet (run record Full load: how
@@ -191,13 +194,13 @@ handshake.
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 484, 355, 280 ps
-     - 185, from 489 to 541 ps
+     - 562, 414, 329 ps
+     - 185, from 559 to 612 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 93, 64, 48 ps
-     - 91, from 80 to 103 ps
+     - 87, 61, 47 ps
+     - 91, from 76 to 98 ps
 
 The port budgets below count from this mean arrival, as the constraints
 set them. The chip should therefore treat each clock pin as a sink with
@@ -213,8 +216,8 @@ clock gates. The match port's registers lie at the east end of the channel, at t
 end of the tree, and arrive latest.
 
 Inside, the tree balances the top's registers against the partitions'
-own insertion delay. Flat timing of the routed cluster gave 64.3 ps of
-skew across the hierarchy at SS and 45.3 ps at FF, against 100 ps. For idle power each partition and each
+own insertion delay. Flat timing of the routed cluster gave 78.7 ps of
+skew across the hierarchy at SS and 59.0 ps at FF, against 100 ps. For idle power each partition and each
 top branch has its own root clock gate, while the trunk from the port to
 those gates and the whole fabric side run all the time.
 
@@ -276,7 +279,7 @@ clock arrival at the port registers. Minimum delays are 0, every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
 path of each group in flat timing of the routed cluster with all four
 partition copies, extracted wires and 5% OCV (``make port-timing`` on the
-release 1.2 build). Hold is the worse of SS and FF.
+release 1.3 build). Hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -295,71 +298,71 @@ release 1.2 build). Hold is the worse of SS and FF.
      - 400 ps
      -
      -
-     - 68.8 ps
-     - 23.7 ps
+     - 88.0 ps
+     - 12.6 ps
      - reassembly block adjacent
    * - ``in_ready``
      - ``core_clk``
      -
      - 400 ps
      - 5 fF
-     - 100.1 ps
-     - 65.7 ps
+     - 137.4 ps
+     - 88.3 ps
      - reassembly block adjacent
    * - ``match_ready``
      - ``core_clk``
      - 450 ps
      -
      -
-     - 36.7 ps
-     - 43.9 ps
+     - 46.0 ps
+     - 31.7 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 137.1 ps
-     - 22.4 ps
+     - 135.6 ps
+     - 49.2 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
      - 1.0 ns
      -
      -
-     - 544.3 ps
-     - 11.6 ps
+     - 532.6 ps
+     - 10.2 ps
      - fabric
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      -
      - 0.9 ns
      - 5 fF
-     - 840.5 ps
-     - 43.8 ps
+     - 853.1 ps
+     - 48.6 ps
      - fabric
    * - ``scan_in[0:10]``, ``scan_out[0:10]``
      - ``core_clk``
      - 400 ps
      - 400 ps
      - 5 fF
-     - 56.5 ps
-     - 32.5 ps
+     - 35.6 ps
+     - 27.3 ps
      - as the ingress beside them
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``fabric_clk``
      - 1.0 ns
      - 0.9 ns
      - 5 fF
-     - 843.2 ps
-     - 16.4 ps
+     - 865.6 ps
+     - 8.0 ps
      - as the AHB port beside them
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
 every port has 3.0 ns of input and output delay with a 5 fF load. The
-worst shift-mode setup slack at a port is 6.54 ns (the ``ahb_*`` inputs).
-The worst shift-mode hold at a port is 11.6 ps at FF, on the ``ahb_*``
-inputs, as in the functional mode.
+worst shift-mode setup slack at a port is 6.53 ns (the ``ahb_*`` inputs).
+The worst shift-mode hold at a port is 8.0 ps at FF, on ``scan_in[11]``,
+as in the functional mode.
 
 ``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
@@ -423,7 +426,7 @@ chain sets the shift time.
      - true
 
 These lengths and polarities come from the scan shift simulation of the
-routed netlists of release 1.2, which shifted a pattern through all 12
+routed netlists of release 1.3, which shifted a pattern through all 12
 chains. In this build every chain delivers the bits shifted in with their
 own polarity. The polarity follows the stitch of each build (a build of
 commit d7818b1 inverted chains 0 to 10), so the test program must take
@@ -504,8 +507,8 @@ the partition's into ``build/handoff/rxe_scan`` and the cluster's into
 ``build/handoff/rxe_cluster``. Each folder holds a ``manifest.txt`` with the size and SHA-256
 sum of every file. The target builds the layout first where it is missing, reads every LEF and
 Liberty view back with OpenROAD and compares their pins, and fails when a view is missing or
-empty. The views listed here were written from the databases of the release 1.2 run (run
-record Release 1.2).
+empty. The views listed here were written from the databases of the release 1.3 run (run
+record Release 1.3).
 
 .. list-table::
    :header-rows: 1
