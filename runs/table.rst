@@ -44,6 +44,10 @@ earlier                             top          placed     +28.7     0         
 :doc:`release_1_2` (905a4df)        top          routed     +34.1     0         +10.3   12         0      not recorded
 :doc:`release_1_2` (6a26963)        ``rxe_scan`` routed     +69.2     0         +12.8   0          0      not recorded
 :doc:`release_1_2` (6a26963)        top          routed     +35.8     0         +9.6    5          0      not recorded
+:doc:`power_recovery` (e3fc41a)     ``rxe_scan`` routed     +31.2     0         +9.3    not rec.   0      not recorded
+:doc:`power_recovery` (e3fc41a)     top          routed     +12.1     0         +10.4   not rec.   0      not recorded
+:doc:`release_1_3` (b842382)        ``rxe_scan`` routed     +31.2     0         +9.3    not rec.   0      not recorded
+:doc:`release_1_3` (b842382)        top          routed     +4.9      0         +8.4    not rec.   0      not recorded
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
