@@ -148,7 +148,8 @@ What was not run
 * The trace comparison was not run on the mutants of sign-off's draw, so whether it catches the
   due-count survivor is not known.
 * The trace comparison is not in CI (four to five minutes more than CI's budget leaves).
-* ``make targets-selftest`` was not run on this build. The trace comparison's self-test ran on
-  the branch that added it, with release 1.2's RTL as the checkout.
+* ``make targets-selftest`` was not run on this build. The trace comparison's self-test alone ran
+  on the release 1.3 RTL (``make ci-selftest-trace-rtl``): 12 runs differ, and the bench passed 7 of
+  them.
 * The partition's utilization was read from CI's placement, not from this run's.
 * DRC ran on the windows that sign-off draws.
