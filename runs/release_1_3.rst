@@ -9,11 +9,19 @@ clock pins at SS. The breakdown that chose these levers, the saving of each and 
 are in ``runs/power_recovery.rst``.
 
 ``make signoff`` ran on a clean clone of commit b842382 with an empty build folder and an empty
-HOME, at seven layout threads and twelve sign-off jobs, and took @MINUTES@ minutes. It rebuilt both
+HOME, at seven layout threads and twelve sign-off jobs, and took 139 minutes, with its early power run, the port-timing and clock-arrival sessions and a CI dry run beside it. It rebuilt both
 levels from synthesis to GDS, signed off both, and ran ``make targets``, the drop maps and the
 hand-off views::
 
-@SIGNOFF_LINES@
+    SIGNOFF PASS rxe_scan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    idle / full load: 3.78% (limit 15.0%) pass
+    partial / full load: 34.55% (limit 35.0%) pass
+    VDD: partition 2.15 mV + top 8.54 mV = 10.69 mV, 1.53% of VDD (limit below 3.0%) pass
+    VSS: partition 2.22 mV + top 7.92 mV = 10.14 mV, 1.45% of VDD (limit below 3.0%) pass
+    TRACE PASS: 12 runs equal to the reference     (RTL)
+    TRACE PASS: 12 runs equal to the reference     (final netlists)
+    13 passed, 0 failed
 
 A first run on 82b2882 had passed the partition, and its top was stopped when a CI dry run found
 the due-count gates of disabled partitions opening at every tick (``make ci-gates-idle``). Commit
@@ -93,7 +101,8 @@ bench's twelve runs on the release 1.3 RTL in the inside bench and on both level
 recording every port of the top and of the four partition copies at every edge of its clock, and
 compared them with the same runs on release 1.2's RTL::
 
-@TRACE_LINES@
+    rtl:     12 runs in 25 s,   TRACE PASS: 12 runs equal to the reference
+    netlist: 12 runs in 2633 s, TRACE PASS: 12 runs equal to the reference
 
 Its self-test gates the scan pipe's round-robin turn pointer on a byte ready in a line register.
 That copy differs from the reference in all twelve runs, first at a partition's ``up_valid``, while
@@ -128,6 +137,12 @@ Layer resistance     the kit's                                   the platform's,
 
 The partition SRAMs' Liberty power, 15.9 mW a copy in this window, is the largest difference, so
 sign-off's figure is the one to compare with the specification, and the README uses it.
+
+.. image:: release_1_3_drop_vdd.png
+   :width: 420
+
+The picture is the top's VDD drop from the project's analysis in this run (``make drop-maps``),
+each 3 um tile from light (no drop) to dark.
 
 In release 1.2 the project's sum (1.20% on VDD) was below sign-off's top alone (1.39%) for that
 reason. In release 1.3 the partitions' cells draw less, so the SRAMs' share of each copy's load is

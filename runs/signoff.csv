@@ -8,19 +8,19 @@ rxe_cluster,bench_inorder_bytes_per_cycle,8
 rxe_cluster,bench_partial_bytes_per_cycle,2.01
 rxe_cluster,bench_partial_end_ns,30691.1
 rxe_cluster,bench_partial_start_ns,16130.3
-rxe_cluster,cell_area_um2,13543.8
+rxe_cluster,cell_area_um2,14116
 rxe_cluster,core_area_um2,123784
 rxe_cluster,die_area_um2,125324
 rxe_cluster,excepted_endpoints,364
 rxe_cluster,exceptions,18
-rxe_cluster,hold_slack_ns,0.009587
+rxe_cluster,hold_slack_ns,0.008368
 rxe_cluster,max_delays_ns,0.888889
 rxe_cluster,period_ns,0.888889
-rxe_cluster,power_mw,196.329
-rxe_cluster,setup_slack_ns,0.035809
-rxe_cluster,synth_cells,60096
-rxe_cluster,timed_endpoints,82598
-rxe_cluster,wire_length_um,775613
+rxe_cluster,power_mw,179.021
+rxe_cluster,setup_slack_ns,0.004936
+rxe_cluster,synth_cells,61219
+rxe_cluster,timed_endpoints,82624
+rxe_cluster,wire_length_um,814638
 rxe_scan,bench_full_load_end_ns,16119
 rxe_scan,bench_full_load_start_ns,15017.9
 rxe_scan,bench_idle_end_ns,43986.2
@@ -30,15 +30,15 @@ rxe_scan,bench_inorder_bytes_per_cycle,8
 rxe_scan,bench_partial_bytes_per_cycle,2.01
 rxe_scan,bench_partial_end_ns,30691.1
 rxe_scan,bench_partial_start_ns,16130.3
-rxe_scan,cell_area_um2,5962.07
+rxe_scan,cell_area_um2,5892.2
 rxe_scan,core_area_um2,20693.8
 rxe_scan,die_area_um2,21319.9
 rxe_scan,excepted_endpoints,0
 rxe_scan,exceptions,2
-rxe_scan,hold_slack_ns,0.012755
+rxe_scan,hold_slack_ns,0.00931
 rxe_scan,period_ns,0.888889
-rxe_scan,power_mw,40.6
-rxe_scan,setup_slack_ns,0.069228
-rxe_scan,synth_cells,30176
-rxe_scan,timed_endpoints,39516
-rxe_scan,wire_length_um,251398
+rxe_scan,power_mw,36.6726
+rxe_scan,setup_slack_ns,0.031218
+rxe_scan,synth_cells,30045
+rxe_scan,timed_endpoints,39520
+rxe_scan,wire_length_um,263269
