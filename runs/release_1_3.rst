@@ -31,7 +31,14 @@ database is the same, byte for byte, in both runs and in the development build o
 signoff-release``) ran on the same build and checkout, the partition's beside the top's sign-off
 and the top's beside ``make targets`` and a CI dry run::
 
-@RELEASE_LINES@
+    SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check passed 23 of 23 figures at the partition and 24 of 24 at the top. The release
+bars' draw of the top keeps two control survivors, 18 of 20 against 70%: release 1.2's cancel
+decision for one record (``rtl/rxe_dispatch_records.sv:291``), which ``test=rules_cancel`` catches
+in sign-off's extra bench, and the due counts' decrement condition inverted (line 629), which only
+changes which free context the pick serves first. Both are in ``tb/pending``.
 
 The ``record`` check compared the recorded figures with ``runs/signoff.csv`` as ``--record`` wrote
 it in this run. Release 1.3 is commit b842382; the commits after it change only documents, run
