@@ -15,9 +15,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM models have a typical view only, so their instances get 10% in place of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
+# The SRAM models have a typical view only, so their instances get 10% in place of 5%. The
+# pattern fakeram_256x* also takes the partitions' header banks (fakeram_256x64) in flat timing.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x*}]
 
 # Port groups
 set resets [get_ports {core_rst_n fabric_rst_n}]
