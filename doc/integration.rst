@@ -115,7 +115,7 @@ Layer   Use                          Width (um)   Pitch (um)
 M1, M2  rails along the rows         0.018        0.54
 M5      straps, spine and channel    0.12         5.4
 M6      straps, spine and channel    0.288        5.4
-M7      straps over the whole die    0.544        10.8
+M7      straps over the whole die    0.544        5.4
 M8      horizontal straps            1.8          6.25
 M9      vertical straps, power pins  1.8          6.25
 ======  ===========================  ===========  ==========

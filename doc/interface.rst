@@ -220,8 +220,9 @@ from a core reset only in front of a first beat:
   flow's chunks in flight to end (see Sorting);
 * the queue has not yet drained far enough, because lookups waited for
   the flow-table port (only with chunks shorter than 24 bytes or while
-  software accesses the flow table), a table or BIST operation took
-  the downstream bus, or the last beats of a chunk longer than 224 bytes
+  software accesses the flow table), chunks dropped for want of a held
+  slot waited for the closing of their flows, one at a time, a table or
+  BIST operation took the downstream bus, or the last beats of a chunk longer than 224 bytes
   waited for the RELEASE of their context's previous chunk (see Credits
   and buffer rows);
 * ``match_ready`` held low for long enough that the partitions stop
@@ -411,9 +412,11 @@ record of the flow until the flow is opened again. A flow that is already
 closed or closing is not closed a second time, so it gets exactly one
 lost record however many causes meet.
 
-FLUSH reads busy until the lost record has entered the east-edge output
-register, where it is ahead of every later record; with ``match_ready`` low
-the record can still be waiting there when busy clears.
+FLUSH reads busy until the lost record has entered the east edge (the
+output register or the skid buffer behind it), where it is ahead of every
+later record. With ``match_ready`` low the record can still be waiting
+there when busy clears, with another flow's record ahead of it on
+``match_data``.
 
 FLUSH also reads busy until every chunk taken at the ingress before the
 FLUSH write has been sorted. Such a chunk of the flushed flow that still
@@ -436,8 +439,9 @@ write. A FLUSH write ends with ERROR only while FLUSH is busy from the
 previous FLUSH write, that is, from an accepted FLUSH write until FLUSH is
 next not busy.
 
-FLUSH with bit 31 set closes every open flow, each with its lost record,
-and stays busy until all are sent.
+FLUSH with bit 31 set closes the open flows one at a time in flow order,
+each with its lost record, and stays busy until all are sent. A chunk of
+a flow that it has not reached yet is sorted as usual.
 
 Sorting
 =======
@@ -610,7 +614,7 @@ difference d = E - seq and l the slot's length:
      - Waits for pass k to end. If the pass kept all its records, sends
        them, sets R to its end state and E to seq + l, and takes the
        next step. If it overflowed, rescans as in the next row.
-     - SPEC_HIT
+     - SPEC_HIT (RESCAN if the pass overflowed)
    * - any other slot with 0 <= d < l (missed, never speculated,
        overflowed, or partly covered)
      - Rescanned in a context from R with skip = d. The walk goes on when
@@ -967,7 +971,8 @@ Writing 1 to ``BIST_CTRL[0]`` starts a March C- test of all 23 macros:
 5. March C- (up w0; up r0, w1; up r1, w0; down r0, w1; down r1, w0;
    up r0) runs over rows 0 to 2047 of the flow table and 0 to 255 of the
    other macros.
-6. The sweep closes every flow row, without lost records.
+6. The sweep writes every flow row to state 0, group 127, seq 0, without
+   lost records.
 7. ``BIST_FAIL`` holds a bit for every macro that failed a read,
    ``BIST_STATUS`` reads done, with pass when no bit is set, and busy
    clears.

@@ -71,27 +71,14 @@ overlaps the walk only while it still has slots to take. The walk stalls
 a cycle whenever the gap table's port is taken by a queued walk request
 or a pass's end, and waits while the chosen pass is still running.
 
-In ``make sim`` (seed 1), ``test=gaps`` has one walk with two chained
-hits. Its hits are 1 cycle apart, and the walk takes 8 cycles from its
-start to the flow-table write, of which the last chunk's two records add
-three. ``test=dense`` and ``test=review`` start no walk with two hits in
-a row, so they give no rate, and no run of the testbench has a longer
-chain. These figures were counted by a monitor bound to the gap unit for
-those runs, which the repository does not keep.
-
-The top has not been synthesized or laid out with this walk. A synthesis
-of the gap unit alone with its two macros, a clock and no wires, gives
-14,241 cells, 209 ps of setup slack from the gap table's read data and
-116 ps on the worst register path.
-
-Such a walk resolves a chain of N held chunks whose passes have ended in
-N + 4 cycles, counted at the gap unit's ports from the cycle of the walk
-request to the first cycle of its request to write the flow's row. The
-request register, the search for the slot at E and the two cycles of the
-first gap-table read (address, registered output) come before the first
-compare, and the write request follows in the cycle after the last one.
-As built the walk takes 6 N + 4 cycles (``test=walk``, ``make
-ci-walk-rate``).
+The walk thus resolves a chain of N held chunks whose passes have ended
+and kept no records in N + 4 cycles, counted at the gap unit's ports from
+the cycle of the walk request to the first cycle of its request to write
+the flow's row. The request register, the search for the slot at E and
+the two cycles of the first gap-table read come before the first compare,
+and the write request follows in the cycle after the last one.
+``test=walk`` times chains of N = 1 to 16 in ``make ci-walk-rate``, and
+each takes N + 4 cycles (``runs/merge_walk.rst``).
 
 Joint transfers
 ---------------
