@@ -1523,11 +1523,7 @@ def test_egress(setup, seed):
 
     s.phase("bursts of match_ready, gaps with speculation")
     s.egress(EGRESS_BURSTS)
-    # A chunk sent during its flow's walk is held too, and so is the gap's own filler when it comes
-    # during the short walk that the flow's first chunk starts, so a flow can hold three slots. With
-    # eight flows a run from an all-ones start needed 17 slots and closed a flow by FULL, so five flows
-    # hold at most 15
-    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 5, used)]
+    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 8, used)]
     for st in flows:
         st.send(rng.randint(16, 128))
     for st in flows:
