@@ -42,6 +42,9 @@ module rxe_tb;
   // Waits until a number of cycles after a chunk's first beat was taken
   localparam logic [7:0] OP_WAIT_AFTER_ACCEPT = 8'h31;
 
+  // A closed row against the state that the script gives for each offset its lost record may carry
+  localparam logic [7:0] OP_CLOSED_ROW_STATE = 8'h38;
+
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
   localparam logic [2:0] EXPECT_CANCELLABLE = 3'd1;
@@ -1269,6 +1272,32 @@ module rxe_tb;
                      lost_offset[flow]));
   endtask
 
+  // Each listed word holds an offset in bits 23:0 and the flow's state there in bits 31:24
+  task automatic check_closed_row_state(input int flow, input logic [63:0] offsets [$]);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [23:0] seq;
+    bit listed;
+    ahb_read(ADDR_FLOW + 18'(8 * flow), low);
+    ahb_read(ADDR_FLOW + 18'(8 * flow + 4), high);
+    seq = {high[6:0], low[31:15]};
+    if (!lost_received[flow]) begin
+      fail($sformatf("flow %0d has sent no lost record", flow));
+      return;
+    end
+    listed = 1'b0;
+    foreach (offsets[k]) begin
+      if (offsets[k][23:0] == lost_offset[flow]) begin
+        listed = 1'b1;
+        if (low[14:8] != 7'd127 || seq != lost_offset[flow] || low[7:0] != offsets[k][31:24])
+          fail($sformatf("FLOW[%0d] reads state %0d group %0d seq 0x%06h, expected state %0d group 127 seq 0x%06h of its lost record",
+                         flow, low[7:0], low[14:8], seq, offsets[k][31:24], lost_offset[flow]));
+      end
+    end
+    if (!listed) fail($sformatf("lost record of flow %0d at offset 0x%06h, where the script gives no state", flow,
+                                lost_offset[flow]));
+  endtask
+
   // Expectations at the partition ports, which only a wrapper bench reads; this bench keeps the latest
   logic [63:0] port_check_word = 64'h0;
   int port_checks = 0;
@@ -1442,6 +1471,12 @@ module rxe_tb;
           if ((data & next[63:32]) !== (w[31:0] & next[63:32]) && (data & next[63:32]) !== (next[31:0] & next[63:32]))
             fail($sformatf("read 0x%08h at 0x%05h, expected 0x%08h or 0x%08h (mask 0x%08h)", data, w[49:32], w[31:0],
                            next[31:0], next[63:32]));
+        end
+        OP_CLOSED_ROW_STATE: begin
+          pairs.delete();
+          for (int k = 0; k < int'(w[23:16]); k++) pairs.push_back(script[pc + k]);
+          pc += int'(w[23:16]);
+          check_closed_row_state(int'(w[10:0]), pairs);
         end
         default: begin
           fail($sformatf("script word %0d is not an operation: %016h", pc - 1, w));
