@@ -3250,6 +3250,129 @@ TESTS.update({
 })
 
 
+# A close that meets the rescan of a walk. A 99-byte chunk is held one byte past E and a 1-byte chunk at E
+# goes direct, so its done event writes the row at E + 1 and starts a walk that hands the held chunk to a
+# rescan at once. A FLUSH, an age-out and the drain of an MBIST run are each stepped across the rescan's
+# start.
+OP_CLOSED_ROW_STATE = 0x38
+RESCAN_HELD = 99
+RESCAN_FLUSH_DELAYS = range(0, 201, 2)
+RESCAN_AGE_DELAYS = range(150, 501, 8)
+RESCAN_BIST_DELAYS = range(0, 41, 2)
+
+
+def closed_row_state(s, flow, states):
+    """The flow's row is closed with the seq of its lost record and the state that states gives at that offset."""
+    s._op(OP_CLOSED_ROW_STATE, flow | (len(states) << 16))
+    for offset, state in states:
+        s._word(offset | (state << 24))
+
+
+def rescan_at_start(s, setup, rng, st, delay=0, gap_held=False):
+    """Sends the held chunk and the 1-byte chunk, the second after delay idle cycles, and expects the flow's
+    records up to one lost record at E, E + 1 or E + 100. With gap_held, a chunk behind a gap that never closes
+    is held first. Returns the 1-byte chunk's index and the state at each offset of the lost record."""
+    seq, start = st.expected(), st.state()
+    for _ in range(400):
+        byte = bytes([rng.randrange(256)])
+        middle, matches = setup.tables.scan(start, byte)
+        if not matches:
+            break
+    assert not matches
+    for _ in range(400):
+        held = st.data(RESCAN_HELD, density=0.05)
+        end, matches = setup.tables.scan(middle, held)
+        if len(matches) >= 3:
+            break
+    assert len(matches) >= 3
+    if gap_held:
+        s.chunk(st.flow, seq_add(seq, 2 * RESCAN_HELD), st.data(16))
+    s.model.chunk(st.flow, seq_add(seq, 1), held)
+    records = s.model.chunk(st.flow, seq, byte)
+    assert len(records) == len(matches)
+    s.expect_boundary(st.flow, seq)
+    s.expect_boundary(st.flow, seq_add(seq, 1))
+    for r in records:
+        s.expect(r, EXPECT_CANCELLABLE)
+    s.expect_boundary(st.flow, seq_add(seq, 1 + RESCAN_HELD))
+    s.expect_lost(st.flow, seq_add(seq, 1), flex=True)
+    s._send(st.flow, seq_add(seq, 1), held)
+    index = s._send(st.flow, seq, byte, delay)
+    st.seq = seq_add(seq, 1 + RESCAN_HELD)
+    return index, [(seq, start), (seq_add(seq, 1), middle), (st.seq, end)]
+
+
+def test_rules_rescan_close(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_rescan_close", Cluster(setup.tables), COMMAND)
+    s.watchdog(1200)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    s.phase(f"FLUSH written 0 to 200 cycles after the 1-byte chunk that starts a rescan, "
+            f"{len(RESCAN_FLUSH_DELAYS)} alignments")
+    for delay in RESCAN_FLUSH_DELAYS:
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        index, states = rescan_at_start(s, setup, rng, st)
+        s.wait_after_accept(index, delay)
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.wait_idle()
+        closed_row_state(s, st.flow, states)
+        close_in_model(s, st.flow)
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+
+    # The slot ages out 257 to 512 cycles after it was held, and the 1-byte chunk comes 150 to 500 idle cycles
+    # behind the held chunk, so the age-out steps across the rescan's start. A flow that outlives its walk is
+    # flushed instead.
+    s.phase(f"age limit 2, the held chunk ages out as its walk starts the rescan, {len(RESCAN_AGE_DELAYS)} alignments")
+    s.write(ADDR_AGE_LIMIT, 2)
+    for delay in RESCAN_AGE_DELAYS:
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        _, states = rescan_at_start(s, setup, rng, st, delay)
+        s.wait_sent()
+        s.wait_cycles(1500)
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.wait_idle()
+        closed_row_state(s, st.flow, states)
+        close_in_model(s, st.flow)
+    s.write(ADDR_AGE_LIMIT, 0)
+    rule_counter_range(s, "aged", 1, len(RESCAN_AGE_DELAYS))
+    s.counters(exact=("chunks", "stale", "full"), walked=False)
+
+    # A chunk behind a gap that never closes keeps the flow among those that the MBIST drain closes. The drain
+    # follows the end of the last chunk in a context, so a 1-byte chunk of another flow, 0 to 40 idle cycles
+    # behind, steps the drain across the rescan's start. The sweep then closes every row, so only the records
+    # show the close.
+    for delay in RESCAN_BIST_DELAYS:
+        s.phase(f"MBIST drain {delay} cycles behind the 1-byte chunk that starts a rescan")
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        other = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        rescan_at_start(s, setup, rng, st, gap_held=True)
+        other.send(1, delay=delay)
+        s.wait_after_accept(s.chunk_index - 1, 0)
+        s.write(ADDR_BIST_CTRL, 1)
+        s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+        s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+        for flow in s.model.open_flows():
+            close_in_model(s, flow)
+        s.lost_seen(st.flow, True)
+        s.wait_idle()
+        s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+        load_tables(s, setup)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_rescan_close": (test_rules_rescan_close, False, 40),
+})
+
+
+
 # Joint transfers of speculative chunks, checked at the match port and, in make ci-joint-ports, at the
 # partition ports (tb/rxe_port_monitor.sv reads the windows that port_check opens)
 
