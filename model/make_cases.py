@@ -3372,6 +3372,86 @@ TESTS.update({
 })
 
 
+# In-order chunks that no missing byte precedes, sent while a held chunk of their flow or a walk is in
+# progress: each must wait for its turn rather than take a held slot, so the sixteen slots never fill
+INORDER_HELD_CHUNKS = 20
+WALK_QUEUE_FLOWS = 8
+
+
+def inorder_behind_held(s, setup, rng, used):
+    """A 256-byte chunk held at E + 256, the 256 bytes at E, then the flow's next chunks in order, all back
+    to back; returns the stream."""
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    first = st.take(256, density=0.02)
+    s.chunk(st.flow, *st.take(256, density=0.02))
+    s.chunk(st.flow, *first)
+    for _ in range(INORDER_HELD_CHUNKS):
+        st.send(256, density=0.02)
+    return st
+
+
+def fillers_behind_queued_walks(s, setup, rng, used):
+    """A walk that waits about 1,800 cycles for a pass of a held 256-byte chunk, and eight flows whose first
+    chunks end meanwhile, so that each flow's walk queues behind it. Each flow's gap filler and the chunk
+    after it come while that walk waits."""
+    blocker = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    gap = blocker.take(8)
+    s.chunk(blocker.flow, *blocker.take(256))
+    filler = ending_data(setup, rng, blocker.state(), 8, 0, True, setup.candidates(blocker.group))
+    s.chunk(blocker.flow, gap[0], filler, delay=200)
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, WALK_QUEUE_FLOWS, used)]
+    gaps = []
+    for st in streams:
+        st.send(16)
+        gaps.append(st.take(16))
+        st.send(32)
+    s.wait_cycles(600)
+    for st, gap in zip(streams, gaps):
+        s.chunk(st.flow, *gap)
+        st.send(32)
+    return [blocker] + streams
+
+
+def test_rules_inorder_held(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_inorder_held", Cluster(setup.tables), COMMAND)
+    s.watchdog(400)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    for spec in (False, True):
+        state = "on" if spec else "off"
+        s.phase(f"speculation {state}: a chunk held 256 bytes ahead, the bytes before it, then "
+                f"{INORDER_HELD_CHUNKS} chunks in order, all of one flow")
+        set_ctrl(s, spec=spec)
+        s.mid_chunk_check(True)
+        st = inorder_behind_held(s, setup, rng, used)
+        s.wait_sent()
+        s.mid_chunk_check(False)
+        s.wait_idle()
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+        s.counters(exact=COUNTER_NAMES if not spec else ("chunks", "stale", "closed", "full", "aged"))
+
+    s.phase(f"speculation on: gap fillers of {WALK_QUEUE_FLOWS} flows while their walks queue behind "
+            f"one that waits for a pass")
+    streams = fillers_behind_queued_walks(s, setup, rng, used)
+    s.wait_idle()
+    for st in streams:
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    set_ctrl(s)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_inorder_held": (test_rules_inorder_held, False, 41),
+})
+
 
 # Joint transfers of speculative chunks, checked at the match port and, in make ci-joint-ports, at the
 # partition ports (tb/rxe_port_monitor.sv reads the windows that port_check opens)
