@@ -1523,11 +1523,7 @@ def test_egress(setup, seed):
 
     s.phase("bursts of match_ready, gaps with speculation")
     s.egress(EGRESS_BURSTS)
-    # A chunk sent during its flow's walk is held too, and so is the gap's own filler when it comes
-    # during the short walk that the flow's first chunk starts, so a flow can hold three slots. With
-    # eight flows a run from an all-ones start needed 17 slots and closed a flow by FULL, so five flows
-    # hold at most 15
-    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 5, used)]
+    flows = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 8, used)]
     for st in flows:
         st.send(rng.randint(16, 128))
     for st in flows:
@@ -3251,6 +3247,209 @@ TESTS.update({
     "rules_context": (test_rules_context, False, 23),
     "rules_park": (test_rules_park, False, 25),
     "rules_cancel": (test_rules_cancel, False, 27),
+})
+
+
+# A close that meets the rescan of a walk. A 99-byte chunk is held one byte past E and a 1-byte chunk at E
+# goes direct, so its done event writes the row at E + 1 and starts a walk that hands the held chunk to a
+# rescan at once. A FLUSH, an age-out and the drain of an MBIST run are each stepped across the rescan's
+# start.
+OP_CLOSED_ROW_STATE = 0x38
+RESCAN_HELD = 99
+RESCAN_FLUSH_DELAYS = range(0, 201, 2)
+RESCAN_AGE_DELAYS = range(150, 501, 8)
+RESCAN_BIST_DELAYS = range(0, 41, 2)
+
+
+def closed_row_state(s, flow, states):
+    """The flow's row is closed with the seq of its lost record and the state that states gives at that offset."""
+    s._op(OP_CLOSED_ROW_STATE, flow | (len(states) << 16))
+    for offset, state in states:
+        s._word(offset | (state << 24))
+
+
+def rescan_at_start(s, setup, rng, st, delay=0, gap_held=False):
+    """Sends the held chunk and the 1-byte chunk, the second after delay idle cycles, and expects the flow's
+    records up to one lost record at E, E + 1 or E + 100. With gap_held, a chunk behind a gap that never closes
+    is held first. Returns the 1-byte chunk's index and the state at each offset of the lost record."""
+    seq, start = st.expected(), st.state()
+    for _ in range(400):
+        byte = bytes([rng.randrange(256)])
+        middle, matches = setup.tables.scan(start, byte)
+        if not matches:
+            break
+    assert not matches
+    for _ in range(400):
+        held = st.data(RESCAN_HELD, density=0.05)
+        end, matches = setup.tables.scan(middle, held)
+        if len(matches) >= 3:
+            break
+    assert len(matches) >= 3
+    if gap_held:
+        s.chunk(st.flow, seq_add(seq, 2 * RESCAN_HELD), st.data(16))
+    s.model.chunk(st.flow, seq_add(seq, 1), held)
+    records = s.model.chunk(st.flow, seq, byte)
+    assert len(records) == len(matches)
+    s.expect_boundary(st.flow, seq)
+    s.expect_boundary(st.flow, seq_add(seq, 1))
+    for r in records:
+        s.expect(r, EXPECT_CANCELLABLE)
+    s.expect_boundary(st.flow, seq_add(seq, 1 + RESCAN_HELD))
+    s.expect_lost(st.flow, seq_add(seq, 1), flex=True)
+    s._send(st.flow, seq_add(seq, 1), held)
+    index = s._send(st.flow, seq, byte, delay)
+    st.seq = seq_add(seq, 1 + RESCAN_HELD)
+    return index, [(seq, start), (seq_add(seq, 1), middle), (st.seq, end)]
+
+
+def test_rules_rescan_close(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_rescan_close", Cluster(setup.tables), COMMAND)
+    s.watchdog(1200)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    s.phase(f"FLUSH written 0 to 200 cycles after the 1-byte chunk that starts a rescan, "
+            f"{len(RESCAN_FLUSH_DELAYS)} alignments")
+    for delay in RESCAN_FLUSH_DELAYS:
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        index, states = rescan_at_start(s, setup, rng, st)
+        s.wait_after_accept(index, delay)
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.wait_idle()
+        closed_row_state(s, st.flow, states)
+        close_in_model(s, st.flow)
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+
+    # The slot ages out 257 to 512 cycles after it was held, and the 1-byte chunk comes 150 to 500 idle cycles
+    # behind the held chunk, so the age-out steps across the rescan's start. A flow that outlives its walk is
+    # flushed instead.
+    s.phase(f"age limit 2, the held chunk ages out as its walk starts the rescan, {len(RESCAN_AGE_DELAYS)} alignments")
+    s.write(ADDR_AGE_LIMIT, 2)
+    for delay in RESCAN_AGE_DELAYS:
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        _, states = rescan_at_start(s, setup, rng, st, delay)
+        s.wait_sent()
+        s.wait_cycles(1500)
+        s.write(ADDR_FLUSH, st.flow)
+        s.poll(ADDR_FLUSH, 0, 1)
+        s.wait_idle()
+        closed_row_state(s, st.flow, states)
+        close_in_model(s, st.flow)
+    s.write(ADDR_AGE_LIMIT, 0)
+    rule_counter_range(s, "aged", 1, len(RESCAN_AGE_DELAYS))
+    s.counters(exact=("chunks", "stale", "full"), walked=False)
+
+    # A chunk behind a gap that never closes keeps the flow among those that the MBIST drain closes. The drain
+    # follows the end of the last chunk in a context, so a 1-byte chunk of another flow, 0 to 40 idle cycles
+    # behind, steps the drain across the rescan's start. The sweep then closes every row, so only the records
+    # show the close.
+    for delay in RESCAN_BIST_DELAYS:
+        s.phase(f"MBIST drain {delay} cycles behind the 1-byte chunk that starts a rescan")
+        st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        other = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+        rescan_at_start(s, setup, rng, st, gap_held=True)
+        other.send(1, delay=delay)
+        s.wait_after_accept(s.chunk_index - 1, 0)
+        s.write(ADDR_BIST_CTRL, 1)
+        s.poll(ADDR_BIST_STATUS, 0x2, 0x2)
+        s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+        for flow in s.model.open_flows():
+            close_in_model(s, flow)
+        s.lost_seen(st.flow, True)
+        s.wait_idle()
+        s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+        load_tables(s, setup)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_rescan_close": (test_rules_rescan_close, False, 40),
+})
+
+
+# In-order chunks that no missing byte precedes, sent while a held chunk of their flow or a walk is in
+# progress: each must wait for its turn rather than take a held slot, so the sixteen slots never fill
+INORDER_HELD_CHUNKS = 20
+WALK_QUEUE_FLOWS = 8
+
+
+def inorder_behind_held(s, setup, rng, used):
+    """A 256-byte chunk held at E + 256, the 256 bytes at E, then the flow's next chunks in order, all back
+    to back; returns the stream."""
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    first = st.take(256, density=0.02)
+    s.chunk(st.flow, *st.take(256, density=0.02))
+    s.chunk(st.flow, *first)
+    for _ in range(INORDER_HELD_CHUNKS):
+        st.send(256, density=0.02)
+    return st
+
+
+def fillers_behind_queued_walks(s, setup, rng, used):
+    """A walk that waits about 1,800 cycles for a pass of a held 256-byte chunk, and eight flows whose first
+    chunks end meanwhile, so that each flow's walk queues behind it. Each flow's gap filler and the chunk
+    after it come while that walk waits."""
+    blocker = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    gap = blocker.take(8)
+    s.chunk(blocker.flow, *blocker.take(256))
+    filler = ending_data(setup, rng, blocker.state(), 8, 0, True, setup.candidates(blocker.group))
+    s.chunk(blocker.flow, gap[0], filler, delay=200)
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, WALK_QUEUE_FLOWS, used)]
+    gaps = []
+    for st in streams:
+        st.send(16)
+        gaps.append(st.take(16))
+        st.send(32)
+    s.wait_cycles(600)
+    for st, gap in zip(streams, gaps):
+        s.chunk(st.flow, *gap)
+        st.send(32)
+    return [blocker] + streams
+
+
+def test_rules_inorder_held(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_inorder_held", Cluster(setup.tables), COMMAND)
+    s.watchdog(400)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    for spec in (False, True):
+        state = "on" if spec else "off"
+        s.phase(f"speculation {state}: a chunk held 256 bytes ahead, the bytes before it, then "
+                f"{INORDER_HELD_CHUNKS} chunks in order, all of one flow")
+        set_ctrl(s, spec=spec)
+        s.mid_chunk_check(True)
+        st = inorder_behind_held(s, setup, rng, used)
+        s.wait_sent()
+        s.mid_chunk_check(False)
+        s.wait_idle()
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+        s.counters(exact=COUNTER_NAMES if not spec else ("chunks", "stale", "closed", "full", "aged"))
+
+    s.phase(f"speculation on: gap fillers of {WALK_QUEUE_FLOWS} flows while their walks queue behind "
+            f"one that waits for a pass")
+    streams = fillers_behind_queued_walks(s, setup, rng, used)
+    s.wait_idle()
+    for st in streams:
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+    s.counters(exact=("chunks", "stale", "closed", "full", "aged"))
+    set_ctrl(s)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_inorder_held": (test_rules_inorder_held, False, 41),
 })
 
 
