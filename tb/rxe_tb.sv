@@ -42,6 +42,13 @@ module rxe_tb;
   // Waits until a number of cycles after a chunk's first beat was taken
   localparam logic [7:0] OP_WAIT_AFTER_ACCEPT = 8'h31;
 
+  // A poll and a read, each failing once its own bound in core cycles has passed
+  localparam logic [7:0] OP_POLL_WITHIN = 8'h41;
+  localparam logic [7:0] OP_READ_WITHIN = 8'h42;
+
+  // Core reset once a chunk has had some of its beats taken
+  localparam logic [7:0] OP_CUT_RESET = 8'h43;
+
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
   localparam logic [2:0] EXPECT_CANCELLABLE = 3'd1;
@@ -424,6 +431,9 @@ module rxe_tb;
   longint last_beat_cycle;
   int chunks_queued;
   bit reset_request;
+  bit cut_armed = 1'b0;
+  int cut_chunk;
+  int cut_beats;
   bit release_request;
   bit probe_request;
   chunk_t probe;
@@ -484,6 +494,11 @@ module rxe_tb;
       reset_edges = 0;
       sending = 1'b0;
       ingress_queue.delete();
+    end else if (cut_armed && sending && idle_left == 0 && current.index == cut_chunk && beat == cut_beats) begin
+      cut_armed = 1'b0;
+      core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      reset_edges = 0;
     end else if (release_request) begin
       release_request = 1'b0;
       core_rst_n = 1'b1;
@@ -1273,6 +1288,94 @@ module rxe_tb;
   logic [63:0] port_check_word = 64'h0;
   int port_checks = 0;
 
+  task automatic poll_within(input logic [63:0] op, input logic [63:0] next);
+    logic [31:0] data;
+    longint started;
+    started = cycle;
+    forever begin
+      ahb_read(op[49:32], data);
+      if ((data & next[31:0]) == (op[31:0] & next[31:0])) return;
+      if (cycle - started > longint'(next[63:32])) begin
+        fail($sformatf("0x%05h still reads 0x%08h after %0d cycles, waited for 0x%08h (mask 0x%08h)", op[49:32], data,
+                       next[63:32], op[31:0], next[31:0]));
+        return;
+      end
+      core_cycles(32);
+    end
+  endtask
+
+  // On a read still waiting at its bound the egress is let go, so that the read can end and the run go on
+  task automatic read_within(input logic [63:0] op, input logic [63:0] next);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit done;
+    bit ready_low;
+    string note;
+    longint started;
+    done = 1'b0;
+    ready_low = match_ready === 1'b0;
+    started = cycle;
+    fork
+      begin
+        ahb_transfer(1'b0, op[49:32], 32'h0, 3'd2, 1'b0, data, error, aborted);
+        done = 1'b1;
+      end
+    join_none
+    while (!done && cycle - started <= longint'(next[63:32])) begin
+      @(negedge core_clk);
+      if (match_ready !== 1'b0) ready_low = 1'b0;
+    end
+    note = ready_low ? ", match_ready low throughout" : "";
+    if (!done) begin
+      fail($sformatf("read of 0x%05h still in wait states %0d cycles after it started%s", op[49:32], cycle - started,
+                     note));
+      egress_mode = 0;
+      while (!done) @(negedge core_clk);
+      $display("[cycle %0d] the read of 0x%05h ended %0d cycles after it started, the egress let go", cycle, op[49:32],
+               cycle - started);
+    end else begin
+      $display("[cycle %0d] read of 0x%05h ended %0d cycles after it started, allowed %0d%s", cycle, op[49:32],
+               cycle - started, next[63:32], note);
+    end
+    if (error) fail($sformatf("read of 0x%05h ended with ERROR", op[49:32]));
+    else if ((data & next[31:0]) !== (op[31:0] & next[31:0]))
+      fail($sformatf("read 0x%08h at 0x%05h, expected 0x%08h (mask 0x%08h)", data, op[49:32], op[31:0], next[31:0]));
+  endtask
+
+  // The source holds the chunk's next beat on the port through the reset and the sweep, as a source that
+  // is not reset with the cluster does, and sends the rest of the chunk once in_ready rises
+  task automatic cut_reset(input logic [63:0] op);
+    longint started;
+    int low_cycles;
+    cut_chunk = int'(op[19:0]);
+    cut_beats = int'(op[27:20]);
+    low_cycles = int'(op[39:32]);
+    cut_armed = 1'b1;
+    started = cycle;
+    while (cut_armed && cycle - started < STALL_CYCLES) @(negedge core_clk);
+    if (cut_armed) fatal($sformatf("chunk %0d never had %0d beats taken", cut_chunk, cut_beats));
+    $display("[cycle %0d] core reset after %0d beats of chunk %0d, low for %0d cycles", cycle, cut_beats, cut_chunk,
+             low_cycles);
+    @(negedge core_clk);
+    records_ignored = 1'b1;
+    clear_expected();
+    for (int f = 0; f < 2048; f++) lost_received[f] = 1'b0;
+    received_matches = 0;
+    while (reset_edges < low_cycles) @(negedge core_clk);
+    records_ignored = 1'b0;
+    release_request = 1'b1;
+    while (release_request) @(negedge core_clk);
+    core_accesses = 0;
+    while (in_ready !== 1'b1 && cycle - release_cycle < SWEEP_MAX_CYCLES + 200) @(negedge core_clk);
+    if (cycle - release_cycle < SWEEP_MIN_CYCLES || cycle - release_cycle > SWEEP_MAX_CYCLES)
+      fail($sformatf("in_ready rose %0d cycles after the core reset, expected %0d to %0d", cycle - release_cycle,
+                     SWEEP_MIN_CYCLES, SWEEP_MAX_CYCLES));
+    wait_sent();
+    $display("[cycle %0d] rest of chunk %0d sent, beats %0d to %0d", cycle, cut_chunk, cut_beats,
+             beats_of(current.length) - 1);
+  endtask
+
   // Script interpreter
   logic [63:0] script [SCRIPT_WORDS];
   string figure_names [int];
@@ -1443,6 +1546,17 @@ module rxe_tb;
             fail($sformatf("read 0x%08h at 0x%05h, expected 0x%08h or 0x%08h (mask 0x%08h)", data, w[49:32], w[31:0],
                            next[31:0], next[63:32]));
         end
+        OP_POLL_WITHIN: begin
+          next = script[pc];
+          pc++;
+          poll_within(w, next);
+        end
+        OP_READ_WITHIN: begin
+          next = script[pc];
+          pc++;
+          read_within(w, next);
+        end
+        OP_CUT_RESET: cut_reset(w);
         default: begin
           fail($sformatf("script word %0d is not an operation: %016h", pc - 1, w));
           done = 1'b1;
