@@ -3651,6 +3651,76 @@ TESTS.update({
 })
 
 
+# A late chunk of a reopened flow
+
+OP_POLL_WITHIN = 0x41
+
+
+def poll_within(s, addr, expected, mask, cycles):
+    """Polls until the masked read matches; the run fails once cycles have passed and goes on."""
+    s._op(OP_POLL_WITHIN, (addr << 32) | (expected & mask))
+    s._word((cycles << 32) | mask)
+
+
+def test_rules_reopen(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_reopen", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    # The chunk of v is taken after the FLUSH has ended and waits in the beat queue behind x's continuation
+    # while software reopens v. It must be dropped as a chunk of the closed flow, whatever seq the new row has:
+    # the chunk's own, 100 bytes before it, or the old connection's, of which the chunk is a retransmission.
+    # The waits are fixed and the polls go on after a miss, since a chunk held in the new flow would keep
+    # STATUS from idle for good.
+    for kind in ("the chunk's seq", "the old seq", "100 bytes before the chunk") * 2:
+        s.phase(f"a late chunk of a flushed flow behind a continuation, the flow reopened at {kind}")
+        v, x = pick_flows(rng, 2, used)
+        old = Stream(s, setup, rng, v, rng.randrange(2))
+        other = Stream(s, setup, rng, x, rng.randrange(2))
+        old.send(rng.randint(16, 64))
+        s.wait_sent()
+        s.wait_cycles(1000)
+        s.counters()
+
+        rule_set = rng.randrange(2)
+        group = rng.randrange(8)
+        length = rng.randint(24, 200)
+        late_seq = seq_add(old.seq, -(length + rng.randint(0, 200)))
+        for _ in range(400):
+            late_data = setup.data(rng, length, rule_set, density=0.02)
+            if 1 <= len(setup.tables.scan(setup.start(rule_set), late_data)[1]) <= 2:
+                break
+        else:
+            raise RuntimeError("no late chunk with one or two records")
+        reopen = {"the chunk's seq": late_seq, "100 bytes before the chunk": seq_add(late_seq, -100),
+                  "the old seq": old.seq}[kind]
+
+        s.flush(v)
+        s.lost_seen(v, True)
+        other.send(rng.randint(64, 128))
+        other.send(rng.randint(24, 64))
+        s.chunk(v, late_seq, late_data)
+        s.wait_accept(s.chunk_index - 1)
+        s.poll(ADDR_FLUSH, 0, 1)
+        new = Stream(s, setup, rng, v, rule_set, group=group, seq=reopen)
+        new.send(rng.randint(16, 64), density=0.03)
+        s.wait_sent()
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 5000)
+        s.wait_cycles(500)
+        check_rows(s, [new, other])
+        s.counters()
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_reopen": (test_rules_reopen, False, 40),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
