@@ -3651,15 +3651,28 @@ TESTS.update({
 })
 
 
-# A late chunk of a reopened flow
+# A late chunk of a reopened flow, and the rest of a chunk cut by a core reset
 
 OP_POLL_WITHIN = 0x41
+OP_CUT_RESET = 0x43
 
 
 def poll_within(s, addr, expected, mask, cycles):
     """Polls until the masked read matches; the run fails once cycles have passed and goes on."""
     s._op(OP_POLL_WITHIN, (addr << 32) | (expected & mask))
     s._word((cycles << 32) | mask)
+
+
+def cut_reset(s, chunk, beats, low):
+    """Core reset once chunk has had beats beats taken, held low for low cycles; the bench sends the rest of
+    the chunk once in_ready rises after the sweep, and the rest gives no record and counts nowhere."""
+    assert 1 <= beats < 32 and 8 <= low < 256
+    s._op(OP_CUT_RESET, chunk | (beats << 20) | (low << 32))
+    s.model.flows = {}
+    s.model.held_count = 0
+    for name in s.model.counters:
+        s.model.counters[name] = 0
+    s.snapshot = dict(s.model.counters)
 
 
 def test_rules_reopen(setup, seed):
@@ -3716,8 +3729,59 @@ def test_rules_reopen(setup, seed):
     return s
 
 
+def test_rules_reset_tail(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_reset_tail", Cluster(setup.tables), COMMAND)
+    s.watchdog(800)
+    used = set()
+    flows = pick_flows(rng, 64, used)
+
+    # Every context scans a whole chunk first, so the cut chunk's context has earlier work of its own
+    # whichever one it is. A last beat at 255 would end where that work ended, so the cut chunks stop short.
+    # The waits are fixed and the polls go on after a miss, so that a cluster left busy still reaches the
+    # MBIST run at the end.
+    for beats in rng.sample(range(1, 7), 6):
+        low = rng.randint(10, 20)
+        s.phase(f"a chunk of every context, then a core reset after {beats} beats of the next chunk, low for "
+                f"{low} cycles, and the rest of that chunk after the sweep")
+        load_tables(s, setup)
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in flows]
+        for st in streams:
+            st.send(256)
+        s.wait_sent()
+        s.wait_cycles(3000)
+        s.counters()
+        cut = streams[0]
+        seq, data = cut.take(rng.randint(120, 255), density=0.03)
+        s._send(cut.flow, seq, data)
+        cut_reset(s, s.chunk_index - 1, beats, low)
+        s.counters()
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 1000)
+
+        s.phase("tables loaded again, 12 flows reopened, a chunk of each")
+        load_tables(s, setup)
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in flows[:12]]
+        for st in streams:
+            st.send(rng.randint(32, 128), density=0.02)
+        s.wait_sent()
+        s.wait_cycles(2000)
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 2000)
+        s.counters()
+
+    # The March takes about 20,500 cycles and the sweep 2,048, so a run stuck at its idle step shows at 40,000
+    s.phase("MBIST after the last reset")
+    s.write(ADDR_BIST_CTRL, 1)
+    poll_within(s, ADDR_BIST_STATUS, 0x2, 0x2, 40000)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.read(ADDR_BIST_FAIL, 0)
+    s.read(ADDR_STATUS, 0x8, 0xF)
+    s.end()
+    return s
+
+
 TESTS.update({
     "rules_reopen": (test_rules_reopen, False, 40),
+    "rules_reset_tail": (test_rules_reset_tail, False, 41),
 })
 
 
