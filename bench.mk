@@ -186,8 +186,8 @@ inside-full-load-fault:
 BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context rules_park joint joint_modes \
   rules_cancel
 
-# A late chunk of a reopened flow, and the rest of a chunk cut by a core reset
-BENCH_EXTRA += rules_reopen rules_reset_tail
+# A late chunk of a reopened flow, the rest of a chunk cut by a core reset, a table read behind a stalled egress
+BENCH_EXTRA += rules_reopen rules_reset_tail rules_stalled_read
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"

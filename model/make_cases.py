@@ -3651,15 +3651,27 @@ TESTS.update({
 })
 
 
-# A late chunk of a reopened flow, and the rest of a chunk cut by a core reset
+# A late chunk of a reopened flow, the rest of a chunk cut by a core reset, and a table read behind a
+# stalled egress
 
 OP_POLL_WITHIN = 0x41
+OP_READ_WITHIN = 0x42
 OP_CUT_RESET = 0x43
+
+# The longest AHB wait that the interface states, a flow-table access behind the sweep, is over once in_ready
+# has risen, at most 2,100 cycles after a core reset
+ACCESS_WAIT_LIMIT = 2100
 
 
 def poll_within(s, addr, expected, mask, cycles):
     """Polls until the masked read matches; the run fails once cycles have passed and goes on."""
     s._op(OP_POLL_WITHIN, (addr << 32) | (expected & mask))
+    s._word((cycles << 32) | mask)
+
+
+def read_within(s, addr, expected, mask, cycles):
+    """One read that must end within cycles of its start, whatever match_ready does."""
+    s._op(OP_READ_WITHIN, (addr << 32) | (expected & mask))
     s._word((cycles << 32) | mask)
 
 
@@ -3779,9 +3791,34 @@ def test_rules_reset_tail(setup, seed):
     return s
 
 
+def test_rules_stalled_read(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_stalled_read", Cluster(setup.tables), COMMAND)
+    s.phase("dense tables, speculation off, 64 flows")
+    load_tables(s, setup)
+    used = set()
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 64, used)]
+    s.counters()
+
+    for pipe in rng.sample(range(8), 3):
+        byte = rng.randrange(256)
+        s.phase(f"match_ready held low behind 64 chunks, then a class map read of pipe {pipe}")
+        s.egress(EGRESS_HOLD)
+        for st in streams:
+            st.send(rng.randint(128, 256))
+        s.wait_cycles(3000)
+        read_within(s, table_address(pipe, 2, byte, 0), setup.tables.classes[byte], 0xF, ACCESS_WAIT_LIMIT)
+        s.egress(EGRESS_READY)
+        s.wait_idle()
+        s.counters()
+    s.end()
+    return s
+
+
 TESTS.update({
     "rules_reopen": (test_rules_reopen, False, 40),
     "rules_reset_tail": (test_rules_reset_tail, False, 41),
+    "rules_stalled_read": (test_rules_stalled_read, True, 42),
 })
 
 
