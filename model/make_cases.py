@@ -3850,6 +3850,177 @@ TESTS.update({
 })
 
 
+# A late chunk of a reopened flow, the rest of a chunk cut by a core reset, and a table read behind a
+# stalled egress
+
+OP_POLL_WITHIN = 0x41
+OP_READ_WITHIN = 0x42
+OP_CUT_RESET = 0x43
+
+# The longest AHB wait that the interface states, a flow-table access behind the sweep, is over once in_ready
+# has risen, at most 2,100 cycles after a core reset
+ACCESS_WAIT_LIMIT = 2100
+
+
+def poll_within(s, addr, expected, mask, cycles):
+    """Polls until the masked read matches; the run fails once cycles have passed and goes on."""
+    s._op(OP_POLL_WITHIN, (addr << 32) | (expected & mask))
+    s._word((cycles << 32) | mask)
+
+
+def read_within(s, addr, expected, mask, cycles):
+    """One read that must end within cycles of its start, whatever match_ready does."""
+    s._op(OP_READ_WITHIN, (addr << 32) | (expected & mask))
+    s._word((cycles << 32) | mask)
+
+
+def cut_reset(s, chunk, beats, low):
+    """Core reset once chunk has had beats beats taken, held low for low cycles; the bench sends the rest of
+    the chunk once in_ready rises after the sweep, and the rest gives no record and counts nowhere."""
+    assert 1 <= beats < 32 and 8 <= low < 256
+    s._op(OP_CUT_RESET, chunk | (beats << 20) | (low << 32))
+    s.model.flows = {}
+    s.model.held_count = 0
+    for name in s.model.counters:
+        s.model.counters[name] = 0
+    s.snapshot = dict(s.model.counters)
+
+
+def test_rules_reopen(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_reopen", Cluster(setup.tables), COMMAND)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    # The chunk of v is taken after the FLUSH has ended and waits in the beat queue behind x's continuation
+    # while software reopens v. It must be dropped as a chunk of the closed flow, whatever seq the new row has:
+    # the chunk's own, 100 bytes before it, or the old connection's, of which the chunk is a retransmission.
+    # The waits are fixed and the polls go on after a miss, since a chunk held in the new flow would keep
+    # STATUS from idle for good.
+    for kind in ("the chunk's seq", "the old seq", "100 bytes before the chunk") * 2:
+        s.phase(f"a late chunk of a flushed flow behind a continuation, the flow reopened at {kind}")
+        v, x = pick_flows(rng, 2, used)
+        old = Stream(s, setup, rng, v, rng.randrange(2))
+        other = Stream(s, setup, rng, x, rng.randrange(2))
+        old.send(rng.randint(16, 64))
+        s.wait_sent()
+        s.wait_cycles(1000)
+        s.counters()
+
+        rule_set = rng.randrange(2)
+        group = rng.randrange(8)
+        length = rng.randint(24, 200)
+        late_seq = seq_add(old.seq, -(length + rng.randint(0, 200)))
+        for _ in range(400):
+            late_data = setup.data(rng, length, rule_set, density=0.02)
+            if 1 <= len(setup.tables.scan(setup.start(rule_set), late_data)[1]) <= 2:
+                break
+        else:
+            raise RuntimeError("no late chunk with one or two records")
+        reopen = {"the chunk's seq": late_seq, "100 bytes before the chunk": seq_add(late_seq, -100),
+                  "the old seq": old.seq}[kind]
+
+        s.flush(v)
+        s.lost_seen(v, True)
+        other.send(rng.randint(64, 128))
+        other.send(rng.randint(24, 64))
+        s.chunk(v, late_seq, late_data)
+        s.wait_accept(s.chunk_index - 1)
+        s.poll(ADDR_FLUSH, 0, 1)
+        new = Stream(s, setup, rng, v, rule_set, group=group, seq=reopen)
+        new.send(rng.randint(16, 64), density=0.03)
+        s.wait_sent()
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 5000)
+        s.wait_cycles(500)
+        check_rows(s, [new, other])
+        s.counters()
+    s.end()
+    return s
+
+
+def test_rules_reset_tail(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_reset_tail", Cluster(setup.tables), COMMAND)
+    s.watchdog(800)
+    used = set()
+    flows = pick_flows(rng, 64, used)
+
+    # Every context scans a whole chunk first, so the cut chunk's context has earlier work of its own
+    # whichever one it is. A last beat at 255 would end where that work ended, so the cut chunks stop short.
+    # The waits are fixed and the polls go on after a miss, so that a cluster left busy still reaches the
+    # MBIST run at the end.
+    for beats in rng.sample(range(1, 7), 6):
+        low = rng.randint(10, 20)
+        s.phase(f"a chunk of every context, then a core reset after {beats} beats of the next chunk, low for "
+                f"{low} cycles, and the rest of that chunk after the sweep")
+        load_tables(s, setup)
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in flows]
+        for st in streams:
+            st.send(256)
+        s.wait_sent()
+        s.wait_cycles(3000)
+        s.counters()
+        cut = streams[0]
+        seq, data = cut.take(rng.randint(120, 255), density=0.03)
+        s._send(cut.flow, seq, data)
+        cut_reset(s, s.chunk_index - 1, beats, low)
+        s.counters()
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 1000)
+
+        s.phase("tables loaded again, 12 flows reopened, a chunk of each")
+        load_tables(s, setup)
+        streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in flows[:12]]
+        for st in streams:
+            st.send(rng.randint(32, 128), density=0.02)
+        s.wait_sent()
+        s.wait_cycles(2000)
+        poll_within(s, ADDR_STATUS, 0x8, 0xF, 2000)
+        s.counters()
+
+    # The March takes about 20,500 cycles and the sweep 2,048, so a run stuck at its idle step shows at 40,000
+    s.phase("MBIST after the last reset")
+    s.write(ADDR_BIST_CTRL, 1)
+    poll_within(s, ADDR_BIST_STATUS, 0x2, 0x2, 40000)
+    s.read(ADDR_BIST_STATUS, 0x6, 0x7)
+    s.read(ADDR_BIST_FAIL, 0)
+    s.read(ADDR_STATUS, 0x8, 0xF)
+    s.end()
+    return s
+
+
+def test_rules_stalled_read(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_stalled_read", Cluster(setup.tables), COMMAND)
+    s.phase("dense tables, speculation off, 64 flows")
+    load_tables(s, setup)
+    used = set()
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 64, used)]
+    s.counters()
+
+    for pipe in rng.sample(range(8), 3):
+        byte = rng.randrange(256)
+        s.phase(f"match_ready held low behind 64 chunks, then a class map read of pipe {pipe}")
+        s.egress(EGRESS_HOLD)
+        for st in streams:
+            st.send(rng.randint(128, 256))
+        s.wait_cycles(3000)
+        read_within(s, table_address(pipe, 2, byte, 0), setup.tables.classes[byte], 0xF, ACCESS_WAIT_LIMIT)
+        s.egress(EGRESS_READY)
+        s.wait_idle()
+        s.counters()
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_reopen": (test_rules_reopen, False, 40),
+    "rules_reset_tail": (test_rules_reset_tail, False, 41),
+    "rules_stalled_read": (test_rules_stalled_read, True, 42),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
