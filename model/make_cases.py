@@ -464,16 +464,9 @@ def pick_flows(rng, count, used):
 INORDER_RATE = 8.0
 
 
-def test_inorder(setup, seed):
-    rng = random.Random(seed)
-    s = Script("inorder", Cluster(setup.tables), COMMAND)
-    s.phase("tables and 128 flows")
-    load_tables(s, setup)
-    used = set()
-    streams = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 128, used)]
-    s.counters()
-
-    # Every flow's next chunk comes 128 chunks after its last, so a flow never waits for its own context
+def inorder_mixed(s, rng, streams):
+    """Six rounds of every flow in one order, so a flow's next chunk comes 128 chunks after its last and
+    never waits for its own context. The figure counts from the first beat of the 65th chunk."""
     s.phase("chunks of 64 to 256 bytes in multiples of 8, no ingress wait inside a chunk")
     s.mid_chunk_check(True)
     s.measure_begin(FIGURE_INORDER, 64)
@@ -484,6 +477,23 @@ def test_inorder(setup, seed):
     s.mid_chunk_check(False)
     s.wait_idle()
     s.counters()
+
+
+def inorder_start(s, setup, rng):
+    s.phase("tables and 128 flows")
+    load_tables(s, setup)
+    streams = [Stream(s, setup, rng, f, rng.randrange(2)) for f in pick_flows(rng, 128, set())]
+    s.counters()
+    return streams
+
+
+def test_inorder(setup, seed):
+    rng = random.Random(seed)
+    s = Script("inorder", Cluster(setup.tables), COMMAND)
+    streams = inorder_start(s, setup, rng)
+    used = {st.flow for st in streams}
+
+    inorder_mixed(s, rng, streams)
 
     s.phase("64-byte chunks")
     s.mid_chunk_check(True)
@@ -507,6 +517,16 @@ def test_inorder(setup, seed):
 
     s.phase("short continuations whose final beat meets the last fetch of the chunk ahead")
     final_beat_behind_fetch(s, setup, rng, used)
+    s.end()
+    return s
+
+
+def test_inorder_draw(setup, draw):
+    """The mixed rounds of test=inorder alone, with the flows, their order and the chunk lengths drawn
+    from draw. Draw 202604 gives the rounds of test=inorder itself."""
+    rng = random.Random(draw)
+    s = Script(f"inorder_draw_{draw}", Cluster(setup.tables), COMMAND)
+    inorder_mixed(s, rng, inorder_start(s, setup, rng))
     s.end()
     return s
 
@@ -3654,12 +3674,16 @@ TESTS.update({
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
+# Draws of the in-order rounds (test=inorder_draw_DRAW), written only when inorder_draw is named
+INORDER_DRAWS = tuple(range(1, 13))
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--random-seeds", type=int, nargs="+", default=RANDOM_SEEDS)
+    parser.add_argument("--inorder-draws", type=int, nargs="+", default=INORDER_DRAWS)
     parser.add_argument("tests", nargs="*", default=sorted(TESTS) + ["random"])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -3677,6 +3701,10 @@ def main():
         for number in args.random_seeds:
             script = test_random(main_setup, number)
             script.save(os.path.join(args.out, f"random_{number}.hex"))
+    if "inorder_draw" in args.tests:
+        for draw in args.inorder_draws:
+            script = test_inorder_draw(main_setup, draw)
+            script.save(os.path.join(args.out, f"inorder_draw_{draw}.hex"))
 
 
 if __name__ == "__main__":
