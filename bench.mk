@@ -293,6 +293,35 @@ inorder-rate-selftest: $(SIM_RAM_FILES)
 	  || { echo "ERROR test=inorder failed, but not on the in-order minimum"; exit 1; }; \
 	echo "failed as expected: the in-order rate below 8.00"
 
+# The in-order rate over other draws of test=inorder's mixed rounds, each with its own flows, flow order and
+# chunk lengths, generated into the build folder at run time. Every figure is printed, and a draw below 8.00
+# as printed, a failed run or a run without its figure fails the target. It fails on the present RTL, so it
+# stands in tb/pending and runs outside CI.
+INORDER_DRAWS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+INORDER_DRAW_DIR := $(B)/inorder-draws
+
+.PHONY: inorder-draws
+inorder-draws: $(SIM_DIR)/obj/Vrxe_tb
+	rm -rf $(INORDER_DRAW_DIR)
+	@mkdir -p $(INORDER_DRAW_DIR)/tests/cases
+	python3 model/make_cases.py --out $(INORDER_DRAW_DIR)/tests/cases inorder_draw --inorder-draws $(INORDER_DRAWS)
+	@failed=0; \
+	for draw in $(INORDER_DRAWS); do \
+	  log=$(INORDER_DRAW_DIR)/inorder_draw_$$draw.log; \
+	  (cd $(INORDER_DRAW_DIR) && $(abspath $(SIM_DIR)/obj/Vrxe_tb) +test=inorder_draw_$$draw +seed=$(SIM_SEED) \
+	    +period_ns=$(SIM_PERIOD)) > $$log 2>&1; \
+	  figure=$$(grep '^FIGURE inorder_bytes_per_cycle ' $$log | tail -n 1 | cut -d ' ' -f 3); \
+	  window=$$(grep ' bytes in .* cycles ' $$log | tail -n 1 | cut -d ' ' -f 1,4); \
+	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
+	  printf 'draw %-3s %-5s %-14s %s\n' $$draw "$${figure:-none}" "$${window:-no window}" "$${bench:-no verdict}"; \
+	  case "$$figure|$$bench" in \
+	    ?.??"|BENCH PASS") awk -v f=$$figure 'BEGIN { exit !(f >= 8.00) }' || failed=$$((failed + 1)) ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
+	done; \
+	echo "$$failed of $(words $(INORDER_DRAWS)) draws below 8.00 or failed"; \
+	[ $$failed -eq 0 ]
+
 # Bad inputs for test=rules_cancel, copies of the RTL in which a closing also cancels the flow's speculative
 # passes (rtl/rxe_dispatch_records.sv, cancel_hot): on every record, and on record 1 of context 6 alone as
 # sign-off's draw applies it. A pass then holds the flow's lost record, which a pass never sends, so the
