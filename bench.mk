@@ -184,7 +184,7 @@ inside-full-load-fault:
 # Directed cases kept apart from the sign-off bench's twelve runs, each written for a fault found
 # after the freeze or for a rule of requests that meet (rules_*)
 BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk rules_age rules_context rules_park joint joint_modes \
-  rules_cancel rules_rescan_close rules_inorder_held
+  rules_cancel rules_rescan_close rules_queued_close rules_inorder_held
 
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"

@@ -3367,8 +3367,100 @@ def test_rules_rescan_close(setup, seed):
     return s
 
 
+# A close of a flow whose walk request waits in the queue. Another flow's gap filler starts a walk that commits
+# a chain of eight speculative hits, and the closing flow's own filler ends while that walk runs, so its request
+# queues behind it. The FLUSH write is stepped one cycle at a time from about the end of the closing flow's filler
+# to past the end of its own walk, so that the close meets the cycle in which the queued request is taken. Where
+# that cycle falls moves with the contexts' turns, so the sweep is made three times with new flows and data.
+QUEUED_CHAIN = 8
+QUEUED_CHAIN_RECORDS = 4
+QUEUED_GAP = 16
+QUEUED_HELD = 48
+QUEUED_FLUSH_DELAYS = range(150, 224)
+QUEUED_ROUNDS = 3
+
+
+def queued_walk_at_close(s, setup, rng, used):
+    """Sends the walker's chain and the closing flow's held chunk, waits for their passes, then both fillers.
+    Returns the walker's filler index, the closing stream and the state at each offset of its lost record."""
+    walker = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], 0)
+    candidates = setup.candidates(walker.group)
+    gap_seq, _ = walker.take(QUEUED_GAP)
+    filler = quiet_data(setup, rng, walker.state(), QUEUED_GAP, 0, candidates)
+    state, _ = setup.tables.scan(walker.state(), filler)
+    for _ in range(QUEUED_CHAIN):
+        for _ in range(400):
+            data = recorded_data(setup, rng, state, QUEUED_HELD, 0, candidates)
+            end, matches = setup.tables.scan(state, data)
+            if len(matches) == QUEUED_CHAIN_RECORDS:
+                break
+        assert len(matches) == QUEUED_CHAIN_RECORDS
+        seq, _ = walker.take(QUEUED_HELD)
+        s.chunk(walker.flow, seq, data)
+        state = end
+
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    candidates = setup.candidates(st.group)
+    seq, start = st.expected(), st.state()
+    own_filler = quiet_data(setup, rng, start, QUEUED_GAP, st.rule_set, candidates)
+    middle, _ = setup.tables.scan(start, own_filler)
+    for _ in range(400):
+        held = recorded_data(setup, rng, middle, QUEUED_HELD, st.rule_set, candidates)
+        end, matches = setup.tables.scan(middle, held)
+        if len(matches) >= 3:
+            break
+    assert len(matches) >= 3
+    held_seq = seq_add(seq, QUEUED_GAP)
+    s.model.chunk(st.flow, held_seq, held)
+    s._send(st.flow, held_seq, held)
+    s.wait_sent()
+    s.wait_cycles(800)
+
+    s.chunk(walker.flow, gap_seq, filler)
+    index = s.chunk_index - 1
+    records = s.model.chunk(st.flow, seq, own_filler)
+    assert len(records) == len(matches)
+    s.expect_boundary(st.flow, seq)
+    s.expect_boundary(st.flow, held_seq)
+    for r in records:
+        s.expect(r, EXPECT_CANCELLABLE)
+    s.expect_boundary(st.flow, seq_add(held_seq, QUEUED_HELD))
+    s.expect_lost(st.flow, held_seq, flex=True)
+    s._send(st.flow, seq, own_filler)
+    st.seq = seq_add(held_seq, QUEUED_HELD)
+    return index, st, [(seq, start), (held_seq, middle), (st.seq, end)]
+
+
+def test_rules_queued_close(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_queued_close", Cluster(setup.tables, spec_enable=True), COMMAND)
+    s.watchdog(1200)
+    s.phase("tables, speculation on, aging off")
+    load_tables(s, setup, spec=True)
+    used = set()
+    s.counters()
+
+    for round_number in range(QUEUED_ROUNDS):
+        s.phase(f"FLUSH of a flow whose walk request waits behind a walk of {QUEUED_CHAIN} hits, written "
+                f"{QUEUED_FLUSH_DELAYS.start} to {QUEUED_FLUSH_DELAYS.stop - 1} cycles after that walk's filler, "
+                f"round {round_number + 1} of {QUEUED_ROUNDS}")
+        for delay in QUEUED_FLUSH_DELAYS:
+            index, st, states = queued_walk_at_close(s, setup, rng, used)
+            s.wait_after_accept(index, delay)
+            s.write(ADDR_FLUSH, st.flow)
+            s.poll(ADDR_FLUSH, 0, 1)
+            s.wait_idle()
+            closed_row_state(s, st.flow, states)
+            close_in_model(s, st.flow)
+        s.counters(exact=("chunks", "stale", "closed", "full", "aged"), walked=False)
+    set_ctrl(s)
+    s.end()
+    return s
+
+
 TESTS.update({
     "rules_rescan_close": (test_rules_rescan_close, False, 40),
+    "rules_queued_close": (test_rules_queued_close, False, 42),
 })
 
 
