@@ -493,7 +493,7 @@ module rxe_gap
         if (rescan_job && job_ready && walk_slot == s[3:0]) begin
           slot_rescan[s] <= 1'b1;
         end
-        if (rescan_done_valid && pass_done_slot == s[3:0]) begin
+        if ((rescan_done_valid && pass_done_slot == s[3:0]) || closing_hit[s]) begin
           slot_rescan[s] <= 1'b0;
         end
         if ((walk_release && chosen_slot == s[3:0]) || (walk_drop && stale_slot == s[3:0]) || (rescan_done_valid && pass_done_slot == s[3:0]) || closing_hit[s]) begin
@@ -550,9 +550,18 @@ module rxe_gap
   assign launch_valid = launch_valid_pick & launch_ready[launch_slot];
 
   logic rescan_job;
+  logic rescan_closed;
+  logic rescan_withdraw;
 
   // A rescan starts only once the records committed before it have gone out
   assign rescan_job = walk == WALK_RESCAN && commits_idle;
+
+  // A close cancels only the records written by the cycle after its write, so a rescan of the closing flow is
+  // not handed over in the write cycle, and one that still waits for a context then is withdrawn. The write
+  // blocks every start in that cycle.
+  assign rescan_closed = rescan_job & walk_abort;
+  assign rescan_withdraw = close_valid & (close_flow == start_flow) & (start_kind == KIND_RESCAN);
+
   assign job_valid = rescan_job | launch_valid;
   assign launch_take = ~rescan_job & launch_valid & job_ready;
   assign job_kind = rescan_job ? KIND_RESCAN : KIND_SPEC;
@@ -589,7 +598,9 @@ module rxe_gap
     .job_start(job_start),
     .job_skip(job_skip),
     .job_joint(job_joint),
+    .job_closed(rescan_closed),
     .job_ready(job_ready),
+    .job_withdraw(rescan_withdraw),
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_flow(start_flow),
@@ -1031,8 +1042,10 @@ module rxe_gap
         walk <= WALK_IDLE;
       end else begin
         case (walk)
+          // A request of the flow closing in this cycle is dropped as it is taken, because walk_abort still
+          // compares the flow of the previous walk
           WALK_IDLE: begin
-            if (queue_pop) begin
+            if (queue_pop && !closing_hit[pop_slot]) begin
               walk <= pop_pushed ? WALK_FIND : WALK_QUEUE_READ;
             end
           end

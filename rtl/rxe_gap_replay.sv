@@ -5,6 +5,7 @@
 // current one is sent. A speculative job whose chunk is longer than 8 bytes and none of whose passes has started
 // first asks for a joint start, one slot number in every enabled partition, and takes a single context only if
 // no slot number is open in all of them. A joint FIRST is marked, and each partition adds its index to the start.
+// A rescan whose flow is closed before it has a context is not taken, or is withdrawn while it waits.
 module rxe_gap_replay
   import rxe_pkg::*;
 (
@@ -22,7 +23,9 @@ module rxe_gap_replay
   input  logic [7:0] job_start,
   input  logic [7:0] job_skip,
   input  logic job_joint,
+  input  logic job_closed,
   output logic job_ready,
+  input  logic job_withdraw,
 
   output logic start_valid,
   output logic [1:0] start_kind,
@@ -154,7 +157,7 @@ module rxe_gap_replay
           row_valid <= 1'b0;
           spare_valid <= 1'b0;
           beat <= '0;
-          if (job_valid) begin
+          if (job_valid && !job_closed) begin
             state <= REPLAY_START;
             joint_wanted <= job_joint;
           end
@@ -162,6 +165,8 @@ module rxe_gap_replay
         REPLAY_START: begin
           if (start_grant || joint_grant) begin
             state <= REPLAY_STREAM;
+          end else if (job_withdraw) begin
+            state <= REPLAY_IDLE;
           end
           if (joint_none) begin
             joint_wanted <= 1'b0;
