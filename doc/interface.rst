@@ -911,7 +911,8 @@ in reset, the port accepts no transfer.
      - ``in_ready`` is low at the latest from the third ``core_clk``
        edge after ``core_rst_n`` falls, and stays low until the sweep
        ends. A beat can still be taken at those three edges. A chunk cut
-       by the reset gives no records.
+       by the reset gives no records. The rest of a chunk cut by the
+       reset, taken after the sweep, is dropped and counts in no counter.
      - Runs on
    * - Egress
      - ``match_valid`` is low at the latest from the third ``core_clk``

@@ -35,6 +35,9 @@ module rxe_dispatch_ingress (
   logic take;
   logic between;
   logic between_next;
+  logic cut;
+  logic cut_next;
+  logic keep;
   logic no_room;
   logic no_entry;
 
@@ -47,12 +50,20 @@ module rxe_dispatch_ingress (
   assign no_room = {2'b0, queue_used} + {5'd0, take} + 6'(CHUNK_BEATS) > 6'(DEPTH);
   assign no_entry = {1'b0, chunks_used} + {4'd0, take & in_first} + 5'd1 > 5'(CHUNKS);
 
+  // Rest of a chunk cut by a core reset
+  // A source that is not reset with us sends the rest of its chunk once the sweep ends. Those beats have no
+  // first beat ahead of them, so they are taken and dropped up to the chunk's last beat.
+  assign keep = in_first | (~between & ~cut);
+  assign cut_next = take ? ~keep & ~in_last : cut;
+
   // A quiesce stops the ingress only between chunks, so no partial chunk is left behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       between <= 1'b1;
+      cut <= 1'b0;
     end else begin
       between <= between_next;
+      cut <= cut_next;
     end
   end
 
@@ -64,7 +75,7 @@ module rxe_dispatch_ingress (
     end else begin
       first_waiting <= between & in_valid & ~in_ready;
       in_ready <= ~stop & ~(between_next & (quiesce | first_hold | no_room | no_entry | (few_open & take & in_first)));
-      beat_valid <= take;
+      beat_valid <= take & keep;
     end
   end
 
