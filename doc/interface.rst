@@ -1277,9 +1277,10 @@ Tables
        replaces the staged word. A read in between stages nothing.
      - ``test=tables`` (a read between the words of a row)
    * - Table read and match events of the same partition
-     - The answer may wait behind match events on the upstream bus. Each
-       read gets exactly its own pair of READ events, so a later read
-       never returns an earlier read's answer.
+     - The answer does not wait behind match events, so a read ends
+       whatever ``match_ready`` does. Each read gets exactly its own pair
+       of READ events, so a later read never returns an earlier read's
+       answer.
      - ``test=dense`` (second class map, with random ``match_ready``)
    * - Table operation and chunk beats on the downstream bus
      - The table operation goes first. Beats wait in the beat queue, so
@@ -1508,6 +1509,9 @@ partitions for one operation (see Joint transfers). ``dn_valid`` is never stalle
 what a partition can take. The partition sends an event only while its own
 registered copy of ``up_ready`` is high, and the top lowers ``up_ready``
 while it can still take two more events, so every event sent is taken.
+READ events are the exception. A partition sends the two READ events of a
+table read in consecutive cycles whatever ``up_ready`` is, ahead of its
+other events, and the top takes them beside its event queues.
 
 Downstream operations
 ---------------------

@@ -1,5 +1,6 @@
 // Egress: event queues of the partitions, event decode and the match record arbiter.
-// Each partition's events wait in a four-entry queue. Credits are taken at once, table reads and status go
+// Each partition's events wait in a four-entry queue. READ events pass beside it, so a table read never waits
+// behind stalled match records. Credits are taken at once, table reads and status go
 // to the registers, and one match event a cycle is decoded with its context's current record into a record
 // for the output, a record of a speculative pass for the gap handling, or nothing when the chunk was
 // cancelled. A done event is passed on only once no match event of its own partition is left in the decode
@@ -70,6 +71,16 @@ module rxe_egress
   logic [PARTITIONS-1:0] queue_pop;
   logic [PARTITIONS-1:0] head_valid;
   logic [PARTITIONS-1:0][31:0] head;
+  logic [PARTITIONS-1:0] event_read;
+  logic [PARTITIONS-1:0] event_queued;
+
+  // A partition sends READ events whatever up_ready is, so they never take a queue entry
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      event_read[p] = event_valid[p] & (event_data[p][31:30] == EV_READ);
+      event_queued[p] = event_valid[p] & ~event_read[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +88,7 @@ module rxe_egress
       queue_read <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (event_valid[p]) begin
+        if (event_queued[p]) begin
           queue_write[p] <= queue_write[p] + 3'd1;
         end
         if (queue_pop[p]) begin
@@ -89,7 +100,7 @@ module rxe_egress
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (event_valid[p]) begin
+      if (event_queued[p]) begin
         queue[p][queue_write[p][1:0]] <= event_data[p];
       end
     end
@@ -99,7 +110,7 @@ module rxe_egress
     for (int p = 0; p < PARTITIONS; p++) begin
       head_valid[p] = queue_write[p] != queue_read[p];
       head[p] = queue[p][queue_read[p][1:0]];
-      queue_used[p] = queue_write[p] + {2'd0, event_valid[p]} - queue_read[p] - {2'd0, queue_pop[p]};
+      queue_used[p] = queue_write[p] + {2'd0, event_queued[p]} - queue_read[p] - {2'd0, queue_pop[p]};
     end
   end
 
@@ -114,7 +125,7 @@ module rxe_egress
       head_match[p] = head_valid[p] & (head[p][31:30] == EV_MATCH);
       head_done[p] = head_valid[p] & (head[p][31:30] == EV_DONE);
       head_credit[p] = head_valid[p] & (head[p][31:30] == EV_CREDIT) & ~head[p][29];
-      head_mgmt[p] = head_valid[p] & ((head[p][31:30] == EV_READ) | (head[p][31:30] == EV_CREDIT & head[p][29]));
+      head_mgmt[p] = head_valid[p] & (head[p][31:30] == EV_CREDIT) & head[p][29];
       credit_valid[p] = head_credit[p];
       credit_slot[p] = head[p][28:25];
       credit_release[p] = head[p][0];
@@ -326,16 +337,30 @@ module rxe_egress
   end
 
   // Table reads and status
+  // Only one partition answers a read at a time, and a status event waits a cycle behind it.
   logic mgmt_take;
+  logic read_valid;
+  logic [1:0] read_part;
 
-  assign mgmt_take = mgmt_pick_valid;
+  always_comb begin
+    read_valid = 1'b0;
+    read_part = '0;
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      if (event_read[p]) begin
+        read_valid = 1'b1;
+        read_part = p[1:0];
+      end
+    end
+  end
+
+  assign mgmt_take = mgmt_pick_valid & ~read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mgmt_up_valid <= 1'b0;
       mgmt_turn <= '0;
     end else begin
-      mgmt_up_valid <= mgmt_take;
+      mgmt_up_valid <= mgmt_take | read_valid;
       if (mgmt_take) begin
         mgmt_turn <= mgmt_pick + 2'd1;
       end
@@ -343,7 +368,10 @@ module rxe_egress
   end
 
   always_ff @(posedge clk) begin
-    if (mgmt_take) begin
+    if (read_valid) begin
+      mgmt_up_part <= read_part;
+      mgmt_up_data <= event_data[read_part][29:0];
+    end else if (mgmt_take) begin
       mgmt_up_part <= mgmt_pick;
       mgmt_up_data <= head[mgmt_pick][29:0];
     end

@@ -188,6 +188,7 @@ module rxe_scan
 
   // Transition pipes
   logic [PIPES-1:0][1:0] event_push;
+  logic [PIPES-1:0] event_answer;
   logic [PIPES-1:0][31:0] event_first;
   logic [PIPES-1:0][31:0] event_second;
   logic [PIPES-1:0][3:0] event_space;
@@ -228,6 +229,7 @@ module rxe_scan
       .status_clear(status_clears[p]),
       .event_space(event_space[p]),
       .event_push(event_push[p]),
+      .event_answer(event_answer[p]),
       .event_first(event_first[p]),
       .event_second(event_second[p]),
       .bist_active(bist_active),
@@ -252,6 +254,7 @@ module rxe_scan
     .clk(clk),
     .rst_n(reset_n),
     .push(event_push),
+    .answer(event_answer),
     .push_first(event_first),
     .push_second(event_second),
     .space(event_space),

@@ -3,7 +3,8 @@
 // Each pipe pushes up to two events a cycle into its own queue, in the order they must leave.
 // One event a cycle leaves from the queue heads, the pipes taking turns, and only while the
 // registered up_ready is high. The queues report their free entries so that the pipes issue
-// no turn whose events would not fit.
+// no turn whose events would not fit. A table read's answer passes beside the queues, ahead of
+// them and whatever up_ready is, because the top takes READ events beside its own queues.
 module rxe_scan_events
   import rxe_pkg::*;
 (
@@ -11,6 +12,7 @@ module rxe_scan_events
   input  logic rst_n,
 
   input  logic [PIPES-1:0][1:0] push,
+  input  logic [PIPES-1:0] answer,
   input  logic [PIPES-1:0][31:0] push_first,
   input  logic [PIPES-1:0][31:0] push_second,
   output logic [PIPES-1:0][3:0] space,
@@ -35,6 +37,11 @@ module rxe_scan_events
   logic [PIPE_BITS-1:0] last_served;
   logic [PIPE_BITS-1:0] serve;
   logic serve_valid;
+  logic answer_valid;
+  logic [15:0] answer_low;
+  logic [15:0] answer_high_next;
+  logic answer_high_valid;
+  logic [15:0] answer_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +58,7 @@ module rxe_scan_events
     for (int i = PIPES; i >= 1; i--) begin
       if (count[last_served + PIPE_BITS'(i)] != 4'd0) begin
         serve = last_served + PIPE_BITS'(i);
-        serve_valid = ready_q;
+        serve_valid = ready_q & ~answer_valid & ~answer_high_valid;
       end
     end
   end
@@ -59,6 +66,39 @@ module rxe_scan_events
   always_comb begin
     pop = '0;
     pop[serve] = serve_valid;
+  end
+
+  // Table read answer
+  // One read is in flight at a time, because the registers wait for its answer before the next access.
+  always_comb begin
+    answer_valid = |answer;
+    answer_low = '0;
+    answer_high_next = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      answer_low = answer_low | ({16{answer[p]}} & push_first[p][15:0]);
+      answer_high_next = answer_high_next | ({16{answer[p]}} & push_second[p][15:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_high_valid <= 1'b0;
+    end else begin
+      answer_high_valid <= answer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_valid) begin
+      answer_high <= answer_high_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!answer_valid || (!answer_high_valid && ((answer & (answer - 1'b1)) == '0)))
+        else $error("table read answer while another is still leaving");
+    end
   end
 
   // Queue storage
@@ -100,7 +140,7 @@ module rxe_scan_events
       up_valid <= 1'b0;
       last_served <= '0;
     end else begin
-      up_valid <= serve_valid;
+      up_valid <= serve_valid | answer_valid | answer_high_valid;
       if (serve_valid) begin
         last_served <= serve;
       end
@@ -108,11 +148,15 @@ module rxe_scan_events
   end
 
   always_ff @(posedge clk) begin
-    if (serve_valid) begin
+    if (answer_valid) begin
+      up_data <= {EV_READ, 13'd0, 1'b0, answer_low};
+    end else if (answer_high_valid) begin
+      up_data <= {EV_READ, 13'd0, 1'b1, answer_high};
+    end else if (serve_valid) begin
       up_data <= entries[serve][read_pointer[serve]];
     end
   end
 
-  assign busy = up_valid || (count != '0);
+  assign busy = up_valid || answer_valid || answer_high_valid || (count != '0);
 
 endmodule

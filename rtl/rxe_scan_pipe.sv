@@ -5,7 +5,8 @@
 // of the context's state, T2 counts the bitmap bits below the class and reads the transition row,
 // and T4 picks the entry and writes the next state back, five cycles after T0 read it.
 // Table operations ride the same stages in place of a turn, and a turn or operation issues only
-// when the event queue has room for every event that it can push. The next turn is picked from
+// when the event queue has room for every event that it can push. A table read's answer goes
+// beside the queue, so a read never waits for the queue to drain. The next turn is picked from
 // the results of the context's last turn, which needs CONTEXTS of at least 8.
 module rxe_scan_pipe
   import rxe_pkg::*;
@@ -45,6 +46,7 @@ module rxe_scan_pipe
   // event queue
   input  logic [3:0] event_space,
   output logic [1:0] event_push,
+  output logic event_answer,
   output logic [31:0] event_first,
   output logic [31:0] event_second,
 
@@ -273,7 +275,7 @@ module rxe_scan_pipe
   assign byte_turn = pick_active && !pick_ended && pick_line_valid;
   assign header_turn = pick_active && pick_ended;
   assign turn_need = header_turn ? 2'd2 : ({1'b0, pick_flag} + {1'b0, pick_at_last});
-  assign op_need = op_read ? 2'd2 : {1'b0, op_status};
+  assign op_need = {1'b0, op_status};
   assign op_ready = op_pending && !op_issued;
   assign issue_need = op_ready ? op_need : turn_need;
 
@@ -651,6 +653,7 @@ module rxe_scan_pipe
   logic [31:0] credit_event;
   logic [1:0] base_push;
   logic [1:0] turn_push;
+  logic turn_answer;
   logic [31:0] turn_first;
   logic [31:0] turn_second;
   logic [2:0] release_count;
@@ -682,14 +685,17 @@ module rxe_scan_pipe
     end
   end
 
+  // A read's two words leave through the same registers, as an answer rather than a push, and
+  // hold the credit back for that cycle
+  assign turn_answer = op_done && op_read;
+
   always_comb begin
     turn_first = match_event;
     turn_second = done_event;
     base_push = 2'd0;
-    if (op_done && op_read) begin
+    if (turn_answer) begin
       turn_first = read_low_event;
       turn_second = read_high_event;
-      base_push = 2'd2;
     end else if (op_done && op_status) begin
       turn_first = status_event;
       base_push = 2'd1;
@@ -702,7 +708,7 @@ module rxe_scan_pipe
 
     // Credits use a port that the turn leaves free, judged by its reservation to keep the
     // step result off this path
-    credit_go = (|{credit_ready, release_ready}) && (!t4_valid || (t4_need != 2'd2)) && (headroom != 5'd0);
+    credit_go = (|{credit_ready, release_ready}) && (!t4_valid || (t4_need != 2'd2)) && !turn_answer && (headroom != 5'd0);
     if (credit_go && (base_push == 2'd0)) begin
       turn_first = credit_event;
     end else if (credit_go) begin
@@ -715,9 +721,11 @@ module rxe_scan_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_push <= '0;
+      event_answer <= 1'b0;
       release_count <= '0;
     end else begin
       event_push <= turn_push;
+      event_answer <= turn_answer;
       release_count <= (t4_valid ? 3'(t4_need) : 3'd0) + {2'd0, credit_go};
     end
   end
@@ -729,7 +737,7 @@ module rxe_scan_pipe
   logic [16:0] second_low;
 
   always_ff @(posedge clk) begin
-    if (turn_push != 2'd0) begin
+    if ((turn_push != 2'd0) || turn_answer) begin
       event_first <= turn_first;
       second_kind <= turn_second[31:30];
       second_slot <= turn_second[28:25];
