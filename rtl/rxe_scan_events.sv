@@ -38,6 +38,7 @@ module rxe_scan_events
   logic [PIPE_BITS-1:0] serve;
   logic serve_valid;
   logic answer_valid;
+  logic answering;
   logic [15:0] answer_low;
   logic [15:0] answer_high_next;
   logic answer_high_valid;
@@ -58,18 +59,21 @@ module rxe_scan_events
     for (int i = PIPES; i >= 1; i--) begin
       if (count[last_served + PIPE_BITS'(i)] != 4'd0) begin
         serve = last_served + PIPE_BITS'(i);
-        serve_valid = ready_q & ~answer_valid & ~answer_high_valid;
+        serve_valid = ready_q;
       end
     end
   end
 
+  // An answer takes the output register, so the queue head picked in that cycle stays
   always_comb begin
     pop = '0;
-    pop[serve] = serve_valid;
+    pop[serve] = serve_valid & ~answering;
   end
 
   // Table read answer
   // One read is in flight at a time, because the registers wait for its answer before the next access.
+  assign answering = answer_valid | answer_high_valid;
+
   always_comb begin
     answer_valid = |answer;
     answer_low = '0;
@@ -140,8 +144,8 @@ module rxe_scan_events
       up_valid <= 1'b0;
       last_served <= '0;
     end else begin
-      up_valid <= serve_valid | answer_valid | answer_high_valid;
-      if (serve_valid) begin
+      up_valid <= serve_valid | answering;
+      if (serve_valid && !answering) begin
         last_served <= serve;
       end
     end
@@ -157,6 +161,6 @@ module rxe_scan_events
     end
   end
 
-  assign busy = up_valid || answer_valid || answer_high_valid || (count != '0);
+  assign busy = up_valid || answering || (count != '0);
 
 endmodule
