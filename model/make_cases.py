@@ -53,6 +53,7 @@ OP_READ_EITHER = 0x1C
 OP_WATCHDOG = 0x1D
 OP_FIGURE_ACCEPT = 0x30
 OP_WAIT_AFTER_ACCEPT = 0x31
+OP_WALK_WAIT = 0x48
 
 # Expectation kinds
 EXPECT_RECORD = 0
@@ -223,6 +224,10 @@ class Script:
 
     def mid_chunk_check(self, enable, first_beats=False):
         self._op(OP_MID_CHUNK_CHECK, int(enable) | (int(first_beats) << 1))
+
+    def walk_wait(self, index):
+        """Chunk index waits in the beat queue for its flow's walk, so one of the next 8 first beats may wait."""
+        self._op(OP_WALK_WAIT, index)
 
     def rule_alias(self, rule, alternative):
         """Records expected with rule may carry alternative instead."""
@@ -1871,7 +1876,8 @@ def long_chunk_port(s, rng, used):
         check_row(s, flow, f.state, 1, 1072)
     s.counters()
 
-    # About 5 bytes a cycle leaves the contexts room for the rescans, so no first beat has a reason to wait
+    # About 5 bytes a cycle leaves the contexts room for the rescans, so the only first beats that may wait
+    # are those behind a chunk that waits for its flow's walk
     s.phase("P3: 96 flows of 24-byte chunks back to back, four of them behind a gap for a while")
     flows = pick_flows(rng, 96, used)
     for flow in flows:
@@ -1879,7 +1885,8 @@ def long_chunk_port(s, rng, used):
     s.mid_chunk_check(True, first_beats=True)
     next_seq = {flow: s.model.flows[flow].seq for flow in flows}
     gaps = {}
-    # A chunk that comes during its flow's walk is held as well, so the four stop after the gap closes
+    # The chunk after each gap filler waits in the beat queue for the filler and the walk that it starts, and
+    # the ingress stalls at a first beat behind it. The four flows stop after the gap closes.
     for round_number in range(6):
         for k, flow in enumerate(flows):
             if round_number > 3 and k % 24 == 0:
@@ -1891,6 +1898,8 @@ def long_chunk_port(s, rng, used):
                 s.chunk(flow, gaps.pop(flow), ab_data(rng, 24, at_end=False), delay=2)
             s.chunk(flow, next_seq[flow], ab_data(rng, 24, at_end=k % 2 == 0), delay=2)
             next_seq[flow] = seq_add(next_seq[flow], 24)
+            if round_number == 3 and k % 24 == 0:
+                s.walk_wait(s.chunk_index - 1)
     s.wait_sent()
     s.mid_chunk_check(False)
     s.wait_idle()

@@ -49,6 +49,9 @@ module rxe_tb;
   // Core reset once a chunk has had some of its beats taken
   localparam logic [7:0] OP_CUT_RESET = 8'h43;
 
+  // A chunk that waits in the beat queue for its flow's walk
+  localparam logic [7:0] OP_WALK_WAIT = 8'h48;
+
   // Expected record kinds
   localparam logic [2:0] EXPECT_RECORD = 3'd0;
   localparam logic [2:0] EXPECT_CANCELLABLE = 3'd1;
@@ -428,6 +431,8 @@ module rxe_tb;
   bit mid_chunk_check;
   bit first_beat_check;
   int waited_in_chunk;
+  int walk_waits [$];
+  int excused_chunk;
   longint last_beat_cycle;
   int chunks_queued;
   bit reset_request;
@@ -486,6 +491,18 @@ module rxe_tb;
     in_seq = n[39:16];
   endtask
 
+  // The ingress may stall once behind a chunk that waits for its flow's walk. The queue holds at most 8
+  // chunks, so the stall comes at one of the 8 first beats after that chunk.
+  function automatic bit behind_walk_wait(int index);
+    for (int k = 0; k < walk_waits.size(); k++) begin
+      if (index > walk_waits[k] && index <= walk_waits[k] + 8) begin
+        walk_waits.delete(k);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(negedge core_clk) if (bench_ready) begin
     if (reset_request) begin
       reset_request = 1'b0;
@@ -531,9 +548,14 @@ module rxe_tb;
         fail($sformatf("ingress waited inside chunk %0d of flow %0d at beat %0d", current.index, current.flow, beat));
         waited_in_chunk = current.index;
       end
-      if (first_beat_check && beat == 0 && in_ready !== 1'b1 && waited_in_chunk != current.index) begin
-        fail($sformatf("ingress made the first beat of chunk %0d of flow %0d wait", current.index, current.flow));
-        waited_in_chunk = current.index;
+      if (first_beat_check && beat == 0 && in_ready !== 1'b1 && waited_in_chunk != current.index
+          && excused_chunk != current.index) begin
+        if (behind_walk_wait(current.index)) begin
+          excused_chunk = current.index;
+        end else begin
+          fail($sformatf("ingress made the first beat of chunk %0d of flow %0d wait", current.index, current.flow));
+          waited_in_chunk = current.index;
+        end
       end
       if (in_ready === 1'b1) begin
         last_beat_cycle = cycle + 1;
@@ -1557,6 +1579,7 @@ module rxe_tb;
           read_within(w, next);
         end
         OP_CUT_RESET: cut_reset(w);
+        OP_WALK_WAIT: walk_waits.push_back(int'(w[31:0]));
         default: begin
           fail($sformatf("script word %0d is not an operation: %016h", pc - 1, w));
           done = 1'b1;
@@ -1596,6 +1619,8 @@ module rxe_tb;
     mid_chunk_check = 1'b0;
     first_beat_check = 1'b0;
     waited_in_chunk = -1;
+    walk_waits.delete();
+    excused_chunk = -1;
     last_beat_cycle = 0;
     chunks_queued = 0;
     reset_request = 1'b0;
