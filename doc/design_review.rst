@@ -386,6 +386,24 @@ cases written from the interface specification found the faults below.
        FLUSH is busy from the previous FLUSH write. One flop, set by the
        write and cleared when FLUSH is not busy, marks that time.
      - ``test=flush_after_full``
+   * - R28
+     - A 256-byte chunk of a flow is held at E + 256, and the 256 bytes at
+       E go direct. Every chunk from E + 512 on starts after the end of
+       the chunk in flight and is held, though no byte before it is
+       missing, so 16 in-order chunks fill the held buffer and FULL
+       closes the flow. A gap filler that comes during the short walk of
+       its flow is held too, and so is the chunk after it, so eight flows
+       with one gap each need 17 slots.
+     - high
+     - Only a chunk behind a missing byte is held. A chunk of a flow
+       whose walk is in progress waits in the beat queue until the walk
+       has ended. A chunk that starts after the end of the chunk in
+       flight waits as well while the flow's held chunks cover every
+       byte up to its start. The gap unit extends a registered reach from
+       that end over the flow's held slots, one slot a cycle, and the
+       sort compares the chunk's sequence with it.
+     - ``test=egress`` (gap fillers during walks). No kept run has yet
+       an in-order burst behind one held chunk.
 
 Joint transfer of release 1.2
 =============================

@@ -216,8 +216,9 @@ from a core reset only in front of a first beat:
   (see Resets and MBIST);
 * no context is free for the chunk or for the chunks ahead of it that
   are still to be sorted;
-* the chunk ahead waits in the queue for its context's credit, or for its
-  flow's chunks in flight to end (see Sorting);
+* the chunk ahead waits in the queue for its context's credit, for its
+  flow's chunks in flight to end, or for its flow's walk to end (see
+  Sorting);
 * the queue has not yet drained far enough, because lookups waited for
   the flow-table port (only with chunks shorter than 24 bytes or while
   software accesses the flow table), a table or BIST operation took
@@ -445,9 +446,8 @@ Sorting
 The first beat of every chunk is sorted against its flow's expected
 sequence E. While a chunk of the flow is in flight as a direct or
 continuation chunk, E is the end (Q + L) of the latest such chunk, not
-counting a chunk found wholly before E at its last beat. While a
-walk of the flow or a rescan of one of its held chunks is in progress, E
-is where that walk has reached. Otherwise E is the flow-table row's seq.
+counting a chunk found wholly before E at its last beat. Otherwise E is
+the flow-table row's seq.
 
 The sort is made at the first beat, before the chunk's length is known,
 and the beats then stream on to their context without waiting for the
@@ -469,10 +469,11 @@ outcomes, tried in order, are these.
    * - 256 <= d < 2^23 (wholly before E)
      - Dropped
      - STALE
-   * - d >= 2^23 (a gap), or a walk or rescan of the flow in progress
-     - Held (see Held chunks). With no free held slot, dropped and the
-       flow closed.
-     - FULL when dropped
+   * - A walk of the flow or a rescan of one of its held chunks in
+       progress
+     - Waits in the beat queue until the walk has ended, and is then
+       sorted again
+     -
    * - d < 256, a chunk of the flow in flight in context c, and it is
        the last chunk started in c
      - Sent to context c as its next chunk, continuing from c's end
@@ -489,6 +490,23 @@ outcomes, tried in order, are these.
      - Sent to any free context of an enabled partition, from the row's
        state, with skip = d. The ingress waits if no context is free.
      -
+   * - d >= 2^23, a chunk of the flow in flight, and the flow's held
+       chunks cover every byte from E to Q - 1
+     - Waits in the beat queue until nothing of the flow is in flight,
+       and is then sorted again
+     -
+   * - d >= 2^23 (a gap)
+     - Held (see Held chunks). With no free held slot, dropped and the
+       flow closed.
+     - FULL when dropped
+
+Only a chunk behind a missing byte is held, so an in-order chunk never
+takes a held slot. For example, take a 256-byte chunk of flow f held at
+E + 256 while the 256 bytes at E are in flight. A chunk at E + 512 waits,
+because the held chunk covers every byte before it. The done event of the
+chunk in flight starts a walk, which takes the held chunk in and writes
+the row at E + 512. The waiting chunk is then sent direct, and the chunks
+after it continue it, so the burst holds no further slot.
 
 A chunk sent with d > 0 may still turn out to lie wholly before E, which
 shows at its last beat as Q + L <= E. Its skip is then past its last byte,
@@ -529,8 +547,10 @@ chunk, c's end state is no longer the flow's. The new chunk then waits in
 the beat queue until its flow has nothing in flight and is sorted again,
 normally going direct from the row that the flow's last chunk wrote. The
 same second sort applies when the flow's chunk ends while the new chunk
-waits. The done event may then have started a walk, and the new chunk is
-held behind it.
+waits. The done event may then have started a walk, and the new chunk
+waits again until the walk has ended. A chunk that follows held chunks of
+its flow with no byte missing waits in the same way, in place of taking a
+held slot (see Sorting).
 
 Flow-table port
 ---------------
@@ -1177,7 +1197,9 @@ Chunks, passes and walks
        again (see Continuation).
      - ``test=ordering`` (M2)
    * - A chunk of f during a walk or rescan of f
-     - Held, and the walk takes it in turn.
+     - The chunk waits in the beat queue until the walk has ended, and is
+       sorted against the row that the walk wrote. The ingress waits at
+       the next first beat.
      - ``test=ordering`` (P3 with four flows behind a gap),
        ``test=egress`` (bursts of ``match_ready``)
    * - Walk and a speculative pass of the slot

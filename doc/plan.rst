@@ -254,7 +254,10 @@ One flow is scanned by one context at a time, since a flow's next chunk
 continues in the same context. A single flow therefore runs at one byte
 every 8 cycles, 1.125 Gb/s. We accept this because the cluster's traffic
 is many flows, and it keeps an in-order burst of one flow out of the held
-buffer.
+buffer. A chunk that follows held chunks of its flow with no byte missing,
+or that comes during its flow's walk, waits in the beat queue in the same
+way until the walk has taken the held chunks in, so only a chunk behind a
+gap takes a held slot.
 
 Sizing
 ======

@@ -76,6 +76,10 @@ module rxe_dispatch
   output logic [7:0] held_last,
   output logic [10:0] sort_flow,
   input  logic sort_walk_busy,
+  output logic reach_load,
+  output logic [23:0] reach_base,
+  input  logic [23:0] sort_reach,
+  input  logic sort_reach_settled,
   input  logic done_has_slots,
   output logic [10:0] done_flow,
   output logic walk_valid,
@@ -365,7 +369,10 @@ module rxe_dispatch
   logic is_stale;
   logic closed;
   logic decision_room;
-  logic want_send;
+  logic decide_first;
+  logic [23:0] reach_distance;
+  logic joined;
+  logic reach_wait;
   logic do_send;
   logic do_hold;
   logic do_drop;
@@ -385,7 +392,24 @@ module rxe_dispatch
   assign is_stale = ~is_near & ~is_after;
   assign closed = row[14:8] == GROUP_CLOSED;
   assign restart = sort_conflict | flow_event;
-  assign want_send = is_near & ~sort_walk_busy;
+
+  // Held run behind the chunk in flight
+  // The gap unit extends the reach from the end of the flow's chunk in flight over the flow's held slots,
+  // starting in the first cycle of the decision stage. A chunk that starts after that end but within the reach
+  // waits like a continuation. The compare starts at two flops, beside the distance rather than behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_first <= 1'b0;
+    end else begin
+      decide_first <= encode_load;
+    end
+  end
+
+  assign reach_load = decide_first;
+  assign reach_base = found_end;
+  assign reach_distance = sort_reach - sort_seq;
+  assign joined = ~reach_distance[23];
+  assign reach_wait = found & (decide_first | ~sort_reach_settled | joined);
 
   always_comb begin
     do_send = 1'b0;
@@ -403,10 +427,14 @@ module rxe_dispatch
         do_drop = 1'b0;
       end else if (is_stale) begin
         do_stale = 1'b1;
-      end else if (want_send && found) begin
+      end else if (sort_walk_busy) begin
+        do_drop = 1'b0;
+      end else if (is_near && found) begin
         do_send = probe_credit & ~probe_next & probe_latest & part_enable[found_context[5:4]];
-      end else if (want_send) begin
+      end else if (is_near) begin
         do_send = free_valid;
+      end else if (reach_wait) begin
+        do_drop = 1'b0;
       end else if (slot_free_valid) begin
         do_hold = 1'b1;
       end else begin

@@ -225,6 +225,10 @@ module rxe_flow_core
   logic [7:0] held_last;
   logic [10:0] sort_flow;
   logic sort_walk_busy;
+  logic reach_load;
+  logic [23:0] reach_base;
+  logic [23:0] sort_reach;
+  logic sort_reach_settled;
   logic done_has_slots;
   logic [10:0] done_flow;
   logic walk_valid;
@@ -360,6 +364,10 @@ module rxe_flow_core
     .held_last(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
+    .reach_load(reach_load),
+    .reach_base(reach_base),
+    .sort_reach(sort_reach),
+    .sort_reach_settled(sort_reach_settled),
     .done_has_slots(done_has_slots),
     .done_flow(done_flow),
     .walk_valid(walk_valid),
@@ -457,6 +465,10 @@ module rxe_flow_core
     .held_last_in(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
+    .reach_load(reach_load),
+    .reach_base(reach_base),
+    .sort_reach(sort_reach),
+    .sort_reach_settled(sort_reach_settled),
     .done_flow(done_flow),
     .done_has_slots(done_has_slots),
     .walk_valid(walk_valid),

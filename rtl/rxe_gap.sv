@@ -33,6 +33,10 @@ module rxe_gap
   input  logic [7:0] held_last_in,
   input  logic [10:0] sort_flow,
   output logic sort_walk_busy,
+  input  logic reach_load,
+  input  logic [23:0] reach_base,
+  output logic [23:0] sort_reach,
+  output logic sort_reach_settled,
   input  logic [10:0] done_flow,
   output logic done_has_slots,
   input  logic walk_valid,
@@ -906,6 +910,54 @@ module rxe_gap
 
   // A flow whose chunk is being rescanned counts as walking until the rescan's done event queues its next step
   assign sort_walk_busy = (walk != WALK_IDLE && walk_f == sort_flow) || |walk_hit;
+
+  // Reach of the sorted flow's held slots
+  // Starting from the end of the flow's chunk in flight, the reach moves to the end of a held slot of the flow
+  // that covers it, one slot a cycle, until none does. A chunk that starts within the reach has no missing byte
+  // before it, so the sort keeps it waiting instead of holding it. An incomplete slot of the flow keeps the reach
+  // unsettled, because its length is still unknown.
+  logic [S-1:0] reach_mine;
+  logic [S-1:0] reach_cover;
+  logic [S-1:0][7:0] reach_low;
+  logic [S-1:0] reach_near;
+  logic [15:0] reach_below;
+  logic reach_valid;
+  logic [3:0] reach_slot;
+
+  assign reach_below = sort_reach[23:8] - 16'd1;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      reach_mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == sort_flow);
+      reach_low[s] = sort_reach[7:0] - slot_seq[s][7:0];
+      reach_near[s] = sort_reach[7:0] < slot_seq[s][7:0] ? reach_below == slot_seq[s][23:8] : sort_reach[23:8] == slot_seq[s][23:8];
+      reach_cover[s] = reach_mine[s] & slot_complete[s] & reach_near[s] & (reach_low[s] <= slot_last[s]);
+    end
+    reach_valid = 1'b0;
+    reach_slot = '0;
+    for (int s = S - 1; s >= 0; s--) begin
+      if (reach_cover[s]) begin
+        reach_valid = 1'b1;
+        reach_slot = s[3:0];
+      end
+    end
+  end
+
+  // Settled is registered to keep the slot compare off the sort's decision. It is set only for a reach that
+  // found no slot to extend it, so it holds one cycle after the reach stops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_reach <= '0;
+      sort_reach_settled <= 1'b0;
+    end else begin
+      if (reach_load) begin
+        sort_reach <= reach_base;
+      end else if (reach_valid) begin
+        sort_reach <= slot_seq[reach_slot] + {16'd0, slot_last[reach_slot]} + 24'd1;
+      end
+      sort_reach_settled <= ~reach_load & ~reach_valid & ~|(reach_mine & ~slot_complete);
+    end
+  end
 
   // Walk, classification of the flow's slots
   // Computed from the slot flops into registers, and computed again whenever a slot of the flow is taken or
