@@ -730,7 +730,9 @@ request and acknowledge handshake and is carried out on the core side.
 The count of wait states varies with the crossing and with the resource,
 and the testbench must accept any count. Every access ends. The longest
 waits are those of a flow-table access behind the sweep (about 2,050 core
-cycles) and of a FLOW read behind a burst of done write-backs.
+cycles) and of a FLOW read behind a burst of done write-backs. A FLOW
+write also waits while a chunk of its flow taken before it is still to be
+sorted (see Requests that meet).
 
 An ERROR response takes two cycles, ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is valid only in
@@ -1065,6 +1067,12 @@ Flow-table rows
        row writes. The ingress may wait at a first beat.
      - ``test=egress`` (every context holds chunks of two flows), for the
        traffic around the reads
+   * - AHB write of FLOW[f] and a chunk of f taken at the ingress before
+       the write and not yet sorted
+     - The write waits in wait states until every such chunk has been
+       sorted, so each is sorted against the row as it stood before the
+       write. Chunks of other flows do not hold the write.
+     - *no check yet*
    * - Chunk lookups and queued row writes (write-backs, walk ends,
        closures, software writes)
      - The lookup goes first unless two writes are waiting. A write to a
@@ -1122,7 +1130,10 @@ Closing flows
        closed before the write, such a chunk may count in CLOSED or not,
        so CLOSED grows by 0 or 1 for each chunk of the flow taken before
        the write or while it crosses, and by exactly 1 for each one taken
-       after the write has ended on the bus.
+       after the write has ended on the bus. This holds also when
+       software reopens the flow as soon as FLUSH reads not busy, because
+       the reopening FLOW write waits until such a chunk has been sorted
+       and dropped.
      - ``test=ordering`` (P1), ``test=review`` (flush of a flow with a
        held chunk), ``test=random_81`` (a chunk waiting in the beat queue
        at the flush, its flow reopened at once), ``test=rules_close``

@@ -298,6 +298,7 @@ module rxe_dispatch
   logic [5:0] d2_context;
   logic [10:0] d2_flow;
   logic done_walk;
+  logic table_req;
 
   assign sort_present = sort_ptr != chunk_write;
   assign sort_free = sort_state == SORT_IDLE || decide_done;
@@ -347,7 +348,7 @@ module rxe_dispatch
   // Events of the sorted flow between lookup and decision
   // Writers are taken from their requests and registers, not from the port's grant, to keep this check short.
   // A request that is not granted in the cycle only repeats the lookup once more.
-  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (tbl_req && tbl_write && !tbl_sel && tbl_addr == sort_flow) || (pending_valid && pending_flow == sort_flow);
+  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (table_req && tbl_write && !tbl_sel && tbl_addr == sort_flow) || (pending_valid && pending_flow == sort_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,6 +477,58 @@ module rxe_dispatch
   end
 
   assign flush_cancel = flush_draining & (flush_every | flush_target == sort_flow);
+
+  // Row writes of software behind the chunks taken before them
+  // A FLOW write goes to the table only once no chunk of its flow taken before the write is still to be
+  // decided, so such a chunk is sorted against the row as it stood. The check is registered, which holds
+  // every FLOW write for two cycles; chunks of other flows never hold it.
+  logic flow_write;
+  logic write_seen;
+  logic write_block;
+  logic write_draining;
+  logic [3:0] write_mark;
+  logic [3:0] write_ahead;
+  logic [7:0] write_queued;
+  logic write_match;
+
+  assign flow_write = tbl_req & tbl_write & ~tbl_sel;
+  assign write_ahead = write_mark - sort_ptr;
+
+  always_comb begin
+    for (int k = 0; k < CHUNKS; k++) begin
+      write_queued[k] = (4'(k) < write_ahead) & (chunk_flow[3'(sort_ptr + 4'(k))] == tbl_addr);
+    end
+  end
+
+  assign write_match = (|write_queued) | ((sort_state != SORT_IDLE) & (sort_flow == tbl_addr));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+      write_block <= 1'b0;
+      write_draining <= 1'b0;
+    end else begin
+      if (tbl_ack) begin
+        write_seen <= 1'b0;
+      end else if (flow_write) begin
+        write_seen <= 1'b1;
+      end
+      write_block <= ~write_seen | (write_draining & write_match);
+      if (flow_write && !write_seen) begin
+        write_draining <= 1'b1;
+      end else if (sort_ptr == write_mark && (sort_state == SORT_IDLE || decide_done)) begin
+        write_draining <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flow_write && !write_seen) begin
+      write_mark <= chunk_write + {3'd0, beat_valid & beat_first};
+    end
+  end
+
+  assign table_req = tbl_req & (~flow_write | (write_seen & ~write_block));
 
   // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
   logic [1:0] stale_events;
@@ -1267,7 +1320,7 @@ module rxe_dispatch
     .lost_ready(lost_ready & ~done_lost_send),
     .flush_running(flush_running),
     .busy(table_busy),
-    .tbl_req(tbl_req),
+    .tbl_req(table_req),
     .tbl_write(tbl_write),
     .tbl_sel(tbl_sel),
     .tbl_addr(tbl_addr),
