@@ -494,9 +494,10 @@ module rxe_dispatch
   assign flow_write = tbl_req & tbl_write & ~tbl_sel;
   assign write_ahead = write_mark - sort_ptr;
 
+  // Entry i holds the chunk (i - sort_ptr) mod 8 places behind the next one to sort
   always_comb begin
-    for (int k = 0; k < CHUNKS; k++) begin
-      write_queued[k] = (4'(k) < write_ahead) & (chunk_flow[3'(sort_ptr + 4'(k))] == tbl_addr);
+    for (int i = 0; i < CHUNKS; i++) begin
+      write_queued[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < write_ahead) & (chunk_flow[i] == tbl_addr);
     end
   end
 

@@ -913,9 +913,10 @@ module rxe_gap
 
   // Reach of the sorted flow's held slots
   // Starting from the end of the flow's chunk in flight, the reach moves to the end of a held slot of the flow
-  // that covers it, one slot a cycle, until none does. A chunk that starts within the reach has no missing byte
-  // before it, so the sort keeps it waiting instead of holding it. An incomplete slot of the flow keeps the reach
-  // unsettled, because its length is still unknown.
+  // that covers it, until none does. A chunk that starts within the reach has no missing byte before it, so the
+  // sort keeps it waiting instead of holding it. An incomplete slot of the flow keeps the reach unsettled,
+  // because its length is still unknown. The slot that covers the reach is registered before its end is
+  // added, so a step takes two cycles, and the step of the cycle between repeats the same slot.
   logic [S-1:0] reach_mine;
   logic [S-1:0] reach_cover;
   logic [S-1:0][7:0] reach_low;
@@ -923,6 +924,8 @@ module rxe_gap
   logic [15:0] reach_below;
   logic reach_valid;
   logic [3:0] reach_slot;
+  logic reach_step;
+  logic [3:0] reach_step_slot;
 
   assign reach_below = sort_reach[23:8] - 16'd1;
 
@@ -943,19 +946,26 @@ module rxe_gap
     end
   end
 
-  // Settled is registered to keep the slot compare off the sort's decision. It is set only for a reach that
-  // found no slot to extend it, so it holds one cycle after the reach stops.
+  // Settled is registered too, which keeps the slot compare off the sort's decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sort_reach <= '0;
+      reach_step <= 1'b0;
       sort_reach_settled <= 1'b0;
     end else begin
       if (reach_load) begin
         sort_reach <= reach_base;
-      end else if (reach_valid) begin
-        sort_reach <= slot_seq[reach_slot] + {16'd0, slot_last[reach_slot]} + 24'd1;
+      end else if (reach_step) begin
+        sort_reach <= slot_seq[reach_step_slot] + {16'd0, slot_last[reach_step_slot]} + 24'd1;
       end
-      sort_reach_settled <= ~reach_load & ~reach_valid & ~|(reach_mine & ~slot_complete);
+      reach_step <= ~reach_load & reach_valid;
+      sort_reach_settled <= ~reach_load & ~reach_valid & ~reach_step & ~|(reach_mine & ~slot_complete);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reach_valid) begin
+      reach_step_slot <= reach_slot;
     end
   end
 
