@@ -370,6 +370,7 @@ module rxe_dispatch
   logic is_stale;
   logic closed;
   logic decision_room;
+  logic want_send;
   logic decide_first;
   logic [23:0] reach_distance;
   logic joined;
@@ -393,6 +394,7 @@ module rxe_dispatch
   assign is_stale = ~is_near & ~is_after;
   assign closed = row[14:8] == GROUP_CLOSED;
   assign restart = sort_conflict | flow_event;
+  assign want_send = is_near & ~sort_walk_busy;
 
   // Held run behind the chunk in flight
   // The gap unit extends the reach from the end of the flow's chunk in flight over the flow's held slots,
@@ -430,9 +432,9 @@ module rxe_dispatch
         do_stale = 1'b1;
       end else if (sort_walk_busy) begin
         do_drop = 1'b0;
-      end else if (is_near && found) begin
+      end else if (want_send && found) begin
         do_send = probe_credit & ~probe_next & probe_latest & part_enable[found_context[5:4]];
-      end else if (is_near) begin
+      end else if (want_send) begin
         do_send = free_valid;
       end else if (reach_wait) begin
         do_drop = 1'b0;
@@ -480,28 +482,38 @@ module rxe_dispatch
 
   // Row writes of software behind the chunks taken before them
   // A FLOW write goes to the table only once no chunk of its flow taken before the write is still to be
-  // decided, so such a chunk is sorted against the row as it stood. The check is registered, which holds
-  // every FLOW write for two cycles; chunks of other flows never hold it.
+  // decided, so such a chunk is sorted against the row as it stood. The check is registered. The row address
+  // is valid from the cycle before the request rises, when the registers decode the access, so the check of
+  // that cycle covers the request's first cycle, and a FLOW write with no such chunk is not delayed. From then
+  // on only the chunks ahead of a copy of the chunk queue's write position count, as for FLUSH.
   logic flow_write;
   logic write_seen;
   logic write_block;
   logic write_draining;
   logic [3:0] write_mark;
   logic [3:0] write_ahead;
+  logic [3:0] unsorted;
+  logic [7:0] write_hit;
   logic [7:0] write_queued;
-  logic write_match;
+  logic [7:0] write_marked;
+  logic sort_hit;
+  logic incoming_hit;
 
   assign flow_write = tbl_req & tbl_write & ~tbl_sel;
   assign write_ahead = write_mark - sort_ptr;
+  assign unsorted = chunk_write - sort_ptr;
 
   // Entry i holds the chunk (i - sort_ptr) mod 8 places behind the next one to sort
   always_comb begin
     for (int i = 0; i < CHUNKS; i++) begin
-      write_queued[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < write_ahead) & (chunk_flow[i] == tbl_addr);
+      write_hit[i] = chunk_flow[i] == tbl_addr;
+      write_queued[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < unsorted) & write_hit[i];
+      write_marked[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < write_ahead) & write_hit[i];
     end
   end
 
-  assign write_match = (|write_queued) | ((sort_state != SORT_IDLE) & (sort_flow == tbl_addr));
+  assign sort_hit = (sort_state != SORT_IDLE) & (sort_flow == tbl_addr);
+  assign incoming_hit = beat_valid & beat_first & (beat_flow == tbl_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -514,7 +526,11 @@ module rxe_dispatch
       end else if (flow_write) begin
         write_seen <= 1'b1;
       end
-      write_block <= ~write_seen | (write_draining & write_match);
+      if (write_seen) begin
+        write_block <= write_draining & ((|write_marked) | sort_hit);
+      end else begin
+        write_block <= (|write_queued) | sort_hit | incoming_hit;
+      end
       if (flow_write && !write_seen) begin
         write_draining <= 1'b1;
       end else if (sort_ptr == write_mark && (sort_state == SORT_IDLE || decide_done)) begin
@@ -525,11 +541,11 @@ module rxe_dispatch
 
   always_ff @(posedge clk) begin
     if (flow_write && !write_seen) begin
-      write_mark <= chunk_write + {3'd0, beat_valid & beat_first};
+      write_mark <= chunk_write;
     end
   end
 
-  assign table_req = tbl_req & (~flow_write | (write_seen & ~write_block));
+  assign table_req = tbl_req & ~(flow_write & write_block);
 
   // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
   logic [1:0] stale_events;
