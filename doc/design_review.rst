@@ -400,8 +400,8 @@ cases written from the interface specification found the faults below.
        has ended. A chunk that starts after the end of the chunk in
        flight waits as well while the flow's held chunks cover every
        byte up to its start. The gap unit extends a registered reach from
-       that end over the flow's held slots, one slot a cycle, and the
-       sort compares the chunk's sequence with it.
+       that end over the flow's held slots, one slot every two cycles,
+       and the sort compares the chunk's sequence with it.
      - ``test=egress`` (gap fillers during walks). No kept run has yet
        an in-order burst behind one held chunk.
 

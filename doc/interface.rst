@@ -1071,7 +1071,8 @@ Flow-table rows
        the write and not yet sorted
      - The write waits in wait states until every such chunk has been
        sorted, so each is sorted against the row as it stood before the
-       write. Chunks of other flows do not hold the write.
+       write. A chunk taken while the write crosses into the core may
+       fall on either side. Chunks of other flows do not hold the write.
      - *no check yet*
    * - Chunk lookups and queued row writes (write-backs, walk ends,
        closures, software writes)
