@@ -298,7 +298,7 @@ module rxe_dispatch
   logic [5:0] d2_context;
   logic [10:0] d2_flow;
   logic done_walk;
-  logic table_req;
+  logic tbl_row_write;
 
   assign sort_present = sort_ptr != chunk_write;
   assign sort_free = sort_state == SORT_IDLE || decide_done;
@@ -348,7 +348,7 @@ module rxe_dispatch
   // Events of the sorted flow between lookup and decision
   // Writers are taken from their requests and registers, not from the port's grant, to keep this check short.
   // A request that is not granted in the cycle only repeats the lookup once more.
-  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (table_req && tbl_write && !tbl_sel && tbl_addr == sort_flow) || (pending_valid && pending_flow == sort_flow);
+  assign flow_event = (d1_valid && done_flow == sort_flow) || (retire_event && d2_flow == sort_flow) || (length_event && length_flow == sort_flow) || (walk_write_req && walk_write_flow == sort_flow) || (close_writing && closing_flow == sort_flow) || (tbl_req && tbl_write && !tbl_sel && tbl_addr == sort_flow) || (pending_valid && pending_flow == sort_flow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,7 +392,7 @@ module rxe_dispatch
   assign is_near = distance[23:8] == 16'd0;
   assign is_after = distance[23];
   assign is_stale = ~is_near & ~is_after;
-  assign closed = row[14:8] == GROUP_CLOSED;
+  assign closed = (row[14:8] == GROUP_CLOSED) | sort_mark;
   assign restart = sort_conflict | flow_event;
   assign want_send = is_near & ~sort_walk_busy;
 
@@ -480,72 +480,40 @@ module rxe_dispatch
 
   assign flush_cancel = flush_draining & (flush_every | flush_target == sort_flow);
 
-  // Row writes of software behind the chunks taken before them
-  // A FLOW write goes to the table only once no chunk of its flow taken before the write is still to be
-  // decided, so such a chunk is sorted against the row as it stood. The check is registered. The row address
-  // is valid from the cycle before the request rises, when the registers decode the access, so the check of
-  // that cycle covers the request's first cycle, and a FLOW write with no such chunk is not delayed. From then
-  // on only the chunks ahead of a copy of the chunk queue's write position count, as for FLUSH.
-  logic flow_write;
-  logic write_seen;
-  logic write_block;
-  logic write_draining;
-  logic [3:0] write_mark;
-  logic [3:0] write_ahead;
-  logic [3:0] unsorted;
-  logic [7:0] write_hit;
-  logic [7:0] write_queued;
-  logic [7:0] write_marked;
-  logic sort_hit;
-  logic incoming_hit;
+  // Chunks of an old connection
+  // Software opens a new connection by writing the flow's row, so a chunk of the flow taken before that write
+  // is dropped as if its row were closed. The write marks every such chunk in the chunk queue and in the sort
+  // in the cycle the table takes it. A chunk taken in that cycle is not marked, and its lookup sees the new
+  // row. The sort's lookup restarts on the write, so the mark is in its flop before the next decision.
+  logic [CHUNKS-1:0] write_hit;
+  logic [CHUNKS-1:0] chunk_mark;
+  logic sort_mark;
 
-  assign flow_write = tbl_req & tbl_write & ~tbl_sel;
-  assign write_ahead = write_mark - sort_ptr;
-  assign unsorted = chunk_write - sort_ptr;
-
-  // Entry i holds the chunk (i - sort_ptr) mod 8 places behind the next one to sort
   always_comb begin
     for (int i = 0; i < CHUNKS; i++) begin
-      write_hit[i] = chunk_flow[i] == tbl_addr;
-      write_queued[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < unsorted) & write_hit[i];
-      write_marked[i] = ({1'b0, 3'(i) - sort_ptr[2:0]} < write_ahead) & write_hit[i];
+      write_hit[i] = tbl_row_write & (chunk_flow[i] == tbl_addr);
     end
   end
-
-  assign sort_hit = (sort_state != SORT_IDLE) & (sort_flow == tbl_addr);
-  assign incoming_hit = beat_valid & beat_first & (beat_flow == tbl_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_seen <= 1'b0;
-      write_block <= 1'b0;
-      write_draining <= 1'b0;
+      chunk_mark <= '0;
+      sort_mark <= 1'b0;
     end else begin
-      if (tbl_ack) begin
-        write_seen <= 1'b0;
-      end else if (flow_write) begin
-        write_seen <= 1'b1;
+      for (int i = 0; i < CHUNKS; i++) begin
+        if (beat_valid && beat_first && chunk_write[2:0] == 3'(i)) begin
+          chunk_mark[i] <= 1'b0;
+        end else if (write_hit[i]) begin
+          chunk_mark[i] <= 1'b1;
+        end
       end
-      if (write_seen) begin
-        write_block <= write_draining & ((|write_marked) | sort_hit);
-      end else begin
-        write_block <= (|write_queued) | sort_hit | incoming_hit;
-      end
-      if (flow_write && !write_seen) begin
-        write_draining <= 1'b1;
-      end else if (sort_ptr == write_mark && (sort_state == SORT_IDLE || decide_done)) begin
-        write_draining <= 1'b0;
+      if (sort_take) begin
+        sort_mark <= chunk_mark[sort_ptr[2:0]] | write_hit[sort_ptr[2:0]];
+      end else if (tbl_row_write && tbl_addr == sort_flow) begin
+        sort_mark <= 1'b1;
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (flow_write && !write_seen) begin
-      write_mark <= chunk_write;
-    end
-  end
-
-  assign table_req = tbl_req & ~(flow_write & write_block);
 
   // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
   logic [1:0] stale_events;
@@ -1337,13 +1305,14 @@ module rxe_dispatch
     .lost_ready(lost_ready & ~done_lost_send),
     .flush_running(flush_running),
     .busy(table_busy),
-    .tbl_req(table_req),
+    .tbl_req(tbl_req),
     .tbl_write(tbl_write),
     .tbl_sel(tbl_sel),
     .tbl_addr(tbl_addr),
     .tbl_wdata(tbl_wdata),
     .tbl_ack(tbl_ack),
     .tbl_rdata(tbl_rdata),
+    .tbl_row_write(tbl_row_write),
     .group_index(hold_group),
     .group_start(group_start),
     .bist_active(bist_active),

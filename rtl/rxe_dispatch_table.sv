@@ -70,6 +70,7 @@ module rxe_dispatch_table
   input  logic [38:0] tbl_wdata,
   output logic tbl_ack,
   output logic [38:0] tbl_rdata,
+  output logic tbl_row_write,
 
   // group table
   input  logic [6:0] group_index,
@@ -216,6 +217,7 @@ module rxe_dispatch_table
   assign close_write_grant = close_write_req & ~sweep_busy & ~walk_req;
   assign commit_block = close_write_grant;
   assign tbl_grant = tbl_read_grant | tbl_write_grant;
+  assign tbl_row_write = tbl_write_grant;
 
   // The entry written to the macro in this cycle is no longer replaced
   always_comb begin
