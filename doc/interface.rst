@@ -730,9 +730,7 @@ request and acknowledge handshake and is carried out on the core side.
 The count of wait states varies with the crossing and with the resource,
 and the testbench must accept any count. Every access ends. The longest
 waits are those of a flow-table access behind the sweep (about 2,050 core
-cycles) and of a FLOW read behind a burst of done write-backs. A FLOW
-write also waits while a chunk of its flow taken before it is still to be
-sorted (see Requests that meet).
+cycles) and of a FLOW read behind a burst of done write-backs.
 
 An ERROR response takes two cycles, ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is valid only in
@@ -1069,18 +1067,19 @@ Flow-table rows
        traffic around the reads
    * - AHB write of FLOW[f] and a chunk of f taken at the ingress before
        the write and not yet sorted
-     - The write waits in wait states until every such chunk has been
-       sorted, so each is sorted against the row as it stood before the
-       write. A chunk taken while the write crosses into the core may
-       fall on either side. Chunks of other flows do not hold the write.
-     - *no check yet*
+     - The write goes to the table at once. Such a chunk belongs to the
+       old connection, so it is dropped and counts in CLOSED. A chunk
+       taken while the write crosses into the core may fall on either
+       side. Chunks of other flows are not affected.
+     - ``test=rules_reopen``
    * - Chunk lookups and queued row writes (write-backs, walk ends,
        closures, software writes)
      - The lookup goes first unless two writes are waiting. A write to a
        row whose earlier write is still queued replaces it.
      - ``test=ordering`` (P3, with the testbench asserting that no first
        beat waits)
-   * - Any row write and a first beat of the same flow in the sort stages
+   * - A write-back, walk end or closure of a row and a first beat of the
+       same flow in the sort stages
      - The write goes first, and the beat is sorted against the row as
        written. If the beat is held, the walk that a done event starts
        takes it in.
@@ -1133,8 +1132,7 @@ Closing flows
        the write or while it crosses, and by exactly 1 for each one taken
        after the write has ended on the bus. This holds also when
        software reopens the flow as soon as FLUSH reads not busy, because
-       the reopening FLOW write waits until such a chunk has been sorted
-       and dropped.
+       such a chunk, sorted after the reopening FLOW write, is dropped.
      - ``test=ordering`` (P1), ``test=review`` (flush of a flow with a
        held chunk), ``test=random_81`` (a chunk waiting in the beat queue
        at the flush, its flow reopened at once), ``test=rules_close``
