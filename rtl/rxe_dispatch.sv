@@ -76,6 +76,10 @@ module rxe_dispatch
   output logic [7:0] held_last,
   output logic [10:0] sort_flow,
   input  logic sort_walk_busy,
+  output logic reach_load,
+  output logic [23:0] reach_base,
+  input  logic [23:0] sort_reach,
+  input  logic sort_reach_settled,
   input  logic done_has_slots,
   output logic [10:0] done_flow,
   output logic walk_valid,
@@ -294,6 +298,7 @@ module rxe_dispatch
   logic [5:0] d2_context;
   logic [10:0] d2_flow;
   logic done_walk;
+  logic tbl_row_write;
 
   assign sort_present = sort_ptr != chunk_write;
   assign sort_free = sort_state == SORT_IDLE || decide_done;
@@ -366,6 +371,10 @@ module rxe_dispatch
   logic closed;
   logic decision_room;
   logic want_send;
+  logic decide_first;
+  logic [23:0] reach_distance;
+  logic joined;
+  logic reach_wait;
   logic do_send;
   logic do_hold;
   logic do_drop;
@@ -383,9 +392,27 @@ module rxe_dispatch
   assign is_near = distance[23:8] == 16'd0;
   assign is_after = distance[23];
   assign is_stale = ~is_near & ~is_after;
-  assign closed = row[14:8] == GROUP_CLOSED;
+  assign closed = (row[14:8] == GROUP_CLOSED) | sort_mark;
   assign restart = sort_conflict | flow_event;
   assign want_send = is_near & ~sort_walk_busy;
+
+  // Held run behind the chunk in flight
+  // The gap unit extends the reach from the end of the flow's chunk in flight over the flow's held slots,
+  // starting in the first cycle of the decision stage. A chunk that starts after that end but within the reach
+  // waits like a continuation. The compare starts at two flops, beside the distance rather than behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_first <= 1'b0;
+    end else begin
+      decide_first <= encode_load;
+    end
+  end
+
+  assign reach_load = decide_first;
+  assign reach_base = found_end;
+  assign reach_distance = sort_reach - sort_seq;
+  assign joined = ~reach_distance[23];
+  assign reach_wait = found & (decide_first | ~sort_reach_settled | joined);
 
   always_comb begin
     do_send = 1'b0;
@@ -403,10 +430,14 @@ module rxe_dispatch
         do_drop = 1'b0;
       end else if (is_stale) begin
         do_stale = 1'b1;
+      end else if (sort_walk_busy) begin
+        do_drop = 1'b0;
       end else if (want_send && found) begin
         do_send = probe_credit & ~probe_next & probe_latest & part_enable[found_context[5:4]];
       end else if (want_send) begin
         do_send = free_valid;
+      end else if (reach_wait) begin
+        do_drop = 1'b0;
       end else if (slot_free_valid) begin
         do_hold = 1'b1;
       end else begin
@@ -448,6 +479,41 @@ module rxe_dispatch
   end
 
   assign flush_cancel = flush_draining & (flush_every | flush_target == sort_flow);
+
+  // Chunks of an old connection
+  // Software opens a new connection by writing the flow's row, so a chunk of the flow taken before that write
+  // is dropped as if its row were closed. The write marks every such chunk in the chunk queue and in the sort
+  // in the cycle the table takes it. A chunk taken in that cycle is not marked, and its lookup sees the new
+  // row. The sort's lookup restarts on the write, so the mark is in its flop before the next decision.
+  logic [CHUNKS-1:0] write_hit;
+  logic [CHUNKS-1:0] chunk_mark;
+  logic sort_mark;
+
+  always_comb begin
+    for (int i = 0; i < CHUNKS; i++) begin
+      write_hit[i] = tbl_row_write & (chunk_flow[i] == tbl_addr);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_mark <= '0;
+      sort_mark <= 1'b0;
+    end else begin
+      for (int i = 0; i < CHUNKS; i++) begin
+        if (beat_valid && beat_first && chunk_write[2:0] == 3'(i)) begin
+          chunk_mark[i] <= 1'b0;
+        end else if (write_hit[i]) begin
+          chunk_mark[i] <= 1'b1;
+        end
+      end
+      if (sort_take) begin
+        sort_mark <= chunk_mark[sort_ptr[2:0]] | write_hit[sort_ptr[2:0]];
+      end else if (tbl_row_write && tbl_addr == sort_flow) begin
+        sort_mark <= 1'b1;
+      end
+    end
+  end
 
   // A chunk dropped by the sort and an overlap found stale at its final beat may meet, so one count waits
   logic [1:0] stale_events;
@@ -1246,6 +1312,7 @@ module rxe_dispatch
     .tbl_wdata(tbl_wdata),
     .tbl_ack(tbl_ack),
     .tbl_rdata(tbl_rdata),
+    .tbl_row_write(tbl_row_write),
     .group_index(hold_group),
     .group_start(group_start),
     .bist_active(bist_active),
