@@ -1,17 +1,19 @@
-# Every port of the top and of the four partition copies, cycle by cycle through the bench's runs,
-# against the traces of release 1.2's RTL
+# Every port of the top and of the four partition copies, cycle by cycle through the bench's runs: the
+# routed netlists against the checkout's RTL, and the RTL against an earlier release's
 
 include tools/netsim.mk
 
 TRACE := $(B)/trace
-TRACE_REFERENCE_COMMIT := 6a26963
+TRACE_REFERENCE_COMMIT ?= b842382
 TRACE_TESTS := $(SIM_TESTS)
 TRACE_STREAMS := rxe_cluster.dut.core_clk rxe_cluster.dut.fabric_clk \
   $(foreach copy,u_scan0 u_scan1 u_scan2 u_scan3,rxe_scan.$(copy).core_clk)
 TRACE_QUALIFIERS := trace/qualifiers.txt
 TRACE_JOBS ?= 4
 
-TARGET_CHECKS += target-trace-rtl target-trace-netlist
+# Release 1.4 changes the function at the ports, so the RTL comparison with release 1.3 is run by hand
+# (make ci-target-trace-rtl) and is not one of make targets.
+TARGET_CHECKS += target-trace-netlist
 TARGET_SELFTESTS += selftest-trace-rtl
 
 .PHONY: ci-target-trace-rtl ci-target-trace-netlist ci-selftest-trace-rtl ci-trace-rtl trace-reference trace-fault
@@ -51,13 +53,13 @@ trace_compare = python3 trace/compare.py --reference $(1) --candidate $(2) --tes
   --streams $(TRACE_STREAMS) --qualifiers $(TRACE_QUALIFIERS) --reset core_clk=core_rst_n fabric_clk=fabric_rst_n
 
 # ---------------------------------------------------------------- reference
-# Release 1.2's RTL from its commit, in the inside bench, which runs the same twelve tests as the bench
+# The earlier release's RTL from its commit, in the inside bench, which runs the same twelve tests as the bench
 TRACE_REFERENCE := $(TRACE)/reference
 TRACE_REFERENCE_BINARY := $(call sim_binary,$(INSIDE_TOP),$(TRACE_REFERENCE))
 
 $(TRACE_REFERENCE)/rtl.f:
 	@git cat-file -e $(TRACE_REFERENCE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "ERROR commit $(TRACE_REFERENCE_COMMIT) (release 1.2) is not in this clone, so there is no reference"; exit 1; }
+	  || { echo "ERROR commit $(TRACE_REFERENCE_COMMIT) is not in this clone, so there is no reference"; exit 1; }
 	rm -rf $(TRACE_REFERENCE)/rtl
 	@mkdir -p $(TRACE_REFERENCE)
 	git archive $(TRACE_REFERENCE_COMMIT) rtl | tar -x -C $(TRACE_REFERENCE)
@@ -83,10 +85,13 @@ TRACE_RTL_BINARY := $(call sim_binary,$(INSIDE_TOP),$(TRACE_RTL))
 $(TRACE_RTL_BINARY): $(SIM_RTL) $(SIM_RAM_FILES) $(TRACE_BENCH)
 	$(call sim_build,$(INSIDE_TOP),$(TRACE_RTL),$(SIM_RTL) $(SIM_RAM_FILES) $(TRACE_BENCH))
 
+$(TRACE_RTL)/runs.done: $(TRACE_RTL_BINARY)
+	$(call trace_runs,$(TRACE_RTL)/runs,$(TRACE_JOBS),$(call trace_rtl_run,$<,$(TRACE_RTL)/runs))
+	@touch $@
+
 # Both builds at once, two threads each
 ci-target-trace-rtl:
-	@$(call trace_locked,-j 2 $(TRACE_RTL_BINARY) $(TRACE_REFERENCE)/runs.done)
-	$(call trace_runs,$(TRACE_RTL)/runs,$(TRACE_JOBS),$(call trace_rtl_run,$(TRACE_RTL_BINARY),$(TRACE_RTL)/runs))
+	@$(call trace_locked,-j 2 $(TRACE_RTL)/runs.done $(TRACE_REFERENCE)/runs.done)
 	$(call trace_compare,$(TRACE_REFERENCE)/runs,$(TRACE_RTL)/runs)
 
 ci-trace-rtl: ci-target-trace-rtl
@@ -103,16 +108,15 @@ TRACE_NETLIST_JOBS ?= 6
 trace_bench_run = $(call netsim_bench_run,$(1),rxe_tb,rxe_cluster,+test={} +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
   +trace_dir=$(abspath $(2))/{},$(2)/{}.log)
 
-# The netlists have a reference of their own, which is release 1.2's RTL run in the same simulator and bench.
+# The netlists have a reference of their own, which is the checkout's RTL run in the same simulator and bench.
 # In four states the bench's core clock starts unknown, so its first assignment is a falling edge that draws
 # one more word of the match_ready pattern than in the RTL runs, and every run with a random pattern would
 # get other stimulus than the first reference.
 TRACE_NETLIST_REFERENCE := $(TRACE)/netlist-reference
 
-$(TRACE_NETLIST_REFERENCE)/runs.done: $(TRACE_REFERENCE)/rtl.f $(SIM_RAM_FILES) $(SIM_BENCH) $(TRACE)/recorders.sv
+$(TRACE_NETLIST_REFERENCE)/runs.done: $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(TRACE)/recorders.sv
 	@mkdir -p $(@D)
-	cat $< > $(@D)/files.f
-	printf '%s\n' $(SIM_RAM_FILES) $(SIM_BENCH) $(TRACE)/recorders.sv >> $(@D)/files.f
+	printf '%s\n' $(abspath $(SIM_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(TRACE)/recorders.sv) > $(@D)/files.f
 	$(call trace_runs,$(@D)/runs,$(TRACE_NETLIST_JOBS),$(call trace_bench_run,$(@D)/files.f,$(@D)/runs))
 	@touch $@
 
@@ -139,7 +143,7 @@ ci-target-trace-netlist: $(TRACE)/cells.v $(SIM_RAM_FILES) $(TRACE)/recorders.sv
 # Bad input: the scan pipe's round-robin turn over contexts, which advances in every cycle, advances only
 # while a line register of the pipe holds a byte. The header turn of an ended chunk then waits for another
 # context's byte, and the last records of a burst never come. The bench still passes more than half of the
-# runs, and the compare must fail all of them, first at a partition's events.
+# runs, and the compare against the checkout's own RTL must fail all of them, first at a partition's events.
 TRACE_MUTANT := $(TRACE)/selftest
 TRACE_MUTANT_RTL = $(patsubst rtl/%,$(TRACE_MUTANT)/rtl/%,$(SIM_RTL))
 TRACE_MUTANT_BINARY := $(call sim_binary,$(INSIDE_TOP),$(TRACE_MUTANT))
@@ -152,7 +156,7 @@ ci-selftest-trace-rtl: $(SIM_RAM_FILES) $(TRACE)/recorders.sv
 	  $(TRACE_MUTANT)/rtl/rxe_scan_pipe.sv
 	@[ "$$(grep -c 'end else if (|line_valid) begin' $(TRACE_MUTANT)/rtl/rxe_scan_pipe.sv)" = 1 ] \
 	  || { echo "ERROR the turn pointer's load was not gated in the copy"; exit 1; }
-	@$(call trace_locked,-j 2 $(TRACE_REFERENCE)/runs.done trace-mutant-binary)
+	@$(call trace_locked,-j 2 $(TRACE_RTL)/runs.done trace-mutant-binary)
 	@$(MAKE) --no-print-directory trace-fault > $(TRACE_MUTANT)/compare.log 2>&1; \
 	status=$$?; grep -v '^make' $(TRACE_MUTANT)/compare.log; \
 	if [ $$status -eq 0 ]; then echo "ERROR the trace comparison passed the gated turn pointer"; exit 1; fi; \
@@ -171,4 +175,4 @@ trace-mutant-binary:
 
 trace-fault:
 	$(call trace_runs,$(TRACE_MUTANT)/runs,$(TRACE_JOBS),$(call trace_rtl_run,$(TRACE_MUTANT_BINARY),$(TRACE_MUTANT)/runs))
-	$(call trace_compare,$(TRACE_REFERENCE)/runs,$(TRACE_MUTANT)/runs)
+	$(call trace_compare,$(TRACE_RTL)/runs,$(TRACE_MUTANT)/runs)

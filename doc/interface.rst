@@ -478,15 +478,15 @@ outcomes, tried in order, are these.
      - Waits in the beat queue until the walk has ended, and is then
        sorted again
      -
-   * - d < 256, a chunk of the flow in flight in context c, and it is
-       the last chunk started in c
+   * - d < 256, a chunk of the flow in flight in context c, it is the
+       last chunk started in c, and c's partition is enabled
      - Sent to context c as its next chunk, continuing from c's end
        state, with skip = d. The chunk waits in the beat queue until c
-       has no next chunk and its credit is free, and the ingress waits at
-       the next first beat.
+       has no next chunk and its credit is free, and further first beats
+       are taken only while the queue has room for 32 beats behind them.
      -
    * - d < 256, a chunk of the flow in flight, but another chunk started
-       in its context after it
+       in its context after it or its partition is disabled
      - Waits in the beat queue until nothing of the flow is in flight,
        and is then sorted again
      -
@@ -539,7 +539,8 @@ Continuation
 Two chunks of one flow in a row go to the same context, the second as
 its continuation from the first's end state. The second is taken whole
 and waits in the beat queue until the first has been read out of the
-context's buffer, and the ingress waits at the first beat after it. This
+context's buffer, and further first beats are taken only while the queue
+has room for 32 beats behind them. This
 keeps an in-order burst of one flow out of the held buffer. One flow is
 therefore scanned at most one byte every 8 core cycles, and a burst of one
 flow holds up the ingress for all flows at that rate.
