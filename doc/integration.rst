@@ -468,9 +468,11 @@ been taken at the east edge, so ``match_ready`` must not be held low.
 Known limitations
 =================
 
-* The in-order throughput reads 8.00 bytes a cycle as the testbench
-  prints it, which is 7.996 (13,918 cycles for 111,288 bytes, where 8
-  would need 13,911).
+* The in-order throughput falls below 8 bytes a cycle for some draws of
+  chunk lengths and flow order. ``test=inorder`` prints 8.00 (7.996),
+  but 33 of 60 other draws of the same workload print less, the lowest
+  7.956 (``make inorder-draws``, ``runs/inorder_draws.rst``). Each lost
+  cycle is ``in_ready`` low for queue room at a first beat.
 * The full-load window holds all 64 contexts in speculative passes but
   carries no ingress or egress traffic, so a workload that keeps every
   context busy while chunks stream in would draw more at the top than the

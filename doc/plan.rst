@@ -225,7 +225,9 @@ asked two halves before its end, 7.93 when it asked at its last row, and
 7.99 with the two steps above, against 8.00 with 64-byte chunks alone
 (``runs/inorder_throughput.rst``). Parking the beats described next at
 the write side of the beat queue then gave 8.00 (13,918 cycles for
-111,288 bytes). A beat that the head of the queue parks costs the
+111,288 bytes). Other draws of the same workload give less: 33 of 60
+fall below 8.00, the lowest at 7.956 (``make inorder-draws``,
+``runs/inorder_draws.rst``). A beat that the head of the queue parks costs the
 downstream bus a cycle in which the head cannot send, and with a source
 that never pauses the queue keeps that backlog until ``in_ready`` falls.
 
