@@ -402,8 +402,8 @@ cases written from the interface specification found the faults below.
        byte up to its start. The gap unit extends a registered reach from
        that end over the flow's held slots, one slot every two cycles,
        and the sort compares the chunk's sequence with it.
-     - ``test=egress`` (gap fillers during walks). No kept run has yet
-       an in-order burst behind one held chunk.
+     - ``test=rules_inorder_held`` (an in-order burst behind one held
+       chunk, and gap fillers during walks), ``test=egress``
 
 Joint transfer of release 1.2
 =============================

@@ -1164,7 +1164,10 @@ Closing flows
        been sent.
      - ``test=ordering`` (age-out during walks, FLUSH during walks),
        ``test=rules_walk`` (FLUSH and age-out while the walk holds the
-       committed records of its chain)
+       committed records of its chain), ``test=rules_rescan_close``
+       (FLUSH, age-out and MBIST drain as a rescan starts),
+       ``test=rules_queued_close`` (FLUSH as the flow's queued walk
+       request is taken)
    * - FLUSH write while FLUSH is busy from the previous FLUSH write
      - ERROR, and the write has no effect.
      - ``test=review`` (flush of every flow)
@@ -1319,7 +1322,9 @@ Tables
        whatever ``match_ready`` does. Each read gets exactly its own pair
        of READ events, so a later read never returns an earlier read's
        answer.
-     - ``test=dense`` (second class map, with random ``match_ready``)
+     - ``test=dense`` (second class map, with random ``match_ready``),
+       ``test=rules_stalled_read`` (class map reads with ``match_ready``
+       held low)
    * - Table operation and chunk beats on the downstream bus
      - The table operation goes first. Beats wait in the beat queue, so
        the ingress waits only at a first beat. BIST operations meet
