@@ -405,3 +405,23 @@ ci-joint-ports-selftest: $(SIM_RAM_FILES)
 	grep -q "credit of slot .* is not held" $(JOINT_MUTANT)/joint.log \
 	  || { echo "ERROR test=joint failed, but not on a credit"; exit 1; }; \
 	echo "failed as expected: a FIRST without its slot's credit"
+
+# The answer monitor on a copy of the partition whose answer register never clears, which must fail
+ANSWER_FAULT := $(B)/answer-fault
+ANSWER_FAULT_RTL = $(patsubst rtl/%,$(ANSWER_FAULT)/rtl/%,$(SIM_RTL))
+
+.PHONY: answer-monitor-selftest
+answer-monitor-selftest: $(SIM_RAM_FILES)
+	rm -rf $(ANSWER_FAULT)
+	@mkdir -p $(ANSWER_FAULT)/rtl
+	cp $(SIM_RTL) $(ANSWER_FAULT)/rtl/
+	sed -i 's/answer_high_valid <= answer_valid;/answer_high_valid <= answer_valid | answer_high_valid;/' \
+	  $(ANSWER_FAULT)/rtl/rxe_scan_events.sv
+	@grep -q 'answer_high_valid <= answer_valid | answer_high_valid;' $(ANSWER_FAULT)/rtl/rxe_scan_events.sv \
+	  || { echo "ERROR the answer register was not changed in the copy"; exit 1; }
+	$(call sim_build,$(INSIDE_TOP),$(ANSWER_FAULT),$(ANSWER_FAULT_RTL) $(SIM_RAM_FILES) $(SIM_BENCH) $(INSIDE_BENCH))
+	@$(call sim_binary,$(INSIDE_TOP),$(ANSWER_FAULT)) +test=tables +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(ANSWER_FAULT)/tables.log 2>&1; \
+	if grep -q 'table read answer while another is still leaving' $(ANSWER_FAULT)/tables.log; then \
+	  echo "failed as expected: $$(grep -m 1 'table read answer while' $(ANSWER_FAULT)/tables.log)"; \
+	else echo "ERROR the answer monitor passed a register that never clears"; exit 1; fi

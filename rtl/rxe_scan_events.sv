@@ -98,13 +98,6 @@ module rxe_scan_events
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!answer_valid || (!answer_high_valid && ((answer & (answer - 1'b1)) == '0)))
-        else $error("table read answer while another is still leaving");
-    end
-  end
-
   // Queue storage
   always_ff @(posedge clk) begin
     for (int p = 0; p < PIPES; p++) begin

@@ -11,6 +11,14 @@ module rxe_inside_tb;
 
   bind rxe_gap rxe_walk_monitor u_walk_monitor (.*);
 
+  bind rxe_scan_events rxe_answer_monitor #(.PIPES(PIPES)) u_answer_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .answer(answer),
+    .answer_valid(answer_valid),
+    .answer_high_valid(answer_high_valid)
+  );
+
   bind rxe_dispatch_table rxe_rule_close_monitor u_rule_close_monitor (
     .engine_idle(close_state == CLOSE_IDLE),
     .*

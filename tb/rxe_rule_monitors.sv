@@ -215,3 +215,29 @@ module rxe_rule_park_monitor #(
   end
 
 endmodule
+
+// One table read answer at a time at a partition's event unit, from the first reset on. The check waits
+// for a reset, because sign-off's netlist runs start the top's reset synchronizer in a random state.
+module rxe_answer_monitor #(
+  parameter int PIPES = 2
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic [PIPES-1:0] answer,
+  input logic answer_valid,
+  input logic answer_high_valid
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (reset_seen && rst_n && answer_valid && (answer_high_valid || (answer & (answer - 1'b1)) != '0))
+      $error("table read answer while another is still leaving, at %0.1f ns", $realtime);
+  end
+
+endmodule
