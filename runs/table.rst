@@ -48,6 +48,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`power_recovery` (e3fc41a)     top          routed     +12.1     0         +10.4   not rec.   0      not recorded
 :doc:`release_1_3` (b842382)        ``rxe_scan`` routed     +31.2     0         +9.3    not rec.   0      not recorded
 :doc:`release_1_3` (b842382)        top          routed     +4.9      0         +8.4    not rec.   0      not recorded
+:doc:`release_1_4` (1e7efb9)        ``rxe_scan`` routed     +88.2     0         +5.9    not rec.   0      not recorded
+:doc:`release_1_4` (1e7efb9)        top          routed     +35.1     0         +10.7   not rec.   0      not recorded
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
