@@ -189,6 +189,9 @@ BENCH_EXTRA := flush_after_full mbist_sweep rules_mbist rules_close rules_walk r
 # A late chunk of a reopened flow, the rest of a chunk cut by a core reset, a table read behind a stalled egress
 BENCH_EXTRA += rules_reopen rules_reset_tail rules_stalled_read
 
+# A chunk behind a gap after a held run, sorted while the chunk before the run is in flight and no slot is free
+BENCH_EXTRA += rules_held_run_full
+
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
 
@@ -354,6 +357,45 @@ $(CANCEL_MUTANTS:%=cancel-mutant-%): cancel-mutant-%: $(SIM_RAM_FILES)
 	grep -q 'ERROR no lost record for flow' $$log \
 	  || { echo "ERROR test=rules_cancel failed on the $* mutant, but not on a missing lost record"; exit 1; }; \
 	echo "failed as expected on the $* mutant: a lost record missing"
+
+# Survivors of sign-off's mutant draws that a case of the extra bench catches, each applied to a copy of the RTL
+# exactly as the draw describes it, and the case that must fail on that copy with the line given:
+#  - reach_near: rtl/rxe_gap.sv, 'sort_reach[23:8] == slot_seq[s][23:8]' stuck at 0, so the reach of the held
+#    run never moves past the chunk in flight, an in-order chunk takes a held slot and the burst ends in FULL
+#  - reach_step: rtl/rxe_gap.sv, reach_load inverted in '~reach_load', so the reach never steps and stays
+#    unsettled, a chunk behind a gap after the run waits for the chunk in flight instead of finding no slot
+SURVIVOR_TEST := $(B)/survivors-selftest
+SURVIVORS := reach_near reach_step
+survivor_file_reach_near := rxe_gap.sv
+survivor_sed_reach_near := s/ : sort_reach\[23:8\] == slot_seq\[s\]\[23:8\];$$/ : 1'b0;/
+survivor_case_reach_near := rules_inorder_held
+survivor_verdict_reach_near := ERROR counter FULL reads 1, expected 0
+survivor_file_reach_step := rxe_gap.sv
+survivor_sed_reach_step := s/^\(  *reach_step <= \)~reach_load & reach_valid;$$/\1reach_load \& reach_valid;/
+survivor_case_reach_step := rules_held_run_full
+survivor_verdict_reach_step := ERROR no lost record for flow
+
+.PHONY: mutants-survivors-selftest $(SURVIVORS:%=survivor-mutant-%)
+
+mutants-survivors-selftest: $(SURVIVORS:%=survivor-mutant-%)
+
+$(SURVIVORS:%=survivor-mutant-%): survivor-mutant-%: $(SIM_RAM_FILES)
+	rm -rf $(SURVIVOR_TEST)/$*
+	@mkdir -p $(SURVIVOR_TEST)/$*/rtl
+	cp $(SIM_RTL) $(SURVIVOR_TEST)/$*/rtl/
+	sed -i "$(survivor_sed_$*)" $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*)
+	@[ "$$(diff rtl/$(survivor_file_$*) $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*) | grep -c '^>')" = 1 ] \
+	  || { echo "ERROR the $* mutant did not change exactly one line of $(survivor_file_$*)"; exit 1; }
+	@diff rtl/$(survivor_file_$*) $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*) | grep '^[<>]'
+	$(call sim_build,rxe_tb,$(SURVIVOR_TEST)/$*,$(patsubst rtl/%,$(SURVIVOR_TEST)/$*/rtl/%,$(SIM_RTL)) $(SIM_RAM_FILES) $(SIM_BENCH))
+	@log=$(SURVIVOR_TEST)/$*/$(survivor_case_$*).log; \
+	$(call sim_binary,rxe_tb,$(SURVIVOR_TEST)/$*) +test=$(survivor_case_$*) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $$log 2>&1; \
+	grep -m 3 'ERROR' $$log; grep '^BENCH' $$log; \
+	grep -q '^BENCH FAIL' $$log || { echo "ERROR test=$(survivor_case_$*) passed the $* mutant"; exit 1; }; \
+	grep -q -F '$(survivor_verdict_$*)' $$log \
+	  || { echo "ERROR test=$(survivor_case_$*) failed on the $* mutant, but not with '$(survivor_verdict_$*)'"; exit 1; }; \
+	echo "failed as expected on the $* mutant: $$(grep -m 1 -F '$(survivor_verdict_$*)' $$log)"
 
 # The joint transfer's runs with the partition ports checked as well: each passes with BENCH PASS and
 # PORTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.

@@ -4142,6 +4142,69 @@ TESTS.update({
 })
 
 
+# A chunk behind a gap after a held run of its flow, sorted while the chunk before the run is in flight and
+# every held slot is taken: the run covers the bytes up to its own end only, so the chunk finds no slot and
+# closes the flow at once. The chunk in flight is cancelled, so the lost record carries its start.
+HELD_RUNS = ((256,), (128, 128), (64, 96, 32), (200,))
+
+
+def held_run_full(s, setup, rng, used, run, gap):
+    fillers = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16 - len(run), used)]
+    gaps = [held_behind_gap(s, st) for st in fillers]
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    seq, state = st.expected(), st.state()
+    first = st.take(256, density=0.02)
+    for length in run:
+        st.send(length, density=0.02)
+    s.wait_sent()
+    s.wait_cycles(300)
+
+    # The model would walk the run as soon as the first chunk lands, so the run leaves it here
+    flow = s.model.flows[st.flow]
+    s.model.held_count -= len(flow.held)
+    flow.held = []
+    s.chunk(st.flow, *first, kind=EXPECT_CANCELLABLE)
+    st.take(gap)
+    s._send(st.flow, *st.take(64))
+    s.model.counters["chunks"] += 1
+    s.model.counters["full"] += 1
+    s.expect_lost(st.flow, seq)
+    close_in_model(s, st.flow, state, seq)
+
+    s.wait_sent()
+    s.wait_cycles(3000)
+    s.lost_seen(st.flow, True)
+    s.closed_row(st.flow)
+    for filler, (gap_seq, gap_data) in zip(fillers, gaps):
+        s.chunk(filler.flow, gap_seq, gap_data)
+    s.flush(st.flow, expect=False)
+    s.wait_idle()
+
+
+def test_rules_held_run_full(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_held_run_full", Cluster(setup.tables), COMMAND)
+    s.watchdog(200)
+    s.phase("tables, speculation off, no slot ages")
+    load_tables(s, setup, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    for run in HELD_RUNS:
+        for gap in (1, 8):
+            s.phase(f"held run of {len(run)} chunks ({'+'.join(str(n) for n in run)} bytes) behind a 256-byte "
+                    f"chunk in flight, every slot taken, then a chunk {gap} bytes after the run: FULL at once")
+            held_run_full(s, setup, rng, used, run, gap)
+            s.counters()
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_held_run_full": (test_rules_held_run_full, False, 43),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
