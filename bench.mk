@@ -362,8 +362,9 @@ $(CANCEL_MUTANTS:%=cancel-mutant-%): cancel-mutant-%: $(SIM_RAM_FILES)
 # exactly as the draw describes it, and the case that must fail on that copy with the line given:
 #  - reach_near: rtl/rxe_gap.sv, 'sort_reach[23:8] == slot_seq[s][23:8]' stuck at 0, so the reach of the held
 #    run never moves past the chunk in flight, an in-order chunk takes a held slot and the burst ends in FULL
-#  - reach_step: rtl/rxe_gap.sv, reach_load inverted in '~reach_load', so the reach never steps and stays
-#    unsettled, a chunk behind a gap after the run waits for the chunk in flight instead of finding no slot
+#  - reach_step: rtl/rxe_gap.sv, reach_load inverted in '~reach_load', so the reach steps only in a decision's
+#    first cycle and stays unsettled over a run of two chunks, and a chunk behind a gap after the run waits for
+#    the chunk in flight instead of finding no slot
 SURVIVOR_TEST := $(B)/survivors-selftest
 SURVIVORS := reach_near reach_step
 survivor_file_reach_near := rxe_gap.sv
