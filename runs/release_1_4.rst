@@ -19,7 +19,14 @@ redid sign-off of both levels, ``make targets``, the drop maps and the hand-off 
 
     SIGNOFF PASS rxe_scan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-TARGETS_LINES
+    idle / full load: 3.88% (limit 15.0%) pass
+    partial / full load: 34.68% (limit 35.0%) pass
+    VDD: partition 2.33 mV + top 6.02 mV = 8.35 mV, 1.19% of VDD (limit below 3.0%) pass
+    VSS: partition 2.22 mV + top 6.47 mV = 8.69 mV, 1.24% of VDD (limit below 3.0%) pass
+    setup WNS 27.0 ps, hold WNS 12.8 ps, skew across the hierarchy 93.6 ps   (flat, SS)
+    setup WNS 211.0 ps, hold WNS 10.2 ps, skew across the hierarchy 62.8 ps  (flat, FF)
+    TRACE PASS: 12 runs equal to the reference     (final netlists against the RTL)
+    12 passed, 0 failed
 
 The release bars (``signoff run --release``, the commands of ``make signoff-release``) ran on the
 same build and checkout, the partition's beside the top's sign-off and the top's beside it and
@@ -93,6 +100,12 @@ in the partition and 1.26% and 1.38% at the top, which sum at 1.25 times to 1.81
 project's sum is 1.19% and 1.24% (``make ci-target-ir-sum``), lower for the reasons that
 ``runs/release_1_3.rst`` gives.
 
+.. image:: release_1_4_drop_vdd.png
+   :width: 420
+
+The picture is the top's VDD drop from the project's analysis in this run (``make drop-maps``),
+each 3 um tile from light (no drop) to dark.
+
 Function
 --------
 
@@ -100,7 +113,8 @@ Function
 compared every port of the top and of the four partition copies, at every edge of its clock, with
 the same runs of the checkout's RTL in the same simulator::
 
-TRACE_LINES
+    reference: 12 runs in 44 s
+    netlist:   12 runs in 1914 s, TRACE PASS: 12 runs equal to the reference
 
 The comparison of the RTL with release 1.3's (``make ci-target-trace-rtl``), run by hand on
 1e7efb9's RTL, finds ``test=inorder``, ``full_load``, ``idle``, ``partial`` and ``resets`` equal at
