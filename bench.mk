@@ -398,14 +398,15 @@ $(SURVIVORS:%=survivor-mutant-%): survivor-mutant-%: $(SIM_RAM_FILES)
 	  || { echo "ERROR test=$(survivor_case_$*) failed on the $* mutant, but not with '$(survivor_verdict_$*)'"; exit 1; }; \
 	echo "failed as expected on the $* mutant: $$(grep -m 1 -F '$(survivor_verdict_$*)' $$log)"
 
-# The joint transfer's runs with the partition ports checked as well: each passes with BENCH PASS and
-# PORTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.
+# The joint transfer's runs with the partition ports checked as well, and the table reads of test=tables and
+# STATUS operations of test=mbist with the partitions' upstream events checked: each passes with BENCH PASS,
+# PORTS PASS and EVENTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.
 JOINT ?= $(B)/joint
 JOINT_TOP := rxe_joint_tb
-JOINT_TESTS := joint joint_modes
+JOINT_TESTS := joint joint_modes tables mbist
 JOINT_RTL ?= rtl
 JOINT_RTL_FILES = $(JOINT_RTL)/rxe_pkg.sv $(filter-out %/rxe_pkg.sv,$(sort $(wildcard $(JOINT_RTL)/*.sv)))
-JOINT_BENCH := tb/rxe_joint_tb.sv tb/rxe_port_monitor.sv
+JOINT_BENCH := tb/rxe_joint_tb.sv tb/rxe_port_monitor.sv tb/rxe_event_monitor.sv
 JOINT_FILES = $(JOINT_RTL_FILES) $(SIM_RAM_FILES) $(SIM_BENCH) $(JOINT_BENCH)
 JOINT_BINARY := $(call sim_binary,$(JOINT_TOP),$(JOINT))
 
@@ -419,11 +420,12 @@ ci-joint-ports: $(JOINT_BINARY)
 	for test in $(JOINT_TESTS); do \
 	  log=$(JOINT)/$$test.log; \
 	  $(call inside_run,$(JOINT_BINARY),$$test,$$log,$(CURDIR)); \
-	  grep '^REACH\|^COLLIDE\|PORT ERROR' $$log | head -n 40; \
+	  grep '^REACH\|^COLLIDE\|PORT ERROR\|EVENT ERROR\|^EVENTS per' $$log | head -n 40; \
 	  bench=$$(grep '^BENCH' $$log | tail -n 1); \
 	  ports=$$(grep '^PORTS' $$log | tail -n 1); \
-	  echo "test=$$test: $${bench:-no testbench verdict}, $${ports:-no port verdict}"; \
-	  case "$$bench|$$ports" in "BENCH PASS|PORTS PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  events=$$(grep '^EVENTS PASS\|^EVENTS FAIL' $$log | tail -n 1); \
+	  echo "test=$$test: $${bench:-no testbench verdict}, $${ports:-no port verdict}, $${events:-no event verdict}"; \
+	  case "$$bench|$$ports|$$events" in "BENCH PASS|PORTS PASS:"*"|EVENTS PASS:"*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
 	[ $$failed -eq 0 ]
 

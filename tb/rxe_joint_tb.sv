@@ -30,6 +30,20 @@ module rxe_joint_tb;
     .checks(bench.port_checks)
   );
 
+  rxe_event_monitor u_events (
+    .core_clk(bench.core_clk),
+    .rst_n({bench.dut.u_scan3.core_rst_n, bench.dut.u_scan2.core_rst_n, bench.dut.u_scan1.core_rst_n,
+            bench.dut.u_scan0.core_rst_n}),
+    .dn_valid({bench.dut.u_scan3.dn_valid, bench.dut.u_scan2.dn_valid, bench.dut.u_scan1.dn_valid,
+               bench.dut.u_scan0.dn_valid}),
+    .dn_op({bench.dut.u_scan3.dn_op, bench.dut.u_scan2.dn_op, bench.dut.u_scan1.dn_op, bench.dut.u_scan0.dn_op}),
+    .up_valid({bench.dut.u_scan3.up_valid, bench.dut.u_scan2.up_valid, bench.dut.u_scan1.up_valid,
+               bench.dut.u_scan0.up_valid}),
+    .up_data({bench.dut.u_scan3.up_data, bench.dut.u_scan2.up_data, bench.dut.u_scan1.up_data,
+              bench.dut.u_scan0.up_data}),
+    .cycle(bench.cycle)
+  );
+
   // The shared fields reach every partition; the others must see what u_scan0 sees
   always @(negedge bench.core_clk) begin
     if (bench.dut.u_scan1.dn_aux !== bench.dut.u_scan0.dn_aux || bench.dut.u_scan2.dn_slot !== bench.dut.u_scan0.dn_slot
@@ -45,6 +59,9 @@ module rxe_joint_tb;
 
   initial if (!$value$plusargs("test=%s", test_name)) test_name = "inorder";
 
-  final u_ports.verdict(test_name == "joint");
+  final begin
+    u_ports.verdict(test_name == "joint");
+    u_events.verdict(test_name == "tables" || test_name == "dense", test_name == "mbist");
+  end
 
 endmodule
