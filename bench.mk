@@ -398,6 +398,45 @@ $(SURVIVORS:%=survivor-mutant-%): survivor-mutant-%: $(SIM_RAM_FILES)
 	  || { echo "ERROR test=$(survivor_case_$*) failed on the $* mutant, but not with '$(survivor_verdict_$*)'"; exit 1; }; \
 	echo "failed as expected on the $* mutant: $$(grep -m 1 -F '$(survivor_verdict_$*)' $$log)"
 
+# Survivors of the partition's draw that no case shows at the cluster ports, caught by the event monitor of the
+# joint bench's partition ports, each with its runs and the line that every run must print:
+#  - queue_second_bit12: rtl/rxe_scan_events.sv, bit 12 of the stored second word stuck at 1, so a DONE, CREDIT
+#    or RELEASE that waited in the queue leaves with an unused bit set
+#  - op_issued_pipe0: rtl/rxe_scan_pipe.sv, op_pending inverted in 'op_pending && issue_op' of pipe 0 alone, so
+#    a table operation on pipe 0 issues again until its first copy ends, with a low READ event for each copy
+#    of a read and a STATUS event for each copy of a STATUS
+EVENT_SURVIVORS := queue_second_bit12 op_issued_pipe0
+survivor_file_queue_second_bit12 := rxe_scan_events.sv
+survivor_sed_queue_second_bit12 := s/^\(  *entries\[p\]\[e\] <= \)push_second\[p\];$$/\1push_second[p] | 32'h0000_1000;/
+survivor_case_queue_second_bit12 := tables
+survivor_verdict_queue_second_bit12_tables := with unused bits 00001000 set
+survivor_file_op_issued_pipe0 := rxe_scan_pipe.sv
+survivor_sed_op_issued_pipe0 := s/^\(  *end else if (\)op_pending && issue_op) begin$$/\1(pipe_id ? op_pending : !op_pending) \&\& issue_op) begin/
+survivor_case_op_issued_pipe0 := tables mbist
+survivor_verdict_op_issued_pipe0_tables := sent no high READ event in the cycle after the low one
+survivor_verdict_op_issued_pipe0_mbist := with no STATUS owed
+
+.PHONY: $(EVENT_SURVIVORS:%=survivor-mutant-%)
+
+mutants-survivors-selftest: $(EVENT_SURVIVORS:%=survivor-mutant-%)
+
+$(EVENT_SURVIVORS:%=survivor-mutant-%): survivor-mutant-%: $(SIM_RAM_FILES)
+	rm -rf $(SURVIVOR_TEST)/$*
+	@mkdir -p $(SURVIVOR_TEST)/$*/rtl
+	cp $(SIM_RTL) $(SURVIVOR_TEST)/$*/rtl/
+	sed -i "$(survivor_sed_$*)" $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*)
+	@[ "$$(diff rtl/$(survivor_file_$*) $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*) | grep -c '^>')" = 1 ] \
+	  || { echo "ERROR the $* mutant did not change exactly one line of $(survivor_file_$*)"; exit 1; }
+	@diff rtl/$(survivor_file_$*) $(SURVIVOR_TEST)/$*/rtl/$(survivor_file_$*) | grep '^[<>]'
+	@$(MAKE) --no-print-directory ci-joint-ports JOINT_RTL=$(SURVIVOR_TEST)/$*/rtl JOINT=$(SURVIVOR_TEST)/$* \
+	  JOINT_TESTS="$(survivor_case_$*)" > $(SURVIVOR_TEST)/$*/runs.log 2>&1; \
+	status=$$?; grep '^test=' $(SURVIVOR_TEST)/$*/runs.log; \
+	if [ $$status -eq 0 ]; then echo "ERROR the event checks passed the $* mutant"; exit 1; fi; \
+	$(foreach test,$(survivor_case_$*),grep -q -F '$(survivor_verdict_$*_$(test))' $(SURVIVOR_TEST)/$*/$(test).log \
+	  || { echo "ERROR test=$(test) failed on the $* mutant, but not with '$(survivor_verdict_$*_$(test))'"; exit 1; }; \
+	echo "failed as expected on the $* mutant, test=$(test): $$(grep -m 1 -F '$(survivor_verdict_$*_$(test))' \
+	  $(SURVIVOR_TEST)/$*/$(test).log)";)
+
 # The joint transfer's runs with the partition ports checked as well, and the table reads of test=tables and
 # STATUS operations of test=mbist with the partitions' upstream events checked: each passes with BENCH PASS,
 # PORTS PASS and EVENTS PASS. JOINT_RTL names another RTL folder, such as a changed copy in the build folder.
