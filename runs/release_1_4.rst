@@ -77,7 +77,10 @@ lost record for a flow that finds no free slot behind a held run), both extra be
 sign-off's bench does not run, and ``make mutants-survivors-selftest`` applies both to copies of
 the RTL. The partition's two change nothing at the cluster's ports: the stuck bit is unused in every
 event kind that is ever queued as a second word, and a repeated pipe-0 operation only sends extra
-READ and STATUS events that the top takes without effect (``tb/pending``).
+READ and STATUS events that the top takes without effect. A monitor of the partitions' upstream
+events, run by ``make ci-joint-ports`` on ``test=tables`` and ``test=mbist`` as well, was added
+after this sign-off run and fails both (``CREDIT of partition 0 with unused bits 00001000 set``,
+and ``sent no high READ event in the cycle after the low one``, ``tb/pending``).
 
 Power and drop
 --------------
