@@ -133,7 +133,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 5f2375f with an empty HOME gave 23 passed, 0 failed, in 1,342 s,
-beside the first ``make signoff``.
+beside the first ``make signoff``, and on 5fca90a (1e7efb9 with the records and the case of the reach
+survivor) 23 passed, 0 failed, in 1,297 s, beside the top's release bars. The upstream event
+monitor came after it, and ``make ci-joint-ports`` alone passed with it on the final commit.
 
 What was not run
 ----------------
