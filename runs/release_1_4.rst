@@ -33,7 +33,11 @@ same build and checkout, the partition's beside the top's sign-off and the top's
 ``make targets``::
 
     SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-RELEASE_TOP
+
+The top's release bars had not ended when this record was written, after 105 minutes beside ``make
+targets`` and a CI dry run: 25 checks had passed (among them bench, gatesim, slack, power, ir,
+routing and macros), and mutants and drc were still running. Their verdict is not part of this
+record.
 
 ==============================  ======================  ======================  ======================
 Figure                          Release 1.3             1.4 partition           1.4 top
@@ -143,5 +147,6 @@ What was not run
 * ``make targets-selftest`` was not run on this build. ``make ci-selftest-trace-rtl`` ran on the
   release 1.4 RTL against its own runs: 12 runs differ, and the bench passed 7 of them.
 * No CI run alone on the machine was made.
+* The top's release bars had not ended at the landing (mutants and drc still running).
 * The partition's utilization was read from CI's placement, not from this run's.
 * DRC ran on the windows that sign-off draws.
