@@ -29,15 +29,22 @@ redid sign-off of both levels, ``make targets``, the drop maps and the hand-off 
     12 passed, 0 failed
 
 The release bars (``signoff run --release``, the commands of ``make signoff-release``) ran on the
-same build and checkout, the partition's beside the top's sign-off and the top's beside it and
-``make targets``::
+same build and checkout. The partition's ran beside the top's sign-off. The top's first run, beside
+``make targets`` and a CI dry run, had not ended at the landing after 105 minutes (25 checks passed,
+mutants and drc still running) and was stopped with it; it was run again on the same build and
+checkout, alone on the machine at 14 jobs (41 minutes)::
 
     SIGNOFF PASS rxe_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxe_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    rxe_scan mutants: 28 of 30 caught (at least 85%); control 20 of 20 (at least 70%)
+    rxe_cluster mutants: 30 of 30 caught (at least 85%); control 16 of 20 (at least 70%)
+    rxe_cluster record: 24 of 24 figures as runs/signoff.csv records them
 
-The top's release bars had not ended when this record was written, after 105 minutes beside ``make
-targets`` and a CI dry run: 25 checks had passed (among them bench, gatesim, slack, power, ir,
-routing and macros), and mutants and drc were still running. Their verdict is not part of this
-record.
+The partition's draw keeps the same two survivors as its sign-off draw (``rtl/rxe_scan_events.sv:108``
+and ``rtl/rxe_scan_pipe.sv:124``). The top's keeps four control survivors, each with a
+``tb/pending`` row: the cancel decision of release 1.2's bars (``rtl/rxe_dispatch_records.sv:291``),
+the due-count decrement of release 1.3 (``rtl/rxe_dispatch_records.sv:629``) and the two reach
+survivors of this release's sign-off draw (``rtl/rxe_gap.sv:947`` and ``972``).
 
 ==============================  ======================  ======================  ======================
 Figure                          Release 1.3             1.4 partition           1.4 top
@@ -147,6 +154,5 @@ What was not run
 * ``make targets-selftest`` was not run on this build. ``make ci-selftest-trace-rtl`` ran on the
   release 1.4 RTL against its own runs: 12 runs differ, and the bench passed 7 of them.
 * No CI run alone on the machine was made.
-* The top's release bars had not ended at the landing (mutants and drc still running).
 * The partition's utilization was read from CI's placement, not from this run's.
 * DRC ran on the windows that sign-off draws.
