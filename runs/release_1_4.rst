@@ -146,13 +146,14 @@ CI
 ``.ci/run`` on a clean clone of 5f2375f with an empty HOME gave 23 passed, 0 failed, in 1,342 s,
 beside the first ``make signoff``, and on 5fca90a (1e7efb9 with the records and the case of the reach
 survivor) 23 passed, 0 failed, in 1,297 s, beside the top's release bars. The upstream event
-monitor came after it, and ``make ci-joint-ports`` alone passed with it on the final commit.
+monitor came after it, and ``make ci-joint-ports`` alone passed with it on the final commit. A
+third dry run, on a clean clone of 07d337b (the release 1.4 RTL and testbench with its records)
+alone on the machine, gave 23 passed, 0 failed, in 1,139 s.
 
 What was not run
 ----------------
 
 * ``make targets-selftest`` was not run on this build. ``make ci-selftest-trace-rtl`` ran on the
   release 1.4 RTL against its own runs: 12 runs differ, and the bench passed 7 of them.
-* No CI run alone on the machine was made.
 * The partition's utilization was read from CI's placement, not from this run's.
 * DRC ran on the windows that sign-off draws.
