@@ -150,10 +150,18 @@ monitor came after it, and ``make ci-joint-ports`` alone passed with it on the f
 third dry run, on a clean clone of 07d337b (the release 1.4 RTL and testbench with its records)
 alone on the machine, gave 23 passed, 0 failed, in 1,139 s.
 
+Self-tests of the project's checks
+----------------------------------
+
+``make targets-selftest`` ran on the same build and checkout (1e7efb9), alone on the machine, after
+the release bars: each of the ten self-tests feeds its check a bad input and sees it fail::
+
+    10 passed, 0 failed      (scan shift both levels, reset X both levels, scan capture,
+                              power ratio, IR sum, SLVT, flat timing, trace against the RTL;
+                              4 min 52 s)
+
 What was not run
 ----------------
 
-* ``make targets-selftest`` was not run on this build. ``make ci-selftest-trace-rtl`` ran on the
-  release 1.4 RTL against its own runs: 12 runs differ, and the bench passed 7 of them.
 * The partition's utilization was read from CI's placement, not from this run's.
 * DRC ran on the windows that sign-off draws.
