@@ -1196,8 +1196,9 @@ Chunks, passes and walks
      - Outcome
      - Checked by
    * - Two chunks of one flow, the first in flight
-     - The second continues the first in the same context, and the
-       ingress waits at the next first beat for that context.
+     - The second continues the first in the same context, and further
+       first beats are taken only while the queue has room for 32 beats
+       behind it.
      - ``test=review`` (back-to-back chunks of one flow), ``test=dense``
        (overlaps queued behind their flows' chunks), ``test=rules_park``
        (overlaps of 232 to 255 bytes wholly before E, whose final beat
@@ -1218,8 +1219,8 @@ Chunks, passes and walks
      - ``test=ordering`` (M2)
    * - A chunk of f during a walk or rescan of f
      - The chunk waits in the beat queue until the walk has ended, and is
-       sorted against the row that the walk wrote. The ingress waits at
-       the next first beat.
+       sorted against the row that the walk wrote. Further first beats
+       are taken only while the queue has room for 32 beats behind it.
      - ``test=ordering`` (P3 with four flows behind a gap),
        ``test=egress`` (bursts of ``match_ready``)
    * - Walk and a speculative pass of the slot
