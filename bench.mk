@@ -265,6 +265,10 @@ park-reach-fault:
 # passing ones; this target fails until the RTL is fixed, and with the list empty it has nothing to run
 BENCH_EXTRA_MISSES :=
 
+# Chunks behind a gap, one a flow and in growing runs, sent back to back while their flows' first chunks
+# scan: no first beat may wait. It joins BENCH_EXTRA once the sort no longer waits for the reach to settle.
+BENCH_EXTRA_MISSES += rules_held_ready
+
 .PHONY: bench-extra-misses
 
 bench-extra-misses:

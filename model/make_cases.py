@@ -4205,6 +4205,91 @@ TESTS.update({
 })
 
 
+# Held chunks at an ingress that never pauses: each first beat of a chunk behind a gap must be taken at once,
+# because held chunks never lower in_ready and no other reason for a wait applies. The long chunks in flight
+# take 20 to 28 beats each and none is longer than 224 bytes.
+HELD_READY_ROUNDS = 4
+HELD_READY_FLOWS = 16
+HELD_READY_CHAIN_FLOWS = 2
+
+
+def held_ready_long(s, rng, streams):
+    for st in streams:
+        st.send(rng.randint(160, 224))
+
+
+def held_ready_fill(s, streams, gaps):
+    """Each gap once the flow's long chunk has ended, so the flow walks its held chunks and goes idle."""
+    s.wait_cycles(1900)
+    for st, (gap_seq, gap_data) in zip(streams, gaps):
+        s.chunk(st.flow, gap_seq, gap_data)
+    s.wait_idle()
+    for st in streams:
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+    s.counters()
+
+
+def held_ready_wide(s, setup, rng, used):
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, HELD_READY_FLOWS, used)]
+    s.mid_chunk_check(True, first_beats=True)
+    held_ready_long(s, rng, streams)
+    gaps = []
+    for st in streams:
+        gaps.append(st.take(rng.randint(1, 200)))
+        st.send(rng.randint(24, 40))
+    s.wait_sent()
+    s.mid_chunk_check(False)
+    held_ready_fill(s, streams, gaps)
+
+
+def held_ready_chain(s, setup, rng, used):
+    streams = [Stream(s, setup, rng, flow, rng.randrange(2))
+               for flow in pick_flows(rng, HELD_READY_CHAIN_FLOWS, used)]
+    s.mid_chunk_check(True, first_beats=True)
+    held_ready_long(s, rng, streams)
+    gaps = []
+    for st in streams:
+        gaps.append(st.take(rng.randint(1, 200)))
+        for _ in range(rng.randint(2, 4)):
+            st.send(rng.randint(24, 40))
+
+    # Chains complete in their slots before they grow
+    s.wait_sent()
+    s.wait_cycles(100)
+    for st in streams:
+        for _ in range(rng.randint(2, 4)):
+            st.send(rng.randint(24, 40))
+    s.wait_sent()
+    s.mid_chunk_check(False)
+    held_ready_fill(s, streams, gaps)
+
+
+def test_rules_held_ready(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_held_ready", Cluster(setup.tables), COMMAND)
+    s.watchdog(200)
+    s.phase("tables, speculation off, aging off")
+    load_tables(s, setup)
+    used = set()
+    s.counters()
+
+    for round_number in range(1, HELD_READY_ROUNDS + 1):
+        s.phase(f"round {round_number}: {HELD_READY_FLOWS} chunks of 160 to 224 bytes, one a flow, then one "
+                f"chunk of each behind a gap, back to back: no first beat waits")
+        held_ready_wide(s, setup, rng, used)
+        s.phase(f"round {round_number}: {HELD_READY_CHAIN_FLOWS} flows with a held chain behind a gap, grown "
+                f"while their first chunks scan: no first beat waits")
+        held_ready_chain(s, setup, rng, used)
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_held_ready": (test_rules_held_ready, False, 44),
+})
+
+
 # Seeds of the random case kept in tests/cases (test=random_SEED); tb/random.mk runs them
 RANDOM_SEEDS = (5, 7, 15, 22, 26, 30, 81)
 
