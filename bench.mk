@@ -192,6 +192,10 @@ BENCH_EXTRA += rules_reopen rules_reset_tail rules_stalled_read
 # A chunk behind a gap after a held run, sorted while the chunk before the run is in flight and no slot is free
 BENCH_EXTRA += rules_held_run_full
 
+# Chunks behind a gap, one a flow and in growing runs, sent back to back while their flows' first chunks
+# scan: no first beat may wait
+BENCH_EXTRA += rules_held_ready
+
 ci-bench-extra:
 	@$(MAKE) --no-print-directory -f tools/sim.mk sim SIM_DIR=$(B)/ci/extra SIM_TESTS="$(BENCH_EXTRA)"
 
@@ -264,10 +268,6 @@ park-reach-fault:
 # Rule cases that fail on the present RTL, each a row of tb/pending, run apart so that CI runs only the
 # passing ones; this target fails until the RTL is fixed, and with the list empty it has nothing to run
 BENCH_EXTRA_MISSES :=
-
-# Chunks behind a gap, one a flow and in growing runs, sent back to back while their flows' first chunks
-# scan: no first beat may wait. It joins BENCH_EXTRA once the sort no longer waits for the reach to settle.
-BENCH_EXTRA_MISSES += rules_held_ready
 
 .PHONY: bench-extra-misses
 
@@ -363,22 +363,9 @@ $(CANCEL_MUTANTS:%=cancel-mutant-%): cancel-mutant-%: $(SIM_RAM_FILES)
 	echo "failed as expected on the $* mutant: a lost record missing"
 
 # Survivors of sign-off's mutant draws that a case of the extra bench catches, each applied to a copy of the RTL
-# exactly as the draw describes it, and the case that must fail on that copy with the line given:
-#  - reach_near: rtl/rxe_gap.sv, 'sort_reach[23:8] == slot_seq[s][23:8]' stuck at 0, so the reach of the held
-#    run never moves past the chunk in flight, an in-order chunk takes a held slot and the burst ends in FULL
-#  - reach_step: rtl/rxe_gap.sv, reach_load inverted in '~reach_load', so the reach steps only in a decision's
-#    first cycle and stays unsettled over a run of two chunks, and a chunk behind a gap after the run waits for
-#    the chunk in flight instead of finding no slot
+# exactly as the draw describes it, and the case that must fail on that copy with the line given
 SURVIVOR_TEST := $(B)/survivors-selftest
-SURVIVORS := reach_near reach_step
-survivor_file_reach_near := rxe_gap.sv
-survivor_sed_reach_near := s/ : sort_reach\[23:8\] == slot_seq\[s\]\[23:8\];$$/ : 1'b0;/
-survivor_case_reach_near := rules_inorder_held
-survivor_verdict_reach_near := ERROR counter FULL reads 1, expected 0
-survivor_file_reach_step := rxe_gap.sv
-survivor_sed_reach_step := s/^\(  *reach_step <= \)~reach_load & reach_valid;$$/\1reach_load \& reach_valid;/
-survivor_case_reach_step := rules_held_run_full
-survivor_verdict_reach_step := ERROR no lost record for flow
+SURVIVORS :=
 
 .PHONY: mutants-survivors-selftest $(SURVIVORS:%=survivor-mutant-%)
 

@@ -399,11 +399,29 @@ cases written from the interface specification found the faults below.
        whose walk is in progress waits in the beat queue until the walk
        has ended. A chunk that starts after the end of the chunk in
        flight waits as well while the flow's held chunks cover every
-       byte up to its start. The gap unit extends a registered reach from
-       that end over the flow's held slots, one slot every two cycles,
-       and the sort compares the chunk's sequence with it.
+       byte up to its start. Each held slot names the lowest slot of its
+       run of held bytes, so the gap unit gives the sort the first byte
+       of the run that ends just before the chunk, and the sort compares
+       it with the end of the chunk in flight.
      - ``test=rules_inorder_held`` (an in-order burst behind one held
        chunk, and gap fillers during walks), ``test=egress``
+   * - R29
+     - Sixteen flows each have a 160- to 224-byte chunk scanning, and a
+       chunk of 3 to 5 beats behind a gap follows for each flow, back to
+       back. Each of these waited at least two cycles in the sort while
+       the held run's reach was loaded and settled, and as long again for
+       each held slot it stepped over or while the flow's last held chunk
+       was still being written. A 3-beat chunk then took 5 cycles to
+       decide, the backlog passed the 8 beats that a first beat allows,
+       and ``in_ready`` fell in front of held chunks.
+     - high
+     - The run's first byte is kept per slot and found in two cycles,
+       beside the lookup, so a hold is decided in the cycle it was before
+       the held run was added. A held chunk's length is taken as its
+       final beat arrives, so every slot ahead of a sorted chunk has it.
+     - ``test=rules_held_ready`` (four rounds of 16 held chunks at an
+       ingress that never pauses, and runs of held chunks that grow
+       while their flows' first chunks scan)
 
 Joint transfer of release 1.2
 =============================

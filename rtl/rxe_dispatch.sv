@@ -5,7 +5,7 @@
 // and the decision, otherwise the lookup is repeated. Beats wait in a queue behind the sort and stream to their
 // context as they come, and the final beat carries the chunk's last byte index. The queue holds a whole chunk
 // beyond the sort's usual backlog, so a chunk whose decision waits long (a continuation short of its context's
-// credit) is taken whole, and the ingress waits at the next first beat.
+// credit) is taken whole.
 module rxe_dispatch
   import rxe_pkg::*;
 (
@@ -66,6 +66,9 @@ module rxe_dispatch
   output logic [10:0] hold_flow,
   output logic [23:0] hold_seq,
   output logic [7:0] hold_start,
+  output logic hold_sized,
+  output logic size_valid,
+  output logic [7:0] size_last,
   input  logic slot_free_valid,
   input  logic [3:0] slot_free,
   output logic held_valid,
@@ -75,11 +78,10 @@ module rxe_dispatch
   output logic held_final,
   output logic [7:0] held_last,
   output logic [10:0] sort_flow,
+  output logic [23:0] sort_seq,
   input  logic sort_walk_busy,
-  output logic reach_load,
-  output logic [23:0] reach_base,
-  input  logic [23:0] sort_reach,
-  input  logic sort_reach_settled,
+  input  logic sort_link,
+  input  logic [23:0] sort_base,
   input  logic done_has_slots,
   output logic [10:0] done_flow,
   output logic walk_valid,
@@ -245,6 +247,33 @@ module rxe_dispatch
     end
   end
 
+  // Chunk lengths
+  // Taken as each final beat arrives, so the gap unit learns a held chunk's length before any later chunk is
+  // sorted. A chunk held while its beats still arrive gets its length in the cycle after its final beat.
+  logic [4:0] write_beat;
+  logic receiving;
+  logic [7:0] ingress_last;
+  logic [7:0] final_last;
+  logic [CHUNKS-1:0][7:0] chunk_last;
+  logic open_valid;
+
+  assign ingress_last = {beat_first ? 5'd0 : write_beat, beat_bytes - 3'd1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+    end else if (beat_valid) begin
+      receiving <= ~beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_last) begin
+      chunk_last[beat_first ? chunk_write[2:0] : chunk_write[2:0] - 3'd1] <= ingress_last;
+      final_last <= ingress_last;
+    end
+  end
+
   assign chunks_used = chunk_write + {3'd0, beat_valid & beat_first} - chunk_read - {3'd0, chunk_pop};
 
   // Sort
@@ -256,7 +285,7 @@ module rxe_dispatch
   } sort_state_t;
 
   sort_state_t sort_state;
-  logic [23:0] sort_seq;
+  logic [2:0] sort_entry;
   logic sort_conflict;
   logic sort_present;
   logic sort_free;
@@ -342,6 +371,7 @@ module rxe_dispatch
     if (sort_take) begin
       sort_flow <= chunk_flow[sort_ptr[2:0]];
       sort_seq <= chunk_seq[sort_ptr[2:0]];
+      sort_entry <= sort_ptr[2:0];
     end
   end
 
@@ -371,10 +401,9 @@ module rxe_dispatch
   logic closed;
   logic decision_room;
   logic want_send;
-  logic decide_first;
-  logic [23:0] reach_distance;
+  logic [23:0] base_distance;
   logic joined;
-  logic reach_wait;
+  logic run_wait;
   logic do_send;
   logic do_hold;
   logic do_drop;
@@ -397,22 +426,12 @@ module rxe_dispatch
   assign want_send = is_near & ~sort_walk_busy;
 
   // Held run behind the chunk in flight
-  // The gap unit extends the reach from the end of the flow's chunk in flight over the flow's held slots,
-  // starting in the first cycle of the decision stage. A chunk that starts after that end but within the reach
-  // waits like a continuation. The compare starts at two flops, beside the distance rather than behind it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decide_first <= 1'b0;
-    end else begin
-      decide_first <= encode_load;
-    end
-  end
-
-  assign reach_load = decide_first;
-  assign reach_base = found_end;
-  assign reach_distance = sort_reach - sort_seq;
-  assign joined = ~reach_distance[23];
-  assign reach_wait = found & (decide_first | ~sort_reach_settled | joined);
+  // The gap unit registers the first byte of the run of the flow's held bytes that ends just before the chunk.
+  // A chunk after the end of the flow's chunk in flight waits like a continuation when that run reaches back
+  // to the end, because then no byte is missing before it.
+  assign base_distance = found_end - sort_base;
+  assign joined = sort_link & ~base_distance[23];
+  assign run_wait = found & joined;
 
   always_comb begin
     do_send = 1'b0;
@@ -436,7 +455,7 @@ module rxe_dispatch
         do_send = probe_credit & ~probe_next & probe_latest & part_enable[found_context[5:4]];
       end else if (want_send) begin
         do_send = free_valid;
-      end else if (reach_wait) begin
+      end else if (run_wait) begin
         do_drop = 1'b0;
       end else if (slot_free_valid) begin
         do_hold = 1'b1;
@@ -595,6 +614,28 @@ module rxe_dispatch
   assign hold_slot = slot_free;
   assign hold_flow = sort_flow;
   assign hold_seq = sort_seq;
+  assign hold_sized = ~receiving | (sort_entry != chunk_write[2:0] - 3'd1);
+  assign size_valid = open_valid & ~receiving;
+  assign size_last = open_valid ? final_last : chunk_last[sort_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+    end else if (do_hold) begin
+      open_valid <= ~hold_sized;
+    end else if (size_valid) begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  // The gap unit compares a sorted chunk with its held slots from the wait stage on, and every slot needs its
+  // length by then. Only the chunk whose beats are still arriving can lack it, and no later chunk can be there.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(open_valid && sort_state == SORT_WAIT))
+        else $error("chunk of flow %0d in the sort's wait stage before the held chunk ahead has its length", sort_flow);
+    end
+  end
   logic [6:0] hold_group;
   logic [7:0] group_start;
 
@@ -669,7 +710,6 @@ module rxe_dispatch
   logic [5:0] park_front;
   logic [5:0] front_context;
   logic [2:0] park_front_count;
-  logic [4:0] write_beat;
   logic [7:0] write_last;
   logic write_stale;
   logic early_open;

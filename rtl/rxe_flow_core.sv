@@ -225,10 +225,12 @@ module rxe_flow_core
   logic [7:0] held_last;
   logic [10:0] sort_flow;
   logic sort_walk_busy;
-  logic reach_load;
-  logic [23:0] reach_base;
-  logic [23:0] sort_reach;
-  logic sort_reach_settled;
+  logic hold_sized;
+  logic size_valid;
+  logic [7:0] size_last;
+  logic [23:0] sort_seq;
+  logic sort_link;
+  logic [23:0] sort_base;
   logic done_has_slots;
   logic [10:0] done_flow;
   logic walk_valid;
@@ -354,6 +356,9 @@ module rxe_flow_core
     .hold_flow(hold_flow),
     .hold_seq(hold_seq),
     .hold_start(hold_start),
+    .hold_sized(hold_sized),
+    .size_valid(size_valid),
+    .size_last(size_last),
     .slot_free_valid(slot_free_valid),
     .slot_free(slot_free),
     .held_valid(held_valid),
@@ -364,10 +369,9 @@ module rxe_flow_core
     .held_last(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
-    .reach_load(reach_load),
-    .reach_base(reach_base),
-    .sort_reach(sort_reach),
-    .sort_reach_settled(sort_reach_settled),
+    .sort_seq(sort_seq),
+    .sort_link(sort_link),
+    .sort_base(sort_base),
     .done_has_slots(done_has_slots),
     .done_flow(done_flow),
     .walk_valid(walk_valid),
@@ -455,6 +459,9 @@ module rxe_flow_core
     .hold_flow_in(hold_flow),
     .hold_seq_in(hold_seq),
     .hold_start_in(hold_start),
+    .hold_sized_in(hold_sized),
+    .size_valid_in(size_valid),
+    .size_last_in(size_last),
     .slot_free_valid(slot_free_valid),
     .slot_free(slot_free),
     .held_valid_in(held_valid),
@@ -465,10 +472,9 @@ module rxe_flow_core
     .held_last_in(held_last),
     .sort_flow(sort_flow),
     .sort_walk_busy(sort_walk_busy),
-    .reach_load(reach_load),
-    .reach_base(reach_base),
-    .sort_reach(sort_reach),
-    .sort_reach_settled(sort_reach_settled),
+    .sort_seq(sort_seq),
+    .sort_link(sort_link),
+    .sort_base(sort_base),
     .done_flow(done_flow),
     .done_has_slots(done_has_slots),
     .walk_valid(walk_valid),

@@ -31,12 +31,14 @@ module rxe_gap
   input  logic [63:0] held_data_in,
   input  logic held_final_in,
   input  logic [7:0] held_last_in,
+  input  logic hold_sized_in,
+  input  logic size_valid_in,
+  input  logic [7:0] size_last_in,
   input  logic [10:0] sort_flow,
+  input  logic [23:0] sort_seq,
   output logic sort_walk_busy,
-  input  logic reach_load,
-  input  logic [23:0] reach_base,
-  output logic [23:0] sort_reach,
-  output logic sort_reach_settled,
+  output logic sort_link,
+  output logic [23:0] sort_base,
   input  logic [10:0] done_flow,
   output logic done_has_slots,
   input  logic walk_valid,
@@ -119,6 +121,7 @@ module rxe_gap
   logic [S-1:0][10:0] slot_flow;
   logic [S-1:0][23:0] slot_seq;
   logic [S-1:0][7:0] slot_last;
+  logic [S-1:0][3:0] slot_bottom;
   logic [S-1:0] slot_complete;
   logic [S-1:0][7:0] slot_start;
   logic [S-1:0][15:0] slot_age;
@@ -262,6 +265,12 @@ module rxe_gap
   logic [10:0] hold_flow;
   logic [23:0] hold_seq;
   logic [7:0] hold_start;
+  logic hold_sized;
+  logic [3:0] hold_bottom;
+  logic size_valid;
+  logic [7:0] size_last;
+  logic [3:0] link_bottom;
+  logic [3:0] base_slot;
   logic held_valid;
   logic [3:0] held_slot;
   logic [4:0] held_beat;
@@ -273,9 +282,11 @@ module rxe_gap
     if (!rst_n) begin
       hold_valid <= 1'b0;
       held_valid <= 1'b0;
+      size_valid <= 1'b0;
     end else begin
       hold_valid <= hold_valid_in;
       held_valid <= held_valid_in;
+      size_valid <= size_valid_in;
     end
   end
 
@@ -285,7 +296,10 @@ module rxe_gap
       hold_flow <= hold_flow_in;
       hold_seq <= hold_seq_in;
       hold_start <= hold_start_in;
+      hold_sized <= hold_sized_in;
+      hold_bottom <= sort_link ? base_slot : hold_slot_in;
     end
+    size_last <= size_last_in;
     if (held_valid_in) begin
       held_slot <= held_slot_in;
       held_beat <= held_beat_in;
@@ -455,6 +469,8 @@ module rxe_gap
         slot_flow[s] <= hold_flow;
         slot_seq[s] <= hold_seq;
         slot_start[s] <= hold_start;
+        slot_last[s] <= size_last;
+        slot_bottom[s] <= hold_bottom;
         slot_complete[s] <= 1'b0;
         slot_age[s] <= '0;
         slot_expired[s] <= 1'b0;
@@ -465,9 +481,14 @@ module rxe_gap
         slot_rescan[s] <= 1'b0;
         slot_release[s] <= close_valid && close_flow == hold_flow;
       end else begin
+        if (size_valid && hold_slot == s[3:0]) begin
+          slot_last[s] <= size_last;
+        end
+        if (merge_valid && merge_bottoms[slot_bottom[s]]) begin
+          slot_bottom[s] <= hold_bottom;
+        end
         if (held_valid && held_final && held_slot == s[3:0]) begin
           slot_complete[s] <= 1'b1;
-          slot_last[s] <= held_last;
         end
         if (age_turn == s[3:0]) begin
           slot_age[s] <= turn_age_next;
@@ -922,62 +943,77 @@ module rxe_gap
   // A flow whose chunk is being rescanned counts as walking until the rescan's done event queues its next step
   assign sort_walk_busy = (walk != WALK_IDLE && walk_f == sort_flow) || |walk_hit;
 
-  // Reach of the sorted flow's held slots
-  // Starting from the end of the flow's chunk in flight, the reach moves to the end of a held slot of the flow
-  // that covers it, until none does. A chunk that starts within the reach has no missing byte before it, so the
-  // sort keeps it waiting instead of holding it. An incomplete slot of the flow keeps the reach unsettled,
-  // because its length is still unknown. The slot that covers the reach is registered before its end is
-  // added, so a step takes two cycles, and the step of the cycle between repeats the same slot.
-  logic [S-1:0] reach_mine;
-  logic [S-1:0] reach_cover;
-  logic [S-1:0][7:0] reach_low;
-  logic [S-1:0] reach_near;
-  logic [15:0] reach_below;
-  logic reach_valid;
-  logic [3:0] reach_slot;
-  logic reach_step;
-  logic [3:0] reach_step_slot;
-
-  assign reach_below = sort_reach[23:8] - 16'd1;
+  // Held run of the sorted flow
+  // A held slot's length is known from the cycle after its final beat reaches the beat queue, so every slot
+  // of a chunk ahead of the sorted one has its length by the sort's lookup. Each slot names the lowest slot of
+  // the run of the flow's held bytes that it belongs to, so the run's first byte is found in two cycles
+  // whatever the run's length. A slot that gets its length joins the run that covers its first byte minus
+  // one, and the runs that start within its bytes or right after them join it too.
+  logic [S-1:0] sort_mine;
+  logic [S-1:0][23:0] sort_ahead;
+  logic [S-1:0] covers;
+  logic [S-1:0] join_bottoms;
+  logic [23:0] pending_behind;
+  logic pending_cover;
+  logic link_found;
+  logic [3:0] link_found_slot;
+  logic link_valid;
+  logic [3:0] link_slot;
+  logic merge_valid;
+  logic [S-1:0] merge_bottoms;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
-      reach_mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == sort_flow);
-      reach_low[s] = sort_reach[7:0] - slot_seq[s][7:0];
-      reach_near[s] = sort_reach[7:0] < slot_seq[s][7:0] ? reach_below == slot_seq[s][23:8] : sort_reach[23:8] == slot_seq[s][23:8];
-      reach_cover[s] = reach_mine[s] & slot_complete[s] & reach_near[s] & (reach_low[s] <= slot_last[s]);
+      sort_mine[s] = slot_valid[s] & ~slot_release[s] & (slot_flow[s] == sort_flow);
+      sort_ahead[s] = slot_seq[s] - sort_seq;
+      covers[s] = sort_mine[s] & (sort_ahead[s][23:8] == 16'hFFFF) & (~sort_ahead[s][7:0] <= slot_last[s]);
+      join_bottoms[s] = sort_mine[s] & (sort_ahead[s][23:9] == 15'd0) & (sort_ahead[s][8:0] <= {1'b0, size_last_in} + 9'd1);
     end
-    reach_valid = 1'b0;
-    reach_slot = '0;
+  end
+
+  // The slot of a hold decided in the cycle before is written at the end of this cycle, so it is compared
+  // from the hold's registers.
+  assign pending_behind = sort_seq - 24'd1 - hold_seq;
+  assign pending_cover = hold_valid & hold_sized & (hold_flow == sort_flow) & (pending_behind[23:8] == 16'd0)
+                       & (pending_behind[7:0] <= size_last);
+
+  always_comb begin
+    link_found = pending_cover;
+    link_found_slot = hold_slot;
     for (int s = S - 1; s >= 0; s--) begin
-      if (reach_cover[s]) begin
-        reach_valid = 1'b1;
-        reach_slot = s[3:0];
+      if (covers[s]) begin
+        link_found = 1'b1;
+        link_found_slot = s[3:0];
       end
     end
   end
 
-  // Settled is registered too, which keeps the slot compare off the sort's decision
+  assign link_bottom = slot_bottom[link_slot];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sort_reach <= '0;
-      reach_step <= 1'b0;
-      sort_reach_settled <= 1'b0;
+      link_valid <= 1'b0;
+      sort_link <= 1'b0;
     end else begin
-      if (reach_load) begin
-        sort_reach <= reach_base;
-      end else if (reach_step) begin
-        sort_reach <= slot_seq[reach_step_slot] + {16'd0, slot_last[reach_step_slot]} + 24'd1;
-      end
-      reach_step <= ~reach_load & reach_valid;
-      sort_reach_settled <= ~reach_load & ~reach_valid & ~reach_step & ~|(reach_mine & ~slot_complete);
+      link_valid <= link_found;
+      sort_link <= link_valid & sort_mine[link_bottom];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reach_valid) begin
-      reach_step_slot <= reach_slot;
-    end
+    link_slot <= link_found_slot;
+    base_slot <= link_bottom;
+    sort_base <= slot_seq[link_bottom];
+  end
+
+  // Joining runs
+  // The compare of a hold, or of a length that came after the hold, is taken in the cycle of the event, while
+  // the sort still has the held chunk's sequence. The held slot itself may then join its own run, which
+  // changes nothing.
+  assign merge_valid = (hold_valid & hold_sized) | size_valid;
+
+  always_ff @(posedge clk) begin
+    merge_bottoms <= join_bottoms;
   end
 
   // Walk, classification of the flow's slots
