@@ -28,10 +28,13 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
+# Synthesis effort of each level (medium where none is given)
+SYNTH_EFFORT_rxe_cluster := max
+
 # $(call synthesize,TOP,OUT_DIR,SOURCES,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES)
 define synthesize
 	@mkdir -p $(2)
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_THREADS=$(THREADS) \
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) \
 	SYNTH_LIBS="$(SS_LIBS) $(5)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(6)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=$(abspath rtl) SYNTH_SDC=$(abspath $(4)) \
 	SYNTH_SOURCES="$(abspath $(3))" SYNTH_BLACKBOXES="$(7)" \

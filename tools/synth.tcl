@@ -39,7 +39,10 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top -include [need SYNTH_INCLUDE] {*}$boxes {*}[need SYNTH_SOURCES]
 read_sdc -read_dir /opt/signoff [need SYNTH_SDC]
 
-synthesize -stages $out/stages
+# The top builds at the highest effort, which takes about four times as long and keeps it inside its cell limit.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && [string trim $::env(SYNTH_EFFORT)] ne ""} { set effort [string trim $::env(SYNTH_EFFORT)] }
+synthesize -effort $effort -stages $out/stages
 
 # Results
 write_netlist $out/$top.v
