@@ -192,6 +192,10 @@ BENCH_EXTRA += rules_reopen rules_reset_tail rules_stalled_read
 # A chunk behind a gap after a held run, sorted while the chunk before the run is in flight and no slot is free
 BENCH_EXTRA += rules_held_run_full
 
+# Held runs whose chunks arrive out of order, then a chunk after the run while the chunk below it is in
+# flight and no slot is free: it waits when the run has no missing byte, and finds no slot otherwise
+BENCH_EXTRA += rules_held_run_order
+
 # Chunks behind a gap, one a flow and in growing runs, sent back to back while their flows' first chunks
 # scan: no first beat may wait
 BENCH_EXTRA += rules_held_ready

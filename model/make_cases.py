@@ -4205,6 +4205,103 @@ TESTS.update({
 })
 
 
+# Held runs whose chunks arrive out of order, behind a 256-byte chunk of the flow in flight at the row's seq E.
+# Each piece is (first, end) in bytes from E and is held before the chunk in flight is sent. A chunk at E + at
+# then waits when the held pieces cover every byte from E + 256 to E + at - 1, and is held otherwise; with
+# every other slot taken, a hold finds no slot and closes the flow. One-beat pieces reach the sort right behind
+# each other, so the last is sorted while the hold of the piece below it is still being written.
+HELD_ORDER_SHAPES = (
+    ("a fill below a held chunk", ((512, 768), (256, 512)), 768),
+    ("the fill one byte short", ((512, 768), (256, 511)), 768),
+    ("three pieces, highest first", ((600, 700), (400, 600), (256, 400)), 700),
+    ("three pieces, the middle one a byte short at its start", ((600, 700), (401, 600), (256, 400)), 700),
+    ("a bridge between two held chunks", ((256, 300), (400, 500), (300, 400)), 500),
+    ("the bridge one byte short", ((256, 300), (400, 500), (300, 399)), 500),
+    ("a fill joining two higher runs", ((300, 320), (400, 450), (256, 400)), 450),
+    ("the fill ending a byte before the second run", ((300, 320), (400, 450), (256, 399)), 450),
+    ("two higher runs joined, a chunk a byte past the run", ((300, 320), (400, 450), (256, 400)), 451),
+    ("an overlapping fill below a held chunk", ((350, 500), (256, 400)), 500),
+    ("an overlapping bridge between two held chunks", ((256, 300), (400, 500), (290, 410)), 500),
+    ("an overlapping bridge one byte short", ((256, 300), (401, 500), (290, 400)), 500),
+    ("one-beat pieces, the second bridging the first and a higher run", ((272, 400), (256, 264), (264, 272)), 400),
+    ("one-beat pieces, the bridge a byte short", ((272, 400), (256, 264), (265, 272)), 400),
+)
+
+
+def held_run_covers(pieces, at):
+    covered = set()
+    for first, end in pieces:
+        covered.update(range(first, end))
+    return covered.issuperset(range(256, at))
+
+
+def held_run_order(s, setup, rng, used, pieces, at, length=64):
+    fillers = [Stream(s, setup, rng, flow, rng.randrange(2)) for flow in pick_flows(rng, 16 - len(pieces), used)]
+    gaps = [held_behind_gap(s, st) for st in fillers]
+    st = Stream(s, setup, rng, pick_flows(rng, 1, used)[0], rng.randrange(2))
+    seq, state = st.expected(), st.state()
+    data = st.data(at + length, density=0.02)
+    for first, end in pieces:
+        s.chunk(st.flow, seq_add(seq, first), data[first:end])
+    s.wait_sent()
+    s.wait_cycles(300)
+
+    waits = held_run_covers(pieces, at)
+    if waits:
+        s.chunk(st.flow, seq, data[:256])
+        s.chunk(st.flow, seq_add(seq, at), data[at:])
+    else:
+        # The model would walk the pieces as soon as the first chunk lands, so they leave it here
+        flow = s.model.flows[st.flow]
+        s.model.held_count -= len(flow.held)
+        flow.held = []
+        s.chunk(st.flow, seq, data[:256], kind=EXPECT_CANCELLABLE)
+        s._send(st.flow, seq_add(seq, at), data[at:])
+        s.model.counters["chunks"] += 1
+        s.model.counters["full"] += 1
+        s.expect_lost(st.flow, seq)
+        close_in_model(s, st.flow, state, seq)
+
+    s.wait_sent()
+    s.wait_cycles(3000)
+    if not waits:
+        s.lost_seen(st.flow, True)
+        s.closed_row(st.flow)
+    for filler, (gap_seq, gap_data) in zip(fillers, gaps):
+        s.chunk(filler.flow, gap_seq, gap_data)
+    if not waits:
+        s.flush(st.flow, expect=False)
+    s.wait_idle()
+    if waits:
+        s.lost_seen(st.flow, False)
+        check_row(s, st.flow, st.state(), st.group, st.expected())
+
+
+def test_rules_held_run_order(setup, seed):
+    rng = random.Random(seed)
+    s = Script("rules_held_run_order", Cluster(setup.tables), COMMAND)
+    s.watchdog(200)
+    s.phase("tables, speculation off, no slot ages")
+    load_tables(s, setup, age=AGE_NEVER)
+    used = set()
+    s.counters()
+
+    for name, pieces, at in HELD_ORDER_SHAPES:
+        outcome = "waits" if held_run_covers(pieces, at) else "FULL"
+        arrivals = ", ".join(f"[E+{first},E+{end})" for first, end in pieces)
+        s.phase(f"{name}: {arrivals} held in that order, every other slot taken, 256 bytes at E in flight, then "
+                f"a chunk at E+{at}: {outcome}")
+        held_run_order(s, setup, rng, used, pieces, at)
+        s.counters()
+    s.end()
+    return s
+
+
+TESTS.update({
+    "rules_held_run_order": (test_rules_held_run_order, False, 45),
+})
+
+
 # Held chunks at an ingress that never pauses: each first beat of a chunk behind a gap must be taken at once,
 # because held chunks never lower in_ready and no other reason for a wait applies. The long chunks in flight
 # take 20 to 28 beats each and none is longer than 224 bytes.
