@@ -13,8 +13,8 @@ in the plan. These notes give what the chip team needs to place, connect,
 clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
-release 1.3 run (run record Release 1.3), which rebuilt both levels from a
-clean checkout of commit b842382 and signed them off. The port slacks come
+release 1.5 run (run record Release 1.5), which rebuilt both levels from a
+clean checkout of commit c98072c and signed them off. The port slacks come
 from flat timing of that layout (``make port-timing``), and the clock
 arrivals from OpenROAD sessions on the same routed top at SS, TT and FF
 (``make clock-arrivals``).
@@ -147,16 +147,16 @@ partition 0.6% and the top 1.7% at full load, 2.3% together, or 2.9% at
 ================================  ========  ========  ===========
 Static drop                       VDD       VSS       Limit
 ================================  ========  ========  ===========
-Partition alone, full load        0.18%     0.18%     0.6%
-Top, partitions as loads          1.25%     1.37%     1.7%
-Sum of the two levels             1.43%     1.55%     2.3%
-Sum at 1.25 x full load           1.79%     1.94%     below 3%
+Partition alone, full load        0.19%     0.19%     0.6%
+Top, partitions as loads          1.26%     1.38%     1.7%
+Sum of the two levels             1.45%     1.57%     2.3%
+Sum at 1.25 x full load           1.81%     1.97%     below 3%
 ================================  ========  ========  ===========
 
 The levels' figures come from their sign-off runs over the full-load
 window. The project's own check (``make ci-target-ir-sum``), which gives
 each partition copy its own cells' power and the specification's SRAM
-figures and scales the load by 1.25, read 1.53% on VDD and 1.45% on VSS
+figures and scales the load by 1.25, read 1.34% on VDD and 1.30% on VSS
 for the sum on the same routed netlists. Sign-off counts the SRAMs'
 Liberty power as well, so its figures are the ones above (run record
 Release 1.3 compares the two). The drop in the package and the bumps belongs to the chip,
@@ -165,10 +165,9 @@ density was not judged.
 
 Full load is every context scanning speculatively (``test=full_load``).
 Standard-cell power at the typical corner, from the project's power
-checks on the routed netlists of release 1.3, is 42.4 mW per cluster at
-full load, 14.6 mW with one partition busy (``test=partial``) and 1.60 mW
-at idle (``test=idle``), or 34.55% and 3.78% of full load (60.7, 20.2 and
-1.85 mW in release 1.2). The SRAMs add 64 mW per cluster as the
+checks on the routed netlists, is 44.6 mW per cluster at full load,
+15.4 mW with one partition busy (``test=partial``) and 1.72 mW at idle
+(``test=idle``), or 34.63% and 3.85% of full load. The SRAMs add 64 mW per cluster as the
 specification counts them. In the full-load window all 64 contexts are in
 speculative passes in every cycle, but no beats come in, so the top's
 ingress, downstream bus and egress are quiet (run record Full load: how
@@ -194,13 +193,13 @@ handshake.
    * - ``core_clk``
      - 888.889 ps
      - 10 ns
-     - 562, 414, 329 ps
-     - 185, from 559 to 612 ps
+     - 492, 364, 290 ps
+     - 186, from 480 to 540 ps
    * - ``fabric_clk``
      - 2.0 ns
      - 10 ns
-     - 87, 61, 47 ps
-     - 91, from 76 to 98 ps
+     - 92, 64, 48 ps
+     - 91, from 80 to 104 ps
 
 The port budgets below count from this mean arrival, as the constraints
 set them. The chip should therefore treat each clock pin as a sink with
@@ -211,13 +210,13 @@ block and the policy engine (``core_clk``) and against the fabric
 The port registers are those with a path to or from a functional port,
 and the clock gates whose enable comes from one (25 on ``core_clk``, 3 on
 ``fabric_clk``). The mean is taken over the clock pins of the top's own
-registers (18,826 and 98), without the SRAMs, the partitions and the
+registers (19,033 and 98), without the SRAMs, the partitions and the
 clock gates. The match port's registers lie at the east end of the channel, at the far
 end of the tree, and arrive latest.
 
 Inside, the tree balances the top's registers against the partitions'
-own insertion delay. Flat timing of the routed cluster gave 78.7 ps of
-skew across the hierarchy at SS and 59.0 ps at FF, against 100 ps. For idle power each partition and each
+own insertion delay. Flat timing of the routed cluster gave 96.0 ps of
+skew across the hierarchy at SS and 62.6 ps at FF, against 100 ps. For idle power each partition and each
 top branch has its own root clock gate, while the trunk from the port to
 those gates and the whole fabric side run all the time.
 
@@ -279,7 +278,7 @@ clock arrival at the port registers. Minimum delays are 0, every input is
 driven by a ``BUFx4_ASAP7_75t_R``, and the slack columns are the worst
 path of each group in flat timing of the routed cluster with all four
 partition copies, extracted wires and 5% OCV (``make port-timing`` on the
-release 1.3 build). Hold is the worse of SS and FF.
+release 1.5 build). Hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -298,71 +297,71 @@ release 1.3 build). Hold is the worse of SS and FF.
      - 400 ps
      -
      -
-     - 88.0 ps
-     - 12.6 ps
+     - 89.1 ps
+     - 5.4 ps
      - reassembly block adjacent
    * - ``in_ready``
      - ``core_clk``
      -
      - 400 ps
      - 5 fF
-     - 137.4 ps
-     - 88.3 ps
+     - 115.9 ps
+     - 86.3 ps
      - reassembly block adjacent
    * - ``match_ready``
      - ``core_clk``
      - 450 ps
      -
      -
-     - 46.0 ps
-     - 31.7 ps
+     - 59.9 ps
+     - 27.0 ps
      - policy engine across the die
    * - ``match_valid``, ``match_data``
      - ``core_clk``
      -
      - 450 ps
      - 10 fF
-     - 135.6 ps
-     - 49.2 ps
+     - 96.7 ps
+     - 35.9 ps
      - policy engine across the die
    * - ``ahb_*`` inputs
      - ``fabric_clk``
      - 1.0 ns
      -
      -
-     - 532.6 ps
-     - 10.2 ps
+     - 474.3 ps
+     - 13.0 ps
      - fabric
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      -
      - 0.9 ns
      - 5 fF
-     - 853.1 ps
-     - 48.6 ps
+     - 846.7 ps
+     - 50.9 ps
      - fabric
    * - ``scan_in[0:10]``, ``scan_out[0:10]``
      - ``core_clk``
      - 400 ps
      - 400 ps
      - 5 fF
-     - 35.6 ps
-     - 27.3 ps
+     - 68.2 ps
+     - 23.1 ps
      - as the ingress beside them
    * - ``scan_in[11]``, ``scan_out[11]``
      - ``fabric_clk``
      - 1.0 ns
      - 0.9 ns
      - 5 fF
-     - 865.6 ps
-     - 8.0 ps
+     - 858.4 ps
+     - 12.7 ps
      - as the AHB port beside them
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high, and
 every port has 3.0 ns of input and output delay with a 5 fF load. The
-worst shift-mode setup slack at a port is 6.53 ns (the ``ahb_*`` inputs).
-The worst shift-mode hold at a port is 8.0 ps at FF, on ``scan_in[11]``,
-as in the functional mode.
+worst shift-mode setup slack at a port is 6.47 ns (the ``ahb_*`` inputs).
+The worst shift-mode hold at a port is 5.4 ps at FF, on the ``in_*``
+inputs, as in the functional mode.
 
 ``in_ready``, ``match_valid``, ``match_data``, ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops. The ingress
@@ -406,18 +405,18 @@ chain sets the shift time.
      - Output
    * - 0 to 6
      - ``core_clk``
-     - chain k of each partition (4 x 1,148), then 458 of the top's
-     - 5,050
+     - chain k of each partition (4 x 1,150), then 476 of the top's
+     - 5,076
      - true
    * - 7
      - ``core_clk``
-     - chain 7 of each partition (4 x 1,145), then 470 of the top's
-     - 5,050
-     - true
+     - chain 7 of each partition (4 x 1,150), then 473 of the top's
+     - 5,073
+     - inverted
    * - 8 to 10
      - ``core_clk``
      - top logic
-     - 5,050
+     - 5,076
      - true
    * - 11
      - ``fabric_clk``
@@ -426,17 +425,14 @@ chain sets the shift time.
      - true
 
 These lengths and polarities come from the scan shift simulation of the
-routed netlists of release 1.3, which shifted a pattern through all 12
-chains. In this build every chain delivers the bits shifted in with their
-own polarity. The polarity follows the stitch of each build (a build of
-commit d7818b1 inverted chains 0 to 10), so the test program must take
-it from the netlist it tests. Loading one pattern
-takes 5,050 shift cycles, or 50.50 us at 100 MHz, against 6,057 cycles
-(60.57 us) before the chains were balanced (run record Balanced scan
-chains). The test program adds its own
-cycles for capture and for the changes of ``scan_en`` to this. In the same
-run the routed top had 378.0 ps of shift-mode setup slack at SS and 9.6 ps
-of hold at FF.
+routed netlists, which shifted a pattern through all 12 chains. Chain 7
+delivers the bits shifted in inverted and every other chain with their own
+polarity. The polarity follows the stitch of each build, so the test
+program must take it from the netlist it tests. Loading one pattern takes
+5,076 shift cycles, or 50.76 us at 100 MHz. The test program adds its own
+cycles for capture and for the changes of ``scan_en`` to this. The routed
+top has 492.2 ps of shift-mode setup slack at SS and 10.5 ps of hold at
+FF.
 
 A shift resets nothing whatever the reset pins do, because the resets act
 only through the flops' functional inputs, which ``scan_en`` deselects. In
@@ -509,8 +505,8 @@ the partition's into ``build/handoff/rxe_scan`` and the cluster's into
 ``build/handoff/rxe_cluster``. Each folder holds a ``manifest.txt`` with the size and SHA-256
 sum of every file. The target builds the layout first where it is missing, reads every LEF and
 Liberty view back with OpenROAD and compares their pins, and fails when a view is missing or
-empty. The views listed here were written from the databases of the release 1.3 run (run
-record Release 1.3).
+empty. The views listed here were written from the databases of the release 1.5 run (run
+record Release 1.5).
 
 .. list-table::
    :header-rows: 1
