@@ -11,8 +11,9 @@ TRACE_STREAMS := rxe_cluster.dut.core_clk rxe_cluster.dut.fabric_clk \
 TRACE_QUALIFIERS := trace/qualifiers.txt
 TRACE_JOBS ?= 4
 
-# Release 1.4 changes the function at the ports, so the RTL comparison with release 1.3 is run by hand
-# (make ci-target-trace-rtl) and is not one of make targets.
+# The RTL differs from the reference release's at the ports (releases 1.4 and 1.5 change the function and the
+# timing of held chunks), so the RTL comparison with it is run by hand (make ci-target-trace-rtl) and is not one
+# of make targets.
 TARGET_CHECKS += target-trace-netlist
 TARGET_SELFTESTS += selftest-trace-rtl
 

@@ -404,7 +404,8 @@ cases written from the interface specification found the faults below.
        of the run that ends just before the chunk, and the sort compares
        it with the end of the chunk in flight.
      - ``test=rules_inorder_held`` (an in-order burst behind one held
-       chunk, and gap fillers during walks), ``test=egress``
+       chunk, and gap fillers during walks), ``test=rules_held_run_order``
+       (held runs whose chunks arrive out of order), ``test=egress``
    * - R29
      - Sixteen flows each have a 160- to 224-byte chunk scanning, and a
        chunk of 3 to 5 beats behind a gap follows for each flow, back to
