@@ -8,19 +8,19 @@ rxe_cluster,bench_inorder_bytes_per_cycle,8
 rxe_cluster,bench_partial_bytes_per_cycle,2.01
 rxe_cluster,bench_partial_end_ns,30691.1
 rxe_cluster,bench_partial_start_ns,16130.3
-rxe_cluster,cell_area_um2,14178
+rxe_cluster,cell_area_um2,14227.7
 rxe_cluster,core_area_um2,123784
 rxe_cluster,die_area_um2,125324
 rxe_cluster,excepted_endpoints,364
 rxe_cluster,exceptions,18
-rxe_cluster,hold_slack_ns,0.010703
+rxe_cluster,hold_slack_ns,0.010517
 rxe_cluster,max_delays_ns,0.888889
 rxe_cluster,period_ns,0.888889
-rxe_cluster,power_mw,180.564
-rxe_cluster,setup_slack_ns,0.035074
-rxe_cluster,synth_cells,62269
-rxe_cluster,timed_endpoints,82794
-rxe_cluster,wire_length_um,864812
+rxe_cluster,power_mw,180.962
+rxe_cluster,setup_slack_ns,0.030197
+rxe_cluster,synth_cells,62761
+rxe_cluster,timed_endpoints,83470
+rxe_cluster,wire_length_um,821126
 rxe_scan,bench_full_load_end_ns,16119
 rxe_scan,bench_full_load_start_ns,15017.9
 rxe_scan,bench_idle_end_ns,43986.2

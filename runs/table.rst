@@ -50,6 +50,8 @@ earlier                             top          placed     +28.7     0         
 :doc:`release_1_3` (b842382)        top          routed     +4.9      0         +8.4    not rec.   0      not recorded
 :doc:`release_1_4` (1e7efb9)        ``rxe_scan`` routed     +88.2     0         +5.9    not rec.   0      not recorded
 :doc:`release_1_4` (1e7efb9)        top          routed     +35.1     0         +10.7   not rec.   0      not recorded
+:doc:`release_1_5` (c98072c)        ``rxe_scan`` routed     +88.2     0         +5.9    4          0      11652 (56%)
+:doc:`release_1_5` (c98072c)        top          routed     +30.2     0         +10.5   24         0      107211 (87%)
 =================================== ============ ========== ========= ========= ======= ========== ====== ========================
 
 First cell counts
