@@ -14,10 +14,10 @@ clock, power and test it.
 
 Unless they name another run, the figures in these notes come from the
 release 1.5 run (run record Release 1.5), which rebuilt both levels from a
-clean checkout of commit c98072c and signed them off. The port slacks come
-from flat timing of that layout (``make port-timing``), and the clock
-arrivals from OpenROAD sessions on the same routed top at SS, TT and FF
-(``make clock-arrivals``).
+clean checkout of commit c98072c and gave SIGNOFF PASS at both levels. The
+port slacks come from flat timing of that layout (``make port-timing``), and
+the clock arrivals from OpenROAD sessions on the same routed top at SS, TT
+and FF (``make clock-arrivals``).
 
 Outline
 =======

@@ -350,5 +350,5 @@ parked beats, so the assertion did not fire there.
 Synthesis of the top gave 60,103 cells against 60,411 with the holds. All 23 runs of ``make -f
 tools/sim.mk sim`` (the twelve sign-off runs and the directed cases) passed, as did sign-off's
 lock, design and bench checks of the top.
-The release 1.2 run on this RTL (commit 6a26963, ``runs/release_1_2.rst``) signed off both levels,
-and its draw of the top holds no mutant of the assertion's lines, which Yosys reads without them.
+The release 1.2 run on this RTL (commit 6a26963, ``runs/release_1_2.rst``) gave SIGNOFF PASS at
+both levels, and its draw of the top holds no mutant of the assertion's lines, which Yosys reads without them.

@@ -66,7 +66,7 @@ Sign-off
 
 ``make signoff`` ran on a clean clone of commit c98072c with an empty build folder and an empty
 HOME, at seven layout threads and twelve sign-off jobs, and built both levels from synthesis to GDS,
-signed them off, and ran ``make targets``, the drop maps and the hand-off views::
+gave SIGNOFF PASS at both levels, and ran ``make targets``, the drop maps and the hand-off views::
 
     SIGNOFF PASS rxe_scan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
